@@ -1,0 +1,177 @@
+Interface
+=========
+
+This is what can be seen at the pins and through the registers. Package pins
+and banks are in :doc:`pins`.
+
+Top-level ports
+---------------
+
+A differential port is named by its true (P) side. The complement pin is
+implied by the I/O standard.
+
+================= ===== ============ ========= ============================================
+Port              Width I/O standard Direction Clock and use
+================= ===== ============ ========= ============================================
+``ref_clk``       1     LVDS         in        40 MHz reference, core PLL input
+``rx_clk``        6     LVDS         in        forwarded clock of each input link, 240 MHz
+``rx_data``       18    LVDS         in        pair *p* of link *n* is bit ``3n+p``, 480 Mb/s
+``tx_clk``        2     LVDS         out       forwarded clock of each output link, 240 MHz
+``tx_data``       8     LVDS         out       pair *p* of link *m* is bit ``4m+p``, 480 Mb/s
+``hram_ck``       1     LVCMOS18     out       HyperRAM CK, 100 MHz
+``hram_ck_n``     1     LVCMOS18     out       HyperRAM CK#
+``hram_cs_n``     1     LVCMOS18     out       HyperRAM CS#
+``hram_reset_n``  1     LVCMOS18     out       HyperRAM RESET#
+``hram_rwds``     1     LVCMOS18     inout     HyperRAM RWDS
+``hram_dq``       8     LVCMOS18     inout     HyperRAM DQ
+``spi_sck``       1     LVCMOS33     in        host SPI clock, mode 0, up to 10 MHz
+``spi_cs_n``      1     LVCMOS33     in        host SPI select
+``spi_mosi``      1     LVCMOS33     in        host SPI data in
+``spi_miso``      1     LVCMOS33     out       host SPI data out, high impedance while ``spi_cs_n`` is high
+``irq_n``         1     LVCMOS33     out       interrupt, open drain, low while any link status is not 00
+``reset_n``       1     LVCMOS33     in        board reset, asynchronous, active low
+``status_led``    8     LVCMOS33     out       bits 5:0 link locked, 6 timeline set, 7 core PLL locked
+================= ===== ============ ========= ============================================
+
+Until the HyperRAM controller is built, CK and CK# are held low and high, CS#
+high, RESET# low, and DQ and RWDS are not driven.
+
+SPI host port
+-------------
+
+The host port is an SPI target in mode 0 (SCK idles low, data sampled on the
+rising edge), most significant bit first, oversampled in the core. A transfer
+starts when ``spi_cs_n`` falls.
+
+=========== ========================================================================
+Transfer    Bits on MOSI, then on MISO
+=========== ========================================================================
+write       command ``0x02``, address (24), data (32), then 8 SCK with the status on MISO
+read        command ``0x0B``, address (24), 16 dummy SCK, then data (32) and status (8) on MISO
+=========== ========================================================================
+
+Addresses are byte addresses of 32-bit registers (the two low bits are zero).
+The write takes effect when its last data bit has been sampled. The read is
+taken when the last address bit has been sampled, and the 16 dummy cycles
+(1.6 us at 10 MHz) give every unit time to answer. A transfer cut short by
+``spi_cs_n`` rising does nothing.
+
+====== ===================================================================
+Status Meaning
+====== ===================================================================
+0x00   done
+0x01   refused, the unit is in reset
+0x02   refused, the table commit is busy
+0x03   no register at that address (reads return 0)
+0x04   unknown command
+====== ===================================================================
+
+Register map
+------------
+
+Reset values are those after the reset pin. Access is RO (read only), RW, or W1P
+(write one to pulse, reads as zero). Table entries are write only and read as
+zero with status 0x00.
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+========== ============ ====== ============ =================================================================
+Address    Name         Access Reset        Fields
+========== ============ ====== ============ =================================================================
+0x000000   ID           RO     0x4C315454   "L1TT"
+0x000004   CONFIG       RO     see fields   [7:0] engines, [15:8] queue depth, [23:16] links
+0x000008   CONTROL      W1P    0            [0] timeline set, [1] pipeline reset, [2] commit, [3] snapshot,
+                                            [9:4] rx reset of links 5 to 0, [10] tx reset
+0x00000C   STATUS       RO     -            [0] commit busy, [1] active bank, [2] timeline armed,
+                                            [3] timeline set, [4] pipeline in reset, [5] tx in reset,
+                                            [6] core PLL locked, [7] tx divider phase found,
+                                            [27:16] link status codes (link 5 in 27:26)
+0x000010   READ_OFFSET  RW     48           [6:0] read offset in BX, used at the next timeline set
+0x000014   TIMELINE     RO     -            [11:0] local event, [20:16] phase
+0x000018   TX_TYPE      RW     0            [1:0] output link 0 type, [3:2] output link 1 type
+                                            (00 data, 01 counter, 10 identity, 11 idle),
+                                            [15:8] board id for identity frames
+========== ============ ====== ============ =================================================================
+
+Each reset pulse lasts 16 core cycles. The commit and the snapshot take effect at
+the next phase 0.
+
+Link registers
+~~~~~~~~~~~~~~
+
+Link *n* (0 to 5) has its registers at ``0x000100 + 0x20*n``. They are refused
+while receive domain *n* is in reset.
+
+====== ================ ====== ======= =================================================================
+Offset Name             Access Reset   Fields
+====== ================ ====== ======= =================================================================
+0x00   LINK_STATUS      RO     -       [1:0] status code of the last release, [3:2] last frame type,
+                                       [4] locked, [5] clock active, [11:8] bit position,
+                                       [23:16] lead in BX at the last release
+0x04   ARRIVAL_OFFSET   RW     0       [4:0] fixed lag of the link in BX, 0 to 24
+0x08   SOURCE_ID        RW     n       [7:0] expected word of the identity test frame
+====== ================ ====== ======= =================================================================
+
+Tables
+~~~~~~
+
+Writes go to the shadow bank and are refused with status 0x02 while the commit
+is busy, and with status 0x01 while the pipeline is in reset.
+
+================================== =================================================
+Address                            Table
+================================== =================================================
+0x100000 + 0x10000*t + 4*i         layer pair table of tagger *t* (0 to 5), i < 256
+0x101000 + 0x10000*t + 4*i         region table of tagger *t*, i < 1024
+0x170000 + 4*i, 0x171000 + 4*i     the same tables of all six taggers at once
+0x200000 + 0x10000*e + 4*i         pair window table of engine *e*, i < 128
+0x201000 + 0x10000*e + 4*i         inverse dr table of engine *e* (both calculators), i < 128
+0x202000 + 0x10000*e + 4*i         cut table of engine *e*, i < 4
+================================== =================================================
+
+Counters
+~~~~~~~~
+
+Counter *k* is read as two words at ``0x010000 + 8*k``: the low 32 bits, then
+``[15:0]`` the high 16 bits and ``[31]`` the overflow flag. Reads return the
+value latched by the last snapshot.
+
+============ ============================================================================
+k            Counter
+============ ============================================================================
+0            events (timeline event periods since the timeline was set)
+1 + 8n       link *n*: frames received with a good CRC
+2 + 8n       link *n*: CRC or framing errors
+3 + 8n       link *n*: lock losses
+4 + 8n       link *n*: alignment errors (status 11 at a release)
+5 + 8n       link *n*: test-frame errors
+6 + 8n       link *n*: stubs released
+7 + 8n       link *n*: events released with data
+8 + 8n       reserved, reads zero
+64 + 2p      port *p*: copies accepted
+65 + 2p      port *p*: copies truncated
+128 + 8e     engine *e*: pairs sent to the calculators
+129 + 8e     engine *e*: pairs truncated
+130 + 8e     engine *e*: outer copies untested
+131 + 8e     engine *e*: seeds accepted into the buffer
+132 + 8e     engine *e*: seeds truncated
+240 + 2m     merger *m*: seeds sent
+241 + 2m     merger *m*: seeds truncated
+============ ============================================================================
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+=========================================== ================================================================
+Case                                        Outcome
+=========================================== ================================================================
+shadow write and commit in the same cycle   the register bus serializes them in arrival order. A write
+                                            before the commit lands in the old shadow bank. A write after it
+                                            is refused with 0x02.
+commit while the old bank drains            refused with 0x02 while STATUS.commit_busy is set
+snapshot and counter increment together     the snapshot takes the value before that cycle's increment
+access to a unit in reset                   refused with 0x01, nothing written
+access in the first cycle after a reset     accepted
+two resets at once                          each domain follows its own reset, no order between them
+=========================================== ================================================================

@@ -1,0 +1,359 @@
+Stub-pair pre-router specification
+==================================
+
+The board takes one time-multiplexed event every 16 bunch crossings from six
+front-end concentrator links, finds stub pairs in twelve seeding-layer pairs and
+sends the seeds on two output links. This document gives the behaviour that the
+RTL and the C++ model both follow. Word formats are in :doc:`formats`, ports and
+registers in :doc:`interface`.
+
+The input side follows the decision unit of *Conception et réalisation de
+l'unité de décision du système de déclenchement de premier niveau du détecteur
+LHCb au LHC* (J. Laubser, thesis, Université Blaise Pascal, 2007): alignment of
+each source on the event number with a continuous check (section 4.3.1), a
+two-bit status per link (section 4.3.1, table 4.4), fixed test frames (section
+4.2.2), rate counters with a common snapshot (section 4.5.2) and a spy capture
+(section 4.6.2).
+
+Timing base
+-----------
+
+One BX is 25 ns and one event period is 16 BX, which is 32 cycles of the 80 MHz
+core clock. The core keeps a local timeline of an event number (12 bits) and a
+phase (0 to 31). Every core unit works from the timeline and the core clock.
+No unit uses a derived clock.
+
+The aligned header of event *E* is the core cycle in which the timeline reads
+``(E, 0)``. All cycle numbers below count from it.
+
+Setting the timeline
+~~~~~~~~~~~~~~~~~~~~
+
+After power-up the timeline runs free from ``(0, 0)`` and the output links send
+idle frames. The host loads each link's arrival offset and the read offset, then
+writes the timeline-set command. The command resets the pipeline and arms the
+timeline. The first good frame of a locked link *n* after that sets it. If the
+frame of event *E* completes (its last slot is written to the ring) in core
+cycle *T*, the timeline is loaded so that it reads ``(E, 0)`` in cycle
+``T - 30 + 2*(read_offset - arrival_offset[n])``. Slot 15 arrives 30 cycles after
+the header, so this puts the release ``read_offset`` after the header's arrival.
+From then on it runs free until the next timeline-set command.
+
+The arrival offset is the link's fixed lag, in BX, behind the earliest source.
+Subtracting it makes the release time independent of which link locks first.
+With the default read offset of 48 BX a link with offset zero is released
+48 BX after its header arrives. That covers 24 BX of spread between sources,
+16 BX of frame and 8 BX of margin.
+
+Schedule
+~~~~~~~~
+
+The output frame of event *E* starts in cycle 128 (64 BX), when the timeline
+reads ``(E+4, 0)``, and its last bit has left the pins 32 cycles later plus the
+serializer delay. That is 80 BX plus a few transmit cycles, against the
+specification's limit of 128 BX. The plan's start at cycle 96 left the merger
+no time to finish the frame CRC, which the header carries, before the header
+is sent. Every stage runs at a fixed cycle, so latency never depends on
+occupancy.
+
+====================== ================= =============================================
+Stage                  Cycles            Notes
+====================== ================= =============================================
+Release                0 to 15           slot *s* of all six links in cycle *s*
+Tagger                 see RTL notes     two table reads per stub
+Port window            32 steps          step 0 is the arrival of slot 1
+Pair finder            32 steps          starts in the cycle after the port window
+Calculators            fixed latency     two pairs per cycle
+Merger                 11 steps          after the last calculator output
+Output frame           128 to 159        12 words, 48 transmit cycles
+====================== ================= =============================================
+
+The RTL notes at the end of this document give the exact cycle of every stage
+as built.
+
+Receive link
+------------
+
+Each link has three data pairs and a forwarded clock. Each pair passes a DELAYF
+and an IDDRX1F clocked by the link's own 240 MHz primary clock. Four capture
+cycles are packed into a 24-bit word (see :doc:`formats`) and written into an
+8-word FIFO with Gray-coded pointers. The FIFO is read in the core.
+
+Framing
+~~~~~~~
+
+The core finds the bit position of the frame by searching for the header. Every
+candidate bit position of a slot (0 to 11 within each pair's 12 bits of a slot)
+is checked against the sync pattern. A candidate whose 36 bits start with ``8'hBC`` is followed as a
+frame for 16 slots. At the end the CRC is checked. A frame with a good CRC fixes
+the bit position. A bad one sends the search on to the next candidate. Once the
+bit position is fixed the link takes a header every 16 slots at that position.
+The three pairs of a link are taken to be skewed by less than one bit at the
+capture flip-flops, so one bit position serves all three.
+
+Lock
+~~~~
+
+A header is good when its sync is right, its CRC is good and its event number is
+one more than the last good header's. Four good headers in a row lock the link.
+Two bad headers in a row drop the lock and restart the search. A header that has
+not arrived 40 cycles (one event period plus 4 BX) after the previous one counts
+as bad. If no FIFO word arrives for 64 core cycles the clock-activity detector
+declares the clock stopped, which drops the lock at once, so the status reads 01
+within two event periods.
+
+Alignment ring
+~~~~~~~~~~~~~~
+
+Each link writes its frames into a ring of 32 events of 16 slots. While the link
+is not locked the ring address comes from the header's event number. Once locked
+the receiver writes each frame at the event number it expects (the last good one
+plus one), and a header that disagrees counts as bad. So one corrupted header
+costs one event and cannot overwrite a good pending frame.
+
+Each ring entry holds the full 12-bit event number, the frame type, the count,
+a valid flag and the core cycle in which the frame completed. The valid flag is
+set when the frame completes with a good CRC. It is cleared when a new header is
+written to the entry and when the entry is released.
+
+Release
+~~~~~~~
+
+At phase 0 of local event *L* every link's entry ``L mod 32`` is examined. The
+link's frame is released if all of these hold:
+
+* the link is locked,
+* the entry is valid and its event number equals *L*,
+* the frame completed at least 8 core cycles (4 BX) before phase 0,
+* its type is data.
+
+Otherwise the link contributes an empty event. The status code of
+:doc:`formats` is set for the event, and the entry is cleared. A locked link
+sending test or idle frames gives code 00 with an empty event. The link's lead
+(the cycles between completion and release, divided by two, in BX) is kept in a
+register.
+
+Test frames
+~~~~~~~~~~~
+
+A counter or identity test frame is compared word by word with its fixed
+contents. Each slot that differs counts one test-frame error. The identity
+frame is compared with the link's source-id register.
+
+Tagger and duplicator
+---------------------
+
+One tagger per link. For each released stub it reads the layer-pair table at
+``{layer, rzbin}`` and the region table at ``{layer, phi[11:6]}``, both in the
+bank of the event. The port mask says which crossbar ports get a copy. Port
+``2e`` is the inner port and port ``2e+1`` the outer port of engine *e*. Every
+port in the mask gets the same copy word in the same cycle. Header slots and
+slots after the count produce no copy. The broadcast to the ports passes two
+register stages, one copy of the last stage per engine row.
+
+Crossbar output port
+--------------------
+
+Each port has one queue per tagger, ``queue_depth`` copies deep (8), and a
+round-robin arbiter. The port works in a window of 32 steps per event. Step 0
+is the cycle in which the copies of slot 1 arrive, and the copies of slot *s*
+arrive in step ``s-1``. In each step:
+
+1. The arbiter takes one copy if any queue holds one. It looks at the queues in
+   the order ``rr, rr+1, ... rr+5`` (modulo 6) and takes the head of the first
+   non-empty one, say *q*. Then ``rr = (q+1) mod 6``. The copy is written into
+   the port store at the next free index, if fewer than 32 copies are stored.
+   ``rr`` is 0 at step 0 of every event.
+2. The copies arriving in this step are pushed into their queues. A copy that
+   finds its queue full is dropped and counted as truncated.
+
+A copy that arrives in step *k* can be taken in step *k+1* at the earliest.
+After step 31 the copies still queued are dropped and counted as truncated, and
+the queues start the next event empty. The port counts its accepted and its
+truncated copies.
+
+The port store keeps the copies of an event in the order they were taken, index
+0 up. An outer port's store sits in two EBRs and holds two events. An inner
+port's store sits in its engine.
+
+Seed engine
+-----------
+
+Engine *e* serves one seeding-layer pair. Its inner copies of an event arrive
+from port ``2e`` and its outer copies from port ``2e+1``.
+
+Inner copies
+~~~~~~~~~~~~
+
+When an inner copy is stored, the engine reads its pair-window table at
+``{region, bend}`` once and keeps the result (outer region mask, bend low, bend
+high) in registers beside the copy's index. The full copy goes into LUT RAM for
+the calculators. The pair-test registers hold two events and the LUT RAM three,
+because the calculators of event *n* still read inner copies after the pair
+finder of event *n+2* has started writing (see the RTL notes).
+
+Pair test
+~~~~~~~~~
+
+An outer copy *o* and an inner copy *i* of the same event are compatible when
+``mask_i[region_o]`` is set and ``low_i <= bend_o <= high_i`` (signed).
+
+Pair finder
+~~~~~~~~~~~
+
+The finder works in a window of 32 steps. It keeps the index ``next`` of the
+next outer copy to read (0 at the start), the index ``cur`` of the outer copy
+being drained, and a hit mask ``H`` over the inner copies (empty at the start).
+In each step:
+
+1. Up to two pairs leave ``H``: the lowest set bit goes to calculator 0 and the
+   next one to calculator 1, both paired with outer copy ``cur``. Their bits are
+   cleared.
+2. If ``H`` is now empty and ``next`` is less than the number of outer copies,
+   outer copy ``next`` is read and tested against every inner copy of the
+   event. ``H`` becomes the set of compatible inner copies, ``cur = next`` and
+   ``next`` advances.
+
+So an outer copy with *h* hits occupies ``max(1, ceil(h/2))`` steps and the
+first step only loads. When the window closes, the bits still in ``H`` are
+counted as truncated pairs and the outer copies never read (``n_outer - next``)
+as untested outer copies. Either one sets the event's pair truncation flag.
+The limit is therefore 32 steps of walking and draining, not a number of pairs.
+
+Calculators
+~~~~~~~~~~~
+
+Each calculator takes one pair per cycle and has its own copy of the inverse dr
+table, in the bank of the event. For inner copy (phi1, r1, z1) and outer copy
+(phi2, r2, z2), with all arithmetic on two's complement integers and ``>>>`` an
+arithmetic shift:
+
+=================================================== ==================================
+Step                                                Notes
+=================================================== ==================================
+``dphi = sext12((phi2 - phi1) mod 4096)``           signed 12 bits
+``inv = invdr[(r2 - r1) mod 128]``                  unsigned 18 bits
+``p1 = dphi * inv``                                 multiplier 1
+``rinv = sat12(p1 >>> 10)``                         
+``p2 = r1 * rinv``                                  multiplier 2
+``phi0 = (phi1 - (p2 >>> 6)) mod 4096``             
+``dz = z2 - z1``                                    signed 10 bits, exact
+``p3 = dz * inv``                                   multiplier 3
+``tanl = sat12(p3 >>> 9)``                          
+``p4 = r1 * tanl``                                  multiplier 4
+``z0 = sat10(z1 - (p4 >>> 7))``                     
+=================================================== ==================================
+
+``satN`` clamps to the signed N-bit range. A seed passes when
+``|rinv| <= rinv_max``, ``|z0| <= z0_max`` and ``tanl_min <= tanl <= tanl_max``,
+with the cut values from the engine's cut table in the event's bank.
+
+Seed buffer
+~~~~~~~~~~~
+
+Passing seeds enter the engine's buffer for the event in the order they were
+found (by step, and calculator 0 before calculator 1 within a step). The buffer
+holds 11 seeds. Further passing seeds of the event are counted as truncated
+and set the seed truncation flag.
+
+Seed merger and transmit link
+-----------------------------
+
+Merger 0 takes engines 0 to 5 and merger 1 engines 6 to 11 (6 to 12 with the
+thirteenth engine). With *G* engines in the group, merger *m* starts at engine
+``E mod G`` of its group for event *E* and takes up to 11 seeds, one per step.
+At each step it looks at the engines in order from its pointer and takes the
+next seed of the first engine that still has one, then moves the pointer to the
+engine after it. Seeds still in the buffers after 11 are counted as truncated
+and set the merge truncation flag. Nothing carries over to the next event.
+
+The merger writes the frame (see :doc:`formats`) into a frame buffer and the
+transmit side sends it from cycle 128. An event that was not released after the
+last pipeline reset gives an idle frame. The output type register can replace
+the data frames by counter, identity or idle frames.
+
+The transmitter uses ODDRX2F on a 240 MHz edge clock and its 120 MHz CLKDIVF
+clock. The forwarded clock passes a DELAYG of half a bit (1.04 ns) so that its
+edges sit in the middle of the bits.
+
+Divider phase
+~~~~~~~~~~~~~
+
+CLKDIVF can start in either of two phases against the core clock. The core
+sends a square wave that toggles every core cycle, launched on the falling edge
+of the core clock. The transmit domain samples it on every 120 MHz edge. In
+three consecutive samples the wanted phase sees exactly one high and the wrong
+phase two, and each sample is 2.08 ns away from a toggle edge. When the count
+shows the wrong phase the transmit domain pulses ALIGNWD, which slips the
+divider by one 240 MHz period, and checks again. Then it starts the frame
+stream. The frame start is a toggle launched on a core edge and sampled by the
+transmit edge 4.17 ns later.
+
+Counters
+--------
+
+Counters are 48 bits wide and saturate at ``2^48-1`` with a sticky overflow
+flag. The snapshot command latches every counter in the same core cycle, at the
+next event boundary (phase 0). Rates follow from two snapshots, as in the
+reference's section 4.5.2. The list is in :doc:`interface`.
+
+Table banks
+-----------
+
+Every table has an active and a shadow bank. The register bus writes the shadow
+bank only. An event takes the active bank at its release and every stage reads
+the tables of that bank. A commit flips the active bank at the next phase 0 and
+then reads busy for 128 cycles (four event periods), which is longer than any
+event stays in a table-using stage. Shadow writes and a second commit are
+refused while busy. Each table has a write port of its own, so a register write
+never competes with a lookup. After a commit the shadow bank holds the tables
+that were active before.
+
+Resets
+------
+
+The reset pin resets every domain. The register bus can reset each receive
+domain, the core pipeline and the transmit domain on their own. An access to a
+unit whose domain is in reset is refused with status 01 (see :doc:`interface`).
+From the first core cycle after the reset ends it is accepted.
+
+============= ========================================================================
+Reset         Effect
+============= ========================================================================
+rx *n*        link *n* loses its lock. From the next event boundary it contributes
+              empty events with code 01 and rejoins after it locks again. The other
+              links and the pipeline are untouched.
+pipeline      taggers, ports, engines and mergers are emptied. Every event whose
+              phase 0 falls before the first cycle out of reset gives an idle frame.
+              The timeline, register bus, counters and tables keep their contents.
+tx            the output pins are driven low. At the next frame boundary after the
+              divider phase check the frame stream starts again.
+timeline set  a pipeline reset, plus the timeline is armed as described above.
+============= ========================================================================
+
+Model
+-----
+
+The C++ model in ``model/`` computes every output frame from the six input
+frames of an event, the tables and the set of released links. It follows the
+port, finder, calculator, buffer and merger steps above exactly. Because
+every stage's state is emptied at each event boundary, an event's frames do not
+depend on other events.
+
+The event generator is a toy tracker sector: six barrel layers at r = 25, 38,
+52, 68, 88 and 108 cm, five disks at z = 130, 155, 185, 220 and 255 cm, a
+3.8 T field and tracks from the beam spot. The seeding-layer pairs are:
+
+====== ========= ========= ====== ========= =========
+Engine Inner     Outer     Engine Inner     Outer
+====== ========= ========= ====== ========= =========
+0      L1        L2        6      D1        D2
+1      L2        L3        7      D2        D3
+2      L3        L4        8      D3        D4
+3      L4        L5        9      D4        D5
+4      L5        L6        10     L1        D1
+5      L1        L3        11     L2        D1
+====== ========= ========= ====== ========= =========
+
+Occupancies are nominal (4 stubs per link per event on average), high (10) and
+full (15 stubs on every link in every event).

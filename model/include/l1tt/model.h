@@ -1,0 +1,109 @@
+// Bit-exact model of the stub-pair pre-router
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <string>
+#include <vector>
+
+namespace l1tt {
+
+constexpr int kLinks = 6;
+constexpr int kSlots = 16;
+constexpr int kMaxEngines = 16;
+constexpr int kQueueDepth = 8;
+constexpr int kPortSteps = 32;
+constexpr int kStoreDepth = 32;
+constexpr int kFinderSteps = 32;
+constexpr int kSeedBuffer = 11;
+constexpr int kFrameWords = 12;
+constexpr int kMergers = 2;
+
+enum FrameType : uint8_t { kData = 0, kCounter = 1, kIdentity = 2, kIdle = 3 };
+
+// 36-bit input frame: slot 0 is the header, with its CRC filled in
+struct InputFrame {
+  std::array<uint64_t, kSlots> slot{};
+};
+
+// one bank of every table
+struct TableBank {
+  std::array<uint32_t, 256> layer_pair{};   // port mask per {layer, rzbin}
+  std::array<uint8_t, 1024> region{};       // region per {layer, phi[11:6]}
+  std::vector<std::array<uint16_t, 128>> window;  // per engine, {region, bend}
+  std::vector<std::array<uint32_t, 128>> invdr;   // per engine, dr mod 128
+  std::vector<std::array<uint32_t, 4>> cuts;      // per engine
+};
+
+struct Config {
+  int engines = 12;
+  int queue_depth = kQueueDepth;
+  int merger_first_engine(int m) const { return m == 0 ? 0 : 6; }
+  int merger_engines(int m) const { return m == 0 ? 6 : engines - 6; }
+};
+
+// per-event increments of the counters in doc/interface.rst
+struct EventCounts {
+  std::array<uint32_t, 2 * kMaxEngines> port_accepted{};
+  std::array<uint32_t, 2 * kMaxEngines> port_truncated{};
+  std::array<uint32_t, kMaxEngines> pairs{};
+  std::array<uint32_t, kMaxEngines> pairs_truncated{};
+  std::array<uint32_t, kMaxEngines> outer_untested{};
+  std::array<uint32_t, kMaxEngines> seeds{};
+  std::array<uint32_t, kMaxEngines> seeds_truncated{};
+  std::array<uint32_t, kMergers> merger_sent{};
+  std::array<uint32_t, kMergers> merger_truncated{};
+  std::array<uint32_t, kLinks> stubs_released{};
+};
+
+struct EventResult {
+  std::array<std::array<uint64_t, kFrameWords>, kMergers> frame{};
+  EventCounts counts;
+};
+
+// CRCs and frames
+uint16_t crc10_frame(const InputFrame& frame);
+uint16_t crc16_frame(const std::array<uint64_t, kFrameWords>& words);
+InputFrame make_input_frame(FrameType type, uint16_t event,
+                            const std::vector<uint64_t>& stubs, uint8_t source_id = 0);
+std::array<uint64_t, kFrameWords> make_output_frame(FrameType type, uint16_t event,
+                                                     int link, uint8_t board_id = 0);
+
+// One event through the pipeline. A link whose bit is clear in released_mask,
+// or whose frame is not a data frame, contributes an empty event.
+// link_status holds the six two-bit codes as they go into the output header.
+EventResult process_event(const Config& config, const TableBank& tables, int bank,
+                          uint16_t event, const std::array<InputFrame, kLinks>& inputs,
+                          uint8_t released_mask, uint16_t link_status);
+
+// Toy tracker sector and its default tables
+struct Track {
+  double pt, phi0, z0, eta;
+  int charge;
+};
+
+struct GeneratedEvent {
+  std::array<std::vector<uint64_t>, kLinks> stubs;  // at most 15 per link
+  std::vector<Track> tracks;
+  // for each track, the (link, slot) of its stub in each layer, -1 where none
+  std::vector<std::array<int, 11>> track_stub_link;
+  std::vector<std::array<int, 11>> track_stub_slot;
+};
+
+enum class Occupancy { kNominal, kHigh, kFull };
+
+class Generator {
+ public:
+  Generator(uint64_t seed, Occupancy occupancy, int engines = 12);
+  GeneratedEvent next();
+ private:
+  struct State;
+  std::shared_ptr<State> state_;
+};
+
+TableBank default_tables(int engines = 12);
+
+// register-bus form of a bank: one "address data" pair per entry, in hex
+std::vector<std::pair<uint32_t, uint32_t>> table_writes(const TableBank& tables, int engines);
+
+}  // namespace l1tt
