@@ -289,6 +289,28 @@ divider by one 240 MHz period, and checks again. Then it starts the frame
 stream. The frame start is a toggle launched on a core edge and sampled by the
 transmit edge 4.17 ns later.
 
+Spy capture and HyperRAM
+------------------------
+
+This unit is not built yet. Until it is, the HyperRAM pins idle as
+:doc:`interface` says. The rules below are fixed now because the review found
+faults in the plan's version.
+
+The spy captures every sixteenth event, or one chosen event number. A capture
+is the six released input frames (3,456 bits), both output frames (1,536 bits)
+and a 64-bit record header, 5,056 bits in all, which at 156.25 kHz is
+0.79 Gb/s against the 1.12 Gb/s that the memory gives at 70% efficiency. Each
+capture is written as one burst of 316 clock cycles, under the 4 us CS# limit.
+
+Read data are captured with RWDS as the clock of the DQ IDDRX1F, because no
+fixed PLL phase can sample them at 100 MHz. The memory also drives RWDS during
+the command phase of every access, high when it adds latency, and the previous
+read's extra word is still in the IDDRX1F when the next read starts. So the
+controller clears the strobe FIFO before each read, enables its writes only
+after the latency count of that access has passed with RWDS low, and drops the
+first word of every read burst, which is the one fetched ahead by the previous
+read.
+
 Counters
 --------
 
