@@ -1,0 +1,78 @@
+// Saturating 48-bit event counters with a common snapshot and a pipelined read.
+// Every counter adds its increment each cycle and sticks at 2^48-1 with its
+// overflow flag set. The snapshot strobe copies all of them in one cycle, and
+// reads see only the copies, through a two-stage mux of groups of 16.
+module host_counters #(
+  parameter int          COUNTERS     = 256,
+  parameter logic [47:0] COUNT_PRESET = '0   // value after reset, for tests near the top only
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic [COUNTERS-1:0][7:0] increment,
+  input  logic                     snapshot,
+  input  logic [$clog2(COUNTERS)-1:0] read_index,
+  input  logic                     read_high,
+  output logic [31:0]              read_data
+);
+
+  localparam int GROUP     = 16;
+  localparam int GROUPS    = (COUNTERS + GROUP - 1) / GROUP;
+  localparam int PADDED    = GROUPS * GROUP;
+  localparam int GROUP_W   = GROUPS > 1 ? $clog2(GROUPS) : 1;
+
+  // held copies, {overflow, value}
+  logic [PADDED-1:0][48:0] held;
+
+  for (genvar k = 0; k < PADDED; k++) begin : g_counter
+    if (k < COUNTERS) begin : g_live
+      logic [47:0] value;
+      logic        overflow;
+      logic [48:0] sum;
+      logic [48:0] copy;
+
+      assign sum = {1'b0, value} + {41'h0, increment[k]};
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          value    <= COUNT_PRESET;
+          overflow <= 1'b0;
+          copy     <= '0;
+        end else begin
+          if (sum[48]) begin
+            value    <= '1;
+            overflow <= 1'b1;
+          end else begin
+            value <= sum[47:0];
+          end
+          if (snapshot) copy <= {overflow, value};
+        end
+      end
+
+      assign held[k] = copy;
+    end else begin : g_pad
+      assign held[k] = '0;
+    end
+  end
+
+  // read pipeline
+  logic [3:0]               low_index;
+  logic [GROUP_W-1:0]       group_index, group_index_1;
+  logic                     high_1, high_2;
+  logic [GROUPS-1:0][48:0]  group_value;
+  logic [48:0]              chosen;
+
+  assign chosen = group_value[group_index_1];
+
+  always_ff @(posedge clk) begin
+    low_index     <= read_index[3:0];
+    group_index   <= GROUP_W'(read_index >> 4);
+    high_1        <= read_high;
+
+    for (int g = 0; g < GROUPS; g++) group_value[g] <= held[g * GROUP + int'(low_index)];
+    group_index_1 <= group_index;
+    high_2        <= high_1;
+
+    read_data <= high_2 ? {chosen[48], 15'h0, chosen[47:32]} : chosen[31:0];
+  end
+
+endmodule
