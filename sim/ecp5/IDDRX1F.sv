@@ -1,0 +1,46 @@
+// Behavioural IDDRX1F for simulation
+`timescale 1ps/1ps
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off UNUSEDSIGNAL */
+module IDDRX1F #(
+  parameter GSR = "ENABLED"
+) (
+  input  wire D,
+  input  wire SCLK,
+  input  wire RST,
+  output reg  Q0,
+  output reg  Q1
+);
+
+  // Q0 is the bit sampled on a rising edge and Q1 the bit sampled on the
+  // falling edge after it. Both appear together after the next rising edge.
+  reg rise_sample;
+  reg fall_sample;
+
+  initial begin
+    rise_sample = 1'b0;
+    fall_sample = 1'b0;
+    Q0 = 1'b0;
+    Q1 = 1'b0;
+  end
+
+  always @(posedge SCLK or posedge RST) begin
+    if (RST) begin
+      rise_sample <= 1'b0;
+      Q0 <= 1'b0;
+      Q1 <= 1'b0;
+    end else begin
+      rise_sample <= D;
+      Q0 <= rise_sample;
+      Q1 <= fall_sample;
+    end
+  end
+
+  always @(negedge SCLK or posedge RST) begin
+    if (RST) fall_sample <= 1'b0;
+    else fall_sample <= D;
+  end
+
+endmodule
+/* verilator lint_on UNUSEDPARAM */
+/* verilator lint_on UNUSEDSIGNAL */
