@@ -3,7 +3,9 @@
 
 #include <array>
 #include <cstdint>
+#include <memory>
 #include <string>
+#include <utility>
 #include <vector>
 
 namespace l1tt {
@@ -20,6 +22,22 @@ constexpr int kFrameWords = 12;
 constexpr int kMergers = 2;
 
 enum FrameType : uint8_t { kData = 0, kCounter = 1, kIdentity = 2, kIdle = 3 };
+
+// layers 0 to 5 are L1 to L6, 6 to 10 are D1 to D5
+constexpr int kLayers = 11;
+constexpr int kBarrelLayers = 6;
+constexpr std::array<double, 6> kBarrelRadius = {25, 38, 52, 68, 88, 108};  // cm
+constexpr std::array<double, 5> kDiskZ = {130, 155, 185, 220, 255};         // cm
+
+struct LayerPair {
+  int inner, outer;
+};
+
+// seeding-layer pair of engines 0 to 11
+constexpr std::array<LayerPair, 12> kEngineLayers = {{
+    {0, 1}, {1, 2}, {2, 3}, {3, 4}, {4, 5}, {0, 2},
+    {6, 7}, {7, 8}, {8, 9}, {9, 10}, {0, 6}, {1, 6},
+}};
 
 // 36-bit input frame: slot 0 is the header, with its CRC filled in
 struct InputFrame {
@@ -59,6 +77,9 @@ struct EventCounts {
 struct EventResult {
   std::array<std::array<uint64_t, kFrameWords>, kMergers> frame{};
   EventCounts counts;
+  // intermediate results, for unit-level comparison
+  std::array<std::vector<uint64_t>, 2 * kMaxEngines> port_store;  // copies in store order
+  std::array<std::vector<uint64_t>, kMaxEngines> seed_buffer;     // seeds in buffer order
 };
 
 // CRCs and frames
@@ -68,6 +89,32 @@ InputFrame make_input_frame(FrameType type, uint16_t event,
                             const std::vector<uint64_t>& stubs, uint8_t source_id = 0);
 std::array<uint64_t, kFrameWords> make_output_frame(FrameType type, uint16_t event,
                                                      int link, uint8_t board_id = 0);
+
+// stub and copy fields
+inline int stub_layer(uint64_t stub) { return static_cast<int>((stub >> 32) & 0xF); }
+inline int stub_phi(uint64_t stub) { return static_cast<int>((stub >> 20) & 0xFFF); }
+inline int stub_r(uint64_t stub) { return static_cast<int>((stub >> 13) & 0x7F); }
+inline int stub_z(uint64_t stub) { return static_cast<int>(((stub >> 4) & 0x1FF) ^ 0x100) - 0x100; }
+inline int stub_bend(uint64_t stub) { return static_cast<int>((stub & 0xF) ^ 0x8) - 0x8; }
+inline int copy_region(uint64_t copy) { return static_cast<int>((copy >> 39) & 0x7); }
+inline int copy_link(uint64_t copy) { return static_cast<int>((copy >> 36) & 0x7); }
+inline int copy_slot(uint64_t copy) { return static_cast<int>((copy >> 32) & 0xF); }
+uint64_t make_stub(int layer, int phi, int r, int z, int bend);
+uint64_t make_copy(uint64_t stub, int link, int slot, int region);
+
+// tagger index {layer, rzbin}: z[8:5] for a barrel stub, r[6:3] otherwise
+int rz_bin(uint64_t stub);
+
+// one calculator on one pair, with the engine's inverse dr and cut tables
+struct SeedParameters {
+  int rinv = 0, phi0 = 0, z0 = 0, tanl = 0;
+  bool pass = false;
+};
+SeedParameters calculate_seed(uint64_t inner_copy, uint64_t outer_copy,
+                              const std::array<uint32_t, 128>& invdr,
+                              const std::array<uint32_t, 4>& cuts);
+uint64_t make_seed(int engine, uint64_t inner_copy, uint64_t outer_copy,
+                   const SeedParameters& seed);
 
 // One event through the pipeline. A link whose bit is clear in released_mask,
 // or whose frame is not a data frame, contributes an empty event.
@@ -92,10 +139,22 @@ struct GeneratedEvent {
 
 enum class Occupancy { kNominal, kHigh, kFull };
 
+// totals since the generator was made
+struct GeneratorStats {
+  uint64_t events = 0;
+  uint64_t tracks = 0;
+  uint64_t track_stubs = 0;          // stubs of tracks inside the sector
+  uint64_t noise_stubs = 0;
+  uint64_t track_stubs_dropped = 0;  // over 15 on a link
+  uint64_t noise_stubs_dropped = 0;
+  uint64_t stubs_sent = 0;
+};
+
 class Generator {
  public:
   Generator(uint64_t seed, Occupancy occupancy, int engines = 12);
   GeneratedEvent next();
+  GeneratorStats stats() const;
  private:
   struct State;
   std::shared_ptr<State> state_;

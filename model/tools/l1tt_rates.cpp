@@ -1,0 +1,227 @@
+// Truncation and seed-finding rates of the generated events through the model
+#include <algorithm>
+#include <cinttypes>
+#include <cmath>
+
+#include "l1tt/model.h"
+#include "l1tt/toy_sector.h"
+#include "options.h"
+
+using namespace l1tt;
+
+namespace {
+
+struct Fraction {
+  uint64_t part = 0, whole = 0;
+  double value() const { return whole ? double(part) / double(whole) : 0.0; }
+};
+
+struct Totals {
+  Fraction copies, pairs, outer, seeds, merger;
+  std::array<Fraction, 4> flagged;  // events with the copy, pair, seed, merge flag
+  std::array<Fraction, kMaxEngines> cut, engine, output;
+  Fraction cut_all, engine_all, output_all;
+  Fraction track_engine, track_output;  // tracks with a seed in any of their pairs
+  uint64_t stubs = 0, events = 0;
+  GeneratorStats generator;
+};
+
+bool has_seed(const uint64_t* words, int count, uint64_t key, uint64_t key_mask) {
+  for (int i = 0; i < count; i++)
+    if ((words[i] & key_mask) == key) return true;
+  return false;
+}
+
+Totals run(Occupancy occupancy, uint64_t events, uint64_t seed, const Config& config,
+           const TableBank& tables) {
+  Totals totals;
+  Generator generator(seed, occupancy, config.engines);
+
+  for (uint64_t n = 0; n < events; n++) {
+    const uint16_t event = static_cast<uint16_t>(n & 0xFFF);
+    GeneratedEvent generated = generator.next();
+    std::array<InputFrame, kLinks> frames;
+    for (int link = 0; link < kLinks; link++) {
+      frames[link] = make_input_frame(kData, event, generated.stubs[link]);
+      totals.stubs += generated.stubs[link].size();
+    }
+    EventResult result = process_event(config, tables, 0, event, frames, 0x3F, 0);
+    const EventCounts& c = result.counts;
+
+    // truncation at every stage
+    for (int e = 0; e < config.engines; e++) {
+      for (int p : {2 * e, 2 * e + 1}) {
+        totals.copies.part += c.port_truncated[p];
+        totals.copies.whole += c.port_accepted[p] + c.port_truncated[p];
+      }
+      totals.pairs.part += c.pairs_truncated[e];
+      totals.pairs.whole += c.pairs[e] + c.pairs_truncated[e];
+      totals.outer.part += c.outer_untested[e];
+      totals.outer.whole += c.port_accepted[2 * e + 1];
+      totals.seeds.part += c.seeds_truncated[e];
+      totals.seeds.whole += c.seeds[e] + c.seeds_truncated[e];
+    }
+    for (int m = 0; m < kMergers; m++) {
+      totals.merger.part += c.merger_truncated[m];
+      totals.merger.whole += c.merger_sent[m] + c.merger_truncated[m];
+    }
+    for (int flag = 0; flag < 4; flag++) {
+      bool any = false;
+      for (int m = 0; m < kMergers; m++) any |= (result.frame[m][0] >> (25 - flag)) & 1;
+      totals.flagged[flag].part += any;
+      totals.flagged[flag].whole++;
+    }
+
+    // seed-finding efficiency: tracks above the pT cut with stubs in both layers
+    for (size_t t = 0; t < generated.tracks.size(); t++) {
+      if (generated.tracks[t].pt <= toy::kPtCut) continue;
+      const auto& link = generated.track_stub_link[t];
+      const auto& slot = generated.track_stub_slot[t];
+      bool seedable = false, seeded_engine = false, seeded_output = false;
+      for (int e = 0; e < config.engines && e < static_cast<int>(kEngineLayers.size()); e++) {
+        const LayerPair pair = kEngineLayers[e];
+        if (link[pair.inner] < 0 || link[pair.outer] < 0) continue;
+        seedable = true;
+
+        auto copy_of = [&](int layer) {
+          uint64_t stub = generated.stubs[link[layer]][slot[layer] - 1];
+          int region = tables.region[(layer << 6) | (stub_phi(stub) >> 6)];
+          return make_copy(stub, link[layer], slot[layer], region);
+        };
+        bool passes = calculate_seed(copy_of(pair.inner), copy_of(pair.outer), tables.invdr[e],
+                                     tables.cuts[e]).pass;
+
+        const uint64_t key_mask = uint64_t{0x3FFFF} << 46;
+        const uint64_t key = (uint64_t(e) << 60) | (uint64_t(link[pair.inner]) << 57) |
+                             (uint64_t(slot[pair.inner]) << 53) |
+                             (uint64_t(link[pair.outer]) << 50) | (uint64_t(slot[pair.outer]) << 46);
+        const auto& buffer = result.seed_buffer[e];
+        bool in_engine = has_seed(buffer.data(), static_cast<int>(buffer.size()), key, key_mask);
+        const auto& frame = result.frame[e < config.merger_first_engine(1) ? 0 : 1];
+        bool in_output = has_seed(&frame[1], static_cast<int>((frame[0] >> 38) & 0xF), key, key_mask);
+        seeded_engine |= in_engine;
+        seeded_output |= in_output;
+
+        for (auto [fraction, all, found] :
+             {std::make_tuple(&totals.cut[e], &totals.cut_all, passes),
+              std::make_tuple(&totals.engine[e], &totals.engine_all, in_engine),
+              std::make_tuple(&totals.output[e], &totals.output_all, in_output)}) {
+          fraction->part += found;
+          fraction->whole++;
+          all->part += found;
+          all->whole++;
+        }
+      }
+      if (seedable) {
+        totals.track_engine.part += seeded_engine;
+        totals.track_engine.whole++;
+        totals.track_output.part += seeded_output;
+        totals.track_output.whole++;
+      }
+    }
+    totals.events++;
+  }
+  totals.generator = generator.stats();
+  return totals;
+}
+
+// Distributions of the seed parameters of true pairs, with the cuts open
+void cut_study(uint64_t events, uint64_t seed, const Config& config) {
+  TableBank tables = default_tables(config.engines);
+  for (auto& c : tables.cuts) c = {0xFFF, 0x3FF, 0x800, 0x7FF};
+  std::array<std::vector<int>, 12> rinv, z0, tanl;
+
+  Generator generator(seed, Occupancy::kNominal, config.engines);
+  for (uint64_t n = 0; n < events; n++) {
+    GeneratedEvent generated = generator.next();
+    for (size_t t = 0; t < generated.tracks.size(); t++) {
+      const Track& track = generated.tracks[t];
+      if (track.pt <= toy::kPtCut || std::fabs(track.z0) > toy::kZ0Cut) continue;
+      const auto& link = generated.track_stub_link[t];
+      const auto& slot = generated.track_stub_slot[t];
+      for (int e = 0; e < 12; e++) {
+        const LayerPair pair = kEngineLayers[e];
+        if (link[pair.inner] < 0 || link[pair.outer] < 0) continue;
+        uint64_t inner = generated.stubs[link[pair.inner]][slot[pair.inner] - 1];
+        uint64_t outer = generated.stubs[link[pair.outer]][slot[pair.outer] - 1];
+        SeedParameters s = calculate_seed(make_copy(inner, 0, 1, 0), make_copy(outer, 0, 1, 0),
+                                          tables.invdr[e], tables.cuts[e]);
+        rinv[e].push_back(std::abs(s.rinv));
+        z0[e].push_back(std::abs(s.z0));
+        tanl[e].push_back(s.tanl);
+      }
+    }
+  }
+
+  auto quantile = [](std::vector<int> v, double q) {
+    if (v.empty()) return 0;
+    std::sort(v.begin(), v.end());
+    return v[std::min(v.size() - 1, static_cast<size_t>(q * (v.size() - 1) + 0.5))];
+  };
+  std::printf("true pairs, pT > 2 GeV, |z0| <= 15 cm, cuts open\n");
+  std::printf("engine  pairs  |rinv| 99%% 99.5%% max   |z0| 99%% 99.5%% max   tanl 0.25%% 0.5%% 99.5%% 99.75%%\n");
+  for (int e = 0; e < 12; e++) {
+    std::printf("%6d %6zu  %10d %5d %5d  %9d %5d %5d  %9d %4d %6d %6d\n", e, rinv[e].size(),
+                quantile(rinv[e], 0.99), quantile(rinv[e], 0.995), quantile(rinv[e], 1.0),
+                quantile(z0[e], 0.99), quantile(z0[e], 0.995), quantile(z0[e], 1.0),
+                quantile(tanl[e], 0.0025), quantile(tanl[e], 0.005), quantile(tanl[e], 0.995),
+                quantile(tanl[e], 0.9975));
+  }
+}
+
+void print(const char* name, const Totals& t) {
+  auto pct = [](const Fraction& f) { return 100.0 * f.value(); };
+  std::printf("\noccupancy %s: %" PRIu64 " events, %.2f stubs per link per event, %" PRIu64
+              " tracks, %" PRIu64 " of %" PRIu64 " track stubs and %" PRIu64 " of %" PRIu64
+              " noise stubs dropped over 15 per link\n",
+              name, t.events, double(t.stubs) / double(6 * std::max<uint64_t>(t.events, 1)),
+              t.generator.tracks, t.generator.track_stubs_dropped, t.generator.track_stubs,
+              t.generator.noise_stubs_dropped, t.generator.noise_stubs);
+  std::printf("  stage            truncated / total           fraction   events flagged\n");
+  std::printf("  copies           %10" PRIu64 " / %-12" PRIu64 " %9.4f%%   %8.4f%%\n", t.copies.part,
+              t.copies.whole, pct(t.copies), pct(t.flagged[0]));
+  std::printf("  pairs            %10" PRIu64 " / %-12" PRIu64 " %9.4f%%   %8.4f%%\n", t.pairs.part,
+              t.pairs.whole, pct(t.pairs), pct(t.flagged[1]));
+  std::printf("  untested outers  %10" PRIu64 " / %-12" PRIu64 " %9.4f%%   (with pairs)\n",
+              t.outer.part, t.outer.whole, pct(t.outer));
+  std::printf("  seeds            %10" PRIu64 " / %-12" PRIu64 " %9.4f%%   %8.4f%%\n", t.seeds.part,
+              t.seeds.whole, pct(t.seeds), pct(t.flagged[2]));
+  std::printf("  merger           %10" PRIu64 " / %-12" PRIu64 " %9.4f%%   %8.4f%%\n", t.merger.part,
+              t.merger.whole, pct(t.merger), pct(t.flagged[3]));
+  std::printf("  seed-finding efficiency, tracks above 2 GeV with stubs in both layers\n");
+  std::printf("  engine     pairs    cuts   engine  output\n");
+  for (int e = 0; e < static_cast<int>(kEngineLayers.size()); e++)
+    std::printf("  %6d %9" PRIu64 "  %6.2f%%  %6.2f%%  %6.2f%%\n", e, t.output[e].whole, pct(t.cut[e]),
+                pct(t.engine[e]), pct(t.output[e]));
+  std::printf("  all    %9" PRIu64 "  %6.2f%%  %6.2f%%  %6.2f%%\n", t.output_all.whole,
+              pct(t.cut_all), pct(t.engine_all), pct(t.output_all));
+  std::printf("  tracks %9" PRIu64 "           %6.2f%%  %6.2f%%   (a seed from any of its pairs)\n",
+              t.track_output.whole, pct(t.track_engine), pct(t.track_output));
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  auto options = tools::parse_options(
+      argc, argv, "--events N --seed S [--queue-depth D] [--occupancy nominal|high|full] [--cut-study 1]");
+  const uint64_t events = tools::number(tools::required(options, "events"));
+  const uint64_t seed = tools::number(tools::required(options, "seed"));
+  Config config;
+  if (options.count("queue-depth")) config.queue_depth = static_cast<int>(tools::number(options["queue-depth"]));
+
+  if (options.count("cut-study")) {
+    cut_study(events, seed, config);
+    return 0;
+  }
+
+  const TableBank tables = default_tables(config.engines);
+  std::printf("l1tt_rates --events %" PRIu64 " --seed %" PRIu64 ", queue depth %d, %d engines\n",
+              events, seed, config.queue_depth, config.engines);
+  const std::pair<const char*, Occupancy> occupancies[] = {
+      {"nominal", Occupancy::kNominal}, {"high", Occupancy::kHigh}, {"full", Occupancy::kFull}};
+  for (const auto& [name, occupancy] : occupancies) {
+    if (options.count("occupancy") && options["occupancy"] != name) continue;
+    print(name, run(occupancy, events, seed, config, tables));
+  }
+  return 0;
+}
