@@ -1,0 +1,28 @@
+// Register stage of one engine row, a module of its own so that synthesis
+// cannot merge the rows back into one register
+(* keep_hierarchy *)
+module l1tt_bcast_row
+  import l1tt_pkg::*;
+#(
+  parameter int ENGINES = 4
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic [LINKS-1:0]               in_valid,
+  input  logic [LINKS-1:0][COPY_W-1:0]   in_copy,
+  input  logic [LINKS-1:0][7:0]          in_port,
+  output logic [LINKS-1:0]               out_valid,
+  output logic [LINKS-1:0][COPY_W-1:0]   out_copy,
+  output logic [LINKS-1:0][7:0]          out_port
+);
+
+  localparam logic [7:0] USED = 8'((1 << (2 * ENGINES)) - 1);
+
+  always_ff @(posedge clk) begin
+    if (rst) out_valid <= '0;
+    else     out_valid <= in_valid;
+    out_copy <= in_copy;
+    out_port <= in_port & {LINKS{USED}};
+  end
+
+endmodule

@@ -1,0 +1,381 @@
+// Core of the pre-router: host, receive links, timeline, taggers, broadcast,
+// engine slices, mergers and transmit links
+//
+// Every unit runs from the timeline. An event is recorded at its phase 0 (its
+// number and whether it is live), and at phase RX_REL_LAT its table bank and
+// the six link codes are taken. The record travels with the event by phase,
+// into the taggers, the engine windows and the mergers, so a pipeline reset
+// only has to clear the live flags to turn every event in flight into an idle
+// frame.
+module l1tt_core
+  import l1tt_pkg::*;
+#(
+  parameter int    ENGINES   = 12,
+  parameter        TABLE_DIR = "rtl/tables"
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        core_locked,
+
+  input  logic        spi_sck,
+  input  logic        spi_cs_n,
+  input  logic        spi_mosi,
+  output logic        spi_miso,
+  output logic        spi_miso_oe,
+
+  input  logic [5:0]  rx_clk,
+  input  logic [5:0]  rx_rst,
+  input  logic [17:0] rx_data,
+  output logic [5:0]  rx_reset_req,
+
+  input  logic        tx_sclk,
+  input  logic        tx_eclk,
+  input  logic        tx_rst,
+  output logic        tx_reset_req,
+  output logic        tx_align,
+  output logic [1:0]  tx_clk,
+  output logic [7:0]  tx_data,
+
+  output logic        irq,
+  output logic [7:0]  status_led
+);
+
+  localparam int GROUP_1     = ENGINES - 6;
+  localparam int READY_CYCLE = WIN_START_PHASE + ENGINE_LAT;
+  localparam int READY_AGE   = READY_CYCLE / EVENT_CYCLES;
+
+  // host outputs
+  logic             timeline_arm;
+  logic             pipe_reset_req;
+  logic [6:0]       read_offset;
+  logic [5:0][4:0]  arrival_offset;
+  logic [5:0][7:0]  source_id;
+  logic [3:0]       tx_type;
+  logic [7:0]       board_id;
+  logic             active_bank;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic             commit_busy;      // register bus only
+  logic [15:0]      tw_engine_sel;    // 16 selects for up to 13 engines
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic             tw_valid;
+  logic [5:0]       tw_tagger_sel;
+  logic [1:0]       tw_table;
+  logic [9:0]       tw_index;
+  logic [31:0]      tw_data;
+  logic             tw_bank;
+
+  logic [255:0][7:0] cnt_inc;
+
+  // core-domain resets
+  logic       pipe_rst;
+  logic [5:0] link_rst;
+  logic       tx_rst_core;
+
+  always_ff @(posedge clk) begin
+    pipe_rst    <= rst || pipe_reset_req;
+    link_rst    <= {6{rst}} | rx_reset_req;
+    tx_rst_core <= rst || tx_reset_req;
+  end
+
+  // status from other domains
+  (* async_reg = "true" *) logic [1:0] locked_sync;
+  (* async_reg = "true" *) logic [1:0] found_sync;
+  logic pll_locked, tx_phase_found, tx_phase_found_tx;
+
+  always_ff @(posedge clk) begin
+    locked_sync <= {locked_sync[0], core_locked};
+    found_sync  <= {found_sync[0], tx_phase_found_tx};
+  end
+
+  assign pll_locked     = locked_sync[1];
+  assign tx_phase_found = found_sync[1];
+
+  // timeline
+  logic [11:0]       tl_event;
+  logic [4:0]        tl_phase;
+  logic              armed, is_set;
+  logic [5:0]        locked;
+  logic [5:0]        frame_good;
+  logic [5:0][11:0]  frame_event;
+
+  timeline u_timeline (
+    .clk, .rst,
+    .arm(timeline_arm),
+    .read_offset, .arrival_offset,
+    .locked, .frame_good, .frame_event,
+    .tl_event, .tl_phase, .armed, .is_set
+  );
+
+  // receive links
+  logic [5:0]             rel_start;
+  logic [5:0][1:0]        rel_status;
+  logic [5:0]             rel_valid;
+  logic [5:0][35:0]       rel_stub;
+  logic [5:0][3:0]        rel_slot;
+  logic [5:0][31:0]       link_status_reg;
+  logic [5:0][6:0]        link_inc;
+
+  for (genvar n = 0; n < LINKS; n++) begin : g_link
+    rx_link u_link (
+      .rx_clk(rx_clk[n]), .rx_rst(rx_rst[n]), .rx_pair(rx_data[3*n +: 3]),
+      .clk, .rst(link_rst[n]),
+      .tl_event, .tl_phase,
+      .source_id(source_id[n]),
+      .frame_good(frame_good[n]), .frame_event(frame_event[n]),
+      .rel_start(rel_start[n]), .rel_status(rel_status[n]),
+      .rel_valid(rel_valid[n]), .rel_stub(rel_stub[n]), .rel_slot(rel_slot[n]),
+      .locked(locked[n]), .status_reg(link_status_reg[n]),
+      .inc_frames(link_inc[n][0]), .inc_crc_err(link_inc[n][1]),
+      .inc_lock_loss(link_inc[n][2]), .inc_align_err(link_inc[n][3]),
+      .inc_test_err(link_inc[n][4]), .inc_stub(link_inc[n][5]),
+      .inc_event_data(link_inc[n][6])
+    );
+  end
+
+  // event records, four events in flight
+  logic [3:0]        rec_live;
+  logic [3:0][11:0]  rec_event;
+  logic [3:0]        rec_bank;
+  logic [3:0][11:0]  rec_status;
+  logic [11:0]       link_codes;
+  logic [11:0]       release_codes;
+  logic [1:0]        current;
+
+  assign current = tl_event[1:0];
+
+  for (genvar n = 0; n < LINKS; n++) begin : g_code
+    assign release_codes[2*n +: 2] = rel_start[n] ? rel_status[n] : LINK_ACQUIRING;
+  end
+
+  // A link whose core side is in reset gives no rel_start, so its code reads
+  // acquiring, as the status code table has it for a link that is not locked.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rec_live   <= '0;
+      rec_event  <= '0;
+      rec_bank   <= '0;
+      rec_status <= '0;
+      link_codes <= {6{LINK_ACQUIRING}};
+    end else begin
+      if (tl_phase == 5'd0) begin
+        rec_event[current] <= tl_event;
+        rec_live[current]  <= is_set && !pipe_rst;
+      end
+      if (tl_phase == 5'(RX_REL_LAT)) begin
+        rec_bank[current]   <= active_bank;
+        rec_status[current] <= release_codes;
+        link_codes          <= release_codes;
+      end
+      if (pipe_rst) rec_live <= '0;
+    end
+  end
+
+  // taggers
+  logic [5:0]                   tag_valid;
+  logic [5:0][COPY_W-1:0]       tag_copy;
+  logic [5:0][PORT_MASK_W-1:0]  tag_mask;
+
+  for (genvar t = 0; t < LINKS; t++) begin : g_tagger
+    tagger #(
+      .LINK(t), .TABLE_DIR(TABLE_DIR)
+    ) u_tagger (
+      .clk, .rst(pipe_rst),
+      .in_valid(rel_valid[t] && rec_live[current]),
+      .in_stub(rel_stub[t]), .in_slot(rel_slot[t]),
+      .in_bank(rec_bank[current]),
+      .tw_valid, .tw_sel(tw_tagger_sel[t]), .tw_table, .tw_index, .tw_data, .tw_bank,
+      .out_valid(tag_valid[t]), .out_copy(tag_copy[t]), .out_mask(tag_mask[t])
+    );
+  end
+
+  // broadcast
+  logic [ENGINES-1:0][5:0]              bc_valid;
+  logic [ENGINES-1:0][5:0][COPY_W-1:0]  bc_copy;
+  logic [ENGINES-1:0][5:0][1:0]         bc_port;
+
+  l1tt_bcast #(.ENGINES(ENGINES)) u_bcast (
+    .clk, .rst(pipe_rst),
+    .in_valid(tag_valid), .in_copy(tag_copy), .in_mask(tag_mask),
+    .bc_valid, .bc_copy, .bc_port
+  );
+
+  // engine windows
+  logic win_start, win_bank, win_live;
+
+  always_ff @(posedge clk) begin
+    if (pipe_rst) begin
+      win_start <= 1'b0;
+      win_bank  <= 1'b0;
+      win_live  <= 1'b0;
+    end else begin
+      win_start <= tl_phase == 5'(WIN_START_PHASE - 1);
+      win_bank  <= rec_bank[current];
+      win_live  <= rec_live[current];
+    end
+  end
+
+  // engine slices
+  logic [ENGINES-1:0]              seeds_ready;
+  logic [ENGINES-1:0][3:0]         seed_count;
+  logic [ENGINES-1:0][3:0]         trunc;
+  logic [ENGINES-1:0][3:0]         seed_index;
+  logic [ENGINES-1:0][SEED_W-1:0]  seed_data;
+  logic [ENGINES-1:0][8:0][7:0]    engine_inc;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_engine
+    engine_slice #(
+      .ENGINE(e), .TABLE_DIR(TABLE_DIR)
+    ) u_engine (
+      .clk, .rst(pipe_rst),
+      .bc_valid(bc_valid[e]), .bc_copy(bc_copy[e]), .bc_port(bc_port[e]),
+      .win_start, .win_bank, .win_live,
+      .tw_valid, .tw_sel(tw_engine_sel[e]), .tw_table, .tw_index, .tw_data, .tw_bank,
+      .seeds_ready(seeds_ready[e]), .seed_count(seed_count[e]), .trunc(trunc[e]),
+      .seed_index(seed_index[e]), .seed_data(seed_data[e]),
+      .inc_inner_accepted(engine_inc[e][0]), .inc_inner_truncated(engine_inc[e][1]),
+      .inc_outer_accepted(engine_inc[e][2]), .inc_outer_truncated(engine_inc[e][3]),
+      .inc_pairs(engine_inc[e][4]), .inc_pairs_truncated(engine_inc[e][5]),
+      .inc_outer_untested(engine_inc[e][6]),
+      .inc_seeds(engine_inc[e][7]), .inc_seeds_truncated(engine_inc[e][8])
+    );
+  end
+
+  // record of the event whose seeds are ready
+  logic [11:0] ready_event;
+  logic [1:0]  ready_slot;
+  logic        ready_live;
+
+  assign ready_event = tl_event - 12'(READY_AGE);
+  assign ready_slot  = ready_event[1:0];
+  assign ready_live  = rec_live[ready_slot] && rec_event[ready_slot] == ready_event;
+
+  // Phase square for the divider check: high from the falling edge of every
+  // even-phase cycle to the falling edge of the next cycle.
+  logic phase_square;
+
+  always_ff @(negedge clk) phase_square <= !tl_phase[0];
+
+  // mergers and transmit links
+  logic [1:0]        start_toggle;
+  logic [1:0][1:0]   start_bank;
+  logic [1:0]        start_idle;
+  logic [1:0][63:0]  start_header;
+  logic [1:0][5:0]   rd_addr;
+  logic [1:0][63:0]  rd_data;
+  logic [1:0][7:0]   merger_sent, merger_truncated;
+
+  l1tt_merger #(.LINK(0), .GROUP(6)) u_merger_0 (
+    .clk, .rst, .pipe_rst, .tl_event, .tl_phase,
+    .event_live(ready_live), .event_bank(rec_bank[ready_slot]), .event_status(rec_status[ready_slot]),
+    .tx_type(tx_type[1:0]), .board_id,
+    .seeds_ready(seeds_ready[5:0]), .seed_count(seed_count[5:0]), .trunc(trunc[5:0]),
+    .seed_index(seed_index[5:0]), .seed_data(seed_data[5:0]),
+    .inc_sent(merger_sent[0]), .inc_truncated(merger_truncated[0]),
+    .start_toggle(start_toggle[0]), .start_bank(start_bank[0]),
+    .start_idle(start_idle[0]), .start_header(start_header[0]),
+    .rd_clk(tx_sclk), .rd_addr(rd_addr[0]), .rd_data(rd_data[0])
+  );
+
+  l1tt_merger #(.LINK(1), .GROUP(GROUP_1)) u_merger_1 (
+    .clk, .rst, .pipe_rst, .tl_event, .tl_phase,
+    .event_live(ready_live), .event_bank(rec_bank[ready_slot]), .event_status(rec_status[ready_slot]),
+    .tx_type(tx_type[3:2]), .board_id,
+    .seeds_ready(seeds_ready[ENGINES-1:6]), .seed_count(seed_count[ENGINES-1:6]), .trunc(trunc[ENGINES-1:6]),
+    .seed_index(seed_index[ENGINES-1:6]), .seed_data(seed_data[ENGINES-1:6]),
+    .inc_sent(merger_sent[1]), .inc_truncated(merger_truncated[1]),
+    .start_toggle(start_toggle[1]), .start_bank(start_bank[1]),
+    .start_idle(start_idle[1]), .start_header(start_header[1]),
+    .rd_clk(tx_sclk), .rd_addr(rd_addr[1]), .rd_data(rd_data[1])
+  );
+
+  logic slip_toggle;
+
+  l1tt_tx_phase u_tx_phase (
+    .sclk(tx_sclk), .rst(tx_rst), .phase_square,
+    .slip_toggle, .phase_found(tx_phase_found_tx)
+  );
+
+  for (genvar m = 0; m < 2; m++) begin : g_tx
+    l1tt_tx_link u_tx (
+      .sclk(tx_sclk), .eclk(tx_eclk), .rst(tx_rst), .phase_found(tx_phase_found_tx),
+      .start_toggle(start_toggle[m]), .start_bank(start_bank[m]),
+      .start_idle(start_idle[m]), .start_header(start_header[m]),
+      .rd_addr(rd_addr[m]), .rd_data(rd_data[m]),
+      .tx_clk(tx_clk[m]), .tx_data(tx_data[4*m +: 4])
+    );
+  end
+
+  // ALIGNWD: one core cycle per slip request, which is three 240 MHz periods
+  (* async_reg = "true" *) logic [1:0] slip_sync;
+  logic slip_seen;
+
+  always_ff @(posedge clk) begin
+    slip_sync <= {slip_sync[0], slip_toggle};
+    slip_seen <= slip_sync[1];
+    tx_align  <= !rst && (slip_sync[1] != slip_seen);
+  end
+
+  // counter increments
+  assign cnt_inc[0] = 8'(tl_phase == 5'd0 && is_set);
+
+  for (genvar n = 0; n < LINKS; n++) begin : g_link_count
+    for (genvar c = 0; c < 7; c++) begin : g_count
+      assign cnt_inc[1 + 8*n + c] = 8'(link_inc[n][c]);
+    end
+    assign cnt_inc[8 + 8*n] = '0;
+  end
+
+  for (genvar k = 1 + 8*LINKS; k < 64; k++) begin : g_spare_link
+    assign cnt_inc[k] = '0;
+  end
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_engine_count
+    for (genvar c = 0; c < 4; c++) begin : g_port_count
+      assign cnt_inc[64 + 4*e + c] = engine_inc[e][c];
+    end
+    for (genvar c = 0; c < 5; c++) begin : g_count
+      assign cnt_inc[128 + 8*e + c] = engine_inc[e][4 + c];
+    end
+    for (genvar c = 5; c < 8; c++) begin : g_spare
+      assign cnt_inc[128 + 8*e + c] = '0;
+    end
+  end
+
+  for (genvar k = 64 + 4*ENGINES; k < 128; k++) begin : g_spare_port
+    assign cnt_inc[k] = '0;
+  end
+
+  for (genvar k = 128 + 8*ENGINES; k < 240; k++) begin : g_spare_engine
+    assign cnt_inc[k] = '0;
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_merger_count
+    assign cnt_inc[240 + 2*m]     = merger_sent[m];
+    assign cnt_inc[240 + 2*m + 1] = merger_truncated[m];
+  end
+
+  for (genvar k = 244; k < 256; k++) begin : g_spare_merger
+    assign cnt_inc[k] = '0;
+  end
+
+  // host
+  l1tt_host #(.ENGINES(ENGINES)) u_host (
+    .clk, .rst,
+    .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe,
+    .timeline_arm, .pipe_reset_req, .rx_reset_req, .tx_reset_req,
+    .read_offset, .arrival_offset, .source_id, .tx_type, .board_id,
+    .tl_phase, .active_bank, .commit_busy,
+    .tw_valid, .tw_tagger_sel, .tw_engine_sel, .tw_table, .tw_index, .tw_data, .tw_bank,
+    .link_status_reg, .link_codes,
+    .tl_event, .armed, .is_set, .pll_locked, .tx_phase_found,
+    .pipe_in_reset(pipe_rst), .rx_in_reset(link_rst), .tx_in_reset(tx_rst_core),
+    .cnt_inc
+  );
+
+  // status outputs
+  always_ff @(posedge clk) begin
+    irq        <= !rst && link_codes != '0;
+    status_led <= {pll_locked, is_set, locked};
+  end
+
+endmodule

@@ -1,0 +1,26 @@
+// Reset synchronizer with asynchronous assertion and synchronous release
+module l1tt_reset_sync #(
+  parameter int STAGES = 3
+) (
+  input  logic clk,
+  input  logic async_rst,   // active high, any source
+  input  logic request,     // level from another clock domain
+  output logic rst
+);
+
+  (* async_reg = "true" *) logic [STAGES-1:0] chain;
+  (* async_reg = "true" *) logic [1:0]        request_sync;
+
+  always_ff @(posedge clk or posedge async_rst) begin
+    if (async_rst) begin
+      chain        <= '1;
+      request_sync <= '1;
+      rst          <= 1'b1;
+    end else begin
+      chain        <= {chain[STAGES-2:0], 1'b0};
+      request_sync <= {request_sync[0], request};
+      rst          <= chain[STAGES-1] | request_sync[1];
+    end
+  end
+
+endmodule

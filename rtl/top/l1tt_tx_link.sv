@@ -1,0 +1,138 @@
+// Transmit link: frame readout and serializer
+//
+// Every frame-start toggle from the core starts a frame of 48 columns read
+// from the frame buffer, one 64-bit word per four columns, four bits a pair
+// per column through the ODDRX2F. The pins stay low in reset and while the
+// divider phase is not found.
+module l1tt_tx_link (
+  input  logic        sclk,          // 120 MHz
+  input  logic        eclk,          // 240 MHz
+  input  logic        rst,           // transmit domain
+  input  logic        phase_found,
+
+  // from the core
+  input  logic        start_toggle,
+  input  logic [1:0]  start_bank,
+  input  logic        start_idle,
+  input  logic [63:0] start_header,
+
+  output logic [5:0]  rd_addr,
+  input  logic [63:0] rd_data,
+
+  output logic        tx_clk,
+  output logic [3:0]  tx_data
+);
+
+  // Timed crossing from the core clock: sampled 4.17 ns after launch once
+  // the divider phase is found, and held for a whole event period.
+  logic        start_sample, start_prev;
+  logic [1:0]  bank_sample;
+  logic        idle_sample;
+  logic [63:0] header_sample;
+
+  always_ff @(posedge sclk) begin
+    start_sample  <= start_toggle;
+    start_prev    <= start_sample;
+    bank_sample   <= start_bank;
+    idle_sample   <= start_idle;
+    header_sample <= start_header;
+  end
+
+  // readout: address stage, then data stage one cycle later
+  logic        active_a, active_b;
+  logic [5:0]  tick_a, tick_b;
+  logic [1:0]  bank_a;
+  logic        idle_a, idle_b;
+  logic [63:0] header_a, header_b;
+
+  always_ff @(posedge sclk) begin
+    if (rst || !phase_found) begin
+      active_a <= 1'b0;
+      tick_a   <= '0;
+    end else if (start_sample != start_prev) begin
+      active_a <= 1'b1;
+      tick_a   <= '0;
+    end else if (active_a) begin
+      if (tick_a == 6'd47) active_a <= 1'b0;
+      tick_a <= tick_a + 6'd1;
+    end
+    if (rst) begin
+      bank_a   <= '0;
+      idle_a   <= 1'b1;
+      header_a <= '0;
+    end else if (start_sample != start_prev) begin
+      bank_a   <= bank_sample;
+      idle_a   <= idle_sample;
+      header_a <= header_sample;
+    end
+  end
+
+  assign rd_addr = {bank_a, tick_a[5:2]};
+
+  always_ff @(posedge sclk) begin
+    if (rst) active_b <= 1'b0;
+    else     active_b <= active_a && phase_found;
+    tick_b   <= tick_a;
+    idle_b   <= idle_a;
+    header_b <= header_a;
+  end
+
+  logic [3:0]  word_b;
+  logic [1:0]  quarter_b;
+  logic [63:0] frame_word;
+  logic [15:0] column;
+
+  assign word_b    = tick_b[5:2];
+  assign quarter_b = tick_b[1:0];
+
+  assign frame_word = !idle_b ? rd_data : word_b == 4'd0 ? header_b : 64'd0;
+
+  assign column = quarter_b == 2'd0 ? frame_word[63:48]
+                : quarter_b == 2'd1 ? frame_word[47:32]
+                : quarter_b == 2'd2 ? frame_word[31:16]
+                :                     frame_word[15:0];
+
+  // serializer inputs, low while in reset or not running
+  logic [15:0] column_q;
+  logic        clock_on;
+
+  always_ff @(posedge sclk) begin
+    if (rst) begin
+      column_q <= '0;
+      clock_on <= 1'b0;
+    end else begin
+      column_q <= active_b ? column : 16'd0;
+      clock_on <= phase_found;
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_pair
+    ODDRX2F u_oddr (
+      .SCLK(sclk), .ECLK(eclk), .RST(1'b0),
+      .D0(column_q[15 - 4 * p]),
+      .D1(column_q[14 - 4 * p]),
+      .D2(column_q[13 - 4 * p]),
+      .D3(column_q[12 - 4 * p]),
+      .Q(tx_data[p])
+    );
+  end
+
+  // Forwarded clock: 1010 puts its edges on the bit boundaries and the DELAYG
+  // moves them to the bit centres. Half a bit is 1.04 ns, and at an assumed
+  // 25 ps a tap that is 1042 / 25 = 41.7, so 42 taps.
+  logic clock_q;
+
+  ODDRX2F u_clock_oddr (
+    .SCLK(sclk), .ECLK(eclk), .RST(1'b0),
+    .D0(clock_on), .D1(1'b0), .D2(clock_on), .D3(1'b0),
+    .Q(clock_q)
+  );
+
+  DELAYG #(
+    .DEL_MODE("USER_DEFINED"),
+    .DEL_VALUE(42)
+  ) u_clock_delay (
+    .A(clock_q), .Z(tx_clk)
+  );
+
+endmodule
