@@ -1,0 +1,272 @@
+// Seed calculator: one pair per cycle, eight cycles from pair to seed
+module engine_calc
+  import l1tt_pkg::*;
+#(
+  parameter int ENGINE    = 0,
+  parameter     TABLE_DIR = "rtl/tables"
+) (
+  input  logic         clk,
+  input  logic         rst,
+
+  // inner copy store, three events of 32
+  input  logic         inner_write,
+  input  logic [6:0]   inner_address,
+  input  logic [34:0]  inner_data,
+
+  // inverse dr table write
+  input  logic         invdr_write,
+  input  logic [7:0]   invdr_address,
+  input  logic [17:0]  invdr_data,
+
+  // cut table of both banks, entry 4*bank + n
+  input  logic [95:0]  cuts,
+
+  input  logic         pair_valid,
+  input  logic [4:0]   pair_inner,
+  input  logic [1:0]   pair_event3,
+  input  logic         pair_bank,
+  input  logic [34:0]  pair_outer,
+
+  output logic         seed_pass,
+  output logic [59:0]  seed_word
+);
+
+  // inner copies {link, slot, phi, r, z}
+  logic [34:0] inner_mem [96];
+
+  always_ff @(posedge clk) begin
+    if (inner_write) inner_mem[inner_address] <= inner_data;
+  end
+
+  // inverse dr table, bank in the top address bit
+  localparam logic [7:0] TENS  = 8'(48 + ENGINE / 10);
+  localparam logic [7:0] UNITS = 8'(48 + ENGINE % 10);
+  localparam INVDR_FILE = {TABLE_DIR, "/invdr_e", TENS, UNITS, ".hex"};
+
+  logic [17:0] invdr_mem [256];
+
+  initial begin
+    $readmemh(INVDR_FILE, invdr_mem, 0, 127);
+    $readmemh(INVDR_FILE, invdr_mem, 128, 255);
+  end
+
+  logic [7:0]  invdr_read;
+  logic [17:0] invdr_out;
+
+  always_ff @(posedge clk) begin
+    if (invdr_write) invdr_mem[invdr_address] <= invdr_data;
+    invdr_out <= invdr_mem[invdr_read];
+  end
+
+  // stage 1: inner copy, differences
+  logic [34:0] inner;
+  logic [6:0]  inner_address_read;
+
+  assign inner_address_read = {pair_event3, pair_inner};
+  assign inner = inner_mem[inner_address_read];
+
+  logic        s1_valid, s1_bank;
+  logic [13:0] s1_ids;
+  logic [11:0] s1_dphi, s1_phi1;
+  logic [9:0]  s1_dz;
+  logic [6:0]  s1_dr, s1_r1;
+  logic [8:0]  s1_z1;
+
+  always_ff @(posedge clk) begin
+    s1_valid <= pair_valid && !rst;
+    s1_bank  <= pair_bank;
+    s1_ids   <= {inner[34:28], pair_outer[34:28]};
+    s1_dphi  <= pair_outer[27:16] - inner[27:16];
+    s1_phi1  <= inner[27:16];
+    s1_dr    <= pair_outer[15:9] - inner[15:9];
+    s1_r1    <= inner[15:9];
+    s1_dz    <= {pair_outer[8], pair_outer[8:0]} - {inner[8], inner[8:0]};
+    s1_z1    <= inner[8:0];
+  end
+
+  // stage 2: table read
+  assign invdr_read = {s1_bank, s1_dr};
+
+  logic        s2_valid, s2_bank;
+  logic [13:0] s2_ids;
+  logic [11:0] s2_dphi, s2_phi1;
+  logic [9:0]  s2_dz;
+  logic [6:0]  s2_r1;
+  logic [8:0]  s2_z1;
+
+  always_ff @(posedge clk) begin
+    s2_valid <= s1_valid && !rst;
+    s2_bank  <= s1_bank;
+    s2_ids   <= s1_ids;
+    s2_dphi  <= s1_dphi;
+    s2_phi1  <= s1_phi1;
+    s2_dz    <= s1_dz;
+    s2_r1    <= s1_r1;
+    s2_z1    <= s1_z1;
+  end
+
+  // stage 3: register the table word ahead of the multipliers
+  logic        s3_valid, s3_bank;
+  logic [13:0] s3_ids;
+  logic [11:0] s3_dphi, s3_phi1;
+  logic [9:0]  s3_dz;
+  logic [6:0]  s3_r1;
+  logic [8:0]  s3_z1;
+  logic [17:0] s3_inv;
+
+  always_ff @(posedge clk) begin
+    s3_valid <= s2_valid && !rst;
+    s3_bank  <= s2_bank;
+    s3_ids   <= s2_ids;
+    s3_dphi  <= s2_dphi;
+    s3_phi1  <= s2_phi1;
+    s3_dz    <= s2_dz;
+    s3_r1    <= s2_r1;
+    s3_z1    <= s2_z1;
+    s3_inv   <= invdr_out;
+  end
+
+  // stage 4: dphi * inv and dz * inv
+  // The table word is unsigned 18 bits, so bit 17 is added back as a shifted
+  // operand in the next stage to keep each product in one 18x18 multiplier.
+  logic signed [17:0] inv_low;
+  logic signed [29:0] product1, product3;
+
+  assign inv_low  = $signed({1'b0, s3_inv[16:0]});
+  assign product1 = $signed(s3_dphi) * inv_low;
+  assign product3 = $signed(s3_dz) * inv_low;
+
+  logic        s4_valid, s4_bank, s4_inv_top;
+  logic [13:0] s4_ids;
+  logic [11:0] s4_dphi, s4_phi1;
+  logic [9:0]  s4_dz;
+  logic [6:0]  s4_r1;
+  logic [8:0]  s4_z1;
+  logic signed [29:0] s4_p1, s4_p3;
+
+  always_ff @(posedge clk) begin
+    s4_valid   <= s3_valid && !rst;
+    s4_bank    <= s3_bank;
+    s4_ids     <= s3_ids;
+    s4_dphi    <= s3_dphi;
+    s4_phi1    <= s3_phi1;
+    s4_dz      <= s3_dz;
+    s4_r1      <= s3_r1;
+    s4_z1      <= s3_z1;
+    s4_inv_top <= s3_inv[17];
+    s4_p1      <= product1;
+    s4_p3      <= product3;
+  end
+
+  // stage 5: rinv and tanl
+  function automatic logic signed [11:0] sat12(input logic signed [31:0] value);
+    if (value > 32'sd2047) return 12'sd2047;
+    if (value < -32'sd2048) return -12'sd2048;
+    return value[11:0];
+  endfunction
+
+  function automatic logic signed [9:0] sat10(input logic signed [31:0] value);
+    if (value > 32'sd511) return 10'sd511;
+    if (value < -32'sd512) return -10'sd512;
+    return value[9:0];
+  endfunction
+
+  logic signed [31:0] full1, full3;
+
+  assign full1 = 32'(s4_p1) + (s4_inv_top ? (32'($signed(s4_dphi)) <<< 17) : 32'sd0);
+  assign full3 = 32'(s4_p3) + (s4_inv_top ? (32'($signed(s4_dz)) <<< 17) : 32'sd0);
+
+  logic        s5_valid, s5_bank;
+  logic [13:0] s5_ids;
+  logic [11:0] s5_phi1;
+  logic [6:0]  s5_r1;
+  logic [8:0]  s5_z1;
+  logic signed [11:0] s5_rinv, s5_tanl;
+
+  always_ff @(posedge clk) begin
+    s5_valid <= s4_valid && !rst;
+    s5_bank  <= s4_bank;
+    s5_ids   <= s4_ids;
+    s5_phi1  <= s4_phi1;
+    s5_r1    <= s4_r1;
+    s5_z1    <= s4_z1;
+    s5_rinv  <= sat12(full1 >>> 10);
+    s5_tanl  <= sat12(full3 >>> 9);
+  end
+
+  // stage 6: r1 * rinv and r1 * tanl
+  logic signed [7:0]  r1_signed;
+  logic signed [19:0] product2, product4;
+
+  assign r1_signed = $signed({1'b0, s5_r1});
+  assign product2  = r1_signed * s5_rinv;
+  assign product4  = r1_signed * s5_tanl;
+
+  logic        s6_valid, s6_bank;
+  logic [13:0] s6_ids;
+  logic [11:0] s6_phi1;
+  logic [8:0]  s6_z1;
+  logic signed [11:0] s6_rinv, s6_tanl;
+  logic signed [19:0] s6_p2, s6_p4;
+
+  always_ff @(posedge clk) begin
+    s6_valid <= s5_valid && !rst;
+    s6_bank  <= s5_bank;
+    s6_ids   <= s5_ids;
+    s6_phi1  <= s5_phi1;
+    s6_z1    <= s5_z1;
+    s6_rinv  <= s5_rinv;
+    s6_tanl  <= s5_tanl;
+    s6_p2    <= product2;
+    s6_p4    <= product4;
+  end
+
+  // stage 7: phi0 and z0
+  logic [11:0]        phi_step;
+  logic signed [19:0] p4_shifted;
+
+  assign phi_step   = 12'(s6_p2 >>> 6);
+  assign p4_shifted = s6_p4 >>> 7;
+
+  logic        s7_valid, s7_bank;
+  logic [13:0] s7_ids;
+  logic [11:0] s7_phi0;
+  logic signed [9:0]  s7_z0;
+  logic signed [11:0] s7_rinv, s7_tanl;
+
+  always_ff @(posedge clk) begin
+    s7_valid <= s6_valid && !rst;
+    s7_bank  <= s6_bank;
+    s7_ids   <= s6_ids;
+    s7_rinv  <= s6_rinv;
+    s7_tanl  <= s6_tanl;
+    s7_phi0  <= s6_phi1 - phi_step;
+    s7_z0    <= sat10(32'($signed(s6_z1)) - 32'(p4_shifted));
+  end
+
+  // stage 8: cuts of the event's bank
+  logic [11:0] rinv_max, tanl_min, tanl_max;
+  logic [9:0]  z0_max;
+  logic [12:0] rinv_abs;
+  logic [10:0] z0_abs;
+
+  assign rinv_max = s7_bank ? cuts[59:48] : cuts[11:0];
+  assign z0_max   = s7_bank ? cuts[69:60] : cuts[21:12];
+  assign tanl_min = s7_bank ? cuts[83:72] : cuts[35:24];
+  assign tanl_max = s7_bank ? cuts[95:84] : cuts[47:36];
+  assign rinv_abs = s7_rinv[11] ? 13'(-$signed({s7_rinv[11], s7_rinv})) : {1'b0, s7_rinv};
+  assign z0_abs   = s7_z0[9] ? 11'(-$signed({s7_z0[9], s7_z0})) : {1'b0, s7_z0};
+
+  logic unused_cuts;
+  assign unused_cuts = ^{cuts[71:70], cuts[23:22]};
+
+  always_ff @(posedge clk) begin
+    seed_pass  <= s7_valid && !rst
+                  && rinv_abs <= {1'b0, rinv_max}
+                  && z0_abs <= {1'b0, z0_max}
+                  && $signed(s7_tanl) >= $signed(tanl_min)
+                  && $signed(s7_tanl) <= $signed(tanl_max);
+    seed_word  <= {s7_ids, s7_rinv, s7_phi0, s7_z0, s7_tanl};
+  end
+
+endmodule

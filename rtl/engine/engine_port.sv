@@ -1,0 +1,185 @@
+// Crossbar output port: six tagger queues, round-robin arbiter and store index
+//
+// The port runs a window of 32 steps from win_start. In every step the arbiter
+// first takes the head of the first non-empty queue from rr onwards, then the
+// copies arriving in that step are pushed, so a queue that was full but popped
+// in this step still accepts its arrival. After step 31 whatever is left in the
+// queues is dropped and counted, and the next window starts with empty queues.
+module engine_port
+  import l1tt_pkg::*;
+#(
+  parameter int DEPTH = QUEUE_DEPTH
+) (
+  input  logic                      clk,
+  input  logic                      rst,
+
+  input  logic                      win_start,
+  input  logic                      win_live,
+  input  logic [LINKS-1:0]          arrive_valid,
+  input  logic [LINKS*COPY_W-1:0]   arrive_copy,
+
+  output logic                      take_valid,
+  output logic [COPY_W-1:0]         take_copy,
+  output logic [4:0]                take_index,
+
+  output logic                      close,
+  output logic [5:0]                close_count,
+  output logic                      close_trunc,
+
+  output logic [7:0]                inc_accepted,
+  output logic [7:0]                inc_truncated
+);
+
+  localparam int PTR_W = $clog2(DEPTH);
+  localparam int CNT_W = $clog2(DEPTH + 1);
+
+  // window step counter
+  logic       active;
+  logic [4:0] step;
+  logic       live;
+  logic       in_window;
+  logic       last_step;
+  logic       live_now;
+
+  assign in_window = win_start || active;
+  assign last_step = active && !win_start && step == 5'd31;
+  assign live_now  = win_start ? win_live : live;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+      step   <= '0;
+      live   <= 1'b0;
+    end else if (win_start) begin
+      active <= 1'b1;
+      step   <= 5'd1;
+      live   <= win_live;
+    end else if (active) begin
+      step <= step + 5'd1;
+      if (step == 5'd31) active <= 1'b0;
+    end
+  end
+
+  // queues
+  logic [CNT_W-1:0]  count   [LINKS];
+  logic [PTR_W-1:0]  rd_ptr  [LINKS];
+  logic [PTR_W-1:0]  wr_ptr  [LINKS];
+  logic [COPY_W-1:0] head    [LINKS];
+  logic [LINKS-1:0]  nonempty;
+  logic [LINKS-1:0]  pop;
+  logic [LINKS-1:0]  push;
+  logic [LINKS-1:0]  drop;
+
+  for (genvar q = 0; q < LINKS; q++) begin : g_queue
+    logic [COPY_W-1:0] mem [DEPTH];
+
+    always_ff @(posedge clk) begin
+      if (push[q]) mem[wr_ptr[q]] <= arrive_copy[q*COPY_W +: COPY_W];
+    end
+
+    assign head[q]     = mem[rd_ptr[q]];
+    assign nonempty[q] = count[q] != '0;
+  end
+
+  // round-robin arbiter, rr is 0 at step 0
+  logic [2:0] rr;
+  logic [2:0] rr_now;
+  logic       take;
+  logic [2:0] chosen;
+
+  assign rr_now = win_start ? 3'd0 : rr;
+
+  always_comb begin
+    logic [2:0] index;
+    take   = 1'b0;
+    chosen = 3'd0;
+    for (int offset = LINKS - 1; offset >= 0; offset--) begin
+      index = 3'((int'(rr_now) + offset) % LINKS);
+      if (in_window && nonempty[index]) begin
+        take   = 1'b1;
+        chosen = index;
+      end
+    end
+  end
+
+  // pop first, then push
+  always_comb begin
+    for (int q = 0; q < LINKS; q++) begin
+      logic full;
+      pop[q]  = take && chosen == 3'(q);
+      full    = (count[q] - CNT_W'(pop[q])) == CNT_W'(DEPTH);
+      push[q] = in_window && live_now && arrive_valid[q] && !full;
+      drop[q] = in_window && live_now && arrive_valid[q] && full;
+    end
+  end
+
+  // drops this step and queued copies left at window end
+  logic [7:0] drop_sum;
+  logic [7:0] flush_sum;
+
+  always_comb begin
+    drop_sum  = '0;
+    flush_sum = '0;
+    for (int q = 0; q < LINKS; q++) begin
+      drop_sum  = drop_sum + 8'(drop[q]);
+      flush_sum = flush_sum + 8'(count[q]) - 8'(pop[q]) + 8'(push[q]);
+    end
+    if (!last_step) flush_sum = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < LINKS; q++) begin
+      if (rst || last_step) begin
+        count[q]  <= '0;
+        rd_ptr[q] <= '0;
+        wr_ptr[q] <= '0;
+      end else begin
+        count[q] <= count[q] - CNT_W'(pop[q]) + CNT_W'(push[q]);
+        if (pop[q])  rd_ptr[q] <= PTR_W'((32'(rd_ptr[q]) + 1) % DEPTH);
+        if (push[q]) wr_ptr[q] <= PTR_W'((32'(wr_ptr[q]) + 1) % DEPTH);
+      end
+    end
+    if (rst) rr <= 3'd0;
+    else if (take) rr <= (chosen == 3'(LINKS - 1)) ? 3'd0 : chosen + 3'd1;
+    else rr <= rr_now;
+  end
+
+  // store index and event close
+  logic [5:0] store_count;
+  logic       trunc_seen;
+  logic       store;
+
+  assign store = take && store_count < 6'(STORE_DEPTH);
+
+  always_ff @(posedge clk) begin
+    take_valid <= 1'b0;
+    close      <= 1'b0;
+    if (rst) begin
+      store_count   <= '0;
+      trunc_seen    <= 1'b0;
+      close_count   <= '0;
+      close_trunc   <= 1'b0;
+      inc_accepted  <= '0;
+      inc_truncated <= '0;
+    end else begin
+      if (store) begin
+        take_valid <= 1'b1;
+        take_copy  <= head[chosen];
+        take_index <= store_count[4:0];
+      end
+      inc_accepted  <= 8'(store);
+      inc_truncated <= drop_sum + flush_sum;
+      if (last_step) begin
+        close       <= 1'b1;
+        close_count <= store_count + 6'(store);
+        close_trunc <= trunc_seen || drop != '0 || flush_sum != '0;
+        store_count <= '0;
+        trunc_seen  <= 1'b0;
+      end else begin
+        store_count <= store_count + 6'(store);
+        trunc_seen  <= trunc_seen || drop != '0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,547 @@
+// Seed engine with its inner and outer crossbar ports
+//
+// The two ports fill their stores during the 32-step window of an event. The
+// pair finder then walks the outer copies one per step against every inner copy
+// at once and drains the hit mask two pairs per step into the calculators, and
+// passing seeds go into a per-event buffer of 11 that the merger reads.
+// Everything runs to fixed cycles counted from win_start (W below), so events
+// overlap by stage: ports W..W+31, finder steps W+36..W+67, seeds by W+76.
+module engine_slice
+  import l1tt_pkg::*;
+#(
+  parameter int ENGINE    = 0,
+  parameter     TABLE_DIR = "rtl/tables"
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+
+  input  logic [LINKS-1:0]        bc_valid,
+  input  logic [LINKS*COPY_W-1:0] bc_copy,
+  input  logic [LINKS*2-1:0]      bc_port,
+  input  logic                    win_start,
+  input  logic                    win_bank,
+  input  logic                    win_live,
+
+  input  logic                    tw_valid,
+  input  logic                    tw_sel,
+  input  logic [1:0]              tw_table,
+  input  logic [9:0]              tw_index,
+  input  logic [31:0]             tw_data,
+  input  logic                    tw_bank,
+
+  output logic                    seeds_ready,
+  output logic [3:0]              seed_count,
+  output logic [3:0]              trunc,
+  input  logic [3:0]              seed_index,
+  output logic [SEED_W-1:0]       seed_data,
+
+  output logic [7:0]              inc_inner_accepted,
+  output logic [7:0]              inc_inner_truncated,
+  output logic [7:0]              inc_outer_accepted,
+  output logic [7:0]              inc_outer_truncated,
+  output logic [7:0]              inc_pairs,
+  output logic [7:0]              inc_pairs_truncated,
+  output logic [7:0]              inc_outer_untested,
+  output logic [7:0]              inc_seeds,
+  output logic [7:0]              inc_seeds_truncated
+);
+
+  localparam logic [7:0] TENS  = 8'(48 + ENGINE / 10);
+  localparam logic [7:0] UNITS = 8'(48 + ENGINE % 10);
+  localparam WINDOW_FILE = {TABLE_DIR, "/window_e", TENS, UNITS, ".hex"};
+  localparam CUTS_FILE   = {TABLE_DIR, "/cuts_e", TENS, UNITS, ".hex"};
+
+  // event schedule, cycles after win_start
+  localparam int PRODUCER_START = 33;
+  localparam int FINDER_START   = 36;
+  localparam int SEED_OPEN      = 45;
+  localparam int SEED_CLOSE     = 77;
+  localparam int DELAY_MAX      = ENGINE_LAT - 1;
+
+  logic [DELAY_MAX:1] start_delay;
+
+  always_ff @(posedge clk) begin
+    if (rst) start_delay <= '0;
+    else     start_delay <= {start_delay[DELAY_MAX-1:1], win_start};
+  end
+
+  // event numbering: parity picks the outer store and test registers, event3
+  // the inner copy store and event4 the seed buffer
+  logic [1:0] event_next, event3_next;
+  logic [1:0] port_event, port_event3;
+  logic       port_bank;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_next  <= '0;
+      event3_next <= '0;
+      port_event  <= '0;
+      port_event3 <= '0;
+      port_bank   <= 1'b0;
+    end else if (win_start) begin
+      event_next  <= event_next + 2'd1;
+      event3_next <= event3_next == 2'd2 ? 2'd0 : event3_next + 2'd1;
+      port_event  <= event_next;
+      port_event3 <= event3_next;
+      port_bank   <= win_bank;
+    end
+  end
+
+  // crossbar ports
+  logic [LINKS-1:0] arrive_inner, arrive_outer;
+
+  for (genvar t = 0; t < LINKS; t++) begin : g_arrive
+    assign arrive_inner[t] = bc_valid[t] && bc_port[2*t];
+    assign arrive_outer[t] = bc_valid[t] && bc_port[2*t+1];
+  end
+
+  logic              inner_take, outer_take;
+  logic [COPY_W-1:0] inner_copy, outer_copy;
+  logic [4:0]        inner_index, outer_index;
+  logic              inner_close, outer_close;
+  logic [5:0]        inner_count, outer_count;
+  logic              inner_trunc, outer_trunc;
+
+  engine_port u_inner_port (
+    .clk, .rst, .win_start, .win_live,
+    .arrive_valid  (arrive_inner),
+    .arrive_copy   (bc_copy),
+    .take_valid    (inner_take),
+    .take_copy     (inner_copy),
+    .take_index    (inner_index),
+    .close         (inner_close),
+    .close_count   (inner_count),
+    .close_trunc   (inner_trunc),
+    .inc_accepted  (inc_inner_accepted),
+    .inc_truncated (inc_inner_truncated)
+  );
+
+  engine_port u_outer_port (
+    .clk, .rst, .win_start, .win_live,
+    .arrive_valid  (arrive_outer),
+    .arrive_copy   (bc_copy),
+    .take_valid    (outer_take),
+    .take_copy     (outer_copy),
+    .take_index    (outer_index),
+    .close         (outer_close),
+    .close_count   (outer_count),
+    .close_trunc   (outer_trunc),
+    .inc_accepted  (inc_outer_accepted),
+    .inc_truncated (inc_outer_truncated)
+  );
+
+  // table writes
+  logic tw_window, tw_invdr, tw_cuts;
+
+  assign tw_window = tw_valid && tw_sel && tw_table == 2'd0 && tw_index[9:7] == '0;
+  assign tw_invdr  = tw_valid && tw_sel && tw_table == 2'd1 && tw_index[9:7] == '0;
+  assign tw_cuts   = tw_valid && tw_sel && tw_table == 2'd2 && tw_index[9:2] == '0;
+
+  // pair window table, bank in the top address bit
+  logic [15:0] window_mem [256];
+  logic [7:0]  window_read;
+  logic [15:0] window_out;
+
+  initial begin
+    $readmemh(WINDOW_FILE, window_mem, 0, 127);
+    $readmemh(WINDOW_FILE, window_mem, 128, 255);
+  end
+
+  always_ff @(posedge clk) begin
+    if (tw_window) window_mem[{tw_bank, tw_index[6:0]}] <= tw_data[15:0];
+    window_out <= window_mem[window_read];
+  end
+
+  // cut table, entry 4*bank + n
+  logic [31:0] cut_mem [8];
+  logic [95:0] cuts;
+
+  initial begin
+    $readmemh(CUTS_FILE, cut_mem, 0, 3);
+    $readmemh(CUTS_FILE, cut_mem, 4, 7);
+  end
+
+  always_ff @(posedge clk) begin
+    if (tw_cuts) cut_mem[{tw_bank, tw_index[1:0]}] <= tw_data;
+  end
+
+  for (genvar n = 0; n < 8; n++) begin : g_cuts
+    assign cuts[12*n +: 12] = cut_mem[n][11:0];
+  end
+
+  // inner copies: window lookup once, at store time
+  copy_t inner_fields;
+  logic        store_valid;
+  logic [4:0]  store_index;
+  logic        store_parity;
+
+  assign inner_fields = copy_t'(inner_copy);
+  assign window_read  = {port_bank, inner_fields.region, inner_fields.bend};
+
+  always_ff @(posedge clk) begin
+    store_valid  <= inner_take && !rst;
+    store_index  <= inner_index;
+    store_parity <= port_event[0];
+  end
+
+  // pair-test registers, two events of 32
+  logic [7:0] test_mask [2][STORE_DEPTH];
+  logic [3:0] test_low  [2][STORE_DEPTH];
+  logic [3:0] test_high [2][STORE_DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (store_valid) begin
+      test_mask[store_parity][store_index] <= window_out[7:0];
+      test_low[store_parity][store_index]  <= window_out[11:8];
+      test_high[store_parity][store_index] <= window_out[15:12];
+    end
+  end
+
+  // Full inner copies are kept for three events because event n+2 writes its
+  // first copy in W+66 while the calculators of event n still read inner copies
+  // up to W+68. The address is 32*event3 + index, one store per calculator.
+  logic        inner_write;
+  logic [6:0]  inner_write_address;
+  logic [34:0] inner_write_data;
+
+  assign inner_write         = inner_take && !rst;
+  assign inner_write_address = 7'(32 * port_event3) + 7'(inner_index);
+  assign inner_write_data    = {inner_fields.link, inner_fields.slot, inner_fields.phi,
+                                inner_fields.r, inner_fields.z};
+
+  // outer store, two events of 32 copies in two EBRs
+  (* ram_style = "block" *) logic [COPY_W-1:0] outer_mem [64];
+  logic [5:0]        outer_read;
+  logic [COPY_W-1:0] outer_out;
+
+  always_ff @(posedge clk) begin
+    if (outer_take) outer_mem[{port_event[0], outer_index}] <= outer_copy;
+    outer_out <= outer_mem[outer_read];
+  end
+
+  // event context at window close
+  logic       prod_parity, prod_bank, prod_copy_trunc;
+  logic [1:0] prod_event, prod_event3;
+  logic [5:0] prod_inners, prod_outers;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prod_inners <= '0;
+      prod_outers <= '0;
+    end else if (start_delay[32]) begin
+      prod_parity     <= port_event[0];
+      prod_event      <= port_event;
+      prod_event3     <= port_event3;
+      prod_bank       <= port_bank;
+      prod_inners     <= inner_count;
+      prod_outers     <= outer_count;
+      prod_copy_trunc <= inner_trunc || outer_trunc;
+    end
+  end
+
+  // Outer copies are read and tested ahead of the step machine into a ring of
+  // four entries. The read takes three cycles, so four entries keep the finder
+  // fed when it loads a new outer copy in every step.
+  logic [5:0]  issue;
+  logic        issue_valid;
+  logic [5:0]  next;
+  logic        read_valid, read_parity;
+  logic [4:0]  read_index;
+  logic [5:0]  read_inners;
+  logic        test_valid, test_parity;
+  logic [4:0]  test_index;
+  logic [5:0]  test_inners;
+  copy_t       test_outer;
+
+  assign issue_valid = !issue[5] && issue < next + 6'd4;
+  assign outer_read  = {prod_parity, issue[4:0]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue <= 6'd32;
+    end else if (start_delay[PRODUCER_START-1]) begin
+      issue <= '0;
+    end else if (issue_valid) begin
+      issue <= issue + 6'd1;
+    end
+    read_valid  <= issue_valid && !rst;
+    read_index  <= issue[4:0];
+    read_parity <= prod_parity;
+    read_inners <= prod_inners;
+    test_valid  <= read_valid && !rst;
+    test_index  <= read_index;
+    test_parity <= read_parity;
+    test_inners <= read_inners;
+    test_outer  <= copy_t'(outer_out);
+  end
+
+  // pair test of one outer copy against every inner copy
+  logic [STORE_DEPTH-1:0] test_hits;
+
+  always_comb begin
+    for (int i = 0; i < STORE_DEPTH; i++) begin
+      test_hits[i] = test_mask[test_parity][i][test_outer.region]
+                     && $signed(test_outer.bend) >= $signed(test_low[test_parity][i])
+                     && $signed(test_outer.bend) <= $signed(test_high[test_parity][i])
+                     && 6'(i) < test_inners;
+    end
+  end
+
+  logic [STORE_DEPTH-1:0] ring_hits  [4];
+  logic [34:0]            ring_outer [4];
+
+  always_ff @(posedge clk) begin
+    if (test_valid) begin
+      ring_hits[test_index[1:0]]  <= test_hits;
+      ring_outer[test_index[1:0]] <= {test_outer.link, test_outer.slot, test_outer.phi,
+                                      test_outer.r, test_outer.z};
+    end
+  end
+
+  // pair finder step machine
+  logic                   finder_active;
+  logic [4:0]             finder_step;
+  logic [STORE_DEPTH-1:0] hits;
+  logic [34:0]            current;
+  logic [5:0]             finder_outers;
+  logic                   finder_bank, finder_copy_trunc;
+  logic [1:0]             finder_event, finder_event3;
+
+  function automatic logic [4:0] lowest(input logic [STORE_DEPTH-1:0] mask);
+    lowest = '0;
+    for (int i = STORE_DEPTH - 1; i >= 0; i--) if (mask[i]) lowest = 5'(i);
+  endfunction
+
+  logic [STORE_DEPTH-1:0] hits_one, hits_two, hits_after;
+  logic                   load;
+  logic                   finder_last;
+
+  assign hits_one    = hits & (hits - 1'b1);
+  assign hits_two    = hits_one & (hits_one - 1'b1);
+  assign load        = finder_active && hits_two == '0 && next < finder_outers;
+  assign hits_after  = load ? ring_hits[next[1:0]] : hits_two;
+  assign finder_last = finder_active && finder_step == 5'd31;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      finder_active <= 1'b0;
+      finder_step   <= '0;
+      finder_outers <= '0;
+      hits          <= '0;
+      next          <= '0;
+    end else begin
+      if (start_delay[FINDER_START-1]) begin
+        finder_active     <= 1'b1;
+        finder_step       <= '0;
+        finder_outers     <= prod_outers;
+        finder_bank       <= prod_bank;
+        finder_event      <= prod_event;
+        finder_event3     <= prod_event3;
+        finder_copy_trunc <= prod_copy_trunc;
+      end else if (finder_active) begin
+        finder_step <= finder_step + 5'd1;
+        if (finder_last) finder_active <= 1'b0;
+      end
+      if (finder_last) begin
+        hits <= '0;
+        next <= '0;
+      end else if (finder_active) begin
+        hits <= hits_after;
+        if (load) next <= next + 6'd1;
+      end
+    end
+    if (load) current <= ring_outer[next[1:0]];
+  end
+
+`ifdef L1TT_SIM
+  logic [4:0] ring_tag [4];
+
+  always_ff @(posedge clk) begin
+    if (test_valid) ring_tag[test_index[1:0]] <= test_index;
+    if (load && ring_tag[next[1:0]] != next[4:0])
+      $error("engine %0d: outer copy %0d not ready when loaded", ENGINE, next);
+  end
+`endif
+
+  // pairs to the calculators
+  logic        pair_valid [2];
+  logic [4:0]  pair_inner [2];
+  logic [34:0] pair_outer;
+  logic        pair_bank;
+  logic [1:0]  pair_event3;
+
+  always_ff @(posedge clk) begin
+    pair_valid[0] <= finder_active && hits != '0 && !rst;
+    pair_valid[1] <= finder_active && hits_one != '0 && !rst;
+    pair_inner[0] <= lowest(hits);
+    pair_inner[1] <= lowest(hits_one);
+    pair_outer    <= current;
+    pair_bank     <= finder_bank;
+    pair_event3   <= finder_event3;
+    if (rst) inc_pairs <= '0;
+    else     inc_pairs <= 8'(finder_active && hits != '0) + 8'(finder_active && hits_one != '0);
+  end
+
+  // window close: pairs left in the mask and outer copies never read
+  logic                   close_valid;
+  logic [STORE_DEPTH-1:0] close_hits;
+  logic [5:0]             close_untested;
+  logic                   close_copy_trunc;
+  logic [5:0]             close_popcount;
+
+  always_comb begin
+    close_popcount = '0;
+    for (int i = 0; i < STORE_DEPTH; i++) close_popcount = close_popcount + 6'(close_hits[i]);
+  end
+
+  logic       event_copy_trunc, event_pair_trunc;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_valid         <= 1'b0;
+      inc_pairs_truncated <= '0;
+      inc_outer_untested  <= '0;
+    end else begin
+      close_valid <= finder_last;
+      if (finder_last) begin
+        close_hits       <= hits_after;
+        close_untested   <= finder_outers - next - 6'(load);
+        close_copy_trunc <= finder_copy_trunc;
+      end
+      inc_pairs_truncated <= close_valid ? 8'(close_popcount) : '0;
+      inc_outer_untested  <= close_valid ? 8'(close_untested) : '0;
+      if (close_valid) begin
+        event_copy_trunc <= close_copy_trunc;
+        event_pair_trunc <= close_popcount != '0 || close_untested != '0;
+      end
+    end
+  end
+
+  // calculators
+  logic        seed_pass  [2];
+  logic [59:0] seed_word  [2];
+
+  for (genvar c = 0; c < 2; c++) begin : g_calc
+    engine_calc #(.ENGINE(ENGINE), .TABLE_DIR(TABLE_DIR)) u_calc (
+      .clk, .rst,
+      .inner_write   (inner_write),
+      .inner_address (inner_write_address),
+      .inner_data    (inner_write_data),
+      .invdr_write   (tw_invdr),
+      .invdr_address ({tw_bank, tw_index[6:0]}),
+      .invdr_data    (tw_data[17:0]),
+      .cuts          (cuts),
+      .pair_valid    (pair_valid[c]),
+      .pair_inner    (pair_inner[c]),
+      .pair_event3   (pair_event3),
+      .pair_bank     (pair_bank),
+      .pair_outer    (pair_outer),
+      .seed_pass     (seed_pass[c]),
+      .seed_word     (seed_word[c])
+    );
+  end
+
+  // Seed buffer: even and odd seed indices in two LUT RAMs, so both
+  // calculators can write in one cycle. Four events deep, addressed by
+  // {event4, index/2}.
+  logic [59:0] buffer_even [32];
+  logic [59:0] buffer_odd  [32];
+  logic [3:0]  fill;
+  logic        fill_trunc;
+  logic [1:0]  fill_event;
+  logic        write0, write1;
+  logic [3:0]  index0, index1;
+  logic        write_even, write_odd;
+  logic [4:0]  address_even, address_odd;
+  logic [59:0] data_even, data_odd;
+
+  assign index0 = fill;
+  assign index1 = fill + 4'(seed_pass[0]);
+  assign write0 = seed_pass[0] && index0 < 4'(SEED_BUFFER);
+  assign write1 = seed_pass[1] && index1 < 4'(SEED_BUFFER);
+
+  always_comb begin
+    write_even   = (write0 && !index0[0]) || (write1 && !index1[0]);
+    write_odd    = (write0 && index0[0]) || (write1 && index1[0]);
+    address_even = {fill_event, (write0 && !index0[0]) ? index0[3:1] : index1[3:1]};
+    address_odd  = {fill_event, (write0 && index0[0]) ? index0[3:1] : index1[3:1]};
+    data_even    = (write0 && !index0[0]) ? seed_word[0] : seed_word[1];
+    data_odd     = (write0 && index0[0]) ? seed_word[0] : seed_word[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_even) buffer_even[address_even] <= data_even;
+    if (write_odd)  buffer_odd[address_odd]   <= data_odd;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill                <= '0;
+      fill_trunc          <= 1'b0;
+      fill_event          <= '0;
+      inc_seeds           <= '0;
+      inc_seeds_truncated <= '0;
+    end else begin
+      if (start_delay[SEED_OPEN]) begin
+        fill       <= '0;
+        fill_trunc <= 1'b0;
+        fill_event <= finder_event;
+      end else begin
+        fill       <= fill + 4'(write0) + 4'(write1);
+        fill_trunc <= fill_trunc || (seed_pass[0] && !write0) || (seed_pass[1] && !write1);
+      end
+      inc_seeds           <= 8'(write0) + 8'(write1);
+      inc_seeds_truncated <= 8'(seed_pass[0] && !write0) + 8'(seed_pass[1] && !write1);
+    end
+  end
+
+  // hand over to the merger
+  logic [3:0] ready_count;
+  logic [3:0] ready_trunc;
+  logic [1:0] ready_event;
+  logic [1:0] served_event;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_count  <= '0;
+      ready_trunc  <= '0;
+      ready_event  <= '0;
+      seeds_ready  <= 1'b0;
+      seed_count   <= '0;
+      trunc        <= '0;
+      served_event <= '0;
+    end else begin
+      if (start_delay[SEED_CLOSE]) begin
+        ready_count <= fill;
+        ready_trunc <= {event_copy_trunc, event_pair_trunc, fill_trunc, 1'b0};
+        ready_event <= fill_event;
+      end
+      seeds_ready <= start_delay[DELAY_MAX];
+      if (start_delay[DELAY_MAX]) begin
+        seed_count   <= ready_count;
+        trunc        <= ready_trunc;
+        served_event <= ready_event;
+      end
+    end
+  end
+
+  logic [3:0]  read_index_now;
+  logic [1:0]  read_event_now;
+  logic [3:0]  read_count_now;
+  logic [59:0] read_even, read_odd;
+
+  assign read_event_now = served_event;
+  assign read_count_now = seed_count;
+  assign read_index_now = seed_index;
+  assign read_even      = buffer_even[{read_event_now, read_index_now[3:1]}];
+  assign read_odd       = buffer_odd[{read_event_now, read_index_now[3:1]}];
+
+  always_ff @(posedge clk) begin
+    if (rst || read_index_now >= read_count_now) seed_data <= '0;
+    else seed_data <= {4'(ENGINE), read_index_now[0] ? read_odd : read_even};
+  end
+
+  logic unused;
+  assign unused = ^{inner_close, outer_close, test_index[4:2]};
+
+endmodule

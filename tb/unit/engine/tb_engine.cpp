@@ -1,0 +1,522 @@
+// engine_slice unit testbench: directed cases and random events against the step reference
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <fstream>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "Vengine_slice.h"
+#include "Vengine_slice___024root.h"
+#include "reference.h"
+#include "verilated.h"
+
+using engine_ref::Arrival;
+using engine_ref::Event;
+using engine_ref::Result;
+using engine_ref::Tables;
+
+namespace {
+
+constexpr int kEngine = ENGINE_NUMBER;
+constexpr int kDepth = 8;
+constexpr int kLatency = 80;
+
+int failures = 0;
+int checks = 0;
+bool mutate = false;
+
+void expect(bool ok, const char* what, long got, long want, int event) {
+  checks++;
+  if (ok) return;
+  failures++;
+  if (failures <= 40)
+    std::printf("FAIL event %d: %s: got %ld (0x%lx), expected %ld (0x%lx)\n", event, what, got,
+                got, want, want);
+}
+
+std::vector<uint32_t> read_hex(const std::string& path) {
+  std::ifstream f(path);
+  if (!f) {
+    std::printf("FAIL: cannot open %s\n", path.c_str());
+    std::exit(2);
+  }
+  std::vector<uint32_t> words;
+  std::string line;
+  while (std::getline(f, line))
+    if (!line.empty()) words.push_back(static_cast<uint32_t>(std::stoul(line, nullptr, 16)));
+  return words;
+}
+
+Tables load_tables(const std::string& dir) {
+  char name[64];
+  Tables t;
+  std::snprintf(name, sizeof name, "/window_e%02d.hex", kEngine);
+  auto window = read_hex(dir + name);
+  std::snprintf(name, sizeof name, "/invdr_e%02d.hex", kEngine);
+  auto invdr = read_hex(dir + name);
+  std::snprintf(name, sizeof name, "/cuts_e%02d.hex", kEngine);
+  auto cuts = read_hex(dir + name);
+  if (window.size() != 128 || invdr.size() != 128 || cuts.size() != 4) {
+    std::printf("FAIL: table files in %s have the wrong length\n", dir.c_str());
+    std::exit(2);
+  }
+  for (int b = 0; b < 2; b++) {
+    for (int i = 0; i < 128; i++) {
+      t.window[b][i] = static_cast<uint16_t>(window[i]);
+      t.invdr[b][i] = invdr[i] & 0x3FFFF;
+    }
+    for (int i = 0; i < 4; i++) t.cuts[b][i] = cuts[i];
+  }
+  return t;
+}
+
+uint64_t make_copy(int region, int link, int slot, int phi, int r, int z, int bend) {
+  return (static_cast<uint64_t>(region & 7) << 39) | (static_cast<uint64_t>(link & 7) << 36) |
+         (static_cast<uint64_t>(slot & 15) << 32) | (static_cast<uint64_t>(phi & 0xFFF) << 20) |
+         (static_cast<uint64_t>(r & 0x7F) << 13) | (static_cast<uint64_t>(z & 0x1FF) << 4) |
+         static_cast<uint64_t>(bend & 0xF);
+}
+
+// counters collected from the inc_* outputs, attributed to events by cycle
+struct Counts {
+  long inner_accepted = 0, inner_truncated = 0, outer_accepted = 0, outer_truncated = 0;
+  long inner_drops = 0, outer_drops = 0;
+  long pairs = 0, pairs_truncated = 0, outer_untested = 0, seeds = 0, seeds_truncated = 0;
+};
+
+struct Observed {
+  bool ready = false;
+  int count = 0, trunc = 0;
+  std::vector<uint64_t> seeds;
+  std::vector<engine_ref::Pair> pairs;  // outer index resolved later
+  std::vector<uint64_t> pair_outer;
+  Counts counts;
+};
+
+struct TableWrite {
+  int table, index, bank;
+  uint32_t data;
+  bool sel;
+};
+
+class Bench {
+ public:
+  explicit Bench(VerilatedContext* context) : top(new Vengine_slice(context)) {
+    top->clk = 0;
+    top->rst = 1;
+    top->eval();
+    for (int i = 0; i < 4; i++) tick();
+    top->rst = 0;
+  }
+
+  void tick() {
+    top->clk = 0;
+    top->eval();
+    top->clk = 1;
+    top->eval();
+    cycle++;
+  }
+
+  // Runs the events back to back, one window every 32 cycles, and returns
+  // what the slice produced for each. Table writes are spread over the run.
+  std::vector<Observed> run(const std::vector<Event>& events, std::vector<TableWrite> writes = {},
+                            int reset_event = -1, int reset_offset = 0) {
+    std::vector<Observed> seen(events.size());
+    const long start = cycle + 1;
+    const long end = start + 32 * static_cast<long>(events.size()) + kLatency + 16;
+    size_t write_next = 0;
+    int reading = -1;
+    int read_slot = 0;
+    long reset_until = -1;
+    for (long c = start; c < end; c++) {
+      long rel = c - start;
+      int ev = static_cast<int>(rel / 32);
+      int phase = static_cast<int>(rel % 32);
+      bool have = ev < static_cast<int>(events.size());
+
+      // reset in the middle of an event, 16 cycles
+      if (reset_event >= 0 && ev == reset_event && phase == reset_offset) reset_until = c + 16;
+      top->rst = c < reset_until;
+
+      // broadcast: slot s of every link in step s-1
+      top->win_start = have && phase == 0;
+      top->win_bank = have ? events[ev].bank : 0;
+      top->win_live = have ? events[ev].live : 0;
+      top->bc_valid = 0;
+      top->bc_port = 0;
+      for (int link = 0; link < 6; link++) {
+        uint64_t copy = 0;
+        int ports = 0;
+        bool valid = false;
+        if (have && phase < 15) {
+          const Arrival& a = events[ev].arrival[link][phase];
+          valid = a.ports != 0 || a.copy != 0;
+          copy = a.copy;
+          ports = a.ports;
+        }
+        top->bc_valid |= valid << link;
+        top->bc_port |= ports << (2 * link);
+        set_copy(link, copy);
+      }
+
+      // table writes, one every few cycles
+      top->tw_valid = 0;
+      if (write_next < writes.size() && c % 3 == 0) {
+        const TableWrite& w = writes[write_next++];
+        top->tw_valid = 1;
+        top->tw_sel = w.sel;
+        top->tw_table = w.table;
+        top->tw_index = w.index;
+        top->tw_data = w.data;
+        top->tw_bank = w.bank;
+      }
+
+      // outputs of this cycle
+      auto* root = top->rootp;
+      long w0 = start;
+      auto owner = [&](int offset) -> Counts* {
+        long r = c - w0 - offset;
+        if (r < 0) return nullptr;
+        size_t e = static_cast<size_t>(r / 32);
+        return e < seen.size() ? &seen[e].counts : nullptr;
+      };
+      if (Counts* k = owner(1)) {
+        k->inner_accepted += top->inc_inner_accepted;
+        k->inner_truncated += top->inc_inner_truncated;
+        k->outer_accepted += top->inc_outer_accepted;
+        k->outer_truncated += top->inc_outer_truncated;
+        if ((c - w0 - 1) % 32 != 31) {
+          k->inner_drops += top->inc_inner_truncated;
+          k->outer_drops += top->inc_outer_truncated;
+        }
+      }
+      if (Counts* k = owner(37)) k->pairs += top->inc_pairs;
+      if (Counts* k = owner(38)) {
+        k->pairs_truncated += top->inc_pairs_truncated;
+        k->outer_untested += top->inc_outer_untested;
+      }
+      if (Counts* k = owner(46)) {
+        k->seeds += top->inc_seeds;
+        k->seeds_truncated += top->inc_seeds_truncated;
+      }
+      {
+        long r = c - w0 - 37;
+        if (r >= 0 && static_cast<size_t>(r / 32) < seen.size()) {
+          Observed& o = seen[r / 32];
+          int step = static_cast<int>(r % 32);
+          for (int k = 0; k < 2; k++) {
+            if (root->engine_slice__DOT__pair_valid[k]) {
+              o.pairs.push_back({step, k, root->engine_slice__DOT__pair_inner[k], -1});
+              o.pair_outer.push_back(root->engine_slice__DOT__pair_outer);
+            }
+          }
+        }
+      }
+      if (reading >= 0 && read_slot >= 1 && read_slot <= 11)
+        seen[reading].seeds.push_back(top->seed_data);
+      if (top->seeds_ready) {
+        long r = c - w0 - kLatency;
+        if (r < 0 || r % 32 != 0 || static_cast<size_t>(r / 32) >= seen.size()) {
+          expect(false, "seeds_ready at an unexpected cycle", r, 0, -1);
+        } else {
+          reading = static_cast<int>(r / 32);
+          read_slot = 0;
+          seen[reading].ready = true;
+          seen[reading].count = top->seed_count;
+          seen[reading].trunc = top->trunc;
+        }
+      }
+      if (reading >= 0 && read_slot < 11) {
+        top->seed_index = read_slot;
+      } else {
+        top->seed_index = static_cast<int>(c % 16);
+      }
+      if (reading >= 0) read_slot++;
+      tick();
+    }
+    return seen;
+  }
+
+  std::unique_ptr<Vengine_slice> top;
+  long cycle = 0;
+
+ private:
+  void set_copy(int link, uint64_t copy) {
+    // bc_copy is 252 bits, 42 per link
+    for (int b = 0; b < 42; b++) {
+      int bit = link * 42 + b;
+      uint32_t& word = top->bc_copy[bit / 32];
+      uint32_t mask = 1u << (bit % 32);
+      word = (copy >> b & 1) ? (word | mask) : (word & ~mask);
+    }
+  }
+};
+
+// compares one event with the reference
+void compare(const Tables& tables, const Event& ev, const Observed& o, int index,
+             bool expect_ready = true) {
+  Result r = engine_ref::run_event(tables, ev, kEngine, mutate ? kDepth - 1 : kDepth);
+  expect(o.ready == expect_ready, "seeds_ready seen", o.ready, expect_ready, index);
+  if (!o.ready) return;
+  int want_count = static_cast<int>(r.seeds.size());
+  int want_trunc = (r.trunc_copy << 3) | (r.trunc_pair << 2) | (r.trunc_seed << 1);
+  expect(o.count == want_count, "seed_count", o.count, want_count, index);
+  expect(o.trunc == want_trunc, "trunc flags", o.trunc, want_trunc, index);
+  for (int i = 0; i < 11; i++) {
+    uint64_t want = i < want_count ? r.seeds[i] : 0;
+    uint64_t got = i < static_cast<int>(o.seeds.size()) ? o.seeds[i] : ~0ull;
+    expect(got == want, "seed word", static_cast<long>(got), static_cast<long>(want), index);
+  }
+  const Counts& k = o.counts;
+  expect(k.inner_accepted == r.inner_accepted, "inner accepted", k.inner_accepted,
+         r.inner_accepted, index);
+  expect(k.inner_truncated == r.inner_truncated, "inner truncated", k.inner_truncated,
+         r.inner_truncated, index);
+  expect(k.inner_drops == r.inner_drops, "inner queue-full drops", k.inner_drops, r.inner_drops,
+         index);
+  expect(k.outer_accepted == r.outer_accepted, "outer accepted", k.outer_accepted,
+         r.outer_accepted, index);
+  expect(k.outer_truncated == r.outer_truncated, "outer truncated", k.outer_truncated,
+         r.outer_truncated, index);
+  expect(k.outer_drops == r.outer_drops, "outer queue-full drops", k.outer_drops, r.outer_drops,
+         index);
+  expect(k.pairs == static_cast<long>(r.pairs.size()), "pairs", k.pairs,
+         static_cast<long>(r.pairs.size()), index);
+  expect(k.pairs_truncated == r.pairs_truncated, "pairs truncated", k.pairs_truncated,
+         r.pairs_truncated, index);
+  expect(k.outer_untested == r.outer_untested, "outer untested", k.outer_untested,
+         r.outer_untested, index);
+  expect(k.seeds == static_cast<long>(r.seeds.size()), "seeds", k.seeds,
+         static_cast<long>(r.seeds.size()), index);
+  expect(k.seeds_truncated == r.seeds_truncated, "seeds truncated", k.seeds_truncated,
+         r.seeds_truncated, index);
+
+  // every pair as the step rule sends it
+  expect(o.pairs.size() == r.pairs.size(), "pair list length", static_cast<long>(o.pairs.size()),
+         static_cast<long>(r.pairs.size()), index);
+  size_t n = std::min(o.pairs.size(), r.pairs.size());
+  for (size_t i = 0; i < n; i++) {
+    const auto& a = o.pairs[i];
+    const auto& b = r.pairs[i];
+    uint64_t outer = r.outer[b.outer];
+    uint64_t want_outer = (static_cast<uint64_t>(engine_ref::field(outer, 36, 3)) << 32) |
+                          (static_cast<uint64_t>(engine_ref::field(outer, 32, 4)) << 28) |
+                          (static_cast<uint64_t>(engine_ref::field(outer, 20, 12)) << 16) |
+                          (static_cast<uint64_t>(engine_ref::field(outer, 13, 7)) << 9) |
+                          static_cast<uint64_t>(engine_ref::field(outer, 4, 9));
+    expect(a.step == b.step && a.calc == b.calc && a.inner == b.inner, "pair step/calc/inner",
+           a.step * 1000 + a.calc * 100 + a.inner, b.step * 1000 + b.calc * 100 + b.inner, index);
+    expect(o.pair_outer[i] == want_outer, "pair outer copy", static_cast<long>(o.pair_outer[i]),
+           static_cast<long>(want_outer), index);
+  }
+}
+
+Event empty_event() { return Event{}; }
+
+// random event at an occupancy of up to `stubs` per link
+Event random_event(std::mt19937& rng, int stubs, int bank, double inner_share, double outer_share) {
+  Event ev;
+  ev.bank = bank;
+  std::uniform_int_distribution<int> count(0, stubs);
+  std::uniform_real_distribution<double> u(0, 1);
+  int region_center = static_cast<int>(rng() % 8);
+  for (int link = 0; link < 6; link++) {
+    int n = count(rng);
+    for (int s = 1; s <= n; s++) {
+      int ports = (u(rng) < inner_share ? 1 : 0) | (u(rng) < outer_share ? 2 : 0);
+      int region = (region_center + static_cast<int>(rng() % 3) - 1) & 7;
+      int phi = static_cast<int>(rng() % 4096);
+      if (u(rng) < 0.7) phi = 2000 + static_cast<int>(rng() % 64);
+      int r = (ports & 2) ? 30 + static_cast<int>(rng() % 90) : 20 + static_cast<int>(rng() % 40);
+      int z = static_cast<int>(rng() % 512) - 256;
+      if (u(rng) < 0.7) z = static_cast<int>(rng() % 40) - 20;
+      int bend = static_cast<int>(rng() % 16) - 8;
+      ev.arrival[link][s - 1] = {make_copy(region, link, s, phi, r, z, bend), ports};
+    }
+  }
+  return ev;
+}
+
+// outputs of the directed calculator case
+void check_seed_fields(uint64_t seed, int rinv, int phi0, int z0, int tanl, const char* name) {
+  auto f = [&](int low, int width) { return engine_ref::field(seed, low, width); };
+  expect(engine_ref::sext(f(34, 12), 12) == rinv, name, engine_ref::sext(f(34, 12), 12), rinv, -1);
+  expect(f(22, 12) == phi0, name, f(22, 12), phi0, -1);
+  expect(engine_ref::sext(f(12, 10), 10) == z0, name, engine_ref::sext(f(12, 10), 10), z0, -1);
+  expect(engine_ref::sext(f(0, 12), 12) == tanl, name, engine_ref::sext(f(0, 12), 12), tanl, -1);
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  auto context = std::make_unique<VerilatedContext>();
+  context->commandArgs(argc, argv);
+  std::string table_dir;
+  int random_events = 400;
+  for (int i = 1; i < argc; i++) {
+    if (!std::strcmp(argv[i], "+mutate")) mutate = true;
+    if (!std::strncmp(argv[i], "+events=", 8)) random_events = std::atoi(argv[i] + 8);
+    if (!std::strncmp(argv[i], "+tables=", 8)) table_dir = argv[i] + 8;
+  }
+  if (table_dir.empty()) {
+    std::printf("FAIL: no +tables=DIR given\n");
+    return 2;
+  }
+  Tables tables = load_tables(table_dir);
+  Bench bench(context.get());
+
+  // 1. queue and arbiter: every link sends 15 copies to the inner port
+  {
+    Event ev;
+    for (int link = 0; link < 6; link++)
+      for (int s = 1; s <= 15; s++)
+        ev.arrival[link][s - 1] = {make_copy(0, link, s, 100, 20, 0, 0), 1};
+    auto seen = bench.run({ev, empty_event()});
+    const Counts& k = seen[0].counts;
+    // hand count: 31 takes in steps 1..31, 28 queue-full drops, 31 left at window end
+    expect(k.inner_accepted == 31, "port case: accepted", k.inner_accepted, 31, 0);
+    expect(k.inner_drops == 28, "port case: queue-full drops", k.inner_drops, 28, 0);
+    expect(k.inner_truncated == 59, "port case: truncated", k.inner_truncated, 59, 0);
+    expect(seen[0].trunc == 8, "port case: copy flag only", seen[0].trunc, 8, 0);
+    compare(tables, ev, seen[0], 0);
+    compare(tables, empty_event(), seen[1], 1);
+    std::printf("port case: accepted %ld, queue-full drops %ld, truncated %ld\n",
+                k.inner_accepted, k.inner_drops, k.inner_truncated);
+  }
+
+  // 2. finder: 20 outer copies, each compatible with exactly the 3 inner copies.
+  // Every outer copy takes two steps, so outer k loads in step 2k. Outer 15 loads
+  // in step 30 and drains two pairs in step 31: 47 pairs sent, 1 truncated, and
+  // outer copies 16 to 19 are never read.
+  {
+    Event ev;
+    for (int s = 1; s <= 3; s++)
+      ev.arrival[0][s - 1] = {make_copy(3, 0, s, 1000 + s, 25, 5, 0), 1};
+    for (int s = 1; s <= 10; s++) {
+      ev.arrival[1][s - 1] = {make_copy(3, 1, s, 1010 + s, 40, 10, 1), 2};
+      ev.arrival[2][s - 1] = {make_copy(4, 2, s, 1020 + s, 41, 12, -1), 2};
+    }
+    auto seen = bench.run({ev, empty_event()});
+    const Counts& k = seen[0].counts;
+    expect(k.pairs == 47, "finder case: pairs", k.pairs, 47, 0);
+    expect(k.pairs_truncated == 1, "finder case: pairs truncated", k.pairs_truncated, 1, 0);
+    expect(k.outer_untested == 4, "finder case: outer untested", k.outer_untested, 4, 0);
+    compare(tables, ev, seen[0], 0);
+    std::printf("finder case: pairs %ld, truncated %ld, untested %ld, seeds %d\n", k.pairs,
+                k.pairs_truncated, k.outer_untested, seen[0].count);
+  }
+
+  // 3. calculator at saturation, with cuts opened up in bank 1
+  {
+    Tables open = tables;
+    std::vector<TableWrite> writes;
+    uint32_t cut_words[4] = {4095, 1023, 0x800, 0x7FF};
+    for (int i = 0; i < 4; i++) {
+      open.cuts[1][i] = cut_words[i];
+      writes.push_back({2, i, 1, cut_words[i], true});
+    }
+    // writes to another engine are ignored
+    writes.push_back({2, 0, 1, 0, false});
+    writes.push_back({1, 0, 0, 5, false});
+    bench.run({empty_event(), empty_event()}, writes);
+
+    // dr = 0 reads the largest table word (bit 17 set): dphi = +-100, dz = +-10
+    Event ev;
+    ev.bank = 1;
+    ev.arrival[0][0] = {make_copy(2, 0, 1, 1000, 50, 10, 0), 1};
+    ev.arrival[1][0] = {make_copy(2, 1, 1, 1100, 50, 20, 0), 2};
+    ev.arrival[2][0] = {make_copy(2, 2, 1, 900, 50, 0, 0), 2};
+    auto seen = bench.run({ev, empty_event()});
+    compare(open, ev, seen[0], 0);
+    uint32_t inv = open.invdr[1][0];
+    if (inv == 0x3FFFF && seen[0].count == 2 && seen[0].seeds.size() >= 2) {
+      // p1 = 100*262143 >>> 10 = 25599 -> 2047, p2 = 50*2047 >>> 6 = 1599
+      check_seed_fields(seen[0].seeds[0], 2047, (1000 - 1599) & 0xFFF, -512, 2047, "saturation +");
+      // p1 = -26214300 >>> 10 = -25600 -> -2048, p2 = -102400 >>> 6 = -1600
+      check_seed_fields(seen[0].seeds[1], -2048, 2600, 511, -2048, "saturation -");
+    } else {
+      expect(false, "saturation case: table word or seed count", seen[0].count, 2, 0);
+    }
+    std::printf("calculator case: %d seeds, inverse dr 0x%x\n", seen[0].count, inv);
+  }
+
+  // 4. seed buffer overflow: 16 passing pairs with the open cuts of bank 1
+  {
+    Tables open = tables;
+    uint32_t cut_words[4] = {4095, 1023, 0x800, 0x7FF};
+    for (int i = 0; i < 4; i++) open.cuts[1][i] = cut_words[i];
+    Event ev;
+    ev.bank = 1;
+    for (int s = 1; s <= 4; s++) {
+      ev.arrival[0][s - 1] = {make_copy(5, 0, s, 300 + s, 30, 0, 2), 1};
+      ev.arrival[1][s - 1] = {make_copy(5, 1, s, 310 + s, 60, 5, 2), 2};
+    }
+    auto seen = bench.run({ev, empty_event()});
+    compare(open, ev, seen[0], 0);
+    expect(seen[0].count == 11, "overflow case: count", seen[0].count, 11, 0);
+    expect(seen[0].counts.seeds_truncated == 5, "overflow case: truncated",
+           seen[0].counts.seeds_truncated, 5, 0);
+    expect(seen[0].trunc == 2, "overflow case: seed flag only", seen[0].trunc, 2, 0);
+    std::printf("overflow case: count %d, truncated %ld, flags %d\n", seen[0].count,
+                seen[0].counts.seeds_truncated, seen[0].trunc);
+    tables = open;
+  }
+
+  // 5. event not released after a pipeline reset
+  {
+    std::mt19937 rng(7);
+    Event ev = random_event(rng, 15, 0, 0.6, 0.6);
+    ev.live = false;
+    auto seen = bench.run({ev, empty_event()});
+    compare(tables, ev, seen[0], 0);
+    expect(seen[0].counts.inner_accepted == 0 && seen[0].count == 0, "not live: empty",
+           seen[0].count, 0, 0);
+  }
+
+  // 6. random events in both banks, with shadow table writes during traffic
+  {
+    std::mt19937 rng(12345);
+    std::vector<Event> events;
+    for (int i = 0; i < random_events; i++) {
+      int stubs = i % 3 == 0 ? 15 : i % 3 == 1 ? 10 : 4;
+      events.push_back(random_event(rng, stubs, (i / 7) % 2, 0.5, 0.5));
+    }
+    // rewrite bank 1 windows with the same contents while traffic runs
+    std::vector<TableWrite> writes;
+    for (int i = 0; i < 128; i++) writes.push_back({0, i, 1, tables.window[1][i], true});
+    auto seen = bench.run(events, writes);
+    long pairs = 0, seeds = 0, trunc_events = 0;
+    for (size_t i = 0; i < events.size(); i++) {
+      compare(tables, events[i], seen[i], static_cast<int>(i));
+      pairs += seen[i].counts.pairs;
+      seeds += seen[i].count;
+      trunc_events += seen[i].trunc != 0;
+    }
+    std::printf("random: %zu events, %ld pairs, %ld seeds, %ld events with a truncation flag\n",
+                events.size(), pairs, seeds, trunc_events);
+  }
+
+  // 7. reset in mid-traffic, then clean events
+  {
+    std::mt19937 rng(99);
+    std::vector<Event> events;
+    for (int i = 0; i < 12; i++) events.push_back(random_event(rng, 12, 0, 0.5, 0.5));
+    // reset from cycle 28 of event 4 for 16 cycles: events 0 to 2 are complete,
+    // 3 and 4 are emptied, and the window of event 5 starts during the reset
+    auto seen = bench.run(events, {}, 4, 28);
+    for (int i = 0; i < 12; i++) {
+      if (i >= 3 && i <= 5)
+        expect(!seen[i].ready, "reset: no seeds_ready for events cut by the reset", seen[i].ready,
+               0, i);
+      else
+        compare(tables, events[i], seen[i], i);
+    }
+  }
+
+  std::printf("%d checks, %d failures\n", checks, failures);
+  std::printf(failures ? "FAIL\n" : "PASS\n");
+  return failures ? 1 : 0;
+}
