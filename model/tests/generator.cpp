@@ -1,0 +1,228 @@
+// Event generator and default tables
+#include <cmath>
+#include <cstdlib>
+
+#include "checks.h"
+
+using check::Report;
+
+namespace {
+
+constexpr int kRadius[6] = {25, 38, 52, 68, 88, 108};
+constexpr int kDiskZ[5] = {130, 155, 185, 220, 255};
+
+// A stub lies on its layer: a barrel stub within 2 cm of the layer radius, a disk
+// stub within 2 cm of the disk's z.
+std::string stub_problem(uint64_t word) {
+  if (word >> 36) return "bits above 35";
+  const int layer = static_cast<int>(word >> 32);
+  const int r = static_cast<int>((word >> 13) & 0x7F);
+  const int z = check::stub_z(word);
+  if (layer > 10) return "layer " + std::to_string(layer);
+  if (layer < 6 && std::abs(r - kRadius[layer]) > 2)
+    return "L" + std::to_string(layer + 1) + " stub at r " + std::to_string(r);
+  if (layer >= 6 && std::abs(z - kDiskZ[layer - 6]) > 2)
+    return "D" + std::to_string(layer - 5) + " stub at z " + std::to_string(z);
+  return "";
+}
+
+void occupancy(Report& report, const std::string& name, l1tt::Occupancy level, double mean, double tolerance) {
+  l1tt::Generator generator(11, level);
+  const int events = 400;
+  int over = 0;
+  int full = 0;
+  long stubs = 0;
+  std::string first_bad;
+  int bad = 0;
+  for (int n = 0; n < events; ++n) {
+    const l1tt::GeneratedEvent event = generator.next();
+    for (int link = 0; link < 6; ++link) {
+      const int count = static_cast<int>(event.stubs[link].size());
+      stubs += count;
+      over += count > 15;
+      full += count == 15;
+      for (uint64_t word : event.stubs[link]) {
+        const std::string problem = stub_problem(word);
+        if (!problem.empty()) {
+          if (first_bad.empty()) first_bad = problem;
+          ++bad;
+        }
+      }
+    }
+  }
+  const double average = static_cast<double>(stubs) / (6.0 * events);
+  report.equal(name + ": links over 15 stubs", over, 0);
+  if (level == l1tt::Occupancy::kFull) {
+    report.equal(name + ": links with exactly 15 stubs", full, 6 * events);
+  } else {
+    char text[96];
+    std::snprintf(text, sizeof text, "average %.3f stubs per link, expected %.1f +- %.1f", average, mean,
+                  tolerance);
+    report.expect(std::fabs(average - mean) <= tolerance, name + ": average occupancy", text);
+  }
+  report.expect(bad == 0, name + ": every stub on a valid layer and at its r or z",
+                std::to_string(bad) + " bad, first: " + first_bad);
+}
+
+void track_references(Report& report) {
+  // A track's (link, slot) points at a frame slot 1..count holding a stub of that layer.
+  l1tt::Generator generator(5, l1tt::Occupancy::kHigh);
+  int references = 0;
+  int wrong = 0;
+  std::string first;
+  for (int n = 0; n < 100; ++n) {
+    const l1tt::GeneratedEvent event = generator.next();
+    const size_t tracks = event.tracks.size();
+    if (event.track_stub_link.size() != tracks || event.track_stub_slot.size() != tracks) {
+      ++wrong;
+      if (first.empty()) first = "track and stub lists differ in size";
+      continue;
+    }
+    for (size_t t = 0; t < tracks; ++t) {
+      for (int layer = 0; layer < 11; ++layer) {
+        const int link = event.track_stub_link[t][layer];
+        const int slot = event.track_stub_slot[t][layer];
+        if (link < 0 && slot < 0) continue;
+        ++references;
+        const bool in_range = link >= 0 && link < 6 && slot >= 1 &&
+                              slot <= static_cast<int>(event.stubs[link].size());
+        if (!in_range || static_cast<int>(event.stubs[link][slot - 1] >> 32) != layer) {
+          ++wrong;
+          if (first.empty())
+            first = "event " + std::to_string(n) + " track " + std::to_string(t) + " layer " +
+                    std::to_string(layer) + " at link " + std::to_string(link) + " slot " + std::to_string(slot);
+        }
+      }
+    }
+  }
+  report.expect(references > 0, "tracks have stubs", std::to_string(references) + " references");
+  report.expect(wrong == 0, "track stub references", std::to_string(wrong) + " wrong, first: " + first);
+}
+
+bool same_event(const l1tt::GeneratedEvent& a, const l1tt::GeneratedEvent& b) {
+  if (a.stubs != b.stubs || a.tracks.size() != b.tracks.size()) return false;
+  if (a.track_stub_link != b.track_stub_link || a.track_stub_slot != b.track_stub_slot) return false;
+  for (size_t t = 0; t < a.tracks.size(); ++t) {
+    const l1tt::Track& x = a.tracks[t];
+    const l1tt::Track& y = b.tracks[t];
+    if (x.pt != y.pt || x.phi0 != y.phi0 || x.z0 != y.z0 || x.eta != y.eta || x.charge != y.charge) return false;
+  }
+  return true;
+}
+
+void determinism(Report& report) {
+  l1tt::Generator first(42, l1tt::Occupancy::kHigh);
+  l1tt::Generator second(42, l1tt::Occupancy::kHigh);
+  l1tt::Generator other(43, l1tt::Occupancy::kHigh);
+  int same = 0;
+  int differs = 0;
+  for (int n = 0; n < 20; ++n) {
+    const auto a = first.next();
+    const auto b = second.next();
+    const auto c = other.next();
+    same += same_event(a, b);
+    differs += !same_event(a, c);
+  }
+  report.equal("seed 42 twice gives the same 20 events", same, 20);
+  report.expect(differs > 0, "seed 43 gives other events", std::to_string(differs) + " of 20 differ");
+}
+
+void default_tables(Report& report) {
+  // ports of each layer from the seeding-layer pairs:
+  //   0 L1-L2  1 L2-L3  2 L3-L4  3 L4-L5  4 L5-L6   5 L1-L3
+  //   6 D1-D2  7 D2-D3  8 D3-D4  9 D4-D5  10 L1-D1  11 L2-D1
+  auto in = [](int e) { return 1u << (2 * e); };
+  auto out = [](int e) { return 1u << (2 * e + 1); };
+  const uint32_t ports[11] = {
+      in(0) | in(5) | in(10),    // L1
+      out(0) | in(1) | in(11),   // L2
+      out(1) | in(2) | out(5),   // L3
+      out(2) | in(3),            // L4
+      out(3) | in(4),            // L5
+      out(4),                    // L6
+      in(6) | out(10) | out(11), // D1
+      out(6) | in(7),            // D2
+      out(7) | in(8),            // D3
+      out(8) | in(9),            // D4
+      out(9),                    // D5
+  };
+  const l1tt::TableBank bank = l1tt::default_tables(12);
+  for (int layer = 0; layer < 11; ++layer) {
+    uint32_t all = 0;
+    for (int bin = 0; bin < 16; ++bin) all |= bank.layer_pair[layer * 16 + bin];
+    report.equal_hex("default layer pair table, ports of layer " + std::to_string(layer), all, ports[layer]);
+  }
+  uint32_t unused = 0;
+  for (int index = 11 * 16; index < 256; ++index) unused |= bank.layer_pair[index];
+  report.equal_hex("default layer pair table, layers 11 to 15 empty", unused, 0);
+  report.equal("default tables: window tables", static_cast<int64_t>(bank.window.size()), 12);
+  report.equal("default tables: inverse dr tables", static_cast<int64_t>(bank.invdr.size()), 12);
+  report.equal("default tables: cut tables", static_cast<int64_t>(bank.cuts.size()), 12);
+
+  // nominal inverse at the radius step of each barrel pair, round(65536/dr)
+  const int pairs[6][2] = {{0, 1}, {1, 2}, {2, 3}, {3, 4}, {4, 5}, {0, 2}};
+  for (int e = 0; e < 6 && e < static_cast<int>(bank.invdr.size()); ++e) {
+    const int dr = kRadius[pairs[e][1]] - kRadius[pairs[e][0]];
+    const uint32_t nominal = static_cast<uint32_t>(std::lround(65536.0 / dr));
+    report.equal("default inverse dr of engine " + std::to_string(e) + " at dr " + std::to_string(dr),
+                 bank.invdr[e][dr] & 0x3FFFF, nominal);
+  }
+}
+
+void generated_through_pipeline(Report& report) {
+  // Counter relations that hold for any event:
+  //   merger sent = frame count, sent + merger truncated = seeds of its engines,
+  //   seeds + seeds truncated <= pairs, port accepted <= 31, and a good frame CRC
+  const l1tt::TableBank bank = l1tt::default_tables(12);
+  l1tt::Config config;
+  int broken = 0;
+  std::string first;
+  long seeds = 0;
+  for (auto level : {l1tt::Occupancy::kNominal, l1tt::Occupancy::kFull}) {
+    l1tt::Generator generator(3, level);
+    for (int n = 0; n < 60; ++n) {
+      const auto event = generator.next();
+      std::array<l1tt::InputFrame, 6> inputs;
+      for (int link = 0; link < 6; ++link) inputs[link].slot = check::input_slots(0, n, event.stubs[link]);
+      const auto result = l1tt::process_event(config, bank, 0, static_cast<uint16_t>(n), inputs, 0x3F, 0);
+      auto fail = [&](const std::string& what) {
+        ++broken;
+        if (first.empty()) first = "event " + std::to_string(n) + ": " + what;
+      };
+      for (int m = 0; m < 2; ++m) {
+        const auto& frame = result.frame[m];
+        const int count = static_cast<int>((frame[0] >> 38) & 0xF);
+        if ((frame[0] & 0xFFFF) != check::output_crc(frame)) fail("frame CRC");
+        if (count != static_cast<int>(result.counts.merger_sent[m])) fail("count against merger sent");
+        uint32_t buffered = 0;
+        for (int e = 6 * m; e < 6 * m + 6; ++e) buffered += result.counts.seeds[e];
+        if (result.counts.merger_sent[m] + result.counts.merger_truncated[m] != buffered)
+          fail("merger sent + truncated against buffered seeds");
+        seeds += count;
+      }
+      for (int e = 0; e < 12; ++e)
+        if (result.counts.seeds[e] + result.counts.seeds_truncated[e] > result.counts.pairs[e])
+          fail("more seeds than pairs at engine " + std::to_string(e));
+      for (int port = 0; port < 24; ++port)
+        if (result.counts.port_accepted[port] > 31) fail("port over 31 copies");
+      for (int link = 0; link < 6; ++link)
+        if (result.counts.stubs_released[link] != event.stubs[link].size()) fail("stubs released");
+    }
+  }
+  report.expect(broken == 0, "generated events keep the counter relations", std::to_string(broken) + " broken, first: " + first);
+  report.expect(seeds > 0, "generated events give seeds with the default tables", std::to_string(seeds) + " seeds");
+}
+
+}  // namespace
+
+int main() {
+  Report report;
+  report.group("nominal occupancy", [&] { occupancy(report, "nominal", l1tt::Occupancy::kNominal, 4.0, 0.4); });
+  report.group("high occupancy", [&] { occupancy(report, "high", l1tt::Occupancy::kHigh, 10.0, 1.0); });
+  report.group("full occupancy", [&] { occupancy(report, "full", l1tt::Occupancy::kFull, 15.0, 0.0); });
+  report.group("track stub references", [&] { track_references(report); });
+  report.group("determinism", [&] { determinism(report); });
+  report.group("default tables", [&] { default_tables(report); });
+  report.group("generated events through the pipeline", [&] { generated_through_pipeline(report); });
+  return report.finish();
+}
