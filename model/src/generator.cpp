@@ -12,22 +12,25 @@ using namespace toy;
 
 namespace {
 
-// Mean tracks per event and stubs per link. The distributions are written out
-// here, because those of <random> differ between standard libraries and the
-// frames must follow from the seed alone.
+// A track leaves 4.75 stubs in the sector on average, 0.79 per link, and noise
+// makes up the rest of each occupancy. The distributions are written out here
+// because those of <random> differ between standard libraries, and the frames
+// must follow from the seed alone.
+constexpr double kTrackStubsPerLink = 0.79;
+
 struct OccupancyPlan {
-  double tracks;
-  double stubs_per_link;
-  bool fill;  // every link exactly 15
+  double tracks;      // mean per event
+  double noise;       // mean per link and event
+  bool fill;          // every link exactly 15
 };
 
 OccupancyPlan plan_of(Occupancy occupancy) {
   switch (occupancy) {
-    case Occupancy::kNominal: return {2, 4, false};
-    case Occupancy::kHigh: return {5, 10, false};
-    case Occupancy::kFull: return {5, 15, true};
+    case Occupancy::kNominal: return {2, 4 - 2 * kTrackStubsPerLink, false};
+    case Occupancy::kHigh: return {5, 10 - 5 * kTrackStubsPerLink, false};
+    case Occupancy::kFull: return {5, 0, true};
   }
-  return {2, 4, false};
+  return {2, 4 - 2 * kTrackStubsPerLink, false};
 }
 
 }  // namespace
@@ -106,11 +109,11 @@ GeneratedEvent Generator::next() {
     }
   }
 
-  // noise, up to each link's own stub count
+  // noise
   for (int link = 0; link < kLinks; link++) {
-    int target = s.plan.fill ? 15 : s.poisson(s.plan.stubs_per_link);
     int group = link / 2, half = link % 2;
-    int noise = std::max(0, target - static_cast<int>(candidates[link].size()));
+    int noise = s.plan.fill ? std::max(0, 15 - static_cast<int>(candidates[link].size()))
+                            : s.poisson(s.plan.noise);
     for (int k = 0; k < noise; k++) {
       int layer = group == 2 ? kBarrelLayers + s.uniform_int(0, 4) : 3 * group + s.uniform_int(0, 2);
       int phi = 2048 * half + s.uniform_int(0, 2047);

@@ -60,7 +60,7 @@ struct Config {
   int merger_engines(int m) const { return m == 0 ? 6 : engines - 6; }
 };
 
-// per-event increments of the counters in doc/interface.rst
+// per-event increments of the interface's counters
 struct EventCounts {
   std::array<uint32_t, 2 * kMaxEngines> port_accepted{};
   std::array<uint32_t, 2 * kMaxEngines> port_truncated{};
