@@ -26,6 +26,45 @@ struct Totals {
   GeneratorStats generator;
 };
 
+// Bookkeeping that must hold in every event, whatever the tables. A broken
+// one stops the run, so no rate is printed from a wrong model.
+void check_event(const Config& config, const TableBank& tables, const GeneratedEvent& generated,
+                 const EventResult& result, uint64_t n) {
+  const EventCounts& c = result.counts;
+  auto fail = [n](const char* what) {
+    std::fprintf(stderr, "event %" PRIu64 ": %s\n", n, what);
+    std::exit(1);
+  };
+
+  uint64_t copies = 0, handled = 0;
+  for (const auto& stubs : generated.stubs)
+    for (uint64_t stub : stubs)
+      copies += __builtin_popcount(tables.layer_pair[(stub_layer(stub) << 4) | rz_bin(stub)] &
+                                   ((uint64_t{1} << (2 * config.engines)) - 1));
+  for (int p = 0; p < 2 * config.engines; p++) {
+    handled += c.port_accepted[p] + c.port_truncated[p];
+    if (result.port_store[p].size() != c.port_accepted[p]) fail("port store size differs from its count");
+  }
+  if (copies != handled) fail("copies accepted and truncated differ from copies sent");
+
+  for (int m = 0; m < kMergers; m++) {
+    const auto& frame = result.frame[m];
+    uint64_t seeds = 0;
+    for (int e = config.merger_first_engine(m);
+         e < config.merger_first_engine(m) + config.merger_engines(m); e++) {
+      seeds += c.seeds[e];
+      if (c.seeds[e] > kSeedBuffer || c.seeds[e] != result.seed_buffer[e].size())
+        fail("seed buffer count out of range");
+      if (c.seeds_truncated[e] && c.seeds[e] != kSeedBuffer) fail("seeds truncated below a full buffer");
+    }
+    if (c.merger_sent[m] + c.merger_truncated[m] != seeds) fail("merger seeds differ from buffer seeds");
+    if (((frame[0] >> 38) & 0xF) != c.merger_sent[m]) fail("frame count differs from seeds sent");
+    if ((frame[0] & 0xFFFF) != crc16_frame(frame)) fail("frame CRC");
+    for (uint32_t w = 1; w < kFrameWords; w++)
+      if ((w <= c.merger_sent[m]) != (((frame[w] >> 46) & 0xF) != 0)) fail("seed slot use differs from count");
+  }
+}
+
 bool has_seed(const uint64_t* words, int count, uint64_t key, uint64_t key_mask) {
   for (int i = 0; i < count; i++)
     if ((words[i] & key_mask) == key) return true;
@@ -46,6 +85,7 @@ Totals run(Occupancy occupancy, uint64_t events, uint64_t seed, const Config& co
       totals.stubs += generated.stubs[link].size();
     }
     EventResult result = process_event(config, tables, 0, event, frames, 0x3F, 0);
+    check_event(config, tables, generated, result, n);
     const EventCounts& c = result.counts;
 
     // truncation at every stage
