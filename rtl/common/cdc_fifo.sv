@@ -1,0 +1,85 @@
+// Register FIFO between two unrelated clocks, Gray-coded pointers
+//
+// The words sit in registers of the write domain and are read through a mux in
+// the read domain. A word is only read after its write pointer has crossed
+// through two flops, so the mux inputs are stable when they are sampled. The
+// read side never trusts its own pointer after a reset: while rd_rst is high
+// it follows the synchronized write pointer, which leaves the FIFO empty and
+// consistent whichever side was reset alone.
+module cdc_fifo #(
+  parameter int WIDTH      = 24,
+  parameter int ADDR_WIDTH = 3
+) (
+  input  logic             wr_clk,
+  input  logic             wr_rst,
+  input  logic             wr_en,
+  input  logic [WIDTH-1:0] wr_data,
+  output logic             wr_full,
+
+  input  logic             rd_clk,
+  input  logic             rd_rst,
+  input  logic             rd_en,
+  output logic [WIDTH-1:0] rd_data,
+  output logic             rd_empty
+);
+
+  localparam int DEPTH = 1 << ADDR_WIDTH;
+  localparam int PTR_W = ADDR_WIDTH + 1;
+
+  function automatic logic [PTR_W-1:0] bin2gray(input logic [PTR_W-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [PTR_W-1:0] gray2bin(input logic [PTR_W-1:0] value);
+    logic [PTR_W-1:0] result;
+    result[PTR_W-1] = value[PTR_W-1];
+    for (int i = PTR_W - 2; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    return result;
+  endfunction
+
+  logic [WIDTH-1:0] words [DEPTH];
+  logic [PTR_W-1:0] wr_bin, wr_gray, rd_gray_at_wr;
+  logic [PTR_W-1:0] rd_bin, rd_gray, wr_gray_at_rd;
+
+  // write side
+
+  cdc_sync #(.WIDTH(PTR_W)) rd_ptr_sync (
+    .clk(wr_clk), .rst(wr_rst), .in(rd_gray), .out(rd_gray_at_wr)
+  );
+
+  assign wr_full = wr_gray == {~rd_gray_at_wr[PTR_W-1:PTR_W-2], rd_gray_at_wr[PTR_W-3:0]};
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_rst) begin
+      wr_bin  <= '0;
+      wr_gray <= '0;
+    end else if (wr_en && !wr_full) begin
+      wr_bin  <= wr_bin + 1'b1;
+      wr_gray <= bin2gray(wr_bin + 1'b1);
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_en && !wr_full) words[wr_bin[ADDR_WIDTH-1:0]] <= wr_data;
+  end
+
+  // read side
+
+  cdc_sync #(.WIDTH(PTR_W)) wr_ptr_sync (
+    .clk(rd_clk), .rst(1'b0), .in(wr_gray), .out(wr_gray_at_rd)
+  );
+
+  assign rd_empty = rd_gray == wr_gray_at_rd;
+  assign rd_data  = words[rd_bin[ADDR_WIDTH-1:0]];
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_rst) begin
+      rd_bin  <= gray2bin(wr_gray_at_rd);
+      rd_gray <= wr_gray_at_rd;
+    end else if (rd_en && !rd_empty) begin
+      rd_bin  <= rd_bin + 1'b1;
+      rd_gray <= bin2gray(rd_bin + 1'b1);
+    end
+  end
+
+endmodule

@@ -1,0 +1,99 @@
+// Input delay, DDR capture and word packing of one link, with the FIFO into the core
+//
+// Every pair passes a DELAYF at a fixed tap and an IDDRX1F on the forwarded
+// clock, which gives six bits per 240 MHz cycle. Four cycles are packed into
+// one 24-bit word, oldest in the top bits, and written into an 8-word FIFO
+// that the core drains whenever it holds a word.
+module rx_capture #(
+  parameter int DEL_VALUE = 0
+) (
+  input  logic        rx_clk,
+  input  logic        rx_rst,
+  input  logic [2:0]  rx_pair,
+
+  input  logic        clk,
+  input  logic        rst,
+  output logic        word_valid,
+  output logic [23:0] word
+);
+
+  // delay and capture
+  logic [2:0] delayed, first_bit, second_bit;
+
+  for (genvar p = 0; p < 3; p++) begin : g_pair
+    DELAYF #(
+      .DEL_MODE("USER_DEFINED"),
+      .DEL_VALUE(DEL_VALUE)
+    ) delay (
+      .A(rx_pair[p]),
+      .LOADN(1'b1),
+      .MOVE(1'b0),
+      .DIRECTION(1'b0),
+      .Z(delayed[p]),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .CFLAG()
+      /* verilator lint_on PINCONNECTEMPTY */
+    );
+
+    IDDRX1F capture (
+      .D(delayed[p]),
+      .SCLK(rx_clk),
+      .RST(rx_rst),
+      .Q0(first_bit[p]),
+      .Q1(second_bit[p])
+    );
+  end
+
+  // packing
+  logic [1:0]  cycle;
+  logic [17:0] packed_bits;
+  logic [5:0]  capture_bits;
+  logic        fifo_write;
+  logic [23:0] fifo_word;
+  // The core reads faster than the link writes, so the FIFO never fills
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        fifo_full;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign capture_bits = {first_bit[0], second_bit[0], first_bit[1], second_bit[1],
+                         first_bit[2], second_bit[2]};
+
+  always_ff @(posedge rx_clk) begin
+    if (rx_rst) begin
+      cycle      <= '0;
+      fifo_write <= 1'b0;
+    end else begin
+      cycle      <= cycle + 1'b1;
+      fifo_write <= cycle == 2'd3;
+    end
+  end
+
+  always_ff @(posedge rx_clk) begin
+    packed_bits <= {packed_bits[11:0], capture_bits};
+    if (cycle == 2'd3) fifo_word <= {packed_bits, capture_bits};
+  end
+
+  // FIFO into the core
+  logic rd_empty;
+  logic link_rst_sync;
+
+  cdc_sync rx_reset_sync (
+    .clk(clk), .rst(1'b0), .in(rx_rst), .out(link_rst_sync)
+  );
+
+  cdc_fifo #(.WIDTH(24), .ADDR_WIDTH(3)) fifo (
+    .wr_clk(rx_clk),
+    .wr_rst(rx_rst),
+    .wr_en(fifo_write),
+    .wr_data(fifo_word),
+    .wr_full(fifo_full),
+    .rd_clk(clk),
+    .rd_rst(rst || link_rst_sync),
+    .rd_en(1'b1),
+    .rd_data(word),
+    .rd_empty(rd_empty)
+  );
+
+  assign word_valid = !rd_empty && !rst && !link_rst_sync;
+
+endmodule

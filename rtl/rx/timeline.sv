@@ -1,0 +1,82 @@
+// Local timeline: event number and phase of the core, set from the first locked link
+//
+// The timeline runs free from reset. After arm, the first good frame of a
+// locked link loads it so that the frame's event E reads phase 0 in cycle
+// T - 30 + 2*(read_offset - arrival_offset[n]), T being the frame_good cycle.
+// The load takes two cycles, which the loaded value accounts for.
+module timeline
+  import l1tt_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  arm,
+  input  logic [6:0]            read_offset,
+  input  logic [LINKS*5-1:0]    arrival_offset,
+  input  logic [LINKS-1:0]      locked,
+  input  logic [LINKS-1:0]      frame_good,
+  input  logic [LINKS*12-1:0]   frame_event,
+  output logic [11:0]           tl_event,
+  output logic [4:0]            tl_phase,
+  output logic                  armed,
+  output logic                  is_set
+);
+
+  // first candidate link
+  logic             hit;
+  logic [11:0]      hit_event;
+  logic [4:0]       hit_offset;
+
+  always_comb begin
+    hit        = 1'b0;
+    hit_event  = '0;
+    hit_offset = '0;
+    for (int n = LINKS - 1; n >= 0; n--) begin
+      if (frame_good[n] && locked[n]) begin
+        hit        = 1'b1;
+        hit_event  = frame_event[12*n +: 12];
+        hit_offset = arrival_offset[5*n +: 5];
+      end
+    end
+  end
+
+  logic        load;
+  logic [11:0] load_event;
+  logic [4:0]  load_offset;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed  <= 1'b0;
+      is_set <= 1'b0;
+      load   <= 1'b0;
+    end else begin
+      load <= 1'b0;
+      if (arm) begin
+        armed  <= 1'b1;
+        is_set <= 1'b0;
+      end else if (armed && hit) begin
+        armed       <= 1'b0;
+        load        <= 1'b1;
+        load_event  <= hit_event;
+        load_offset <= hit_offset;
+      end
+      if (load && !arm) is_set <= 1'b1;
+    end
+  end
+
+  // position {event, phase}, modulo 2^17
+  logic [16:0] position;
+  logic [16:0] load_position;
+
+  assign load_position = {load_event + 1'b1, 5'd0} + {11'd0, load_offset, 1'b0}
+                         - {9'd0, read_offset, 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (rst)       position <= '0;
+    else if (load) position <= load_position;
+    else           position <= position + 1'b1;
+  end
+
+  assign tl_event = position[16:5];
+  assign tl_phase = position[4:0];
+
+endmodule

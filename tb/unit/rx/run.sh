@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Unit tests of rx_link, timeline and tagger in Icarus
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=${RX_UNIT_OUT:-$root/build/rx/sim}
+mkdir -p "$out"
+
+# ECP5 input primitives: the shared models when they exist, else the local ones
+models=$(ls "$root"/sim/ecp5/*.v "$root"/sim/ecp5/*.sv 2>/dev/null || true)
+if [ -z "$models" ] && [ -f "$root/build/rx/ecp5_models.sv" ]; then
+  models=$root/build/rx/ecp5_models.sv
+fi
+if [ -z "$models" ]; then
+  echo "FAIL no simulation models of DELAYF and IDDRX1F"
+  echo "rx unit: 0 passed, 1 failed"
+  exit 1
+fi
+
+# default tables for the tagger bench, the same rule as its table model
+mkdir -p "$out/tables"
+python3 - "$out/tables" <<'PY'
+import sys
+folder = sys.argv[1]
+with open(folder + "/layer_pair.hex", "w") as f:
+    for i in range(256):
+        f.write("%08x\n" % (((0x9E3779B1 * i) & 0xFFFFFFFF) ^ 0x5A5A0000))
+with open(folder + "/region.hex", "w") as f:
+    for i in range(1024):
+        f.write("%x\n" % ((i * 5 + i // 64) % 8))
+PY
+
+rtl="$root/rtl/common/l1tt_pkg.sv $root/rtl/common/cdc_sync.sv $root/rtl/common/cdc_fifo.sv
+     $root/rtl/rx/rx_capture.sv $root/rtl/rx/rx_link.sv $root/rtl/rx/timeline.sv"
+
+iverilog -g2012 -o "$out/tb_rx_link.vvp" -s tb_rx_link $rtl $models "$root/tb/unit/rx/tb_rx_link.sv"
+iverilog -g2012 -o "$out/tb_tagger.vvp" -s tb_tagger -P tb_tagger.TABLE_DIR=\"$out/tables\" \
+  "$root/rtl/common/l1tt_pkg.sv" "$root/rtl/tagger/tagger.sv" "$root/tb/unit/rx/tb_tagger.sv"
+
+total_pass=0
+total_fail=0
+for bench in tb_rx_link tb_tagger; do
+  log="$out/$bench.log"
+  (cd "$out" && timeout 1200 vvp -n "$bench.vvp" "$@") > "$log" 2>&1 || true
+  grep -E "^(PASS|FAIL)" "$log" || true
+  line=$(grep -E "^[a-z_]+: [0-9]+ passed, [0-9]+ failed$" "$log" | tail -1 || true)
+  if [ -z "$line" ]; then
+    echo "FAIL $bench ended without a result line"
+    total_fail=$((total_fail + 1))
+    continue
+  fi
+  total_pass=$((total_pass + $(echo "$line" | sed -E 's/.*: ([0-9]+) passed.*/\1/')))
+  total_fail=$((total_fail + $(echo "$line" | sed -E 's/.* ([0-9]+) failed/\1/')))
+done
+
+echo "rx unit: $total_pass passed, $total_fail failed"
+[ "$total_fail" -eq 0 ]
