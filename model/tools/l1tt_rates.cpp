@@ -209,6 +209,24 @@ void cut_study(uint64_t events, uint64_t seed, const Config& config) {
   }
 }
 
+// Bursts into one port: k links send 15 L1 stubs each, so every copy goes to
+// the inner port of engine 0 in consecutive steps.
+void print_bursts(const Config& config, const TableBank& tables) {
+  std::printf("\nbursts into port 0 (links sending 15 L1 stubs each), queue depth %d\n", config.queue_depth);
+  std::printf("  links  copies  accepted  truncated\n");
+  for (int links = 1; links <= kLinks; links++) {
+    std::array<InputFrame, kLinks> frames;
+    for (int link = 0; link < kLinks; link++) {
+      std::vector<uint64_t> stubs;
+      for (int s = 0; link < links && s < 15; s++) stubs.push_back(make_stub(0, 64 * s, 25, 0, 0));
+      frames[link] = make_input_frame(kData, 0, stubs);
+    }
+    EventResult result = process_event(config, tables, 0, 0, frames, 0x3F, 0);
+    std::printf("  %5d  %6d  %8u  %9u\n", links, 15 * links, result.counts.port_accepted[0],
+                result.counts.port_truncated[0]);
+  }
+}
+
 void print(const char* name, const Totals& t) {
   auto pct = [](const Fraction& f) { return 100.0 * f.value(); };
   std::printf("\noccupancy %s: %" PRIu64 " events, %.2f stubs per link per event, %" PRIu64
@@ -254,6 +272,12 @@ int main(int argc, char** argv) {
     return 0;
   }
 
+  if (options.count("occupancy") && options["occupancy"] != "nominal" &&
+      options["occupancy"] != "high" && options["occupancy"] != "full") {
+    std::fprintf(stderr, "unknown occupancy %s (nominal, high or full)\n", options["occupancy"].c_str());
+    return 2;
+  }
+
   const TableBank tables = default_tables(config.engines);
   std::printf("l1tt_rates --events %" PRIu64 " --seed %" PRIu64 ", queue depth %d, %d engines\n",
               events, seed, config.queue_depth, config.engines);
@@ -263,5 +287,6 @@ int main(int argc, char** argv) {
     if (options.count("occupancy") && options["occupancy"] != name) continue;
     print(name, run(occupancy, events, seed, config, tables));
   }
+  print_bursts(config, tables);
   return 0;
 }
