@@ -165,6 +165,18 @@ void several_ports(Report& report) {
   report.equal_hex("three ports: merger 1 trunc_copy", (result.frame[1][0] >> 25) & 1, 1);
 }
 
+void fresh_each_event(Report& report) {
+  // rr, queues and store start empty in every event, so an event that follows a
+  // full one gives the same store as when it runs first
+  const check::Event light = port_event({{0, 4}, {3, 4}});
+  const auto first = light.run();
+  port_event({{0, 15}, {1, 15}, {2, 15}, {3, 15}, {4, 15}, {5, 15}}).run();
+  const auto again = light.run();
+  report.expect(first.port_store[1] == again.port_store[1], "event after a full event: same store");
+  report.equal("event after a full event: accepted", again.counts.port_accepted[1], 8);
+  report.equal("event after a full event: truncated", again.counts.port_truncated[1], 0);
+}
+
 }  // namespace
 
 int main() {
@@ -175,5 +187,6 @@ int main() {
   report.group("three links full", [&] { three_links_full(report); });
   report.group("six links full", [&] { six_links_full(report); });
   report.group("several ports", [&] { several_ports(report); });
+  report.group("fresh state each event", [&] { fresh_each_event(report); });
   return report.finish();
 }
