@@ -120,6 +120,28 @@ void queue_full(Report& report) {
   frames_empty(report, "queue full", result, check::kCopy);
 }
 
+void queue_depth_four(Report& report) {
+  // The same arrivals with Config.queue_depth 4:
+  //  step  taken     q0 after push      note
+  //   4    l3 s1     s2..s5             4
+  //   5, 6 l4, l5 s1                    s6, s7 dropped
+  //   7    l0 s2     s3 s4 s5 s8
+  //   8-12 l1..l5 s2                    s9..s13 dropped
+  //  13    l0 s3     s4 s5 s8 s14
+  //  14    l1 s3                        s15 dropped
+  //  15-18 l2..l5 s3, then 19-22 l0 s4 s5 s8 s14
+  // 22 accepted, 8 truncated.
+  check::Event event = port_event({{0, 15}, {1, 3}, {2, 3}, {3, 3}, {4, 3}, {5, 3}});
+  event.config.queue_depth = 4;
+  const auto result = event.run();
+  Store want;
+  for (int s = 1; s <= 3; ++s)
+    for (int link = 0; link < 6; ++link) want.push_back({link, s});
+  for (int s : {4, 5, 8, 14}) want.push_back({0, s});
+  port_counts(report, "depth 4", result, 1, 22, 8);
+  store_equal(report, "depth 4", result.port_store[1], want);
+}
+
 void three_links_full(Report& report) {
   // Links 0 to 2, 15 stubs each. In-step drops (queue at 8 when a copy arrives):
   //   q0 drops s13 (step 12) and s15 (step 14)
@@ -184,6 +206,7 @@ int main() {
   report.group("single queue", [&] { single_queue(report); });
   report.group("round robin skip", [&] { round_robin_skip(report); });
   report.group("queue full", [&] { queue_full(report); });
+  report.group("queue depth 4", [&] { queue_depth_four(report); });
   report.group("three links full", [&] { three_links_full(report); });
   report.group("six links full", [&] { six_links_full(report); });
   report.group("several ports", [&] { several_ports(report); });
