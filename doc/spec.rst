@@ -167,7 +167,9 @@ arrive in step ``s-1``. In each step:
 2. The copies arriving in this step are pushed into their queues. A copy that
    finds its queue full is dropped and counted as truncated.
 
-A copy that arrives in step *k* can be taken in step *k+1* at the earliest.
+A copy that arrives in step *k* can be taken in step *k+1* at the earliest, so
+step 0 never takes one and a port stores at most 31 copies per event. The cap
+of 32 is never reached.
 After step 31 the copies still queued are dropped and counted as truncated, and
 the queues start the next event empty. The port counts its accepted and its
 truncated copies.
@@ -219,6 +221,9 @@ first step only loads. When the window closes, the bits still in ``H`` are
 counted as truncated pairs and the outer copies never read (``n_outer - next``)
 as untested outer copies. Either one sets the event's pair truncation flag.
 The limit is therefore 32 steps of walking and draining, not a number of pairs.
+At most 62 pairs leave in one event, two in each step after the first load. For
+example, 20 outer copies with three hits each send 47 pairs, leave one pair in
+``H`` and four outer copies unread.
 
 Calculators
 ~~~~~~~~~~~
