@@ -378,7 +378,10 @@ module rx_link
       end
     end
 
-    if (rst) want_pos <= '0;
+    if (rst) begin
+      want_pos  <= '0;
+      last_type <= FRAME_IDLE;
+    end
     frame_event <= header_event;
   end
 

@@ -34,12 +34,14 @@ rtl="$root/rtl/common/l1tt_pkg.sv $root/rtl/common/cdc_sync.sv $root/rtl/common/
      $root/rtl/rx/rx_capture.sv $root/rtl/rx/rx_link.sv $root/rtl/rx/timeline.sv"
 
 iverilog -g2012 -o "$out/tb_rx_link.vvp" -s tb_rx_link $rtl $models "$root/tb/unit/rx/tb_rx_link.sv"
+iverilog -g2012 -o "$out/tb_cdc_fifo.vvp" -s tb_cdc_fifo "$root/rtl/common/cdc_sync.sv" \
+  "$root/rtl/common/cdc_fifo.sv" "$root/tb/unit/rx/tb_cdc_fifo.sv"
 iverilog -g2012 -o "$out/tb_tagger.vvp" -s tb_tagger -P tb_tagger.TABLE_DIR=\"$out/tables\" \
   "$root/rtl/common/l1tt_pkg.sv" "$root/rtl/tagger/tagger.sv" "$root/tb/unit/rx/tb_tagger.sv"
 
 total_pass=0
 total_fail=0
-for bench in tb_rx_link tb_tagger; do
+for bench in tb_cdc_fifo tb_rx_link tb_tagger; do
   log="$out/$bench.log"
   (cd "$out" && timeout 1200 vvp -n "$bench.vvp" "$@") > "$log" 2>&1 || true
   grep -E "^(PASS|FAIL)" "$log" || true

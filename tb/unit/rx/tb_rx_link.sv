@@ -54,8 +54,10 @@ module tb_rx_link;
     .inc_event_data(inc_event_data)
   );
 
+  logic timeline_rst = 1'b1;
+
   timeline timing (
-    .clk(clk), .rst(rst), .arm(arm), .read_offset(read_offset),
+    .clk(clk), .rst(timeline_rst), .arm(arm), .read_offset(read_offset),
     .arrival_offset('0), .locked({5'd0, locked}), .frame_good({5'd0, frame_good}),
     .frame_event({60'd0, frame_event}), .tl_event(tl_event), .tl_phase(tl_phase),
     .armed(armed), .is_set(is_set)
@@ -198,7 +200,7 @@ module tb_rx_link;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (!rst) begin
+    if (!timeline_rst) begin
       if (tl_phase == 5'(RX_REL_LAT) && since_jump > 20) phase3_cycles++;
       count_frames     += int'(inc_frames);
       count_crc        += int'(inc_crc_err);
@@ -284,11 +286,17 @@ module tb_rx_link;
     rx_rst = 1'b0;
     repeat (4) @(posedge clk);
     rst = 1'b0;
+    timeline_rst = 1'b0;
     tx_run = 1'b1;
     @(posedge clk);
-    arm = 1'b1;
+    #1;
+    check(!$isunknown({frame_good, rel_start, rel_status, rel_valid, rel_slot, locked, status_reg,
+                       inc_frames, inc_crc_err, inc_lock_loss, inc_align_err, inc_test_err, inc_stub,
+                       inc_event_data, tl_event, tl_phase, armed, is_set}),
+          "no unknown control output in the first cycle after reset");
+    arm <= 1'b1;
     @(posedge clk);
-    arm = 1'b0;
+    arm <= 1'b0;
 
     // lock and timeline set
     lock_cycle = -1;
@@ -372,8 +380,8 @@ module tb_rx_link;
     // release rule: completion 6 cycles before phase 0 is late, 8 is in time
     before_align = count_align;
     read_offset = 7'd18;
-    @(posedge clk) arm = 1'b1;
-    @(posedge clk) arm = 1'b0;
+    @(posedge clk) arm <= 1'b1;
+    @(posedge clk) arm <= 1'b0;
     wait (is_set);
     wait_cycles(64);
     first_event = tl_event;
@@ -386,8 +394,8 @@ module tb_rx_link;
     check(status_reg[23:16] == 8'd3, $sformatf("lead register reads 3 BX (%0d)", status_reg[23:16]));
 
     read_offset = 7'd19;
-    @(posedge clk) arm = 1'b1;
-    @(posedge clk) arm = 1'b0;
+    @(posedge clk) arm <= 1'b1;
+    @(posedge clk) arm <= 1'b0;
     wait (is_set);
     wait_cycles(64);
     first_event = tl_event;
@@ -398,8 +406,8 @@ module tb_rx_link;
     check(status_reg[23:16] == 8'd4, $sformatf("lead register reads 4 BX (%0d)", status_reg[23:16]));
 
     read_offset = 7'd48;
-    @(posedge clk) arm = 1'b1;
-    @(posedge clk) arm = 1'b0;
+    @(posedge clk) arm <= 1'b1;
+    @(posedge clk) arm <= 1'b0;
     wait (is_set);
     wait_frames(4);
 
@@ -442,6 +450,25 @@ module tb_rx_link;
     first_event = tl_event - 6;
     last_event = tl_event - 1;
     check(count_status(first_event, last_event, LINK_LOCKED) == 6, "link released again after the clock stop");
+
+    // receive-domain reset in mid-traffic, the core side held with it as the top does
+    before_loss = count_loss;
+    wait_event_phase(20);
+    rx_rst = 1'b1;
+    rst = 1'b1;
+    first_event = tl_event + 1;
+    wait_cycles(16);
+    rx_rst = 1'b0;
+    rst = 1'b0;
+    wait_cycles(1);
+    check(!locked && status_reg[1:0] == LINK_ACQUIRING, "rx reset drops the lock");
+    wait_frames(2);
+    check(status_of[first_event] == LINK_ACQUIRING, "event after the rx reset gives status 01");
+    wait_frames(30);
+    check(locked, "link relocks after the rx reset");
+    first_event = tl_event - 6;
+    last_event = tl_event - 1;
+    check(count_status(first_event, last_event, LINK_LOCKED) == 6, "link released again after the rx reset");
 
     // whole run
     wait_cycles(64);

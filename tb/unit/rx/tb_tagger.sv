@@ -136,6 +136,8 @@ module tb_tagger;
     repeat (4) @(posedge clk);
     rst <= 1'b0;
     @(posedge clk);
+    #1;
+    check(out_valid === 1'b0, "out_valid low and known after reset");
 
     // defaults, every layer, barrel and disk bins
     for (int layer = 0; layer < 16; layer++)
