@@ -278,13 +278,11 @@ module engine_slice
   // pair test of one outer copy against every inner copy
   logic [STORE_DEPTH-1:0] test_hits;
 
-  always_comb begin
-    for (int i = 0; i < STORE_DEPTH; i++) begin
-      test_hits[i] = test_mask[test_parity][i][test_outer.region]
-                     && $signed(test_outer.bend) >= $signed(test_low[test_parity][i])
-                     && $signed(test_outer.bend) <= $signed(test_high[test_parity][i])
-                     && 6'(i) < test_inners;
-    end
+  for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_test
+    assign test_hits[i] = test_mask[test_parity][i][test_outer.region]
+                          && $signed(test_outer.bend) >= $signed(test_low[test_parity][i])
+                          && $signed(test_outer.bend) <= $signed(test_high[test_parity][i])
+                          && 6'(i) < test_inners;
   end
 
   logic [STORE_DEPTH-1:0] ring_hits  [4];
@@ -460,14 +458,12 @@ module engine_slice
   assign write0 = seed_pass[0] && index0 < 4'(SEED_BUFFER);
   assign write1 = seed_pass[1] && index1 < 4'(SEED_BUFFER);
 
-  always_comb begin
-    write_even   = (write0 && !index0[0]) || (write1 && !index1[0]);
-    write_odd    = (write0 && index0[0]) || (write1 && index1[0]);
-    address_even = {fill_event, (write0 && !index0[0]) ? index0[3:1] : index1[3:1]};
-    address_odd  = {fill_event, (write0 && index0[0]) ? index0[3:1] : index1[3:1]};
-    data_even    = (write0 && !index0[0]) ? seed_word[0] : seed_word[1];
-    data_odd     = (write0 && index0[0]) ? seed_word[0] : seed_word[1];
-  end
+  assign write_even   = (write0 && !index0[0]) || (write1 && !index1[0]);
+  assign write_odd    = (write0 && index0[0]) || (write1 && index1[0]);
+  assign address_even = {fill_event, (write0 && !index0[0]) ? index0[3:1] : index1[3:1]};
+  assign address_odd  = {fill_event, (write0 && index0[0]) ? index0[3:1] : index1[3:1]};
+  assign data_even    = (write0 && !index0[0]) ? seed_word[0] : seed_word[1];
+  assign data_odd     = (write0 && index0[0]) ? seed_word[0] : seed_word[1];
 
   always_ff @(posedge clk) begin
     if (write_even) buffer_even[address_even] <= data_even;
