@@ -14,10 +14,10 @@ namespace {
 constexpr int kBendWindow = 1;    // outer bend within inner bend +- 1
 constexpr int kRegionWidth = 512;  // phi codes
 
-// Curvature and z0 cuts per engine, from the largest |rinv| and |z0| of true
-// pairs of tracks above 2 GeV with |z0| <= 15 cm (l1tt_rates --cut-study) with
-// a few percent added. Disk pairs measure dr in whole cm over a few cm, so
-// their z0 resolution is poor.
+// Curvature and z0 cuts per engine, set near the largest |rinv| and |z0| of
+// true pairs of tracks above 2 GeV with |z0| <= 15 cm (l1tt_rates --cut-study)
+// and rounded up. Disk pairs measure dr in whole cm over a few cm, so their
+// curvature and z0 resolution is poor and their cuts are wider.
 struct CurvatureCuts {
   int rinv_max, z0_max;
 };
@@ -34,17 +34,12 @@ std::pair<int, int> tanl_cut(int engine) {
   const double dz_error = 0.5 * (inner_barrel + outer_barrel);
   const double dr_error = 0.5 * (!inner_barrel + !outer_barrel);
 
-  auto widened = [&](double tanl, double dr) {
-    return std::fabs(tanl) + (dz_error + std::fabs(tanl) * dr_error) / std::max(1.0, dr);
+  // dr is smallest at the steep end of the range
+  auto error = [&](double tanl, double dr) {
+    return (dz_error + std::fabs(tanl) * dr_error) / std::max(1.0, dr);
   };
-  double low, high;
-  if (inner_barrel && outer_barrel) {
-    high = widened(reach.tanl_max, reach.dr_min);
-    low = -high;
-  } else {
-    high = widened(reach.tanl_max, reach.dr_min);
-    low = 2 * reach.tanl_min - widened(reach.tanl_min, reach.dr_max);
-  }
+  double high = reach.tanl_max + error(reach.tanl_max, reach.dr_min);
+  double low = reach.tanl_min - error(reach.tanl_min, reach.dr_max);
   auto code = [](double tanl) { return std::clamp(static_cast<int>(std::floor(tanl * 128)), -2047, 2047); };
   return {code(low), code(high) + 1};
 }

@@ -18,6 +18,7 @@ struct Fraction {
 
 struct Totals {
   Fraction copies, pairs, outer, seeds, merger;
+  std::array<Fraction, kMergers> per_merger;
   std::array<Fraction, 4> flagged;  // events with the copy, pair, seed, merge flag
   std::array<Fraction, kMaxEngines> cut, engine, output;
   Fraction cut_all, engine_all, output_all;
@@ -104,6 +105,8 @@ Totals run(Occupancy occupancy, uint64_t events, uint64_t seed, const Config& co
     for (int m = 0; m < kMergers; m++) {
       totals.merger.part += c.merger_truncated[m];
       totals.merger.whole += c.merger_sent[m] + c.merger_truncated[m];
+      totals.per_merger[m].part += c.merger_truncated[m];
+      totals.per_merger[m].whole += c.merger_sent[m] + c.merger_truncated[m];
     }
     for (int flag = 0; flag < 4; flag++) {
       bool any = false;
@@ -246,6 +249,10 @@ void print(const char* name, const Totals& t) {
               t.seeds.whole, pct(t.seeds), pct(t.flagged[2]));
   std::printf("  merger           %10" PRIu64 " / %-12" PRIu64 " %9.4f%%   %8.4f%%\n", t.merger.part,
               t.merger.whole, pct(t.merger), pct(t.flagged[3]));
+  for (int m = 0; m < kMergers; m++)
+    std::printf("    merger %d       %10" PRIu64 " / %-12" PRIu64 " %9.4f%%   %.2f seeds per event\n", m,
+                t.per_merger[m].part, t.per_merger[m].whole, pct(t.per_merger[m]),
+                double(t.per_merger[m].whole) / double(std::max<uint64_t>(t.events, 1)));
   std::printf("  seed-finding efficiency, tracks above 2 GeV with stubs in both layers\n");
   std::printf("  engine     pairs    cuts   engine  output\n");
   for (int e = 0; e < static_cast<int>(kEngineLayers.size()); e++)
