@@ -79,16 +79,11 @@ module l1tt_core
 
   // status from other domains
   (* async_reg = "true" *) logic [1:0] locked_sync;
-  (* async_reg = "true" *) logic [1:0] found_sync;
-  logic pll_locked, tx_phase_found, tx_phase_found_tx;
+  logic pll_locked, tx_phase_found;
 
-  always_ff @(posedge clk) begin
-    locked_sync <= {locked_sync[0], core_locked};
-    found_sync  <= {found_sync[0], tx_phase_found_tx};
-  end
+  always_ff @(posedge clk) locked_sync <= {locked_sync[0], core_locked};
 
-  assign pll_locked     = locked_sync[1];
-  assign tx_phase_found = found_sync[1];
+  assign pll_locked = locked_sync[1];
 
   // timeline
   logic [11:0]       tl_event;
@@ -249,12 +244,6 @@ module l1tt_core
   assign ready_slot  = ready_event[1:0];
   assign ready_live  = rec_live[ready_slot] && rec_event[ready_slot] == ready_event;
 
-  // Phase square for the divider check: high from the falling edge of every
-  // even-phase cycle to the falling edge of the next cycle.
-  logic phase_square;
-
-  always_ff @(negedge clk) phase_square <= !tl_phase[0];
-
   // mergers and transmit links
   logic [1:0]        start_toggle;
   logic [1:0][1:0]   start_bank;
@@ -288,32 +277,13 @@ module l1tt_core
     .rd_clk(tx_sclk), .rd_addr(rd_addr[1]), .rd_data(rd_data[1])
   );
 
-  logic slip_toggle;
-
-  l1tt_tx_phase u_tx_phase (
-    .sclk(tx_sclk), .rst(tx_rst), .phase_square,
-    .slip_toggle, .phase_found(tx_phase_found_tx)
+  l1tt_tx u_tx (
+    .clk, .rst, .phase_odd(tl_phase[0]),
+    .tx_sclk, .tx_eclk, .tx_rst, .tx_align, .phase_found(tx_phase_found),
+    .start_toggle, .start_bank, .start_idle, .start_header,
+    .rd_addr, .rd_data,
+    .tx_clk, .tx_data
   );
-
-  for (genvar m = 0; m < 2; m++) begin : g_tx
-    l1tt_tx_link u_tx (
-      .sclk(tx_sclk), .eclk(tx_eclk), .rst(tx_rst), .phase_found(tx_phase_found_tx),
-      .start_toggle(start_toggle[m]), .start_bank(start_bank[m]),
-      .start_idle(start_idle[m]), .start_header(start_header[m]),
-      .rd_addr(rd_addr[m]), .rd_data(rd_data[m]),
-      .tx_clk(tx_clk[m]), .tx_data(tx_data[4*m +: 4])
-    );
-  end
-
-  // ALIGNWD: one core cycle per slip request, which is three 240 MHz periods
-  (* async_reg = "true" *) logic [1:0] slip_sync;
-  logic slip_seen;
-
-  always_ff @(posedge clk) begin
-    slip_sync <= {slip_sync[0], slip_toggle};
-    slip_seen <= slip_sync[1];
-    tx_align  <= !rst && (slip_sync[1] != slip_seen);
-  end
 
   // counter increments
   assign cnt_inc[0] = 8'(tl_phase == 5'd0 && is_set);

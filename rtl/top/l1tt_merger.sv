@@ -336,7 +336,7 @@ module l1tt_merger
     end else if (tl_phase == 5'(EVENT_CYCLES - 1)) begin
       start_toggle <= !start_toggle;
       start_bank   <= start_event[1:0];
-      start_idle   <= !(bank_ok[start_event[1:0]] && bank_event[start_event[1:0]] == start_event);
+      start_idle   <= pipe_rst || !(bank_ok[start_event[1:0]] && bank_event[start_event[1:0]] == start_event);
       start_header <= idle_header(start_event);
     end
   end

@@ -1,15 +1,18 @@
 // Reset synchronizer with asynchronous assertion and synchronous release
+// The declaration values are the FPGA power-up values of these flip-flops.
+/* verilator lint_off PROCASSINIT */
 module l1tt_reset_sync #(
   parameter int STAGES = 3
 ) (
   input  logic clk,
   input  logic async_rst,   // active high, any source
   input  logic request,     // level from another clock domain
-  output logic rst
+  output logic rst = 1'b1
 );
 
-  (* async_reg = "true" *) logic [STAGES-1:0] chain;
-  (* async_reg = "true" *) logic [1:0]        request_sync;
+  // power-up values hold every domain in reset until its clock runs
+  (* async_reg = "true" *) logic [STAGES-1:0] chain        = '1;
+  (* async_reg = "true" *) logic [1:0]        request_sync = '1;
 
   always_ff @(posedge clk or posedge async_rst) begin
     if (async_rst) begin
@@ -24,3 +27,4 @@ module l1tt_reset_sync #(
   end
 
 endmodule
+/* verilator lint_on PROCASSINIT */

@@ -6,11 +6,12 @@
 // period off, and we ask the core for an ALIGNWD pulse and look again. The
 // check keeps running, so a phase lost later stops both links until it is
 // found again.
+/* verilator lint_off PROCASSINIT */
 module l1tt_tx_phase (
   input  logic sclk,
   input  logic rst,
   input  logic phase_square,   // core clock, launched on the falling edge
-  output logic slip_toggle,
+  output logic slip_toggle = 1'b0,   // power-up value, never reset
   output logic phase_found
 );
 
@@ -31,12 +32,13 @@ module l1tt_tx_phase (
   state_t     state;
   logic [4:0] wait_count;
 
-  // The wait after a slip covers the core's synchronizer and the pulse
+  // The wait after a slip covers the core's synchronizer and the pulse. The
+  // slip toggle keeps its value through a reset, since clearing it would
+  // itself ask for a slip.
   always_ff @(posedge sclk) begin
     if (rst) begin
-      state       <= SETTLE;
-      wait_count  <= '1;
-      slip_toggle <= 1'b0;
+      state      <= SETTLE;
+      wait_count <= '1;
     end else begin
       case (state)
         SETTLE: begin
@@ -65,3 +67,4 @@ module l1tt_tx_phase (
   assign phase_found = state == FOUND;
 
 endmodule
+/* verilator lint_on PROCASSINIT */
