@@ -6,9 +6,11 @@ run time. Only the pin names chosen for each port bit are kept here.
 """
 
 import argparse
+import filecmp
 import json
 import os
 import sys
+import tempfile
 
 DEVICE = "LFE5U-85F"
 PACKAGE = "CABGA554"
@@ -280,6 +282,7 @@ def main():
     parser.add_argument("--db", default=DEFAULT_DB)
     parser.add_argument("--lpf", default="constraints/l1tt.lpf")
     parser.add_argument("--doc", default="doc/pins.rst")
+    parser.add_argument("--check", action="store_true", help="compare the files with what the plan gives")
     args = parser.parse_args()
 
     if not os.path.exists(args.db):
@@ -291,6 +294,18 @@ def main():
         for error in errors:
             print("pinplan: " + error, file=sys.stderr)
         sys.exit(1)
+
+    if args.check:
+        with tempfile.TemporaryDirectory() as scratch:
+            lpf, doc = os.path.join(scratch, "l1tt.lpf"), os.path.join(scratch, "pins.rst")
+            write_lpf(lpf, pins)
+            write_doc(doc, pins)
+            stale = [mine for mine, fresh in ((args.lpf, lpf), (args.doc, doc))
+                     if not os.path.exists(mine) or not filecmp.cmp(mine, fresh, shallow=False)]
+        if stale:
+            sys.exit("pinplan: %s differ from the pin plan, rerun scripts/pinplan.py" % " and ".join(stale))
+        print("pinplan: %s and %s match the pin plan" % (args.lpf, args.doc))
+        return
 
     write_lpf(args.lpf, pins)
     write_doc(args.doc, pins)
