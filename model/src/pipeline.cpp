@@ -247,9 +247,9 @@ EventResult process_event(const Config& config, const TableBank& tables, int ban
   // mergers
   for (int m = 0; m < kMergers; m++) {
     const int first = config.merger_first_engine(m);
-    const int group = std::clamp(config.merger_engines(m), 0, engines - first);
+    const int group = std::max(0, std::min(config.merger_engines(m), engines - first));
     auto& frame = result.frame[m];
-    std::vector<size_t> taken(std::max(group, 0), 0);
+    std::vector<size_t> taken(group, 0);
     int count = 0;
 
     if (group > 0) {
