@@ -25,6 +25,7 @@ int main(int argc, char** argv) {
   auto options = tools::parse_options(argc, argv, usage);
   const uint64_t events = tools::number(tools::required(options, "events"));
   const std::string occupancy = tools::required(options, "occupancy");
+  const Occupancy level = parse_occupancy(occupancy);
   const uint64_t seed = tools::number(tools::required(options, "seed"));
   const std::string dir = tools::required(options, "out");
   const uint64_t first = options.count("first-event") ? tools::number(options["first-event"]) : 0;
@@ -59,7 +60,7 @@ int main(int argc, char** argv) {
 
   Config config;
   TableBank tables = default_tables(config.engines);
-  Generator generator(seed, parse_occupancy(occupancy), config.engines);
+  Generator generator(seed, level, config.engines);
 
   for (uint64_t n = 0; n < events; n++) {
     const uint16_t event = static_cast<uint16_t>((first + n) & 0xFFF);

@@ -5,7 +5,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <map>
-#include <stdexcept>
+#include <exception>
 #include <string>
 
 namespace l1tt::tools {
@@ -37,8 +37,16 @@ inline std::string required(const std::map<std::string, std::string>& options,
 
 inline uint64_t number(const std::string& text) {
   size_t used = 0;
-  uint64_t value = std::stoull(text, &used, 0);
-  if (used != text.size()) throw std::invalid_argument("not a number: " + text);
+  uint64_t value = 0;
+  try {
+    value = std::stoull(text, &used, 0);
+  } catch (const std::exception&) {
+    used = 0;
+  }
+  if (text.empty() || used != text.size() || text[0] == '-') {
+    std::fprintf(stderr, "not a number: %s\n", text.c_str());
+    std::exit(2);
+  }
   return value;
 }
 
