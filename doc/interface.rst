@@ -28,7 +28,7 @@ Port              Width I/O standard Direction Clock and use
 ``spi_cs_n``      1     LVCMOS33     in        host SPI select
 ``spi_mosi``      1     LVCMOS33     in        host SPI data in
 ``spi_miso``      1     LVCMOS33     out       host SPI data out, high impedance while ``spi_cs_n`` is high
-``irq_n``         1     LVCMOS33     out       interrupt, open drain, low while any link status is not 00
+``irq_n``         1     LVCMOS33     out       interrupt, open drain, low while a link enabled in IRQ_MASK has a status other than 00
 ``reset_n``       1     LVCMOS33     in        board reset, asynchronous, active low
 ``status_led``    8     LVCMOS33     out       bits 5:0 link locked, 6 timeline set, 7 core PLL locked
 ================= ===== ============ ========= ============================================
@@ -41,7 +41,11 @@ SPI host port
 
 The host port is an SPI target in mode 0 (SCK idles low, data sampled on the
 rising edge), most significant bit first, oversampled in the core. A transfer
-starts when ``spi_cs_n`` falls.
+starts when ``spi_cs_n`` falls. MISO changes shortly after each rising SCK edge
+as the core sees it (within 40 ns), not after the falling edge. A mode 0 host
+samples on the rising edge, so the bit is then stable for almost a whole SCK
+period instead of the few nanoseconds that the synchronizer delay would leave
+after a falling edge.
 
 =========== ========================================================================
 Transfer    Bits on MOSI, then on MISO
@@ -82,7 +86,8 @@ Address    Name         Access Reset        Fields
 0x000000   ID           RO     0x4C315454   "L1TT"
 0x000004   CONFIG       RO     see fields   [7:0] engines, [15:8] queue depth, [23:16] links
 0x000008   CONTROL      W1P    0            [0] timeline set, [1] pipeline reset, [2] commit, [3] snapshot,
-                                            [9:4] rx reset of links 5 to 0, [10] tx reset
+                                            [9:4] rx reset of links 5 to 0, [10] tx reset,
+                                            [11] clear all counters
 0x00000C   STATUS       RO     -            [0] commit busy, [1] active bank, [2] timeline armed,
                                             [3] timeline set, [4] pipeline in reset, [5] tx in reset,
                                             [6] core PLL locked, [7] tx divider phase found,
@@ -92,16 +97,20 @@ Address    Name         Access Reset        Fields
 0x000018   TX_TYPE      RW     0            [1:0] output link 0 type, [3:2] output link 1 type
                                             (00 data, 01 counter, 10 identity, 11 idle),
                                             [15:8] board id for identity frames
+0x00001C   IRQ_MASK     RW     0x3F         [5:0] links whose status drives ``irq_n``
 ========== ============ ====== ============ =================================================================
 
-Each reset pulse lasts 16 core cycles. The commit and the snapshot take effect at
-the next phase 0.
+Each reset pulse lasts 16 core cycles. The commit, the snapshot and the counter
+clear take effect at the next phase 0. Counters never wrap. A clear is the way to
+start counting again after one has saturated.
 
 Link registers
 ~~~~~~~~~~~~~~
 
 Link *n* (0 to 5) has its registers at ``0x000100 + 0x20*n``. They are refused
-while receive domain *n* is in reset.
+during the 16-cycle core-side reset of link *n*. A link whose forwarded clock has
+stopped keeps its receive domain in reset, and its registers stay readable so
+that the fault can be seen.
 
 ====== ================ ====== ======= =================================================================
 Offset Name             Access Reset   Fields
@@ -172,6 +181,11 @@ shadow write and commit in the same cycle   the register bus serializes them in 
 commit while the old bank drains            refused with 0x02 while STATUS.commit_busy is set
 snapshot and counter increment together     the snapshot takes the value before that cycle's increment
 access to a unit in reset                   refused with 0x01, nothing written
+event released at the commit's phase 0      takes the new bank
+commit during a pipeline reset              accepted, the bank flips at the next phase 0
+one CONTROL write with several bits         every bit acts. A commit and a pipeline reset or
+                                            timeline set in one write flip the bank at the
+                                            first phase 0 after the write, during the reset
 access in the first cycle after a reset     accepted
 two resets at once                          each domain follows its own reset, no order between them
 =========================================== ================================================================

@@ -37,7 +37,21 @@ frame of event *E* completes (its last slot is written to the ring) in core
 cycle *T*, the timeline is loaded so that it reads ``(E, 0)`` in cycle
 ``T - 30 + 2*(read_offset - arrival_offset[n])``. Slot 15 arrives 30 cycles after
 the header, so this puts the release ``read_offset`` after the header's arrival.
-From then on it runs free until the next timeline-set command.
+The load is rounded one cycle later where needed so that phase 0 keeps the
+parity of the core cycle count since reset. Phase 0 then always falls on the
+same core edge against the 40 MHz reference, which the transmit divider check
+relies on (see "Divider phase"). From then on the timeline runs free until the
+next timeline-set command.
+
+The pipeline stays in reset from the command until the first phase 0 after the
+load, so no event is released twice across the jump. The transmitters finish
+the frame in flight and send idle frames from then until the first event
+released after the load reaches them.
+
+The lead of a link is ``2*(read_offset - arrival_offset) - 30`` cycles at best
+and must be at least 8, so ``read_offset - arrival_offset`` must be at least 19
+BX. With the default 48 BX and the largest spread of 24 BX that leaves 5 BX
+beyond the 4 BX rule.
 
 The arrival offset is the link's fixed lag, in BX, behind the earliest source.
 Subtracting it makes the release time independent of which link locks first.
@@ -84,31 +98,44 @@ Framing
 
 The core finds the bit position of the frame by searching for the header. Every
 candidate bit position of a slot (0 to 11 within each pair's 12 bits of a slot)
-is checked against the sync pattern. A candidate whose 36 bits start with ``8'hBC`` is followed as a
-frame for 16 slots. At the end the CRC is checked. A frame with a good CRC fixes
-the bit position. A bad one sends the search on to the next candidate. Once the
-bit position is fixed the link takes a header every 16 slots at that position.
+is checked against the sync pattern. The first candidate whose 36 bits start
+with ``8'hBC`` is followed as a frame for 16 slots, and at the end its CRC is
+checked. A good CRC fixes the bit position. After a bad one the search starts
+again one bit after the rejected start, so a stub that happens to contain the
+sync pattern in every event cannot hold the search on itself. Once the bit
+position is fixed the link takes a header every 16 slots at that position.
 The three pairs of a link are taken to be skewed by less than one bit at the
 capture flip-flops, so one bit position serves all three.
 
 Lock
 ~~~~
 
-A header is good when its sync is right, its CRC is good and its event number is
-one more than the last good header's. Four good headers in a row lock the link.
-Two bad headers in a row drop the lock and restart the search. A header that has
-not arrived 40 cycles (one event period plus 4 BX) after the previous one counts
-as bad. If no FIFO word arrives for 64 core cycles the clock-activity detector
-declares the clock stopped, which drops the lock at once, so the status reads 01
-within two event periods.
+Once the bit position is fixed the link keeps an expected event number, which
+advances by one every 16 slots whether the header was good or not. It is loaded
+from the first frame with a good CRC. A header is good when its sync is right,
+its frame's CRC is good and its event number equals the expected one. Four good
+headers in a row lock the link. Two bad headers in a row drop the lock and
+restart the search, and while the link is not yet locked a single bad header
+does. A header that has not arrived 40 cycles (one event period plus 4 BX) after
+the previous one counts as bad. So one bit error anywhere in a frame costs that
+frame and nothing else.
+
+If no FIFO word arrives for 16 core cycles the clock-activity detector declares
+the clock stopped, which drops the lock at once. Words normally arrive every
+1.33 cycles. With the synchronizer and up to 31 cycles to the next release the
+status reads 01 within two event periods.
+
+Sources must keep their event numbering. A source whose numbering restarts
+(after a front-end reset, for example) locks again but never matches the local
+event number, so it gives status 11 until the next timeline set.
 
 Alignment ring
 ~~~~~~~~~~~~~~
 
 Each link writes its frames into a ring of 32 events of 16 slots. While the link
 is not locked the ring address comes from the header's event number. Once locked
-the receiver writes each frame at the event number it expects (the last good one
-plus one), and a header that disagrees counts as bad. So one corrupted header
+the receiver writes each frame at its expected event number, and a header that
+disagrees counts as bad. So one corrupted header
 costs one event and cannot overwrite a good pending frame.
 
 Each ring entry holds the full 12-bit event number, the frame type, the count,
@@ -190,9 +217,11 @@ Inner copies
 When an inner copy is stored, the engine reads its pair-window table at
 ``{region, bend}`` once and keeps the result (outer region mask, bend low, bend
 high) in registers beside the copy's index. The full copy goes into LUT RAM for
-the calculators. The pair-test registers hold two events and the LUT RAM three,
-because the calculators of event *n* still read inner copies after the pair
-finder of event *n+2* has started writing (see the RTL notes).
+the calculators. The pair-test registers hold two events and the LUT RAM three.
+The port of event *n+2* starts writing 64 cycles after that of event *n*,
+while the calculators of event *n* still read inner copies until about 76
+cycles after it. The last inner read of event *n* comes well before event
+*n+3* starts writing, 96 cycles after event *n*.
 
 Pair test
 ~~~~~~~~~
