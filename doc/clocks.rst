@@ -14,13 +14,16 @@ Clock         Frequency  Source                          Contents
 ``rx0..rx5``  240 MHz    forwarded clock pins (PCLKT)    DELAYF, IDDRX1F, word packing, FIFO write
 ``hram``      100 MHz    HyperRAM PLL CLKOP, from core   HyperRAM pin drive
 ``hram90``    100 MHz    HyperRAM PLL CLKOS, 90 degrees  HyperRAM CK (once the controller is built)
+``rwds``      100 MHz    HyperRAM RWDS pin (PCLKT0_0),   read capture and strobe FIFO write (once the
+                         bursts only, 2.5 ns DELAYG      controller is built)
 ============= ========== =============================== =================================================
 
 The core PLL runs its VCO at 480 MHz: CLKI_DIV 1, feedback from CLKOP with
 CLKFB_DIV 6, CLKOP_DIV 2 (240 MHz) and CLKOS_DIV 6 (80 MHz). The core clock and
 the transmit edge clock come from one VCO, so their edges keep a fixed relation
 and the core period is exactly three edge-clock periods. The HyperRAM PLL takes
-the core clock with CLKI_DIV 4 and CLKFB_DIV 5, a 400 MHz VCO and CLKOP_DIV 4.
+the core clock with CLKI_DIV 4 and CLKFB_DIV 5, feedback from CLKOP and
+CLKOP_DIV 6, which puts its VCO at 600 MHz, clear of the 400 MHz minimum.
 
 Receive capture at 240 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -39,9 +42,9 @@ IDDRX1F outputs, a two-bit shift and the FIFO write.
 Primary clocks
 ~~~~~~~~~~~~~~
 
-Every clock above is on a primary clock net. That is eleven nets (six receive,
-core, tx, tx_eclk through the edge clock, hram, hram90), against 16 primary
-clocks per quadrant. Two PLLs of four are used, one CLKDIVF of four and one
+Every clock above is on a primary clock net. That is twelve nets (six receive,
+core, tx, tx_eclk through the edge clock, hram, hram90 and rwds), against 16
+primary clocks per quadrant. Today rwds and hram90 are not yet built. Two PLLs of four are used, one CLKDIVF of four and one
 ECLKSYNCB of eight.
 
 Crossings
@@ -70,7 +73,16 @@ core to tx             frame buffer (dual-clock EBR), written at least  12.5 ns,
                        20 core cycles before it is read
 tx to core             phase-found status, two flip-flops               12.5 ns
 core to hram           reset request and idle controls, two flip-flops  10 ns
+core to tx             tx reset request, two flip-flops                 8.33 ns, one tx period
+rx *n* to core         clock-activity toggle, two flip-flops            12.5 ns
+pins to core           ``spi_*`` and ``reset_n``, two flip-flops        not timed, asynchronous inputs
+rwds to hram           strobe FIFO (once built), Gray pointers          10 ns
 ====================== ================================================ ==================================
+
+The divider-phase toggle has 2.08 ns between each sample and each toggle edge
+only when the core and tx clock trees arrive together. Skew between them comes
+out of that margin on one side, and the crossing check compares only the largest
+routed delay with the budget, so the skew is not covered by it today.
 
 The frame-start toggle is a path inside related clocks that nextpnr cannot
 relate, so its budget stands in for a timing constraint. The testbench asserts

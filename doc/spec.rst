@@ -337,7 +337,9 @@ and a 64-bit record header, 5,056 bits in all, which at 156.25 kHz is
 capture is written as one burst of 316 clock cycles, under the 4 us CS# limit.
 
 Read data are captured with RWDS as the clock of the DQ IDDRX1F, because no
-fixed PLL phase can sample them at 100 MHz. The memory also drives RWDS during
+fixed PLL phase can sample them at 100 MHz. The memory drives RWDS edge-aligned
+with DQ, so RWDS passes a DELAYG of a quarter CK period (2.5 ns) before it clocks
+the IDDRX1F, which puts its edges in the middle of the data. The memory also drives RWDS during
 the command phase of every access, high when it adds latency, and the previous
 read's extra word is still in the IDDRX1F when the next read starts. So the
 controller clears the strobe FIFO before each read, enables its writes only
@@ -351,7 +353,8 @@ Counters
 Counters are 48 bits wide and saturate at ``2^48-1`` with a sticky overflow
 flag. The snapshot command latches every counter in the same core cycle, at the
 next event boundary (phase 0). Rates follow from two snapshots, as in the
-reference's section 4.5.2. The list is in :doc:`interface`.
+reference's section 4.5.2. A clear command zeroes every counter and its flag at
+the next phase 0. The list is in :doc:`interface`.
 
 Table banks
 -----------
@@ -378,13 +381,15 @@ Reset         Effect
 ============= ========================================================================
 rx *n*        link *n* loses its lock. From the next event boundary it contributes
               empty events with code 01 and rejoins after it locks again. The other
-              links and the pipeline are untouched.
+              links and the pipeline are untouched. Its registers are refused only
+              during the 16-cycle core-side pulse.
 pipeline      taggers, ports, engines and mergers are emptied. Every event whose
               phase 0 falls before the first cycle out of reset gives an idle frame.
               The timeline, register bus, counters and tables keep their contents.
 tx            the output pins are driven low. At the next frame boundary after the
               divider phase check the frame stream starts again.
-timeline set  a pipeline reset, plus the timeline is armed as described above.
+timeline set  the timeline is armed as described above, and the pipeline is held in
+              reset until the first phase 0 after the timeline is loaded.
 ============= ========================================================================
 
 Model
