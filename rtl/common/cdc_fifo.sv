@@ -47,21 +47,26 @@ module cdc_fifo #(
     .clk(wr_clk), .rst(wr_rst), .in(rd_gray), .out(rd_gray_at_wr)
   );
 
-  // full is registered from the next pointer, so the RAM write enable is one gate from a flop
-  logic [PTR_W-1:0] wr_bin_next, wr_gray_next;
-
-  assign wr_bin_next  = wr_bin + PTR_W'(wr_en && !wr_full);
-  assign wr_gray_next = bin2gray(wr_bin_next);
+  // Full is pipelined so that no write-side path has more than two gates, as
+  // the rx side runs at 240 MHz. The count it comes from misses up to three
+  // writes, so full is raised at DEPTH - 2 counted words.
+  logic [PTR_W-1:0] rd_bin_at_wr, used;
 
   always_ff @(posedge wr_clk) begin
     if (wr_rst) begin
-      wr_bin  <= '0;
-      wr_gray <= '0;
-      wr_full <= 1'b0;
+      wr_bin       <= '0;
+      wr_gray      <= '0;
+      rd_bin_at_wr <= '0;
+      used         <= '0;
+      wr_full      <= 1'b1;
     end else begin
-      wr_bin  <= wr_bin_next;
-      wr_gray <= wr_gray_next;
-      wr_full <= wr_gray_next == {~rd_gray_at_wr[PTR_W-1:PTR_W-2], rd_gray_at_wr[PTR_W-3:0]};
+      if (wr_en && !wr_full) begin
+        wr_bin  <= wr_bin + 1'b1;
+        wr_gray <= bin2gray(wr_bin + 1'b1);
+      end
+      rd_bin_at_wr <= gray2bin(rd_gray_at_wr);
+      used         <= wr_bin - rd_bin_at_wr;
+      wr_full      <= used >= PTR_W'(DEPTH - 2);
     end
   end
 

@@ -107,28 +107,52 @@ module rx_link
   end
 
   // gearbox, 8 bits a pair in, 12 out
+  //
+  // The bit count and the shift are registered in the cycle a word enters, and
+  // the chunk is cut from the shift register one cycle later, so the 8:1 bit
+  // mux starts from flops. A slip drops the oldest bit of the next word.
   logic [4:0]  fill, fill_sum;
-  logic [3:0]  gear_pos, want_pos;
+  logic [3:0]  gear_pos, gear_pos_next, want_pos;
+  logic        slip_pending;
   logic        slip;
   logic        emit;
+  logic        cut;
+  logic [2:0]  cut_shift;
+  logic [3:0]  cut_pos;
   logic [11:0] chunk [3];
 
-  assign slip     = word_valid && gear_pos != want_pos;
-  assign fill_sum = fill + (word_valid ? 5'd8 : 5'd0) - (slip ? 5'd1 : 5'd0);
-  assign emit     = fill_sum >= 5'd12;
+  assign slip          = word_valid && slip_pending;
+  assign fill_sum      = fill + (word_valid ? 5'd8 : 5'd0) - (slip ? 5'd1 : 5'd0);
+  assign emit          = fill_sum >= 5'd12;
+  assign gear_pos_next = !slip ? gear_pos : gear_pos == 4'd11 ? 4'd0 : gear_pos + 1'b1;
 
   for (genvar p = 0; p < 3; p++) begin : g_pair
-    logic [19:0] gear, gear_next;
+    logic [19:0] gear;
     logic [7:0]  new_bits;
 
     for (genvar c = 0; c < 4; c++) begin : g_capture
       assign new_bits[7-2*c -: 2] = word[23-6*c-2*p -: 2];
     end
 
-    assign gear_next = word_valid ? {gear[11:0], new_bits} : gear;
-    assign chunk[p]  = 12'(gear_next >> (fill_sum - 5'd12));
+    assign chunk[p] = 12'(gear >> cut_shift);
 
-    always_ff @(posedge clk) gear <= gear_next;
+    always_ff @(posedge clk) if (word_valid) gear <= {gear[11:0], new_bits};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill         <= '0;
+      gear_pos     <= '0;
+      slip_pending <= 1'b0;
+      cut          <= 1'b0;
+    end else begin
+      fill         <= emit ? fill_sum - 5'd12 : fill_sum;
+      gear_pos     <= gear_pos_next;
+      slip_pending <= gear_pos_next != want_pos;
+      cut          <= emit;
+    end
+    cut_shift <= 3'(fill_sum - 5'd12);
+    cut_pos   <= gear_pos_next;
   end
 
   logic        slot_valid_b;
@@ -136,19 +160,11 @@ module rx_link
   logic [3:0]  slot_pos_b;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      fill         <= '0;
-      gear_pos     <= '0;
-      slot_valid_b <= 1'b0;
-    end else begin
-      fill         <= emit ? fill_sum - 5'd12 : fill_sum;
-      slot_valid_b <= emit;
-      if (slip) gear_pos <= gear_pos == 4'd11 ? 4'd0 : gear_pos + 1'b1;
-    end
-
+    if (rst) slot_valid_b <= 1'b0;
+    else     slot_valid_b <= cut;
     for (int k = 0; k < 3; k++)
       slot_b[35-12*k -: 12] <= {chunk[0][11-4*k -: 4], chunk[1][11-4*k -: 4], chunk[2][11-4*k -: 4]};
-    slot_pos_b <= gear_pos;
+    slot_pos_b <= cut_pos;
   end
 
   // sync and CRC terms ahead of the frame logic

@@ -63,7 +63,7 @@ module tb_cdc_fifo;
       @(posedge rd_clk);
       rd_en <= ($urandom_range(0, 3) == 0);
     end
-    check(max_level <= 8 && max_level >= 7, $sformatf("writer held off at full (%0d words queued)", max_level));
+    check(max_level <= 8 && max_level >= 6, $sformatf("writer held off at full (%0d words queued)", max_level));
 
     // fast reader
     rd_en <= 1'b1;

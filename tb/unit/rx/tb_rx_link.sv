@@ -290,9 +290,10 @@ module tb_rx_link;
     tx_run = 1'b1;
     @(posedge clk);
     #1;
-    check(!$isunknown({frame_good, rel_start, rel_status, rel_valid, rel_slot, locked, status_reg,
-                       inc_frames, inc_crc_err, inc_lock_loss, inc_align_err, inc_test_err, inc_stub,
-                       inc_event_data, tl_event, tl_phase, armed, is_set}),
+    // reduction XOR, which Icarus evaluates reliably where $isunknown on a concatenation is not
+    check((^{frame_good, rel_start, rel_status, rel_valid, rel_slot, locked, status_reg,
+             inc_frames, inc_crc_err, inc_lock_loss, inc_align_err, inc_test_err, inc_stub,
+             inc_event_data, tl_event, tl_phase, armed, is_set}) !== 1'bx,
           "no unknown control output in the first cycle after reset");
     arm <= 1'b1;
     @(posedge clk);

@@ -1,0 +1,54 @@
+// Out-of-context harness of rx_link on the pins of link 0
+//
+// nextpnr places DELAYF and IDDRX1F only next to a pin-constrained PIO, so the
+// three data pairs and the forwarded clock get explicit input buffers here. The
+// core-side ports stay open and are cut at the die boundary by --out-of-context.
+module rx_link_ooc
+  import l1tt_pkg::*;
+(
+  input  logic        rx_clk_pin,
+  input  logic        rx_rst,
+  input  logic [2:0]  rx_pair_pin,
+
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [11:0] tl_event,
+  input  logic [4:0]  tl_phase,
+  input  logic [7:0]  source_id,
+
+  output logic        frame_good,
+  output logic [11:0] frame_event,
+  output logic        rel_start,
+  output logic [1:0]  rel_status,
+  output logic        rel_valid,
+  output logic [35:0] rel_stub,
+  output logic [3:0]  rel_slot,
+  output logic        locked,
+  output logic [31:0] status_reg,
+  output logic [6:0]  increments
+);
+
+  logic       rx_clk;
+  logic [2:0] rx_pair;
+
+  (* LOC = "K4", IO_TYPE = "LVDS" *)
+  TRELLIS_IO #(.DIR("INPUT")) clock_buffer (.B(rx_clk_pin), .I(1'b0), .T(1'b1), .O(rx_clk));
+  (* LOC = "J6", IO_TYPE = "LVDS" *)
+  TRELLIS_IO #(.DIR("INPUT")) pair0_buffer (.B(rx_pair_pin[0]), .I(1'b0), .T(1'b1), .O(rx_pair[0]));
+  (* LOC = "F5", IO_TYPE = "LVDS" *)
+  TRELLIS_IO #(.DIR("INPUT")) pair1_buffer (.B(rx_pair_pin[1]), .I(1'b0), .T(1'b1), .O(rx_pair[1]));
+  (* LOC = "F2", IO_TYPE = "LVDS" *)
+  TRELLIS_IO #(.DIR("INPUT")) pair2_buffer (.B(rx_pair_pin[2]), .I(1'b0), .T(1'b1), .O(rx_pair[2]));
+
+  rx_link link (
+    .rx_clk(rx_clk), .rx_rst(rx_rst), .rx_pair(rx_pair),
+    .clk(clk), .rst(rst), .tl_event(tl_event), .tl_phase(tl_phase), .source_id(source_id),
+    .frame_good(frame_good), .frame_event(frame_event),
+    .rel_start(rel_start), .rel_status(rel_status), .rel_valid(rel_valid), .rel_stub(rel_stub),
+    .rel_slot(rel_slot), .locked(locked), .status_reg(status_reg),
+    .inc_frames(increments[0]), .inc_crc_err(increments[1]), .inc_lock_loss(increments[2]),
+    .inc_align_err(increments[3]), .inc_test_err(increments[4]), .inc_stub(increments[5]),
+    .inc_event_data(increments[6])
+  );
+
+endmodule
