@@ -403,17 +403,19 @@ depend on other events.
 
 The event generator is a toy tracker sector: six barrel layers at r = 25, 38,
 52, 68, 88 and 108 cm, five disks at z = 130, 155, 185, 220 and 255 cm, a
-3.8 T field and tracks from the beam spot. The seeding-layer pairs are:
+3.8 T field and tracks from the beam spot. A barrel track seeds in six pairs, so
+the barrel pairs alternate between the groups of the two mergers, and each
+merger gets three of them, two disk pairs and one mixed pair:
 
 ====== ========= ========= ====== ========= =========
 Engine Inner     Outer     Engine Inner     Outer
 ====== ========= ========= ====== ========= =========
-0      L1        L2        6      D1        D2
-1      L2        L3        7      D2        D3
-2      L3        L4        8      D3        D4
-3      L4        L5        9      D4        D5
-4      L5        L6        10     L1        D1
-5      L1        L3        11     L2        D1
+0      L1        L2        6      L2        L3
+1      L3        L4        7      L4        L5
+2      L5        L6        8      L1        L3
+3      D1        D2        9      D2        D3
+4      D3        D4        10     D4        D5
+5      L1        D1        11     L2        D1
 ====== ========= ========= ====== ========= =========
 
 Occupancies are nominal (4 stubs per link per event on average), high (10) and

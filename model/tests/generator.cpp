@@ -129,22 +129,22 @@ void determinism(Report& report) {
 
 void default_tables(Report& report) {
   // ports of each layer from the seeding-layer pairs:
-  //   0 L1-L2  1 L2-L3  2 L3-L4  3 L4-L5  4 L5-L6   5 L1-L3
-  //   6 D1-D2  7 D2-D3  8 D3-D4  9 D4-D5  10 L1-D1  11 L2-D1
+  //   0 L1-L2  1 L3-L4  2 L5-L6  3 D1-D2  4 D3-D4   5 L1-D1
+  //   6 L2-L3  7 L4-L5  8 L1-L3  9 D2-D3  10 D4-D5  11 L2-D1
   auto in = [](int e) { return 1u << (2 * e); };
   auto out = [](int e) { return 1u << (2 * e + 1); };
   const uint32_t ports[11] = {
-      in(0) | in(5) | in(10),    // L1
-      out(0) | in(1) | in(11),   // L2
-      out(1) | in(2) | out(5),   // L3
-      out(2) | in(3),            // L4
-      out(3) | in(4),            // L5
-      out(4),                    // L6
-      in(6) | out(10) | out(11), // D1
-      out(6) | in(7),            // D2
-      out(7) | in(8),            // D3
-      out(8) | in(9),            // D4
-      out(9),                    // D5
+      in(0) | in(5) | in(8),     // L1
+      out(0) | in(6) | in(11),   // L2
+      in(1) | out(6) | out(8),   // L3
+      out(1) | in(7),            // L4
+      in(2) | out(7),            // L5
+      out(2),                    // L6
+      in(3) | out(5) | out(11),  // D1
+      out(3) | in(9),            // D2
+      in(4) | out(9),            // D3
+      out(4) | in(10),           // D4
+      out(10),                   // D5
   };
   const l1tt::TableBank bank = l1tt::default_tables(12);
   for (int layer = 0; layer < 11; ++layer) {

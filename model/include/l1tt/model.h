@@ -33,10 +33,11 @@ struct LayerPair {
   int inner, outer;
 };
 
-// seeding-layer pair of engines 0 to 11
+// seeding-layer pair of engines 0 to 11. A barrel track seeds in six pairs,
+// so the barrel pairs alternate between the two mergers' groups to share them out.
 constexpr std::array<LayerPair, 12> kEngineLayers = {{
-    {0, 1}, {1, 2}, {2, 3}, {3, 4}, {4, 5}, {0, 2},
-    {6, 7}, {7, 8}, {8, 9}, {9, 10}, {0, 6}, {1, 6},
+    {0, 1}, {2, 3}, {4, 5}, {6, 7}, {8, 9}, {0, 6},
+    {1, 2}, {3, 4}, {0, 2}, {7, 8}, {9, 10}, {1, 6},
 }};
 
 // 36-bit input frame: slot 0 is the header, with its CRC filled in
