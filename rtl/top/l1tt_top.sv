@@ -19,8 +19,8 @@ module l1tt_top #(
   input  logic        spi_sck,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
-  output logic        spi_miso,
-  output logic        irq_n,
+  output wire         spi_miso,
+  output wire         irq_n,
   input  logic        reset_n,
   output logic [7:0]  status_led
 );

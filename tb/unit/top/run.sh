@@ -27,4 +27,25 @@ for fault in 1 2; do
   fi
 done
 
+# whole design on the ECP5 models, twelve and thirteen engines
+iverilog -g2012 -o $out/top_smoke.vvp -s tb_top_smoke -f tb/unit/top/top_smoke.f
+iverilog -g2012 -Ptb_top_smoke.ENGINES=13 -o $out/top_smoke13.vvp -s tb_top_smoke -f tb/unit/top/top_smoke.f
+for run in "top_smoke 0" "top_smoke 1" "top_smoke13 0"; do
+  set -- $run
+  vvp -n $out/$1.vvp +clkdivf_phase=$2 > $out/$1_$2.log 2>&1 || true
+  if grep -q '^PASS' $out/$1_$2.log; then
+    echo "$1 divider phase $2: pass"
+  else
+    echo "$1 divider phase $2: FAIL (see $out/$1_$2.log)"
+    status=1
+  fi
+done
+vvp -n $out/top_smoke.vvp +fault=1 > $out/top_smoke_fault1.log 2>&1 || true
+if grep -q '^FAIL' $out/top_smoke_fault1.log; then
+  echo "top_smoke planted fault 1: caught"
+else
+  echo "top_smoke planted fault 1: NOT caught"
+  status=1
+fi
+
 exit $status
