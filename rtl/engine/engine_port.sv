@@ -82,49 +82,38 @@ module engine_port
   end
 
   // round-robin arbiter, rr is 0 at step 0
-  logic [2:0] rr;
-  logic [2:0] rr_now;
-  logic       take;
-  logic [2:0] chosen;
-
-  assign rr_now = win_start ? 3'd0 : rr;
+  // Queues are empty outside the window, so the arbiter needs no window gate.
+  logic [2:0]       rr;
+  logic [LINKS-1:0] grant;
+  logic             take;
+  logic [2:0]       chosen;
 
   always_comb begin
-    logic [2:0] index;
-    take   = 1'b0;
+    grant  = '0;
     chosen = 3'd0;
-    for (int offset = LINKS - 1; offset >= 0; offset--) begin
-      index = 3'((int'(rr_now) + offset) % LINKS);
-      if (in_window && nonempty[index]) begin
-        take   = 1'b1;
-        chosen = index;
+    for (int r = 0; r < LINKS; r++) begin
+      if (rr == 3'(r)) begin
+        for (int offset = LINKS - 1; offset >= 0; offset--) begin
+          if (nonempty[(r + offset) % LINKS]) begin
+            grant  = LINKS'(1) << ((r + offset) % LINKS);
+            chosen = 3'((r + offset) % LINKS);
+          end
+        end
       end
     end
   end
+
+  assign take = grant != '0;
 
   // pop first, then push
   always_comb begin
     for (int q = 0; q < LINKS; q++) begin
       logic full;
-      pop[q]  = take && chosen == 3'(q);
-      full    = (count[q] - CNT_W'(pop[q])) == CNT_W'(DEPTH);
+      pop[q]  = grant[q];
+      full    = count[q] == CNT_W'(DEPTH) && !grant[q];
       push[q] = in_window && live_now && arrive_valid[q] && !full;
       drop[q] = in_window && live_now && arrive_valid[q] && full;
     end
-  end
-
-  // drops this step and queued copies left at window end
-  logic [7:0] drop_sum;
-  logic [7:0] flush_sum;
-
-  always_comb begin
-    drop_sum  = '0;
-    flush_sum = '0;
-    for (int q = 0; q < LINKS; q++) begin
-      drop_sum  = drop_sum + 8'(drop[q]);
-      flush_sum = flush_sum + 8'(count[q]) - 8'(pop[q]) + 8'(push[q]);
-    end
-    if (!last_step) flush_sum = '0;
   end
 
   always_ff @(posedge clk) begin
@@ -139,9 +128,8 @@ module engine_port
         if (push[q]) wr_ptr[q] <= PTR_W'((32'(wr_ptr[q]) + 1) % DEPTH);
       end
     end
-    if (rst) rr <= 3'd0;
+    if (rst || last_step) rr <= 3'd0;
     else if (take) rr <= (chosen == 3'(LINKS - 1)) ? 3'd0 : chosen + 3'd1;
-    else rr <= rr_now;
   end
 
   // store index and event close
@@ -155,29 +143,65 @@ module engine_port
     take_valid <= 1'b0;
     close      <= 1'b0;
     if (rst) begin
-      store_count   <= '0;
-      trunc_seen    <= 1'b0;
-      close_count   <= '0;
-      close_trunc   <= 1'b0;
-      inc_accepted  <= '0;
-      inc_truncated <= '0;
+      store_count <= '0;
+      close_count <= '0;
     end else begin
       if (store) begin
         take_valid <= 1'b1;
         take_copy  <= head[chosen];
         take_index <= store_count[4:0];
       end
-      inc_accepted  <= 8'(store);
-      inc_truncated <= drop_sum + flush_sum;
       if (last_step) begin
         close       <= 1'b1;
         close_count <= store_count + 6'(store);
-        close_trunc <= trunc_seen || drop != '0 || flush_sum != '0;
         store_count <= '0;
-        trunc_seen  <= 1'b0;
       end else begin
         store_count <= store_count + 6'(store);
-        trunc_seen  <= trunc_seen || drop != '0;
+      end
+    end
+  end
+
+  // Truncation is counted over two more cycles, from the drops of each step and
+  // the queue levels left after step 31, to keep the sum off one long carry
+  // chain. The increments therefore come two cycles after take_valid, and
+  // close_trunc one cycle after close.
+  logic [LINKS-1:0] dropped;
+  logic [CNT_W-1:0] left [LINKS];
+  logic             flushed;
+  logic [2:0]       dropped_count;
+  logic [CNT_W:0]   left_pair [LINKS / 2];
+  logic             accepted_delay;
+
+  always_ff @(posedge clk) begin
+    dropped        <= drop;
+    flushed        <= last_step && !rst;
+    accepted_delay <= take_valid;
+    for (int q = 0; q < LINKS; q++)
+      left[q] <= count[q] - CNT_W'(pop[q]) + CNT_W'(push[q]);
+  end
+
+  always_ff @(posedge clk) begin
+    dropped_count <= 3'(dropped[0]) + 3'(dropped[1]) + 3'(dropped[2])
+                   + 3'(dropped[3]) + 3'(dropped[4]) + 3'(dropped[5]);
+    for (int n = 0; n < LINKS / 2; n++)
+      left_pair[n] <= flushed ? (CNT_W+1)'(left[2*n]) + (CNT_W+1)'(left[2*n+1]) : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      trunc_seen    <= 1'b0;
+      close_trunc   <= 1'b0;
+      inc_accepted  <= '0;
+      inc_truncated <= '0;
+    end else begin
+      inc_accepted  <= 8'(accepted_delay);
+      inc_truncated <= 8'(dropped_count) + 8'(left_pair[0]) + 8'(left_pair[1]) + 8'(left_pair[2]);
+      if (flushed) begin
+        close_trunc <= trunc_seen || dropped != '0 || left[0] != '0 || left[1] != '0
+                       || left[2] != '0 || left[3] != '0 || left[4] != '0 || left[5] != '0;
+        trunc_seen  <= 1'b0;
+      end else begin
+        trunc_seen  <= trunc_seen || dropped != '0;
       end
     end
   end

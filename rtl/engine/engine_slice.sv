@@ -235,8 +235,8 @@ module engine_slice
       prod_bank       <= port_bank;
       prod_inners     <= inner_count;
       prod_outers     <= outer_count;
-      prod_copy_trunc <= inner_trunc || outer_trunc;
     end
+    if (start_delay[33]) prod_copy_trunc <= inner_trunc || outer_trunc;
   end
 
   // Outer copies are read and tested ahead of the step machine into a ring of
@@ -310,13 +310,32 @@ module engine_slice
     for (int i = STORE_DEPTH - 1; i >= 0; i--) if (mask[i]) lowest = 5'(i);
   endfunction
 
+  // At most two bits set, as a tree of counts that saturate at three. This
+  // decides the load in every step, so it is kept off the carry chains.
+  function automatic logic at_most_two(input logic [STORE_DEPTH-1:0] mask);
+    logic [1:0] level [STORE_DEPTH / 4];
+    for (int n = 0; n < STORE_DEPTH / 4; n++) begin
+      logic [2:0] sum;
+      sum = 3'(mask[4*n]) + 3'(mask[4*n+1]) + 3'(mask[4*n+2]) + 3'(mask[4*n+3]);
+      level[n] = sum > 3'd3 ? 2'd3 : sum[1:0];
+    end
+    for (int width = STORE_DEPTH / 8; width >= 1; width /= 2) begin
+      for (int n = 0; n < width; n++) begin
+        logic [2:0] sum;
+        sum = 3'(level[2*n]) + 3'(level[2*n+1]);
+        level[n] = sum > 3'd3 ? 2'd3 : sum[1:0];
+      end
+    end
+    return level[0] != 2'd3;
+  endfunction
+
   logic [STORE_DEPTH-1:0] hits_one, hits_two, hits_after;
   logic                   load;
   logic                   finder_last;
 
   assign hits_one    = hits & (hits - 1'b1);
   assign hits_two    = hits_one & (hits_one - 1'b1);
-  assign load        = finder_active && hits_two == '0 && next < finder_outers;
+  assign load        = finder_active && at_most_two(hits) && next < finder_outers;
   assign hits_after  = load ? ring_hits[next[1:0]] : hits_two;
   assign finder_last = finder_active && finder_step == 5'd31;
 
@@ -380,37 +399,54 @@ module engine_slice
     else     inc_pairs <= 8'(finder_active && hits != '0) + 8'(finder_active && hits_one != '0);
   end
 
-  // window close: pairs left in the mask and outer copies never read
-  logic                   close_valid;
+  // window close: pairs left in the mask and outer copies never read, counted
+  // in nibbles first and summed a cycle later
+  function automatic logic [2:0] count4(input logic [3:0] bits);
+    case (bits)
+      4'h0:                      count4 = 3'd0;
+      4'h1, 4'h2, 4'h4, 4'h8:    count4 = 3'd1;
+      4'h7, 4'hB, 4'hD, 4'hE:    count4 = 3'd3;
+      4'hF:                      count4 = 3'd4;
+      default:                   count4 = 3'd2;
+    endcase
+  endfunction
+
+  logic                   close_valid, count_valid;
   logic [STORE_DEPTH-1:0] close_hits;
-  logic [5:0]             close_untested;
-  logic                   close_copy_trunc;
+  logic [5:0]             close_untested, count_untested;
+  logic [2:0]             nibble [STORE_DEPTH / 4];
   logic [5:0]             close_popcount;
+  logic                   close_copy_trunc, count_copy_trunc;
 
-  always_comb begin
-    close_popcount = '0;
-    for (int i = 0; i < STORE_DEPTH; i++) close_popcount = close_popcount + 6'(close_hits[i]);
-  end
+  assign close_popcount = (6'(nibble[0]) + 6'(nibble[1])) + (6'(nibble[2]) + 6'(nibble[3]))
+                        + (6'(nibble[4]) + 6'(nibble[5])) + (6'(nibble[6]) + 6'(nibble[7]));
 
-  logic       event_copy_trunc, event_pair_trunc;
+  logic event_copy_trunc, event_pair_trunc;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       close_valid         <= 1'b0;
+      count_valid         <= 1'b0;
       inc_pairs_truncated <= '0;
       inc_outer_untested  <= '0;
     end else begin
       close_valid <= finder_last;
+      count_valid <= close_valid;
       if (finder_last) begin
         close_hits       <= hits_after;
         close_untested   <= finder_outers - next - 6'(load);
         close_copy_trunc <= finder_copy_trunc;
       end
-      inc_pairs_truncated <= close_valid ? 8'(close_popcount) : '0;
-      inc_outer_untested  <= close_valid ? 8'(close_untested) : '0;
       if (close_valid) begin
-        event_copy_trunc <= close_copy_trunc;
-        event_pair_trunc <= close_popcount != '0 || close_untested != '0;
+        for (int n = 0; n < STORE_DEPTH / 4; n++) nibble[n] <= count4(close_hits[4*n +: 4]);
+        count_untested   <= close_untested;
+        count_copy_trunc <= close_copy_trunc;
+      end
+      inc_pairs_truncated <= count_valid ? 8'(close_popcount) : '0;
+      inc_outer_untested  <= count_valid ? 8'(count_untested) : '0;
+      if (count_valid) begin
+        event_copy_trunc <= count_copy_trunc;
+        event_pair_trunc <= close_popcount != '0 || count_untested != '0;
       end
     end
   end

@@ -183,18 +183,18 @@ class Bench {
         size_t e = static_cast<size_t>(r / 32);
         return e < seen.size() ? &seen[e].counts : nullptr;
       };
-      if (Counts* k = owner(1)) {
+      if (Counts* k = owner(3)) {
         k->inner_accepted += top->inc_inner_accepted;
         k->inner_truncated += top->inc_inner_truncated;
         k->outer_accepted += top->inc_outer_accepted;
         k->outer_truncated += top->inc_outer_truncated;
-        if ((c - w0 - 1) % 32 != 31) {
+        if ((c - w0 - 3) % 32 != 31) {
           k->inner_drops += top->inc_inner_truncated;
           k->outer_drops += top->inc_outer_truncated;
         }
       }
       if (Counts* k = owner(37)) k->pairs += top->inc_pairs;
-      if (Counts* k = owner(38)) {
+      if (Counts* k = owner(39)) {
         k->pairs_truncated += top->inc_pairs_truncated;
         k->outer_untested += top->inc_outer_untested;
       }
