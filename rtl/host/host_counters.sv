@@ -1,7 +1,8 @@
 // Saturating 48-bit event counters with a common snapshot and a pipelined read.
-// Every counter adds its increment each cycle and sticks at 2^48-1 with its
-// overflow flag set. The snapshot strobe copies all of them in one cycle, and
-// reads see only the copies, through a two-stage mux of groups of 16.
+// Every counter adds its increment each cycle and reads as 2^48-1 with its
+// sticky overflow flag set once it has passed the top. The snapshot strobe
+// copies all of them in one cycle, and reads see only the copies, through a
+// two-stage mux of groups of 16.
 module host_counters #(
   parameter int          COUNTERS     = 256,
   parameter logic [47:0] COUNT_PRESET = '0   // value after reset, for tests near the top only
@@ -38,12 +39,8 @@ module host_counters #(
           overflow <= 1'b0;
           copy     <= '0;
         end else begin
-          if (sum[48]) begin
-            value    <= '1;
-            overflow <= 1'b1;
-          end else begin
-            value <= sum[47:0];
-          end
+          value <= sum[47:0];
+          if (sum[48]) overflow <= 1'b1;
           if (snapshot) copy <= {overflow, value};
         end
       end
@@ -60,8 +57,12 @@ module host_counters #(
   logic                     high_1, high_2;
   logic [GROUPS-1:0][48:0]  group_value;
   logic [48:0]              chosen;
+  logic [47:0]              shown;
 
+  // The value runs on past an overflow. The read shows 2^48-1 while the flag
+  // is set, which keeps a 48-bit saturation mux out of every counter.
   assign chosen = group_value[group_index_1];
+  assign shown  = chosen[47:0] | {48{chosen[48]}};
 
   always_ff @(posedge clk) begin
     low_index     <= read_index[3:0];
@@ -72,7 +73,7 @@ module host_counters #(
     group_index_1 <= group_index;
     high_2        <= high_1;
 
-    read_data <= high_2 ? {chosen[48], 15'h0, chosen[47:32]} : chosen[31:0];
+    read_data <= high_2 ? {chosen[48], 15'h0, shown[47:32]} : shown[31:0];
   end
 
 endmodule

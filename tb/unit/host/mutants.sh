@@ -1,0 +1,51 @@
+#!/bin/sh
+# Runs the unit testbench on copies of rtl/host with one planted fault each
+# Every mutant must fail the testbench, and every fault must apply.
+set -eu
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=$root/build/host/mutants
+rm -rf "$out"
+mkdir -p "$out"
+
+python3 - "$root" "$out" <<'PY'
+import os, shutil, sys
+root, out = sys.argv[1], sys.argv[2]
+faults = [
+    ("host_counters.sv", "copy <= {overflow, value};", "copy <= {overflow, sum[47:0]};",
+     "snapshot takes the value after its cycle's increment"),
+    ("host_counters.sv", "chosen[47:0] | {48{chosen[48]}}", "chosen[47:0]",
+     "counter wraps instead of saturating"),
+    ("l1tt_host.sv", "8'(l1tt_pkg::COMMIT_BUSY_CYCLES - 1)", "8'(l1tt_pkg::COMMIT_BUSY_CYCLES - 2)",
+     "commit busy one cycle short"),
+    ("l1tt_host.sv", "unit_in_reset = rx_in_reset[link];", "unit_in_reset = |rx_in_reset;",
+     "any rx reset refuses every link"),
+    ("l1tt_host.sv", "remaining <= 5'(RESET_PULSE);", "remaining <= 5'(RESET_PULSE - 1);",
+     "reset pulses one cycle short"),
+    ("l1tt_host.sv", "assign active_bank = bank ^ flip;", "assign active_bank = bank;",
+     "bank flip seen one cycle late"),
+    ("host_spi.sv", "is_unknown ? load_value[39] : 1'b0", "1'b0",
+     "unknown command status sent once only"),
+]
+for number, (name, old, new, what) in enumerate(faults):
+    folder = f"{out}/m{number}"
+    shutil.copytree(f"{root}/rtl/host", folder)
+    path = f"{folder}/{name}"
+    text = open(path).read()
+    if text.count(old) != 1:
+        sys.exit(f"fault {number} ({what}) does not apply to {name}")
+    open(path, "w").write(text.replace(old, new))
+    open(f"{folder}/fault.txt", "w").write(what + "\n")
+PY
+
+missed=0
+for folder in "$out"/m*; do
+  what=$(cat "$folder/fault.txt")
+  if LINT=0 RTL_DIR="$folder" OUT_DIR="$folder/run" "$root/tb/unit/host/run.sh" > "$folder/run.txt" 2>&1; then
+    echo "MISSED: $(basename "$folder") $what"
+    missed=1
+  else
+    echo "caught: $(basename "$folder") $what ($(grep -c 'FAIL at' "$folder"/run/*.log | awk -F: '{s += $2} END {print s}') failed checks)"
+  fi
+done
+exit $missed
