@@ -17,13 +17,15 @@ module CLKDIVF #(
 
   // Only DIV "2.0" and "4.0" are modelled. The output toggles on CLKI rising
   // edges. START_PHASE picks which of the two possible phases the divider
-  // starts in after RST, and an ALIGNWD pulse (sampled on CLKI rising) holds
-  // the output for one extra CLKI period.
+  // starts in after RST. Every ALIGNWD pulse, seen as a rising level at a
+  // CLKI rising edge, holds the output for one extra CLKI period however
+  // long the pulse lasts.
 
   integer half_count;
   integer start_phase;
   integer count;
   integer hold;
+  reg align_seen;
 
   initial begin
     if (DIV == "2.0") half_count = 1;
@@ -36,6 +38,7 @@ module CLKDIVF #(
     CDIVX = 1'b0;
     count = 0;
     hold = start_phase;
+    align_seen = 1'b0;
   end
 
   always @(posedge CLKI or posedge RST) begin
@@ -43,15 +46,19 @@ module CLKDIVF #(
       CDIVX <= 1'b0;
       count <= 0;
       hold <= start_phase;
+      align_seen <= 1'b0;
     end else if (hold > 0) begin
       hold <= hold - 1;
-    end else if (ALIGNWD) begin
-      hold <= 0;
+      align_seen <= ALIGNWD;
+    end else if (ALIGNWD && !align_seen) begin
+      align_seen <= 1'b1;
     end else if (count == half_count - 1) begin
       CDIVX <= ~CDIVX;
       count <= 0;
+      align_seen <= ALIGNWD;
     end else begin
       count <= count + 1;
+      align_seen <= ALIGNWD;
     end
   end
 

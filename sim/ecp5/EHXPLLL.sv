@@ -146,7 +146,10 @@ module EHXPLLL #(
       if (enabled(3)) fork run_output(3, run_id); join_none
       fork
         begin
+          // away from every output edge, so logic reset by LOCK starts on a
+          // known edge
           repeat (lock_cycles) @(posedge CLKI);
+          #(vco_period / 4.0);
           LOCK = 1'b1;
         end
       join_none

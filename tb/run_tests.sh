@@ -1,0 +1,82 @@
+#!/usr/bin/env bash
+# Builds the top-level testbench once and runs the test list, at most JOBS at a time
+set -u
+cd "$(dirname "$0")/.."
+root=$(pwd)
+out=$root/build/tb
+list=${TEST_LIST:-$root/tests/cases/tb/tests.txt}
+jobs=${JOBS:-8}
+mkdir -p "$out/logs"
+
+if ! make -s -C model lib >"$out/model_build.log" 2>&1; then
+  cat "$out/model_build.log"
+  echo "FAIL build: model library"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+sources=(rtl/common/l1tt_pkg.sv)
+for file in rtl/*/*.sv; do
+  [ "$file" = rtl/common/l1tt_pkg.sv ] || sources+=("$file")
+done
+sources+=(sim/ecp5/*.sv tb/tb_top.sv tb/tb_model.cpp)
+
+start=$(date +%s)
+if ! verilator --binary --timing -O2 -j 4 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+     --top-module tb_top -Mdir "$out/obj" -o tb_top +incdir+tb \
+     -CFLAGS "-std=c++17 -I$root/model/include" -LDFLAGS "$root/build/model/libl1tt_model.a" \
+     "${sources[@]}" >"$out/build.log" 2>&1; then
+  grep -E "^%Error" "$out/build.log" | head -20
+  echo "FAIL build: verilator"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+echo "build: $(( $(date +%s) - start )) s"
+
+# one test a line: name and plusargs; the label adds the plusargs that
+# tell two runs of one test apart
+run_one() {
+  local line=$1
+  local name=${line%% *}
+  local args=""
+  [ "$line" != "$name" ] && args=${line#* }
+  local label=$name
+  for arg in $args; do
+    case $arg in +timeout_us=*) ;; *) label="$label${arg/+/:}" ;; esac
+  done
+  local log=$out/logs/$label.log
+  local begin=$(date +%s)
+  # shellcheck disable=SC2086
+  timeout 1500 "$out/obj/tb_top" +test="$name" $args >"$log" 2>&1
+  local code=$?
+  local seconds=$(( $(date +%s) - begin ))
+  local result
+  result=$(grep -E "^(PASS|FAIL) $name" "$log" | tail -1)
+  if [ $code -eq 0 ] && [[ $result == "PASS $name" ]]; then
+    echo "PASS $label (${seconds} s)"
+  elif [ -n "$result" ]; then
+    echo "FAIL $label: ${result#FAIL $name: } (${seconds} s)"
+  else
+    echo "FAIL $label: no result line, exit code $code (${seconds} s)"
+  fi
+}
+export -f run_one
+export out
+
+results=$out/results.txt
+grep -vE '^\s*(#|$)' "$list" | xargs -d '\n' -P "$jobs" -I{} bash -c 'run_one "$@"' _ {} | tee "$results"
+
+# the two divider phases must give the same frame start
+phases=$(grep -h "latency_ps=" "$out"/logs/tx_phase:clkdivf_phase=*.log 2>/dev/null | sed 's/.*latency_ps=//' | sort -u)
+if grep -q "^tx_phase" "$list"; then
+  if [ "$(echo "$phases" | grep -c .)" -eq 1 ]; then
+    echo "PASS tx_phase:both (frame start $phases ps in both divider phases)" | tee -a "$results"
+  else
+    echo "FAIL tx_phase:both: frame start differs between divider phases ($(echo $phases))" | tee -a "$results"
+  fi
+fi
+
+passed=$(grep -c "^PASS" "$results")
+failed=$(grep -c "^FAIL" "$results")
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

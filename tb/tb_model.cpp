@@ -1,0 +1,336 @@
+// DPI-C side of the top-level testbench: event source, table copy and frame check
+#include <cinttypes>
+#include <cstdio>
+#include <cstdlib>
+#include <map>
+#include <memory>
+#include <set>
+
+#include "l1tt/model.h"
+
+using namespace l1tt;
+
+namespace {
+
+constexpr int kEngines = 12;
+constexpr uint64_t kMask36 = (uint64_t{1} << 36) - 1;
+
+// occupancy codes shared with tb_top.sv
+enum SourceKind { kSourceNominal = 0, kSourceHigh = 1, kSourceFull = 2, kSourceOverflow = 3, kSourceEmpty = 4 };
+
+struct SentEvent {
+  std::array<InputFrame, kLinks> frame{};
+  std::array<bool, kLinks> sent{};
+  std::array<int, kLinks> type{};
+  std::array<std::vector<uint64_t>, kLinks> stubs;
+};
+
+struct State {
+  Config config;
+  std::array<TableBank, 2> banks;
+  uint64_t seed = 1;
+  int kind = kSourceNominal;
+  std::map<int, std::unique_ptr<Generator>> generators;
+  std::map<int64_t, SentEvent> events;  // by absolute event number
+  int64_t newest = -1;
+  std::array<InputFrame, kLinks> building{};
+  std::array<uint64_t, 12> received{};
+  std::set<int64_t> counted;
+  std::array<uint64_t, 256> counts{};
+  uint64_t frames_differing_by_bank = 0;
+  uint64_t overflow_engines = 0;
+  uint64_t overflow_mergers = 0;  // bit m: merger m truncated at least once
+};
+
+State& state() {
+  static State s;
+  return s;
+}
+
+Generator& generator(int kind) {
+  State& s = state();
+  auto& g = s.generators[kind];
+  if (!g) {
+    Occupancy occupancy = kind == kSourceFull ? Occupancy::kFull
+                          : kind == kSourceHigh ? Occupancy::kHigh
+                                                : Occupancy::kNominal;
+    g = std::make_unique<Generator>(s.seed * 7919 + static_cast<uint64_t>(kind), occupancy, kEngines);
+  }
+  return *g;
+}
+
+// Stubs of straight tracks through the beam line, crowded into one phi
+// region, so that every inner and outer copy of an engine pair up. Links 0 to
+// 2 carry barrel layers L1 to L3 and links 3 to 5 the disks D1 to D3, which
+// feeds engines 0, 1, 5, 6, 7, 10 and 11 with 15 by 15 candidate pairs.
+std::array<std::vector<uint64_t>, kLinks> overflow_stubs(int64_t number) {
+  std::array<std::vector<uint64_t>, kLinks> stubs;
+  const int phi_base = 1800 + static_cast<int>(number % 7) * 40;
+  for (int k = 0; k < 15; k++) {
+    const int phi = phi_base + (k % 3);
+    for (int layer = 0; layer < 3; layer++) {
+      const int r = static_cast<int>(kBarrelRadius[layer]);
+      stubs[layer].push_back(make_stub(layer, phi, r, 0, 0));
+    }
+    for (int disk = 0; disk < 3; disk++) {
+      // tracks at |z/r| = 2.6 reach the disks near r = 50, 60 and 71 cm
+      const int z = static_cast<int>(kDiskZ[disk]);
+      const int r = static_cast<int>(kDiskZ[disk] / 2.6 + 0.5) + (k % 2);
+      stubs[3 + disk].push_back(make_stub(6 + disk, phi, r, z, 0));
+    }
+  }
+  return stubs;
+}
+
+SentEvent& event_record(int64_t number) {
+  State& s = state();
+  while (s.newest < number) {
+    s.newest++;
+    SentEvent& record = s.events[s.newest];
+    switch (s.kind) {
+      case kSourceOverflow: record.stubs = overflow_stubs(s.newest); break;
+      case kSourceEmpty: break;
+      default: record.stubs = generator(s.kind).next().stubs; break;
+    }
+  }
+  while (!s.events.empty() && s.events.begin()->first < s.newest - 512) s.events.erase(s.events.begin());
+  auto found = s.events.find(number);
+  if (found == s.events.end()) {
+    std::fprintf(stderr, "tb_model: event %" PRId64 " is no longer kept\n", number);
+    std::exit(3);
+  }
+  return found->second;
+}
+
+// the newest sent event whose 12-bit number is event
+SentEvent* find_event(int event, int64_t* number) {
+  State& s = state();
+  for (auto it = s.events.rbegin(); it != s.events.rend(); ++it) {
+    if ((it->first & 0xFFF) == event) {
+      if (number) *number = it->first;
+      return &it->second;
+    }
+  }
+  return nullptr;
+}
+
+bool apply_table_write(TableBank& bank, uint32_t address, uint32_t data) {
+  const uint32_t space = address >> 20;
+  const uint32_t unit = (address >> 16) & 0xF;
+  const uint32_t block = (address >> 12) & 0xF;
+  const uint32_t index = (address >> 2) & 0x3FF;
+  if (space == 1) {
+    // The model keeps one tagger table set, so only the all-tagger address is used
+    if (unit != 7) return false;
+    if (block == 0 && index < 256) bank.layer_pair[index] = data;
+    else if (block == 1) bank.region[index] = static_cast<uint8_t>(data & 7);
+    else return false;
+    return true;
+  }
+  if (space == 2 && unit < static_cast<uint32_t>(kEngines)) {
+    if (block == 0 && index < 128) bank.window[unit][index] = static_cast<uint16_t>(data);
+    else if (block == 1 && index < 128) bank.invdr[unit][index] = data & 0x3FFFF;
+    else if (block == 2 && index < 4) bank.cuts[unit][index] = data;
+    else return false;
+    return true;
+  }
+  return false;
+}
+
+void add_counts(const EventCounts& c) {
+  auto& k = state().counts;
+  for (int p = 0; p < 2 * kEngines; p++) {
+    k[64 + 2 * p] += c.port_accepted[p];
+    k[65 + 2 * p] += c.port_truncated[p];
+  }
+  for (int e = 0; e < kEngines; e++) {
+    k[128 + 8 * e] += c.pairs[e];
+    k[129 + 8 * e] += c.pairs_truncated[e];
+    k[130 + 8 * e] += c.outer_untested[e];
+    k[131 + 8 * e] += c.seeds[e];
+    k[132 + 8 * e] += c.seeds_truncated[e];
+  }
+  for (int m = 0; m < kMergers; m++) {
+    k[240 + 2 * m] += c.merger_sent[m];
+    k[241 + 2 * m] += c.merger_truncated[m];
+  }
+  for (int n = 0; n < kLinks; n++) k[6 + 8 * n] += c.stubs_released[n];
+}
+
+void print_frame(const char* what, const std::array<uint64_t, kFrameWords>& words) {
+  std::printf("  %s", what);
+  for (int w = 0; w < kFrameWords; w++) std::printf(" %016" PRIx64, words[w]);
+  std::printf("\n");
+}
+
+}  // namespace
+
+extern "C" {
+
+void tbm_init(int seed) {
+  State& s = state();
+  s.seed = static_cast<uint64_t>(seed);
+  s.banks[0] = default_tables(kEngines);
+  s.banks[1] = default_tables(kEngines);
+  s.config.engines = kEngines;
+}
+
+void tbm_set_source(int kind) { state().kind = kind; }
+
+// Builds the frame that link sends for absolute event number, and records it
+// as sent. Slots are then read one by one.
+void tbm_build_frame(int link, long long number, int type) {
+  SentEvent& record = event_record(number);
+  const uint16_t event = static_cast<uint16_t>(number & 0xFFF);
+  const uint8_t source_id = static_cast<uint8_t>(link);
+  InputFrame frame = make_input_frame(static_cast<FrameType>(type), event,
+                                      type == kData ? record.stubs[link] : std::vector<uint64_t>{},
+                                      source_id);
+  record.frame[link] = frame;
+  record.sent[link] = true;
+  record.type[link] = type;
+  state().building[link] = frame;
+}
+
+long long tbm_frame_slot(int link, int slot) {
+  return static_cast<long long>(state().building[link].slot[slot] & kMask36);
+}
+
+// A frame that a link started and did not finish counts as not sent
+void tbm_unsend(int link, long long number) {
+  auto& events = state().events;
+  auto found = events.find(number);
+  if (found != events.end()) found->second.sent[link] = false;
+}
+
+void tbm_out_word(int index, long long word) {
+  state().received[index] = static_cast<uint64_t>(word);
+}
+
+// Checks a received data frame. Returns 0 on a match, 1 on a mismatch, 2 when
+// no input was sent for its event, 3 when a link has code 00 for an event it
+// sent no frame for.
+int tbm_check_data(int out_link, int verbose) {
+  State& s = state();
+  std::array<uint64_t, kFrameWords> got;
+  for (int w = 0; w < kFrameWords; w++) got[w] = s.received[w];
+  const int event = static_cast<int>((got[0] >> 42) & 0xFFF);
+  const uint16_t status = static_cast<uint16_t>((got[0] >> 26) & 0xFFF);
+  const int bank = static_cast<int>((got[0] >> 21) & 1);
+
+  // An event that no link sent can still be checked when no link has code 00
+  int64_t number = -1;
+  SentEvent* record = find_event(event, &number);
+  SentEvent nothing_sent;
+  if (!record) {
+    for (int n = 0; n < kLinks; n++)
+      if (((status >> (2 * n)) & 3) == 0) {
+        std::printf("tb_model: out %d event %03x link %d has code 00 but no input was sent\n", out_link, event, n);
+        return 2;
+      }
+    record = &nothing_sent;
+  }
+
+  uint8_t mask = 0;
+  for (int n = 0; n < kLinks; n++) {
+    const int code = (status >> (2 * n)) & 3;
+    if (code != 0) continue;
+    if (!record->sent[n]) {
+      std::printf("tb_model: out %d event %03x link %d has code 00 but was sent no frame\n",
+                  out_link, event, n);
+      return 3;
+    }
+    if (record->type[n] == kData) mask |= static_cast<uint8_t>(1u << n);
+  }
+
+  EventResult result = process_event(s.config, s.banks[bank], bank, static_cast<uint16_t>(event),
+                                     record->frame, mask, status);
+  EventResult other = process_event(s.config, s.banks[bank ^ 1], bank ^ 1,
+                                    static_cast<uint16_t>(event), record->frame, mask, status);
+  if (other.frame[out_link] != result.frame[out_link]) {
+    // The bank bit itself differs, so compare seeds and flags only
+    bool differs = false;
+    for (int w = 1; w < kFrameWords; w++) differs |= other.frame[out_link][w] != result.frame[out_link][w];
+    differs |= ((other.frame[out_link][0] ^ result.frame[out_link][0]) & ~(uint64_t{1} << 21) & ~uint64_t{0xFFFF}) != 0;
+    if (differs) s.frames_differing_by_bank++;
+  }
+
+  if (number >= 0 && s.counted.insert(number).second) {
+    add_counts(result.counts);
+    for (int e = 0; e < kEngines; e++)
+      if (result.counts.seeds_truncated[e] > 0) s.overflow_engines++;
+    for (int m = 0; m < kMergers; m++)
+      if (result.counts.merger_truncated[m] > 0) s.overflow_mergers |= 1u << m;
+  }
+
+  if (result.frame[out_link] != got) {
+    if (verbose) {
+      std::printf("tb_model: out %d event %03x mask %02x bank %d mismatch\n", out_link, event, mask, bank);
+      print_frame("expected", result.frame[out_link]);
+      print_frame("received", got);
+    }
+    return 1;
+  }
+  return 0;
+}
+
+// Checks an idle or test frame against its fixed contents. Returns 0 on a match.
+int tbm_check_fixed(int out_link, int board_id, int verbose) {
+  State& s = state();
+  std::array<uint64_t, kFrameWords> got;
+  for (int w = 0; w < kFrameWords; w++) got[w] = s.received[w];
+  const int type = static_cast<int>((got[0] >> 54) & 3);
+  const uint16_t event = static_cast<uint16_t>((got[0] >> 42) & 0xFFF);
+  auto expected = make_output_frame(static_cast<FrameType>(type), event, out_link,
+                                    static_cast<uint8_t>(board_id));
+  if (expected != got) {
+    if (verbose) {
+      std::printf("tb_model: out %d event %03x type %d frame not in its fixed format\n", out_link, event, type);
+      print_frame("expected", expected);
+      print_frame("received", got);
+    }
+    return 1;
+  }
+  return 0;
+}
+
+int tbm_crc16_ok() {
+  State& s = state();
+  std::array<uint64_t, kFrameWords> got;
+  for (int w = 0; w < kFrameWords; w++) got[w] = s.received[w];
+  return crc16_frame(got) == (got[0] & 0xFFFF);
+}
+
+void tbm_table_write(int bank, int address, int data) {
+  if (!apply_table_write(state().banks[bank & 1], static_cast<uint32_t>(address), static_cast<uint32_t>(data))) {
+    std::fprintf(stderr, "tb_model: table write %06x is not modelled\n", address);
+    std::exit(3);
+  }
+}
+
+long long tbm_count(int index) { return static_cast<long long>(state().counts.at(index)); }
+
+long long tbm_counted_events() { return static_cast<long long>(state().counted.size()); }
+
+long long tbm_frames_differing_by_bank() { return static_cast<long long>(state().frames_differing_by_bank); }
+
+long long tbm_overflow_engines() { return static_cast<long long>(state().overflow_engines); }
+
+long long tbm_overflow_mergers() { return static_cast<long long>(state().overflow_mergers); }
+
+void tbm_exit(int code) {
+  std::fflush(stdout);
+  std::fflush(stderr);
+  std::_Exit(code);
+}
+
+// default value of a table entry, for writes that change it on purpose
+int tbm_default_entry(int address) {
+  const TableBank bank = default_tables(kEngines);
+  for (const auto& write : table_writes(bank, kEngines))
+    if (write.first == static_cast<uint32_t>(address)) return static_cast<int>(write.second);
+  std::fprintf(stderr, "tb_model: no default entry at %06x\n", address);
+  std::exit(3);
+}
+
+}  // extern "C"
