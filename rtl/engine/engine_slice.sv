@@ -52,7 +52,7 @@ module engine_slice
   localparam CUTS_FILE   = {TABLE_DIR, "/cuts_e", TENS, UNITS, ".hex"};
 
   // event schedule, cycles after win_start
-  localparam int PRODUCER_START = 33;
+  localparam int PRODUCER_START = 32;
   localparam int FINDER_START   = 36;
   localparam int SEED_OPEN      = 45;
   localparam int SEED_CLOSE     = 77;
@@ -219,7 +219,7 @@ module engine_slice
     outer_out <= outer_mem[outer_read];
   end
 
-  // event context at window close
+  // event context for the producer: numbering from W+32, counts from W+33
   logic       prod_parity, prod_bank, prod_copy_trunc;
   logic [1:0] prod_event, prod_event3;
   logic [5:0] prod_inners, prod_outers;
@@ -228,32 +228,36 @@ module engine_slice
     if (rst) begin
       prod_inners <= '0;
       prod_outers <= '0;
-    end else if (start_delay[32]) begin
-      prod_parity     <= port_event[0];
-      prod_event      <= port_event;
-      prod_event3     <= port_event3;
-      prod_bank       <= port_bank;
-      prod_inners     <= inner_count;
-      prod_outers     <= outer_count;
+    end else begin
+      if (start_delay[PRODUCER_START-1]) begin
+        prod_parity <= port_event[0];
+        prod_event  <= port_event;
+        prod_event3 <= port_event3;
+        prod_bank   <= port_bank;
+      end
+      if (start_delay[32]) begin
+        prod_inners <= inner_count;
+        prod_outers <= outer_count;
+      end
     end
     if (start_delay[33]) prod_copy_trunc <= inner_trunc || outer_trunc;
   end
 
   // Outer copies are read and tested ahead of the step machine into a ring of
-  // four entries. The read takes three cycles, so four entries keep the finder
-  // fed when it loads a new outer copy in every step.
+  // eight. The producer starts in W+32, which is safe because outer copy k is
+  // in the EBR by W+17+k, and it runs at most eight copies ahead of the finder.
+  // Each load copies the following entry into a head register, which keeps the
+  // ring read off the finder's step loop.
   logic [5:0]  issue;
   logic        issue_valid;
   logic [5:0]  next;
   logic        read_valid, read_parity;
   logic [4:0]  read_index;
-  logic [5:0]  read_inners;
   logic        test_valid, test_parity;
   logic [4:0]  test_index;
-  logic [5:0]  test_inners;
   copy_t       test_outer;
 
-  assign issue_valid = !issue[5] && issue < next + 6'd4;
+  assign issue_valid = !issue[5] && 7'(issue) < 7'(next) + 7'd8;
   assign outer_read  = {prod_parity, issue[4:0]};
 
   always_ff @(posedge clk) begin
@@ -267,31 +271,29 @@ module engine_slice
     read_valid  <= issue_valid && !rst;
     read_index  <= issue[4:0];
     read_parity <= prod_parity;
-    read_inners <= prod_inners;
     test_valid  <= read_valid && !rst;
     test_index  <= read_index;
     test_parity <= read_parity;
-    test_inners <= read_inners;
     test_outer  <= copy_t'(outer_out);
   end
 
-  // pair test of one outer copy against every inner copy
+  // pair test of one outer copy against every inner copy; copies beyond the
+  // event's count are masked when the entry is loaded
   logic [STORE_DEPTH-1:0] test_hits;
 
   for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_test
     assign test_hits[i] = test_mask[test_parity][i][test_outer.region]
                           && $signed(test_outer.bend) >= $signed(test_low[test_parity][i])
-                          && $signed(test_outer.bend) <= $signed(test_high[test_parity][i])
-                          && 6'(i) < test_inners;
+                          && $signed(test_outer.bend) <= $signed(test_high[test_parity][i]);
   end
 
-  logic [STORE_DEPTH-1:0] ring_hits  [4];
-  logic [34:0]            ring_outer [4];
+  logic [STORE_DEPTH-1:0] ring_hits  [8];
+  logic [34:0]            ring_outer [8];
 
   always_ff @(posedge clk) begin
     if (test_valid) begin
-      ring_hits[test_index[1:0]]  <= test_hits;
-      ring_outer[test_index[1:0]] <= {test_outer.link, test_outer.slot, test_outer.phi,
+      ring_hits[test_index[2:0]]  <= test_hits;
+      ring_outer[test_index[2:0]] <= {test_outer.link, test_outer.slot, test_outer.phi,
                                       test_outer.r, test_outer.z};
     end
   end
@@ -300,44 +302,68 @@ module engine_slice
   logic                   finder_active;
   logic [4:0]             finder_step;
   logic [STORE_DEPTH-1:0] hits;
+  logic [STORE_DEPTH-1:0] head_hits;
+  logic [34:0]            head_outer;
   logic [34:0]            current;
   logic [5:0]             finder_outers;
+  logic [STORE_DEPTH-1:0] finder_inner_mask;
   logic                   finder_bank, finder_copy_trunc;
   logic [1:0]             finder_event, finder_event3;
 
-  function automatic logic [4:0] lowest(input logic [STORE_DEPTH-1:0] mask);
-    lowest = '0;
-    for (int i = STORE_DEPTH - 1; i >= 0; i--) if (mask[i]) lowest = 5'(i);
+  // Saturating count (0 to 3) of the set bits of hits at or below each
+  // position, as a parallel prefix. It gives the two lowest hits, the mask
+  // without them and the load decision in a few LUT levels, with no carry
+  // chain in the step loop.
+  localparam int LEVELS = $clog2(STORE_DEPTH);
+
+  function automatic logic [1:0] saturating_add(input logic [1:0] a, input logic [1:0] b);
+    logic [2:0] sum;
+    sum = 3'(a) + 3'(b);
+    return sum > 3'd3 ? 2'd3 : 2'(sum);
   endfunction
 
-  // At most two bits set, as a tree of counts that saturate at three. This
-  // decides the load in every step, so it is kept off the carry chains.
-  function automatic logic at_most_two(input logic [STORE_DEPTH-1:0] mask);
-    logic [1:0] level [STORE_DEPTH / 4];
-    for (int n = 0; n < STORE_DEPTH / 4; n++) begin
-      logic [2:0] sum;
-      sum = 3'(mask[4*n]) + 3'(mask[4*n+1]) + 3'(mask[4*n+2]) + 3'(mask[4*n+3]);
-      level[n] = sum > 3'd3 ? 2'd3 : sum[1:0];
-    end
-    for (int width = STORE_DEPTH / 8; width >= 1; width /= 2) begin
-      for (int n = 0; n < width; n++) begin
-        logic [2:0] sum;
-        sum = 3'(level[2*n]) + 3'(level[2*n+1]);
-        level[n] = sum > 3'd3 ? 2'd3 : sum[1:0];
+  logic [1:0] below [STORE_DEPTH];
+
+  for (genvar level = 0; level <= LEVELS; level++) begin : g_prefix
+    logic [1:0] count [STORE_DEPTH];
+    for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_bit
+      if (level == 0) begin : g_first
+        assign count[i] = {1'b0, hits[i]};
+      end else if (i >= (1 << (level - 1))) begin : g_add
+        assign count[i] = saturating_add(g_prefix[level-1].count[i],
+                                         g_prefix[level-1].count[i - (1 << (level - 1))]);
+      end else begin : g_pass
+        assign count[i] = g_prefix[level-1].count[i];
       end
     end
-    return level[0] != 2'd3;
-  endfunction
+  end
 
-  logic [STORE_DEPTH-1:0] hits_one, hits_two, hits_after;
+  for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_below
+    assign below[i] = g_prefix[LEVELS].count[i];
+  end
+
+  logic [STORE_DEPTH-1:0] first_hit, second_hit, hits_two, hits_after;
   logic                   load;
   logic                   finder_last;
 
-  assign hits_one    = hits & (hits - 1'b1);
-  assign hits_two    = hits_one & (hits_one - 1'b1);
-  assign load        = finder_active && at_most_two(hits) && next < finder_outers;
-  assign hits_after  = load ? ring_hits[next[1:0]] : hits_two;
+  for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_drain
+    assign first_hit[i]  = hits[i] && below[i] == 2'd1;
+    assign second_hit[i] = hits[i] && below[i] == 2'd2;
+    assign hits_two[i]   = hits[i] && below[i] == 2'd3;
+  end
+
+  function automatic logic [4:0] encode(input logic [STORE_DEPTH-1:0] onehot);
+    encode = '0;
+    for (int i = 0; i < STORE_DEPTH; i++) if (onehot[i]) encode = encode | 5'(i);
+  endfunction
+
+  assign load        = finder_active && below[STORE_DEPTH-1] != 2'd3 && next < finder_outers;
+  assign hits_after  = load ? head_hits : hits_two;
   assign finder_last = finder_active && finder_step == 5'd31;
+
+  logic [5:0] following;
+
+  assign following = next + 6'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -351,6 +377,7 @@ module engine_slice
         finder_active     <= 1'b1;
         finder_step       <= '0;
         finder_outers     <= prod_outers;
+        finder_inner_mask <= STORE_DEPTH'((64'd1 << prod_inners) - 64'd1);
         finder_bank       <= prod_bank;
         finder_event      <= prod_event;
         finder_event3     <= prod_event3;
@@ -364,19 +391,29 @@ module engine_slice
         next <= '0;
       end else if (finder_active) begin
         hits <= hits_after;
-        if (load) next <= next + 6'd1;
+        if (load) next <= following;
       end
     end
-    if (load) current <= ring_outer[next[1:0]];
+    if (start_delay[FINDER_START-1]) begin
+      head_hits  <= ring_hits[0] & STORE_DEPTH'((64'd1 << prod_inners) - 64'd1);
+      head_outer <= ring_outer[0];
+    end else if (load) begin
+      head_hits  <= ring_hits[following[2:0]] & finder_inner_mask;
+      head_outer <= ring_outer[following[2:0]];
+    end
+    if (load) current <= head_outer;
   end
 
 `ifdef L1TT_SIM
-  logic [4:0] ring_tag [4];
+  logic [4:0] ring_tag [8];
 
   always_ff @(posedge clk) begin
-    if (test_valid) ring_tag[test_index[1:0]] <= test_index;
-    if (load && ring_tag[next[1:0]] != next[4:0])
-      $error("engine %0d: outer copy %0d not ready when loaded", ENGINE, next);
+    if (test_valid) ring_tag[test_index[2:0]] <= test_index;
+    if (start_delay[FINDER_START-1] && prod_outers != '0 && ring_tag[0] != 5'd0)
+      $error("engine %0d: outer copy 0 not ready at the finder start", ENGINE);
+    if (load && !finder_last && following < finder_outers
+        && ring_tag[following[2:0]] != following[4:0])
+      $error("engine %0d: outer copy %0d not ready when needed", ENGINE, following);
   end
 `endif
 
@@ -388,15 +425,16 @@ module engine_slice
   logic [1:0]  pair_event3;
 
   always_ff @(posedge clk) begin
-    pair_valid[0] <= finder_active && hits != '0 && !rst;
-    pair_valid[1] <= finder_active && hits_one != '0 && !rst;
-    pair_inner[0] <= lowest(hits);
-    pair_inner[1] <= lowest(hits_one);
+    pair_valid[0] <= finder_active && first_hit != '0 && !rst;
+    pair_valid[1] <= finder_active && second_hit != '0 && !rst;
+    pair_inner[0] <= encode(first_hit);
+    pair_inner[1] <= encode(second_hit);
     pair_outer    <= current;
     pair_bank     <= finder_bank;
     pair_event3   <= finder_event3;
     if (rst) inc_pairs <= '0;
-    else     inc_pairs <= 8'(finder_active && hits != '0) + 8'(finder_active && hits_one != '0);
+    else     inc_pairs <= 8'(finder_active && first_hit != '0)
+                        + 8'(finder_active && second_hit != '0);
   end
 
   // window close: pairs left in the mask and outer copies never read, counted
