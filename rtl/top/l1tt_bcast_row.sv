@@ -1,6 +1,4 @@
-// Register stage of one engine row, a module of its own so that synthesis
-// cannot merge the rows back into one register
-(* keep_hierarchy *)
+// Register stage of one engine row
 module l1tt_bcast_row
   import l1tt_pkg::*;
 #(
@@ -18,6 +16,9 @@ module l1tt_bcast_row
 
   localparam logic [7:0] USED = 8'((1 << (2 * ENGINES)) - 1);
 
+  // Every row holds the same values, so the keep stops synthesis from merging
+  // the rows back into one register with the whole fanout.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) out_valid <= '0;
     else     out_valid <= in_valid;

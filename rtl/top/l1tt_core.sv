@@ -66,7 +66,11 @@ module l1tt_core
 
   logic [255:0][7:0] cnt_inc;
 
-  // core-domain resets
+  // Core-domain resets. The pipeline reset empties the taggers, the broadcast,
+  // the engine slices, the merge state and the event live flags, and leaves
+  // the timeline, host, counters and tables alone. A link reset holds the
+  // core side of one receive link, and the tx reset seen here only answers
+  // the host, since the transmitter has its own synchronizer.
   logic       pipe_rst;
   logic [5:0] link_rst;
   logic       tx_rst_core;

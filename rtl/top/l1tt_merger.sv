@@ -275,7 +275,9 @@ module l1tt_merger
     else if (word_write_q) crc <= crc16_word64(crc, word_q, 64);
   end
 
-  // frame buffer, four frames of 12 words
+  // Frame buffer. A frame is written in cycles 93 to 104 of its event and read
+  // by the transmitter until about cycle 161, so three frames are alive at
+  // once. Four banks let the event's low two bits address them.
   (* syn_ramstyle = "block_ram" *) logic [63:0] frames [64];
 
   logic        header_write;

@@ -31,6 +31,8 @@ module tb_top_smoke;
   always #12500 ref_clk = !ref_clk;
 
   int errors = 0;
+  int slips = 0;
+  always @(posedge dut.u_core.clk) if (dut.tx_align) slips++;
 
   // input links: frames of 16 slots, three 12-bit words a slot, pair p carries
   // word bits 11-4p down to 8-4p, the forwarded clock edges in the bit centres
@@ -256,6 +258,7 @@ module tb_top_smoke;
       $display("status_led %b", status_led);
       errors++;
     end
+    $display("ALIGNWD pulses: %0d", slips);
     if (errors == 0) $display("PASS");
     else $display("FAIL: %0d errors", errors);
     $finish;
