@@ -6,6 +6,7 @@ root=$(pwd)
 out=$root/build/tb
 list=${TEST_LIST:-$root/tests/cases/tb/tests.txt}
 jobs=${JOBS:-8}
+rm -rf "$out/logs"
 mkdir -p "$out/logs"
 
 if ! make -s -C model lib >"$out/model_build.log" 2>&1; then
@@ -74,6 +75,15 @@ if grep -q "^tx_phase" "$list"; then
   else
     echo "FAIL tx_phase:both: frame start differs between divider phases ($(echo $phases))" | tee -a "$results"
   fi
+fi
+
+# Every test measures the frame start from the header of a link with
+# arrival offset 0 at read offset 48, so every run must give one figure
+figures=$(for log in "$out"/logs/*.log; do grep -m1 "^latency: frame start" "$log"; done | awk '{print $4}' | sort -u)
+if [ "$(echo "$figures" | grep -c .)" -eq 1 ]; then
+  echo "PASS latency:all-runs (frame start $figures ps)" | tee -a "$results"
+else
+  echo "FAIL latency:all-runs: frame start differs between runs ($(echo $figures) ps)" | tee -a "$results"
 fi
 
 passed=$(grep -c "^PASS" "$results")

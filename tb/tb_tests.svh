@@ -30,7 +30,7 @@ task automatic wait_output_event(input longint number, input int timeout_events)
   realtime limit;
   limit = $realtime + timeout_events * EVENT_PS;
   while ($realtime < limit && !(log_order[int'(number[11:0])] >= 0 && last_event[0] == int'(number[11:0])))
-    @(frame_event[0]);
+    #(EVENT_PS / 4.0);
   if ($realtime >= limit) fail($sformatf("event %03x not seen at the output", number[11:0]));
 endtask
 
@@ -39,12 +39,12 @@ task automatic forget_log();
 endtask
 
 // frames of the newest events, counted at out 0
-task automatic run_frames(input int count);
+task automatic run_frames(input longint count);
   longint before0;
   longint before1;
   before0 = data_frames[0];
   before1 = data_frames[1];
-  wait_frames(0, count, count + 20);
+  wait_frames(0, count, int'(count) + 20);
   expect_frames_checked(before0, before1, count - 2);
 endtask
 
@@ -150,6 +150,7 @@ endtask
 
 // Counters read after a snapshot equal the model's sums over the full events
 task automatic test_full_occupancy();
+  longint totals [5];
   longint first;
   longint last;
   longint value;
@@ -172,11 +173,15 @@ task automatic test_full_occupancy();
   bring_up();
   run_frames(4);
 
+  // generated full events, then crafted ones that also truncate pairs and seeds
   tbm_set_source(SOURCE_FULL);
   first = future_event(3);
   last = first + 40;
   switch_type_at(first, 6'h3F, TYPE_DATA);
   wait_output_event(first + 2, 20);
+  wait_events(18);
+  tbm_set_source(SOURCE_OVERFLOW);
+  wait_output_event(first + 22, 20);
   tbm_set_source(SOURCE_EMPTY);
   switch_type_at(last, 6'h3F, TYPE_IDLE);
   wait_output_event(last + 4, 60);
@@ -194,18 +199,24 @@ task automatic test_full_occupancy();
     if (value != tbm_count(index[i]))
       fail($sformatf("counter %0d reads %0d, model %0d", index[i], value, tbm_count(index[i])));
   end
-  $display("full_occupancy: %0d counters compared over %0d events, ports truncated %0d, pairs truncated %0d, seeds truncated %0d",
-           checked, last - first, tbm_count(65) + tbm_count(67), tbm_count(129), tbm_count(132));
+  for (int c = 0; c < 5; c++) totals[c] = 0;
+  for (int p = 0; p < 24; p++) totals[0] += tbm_count(65 + 2 * p);
+  for (int e = 0; e < 12; e++)
+    for (int c = 1; c < 5; c++) totals[c] += tbm_count(128 + 8 * e + c);
+  $display("full_occupancy: %0d counters compared over %0d events (%0d checked by the model)", checked,
+           last - first, tbm_counted_events());
+  $display("full_occupancy: copies truncated %0d, pairs truncated %0d, outer untested %0d, seeds %0d, seeds truncated %0d, merger truncated %0d",
+           totals[0], totals[1], totals[2], totals[3], totals[4], tbm_count(241) + tbm_count(243));
+  if (totals[1] + totals[2] == 0 || totals[4] == 0)
+    fail("no pair or seed truncation in the counted events, the truncation counters went unchecked");
 endtask
 
 // Crafted events with more than 11 seeds per engine and per merger
 task automatic test_seed_overflow();
-  longint first;
   start_sources(6'h3F);
   bring_up();
   run_frames(4);
   tbm_set_source(SOURCE_OVERFLOW);
-  first = future_event(3);
   run_frames(30);
   tbm_set_source(SOURCE_NOMINAL);
   run_frames(10);
@@ -300,8 +311,13 @@ endtask
 // Pipeline reset cycles from the probe, kept for the idle-frame count
 longint pipe_rise [8];
 longint pipe_fall [8];
-int     pipe_resets = 0;
-bit     pipe_last = 1'b0;
+int     pipe_resets;
+bit     pipe_last;
+
+initial begin
+  pipe_resets = 0;
+  pipe_last = 1'b0;
+end
 
 always @(negedge dut.core_clk) begin
   if (dut.u_core.pipe_rst && !pipe_last && pipe_resets < 8) pipe_rise[pipe_resets] = core_cycle;
@@ -324,7 +340,7 @@ task automatic check_idle_frames(input int first, input int count);
   observed = 0;
   for (int r = first; r < first + count; r++) expected[r] = 0;
   for (int back = 0; back < 200; back++) begin
-    e = (last_event[0] - back) & 12'hFFF;
+    e = (last_event[0] - back) & 32'hFFF;
     if (log_order[e] < 0) continue;
     phase0 = phase0_cycle[e];
     idle_expected = 1'b0;
@@ -368,7 +384,9 @@ endtask
 
 // time at which each link last lost its lock, from the probe
 realtime lock_drop_time [6];
-logic [5:0] locked_last = 6'h00;
+logic [5:0] locked_last;
+
+initial locked_last = 6'h00;
 
 always @(negedge dut.core_clk) begin
   for (int n = 0; n < 6; n++)

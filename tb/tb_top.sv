@@ -1,5 +1,10 @@
 // Top-level testbench of the pre-router, checked against the C++ model
 `timescale 1ps/1ps
+// Testbench processes use blocking assignments and computed delays on
+// purpose, and read only some fields of the registers and frames they get.
+/* verilator lint_off BLKSEQ */
+/* verilator lint_off ZERODLY */
+/* verilator lint_off UNUSEDSIGNAL */
 module tb_top;
 
   import "DPI-C" function void tbm_init(input int seed);
@@ -42,7 +47,6 @@ module tb_top;
   localparam logic [23:0] REG_CONTROL = 24'h000008;
   localparam logic [23:0] REG_STATUS = 24'h00000C;
   localparam logic [23:0] REG_READ_OFFSET = 24'h000010;
-  localparam logic [23:0] REG_TIMELINE = 24'h000014;
   localparam logic [23:0] REG_TX_TYPE = 24'h000018;
 
   localparam logic [31:0] CONTROL_TIMELINE_SET = 32'h001;
@@ -348,13 +352,11 @@ module tb_top;
   int      last_type [2];
   logic [11:0] last_status [2];
   int      last_bank [2];
-  realtime last_start [2];
 
   // log of link 0 frames by event number, for tests that look back
   int      log_type [4096];
   logic [11:0] log_status [4096];
   int      log_bank [4096];
-  realtime log_time [4096];
   longint  log_order [4096];
   longint  log_count = 0;
 
@@ -421,13 +423,13 @@ module tb_top;
     out_frames[m]++;
 
     if (expect_steady_output && out_in_sequence[m] && last_event[m] >= 0
-        && event_number != ((last_event[m] + 1) & 12'hFFF))
+        && event_number != ((last_event[m] + 1) & 32'hFFF))
       fail($sformatf("out %0d: event %03x follows %03x", m, event_number, last_event[m]));
 
     case (frame_type)
       TYPE_DATA: begin
         data_frames[m]++;
-        result = tbm_check_data(m, mismatches[m] < 5 ? 1 : 0);
+        result = tbm_check_data(m, (verbose || mismatches[m] < 5) ? 1 : 0);
         if (result != 0) begin
           mismatches[m]++;
           fail($sformatf("out %0d event %03x: %s", m, event_number,
@@ -453,12 +455,10 @@ module tb_top;
     last_type[m] = frame_type;
     last_status[m] = status;
     last_bank[m] = int'(out_words[m][0][21]);
-    last_start[m] = out_start[m];
     if (m == 0) begin
       log_type[event_number] = frame_type;
       log_status[event_number] = status;
       log_bank[event_number] = int'(out_words[m][0][21]);
-      log_time[event_number] = out_start[m];
       log_order[event_number] = log_count++;
     end
     ->frame_event[m];
@@ -467,10 +467,12 @@ module tb_top;
   // ------------------------------------------------------------------
   // core cycle monitor, from probes
 
-  longint  core_cycle = 0;
+  longint  core_cycle;
   longint  phase0_cycle [4096];
   realtime phase0_time [4096];
   int      tl_event_now;
+
+  initial core_cycle = 0;
 
   always @(posedge dut.core_clk) core_cycle++;
 
@@ -486,9 +488,12 @@ module tb_top;
   // after the core edge that launched it, which is the last core rising edge
   realtime core_edge_time;
   logic [1:0] toggle_seen;
-  longint  toggle_checks = 0;
+  longint  toggle_checks;
 
-  initial toggle_seen = 2'b00;
+  initial begin
+    toggle_seen = 2'b00;
+    toggle_checks = 0;
+  end
 
   always @(posedge dut.core_clk) core_edge_time = $realtime;
 
@@ -704,7 +709,7 @@ module tb_top;
     longint newest;
     newest = 0;
     for (int n = 0; n < 6; n++) if (source_current[n] > newest) newest = source_current[n];
-    return newest + margin;
+    return newest + longint'(margin);
   endfunction
 
   task automatic stop_source(input int link);
@@ -732,7 +737,7 @@ module tb_top;
     limit = $realtime + timeout_events * EVENT_PS;
     while (!(last_type[0] == TYPE_DATA && last_status[0] == 12'h000 && last_type[1] == TYPE_DATA
              && last_status[1] == 12'h000) && $realtime < limit)
-      @(frame_event[0]);
+      #(EVENT_PS / 4.0);
     if ($realtime >= limit) fail("links not all locked in time");
   endtask
 
@@ -806,3 +811,6 @@ module tb_top;
   end
 
 endmodule
+/* verilator lint_on BLKSEQ */
+/* verilator lint_on ZERODLY */
+/* verilator lint_on UNUSEDSIGNAL */

@@ -149,7 +149,9 @@ module EHXPLLL #(
           // away from every output edge, so logic reset by LOCK starts on a
           // known edge
           repeat (lock_cycles) @(posedge CLKI);
+          /* verilator lint_off ZERODLY */
           #(vco_period / 4.0);
+          /* verilator lint_on ZERODLY */
           LOCK = 1'b1;
         end
       join_none
