@@ -103,9 +103,11 @@ module engine_port
     end
   end
 
-  assign take = grant != '0;
+  assign take = nonempty != '0;
 
   // pop first, then push
+  logic [CNT_W-1:0] count_next [LINKS];
+
   always_comb begin
     for (int q = 0; q < LINKS; q++) begin
       logic full;
@@ -113,6 +115,11 @@ module engine_port
       full    = count[q] == CNT_W'(DEPTH) && !grant[q];
       push[q] = in_window && live_now && arrive_valid[q] && !full;
       drop[q] = in_window && live_now && arrive_valid[q] && full;
+      case ({pop[q], push[q]})
+        2'b10:   count_next[q] = count[q] - CNT_W'(1);
+        2'b01:   count_next[q] = count[q] + CNT_W'(1);
+        default: count_next[q] = count[q];
+      endcase
     end
   end
 
@@ -123,7 +130,7 @@ module engine_port
         rd_ptr[q] <= '0;
         wr_ptr[q] <= '0;
       end else begin
-        count[q] <= count[q] - CNT_W'(pop[q]) + CNT_W'(push[q]);
+        count[q] <= count_next[q];
         if (pop[q])  rd_ptr[q] <= PTR_W'((32'(rd_ptr[q]) + 1) % DEPTH);
         if (push[q]) wr_ptr[q] <= PTR_W'((32'(wr_ptr[q]) + 1) % DEPTH);
       end
@@ -132,32 +139,29 @@ module engine_port
     else if (take) rr <= (chosen == 3'(LINKS - 1)) ? 3'd0 : chosen + 3'd1;
   end
 
-  // store index and event close
+  // Store index. Step 0 never takes a copy, so at most 31 are stored and the
+  // index cannot overflow. The final count is read in the cycle of close, and
+  // the index is cleared then because the next window takes nothing in its
+  // step 0 either.
   logic [5:0] store_count;
   logic       trunc_seen;
-  logic       store;
 
-  assign store = take && store_count < 6'(STORE_DEPTH);
+  assign close_count = store_count;
 
   always_ff @(posedge clk) begin
     take_valid <= 1'b0;
     close      <= 1'b0;
     if (rst) begin
       store_count <= '0;
-      close_count <= '0;
     end else begin
-      if (store) begin
+      if (take) begin
         take_valid <= 1'b1;
         take_copy  <= head[chosen];
         take_index <= store_count[4:0];
       end
-      if (last_step) begin
-        close       <= 1'b1;
-        close_count <= store_count + 6'(store);
-        store_count <= '0;
-      end else begin
-        store_count <= store_count + 6'(store);
-      end
+      close <= last_step;
+      if (close)     store_count <= '0;
+      else if (take) store_count <= store_count + 6'd1;
     end
   end
 
@@ -177,7 +181,7 @@ module engine_port
     flushed        <= last_step && !rst;
     accepted_delay <= take_valid;
     for (int q = 0; q < LINKS; q++)
-      left[q] <= count[q] - CNT_W'(pop[q]) + CNT_W'(push[q]);
+      left[q] <= count_next[q];
   end
 
   always_ff @(posedge clk) begin
