@@ -48,15 +48,22 @@ module cdc_fifo #(
   );
 
   // Full is pipelined so that no write-side path has more than two gates, as
-  // the rx side runs at 240 MHz. The count it comes from misses up to three
-  // writes, so full is raised at DEPTH - 2 counted words.
+  // the rx side runs at 240 MHz. The count is taken in two halves over two
+  // cycles and misses up to four writes, so full is raised at DEPTH - 3.
+  localparam int LOW_W = PTR_W / 2;
+
   logic [PTR_W-1:0] rd_bin_at_wr, used;
+  logic [LOW_W:0]   used_low;
+  logic [PTR_W-1:LOW_W] wr_high, rd_high;
 
   always_ff @(posedge wr_clk) begin
     if (wr_rst) begin
       wr_bin       <= '0;
       wr_gray      <= '0;
       rd_bin_at_wr <= '0;
+      used_low     <= '0;
+      wr_high      <= '0;
+      rd_high      <= '0;
       used         <= '0;
       wr_full      <= 1'b1;
     end else begin
@@ -65,8 +72,11 @@ module cdc_fifo #(
         wr_gray <= bin2gray(wr_bin + 1'b1);
       end
       rd_bin_at_wr <= gray2bin(rd_gray_at_wr);
-      used         <= wr_bin - rd_bin_at_wr;
-      wr_full      <= used >= PTR_W'(DEPTH - 2);
+      used_low     <= {1'b0, wr_bin[LOW_W-1:0]} - {1'b0, rd_bin_at_wr[LOW_W-1:0]};
+      wr_high      <= wr_bin[PTR_W-1:LOW_W];
+      rd_high      <= rd_bin_at_wr[PTR_W-1:LOW_W];
+      used         <= {wr_high - rd_high - (PTR_W-LOW_W)'(used_low[LOW_W]), used_low[LOW_W-1:0]};
+      wr_full      <= used >= PTR_W'(DEPTH - 3);
     end
   end
 

@@ -44,19 +44,10 @@ module rx_capture #(
     );
   end
 
-  // packing
+  // packing, the FIFO takes the shift register in the cycle after the fourth capture
   logic [1:0]  cycle;
-  logic [17:0] packed_bits;
-  logic [5:0]  capture_bits;
+  logic [23:0] packed_bits;
   logic        fifo_write;
-  logic [23:0] fifo_word;
-  // The core reads faster than the link writes, so the FIFO never fills
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic        fifo_full;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign capture_bits = {first_bit[0], second_bit[0], first_bit[1], second_bit[1],
-                         first_bit[2], second_bit[2]};
 
   always_ff @(posedge rx_clk) begin
     if (rx_rst) begin
@@ -68,12 +59,20 @@ module rx_capture #(
     end
   end
 
+  // The pairs can sit far apart on the bank, so every pair is registered next
+  // to its pin before the bits are gathered.
+  logic [5:0] capture_bits;
+
   always_ff @(posedge rx_clk) begin
-    packed_bits <= {packed_bits[11:0], capture_bits};
-    if (cycle == 2'd3) fifo_word <= {packed_bits, capture_bits};
+    capture_bits <= {first_bit[0], second_bit[0], first_bit[1], second_bit[1], first_bit[2], second_bit[2]};
+    packed_bits  <= {packed_bits[17:0], capture_bits};
   end
 
   // FIFO into the core
+  // The core reads faster than the link writes, so the FIFO never fills
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic fifo_full;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic rd_empty;
   logic link_rst_sync;
 
@@ -85,7 +84,7 @@ module rx_capture #(
     .wr_clk(rx_clk),
     .wr_rst(rx_rst),
     .wr_en(fifo_write),
-    .wr_data(fifo_word),
+    .wr_data(packed_bits),
     .wr_full(fifo_full),
     .rd_clk(clk),
     .rd_rst(rst || link_rst_sync),

@@ -173,7 +173,7 @@ module rx_link
   logic [3:0]  slot_pos;
   logic        slot_sync;
   logic [9:0]  slot_crc_term;
-  logic [9:0]  slot_header_crc;
+  logic [9:0]  slot_header_crc;  // already advanced by one slot
 
   always_ff @(posedge clk) begin
     if (rst) slot_valid <= 1'b0;
@@ -182,7 +182,7 @@ module rx_link
     slot_pos        <= slot_pos_b;
     slot_sync       <= slot_b[35:28] == SYNC;
     slot_crc_term   <= crc_data_term(slot_b);
-    slot_header_crc <= crc10_word36(10'h3FF, slot_b, 26);
+    slot_header_crc <= crc_state_term(crc10_word36(10'h3FF, slot_b, 26));
   end
 
   // frame state
@@ -200,7 +200,8 @@ module rx_link
   logic [9:0]  header_crc;
   logic        header_sync;
   logic        header_locked;
-  logic [9:0]  crc;
+  logic [9:0]  crc_advanced;
+  logic        header_event_ok;
   logic [4:0]  entry_index;
 
   logic        header_here;
@@ -216,9 +217,9 @@ module rx_link
   assign body_here   = slot_valid && in_frame;
   assign complete    = body_here && slot_index == 4'd15;
   assign timeout     = framed && !header_here && !complete && since_header == 6'(HEADER_TIMEOUT - 1);
-  assign crc_final   = crc_state_term(crc) ^ slot_crc_term;
+  assign crc_final   = crc_advanced ^ slot_crc_term;
   assign crc_ok      = header_sync && crc_final == header_crc;
-  assign event_ok    = header_event == expected;
+  assign event_ok    = header_event_ok;
   assign entry_event = locked ? expected : slot[25:14];
 
   // cycle stamp for the lead, free running
@@ -311,7 +312,8 @@ module rx_link
         header_crc        <= slot[9:0];
         header_sync       <= slot_sync;
         header_locked     <= locked;
-        crc               <= slot_header_crc;
+        crc_advanced      <= slot_header_crc;
+        header_event_ok   <= slot[25:14] == expected;
         entry_index       <= entry_event[4:0];
         state_write       <= 1'b1;
         state_write_index <= entry_event[4:0];
@@ -321,7 +323,7 @@ module rx_link
       // stub slots
       if (body_here) begin
         slot_index <= slot_index + 1'b1;
-        crc        <= crc_final;
+        crc_advanced <= crc_state_term(crc_final);
       end
 
       // end of frame

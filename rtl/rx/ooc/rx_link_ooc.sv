@@ -1,12 +1,14 @@
 // Out-of-context harness of rx_link on the pins of link 0
 //
 // nextpnr places DELAYF and IDDRX1F only next to a pin-constrained PIO, so the
-// three data pairs and the forwarded clock get explicit input buffers here. The
-// core-side ports stay open and are cut at the die boundary by --out-of-context.
+// three data pairs get explicit input buffers on their pins here. The forwarded
+// clock stays a port like the core clock: out of context nextpnr routes a clock
+// from a pin buffer on fabric wires, which gave up to 1.2 ns of skew and hold
+// failures, and a hand-placed DCCA crashed the router.
 module rx_link_ooc
   import l1tt_pkg::*;
 (
-  input  logic        rx_clk_pin,
+  input  logic        rx_clk,
   input  logic        rx_rst,
   input  logic [2:0]  rx_pair_pin,
 
@@ -28,11 +30,8 @@ module rx_link_ooc
   output logic [6:0]  increments
 );
 
-  logic       rx_clk;
   logic [2:0] rx_pair;
 
-  (* LOC = "K4", IO_TYPE = "LVDS" *)
-  TRELLIS_IO #(.DIR("INPUT")) clock_buffer (.B(rx_clk_pin), .I(1'b0), .T(1'b1), .O(rx_clk));
   (* LOC = "J6", IO_TYPE = "LVDS" *)
   TRELLIS_IO #(.DIR("INPUT")) pair0_buffer (.B(rx_pair_pin[0]), .I(1'b0), .T(1'b1), .O(rx_pair[0]));
   (* LOC = "F5", IO_TYPE = "LVDS" *)
