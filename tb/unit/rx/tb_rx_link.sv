@@ -55,10 +55,11 @@ module tb_rx_link;
   );
 
   logic timeline_rst = 1'b1;
+  logic [4:0] arrival0 = 5'd0;
 
   timeline timing (
     .clk(clk), .rst(timeline_rst), .arm(arm), .read_offset(read_offset),
-    .arrival_offset('0), .locked({5'd0, locked}), .frame_good({5'd0, frame_good}),
+    .arrival_offset({25'd0, arrival0}), .locked({5'd0, locked}), .frame_good({5'd0, frame_good}),
     .frame_event({60'd0, frame_event}), .tl_event(tl_event), .tl_phase(tl_phase),
     .armed(armed), .is_set(is_set)
   );
@@ -269,7 +270,7 @@ module tb_rx_link;
     if (!rst && armed && frame_good && locked && !arm) begin
       frame_good_cycle = cycle;
       frame_good_event = frame_event;
-      set_check_cycle  = cycle - 30 + 2 * read_offset;
+      set_check_cycle  = cycle - 30 + 2 * (read_offset - arrival0);
       set_seen = 1'b0;
     end
     if (cycle == set_check_cycle && set_check_cycle > 0)
@@ -406,11 +407,18 @@ module tb_rx_link;
           "frames completing 8 cycles before release are released");
     check(status_reg[23:16] == 8'd4, $sformatf("lead register reads 4 BX (%0d)", status_reg[23:16]));
 
+    // arrival offset of the link taken off the read offset
     read_offset = 7'd48;
+    arrival0 = 5'd7;
     @(posedge clk) arm <= 1'b1;
     @(posedge clk) arm <= 1'b0;
     wait (is_set);
+    wait_cycles(200);
+    check(set_seen, $sformatf("timeline reads (E,0) at T-30+2*(read_offset-arrival_offset) (E=%0d, T=%0d)",
+                              frame_good_event, frame_good_cycle));
     wait_frames(4);
+    check(status_reg[23:16] == 8'd26 && status_reg[1:0] == LINK_LOCKED,
+          $sformatf("lead register reads 26 BX with an arrival offset of 7 (%0d)", status_reg[23:16]));
 
     // silent link and rejoin
     before_loss = count_loss;
