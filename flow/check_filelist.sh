@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
-# Every SystemVerilog file under the RTL folder must be in the file list, and every listed file must exist
+# Every SystemVerilog file under the RTL folder must be in the file list, and every listed file must exist.
+# Out-of-context harnesses (an ooc folder) are not part of the design.
 set -euo pipefail
 
 list=$1
 folder=$2
 
-missing=$(comm -23 <(find "$folder" -name '*.sv' | sort) <(grep -v '^\s*#' "$list" | sed '/^\s*$/d' | sort))
+missing=$(comm -23 <(find "$folder" -name '*.sv' -not -path '*/ooc/*' | sort) <(grep -v '^\s*#' "$list" | sed '/^\s*$/d' | sort))
 stale=$(grep -v '^\s*#' "$list" | sed '/^\s*$/d' | while read -r file; do [ -f "$file" ] || echo "$file"; done)
 
 if [ -n "$missing" ] || [ -n "$stale" ]; then

@@ -328,7 +328,8 @@ def copy_tree(target):
             continue
         os.makedirs(os.path.join(target, os.path.dirname(path)), exist_ok=True)
         shutil.copy2(path, os.path.join(target, path))
-    os.symlink(os.path.abspath("build"), os.path.join(target, "build"))
+    # a build folder of its own, so that the copy never writes into the main build
+    os.makedirs(os.path.join(target, "build"))
 
 
 def run_step(name, command, root, log):
@@ -349,7 +350,7 @@ def steps_for(row, smoke):
              % (LPF, flow_json)),
             ("pin plan", "python3 scripts/pinplan.py --check"),
         ]
-    steps = [("lint", "make -s lint BUILD=build/flow/faults/%s/flow" % row["id"])]
+    steps = [("lint", "make -s lint")]
     if smoke:
         steps.append(("smoke test", smoke))
     return steps
@@ -371,16 +372,32 @@ def command_run(args):
     if not rows:
         sys.exit("faults: %s is empty, draw first" % TABLE)
     os.makedirs(WORK, exist_ok=True)
-    if not os.path.exists("build/flow/l1tt.json"):
+    chosen = [row for row in rows if not args.ids or row["id"] in args.ids]
+    if any(row["file"].endswith(".lpf") for row in chosen) and not os.path.exists("build/flow/l1tt.json"):
         sys.exit("faults: build/flow/l1tt.json is missing, run make synth first")
     smoke = os.environ.get("FAULT_SMOKE", "")
     if not smoke and os.path.exists("tb/run_tests.sh"):
-        smoke = "tb/run_tests.sh --smoke"
+        smoke = "TEST_LIST=tests/faults/smoke.txt JOBS=2 tb/run_tests.sh"
+
+    # every check must pass on the unmutated tree before it can be said to catch a fault
+    root = os.path.join(WORK, "baseline")
+    log = os.path.join(WORK, "baseline.log")
+    open(log, "w").close()
+    copy_tree(root)
+    baseline = {}
+    for row in chosen:
+        for name, command in steps_for(row, smoke):
+            if name not in baseline:
+                baseline[name] = run_step(name, command, root, log).returncode
+    shutil.rmtree(root)
+    broken = sorted(name for name, status in baseline.items() if status != 0)
+    if broken:
+        print("faults: FAIL %s fails on the unmutated tree, so it cannot catch a fault (see %s)"
+              % (" and ".join(broken), log))
+        sys.exit(1)
 
     results = []
-    for row in rows:
-        if args.ids and row["id"] not in args.ids:
-            continue
+    for row in chosen:
         start = time.time()
         root = os.path.join(WORK, row["id"])
         log = os.path.join(WORK, "%s.log" % row["id"])

@@ -1,0 +1,136 @@
+# Build and check flow of the l1tt FPGA image (LFE5U-85F-7, CABGA554)
+
+SHELL := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+.DELETE_ON_ERROR:
+
+TOP   := l1tt_top
+BUILD := build/flow
+LPF   := constraints/l1tt.lpf
+
+.PHONY: test lint model tb synth pack pins selftest faults ooc pnr pnr-all summary crossings bit release
+
+# CI, in this order, stopping at the first failure
+test: lint model tb synth pack pins selftest faults
+
+$(BUILD):
+	mkdir -p $@
+
+# lint
+CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
+lint:
+	flow/check_filelist.sh flow/rtl_files.f rtl
+	verilator --lint-only -Wall --top-module $(TOP) -v $(CELLS_BB) flow/lint_waivers.vlt -f flow/rtl_files.f
+
+# model and top-level tests, owned by their own makefile and script
+model:
+	$(MAKE) -C model
+	$(MAKE) -C model test
+
+tb:
+	tb/run_tests.sh
+
+# synthesis
+RTL := $(shell cat flow/rtl_files.f)
+SYNTH_OPTIONS := -nowidelut
+
+synth: $(BUILD)/l1tt.json
+
+$(BUILD)/l1tt.json: $(RTL) flow/rtl_files.f | $(BUILD)
+	SECONDS=0; \
+	yosys -q -l $(BUILD)/synth.log \
+	  -p "read_slang -v $(CELLS_BB) -f flow/rtl_files.f --top $(TOP)" \
+	  -p "synth_ecp5 $(SYNTH_OPTIONS) -top $(TOP) -json $@" \
+	  -p "tee -q -o $(BUILD)/synth_stat.txt stat"; \
+	echo "synth: $$SECONDS s" | tee $(BUILD)/synth.seconds
+	grep -A40 'Number of cells' $(BUILD)/synth_stat.txt | grep -E 'cells|LUT4|TRELLIS_FF|DP16KD|MULT18X18D|CCU2C|TRELLIS_DPR16X4' || true
+
+# pack
+DEVICE := --85k --package CABGA554 --speed 7
+
+pack: $(BUILD)/pack.log
+
+$(BUILD)/pack.log: $(BUILD)/l1tt.json $(LPF)
+	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $< --pack-only -q --log $@.tmp
+	! grep '^ERROR' $@.tmp
+	mv $@.tmp $@
+
+# pins
+pins: $(BUILD)/l1tt.json $(BUILD)/pack.log
+	python3 scripts/pinplan.py --check
+	python3 scripts/check_pins.py --lpf $(LPF) --json $(BUILD)/l1tt.json --pack-log $(BUILD)/pack.log \
+	  --clocks constraints/clocks.tsv
+
+# the flow checks, each on a bad input that it must reject
+selftest: $(BUILD)/l1tt.json
+	flow/expect_fail.sh tests/cases/flow/bad_pins.expect \
+	  python3 scripts/check_pins.py --lpf tests/cases/flow/bad_pins.lpf --json $(BUILD)/l1tt.json \
+	  --clocks constraints/clocks.tsv
+	flow/expect_fail.sh tests/cases/flow/bad_crossings.expect \
+	  python3 scripts/check_crossings.py --log tests/cases/flow/bad_crossings.log
+
+# planted faults
+faults: $(BUILD)/l1tt.json
+	python3 scripts/faults.py run
+
+# out-of-context unit, UNIT is engine_slice, tagger, rx_link or l1tt_host
+UNIT := engine_slice
+OOC  := $(BUILD)/ooc_$(UNIT)
+
+# DELAYF and IDDRX1F can only be placed next to a pad, so rx_link runs in its
+# harness, which gives the forwarded clock and data pairs their pins.
+OOC_TOP_rx_link   := rx_link_ooc
+OOC_FILES_rx_link := flow/trellis_io_bb.v rtl/rx/ooc/rx_link_ooc.sv
+OOC_TOP := $(or $(OOC_TOP_$(UNIT)),$(UNIT))
+
+ooc: | $(BUILD)
+	yosys -q -l $(OOC)_synth.log \
+	  -p "read_slang -v $(CELLS_BB) -f flow/rtl_files.f $(OOC_FILES_$(UNIT)) --top $(OOC_TOP)" \
+	  -p "synth_ecp5 $(SYNTH_OPTIONS) -top $(OOC_TOP) -json $(OOC).json" \
+	  -p "tee -q -o $(OOC)_stat.txt stat"
+	SECONDS=0; \
+	nextpnr-ecp5 $(DEVICE) --json $(OOC).json --out-of-context --placer static --threads 2 \
+	  --sdc constraints/ooc/$(UNIT).sdc --report $(OOC)_report.json -q --log $(OOC)_pnr.log; \
+	echo "ooc $(UNIT): place and route $$SECONDS s" | tee $(OOC).seconds
+	grep -E 'Total LUT4s|Total DFFs|DP16KD|MULT18X18D' $(OOC)_pnr.log | head -4
+	sed -n '/Routing complete/,$$p' $(OOC)_pnr.log | grep 'Max frequency'
+
+# place and route, one seed
+SEED := 1
+
+pnr: $(BUILD)/pnr_$(SEED).log
+
+$(BUILD)/pnr_%.log: $(BUILD)/l1tt.json $(LPF)
+	SECONDS=0; status=0; \
+	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $< --placer static --seed $* --threads 2 \
+	  --report $(BUILD)/report_$*.json --textcfg $(BUILD)/l1tt_$*.config -q --log $@.tmp || status=$$?; \
+	echo "$$SECONDS s, status $$status" > $(BUILD)/pnr_$*.seconds; \
+	mv $@.tmp $@; \
+	exit $$status
+
+# four seeds side by side, all reported
+SEEDS    := 1 2 3 4
+PNR_JOBS := 4
+
+pnr-all: $(BUILD)/l1tt.json
+	$(MAKE) -k -j$(PNR_JOBS) $(foreach seed,$(SEEDS),$(BUILD)/pnr_$(seed).log) || true
+	python3 scripts/pnr_summary.py --committed $(SEED) $(SEEDS)
+
+summary:
+	python3 scripts/pnr_summary.py $(SEED)
+
+crossings:
+	python3 scripts/check_crossings.py --log $(BUILD)/pnr_$(SEED).log
+
+# bitstream of the committed seed
+bit: $(BUILD)/l1tt.bit
+
+$(BUILD)/l1tt.bit: $(BUILD)/pnr_$(SEED).log
+	ecppack --compress $(BUILD)/l1tt_$(SEED).config $@
+
+# everything full-size
+release: lint model tb synth pins selftest pnr-all
+	for seed in $(SEEDS); do python3 scripts/check_crossings.py --log $(BUILD)/pnr_$$seed.log; done
+	$(MAKE) bit
+	tb/run_tests.sh --long

@@ -1,0 +1,25 @@
+rtl/common/l1tt_pkg.sv
+rtl/common/cdc_sync.sv
+rtl/common/cdc_fifo.sv
+rtl/host/host_spi.sv
+rtl/host/host_counters.sv
+rtl/host/l1tt_host.sv
+rtl/rx/rx_capture.sv
+rtl/rx/rx_link.sv
+rtl/rx/timeline.sv
+rtl/tagger/tagger.sv
+rtl/engine/engine_port.sv
+rtl/engine/engine_calc.sv
+rtl/engine/engine_slice.sv
+rtl/top/l1tt_reset_sync.sv
+rtl/top/l1tt_resets.sv
+rtl/top/l1tt_clocks.sv
+rtl/top/l1tt_bcast_row.sv
+rtl/top/l1tt_bcast.sv
+rtl/top/l1tt_merger.sv
+rtl/top/l1tt_tx_phase.sv
+rtl/top/l1tt_tx_link.sv
+rtl/top/l1tt_tx.sv
+rtl/top/l1tt_hram_idle.sv
+rtl/top/l1tt_core.sv
+rtl/top/l1tt_top.sv
