@@ -43,7 +43,11 @@ module rx_link
 );
 
   localparam int HEADER_TIMEOUT = 40;
-  localparam int CLOCK_TIMEOUT  = 64;
+  // A stopped clock must show as code 01 at a release at most two event
+  // periods after the stop. Words arrive every 1.3 cycles, the FIFO adds about
+  // four, and the next phase 0 can be 32 cycles away, so the detector may wait
+  // 24 cycles at most, not the 64 the lock rules name.
+  localparam int CLOCK_TIMEOUT  = 24;
   localparam int LOCK_HEADERS   = 4;
   localparam int RELEASE_MARGIN = 8;
 

@@ -186,6 +186,8 @@ module tb_rx_link;
   int          count_frames = 0, count_crc = 0, count_loss = 0, count_align = 0;
   int          count_test = 0, count_stub = 0, count_event_data = 0;
   int          stubs_seen = 0;
+  int          watch_from = 1 << 30;
+  int          first01_phase0 = -1;
   int          data_events_seen = 0;
 
   initial for (int i = 0; i < 4096; i++) seen_of[i] = 0;
@@ -212,6 +214,8 @@ module tb_rx_link;
       count_event_data += int'(inc_event_data);
 
       if (rel_start) begin
+        if (rel_status == LINK_ACQUIRING && first01_phase0 < 0 && cycle - RX_REL_LAT > watch_from)
+          first01_phase0 = cycle - RX_REL_LAT;
         if (since_jump > 20) releases++;
         if (tl_phase != 5'(RX_REL_LAT) && since_jump > 20) phase_errors++;
         mon_event  = tl_event;
@@ -263,6 +267,7 @@ module tb_rx_link;
   int frame_good_cycle, frame_good_event, set_check_cycle;
   int before_crc, before_loss, before_test, before_align;
   int stop_cycle, drop_cycle;
+  int stop_phases [3] = '{1, 10, 25};
   bit set_seen;
 
   // timeline set rule: E reads phase 0 in cycle T - 30 + 2*read_offset
@@ -437,28 +442,34 @@ module tb_rx_link;
     last_event = tl_event - 1;
     check(count_status(first_event, last_event, LINK_LOCKED) == 6, "rejoined link releases with status 00");
 
-    // clock stop
-    before_loss = count_loss;
-    wait_event_phase(10);
-    stop_cycle = cycle;
-    rx_clock_on = 1'b0;
-    drop_cycle = -1;
-    for (int i = 0; i < 200 && drop_cycle < 0; i++) begin
-      @(posedge clk);
-      if (!locked && !status_reg[5]) drop_cycle = cycle;
+    // clock stop at three points of the event, code 01 due at a phase 0 at most 64 cycles later
+    foreach (stop_phases[k]) begin
+      before_loss = count_loss;
+      wait_event_phase(stop_phases[k]);
+      stop_cycle = cycle;
+      watch_from = cycle;
+      first01_phase0 = -1;
+      rx_clock_on = 1'b0;
+      drop_cycle = -1;
+      for (int i = 0; i < 200 && drop_cycle < 0; i++) begin
+        @(posedge clk);
+        if (!locked && !status_reg[5]) drop_cycle = cycle;
+      end
+      wait_cycles(3 * EVENT_CYCLES);
+      check(drop_cycle > 0 && first01_phase0 > 0 && first01_phase0 - stop_cycle <= 2 * EVENT_CYCLES,
+            $sformatf("clock stopped in phase %0d: lock drops after %0d cycles, code 01 at the phase 0 %0d cycles after the stop",
+                      stop_phases[k], drop_cycle - stop_cycle, first01_phase0 - stop_cycle));
+      check(rel_status == LINK_ACQUIRING && status_reg[1:0] == LINK_ACQUIRING, "stopped clock reports status 01");
+      check(count_loss - before_loss == 1, "clock stop counted as one lock loss");
+      watch_from = 1 << 30;
+      wait_cycles(10 * 32);
+      rx_clock_on = 1'b1;
+      wait_frames(30);
+      check(locked && status_reg[5], "link relocks after the clock restarts");
+      first_event = tl_event - 6;
+      last_event = tl_event - 1;
+      check(count_status(first_event, last_event, LINK_LOCKED) == 6, "link released again after the clock stop");
     end
-    check(drop_cycle > 0 && drop_cycle - stop_cycle <= 2 * EVENT_CYCLES + 8,
-          $sformatf("stopped clock drops the lock in %0d cycles", drop_cycle - stop_cycle));
-    wait_event_phase(RX_REL_LAT + 1);
-    check(rel_status == LINK_ACQUIRING && status_reg[1:0] == LINK_ACQUIRING, "stopped clock reports status 01");
-    check(count_loss - before_loss == 1, "clock stop counted as one lock loss");
-    wait_cycles(10 * 32);
-    rx_clock_on = 1'b1;
-    wait_frames(30);
-    check(locked && status_reg[5], "link relocks after the clock restarts");
-    first_event = tl_event - 6;
-    last_event = tl_event - 1;
-    check(count_status(first_event, last_event, LINK_LOCKED) == 6, "link released again after the clock stop");
 
     // receive-domain reset in mid-traffic, the core side held with it as the top does
     before_loss = count_loss;
