@@ -1,15 +1,16 @@
 #!/bin/sh
-# Build and run the engine_slice unit testbenches (Verilator, two jobs)
+# Build and run the engine_slice unit testbenches with Verilator
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${ENGINE_TB_OUT:-$root/build/engine/tb}
+# ENGINE picks the engine (0 to 12), JOBS the compile jobs
 engine=${ENGINE:-3}
 sources="$root/rtl/common/l1tt_pkg.sv $root/rtl/engine/engine_port.sv
   $root/rtl/engine/engine_calc.sv $root/rtl/engine/engine_slice.sv"
 
 # directed cases and random events against the step reference
 python3 "$root/tb/unit/engine/make_tables.py" "$out/tables"
-verilator --cc --exe --build -j 2 -Wall -Wno-UNUSEDPARAM --public-flat-rw -DL1TT_SIM \
+verilator --cc --exe --build -j ${JOBS:-2} -Wall -Wno-UNUSEDPARAM --public-flat-rw -DL1TT_SIM \
   -GENGINE=$engine -GTABLE_DIR="\"$out/tables\"" \
   -CFLAGS "-O2 -DENGINE_NUMBER=$engine -I$root/tb/unit/engine" \
   --Mdir "$out/obj" --top-module engine_slice $sources "$root/tb/unit/engine/tb_engine.cpp"
@@ -21,7 +22,7 @@ if [ ! -f "$library" ]; then
   echo "FAIL: $library is missing (make -C model lib)"
   exit 1
 fi
-verilator --cc --exe --build -j 2 -Wall -Wno-UNUSEDPARAM --public-flat-rw -DL1TT_SIM \
+verilator --cc --exe --build -j ${JOBS:-2} -Wall -Wno-UNUSEDPARAM --public-flat-rw -DL1TT_SIM \
   -GENGINE=$engine -GTABLE_DIR="\"$root/rtl/tables\"" \
   -CFLAGS "-O2 -DENGINE_NUMBER=$engine -I$root/tb/unit/engine -I$root/model/include" \
   -LDFLAGS "$library" \
