@@ -2,46 +2,60 @@
 // Every counter adds its increment each cycle and reads as 2^48-1 with its
 // sticky overflow flag set once it has passed the top. The snapshot strobe
 // copies all of them in one cycle, and reads see only the copies, through a
-// two-stage mux of groups of 16.
+// three-stage mux (groups of 16, then 4, then 4).
 module host_counters #(
   parameter int          COUNTERS     = 256,
   parameter logic [47:0] COUNT_PRESET = '0   // value after reset, for tests near the top only
 ) (
-  input  logic                     clk,
-  input  logic                     rst,
-  input  logic [COUNTERS-1:0][7:0] increment,
-  input  logic                     snapshot,
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic [COUNTERS-1:0][7:0]    increment,
+  input  logic                        snapshot,
   input  logic [$clog2(COUNTERS)-1:0] read_index,
-  input  logic                     read_high,
-  output logic [31:0]              read_data
+  input  logic                        read_high,
+  output logic [31:0]                 read_data
 );
 
-  localparam int GROUP     = 16;
-  localparam int GROUPS    = (COUNTERS + GROUP - 1) / GROUP;
-  localparam int PADDED    = GROUPS * GROUP;
-  localparam int GROUP_W   = GROUPS > 1 ? $clog2(GROUPS) : 1;
+  localparam int GROUP    = 16;
+  localparam int GROUPS   = (COUNTERS + GROUP - 1) / GROUP;
+  localparam int PADDED   = GROUPS * GROUP;
+  localparam int QUARTERS = (GROUPS + 3) / 4;
+  localparam int GROUP_W  = $clog2(QUARTERS * 4);
+
+  // input stage
+  // Increments, snapshot and reset all take one register here, so the
+  // increments can come from anywhere on the die. Delaying all three alike
+  // keeps the snapshot on the value before its own cycle's increment.
+  logic counter_reset, counter_snapshot;
+
+  always_ff @(posedge clk) begin
+    counter_reset    <= rst;
+    counter_snapshot <= snapshot && !rst;
+  end
 
   // held copies, {overflow, value}
   logic [PADDED-1:0][48:0] held;
 
   for (genvar k = 0; k < PADDED; k++) begin : g_counter
     if (k < COUNTERS) begin : g_live
+      logic [7:0]  step;
       logic [47:0] value;
       logic        overflow;
       logic [48:0] sum;
       logic [48:0] copy;
 
-      assign sum = {1'b0, value} + {41'h0, increment[k]};
+      assign sum = {1'b0, value} + {41'h0, step};
 
       always_ff @(posedge clk) begin
-        if (rst) begin
+        step <= increment[k];
+        if (counter_reset) begin
           value    <= COUNT_PRESET;
           overflow <= 1'b0;
           copy     <= '0;
         end else begin
           value <= sum[47:0];
           if (sum[48]) overflow <= 1'b1;
-          if (snapshot) copy <= {overflow, value};
+          if (counter_snapshot) copy <= {overflow, value};
         end
       end
 
@@ -52,28 +66,34 @@ module host_counters #(
   end
 
   // read pipeline
-  logic [3:0]               low_index;
-  logic [GROUP_W-1:0]       group_index, group_index_1;
-  logic                     high_1, high_2;
-  logic [GROUPS-1:0][48:0]  group_value;
-  logic [48:0]              chosen;
-  logic [47:0]              shown;
+  logic [3:0]                   low_index;
+  logic [GROUP_W-1:0]           group_index, group_index_1, group_index_2;
+  logic                         high_1, high_2, high_3;
+  logic [QUARTERS*4-1:0][48:0]  group_value;
+  logic [QUARTERS-1:0][48:0]    quarter_value;
+  logic [48:0]                  chosen;
+  logic [47:0]                  shown;
 
   // The value runs on past an overflow. The read shows 2^48-1 while the flag
   // is set, which keeps a 48-bit saturation mux out of every counter.
-  assign chosen = group_value[group_index_1];
+  assign chosen = quarter_value[group_index_2 >> 2];
   assign shown  = chosen[47:0] | {48{chosen[48]}};
 
   always_ff @(posedge clk) begin
-    low_index     <= read_index[3:0];
-    group_index   <= GROUP_W'(read_index >> 4);
-    high_1        <= read_high;
+    low_index   <= read_index[3:0];
+    group_index <= GROUP_W'(read_index >> 4);
+    high_1      <= read_high;
 
-    for (int g = 0; g < GROUPS; g++) group_value[g] <= held[g * GROUP + int'(low_index)];
+    for (int g = 0; g < QUARTERS * 4; g++)
+      group_value[g] <= g < GROUPS ? held[g * GROUP + int'(low_index)] : '0;
     group_index_1 <= group_index;
     high_2        <= high_1;
 
-    read_data <= high_2 ? {chosen[48], 15'h0, shown[47:32]} : shown[31:0];
+    for (int q = 0; q < QUARTERS; q++) quarter_value[q] <= group_value[q * 4 + int'(group_index_1[1:0])];
+    group_index_2 <= group_index_1;
+    high_3        <= high_2;
+
+    read_data <= high_3 ? {chosen[48], 15'h0, shown[47:32]} : shown[31:0];
   end
 
 endmodule

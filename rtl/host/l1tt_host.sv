@@ -1,7 +1,7 @@
 // Host side of the core: SPI port, register bus, global and link registers,
 // table writes with the bank commit, and the event counters.
 // The SPI target issues one register access at a time on the rb_* bus. Writes
-// are answered in the next cycle, reads after the three cycles of the counter
+// are answered in the next cycle, reads after the four cycles of the counter
 // read mux, well inside the 16 dummy SCK of a read. Refusals are decided in the
 // request cycle from the reset inputs of that same cycle.
 module l1tt_host #(
@@ -295,12 +295,14 @@ module l1tt_host #(
   end
 
   // answer: writes in the next cycle, reads after the counter mux
-  logic       write_done;
-  logic [7:0] write_status;
-  logic [2:0] read_stage;
-  logic [2:0] counter_stage;
-  logic [7:0] read_status [3];
-  logic [31:0] read_word [3];
+  localparam int READ_LATENCY = 4;
+
+  logic                    write_done;
+  logic [7:0]              write_status;
+  logic [READ_LATENCY-1:0] read_stage;
+  logic [READ_LATENCY-1:0] counter_stage;
+  logic [7:0]              read_status [READ_LATENCY];
+  logic [31:0]             read_word [READ_LATENCY];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -308,20 +310,20 @@ module l1tt_host #(
       read_stage <= '0;
     end else begin
       write_done <= rb_req && rb_we;
-      read_stage <= {read_stage[1:0], rb_req && !rb_we};
+      read_stage <= {read_stage[READ_LATENCY-2:0], rb_req && !rb_we};
     end
     write_status   <= status;
     read_status[0] <= status;
     read_word[0]   <= small_word;
-    counter_stage  <= {counter_stage[1:0], hit_counter};
-    for (int s = 1; s < 3; s++) begin
+    counter_stage  <= {counter_stage[READ_LATENCY-2:0], hit_counter};
+    for (int s = 1; s < READ_LATENCY; s++) begin
       read_status[s] <= read_status[s-1];
       read_word[s]   <= read_word[s-1];
     end
   end
 
-  assign rb_ack    = write_done || read_stage[2];
-  assign rb_status = write_done ? write_status : read_status[2];
-  assign rb_rdata  = counter_stage[2] ? counter_word : read_word[2];
+  assign rb_ack    = write_done || read_stage[READ_LATENCY-1];
+  assign rb_status = write_done ? write_status : read_status[READ_LATENCY-1];
+  assign rb_rdata  = counter_stage[READ_LATENCY-1] ? counter_word : read_word[READ_LATENCY-1];
 
 endmodule

@@ -26,6 +26,8 @@ faults = [
      "bank flip seen one cycle late"),
     ("host_spi.sv", "is_unknown ? load_value[39] : 1'b0", "1'b0",
      "unknown command status sent once only"),
+    ("host_counters.sv", "if (counter_snapshot) copy", "if (snapshot) copy",
+     "snapshot strobe not delayed with the increments"),
 ]
 for number, (name, old, new, what) in enumerate(faults):
     folder = f"{out}/m{number}"
@@ -41,7 +43,7 @@ PY
 missed=0
 for folder in "$out"/m*; do
   what=$(cat "$folder/fault.txt")
-  if LINT=0 RTL_DIR="$folder" OUT_DIR="$folder/run" "$root/tb/unit/host/run.sh" > "$folder/run.txt" 2>&1; then
+  if SIMULATORS=icarus LINT=0 RTL_DIR="$folder" OUT_DIR="$folder/run" "$root/tb/unit/host/run.sh" > "$folder/run.txt" 2>&1; then
     echo "MISSED: $(basename "$folder") $what"
     missed=1
   else

@@ -1,15 +1,18 @@
 #!/bin/sh
-# Lint and unit simulation of l1tt_host
-# RTL_DIR points the run at another copy of rtl/host, LINT=0 skips the lint (both for mutants.sh).
+# Lint and unit simulation of l1tt_host in Icarus and Verilator
+# RTL_DIR points the run at another copy of rtl/host, LINT=0 skips the lint and
+# SIMULATORS picks the simulators, as mutants.sh does.
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl/host}
 out=${OUT_DIR:-$root/build/host/unit}
+simulators=${SIMULATORS:-"icarus verilator"}
 mkdir -p "$out"
 cd "$root"
 
 sources="rtl/common/l1tt_pkg.sv $rtl/host_spi.sv $rtl/host_counters.sv $rtl/l1tt_host.sv"
+saturation_preset="48'hFFFFFFFFFFD8"
 
 # lint, waiving only the package constants that this unit does not use
 if [ "${LINT:-1}" != 0 ]; then
@@ -17,27 +20,51 @@ if [ "${LINT:-1}" != 0 ]; then
   yosys -q -p "read_slang $sources --top l1tt_host"
 fi
 
-rm -f "$out/tb_host.vvp" "$out/tb_host_saturation.vvp"
+# builds, one per simulator and preset
+runs=""
+for simulator in $simulators; do
+  for preset in 0 "$saturation_preset"; do
+    name=${simulator}_$( [ "$preset" = 0 ] && echo main || echo saturation )
+    runs="$runs $name"
+    rm -rf "$out/$name"
+    case $simulator in
+      icarus)
+        # Icarus reports partial sensitivity of always_comb as "sorry", which is not an error.
+        mkdir -p "$out/$name"
+        iverilog -g2012 -s tb_host -Ptb_host.PRESET="$preset" -o "$out/$name/sim" \
+          $sources tb/unit/host/tb_host.sv 2>&1 | grep -v "sorry: constant selects" || true
+        ;;
+      verilator)
+        # the testbench has no timescale in the RTL and SCK delays from a variable
+        verilator --binary --timing -j 1 -Wno-TIMESCALEMOD -Wno-ZERODLY -GPRESET="$preset" \
+          --top-module tb_host -Mdir "$out/$name" -o sim $sources tb/unit/host/tb_host.sv \
+          > "$out/$name.build.log" 2>&1 || true
+        ;;
+      *)
+        echo "unknown simulator $simulator"
+        exit 1
+        ;;
+    esac
+  done
+done
 
-# Icarus reports partial sensitivity of always_comb as "sorry", which is not an error.
-iverilog -g2012 -s tb_host -o "$out/tb_host.vvp" $sources tb/unit/host/tb_host.sv 2>&1 \
-  | grep -v "sorry: constant selects" || true
-iverilog -g2012 -s tb_host -Ptb_host.PRESET=48\'hFFFFFFFFFFD8 -o "$out/tb_host_saturation.vvp" \
-  $sources tb/unit/host/tb_host.sv 2>&1 | grep -v "sorry: constant selects" || true
-
+# runs
 status=0
-for run in tb_host tb_host_saturation; do
-  if [ ! -f "$out/$run.vvp" ]; then
-    echo "$run: not built"
+for name in $runs; do
+  if [ ! -x "$out/$name/sim" ] && [ ! -f "$out/$name/sim" ]; then
+    echo "$name: not built"
     status=1
     continue
   fi
-  timeout 1200 vvp -n "$out/$run.vvp" > "$out/$run.log" 2>&1 || true
-  if grep -q "^PASS" "$out/$run.log" && ! grep -q "FAIL" "$out/$run.log"; then
-    echo "$run: $(grep '^PASS' "$out/$run.log")"
+  case $name in
+    icarus_*) timeout 1200 vvp -n "$out/$name/sim" > "$out/$name.log" 2>&1 || true ;;
+    *)        timeout 1200 "$out/$name/sim" > "$out/$name.log" 2>&1 || true ;;
+  esac
+  if grep -q "^PASS" "$out/$name.log" && ! grep -q "FAIL" "$out/$name.log"; then
+    echo "$name: $(grep '^PASS' "$out/$name.log")"
   else
-    grep "FAIL" "$out/$run.log" | head -n 20 || true
-    echo "$run: failed or did not finish, see $out/$run.log"
+    grep "FAIL" "$out/$name.log" | head -n 20 || true
+    echo "$name: failed or did not finish, see $out/$name.log"
     status=1
   fi
 done

@@ -375,6 +375,7 @@ module tb_host;
     // read-only registers keep their value
     expect_write(24'h000000, 32'h1234_5678, 8'h00, "ID write ignored");
     expect_read(24'h000000, 32'h4C31_5454, 8'h00, "ID after write");
+    expect_write(24'h000014, 32'h1234_5678, 8'h00, "TIMELINE write ignored");
     expect_write(24'h000004, 32'h1234_5678, 8'h00, "CONFIG write ignored");
     expect_read(24'h000004, {8'h00, 8'd6, 8'd8, 8'(ENGINES)}, 8'h00, "CONFIG after write");
   endtask
