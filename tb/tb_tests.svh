@@ -100,7 +100,7 @@ task automatic test_commit_full();
     if (state[1] != 1'(round == 0)) fail($sformatf("active bank %0d after commit %0d", state[1], round));
     bank_frames = '{0, 0};
     repeat (30) begin
-      @(frame_event[0]);
+      @(out0_frame);
       if (last_type[0] == TYPE_DATA) bank_frames[last_bank[0]]++;
     end
     if (bank_frames[round == 0 ? 1 : 0] < 25)
@@ -290,7 +290,7 @@ task automatic test_offset_write();
   seen_idle = 1'b0;
   seen_data = 1'b0;
   repeat (30) begin
-    @(frame_event[0]);
+    @(out0_frame);
     if (last_type[0] == TYPE_IDLE) begin
       if (seen_data) fail("idle frame after the first data frame");
       seen_idle = 1'b1;
@@ -503,21 +503,21 @@ task automatic test_header_error();
 endtask
 
 task automatic test_spread24();
-  int offsets [6];
   logic [31:0] value;
-  offsets = '{0, 24, 12, 6, 18, 24};
-  set_offsets(offsets);
+  set_offsets({5'd24, 5'd18, 5'd6, 5'd12, 5'd24, 5'd0});
   start_sources(6'h3F);
   bring_up();
   run_frames(60);
   for (int n = 0; n < 6; n++) begin
     reg_read(link_register(n, 0), value);
-    $display("spread24: link %0d offset %0d BX, lead %0d BX", n, offsets[n], value[23:16]);
+    $display("spread24: link %0d offset %0d BX, lead %0d BX", n, source_offset_bx[n], value[23:16]);
   end
 endtask
 
+// Full occupancy, so that a stub lost to the reset changes the seeds
 task automatic test_rx_reset(input int link);
   longint from;
+  tbm_set_source(SOURCE_FULL);
   start_sources(6'h3F);
   bring_up();
   run_frames(10);
@@ -547,10 +547,8 @@ endtask
 // The output time relative to the reference does not depend on which link
 // locks first
 task automatic test_lock_order();
-  int offsets [6];
   real first_latency;
-  offsets = '{0, 4, 8, 12, 16, 20};
-  set_offsets(offsets);
+  set_offsets({5'd20, 5'd16, 5'd12, 5'd8, 5'd4, 5'd0});
   for (int run = 0; run < 2; run++) begin
     start_sources(run == 0 ? 6'h01 : 6'h20);
     wait_board_ready();

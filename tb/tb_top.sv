@@ -243,6 +243,8 @@ module tb_top;
   // ------------------------------------------------------------------
   // output deserializers
 
+  bit           expect_steady_output = 1'b0;   // no break in either frame stream
+
   logic [191:0] out_history [2][4];
   realtime      out_edge_time [2][256];
   longint       out_edges [2];
@@ -334,7 +336,6 @@ module tb_top;
   // ------------------------------------------------------------------
   // frame checks
 
-  bit      expect_steady_output = 1'b0;   // no break in either frame stream
   bit      expect_all_locked = 1'b0;      // every data frame has six codes 00
   int      board_id = 0;
   int      latency_link = 0;              // a link with arrival offset 0
@@ -360,7 +361,7 @@ module tb_top;
   longint  log_order [4096];
   longint  log_count = 0;
 
-  event    frame_event [2];
+  event    out0_frame;
 
   initial begin
     for (int m = 0; m < 2; m++) begin
@@ -461,7 +462,7 @@ module tb_top;
       log_bank[event_number] = int'(out_words[m][0][21]);
       log_order[event_number] = log_count++;
     end
-    ->frame_event[m];
+    if (m == 0) ->out0_frame;
   endtask
 
   // ------------------------------------------------------------------
@@ -600,16 +601,21 @@ module tb_top;
   // cannot be made from the pins. The request is put on the host's register
   // bus, where the SPI target would put it.
 
+  logic [23:0] forced_address;
+  logic [31:0] forced_data;
+
   task automatic bus_write_in_cycle(input logic [23:0] address, input logic [31:0] data, output logic [7:0] status);
-    force dut.u_core.u_host.rb_req = 1'b1;
-    force dut.u_core.u_host.rb_we = 1'b1;
-    force dut.u_core.u_host.rb_addr = address;
-    force dut.u_core.u_host.rb_wdata = data;
+    forced_address = address;
+    forced_data = data;
+    force dut.u_core.u_host.u_spi.req = 1'b1;
+    force dut.u_core.u_host.u_spi.req_we = 1'b1;
+    force dut.u_core.u_host.u_spi.req_addr = forced_address;
+    force dut.u_core.u_host.u_spi.req_wdata = forced_data;
     @(negedge dut.core_clk);
-    release dut.u_core.u_host.rb_req;
-    release dut.u_core.u_host.rb_we;
-    release dut.u_core.u_host.rb_addr;
-    release dut.u_core.u_host.rb_wdata;
+    release dut.u_core.u_host.u_spi.req;
+    release dut.u_core.u_host.u_spi.req_we;
+    release dut.u_core.u_host.u_spi.req_addr;
+    release dut.u_core.u_host.u_spi.req_wdata;
     if (!dut.u_core.u_host.rb_ack) fail("forced bus write: no acknowledge");
     status = dut.u_core.u_host.rb_status;
   endtask
@@ -634,6 +640,7 @@ module tb_top;
         begin
           do @(negedge dut.core_clk); while (!reset_probe(which));
           start = core_cycle;
+          $display("reset %0d: starts in phase %0d of event %03x", which, dut.u_core.tl_phase, dut.u_core.tl_event);
           if (round == 0) begin
             while (core_cycle - start < 15) begin
               @(negedge dut.core_clk);
@@ -675,15 +682,14 @@ module tb_top;
     if (out_frames[m] < target) fail($sformatf("out %0d: %0d frames not seen in %0d events", m, count, timeout_events));
   endtask
 
-  task automatic set_offsets(input int offsets [6]);
-    for (int n = 0; n < 6; n++) source_offset_bx[n] = offsets[n];
+  // offsets of links 5 down to 0, in BX
+  task automatic set_offsets(input logic [5:0][4:0] offsets);
+    for (int n = 0; n < 6; n++) source_offset_bx[n] = int'(offsets[n]);
   endtask
 
   // Phases spread over the bit, wander of a few hundred ps at 150 to 400 ppm
   task automatic default_sources();
-    int offsets [6];
-    offsets = '{0, 3, 7, 12, 18, 5};
-    set_offsets(offsets);
+    set_offsets({5'd5, 5'd18, 5'd12, 5'd7, 5'd3, 5'd0});
     for (int n = 0; n < 6; n++) begin
       source_phase_ps[n] = 347.0 * n + 111.0;
       source_wander_ps[n] = 150.0 + 50.0 * n;
