@@ -4,8 +4,9 @@
 // pair finder then walks the outer copies one per step against every inner copy
 // at once and drains the hit mask two pairs per step into the calculators, and
 // passing seeds go into a per-event buffer of 11 that the merger reads.
-// Everything runs to fixed cycles counted from win_start (W below), so events
-// overlap by stage: ports W..W+31, finder steps W+36..W+67, seeds by W+76.
+// Every stage runs at fixed cycles counted from win_start (W below), with the
+// ports in W to W+31, the finder steps in W+36 to W+67 and the last seed
+// written in W+76, so three events are in flight at once.
 module engine_slice
   import l1tt_pkg::*;
 #(
@@ -197,9 +198,9 @@ module engine_slice
     end
   end
 
-  // Full inner copies are kept for three events because event n+2 writes its
-  // first copy in W+66 while the calculators of event n still read inner copies
-  // up to W+68. The address is 32*event3 + index, one store per calculator.
+  // Full inner copies are kept for three events, in one LUT RAM per calculator
+  // at 32*event3 + index. Event n+2 writes its first copy in W+66 while the
+  // calculators of event n read inner copies until W+68, so two would not do.
   logic        inner_write;
   logic [6:0]  inner_write_address;
   logic [34:0] inner_write_data;
