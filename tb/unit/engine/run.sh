@@ -28,3 +28,9 @@ verilator --cc --exe --build -j ${JOBS:-2} -Wall -Wno-UNUSEDPARAM --public-flat-
   -LDFLAGS "$library" \
   --Mdir "$out/obj_model" --top-module engine_slice $sources "$root/tb/unit/engine/tb_model.cpp"
 "$out/obj_model/Vengine_slice" +tables="$root/rtl/tables" "$@"
+
+# four-state check in Icarus: no unknown output after reset
+iverilog -g2012 -o "$out/xcheck.vvp" -P tb_xcheck.TABLE_DIR="\"$root/rtl/tables\"" \
+  $sources "$root/tb/unit/engine/tb_xcheck.sv"
+vvp -n "$out/xcheck.vvp" | tee "$out/xcheck.log"
+grep -q '^PASS$' "$out/xcheck.log"

@@ -93,7 +93,8 @@ The six queues of each port are in LUT RAM. With
 commit) the slice grows from 3,606 to 6,835 LUT4 and from 3,390 to 7,422 FF,
 and LUT RAM falls from 334 to 202 DPR16X4. The LUT RAM queues are kept.
 
-## Not checked
+## Seeds and what was not checked
 
-A single placement seed was routed for each run. The flow was run for
-engine 3 only. Other engines differ only in their table contents.
+Runs 1 to 5 used nextpnr's default seed. The netlist of run 5 was also placed
+and routed with `--seed 2` and reached 110.00 MHz. The flow was run for
+engine 3 only, because the other engines differ only in their table contents.
