@@ -96,14 +96,15 @@ cycles are packed into a 24-bit word (see :doc:`formats`) and written into an
 Framing
 ~~~~~~~
 
-The core finds the bit position of the frame by searching for the header. Every
-candidate bit position of a slot (0 to 11 within each pair's 12 bits of a slot)
-is checked against the sync pattern. The first candidate whose 36 bits start
-with ``8'hBC`` is followed as a frame for 16 slots, and at the end its CRC is
-checked. A good CRC fixes the bit position. After a bad one the search starts
-again one bit after the rejected start, so a stub that happens to contain the
-sync pattern in every event cannot hold the search on itself. Once the bit
-position is fixed the link takes a header every 16 slots at that position.
+The core finds the bit position of the frame by searching for the header. It
+tries the twelve bit positions of a slot (0 to 11 within each pair's 12 bits of
+a slot) in turn. At each position it waits up to 16 slots for a slot whose 36
+bits start with ``8'hBC``, follows that slot as the header of a frame, and
+checks the frame's CRC at its end. A good CRC fixes the bit position. A bad CRC,
+or no sync within 16 slots, moves the search to the next position. A stub that
+happens to contain the sync pattern in every event therefore costs one position
+at most, and the search always reaches the true one. Once the bit position is
+fixed the link takes a header every 16 slots at that position.
 The three pairs of a link are taken to be skewed by less than one bit at the
 capture flip-flops, so one bit position serves all three.
 
@@ -120,10 +121,10 @@ does. A header that has not arrived 40 cycles (one event period plus 4 BX) after
 the previous one counts as bad. So one bit error anywhere in a frame costs that
 frame and nothing else.
 
-If no FIFO word arrives for 16 core cycles the clock-activity detector declares
+If no FIFO word arrives for 24 core cycles the clock-activity detector declares
 the clock stopped, which drops the lock at once. Words normally arrive every
-1.33 cycles. With the synchronizer and up to 31 cycles to the next release the
-status reads 01 within two event periods.
+1.33 cycles. With about 4 cycles of FIFO latency and up to 32 cycles to the next
+release the status reads 01 within 60 cycles, under two event periods.
 
 Sources must keep their event numbering. A source whose numbering restarts
 (after a front-end reset, for example) locks again but never matches the local

@@ -3,7 +3,9 @@
 // The timeline runs free from reset. After arm, the first good frame of a
 // locked link loads it so that the frame's event E reads phase 0 in cycle
 // T - 30 + 2*(read_offset - arrival_offset[n]), T being the frame_good cycle.
-// The load takes two cycles, which the loaded value accounts for.
+// The load takes two cycles, which the loaded value accounts for. It is
+// rounded one cycle later where needed so that the position keeps the parity
+// of the cycle count since reset, which the transmit divider check relies on.
 module timeline
   import l1tt_pkg::*;
 (
@@ -72,7 +74,7 @@ module timeline
 
   always_ff @(posedge clk) begin
     if (rst)       position <= '0;
-    else if (load) position <= load_position;
+    else if (load) position <= load_position - {16'd0, ~position[0]};
     else           position <= position + 1'b1;
   end
 
