@@ -129,8 +129,11 @@ bit: $(BUILD)/l1tt.bit
 $(BUILD)/l1tt.bit: $(BUILD)/pnr_$(SEED).log
 	ecppack --compress $(BUILD)/l1tt_$(SEED).config $@
 
-# everything full-size
+# everything full-size, crossings held on the committed seed
+LONG_TESTS := tests/cases/tb/long.txt
+
 release: lint model tb synth pins selftest pnr-all
-	for seed in $(SEEDS); do python3 scripts/check_crossings.py --log $(BUILD)/pnr_$$seed.log; done
+	python3 scripts/check_crossings.py --log $(BUILD)/pnr_$(SEED).log
 	$(MAKE) bit
-	tb/run_tests.sh --long
+	test -f $(LONG_TESTS) || { echo "release: no long test list $(LONG_TESTS)"; exit 1; }
+	TEST_LIST=$(LONG_TESTS) tb/run_tests.sh

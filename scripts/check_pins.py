@@ -100,6 +100,24 @@ def parse_lpf(path, failures):
     return locate, settings, frequencies
 
 
+def follow_buffers(sinks, bit):
+    """Sinks of a net bit, looking through plain buffers."""
+    found, pending, seen = [], [bit], set()
+    while pending:
+        current = pending.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        for sink in sinks.get(current, []):
+            name, kind, pin, cell = sink
+            if kind in ("$buf", "$_BUF_") and pin == "A":
+                inputs, outputs = cell["connections"]["A"], cell["connections"]["Y"]
+                pending.extend(outputs[index] for index, value in enumerate(inputs) if value == current)
+            else:
+                found.append(sink)
+    return found
+
+
 def load_ports(path, top):
     with open(path) as handle:
         netlist = json.load(handle)
@@ -120,7 +138,7 @@ def load_ports(path, top):
             number = offset + (width - 1 - index if upto else index)
             full = name if width == 1 and not offset else "%s[%d]" % (name, number)
             ports[full] = {"direction": port["direction"], "base": name, "index": number,
-                           "sinks": sinks.get(bit, [])}
+                           "sinks": follow_buffers(sinks, bit)}
     return ports
 
 
