@@ -5,8 +5,8 @@
 // at once and drains the hit mask two pairs per step into the calculators, and
 // passing seeds go into a per-event buffer of 11 that the merger reads.
 // Every stage runs at fixed cycles counted from win_start (W below), with the
-// ports in W to W+31, the finder steps in W+36 to W+67 and the last seed
-// written in W+76, so three events are in flight at once.
+// ports in W to W+31, the finder steps in W+37 to W+68 and the last seed
+// written in W+78, so three events are in flight at once.
 module engine_slice
   import l1tt_pkg::*;
 #(
@@ -54,9 +54,8 @@ module engine_slice
 
   // event schedule, cycles after win_start
   localparam int PRODUCER_START = 32;
-  localparam int FINDER_START   = 36;
-  localparam int SEED_OPEN      = 45;
-  localparam int SEED_CLOSE     = 77;
+  localparam int FINDER_START   = 37;
+  localparam int SEED_OPEN      = 47;
   localparam int DELAY_MAX      = ENGINE_LAT - 1;
 
   logic [DELAY_MAX:1] start_delay;
@@ -185,10 +184,14 @@ module engine_slice
     store_parity <= port_event[0];
   end
 
-  // pair-test registers, two events of 32
-  logic [7:0] test_mask [2][STORE_DEPTH];
-  logic [3:0] test_low  [2][STORE_DEPTH];
-  logic [3:0] test_high [2][STORE_DEPTH];
+  // Pair-test registers, two events of 32. Each entry has a valid bit, so a
+  // test result is exact and the finder can count hits ahead. The bits of an
+  // event's half are cleared in W+2, after the last test of event n-2 (W+1)
+  // and before the first store of event n (W+3).
+  logic [7:0]             test_mask  [2][STORE_DEPTH];
+  logic [3:0]             test_low   [2][STORE_DEPTH];
+  logic [3:0]             test_high  [2][STORE_DEPTH];
+  logic [STORE_DEPTH-1:0] test_inner [2];
 
   always_ff @(posedge clk) begin
     if (store_valid) begin
@@ -198,9 +201,19 @@ module engine_slice
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      test_inner[0] <= '0;
+      test_inner[1] <= '0;
+    end else begin
+      if (start_delay[2]) test_inner[port_event[0]] <= '0;
+      if (store_valid)    test_inner[store_parity][store_index] <= 1'b1;
+    end
+  end
+
   // Full inner copies are kept for three events, in one LUT RAM per calculator
   // at 32*event3 + index. Event n+2 writes its first copy in W+66 while the
-  // calculators of event n read inner copies until W+68, so two would not do.
+  // calculators of event n read inner copies until W+70, so two would not do.
   logic        inner_write;
   logic [6:0]  inner_write_address;
   logic [34:0] inner_write_data;
@@ -223,11 +236,10 @@ module engine_slice
   // event context for the producer: numbering from W+32, counts from W+33
   logic       prod_parity, prod_bank, prod_copy_trunc;
   logic [1:0] prod_event, prod_event3;
-  logic [5:0] prod_inners, prod_outers;
+  logic [5:0] prod_outers;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      prod_inners <= '0;
       prod_outers <= '0;
     end else begin
       if (start_delay[PRODUCER_START-1]) begin
@@ -236,30 +248,40 @@ module engine_slice
         prod_event3 <= port_event3;
         prod_bank   <= port_bank;
       end
-      if (start_delay[32]) begin
-        prod_inners <= inner_count;
-        prod_outers <= outer_count;
-      end
+      if (start_delay[32]) prod_outers <= outer_count;
     end
     if (start_delay[33]) prod_copy_trunc <= inner_trunc || outer_trunc;
   end
 
-  // Outer copies are read and tested ahead of the step machine into a ring of
-  // eight. The producer starts in W+32, which is safe because outer copy k is
-  // in the EBR by W+17+k, and it runs at most eight copies ahead of the finder.
-  // Each load copies the following entry into a head register, which keeps the
-  // ring read off the finder's step loop.
-  logic [5:0]  issue;
-  logic        issue_valid;
-  logic [5:0]  next;
-  logic        read_valid, read_parity;
-  logic [4:0]  read_index;
-  logic        test_valid, test_parity;
-  logic [4:0]  test_index;
-  copy_t       test_outer;
+  // Outer copies are read, tested and counted ahead of the step machine into
+  // a ring of eight. The producer starts in W+32, which is safe because outer
+  // copy k is in the EBR by W+17+k, and runs at most eight copies ahead of the
+  // finder. Each load copies the following entry into a head register, so the
+  // ring read stays off the finder's step loop.
+  logic [5:0]             issue;
+  logic                   issue_valid;
+  logic [5:0]             next;
+  logic                   read_valid, read_parity;
+  logic [4:0]             read_index;
+  logic                   test_valid, test_parity;
+  logic [4:0]             test_index;
+  copy_t                  test_outer;
+  logic [STORE_DEPTH-1:0] test_hits;
+  logic                   count_valid;
+  logic [4:0]             count_index;
+  logic [STORE_DEPTH-1:0] count_hits;
+  logic [34:0]            count_outer;
 
   assign issue_valid = !issue[5] && 7'(issue) < 7'(next) + 7'd8;
   assign outer_read  = {prod_parity, issue[4:0]};
+
+  // pair test of one outer copy against every inner copy
+  for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_test
+    assign test_hits[i] = test_inner[test_parity][i]
+                          && test_mask[test_parity][i][test_outer.region]
+                          && $signed(test_outer.bend) >= $signed(test_low[test_parity][i])
+                          && $signed(test_outer.bend) <= $signed(test_high[test_parity][i]);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -276,26 +298,38 @@ module engine_slice
     test_index  <= read_index;
     test_parity <= read_parity;
     test_outer  <= copy_t'(outer_out);
+    count_valid <= test_valid && !rst;
+    count_index <= test_index;
+    count_hits  <= test_hits;
+    count_outer <= {test_outer.link, test_outer.slot, test_outer.phi, test_outer.r, test_outer.z};
   end
 
-  // pair test of one outer copy against every inner copy; copies beyond the
-  // event's count are masked when the entry is loaded
-  logic [STORE_DEPTH-1:0] test_hits;
+  function automatic logic [2:0] count4(input logic [3:0] bits);
+    case (bits)
+      4'h0:                      count4 = 3'd0;
+      4'h1, 4'h2, 4'h4, 4'h8:    count4 = 3'd1;
+      4'h7, 4'hB, 4'hD, 4'hE:    count4 = 3'd3;
+      4'hF:                      count4 = 3'd4;
+      default:                   count4 = 3'd2;
+    endcase
+  endfunction
 
-  for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_test
-    assign test_hits[i] = test_mask[test_parity][i][test_outer.region]
-                          && $signed(test_outer.bend) >= $signed(test_low[test_parity][i])
-                          && $signed(test_outer.bend) <= $signed(test_high[test_parity][i]);
-  end
+  logic [5:0] hit_count;
+
+  assign hit_count = (6'(count4(count_hits[3:0])) + 6'(count4(count_hits[7:4])))
+                   + (6'(count4(count_hits[11:8])) + 6'(count4(count_hits[15:12])))
+                   + (6'(count4(count_hits[19:16])) + 6'(count4(count_hits[23:20])))
+                   + (6'(count4(count_hits[27:24])) + 6'(count4(count_hits[31:28])));
 
   logic [STORE_DEPTH-1:0] ring_hits  [8];
+  logic [5:0]             ring_count [8];
   logic [34:0]            ring_outer [8];
 
   always_ff @(posedge clk) begin
-    if (test_valid) begin
-      ring_hits[test_index[2:0]]  <= test_hits;
-      ring_outer[test_index[2:0]] <= {test_outer.link, test_outer.slot, test_outer.phi,
-                                      test_outer.r, test_outer.z};
+    if (count_valid) begin
+      ring_hits[count_index[2:0]]  <= count_hits;
+      ring_count[count_index[2:0]] <= hit_count;
+      ring_outer[count_index[2:0]] <= count_outer;
     end
   end
 
@@ -303,18 +337,19 @@ module engine_slice
   logic                   finder_active;
   logic [4:0]             finder_step;
   logic [STORE_DEPTH-1:0] hits;
+  logic [5:0]             remaining;
   logic [STORE_DEPTH-1:0] head_hits;
+  logic [5:0]             head_count;
   logic [34:0]            head_outer;
   logic [34:0]            current;
   logic [5:0]             finder_outers;
-  logic [STORE_DEPTH-1:0] finder_inner_mask;
   logic                   finder_bank, finder_copy_trunc;
   logic [1:0]             finder_event, finder_event3;
 
   // Saturating count (0 to 3) of the set bits of hits at or below each
-  // position, as a parallel prefix. It gives the two lowest hits, the mask
-  // without them and the load decision in a few LUT levels, with no carry
-  // chain in the step loop.
+  // position, as a parallel prefix. It gives the two lowest hits and the mask
+  // without them in a few LUT levels, with no carry chain in the step loop.
+  // The load decision comes from the exact count of hits left (remaining).
   localparam int LEVELS = $clog2(STORE_DEPTH);
 
   function automatic logic [1:0] saturating_add(input logic [1:0] a, input logic [1:0] b);
@@ -343,9 +378,11 @@ module engine_slice
     assign below[i] = g_prefix[LEVELS].count[i];
   end
 
-  logic [STORE_DEPTH-1:0] first_hit, second_hit, hits_two, hits_after;
+  logic [STORE_DEPTH-1:0] first_hit, second_hit, hits_two;
   logic                   load;
   logic                   finder_last;
+  logic [5:0]             following;
+  logic [5:0]             remaining_after;
 
   for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_drain
     assign first_hit[i]  = hits[i] && below[i] == 2'd1;
@@ -353,18 +390,10 @@ module engine_slice
     assign hits_two[i]   = hits[i] && below[i] == 2'd3;
   end
 
-  function automatic logic [4:0] encode(input logic [STORE_DEPTH-1:0] onehot);
-    encode = '0;
-    for (int i = 0; i < STORE_DEPTH; i++) if (onehot[i]) encode = encode | 5'(i);
-  endfunction
-
-  assign load        = finder_active && below[STORE_DEPTH-1] != 2'd3 && next < finder_outers;
-  assign hits_after  = load ? head_hits : hits_two;
-  assign finder_last = finder_active && finder_step == 5'd31;
-
-  logic [5:0] following;
-
-  assign following = next + 6'd1;
+  assign load            = finder_active && remaining <= 6'd2 && next < finder_outers;
+  assign finder_last     = finder_active && finder_step == 5'd31;
+  assign following       = next + 6'd1;
+  assign remaining_after = load ? head_count : remaining > 6'd2 ? remaining - 6'd2 : 6'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -372,13 +401,13 @@ module engine_slice
       finder_step   <= '0;
       finder_outers <= '0;
       hits          <= '0;
+      remaining     <= '0;
       next          <= '0;
     end else begin
       if (start_delay[FINDER_START-1]) begin
         finder_active     <= 1'b1;
         finder_step       <= '0;
         finder_outers     <= prod_outers;
-        finder_inner_mask <= STORE_DEPTH'((64'd1 << prod_inners) - 64'd1);
         finder_bank       <= prod_bank;
         finder_event      <= prod_event;
         finder_event3     <= prod_event3;
@@ -388,18 +417,22 @@ module engine_slice
         if (finder_last) finder_active <= 1'b0;
       end
       if (finder_last) begin
-        hits <= '0;
-        next <= '0;
+        hits      <= '0;
+        remaining <= '0;
+        next      <= '0;
       end else if (finder_active) begin
-        hits <= hits_after;
+        hits      <= load ? head_hits : hits_two;
+        remaining <= remaining_after;
         if (load) next <= following;
       end
     end
     if (start_delay[FINDER_START-1]) begin
-      head_hits  <= ring_hits[0] & STORE_DEPTH'((64'd1 << prod_inners) - 64'd1);
+      head_hits  <= ring_hits[0];
+      head_count <= ring_count[0];
       head_outer <= ring_outer[0];
     end else if (load) begin
-      head_hits  <= ring_hits[following[2:0]] & finder_inner_mask;
+      head_hits  <= ring_hits[following[2:0]];
+      head_count <= ring_count[following[2:0]];
       head_outer <= ring_outer[following[2:0]];
     end
     if (load) current <= head_outer;
@@ -409,83 +442,73 @@ module engine_slice
   logic [4:0] ring_tag [8];
 
   always_ff @(posedge clk) begin
-    if (test_valid) ring_tag[test_index[2:0]] <= test_index;
+    if (count_valid) ring_tag[count_index[2:0]] <= count_index;
     if (start_delay[FINDER_START-1] && prod_outers != '0 && ring_tag[0] != 5'd0)
       $error("engine %0d: outer copy 0 not ready at the finder start", ENGINE);
     if (load && !finder_last && following < finder_outers
         && ring_tag[following[2:0]] != following[4:0])
       $error("engine %0d: outer copy %0d not ready when needed", ENGINE, following);
+    if (finder_active && 32'(remaining) != 32'($countones(hits)))
+      $error("engine %0d: %0d hits left but %0d counted", ENGINE, $countones(hits), remaining);
   end
 `endif
 
-  // pairs to the calculators
+  // Pairs to the calculators, in two register stages: the lowest two hits as
+  // one-hot masks, then their indices.
+  logic        drain_valid [2];
+  logic [STORE_DEPTH-1:0] drain_hit [2];
+  logic [34:0] drain_outer;
+  logic        drain_bank;
+  logic [1:0]  drain_event3;
   logic        pair_valid [2];
   logic [4:0]  pair_inner [2];
   logic [34:0] pair_outer;
   logic        pair_bank;
   logic [1:0]  pair_event3;
 
-  always_ff @(posedge clk) begin
-    pair_valid[0] <= finder_active && first_hit != '0 && !rst;
-    pair_valid[1] <= finder_active && second_hit != '0 && !rst;
-    pair_inner[0] <= encode(first_hit);
-    pair_inner[1] <= encode(second_hit);
-    pair_outer    <= current;
-    pair_bank     <= finder_bank;
-    pair_event3   <= finder_event3;
-    if (rst) inc_pairs <= '0;
-    else     inc_pairs <= 8'(finder_active && first_hit != '0)
-                        + 8'(finder_active && second_hit != '0);
-  end
-
-  // window close: pairs left in the mask and outer copies never read, counted
-  // in nibbles first and summed a cycle later
-  function automatic logic [2:0] count4(input logic [3:0] bits);
-    case (bits)
-      4'h0:                      count4 = 3'd0;
-      4'h1, 4'h2, 4'h4, 4'h8:    count4 = 3'd1;
-      4'h7, 4'hB, 4'hD, 4'hE:    count4 = 3'd3;
-      4'hF:                      count4 = 3'd4;
-      default:                   count4 = 3'd2;
-    endcase
+  function automatic logic [4:0] encode(input logic [STORE_DEPTH-1:0] onehot);
+    encode = '0;
+    for (int i = 0; i < STORE_DEPTH; i++) if (onehot[i]) encode = encode | 5'(i);
   endfunction
 
-  logic                   close_valid, count_valid;
-  logic [STORE_DEPTH-1:0] close_hits;
-  logic [5:0]             close_untested, count_untested;
-  logic [2:0]             nibble [STORE_DEPTH / 4];
-  logic [5:0]             close_popcount;
-  logic                   close_copy_trunc, count_copy_trunc;
+  always_ff @(posedge clk) begin
+    drain_valid[0] <= finder_active && remaining >= 6'd1 && !rst;
+    drain_valid[1] <= finder_active && remaining >= 6'd2 && !rst;
+    drain_hit[0]   <= first_hit;
+    drain_hit[1]   <= second_hit;
+    drain_outer    <= current;
+    drain_bank     <= finder_bank;
+    drain_event3   <= finder_event3;
+    pair_valid[0]  <= drain_valid[0] && !rst;
+    pair_valid[1]  <= drain_valid[1] && !rst;
+    pair_inner[0]  <= encode(drain_hit[0]);
+    pair_inner[1]  <= encode(drain_hit[1]);
+    pair_outer     <= drain_outer;
+    pair_bank      <= drain_bank;
+    pair_event3    <= drain_event3;
+    if (rst) inc_pairs <= '0;
+    else     inc_pairs <= 8'(drain_valid[0]) + 8'(drain_valid[1]);
+  end
 
-  assign close_popcount = (6'(nibble[0]) + 6'(nibble[1])) + (6'(nibble[2]) + 6'(nibble[3]))
-                        + (6'(nibble[4]) + 6'(nibble[5])) + (6'(nibble[6]) + 6'(nibble[7]));
+  // window close: hits left and outer copies never read
+  logic       event_copy_trunc, event_pair_trunc;
+  logic       close_valid;
+  logic [5:0] untested;
 
-  logic event_copy_trunc, event_pair_trunc;
+  assign untested = finder_outers - next - 6'(load);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       close_valid         <= 1'b0;
-      count_valid         <= 1'b0;
       inc_pairs_truncated <= '0;
       inc_outer_untested  <= '0;
     end else begin
-      close_valid <= finder_last;
-      count_valid <= close_valid;
+      close_valid         <= finder_last;
+      inc_pairs_truncated <= finder_last ? 8'(remaining_after) : '0;
+      inc_outer_untested  <= finder_last ? 8'(untested) : '0;
       if (finder_last) begin
-        close_hits       <= hits_after;
-        close_untested   <= finder_outers - next - 6'(load);
-        close_copy_trunc <= finder_copy_trunc;
-      end
-      if (close_valid) begin
-        for (int n = 0; n < STORE_DEPTH / 4; n++) nibble[n] <= count4(close_hits[4*n +: 4]);
-        count_untested   <= close_untested;
-        count_copy_trunc <= close_copy_trunc;
-      end
-      inc_pairs_truncated <= count_valid ? 8'(close_popcount) : '0;
-      inc_outer_untested  <= count_valid ? 8'(count_untested) : '0;
-      if (count_valid) begin
-        event_copy_trunc <= count_copy_trunc;
-        event_pair_trunc <= close_popcount != '0 || count_untested != '0;
+        event_copy_trunc <= finder_copy_trunc;
+        event_pair_trunc <= remaining_after != '0 || untested != '0;
       end
     end
   end
@@ -545,6 +568,8 @@ module engine_slice
     if (write_odd)  buffer_odd[address_odd]   <= data_odd;
   end
 
+  // The fill of event n restarts in W+47, the same cycle in which event n-1
+  // is handed over, and its first seed can arrive in W+48.
   always_ff @(posedge clk) begin
     if (rst) begin
       fill                <= '0;
@@ -567,52 +592,35 @@ module engine_slice
   end
 
   // hand over to the merger
-  logic [3:0] ready_count;
-  logic [3:0] ready_trunc;
-  logic [1:0] ready_event;
   logic [1:0] served_event;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready_count  <= '0;
-      ready_trunc  <= '0;
-      ready_event  <= '0;
       seeds_ready  <= 1'b0;
       seed_count   <= '0;
       trunc        <= '0;
       served_event <= '0;
     end else begin
-      if (start_delay[SEED_CLOSE]) begin
-        ready_count <= fill;
-        ready_trunc <= {event_copy_trunc, event_pair_trunc, fill_trunc, 1'b0};
-        ready_event <= fill_event;
-      end
       seeds_ready <= start_delay[DELAY_MAX];
       if (start_delay[DELAY_MAX]) begin
-        seed_count   <= ready_count;
-        trunc        <= ready_trunc;
-        served_event <= ready_event;
+        seed_count   <= fill;
+        trunc        <= {event_copy_trunc, event_pair_trunc, fill_trunc, 1'b0};
+        served_event <= fill_event;
       end
     end
   end
 
-  logic [3:0]  read_index_now;
-  logic [1:0]  read_event_now;
-  logic [3:0]  read_count_now;
   logic [59:0] read_even, read_odd;
 
-  assign read_event_now = served_event;
-  assign read_count_now = seed_count;
-  assign read_index_now = seed_index;
-  assign read_even      = buffer_even[{read_event_now, read_index_now[3:1]}];
-  assign read_odd       = buffer_odd[{read_event_now, read_index_now[3:1]}];
+  assign read_even = buffer_even[{served_event, seed_index[3:1]}];
+  assign read_odd  = buffer_odd[{served_event, seed_index[3:1]}];
 
   always_ff @(posedge clk) begin
-    if (rst || read_index_now >= read_count_now) seed_data <= '0;
-    else seed_data <= {4'(ENGINE), read_index_now[0] ? read_odd : read_even};
+    if (rst || seed_index >= seed_count) seed_data <= '0;
+    else seed_data <= {4'(ENGINE), seed_index[0] ? read_odd : read_even};
   end
 
   logic unused;
-  assign unused = ^{inner_close, outer_close, test_index[4:2]};
+  assign unused = ^{inner_close, outer_close, inner_count, count_index[4:3], close_valid};
 
 endmodule

@@ -193,17 +193,17 @@ class Bench {
           k->outer_drops += top->inc_outer_truncated;
         }
       }
-      if (Counts* k = owner(37)) k->pairs += top->inc_pairs;
-      if (Counts* k = owner(39)) {
+      if (Counts* k = owner(39)) k->pairs += top->inc_pairs;
+      if (Counts* k = owner(40)) {
         k->pairs_truncated += top->inc_pairs_truncated;
         k->outer_untested += top->inc_outer_untested;
       }
-      if (Counts* k = owner(46)) {
+      if (Counts* k = owner(48)) {
         k->seeds += top->inc_seeds;
         k->seeds_truncated += top->inc_seeds_truncated;
       }
       {
-        long r = c - w0 - 37;
+        long r = c - w0 - 39;
         if (r >= 0 && static_cast<size_t>(r / 32) < seen.size()) {
           Observed& o = seen[r / 32];
           int step = static_cast<int>(r % 32);

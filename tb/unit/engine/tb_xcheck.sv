@@ -23,16 +23,16 @@ module tb_xcheck;
   logic [3:0]              trunc;
   logic [3:0]              seed_index = '0;
   logic [SEED_W-1:0]       seed_data;
-  logic [8:0][7:0]         inc;
+  logic [71:0]             inc;
 
   engine_slice #(.ENGINE(3), .TABLE_DIR(TABLE_DIR)) dut (
     .clk, .rst, .bc_valid, .bc_copy, .bc_port, .win_start, .win_bank, .win_live,
     .tw_valid, .tw_sel, .tw_table, .tw_index, .tw_data, .tw_bank,
     .seeds_ready, .seed_count, .trunc, .seed_index, .seed_data,
-    .inc_inner_accepted(inc[0]), .inc_inner_truncated(inc[1]),
-    .inc_outer_accepted(inc[2]), .inc_outer_truncated(inc[3]),
-    .inc_pairs(inc[4]), .inc_pairs_truncated(inc[5]), .inc_outer_untested(inc[6]),
-    .inc_seeds(inc[7]), .inc_seeds_truncated(inc[8])
+    .inc_inner_accepted(inc[7:0]), .inc_inner_truncated(inc[15:8]),
+    .inc_outer_accepted(inc[23:16]), .inc_outer_truncated(inc[31:24]),
+    .inc_pairs(inc[39:32]), .inc_pairs_truncated(inc[47:40]), .inc_outer_untested(inc[55:48]),
+    .inc_seeds(inc[63:56]), .inc_seeds_truncated(inc[71:64])
   );
 
   always #5 clk = ~clk;
@@ -41,19 +41,22 @@ module tb_xcheck;
   int unknown = 0;
   int ready = 0;
 
-  always @(posedge clk) begin
-    cycle <= cycle + 1;
-    if (!rst && $isunknown({seeds_ready, seed_count, trunc, seed_data, inc})) begin
-      unknown <= unknown + 1;
+  // outputs are sampled in the middle of the cycle
+  always @(posedge clk) cycle <= cycle + 1;
+
+  always @(negedge clk) begin
+    if (!rst && ($isunknown(seeds_ready) || $isunknown(seed_count) || $isunknown(trunc)
+                 || $isunknown(seed_data) || $isunknown(inc))) begin
+      unknown = unknown + 1;
       if (unknown < 5) $display("FAIL cycle %0d: unknown output", cycle);
     end
-    if (seeds_ready) ready <= ready + 1;
+    if (seeds_ready) ready = ready + 1;
   end
 
   // six inner and six outer copies per event that pass the default cuts
   int seeds_seen = 0;
 
-  always @(posedge clk) if (seeds_ready) seeds_seen <= seeds_seen + int'(seed_count);
+  always @(negedge clk) if (seeds_ready) seeds_seen = seeds_seen + int'(seed_count);
 
   // +noreset skips the reset, to see the check fail
   initial begin
