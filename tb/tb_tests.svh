@@ -545,14 +545,15 @@ task automatic test_tx_reset();
 endtask
 
 // The output time relative to the reference does not depend on which link
-// locks first
+// locks first. Between the two runs every link stops long enough to lose its
+// lock, and the timeline is set again.
 task automatic test_lock_order();
   real first_latency;
   set_offsets({5'd20, 5'd16, 5'd12, 5'd8, 5'd4, 5'd0});
+  wait_board_ready();
+  load_offsets();
   for (int run = 0; run < 2; run++) begin
     start_sources(run == 0 ? 6'h01 : 6'h20);
-    wait_board_ready();
-    load_offsets();
     timeline_set();
     wait_events(12);
     start_sources(6'h3F);
@@ -565,15 +566,39 @@ task automatic test_lock_order();
       first_latency = latency_ps;
       expect_steady_output = 1'b0;
       expect_all_locked = 1'b0;
-      reset_n = 1'b0;
       for (int n = 0; n < 6; n++) stop_source(n);
-      #(1us);
-      reset_n = 1'b1;
+      wait_events(10);
+      if (status_led[5:0] != 6'h00) fail($sformatf("links still locked after their sources stopped (%02x)", status_led));
       latency_ps = -1.0;
     end else if (latency_ps - first_latency > 2.0 || first_latency - latency_ps > 2.0) begin
       fail($sformatf("frame start %.0f ps with link 0 first, %.0f ps with link 5 first", first_latency, latency_ps));
     end
   end
+endtask
+
+// A board reset released half a reference period later than the power-up
+// reset must not move the output against the reference
+task automatic test_reset_pin();
+  real first_latency;
+  real release_at;
+  start_sources(6'h3F);
+  bring_up();
+  run_frames(20);
+  first_latency = latency_ps;
+  $display("reset_pin: power-up reset released at %.0f ps, frame start %.0f ps", core_reset_release, latency_ps);
+
+  expect_steady_output = 1'b0;
+  expect_all_locked = 1'b0;
+  reset_n = 1'b0;
+  release_at = $ceil(($realtime + 1.0e6 - core_reset_release) / 25000.0) * 25000.0 + core_reset_release + 12500.0;
+  wait_until(release_at);
+  reset_n = 1'b1;
+  latency_ps = -1.0;
+  bring_up();
+  run_frames(20);
+  $display("reset_pin: pin reset released at %.0f ps, frame start %.0f ps", release_at, latency_ps);
+  if (latency_ps - first_latency > 2.0 || first_latency - latency_ps > 2.0)
+    fail($sformatf("frame start %.0f ps after power-up, %.0f ps after a pin reset", first_latency, latency_ps));
 endtask
 
 task automatic run_test(input string name);
@@ -595,6 +620,7 @@ task automatic run_test(input string name);
     "spread24":       test_spread24();
     "tx_reset":       test_tx_reset();
     "lock_order":     test_lock_order();
+    "reset_pin":      test_reset_pin();
     default: begin
       if ($sscanf(name, "rx_reset_%d", link) == 1 && link >= 0 && link < 6) test_rx_reset(link);
       else fail($sformatf("unknown test %s", name));

@@ -728,6 +728,14 @@ module tb_top;
       if (source_offset_bx[n] != 0) reg_write(link_register(n, 4), 32'(source_offset_bx[n]));
   endtask
 
+  // time at which the board reset and the core PLL lock both cleared
+  real core_reset_release;
+
+  initial core_reset_release = 0.0;
+
+  always @(posedge dut.u_resets.board_rst or negedge dut.u_resets.board_rst)
+    if (!dut.u_resets.board_rst) core_reset_release = $realtime;
+
   task automatic wait_board_ready();
     logic [31:0] id;
     wait (reset_n === 1'b1);
