@@ -481,13 +481,10 @@ module rx_link
     inc_align_err  <= 1'b0;
     inc_event_data <= 1'b0;
     if (rst) begin
-      release_data <= 1'b0;
       last_status  <= LINK_ACQUIRING;
       lead_bx      <= '0;
     end else if (exam_valid) begin
       last_status    <= decision;
-      release_data   <= decision == LINK_LOCKED && exam_header[5:4] == FRAME_DATA;
-      release_count  <= exam_header[3:0];
       inc_align_err  <= decision == LINK_ALIGN_ERR;
       inc_event_data <= decision == LINK_LOCKED && exam_header[5:4] == FRAME_DATA;
       if (exam_match && exam_state == ENTRY_GOOD)
@@ -499,6 +496,18 @@ module rx_link
   logic        read_valid_1, read_valid_2;
   logic [3:0]  read_slot_1, read_slot_2;
   logic [35:0] ring_data, ring_data_2;
+
+  // A link reset that starts while an event is being released must not cut
+  // that event short, so the reset clears the release decision only outside
+  // the slot reads. The next examination finds the link unlocked anyway.
+  always_ff @(posedge clk) begin
+    if (exam_valid) begin
+      release_data  <= !rst && decision == LINK_LOCKED && exam_header[5:4] == FRAME_DATA;
+      release_count <= exam_header[3:0];
+    end else if (rst && !read_valid_2) begin
+      release_data  <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     ring_data <= ring[{release_index, tl_phase[3:0]}];
