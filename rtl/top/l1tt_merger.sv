@@ -91,25 +91,50 @@ module l1tt_merger
     return header;
   endfunction
 
-  // Idle frame of an event: the CRC of eleven zero words is a fixed linear
-  // map of the header CRC, so the whole frame header folds into a few XORs.
-  function automatic logic [63:0] idle_header(input logic [11:0] event_number);
+  // Idle frame of an event. Its CRC is affine in the event number, so we
+  // fold it at elaboration into a base value and one term per event bit.
+  // Written as the plain bit loop it becomes a 752-deep XOR chain that the
+  // technology mapper takes most of an hour over.
+  function automatic logic [15:0] idle_crc(input logic [11:0] event_number);
     logic [63:0] header;
     logic [15:0] crc;
     header = make_header(KIND_IDLE, event_number, 4'd0, 12'd0, 4'd0, 1'b0);
     crc = crc16_word64(16'hFFFF, header, 48);
     for (int w = 0; w < SEED_BUFFER; w++) crc = crc16_word64(crc, 64'd0, 64);
-    return {header[63:16], crc};
+    return crc;
   endfunction
 
-  // event E mod G without a divider: G < 8 and the event is 12 bits
-  function automatic logic [IDX_W-1:0] event_mod(input logic [11:0] event_number);
-    logic [15:0] rest;
-    rest = {4'd0, event_number};
-    for (int shift = 12; shift >= 0; shift--)
-      if (rest >= 16'(GROUP << shift) && (GROUP << shift) < 65536) rest = rest - 16'(GROUP << shift);
-    return rest[IDX_W-1:0];
+  function automatic logic [191:0] idle_crc_terms();
+    logic [191:0] terms;
+    for (int b = 0; b < 12; b++) terms[16*b +: 16] = idle_crc(12'd1 << b) ^ idle_crc(12'd0);
+    return terms;
   endfunction
+
+  localparam logic [15:0]  IDLE_CRC_BASE  = idle_crc(12'd0);
+  localparam logic [191:0] IDLE_CRC_TERMS = idle_crc_terms();   // 16 bits per event bit
+
+  function automatic logic [63:0] idle_header(input logic [11:0] event_number);
+    logic [63:0] header;
+    header = make_header(KIND_IDLE, event_number, 4'd0, 12'd0, 4'd0, 1'b0);
+    header[15:0] = IDLE_CRC_BASE;
+    for (int b = 0; b < 12; b++) if (event_number[b]) header[15:0] = header[15:0] ^ IDLE_CRC_TERMS[16*b +: 16];
+    return header;
+  endfunction
+
+  // First engine of the event, E mod G. One restoring step per cycle from
+  // phase 0 keeps the divider off the build path, and it is done by phase 13.
+  logic [15:0] residue;
+  logic [3:0]  residue_step;
+
+  always_ff @(posedge clk) begin
+    if (tl_phase == 5'd0) begin
+      residue      <= {4'd0, tl_event - 12'(READY_AGE)};
+      residue_step <= 4'd12;
+    end else if (residue_step != 4'd15) begin
+      if (residue >= 16'(GROUP) << residue_step) residue <= residue - (16'(GROUP) << residue_step);
+      residue_step <= residue_step - 4'd1;
+    end
+  end
 
   // build start
   logic        ready_now;
@@ -221,7 +246,7 @@ module l1tt_merger
           remaining[g] <= kind_now == KIND_DATA ? seed_count[g] : 4'd0;
           taken[g]     <= '0;
         end
-        pointer   <= event_mod(ready_event);
+        pointer   <= residue[IDX_W-1:0];
         step      <= '0;
         selecting <= 1'b1;
       end else if (selecting) begin
