@@ -23,15 +23,14 @@ module host_counters #(
   localparam int GROUP_W  = $clog2(QUARTERS * 4);
 
   // input stage
-  // Increments, snapshot and reset all take one register here, so the
-  // increments can come from anywhere on the die. Delaying all three alike
-  // keeps the snapshot on the value before its own cycle's increment.
-  logic counter_reset, counter_snapshot;
+  // Increments and the snapshot strobe take one register here, so the
+  // increments can come from anywhere on the die. Delaying both alike keeps
+  // the snapshot on the value before its own cycle's increment. Reset is not
+  // delayed, since it would put a flop in front of some 28,000 loads, so the
+  // increment register is cleared with the counter instead.
+  logic counter_snapshot;
 
-  always_ff @(posedge clk) begin
-    counter_reset    <= rst;
-    counter_snapshot <= snapshot && !rst;
-  end
+  always_ff @(posedge clk) counter_snapshot <= snapshot && !rst;
 
   // held copies, {overflow, value}
   logic [PADDED-1:0][48:0] held;
@@ -47,12 +46,13 @@ module host_counters #(
       assign sum = {1'b0, value} + {41'h0, step};
 
       always_ff @(posedge clk) begin
-        step <= increment[k];
-        if (counter_reset) begin
+        if (rst) begin
+          step     <= '0;
           value    <= COUNT_PRESET;
           overflow <= 1'b0;
           copy     <= '0;
         end else begin
+          step  <= increment[k];
           value <= sum[47:0];
           if (sum[48]) overflow <= 1'b1;
           if (counter_snapshot) copy <= {overflow, value};
