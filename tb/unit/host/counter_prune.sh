@@ -1,16 +1,17 @@
 #!/bin/sh
 # Checks that counters with a constant zero increment vanish in synthesis
 # LEAK=1 gives every "idle" counter of the 256 its own input bit, a bad input
-# on which the check must fail.
+# on which the check must fail. RTL_DIR picks another copy of rtl/host.
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
+rtl=${RTL_DIR:-$root/rtl/host}
 out=$root/build/host/prune
 leak=${LEAK:-0}
 mkdir -p "$out"
 cd "$root"
 
-sources="rtl/common/l1tt_pkg.sv rtl/host/host_spi.sv rtl/host/host_counters.sv rtl/host/l1tt_host.sv"
+sources="rtl/common/l1tt_pkg.sv $rtl/host_spi.sv $rtl/host_counters.sv $rtl/l1tt_host.sv"
 
 # wrappers: every increment tied to zero (256 and 16 counters), and one live counter
 wrapper() {

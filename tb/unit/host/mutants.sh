@@ -1,16 +1,18 @@
 #!/bin/sh
 # Runs the unit testbench on copies of rtl/host with one planted fault each
-# Every mutant must fail the testbench, and every fault must apply.
+# Every mutant must fail the testbench, and every fault must apply. RTL_DIR
+# picks the copy of rtl/host that the faults go into.
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
+source=${RTL_DIR:-$root/rtl/host}
 out=$root/build/host/mutants
 rm -rf "$out"
 mkdir -p "$out"
 
-python3 - "$root" "$out" <<'PY'
+python3 - "$source" "$out" <<'PY'
 import os, shutil, sys
-root, out = sys.argv[1], sys.argv[2]
+source, out = sys.argv[1], sys.argv[2]
 faults = [
     ("host_counters.sv", "copy <= {overflow, value};", "copy <= {overflow, sum[47:0]};",
      "snapshot takes the value after its cycle's increment"),
@@ -31,7 +33,7 @@ faults = [
 ]
 for number, (name, old, new, what) in enumerate(faults):
     folder = f"{out}/m{number}"
-    shutil.copytree(f"{root}/rtl/host", folder)
+    shutil.copytree(source, folder)
     path = f"{folder}/{name}"
     text = open(path).read()
     if text.count(old) != 1:
