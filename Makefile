@@ -33,6 +33,14 @@ tb:
 
 # synthesis
 RTL := $(shell cat flow/rtl_files.f)
+
+# TOP_PARAMETERS (for example -G ENGINES=2, with BUILD set apart) gives a
+# reduced design to try the flow on. Every figure that counts is full size.
+TOP_PARAMETERS :=
+
+# Out of context, engine_slice came to 6,186 LUT4 and 117.1 MHz with
+# -nowidelut against 6,384 LUT4 and 113.3 MHz with wide LUTs (seed 1 each),
+# so the PFUMX and L6MUX21 chains are left out.
 SYNTH_OPTIONS := -nowidelut
 
 synth: $(BUILD)/l1tt.json
@@ -40,7 +48,7 @@ synth: $(BUILD)/l1tt.json
 $(BUILD)/l1tt.json: $(RTL) flow/rtl_files.f | $(BUILD)
 	SECONDS=0; \
 	yosys -q -l $(BUILD)/synth.log \
-	  -p "read_slang -v $(CELLS_BB) -f flow/rtl_files.f --top $(TOP)" \
+	  -p "read_slang -v $(CELLS_BB) -f flow/rtl_files.f --top $(TOP) $(TOP_PARAMETERS)" \
 	  -p "synth_ecp5 $(SYNTH_OPTIONS) -top $(TOP) -json $@" \
 	  -p "tee -q -o $(BUILD)/synth_stat.txt stat"; \
 	echo "synth: $$SECONDS s" | tee $(BUILD)/synth.seconds
