@@ -54,6 +54,12 @@ $(BUILD)/l1tt.json: $(RTL) flow/rtl_files.f | $(BUILD)
 	echo "synth: $$SECONDS s" | tee $(BUILD)/synth.seconds
 	grep -A40 'Number of cells' $(BUILD)/synth_stat.txt | grep -E 'cells|LUT4|TRELLIS_FF|DP16KD|MULT18X18D|CCU2C|TRELLIS_DPR16X4' || true
 
+# elaborated netlist, ports and PLL connections in seconds, for the fault runs
+$(BUILD)/l1tt_elab.json: $(RTL) flow/rtl_files.f | $(BUILD)
+	yosys -q -l $(BUILD)/elab.log \
+	  -p "read_slang -v $(CELLS_BB) -f flow/rtl_files.f --top $(TOP) $(TOP_PARAMETERS)" \
+	  -p "hierarchy -top $(TOP); write_json $@"
+
 # pack
 DEVICE := --85k --package CABGA554 --speed 7
 
@@ -79,7 +85,7 @@ selftest: $(BUILD)/l1tt.json
 	  python3 scripts/check_crossings.py --log tests/cases/flow/bad_crossings.log
 
 # planted faults
-faults: $(BUILD)/l1tt.json
+faults: $(BUILD)/l1tt_elab.json
 	python3 scripts/faults.py run
 
 # out-of-context unit, UNIT is engine_slice, tagger, rx_link or l1tt_host

@@ -343,7 +343,7 @@ def run_step(name, command, root, log):
 
 
 def steps_for(row, smoke):
-    flow_json = os.path.abspath("build/flow/l1tt.json")
+    flow_json = os.path.abspath("build/flow/l1tt_elab.json")
     if row["file"].endswith(".lpf"):
         return [
             ("pin check", "python3 scripts/check_pins.py --lpf %s --json %s --clocks constraints/clocks.tsv"
@@ -373,8 +373,8 @@ def command_run(args):
         sys.exit("faults: %s is empty, draw first" % TABLE)
     os.makedirs(WORK, exist_ok=True)
     chosen = [row for row in rows if not args.ids or row["id"] in args.ids]
-    if any(row["file"].endswith(".lpf") for row in chosen) and not os.path.exists("build/flow/l1tt.json"):
-        sys.exit("faults: build/flow/l1tt.json is missing, run make synth first")
+    if any(row["file"].endswith(".lpf") for row in chosen) and not os.path.exists("build/flow/l1tt_elab.json"):
+        sys.exit("faults: build/flow/l1tt_elab.json is missing, run make build/flow/l1tt_elab.json first")
     smoke = os.environ.get("FAULT_SMOKE", "")
     if not smoke and os.path.exists("tb/run_tests.sh"):
         smoke = "TEST_LIST=tests/faults/smoke.txt JOBS=2 tb/run_tests.sh"
