@@ -1,8 +1,12 @@
-// Saturating 48-bit event counters with a common snapshot and a pipelined read.
-// Every counter adds its increment each cycle and reads as 2^48-1 with its
-// sticky overflow flag set once it has passed the top. The snapshot strobe
-// copies all of them in one cycle, and reads see only the copies, through a
-// three-stage mux (groups of 16, then 4, then 4).
+// Saturating 48-bit event counters, kept in block RAM with small pre-counters
+//
+// Each counter adds its increments into a small pre-counter. A sweep visits
+// one counter per cycle and adds its pre-counter into the 48-bit total in the
+// accumulator RAM, so every counter is folded in once every COUNTERS cycles.
+// A snapshot or clear at phase 0 holds every pre-counter as it stood in that
+// cycle, and the sweep then writes the snapshot RAM (total plus held part) and
+// restarts the total after a clear, so both act on the same cycle for all
+// counters although the RAM is written over the following sweep.
 module host_counters #(
   parameter int          COUNTERS     = 256,
   parameter logic [47:0] COUNT_PRESET = '0   // value after reset, for tests near the top only
@@ -11,89 +15,135 @@ module host_counters #(
   input  logic                        rst,
   input  logic [COUNTERS-1:0][7:0]    increment,
   input  logic                        snapshot,
+  input  logic                        clear,
   input  logic [$clog2(COUNTERS)-1:0] read_index,
   input  logic                        read_high,
   output logic [31:0]                 read_data
 );
 
-  localparam int GROUP    = 16;
-  localparam int GROUPS   = (COUNTERS + GROUP - 1) / GROUP;
-  localparam int PADDED   = GROUPS * GROUP;
-  localparam int QUARTERS = (GROUPS + 3) / 4;
-  localparam int GROUP_W  = $clog2(QUARTERS * 4);
+  localparam int INDEX_W = $clog2(COUNTERS);
+  // The sweep comes back to a counter every COUNTERS cycles, so a pre-counter
+  // wide enough for COUNTERS increments of 255 can never overflow.
+  localparam int PRE_W   = 8 + INDEX_W;
 
   // input stage
-  // Increments and the snapshot strobe take one register here, so the
-  // increments can come from anywhere on the die. Delaying both alike keeps
-  // the snapshot on the value before its own cycle's increment. Reset is not
-  // delayed, since it would put a flop in front of some 28,000 loads, so the
-  // increment register is cleared with the counter instead.
-  logic counter_snapshot;
+  // Increments and the two strobes take one register here, so the increments
+  // can come from anywhere on the die. Delaying them alike keeps the snapshot
+  // on the value before its own cycle's increment. Reset is not delayed, since
+  // it would put a flop in front of every pre-counter.
+  logic take_snapshot, take_clear;
 
-  always_ff @(posedge clk) counter_snapshot <= snapshot && !rst;
+  always_ff @(posedge clk) begin
+    take_snapshot <= snapshot && !rst;
+    take_clear    <= clear && !rst;
+  end
 
-  // held copies, {overflow, value}
-  logic [PADDED-1:0][48:0] held;
+  // sweep position
+  logic [INDEX_W-1:0] sweep;
+  logic               settling;
 
-  for (genvar k = 0; k < PADDED; k++) begin : g_counter
-    if (k < COUNTERS) begin : g_live
-      logic [7:0]  step;
-      logic [47:0] value;
-      logic        overflow;
-      logic [48:0] sum;
-      logic [48:0] copy;
-
-      assign sum = {1'b0, value} + {41'h0, step};
-
-      always_ff @(posedge clk) begin
-        if (rst) begin
-          step     <= '0;
-          value    <= COUNT_PRESET;
-          overflow <= 1'b0;
-          copy     <= '0;
-        end else begin
-          step  <= increment[k];
-          value <= sum[47:0];
-          if (sum[48]) overflow <= 1'b1;
-          if (counter_snapshot) copy <= {overflow, value};
-        end
-      end
-
-      assign held[k] = copy;
-    end else begin : g_pad
-      assign held[k] = '0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep    <= '0;
+      settling <= 1'b1;
+    end else begin
+      sweep <= sweep + 1'b1;
+      if (sweep == INDEX_W'(COUNTERS - 1)) settling <= 1'b0;
     end
   end
 
-  // read pipeline
-  logic [3:0]                   low_index;
-  logic [GROUP_W-1:0]           group_index, group_index_1, group_index_2;
-  logic                         high_1, high_2, high_3;
-  logic [QUARTERS*4-1:0][48:0]  group_value;
-  logic [QUARTERS-1:0][48:0]    quarter_value;
-  logic [48:0]                  chosen;
-  logic [47:0]                  shown;
+  // pre-counters
+  logic [COUNTERS-1:0][PRE_W-1:0] taken_part;
+  logic [COUNTERS-1:0][PRE_W-1:0] held_part;
+  logic [COUNTERS-1:0]            snap_pending, clear_pending;
 
-  // The value runs on past an overflow. The read shows 2^48-1 while the flag
-  // is set, which keeps a 48-bit saturation mux out of every counter.
-  assign chosen = quarter_value[group_index_2 >> 2];
-  assign shown  = chosen[47:0] | {48{chosen[48]}};
+  for (genvar k = 0; k < COUNTERS; k++) begin : g_pre
+    logic [7:0]       step;
+    logic [PRE_W-1:0] pre, held;
+    logic             snap_wait, clear_wait;
+    logic             visit;
+
+    assign visit = sweep == INDEX_W'(k);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        step       <= '0;
+        pre        <= '0;
+        held       <= '0;
+        snap_wait  <= 1'b0;
+        clear_wait <= 1'b0;
+      end else begin
+        step <= increment[k];
+        pre  <= visit ? PRE_W'(step) : pre + PRE_W'(step);
+        if (take_snapshot || take_clear) held <= pre;
+        if (take_snapshot && !visit) snap_wait <= 1'b1;
+        else if (visit)              snap_wait <= 1'b0;
+        if (take_clear && !visit)    clear_wait <= 1'b1;
+        else if (visit)              clear_wait <= 1'b0;
+      end
+    end
+
+    assign taken_part[k]    = pre;
+    assign held_part[k]     = held;
+    assign snap_pending[k]  = snap_wait;
+    assign clear_pending[k] = clear_wait;
+  end
+
+  // sweep stage 1: read the total and take the pre-counter
+  (* ram_style = "block" *) logic [48:0] total [COUNTERS];
+  (* ram_style = "block" *) logic [48:0] shown [COUNTERS];
+
+  initial for (int k = 0; k < COUNTERS; k++) total[k] = {1'b0, COUNT_PRESET};
+
+  logic [INDEX_W-1:0] index_1;
+  logic [48:0]        total_1;
+  logic [PRE_W-1:0]   taken_1, held_1;
+  logic               snap_1, clear_1, settling_1;
 
   always_ff @(posedge clk) begin
-    low_index   <= read_index[3:0];
-    group_index <= GROUP_W'(read_index >> 4);
-    high_1      <= read_high;
+    total_1    <= total[sweep];
+    index_1    <= sweep;
+    taken_1    <= taken_part[sweep];
+    held_1     <= held_part[sweep];
+    // A strobe in the visit's own cycle acts here directly, since the held
+    // copy of this counter is then the part being taken.
+    snap_1     <= snap_pending[sweep] || take_snapshot;
+    clear_1    <= clear_pending[sweep] || take_clear;
+    settling_1 <= settling || rst;
+    if (take_snapshot || take_clear) held_1 <= taken_part[sweep];
+  end
 
-    for (int g = 0; g < QUARTERS * 4; g++)
-      group_value[g] <= g < GROUPS ? held[g * GROUP + int'(low_index)] : '0;
-    group_index_1 <= group_index;
-    high_2        <= high_1;
+  // sweep stage 2: add and write back
+  function automatic logic [48:0] add_saturating(input logic [48:0] value, input logic [PRE_W-1:0] part);
+    logic [48:0] sum;
+    sum = {1'b0, value[47:0]} + 49'(part);
+    if (value[48] || sum[48]) add_saturating = {1'b1, 48'hFFFF_FFFF_FFFF};
+    else                      add_saturating = sum;
+  endfunction
 
-    for (int q = 0; q < QUARTERS; q++) quarter_value[q] <= group_value[q * 4 + int'(group_index_1[1:0])];
-    group_index_2 <= group_index_1;
-    high_3        <= high_2;
+  logic [48:0] after_clear, new_total, snap_value;
 
-    read_data <= high_3 ? {chosen[48], 15'h0, shown[47:32]} : shown[31:0];
+  assign after_clear = add_saturating('0, taken_1 - held_1);
+  assign new_total   = settling_1 ? {1'b0, COUNT_PRESET}
+                                  : clear_1 ? after_clear : add_saturating(total_1, taken_1);
+  assign snap_value  = add_saturating(total_1, held_1);
+
+  always_ff @(posedge clk) begin
+    total[index_1] <= new_total;
+    if (snap_1 || settling_1) shown[index_1] <= settling_1 ? '0 : snap_value;
+  end
+
+  // reads see only the snapshot RAM
+  logic [INDEX_W-1:0] read_index_1;
+  logic               high_1, high_2;
+  logic [48:0]        read_value;
+
+  always_ff @(posedge clk) begin
+    read_index_1 <= read_index;
+    high_1       <= read_high;
+    read_value   <= shown[read_index_1];
+    high_2       <= high_1;
+    read_data    <= high_2 ? {read_value[48], 15'h0, read_value[47:32]} : read_value[31:0];
   end
 
 endmodule

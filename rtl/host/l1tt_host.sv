@@ -135,9 +135,9 @@ module l1tt_host #(
 
   // control pulses
   logic        do_control;
-  logic [10:0] control;
+  logic [11:0] control;
   assign do_control = accept_write && control_write;
-  assign control    = rb_wdata[10:0];
+  assign control    = rb_wdata[11:0];
 
   always_ff @(posedge clk) begin
     if (rst) timeline_arm <= 1'b0;
@@ -193,14 +193,20 @@ module l1tt_host #(
     end
   end
 
-  // snapshot
+  // snapshot and counter clear
   logic snapshot_pending, snapshot;
+  logic clear_pending, clear;
   assign snapshot = snapshot_pending && tl_phase == 5'd0;
+  assign clear    = clear_pending && tl_phase == 5'd0;
 
   always_ff @(posedge clk) begin
     if (rst) snapshot_pending <= 1'b0;
     else if (do_control && control[3]) snapshot_pending <= 1'b1;
     else if (snapshot) snapshot_pending <= 1'b0;
+
+    if (rst) clear_pending <= 1'b0;
+    else if (do_control && control[11]) clear_pending <= 1'b1;
+    else if (clear) clear_pending <= 1'b0;
   end
 
   // register writes
@@ -262,6 +268,7 @@ module l1tt_host #(
     .clk, .rst,
     .increment,
     .snapshot,
+    .clear,
     .read_index(rb_addr[3 +: $clog2(COUNTERS)]),
     .read_high(rb_addr[2]),
     .read_data(counter_word)
