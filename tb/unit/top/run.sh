@@ -40,12 +40,14 @@ for run in "top_smoke 0" "top_smoke 1" "top_smoke13 0"; do
     status=1
   fi
 done
-vvp -n $out/top_smoke.vvp +fault=1 > $out/top_smoke_fault1.log 2>&1 || true
-if grep -q '^FAIL' $out/top_smoke_fault1.log; then
-  echo "top_smoke planted fault 1: caught"
-else
-  echo "top_smoke planted fault 1: NOT caught"
-  status=1
-fi
+for fault in 1 2; do
+  vvp -n $out/top_smoke.vvp +fault=$fault > $out/top_smoke_fault$fault.log 2>&1 || true
+  if grep -q '^FAIL' $out/top_smoke_fault$fault.log; then
+    echo "top_smoke planted fault $fault: caught"
+  else
+    echo "top_smoke planted fault $fault: NOT caught"
+    status=1
+  fi
+done
 
 exit $status

@@ -7,7 +7,8 @@ module tb_top_smoke;
   parameter int EVENTS  = 40;      // event periods after the timeline is set
   parameter int FRAME_DELAY_PS = 39583;
 
-  // planted fault for the check of the checks: 1 expects a wrong ID
+  // planted fault for the check of the checks: 1 expects a wrong ID, 2 forces
+  // an unknown on the status LEDs during the four-state check
   int fault;
 
   logic        ref_clk = 1'b0;
@@ -210,6 +211,19 @@ module tb_top_smoke;
     #200000 reset_n = 1'b1;
     wait (!dut.u_core.rst);
     #1000000;
+
+    // no unknown control output once the core is out of reset
+    if (fault == 2) force dut.status_led = 8'bx;
+    #1;
+    begin
+      logic [22:0] outputs;
+      outputs = {tx_clk, tx_data, status_led, irq_n, hram_ck, hram_ck_n, hram_cs_n, hram_reset_n};
+      if ((^outputs) === 1'bx) begin
+        $display("unknown output after reset: %b", outputs);
+        errors++;
+      end
+    end
+    if (fault == 2) release dut.status_led;
 
     reg_read(24'h000000, value);
     if (value !== (fault == 1 ? 32'h4C315455 : 32'h4C315454)) begin
