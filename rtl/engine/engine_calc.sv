@@ -8,10 +8,11 @@ module engine_calc
   input  logic         clk,
   input  logic         rst,
 
-  // inner copy store, three events of 32
+  // inner copy store, three events of 32, read one cycle ahead of the pair
   input  logic         inner_write,
   input  logic [6:0]   inner_address,
   input  logic [34:0]  inner_data,
+  input  logic [6:0]   inner_read,
 
   // inverse dr table write
   input  logic         invdr_write,
@@ -22,8 +23,6 @@ module engine_calc
   input  logic [95:0]  cuts,
 
   input  logic         pair_valid,
-  input  logic [4:0]   pair_inner,
-  input  logic [1:0]   pair_event3,
   input  logic         pair_bank,
   input  logic [34:0]  pair_outer,
 
@@ -31,11 +30,16 @@ module engine_calc
   output logic [59:0]  seed_word
 );
 
-  // inner copies {link, slot, phi, r, z}
-  logic [34:0] inner_mem [96];
+  // Inner copies {link, slot, phi, r, z} in block RAM. The read address comes
+  // one cycle before the pair, so the word is out in the pair's cycle. No copy
+  // is read in the cycle after its write, so the read-during-write mode does
+  // not matter.
+  (* ram_style = "block" *) logic [34:0] inner_mem [128];
+  logic [34:0] inner;
 
   always_ff @(posedge clk) begin
     if (inner_write) inner_mem[inner_address] <= inner_data;
+    inner <= inner_mem[inner_read];
   end
 
   // inverse dr table, bank in the top address bit
@@ -58,13 +62,7 @@ module engine_calc
     invdr_out <= invdr_mem[invdr_read];
   end
 
-  // stage 1: inner copy, differences
-  logic [34:0] inner;
-  logic [6:0]  inner_address_read;
-
-  assign inner_address_read = {pair_event3, pair_inner};
-  assign inner = inner_mem[inner_address_read];
-
+  // stage 1: differences
   logic        s1_valid, s1_bank;
   logic [13:0] s1_ids;
   logic [11:0] s1_dphi, s1_phi1;
@@ -130,7 +128,8 @@ module engine_calc
   // The table word is unsigned 18 bits, so bit 17 is added back as a shifted
   // operand in the next stage to keep each product in one 18x18 multiplier.
   logic signed [17:0] inv_low;
-  logic signed [29:0] product1, product3;
+  logic signed [29:0] product1;
+  logic signed [28:0] product3;
 
   assign inv_low  = $signed({1'b0, s3_inv[16:0]});
   assign product1 = $signed(s3_dphi) * inv_low;
@@ -142,7 +141,7 @@ module engine_calc
   logic [9:0]  s4_dz;
   logic [6:0]  s4_r1;
   logic [8:0]  s4_z1;
-  logic signed [29:0] s4_p1, s4_p3;
+  logic [19:0] s4_p1, s4_p3;
 
   always_ff @(posedge clk) begin
     s4_valid   <= s3_valid && !rst;
@@ -154,27 +153,29 @@ module engine_calc
     s4_r1      <= s3_r1;
     s4_z1      <= s3_z1;
     s4_inv_top <= s3_inv[17];
-    s4_p1      <= product1;
-    s4_p3      <= product3;
+    s4_p1      <= 20'(product1 >>> 10);
+    s4_p3      <= 20'(product3 >>> 9);
   end
 
   // stage 5: rinv and tanl
-  function automatic logic signed [11:0] sat12(input logic signed [31:0] value);
-    if (value > 32'sd2047) return 12'sd2047;
-    if (value < -32'sd2048) return -12'sd2048;
-    return value[11:0];
+  // The sums fit in 30 and 28 bits and the shifted term starts at bit 17, so
+  // only the bits from 17 up are added. Saturation looks at the sign bits
+  // instead of comparing, to keep the clamps off carry chains.
+  function automatic logic [11:0] sat12(input logic [19:0] value);
+    if (value[19:11] == '0 || value[19:11] == '1) return value[11:0];
+    return value[19] ? 12'h800 : 12'h7FF;
   endfunction
 
-  function automatic logic signed [9:0] sat10(input logic signed [31:0] value);
-    if (value > 32'sd511) return 10'sd511;
-    if (value < -32'sd512) return -10'sd512;
-    return value[9:0];
+  function automatic logic [9:0] sat10(input logic [12:0] value);
+    if (value[12:9] == '0 || value[12:9] == '1) return value[9:0];
+    return value[12] ? 10'h200 : 10'h1FF;
   endfunction
 
-  logic signed [31:0] full1, full3;
+  logic [12:0] top1;
+  logic [11:0] top3;
 
-  assign full1 = 32'(s4_p1) + (s4_inv_top ? (32'($signed(s4_dphi)) <<< 17) : 32'sd0);
-  assign full3 = 32'(s4_p3) + (s4_inv_top ? (32'($signed(s4_dz)) <<< 17) : 32'sd0);
+  assign top1 = s4_p1[19:7] + (s4_inv_top ? 13'($signed(s4_dphi)) : 13'd0);
+  assign top3 = s4_p3[19:8] + (s4_inv_top ? 12'($signed(s4_dz)) : 12'd0);
 
   logic        s5_valid, s5_bank;
   logic [13:0] s5_ids;
@@ -190,8 +191,8 @@ module engine_calc
     s5_phi1  <= s4_phi1;
     s5_r1    <= s4_r1;
     s5_z1    <= s4_z1;
-    s5_rinv  <= sat12(full1 >>> 10);
-    s5_tanl  <= sat12(full3 >>> 9);
+    s5_rinv  <= sat12({top1, s4_p1[6:0]});
+    s5_tanl  <= sat12({top3, s4_p3[7:0]});
   end
 
   // stage 6: r1 * rinv and r1 * tanl
@@ -223,10 +224,10 @@ module engine_calc
 
   // stage 7: phi0 and z0
   logic [11:0]        phi_step;
-  logic signed [19:0] p4_shifted;
+  logic [12:0]        p4_shifted;
 
   assign phi_step   = 12'(s6_p2 >>> 6);
-  assign p4_shifted = s6_p4 >>> 7;
+  assign p4_shifted = 13'(s6_p4 >>> 7);
 
   logic        s7_valid, s7_bank;
   logic [13:0] s7_ids;
@@ -241,29 +242,31 @@ module engine_calc
     s7_rinv  <= s6_rinv;
     s7_tanl  <= s6_tanl;
     s7_phi0  <= s6_phi1 - phi_step;
-    s7_z0    <= sat10(32'($signed(s6_z1)) - 32'(p4_shifted));
+    s7_z0    <= sat10(13'($signed(s6_z1)) - p4_shifted);
   end
 
   // stage 8: cuts of the event's bank
   logic [11:0] rinv_max, tanl_min, tanl_max;
   logic [9:0]  z0_max;
-  logic [12:0] rinv_abs;
-  logic [10:0] z0_abs;
+  logic [11:0] rinv_fold;
+  logic [9:0]  z0_fold;
 
   assign rinv_max = s7_bank ? cuts[59:48] : cuts[11:0];
   assign z0_max   = s7_bank ? cuts[69:60] : cuts[21:12];
   assign tanl_min = s7_bank ? cuts[83:72] : cuts[35:24];
   assign tanl_max = s7_bank ? cuts[95:84] : cuts[47:36];
-  assign rinv_abs = s7_rinv[11] ? 13'(-$signed({s7_rinv[11], s7_rinv})) : {1'b0, s7_rinv};
-  assign z0_abs   = s7_z0[9] ? 11'(-$signed({s7_z0[9], s7_z0})) : {1'b0, s7_z0};
+  // |x| <= max without a negation: a negative x is folded to ~x = -x - 1,
+  // and the sign bit appended below the LSB turns <= into < for it.
+  assign rinv_fold = s7_rinv ^ {12{s7_rinv[11]}};
+  assign z0_fold   = s7_z0 ^ {10{s7_z0[9]}};
 
   logic unused_cuts;
   assign unused_cuts = ^{cuts[71:70], cuts[23:22]};
 
   always_ff @(posedge clk) begin
     seed_pass  <= s7_valid && !rst
-                  && rinv_abs <= {1'b0, rinv_max}
-                  && z0_abs <= {1'b0, z0_max}
+                  && {rinv_fold, s7_rinv[11]} <= {rinv_max, 1'b0}
+                  && {z0_fold, s7_z0[9]} <= {z0_max, 1'b0}
                   && $signed(s7_tanl) >= $signed(tanl_min)
                   && $signed(s7_tanl) <= $signed(tanl_max);
     seed_word  <= {s7_ids, s7_rinv, s7_phi0, s7_z0, s7_tanl};

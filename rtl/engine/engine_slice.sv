@@ -65,21 +65,21 @@ module engine_slice
     else     start_delay <= {start_delay[DELAY_MAX-1:1], win_start};
   end
 
-  // event numbering: parity picks the outer store and test registers, event3
-  // the inner copy store and event4 the seed buffer
-  logic [1:0] event_next, event3_next;
-  logic [1:0] port_event, port_event3;
+  // event numbering: parity picks the outer store, test registers and seed
+  // buffer half, event3 the inner copy store
+  logic       event_next, port_event;
+  logic [1:0] event3_next, port_event3;
   logic       port_bank;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      event_next  <= '0;
+      event_next  <= 1'b0;
       event3_next <= '0;
-      port_event  <= '0;
+      port_event  <= 1'b0;
       port_event3 <= '0;
       port_bank   <= 1'b0;
     end else if (win_start) begin
-      event_next  <= event_next + 2'd1;
+      event_next  <= !event_next;
       event3_next <= event3_next == 2'd2 ? 2'd0 : event3_next + 2'd1;
       port_event  <= event_next;
       port_event3 <= event3_next;
@@ -181,7 +181,7 @@ module engine_slice
   always_ff @(posedge clk) begin
     store_valid  <= inner_take && !rst;
     store_index  <= inner_index;
-    store_parity <= port_event[0];
+    store_parity <= port_event;
   end
 
   // Pair-test registers, two events of 32. Each entry has a valid bit, so a
@@ -206,12 +206,12 @@ module engine_slice
       test_inner[0] <= '0;
       test_inner[1] <= '0;
     end else begin
-      if (start_delay[2]) test_inner[port_event[0]] <= '0;
+      if (start_delay[2]) test_inner[port_event] <= '0;
       if (store_valid)    test_inner[store_parity][store_index] <= 1'b1;
     end
   end
 
-  // Full inner copies are kept for three events, in one LUT RAM per calculator
+  // Full inner copies are kept for three events, in one block RAM per calculator
   // at 32*event3 + index. Event n+2 writes its first copy in W+66 while the
   // calculators of event n read inner copies until W+70, so two would not do.
   logic        inner_write;
@@ -229,13 +229,13 @@ module engine_slice
   logic [COPY_W-1:0] outer_out;
 
   always_ff @(posedge clk) begin
-    if (outer_take) outer_mem[{port_event[0], outer_index}] <= outer_copy;
+    if (outer_take) outer_mem[{port_event, outer_index}] <= outer_copy;
     outer_out <= outer_mem[outer_read];
   end
 
   // event context for the producer: numbering from W+32, counts from W+33
   logic       prod_parity, prod_bank, prod_copy_trunc;
-  logic [1:0] prod_event, prod_event3;
+  logic [1:0] prod_event3;
   logic [5:0] prod_outers;
 
   always_ff @(posedge clk) begin
@@ -243,8 +243,7 @@ module engine_slice
       prod_outers <= '0;
     end else begin
       if (start_delay[PRODUCER_START-1]) begin
-        prod_parity <= port_event[0];
-        prod_event  <= port_event;
+        prod_parity <= port_event;
         prod_event3 <= port_event3;
         prod_bank   <= port_bank;
       end
@@ -344,7 +343,8 @@ module engine_slice
   logic [34:0]            current;
   logic [5:0]             finder_outers;
   logic                   finder_bank, finder_copy_trunc;
-  logic [1:0]             finder_event, finder_event3;
+  logic                   finder_event;
+  logic [1:0]             finder_event3;
 
   // Saturating count (0 to 3) of the set bits of hits at or below each
   // position, as a parallel prefix. It gives the two lowest hits and the mask
@@ -382,6 +382,7 @@ module engine_slice
   logic                   load;
   logic                   finder_last;
   logic [5:0]             following;
+  logic [2:0]             ring_read;
   logic [5:0]             remaining_after;
 
   for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_drain
@@ -393,6 +394,7 @@ module engine_slice
   assign load            = finder_active && remaining <= 6'd2 && next < finder_outers;
   assign finder_last     = finder_active && finder_step == 5'd31;
   assign following       = next + 6'd1;
+  assign ring_read       = start_delay[FINDER_START-1] ? 3'd0 : following[2:0];
   assign remaining_after = load ? head_count : remaining > 6'd2 ? remaining - 6'd2 : 6'd0;
 
   always_ff @(posedge clk) begin
@@ -409,7 +411,7 @@ module engine_slice
         finder_step       <= '0;
         finder_outers     <= prod_outers;
         finder_bank       <= prod_bank;
-        finder_event      <= prod_event;
+        finder_event      <= prod_parity;
         finder_event3     <= prod_event3;
         finder_copy_trunc <= prod_copy_trunc;
       end else if (finder_active) begin
@@ -426,14 +428,10 @@ module engine_slice
         if (load) next <= following;
       end
     end
-    if (start_delay[FINDER_START-1]) begin
-      head_hits  <= ring_hits[0];
-      head_count <= ring_count[0];
-      head_outer <= ring_outer[0];
-    end else if (load) begin
-      head_hits  <= ring_hits[following[2:0]];
-      head_count <= ring_count[following[2:0]];
-      head_outer <= ring_outer[following[2:0]];
+    if (start_delay[FINDER_START-1] || load) begin
+      head_hits  <= ring_hits[ring_read];
+      head_count <= ring_count[ring_read];
+      head_outer <= ring_outer[ring_read];
     end
     if (load) current <= head_outer;
   end
@@ -460,16 +458,19 @@ module engine_slice
   logic [34:0] drain_outer;
   logic        drain_bank;
   logic [1:0]  drain_event3;
+  logic [6:0]  drain_inner [2];
   logic        pair_valid [2];
-  logic [4:0]  pair_inner [2];
   logic [34:0] pair_outer;
   logic        pair_bank;
-  logic [1:0]  pair_event3;
 
   function automatic logic [4:0] encode(input logic [STORE_DEPTH-1:0] onehot);
     encode = '0;
     for (int i = 0; i < STORE_DEPTH; i++) if (onehot[i]) encode = encode | 5'(i);
   endfunction
+
+  // inner copy addresses go to the calculators' block RAMs a cycle ahead
+  assign drain_inner[0] = {drain_event3, encode(drain_hit[0])};
+  assign drain_inner[1] = {drain_event3, encode(drain_hit[1])};
 
   always_ff @(posedge clk) begin
     drain_valid[0] <= finder_active && remaining >= 6'd1 && !rst;
@@ -481,11 +482,8 @@ module engine_slice
     drain_event3   <= finder_event3;
     pair_valid[0]  <= drain_valid[0] && !rst;
     pair_valid[1]  <= drain_valid[1] && !rst;
-    pair_inner[0]  <= encode(drain_hit[0]);
-    pair_inner[1]  <= encode(drain_hit[1]);
     pair_outer     <= drain_outer;
     pair_bank      <= drain_bank;
-    pair_event3    <= drain_event3;
     if (rst) inc_pairs <= '0;
     else     inc_pairs <= 8'(drain_valid[0]) + 8'(drain_valid[1]);
   end
@@ -513,6 +511,18 @@ module engine_slice
     end
   end
 
+`ifdef L1TT_SIM
+  // pair indices for the testbench probe, read only from outside
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4:0] pair_inner [2];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    pair_inner[0] <= drain_inner[0][4:0];
+    pair_inner[1] <= drain_inner[1][4:0];
+  end
+`endif
+
   // calculators
   logic        seed_pass  [2];
   logic [59:0] seed_word  [2];
@@ -523,13 +533,12 @@ module engine_slice
       .inner_write   (inner_write),
       .inner_address (inner_write_address),
       .inner_data    (inner_write_data),
+      .inner_read    (drain_inner[c]),
       .invdr_write   (tw_invdr),
       .invdr_address ({tw_bank, tw_index[6:0]}),
       .invdr_data    (tw_data[17:0]),
       .cuts          (cuts),
       .pair_valid    (pair_valid[c]),
-      .pair_inner    (pair_inner[c]),
-      .pair_event3   (pair_event3),
       .pair_bank     (pair_bank),
       .pair_outer    (pair_outer),
       .seed_pass     (seed_pass[c]),
@@ -538,17 +547,19 @@ module engine_slice
   end
 
   // Seed buffer: even and odd seed indices in two LUT RAMs, so both
-  // calculators can write in one cycle. Four events deep, addressed by
-  // {event4, index/2}.
-  logic [59:0] buffer_even [32];
-  logic [59:0] buffer_odd  [32];
+  // calculators can write in one cycle. Two events deep, addressed by
+  // {event parity, index/2}. Event n writes from W+48 on, after the last read
+  // of event n-2 in W+47, its hand-over to the merger being the one of event
+  // n-1 then.
+  logic [59:0] buffer_even [16];
+  logic [59:0] buffer_odd  [16];
   logic [3:0]  fill;
   logic        fill_trunc;
-  logic [1:0]  fill_event;
+  logic        fill_event;
   logic        write0, write1;
   logic [3:0]  index0, index1;
   logic        write_even, write_odd;
-  logic [4:0]  address_even, address_odd;
+  logic [3:0]  address_even, address_odd;
   logic [59:0] data_even, data_odd;
 
   assign index0 = fill;
@@ -592,14 +603,14 @@ module engine_slice
   end
 
   // hand over to the merger
-  logic [1:0] served_event;
+  logic       served_event;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       seeds_ready  <= 1'b0;
       seed_count   <= '0;
       trunc        <= '0;
-      served_event <= '0;
+      served_event <= 1'b0;
     end else begin
       seeds_ready <= start_delay[DELAY_MAX];
       if (start_delay[DELAY_MAX]) begin
