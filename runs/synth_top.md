@@ -25,7 +25,13 @@ yosys -q -l build/top/synth_hier.log \
 
 The flat run took 1,586 s and 2.3 GB, the hierarchical one 1,061 s. The unit
 table below sums the local counts of `stat_hier.txt` over the instances of each
-unit. No place and route was run for this record.
+unit. The flat run was repeated at commit 1d2f014, which keeps the HyperRAM
+PLL, and its netlist was packed, not placed, against the project constraints:
+
+```
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json build/top/l1tt.json \
+  --lpf constraints/l1tt.lpf --pack-only --threads 1 --log build/top/pnr/pack.log
+```
 
 ## Device totals (flat)
 
@@ -38,12 +44,27 @@ unit. No place and route was run for this record.
 | DP16KD | 82 | 208 | 39% |
 | MULT18X18D | 96 | 156 | 62% |
 
-The LUT4 count alone understates the fill. With two LUT sites for every
-CCU2C it is 72,653 (87%) before the LUT RAM is added, well above the plan's
-63%. The routed TRELLIS_COMB count is the figure to judge it by.
+The LUT4 count alone understates the fill. After packing, nextpnr counts the
+LUTs, carry halves and LUT RAM together, and the design does not fit:
+
+```
+Info: 	          TRELLIS_FF:   65479/  83640    78%
+Info: 	        TRELLIS_COMB:  100655/  83640   120%
+Info: 	        TRELLIS_RAMW:    4044/  10455    38%
+```
+
+The 4,044 DPR16X4 of the crossbar queues and the engines' inner copy stores
+account for about 28,000 of those cells (100,655 less 57,568 LUT4 and twice
+7,542 CCU2C). The same pack places both PLLs (core at EHXPLL_LR, HyperRAM at
+EHXPLL_UR), the CLKDIVF and ECLKSYNCB of the transmitter, and the 18 input
+and 10 output IOLOGIC, with the two DELAYG folded into the forwarded-clock
+outputs.
+
+At 1d2f014 the flat counts are LUT4 57,568, CCU2C 7,542, TRELLIS_FF 65,479,
+DPR16X4 4,044, DP16KD 82, MULT18X18D 96 and two EHXPLLL.
 
 I/O primitives: 18 DELAYF and 18 IDDRX1F on the inputs, 10 ODDRX2F and
-2 DELAYG on the outputs, one ECLKSYNCB and one CLKDIVF. The run shows one
+2 DELAYG on the outputs, one ECLKSYNCB and one CLKDIVF. This run shows one
 EHXPLLL because the HyperRAM PLL drives only the constant idle pins and was
 removed. Commit 1d2f014 keeps it.
 
@@ -93,6 +114,7 @@ one. A `keep` on the row register block holds them. A small test showed
 
 ## Not checked
 
-Timing was not run on this netlist. The HyperRAM domain has no register left
+Placement, routing and timing were not run on this netlist, and cannot be
+until the LUT fill comes down. The HyperRAM domain has no register left
 after synthesis, so a routed report will give it no Fmax until the controller
 exists.
