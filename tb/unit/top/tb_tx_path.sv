@@ -274,9 +274,7 @@ module tb_tx_path;
       for (int k = 0; k < 191; k++) edge_time[k] = edge_time[k + 1];
       edge_time[191] = $realtime;
       // an edge carries bit j of its column on every pair, pair p at column bit 15-4p-j
-      shift = {shift[763:0], 4'b0};
-      // keep the frame in wire order: rebuild from columns below
-      shift[3:0] = nibble;
+      shift = {shift[763:0], nibble};
       edges++;
       if (!locked || edges == 192) check_frame();
     end
