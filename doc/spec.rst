@@ -384,13 +384,16 @@ rx *n*        link *n* loses its lock. From the next event boundary it contribut
               empty events with code 01 and rejoins after it locks again. The other
               links and the pipeline are untouched. Its registers are refused only
               during the 16-cycle core-side pulse.
-pipeline      taggers, ports, engines and mergers are emptied. Every event whose
-              phase 0 falls before the first cycle out of reset gives an idle frame.
-              The timeline, register bus, counters and tables keep their contents.
+pipeline      taggers, ports, engines and mergers are emptied. An event gives an idle
+              frame if the reset is high in any cycle from its phase 0 to the cycle
+              before its frame starts, (E, 0) to (E+3, 31). A frame already leaving
+              the pins is finished. The timeline, register bus, counters and tables
+              keep their contents.
 tx            the output pins are driven low. At the next frame boundary after the
               divider phase check the frame stream starts again.
 timeline set  the timeline is armed as described above, and the pipeline is held in
-              reset until the first phase 0 after the timeline is loaded.
+              reset until the first phase 0 after the timeline is loaded. Table writes
+              are refused (status 01) while it is held.
 ============= ========================================================================
 
 Model
@@ -421,3 +424,60 @@ Engine Inner     Outer     Engine Inner     Outer
 
 Occupancies are nominal (4 stubs per link per event on average), high (10) and
 full (15 stubs on every link in every event).
+
+Tracks come as a Poisson number per event (mean 2 at nominal occupancy, 5 at
+high and full), with pT falling as 1/pT^2 from 1.5 GeV, charge +1 or -1, phi0
+uniform over the sector, eta uniform from -1.0 to 2.4 and z0 Gaussian with a
+5 cm sigma. The barrel covers |z| up to 120 cm and the disks r from 20 to
+110 cm on the +z side. Stub phi is floored to its code and r and z are rounded
+to 1 cm. The bend code is ``round(-q * 12 GeV / pT + N(0, 0.35))`` clamped to
+-8..7, the same in every layer, so a 2 GeV track has a bend of 6. A stub goes
+to link ``2*group + phi[11]``, with the groups L1 to L3, L4 to L6 and the
+disks. Noise stubs are added per link (Poisson, the occupancy less 0.79 per
+track) and at full occupancy fill every link to 15. Slot order is random, and
+stubs beyond 15 on a link are dropped and counted. High occupancy averages
+9.63 stubs per link after that cap.
+
+The default tables send every r-or-z bin of a layer to the same ports, use
+``phi[11:9]`` as the region, accept the inner bend plus or minus one in the
+pair window, and accept the same region, both neighbours and any further
+region the inner bend can reach over the pair's radius range. The cuts are
+``|rinv|`` up to 1,500 to 1,550 for barrel pairs and 1,650 to 1,750 for pairs
+with a disk, ``|z0|`` up to 20 cm for barrel pairs and 30 to 50 cm for pairs
+with a disk (whose r has only 1 cm resolution), and the tan(lambda) range of
+the pair's geometry widened by the rounding. The rate figures are in
+``runs/model_rates.md``.
+
+RTL notes
+---------
+
+The cycles as built, counted from the aligned header of event *E* (cycle 0,
+when the timeline reads ``(E, 0)``):
+
+=============================================== ===============================
+Step                                            Cycle
+=============================================== ===============================
+ring read of slot *s*                           *s*
+slot *s* at the release outputs                 *s* + 3
+copy of slot *s* at the tagger outputs          *s* + 6
+copy of slot *s* at the engine slices           *s* + 8
+port window, ``win_start`` is step 0            9 to 40
+outer copies read and tested ahead of the finder from 41
+finder steps                                    46 to 77
+pairs reach the calculators                     48 + step
+seeds leave the calculators                     56 + step, the last at 87
+``seeds_ready``                                 89, that is (E+2, 25)
+merger writes the frame buffer                  93 to 104
+frame-start toggle launched                     128, at (E+4, 0)
+first bit at the pins                           128 plus about 3.2 cycles
+=============================================== ===============================
+
+The frame buffer of each merger holds four frames, one per value of
+``E mod 4``. A frame is written from cycle 93 and read until cycle 160, so
+three events are alive in it at once and the fourth bank keeps the writer of
+event *E+3* clear of the reader of event *E*.
+
+The output type register applies to events whose ``seeds_ready`` comes after
+the write. The event bank is taken when the release starts, in phase 3, so an
+event released at a commit's phase 0 takes the new bank. The merger counters
+count seeds of data frames only.

@@ -74,9 +74,10 @@ module l1tt_core
   logic       pipe_rst;
   logic [5:0] link_rst;
   logic       tx_rst_core;
+  logic       jump_hold;
 
   always_ff @(posedge clk) begin
-    pipe_rst    <= rst || pipe_reset_req;
+    pipe_rst    <= rst || pipe_reset_req || jump_hold;
     link_rst    <= {6{rst}} | rx_reset_req;
     tx_rst_core <= rst || tx_reset_req;
   end
@@ -104,6 +105,16 @@ module l1tt_core
     .locked, .frame_good, .frame_event,
     .tl_event, .tl_phase, .armed, .is_set
   );
+
+  // The pipeline stays in reset from a timeline-set command until the first
+  // phase 0 after the timeline is loaded. Otherwise an event released just
+  // before the load is released again just after it, and the two runs of it
+  // overlap in the ports and the frame buffer.
+  always_ff @(posedge clk) begin
+    if (rst)                            jump_hold <= 1'b0;
+    else if (timeline_arm)              jump_hold <= 1'b1;
+    else if (is_set && tl_phase == 5'd0) jump_hold <= 1'b0;
+  end
 
   // receive links
   logic [5:0]             rel_start;
