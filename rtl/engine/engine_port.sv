@@ -20,6 +20,7 @@ module engine_port
 
   output logic                      take_valid,
   output logic [COPY_W-1:0]         take_copy,
+  output logic [COPY_W-1:0]         take_next,
   output logic [4:0]                take_index,
 
   output logic                      close,
@@ -103,7 +104,8 @@ module engine_port
     end
   end
 
-  assign take = nonempty != '0;
+  assign take      = nonempty != '0;
+  assign take_next = head[chosen];
 
   // pop first, then push
   logic [CNT_W-1:0] count_next [LINKS];
@@ -156,7 +158,7 @@ module engine_port
     end else begin
       if (take) begin
         take_valid <= 1'b1;
-        take_copy  <= head[chosen];
+        take_copy  <= take_next;
         take_index <= store_count[4:0];
       end
       close <= last_step;

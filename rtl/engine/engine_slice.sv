@@ -97,6 +97,7 @@ module engine_slice
 
   logic              inner_take, outer_take;
   logic [COPY_W-1:0] inner_copy, outer_copy;
+  logic [COPY_W-1:0] inner_next, outer_next;
   logic [4:0]        inner_index, outer_index;
   logic              inner_close, outer_close;
   logic [5:0]        inner_count, outer_count;
@@ -108,6 +109,7 @@ module engine_slice
     .arrive_copy   (bc_copy),
     .take_valid    (inner_take),
     .take_copy     (inner_copy),
+    .take_next     (inner_next),
     .take_index    (inner_index),
     .close         (inner_close),
     .close_count   (inner_count),
@@ -122,6 +124,7 @@ module engine_slice
     .arrive_copy   (bc_copy),
     .take_valid    (outer_take),
     .take_copy     (outer_copy),
+    .take_next     (outer_next),
     .take_index    (outer_index),
     .close         (outer_close),
     .close_count   (outer_count),
@@ -169,45 +172,56 @@ module engine_slice
     assign cuts[12*n +: 12] = cut_mem[n][11:0];
   end
 
-  // inner copies: window lookup once, at store time
-  copy_t inner_fields;
-  logic        store_valid;
-  logic [4:0]  store_index;
-  logic        store_parity;
+  // Inner copies: window lookup once, from the copy the port is about to
+  // take, so the entry is out in the cycle of take_valid (W+2 to W+32).
+  copy_t inner_fields, inner_coming;
 
   assign inner_fields = copy_t'(inner_copy);
-  assign window_read  = {port_bank, inner_fields.region, inner_fields.bend};
+  assign inner_coming = copy_t'(inner_next);
+  assign window_read  = {port_bank, inner_coming.region, inner_coming.bend};
+
+  // Pair-test registers. An event's entries are stored in W+2 to W+32 and
+  // copied in W+33 to the bank the producer tests against, after its last
+  // test of the previous event in that same cycle. One tested bank saves the
+  // bank select in front of all 32 tests. Each entry has a valid bit, so a
+  // test result is exact and the finder can count hits ahead.
+  logic [7:0]             store_mask  [STORE_DEPTH];
+  logic [3:0]             store_low   [STORE_DEPTH];
+  logic [3:0]             store_high  [STORE_DEPTH];
+  logic [STORE_DEPTH-1:0] store_inner;
+  logic [7:0]             test_mask   [STORE_DEPTH];
+  logic [3:0]             test_low    [STORE_DEPTH];
+  logic [3:0]             test_high   [STORE_DEPTH];
+  logic [STORE_DEPTH-1:0] test_inner;
+  logic                   tests_load;
+
+  assign tests_load = start_delay[PRODUCER_START+1];
 
   always_ff @(posedge clk) begin
-    store_valid  <= inner_take && !rst;
-    store_index  <= inner_index;
-    store_parity <= port_event;
-  end
-
-  // Pair-test registers, two events of 32. Each entry has a valid bit, so a
-  // test result is exact and the finder can count hits ahead. The bits of an
-  // event's half are cleared in W+2, after the last test of event n-2 (W+1)
-  // and before the first store of event n (W+3).
-  logic [7:0]             test_mask  [2][STORE_DEPTH];
-  logic [3:0]             test_low   [2][STORE_DEPTH];
-  logic [3:0]             test_high  [2][STORE_DEPTH];
-  logic [STORE_DEPTH-1:0] test_inner [2];
-
-  always_ff @(posedge clk) begin
-    if (store_valid) begin
-      test_mask[store_parity][store_index] <= window_out[7:0];
-      test_low[store_parity][store_index]  <= window_out[11:8];
-      test_high[store_parity][store_index] <= window_out[15:12];
+    if (inner_take) begin
+      store_mask[inner_index] <= window_out[7:0];
+      store_low[inner_index]  <= window_out[11:8];
+      store_high[inner_index] <= window_out[15:12];
+    end
+    if (tests_load) begin
+      for (int i = 0; i < STORE_DEPTH; i++) begin
+        test_mask[i] <= store_mask[i];
+        test_low[i]  <= store_low[i];
+        test_high[i] <= store_high[i];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      test_inner[0] <= '0;
-      test_inner[1] <= '0;
+      store_inner <= '0;
+      test_inner  <= '0;
     end else begin
-      if (start_delay[2]) test_inner[port_event] <= '0;
-      if (store_valid)    test_inner[store_parity][store_index] <= 1'b1;
+      if (tests_load) begin
+        store_inner <= '0;
+        test_inner  <= store_inner;
+      end
+      if (inner_take) store_inner[inner_index] <= 1'b1;
     end
   end
 
@@ -260,9 +274,9 @@ module engine_slice
   logic [5:0]             issue;
   logic                   issue_valid;
   logic [5:0]             next;
-  logic                   read_valid, read_parity;
+  logic                   read_valid;
   logic [4:0]             read_index;
-  logic                   test_valid, test_parity;
+  logic                   test_valid;
   logic [4:0]             test_index;
   copy_t                  test_outer;
   logic [STORE_DEPTH-1:0] test_hits;
@@ -276,10 +290,10 @@ module engine_slice
 
   // pair test of one outer copy against every inner copy
   for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_test
-    assign test_hits[i] = test_inner[test_parity][i]
-                          && test_mask[test_parity][i][test_outer.region]
-                          && $signed(test_outer.bend) >= $signed(test_low[test_parity][i])
-                          && $signed(test_outer.bend) <= $signed(test_high[test_parity][i]);
+    assign test_hits[i] = test_inner[i]
+                          && test_mask[i][test_outer.region]
+                          && $signed(test_outer.bend) >= $signed(test_low[i])
+                          && $signed(test_outer.bend) <= $signed(test_high[i]);
   end
 
   always_ff @(posedge clk) begin
@@ -292,10 +306,8 @@ module engine_slice
     end
     read_valid  <= issue_valid && !rst;
     read_index  <= issue[4:0];
-    read_parity <= prod_parity;
     test_valid  <= read_valid && !rst;
     test_index  <= read_index;
-    test_parity <= read_parity;
     test_outer  <= copy_t'(outer_out);
     count_valid <= test_valid && !rst;
     count_index <= test_index;
@@ -346,37 +358,15 @@ module engine_slice
   logic                   finder_event;
   logic [1:0]             finder_event3;
 
-  // Saturating count (0 to 3) of the set bits of hits at or below each
-  // position, as a parallel prefix. It gives the two lowest hits and the mask
-  // without them in a few LUT levels, with no carry chain in the step loop.
-  // The load decision comes from the exact count of hits left (remaining).
-  localparam int LEVELS = $clog2(STORE_DEPTH);
+  // The two lowest hits come off with x & (x - 1) twice. The two carry chains
+  // in series are the finder's longest path, but they cost a tenth of the
+  // area of a prefix count. The load decision comes from the exact count of
+  // hits left (remaining), so it stays off the chains.
+  logic [STORE_DEPTH-1:0] hits_less, rest, rest_less;
 
-  function automatic logic [1:0] saturating_add(input logic [1:0] a, input logic [1:0] b);
-    logic [2:0] sum;
-    sum = 3'(a) + 3'(b);
-    return sum > 3'd3 ? 2'd3 : 2'(sum);
-  endfunction
-
-  logic [1:0] below [STORE_DEPTH];
-
-  for (genvar level = 0; level <= LEVELS; level++) begin : g_prefix
-    logic [1:0] count [STORE_DEPTH];
-    for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_bit
-      if (level == 0) begin : g_first
-        assign count[i] = {1'b0, hits[i]};
-      end else if (i >= (1 << (level - 1))) begin : g_add
-        assign count[i] = saturating_add(g_prefix[level-1].count[i],
-                                         g_prefix[level-1].count[i - (1 << (level - 1))]);
-      end else begin : g_pass
-        assign count[i] = g_prefix[level-1].count[i];
-      end
-    end
-  end
-
-  for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_below
-    assign below[i] = g_prefix[LEVELS].count[i];
-  end
+  assign hits_less = hits - STORE_DEPTH'(1);
+  assign rest      = hits & hits_less;
+  assign rest_less = rest - STORE_DEPTH'(1);
 
   logic [STORE_DEPTH-1:0] first_hit, second_hit, hits_two;
   logic                   load;
@@ -385,11 +375,9 @@ module engine_slice
   logic [2:0]             ring_read;
   logic [5:0]             remaining_after;
 
-  for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_drain
-    assign first_hit[i]  = hits[i] && below[i] == 2'd1;
-    assign second_hit[i] = hits[i] && below[i] == 2'd2;
-    assign hits_two[i]   = hits[i] && below[i] == 2'd3;
-  end
+  assign first_hit  = hits & ~hits_less;
+  assign second_hit = rest & ~rest_less;
+  assign hits_two   = rest & rest_less;
 
   assign load            = finder_active && remaining <= 6'd2 && next < finder_outers;
   assign finder_last     = finder_active && finder_step == 5'd31;
@@ -632,6 +620,8 @@ module engine_slice
   end
 
   logic unused;
-  assign unused = ^{inner_close, outer_close, inner_count, count_index[4:3], close_valid};
+  assign unused = ^{inner_close, outer_close, inner_count, count_index[4:3], close_valid,
+                    outer_next, inner_fields.region, inner_fields.bend, inner_coming.link,
+                    inner_coming.slot, inner_coming.phi, inner_coming.r, inner_coming.z};
 
 endmodule
