@@ -69,3 +69,9 @@ In this run `rst`, `tl_phase` and `cnt_inc` are ports without buffers, so the
 routing from their drivers in the core is not part of it. `rst` alone reaches
 about 28,000 flip-flops of the counter bank and needs a global or a tree of
 replicas at the top level. Only one seed was run, and hold was not looked at.
+
+Commit 4f32560 has since moved the counters into block RAM with pre-counters
+and a sweep. The figures above are for the flip-flop counters of f3cbe86 and
+were not rerun on the block RAM version. The unit bench passes on it in Icarus
+(1523 and 57 checks), but three of the faults in `mutants.sh` (0, 1 and 7)
+name lines of the flip-flop version and no longer apply to it.
