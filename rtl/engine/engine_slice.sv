@@ -65,8 +65,8 @@ module engine_slice
     else     start_delay <= {start_delay[DELAY_MAX-1:1], win_start};
   end
 
-  // event numbering: parity picks the outer store, test registers and seed
-  // buffer half, event3 the inner copy store
+  // event numbering: parity picks the outer store and seed buffer halves,
+  // event3 the inner copy store
   logic       event_next, port_event;
   logic [1:0] event3_next, port_event3;
   logic       port_bank;

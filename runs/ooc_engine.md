@@ -1,15 +1,97 @@
-# Out-of-context timing of engine_slice
+# Out-of-context area and timing of engine_slice
 
 We synthesized `engine_slice` alone (engine 3, default tables from
 `rtl/tables`) and placed and routed it out of context on the LFE5U-85F,
 speed grade 7, CABGA554, against 106 MHz. That is a third above the 80 MHz
-core clock, which the full device is expected to take back. At commit 92d5476
-it reaches 120.37 MHz when synthesized with `-nowidelut`, as the project flow
-does, and 115.61 MHz without it.
+core clock, which the full device is expected to take back. At commit 8dca2c0
+one slice takes 4,124 COMB sites and reaches 106.29 MHz, synthesized with
+`-nowidelut` as the project flow does. At 92d5476, before the area work
+below, it took 6,399 COMB sites and reached 120.37 MHz.
+
+## Area
+
+Twelve slices at 6,399 sites would fill 92% of the device's 83,640 COMB sites
+alone, so the slice had to shrink. The COMB count of nextpnr holds the LUT4
+cells, two sites for every CCU2C and about six for every TRELLIS_DPR16X4
+(four LUTs in RAM mode and the write slice beside them). At 92d5476 the LUT RAM
+alone took about 2,100 sites. We measured the parts by synthesizing
+`engine_port` and `engine_calc` alone and small copies of the pair test and
+the finder (LUT4, CCU2C, DPR16X4):
+
+| Part | LUT4 | CCU2C | DPR16X4 |
+|---|---|---|---|
+| crossbar port (each of two) | 423 | 19 | 66 |
+| calculator (each of two) | 376 | 120 | 54 |
+| 32 pair tests with the bank select of two test banks | 993 | 0 | 0 |
+| 32 pair tests on one bank | 617 | 0 | 0 |
+| finder prefix count and drain | 332 | 0 | 0 |
+| finder with two carry chains | 124 | 32 | 0 |
+
+These changes were made, each checked with the unit benches:
+
+1. The inner copies of three events moved from one LUT RAM per calculator into
+   one DP16KD per calculator. The finder's drain stage now gives the block RAM
+   its address, so the word is out in the cycle of the pair as before.
+2. The seed buffer holds two events instead of four. Event n writes from W+48,
+   and event n-2, which used the same half, was last read in W+47, when event
+   n-1 is handed over. This relies on win_start coming at least 32 cycles
+   apart, as the rest of the engine does.
+3. The outer-copy ring is read through one address (the start of the finder
+   or the next load), which halved its LUT RAM.
+4. In the calculator the two sums that add back bit 17 of the inverse dr word
+   only add the bits from 17 up, the clamps look at the sign bits instead of
+   comparing 32-bit values, and |x| <= max is tested on the folded value
+   `x ^ sign`, with no negation. The products are exact in these widths, so
+   the results are unchanged.
+5. The finder drops the two lowest hits with `x & (x - 1)` twice instead of
+   the saturating prefix count.
+6. The producer tests one register bank, loaded in W+33 from the bank being
+   stored. The window lookup now starts from the copy the inner port is about
+   to take, so the last inner copy is stored in W+32 and the load needs no
+   bypass. Before, every test selected one of two banks by event parity.
+
+| Resource | 92d5476 | a0eb848 (1 to 4) | a0eb848 and 5 | 8dca2c0 (1 to 6) |
+|---|---|---|---|---|
+| TRELLIS_COMB (nextpnr) | 6,399 | 4,772 | 4,663 | 4,124 |
+| LUT4 | 3,571 | 3,118 | 2,937 | 2,398 |
+| CCU2C | 281 | 193 | 225 | 225 |
+| TRELLIS_DPR16X4 | 338 | 181 | 181 | 181 |
+| TRELLIS_FF | 3,520 | 3,576 | 3,576 | 3,567 |
+| DP16KD | 5 | 7 | 7 | 7 |
+| MULT18X18D | 8 | 8 | 8 | 8 |
+| Fmax (MHz) | 120.37 | 114.01 | 116.27 | 106.29 |
+
+The slice is 36% smaller in COMB sites. Twelve of them save about 27,300
+sites and take 24 DP16KD more. The LUT RAM left is in the port queues (132),
+the seed buffer (30) and the ring (19). The critical path now runs from the
+inner port's queue levels through the arbiter and the head select into the
+pair window block RAM:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_inner_port.count[3]_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  9.41 Source window_mem.0.0_DOB7_TRELLIS_FF_Q.DI
+Info: 2.33 ns logic, 7.08 ns routing
+Info: Max frequency for clock 'clk': 106.29 MHz (PASS at 106.00 MHz)
+```
+
+The target of 3,000 sites per slice was not reached. The two ports take about
+1,750 sites, most of it in the queue LUT RAM and the 6-to-1 head select. Every
+queue needs its own write port because all six taggers can push in the same
+step, so the queues cannot share memories. The 32 tests take about 450 LUT4,
+and a calculator alone now takes 252 LUT4 and 64 CCU2C. Sharing the cut-bank
+select between the calculators was tried and saved 2 LUT4, so it was dropped.
+
+With `--seed 2` the netlist of 8dca2c0 reaches 109.57 MHz. The unit benches
+(44,518 checks against the step reference, 20,960 against the model library,
+and the four-state check in Icarus) pass at a0eb848 and at 8dca2c0. To see
+that they reach the rewritten clamps, a copy with the positive z0 clamp set
+to 510 instead of 511 was run, and it failed 85 checks. The whole design was
+not placed again for this record.
 
 ## Commands
 
-From the repository root, with the products under `build/engine/ooc`:
+From the repository root, with the products under `build/engine/ooc`
+(runs 1 to 7 used the same commands):
 
 ```
 mkdir -p build/engine/ooc
@@ -22,7 +104,7 @@ it. nextpnr exits with an error when the clock misses 106 MHz, so the target
 must treat a nonzero exit as a failed run. Runs 1 to 4 were made without
 `--detailed-timing-report`, which only adds net timings to the JSON report.
 
-## Result
+## Timing at 92d5476
 
 | Resource | `-nowidelut` (run 7nw) | default (run 7) | Notes |
 |---|---|---|---|
