@@ -70,6 +70,15 @@ Status Meaning
 0x04   unknown command
 ====== ===================================================================
 
+When several refusals apply, 0x03 takes precedence over 0x01, and 0x01 over
+0x02. A refused access writes nothing, and a refused read returns zero. A
+CONTROL write that asks for a commit while the commit is busy is refused as a
+whole, with its other bits. Writes to read-only registers are ignored with
+status 0x00. After an unknown command every further MISO byte of the transfer
+is 0x04. A write whose transfer is cut short during its status byte has
+already taken effect. The status of a write is decided one core cycle after
+the request reaches the register bus, and that of a read four cycles after.
+
 Register map
 ------------
 
@@ -149,7 +158,7 @@ value latched by the last snapshot.
 ============ ============================================================================
 k            Counter
 ============ ============================================================================
-0            events (timeline event periods since the timeline was set)
+0            events: phase-0 cycles while the timeline is set, cleared only by the pin reset and the clear command
 1 + 8n       link *n*: frames received with a good CRC
 2 + 8n       link *n*: CRC or framing errors
 3 + 8n       link *n*: lock losses
