@@ -78,8 +78,7 @@ module engine_port
       if (push[q]) mem[wr_ptr[q]] <= arrive_copy[q*COPY_W +: COPY_W];
     end
 
-    assign head[q]     = mem[rd_ptr[q]];
-    assign nonempty[q] = count[q] != '0;
+    assign head[q] = mem[rd_ptr[q]];
   end
 
   // round-robin arbiter, rr is 0 at step 0
@@ -125,13 +124,17 @@ module engine_port
     end
   end
 
+  // The arbiter starts from a registered copy of count != 0, which keeps one
+  // LUT level off the path through the head select into the window lookup.
   always_ff @(posedge clk) begin
     for (int q = 0; q < LINKS; q++) begin
       if (rst || last_step) begin
+        nonempty[q] <= 1'b0;
         count[q]  <= '0;
         rd_ptr[q] <= '0;
         wr_ptr[q] <= '0;
       end else begin
+        nonempty[q] <= count_next[q] != '0;
         count[q] <= count_next[q];
         if (pop[q])  rd_ptr[q] <= PTR_W'((32'(rd_ptr[q]) + 1) % DEPTH);
         if (push[q]) wr_ptr[q] <= PTR_W'((32'(wr_ptr[q]) + 1) % DEPTH);
