@@ -3,10 +3,11 @@
 We synthesized `engine_slice` alone (engine 3, default tables from
 `rtl/tables`) and placed and routed it out of context on the LFE5U-85F,
 speed grade 7, CABGA554, against 106 MHz. That is a third above the 80 MHz
-core clock, which the full device is expected to take back. At commit 8dca2c0
-one slice takes 4,124 COMB sites and reaches 106.29 MHz, synthesized with
-`-nowidelut` as the project flow does. At 92d5476, before the area work
-below, it took 6,399 COMB sites and reached 120.37 MHz.
+core clock, which the full device is expected to take back. At commit 6760886
+one slice takes 4,155 COMB sites and reaches 118.08 MHz (111.50 MHz with
+`--seed 2`), synthesized with `-nowidelut` as the project flow does. At
+92d5476, before the area work below, it took 6,399 COMB sites and reached
+120.37 MHz.
 
 ## Area
 
@@ -49,29 +50,38 @@ These changes were made, each checked with the unit benches:
    stored. The window lookup now starts from the copy the inner port is about
    to take, so the last inner copy is stored in W+32 and the load needs no
    bypass. Before, every test selected one of two banks by event parity.
+7. The port's arbiter starts from a registered flag per queue (count not
+   zero) instead of decoding the count, to win back the timing lost in 6.
 
-| Resource | 92d5476 | a0eb848 (1 to 4) | a0eb848 and 5 | 8dca2c0 (1 to 6) |
-|---|---|---|---|---|
-| TRELLIS_COMB (nextpnr) | 6,399 | 4,772 | 4,663 | 4,124 |
-| LUT4 | 3,571 | 3,118 | 2,937 | 2,398 |
-| CCU2C | 281 | 193 | 225 | 225 |
-| TRELLIS_DPR16X4 | 338 | 181 | 181 | 181 |
-| TRELLIS_FF | 3,520 | 3,576 | 3,576 | 3,567 |
-| DP16KD | 5 | 7 | 7 | 7 |
-| MULT18X18D | 8 | 8 | 8 | 8 |
-| Fmax (MHz) | 120.37 | 114.01 | 116.27 | 106.29 |
+| Resource | 92d5476 | a0eb848 (1 to 4) | a0eb848 and 5 | 8dca2c0 (1 to 6) | 6760886 (1 to 7) |
+|---|---|---|---|---|---|
+| TRELLIS_COMB (nextpnr) | 6,399 | 4,772 | 4,663 | 4,130 | 4,155 |
+| LUT4 | 3,571 | 3,118 | 2,937 | 2,402 | 2,429 |
+| CCU2C | 281 | 193 | 225 | 225 | 225 |
+| TRELLIS_DPR16X4 | 338 | 181 | 181 | 181 | 181 |
+| TRELLIS_FF | 3,520 | 3,576 | 3,576 | 3,567 | 3,579 |
+| DP16KD | 5 | 7 | 7 | 7 | 7 |
+| MULT18X18D | 8 | 8 | 8 | 8 | 8 |
+| Fmax (MHz) | 120.37 | 114.01 | 116.27 | 100.72 | 118.08 |
+| Fmax, `--seed 2` (MHz) | 121.04 | not run | not run | 108.86 | 111.50 |
 
-The slice is 36% smaller in COMB sites. Twelve of them save about 27,300
+The column "a0eb848 and 5" was placed from the working tree and not
+committed on its own. The commit message of 8dca2c0 quotes 4,124 sites at
+106.29 MHz, which came from a netlist synthesized just before the copy into
+the tested bank was rewritten as a loop for Icarus. The committed code gives
+the figures in the table, and its default placement misses 106 MHz.
+
+The slice is 35% smaller in COMB sites. Twelve of them save about 26,900
 sites and take 24 DP16KD more. The LUT RAM left is in the port queues (132),
-the seed buffer (30) and the ring (19). The critical path now runs from the
-inner port's queue levels through the arbiter and the head select into the
-pair window block RAM:
+the seed buffer (30) and the ring (19). The critical path still runs from the
+inner port's queues (now the nonempty flags) through the arbiter and the head
+select into the pair window block RAM:
 
 ```
-Info:   clk-to-q  0.46  0.46 Source u_inner_port.count[3]_TRELLIS_FF_Q_3.Q
-Info:      setup  0.00  9.41 Source window_mem.0.0_DOB7_TRELLIS_FF_Q.DI
-Info: 2.33 ns logic, 7.08 ns routing
-Info: Max frequency for clock 'clk': 106.29 MHz (PASS at 106.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source u_inner_port.nonempty_TRELLIS_FF_Q_5.Q
+Info:      setup  0.00  8.47 Source window_mem.0.0_DOB7_TRELLIS_FF_Q.DI
+Info: 2.33 ns logic, 6.14 ns routing
+Info: Max frequency for clock 'clk': 118.08 MHz (PASS at 106.00 MHz)
 ```
 
 The target of 3,000 sites per slice was not reached. The two ports take about
@@ -80,12 +90,15 @@ queue needs its own write port because all six taggers can push in the same
 step, so the queues cannot share memories. The 32 tests take about 450 LUT4,
 and a calculator alone now takes 252 LUT4 and 64 CCU2C. Sharing the cut-bank
 select between the calculators was tried and saved 2 LUT4, so it was dropped.
+Taking the queue's number as the copy's link field instead of storing it saves
+6 DPR16X4 per port, but the port alone grew by 20 LUT4 in synthesis, so that
+was not made either.
 
-With `--seed 2` the netlist of 8dca2c0 reaches 109.57 MHz. The unit benches
-(44,518 checks against the step reference, 20,960 against the model library,
-and the four-state check in Icarus) pass at a0eb848 and at 8dca2c0. To see
-that they reach the rewritten clamps, a copy with the positive z0 clamp set
-to 510 instead of 511 was run, and it failed 85 checks. The whole design was
+The unit benches (44,518 checks against the step reference, 20,960 against
+the model library, and the four-state check in Icarus) pass at a0eb848,
+8dca2c0 and 6760886. To see that they reach the rewritten clamps, a copy with
+the positive z0 clamp set to 510 instead of 511 was run, and it failed 85
+checks. The whole design was
 not placed again for this record.
 
 ## Commands
