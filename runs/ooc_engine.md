@@ -98,8 +98,7 @@ The unit benches (44,518 checks against the step reference, 20,960 against
 the model library, and the four-state check in Icarus) pass at a0eb848,
 8dca2c0 and 6760886. To see that they reach the rewritten clamps, a copy with
 the positive z0 clamp set to 510 instead of 511 was run, and it failed 85
-checks. The whole design was
-not placed again for this record.
+checks. The whole design was not placed again for this record.
 
 ## Commands
 
