@@ -217,12 +217,13 @@ Inner copies
 
 When an inner copy is stored, the engine reads its pair-window table at
 ``{region, bend}`` once and keeps the result (outer region mask, bend low, bend
-high) in registers beside the copy's index. The full copy goes into LUT RAM for
-the calculators. The pair-test registers hold two events and the LUT RAM three.
-The port of event *n+2* starts writing 64 cycles after that of event *n*,
-while the calculators of event *n* still read inner copies until about 76
-cycles after it. The last inner read of event *n* comes well before event
-*n+3* starts writing, 96 cycles after event *n*.
+high) in registers beside the copy's index. The full copy goes into one block
+RAM per calculator, three events deep. The port of event *n+2* starts writing
+64 cycles after that of event *n*, while the calculators of event *n* still
+read inner copies until about 78 cycles after it, so two events are not
+enough. Event *n+3* starts writing 96 cycles after event *n*, well after its
+last read. The pair-test registers hold one event being stored and one being
+tested, which is loaded 33 cycles after ``win_start``.
 
 Pair test
 ~~~~~~~~~
