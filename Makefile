@@ -85,7 +85,7 @@ selftest: $(BUILD)/l1tt.json
 	  python3 scripts/check_crossings.py --log tests/cases/flow/bad_crossings.log
 
 # planted faults
-faults: $(BUILD)/l1tt_elab.json
+faults:
 	python3 scripts/faults.py run
 
 # out-of-context unit, UNIT is engine_slice, tagger, rx_link or l1tt_host

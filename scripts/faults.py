@@ -318,7 +318,8 @@ def locate_line(row, root="."):
     return min(hits, key=lambda index: abs(index + 1 - int(row["line"])))
 
 
-def copy_tree(target):
+def snapshot(target):
+    """Copy the project files of the working tree, so that every run sees one tree."""
     if os.path.exists(target):
         shutil.rmtree(target)
     listed = subprocess.run(["git", "ls-files", "-co", "--exclude-standard"], capture_output=True, text=True,
@@ -328,6 +329,12 @@ def copy_tree(target):
             continue
         os.makedirs(os.path.join(target, os.path.dirname(path)), exist_ok=True)
         shutil.copy2(path, os.path.join(target, path))
+
+
+def copy_tree(source, target):
+    if os.path.exists(target):
+        shutil.rmtree(target)
+    shutil.copytree(source, target, symlinks=True)
     # a build folder of its own, so that the copy never writes into the main build
     os.makedirs(os.path.join(target, "build"))
 
@@ -343,11 +350,10 @@ def run_step(name, command, root, log):
 
 
 def steps_for(row, smoke):
-    flow_json = os.path.abspath("build/flow/l1tt_elab.json")
     if row["file"].endswith(".lpf"):
         return [
-            ("pin check", "python3 scripts/check_pins.py --lpf %s --json %s --clocks constraints/clocks.tsv"
-             % (LPF, flow_json)),
+            ("pin check", "make -s build/flow/l1tt_elab.json && python3 scripts/check_pins.py --lpf %s "
+             "--json build/flow/l1tt_elab.json --clocks constraints/clocks.tsv" % LPF),
             ("pin plan", "python3 scripts/pinplan.py --check"),
         ]
     steps = [("lint", "make -s lint")]
@@ -373,17 +379,19 @@ def command_run(args):
         sys.exit("faults: %s is empty, draw first" % TABLE)
     os.makedirs(WORK, exist_ok=True)
     chosen = [row for row in rows if not args.ids or row["id"] in args.ids]
-    if any(row["file"].endswith(".lpf") for row in chosen) and not os.path.exists("build/flow/l1tt_elab.json"):
-        sys.exit("faults: build/flow/l1tt_elab.json is missing, run make build/flow/l1tt_elab.json first")
     smoke = os.environ.get("FAULT_SMOKE", "")
     if not smoke and os.path.exists("tb/run_tests.sh"):
         smoke = "TEST_LIST=tests/faults/smoke.txt JOBS=2 tb/run_tests.sh"
+
+    # the tree is copied once, since others may change it while the faults run
+    tree = os.path.join(WORK, "tree")
+    snapshot(tree)
 
     # every check must pass on the unmutated tree before it can be said to catch a fault
     root = os.path.join(WORK, "baseline")
     log = os.path.join(WORK, "baseline.log")
     open(log, "w").close()
-    copy_tree(root)
+    copy_tree(tree, root)
     baseline = {}
     for row in chosen:
         for name, command in steps_for(row, smoke):
@@ -402,11 +410,11 @@ def command_run(args):
         root = os.path.join(WORK, row["id"])
         log = os.path.join(WORK, "%s.log" % row["id"])
         open(log, "w").close()
-        index = locate_line(row)
+        index = locate_line(row, tree)
         if index is None:
             results.append((row, "line gone", "", 0))
             continue
-        copy_tree(root)
+        copy_tree(tree, root)
         path = os.path.join(root, row["file"])
         with open(path) as handle:
             lines = handle.read().split("\n")
