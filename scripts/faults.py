@@ -411,6 +411,9 @@ def command_run(args):
         log = os.path.join(WORK, "%s.log" % row["id"])
         open(log, "w").close()
         index = locate_line(row, tree)
+        if row["status"] == "equivalent" and index is not None:
+            results.append((row, "equivalent", "", 0))
+            continue
         if index is None:
             results.append((row, "line gone", "", 0))
             continue
