@@ -8,7 +8,7 @@ TOP   := l1tt_top
 BUILD := build/flow
 LPF   := constraints/l1tt.lpf
 
-.PHONY: test lint model tb synth pack pins selftest faults ooc pnr pnr-all summary crossings bit release
+.PHONY: test lint model tb synth pack pins selftest faults ooc pnr pnr-all crossings bit release
 
 # CI, in this order, stopping at the first failure
 test: lint model tb synth pack pins selftest faults
@@ -110,37 +110,36 @@ ooc: | $(BUILD)
 	grep -E 'Total LUT4s|Total DFFs|DP16KD|MULT18X18D' $(OOC)_pnr.log | head -4
 	sed -n '/Routing complete/,$$p' $(OOC)_pnr.log | grep 'Max frequency'
 
-# place and route, one seed
+# place and route, one seed. The log is kept when nextpnr fails, and the
+# summary turns its status, clocks and hold into the result.
 SEED := 1
 
 pnr: $(BUILD)/pnr_$(SEED).log
+	python3 scripts/pnr_summary.py $(SEED)
 
 $(BUILD)/pnr_%.log: $(BUILD)/l1tt.json $(LPF)
 	SECONDS=0; status=0; \
 	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $< --placer static --seed $* --threads 2 \
 	  --report $(BUILD)/report_$*.json --textcfg $(BUILD)/l1tt_$*.config -q --log $@.tmp || status=$$?; \
 	echo "$$SECONDS s, status $$status" > $(BUILD)/pnr_$*.seconds; \
-	mv $@.tmp $@; \
-	exit $$status
+	mv $@.tmp $@
 
 # four seeds side by side, all reported
 SEEDS    := 1 2 3 4
 PNR_JOBS := 4
 
 pnr-all: $(BUILD)/l1tt.json
-	$(MAKE) -k -j$(PNR_JOBS) $(foreach seed,$(SEEDS),$(BUILD)/pnr_$(seed).log) || true
+	$(MAKE) -j$(PNR_JOBS) $(foreach seed,$(SEEDS),$(BUILD)/pnr_$(seed).log)
 	python3 scripts/pnr_summary.py --committed $(SEED) $(SEEDS)
 
-summary:
-	python3 scripts/pnr_summary.py $(SEED)
-
-crossings:
-	python3 scripts/check_crossings.py --log $(BUILD)/pnr_$(SEED).log
+crossings: $(BUILD)/pnr_$(SEED).log
+	python3 scripts/check_crossings.py --log $<
 
 # bitstream of the committed seed
 bit: $(BUILD)/l1tt.bit
 
 $(BUILD)/l1tt.bit: $(BUILD)/pnr_$(SEED).log
+	python3 scripts/pnr_summary.py $(SEED)
 	ecppack --compress $(BUILD)/l1tt_$(SEED).config $@
 
 # everything full-size, crossings held on the committed seed

@@ -23,7 +23,11 @@ def summarize(seed, build, clocks):
     with open(report_path) as handle:
         report = json.load(handle)
     with open(time_path) as handle:
-        seconds = int(handle.read().split()[0])
+        timing = handle.read()
+    match = re.match(r"(\d+) s, status (\d+)", timing)
+    if not match:
+        raise FlowError("%s: cannot read run time and status from %r" % (time_path, timing))
+    seconds, status = int(match.group(1)), int(match.group(2))
 
     # utilization
     utilization = report.get("utilization")
@@ -76,6 +80,8 @@ def summarize(seed, build, clocks):
         problems.append("%d hold violations" % hold)
     if re.search(r"^ERROR:", text, re.MULTILINE):
         problems.append("nextpnr reported errors")
+    if status != 0:
+        problems.append("nextpnr exited with status %d" % status)
 
     return {"seed": seed, "used": used, "clocks": rows, "hold": hold, "seconds": seconds, "problems": problems}
 
@@ -109,13 +115,20 @@ def main():
 
     try:
         clocks = read_clocks(args.clocks)
-        results = [summarize(seed, args.build, clocks) for seed in args.seeds]
-    except (FlowError, OSError, ValueError, KeyError) as error:
+    except (FlowError, OSError, ValueError) as error:
         print("pnr_summary: FAIL %s" % error)
         sys.exit(1)
 
-    for result in results:
-        path = os.path.join(args.build, "summary_%s.txt" % result["seed"])
+    results = []
+    for seed in args.seeds:
+        try:
+            result = summarize(seed, args.build, clocks)
+        except (FlowError, OSError, ValueError, KeyError) as error:
+            print("pnr_summary: FAIL seed %s: %s" % (seed, error))
+            results.append({"seed": seed, "problems": [str(error)]})
+            continue
+        results.append(result)
+        path = os.path.join(args.build, "summary_%s.txt" % seed)
         with open(path, "w") as handle:
             write(result, handle)
         write(result, sys.stdout)
