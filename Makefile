@@ -83,6 +83,8 @@ selftest: $(BUILD)/l1tt.json
 	  --clocks constraints/clocks.tsv
 	flow/expect_fail.sh tests/cases/flow/bad_crossings.expect \
 	  python3 scripts/check_crossings.py --log tests/cases/flow/bad_crossings.log
+	flow/expect_fail.sh tests/cases/flow/summary_unrouted.expect \
+	  python3 scripts/pnr_summary.py --build tests/cases/flow/summary_unrouted 1
 
 # planted faults
 faults:
