@@ -9,6 +9,7 @@ Clock         Frequency  Source                          Contents
 ============= ========== =============================== =================================================
 ``ref``       40 MHz     ``ref_clk`` pin, PLL input      input of the core PLL only
 ``core``      80 MHz     core PLL CLKOS                  all event processing, register bus, counters
+``bx``        40 MHz     core PLL CLKOS2                 one toggle that marks the reference edges
 ``tx_eclk``   240 MHz    core PLL CLKOP, ECLKSYNCB       ODDRX2F of both output links
 ``tx``        120 MHz    CLKDIVF (DIV 2.0) of tx_eclk    transmit gearbox, frame buffer read
 ``rx0..rx5``  240 MHz    forwarded clock pins (PCLKT)    DELAYF, IDDRX1F, word packing, FIFO write
@@ -19,7 +20,9 @@ Clock         Frequency  Source                          Contents
 ============= ========== =============================== =================================================
 
 The core PLL runs its VCO at 480 MHz: CLKI_DIV 1, feedback from CLKOP with
-CLKFB_DIV 6, CLKOP_DIV 2 (240 MHz) and CLKOS_DIV 6 (80 MHz). The core clock and
+CLKFB_DIV 6, CLKOP_DIV 2 (240 MHz), CLKOS_DIV 6 (80 MHz) and CLKOS2_DIV 12
+(40 MHz). Each CPHASE is its DIV less one, which puts every output edge on a
+reference edge where their periods meet. The core clock and
 the transmit edge clock come from one VCO, so their edges keep a fixed relation
 and the core period is exactly three edge-clock periods. The HyperRAM PLL takes
 the core clock with CLKI_DIV 4 and CLKFB_DIV 5, feedback from CLKOP and
@@ -42,9 +45,10 @@ IDDRX1F outputs, a two-bit shift and the FIFO write.
 Primary clocks
 ~~~~~~~~~~~~~~
 
-Every clock above is on a primary clock net. That is twelve nets (six receive,
-core, tx, tx_eclk through the edge clock, hram, hram90 and rwds), against 16
-primary clocks per quadrant. Today rwds and hram90 are not yet built. Two PLLs of four are used, one CLKDIVF of four and one
+Every clock above is on a primary clock net. That is thirteen nets (six
+receive, core, bx, tx, tx_eclk through the edge clock, hram, hram90 and rwds),
+against 16 primary clocks per quadrant. Today rwds and hram90 are not yet
+built. Two PLLs of four are used, one CLKDIVF of four and one
 ECLKSYNCB of eight.
 
 Crossings
@@ -72,6 +76,7 @@ core to tx             divider-phase toggle, launched on the falling    2.08 ns,
 core to tx             frame buffer (dual-clock EBR), written at least  12.5 ns, not critical
                        20 core cycles before it is read
 tx to core             phase-found status, two flip-flops               12.5 ns
+bx to core             reference-edge toggle, falling-edge sample       6.25 ns, toggle edge to sample
 core to hram           reset request and idle controls, two flip-flops  10 ns
 core to tx             tx reset request, two flip-flops                 8.33 ns, one tx period
 rx *n* to core         clock-activity toggle, two flip-flops            12.5 ns

@@ -37,10 +37,14 @@ frame of event *E* completes (its last slot is written to the ring) in core
 cycle *T*, the timeline is loaded so that it reads ``(E, 0)`` in cycle
 ``T - 30 + 2*(read_offset - arrival_offset[n])``. Slot 15 arrives 30 cycles after
 the header, so this puts the release ``read_offset`` after the header's arrival.
-The load is rounded one cycle later where needed so that phase 0 keeps the
-parity of the core cycle count since reset. Phase 0 then always falls on the
-same core edge against the 40 MHz reference, which the transmit divider check
-relies on (see "Divider phase"). From then on the timeline runs free until the
+Phase 0 always falls on a core cycle that starts at an edge of the 40 MHz
+reference. The core learns which cycles those are from a toggle on a 40 MHz
+output of its PLL, sampled on the falling core edge, and the timeline holds for
+one cycle where its parity is wrong, which happens once after reset. The load
+is rounded one cycle later where needed to keep that parity. So the output
+time against the reference is the same after every reset, and the transmit
+divider check, which follows the phase parity, stays valid (see "Divider
+phase"). From then on the timeline runs free until the
 next timeline-set command.
 
 The pipeline stays in reset from the command until the first phase 0 after the

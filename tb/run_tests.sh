@@ -23,7 +23,7 @@ done
 sources+=(sim/ecp5/*.sv tb/tb_top.sv tb/tb_model.cpp)
 
 start=$(date +%s)
-if ! verilator --binary --timing -O2 -j 4 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -O2 -j "${BUILD_JOBS:-$(nproc)}" --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
      --top-module tb_top -Mdir "$out/obj" -o tb_top +incdir+tb \
      -CFLAGS "-std=c++17 -I$root/model/include" -LDFLAGS "$root/build/model/libl1tt_model.a" \
      "${sources[@]}" >"$out/build.log" 2>&1; then

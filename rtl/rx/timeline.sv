@@ -3,14 +3,18 @@
 // The timeline runs free from reset. After arm, the first good frame of a
 // locked link loads it so that the frame's event E reads phase 0 in cycle
 // T - 30 + 2*(read_offset - arrival_offset[n]), T being the frame_good cycle.
-// The load takes two cycles, which the loaded value accounts for. It is
-// rounded one cycle later where needed so that the position keeps the parity
-// of the cycle count since reset, which the transmit divider check relies on.
+// The load takes two cycles, which the loaded value accounts for. Even
+// positions fall on core cycles that start at a reference edge: bx_mark comes
+// in the cycle before each one, and the timeline holds one cycle where the
+// parity is wrong, which happens once after reset. A load is rounded one cycle
+// later where needed to keep that parity, which the transmit divider check
+// relies on and which keeps the output time the same after every reset.
 module timeline
   import l1tt_pkg::*;
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  bx_mark,
   input  logic                  arm,
   input  logic [6:0]            read_offset,
   input  logic [LINKS*5-1:0]    arrival_offset,
@@ -75,6 +79,7 @@ module timeline
   always_ff @(posedge clk) begin
     if (rst)       position <= '0;
     else if (load) position <= load_position - {16'd0, ~position[0]};
+    else if (bx_mark && !position[0]) position <= position;
     else           position <= position + 1'b1;
   end
 

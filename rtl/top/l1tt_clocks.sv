@@ -5,6 +5,7 @@ module l1tt_clocks (
 
   output logic core_clk,      // 80 MHz
   output logic core_locked,
+  output logic bx_clk,        // 40 MHz, edges on the reference edges
   output logic tx_eclk,       // 240 MHz edge clock
   output logic tx_sclk,       // 120 MHz
   output logic hram_clk,      // 100 MHz, 0 degrees
@@ -21,6 +22,7 @@ module l1tt_clocks (
   (* FREQUENCY_PIN_CLKI = "40" *)
   (* FREQUENCY_PIN_CLKOP = "240" *)
   (* FREQUENCY_PIN_CLKOS = "80" *)
+  (* FREQUENCY_PIN_CLKOS2 = "40" *)
   (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .PLLRST_ENA("DISABLED"),
@@ -41,14 +43,18 @@ module l1tt_clocks (
     .CLKOS_ENABLE("ENABLED"),
     .CLKOS_DIV(6),
     .CLKOS_CPHASE(5),
-    .CLKOS_FPHASE(0)
+    .CLKOS_FPHASE(0),
+    .CLKOS2_ENABLE("ENABLED"),
+    .CLKOS2_DIV(12),
+    .CLKOS2_CPHASE(11),
+    .CLKOS2_FPHASE(0)
   ) u_core_pll (
     .CLKI(ref_clk),
     .CLKFB(pll_op),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1), .PHASELOADREG(1'b1),
     .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(pll_op), .CLKOS(core_clk),
+    .CLKOP(pll_op), .CLKOS(core_clk), .CLKOS2(bx_clk),
     .LOCK(core_locked)
   );
 

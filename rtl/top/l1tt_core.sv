@@ -16,6 +16,7 @@ module l1tt_core
   input  logic        clk,
   input  logic        rst,
   input  logic        core_locked,
+  input  logic        bx_clk,
 
   input  logic        spi_sck,
   input  logic        spi_cs_n,
@@ -98,8 +99,25 @@ module l1tt_core
   logic [5:0]        frame_good;
   logic [5:0][11:0]  frame_event;
 
+  // reference phase
+  // A toggle on the 40 MHz PLL output marks every reference edge. The falling
+  // core edge samples it 6.25 ns away from its own edges, so bx_mark is high
+  // in the core cycle before each reference edge whatever the skew between
+  // the two clock trees, up to 6 ns.
+  /* verilator lint_off PROCASSINIT */
+  logic       bx_toggle = 1'b0;   // power-up value, the toggle needs no reset
+  /* verilator lint_on PROCASSINIT */
+  logic       bx_sample;
+  logic [1:0] bx_seen;
+  logic       bx_mark;
+
+  always_ff @(posedge bx_clk) bx_toggle <= !bx_toggle;
+  always_ff @(negedge clk)    bx_sample <= bx_toggle;
+  always_ff @(posedge clk)    bx_seen   <= {bx_seen[0], bx_sample};
+  assign bx_mark = bx_seen[0] != bx_seen[1];
+
   timeline u_timeline (
-    .clk, .rst,
+    .clk, .rst, .bx_mark,
     .arm(timeline_arm),
     .read_offset, .arrival_offset,
     .locked, .frame_good, .frame_event,

@@ -26,7 +26,7 @@ module l1tt_top #(
 );
 
   // clocks
-  logic core_clk, core_locked;
+  logic core_clk, core_locked, bx_clk;
   logic tx_eclk, tx_sclk, tx_align;
   logic hram_clk, hram_locked;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -35,7 +35,7 @@ module l1tt_top #(
 
   l1tt_clocks u_clocks (
     .ref_clk, .tx_align,
-    .core_clk, .core_locked,
+    .core_clk, .core_locked, .bx_clk,
     .tx_eclk, .tx_sclk,
     .hram_clk, .hram_clk90, .hram_locked
   );
@@ -59,7 +59,7 @@ module l1tt_top #(
   l1tt_core #(
     .ENGINES(ENGINES), .TABLE_DIR(TABLE_DIR)
   ) u_core (
-    .clk(core_clk), .rst(core_rst), .core_locked,
+    .clk(core_clk), .rst(core_rst), .core_locked, .bx_clk,
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso(spi_miso_out), .spi_miso_oe,
     .rx_clk, .rx_rst, .rx_data, .rx_reset_req,
     .tx_sclk, .tx_eclk, .tx_rst, .tx_reset_req, .tx_align,

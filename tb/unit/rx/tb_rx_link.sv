@@ -58,7 +58,7 @@ module tb_rx_link;
   logic [4:0] arrival0 = 5'd0;
 
   timeline timing (
-    .clk(clk), .rst(timeline_rst), .arm(arm), .read_offset(read_offset),
+    .clk(clk), .rst(timeline_rst), .bx_mark(1'b0), .arm(arm), .read_offset(read_offset),
     .arrival_offset({25'd0, arrival0}), .locked({5'd0, locked}), .frame_good({5'd0, frame_good}),
     .frame_event({60'd0, frame_event}), .tl_event(tl_event), .tl_phase(tl_phase),
     .armed(armed), .is_set(is_set)
