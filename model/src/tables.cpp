@@ -21,9 +21,11 @@ constexpr int kRegionWidth = 512;  // phi codes
 struct CurvatureCuts {
   int rinv_max, z0_max;
 };
+// In the engine order of kEngineLayers: L1L2 L3L4 L5L6 D1D2 D3D4 L1D1, then
+// L2L3 L4L5 L1L3 D2D3 D4D5 L2D1.
 constexpr std::array<CurvatureCuts, 12> kCurvatureCuts = {{
-    {1500, 20}, {1500, 20}, {1500, 20}, {1500, 20}, {1550, 20}, {1500, 20},
-    {1750, 40}, {1700, 45}, {1650, 45}, {1700, 50}, {1650, 35}, {1650, 30},
+    {1500, 20}, {1500, 20}, {1550, 20}, {1750, 40}, {1650, 45}, {1650, 35},
+    {1500, 20}, {1500, 20}, {1500, 20}, {1700, 45}, {1700, 50}, {1650, 30},
 }};
 
 // tan(lambda) range of the pair, widened by the rounding of z and r to 1 cm

@@ -2,14 +2,20 @@
 
 We ran the bit-exact model on 100,000 generated events at each of the three
 occupancies, with the default tables, twelve engines and all six links
-released. The run was made at commit d6cf665 with:
+released. The truncation and efficiency figures below were made at the commit
+that moved the per-pair cut values along with their pairs, after the barrel
+seeding pairs were spread over both mergers' engine groups (99d293d), with:
 
 ```
 make -C model
 build/model/l1tt_rates --events 100000 --seed 1
-build/model/l1tt_rates --events 100000 --seed 1 --queue-depth 2   # and 4, 6
-build/model/l1tt_rates --events 100000 --seed 1 --cut-study 1
 ```
+
+The queue-depth sweep, the bend-window comparison and the cut study further
+down were made at commit d6cf665, with the earlier engine order (all six barrel
+pairs on merger 0). Copies and pairs do not depend on which engine number a
+pair has, so those figures still hold. The merger figures of that run are
+given as the "before" column below.
 
 The tool checks the bookkeeping of every event (copies sent against copies
 accepted and truncated, seeds against the merger counts, frame CRC and seed
@@ -27,20 +33,19 @@ of events in which either output frame carries the flag.
 | Pairs left in the hit mask | 0 of 1,410,703 | 0 of 4,771,050 | 0 of 8,066,458 | 0 |
 | Outer copies untested | 0 of 2,511,724 | 0 of 6,052,642 | 0 of 9,508,483 | 0 |
 | Seeds over 11 per engine | 0 | 13 (0.0007%) | 138 (0.0062%) | 0.071% |
-| Seeds left by the mergers | 8.65% | 22.7% | 28.6% | 67.6% |
+| Seeds left by the mergers | 2.46% | 13.4% | 20.4% | 49.9% |
 
-The high occupancy averages 9.63 stubs per link after the generator drops
-stubs over 15 on a link (5.5% of track stubs). Most of the seeds left are
-those of merger 0, as the split shows:
+Seeds left by each merger, now and with the earlier engine order:
 
-```
-  merger                70272 / 812364          8.6503%    16.8060%     (nominal)
-    merger 0            62881 / 546204         11.5124%   5.46 seeds per event
-    merger 1             7391 / 266160          2.7769%   2.66 seeds per event
-  merger               635038 / 2222843        28.5687%    67.6130%    (full)
-    merger 0           526529 / 1449704        36.3198%   14.50 seeds per event
-    merger 1           108509 / 773139         14.0349%   7.73 seeds per event
-```
+| Merger | Nominal | Nominal, before | Full | Full, before |
+|---|---|---|---|---|
+| 0 | 2.68% (4.17 seeds per event) | 11.5% (5.46) | 21.7% (11.46) | 36.3% (14.50) |
+| 1 | 2.22% (3.95) | 2.78% (2.66) | 19.0% (10.77) | 14.0% (7.73) |
+
+An output frame holds 11 seeds, and at full occupancy the twelve engines find
+about 22 seeds per event, so about a fifth of them cannot leave whatever the
+order. Spreading the barrel pairs cuts the loss at nominal occupancy from
+8.65% to 2.46%.
 
 ## Seed-finding efficiency
 
@@ -52,18 +57,24 @@ in the output frame. A track counts as seeded when any of its pairs is.
 
 | Occupancy | Pairs | Cuts | Seed buffer | Output frame | Tracks | Track seeded, buffer | Track seeded, output |
 |---|---|---|---|---|---|---|---|
-| Nominal | 750,209 | 99.99% | 99.20% | 90.64% | 135,063 | 99.97% | 99.23% |
-| High | 1,679,269 | 99.99% | 99.19% | 76.59% | 333,686 | 99.95% | 96.00% |
-| Full | 1,860,558 | 99.99% | 99.20% | 69.95% | 337,039 | 99.96% | 95.80% |
+| Nominal | 750,209 | 99.99% | 99.20% | 96.86% | 135,063 | 99.97% | 99.83% |
+| High | 1,679,269 | 99.99% | 99.19% | 86.31% | 333,686 | 99.95% | 97.99% |
+| Full | 1,860,558 | 99.99% | 99.20% | 78.88% | 337,039 | 99.96% | 97.53% |
 
-The 0.8% lost before the seed buffer is the bend window of plus or minus one
+With the earlier order the output column read 90.6%, 76.6% and 70.0%, and a
+track was seeded at the output in 99.23%, 96.0% and 95.8% of cases. A first
+run after the reorder had left the cut values with their engine numbers, so
+two disk pairs ran with barrel cuts and passed only 96.5% of their true pairs.
+The cut values now follow the pair.
+
+The loss before the seed buffer is mostly the bend window of plus or minus one
 code. A separate count over the same nominal events, with a short program
 that is not kept, found 5,911 of 750,209 true pairs outside the bend window and
 none outside the region mask. A window of plus or minus two keeps 99.99% of the
 pairs in the buffer but adds 21% more pair tests and 3% more seeds, mostly
 fakes, which cost more at the merger than they gain. The comparison below was
-run on 20,000 events (seed 1) with the window constant changed in a local copy
-of the model:
+run on 20,000 events (seed 1, commit d6cf665) with the window constant changed
+in a local copy of the model:
 
 | Bend window | Nominal, track seeded at output | High | Full |
 |---|---|---|---|
@@ -105,26 +116,22 @@ links. If a layer is spread over three or more links, copies will be lost at
 the store window whatever the depth, and the depth must be set again from a run
 with that link rule.
 
-The losses that matter are at the mergers. Merger 0 serves the six barrel
-engines, and one barrel track gives up to six seeds (L1L2, L2L3, L3L4, L4L5,
-L5L6 and L1L3), so at nominal occupancy 11.5% of its seeds are left and at
-full occupancy 36%. Each track still keeps at least one seed in 99.2% of cases
-at nominal occupancy and 95.8% at full.
+The losses that matter are at the mergers, as the tables above show.
 
 ## Cut study
 
 The curvature and z0 cuts of the default tables were set near the largest
 values in this table and rounded up. The 100,000-event run finds a few larger
-values for engines 6 and 10, which is the 0.01% to 0.05% cut loss.
+values for D1D2 and L1D1, which is the 0.01% to 0.05% cut loss of that run.
 
 ```
-true pairs, pT > 2 GeV, |z0| <= 15 cm, cuts open
+true pairs, pT > 2 GeV, |z0| <= 15 cm, cuts open (engine numbers of the earlier order)
 engine  pairs  |rinv| 99% 99.5% max   |z0| 99% 99.5% max   tanl 0.25% 0.5% 99.5% 99.75%
-     0 112927        1417  1423  1433         13    14    17       -148 -148    403    413
-     4  59062        1457  1472  1489         14    15    20       -148 -141    147    147
-     6  46370        1477  1512  1760         26    32    45        177  177    800    800
-     9  28993        1472  1504  1654         30    34    48        298  298    746    746
-    10  47094        1435  1456  1760         19    19    45        146  149    704    725
+ 0 L1L2 112927        1417  1423  1433         13    14    17       -148 -148    403    413
+ 4 L5L6  59062        1457  1472  1489         14    15    20       -148 -141    147    147
+ 6 D1D2  46370        1477  1512  1760         26    32    45        177  177    800    800
+ 9 D4D5  28993        1472  1504  1654         30    34    48        298  298    746    746
+10 L1D1  47094        1435  1456  1760         19    19    45        146  149    704    725
 ```
 
 ## Not checked
