@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed before any design work, from the requirements and the
 plan alone, by working concrete cases through it. Only faults that a case could
-show were kept. A second review of the plan added cases R17 to R21. Each row gives the failing case, its severity, the
+show were kept. A second review of the plan added cases R17 to R21. The plan
+changed after that (timeline arming, frame start at cycle 128, untested outer
+copies, three inner banks, the divider toggle, the HyperRAM strobe rules), and
+the changed plan was reviewed the same way, which gave R22 to R40. Each row gives the failing case, its severity, the
 fix and the test or run that covers it. Test names are those of
 ``tb/run_tests.sh`` and of the model's unit tests. :doc:`test_plan` says which
 of them run today.
@@ -133,7 +136,7 @@ of them run today.
      - serious
      - Per-link arrival offsets are subtracted when the timeline is set, and the
        output stays idle until the host arms the timeline.
-     - ``lock_order``
+     - ``lock_order``, ``reset_pin``
    * - R19
      - 20 outer copies with three hits each need 40 steps, the window has 32,
        and the last four outer copies were lost without being counted.
@@ -155,3 +158,98 @@ of them run today.
        cleared before each read, written only after the latency count, and the
        first word of a burst is dropped.
      - not built yet, in :doc:`test_plan`
+   * - R22
+     - One bit error anywhere in a frame made the next clean frame disagree with the last good number plus one, so the lock dropped and about seven events were lost.
+     - serious
+     - The expected event number advances every 16 slots whether the header was good or not.
+     - ``header_error``, rx unit bench (CRC, event and sync errors each cost one event)
+   * - R23
+     - A timeline set could put phase 0 on either core-cycle parity, so the frame-start toggle could launch on an edge that coincides with a tx edge.
+     - serious
+     - Phase 0 keeps the parity of the reference edges, marked by a 40 MHz PLL output, and a load is rounded to it.
+     - ``tx_phase``, ``reset_pin``, ``offset_write``
+   * - R24
+     - Between a timeline-set command and the load, an event could be released twice, six cycles apart, into overlapping port windows and one frame buffer bank.
+     - moderate
+     - The pipeline stays in reset until the first phase 0 after the load.
+     - ``offset_write``, ``lock_order``
+   * - R25
+     - One-bit counter increments could not count bulk drops, such as 48 queued copies dropped at window close.
+     - moderate
+     - Every increment is 8 bits wide.
+     - ``full_occupancy`` (all counters equal the model's sums)
+   * - R26
+     - 155 counters of 48 bits in registers need about 12,000 LUTs against 3,000.
+     - moderate
+     - Block RAM counters with pre-counters and a sweep. Measured in the full design and listed where still over.
+     - host unit bench, full-size run
+   * - R27
+     - Skew between the core and tx clock trees comes out of the 2.08 ns divider-phase margin, and only the largest delay is checked.
+     - moderate
+     - Budget written with the skew. Skew is not measured today.
+     - listed in the README
+   * - R28
+     - A stub carrying the sync pattern in every event could hold the framing search, and acquisition had no exit after a false CRC pass.
+     - moderate
+     - The search tries each bit position in turn and moves on after a bad CRC, and any bad header before lock restarts it.
+     - rx unit bench
+   * - R29
+     - Raw RWDS clocking the IDDRX1F samples on the data transition, and RWDS was missing from the clock and crossing plans.
+     - moderate
+     - RWDS through a quarter-period DELAYG, added to both plans.
+     - not built yet
+   * - R30
+     - The spec referred to RTL notes that did not exist, so several margins could not be checked.
+     - moderate
+     - RTL notes section with the cycles as built.
+     - review of the spec
+   * - R31
+     - The stated reason for three inner banks was wrong.
+     - minor
+     - Reason restated from the cycles as built.
+     - ``full_occupancy``
+   * - R32
+     - A link with no clock keeps its receive domain in reset, so its registers could never be read.
+     - minor
+     - Link registers are refused only during the 16-cycle core-side reset.
+     - ``clock_stop``, ``rx_reset_N``
+   * - R33
+     - READ_OFFSET had no lower bound.
+     - minor
+     - Bound stated: read offset less arrival offset at least 19 BX.
+     - none
+   * - R34
+     - The clock-stop status could take about three event periods.
+     - minor
+     - Detector shortened to 24 cycles, status within 60 cycles.
+     - ``clock_stop``
+   * - R35
+     - The crossing table missed several crossings.
+     - minor
+     - Table completed, the check fails on a crossing it does not list.
+     - crossing check
+   * - R36
+     - Saturating counters had no way to restart.
+     - minor
+     - Counter clear command.
+     - host unit bench
+   * - R37
+     - MISO after the falling edge left the host about 6 ns of setup at 10 MHz.
+     - minor
+     - MISO changes after the rising edge as seen in the core.
+     - host unit bench
+   * - R38
+     - Outcomes were missing for a commit at a flip's own phase 0, a commit during a reset, and several CONTROL bits at once.
+     - minor
+     - Outcomes added to the interface.
+     - ``commit_full``, host unit bench
+   * - R39
+     - A source that restarts its event numbering never matches again.
+     - minor
+     - Stated as a limit: it gives status 11 until the next timeline set.
+     - none
+   * - R40
+     - The HyperRAM PLL VCO sat at its 400 MHz minimum, and irq_n had no mask.
+     - minor
+     - VCO at 600 MHz, IRQ_MASK register.
+     - synthesis, host unit bench

@@ -24,6 +24,7 @@ module l1tt_host #(
   output logic [5:0][7:0] source_id,
   output logic [3:0] tx_type,
   output logic [7:0] board_id,
+  output logic [5:0] irq_mask,
 
   input  logic [4:0] tl_phase,
   output logic active_bank, commit_busy,
@@ -54,6 +55,7 @@ module l1tt_host #(
   localparam logic [2:0] REG_READ_OFFSET = 3'd4;
   localparam logic [2:0] REG_TIMELINE    = 3'd5;
   localparam logic [2:0] REG_TX_TYPE     = 3'd6;
+  localparam logic [2:0] REG_IRQ_MASK    = 3'd7;
 
   localparam int RESET_PULSE = 16;
 
@@ -90,7 +92,7 @@ module l1tt_host #(
   assign page         = rb_addr[23:16];
   assign space        = rb_addr[23:20];
 
-  assign hit_global = aligned && rb_addr[23:5] == '0 && global_index <= REG_TX_TYPE;
+  assign hit_global = aligned && rb_addr[23:5] == '0;
 
   assign hit_link = aligned && rb_addr[23:8] == 16'h0001 && link < 3'd6 && link_offset <= 3'd2;
 
@@ -218,6 +220,7 @@ module l1tt_host #(
       read_offset <= 7'(l1tt_pkg::DEFAULT_READ_OFFSET);
       tx_type     <= '0;
       board_id    <= '0;
+      irq_mask    <= 6'h3F;
       for (int n = 0; n < 6; n++) begin
         arrival_offset[n] <= '0;
         source_id[n]      <= 8'(n);
@@ -228,6 +231,7 @@ module l1tt_host #(
         tx_type  <= rb_wdata[3:0];
         board_id <= rb_wdata[15:8];
       end
+      if (accept_write && hit_global && global_index == REG_IRQ_MASK) irq_mask <= rb_wdata[5:0];
       if (link_write && link_offset == 3'd1) arrival_offset[link] <= rb_wdata[4:0];
       if (link_write && link_offset == 3'd2) source_id[link] <= rb_wdata[7:0];
     end
@@ -288,6 +292,7 @@ module l1tt_host #(
         REG_READ_OFFSET: small_word = {25'h0, read_offset};
         REG_TIMELINE:    small_word = {11'h0, tl_phase, 4'h0, tl_event};
         REG_TX_TYPE:     small_word = {16'h0, board_id, 4'h0, tx_type};
+        REG_IRQ_MASK:    small_word = {26'h0, irq_mask};
         default:         small_word = '0;
       endcase
     end else if (hit_link) begin

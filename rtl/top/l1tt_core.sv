@@ -362,11 +362,13 @@ module l1tt_core
   end
 
   // host
+  logic [5:0] irq_mask;
+
   l1tt_host #(.ENGINES(ENGINES)) u_host (
     .clk, .rst,
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe,
     .timeline_arm, .pipe_reset_req, .rx_reset_req, .tx_reset_req,
-    .read_offset, .arrival_offset, .source_id, .tx_type, .board_id,
+    .read_offset, .arrival_offset, .source_id, .tx_type, .board_id, .irq_mask,
     .tl_phase, .active_bank, .commit_busy,
     .tw_valid, .tw_tagger_sel, .tw_engine_sel, .tw_table, .tw_index, .tw_data, .tw_bank,
     .link_status_reg, .link_codes,
@@ -376,8 +378,14 @@ module l1tt_core
   );
 
   // status outputs
+  logic [5:0] link_bad;
+
+  for (genvar n = 0; n < LINKS; n++) begin : g_link_bad
+    assign link_bad[n] = link_codes[2*n +: 2] != 2'b00;
+  end
+
   always_ff @(posedge clk) begin
-    irq        <= !rst && link_codes != '0;
+    irq        <= !rst && (link_bad & irq_mask) != '0;
     status_led <= {pll_locked, is_set, locked};
   end
 

@@ -24,6 +24,7 @@ module tb_host;
   logic [5:0][7:0] source_id;
   logic [3:0] tx_type;
   logic [7:0] board_id;
+  logic [5:0] irq_mask;
   logic [4:0] tl_phase = '0;
   logic active_bank, commit_busy;
   logic tw_valid, tw_bank;
@@ -367,6 +368,13 @@ module tb_host;
     expect_read(24'h000010, 32'h1B, 8'h00, "READ_OFFSET read back");
     expect_write(24'h000010, 32'd48, 8'h00, "READ_OFFSET restore");
 
+    // IRQ_MASK
+    expect_read(24'h00001C, 32'h3F, 8'h00, "IRQ_MASK reset value");
+    expect_write(24'h00001C, 32'hFFFF_FF25, 8'h00, "IRQ_MASK");
+    check(irq_mask === 6'h25, "irq_mask output");
+    expect_read(24'h00001C, 32'h25, 8'h00, "IRQ_MASK read back");
+    expect_write(24'h00001C, 32'h3F, 8'h00, "IRQ_MASK restore");
+
     // TX_TYPE
     expect_write(24'h000018, 32'hFFFF_A5F9, 8'h00, "TX_TYPE");
     check(tx_type === 4'h9 && board_id === 8'hA5, "tx_type and board_id outputs");
@@ -406,7 +414,7 @@ module tb_host;
   task automatic test_unmapped;
     logic [23:0] holes [12];
     $display("unmapped addresses and unknown command");
-    holes = '{24'h00001C, 24'h000020, 24'h000002, 24'h00010C, 24'h0001C0, 24'h010800,
+    holes = '{24'h000024, 24'h000020, 24'h000002, 24'h00010C, 24'h0001C0, 24'h010800,
               24'h100400, 24'h160000, 24'h103000, 24'h2C0000, 24'h200200, 24'h300000};
     foreach (holes[i]) begin
       requests_before = requests;
