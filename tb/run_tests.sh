@@ -22,9 +22,14 @@ for file in rtl/*/*.sv; do
 done
 sources+=(sim/ecp5/*.sv tb/tb_top.sv tb/tb_model.cpp)
 
+# The generated C++ is large: -Os took over 20 minutes to compile it on a
+# loaded machine and -O0 takes under a minute, for tests about five times
+# slower. TB_OPT sets the level.
+opt=${TB_OPT:--O0}
 start=$(date +%s)
 if ! verilator --binary --timing -O2 -j "${BUILD_JOBS:-$(nproc)}" --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
      --top-module tb_top -Mdir "$out/obj" -o tb_top +incdir+tb \
+     -MAKEFLAGS "OPT_FAST=$opt OPT_SLOW=$opt OPT_GLOBAL=$opt" \
      -CFLAGS "-std=c++17 -I$root/model/include" -LDFLAGS "$root/build/model/libl1tt_model.a" \
      "${sources[@]}" >"$out/build.log" 2>&1; then
   grep -E "^%Error" "$out/build.log" | head -20
