@@ -587,6 +587,11 @@ task automatic test_reset_pin();
   first_latency = latency_ps;
   $display("reset_pin: power-up reset released at %.0f ps, frame start %.0f ps", core_reset_release, latency_ps);
 
+  // A read offset written now is used only at the next timeline set, which
+  // comes after the pin reset has put it back to 48. A pin reset that resets
+  // nothing shows as a frame start 4 BX later, and in the read below.
+  reg_write(24'h000010, 32'd52);
+
   expect_steady_output = 1'b0;
   expect_all_locked = 1'b0;
   reset_n = 1'b0;
@@ -594,6 +599,12 @@ task automatic test_reset_pin();
   wait_until(release_at);
   reset_n = 1'b1;
   latency_ps = -1.0;
+  begin
+    logic [31:0] offset;
+    wait_board_ready();
+    reg_read(24'h000010, offset);
+    if (offset != 32'd48) fail($sformatf("READ_OFFSET reads %0d after a pin reset, not 48", offset));
+  end
   bring_up();
   run_frames(20);
   $display("reset_pin: pin reset released at %.0f ps, frame start %.0f ps", release_at, latency_ps);
