@@ -450,7 +450,9 @@ def command_run(args):
         for row, verdict, caught, seconds in results:
             handle.write("\t".join([row["id"], verdict, caught, "%.0f" % seconds]) + "\n")
     if failed:
-        print("faults: FAIL, every fault must be caught (rows whose line is gone or that do not build: prune)")
+        if any(verdict in ("line gone", "does not build") for _, verdict, _, _ in results):
+            print("faults: rows whose line is gone or whose fault does not build are replaced with prune")
+        print("faults: FAIL, every fault that is not equivalent must be caught")
         sys.exit(1)
     print("faults: every non-equivalent fault was caught")
 
