@@ -72,6 +72,10 @@ export out
 results=$out/results.txt
 grep -vE '^\s*(#|$)' "$list" | xargs -d '\n' -P "$jobs" -I{} bash -c 'run_one "$@"' _ {} | tee "$results"
 
+if ! grep -q . "$results"; then
+  echo "FAIL list: no test in $list" | tee -a "$results"
+fi
+
 # the two divider phases must give the same frame start
 phases=$(grep -h "latency_ps=" "$out"/logs/tx_phase:clkdivf_phase=*.log 2>/dev/null | sed 's/.*latency_ps=//' | sort -u)
 if grep -q "^tx_phase" "$list"; then
