@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Draw the placement of a routed design from nextpnr's text configuration.
+"""Draw a placement as a small PNG, from nextpnr's text configuration or its SVG.
 
-Each logic tile is one pixel block, shaded by how many of its four slices are
-configured. Block RAM tiles are drawn blue and multiplier tiles red where they
-are used, grey where they are not. The picture is written as a PNG with the
-standard library only.
+From a text configuration (--textcfg, routed runs) each logic tile is one
+pixel block, shaded by how many of its four slices are configured, with block
+RAM tiles blue and multiplier tiles red where they are used. From a placement
+SVG (--placed-svg) every used bel is counted into the pixel it falls in, so
+the picture shows the density of used bels over the die, grey where bels are
+free. The picture is written with the standard library only.
 """
 
 import argparse
@@ -73,12 +75,50 @@ def write_png(path, width, height, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
+RECT = re.compile(r'<rect x="([\d.]+)" y="([\d.]+)" width="([\d.]+)" height="([\d.]+)" '
+                  r'stroke="[^"]*" fill="([^"]*)"')
+
+
+def svg_picture(path, png, shrink):
+    used = {}
+    free = set()
+    width = height = 0
+    with open(path) as handle:
+        for line in handle:
+            match = RECT.match(line)
+            if not match:
+                continue
+            x, y, w, h = (float(value) for value in match.groups()[:4])
+            key = (int((x + w / 2) / shrink), int((y + h / 2) / shrink))
+            width, height = max(width, key[0] + 1), max(height, key[1] + 1)
+            if match.group(5) == "none":
+                free.add(key)
+            else:
+                used[key] = used.get(key, 0) + 1
+    if not used:
+        sys.exit("placement_png: no used bel in %s" % path)
+    top = max(used.values())
+    pixels = [[(255, 255, 255)] * width for _ in range(height)]
+    for key in free:
+        pixels[key[1]][key[0]] = (225, 225, 225)
+    for key, count in used.items():
+        level = count / top
+        pixels[key[1]][key[0]] = (255, int(200 - 200 * level), int(200 - 200 * level))
+    write_png(png, width, height, pixels)
+    print("placement_png: %d used bels, %dx%d pixels" % (sum(used.values()), width, height))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("config", help="text configuration written by nextpnr --textcfg")
+    parser.add_argument("config", help="text configuration (--textcfg) or placement SVG (--placed-svg)")
     parser.add_argument("png", help="picture to write")
-    parser.add_argument("--scale", type=int, default=4, help="pixels per tile")
+    parser.add_argument("--scale", type=int, default=4, help="pixels per tile, text configuration")
+    parser.add_argument("--shrink", type=float, default=10.0, help="SVG units per pixel")
     args = parser.parse_args()
+
+    if args.config.endswith(".svg"):
+        svg_picture(args.config, args.png, args.shrink)
+        return
 
     tiles = read_tiles(args.config)
     logic = [key for key, (kind, _) in tiles.items() if "PLC" in kind]

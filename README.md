@@ -98,7 +98,8 @@ and route figures are in `runs/pnr_full.md`.
 7. **Crossing check covers the largest delay only.** Clock-tree skew between
    the core and tx clocks comes out of the 2.08 ns margin of the divider-phase
    toggle and is not measured. At placement the estimate of that path was
-   3.02 ns against its 2.08 ns budget.
+   3.02 ns against its 2.08 ns budget. The frame-start budget of 3.17 ns takes
+   an assumed 1.0 ns of skew off the 4.17 ns between the two edges.
 8. **Host timing is for the earlier counters.** The block-RAM counters were
    not timed out of context.
 9. **First-cycle register accesses use probes.** An access in the first cycle
@@ -113,6 +114,8 @@ and route figures are in `runs/pnr_full.md`.
 11. **Simulation models.** The ECP5 primitive models are written from the
     public descriptions. The DELAYF tap of 25 ps and ALIGNWD acting as a pulse
     of one core cycle are assumed, not measured on a device.
-12. **Model figures depend on the C library.** The generator uses sin, asin,
+12. **HyperRAM PLL location.** nextpnr places the HyperRAM PLL at
+    EHXPLL_UR, where the plan names PLL_UL. Nothing fixes its location yet.
+13. **Model figures depend on the C library.** The generator uses sin, asin,
     log and exp, so another C library may give slightly different rate figures
     for the same seed. The tables do not depend on it.

@@ -92,8 +92,17 @@ Info: Max delay posedge bx_clk                          -> negedge $glbnet$core_
 | rx4 | 240 MHz | 222.07 | 313.77 | 123.03 |
 | rx5 | 240 MHz | 279.41 | 294.12 | 249.69 |
 
-The placer gives only these figures. The paths behind them are listed below
-from a second placement of the same netlist and seed without routing.
+The placer prints only these figures. A second placement of the same netlist
+and seed with `--no-route --placed-svg` wrote no critical path into its report
+either, since nextpnr reports paths only after routing. The causes below are
+therefore inferred from the out-of-context runs and the placement picture, not
+read from a path report.
+
+![Placement, run 5, seed 1](pnr_full_placement.png)
+
+The picture (`scripts/placement_png.py` from the placement SVG, one pixel per
+half tile, darker where more bels are used) shows the design spread evenly
+over the whole die, with the EBR and DSP rows as the lighter lines.
 
 ## Routing
 
