@@ -106,10 +106,11 @@ over the whole die, with the EBR and DSP rows as the lighter lines.
 
 ## Routing
 
-Run 5 began routing 333,743 arcs. After 1,100 s 203,593 were left and the rate
-was falling (from about 200 arcs a second in the first minutes to about 40).
-Run 3, seed 1, still had 164,163 arcs left after 2,833 s. Both were stopped
-with the session.
+Run 5 began routing 333,743 arcs. After 1,100 s 203,593 were left, and after
+3,109 s 143,820, the rate having fallen from about 200 arcs a second in the
+first minutes to about 30. Run 3, seed 1, had 125,640 arcs left after 4,864 s
+of routing. Both were stopped so that the session could end with its checks
+run, and neither would have finished in the time left.
 
 ## Cause and fix
 
