@@ -53,10 +53,11 @@ and route figures are in `runs/pnr_full.md`.
 | Item | State | Figures and source |
 |---|---|---|
 | Main path at full count and width | built | 6 receive links with alignment rings, timeline, 6 taggers, 24 crossbar ports, 12 seed engines with 96 MULT18, 2 mergers and transmit links, SPI host port, register bus, 48-bit counters |
-| Top-level tests against the model | pass | 27 passed, 0 failed, `tb/run_tests.sh` at f461662 and again in the CI run of 2ce0028 |
+| Top-level tests against the model | pass | 27 passed, 0 failed, `tb/run_tests.sh` at f461662 and in the CI runs of 59aa876 and 4d60661 |
 | Model unit tests | pass | 9 programs, `make -C model test` |
 | Unit benches | pass | receive link 68 checks, engine 44,518 against its step reference and 20,960 against the model, host 1,542 and 57 |
-| Planted faults | see known issues | `tests/faults/faults.tsv`, `make faults` |
+| Planted faults | caught | 5 of 5 non-equivalent faults caught (one in the LPF, by the pin check), 3 shown equivalent, CI run of 4d60661, `tests/faults/faults.tsv` |
+| CI | passes | `.ci/run` in a fresh clone with an empty HOME at 4d60661: 2,793 s |
 | Out of context, 106 MHz target | met | engine slice 118.08 MHz (6760886), receive link core 128.9 to 136.2 MHz and capture 381 to 403 MHz against 320 MHz, tagger 155 to 158 MHz (07db65c), host 111.5 MHz with the earlier register counters (f3cbe86) |
 | Whole-design synthesis | done | 43,183 LUT4, 4,353 CCU2C, 2,160 DPR16X4, 55,896 FF, 110 DP16KD, 96 MULT18X18D at f461662 |
 | Full-size placement | done | 68,058 of 83,640 COMB sites (81%), 66% FF, 52% EBR, 61% MULT18, seed 1, f461662 |
@@ -84,9 +85,10 @@ and route figures are in `runs/pnr_full.md`.
    sites per 64 bits in nextpnr) and the 32 parallel pair tests. The counters
    take several thousand LUTs against 3,000 for the whole monitoring unit. The
    figures are reported as measured.
-3. **CI takes longer than twenty minutes.** The CI run of 2ce0028 took about
-   32 minutes on a loaded machine: synthesis of the whole design takes 18 to 25
-   minutes alone.
+3. **CI takes longer than twenty minutes.** The CI run of 4d60661 took 2,793 s
+   (47 minutes) on a machine shared with place-and-route runs. Synthesis of the
+   whole design takes 18 to 25 minutes alone, and each planted RTL fault
+   rebuilds the testbench and runs three tests.
 4. **Spy capture and HyperRAM controller not built.** Its pins idle. Review
    rows R14, R21 and R29 are open and the test `hram_readback` is only planned
    (`doc/test_plan.rst`).
