@@ -8,10 +8,18 @@ TOP   := l1tt_top
 BUILD := build/flow
 LPF   := constraints/l1tt.lpf
 
-.PHONY: test lint model tb synth pack pins selftest faults ooc pnr pnr-all crossings bit release
+.PHONY: test test-synth test-sim lint model tb synth pack pins selftest faults ooc pnr pnr-all crossings bit release
 
-# CI, in this order, stopping at the first failure
-test: lint model tb synth pack pins selftest faults
+# CI. Synthesis takes one core for about twenty minutes, so the testbench and
+# the planted faults run beside it.
+test: lint model
+	$(MAKE) -j2 test-synth test-sim
+
+test-synth: synth pack pins selftest
+
+test-sim:
+	$(MAKE) tb
+	$(MAKE) faults
 
 $(BUILD):
 	mkdir -p $@
@@ -45,7 +53,20 @@ SYNTH_OPTIONS := -nowidelut
 
 synth: $(BUILD)/l1tt.json
 
-$(BUILD)/l1tt.json: $(RTL) flow/rtl_files.f | $(BUILD)
+# A fresh checkout dates every file anew, so the long stages follow the content
+# of their inputs. A stamp holds the checksums of the inputs, the options and
+# the tool version, and is rewritten only when they change.
+stamp = { sha256sum $(2); echo '$(3)'; } | cmp -s - $(1) || { sha256sum $(2); echo '$(3)'; } > $(1)
+
+.PHONY: FORCE
+FORCE:
+
+TABLES := $(wildcard rtl/tables/*.hex)
+
+$(BUILD)/synth.stamp: FORCE | $(BUILD)
+	@$(call stamp,$@,$(RTL) flow/rtl_files.f $(TABLES),$(SYNTH_OPTIONS) $(TOP_PARAMETERS) $(shell yosys -V))
+
+$(BUILD)/l1tt.json: $(BUILD)/synth.stamp
 	SECONDS=0; \
 	yosys -q -l $(BUILD)/synth.log \
 	  -p "read_slang -v $(CELLS_BB) -f flow/rtl_files.f --top $(TOP) $(TOP_PARAMETERS)" \
@@ -119,9 +140,18 @@ SEED := 1
 pnr: $(BUILD)/pnr_$(SEED).log
 	python3 scripts/pnr_summary.py $(SEED)
 
-$(BUILD)/pnr_%.log: $(BUILD)/l1tt.json $(LPF)
+# router1 had 125,000 of 334,000 arcs left after 80 minutes on the full
+# design, so the full runs take router2, which also uses the threads.
+FLOORPLAN   := constraints/floorplan.py
+PNR_THREADS := 4
+
+$(BUILD)/pnr.stamp: FORCE | $(BUILD)
+	@$(call stamp,$@,$(LPF) $(FLOORPLAN),$(PNR_THREADS) $(shell nextpnr-ecp5 --version 2>&1))
+
+$(BUILD)/pnr_%.log: $(BUILD)/l1tt.json $(BUILD)/pnr.stamp
 	SECONDS=0; status=0; \
-	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $< --placer static --seed $* --threads 2 \
+	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $< --placer static --router router2 --seed $* \
+	  --threads $(PNR_THREADS) --pre-place $(FLOORPLAN) \
 	  --report $(BUILD)/report_$*.json --textcfg $(BUILD)/l1tt_$*.config -q --log $@.tmp || status=$$?; \
 	echo "$$SECONDS s, status $$status" > $(BUILD)/pnr_$*.seconds; \
 	mv $@.tmp $@

@@ -7,6 +7,7 @@ is gone or its fault does not build, and prune then draws a replacement.
 """
 
 import argparse
+import concurrent.futures
 import os
 import random
 import re
@@ -381,7 +382,8 @@ def command_run(args):
     chosen = [row for row in rows if not args.ids or row["id"] in args.ids]
     smoke = os.environ.get("FAULT_SMOKE", "")
     if not smoke and os.path.exists("tb/run_tests.sh"):
-        smoke = "TEST_LIST=tests/faults/smoke.txt JOBS=2 tb/run_tests.sh"
+        build_jobs = max(2, (os.cpu_count() or 2) // max(1, int(os.environ.get("FAULT_JOBS", "3"))))
+        smoke = "TEST_LIST=tests/faults/smoke.txt JOBS=2 BUILD_JOBS=%d tb/run_tests.sh" % build_jobs
 
     # the tree is copied once, since others may change it while the faults run
     tree = os.path.join(WORK, "tree")
@@ -404,19 +406,16 @@ def command_run(args):
               % (" and ".join(broken), log))
         sys.exit(1)
 
-    results = []
-    for row in chosen:
+    def run_fault(row):
         start = time.time()
         root = os.path.join(WORK, row["id"])
         log = os.path.join(WORK, "%s.log" % row["id"])
         open(log, "w").close()
         index = locate_line(row, tree)
         if row["status"] == "equivalent" and index is not None:
-            results.append((row, "equivalent", "", 0))
-            continue
+            return (row, "equivalent", "", 0)
         if index is None:
-            results.append((row, "line gone", "", 0))
-            continue
+            return (row, "line gone", "", 0)
         copy_tree(tree, root)
         path = os.path.join(root, row["file"])
         with open(path) as handle:
@@ -426,16 +425,21 @@ def command_run(args):
             handle.write("\n".join(lines))
 
         if not builds(row, root, log):
-            results.append((row, "does not build", "", time.time() - start))
-            continue
+            return (row, "does not build", "", time.time() - start)
         caught = ""
         for name, command in steps_for(row, smoke):
             if run_step(name, command, root, log).returncode != 0:
                 caught = name
                 break
         verdict = "caught" if caught else ("equivalent" if row["status"] == "equivalent" else "MISSED")
-        results.append((row, verdict, caught, time.time() - start))
         shutil.rmtree(root)
+        return (row, verdict, caught, time.time() - start)
+
+    # Each fault has its own copy of the tree and build folder, so several run
+    # at once. FAULT_JOBS sets how many.
+    jobs = max(1, int(os.environ.get("FAULT_JOBS", "3")))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        results = list(pool.map(run_fault, chosen))
 
     if not smoke:
         print("faults: no top-level smoke test in the tree (tb/run_tests.sh), RTL faults get lint only")

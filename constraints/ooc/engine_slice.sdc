@@ -1,2 +1,2 @@
-# engine_slice out of context, core clock
-create_clock -period 12.5 -name clk [get_ports clk]
+# engine_slice out of context, core clock at 106 MHz, a third over its 80 MHz
+create_clock -period 9.434 -name clk [get_ports clk]
