@@ -9,6 +9,8 @@
 // counters although the RAM is written over the following sweep.
 module host_counters #(
   parameter int          COUNTERS     = 256,
+  // bits of each counter's increment, 0 to 8, where 0 leaves the counter unused
+  parameter logic [4*COUNTERS-1:0] INCREMENT_WIDTHS = {COUNTERS{4'd8}},
   parameter logic [47:0] COUNT_PRESET = '0   // value after reset, for tests near the top only
 ) (
   input  logic                        clk,
@@ -21,10 +23,17 @@ module host_counters #(
   output logic [31:0]                 read_data
 );
 
-  localparam int INDEX_W = $clog2(COUNTERS);
+  function automatic int widest_increment();
+    widest_increment = 0;
+    for (int k = 0; k < COUNTERS; k++)
+      if (int'(INCREMENT_WIDTHS[4*k +: 4]) > widest_increment)
+        widest_increment = int'(INCREMENT_WIDTHS[4*k +: 4]);
+  endfunction
+
   // The sweep comes back to a counter every COUNTERS cycles, so a pre-counter
-  // wide enough for COUNTERS increments of 255 can never overflow.
-  localparam int PRE_W   = 8 + INDEX_W;
+  // of its increment width plus INDEX_W bits can never overflow.
+  localparam int INDEX_W = $clog2(COUNTERS);
+  localparam int PRE_W   = widest_increment() + INDEX_W;
 
   // input stage
   // Increments and the two strobes take one register here, so the increments
@@ -56,37 +65,59 @@ module host_counters #(
   logic [COUNTERS-1:0][PRE_W-1:0] taken_part;
   logic [COUNTERS-1:0][PRE_W-1:0] held_part;
   logic [COUNTERS-1:0]            snap_pending, clear_pending;
+  logic [COUNTERS-1:0]            live;
 
   for (genvar k = 0; k < COUNTERS; k++) begin : g_pre
-    logic [7:0]       step;
-    logic [PRE_W-1:0] pre, held;
-    logic             snap_wait, clear_wait;
-    logic             visit;
+    localparam int WIDTH  = int'(INCREMENT_WIDTHS[4*k +: 4]);
+    localparam int PART_W = WIDTH + INDEX_W;
 
-    assign visit = sweep == INDEX_W'(k);
+    if (WIDTH == 0) begin : g_unused
+      assign taken_part[k]    = '0;
+      assign held_part[k]     = '0;
+      assign snap_pending[k]  = 1'b0;
+      assign clear_pending[k] = 1'b0;
+      assign live[k]          = 1'b0;
+    end else begin : g_live
+      logic [WIDTH-1:0]  step;
+      logic [PART_W-1:0] pre, held;
+      logic              snap_wait, clear_wait;
+      logic              visit;
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        step       <= '0;
-        pre        <= '0;
-        held       <= '0;
-        snap_wait  <= 1'b0;
-        clear_wait <= 1'b0;
-      end else begin
-        step <= increment[k];
-        pre  <= visit ? PRE_W'(step) : pre + PRE_W'(step);
-        if (take_snapshot || take_clear) held <= pre;
-        if (take_snapshot && !visit) snap_wait <= 1'b1;
-        else if (visit)              snap_wait <= 1'b0;
-        if (take_clear && !visit)    clear_wait <= 1'b1;
-        else if (visit)              clear_wait <= 1'b0;
+      assign visit = sweep == INDEX_W'(k);
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          step       <= '0;
+          pre        <= '0;
+          held       <= '0;
+          snap_wait  <= 1'b0;
+          clear_wait <= 1'b0;
+        end else begin
+          step <= increment[k][WIDTH-1:0];
+          pre  <= visit ? PART_W'(step) : pre + PART_W'(step);
+          if (take_snapshot || take_clear) held <= pre;
+          if (take_snapshot && !visit) snap_wait <= 1'b1;
+          else if (visit)              snap_wait <= 1'b0;
+          if (take_clear && !visit)    clear_wait <= 1'b1;
+          else if (visit)              clear_wait <= 1'b0;
+        end
       end
+
+      assign taken_part[k]    = PRE_W'(pre);
+      assign held_part[k]     = PRE_W'(held);
+      assign snap_pending[k]  = snap_wait;
+      assign clear_pending[k] = clear_wait;
+      assign live[k]          = 1'b1;
     end
 
-    assign taken_part[k]    = pre;
-    assign held_part[k]     = held;
-    assign snap_pending[k]  = snap_wait;
-    assign clear_pending[k] = clear_wait;
+`ifndef SYNTHESIS
+    // Bits above the width are dropped, so a producer that outgrows its
+    // width would lose counts without any other sign.
+    always @(posedge clk) begin
+      if (!rst && (increment[k] >> WIDTH) != '0)
+        $error("counter %0d: increment %0d does not fit in %0d bits", k, increment[k], WIDTH);
+    end
+`endif
   end
 
   // sweep stage 1: read the total and take the pre-counter
@@ -106,8 +137,9 @@ module host_counters #(
     taken_1    <= taken_part[sweep];
     held_1     <= held_part[sweep];
     // A strobe in the visit's own cycle acts here directly, since the held
-    // copy of this counter is then the part being taken.
-    snap_1     <= snap_pending[sweep] || take_snapshot;
+    // copy of this counter is then the part being taken. An unused counter
+    // takes no snapshot and keeps the zero written while settling.
+    snap_1     <= live[sweep] && (snap_pending[sweep] || take_snapshot);
     clear_1    <= clear_pending[sweep] || take_clear;
     settling_1 <= settling || rst;
     if (take_snapshot || take_clear) held_1 <= taken_part[sweep];

@@ -7,6 +7,8 @@
 module l1tt_host #(
   parameter int          ENGINES      = 12,
   parameter int          COUNTERS     = 256,
+  // bits of each counter's increment, 0 to 8, where 0 leaves the counter unused
+  parameter logic [4*COUNTERS-1:0] INCREMENT_WIDTHS = {COUNTERS{4'd8}},
   parameter logic [47:0] COUNT_PRESET = '0   // counter value after reset, for tests near the top only
 ) (
   input  logic clk,
@@ -268,7 +270,9 @@ module l1tt_host #(
     increment[0] = {7'h00, is_set && tl_phase == 5'd0};
   end
 
-  host_counters #(.COUNTERS(COUNTERS), .COUNT_PRESET(COUNT_PRESET)) u_counters (
+  host_counters #(
+    .COUNTERS(COUNTERS), .INCREMENT_WIDTHS(INCREMENT_WIDTHS), .COUNT_PRESET(COUNT_PRESET)
+  ) u_counters (
     .clk, .rst,
     .increment,
     .snapshot,

@@ -361,10 +361,45 @@ module l1tt_core
     assign cnt_inc[k] = '0;
   end
 
+  // increment widths, from the largest value each producer can give
+  // A port counts in one cycle the drops of a step and, after its last step,
+  // every copy left in its queues. A port stores at most PORT_STEPS - 1
+  // copies (step 0 takes none), which bounds the hits left over and the outer
+  // copies never tested. Each engine hands at most SEED_BUFFER seeds to its
+  // merger, so a merger truncates at most the seeds of GROUP - 1 engines.
+  localparam int PORT_TRUNC_MAX = LINKS + LINKS * QUEUE_DEPTH;
+  localparam int STORED_MAX     = PORT_STEPS - 1;
+
+  function automatic logic [4*256-1:0] increment_widths();
+    logic [4*256-1:0] widths;
+    widths = '0;
+    widths[0 +: 4] = 4'd1;
+    for (int n = 0; n < LINKS; n++)
+      for (int c = 0; c < 7; c++) widths[4*(1 + 8*n + c) +: 4] = 4'd1;
+    for (int e = 0; e < ENGINES; e++) begin
+      widths[4*(64 + 4*e)     +: 4] = 4'd1;
+      widths[4*(64 + 4*e + 1) +: 4] = 4'($clog2(PORT_TRUNC_MAX + 1));
+      widths[4*(64 + 4*e + 2) +: 4] = 4'd1;
+      widths[4*(64 + 4*e + 3) +: 4] = 4'($clog2(PORT_TRUNC_MAX + 1));
+      widths[4*(128 + 8*e)     +: 4] = 4'd2;   // two calculators
+      widths[4*(128 + 8*e + 1) +: 4] = 4'($clog2(STORED_MAX + 1));
+      widths[4*(128 + 8*e + 2) +: 4] = 4'($clog2(STORED_MAX + 1));
+      widths[4*(128 + 8*e + 3) +: 4] = 4'd2;
+      widths[4*(128 + 8*e + 4) +: 4] = 4'd2;
+    end
+    for (int m = 0; m < 2; m++) begin
+      widths[4*(240 + 2*m)     +: 4] = 4'($clog2(SEED_BUFFER + 1));
+      widths[4*(240 + 2*m + 1) +: 4] = 4'($clog2(((m == 0 ? 6 : GROUP_1) - 1) * SEED_BUFFER + 1));
+    end
+    return widths;
+  endfunction
+
+  localparam logic [4*256-1:0] INCREMENT_WIDTHS = increment_widths();
+
   // host
   logic [5:0] irq_mask;
 
-  l1tt_host #(.ENGINES(ENGINES)) u_host (
+  l1tt_host #(.ENGINES(ENGINES), .INCREMENT_WIDTHS(INCREMENT_WIDTHS)) u_host (
     .clk, .rst,
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe,
     .timeline_arm, .pipe_reset_req, .rx_reset_req, .tx_reset_req,

@@ -1,5 +1,8 @@
 #!/bin/sh
 # Out-of-context synthesis, placement and routing of l1tt_host
+# The host is taken as l1tt_core sets it up, with the core's counter increment
+# widths. DEFAULTS=1 takes it with its own defaults instead, every one of the
+# 256 counters live with 8-bit increments.
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -7,9 +10,18 @@ out=$root/build/host/ooc
 mkdir -p "$out"
 cd "$root"
 
+if [ "${DEFAULTS:-0}" = 1 ]; then
+  read="read_slang rtl/common/l1tt_pkg.sv rtl/host/host_spi.sv rtl/host/host_counters.sv rtl/host/l1tt_host.sv --top l1tt_host"
+  top=l1tt_host
+else
+  read="read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v -f flow/rtl_files.f --top l1tt_core --keep-hierarchy"
+  top='l1tt_host$l1tt_core.u_host'
+fi
+
 yosys -l "$out/yosys.log" -p "
-  read_slang rtl/common/l1tt_pkg.sv rtl/host/host_spi.sv rtl/host/host_counters.sv rtl/host/l1tt_host.sv --top l1tt_host
-  synth_ecp5 -top l1tt_host -json $out/l1tt_host.json
+  $read
+  hierarchy -top $top
+  synth_ecp5 -top $top -json $out/l1tt_host.json
   tee -o $out/utilization.txt stat
 "
 

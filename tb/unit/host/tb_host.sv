@@ -5,9 +5,34 @@ module tb_host;
 
   // a nonzero preset runs only the saturation test
   parameter logic [47:0] PRESET = 48'h0;
+  // NARROW gives the counters increment widths of 0 to 8 bits. SHORT_COUNTER
+  // declares that counter one bit narrower than its stimulus, a bad input that
+  // the width check must catch.
+  parameter bit NARROW        = 1'b0;
+  parameter int SHORT_COUNTER = -1;
 
   localparam int COUNTERS = 256;
   localparam int ENGINES  = 12;
+
+  // increment widths
+  // Counter 0 counts events, 8 is the unused counter of the directed tests
+  // and 9 takes a step of 200.
+  function automatic int stimulus_width(input int k);
+    if (!NARROW) return 8;
+    if (k == 0) return 1;
+    if (k == 8) return 0;
+    if (k == 9) return 8;
+    return k % 9;
+  endfunction
+
+  function automatic logic [4*COUNTERS-1:0] declared_widths();
+    logic [4*COUNTERS-1:0] widths;
+    for (int k = 0; k < COUNTERS; k++)
+      widths[4*k +: 4] = 4'(stimulus_width(k) - (k == SHORT_COUNTER ? 1 : 0));
+    return widths;
+  endfunction
+
+  localparam logic [4*COUNTERS-1:0] WIDTHS = declared_widths();
 
   // clock, stimulus changes on the falling edge
   logic clk = 1'b0;
@@ -41,7 +66,9 @@ module tb_host;
   logic [5:0] rx_in_reset = '0;
   logic [COUNTERS-1:0][7:0] cnt_inc = '0;
 
-  l1tt_host #(.ENGINES(ENGINES), .COUNTERS(COUNTERS), .COUNT_PRESET(PRESET)) u_host (.*);
+  l1tt_host #(
+    .ENGINES(ENGINES), .COUNTERS(COUNTERS), .INCREMENT_WIDTHS(WIDTHS), .COUNT_PRESET(PRESET)
+  ) u_host (.*);
 
   int errors = 0;
   int checks = 0;
@@ -160,13 +187,16 @@ module tb_host;
   // counter reference
   // The reference follows the snapshot rule on its own: a CONTROL write with
   // bit 3 arms it, and the next phase 0 copies the values before that
-  // cycle's increments.
+  // cycle's increments. A clear (bit 11) zeroes them at the same point, so
+  // the increments of that phase 0 cycle count after it.
   logic [47:0] ref_value [COUNTERS];
   logic        ref_overflow [COUNTERS];
   logic [48:0] ref_held [COUNTERS];
   logic        ref_snapshot_pending = 1'b0;
+  logic        ref_clear_pending = 1'b0;
   int          ref_snapshots = 0;
   longint      ref_snapshot_cycle = 0;
+  longint      ref_clear_cycle = 0;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -176,6 +206,7 @@ module tb_host;
         ref_held[k]     = '0;
       end
       ref_snapshot_pending = 1'b0;
+      ref_clear_pending    = 1'b0;
     end else begin
       if (ref_snapshot_pending && tl_phase == 5'd0) begin
         for (int k = 0; k < COUNTERS; k++) ref_held[k] = {ref_overflow[k], ref_value[k]};
@@ -183,9 +214,19 @@ module tb_host;
         ref_snapshots++;
         ref_snapshot_cycle = cycle;
       end
-      if (u_host.rb_req && u_host.rb_we && u_host.rb_addr == 24'h000008 && u_host.rb_wdata[3]
-          && !(u_host.rb_wdata[2] && commit_busy))
-        ref_snapshot_pending = 1'b1;
+      if (ref_clear_pending && tl_phase == 5'd0) begin
+        for (int k = 0; k < COUNTERS; k++) begin
+          ref_value[k]    = '0;
+          ref_overflow[k] = 1'b0;
+        end
+        ref_clear_pending = 1'b0;
+        ref_clear_cycle   = cycle;
+      end
+      if (u_host.rb_req && u_host.rb_we && u_host.rb_addr == 24'h000008
+          && !(u_host.rb_wdata[2] && commit_busy)) begin
+        if (u_host.rb_wdata[3])  ref_snapshot_pending = 1'b1;
+        if (u_host.rb_wdata[11]) ref_clear_pending = 1'b1;
+      end
       // skip the walk in idle cycles to keep the simulation short
       if (cnt_inc != '0 || (is_set && tl_phase == 5'd0)) for (int k = 0; k < COUNTERS; k++) begin
         logic [48:0] sum;
@@ -214,7 +255,7 @@ module tb_host;
   always @(negedge clk) begin
     if (random_counts) begin
       for (int k = 0; k < COUNTERS; k++)
-        cnt_inc[k] <= (($urandom % 4) == 0) ? 8'($urandom) : 8'h00;
+        cnt_inc[k] <= (($urandom % 4) == 0) ? 8'($urandom) & 8'((9'd1 << stimulus_width(k)) - 9'd1) : 8'h00;
     end else begin
       cnt_inc <= '0;
     end
@@ -691,10 +732,14 @@ module tb_host;
     wait_cycles(3000);
     request_snapshot();
     random_counts = 1'b0;
-    fixed = '{0, 1, 2, 3, 4};
-    for (int i = 0; i < 5; i++) expect_counter(fixed[i], ref_held[fixed[i]], "snapshot");
-    for (int k = 10; k < COUNTERS; k += 13) expect_counter(k, ref_held[k], "snapshot");
-    expect_counter(COUNTERS - 1, ref_held[COUNTERS - 1], "snapshot");
+    if (NARROW) begin
+      for (int k = 0; k < COUNTERS; k++) expect_counter(k, ref_held[k], "snapshot");
+    end else begin
+      fixed = '{0, 1, 2, 3, 4};
+      for (int i = 0; i < 5; i++) expect_counter(fixed[i], ref_held[fixed[i]], "snapshot");
+      for (int k = 10; k < COUNTERS; k += 13) expect_counter(k, ref_held[k], "snapshot");
+      expect_counter(COUNTERS - 1, ref_held[COUNTERS - 1], "snapshot");
+    end
     check(ref_held[0][47:0] > 50, "event counter moved");
 
     // counters keep counting, reads stay on the snapshot
@@ -731,6 +776,36 @@ module tb_host;
     expect_counter(9, 49'd205, "next snapshot includes it");
     expect_counter(0, ref_held[0], "event counter");
     expect_counter(8, 49'd0, "unused counter");
+
+    // snapshot and clear in one write, against an increment in their cycle
+    random_counts = 1'b1;
+    fork
+      expect_write(24'h000008, 32'h808, 8'h00, "snapshot and clear");
+      begin
+        wait (ref_clear_pending);
+        while (1) begin
+          @(posedge clk);
+          if (tl_phase == 5'd31) begin
+            directed_inc[9] = 8'd200;
+            @(posedge clk) directed_inc[9] = 8'd0;
+            break;
+          end
+        end
+      end
+    join
+    wait (!ref_clear_pending);
+    wait_cycles(400);
+    random_counts = 1'b0;
+    wait_cycles(4);
+    check(ref_clear_cycle == big_step_cycle && ref_snapshot_cycle == ref_clear_cycle,
+          $sformatf("increment in cycle %0d, clear in cycle %0d, snapshot in cycle %0d",
+                    big_step_cycle, ref_clear_cycle, ref_snapshot_cycle));
+    expect_counter(9, 49'd205, "snapshot taken with the clear");
+    for (int k = 10; k < COUNTERS; k += 13) expect_counter(k, ref_held[k], "snapshot taken with the clear");
+    request_snapshot();
+    expect_counter(9, 49'd200, "clear keeps its own cycle's increment");
+    expect_counter(0, ref_held[0], "event counter after the clear");
+    for (int k = 1; k < COUNTERS; k += 11) expect_counter(k, ref_held[k], "after the clear");
     is_set = 1'b0;
   endtask
 
@@ -796,6 +871,17 @@ module tb_host;
     request_snapshot();
     expect_counter(5, {1'b1, 48'hFFFF_FFFF_FFFF}, "still saturated");
     expect_counter(6, {1'b1, 48'hFFFF_FFFF_FFFF}, "overflow past the top");
+
+    // a clear restarts the saturated counters and the preset one
+    expect_write(24'h000008, 32'h800, 8'h00, "clear");
+    wait (!ref_clear_pending);
+    @(posedge clk) directed_inc[5] = 8'd3;
+    @(posedge clk) directed_inc[5] = 8'd0;
+    wait_cycles(4);
+    request_snapshot();
+    expect_counter(5, 49'd3, "restarted after the clear");
+    expect_counter(6, 49'd0, "cleared with its overflow flag");
+    expect_counter(7, 49'd0, "cleared from the preset");
   endtask
 
   // main

@@ -71,7 +71,122 @@ about 28,000 flip-flops of the counter bank and needs a global or a tree of
 replicas at the top level. Only one seed was run, and hold was not looked at.
 
 Commit 4f32560 has since moved the counters into block RAM with pre-counters
-and a sweep. The figures above are for the flip-flop counters of f3cbe86 and
-were not rerun on the block RAM version. The unit bench passes on it in Icarus
-(1523 and 57 checks), but three of the faults in `mutants.sh` (0, 1 and 7)
-name lines of the flip-flop version and no longer apply to it.
+and a sweep. The figures above are for the flip-flop counters of f3cbe86. The
+block RAM version is measured in the next section, with narrow pre-counters.
+Three of the faults in `mutants.sh` (0, 1 and 7) name lines of the flip-flop
+version and no longer apply.
+
+## Block RAM counters with narrow pre-counters
+
+In the full design the block RAM counter bank (`u_core.u_host.u_counters`)
+took 6,588 LUT4, 1,302 CCU2C and 6,276 FF against 3,000 LUTs for the whole
+monitoring unit. Every live counter had a 16-bit pre-counter (8 bits of
+increment plus 8 bits for the 256 cycles between two sweep visits), a 16-bit
+held copy for the snapshot, and both went through the 256:1 sweep mux. Most
+increments are one or two bits wide, and synthesis removed only their constant
+upper bits, not the pre-counter bits above them.
+
+`host_counters` now takes `INCREMENT_WIDTHS`, four bits per counter. The
+pre-counter and held copy of counter k are its width plus 8 bits, which still
+hold 256 of its largest increments. A width of 0 leaves the counter without
+logic, and it reads zero. `l1tt_core` derives the widths from the producers:
+
+| Counters | Largest increment | Width |
+|---|---|---|
+| events, and the seven counters of each link | 1 | 1 |
+| port copies accepted | 1 | 1 |
+| port copies truncated | 6 dropped in the last step plus 6 queues of 8 left, 54 | 6 |
+| engine pairs, seeds accepted, seeds truncated | 2, one per calculator | 2 |
+| engine pairs truncated, outer copies untested | 31, since a port stores at most 31 copies | 5 |
+| merger seeds sent | 11 | 4 |
+| merger seeds truncated | 5 engines of 11 seeds, 55 (66 with 13 engines) | 6 (7) |
+
+That gives 155 live counters (164 with 13 engines), and the elaborated core
+was checked to carry exactly these widths. Bits above a width are dropped, so a
+simulation check in `host_counters` reports every increment that does not fit.
+It sits under `ifndef SYNTHESIS`, which read_slang defines, so both the unit
+bench and the top-level testbench see it.
+
+### Area
+
+The counter bank was synthesized alone with `synth_ecp5 -nowidelut`, as in the
+full design, in a wrapper that gives it the core's 155 live counters with the
+increment bits above each width tied to zero. The base row is the RTL of
+a9b0945 in the same wrapper, and it comes within 140 LUT4 and 77 FF of the
+full-design figures.
+
+| RTL | LUT4 | CCU2C | FF | DP16KD | LUTs with CCU2C halves |
+|---|---|---|---|---|---|
+| a9b0945, 16-bit pre-counters | 6,728 | 1,302 | 6,199 | 4 | 9,332 |
+| increment widths | 4,645 | 938 | 4,360 | 4 | 6,521 |
+
+The bank loses 30% of its LUTs and 30% of its flip-flops, and it is still over
+the 3,000 LUTs of the estimate. Most of what is left is the 8 sweep bits that
+every live counter carries twice (2,480 FF for 155 counters), the adders of the
+pre-counters and the two sweep muxes.
+
+### Place and route
+
+`ooc.sh` now takes the host as the core sets it up: read_slang reads the whole
+file list with `--keep-hierarchy` and the `u_host` module becomes the top.
+`DEFAULTS=1` gives the old run with all 256 counters at 8 bits, which is
+also what `make ooc UNIT=l1tt_host` builds. The run was
+made on a9b0945 with the increment widths applied, which is the RTL of the
+commit that adds this section.
+
+```
+Info:     Total LUT4s:      8398/83640    10%
+Info:      Total DFFs:      4916/83640     5%
+ERROR: Max frequency for clock 'clk': 85.33 MHz (FAIL at 106.00 MHz)
+```
+
+The host misses the 106 MHz target. The critical path runs from the
+accumulator RAM through the 49-bit saturating add of the snapshot value into
+the write data of the snapshot RAM. The DP16KD output alone takes 4.85 ns,
+because the RAM has no output register:
+
+```
+Info:   clk-to-q  4.85  4.85 Source u_counters.total.0.0.DOA3
+Info:    routing  1.16  6.01 Net u_counters.total.0.0_DOA3[0] (69,46) -> (66,48)
+Info:                          Sink u_counters.shown.0.1_DIA10_TRELLIS_FF_Q.DI
+Info: 7.65 ns logic, 4.07 ns routing
+```
+
+This is stage 2 of the sweep as 4f32560 built it, and the widths do not change
+it. A register behind the RAM output, with the rest of stage 2 one cycle later,
+should remove it, since the sweep comes back to the same RAM word only after
+256 cycles. That was not tried.
+
+### Checks
+
+| Run | Result |
+|---|---|
+| unit bench, Icarus and Verilator, 8-bit widths | pass, 1919 checks each |
+| unit bench, saturation from a preset | pass, 89 checks each |
+| unit bench, widths 0 to 8 (`NARROW`), every counter read | pass, 3767 checks each |
+| unit bench with `SHORT_COUNTER=12` | fails as it should, see below |
+| top-level tests (`tb/run_tests.sh`) | 27 passed, 0 failed |
+| top smoke in Icarus, 12 and 13 engines | pass |
+| `make lint` | clean |
+
+The unit bench now also checks the clear command, which no bench covered
+before. A clear in the same write as a snapshot, with a step of 200 on one
+counter in their phase 0 cycle, gives the old value to the snapshot and keeps
+the 200 after the clear, and a clear restarts a saturated counter.
+
+`SHORT_COUNTER=12` declares counter 12 one bit narrower than its stimulus. The
+main and widths runs fail in both simulators, and the saturation runs pass
+because they never drive counter 12:
+
+```
+[1850844000] %Error: host_counters.sv:118: Assertion failed in tb_host.u_host.u_counters.g_pre[12]: counter 12: increment 235 does not fit in 7 bits
+verilator_main: failed or did not finish, see ...
+ERROR: .../rtl/host/host_counters.sv:118: counter 12: increment 249 does not fit in 7 bits
+FAIL at cycle 190012: held between snapshots: counter 12 read {0, 0x00000000db8d}, expected {0, 0x00000001ae0d}
+icarus_main: failed or did not finish, see ...
+```
+
+The widths run in Icarus takes about 17 minutes, so the Icarus time-out in
+`run.sh` is now 40 minutes. The whole design was not synthesized with the
+change, so the full-design figure of the bank is not measured. Only one seed
+was placed and routed, and hold was not looked at.
