@@ -64,12 +64,13 @@ FORCE:
 TABLES := $(wildcard rtl/tables/*.hex)
 
 $(BUILD)/synth.stamp: FORCE | $(BUILD)
-	@$(call stamp,$@,$(RTL) flow/rtl_files.f $(TABLES),$(SYNTH_OPTIONS) $(TOP_PARAMETERS) $(shell yosys -V))
+	@$(call stamp,$@,$(RTL) flow/rtl_files.f flow/keep_units.ys $(TABLES),$(SYNTH_OPTIONS) $(TOP_PARAMETERS) $(shell yosys -V))
 
 $(BUILD)/l1tt.json: $(BUILD)/synth.stamp
 	SECONDS=0; \
 	yosys -q -l $(BUILD)/synth.log \
 	  -p "read_slang -v $(CELLS_BB) -f flow/rtl_files.f --top $(TOP) $(TOP_PARAMETERS)" \
+	  -p "script flow/keep_units.ys" \
 	  -p "synth_ecp5 $(SYNTH_OPTIONS) -top $(TOP) -json $@" \
 	  -p "tee -q -o $(BUILD)/synth_stat.txt stat"; \
 	echo "synth: $$SECONDS s" | tee $(BUILD)/synth.seconds

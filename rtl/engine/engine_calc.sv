@@ -32,9 +32,9 @@ module engine_calc
 
   // Inner copies {link, slot, phi, r, z} in block RAM. The read address comes
   // one cycle before the pair, so the word is out in the pair's cycle. No copy
-  // is read in the cycle after its write, so the read-during-write mode does
-  // not matter.
-  (* ram_style = "block" *) logic [34:0] inner_mem [128];
+  // is read in the cycle of its write, so no_rw_check spares the collision
+  // logic that synthesis would otherwise add around the block RAM.
+  (* ram_style = "block", no_rw_check *) logic [34:0] inner_mem [128];
   logic [34:0] inner;
 
   always_ff @(posedge clk) begin
@@ -47,7 +47,9 @@ module engine_calc
   localparam logic [7:0] UNITS = 8'(48 + ENGINE % 10);
   localparam INVDR_FILE = {TABLE_DIR, "/invdr_e", TENS, UNITS, ".hex"};
 
-  logic [17:0] invdr_mem [256];
+  // Register writes go to the shadow bank and lookups to the active one, so
+  // the two ports never meet on one address.
+  (* no_rw_check *) logic [17:0] invdr_mem [256];
 
   initial begin
     $readmemh(INVDR_FILE, invdr_mem, 0, 127);

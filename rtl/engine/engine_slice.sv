@@ -141,7 +141,8 @@ module engine_slice
   assign tw_cuts   = tw_valid && tw_sel && tw_table == 2'd2 && tw_index[9:2] == '0;
 
   // pair window table, bank in the top address bit
-  logic [15:0] window_mem [256];
+  // shadow-bank writes never meet active-bank lookups
+  (* no_rw_check *) logic [15:0] window_mem [256];
   logic [7:0]  window_read;
   logic [15:0] window_out;
 
@@ -238,7 +239,8 @@ module engine_slice
                                 inner_fields.r, inner_fields.z};
 
   // outer store, two events of 32 copies in two EBRs
-  (* ram_style = "block" *) logic [COPY_W-1:0] outer_mem [64];
+  // The port writes one event while the finder reads the other.
+  (* ram_style = "block", no_rw_check *) logic [COPY_W-1:0] outer_mem [64];
   logic [5:0]        outer_read;
   logic [COPY_W-1:0] outer_out;
 

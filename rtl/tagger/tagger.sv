@@ -32,8 +32,10 @@ module tagger
 );
 
   // tables, bank in the top address bit
-  logic [31:0] layer_pair [512];
-  logic [2:0]  region [2048];
+  // Register writes go to the shadow bank and lookups to the active one, so
+  // the two ports never meet on one address.
+  (* no_rw_check *) logic [31:0] layer_pair [512];
+  (* no_rw_check *) logic [2:0]  region [2048];
 
   initial begin
     $readmemh({TABLE_DIR, "/layer_pair.hex"}, layer_pair, 0, 255);

@@ -39,11 +39,11 @@ module l1tt_tx_link (
   end
 
   // readout: address stage, then data stage one cycle later
-  logic        active_a, active_b;
-  logic [5:0]  tick_a, tick_b;
+  logic        active_a;
+  logic [5:0]  tick_a;
   logic [1:0]  bank_a;
-  logic        idle_a, idle_b;
-  logic [63:0] header_a, header_b;
+  logic        idle_a;
+  logic [63:0] header_a;
 
   always_ff @(posedge sclk) begin
     if (rst || !phase_found) begin
@@ -69,28 +69,44 @@ module l1tt_tx_link (
 
   assign rd_addr = {bank_a, tick_a[5:2]};
 
-  always_ff @(posedge sclk) begin
-    if (rst) active_b <= 1'b0;
-    else     active_b <= active_a && phase_found;
-    tick_b   <= tick_a;
-    idle_b   <= idle_a;
-    header_b <= header_a;
-  end
-
-  logic [3:0]  word_b;
-  logic [1:0]  quarter_b;
-  logic [63:0] frame_word;
+  // The data stage decides everything but the block RAM word one cycle
+  // early, so only a one-hot column select and an OR stand between the RAM
+  // output (about 5 ns clock to out, no output register) and column_q.
+  logic [1:0]  quarter_a;
+  logic [3:0]  word_a;
+  logic [15:0] header_part;
+  logic [3:0]  data_select_b;
+  logic [15:0] other_b;
   logic [15:0] column;
 
-  assign word_b    = tick_b[5:2];
-  assign quarter_b = tick_b[1:0];
+  assign quarter_a = tick_a[1:0];
+  assign word_a    = tick_a[5:2];
 
-  assign frame_word = !idle_b ? rd_data : word_b == 4'd0 ? header_b : 64'd0;
+  always_comb begin
+    case (quarter_a)
+      2'd0:    header_part = header_a[63:48];
+      2'd1:    header_part = header_a[47:32];
+      2'd2:    header_part = header_a[31:16];
+      default: header_part = header_a[15:0];
+    endcase
+  end
 
-  assign column = quarter_b == 2'd0 ? frame_word[63:48]
-                : quarter_b == 2'd1 ? frame_word[47:32]
-                : quarter_b == 2'd2 ? frame_word[31:16]
-                :                     frame_word[15:0];
+  // idle frames carry the header in word 0 and zeros after it
+  always_ff @(posedge sclk) begin
+    if (rst || !active_a || !phase_found) begin
+      data_select_b <= '0;
+      other_b       <= '0;
+    end else begin
+      data_select_b <= idle_a ? 4'b0000 : 4'b1000 >> quarter_a;
+      other_b       <= idle_a && word_a == 4'd0 ? header_part : 16'd0;
+    end
+  end
+
+  assign column = ({16{data_select_b[3]}} & rd_data[63:48])
+                | ({16{data_select_b[2]}} & rd_data[47:32])
+                | ({16{data_select_b[1]}} & rd_data[31:16])
+                | ({16{data_select_b[0]}} & rd_data[15:0])
+                | other_b;
 
   // serializer inputs, low while in reset or not running
   logic [15:0] column_q;
@@ -101,7 +117,7 @@ module l1tt_tx_link (
       column_q <= '0;
       clock_on <= 1'b0;
     end else begin
-      column_q <= active_b ? column : 16'd0;
+      column_q <= column;
       clock_on <= phase_found;
     end
   end

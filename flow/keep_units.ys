@@ -1,0 +1,11 @@
+# Per-engine copies of the window and bank timing
+#
+# Every engine derives its schedule from the same window start and event bank,
+# so without this opt_merge folds the twelve copies of each timing register
+# into one. At f461662 one merged flop (tests_load) drove 6,540 clock enables
+# in all twelve engines across the die. A keep on the flops leaves each engine
+# and port with its own copy, and the logic behind them stays local too.
+setattr -set keep 1 w:*.u_engine.start_delay %ci1:+[Q] w:* %d
+setattr -set keep 1 w:*_port.active w:*_port.step %u w:*_port.live %u %ci1:+[Q] w:* %d
+setattr -set keep 1 w:*.u_calc.s?_bank %ci1:+[Q] w:* %d
+select -assert-min 250 a:keep w:* %d
