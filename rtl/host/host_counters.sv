@@ -145,7 +145,26 @@ module host_counters #(
     if (take_snapshot || take_clear) held_1 <= taken_part[sweep];
   end
 
-  // sweep stage 2: add and write back
+  // sweep stage 2: the RAM word is registered before the add, since the
+  // block RAM has no output register here and its 4.9 ns clock to out left
+  // the 49-bit add short of margin. The next visit to the same counter is
+  // COUNTERS cycles later, so the later write-back meets no read.
+  logic [INDEX_W-1:0] index_2;
+  logic [48:0]        total_2;
+  logic [PRE_W-1:0]   taken_2, held_2;
+  logic               snap_2, clear_2, settling_2;
+
+  always_ff @(posedge clk) begin
+    index_2    <= index_1;
+    total_2    <= total_1;
+    taken_2    <= taken_1;
+    held_2     <= held_1;
+    snap_2     <= snap_1;
+    clear_2    <= clear_1;
+    settling_2 <= settling_1 || rst;
+  end
+
+  // sweep stage 3: add and write back
   function automatic logic [48:0] add_saturating(input logic [48:0] value, input logic [PRE_W-1:0] part);
     logic [48:0] sum;
     sum = {1'b0, value[47:0]} + 49'(part);
@@ -155,14 +174,14 @@ module host_counters #(
 
   logic [48:0] after_clear, new_total, snap_value;
 
-  assign after_clear = add_saturating('0, taken_1 - held_1);
-  assign new_total   = settling_1 ? {1'b0, COUNT_PRESET}
-                                  : clear_1 ? after_clear : add_saturating(total_1, taken_1);
-  assign snap_value  = add_saturating(total_1, held_1);
+  assign after_clear = add_saturating('0, taken_2 - held_2);
+  assign new_total   = settling_2 ? {1'b0, COUNT_PRESET}
+                                  : clear_2 ? after_clear : add_saturating(total_2, taken_2);
+  assign snap_value  = add_saturating(total_2, held_2);
 
   always_ff @(posedge clk) begin
-    total[index_1] <= new_total;
-    if (snap_1 || settling_1) shown[index_1] <= settling_1 ? '0 : snap_value;
+    total[index_2] <= new_total;
+    if (snap_2 || settling_2) shown[index_2] <= settling_2 ? '0 : snap_value;
   end
 
   // reads see only the snapshot RAM
