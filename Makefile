@@ -142,17 +142,18 @@ pnr: $(BUILD)/pnr_$(SEED).log
 	python3 scripts/pnr_summary.py $(SEED)
 
 # router1 had 125,000 of 334,000 arcs left after 80 minutes on the full
-# design, so the full runs take router2, which also uses the threads.
-FLOORPLAN   := constraints/floorplan.py
-PNR_THREADS := 4
+# design, so the full runs take router2, which also uses the threads. Region
+# constraints and pinned flops both failed in nextpnr 0.11 (runs/pnr_full.md),
+# so the placement has no floorplan.
+PNR_THREADS := 3
 
 $(BUILD)/pnr.stamp: FORCE | $(BUILD)
-	@$(call stamp,$@,$(LPF) $(FLOORPLAN),$(PNR_THREADS) $(shell nextpnr-ecp5 --version 2>&1))
+	@$(call stamp,$@,$(LPF),$(PNR_THREADS) $(shell nextpnr-ecp5 --version 2>&1))
 
 $(BUILD)/pnr_%.log: $(BUILD)/l1tt.json $(BUILD)/pnr.stamp
 	SECONDS=0; status=0; \
 	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $< --placer static --router router2 --seed $* \
-	  --threads $(PNR_THREADS) --pre-place $(FLOORPLAN) \
+	  --threads $(PNR_THREADS) \
 	  --report $(BUILD)/report_$*.json --textcfg $(BUILD)/l1tt_$*.config -q --log $@.tmp || status=$$?; \
 	echo "$$SECONDS s, status $$status" > $(BUILD)/pnr_$*.seconds; \
 	mv $@.tmp $@

@@ -25,11 +25,11 @@ Run records are in `runs/`.
 ## Running it
 
 `make test` is what CI runs (`.ci/run` installs what is missing and calls it).
-It lints the RTL, builds and tests the C++ model, builds the top-level
-testbench in Verilator and runs its test list, synthesizes the whole design
-with yosys, packs it with nextpnr for the LFE5U-85F-7 CABGA554, checks the
-pins against the Trellis database and checks that the planted faults are
-caught. The tools expected on the path are yosys (with `read_slang`),
+It lints the RTL and builds and tests the C++ model. Then two branches run
+side by side: one synthesizes the whole design with yosys, packs it with
+nextpnr for the LFE5U-85F-7 CABGA554 and checks the pins against the Trellis
+database, the other builds the top-level testbench in Verilator, runs its
+test list and checks that the planted faults are caught. The tools expected on the path are yosys (with `read_slang`),
 nextpnr-ecp5, ecppack, Verilator 5 and Icarus Verilog 13.
 
 Other targets:
@@ -53,71 +53,97 @@ and route figures are in `runs/pnr_full.md`.
 | Item | State | Figures and source |
 |---|---|---|
 | Main path at full count and width | built | 6 receive links with alignment rings, timeline, 6 taggers, 24 crossbar ports, 12 seed engines with 96 MULT18, 2 mergers and transmit links, SPI host port, register bus, 48-bit counters |
-| Top-level tests against the model | pass | 27 passed, 0 failed, `tb/run_tests.sh` at f461662 and in the CI runs of 59aa876 and 4d60661 |
-| Model unit tests | pass | 9 programs, `make -C model test` |
-| Unit benches | pass | receive link 68 checks, engine 44,518 against its step reference and 20,960 against the model, host 1,542 and 57 |
-| Planted faults | caught | 5 of 5 non-equivalent faults caught (one in the LPF, by the pin check), 3 shown equivalent, CI run of 4d60661, `tests/faults/faults.tsv` |
-| CI | passes | `.ci/run` in a fresh clone with an empty HOME at 4d60661: 2,793 s |
-| Out of context, 106 MHz target | met | engine slice 118.08 MHz (6760886), receive link core 128.9 to 136.2 MHz and capture 381 to 403 MHz against 320 MHz, tagger 155 to 158 MHz (07db65c), host 111.5 MHz with the earlier register counters (f3cbe86) |
-| Whole-design synthesis | done | 43,183 LUT4, 4,353 CCU2C, 2,160 DPR16X4, 55,896 FF, 110 DP16KD, 96 MULT18X18D at f461662 |
-| Full-size placement | done | 68,058 of 83,640 COMB sites (81%), 66% FF, 52% EBR, 61% MULT18, seed 1, f461662 |
-| Full-size routing and timing | not met | routing did not finish in the session; placement estimates core 40.8 MHz against 80 MHz, see known issues |
+| Top-level tests against the model | pass | 27 passed, 0 failed, CI run of 18393ed |
+| Model unit tests | pass | 9 programs, `make -C model test`, CI run of 18393ed |
+| Unit benches | pass | host 1,919, 89 and 3,767 checks (Verilator, 18393ed), top unit smoke with 12 and 13 engines (Icarus, a4d839e). Receive link 68 checks and engine 44,518 against its step reference and 20,960 against the model, both last run before 469ef1e and not rerun since |
+| Planted faults | caught | 5 of 5 non-equivalent faults caught (one in the LPF, by the pin check), 3 shown equivalent, CI run of 18393ed, `tests/faults/faults.tsv` |
+| CI | passes | `.ci/run` in a fresh clone with an empty HOME at 18393ed: 1,482 s, beside place-and-route runs |
+| Out of context, 106 MHz target | met except host | engine slice 118.08 MHz (6760886), receive link core 128.9 to 136.2 MHz and capture 381 to 403 MHz against 320 MHz, tagger 155 to 158 MHz (07db65c). Host 85.33 MHz (a4d839e), see known issues |
+| Whole-design synthesis | done | 39,036 LUT4, 3,961 CCU2C, 2,160 DPR16X4, 52,847 FF, 110 DP16KD, 96 MULT18X18D at 18393ed (963 s) |
+| Full-size placement | done | 63,121 of 83,640 COMB sites (75%), 63% FF, 52% EBR, 61% MULT18, run 19 (18393ed, seed 1) |
+| Full-size routing and timing | not met | routing did not converge in run 19 (18393ed, seed 1): router2 left 25,600 overused wires after seven iterations and then about as many per iteration. Placement estimates core 41.56 MHz against 80 MHz, rx0 to rx2 93 to 97 MHz and rx3 to rx5 161 to 209 MHz against 240 MHz, tx 104.22 MHz against 120 MHz. A reduced design with 8 engines routed (run 12) |
 | Bitstream | not made | needs a routed design |
 | Seed-finding rate (model) | recorded | tracks above 2 GeV seeded at the output in 99.83%, 97.99% and 97.53% of cases at nominal, high and full occupancy, `runs/model_rates.md` |
-| Thirteenth engine | elaborates | `ENGINES=13` elaborates and passes the top unit smoke test. Its tables are zero and it was not placed |
+| Thirteenth engine | elaborates | `ENGINES=13` elaborates and passes the top unit smoke test, and the counter widths cover it. Its tables are zero and it was not placed |
 
 ## Known issues
 
-1. **Full-size routing did not finish and the core clock is not met.** The
-   placed design (81% of the COMB sites, no floorplan) was still routing after
-   about 40 minutes on seed 1 of f461662 and 47 minutes on seed 1 of 8cd952c,
-   with the remaining arcs falling slowly, when the session ended. The
-   placement estimates are core 40.8 MHz against 80 MHz, receive links 0 to 2
-   at 86 to 93 MHz against 240 MHz, tx 127 MHz against 120 MHz. The cause and
-   the planned fix (a floorplan that holds each receive link by its bank and
-   four engines per DSP row, and less logic in the engine slices) are in
-   `runs/pnr_full.md`. Hold, the routed crossing delays and the four-seed
-   release run are therefore not available either.
-2. **The design is larger than the plan's estimate.** 68,058 COMB sites
-   against the requirements' estimate of 52,600 LUTs. One engine slice with its
-   two ports takes about 4,155 COMB sites out of context against an estimate of
-   about 2,800, most of it in the crossbar queues (LUT RAM costs about six COMB
-   sites per 64 bits in nextpnr) and the 32 parallel pair tests. The counters
-   take several thousand LUTs against 3,000 for the whole monitoring unit. The
-   figures are reported as measured.
-3. **CI takes longer than twenty minutes.** The CI run of 4d60661 took 2,793 s
-   (47 minutes) on a machine shared with place-and-route runs. Synthesis of the
-   whole design takes 18 to 25 minutes alone, and each planted RTL fault
-   rebuilds the testbench and runs three tests.
-4. **Spy capture and HyperRAM controller not built.** Its pins idle. Review
+1. **Full-size routing does not finish, and the placement estimates miss
+   every clock but the 40 MHz bx clock.** In run 19 (18393ed, 75% of the
+   COMB sites) router2 cleared overused wires quickly at first and then
+   hardly at all (114,458 after the first iteration, 25,600 after the
+   seventh, about as many after the ninth). The placement estimates are core
+   41.56 MHz against 80 MHz, rx0 to rx2 93 to 97 MHz and rx3 to rx5 161 to
+   209 MHz against 240 MHz, tx 104.22 MHz against 120 MHz. Hold, the routed
+   crossing delays, the bitstream and the four-seed release run are
+   therefore not available. `runs/pnr_full.md` has the runs, the causes found
+   with a routed reduced design and the next steps.
+2. **No floorplan.** The plan's floorplan (links by their banks, four
+   engines per DSP row, mergers and transmitters by bank 3) is not applied.
+   Region constraints stalled or failed both legalisers of nextpnr 0.11 at
+   this fill, and flops pinned with a `BEL` attribute made its annealer stop
+   on an assertion (runs 7 to 18 in `runs/pnr_full.md`). Without it the
+   placer spreads the receive links of the left banks across the die. In the
+   routed reduced design (run 12) that put the reset synchronizer of link 1
+   7.86 ns of routing away from its IOLOGIC, and the same is the likely cause
+   of the rx0 to rx2 estimates of run 19.
+3. **The design is larger than the plan's estimate.** 63,121 COMB sites at
+   18393ed against the requirements' estimate of 52,600 LUTs. One engine slice
+   with its two ports takes about 3,700 COMB sites at 18393ed against an estimate of
+   about 2,800, most of it in the crossbar queues (LUT RAM costs six COMB
+   sites per 64 bits in nextpnr) and the 32 parallel pair tests. The counter
+   bank takes about 6,500 LUTs with its adders (a4d839e) against 3,000 for
+   the whole monitoring unit. The figures are reported as measured.
+4. **CI takes longer than twenty minutes.** The CI run of 18393ed took 1,482 s
+   with synthesis (947 s) beside the testbench and the planted faults, on a
+   machine that was also placing and routing. Synthesis alone sets the floor.
+5. **Host out of context misses 106 MHz.** The host reached 85.33 MHz at
+   a4d839e on the accumulator RAM read into the 49-bit add. 18393ed registers
+   the RAM word before the add. That change passed the host bench and the
+   counter tests but was not timed out of context again. `make ooc
+   UNIT=l1tt_host` builds the host with its default of 256 counters of 8 bits,
+   not the core's widths, which `tb/unit/host/ooc.sh` uses.
+6. **Collision-free RAMs are assumed, not checked.** The table and copy RAMs
+   carry `no_rw_check`, so synthesis adds no logic for a read and a write on
+   one address in one cycle. The bank discipline (register writes to the
+   shadow bank only, refused while a commit drains) and the copy schedule
+   rule such a collision out, but simulation reads the old word where the
+   device would give an undefined one, so the testbench would not notice a
+   collision if one happened.
+7. **Spy capture and HyperRAM controller not built.** Its pins idle. Review
    rows R14, R21 and R29 are open and the test `hram_readback` is only planned
    (`doc/test_plan.rst`).
-5. **Automatic delay sweep not built.** Each DELAYF holds a fixed tap. The
+8. **Automatic delay sweep not built.** Each DELAYF holds a fixed tap. The
    input timing at the IDDRX1F (data eye and tap) is not checked.
-6. **Release runs not built.** Coverage, the netlist smoke test, the
+9. **Release runs not built.** Coverage, the netlist smoke test, the
    four-state Icarus run of the top level (the testbench uses DPI-C, which
    needs stubbing there) and long Verilator rate runs are not in the flow.
-7. **Crossing check covers the largest delay only.** Clock-tree skew between
-   the core and tx clocks comes out of the 2.08 ns margin of the divider-phase
-   toggle and is not measured. At placement the estimate of that path was
-   3.02 ns against its 2.08 ns budget. The frame-start budget of 3.17 ns takes
-   an assumed 1.0 ns of skew off the 4.17 ns between the two edges.
-8. **Host timing is for the earlier counters.** The block-RAM counters were
-   not timed out of context.
-9. **First-cycle register accesses use probes.** An access in the first cycle
-   after a reset cannot be placed over SPI (a transfer is longer than the
-   reset), so the testbench places it on the register bus through probes. The
-   refusal while a commit is busy is shown by the host unit bench only, since
-   the busy window is shorter than an SPI transfer.
-10. **Receive link assumptions.** The three pairs of a link are taken to be
+   The four-seed release run was not made.
+10. **Crossing check covers the largest delay only.** Clock-tree skew
+    between the core and tx clocks comes out of the 2.08 ns margin of the
+    divider-phase toggle and is not measured. The placement estimate of that
+    path was 2.87 ns in run 19, and the routed reduced design gave 2.15 ns,
+    both over the 2.08 ns budget. The frame-start budget of 3.17 ns takes an
+    assumed 1.0 ns of skew off the 4.17 ns between the two edges. The routed
+    reduced design had no core to hram path in its log, which the check
+    reports as a failure.
+11. **First-cycle register accesses use probes.** An access in the first cycle
+    after a reset cannot be placed over SPI (a transfer is longer than the
+    reset), so the testbench places it on the register bus through probes. The
+    refusal while a commit is busy is shown by the host unit bench only, since
+    the busy window is shorter than an SPI transfer.
+12. **Receive link assumptions.** The three pairs of a link are taken to be
     skewed by less than one bit. A source that restarts its event numbering
     gives status 11 until the next timeline set. Table writes are refused while
     the timeline is armed and not yet set, since the pipeline is held in reset.
-11. **Simulation models.** The ECP5 primitive models are written from the
+13. **Simulation models.** The ECP5 primitive models are written from the
     public descriptions. The DELAYF tap of 25 ps and ALIGNWD acting as a pulse
     of one core cycle are assumed, not measured on a device.
-12. **HyperRAM PLL location.** nextpnr places the HyperRAM PLL at
+14. **HyperRAM PLL location.** nextpnr places the HyperRAM PLL at
     EHXPLL_UR, where the plan names PLL_UL. Nothing fixes its location yet.
-13. **Model figures depend on the C library.** The generator uses sin, asin,
+15. **Model figures depend on the C library.** The generator uses sin, asin,
     log and exp, so another C library may give slightly different rate figures
     for the same seed. The tables do not depend on it.
+16. **Host mutation script out of date.** Faults 0, 1 and 7 of
+    `tb/unit/host/mutants.sh` name lines of the earlier flip-flop counters and
+    no longer apply. The script is not part of CI.
