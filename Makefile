@@ -8,18 +8,15 @@ TOP   := l1tt_top
 BUILD := build/flow
 LPF   := constraints/l1tt.lpf
 
-.PHONY: test test-synth test-sim lint model tb synth pack pins selftest faults ooc pnr pnr-all crossings bit release
+.PHONY: test test-synth lint model tb synth pack pins selftest faults ooc pnr pnr-all crossings bit release
 
-# CI. Synthesis takes one core for about twenty minutes, so the testbench and
-# the planted faults run beside it.
+# CI. Synthesis takes one core for about sixteen minutes, and the testbench
+# and the planted faults each take about as long, so all three run side by
+# side. The fault runs build their own copies of the testbench.
 test: lint model
-	$(MAKE) -j2 test-synth test-sim
+	$(MAKE) -j3 test-synth tb faults
 
 test-synth: synth pack pins selftest
-
-test-sim:
-	$(MAKE) tb
-	$(MAKE) faults
 
 $(BUILD):
 	mkdir -p $@
