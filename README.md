@@ -53,15 +53,15 @@ and route figures are in `runs/pnr_full.md`.
 | Item | State | Figures and source |
 |---|---|---|
 | Main path at full count and width | built | 6 receive links with alignment rings, timeline, 6 taggers, 24 crossbar ports, 12 seed engines with 96 MULT18, 2 mergers and transmit links, SPI host port, register bus, 48-bit counters |
-| Top-level tests against the model | pass | 27 passed, 0 failed, CI run of 18393ed |
-| Model unit tests | pass | 9 programs, `make -C model test`, CI run of 18393ed |
+| Top-level tests against the model | pass | 27 passed, 0 failed, CI run of bdc47c9 |
+| Model unit tests | pass | 9 programs, `make -C model test`, CI run of bdc47c9 |
 | Unit benches | pass | host 1,919, 89 and 3,767 checks (Verilator, 18393ed), top unit smoke with 12 and 13 engines (Icarus, a4d839e). Receive link 68 checks and engine 44,518 against its step reference and 20,960 against the model, both last run before 469ef1e and not rerun since |
-| Planted faults | caught | 5 of 5 non-equivalent faults caught (one in the LPF, by the pin check), 3 shown equivalent, CI run of 18393ed, `tests/faults/faults.tsv` |
-| CI | passes | `.ci/run` in a fresh clone with an empty HOME at 18393ed: 1,482 s, beside place-and-route runs |
+| Planted faults | caught | 5 of 5 non-equivalent faults caught (one in the LPF, by the pin check), 3 shown equivalent, CI run of bdc47c9, `tests/faults/faults.tsv` |
+| CI | passes | `.ci/run` in a fresh clone with an empty HOME at bdc47c9: 1,080 s, synthesis 945 s of it |
 | Out of context, 106 MHz target | met except host | engine slice 118.08 MHz (6760886), receive link core 128.9 to 136.2 MHz and capture 381 to 403 MHz against 320 MHz, tagger 155 to 158 MHz (07db65c). Host 85.33 MHz (a4d839e), see known issues |
 | Whole-design synthesis | done | 39,036 LUT4, 3,961 CCU2C, 2,160 DPR16X4, 52,847 FF, 110 DP16KD, 96 MULT18X18D at 18393ed (963 s) |
 | Full-size placement | done | 63,121 of 83,640 COMB sites (75%), 63% FF, 52% EBR, 61% MULT18, run 19 (18393ed, seed 1) |
-| Full-size routing and timing | not met | routing did not converge in run 19 (18393ed, seed 1): router2 left 25,600 overused wires after seven iterations and then about as many per iteration. Placement estimates core 41.56 MHz against 80 MHz, rx0 to rx2 93 to 97 MHz and rx3 to rx5 161 to 209 MHz against 240 MHz, tx 104.22 MHz against 120 MHz. A reduced design with 8 engines routed (run 12) |
+| Full-size routing and timing | not met | routing did not converge in run 19 (18393ed, seed 1): router2 left 25,600 overused wires after seven iterations, and 28,878 after the eleventh, when it was stopped. Placement estimates core 41.56 MHz against 80 MHz, rx0 to rx2 93 to 97 MHz and rx3 to rx5 161 to 209 MHz against 240 MHz, tx 104.22 MHz against 120 MHz. A reduced design with 8 engines routed (run 12) |
 | Bitstream | not made | needs a routed design |
 | Seed-finding rate (model) | recorded | tracks above 2 GeV seeded at the output in 99.83%, 97.99% and 97.53% of cases at nominal, high and full occupancy, `runs/model_rates.md` |
 | Thirteenth engine | elaborates | `ENGINES=13` elaborates and passes the top unit smoke test, and the counter widths cover it. Its tables are zero and it was not placed |
@@ -70,12 +70,12 @@ and route figures are in `runs/pnr_full.md`.
 
 1. **Full-size routing does not finish, and the placement estimates miss
    every clock but the 40 MHz bx clock.** In run 19 (18393ed, 75% of the
-   COMB sites) router2 cleared overused wires quickly at first and then
-   hardly at all (114,458 after the first iteration, 25,600 after the
-   seventh, about as many after the ninth). The placement estimates are core
-   41.56 MHz against 80 MHz, rx0 to rx2 93 to 97 MHz and rx3 to rx5 161 to
-   209 MHz against 240 MHz, tx 104.22 MHz against 120 MHz. Hold, the routed
-   crossing delays, the bitstream and the four-seed release run are
+   COMB sites) router2 cleared overused wires quickly at first and then not
+   at all (114,458 after the first iteration, 25,600 after the seventh and
+   28,878 after the eleventh, when it was stopped). The placement estimates
+   are core 41.56 MHz against 80 MHz, rx0 to rx2 93 to 97 MHz and rx3 to rx5
+   161 to 209 MHz against 240 MHz, tx 104.22 MHz against 120 MHz. Hold, the
+   routed crossing delays, the bitstream and the four-seed release run are
    therefore not available. `runs/pnr_full.md` has the runs, the causes found
    with a routed reduced design and the next steps.
 2. **No floorplan.** The plan's floorplan (links by their banks, four
@@ -94,32 +94,29 @@ and route figures are in `runs/pnr_full.md`.
    sites per 64 bits in nextpnr) and the 32 parallel pair tests. The counter
    bank takes about 6,500 LUTs with its adders (a4d839e) against 3,000 for
    the whole monitoring unit. The figures are reported as measured.
-4. **CI takes longer than twenty minutes.** The CI run of 18393ed took 1,482 s
-   with synthesis (947 s) beside the testbench and the planted faults, on a
-   machine that was also placing and routing. Synthesis alone sets the floor.
-5. **Host out of context misses 106 MHz.** The host reached 85.33 MHz at
+4. **Host out of context misses 106 MHz.** The host reached 85.33 MHz at
    a4d839e on the accumulator RAM read into the 49-bit add. 18393ed registers
    the RAM word before the add. That change passed the host bench and the
    counter tests but was not timed out of context again. `make ooc
    UNIT=l1tt_host` builds the host with its default of 256 counters of 8 bits,
    not the core's widths, which `tb/unit/host/ooc.sh` uses.
-6. **Collision-free RAMs are assumed, not checked.** The table and copy RAMs
+5. **Collision-free RAMs are assumed, not checked.** The table and copy RAMs
    carry `no_rw_check`, so synthesis adds no logic for a read and a write on
    one address in one cycle. The bank discipline (register writes to the
    shadow bank only, refused while a commit drains) and the copy schedule
    rule such a collision out, but simulation reads the old word where the
    device would give an undefined one, so the testbench would not notice a
    collision if one happened.
-7. **Spy capture and HyperRAM controller not built.** Its pins idle. Review
+6. **Spy capture and HyperRAM controller not built.** Its pins idle. Review
    rows R14, R21 and R29 are open and the test `hram_readback` is only planned
    (`doc/test_plan.rst`).
-8. **Automatic delay sweep not built.** Each DELAYF holds a fixed tap. The
+7. **Automatic delay sweep not built.** Each DELAYF holds a fixed tap. The
    input timing at the IDDRX1F (data eye and tap) is not checked.
-9. **Release runs not built.** Coverage, the netlist smoke test, the
+8. **Release runs not built.** Coverage, the netlist smoke test, the
    four-state Icarus run of the top level (the testbench uses DPI-C, which
    needs stubbing there) and long Verilator rate runs are not in the flow.
    The four-seed release run was not made.
-10. **Crossing check covers the largest delay only.** Clock-tree skew
+9. **Crossing check covers the largest delay only.** Clock-tree skew
     between the core and tx clocks comes out of the 2.08 ns margin of the
     divider-phase toggle and is not measured. The placement estimate of that
     path was 2.87 ns in run 19, and the routed reduced design gave 2.15 ns,
@@ -127,23 +124,23 @@ and route figures are in `runs/pnr_full.md`.
     assumed 1.0 ns of skew off the 4.17 ns between the two edges. The routed
     reduced design had no core to hram path in its log, which the check
     reports as a failure.
-11. **First-cycle register accesses use probes.** An access in the first cycle
+10. **First-cycle register accesses use probes.** An access in the first cycle
     after a reset cannot be placed over SPI (a transfer is longer than the
     reset), so the testbench places it on the register bus through probes. The
     refusal while a commit is busy is shown by the host unit bench only, since
     the busy window is shorter than an SPI transfer.
-12. **Receive link assumptions.** The three pairs of a link are taken to be
+11. **Receive link assumptions.** The three pairs of a link are taken to be
     skewed by less than one bit. A source that restarts its event numbering
     gives status 11 until the next timeline set. Table writes are refused while
     the timeline is armed and not yet set, since the pipeline is held in reset.
-13. **Simulation models.** The ECP5 primitive models are written from the
+12. **Simulation models.** The ECP5 primitive models are written from the
     public descriptions. The DELAYF tap of 25 ps and ALIGNWD acting as a pulse
     of one core cycle are assumed, not measured on a device.
-14. **HyperRAM PLL location.** nextpnr places the HyperRAM PLL at
+13. **HyperRAM PLL location.** nextpnr places the HyperRAM PLL at
     EHXPLL_UR, where the plan names PLL_UL. Nothing fixes its location yet.
-15. **Model figures depend on the C library.** The generator uses sin, asin,
+14. **Model figures depend on the C library.** The generator uses sin, asin,
     log and exp, so another C library may give slightly different rate figures
     for the same seed. The tables do not depend on it.
-16. **Host mutation script out of date.** Faults 0, 1 and 7 of
+15. **Host mutation script out of date.** Faults 0, 1 and 7 of
     `tb/unit/host/mutants.sh` name lines of the earlier flip-flop counters and
     no longer apply. The script is not part of CI.
