@@ -37,7 +37,9 @@ module cdc_fifo #(
     return result;
   endfunction
 
-  logic [WIDTH-1:0] words [DEPTH];
+  // Words are addressed by the whole binary pointer, wrap bit included, so a
+  // FIFO of eight fills a 16-deep LUT RAM with no constant address bit.
+  logic [WIDTH-1:0] words [2 * DEPTH];
   logic [PTR_W-1:0] wr_bin, wr_gray, rd_gray_at_wr;
   logic [PTR_W-1:0] rd_bin, rd_gray, wr_gray_at_rd;
 
@@ -81,7 +83,7 @@ module cdc_fifo #(
   end
 
   always_ff @(posedge wr_clk) begin
-    if (wr_en && !wr_full) words[wr_bin[ADDR_WIDTH-1:0]] <= wr_data;
+    if (wr_en && !wr_full) words[wr_bin] <= wr_data;
   end
 
   // read side
@@ -91,7 +93,7 @@ module cdc_fifo #(
   );
 
   assign rd_empty = rd_gray == wr_gray_at_rd;
-  assign rd_data  = words[rd_bin[ADDR_WIDTH-1:0]];
+  assign rd_data  = words[rd_bin];
 
   always_ff @(posedge rd_clk) begin
     if (rd_rst) begin

@@ -31,7 +31,10 @@ module engine_port
   output logic [7:0]                inc_truncated
 );
 
-  localparam int PTR_W = $clog2(DEPTH);
+  // The queue RAMs are 16 deep whatever DEPTH is. With 8 entries the top
+  // address bit of every LUT RAM was a constant, which nextpnr feeds from one
+  // ground net spread over the whole die. The count still caps a queue at DEPTH.
+  localparam int PTR_W = $clog2(DEPTH) > 4 ? $clog2(DEPTH) : 4;
   localparam int CNT_W = $clog2(DEPTH + 1);
 
   // window step counter
@@ -72,7 +75,7 @@ module engine_port
   logic [LINKS-1:0]  drop;
 
   for (genvar q = 0; q < LINKS; q++) begin : g_queue
-    logic [COPY_W-1:0] mem [DEPTH];
+    logic [COPY_W-1:0] mem [2**PTR_W];
 
     always_ff @(posedge clk) begin
       if (push[q]) mem[wr_ptr[q]] <= arrive_copy[q*COPY_W +: COPY_W];
@@ -136,8 +139,8 @@ module engine_port
       end else begin
         nonempty[q] <= count_next[q] != '0;
         count[q] <= count_next[q];
-        if (pop[q])  rd_ptr[q] <= PTR_W'((32'(rd_ptr[q]) + 1) % DEPTH);
-        if (push[q]) wr_ptr[q] <= PTR_W'((32'(wr_ptr[q]) + 1) % DEPTH);
+        if (pop[q])  rd_ptr[q] <= rd_ptr[q] + 1'b1;
+        if (push[q]) wr_ptr[q] <= wr_ptr[q] + 1'b1;
       end
     end
     if (rst || last_step) rr <= 3'd0;

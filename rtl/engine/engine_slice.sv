@@ -334,15 +334,17 @@ module engine_slice
                    + (6'(count4(count_hits[19:16])) + 6'(count4(count_hits[23:20])))
                    + (6'(count4(count_hits[27:24])) + 6'(count4(count_hits[31:28])));
 
-  logic [STORE_DEPTH-1:0] ring_hits  [8];
-  logic [5:0]             ring_count [8];
-  logic [34:0]            ring_outer [8];
+  // The ring holds eight copies but is 16 deep, so that no address bit of
+  // its LUT RAMs is a constant (nextpnr routes those from one ground net).
+  logic [STORE_DEPTH-1:0] ring_hits  [16];
+  logic [5:0]             ring_count [16];
+  logic [34:0]            ring_outer [16];
 
   always_ff @(posedge clk) begin
     if (count_valid) begin
-      ring_hits[count_index[2:0]]  <= count_hits;
-      ring_count[count_index[2:0]] <= hit_count;
-      ring_outer[count_index[2:0]] <= count_outer;
+      ring_hits[count_index[3:0]]  <= count_hits;
+      ring_count[count_index[3:0]] <= hit_count;
+      ring_outer[count_index[3:0]] <= count_outer;
     end
   end
 
@@ -374,7 +376,7 @@ module engine_slice
   logic                   load;
   logic                   finder_last;
   logic [5:0]             following;
-  logic [2:0]             ring_read;
+  logic [3:0]             ring_read;
   logic [5:0]             remaining_after;
 
   assign first_hit  = hits & ~hits_less;
@@ -384,7 +386,7 @@ module engine_slice
   assign load            = finder_active && remaining <= 6'd2 && next < finder_outers;
   assign finder_last     = finder_active && finder_step == 5'd31;
   assign following       = next + 6'd1;
-  assign ring_read       = start_delay[FINDER_START-1] ? 3'd0 : following[2:0];
+  assign ring_read       = start_delay[FINDER_START-1] ? 4'd0 : following[3:0];
   assign remaining_after = load ? head_count : remaining > 6'd2 ? remaining - 6'd2 : 6'd0;
 
   always_ff @(posedge clk) begin
@@ -427,14 +429,14 @@ module engine_slice
   end
 
 `ifdef L1TT_SIM
-  logic [4:0] ring_tag [8];
+  logic [4:0] ring_tag [16];
 
   always_ff @(posedge clk) begin
-    if (count_valid) ring_tag[count_index[2:0]] <= count_index;
+    if (count_valid) ring_tag[count_index[3:0]] <= count_index;
     if (start_delay[FINDER_START-1] && prod_outers != '0 && ring_tag[0] != 5'd0)
       $error("engine %0d: outer copy 0 not ready at the finder start", ENGINE);
     if (load && !finder_last && following < finder_outers
-        && ring_tag[following[2:0]] != following[4:0])
+        && ring_tag[following[3:0]] != following[4:0])
       $error("engine %0d: outer copy %0d not ready when needed", ENGINE, following);
     if (finder_active && 32'(remaining) != 32'($countones(hits)))
       $error("engine %0d: %0d hits left but %0d counted", ENGINE, $countones(hits), remaining);
@@ -622,7 +624,7 @@ module engine_slice
   end
 
   logic unused;
-  assign unused = ^{inner_close, outer_close, inner_count, count_index[4:3], close_valid,
+  assign unused = ^{inner_close, outer_close, inner_count, count_index[4], close_valid,
                     outer_next, inner_fields.region, inner_fields.bend, inner_coming.link,
                     inner_coming.slot, inner_coming.phi, inner_coming.r, inner_coming.z};
 

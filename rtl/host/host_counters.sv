@@ -61,6 +61,35 @@ module host_counters #(
     end
   end
 
+  // Copies per group of 16 counters
+  // The sweep, the two strobes and the reset each reached about 1,400 to 2,800
+  // pins across the die from one flop. Every group has its own copies of the
+  // sweep and strobes, which match the originals cycle for cycle, and a
+  // registered reset one cycle behind the bank reset. That delay is not seen,
+  // because the first sweep after a reset overwrites every total.
+  localparam int GROUP_W = INDEX_W > 4 ? 4 : INDEX_W - 1;
+  localparam int GROUPS  = (COUNTERS + 2**GROUP_W - 1) / 2**GROUP_W;
+
+  logic [GROUPS-1:0][INDEX_W-1:0] group_sweep;
+  logic [GROUPS-1:0]              group_snapshot, group_clear, group_rst;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_copies
+    logic [INDEX_W-1:0] sweep_copy;
+    logic               snapshot_copy, clear_copy, rst_copy;
+
+    always_ff @(posedge clk) begin
+      sweep_copy    <= rst ? '0 : sweep_copy + 1'b1;
+      snapshot_copy <= snapshot && !rst;
+      clear_copy    <= clear && !rst;
+      rst_copy      <= rst;
+    end
+
+    assign group_sweep[g]    = sweep_copy;
+    assign group_snapshot[g] = snapshot_copy;
+    assign group_clear[g]    = clear_copy;
+    assign group_rst[g]      = rst_copy;
+  end
+
   // pre-counters
   logic [COUNTERS-1:0][PRE_W-1:0] taken_part;
   logic [COUNTERS-1:0][PRE_W-1:0] held_part;
@@ -83,10 +112,12 @@ module host_counters #(
       logic              snap_wait, clear_wait;
       logic              visit;
 
-      assign visit = sweep == INDEX_W'(k);
+      localparam int G = k / 2**GROUP_W;
+
+      assign visit = group_sweep[G] == INDEX_W'(k);
 
       always_ff @(posedge clk) begin
-        if (rst) begin
+        if (group_rst[G]) begin
           step       <= '0;
           pre        <= '0;
           held       <= '0;
@@ -95,11 +126,11 @@ module host_counters #(
         end else begin
           step <= increment[k][WIDTH-1:0];
           pre  <= visit ? PART_W'(step) : pre + PART_W'(step);
-          if (take_snapshot || take_clear) held <= pre;
-          if (take_snapshot && !visit) snap_wait <= 1'b1;
-          else if (visit)              snap_wait <= 1'b0;
-          if (take_clear && !visit)    clear_wait <= 1'b1;
-          else if (visit)              clear_wait <= 1'b0;
+          if (group_snapshot[G] || group_clear[G]) held <= pre;
+          if (group_snapshot[G] && !visit) snap_wait <= 1'b1;
+          else if (visit)                  snap_wait <= 1'b0;
+          if (group_clear[G] && !visit)    clear_wait <= 1'b1;
+          else if (visit)                  clear_wait <= 1'b0;
         end
       end
 
@@ -131,18 +162,58 @@ module host_counters #(
   logic [PRE_W-1:0]   taken_1, held_1;
   logic               snap_1, clear_1, settling_1;
 
+  // Each group picks its visited counter with its own sweep copy, and the
+  // sweep's high bits then pick the group.
+  logic [GROUPS-1:0][PRE_W-1:0] group_taken, group_held;
+  logic [GROUPS-1:0]            group_snap_pending, group_clear_pending, group_live;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    localparam int MEMBERS = 2**GROUP_W;
+
+    logic [MEMBERS-1:0][PRE_W-1:0] member_taken, member_held;
+    logic [MEMBERS-1:0]            member_snap, member_clear, member_live;
+    logic [GROUP_W-1:0]            member;
+
+    for (genvar m = 0; m < MEMBERS; m++) begin : g_member
+      if (g * MEMBERS + m < COUNTERS) begin : g_counter
+        assign member_taken[m] = taken_part[g * MEMBERS + m];
+        assign member_held[m]  = held_part[g * MEMBERS + m];
+        assign member_snap[m]  = snap_pending[g * MEMBERS + m];
+        assign member_clear[m] = clear_pending[g * MEMBERS + m];
+        assign member_live[m]  = live[g * MEMBERS + m];
+      end else begin : g_none
+        assign member_taken[m] = '0;
+        assign member_held[m]  = '0;
+        assign member_snap[m]  = 1'b0;
+        assign member_clear[m] = 1'b0;
+        assign member_live[m]  = 1'b0;
+      end
+    end
+
+    assign member                 = group_sweep[g][GROUP_W-1:0];
+    assign group_taken[g]         = member_taken[member];
+    assign group_held[g]          = member_held[member];
+    assign group_snap_pending[g]  = member_snap[member];
+    assign group_clear_pending[g] = member_clear[member];
+    assign group_live[g]          = member_live[member];
+  end
+
+  logic [INDEX_W-GROUP_W-1:0] visited_group;
+
+  assign visited_group = sweep[INDEX_W-1:GROUP_W];
+
   always_ff @(posedge clk) begin
     total_1    <= total[sweep];
     index_1    <= sweep;
-    taken_1    <= taken_part[sweep];
-    held_1     <= held_part[sweep];
+    taken_1    <= group_taken[visited_group];
+    held_1     <= group_held[visited_group];
     // A strobe in the visit's own cycle acts here directly, since the held
     // copy of this counter is then the part being taken. An unused counter
     // takes no snapshot and keeps the zero written while settling.
-    snap_1     <= live[sweep] && (snap_pending[sweep] || take_snapshot);
-    clear_1    <= clear_pending[sweep] || take_clear;
+    snap_1     <= group_live[visited_group] && (group_snap_pending[visited_group] || take_snapshot);
+    clear_1    <= group_clear_pending[visited_group] || take_clear;
     settling_1 <= settling || rst;
-    if (take_snapshot || take_clear) held_1 <= taken_part[sweep];
+    if (take_snapshot || take_clear) held_1 <= group_taken[visited_group];
   end
 
   // sweep stage 2: the RAM word is registered before the add, since the

@@ -251,10 +251,17 @@ module l1tt_core
   logic [ENGINES-1:0][8:0][7:0]    engine_inc;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
+    // Each slice takes its own copy of the pipeline reset, in step with
+    // pipe_rst, since one flop driving the 3,000 reset pins of all twelve
+    // slices spanned the die.
+    logic slice_rst;
+
+    always_ff @(posedge clk) slice_rst <= rst || pipe_reset_req || jump_hold;
+
     engine_slice #(
       .ENGINE(e), .TABLE_DIR(TABLE_DIR)
     ) u_engine (
-      .clk, .rst(pipe_rst),
+      .clk, .rst(slice_rst),
       .bc_valid(bc_valid[e]), .bc_copy(bc_copy[e]), .bc_port(bc_port[e]),
       .win_start, .win_bank, .win_live,
       .tw_valid, .tw_sel(tw_engine_sel[e]), .tw_table, .tw_index, .tw_data, .tw_bank,
