@@ -132,24 +132,29 @@ ooc: | $(BUILD)
 	sed -n '/Routing complete/,$$p' $(OOC)_pnr.log | grep 'Max frequency'
 
 # place and route, one seed. The log is kept when nextpnr fails, and the
-# summary turns its status, clocks and hold into the result.
-SEED := 1
+# summary turns its status, clocks and hold into the result. Seed 2 left the
+# least congestion of seeds 1 to 5 in the third round.
+SEED := 2
 
 pnr: $(BUILD)/pnr_$(SEED).log
-	python3 scripts/pnr_summary.py $(SEED)
+	python3 scripts/pnr_summary.py --build $(BUILD) $(SEED)
 
-# router1 had 125,000 of 334,000 arcs left after 80 minutes on the full
-# design, so the full runs take router2, which also uses the threads. Region
-# constraints and pinned flops both failed in nextpnr 0.11 (runs/pnr_full.md),
-# so the placement has no floorplan.
+# Placed for wirelength alone (--no-tmdriv) the design has about a seventh
+# less wire than with the timing-driven placement, and both routers get much
+# further on it, though neither finishes it yet (runs/pnr_full.md, third
+# round). router1 had 125,000 of 334,000 arcs left after 80 minutes in the
+# first round, so the runs take router2, which also uses the threads. Region
+# constraints and pinned flops both failed in nextpnr 0.11, so there is no
+# floorplan.
 PNR_THREADS := 3
+PNR_OPTIONS := --placer static --no-tmdriv --router router2
 
 $(BUILD)/pnr.stamp: FORCE | $(BUILD)
-	@$(call stamp,$@,$(LPF),$(PNR_THREADS) $(shell nextpnr-ecp5 --version 2>&1))
+	@$(call stamp,$@,$(LPF),$(PNR_THREADS) $(PNR_OPTIONS) $(shell nextpnr-ecp5 --version 2>&1))
 
 $(BUILD)/pnr_%.log: $(BUILD)/l1tt.json $(BUILD)/pnr.stamp
 	SECONDS=0; status=0; \
-	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $< --placer static --router router2 --seed $* \
+	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $< $(PNR_OPTIONS) --seed $* \
 	  --threads $(PNR_THREADS) \
 	  --report $(BUILD)/report_$*.json --textcfg $(BUILD)/l1tt_$*.config -q --log $@.tmp || status=$$?; \
 	echo "$$SECONDS s, status $$status" > $(BUILD)/pnr_$*.seconds; \
@@ -161,7 +166,7 @@ PNR_JOBS := 4
 
 pnr-all: $(BUILD)/l1tt.json
 	$(MAKE) -j$(PNR_JOBS) $(foreach seed,$(SEEDS),$(BUILD)/pnr_$(seed).log)
-	python3 scripts/pnr_summary.py --committed $(SEED) $(SEEDS)
+	python3 scripts/pnr_summary.py --build $(BUILD) --committed $(SEED) $(SEEDS)
 
 crossings: $(BUILD)/pnr_$(SEED).log
 	python3 scripts/check_crossings.py --log $<
@@ -170,7 +175,7 @@ crossings: $(BUILD)/pnr_$(SEED).log
 bit: $(BUILD)/l1tt.bit
 
 $(BUILD)/l1tt.bit: $(BUILD)/pnr_$(SEED).log
-	python3 scripts/pnr_summary.py $(SEED)
+	python3 scripts/pnr_summary.py --build $(BUILD) $(SEED)
 	ecppack --compress $(BUILD)/l1tt_$(SEED).config $@
 
 # everything full-size, crossings held on the committed seed

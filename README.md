@@ -53,15 +53,15 @@ and route figures are in `runs/pnr_full.md`.
 | Item | State | Figures and source |
 |---|---|---|
 | Main path at full count and width | built | 6 receive links with alignment rings, timeline, 6 taggers, 24 crossbar ports, 12 seed engines with 96 MULT18, 2 mergers and transmit links, SPI host port, register bus, 48-bit counters |
-| Top-level tests against the model | pass | 27 passed, 0 failed, CI run of bdc47c9 |
-| Model unit tests | pass | 9 programs, `make -C model test`, CI run of bdc47c9 |
-| Unit benches | pass | host 1,919, 89 and 3,767 checks (Verilator, 18393ed), top unit smoke with 12 and 13 engines (Icarus, a4d839e). Receive link 68 checks and engine 44,518 against its step reference and 20,960 against the model, both last run before 469ef1e and not rerun since |
-| Planted faults | caught | 5 of 5 non-equivalent faults caught (one in the LPF, by the pin check), 3 shown equivalent, CI run of bdc47c9, `tests/faults/faults.tsv` |
-| CI | passes | `.ci/run` in a fresh clone with an empty HOME at bdc47c9: 1,080 s, synthesis 945 s of it |
+| Top-level tests against the model | pass | 27 passed, 0 failed, CI run of 3362fa9 |
+| Model unit tests | pass | 9 programs, `make -C model test`, CI run of 3362fa9 |
+| Unit benches | pass | at 3362fa9: host 1,919, 89 and 3,767 checks in Icarus and in Verilator, engine 44,518 checks against its step reference and 20,960 against the model, receive link 68 checks. Top unit smoke with 12 and 13 engines (Icarus, a4d839e) |
+| Planted faults | caught | 5 of 5 non-equivalent faults caught (one in the LPF, by the pin check), 3 shown equivalent, CI run of 3362fa9, `tests/faults/faults.tsv` |
+| CI | passes | `.ci/run` in a fresh clone with an empty HOME at 3362fa9: 852 s, synthesis 720 s of it |
 | Out of context, 106 MHz target | met except host | engine slice 118.08 MHz (6760886), receive link core 128.9 to 136.2 MHz and capture 381 to 403 MHz against 320 MHz, tagger 155 to 158 MHz (07db65c). Host 85.33 MHz (a4d839e), see known issues |
-| Whole-design synthesis | done | 39,036 LUT4, 3,961 CCU2C, 2,160 DPR16X4, 52,847 FF, 110 DP16KD, 96 MULT18X18D at 18393ed (963 s) |
-| Full-size placement | done | 63,121 of 83,640 COMB sites (75%), 63% FF, 52% EBR, 61% MULT18, run 19 (18393ed, seed 1) |
-| Full-size routing and timing | not met | routing did not converge in run 19 (18393ed, seed 1): router2 left 25,600 overused wires after seven iterations, and 28,878 after the eleventh, when it was stopped. Placement estimates core 41.56 MHz against 80 MHz, rx0 to rx2 93 to 97 MHz and rx3 to rx5 161 to 209 MHz against 240 MHz, tx 104.22 MHz against 120 MHz. A reduced design with 8 engines routed (run 12) |
+| Whole-design synthesis | done | 39,788 LUT4, 4,027 CCU2C, 2,160 DPR16X4, 53,367 FF, 110 DP16KD, 96 MULT18X18D at 3362fa9 (829 s) |
+| Full-size placement | done | 64,065 of 83,640 COMB sites (76%), 64% FF, 52% EBR, 61% MULT18, runs 23 to 32 (3362fa9) |
+| Full-size routing and timing | not met | no full-size run has finished routing. On 3362fa9 router2 stalls after 10 to 15 iterations (least 10,683 overused wires, run 30, seed 2 placed for wirelength) and router1 near 20,000 of 316,051 arcs (run 29). Placement estimates core 29 to 39 MHz against 80 MHz, tx 86 to 103 MHz against 120 MHz. A reduced design with 8 engines routed (run 12) |
 | Bitstream | not made | needs a routed design |
 | Seed-finding rate (model) | recorded | tracks above 2 GeV seeded at the output in 99.83%, 97.99% and 97.53% of cases at nominal, high and full occupancy, `runs/model_rates.md` |
 | Thirteenth engine | elaborates | `ENGINES=13` elaborates and passes the top unit smoke test, and the counter widths cover it. Its tables are zero and it was not placed |
@@ -69,15 +69,18 @@ and route figures are in `runs/pnr_full.md`.
 ## Known issues
 
 1. **Full-size routing does not finish, and the placement estimates miss
-   every clock but the 40 MHz bx clock.** In run 19 (18393ed, 75% of the
-   COMB sites) router2 cleared overused wires quickly at first and then not
-   at all (114,458 after the first iteration, 25,600 after the seventh and
-   28,878 after the eleventh, when it was stopped). The placement estimates
-   are core 41.56 MHz against 80 MHz, rx0 to rx2 93 to 97 MHz and rx3 to rx5
-   161 to 209 MHz against 240 MHz, tx 104.22 MHz against 120 MHz. Hold, the
-   routed crossing delays, the bitstream and the four-seed release run are
-   therefore not available. `runs/pnr_full.md` has the runs, the causes found
-   with a routed reduced design and the next steps.
+   every clock but the 40 MHz bx clock.** Neither router of nextpnr 0.11
+   converges on 3362fa9 (76% of the COMB sites). Router2 stalls after 10 to
+   15 iterations and rises again, at 10,683 overused wires at best (run 30),
+   and router1 slows to a few arcs a second with about 20,000 of 316,051 arcs
+   left (run 29). The congestion sits in the LUT RAM tiles (21% of the used
+   logic tiles, 41% of the overuse), most of them crossbar queues, and in the
+   middle rows of the die. Placing for wirelength alone (`--no-tmdriv`, as
+   `make pnr` now does) leaves a seventh less wire and the least congestion
+   but lowers the core estimate to 29 to 36 MHz, against 39 MHz for the
+   timing-driven placement and 80 MHz required. Hold, the routed crossing
+   delays, the bitstream and the four-seed release run are therefore not
+   available. `runs/pnr_full.md` has the runs, the causes and the next steps.
 2. **No floorplan.** The plan's floorplan (links by their banks, four
    engines per DSP row, mergers and transmitters by bank 3) is not applied.
    Region constraints stalled or failed both legalisers of nextpnr 0.11 at
@@ -87,13 +90,14 @@ and route figures are in `runs/pnr_full.md`.
    routed reduced design (run 12) that put the reset synchronizer of link 1
    7.86 ns of routing away from its IOLOGIC, and the same is the likely cause
    of the rx0 to rx2 estimates of run 19.
-3. **The design is larger than the plan's estimate.** 63,121 COMB sites at
-   18393ed against the requirements' estimate of 52,600 LUTs. One engine slice
-   with its two ports takes about 3,700 COMB sites at 18393ed against an estimate of
-   about 2,800, most of it in the crossbar queues (LUT RAM costs six COMB
-   sites per 64 bits in nextpnr) and the 32 parallel pair tests. The counter
-   bank takes about 6,500 LUTs with its adders (a4d839e) against 3,000 for
-   the whole monitoring unit. The figures are reported as measured.
+3. **The design is larger than the plan's estimate.** 64,065 COMB sites at
+   3362fa9 against the requirements' estimate of 52,600 LUTs. One engine slice
+   with its two ports takes about 3,700 COMB sites against an estimate of
+   about 2,800, most of it in the crossbar queues (a DPR16X4 takes most of a
+   logic tile, six COMB sites in nextpnr) and the 32 parallel pair tests. The
+   counter bank takes about 7,000 COMB sites at 3362fa9 against 3,000 for
+   the whole monitoring unit, 500 of them in the group multiplexers that keep
+   the sweep's fan-out local. The figures are reported as measured.
 4. **Host out of context misses 106 MHz.** The host reached 85.33 MHz at
    a4d839e on the accumulator RAM read into the 49-bit add. 18393ed registers
    the RAM word before the add. That change passed the host bench and the
@@ -144,3 +148,10 @@ and route figures are in `runs/pnr_full.md`.
 15. **Host mutation script out of date.** Faults 0, 1 and 7 of
     `tb/unit/host/mutants.sh` name lines of the earlier flip-flop counters and
     no longer apply. The script is not part of CI.
+16. **Counter pruning check fails.** `tb/unit/host/counter_prune.sh` expects
+    idle counters to vanish and a live counter to keep 97 flip-flops, as the
+    earlier flip-flop counters did. With the block RAM counters an idle
+    counter keeps its two snapshot and clear flags and a live one adds only
+    its pre-counter, so the check fails, at cf4bef6 (1,325 against 801
+    flip-flops) as at 3362fa9 (1,454 against 810). It is not part of CI and
+    has not been rewritten for the block RAM counters.

@@ -17,7 +17,9 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf constraints/l1tt.lpf --jso
 
 Runs 1 to 5 used router1. Runs 1 to 12 were synthesized without
 `keep_units.ys`, which runs 13 and 14 used before it was committed with
-50adaf8.
+50adaf8. The third round (runs 21 to 32) changed the placer and router
+options as its table says, and since then `make pnr` places with
+`--no-tmdriv` and takes seed 2.
 Placement completed in most runs, but no run of the full design has finished
 routing, so there is no routed Fmax, hold figure, routed crossing delay or
 bitstream of it. A reduced design with eight engines (run 12) did route, and
@@ -266,12 +268,9 @@ Info: Max delay posedge $glbnet$core_clk                -> posedge $glbnet$tx_sc
 Info: Max delay posedge $glbnet$rx_clk[2]$TRELLIS_IO_IN -> posedge $glbnet$core_clk               : 4.01 ns
 ```
 
-![Placement, run 20, the same as run 19](pnr_full_placement.png)
-
-The picture (`scripts/placement_png.py --shrink 25` from the placement SVG of
-run 20, one pixel per half tile, darker where more bels are used) shows the
-design spread evenly over the die, with the EBR and DSP rows as the lighter
-lines and no part of the die left free.
+A picture of the run 20 placement showed the design spread evenly over the
+die, with no part of it left free. It has been replaced by the one of the
+third round below.
 
 In run 12 the estimate of the core clock was 50.13 MHz and the routed figure
 56.22 MHz, so these estimates run about a tenth low. Even so the core stays
@@ -288,7 +287,7 @@ Routing began about 34 minutes after the start and was stopped after eleven
 iterations (about 75 minutes), with the count rising again, so that the
 session could end with its records made.
 
-## Cause and next steps
+## Cause and plan after the second round
 
 The fill is lower than in run 5 (75% against 81%), and the first router2
 iterations now clear more (46,007 overused wires after three against 59,831),
@@ -324,6 +323,140 @@ The next round needs, in this order:
    follows;
 4. a routed path report of the full design, which names the path behind the
    core estimate of about 41 MHz.
+
+## Third round: ground net, reset fan-out and wirelength placement
+
+Most runs of this round were routed from saved placements, so that only the
+router changed: nextpnr wrote the placed design with `--no-route --write`,
+and a copy of it, with the router settings changed in its `settings`
+section, was routed with `--no-pack --no-place`. Once a design has been
+placed, nextpnr takes the settings from that section and not from the
+command line. The bounding-box margin and the congestion weights of router2
+can only be set there.
+
+### Ground net and high-fanout nets
+
+The packed netlist of 18393ed had one net with 9,253 pins besides the clocks,
+nextpnr's ground net. 1,704 of the 2,160 DPR16X4 had a constant top address
+bit, since the crossbar queues and the finder ring are 8 deep and the receive
+FIFO addressed its 8 words with 3 bits, and nextpnr feeds every such pin from
+one LUT through the fabric. The next largest were the core reset (3,494 pins,
+2,828 of them reset pins in the counter bank), the pipeline reset (3,035 pins
+in the twelve engine slices) and the counter sweep and strobes (1,385 to
+1,689 pins).
+
+3362fa9 makes the queue RAMs and the ring 16 deep with pointers that wrap
+at 16 (the count still caps a queue at 8) and lets the FIFO address its words
+with the whole binary pointer, gives each engine slice its own copy of the
+pipeline reset, and gives every group of 16 counters its own copy of the
+sweep, the strobes and the reset. The ground net went down to 749 pins and no
+other net has more than 710.
+
+| | 18393ed | 3362fa9 |
+|---|---|---|
+| LUT4 | 39,036 | 39,788 |
+| CCU2C | 3,961 | 4,027 |
+| FF | 52,847 | 53,367 |
+| COMB sites after packing | 63,121 (75%) | 64,065 (76%) |
+| Ground net pins | 9,253 | 749 |
+| Router2 overuse after iteration 2, timing-driven placement | 67,734 | 76,123 |
+
+Router2 did no better. The address pins still need a signal, now from a
+pointer bit next to each queue instead of from one ground tree, and the
+changes added about 900 COMB sites, some 500 of them in the group
+multiplexers of the counter bank and most of the rest in the wider queue
+pointers.
+
+### Where the congestion is
+
+The heat map of run 23 after its fifth and sixth iterations, summed per tile
+and per row from its CSV files with a script that is not kept, shows that the congestion is not
+spread evenly, as the second iteration of run 20 suggested:
+
+- The 2,160 tiles that hold a DPR16X4 are 21% of the used logic tiles but
+  carry 41% of the overuse, 16 to 19 overused wires a tile against 5.5 to 6.7
+  in the other logic tiles. A DPR16X4 takes slices A and B in RAM mode and
+  slice C for its write port, and its read address goes to all four LUTs, so
+  these tiles use most of their input wires before the placer adds anything to
+  slice D.
+- The middle rows carry most of it. Rows 35 to 73 have 1,300 to 2,200
+  overused wires each, rows 2 to 20 and 80 to 93 a tenth of that, although
+  the placement fills most rows to between 70% and 80% of their LUTs. The nets from the
+  taggers and links at the edges to the engines, and from the engines to the
+  mergers and the counter bank, all cross the middle.
+- By net, 21% is in the port logic (arbiters and queue control), 18% in the
+  calculators, 12% in the broadcast copies into the queues and 7.5% in the
+  queue read data.
+
+### Runs
+
+| Run | Netlist | Placement | Router | Result |
+|---|---|---|---|---|
+| 21 | 18393ed | static, timing-driven, seed 1 (as run 19) | router2, alternate weights | 34,816 overused wires after iteration 6, 27,562 after 12, stopped |
+| 22 | 18393ed | static, `--no-tmdriv`, seed 1: wirelength 560,280 against 587,763 | router2, not timing-driven | 22,857 after iteration 5, 16,096 after 9, 17,218 after 11, stopped |
+| 23 | 3362fa9 | static, timing-driven, seed 1: wirelength 650,497 | router2 | 46,809 after iteration 5, 46,362 after 6, stopped |
+| 24 | 3362fa9 | as run 23 | router2 with a bounding-box margin of 8 tiles, or of 12 with double history weight and no timing weight | 44,161 after iteration 5, and 57,664 after 3, stopped |
+| 25 | 3362fa9 | as run 23 | router1 | 170,630 arcs left after 4,869 s, stopped |
+| 26 | 3362fa9 | HeAP, and HeAP with `--placer-heap-beta 0.8 --placer-heap-no-ctrl-set` | none | the first analytical iteration took 505 and 525 s, stopped |
+| 27 | 3362fa9 | static, `--no-tmdriv`, seed 1: wirelength 561,149 | router2 not timing-driven, and with a margin of 8 | 27,484 after iteration 8, and 24,109 after 8 and 25,957 after 10, stopped |
+| 28 | 3362fa9 | as run 27 | router1 | 111,844 arcs left after 2,871 s and 71,000 after 6,221 s, stopped |
+| 29 | 3362fa9 | static, `--no-tmdriv`, seed 2: wirelength 556,309 | router1 | 20,781 of 316,051 arcs left after 4,365 s and 20,749 after 4,461 s, stopped |
+| 30 | 3362fa9 | as run 29 | router2 not timing-driven, margin 8, and margin 16 | 11,621 overused wires after iteration 11 and 14,063 after 15, and 10,683 after 13 and 12,739 after 16, stopped |
+| 31 | 3362fa9 | static, `--no-tmdriv`, seeds 3, 4 and 5: wirelength 573,508, 545,483 and 543,501 | router1, and router2 not timing-driven with a margin of 16 | router1 115,186, 130,376 and 121,853 arcs left after 1,943 to 2,068 s, router2 21,651, 18,300 and 16,923 overused wires after iteration 8 or 9, stopped |
+| 32 | 3362fa9 synthesized with wide LUTs (no `-nowidelut`): 39,845 LUT4, 2,747 PFUMX, 147 L6MUX21, 64,110 COMB sites | static, `--no-tmdriv`, seed 2: wirelength 556,908 | router2 not timing-driven, margin 16 | 12,282 overused wires after iteration 12, 12,477 after 14, stopped |
+
+The trajectory of run 30 with a margin of 16 tiles is the closest any run
+came:
+
+| Iteration | 1 | 4 | 8 | 10 | 12 | 13 | 14 | 16 |
+|---|---|---|---|---|---|---|---|---|
+| Overused wires | 130,304 | 28,530 | 13,628 | 11,419 | 10,733 | 10,683 | 11,143 | 12,739 |
+
+Placing for wirelength alone costs timing. The placement estimates of the
+core clock are 29.28 to 36.40 MHz for seeds 1 to 5 against 39.02 MHz for the
+timing-driven placement of run 23, and those of the transmit clock 85.77 to
+96.99 MHz against 102.70 MHz.
+
+Seed 2 gave the least congestion with both routers, and the wide-LUT
+netlist of run 32 did not do better than the one without wide LUTs on the
+same seed (12,282 against 10,733 overused wires after twelve iterations).
+
+![Placement of seed 2 placed for wirelength, the placement of runs 29 and 30](pnr_full_placement.png)
+
+The picture (`scripts/placement_png.py --shrink 25` from the placement SVG
+of a repeat of the seed-2 placement, which ended at the same wirelength of
+556,309, one pixel per half tile, darker where more bels are used)
+shows the design spread over the whole die, with the EBR and DSP rows as
+the lighter lines.
+
+## Cause and next steps after the third round
+
+Neither router converges on any placement of this netlist. Every router2
+run stalls after 10 to 15 iterations and then rises again, and router1 slows
+to a few arcs a second with 20,000 or more arcs left. The placement matters
+more than the router settings. Router2 with a margin of 8 tiles left 44,161
+overused wires after five iterations on the timing-driven placement, which
+has a seventh more wire, 24,109 after eight on the seed-1 wirelength
+placement and 11,621 after eleven on the seed-2 one. The
+overuse sits in the LUT RAM tiles and in the middle rows, and the crossbar
+queues are 1,440 of the 2,160 LUT RAM tiles.
+
+The next round needs, in this order:
+
+1. fewer LUT RAM tiles. The seed buffers (360 DPR16X4) can go into block RAM
+   with a registered read, which takes 48 more EBRs (158 of 208) and moves
+   the merger's seed reads one cycle later, inside its build window and with
+   no change at the pins. That is a sixth of the LUT RAM tiles;
+2. a crossbar whose queues hold a short reference (region and slot, 7 bits)
+   to a stub store instead of the whole copy. That is an architecture change,
+   to be reviewed and followed in the model, since the store needs a read
+   port for each of the engine's two ports;
+3. a placer that spreads by routing demand or honours regions at this fill.
+   Neither placer of nextpnr 0.11 does, and a newer nextpnr is the first thing
+   to try;
+4. a routed path report of the full design. The placement estimates of the
+   core (29 to 39 MHz) are far from 80 MHz, and the path behind them is not
+   known.
 
 ## Not checked
 
