@@ -57,10 +57,10 @@ and route figures are in `runs/pnr_full.md`.
 | Model unit tests | pass | 9 programs, `make -C model test`, CI run of 3362fa9 |
 | Unit benches | pass | at 3362fa9: host 1,919, 89 and 3,767 checks in Icarus and in Verilator, engine 44,518 checks against its step reference and 20,960 against the model, receive link 68 checks. Top unit smoke with 12 and 13 engines (Icarus, a4d839e) |
 | Planted faults | caught | 5 of 5 non-equivalent faults caught (one in the LPF, by the pin check), 3 shown equivalent, CI run of 3362fa9, `tests/faults/faults.tsv` |
-| CI | passes | `.ci/run` in a fresh clone with an empty HOME at 3362fa9: 852 s, synthesis 720 s of it |
+| CI | passes | `.ci/run` in a fresh clone with an empty HOME: 852 s at 3362fa9 (synthesis 720 s), 1,156 s at b3f1f89 on a machine busy with place and route (synthesis 1,031 s) |
 | Out of context, 106 MHz target | met except host | engine slice 118.08 MHz (6760886), receive link core 128.9 to 136.2 MHz and capture 381 to 403 MHz against 320 MHz, tagger 155 to 158 MHz (07db65c). Host 85.33 MHz (a4d839e), see known issues |
 | Whole-design synthesis | done | 39,788 LUT4, 4,027 CCU2C, 2,160 DPR16X4, 53,367 FF, 110 DP16KD, 96 MULT18X18D at 3362fa9 (829 s) |
-| Full-size placement | done | 64,065 of 83,640 COMB sites (76%), 64% FF, 52% EBR, 61% MULT18, runs 23 to 32 (3362fa9) |
+| Full-size placement | done | 64,065 of 83,640 COMB sites (76%), 64% FF, 52% EBR, 61% MULT18, runs 23 to 33 (3362fa9) |
 | Full-size routing and timing | not met | no full-size run has finished routing. On 3362fa9 router2 stalls after 10 to 15 iterations (least 10,683 overused wires, run 30, seed 2 placed for wirelength) and router1 near 20,000 of 316,051 arcs (run 29). Placement estimates core 29 to 39 MHz against 80 MHz, tx 86 to 103 MHz against 120 MHz. A reduced design with 8 engines routed (run 12) |
 | Bitstream | not made | needs a routed design |
 | Seed-finding rate (model) | recorded | tracks above 2 GeV seeded at the output in 99.83%, 97.99% and 97.53% of cases at nominal, high and full occupancy, `runs/model_rates.md` |

@@ -17,7 +17,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf constraints/l1tt.lpf --jso
 
 Runs 1 to 5 used router1. Runs 1 to 12 were synthesized without
 `keep_units.ys`, which runs 13 and 14 used before it was committed with
-50adaf8. The third round (runs 21 to 32) changed the placer and router
+50adaf8. The third round (runs 21 to 33) changed the placer and router
 options as its table says, and since then `make pnr` places with
 `--no-tmdriv` and takes seed 2.
 Placement completed in most runs, but no run of the full design has finished
@@ -404,6 +404,7 @@ spread evenly, as the second iteration of run 20 suggested:
 | 30 | 3362fa9 | as run 29 | router2 not timing-driven, margin 8, and margin 16 | 11,621 overused wires after iteration 11 and 14,063 after 15, and 10,683 after 13 and 12,739 after 16, stopped |
 | 31 | 3362fa9 | static, `--no-tmdriv`, seeds 3, 4 and 5: wirelength 573,508, 545,483 and 543,501 | router1, and router2 not timing-driven with a margin of 16 | router1 115,186, 130,376 and 121,853 arcs left after 1,943 to 2,068 s, router2 21,651, 18,300 and 16,923 overused wires after iteration 8 or 9, stopped |
 | 32 | 3362fa9 synthesized with wide LUTs (no `-nowidelut`): 39,845 LUT4, 2,747 PFUMX, 147 L6MUX21, 64,110 COMB sites | static, `--no-tmdriv`, seed 2: wirelength 556,908 | router2 not timing-driven, margin 16 | 12,282 overused wires after iteration 12, 12,477 after 14, stopped |
+| 33 | 3362fa9 | `make pnr` (b3f1f89): static, `--no-tmdriv`, seed 2, the placement of run 29 | router2 not timing-driven, default margin | 111,304 overused wires after iteration 1, 12,726 after 10, 13,296 after 12, stopped about 53 minutes after the start |
 
 The trajectory of run 30 with a margin of 16 tiles is the closest any run
 came:
