@@ -334,12 +334,10 @@ module engine_slice
                    + (6'(count4(count_hits[19:16])) + 6'(count4(count_hits[23:20])))
                    + (6'(count4(count_hits[27:24])) + 6'(count4(count_hits[31:28])));
 
-  // The ring holds eight copies but is 16 deep. It is in block RAM (three
-  // EBRs, read into the head registers with the load as read enable), since
-  // its 19 LUT RAMs per engine added to the routing demand of the LUT RAM
-  // tiles (runs/pnr_full.md, third round). A copy is written at least one
-  // cycle before the load that reads it, which the ring_tag assertions below
-  // check in simulation, so read and write never meet on one address and
+  // The ring is 16 deep for eight copies and sits in block RAM, read into the
+  // head registers with the load as read enable. A copy that is loaded was
+  // written at least one cycle earlier, which the ring_tag assertions check,
+  // so a read that meets a write on one address is never used and
   // no_rw_check spares the collision logic.
   (* syn_ramstyle = "block_ram", no_rw_check *) logic [STORE_DEPTH-1:0] ring_hits  [16];
   (* syn_ramstyle = "block_ram", no_rw_check *) logic [5:0]             ring_count [16];

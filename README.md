@@ -104,13 +104,15 @@ and route figures are in `runs/pnr_full.md`.
    counter tests but was not timed out of context again. `make ooc
    UNIT=l1tt_host` builds the host with its default of 256 counters of 8 bits,
    not the core's widths, which `tb/unit/host/ooc.sh` uses.
-5. **Collision-free RAMs are assumed, not checked.** The table and copy RAMs
-   carry `no_rw_check`, so synthesis adds no logic for a read and a write on
-   one address in one cycle. The bank discipline (register writes to the
-   shadow bank only, refused while a commit drains) and the copy schedule
-   rule such a collision out, but simulation reads the old word where the
-   device would give an undefined one, so the testbench would not notice a
-   collision if one happened.
+5. **Collision-free table and copy RAMs are assumed, not checked.** The
+   table and copy RAMs carry `no_rw_check`, so synthesis adds no logic for a
+   read and a write on one address in one cycle. The bank discipline (register
+   writes to the shadow bank only, refused while a commit drains) and the copy
+   schedule rule such a collision out, but simulation reads the old word where
+   the device would give an undefined one, so the testbench would not notice a
+   collision if one happened. The engine's finder ring and seed buffers, which
+   carry `no_rw_check` too, are covered by assertions under `L1TT_SIM`, which
+   the engine bench and the top-level testbench define.
 6. **Spy capture and HyperRAM controller not built.** Its pins idle. Review
    rows R14, R21 and R29 are open and the test `hram_readback` is only planned
    (`doc/test_plan.rst`).
