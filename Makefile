@@ -141,20 +141,27 @@ pnr: $(BUILD)/pnr_$(SEED).log
 
 # Placed for wirelength alone (--no-tmdriv) the design has about a seventh
 # less wire than with the timing-driven placement, and both routers get much
-# further on it, though neither finishes it yet (runs/pnr_full.md, third
-# round). router1 had 125,000 of 334,000 arcs left after 80 minutes in the
-# first round, so the runs take router2, which also uses the threads. Region
-# constraints and pinned flops both failed in nextpnr 0.11, so there is no
-# floorplan.
+# further on it (runs/pnr_full.md, third round). router1 had 125,000 of
+# 334,000 arcs left after 80 minutes in the first round, so the runs take
+# router2, which also uses the threads. With its default weights router2
+# stalls after about a dozen iterations and its overuse then rises again.
+# The alternate weights with a bounding-box margin of 16 tiles kept lowering
+# it for longer (fourth round), and nextpnr takes those only from the
+# netlist's settings. Region constraints and pinned flops both failed in
+# nextpnr 0.11, so there is no floorplan.
 PNR_THREADS := 3
 PNR_OPTIONS := --placer static --no-tmdriv --router router2
+ROUTER_SETTINGS := router2/bbMargin/x=16 router2/bbMargin/y=16 \
+  router2/alt-weights=1 router2/initCurrCongWeight=5.0 router2/histCongWeight=0.5 \
+  router2/currCongWeightMult=0.0 router2/estimateWeight=1.0
 
 $(BUILD)/pnr.stamp: FORCE | $(BUILD)
-	@$(call stamp,$@,$(LPF),$(PNR_THREADS) $(PNR_OPTIONS) $(shell nextpnr-ecp5 --version 2>&1))
+	@$(call stamp,$@,$(LPF) flow/pnr_settings.py,$(PNR_THREADS) $(PNR_OPTIONS) $(ROUTER_SETTINGS) $(shell nextpnr-ecp5 --version 2>&1))
 
 $(BUILD)/pnr_%.log: $(BUILD)/l1tt.json $(BUILD)/pnr.stamp
+	python3 flow/pnr_settings.py $< $(BUILD)/pnr_in_$*.json --top $(TOP) $(ROUTER_SETTINGS)
 	SECONDS=0; status=0; \
-	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $< $(PNR_OPTIONS) --seed $* \
+	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(BUILD)/pnr_in_$*.json $(PNR_OPTIONS) --seed $* \
 	  --threads $(PNR_THREADS) \
 	  --report $(BUILD)/report_$*.json --textcfg $(BUILD)/l1tt_$*.config -q --log $@.tmp || status=$$?; \
 	echo "$$SECONDS s, status $$status" > $(BUILD)/pnr_$*.seconds; \
