@@ -132,9 +132,9 @@ ooc: | $(BUILD)
 	sed -n '/Routing complete/,$$p' $(OOC)_pnr.log | grep 'Max frequency'
 
 # place and route, one seed. The log is kept when nextpnr fails, and the
-# summary turns its status, clocks and hold into the result. Seed 2 left the
-# least congestion of seeds 1 to 5 in the third round.
-SEED := 2
+# summary turns its status, clocks and hold into the result. Seed 5 left the
+# least congestion of seeds 1 to 5 on f585dc1 (run 38).
+SEED := 5
 
 pnr: $(BUILD)/pnr_$(SEED).log
 	python3 scripts/pnr_summary.py --build $(BUILD) $(SEED)
@@ -167,8 +167,8 @@ $(BUILD)/pnr_%.log: $(BUILD)/l1tt.json $(BUILD)/pnr.stamp
 	echo "$$SECONDS s, status $$status" > $(BUILD)/pnr_$*.seconds; \
 	mv $@.tmp $@
 
-# four seeds side by side, all reported
-SEEDS    := 1 2 3 4
+# the committed seed and three others side by side, all reported
+SEEDS    := $(SEED) 1 2 3
 PNR_JOBS := 4
 
 pnr-all: $(BUILD)/l1tt.json
