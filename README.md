@@ -53,34 +53,37 @@ and route figures are in `runs/pnr_full.md`.
 | Item | State | Figures and source |
 |---|---|---|
 | Main path at full count and width | built | 6 receive links with alignment rings, timeline, 6 taggers, 24 crossbar ports, 12 seed engines with 96 MULT18, 2 mergers and transmit links, SPI host port, register bus, 48-bit counters |
-| Top-level tests against the model | pass | 27 passed, 0 failed, CI run of 3362fa9 |
-| Model unit tests | pass | 9 programs, `make -C model test`, CI run of 3362fa9 |
-| Unit benches | pass | at 3362fa9: host 1,919, 89 and 3,767 checks in Icarus and in Verilator, engine 44,518 checks against its step reference and 20,960 against the model, receive link 68 checks. Top unit smoke with 12 and 13 engines (Icarus, a4d839e) |
-| Planted faults | caught | 5 of 5 non-equivalent faults caught (one in the LPF, by the pin check), 3 shown equivalent, CI run of 3362fa9, `tests/faults/faults.tsv` |
-| CI | passes | `.ci/run` in a fresh clone with an empty HOME: 852 s at 3362fa9 (synthesis 720 s), 1,156 s at b3f1f89 on a machine busy with place and route (synthesis 1,031 s) |
-| Out of context, 106 MHz target | met except host | engine slice 118.08 MHz (6760886), receive link core 128.9 to 136.2 MHz and capture 381 to 403 MHz against 320 MHz, tagger 155 to 158 MHz (07db65c). Host 85.33 MHz (a4d839e), see known issues |
-| Whole-design synthesis | done | 39,788 LUT4, 4,027 CCU2C, 2,160 DPR16X4, 53,367 FF, 110 DP16KD, 96 MULT18X18D at 3362fa9 (829 s) |
-| Full-size placement | done | 64,065 of 83,640 COMB sites (76%), 64% FF, 52% EBR, 61% MULT18, runs 23 to 33 (3362fa9) |
-| Full-size routing and timing | not met | no full-size run has finished routing. On 3362fa9 router2 stalls after 10 to 15 iterations (least 10,683 overused wires, run 30, seed 2 placed for wirelength) and router1 near 20,000 of 316,051 arcs (run 29). Placement estimates core 29 to 39 MHz against 80 MHz, tx 86 to 103 MHz against 120 MHz. A reduced design with 8 engines routed (run 12) |
+| Top-level tests against the model | pass | 27 passed, 0 failed, with the RTL's assertions on (`L1TT_SIM`), CI run of 2f4f5c6 |
+| Model unit tests | pass | 9 programs, `make -C model test`, CI run of 2f4f5c6 |
+| Unit benches | pass | engine 44,518 checks against its step reference and 20,960 against the model, and its four-state check, at be04da3. At 3362fa9: host 1,919, 89 and 3,767 checks in Icarus and in Verilator, receive link 68 checks. Top unit smoke with 12 and 13 engines (Icarus, a4d839e) |
+| Planted faults | caught | 5 of 5 non-equivalent faults caught (one in the LPF, by the pin check), 3 shown equivalent, CI run of 2f4f5c6, `tests/faults/faults.tsv` |
+| CI | passes | `.ci/run` in a fresh clone with an empty HOME: 943 s at 2f4f5c6 (synthesis 858 s) on a machine busy with place and route |
+| Out of context, 106 MHz target | met except host | engine slice 122.52 MHz (be04da3, `runs/seed_buffer_ebr.md`), receive link core 128.9 to 136.2 MHz and capture 381 to 403 MHz against 320 MHz, tagger 155 to 158 MHz (07db65c). Host 85.33 MHz (a4d839e), see known issues |
+| Whole-design synthesis | done | 39,770 LUT4, 4,033 CCU2C, 1,572 DPR16X4, 52,523 FF, 194 DP16KD, 96 MULT18X18D at f585dc1 (1,011 s) |
+| Full-size placement | done | 60,543 of 83,640 COMB sites (72%), 62% FF, 194 of 208 EBR (93%), 61% MULT18, run 38 (f585dc1) |
+| Full-size routing and timing | not met | no full-size run has finished routing. Router2 with its alternate weights and a margin of 16 tiles, as `make pnr` runs it, got down to 3,807 overused wires (run 41, 357d9a6) and then rose again. Ten engines at 62% of the COMB sites had not finished either after 98 iterations (run 42). Placement estimates core 30 to 42 MHz against 80 MHz, tx 92 to 105 MHz against 120 MHz (run 38, f585dc1). A reduced design with 8 engines routed (run 12) |
 | Bitstream | not made | needs a routed design |
 | Seed-finding rate (model) | recorded | tracks above 2 GeV seeded at the output in 99.83%, 97.99% and 97.53% of cases at nominal, high and full occupancy, `runs/model_rates.md` |
 | Thirteenth engine | elaborates | `ENGINES=13` elaborates and passes the top unit smoke test, and the counter widths cover it. Its tables are zero and it was not placed |
 
 ## Known issues
 
-1. **Full-size routing does not finish, and the placement estimates miss
-   every clock but the 40 MHz bx clock.** Neither router of nextpnr 0.11
-   converges on 3362fa9 (76% of the COMB sites). Router2 stalls after 10 to
-   15 iterations and rises again, at 10,683 overused wires at best (run 30),
-   and router1 slows to a few arcs a second with about 20,000 of 316,051 arcs
-   left (run 29). The congestion sits in the LUT RAM tiles (21% of the used
-   logic tiles, 41% of the overuse), most of them crossbar queues, and in the
-   middle rows of the die. Placing for wirelength alone (`--no-tmdriv`, as
-   `make pnr` now does) leaves a seventh less wire and the least congestion
-   but lowers the core estimate to 29 to 36 MHz, against 39 MHz for the
-   timing-driven placement and 80 MHz required. Hold, the routed crossing
-   delays, the bitstream and the four-seed release run are therefore not
-   available. `runs/pnr_full.md` has the runs, the causes and the next steps.
+1. **Full-size routing does not finish, and the placement estimates miss every
+   clock but the 40 MHz bx clock.** Neither router of nextpnr 0.11.1, the
+   newest on the registries this project uses, converges on the full design.
+   With its default weights router2 stalls after 10 to 20 iterations, and with
+   the alternate weights and a margin of 16 tiles (`make pnr`) it kept
+   lowering the overuse for over 100 iterations, to 3,807 overused wires (run
+   41, on 357d9a6, before the seed buffers moved), before that rose too. What
+   is left sits inside the engine clusters, in the crossbar ports and the LUT
+   RAM tiles, and a ten-engine design at 62% of the COMB sites had not
+   finished routing either after 98 iterations (run 42). Moving the finder
+   ring and the seed buffers into block RAM took the LUT RAM from 2,160 to
+   1,572 DPR16X4 and the fill from 76% to 72%. Placing for wirelength
+   (`--no-tmdriv`) gives core estimates of 30 to 42 MHz against 80 MHz required.
+   Hold, the routed crossing delays, the bitstream and the four-seed release
+   run are therefore not available. `runs/pnr_full.md` has the runs, the
+   causes and the next steps.
 2. **No floorplan.** The plan's floorplan (links by their banks, four
    engines per DSP row, mergers and transmitters by bank 3) is not applied.
    Region constraints stalled or failed both legalisers of nextpnr 0.11 at
@@ -90,14 +93,21 @@ and route figures are in `runs/pnr_full.md`.
    routed reduced design (run 12) that put the reset synchronizer of link 1
    7.86 ns of routing away from its IOLOGIC, and the same is the likely cause
    of the rx0 to rx2 estimates of run 19.
-3. **The design is larger than the plan's estimate.** 64,065 COMB sites at
-   3362fa9 against the requirements' estimate of 52,600 LUTs. One engine slice
-   with its two ports takes about 3,700 COMB sites against an estimate of
-   about 2,800, most of it in the crossbar queues (a DPR16X4 takes most of a
-   logic tile, six COMB sites in nextpnr) and the 32 parallel pair tests. The
-   counter bank takes about 7,000 COMB sites at 3362fa9 against 3,000 for
-   the whole monitoring unit, 500 of them in the group multiplexers that keep
-   the sweep's fan-out local. The figures are reported as measured.
+3. **The design is larger than the plan's estimate.** 60,543 COMB sites at
+   f585dc1 against the requirements' estimate of 52,600 LUTs, and 194 EBRs
+   against 110. One engine slice with its two ports takes about 3,800 COMB
+   sites out of context against an estimate of about 2,800, most of it in the
+   crossbar queues (a DPR16X4 takes six of the eight COMB sites of a logic
+   tile in nextpnr) and the 32 parallel pair tests, and eleven EBRs, since its
+   finder ring and seed buffers moved into block RAM to relieve the LUT RAM
+   tiles. That leaves 14 EBRs, of which the plan's spy FIFO needs 8. With 93%
+   of the EBRs in use the same placer seeds gave 7 to 10% more wire (fourth
+   round in `runs/pnr_full.md`). The counter bank takes about 7,000 COMB sites
+   against 3,000 for the whole monitoring unit. The group multiplexers that
+   pick the held part of each visited counter alone take about 1,500 LUT4 (the
+   bank synthesized alone with the core's widths, 4,963 LUT4, and again with
+   that part tied to zero, 3,479). Those for the running part are as wide and
+   were not measured apart. The figures are reported as measured.
 4. **Host out of context misses 106 MHz.** The host reached 85.33 MHz at
    a4d839e on the accumulator RAM read into the 49-bit add. 18393ed registers
    the RAM word before the add. That change passed the host bench and the

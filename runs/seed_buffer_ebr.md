@@ -91,5 +91,7 @@ stage of the two mergers.
 
 ## Not checked
 
-No full-size place and route was run, so the effect on congestion is not yet
-known. The top-level testbench does not define `L1TT_SIM` in CI.
+The full-size runs with this change are runs 38 and 42 in `runs/pnr_full.md`.
+None of them finished routing, and with 194 of the 208 EBRs in use the same
+placer seeds gave 7 to 10% more wire than without this change. Since f585dc1
+the top-level testbench defines `L1TT_SIM` in CI as well.
