@@ -490,7 +490,10 @@ second nextpnr run. Since d8e38a2 `flow/pnr_settings.py` writes them into a
 copy of the netlist, which nextpnr reads in one run with the pack, the derived
 PLL constraints and the placement as before, and `make pnr` routes with the
 alternate weights (present-congestion weight 5 in the first iteration and 0
-after it, history weight 0.5) and a margin of 16 tiles.
+after it, history weight 0.5) and a margin of 16 tiles. The first iteration of
+run 38 left 57,058 to 59,164 overused wires, as the alternate weights did on
+the saved placements (59,849 in run 37), against 93,116 with the default
+weights in run 34, so nextpnr did take the settings from the netlist.
 
 ### Runs
 
