@@ -472,13 +472,13 @@ finder steps                                    46 to 77
 pairs reach the calculators                     48 + step
 seeds leave the calculators                     56 + step, the last at 87
 ``seeds_ready``                                 89, that is (E+2, 25)
-merger writes the frame buffer                  94 to 105
+merger writes the frame buffer                  93 to 104
 frame-start toggle launched                     128, at (E+4, 0)
 first bit at the pins                           128 plus about 3.2 cycles
 =============================================== ===============================
 
 The frame buffer of each merger holds four frames, one per value of
-``E mod 4``. A frame is written from cycle 94 and read until cycle 160, so
+``E mod 4``. A frame is written from cycle 93 and read until cycle 160, so
 three events are alive in it at once and the fourth bank keeps the writer of
 event *E+3* clear of the reader of event *E*.
 

@@ -541,13 +541,13 @@ module engine_slice
     );
   end
 
-  // Seed buffer: even and odd seed indices in two block RAMs, so both
+  // Seed buffer: even and odd seed indices in two LUT RAMs, so both
   // calculators can write in one cycle. Two events deep, addressed by
-  // {event parity, index/2}. Event n writes from W+48 on. Event n-2, which
-  // used the same half, is addressed for the last time in W+47, when event
-  // n-1 is handed over.
-  (* syn_ramstyle = "block_ram", no_rw_check *) logic [59:0] buffer_even [16];
-  (* syn_ramstyle = "block_ram", no_rw_check *) logic [59:0] buffer_odd  [16];
+  // {event parity, index/2}. Event n writes from W+48 on, after the last read
+  // of event n-2 in W+47, its hand-over to the merger being the one of event
+  // n-1 then.
+  logic [59:0] buffer_even [16];
+  logic [59:0] buffer_odd  [16];
   logic [3:0]  fill;
   logic        fill_trunc;
   logic        fill_event;
@@ -597,12 +597,7 @@ module engine_slice
     end
   end
 
-  // Hand over to the merger. A block RAM read of the address being written
-  // on the other port is undefined, so the read port must stay off the half
-  // being filled. It addresses the half of served_event and the write port
-  // that of fill_event, and both change on the edge that ends W+47 of event
-  // n, so the two never meet and the buffers carry no_rw_check. served_event
-  // resets to 1 because the first event after a reset fills half 0.
+  // hand over to the merger
   logic       served_event;
 
   always_ff @(posedge clk) begin
@@ -610,7 +605,7 @@ module engine_slice
       seeds_ready  <= 1'b0;
       seed_count   <= '0;
       trunc        <= '0;
-      served_event <= 1'b1;
+      served_event <= 1'b0;
     end else begin
       seeds_ready <= start_delay[DELAY_MAX];
       if (start_delay[DELAY_MAX]) begin
@@ -621,32 +616,15 @@ module engine_slice
     end
   end
 
-  // seed read, seed_data two cycles after seed_index
-  logic [3:0]  read_address;
   logic [59:0] read_even, read_odd;
-  logic        seed_valid, seed_odd;
 
-  assign read_address = {served_event, seed_index[3:1]};
-
-  always_ff @(posedge clk) begin
-    read_even <= buffer_even[read_address];
-    read_odd  <= buffer_odd[read_address];
-  end
+  assign read_even = buffer_even[{served_event, seed_index[3:1]}];
+  assign read_odd  = buffer_odd[{served_event, seed_index[3:1]}];
 
   always_ff @(posedge clk) begin
-    seed_valid <= !rst && seed_index < seed_count;
-    seed_odd   <= seed_index[0];
-    if (rst || !seed_valid) seed_data <= '0;
-    else seed_data <= {4'(ENGINE), seed_odd ? read_odd : read_even};
+    if (rst || seed_index >= seed_count) seed_data <= '0;
+    else seed_data <= {4'(ENGINE), seed_index[0] ? read_odd : read_even};
   end
-
-`ifdef L1TT_SIM
-  // read port off the half being filled
-  always_ff @(posedge clk) begin
-    if ((write_even && address_even == read_address) || (write_odd && address_odd == read_address))
-      $error("engine %0d: seed buffer read and write meet at address %0d", ENGINE, read_address);
-  end
-`endif
 
   logic unused;
   assign unused = ^{inner_close, outer_close, inner_count, count_index[4], close_valid,

@@ -195,7 +195,7 @@ module l1tt_merger
       header      <= make_header(kind_now, ready_event, merged_count, event_status, flags_now, event_bank);
     end else if (building) begin
       build_cycle <= build_cycle + 5'd1;
-      if (build_cycle == 5'd15) building <= 1'b0;
+      if (build_cycle == 5'd14) building <= 1'b0;
       if (pipe_rst) killed <= 1'b1;
     end
   end
@@ -225,8 +225,8 @@ module l1tt_merger
     end
   end
 
-  logic                  sel_valid_1, sel_valid_2, sel_valid_3;
-  logic [IDX_W-1:0]      sel_engine_1, sel_engine_2, sel_engine_3;
+  logic                  sel_valid_1, sel_valid_2;
+  logic [IDX_W-1:0]      sel_engine_1, sel_engine_2;
 
   always_ff @(posedge clk) begin
     if (rst || pipe_rst) begin
@@ -238,10 +238,8 @@ module l1tt_merger
       seed_index   <= '0;
       sel_valid_1  <= 1'b0;
       sel_valid_2  <= 1'b0;
-      sel_valid_3  <= 1'b0;
       sel_engine_1 <= '0;
       sel_engine_2 <= '0;
-      sel_engine_3 <= '0;
     end else begin
       if (ready_now) begin
         for (int g = 0; g < GROUP; g++) begin
@@ -265,8 +263,6 @@ module l1tt_merger
       sel_engine_1 <= pick;
       sel_valid_2  <= sel_valid_1;
       sel_engine_2 <= sel_engine_1;
-      sel_valid_3  <= sel_valid_2;
-      sel_engine_3 <= sel_engine_2;
     end
   end
 
@@ -281,12 +277,12 @@ module l1tt_merger
 
   assign counter_base = {build_event, 4'd0};
 
-  // build_cycle 3 to 13 carry seed steps 0 to 10 (three cycles of engine read)
+  // build_cycle 2 to 12 carry seed steps 0 to 10 (two cycles of engine read)
   always_comb begin
-    word_number = 4'(build_cycle - 5'd2);
-    word_write  = building && build_cycle >= 5'd3 && build_cycle <= 5'd13;
+    word_number = 4'(build_cycle - 5'd1);
+    word_write  = building && build_cycle >= 5'd2 && build_cycle <= 5'd12;
     case (kind)
-      KIND_DATA:     word = sel_valid_3 ? seed_data[sel_engine_3] : 64'd0;
+      KIND_DATA:     word = sel_valid_2 ? seed_data[sel_engine_2] : 64'd0;
       KIND_COUNTER:  word = {16'd0, counter_base + 16'(word_number), 16'hFFFF, ~(counter_base + 16'(word_number))};
       KIND_IDENTITY: word = {16'h1D1D, 8'h00, board_id, 24'h000000, 7'h00, 1'(LINK)};
       default:       word = 64'd0;
@@ -304,7 +300,7 @@ module l1tt_merger
     else if (word_write_q) crc <= crc16_word64(crc, word_q, 64);
   end
 
-  // Frame buffer. A frame is written in cycles 94 to 105 of its event and read
+  // Frame buffer. A frame is written in cycles 93 to 104 of its event and read
   // by the transmitter until about cycle 161, so three frames are alive at
   // once. Four banks let the event's low two bits address them.
   (* syn_ramstyle = "block_ram" *) logic [63:0] frames [64];
@@ -313,7 +309,7 @@ module l1tt_merger
   logic [5:0]  write_addr;
   logic [63:0] write_data;
 
-  assign header_write = building && build_cycle == 5'd15;
+  assign header_write = building && build_cycle == 5'd14;
   assign write_addr   = header_write ? {build_event[1:0], 4'd0} : {build_event[1:0], word_number_q};
   assign write_data   = header_write ? {header[63:16], crc} : word_q;
 

@@ -215,8 +215,7 @@ class Bench {
           }
         }
       }
-      // seed_data follows seed_index by two cycles
-      if (reading >= 0 && read_slot >= 2 && read_slot <= 12)
+      if (reading >= 0 && read_slot >= 1 && read_slot <= 11)
         seen[reading].seeds.push_back(top->seed_data);
       if (top->seeds_ready) {
         long r = c - w0 - kLatency;
@@ -230,15 +229,8 @@ class Bench {
           seen[reading].trunc = top->trunc;
         }
       }
-      // Hold the index at 0 from a reset to the next seeds_ready, as the merger
-      // does. The first seeds after a reset are then written at the read
-      // address unless the seed buffer halves differ.
-      if (top->rst) after_reset = true;
-      if (top->seeds_ready) after_reset = false;
       if (reading >= 0 && read_slot < 11) {
         top->seed_index = read_slot;
-      } else if (after_reset) {
-        top->seed_index = 0;
       } else {
         top->seed_index = static_cast<int>(c % 16);
       }
@@ -250,7 +242,6 @@ class Bench {
 
   std::unique_ptr<Vengine_slice> top;
   long cycle = 0;
-  bool after_reset = true;
 
  private:
   void set_copy(int link, uint64_t copy) {

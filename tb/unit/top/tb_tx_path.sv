@@ -98,7 +98,7 @@ module tb_tx_path;
 
   logic [ENGINES-1:0]              seeds_ready;
   logic [ENGINES-1:0][3:0]         seed_count, trunc, seed_index;
-  logic [ENGINES-1:0][63:0]        seed_read, seed_data;
+  logic [ENGINES-1:0][63:0]        seed_data;
   logic [11:0] ready_event;
   assign ready_event = tl_event - 12'd2;
 
@@ -113,8 +113,7 @@ module tb_tx_path;
         seed_count[e]   <= count_of(e, int'(ready_event));
         trunc[e]        <= trunc_of(e, int'(ready_event));
       end
-      seed_read[e] <= seed_of(e, int'(seed_index[e]), int'(engine_event[e]));
-      seed_data[e] <= seed_read[e];
+      seed_data[e] <= seed_of(e, int'(seed_index[e]), int'(engine_event[e]));
     end
   end
 

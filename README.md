@@ -120,9 +120,9 @@ and route figures are in `runs/pnr_full.md`.
    writes to the shadow bank only, refused while a commit drains) and the copy
    schedule rule such a collision out, but simulation reads the old word where
    the device would give an undefined one, so the testbench would not notice a
-   collision if one happened. The engine's finder ring and seed buffers, which
-   carry `no_rw_check` too, are covered by assertions under `L1TT_SIM`, which
-   the engine bench and the top-level testbench define.
+   collision if one happened. The engine's finder ring, which carries
+   `no_rw_check` too, is covered by assertions under `L1TT_SIM`, which the
+   engine bench and the top-level testbench define.
 6. **Spy capture and HyperRAM controller not built.** Its pins idle. Review
    rows R14, R21 and R29 are open and the test `hram_readback` is only planned
    (`doc/test_plan.rst`).

@@ -95,3 +95,23 @@ The full-size runs with this change are runs 38 and 42 in `runs/pnr_full.md`.
 None of them finished routing, and with 194 of the 208 EBRs in use the same
 placer seeds gave 7 to 10% more wire than without this change. Since f585dc1
 the top-level testbench defines `L1TT_SIM` in CI as well.
+
+## Reverted
+
+This change was taken back out after the fifth round of full-size runs
+(`runs/pnr_full.md`), and the seed buffers are LUT RAM again, read by the
+merger one cycle after `seed_index` as at 357d9a6. Two reasons:
+
+- The block RAM budget of the later releases. With the seed buffers in block
+  RAM an engine takes 14 DP16KD, and the design 194 of the 208. The
+  thirteenth engine adds 14 (208) and the plan's spy FIFO 8 more, 216 in all,
+  which does not fit the device. With the seed buffers in LUT RAM an engine
+  takes 10, and twelve engines, the spy FIFO and a thirteenth engine come to
+  164.
+- The floorplan. Four engines of 10 DP16KD fill 40 of the 52 sites of the EBR
+  row beside their DSP row and leave 12 for the links, taggers and mergers.
+  At 14 DP16KD, 24 of the engines' block RAMs had to go to other rows.
+
+The routing evidence did not decide it. The fifth round's first eleven router2
+iterations on the floorplanned placements of 357d9a6 (seed 2) and f585dc1
+(seed 5) came within 4% of each other.
