@@ -8,7 +8,7 @@ TOP   := l1tt_top
 BUILD := build/flow
 LPF   := constraints/l1tt.lpf
 
-.PHONY: test test-synth lint model tb synth pack pins selftest faults ooc pnr pnr-all crossings bit release
+.PHONY: test test-synth lint model tb synth pack pins floorplan selftest faults ooc pnr pnr-all crossings bit release
 
 # CI. Synthesis takes one core for about sixteen minutes, and the testbench
 # and the planted faults each take about as long, so all three run side by
@@ -16,7 +16,7 @@ LPF   := constraints/l1tt.lpf
 test: lint model
 	$(MAKE) -j3 test-synth tb faults
 
-test-synth: synth pack pins selftest
+test-synth: synth pack pins floorplan selftest
 
 $(BUILD):
 	mkdir -p $@
@@ -95,8 +95,16 @@ pins: $(BUILD)/l1tt.json $(BUILD)/pack.log
 	python3 scripts/check_pins.py --lpf $(LPF) --json $(BUILD)/l1tt.json --pack-log $(BUILD)/pack.log \
 	  --clocks constraints/clocks.tsv
 
+# the floorplan that make pnr applies before placement, on the packed design
+floorplan: $(BUILD)/l1tt.json
+	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $< --run flow/floorplan_check.py -q > $(BUILD)/floorplan.out 2>&1 \
+	  || { cat $(BUILD)/floorplan.out; exit 1; }
+	grep '^floorplan' $(BUILD)/floorplan.out
+
 # the flow checks, each on a bad input that it must reject
 selftest: $(BUILD)/l1tt.json
+	L1TT_FLOORPLAN_OFF=1 flow/expect_fail.sh tests/cases/flow/floorplan_off.expect \
+	  nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $< --run flow/floorplan_check.py -q
 	flow/expect_fail.sh tests/cases/flow/bad_pins.expect \
 	  python3 scripts/check_pins.py --lpf tests/cases/flow/bad_pins.lpf --json $(BUILD)/l1tt.json \
 	  --clocks constraints/clocks.tsv
@@ -132,9 +140,10 @@ ooc: | $(BUILD)
 	sed -n '/Routing complete/,$$p' $(OOC)_pnr.log | grep 'Max frequency'
 
 # place and route, one seed. The log is kept when nextpnr fails, and the
-# summary turns its status, clocks and hold into the result. Seed 5 left the
-# least congestion of seeds 1 to 5 on f585dc1 (run 38).
-SEED := 5
+# summary turns its status, clocks and hold into the result. Seed 2 gave the
+# least congestion on 357d9a6 in the fourth round and the shortest
+# floorplanned placement of seeds 2 and 5 in the fifth (runs/pnr_full.md).
+SEED := 2
 
 pnr: $(BUILD)/pnr_$(SEED).log
 	python3 scripts/pnr_summary.py --build $(BUILD) $(SEED)
@@ -148,15 +157,18 @@ pnr: $(BUILD)/pnr_$(SEED).log
 # The alternate weights with a bounding-box margin of 16 tiles kept lowering
 # it for longer (fourth round), and nextpnr takes those only from the
 # netlist's settings. Region constraints and pinned flops both failed in
-# nextpnr 0.11, so there is no floorplan.
+# nextpnr 0.11. flow/floorplan.py binds the engines' multipliers and block
+# RAMs, and the block RAMs of the links, taggers and mergers, to the sites of
+# the plan's floorplan before placement, and the placer places the logic
+# around them (fifth round).
 PNR_THREADS := 3
-PNR_OPTIONS := --placer static --no-tmdriv --router router2
+PNR_OPTIONS := --placer static --no-tmdriv --router router2 --pre-place flow/floorplan.py
 ROUTER_SETTINGS := router2/bbMargin/x=16 router2/bbMargin/y=16 \
   router2/alt-weights=1 router2/initCurrCongWeight=5.0 router2/histCongWeight=0.5 \
   router2/currCongWeightMult=0.0 router2/estimateWeight=1.0
 
 $(BUILD)/pnr.stamp: FORCE | $(BUILD)
-	@$(call stamp,$@,$(LPF) flow/pnr_settings.py,$(PNR_THREADS) $(PNR_OPTIONS) $(ROUTER_SETTINGS) $(shell nextpnr-ecp5 --version 2>&1))
+	@$(call stamp,$@,$(LPF) flow/pnr_settings.py flow/floorplan.py,$(PNR_THREADS) $(PNR_OPTIONS) $(ROUTER_SETTINGS) $(shell nextpnr-ecp5 --version 2>&1))
 
 $(BUILD)/pnr_%.log: $(BUILD)/l1tt.json $(BUILD)/pnr.stamp
 	python3 flow/pnr_settings.py $< $(BUILD)/pnr_in_$*.json --top $(TOP) $(ROUTER_SETTINGS)
@@ -168,7 +180,7 @@ $(BUILD)/pnr_%.log: $(BUILD)/l1tt.json $(BUILD)/pnr.stamp
 	mv $@.tmp $@
 
 # the committed seed and three others side by side, all reported
-SEEDS    := $(SEED) 1 2 3
+SEEDS    := $(SEED) 1 3 5
 PNR_JOBS := 4
 
 pnr-all: $(BUILD)/l1tt.json

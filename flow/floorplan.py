@@ -1,0 +1,181 @@
+# nextpnr-ecp5 --pre-place script: the floorplan of the engines' hard blocks.
+#
+# Without it the placer spread each engine's eight MULT18 and its block RAMs
+# over the whole die: in the seed-2 placement of 357d9a6 the multipliers of
+# engine 1 lay between x = 4 and x = 96 in two DSP rows, and the nets that
+# touch a multiplier or a block RAM of an engine were 28% of the placement's
+# wirelength (runs/pnr_full.md, fifth round).
+#
+# This script binds, before placement, every MULT18X18D and DP16KD of seed
+# engine k to a site as the plan's floorplan section lays out: the engines are
+# shared out in index order over the DSP rows (y = 10, 34, 58 on the
+# LFE5U-85F), as evenly as the count allows, so that twelve engines put four in
+# each row; each engine takes an equal share of its row from left to right,
+# its eight multipliers in the middle of that share, calculator 0 first; its
+# block RAMs go to the sites of the next EBR row below its DSP row (22, 46,
+# 70) that are nearest the middle of its share, calculator 0's on the left
+# and calculator 1's on the right, and any that do not fit there to the
+# nearest free sites of any row. The bindings are made with STRENGTH_USER, so
+# the placer places the rest of the design around them and never moves them.
+# Then the ring and tables of each receive link and its tagger go to the free
+# sites nearest the link's pins, and the frame buffer of each merger to those
+# nearest its transmit pins. The host's block RAMs are left to the placer.
+#
+# Settings through the environment:
+#   L1TT_FLOORPLAN_OFF  set to 1 to leave every block to the placer
+#
+# It prints one summary line that starts with "floorplan:". A cell it cannot
+# place stops nextpnr with an error, so a floorplan is never half applied.
+
+import collections
+import os
+import re
+
+ENGINE = re.compile(r"g_engine\[(\d+)\]")
+CALC = re.compile(r"g_calc\[(\d+)\]")
+
+
+def calc_of(name):
+    m = CALC.search(name)
+    return int(m.group(1)) if m else None
+
+
+def main():
+    mult_sites = collections.defaultdict(list)
+    ebr_sites = collections.defaultdict(list)
+    for b in ctx.getBels():
+        t = str(ctx.getBelType(b))
+        if t in ("MULT18X18D", "DP16KD"):
+            l = ctx.getBelLocation(b)
+            (mult_sites if t == "MULT18X18D" else ebr_sites)[l.y].append((l.x, l.z, b))
+    for sites in list(mult_sites.values()) + list(ebr_sites.values()):
+        sites.sort()
+
+    # The cell map of the Python API has an iterator that comprehensions
+    # cannot take, so it is copied into a list once.
+    all_cells = []
+    for name, ci in ctx.cells:
+        all_cells.append((name, ci))
+
+    engines = collections.defaultdict(lambda: {"MULT18X18D": [], "DP16KD": []})
+    for name, ci in all_cells:
+        if ci.type in ("MULT18X18D", "DP16KD"):
+            m = ENGINE.search(name)
+            if m:
+                engines[int(m.group(1))][str(ci.type)].append((name, ci))
+    if not engines:
+        raise RuntimeError("floorplan: no engine block found")
+
+    dsp_rows = sorted(mult_sites)
+    ebr_rows = sorted(ebr_sites)
+    ids = sorted(engines)
+    n = len(ids)
+    counts = [n // len(dsp_rows) + (1 if r < n % len(dsp_rows) else 0) for r in range(len(dsp_rows))]
+
+    used = set()
+
+    def bind(cell, bel):
+        if not ctx.checkBelAvail(bel):
+            raise RuntimeError("floorplan: site %s is taken" % bel)
+        ctx.bindBel(bel, cell, STRENGTH_USER)
+        if not ctx.isBelLocationValid(bel, False):
+            raise RuntimeError("floorplan: %s is not legal at %s" % (cell.name, bel))
+        used.add(bel)
+
+    placed_mult = placed_ebr = overflow = 0
+    k = 0
+    for r, count in enumerate(counts):
+        y = dsp_rows[r]
+        row = mult_sites[y]
+        below = [e for e in ebr_rows if e > y]
+        ebr_y = below[0] if below else ebr_rows[-1]
+        x_lo = min(s[0] for s in row)
+        x_hi = max(s[0] for s in row) + 1
+        for j in range(count):
+            eng = engines[ids[k]]
+            k += 1
+            seg_lo = x_lo + (x_hi - x_lo) * j / count
+            seg_hi = x_lo + (x_hi - x_lo) * (j + 1) / count
+            mid = (seg_lo + seg_hi) / 2
+
+            # multipliers: contiguous in x around the middle of the share
+            mults = sorted(eng["MULT18X18D"], key=lambda nc: (calc_of(nc[0]) or 0, nc[0]))
+            share = [s for s in row if seg_lo <= s[0] < seg_hi and s[2] not in used]
+            if len(share) < len(mults):
+                raise RuntimeError("floorplan: %d multipliers of engine %d, %d sites in its share"
+                                   % (len(mults), ids[k - 1], len(share)))
+            start = max(0, min(len(share) - len(mults),
+                               min(range(len(share)), key=lambda i: abs(share[i][0] - mid)) - len(mults) // 2))
+            for (name, ci), site in zip(mults, share[start:start + len(mults)]):
+                bind(ci, site[2])
+                placed_mult += 1
+
+            # block RAMs: the nearest sites of the EBR row below, then of any row
+            ebrs = sorted(eng["DP16KD"],
+                          key=lambda nc: ({0: 0, None: 1, 1: 2}.get(calc_of(nc[0]), 1), nc[0]))
+            free = [(abs(s[0] - mid) + (0 if ey == ebr_y else 1000 + 4 * abs(ey - ebr_y)), s[0], ey, s[2])
+                    for ey in ebr_rows for s in ebr_sites[ey] if s[2] not in used]
+            free.sort()
+            chosen = free[:len(ebrs)]
+            if len(chosen) < len(ebrs):
+                raise RuntimeError("floorplan: no room for the block RAMs of engine %d" % ids[k - 1])
+            overflow += sum(1 for c in chosen if c[2] != ebr_y)
+            chosen.sort(key=lambda c: (c[2] != ebr_y, c[1]))
+            for (name, ci), site in zip(ebrs, chosen):
+                bind(ci, site[3])
+                placed_ebr += 1
+
+    # The ring and tables of each receive link and tagger go to the free
+    # sites nearest the link's pins, and each merger's frame buffer to those
+    # nearest its transmit pins.
+    def io_location(port):
+        ci = io_cells.get(port)
+        if ci is None:
+            raise RuntimeError("floorplan: no I/O cell %s" % port)
+        bel = ci.bel
+        if bel is None:
+            for kv in ci.attrs:
+                if kv.first == "BEL":
+                    bel = str(kv.second)
+        if bel is None:
+            raise RuntimeError("floorplan: I/O cell %s has no site" % port)
+        l = ctx.getBelLocation(bel)
+        return l.x, l.y
+
+    # the packer names each pad cell after its port with "$tr_io" added
+    io_cells = {name[:-len("$tr_io")]: ci for name, ci in all_cells
+                if str(ci.type) == "TRELLIS_IO" and name.endswith("$tr_io")}
+    groups = []
+    links = sorted({int(m.group(1)) for name, ci in all_cells if ci.type == "DP16KD"
+                    for m in [re.search(r"g_link\[(\d+)\]", name)] if m})
+    for k in links:
+        pins = ["rx_clk[%d]" % k] + ["rx_data[%d]" % (3 * k + i) for i in range(3)]
+        groups.append((pins, re.compile(r"g_(link|tagger)\[%d\]" % k)))
+    for k in (0, 1):
+        pins = ["tx_clk[%d]" % k] + ["tx_data[%d]" % (4 * k + i) for i in range(4)]
+        groups.append((pins, re.compile(r"u_merger_%d\b" % k)))
+    placed_io = 0
+    for pins, pattern in groups:
+        where = [io_location(p) for p in pins]
+        ax = sum(w[0] for w in where) / len(where)
+        ay = sum(w[1] for w in where) / len(where)
+        cells = sorted((name, ci) for name, ci in all_cells
+                       if ci.type == "DP16KD" and ci.bel is None and pattern.search(name))
+        free = sorted((abs(s[0] - ax) + abs(ey - ay), s[0], ey, s[2])
+                      for ey in ebr_rows for s in ebr_sites[ey] if s[2] not in used)
+        if len(free) < len(cells):
+            raise RuntimeError("floorplan: no room for the block RAMs of %s" % pattern.pattern)
+        for (name, ci), site in zip(cells, free):
+            bind(ci, site[3])
+            placed_io += 1
+
+    print("floorplan: %d engines over DSP rows %s (%s), %d multipliers and %d block RAMs bound, "
+          "%d block RAMs outside their engine's row, %d block RAMs of links, taggers and mergers "
+          "bound by their pins"
+          % (n, dsp_rows, "/".join(str(c) for c in counts), placed_mult, placed_ebr, overflow, placed_io))
+
+
+if os.environ.get("L1TT_FLOORPLAN_OFF", "0") == "1":
+    print("floorplan: off")
+else:
+    main()
