@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
-"""Draw a placement as a small PNG, from nextpnr's text configuration or its SVG.
+"""Draw a placement as a small PNG, from nextpnr's text configuration, its SVG or a placed netlist.
 
 From a text configuration (--textcfg, routed runs) each logic tile is one
 pixel block, shaded by how many of its four slices are configured, with block
 RAM tiles blue and multiplier tiles red where they are used. From a placement
 SVG (--placed-svg) every used bel is counted into the pixel it falls in, so
 the picture shows the density of used bels over the die, grey where bels are
-free. The picture is written with the standard library only.
+free. From a placed netlist (--write after placement) each tile is coloured
+by the seed engine that owns most of its cells, in twelve hues that repeat,
+grey for the rest of the design, darker where more of its bels are used. The
+picture is written with the standard library only.
 """
 
 import argparse
@@ -108,16 +111,69 @@ def svg_picture(path, png, shrink):
     print("placement_png: %d used bels, %dx%d pixels" % (sum(used.values()), width, height))
 
 
+ENGINE = re.compile(r"g_engine\[(\d+)\]")
+BEL = re.compile(r"X(\d+)/Y(\d+)/")
+HUES = [(230, 25, 75), (60, 180, 75), (0, 130, 200), (245, 130, 48), (145, 30, 180), (70, 190, 190),
+        (240, 50, 230), (150, 150, 20), (0, 128, 128), (170, 110, 40), (128, 0, 0), (0, 0, 128)]
+
+
+def json_picture(path, png, scale):
+    import json
+    with open(path) as handle:
+        design = json.load(handle)
+    module = None
+    for candidate in design.get("modules", {}).values():
+        if any("NEXTPNR_BEL" in c.get("attributes", {}) for c in candidate.get("cells", {}).values()):
+            module = candidate
+            break
+    if module is None:
+        sys.exit("placement_png: no placed cell in %s" % path)
+    tiles = {}
+    for name, cell in module["cells"].items():
+        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+        match = BEL.match(bel or "")
+        if not match:
+            continue
+        key = (int(match.group(1)), int(match.group(2)))
+        engine = ENGINE.search(name)
+        owner = int(engine.group(1)) if engine else -1
+        entry = tiles.setdefault(key, {"owners": {}, "count": 0, "hard": False})
+        entry["owners"][owner] = entry["owners"].get(owner, 0) + 1
+        entry["count"] += 1
+        if cell["type"] in ("DP16KD", "MULT18X18D"):
+            entry["hard"] = True
+    if not tiles:
+        sys.exit("placement_png: no placed cell in %s" % path)
+    cols = max(x for x, _ in tiles) + 1
+    rows = max(y for _, y in tiles) + 1
+    top = max(entry["count"] for entry in tiles.values() if not entry["hard"])
+    pixels = [[(255, 255, 255)] * (cols * scale) for _ in range(rows * scale)]
+    for (x, y), entry in tiles.items():
+        owner = max(entry["owners"], key=lambda k: entry["owners"][k])
+        base = (110, 110, 110) if owner < 0 else HUES[owner % len(HUES)]
+        level = 1.0 if entry["hard"] else 0.35 + 0.65 * entry["count"] / top
+        shade = tuple(int(255 - (255 - c) * level) for c in base)
+        for py in range(y * scale, y * scale + scale):
+            for px in range(x * scale, x * scale + scale):
+                pixels[py][px] = shade
+    write_png(png, cols * scale, rows * scale, pixels)
+    print("placement_png: %d placed tiles, %dx%d tiles" % (len(tiles), cols, rows))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("config", help="text configuration (--textcfg) or placement SVG (--placed-svg)")
+    parser.add_argument("config", help="text configuration (--textcfg), placement SVG (--placed-svg) "
+                        "or placed netlist (--write)")
     parser.add_argument("png", help="picture to write")
-    parser.add_argument("--scale", type=int, default=4, help="pixels per tile, text configuration")
+    parser.add_argument("--scale", type=int, default=4, help="pixels per tile, text configuration or netlist")
     parser.add_argument("--shrink", type=float, default=10.0, help="SVG units per pixel")
     args = parser.parse_args()
 
     if args.config.endswith(".svg"):
         svg_picture(args.config, args.png, args.shrink)
+        return
+    if args.config.endswith(".json"):
+        json_picture(args.config, args.png, args.scale)
         return
 
     tiles = read_tiles(args.config)

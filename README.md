@@ -55,12 +55,12 @@ and route figures are in `runs/pnr_full.md`.
 | Main path at full count and width | built | 6 receive links with alignment rings, timeline, 6 taggers, 24 crossbar ports, 12 seed engines with 96 MULT18, 2 mergers and transmit links, SPI host port, register bus, 48-bit counters |
 | Top-level tests against the model | pass | 27 passed, 0 failed, with the RTL's assertions on (`L1TT_SIM`), CI run of 2f4f5c6 |
 | Model unit tests | pass | 9 programs, `make -C model test`, CI run of 2f4f5c6 |
-| Unit benches | pass | engine 44,518 checks against its step reference and 20,960 against the model, and its four-state check, at be04da3. At 3362fa9: host 1,919, 89 and 3,767 checks in Icarus and in Verilator, receive link 68 checks. Top unit smoke with 12 and 13 engines (Icarus, a4d839e) |
+| Unit benches | pass | engine 44,518 checks against its step reference and 20,960 against the model at 6a5328b, and its four-state check at be04da3. At 3362fa9: host 1,919, 89 and 3,767 checks in Icarus and in Verilator, receive link 68 checks. Top unit smoke with 12 and 13 engines (Icarus, a4d839e) |
 | Planted faults | caught | 5 of 5 non-equivalent faults caught (one in the LPF, by the pin check), 3 shown equivalent, CI run of 2f4f5c6, `tests/faults/faults.tsv` |
 | CI | passes | `.ci/run` in a fresh clone with an empty HOME: 943 s at 2f4f5c6 (synthesis 858 s) on a machine busy with place and route |
-| Out of context, 106 MHz target | met except host | engine slice 122.52 MHz (be04da3, `runs/seed_buffer_ebr.md`), receive link core 128.9 to 136.2 MHz and capture 381 to 403 MHz against 320 MHz, tagger 155 to 158 MHz (07db65c). Host 85.33 MHz (a4d839e), see known issues |
-| Whole-design synthesis | done | 39,770 LUT4, 4,033 CCU2C, 1,572 DPR16X4, 52,523 FF, 194 DP16KD, 96 MULT18X18D at f585dc1 (1,011 s) |
-| Full-size placement | done | 60,543 of 83,640 COMB sites (72%), 62% FF, 194 of 208 EBR (93%), 61% MULT18, run 38 (f585dc1) |
+| Out of context, 106 MHz target | met except host | engine slice 109.58 MHz (6a5328b, `runs/ooc_engine.md`), receive link core 128.9 to 136.2 MHz and capture 381 to 403 MHz against 320 MHz, tagger 155 to 158 MHz (07db65c). Host 85.33 MHz (a4d839e), see known issues |
+| Whole-design synthesis | done | 39,815 LUT4, 4,027 CCU2C, 1,932 DPR16X4, 52,491 FF, 146 DP16KD, 96 MULT18X18D at 6a5328b (1,043 s), the same counts as at 357d9a6 |
+| Full-size placement | done | 62,726 of 83,640 COMB sites (74%), 62% FF, 146 of 208 EBR (70%), 61% MULT18, with the floorplan of the hard blocks, `make pnr` at c1f091c (run 47) |
 | Full-size routing and timing | not met | no full-size run has finished routing. Router2 with its alternate weights and a margin of 16 tiles, as `make pnr` runs it, got down to 3,807 overused wires (run 41, 357d9a6) and then rose again. Ten engines at 62% of the COMB sites had not finished either after 98 iterations (run 42). Placement estimates core 30 to 42 MHz against 80 MHz, tx 92 to 105 MHz against 120 MHz (run 38, f585dc1). A reduced design with 8 engines routed (run 12) |
 | Bitstream | not made | needs a routed design |
 | Seed-finding rate (model) | recorded | tracks above 2 GeV seeded at the output in 99.83%, 97.99% and 97.53% of cases at nominal, high and full occupancy, `runs/model_rates.md` |
@@ -93,17 +93,19 @@ and route figures are in `runs/pnr_full.md`.
    routed reduced design (run 12) that put the reset synchronizer of link 1
    7.86 ns of routing away from its IOLOGIC, and the same is the likely cause
    of the rx0 to rx2 estimates of run 19.
-3. **The design is larger than the plan's estimate.** 60,543 COMB sites at
-   f585dc1 against the requirements' estimate of 52,600 LUTs, and 194 EBRs
-   against 110. One engine slice with its two ports takes about 3,800 COMB
-   sites out of context against an estimate of about 2,800, most of it in the
+3. **The design is larger than the plan's estimate.** 62,726 COMB sites at
+   6a5328b against the requirements' estimate of 52,600 LUTs, and 146 EBRs
+   against 110. One engine slice with its two ports takes 3,902 COMB sites out
+   of context (6a5328b) against an estimate of about 2,800, most of it in the
    crossbar queues (a DPR16X4 takes six of the eight COMB sites of a logic
-   tile in nextpnr) and the 32 parallel pair tests, and eleven EBRs, since its
-   finder ring and seed buffers moved into block RAM to relieve the LUT RAM
-   tiles. That leaves 14 EBRs, of which the plan's spy FIFO needs 8. With 93%
-   of the EBRs in use the same placer seeds gave 7 to 10% more wire (fourth
-   round in `runs/pnr_full.md`). The counter bank takes about 7,000 COMB sites
-   against 3,000 for the whole monitoring unit. The group multiplexers that
+   tile in nextpnr) and the 32 parallel pair tests, and ten EBRs, since its
+   finder ring moved into block RAM to relieve the LUT RAM tiles. The seed
+   buffers went into block RAM as well for a while (be04da3) and came back to
+   LUT RAM with 6a5328b, because a thirteenth engine and the plan's spy FIFO
+   would then have needed 216 of the 208 EBRs (`runs/seed_buffer_ebr.md`).
+   Twelve engines, the spy FIFO and a thirteenth engine now come to 164. The
+   counter bank takes about 7,000 COMB sites against 3,000 for the whole
+   monitoring unit. The group multiplexers that
    pick the held part of each visited counter alone take about 1,500 LUT4 (the
    bank synthesized alone with the core's widths, 4,963 LUT4, and again with
    that part tied to zero, 3,479). Those for the running part are as wide and

@@ -204,6 +204,24 @@ code of run 5, without `-nowidelut`) the slice grows from 3,606 to 6,835 LUT4
 and from 3,390 to 7,422 FF, and LUT RAM falls from 334 to 202 DPR16X4. The
 LUT RAM queues are kept.
 
+## At 6a5328b
+
+With the finder ring in block RAM (357d9a6) and the seed buffers back in LUT
+RAM (6a5328b), `make ooc UNIT=engine_slice` (engine 3, default placer seed,
+against 106 MHz) placed 3,902 COMB sites, 162 RAMW sites, 10 DP16KD and
+8 MULT18X18D, and routed at 109.58 MHz in 130 s. The critical path now starts
+at the ring's block RAM, which has no output register:
+
+```
+Info:   clk-to-q  5.05  5.05 Source ring_count.0.0.DOB1
+Info:    routing  1.03  6.08 Net head_count[1] (71,46) -> (69,44)
+Info:      setup  0.00  9.13 Source event_pair_trunc_TRELLIS_FF_Q.DI
+Info: 6.09 ns logic, 3.04 ns routing
+```
+
+Five LUT levels follow the 5.05 ns clock-to-out of the DP16KD. It meets the
+out-of-context target, with 0.3 ns to spare. Only this one seed was run.
+
 ## Seeds and what was not checked
 
 Runs 1 to 7 used nextpnr's default seed. With `--seed 2` the netlists of

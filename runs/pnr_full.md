@@ -606,6 +606,120 @@ The next round needs, in this order:
 The block RAM count is 194 of 208 at f585dc1 against the requirements'
 estimate of 110, and the spy FIFO of the plan needs 8 more.
 
+## Fifth round: what the overuse is made of, and a floorplan of the hard blocks
+
+### Wire types and a relief script
+
+The heat map of run 41 after its 142nd iteration, summed per wire type from
+its CSV file, puts the 3,807 overused wires on the general routing: 811 on
+V02, 553 on H06, 390 on H02, 355 on H01, 249 on H00, 223 on V01, 129 on V06
+and 85 on V00, and 1,012 on the tile-local wires (type NONE, the input and
+output multiplexers of the tiles). At that iteration 65% of the V02 wires and
+68% of the H02 wires of the whole die were in use. So the router is short of
+general wire over the whole die, not of the input pins of some tiles.
+
+Run 43 tested the other reading, that the LUT RAM tiles run out of input
+wires, with a pre-route script (not kept) that moved the logic of slice D and
+the flip-flops not fed by the LUT beside them out of every LUT RAM tile into
+free places of nearby tiles without LUT RAM, each move checked with nextpnr's
+own legality test. On the placement of run 34 it moved 522 of 1,869 slice-D
+groups and 1,793 of 7,544 flip-flops within 4 tiles (445 and 1,248 within
+2). Router2, as in run 41, then left 1 to 6% more overused wires in each of
+its first six iterations (21,194 and 20,975 after the sixth against 20,552),
+and both runs were stopped.
+
+Run 44 placed f585dc1 with seeds 5 and 2 and `--parallel-refine`. The
+placer printed the same wirelength at every iteration as without the option
+(569,706 at the twentieth of seed 5), so the option does not reach the static
+placer of nextpnr 0.11.1, and both were stopped.
+
+### Where the wire goes
+
+The half-perimeter wirelength of every net of the seed-2 placement of
+357d9a6 (run 34), summed by the unit that names the net (a script that is not
+kept), gave 544,291 in all: 28% in the engines outside their ports and
+calculators, 27% in the calculators, 13% in the crossbar ports, 6% in the
+receive links, 6% in the host and 14% in nets named at the core level, of
+which the tagger broadcast (`bc_copy`) takes 32,799. The nets that touch a
+multiplier of an engine alone came to 71,884 and those that touch an engine's
+block RAM to 78,773. The placer had spread every engine's hard blocks over
+the die. The eight multipliers of engine 1 lay between x = 4 and x = 96 in two
+DSP rows, those of engine 2 between x = 9 and x = 115, and the block RAMs of
+engine 11 between x = 8 and x = 91.
+
+### Floorplan of the hard blocks
+
+`flow/floorplan.py` binds, before placement (`--pre-place`), each engine's
+multipliers and block RAMs as the plan's floorplan section lays out: four
+engines in each DSP row (y = 10, 34, 58), each in a quarter of the row with
+its eight multipliers in the middle of it and its block RAMs in the nearest
+sites of the EBR row below (y = 22, 46, 70), and the ring and tables of each
+link and tagger and the frame buffer of each merger in the free sites nearest
+their pins. The placer keeps these bindings and places the logic around them.
+The floorplan of the logic itself, which failed in the second round, is still
+not applied.
+
+The first version (run 45) bound the engines' blocks only. With ten
+DP16KD an engine of 357d9a6 fits its quarter of the EBR row. With the seed
+buffers in block RAM (f585dc1), 14 an engine, 24 of them had to go to other
+rows.
+
+| Netlist | Seed | Wirelength without floorplan | Engines' blocks bound (run 45) | Links, taggers and mergers too (run 46, c1f091c) |
+|---|---|---|---|---|
+| 357d9a6 | 2 | 543,739 | 496,612 | 516,042 |
+| 357d9a6 | 5 | 529,325 | 506,483 | not placed |
+| f585dc1 | 5 | 569,123 | 535,271 | stopped |
+| f585dc1 | 2 | 599,592 | 537,029 | not placed |
+
+Binding the link, tagger and merger block RAMs by their pins cost 4% of wire
+but raised the placer's estimates of the transmit clock from 71.04 to
+125.91 MHz and those of the six receive clocks from a range of 89.77 to
+229.10 MHz to one of 193.24 to 293.17 MHz, so the committed floorplan keeps it. The core estimate stayed
+near 33 MHz (32.16 and 33.47 MHz).
+
+After the floorplan the nets that touch a multiplier came to 16,718 on the
+placement of run 45 (seed 2 of 357d9a6), and the broadcast rose to 45,694,
+since the rows of four engines now span the die.
+
+Router2 with the settings of `make pnr` (alternate weights, margin 16), on
+the placements of run 45, against run 41 on the placement without the
+floorplan:
+
+| Iteration | 1 | 5 | 10 | 15 | 20 | 30 | 40 | 50 | 53 |
+|---|---|---|---|---|---|---|---|---|---|
+| 357d9a6 seed 2, no floorplan (run 41) | 59,849 | 23,207 | 14,789 | 11,851 | 10,264 | 8,367 | 7,533 | 6,918 | not listed |
+| 357d9a6 seed 2, run 45 | 58,463 | 21,439 | 12,428 | 9,035 | 7,095 | 5,717 | 4,536 | 4,251 | 3,729 |
+| f585dc1 seed 5, run 45 | 58,239 | 21,044 | 12,822 | 9,390 | 8,259 at 19, stopped | | | | |
+
+With the floorplan the overuse after 53 iterations is below the best that
+run 41 reached in 142. The two netlists came within 4% of each other in the
+first eleven iterations, and 357d9a6 pulled ahead from the fifteenth. The
+block RAM budget decided between them: with the seed buffers in block RAM a
+thirteenth engine and the plan's spy FIFO need 216 of the 208 EBRs, so
+6a5328b puts the seed buffers back into LUT RAM (`runs/seed_buffer_ebr.md`).
+The design at 6a5328b synthesizes to the same cell counts as 357d9a6.
+
+### Runs
+
+| Run | Netlist | Placement | Router | Result |
+|---|---|---|---|---|
+| 43 | 357d9a6 | the placement of run 34, then a pre-route script that moved slice D and the unrelated flip-flops out of the LUT RAM tiles, within 4 and within 2 tiles | router2, alternate weights, margin 16 | 21,194 and 20,975 overused wires after iteration 6, against 20,552 without the script, stopped |
+| 44 | f585dc1 | static, `--no-tmdriv --parallel-refine`, seeds 5 and 2 | none | the same wirelength at every printed iteration as without the option, stopped |
+| 45 | 357d9a6, f585dc1 | static, `--no-tmdriv`, engines' multipliers and block RAMs bound first, seeds 2 and 5 of each | router2, alternate weights, margin 16, on seed 2 of 357d9a6 and seed 5 of f585dc1 | wirelength in the table above. 357d9a6 seed 2: 3,729 overused wires after iteration 53, 2,319 after 101, 1,532 after 152 and 1,465 after 223, stopped. f585dc1 seed 5: 8,259 after 19, stopped |
+| 46 | 357d9a6 | as run 45 with the link, tagger and merger block RAMs bound by their pins (the floorplan of c1f091c), seed 2: wirelength 516,042 | router2, alternate weights, margin 16 | 5,483 after iteration 32 and 3,657 after 65, stopped once run 47 had begun routing. Run 47 made the same placement (wirelength 516,042), but routed in the same process it took another course (7,287 overused wires after iteration 20 against 7,570 here) |
+| 47 | 6a5328b | `make pnr` at c1f091c: static, `--no-tmdriv`, the floorplan, seed 2: wirelength 516,042. Placement estimates core 33.47 MHz, tx 125.91 MHz, rx 193.24 to 293.17 MHz | router2, alternate weights, margin 16 | 7,287 overused wires after iteration 20, 4,521 after 40, 3,815 after 60, 3,079 after 80 and 2,935 after 89, RUN47END |
+| 48 | 6a5328b | `make build/flow/pnr_5.log` at c1f091c, the same with seed 5: wirelength 508,721. Placement estimates core 32.83 MHz, tx 122.31 MHz, rx 181.92 to 245.28 MHz | router2, alternate weights, margin 16 | 6,713 after iteration 20, 4,517 after 40, 3,219 after 60, 2,777 after 80, 2,687 after 100 and 2,342 after 114, RUN48END |
+
+![Seed-2 placement of 6a5328b with the floorplan of c1f091c (run 46), each engine in its own hue](pnr_full_placement.png)
+
+The picture (`scripts/placement_png.py --scale 4` from the placed netlist of
+run 46, one block of 4 pixels a tile, each tile in the hue of the engine that
+owns most of its cells, grey for the rest of the design, darker where more of
+its bels are used) shows the three rows of four engines, engines 0 to 3 at
+the top. The white lines are the DSP and EBR rows. Engines 8 to 11 spread
+further than the others, into the rows below the last DSP row, where the
+host, the mergers and the rest of the design also lie.
+
 ## Not checked
 
 No full-size run has finished routing, so there is no routed Fmax, hold
