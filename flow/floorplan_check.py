@@ -25,6 +25,7 @@ for name, ci in ctx.cells:
 problems = []
 rows = collections.defaultdict(set)
 columns = collections.defaultdict(list)
+ebr_at = collections.defaultdict(list)
 unbound = collections.Counter()
 engines = set()
 for name, ci in cells:
@@ -45,6 +46,9 @@ for name, ci in cells:
         loc = ctx.getBelLocation(ci.bel)
         rows[int(m.group(1))].add(loc.y)
         columns[int(m.group(1))].append(loc.x)
+    if m and ci.type == "DP16KD":
+        loc = ctx.getBelLocation(ci.bel)
+        ebr_at[int(m.group(1))].append((loc.y, loc.x))
 
 for what, count in sorted(unbound.items()):
     problems.append("%d %s cells are not bound" % (count, what))
@@ -56,6 +60,13 @@ for e in sorted(engines):
                         % (e, min(columns[e]), max(columns[e])))
 if not engines:
     problems.append("no engine block found")
+
+for e in sorted(engines):
+    if columns[e] and ebr_at[e]:
+        ebr_rows = sorted({y for y, _ in ebr_at[e]})
+        print("floorplan engine %d: multipliers in row %s, columns %d to %d; block RAMs in rows %s, columns %d to %d"
+              % (e, "/".join(str(y) for y in sorted(rows[e])), min(columns[e]), max(columns[e]),
+                 "/".join(str(y) for y in ebr_rows), min(x for _, x in ebr_at[e]), max(x for _, x in ebr_at[e])))
 
 if problems:
     raise RuntimeError("floorplan check failed: " + "; ".join(problems))

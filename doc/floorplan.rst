@@ -1,0 +1,89 @@
+Floorplan
+=========
+
+This is the floorplan that ``make pnr`` applies on the LFE5U-85F, CABGA554.
+Coordinates are nextpnr's tile coordinates: columns x = 0 to 126 from left to
+right and rows y = 0 to 95 from top to bottom. The device has three rows of
+DSP tiles (y = 10, 34 and 58, 52 MULT18 each) and four rows of EBR tiles
+(y = 22, 46, 70 and 82, 52 DP16KD each).
+
+What is bound
+-------------
+
+``flow/floorplan.py`` runs as nextpnr's pre-place script. It binds the hard
+blocks below to their sites before placement, with the strength of a user
+constraint, so the placer keeps them and places the logic around them. The
+logic itself (LUTs, flip-flops, LUT RAM) is not constrained: region
+constraints stalled or failed both legalisers of nextpnr 0.11 at this fill
+(``runs/pnr_full.md``, second round).
+
+* **Seed engines.** The engines are shared out in index order over the DSP
+  rows, as evenly as the count allows, so that twelve engines put four in each
+  row: engines 0 to 3 in y = 10, 4 to 7 in y = 34 and 8 to 11 in y = 58. This
+  follows the broadcast tree, whose row stage *r* serves engines 4\ *r* to
+  4\ *r* + 3 (``rtl/top/l1tt_bcast.sv``). Each engine takes an equal share of
+  its row from left to right. Its eight multipliers lie next to each other in
+  the middle of the share, those of calculator 0 first. Its ten block RAMs go
+  to the sites of the next EBR row below its DSP row (22, 46, 70) nearest the
+  middle of its share, calculator 0's on the left and calculator 1's on the
+  right. Four engines of ten block RAMs take 40 of the 52 sites of a row.
+* **Receive links and taggers.** The ring of each link and the two tables of
+  its tagger go to the free EBR sites nearest the mean position of the link's
+  four pins (``rx_clk[k]`` and ``rx_data[3k]`` to ``rx_data[3k+2]``). In
+  the placement of run 46 that put the rings of links 0 to 2 at x = 4 to 6
+  and those of links 3 to 5 at x = 118 to 120, and the tables of taggers 1
+  and 4, which come after the edge sites are taken, at x = 31 to 33 and 91
+  to 93.
+* **Mergers.** The frame buffer of merger *m* goes to the free EBR sites
+  nearest its transmit pins (``tx_clk[m]`` and ``tx_data[4m]`` to
+  ``tx_data[4m+3]``), in run 46 at x = 111 to 118 in row 82.
+* The host's four block RAMs and everything else are left to the placer.
+
+``make floorplan`` packs the synthesized design, applies the script and checks
+that every engine, link, tagger and merger block RAM and every engine
+multiplier is bound to a legal site, with each engine's multipliers in one DSP
+row within 40 columns. ``make selftest`` sees the check fail with the
+floorplan switched off. On the netlist of 6a5328b it printed:
+
+.. code-block:: text
+
+   floorplan engine 0: multipliers in row 10, columns 9 to 26; block RAMs in rows 22, columns 8 to 28
+   floorplan engine 1: multipliers in row 10, columns 40 to 54; block RAMs in rows 22, columns 37 to 58
+   floorplan engine 2: multipliers in row 10, columns 69 to 83; block RAMs in rows 22, columns 64 to 87
+   floorplan engine 3: multipliers in row 10, columns 96 to 110; block RAMs in rows 22, columns 96 to 116
+   floorplan engine 4: multipliers in row 34, columns 9 to 26; block RAMs in rows 46, columns 8 to 28
+   floorplan engine 5: multipliers in row 34, columns 40 to 54; block RAMs in rows 46, columns 37 to 58
+   floorplan engine 6: multipliers in row 34, columns 69 to 83; block RAMs in rows 46, columns 64 to 87
+   floorplan engine 7: multipliers in row 34, columns 96 to 110; block RAMs in rows 46, columns 96 to 116
+   floorplan engine 8: multipliers in row 58, columns 9 to 26; block RAMs in rows 70, columns 8 to 28
+   floorplan engine 9: multipliers in row 58, columns 40 to 54; block RAMs in rows 70, columns 37 to 58
+   floorplan engine 10: multipliers in row 58, columns 69 to 83; block RAMs in rows 70, columns 64 to 87
+   floorplan engine 11: multipliers in row 58, columns 96 to 110; block RAMs in rows 70, columns 96 to 116
+
+The picture of a placement with this floorplan, each engine in its own hue, is
+``runs/pnr_full_placement.png``.
+
+Why
+---
+
+Without it the placer spread each engine's hard blocks over the die (the
+multipliers of one engine over 92 columns and two DSP rows), and the nets that
+touch an engine's multiplier or block RAM were 28% of the wirelength. Binding
+them cut the wirelength of the seed-2 placement from 543,739 to 496,612 and
+the router2 overuse after 20 iterations from 10,264 to 7,095 wires. Binding
+the link, tagger and merger block RAMs by their pins as well cost 4% of wire
+and raised the placer's estimate of the transmit clock from 71 to 126 MHz.
+The runs are in ``runs/pnr_full.md``, fifth round.
+
+Open points
+-----------
+
+* The logic is not floorplanned. The receive links' capture logic, the
+  taggers and the mergers are placed where the placer puts them.
+* With thirteen engines the script puts five engines in the first DSP row,
+  while the broadcast tree serves engine 12 from a fourth row stage of its
+  own. The thirteen-engine design has not been placed.
+* The host's block RAMs and the plan's spy FIFO (8 EBRs, not built) have no
+  sites of their own yet. Twelve engines leave 12 free sites in each of the
+  rows 22, 46 and 70 and the whole of row 82, less the 22 block RAMs of the
+  links, taggers and mergers.
