@@ -155,8 +155,11 @@ pnr: $(BUILD)/pnr_$(SEED).log
 # router2, which also uses the threads. With its default weights router2
 # stalls after about a dozen iterations and its overuse then rises again.
 # The alternate weights with a bounding-box margin of 16 tiles kept lowering
-# it for longer (fourth round), and nextpnr takes those only from the
-# netlist's settings. Region constraints and pinned flops both failed in
+# it for longer (fourth round), but with no weight on present congestion they
+# too stalled, at about 1,450 overused wires. A present-congestion weight that
+# starts at 0.5 and grows by 3% an iteration took the same placement to 162
+# after 32 iterations (fifth round). nextpnr takes these settings only from
+# the netlist's settings. Region constraints and pinned flops both failed in
 # nextpnr 0.11. flow/floorplan.py binds the engines' multipliers and block
 # RAMs, and the block RAMs of the links, taggers and mergers, to the sites of
 # the plan's floorplan before placement, and the placer places the logic
@@ -164,8 +167,8 @@ pnr: $(BUILD)/pnr_$(SEED).log
 PNR_THREADS := 3
 PNR_OPTIONS := --placer static --no-tmdriv --router router2 --pre-place flow/floorplan.py
 ROUTER_SETTINGS := router2/bbMargin/x=16 router2/bbMargin/y=16 \
-  router2/alt-weights=1 router2/initCurrCongWeight=5.0 router2/histCongWeight=0.5 \
-  router2/currCongWeightMult=0.0 router2/estimateWeight=1.0
+  router2/alt-weights=1 router2/initCurrCongWeight=0.5 router2/histCongWeight=0.5 \
+  router2/currCongWeightMult=1.03 router2/estimateWeight=1.0
 
 $(BUILD)/pnr.stamp: FORCE | $(BUILD)
 	@$(call stamp,$@,$(LPF) flow/pnr_settings.py flow/floorplan.py,$(PNR_THREADS) $(PNR_OPTIONS) $(ROUTER_SETTINGS) $(shell nextpnr-ecp5 --version 2>&1))
