@@ -69,31 +69,35 @@ and route figures are in `runs/pnr_full.md`.
 
 ## Known issues
 
-1. **Full-size routing does not finish, and the placement estimates miss every
-   clock but the 40 MHz bx clock.** Neither router of nextpnr 0.11.1, the
-   newest on the registries this project uses, converges on the full design.
-   With its default weights router2 stalls after 10 to 20 iterations, and with
-   the alternate weights and a margin of 16 tiles (`make pnr`) it kept
-   lowering the overuse for over 100 iterations, to 3,807 overused wires (run
-   41, on 357d9a6, before the seed buffers moved), before that rose too. What
-   is left sits inside the engine clusters, in the crossbar ports and the LUT
-   RAM tiles, and a ten-engine design at 62% of the COMB sites had not
-   finished routing either after 98 iterations (run 42). Moving the finder
-   ring and the seed buffers into block RAM took the LUT RAM from 2,160 to
-   1,572 DPR16X4 and the fill from 76% to 72%. Placing for wirelength
-   (`--no-tmdriv`) gives core estimates of 30 to 42 MHz against 80 MHz required.
-   Hold, the routed crossing delays, the bitstream and the four-seed release
-   run are therefore not available. `runs/pnr_full.md` has the runs, the
-   causes and the next steps.
-2. **No floorplan.** The plan's floorplan (links by their banks, four
-   engines per DSP row, mergers and transmitters by bank 3) is not applied.
-   Region constraints stalled or failed both legalisers of nextpnr 0.11 at
-   this fill, and flops pinned with a `BEL` attribute made its annealer stop
-   on an assertion (runs 7 to 18 in `runs/pnr_full.md`). Without it the
-   placer spreads the receive links of the left banks across the die. In the
-   routed reduced design (run 12) that put the reset synchronizer of link 1
-   7.86 ns of routing away from its IOLOGIC, and the same is the likely cause
-   of the rx0 to rx2 estimates of run 19.
+1. **Full-size routing does not finish, and the placement estimates miss the
+   core clock by more than half.** Neither router of nextpnr 0.11.1, the newest
+   on the registries this project uses, has converged on the full design.
+   With the floorplan of the hard blocks (c1f091c), router2 with its alternate
+   weights and a margin of 16 tiles (`make pnr`) gets further than ever
+   before: BEST_ROUTE. Without the floorplan the best had been 3,807 overused
+   wires (run 41), and every run has stalled at some level and then risen or
+   wandered. At the stall the overuse is spread thin over about 2,900 tiles,
+   one or two wires a tile, and 65% of the length-2 wires of the die are in
+   use, so the router is short of general wire in the engine bands rather than
+   of a few hot spots (fifth round in `runs/pnr_full.md`). A ten-engine design
+   at 62% of the COMB sites had not finished either after 98 iterations
+   without the floorplan (run 42). The placement estimates are core 32.83 and
+   33.47 MHz against 80 MHz, tx 122.31 and 125.91 MHz against 120 MHz, and rx
+   181.92 to 293.17 MHz against 240 MHz (runs 47 and 48). Hold, the routed
+   Fmax and path report, the routed crossing delays, the bitstream and the
+   four-seed release run are therefore not available.
+2. **The logic is not floorplanned.** `flow/floorplan.py` binds the hard
+   blocks as the plan lays out (four engines per DSP row with their block RAMs
+   in the EBR row below, the link rings and tagger tables by the link pins,
+   the frame buffers by the transmit pins, `doc/floorplan.rst`), but the
+   logic itself is placed freely. Region constraints stalled or failed both
+   legalisers of nextpnr 0.11 at this fill, and flops pinned with a `BEL`
+   attribute made its annealer stop on an assertion (runs 7 to 18 in
+   `runs/pnr_full.md`). So the receive links' capture logic is near its
+   ring but not held by its bank. In the routed reduced design (run 12),
+   without the floorplan, the reset synchronizer of link 1 was 7.86 ns of
+   routing away from its IOLOGIC. The host's block RAMs have no sites of their
+   own.
 3. **The design is larger than the plan's estimate.** 62,726 COMB sites at
    6a5328b against the requirements' estimate of 52,600 LUTs, and 146 EBRs
    against 110. One engine slice with its two ports takes 3,902 COMB sites out

@@ -24,9 +24,11 @@ routes with router2's alternate weights and a bounding-box margin of 16
 tiles, which `flow/pnr_settings.py` writes into the netlist's settings. Runs
 34, 38 and 42 were made with `make pnr` itself, the others outside make,
 most of them routed from saved placements with the router settings edited
-in. Runs 34 to 42 were made on a
-machine running four to six place-and-route jobs at once, so their times are
-not comparable with the earlier ones.
+in. Since the fifth round (from run 47) it binds the engines' multipliers and
+block RAMs and the block RAMs of the links, taggers and mergers before
+placement with `flow/floorplan.py`, and takes seed 2 again. Runs 34 to 50 were
+made on a machine running four to six place-and-route jobs at once, so their
+times are not comparable with the earlier ones.
 Placement completed in most runs, but no run of the full design has finished
 routing, so there is no routed Fmax, hold figure, routed crossing delay or
 bitstream of it. A reduced design with eight engines (run 12) did route, and
@@ -705,7 +707,7 @@ The design at 6a5328b synthesizes to the same cell counts as 357d9a6.
 |---|---|---|---|---|
 | 43 | 357d9a6 | the placement of run 34, then a pre-route script that moved slice D and the unrelated flip-flops out of the LUT RAM tiles, within 4 and within 2 tiles | router2, alternate weights, margin 16 | 21,194 and 20,975 overused wires after iteration 6, against 20,552 without the script, stopped |
 | 44 | f585dc1 | static, `--no-tmdriv --parallel-refine`, seeds 5 and 2 | none | the same wirelength at every printed iteration as without the option, stopped |
-| 45 | 357d9a6, f585dc1 | static, `--no-tmdriv`, engines' multipliers and block RAMs bound first, seeds 2 and 5 of each | router2, alternate weights, margin 16, on seed 2 of 357d9a6 and seed 5 of f585dc1 | wirelength in the table above. 357d9a6 seed 2: 3,729 overused wires after iteration 53, 2,319 after 101, 1,532 after 152 and 1,465 after 223, stopped. f585dc1 seed 5: 8,259 after 19, stopped |
+| 45 | 357d9a6, f585dc1 | static, `--no-tmdriv`, engines' multipliers and block RAMs bound first, seeds 2 and 5 of each | router2, alternate weights, margin 16, on seed 2 of 357d9a6 and seed 5 of f585dc1 | wirelength in the table above. 357d9a6 seed 2: 3,729 overused wires after iteration 53, 2,319 after 101, 1,532 after 152 and 1,465 after 223, stopped. The same again with the heat map (45h): 4,611 after iteration 41, stopped. f585dc1 seed 5: 8,259 after 19, stopped |
 | 46 | 357d9a6 | as run 45 with the link, tagger and merger block RAMs bound by their pins (the floorplan of c1f091c), seed 2: wirelength 516,042 | router2, alternate weights, margin 16 | 5,483 after iteration 32 and 3,657 after 65, stopped once run 47 had begun routing. Run 47 made the same placement (wirelength 516,042), but routed in the same process it took another course (7,287 overused wires after iteration 20 against 7,570 here) |
 | 47 | 6a5328b | `make pnr` at c1f091c: static, `--no-tmdriv`, the floorplan, seed 2: wirelength 516,042. Placement estimates core 33.47 MHz, tx 125.91 MHz, rx 193.24 to 293.17 MHz | router2, alternate weights, margin 16 | 7,287 overused wires after iteration 20, 4,521 after 40, 3,815 after 60, 3,079 after 80 and 2,935 after 89, RUN47END |
 | 48 | 6a5328b | `make build/flow/pnr_5.log` at c1f091c, the same with seed 5: wirelength 508,721. Placement estimates core 32.83 MHz, tx 122.31 MHz, rx 181.92 to 245.28 MHz | router2, alternate weights, margin 16 | 6,713 after iteration 20, 4,517 after 40, 3,219 after 60, 2,777 after 80, 2,687 after 100 and 2,342 after 114, RUN48END |
@@ -719,6 +721,72 @@ its bels are used) shows the three rows of four engines, engines 0 to 3 at
 the top. The white lines are the DSP and EBR rows. Engines 8 to 11 spread
 further than the others, into the rows below the last DSP row, where the
 host, the mergers and the rest of the design also lie.
+
+### A growing present-congestion weight
+
+With the alternate weights router2 puts a weight of 5 on present congestion
+in the first iteration and none after it, so from then on only the history
+cost separates the nets. On the floorplanned placement of run 45 that stalled
+near 1,450 overused wires after 150 iterations (run 45), and the same
+happened to runs 47 and 48 near 2,000 to 2,700. The default weights, whose
+present-congestion weight doubles every iteration, had stalled after 10 to 20
+iterations in every earlier round. Run 49 routed the placement of run 45
+with the alternate weights and a present-congestion weight that starts at
+0.5 and grows by 3% an iteration (`router2/initCurrCongWeight=0.5`,
+`router2/currCongWeightMult=1.03`), so that it is small while the history
+cost does most of the work and grows large only late:
+
+| Iteration | 1 | 5 | 10 | 15 | 20 | 25 | 30 | 40 | 50 | 60 | 80 | 103 |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| Overused wires, run 45 | 58,463 | 21,439 | 12,428 | 9,035 | 7,095 | 6,330 | 5,717 | 4,536 | 4,251 | 3,386 | 3,096 | 2,378 |
+| Overused wires, run 49 | 100,057 | 23,628 | 6,167 | 2,408 | 911 | 386 | 217 | 84 | 40 | 14 | 2 | 0 |
+
+Run 49 is the first full-size run that finished routing: 103 router2
+iterations in 1,084 s and a router1 pass of 24 s, from the saved placement,
+on a machine running four other place-and-route jobs. Because it was routed
+from a saved placement, nextpnr did not derive the PLL clocks again and
+timed every clock at its default 12 MHz, so its pass marks mean nothing. Its
+routed figures are core 38.26 MHz, tx 74.60 MHz, rx0 to rx5 142.03, 141.62,
+150.49, 200.96, 311.33 and 185.22 MHz, against 80, 120 and 240 MHz. This
+placement does not bind the link, tagger and merger block RAMs, which is why
+its tx figure is low (run 46 estimated 125.91 MHz with them bound).
+
+Its core critical path runs through the counter bank, from the sweep
+counter through the settling flag and the group multiplexer that picks the
+held part of a counter into a held register, ten LUT levels and 24.01 ns of
+routing, wandering between y = 84 and y = 31 because the counter logic is
+pulled towards the engines whose increments it counts:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_core.u_host.u_counters.sweep_TRELLIS_FF_Q_5.Q
+Info:    routing  7.32  7.78 Net u_core.u_host.u_counters.sweep[5] (64,84) -> (82,37)
+Info:    routing  5.02  13.01 Net u_core.u_host.u_counters.settling_TRELLIS_FF_Q_CE_LUT4_Z_C[2] (82,37) -> (81,92)
+Info:    routing  3.35  20.53 Net u_core.u_host.u_counters.taken_1_TRELLIS_FF_Q_3_DI_LUT4_Z_D_LUT4_Z_1_D[3] (60,88) -> (60,31)
+Info:    routing  3.96  24.69 Net u_core.u_host.u_counters.taken_1_TRELLIS_FF_Q_3_DI_LUT4_Z_D[2] (60,31) -> (60,87)
+Info:      setup  0.00  26.14 Source u_core.u_host.u_counters.held_1_TRELLIS_FF_Q_3.DI
+Info: 2.12 ns logic, 24.01 ns routing
+```
+
+`make pnr` routes with these settings since 374f02a.
+
+### What is left after the floorplan
+
+Run 45 was repeated with router2's heat map (run 45h, stopped after its
+41st iteration, 4,611 overused wires). In that iteration the overuse lay on
+2,948 tiles, most of them with one overused wire, in the rows next to the EBR
+rows that hold the engines' block RAMs: rows 42 to 56 carried 37% of it and
+rows 11 to 24 22%, while rows 25 to 41, between the first EBR row and the
+second DSP row, carried 7%. The placement fills the rows evenly (63 to 80%
+of the LUTs in every row), so the difference comes from where the nets run,
+not from a denser placement. 61% of the V02 and 63% of the H02 wires of the
+die were in use (65% and 68% in run 41 at its 142nd iteration). By net,
+37% of the overuse was in the engines outside their ports and calculators,
+25% in the ports, 9% in the calculators, 9% in the receive links and 8% in
+the broadcast.
+
+## Cause and next steps after the fifth round
+
+CAUSE_FIVE
 
 ## Not checked
 
