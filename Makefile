@@ -140,10 +140,12 @@ ooc: | $(BUILD)
 	sed -n '/Routing complete/,$$p' $(OOC)_pnr.log | grep 'Max frequency'
 
 # place and route, one seed. The log is kept when nextpnr fails, and the
-# summary turns its status, clocks and hold into the result. Seed 2 gave the
-# least congestion on 357d9a6 in the fourth round and the shortest
-# floorplanned placement of seeds 2 and 5 in the fifth (runs/pnr_full.md).
-SEED := 2
+# summary turns its status, clocks and hold into the result. With the
+# floorplan and the growing present-congestion weight, seeds 3 and 5 finished
+# routing after 94 and 109 router2 iterations, while seeds 2 and 1 were still
+# wandering between 90 and 300 overused wires after 150 (runs/pnr_full.md,
+# fifth round). Seed 3 also met all six receive clocks.
+SEED := 3
 
 pnr: $(BUILD)/pnr_$(SEED).log
 	python3 scripts/pnr_summary.py --build $(BUILD) $(SEED)
@@ -183,7 +185,7 @@ $(BUILD)/pnr_%.log: $(BUILD)/l1tt.json $(BUILD)/pnr.stamp
 	mv $@.tmp $@
 
 # the committed seed and three others side by side, all reported
-SEEDS    := $(SEED) 1 3 5
+SEEDS    := $(SEED) 1 2 5
 PNR_JOBS := 4
 
 pnr-all: $(BUILD)/l1tt.json
