@@ -61,31 +61,33 @@ and route figures are in `runs/pnr_full.md`.
 | CI | passes | `.ci/run` in a fresh clone with an empty HOME: 943 s at 2f4f5c6 (synthesis 858 s) on a machine busy with place and route |
 | Out of context, 106 MHz target | met except host | engine slice 109.58 MHz (6a5328b, `runs/ooc_engine.md`), receive link core 128.9 to 136.2 MHz and capture 381 to 403 MHz against 320 MHz, tagger 155 to 158 MHz (07db65c). Host 85.33 MHz (a4d839e), see known issues |
 | Whole-design synthesis | done | 39,815 LUT4, 4,027 CCU2C, 1,932 DPR16X4, 52,491 FF, 146 DP16KD, 96 MULT18X18D at 6a5328b (1,043 s), the same counts as at 357d9a6 |
-| Full-size placement | done | 62,726 of 83,640 COMB sites (74%), 62% FF, 146 of 208 EBR (70%), 61% MULT18, with the floorplan of the hard blocks, `make pnr` at c1f091c (run 47) |
-| Full-size routing and timing | not met | no full-size run has finished routing. Router2 with its alternate weights and a margin of 16 tiles, as `make pnr` runs it, got down to 3,807 overused wires (run 41, 357d9a6) and then rose again. Ten engines at 62% of the COMB sites had not finished either after 98 iterations (run 42). Placement estimates core 30 to 42 MHz against 80 MHz, tx 92 to 105 MHz against 120 MHz (run 38, f585dc1). A reduced design with 8 engines routed (run 12) |
-| Bitstream | not made | needs a routed design |
+| Full-size placement | done | 62,726 of 83,640 COMB sites (74%), 59,461 LUT4 by nextpnr's count against the estimate of 52,600, 62% FF, 146 of 208 EBR (70%) against 110, 96 of 156 MULT18, with the floorplan of the hard blocks (`doc/floorplan.rst`), `make pnr-all` at 374f02a (runs 50 to 53) |
+| Full-size routing and timing | routed, core and tx not met | seeds 3 and 5 of `make pnr-all` at 374f02a finished routing, 2,403 s and 2,474 s for the whole run (runs 52 and 53). Core 33.69 and 34.98 MHz against 80 MHz, tx 108.65 and 108.38 MHz against 120 MHz, rx0 to rx5 all met on seed 3 (240.50 to 304.23 MHz against 240 MHz) and three of them missed on seed 5 (211.01 to 231.86 MHz), bx met. No hold violation reported. Crossings within their budgets on seed 3, core to hram missing (no controller). Seeds 2 and 1 did not finish routing (runs 50 and 51). `make pnr` takes seed 3 since c568027. `runs/pnr_full.md`, fifth round |
+| Bitstream | packs | `ecppack --compress` packed the configuration of run 52 (1,727,285 bytes, not kept). Not loaded on a device |
 | Seed-finding rate (model) | recorded | tracks above 2 GeV seeded at the output in 99.83%, 97.99% and 97.53% of cases at nominal, high and full occupancy, `runs/model_rates.md` |
 | Thirteenth engine | elaborates | `ENGINES=13` elaborates and passes the top unit smoke test, and the counter widths cover it. Its tables are zero and it was not placed |
 
 ## Known issues
 
-1. **Full-size routing does not finish, and the placement estimates miss the
-   core clock by more than half.** Neither router of nextpnr 0.11.1, the newest
-   on the registries this project uses, has converged on the full design.
-   With the floorplan of the hard blocks (c1f091c), router2 with its alternate
-   weights and a margin of 16 tiles (`make pnr`) gets further than ever
-   before: BEST_ROUTE. Without the floorplan the best had been 3,807 overused
-   wires (run 41), and every run has stalled at some level and then risen or
-   wandered. At the stall the overuse is spread thin over about 2,900 tiles,
-   one or two wires a tile, and 65% of the length-2 wires of the die are in
-   use, so the router is short of general wire in the engine bands rather than
-   of a few hot spots (fifth round in `runs/pnr_full.md`). A ten-engine design
-   at 62% of the COMB sites had not finished either after 98 iterations
-   without the floorplan (run 42). The placement estimates are core 32.83 and
-   33.47 MHz against 80 MHz, tx 122.31 and 125.91 MHz against 120 MHz, and rx
-   181.92 to 293.17 MHz against 240 MHz (runs 47 and 48). Hold, the routed
-   Fmax and path report, the routed crossing delays, the bitstream and the
-   four-seed release run are therefore not available.
+1. **The core and transmit clocks miss their targets at full size.** The full
+   design routes with the floorplan of the hard blocks and a slowly growing
+   present-congestion weight in router2 (`make pnr`, seed 3, runs 52 and 53
+   at 374f02a), but the core reaches 33.69 and 34.98 MHz against 80 MHz and
+   the transmit clock 108.65 and 108.38 MHz against 120 MHz. The core paths
+   run through the host, combinational across the die: from a receive link's
+   reset through the unit-status, SPI request and interrupt-mask logic into a
+   reset-pulse counter (26.79 ns of routing), and from the counter bank's
+   sweep through its group multiplexers into a held register (26.88 ns of
+   routing). The transmit path starts at the frame buffer, which has no output
+   register (5.05 ns clock-to-out). nextpnr reports one path per clock, so
+   the paths behind these are not known. On seed 5 three receive clocks
+   missed 240 MHz by up to 12% and the divider-phase toggle took 3.96 ns
+   against 2.08 ns, where seed 3 met them all. Seeds 2 and 1 did not finish
+   routing: router2 came down to 72 and 117 overused wires and then wandered
+   (runs 50 and 51). The release criterion (every clock and hold met on the
+   committed seed and one of three others) is therefore not met, and the
+   four-seed release run has not passed. `runs/pnr_full.md` (fifth round) has
+   the runs, causes and next steps.
 2. **The logic is not floorplanned.** `flow/floorplan.py` binds the hard
    blocks as the plan lays out (four engines per DSP row with their block RAMs
    in the EBR row below, the link rings and tagger tables by the link pins,
@@ -138,15 +140,17 @@ and route figures are in `runs/pnr_full.md`.
 8. **Release runs not built.** Coverage, the netlist smoke test, the
    four-state Icarus run of the top level (the testbench uses DPI-C, which
    needs stubbing there) and long Verilator rate runs are not in the flow.
-   The four-seed release run was not made.
+   The four-seed place and route (`make pnr-all`) ran at 374f02a: two of the
+   four seeds finished routing and none met every clock (known issue 1).
+   `make release` as a whole was not run.
 9. **Crossing check covers the largest delay only.** Clock-tree skew
     between the core and tx clocks comes out of the 2.08 ns margin of the
-    divider-phase toggle and is not measured. The placement estimate of that
-    path was 2.87 ns in run 19, and the routed reduced design gave 2.15 ns,
-    both over the 2.08 ns budget. The frame-start budget of 3.17 ns takes an
-    assumed 1.0 ns of skew off the 4.17 ns between the two edges. The routed
-    reduced design had no core to hram path in its log, which the check
-    reports as a failure.
+    divider-phase toggle and is not measured. On the routed full design that
+    path took 1.63 ns on seed 3 and 3.96 ns on seed 5 (runs 52 and 53). The
+    frame-start budget of 3.17 ns takes an assumed 1.0 ns of skew off the
+    4.17 ns between the two edges. The routed logs have no core to hram path,
+    since the HyperRAM controller is not built, and the check reports that as
+    a failure.
 10. **First-cycle register accesses use probes.** An access in the first cycle
     after a reset cannot be placed over SPI (a transfer is longer than the
     reset), so the testbench places it on the register bus through probes. The

@@ -784,15 +784,153 @@ die were in use (65% and 68% in run 41 at its 142nd iteration). By net,
 25% in the ports, 9% in the calculators, 9% in the receive links and 8% in
 the broadcast.
 
+### Routed runs: `make pnr-all` at 374f02a
+
+`make pnr-all` at 374f02a (netlist of 6a5328b, the floorplan of c1f091c,
+router settings of 374f02a) placed and routed seeds 2, 1, 3 and 5 side by
+side, three threads each, on a machine with nothing else but one placement
+running. Seeds 3 and 5 finished routing (runs 52 and 53). Seeds 2 and 1
+(runs 50 and 51) came down to 72 and 117 overused wires and then wandered
+SEEDS21. Since c568027 `make pnr` takes seed 3.
+
+| Run | Seed | Wirelength | Router2 iterations | Router2 | Router1 | Whole run |
+|---|---|---|---|---|---|---|
+| 50 | 2 | 516,042 | RUN50ITER | | | |
+| 51 | 1 | 512,008 | RUN51ITER | | | |
+| 52 | 3 | 508,972 | 94 | 1,086 s | 31 s | 2,403 s |
+| 53 | 5 | 508,721 | 109 | 1,073 s | 28 s | 2,474 s |
+
+Utilization after packing, the same for every seed, against the requirements'
+estimates (`scripts/pnr_summary.py`, which writes `summary_<seed>.txt`):
+
+| Resource | Used | On the device | Requirements' estimate | Against the estimate |
+|---|---|---|---|---|
+| LUT4 (nextpnr's total: LUTs, carry halves and LUT RAM) | 59,461 | 83,640 | 52,600 | 113% |
+| TRELLIS_COMB sites | 62,726 (74%) | 83,640 | | |
+| FF | 52,491 (62%) | 83,640 | not given | |
+| EBR (DP16KD) | 146 (70%) | 208 | 110 | 133% |
+| MULT18 | 96 (61%) | 156 | 96 | 100% |
+
+The crossbar queues are 8 deep in 16-word LUT RAMs (`QUEUE_DEPTH`), 1,440
+of the 1,932 DPR16X4, about 8,600 of the COMB sites (review row R15).
+
+Routed clocks:
+
+| Clock | Target | Seed 3 (run 52) | Seed 5 (run 53) |
+|---|---|---|---|
+| core | 80 MHz | 33.69, failed | 34.98, failed |
+| tx | 120 MHz | 108.65, failed | 108.38, failed |
+| rx0 | 240 MHz | 240.50 | 218.01, failed |
+| rx1 | 240 MHz | 304.23 | 257.40 |
+| rx2 | 240 MHz | 299.49 | 290.53 |
+| rx3 | 240 MHz | 252.78 | 242.72 |
+| rx4 | 240 MHz | 256.54 | 231.86, failed |
+| rx5 | 240 MHz | 240.62 | 211.01, failed |
+| bx | 40 MHz | 1,009.08 | 1,009.08 |
+| hram | 100 MHz | no path (controller not built) | no path |
+
+nextpnr printed no hold (min-time) violation in either run. It prints one
+line per violating path when it finds any, and `pnr_summary.py` counts
+those lines. nextpnr exited with status 1 in both, for the failed clocks.
+`ecppack --compress` packed the configuration of run 52 into a bitstream of
+1,727,285 bytes, which is not kept.
+
+Crossings (`scripts/check_crossings.py` on the routed logs, delays in ns
+against the budgets of `doc/clocks.rst`):
+
+| From | To | Budget | Run 52 | Run 53 |
+|---|---|---|---|---|
+| bx | negedge core | 6.25 | 2.68 | 3.69 |
+| core | rx0 to rx5 | 12.50 | 2.11 to 2.76 | 2.21 to 3.23 |
+| core | tx | 3.17 | 2.58 | 2.71 |
+| negedge core | tx (divider-phase toggle) | 2.08 | 1.63 | 3.96, over |
+| rx0 to rx5 | core | 16.70 | 1.49 to 4.10 | 1.79 to 3.59 |
+| tx | core | 12.50 | 1.36 | 1.61 |
+| core | hram | 10.00 | missing | missing |
+
+The check fails both runs because the core to hram crossing is missing (the
+HyperRAM controller is not built), and run 53 also on the divider-phase
+toggle.
+
+The failing clocks and their causes, from the critical path reports:
+
+- **core, 33.69 and 34.98 MHz.** Both paths are in the host and cross the
+  die. In run 52 the reset of receive link 0, near the left pins, runs
+  through the unit-status logic of the host, the SPI request decode and the
+  interrupt mask into the reset of a reset-pulse counter at the other edge:
+  ten LUT levels, 2.90 ns of logic and 26.79 ns of routing. In run 53 it is
+  the counter bank's sweep into a held register, as in run 49, 1.71 ns of
+  logic and 26.88 ns of routing. The host collects from every unit, so the
+  placer spreads its logic over the die, and these paths are combinational
+  from end to end.
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_core.g_link[0].u_link.capture.rst_TRELLIS_FF_Q.Q
+Info:    routing  11.44  11.90 Net u_core.link_rst[0] (4,69) -> (99,62)
+Info:    routing  7.05  28.59 Net u_core.u_host.irq_mask_TRELLIS_FF_Q_CE_LUT4_Z_D_LUT4_Z_D_LUT4_D_1_Z[2] (93,54) -> (2,71)
+Info:      setup  0.36  29.69 Source u_core.u_host.g_reset_pulse[3].remaining_TRELLIS_FF_Q_4.LSR
+Info: 2.90 ns logic, 26.79 ns routing
+```
+
+- **tx, 108.65 and 108.38 MHz.** The frame buffer of merger 1 has no output
+  register, so its 5.05 ns clock-to-out and four LUT levels reach the column
+  register of transmit link 1 (5.67 ns of logic and 3.53 ns of routing
+  against 8.33 ns).
+
+```
+Info:   clk-to-q  5.05  5.05 Source u_core.u_merger_1.frames.0.0.DOB17
+Info:      setup  0.00  9.20 Source u_core.u_tx.g_link[1].u_link.column_q_TRELLIS_FF_Q_3.DI
+Info: 5.67 ns logic, 3.53 ns routing
+```
+
+- **rx0, rx4 and rx5 in run 53.** The capture domain's decode of the read
+  pointer into binary (`rd_bin_at_wr`, 1.08 ns of logic) and the reset of the
+  FIFO's full flag, with 3.2 to 3.7 ns of routing against 4.17 ns. Run 52
+  met all six with the same logic, so these depend on where the placer puts
+  the capture logic, which no constraint holds by its bank.
+
 ## Cause and next steps after the fifth round
 
-CAUSE_FIVE
+The full design now places and routes in about 40 minutes. Two changes
+made it: the floorplan of the hard blocks, which took the long nets to the
+engines' multipliers and block RAMs out of the placement (5 to 9% less wire,
+and router2 overuse after 20 iterations down by about a third), and a
+present-congestion weight that grows slowly, which lets router2 finish the
+negotiation that the history cost alone left stalled. Moving slice D out of
+the LUT RAM tiles did not help, and the routing was short of general wire in
+the engine bands, not of tile inputs.
+
+What fails now is timing, and the causes are in the logic:
+
+1. The core clock (about 34 MHz against 80) is set by host paths that are
+   combinational across the die: the unit-status and reset-refusal logic and
+   the counter bank's sweep and group multiplexers. Registering the unit
+   status and the decoded request in the host, and the sweep select and the
+   group multiplexers of the counter bank, in stages of a few LUT levels,
+   should take these paths off the list. nextpnr reports one path per clock,
+   and in the routed runs it was always a host path, so the paths behind
+   these, in the engines, the crossbar or elsewhere, are not known.
+2. The transmit clock (about 108.5 MHz against 120) needs the frame buffer's
+   output register or one pipeline stage after it. Either adds one tx cycle
+   to the read, which the read must start one cycle earlier to absorb so that
+   nothing moves at the pins. That has not been designed.
+3. The receive clocks met in run 52 and missed by up to 12% in run 53, with
+   the same logic. A logic floorplan that holds each link's capture logic by
+   its bank, or one more stage in the Gray decode of the FIFO pointer, would
+   make them independent of the seed.
+4. The divider-phase toggle (negedge core to tx, 2.08 ns budget) met in run
+   52 at 1.63 ns and missed in run 53 at 3.96 ns. It needs its flop placed by
+   the transmit logic.
+5. Seeds 2 and 1 did not finish routing with the same settings, so the
+   router's endgame still depends on the placement.
 
 ## Not checked
 
-No full-size run has finished routing, so there is no routed Fmax, hold
-figure, routed crossing delay or bitstream of the full design. The crossing
-check and the summary script were not run on a routed log of the full design.
-The crossing check was run on the routed log of run 12, where it flagged
-negedge core to tx at 2.15 ns against 2.08 ns and core to hram as missing from
-the log. The four-seed release run was not made.
+Runs 52 and 53 are the only full-size runs that finished routing with every
+clock constrained, and both fail the core and transmit clocks, so the
+release criterion (every clock and hold met on the committed seed and one of
+three others) is not met. The core to hram crossing has no path, because the
+HyperRAM controller is not built. The bitstream of run 52 was packed but not
+loaded on a device. Run 49 finished routing too, but from a saved placement
+with the clocks at nextpnr's default target, so its pass marks are not
+results. No routed run was made of the thirteen-engine design.
