@@ -142,9 +142,9 @@ ooc: | $(BUILD)
 # place and route, one seed. The log is kept when nextpnr fails, and the
 # summary turns its status, clocks and hold into the result. With the
 # floorplan and the growing present-congestion weight, seeds 3 and 5 finished
-# routing after 94 and 109 router2 iterations, while seeds 2 and 1 were still
-# wandering between 90 and 300 overused wires after 150 (runs/pnr_full.md,
-# fifth round). Seed 3 also met all six receive clocks.
+# routing after 94 and 109 router2 iterations, while seeds 2 and 1 came down
+# to 47 and 48 overused wires and then rose again (runs/pnr_full.md, fifth
+# round). Seed 3 also met all six receive clocks.
 SEED := 3
 
 pnr: $(BUILD)/pnr_$(SEED).log

@@ -83,7 +83,7 @@ and route figures are in `runs/pnr_full.md`.
    the paths behind these are not known. On seed 5 three receive clocks
    missed 240 MHz by up to 12% and the divider-phase toggle took 3.96 ns
    against 2.08 ns, where seed 3 met them all. Seeds 2 and 1 did not finish
-   routing: router2 came down to 72 and 117 overused wires and then wandered
+   routing: router2 came down to 47 and 48 overused wires and then rose again
    (runs 50 and 51). The release criterion (every clock and hold met on the
    committed seed and one of three others) is therefore not met, and the
    four-seed release run has not passed. `runs/pnr_full.md` (fifth round) has

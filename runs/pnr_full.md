@@ -709,8 +709,10 @@ The design at 6a5328b synthesizes to the same cell counts as 357d9a6.
 | 44 | f585dc1 | static, `--no-tmdriv --parallel-refine`, seeds 5 and 2 | none | the same wirelength at every printed iteration as without the option, stopped |
 | 45 | 357d9a6, f585dc1 | static, `--no-tmdriv`, engines' multipliers and block RAMs bound first, seeds 2 and 5 of each | router2, alternate weights, margin 16, on seed 2 of 357d9a6 and seed 5 of f585dc1 | wirelength in the table above. 357d9a6 seed 2: 3,729 overused wires after iteration 53, 2,319 after 101, 1,532 after 152 and 1,465 after 223, stopped. The same again with the heat map (45h): 4,611 after iteration 41, stopped. f585dc1 seed 5: 8,259 after 19, stopped |
 | 46 | 357d9a6 | as run 45 with the link, tagger and merger block RAMs bound by their pins (the floorplan of c1f091c), seed 2: wirelength 516,042 | router2, alternate weights, margin 16 | 5,483 after iteration 32 and 3,657 after 65, stopped once run 47 had begun routing. Run 47 made the same placement (wirelength 516,042), but routed in the same process it took another course (7,287 overused wires after iteration 20 against 7,570 here) |
-| 47 | 6a5328b | `make pnr` at c1f091c: static, `--no-tmdriv`, the floorplan, seed 2: wirelength 516,042. Placement estimates core 33.47 MHz, tx 125.91 MHz, rx 193.24 to 293.17 MHz | router2, alternate weights, margin 16 | 7,287 overused wires after iteration 20, 4,521 after 40, 3,815 after 60, 3,079 after 80 and 2,935 after 89, RUN47END |
-| 48 | 6a5328b | `make build/flow/pnr_5.log` at c1f091c, the same with seed 5: wirelength 508,721. Placement estimates core 32.83 MHz, tx 122.31 MHz, rx 181.92 to 245.28 MHz | router2, alternate weights, margin 16 | 6,713 after iteration 20, 4,517 after 40, 3,219 after 60, 2,777 after 80, 2,687 after 100 and 2,342 after 114, RUN48END |
+| 47 | 6a5328b | `make pnr` at c1f091c: static, `--no-tmdriv`, the floorplan, seed 2: wirelength 516,042. Placement estimates core 33.47 MHz, tx 125.91 MHz, rx 193.24 to 293.17 MHz | router2, alternate weights, margin 16 | 7,287 overused wires after iteration 20, 4,521 after 40, 3,815 after 60, 3,079 after 80 and 2,935 after 89 and 2,348 after 116, stopped when the router settings changed (374f02a) |
+| 48 | 6a5328b | `make build/flow/pnr_5.log` at c1f091c, the same with seed 5: wirelength 508,721. Placement estimates core 32.83 MHz, tx 122.31 MHz, rx 181.92 to 245.28 MHz | router2, alternate weights, margin 16 | 6,713 after iteration 20, 4,517 after 40, 3,219 after 60, 2,777 after 80, 2,687 after 100 and 2,342 after 114 and 1,950 after 150, stopped then. Seeds 1 and 3 with these settings were started too and stopped during placement |
+| 49 | 357d9a6 | the placement of run 45, seed 2 | router2, alternate weights, margin 16, present-congestion weight 0.5 growing 3% an iteration | routed after 103 iterations (router2 1,084 s, router1 24 s), clocks timed at nextpnr's default 12 MHz (above) |
+| 50 to 53 | 6a5328b | `make pnr-all` at 374f02a: the floorplan of c1f091c, seeds 2, 1, 3 and 5 | as run 49 | seeds 3 and 5 routed, seeds 2 and 1 did not finish (below) |
 
 ![Seed-2 placement of 6a5328b with the floorplan of c1f091c (run 46), each engine in its own hue](pnr_full_placement.png)
 
@@ -790,13 +792,14 @@ the broadcast.
 router settings of 374f02a) placed and routed seeds 2, 1, 3 and 5 side by
 side, three threads each, on a machine with nothing else but one placement
 running. Seeds 3 and 5 finished routing (runs 52 and 53). Seeds 2 and 1
-(runs 50 and 51) came down to 72 and 117 overused wires and then wandered
-SEEDS21. Since c568027 `make pnr` takes seed 3.
+(runs 50 and 51) came down to 47 overused wires after 100 iterations and to
+48 after 89, then rose again, to 655 after 163 and 519 after 175, and were
+stopped about an hour after the start. Since c568027 `make pnr` takes seed 3.
 
 | Run | Seed | Wirelength | Router2 iterations | Router2 | Router1 | Whole run |
 |---|---|---|---|---|---|---|
-| 50 | 2 | 516,042 | RUN50ITER | | | |
-| 51 | 1 | 512,008 | RUN51ITER | | | |
+| 50 | 2 | 516,042 | stopped after 163, least overuse 47 after 100 | | | stopped |
+| 51 | 1 | 512,008 | stopped after 175, least overuse 48 after 89 | | | stopped |
 | 52 | 3 | 508,972 | 94 | 1,086 s | 31 s | 2,403 s |
 | 53 | 5 | 508,721 | 109 | 1,073 s | 28 s | 2,474 s |
 
