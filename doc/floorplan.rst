@@ -29,14 +29,15 @@ constraints stalled or failed both legalisers of nextpnr 0.11 at this fill
   right. Four engines of ten block RAMs take 40 of the 52 sites of a row.
 * **Receive links and taggers.** The ring of each link and the two tables of
   its tagger go to the free EBR sites nearest the mean position of the link's
-  four pins (``rx_clk[k]`` and ``rx_data[3k]`` to ``rx_data[3k+2]``). In
-  the placement of run 46 that put the rings of links 0 to 2 at x = 4 to 6
+  four pins (``rx_clk[k]`` and ``rx_data[3k]`` to ``rx_data[3k+2]``). With
+  the netlist of 6a5328b that put the rings of links 0 to 2 at x = 4 to 6
   and those of links 3 to 5 at x = 118 to 120, and the tables of taggers 1
   and 4, which come after the edge sites are taken, at x = 31 to 33 and 91
   to 93.
 * **Mergers.** The frame buffer of merger *m* goes to the free EBR sites
   nearest its transmit pins (``tx_clk[m]`` and ``tx_data[4m]`` to
-  ``tx_data[4m+3]``), in run 46 at x = 111 to 118 in row 82.
+  ``tx_data[4m+3]``), with the netlist of 6a5328b at x = 111 to 118 in row
+  82.
 * The host's four block RAMs and everything else are left to the placer.
 
 ``make floorplan`` packs the synthesized design, applies the script and checks
@@ -60,8 +61,8 @@ floorplan switched off. On the netlist of 6a5328b it printed:
    floorplan engine 10: multipliers in row 58, columns 69 to 83; block RAMs in rows 70, columns 64 to 87
    floorplan engine 11: multipliers in row 58, columns 96 to 110; block RAMs in rows 70, columns 96 to 116
 
-The picture of a placement with this floorplan, each engine in its own hue, is
-``runs/pnr_full_placement.png``.
+The picture of a placement with this floorplan (seed 3, the placement of run
+52), each engine in its own hue, is ``runs/pnr_full_placement.png``.
 
 Why
 ---

@@ -54,11 +54,11 @@ and route figures are in `runs/pnr_full.md`.
 | Item | State | Figures and source |
 |---|---|---|
 | Main path at full count and width | built | 6 receive links with alignment rings, timeline, 6 taggers, 24 crossbar ports, 12 seed engines with 96 MULT18, 2 mergers and transmit links, SPI host port, register bus, 48-bit counters |
-| Top-level tests against the model | pass | 27 passed, 0 failed, with the RTL's assertions on (`L1TT_SIM`), CI run of 2f4f5c6 |
-| Model unit tests | pass | 9 programs, `make -C model test`, CI run of 2f4f5c6 |
+| Top-level tests against the model | pass | 27 passed, 0 failed, with the RTL's assertions on (`L1TT_SIM`), CI run of c6b8eee |
+| Model unit tests | pass | 9 programs, `make -C model test`, CI run of c6b8eee |
 | Unit benches | pass | engine 44,518 checks against its step reference and 20,960 against the model at 6a5328b, and its four-state check at be04da3. At 3362fa9: host 1,919, 89 and 3,767 checks in Icarus and in Verilator, receive link 68 checks. Top unit smoke with 12 and 13 engines (Icarus, a4d839e) |
-| Planted faults | caught | 5 of 5 non-equivalent faults caught (one in the LPF, by the pin check), 3 shown equivalent, CI run of 2f4f5c6, `tests/faults/faults.tsv` |
-| CI | passes | `.ci/run` in a fresh clone with an empty HOME: 943 s at 2f4f5c6 (synthesis 858 s) on a machine busy with place and route |
+| Planted faults | caught | 5 of 5 non-equivalent faults caught (one in the LPF, by the pin check), 3 shown equivalent, CI run of c6b8eee, `tests/faults/faults.tsv` |
+| CI | passes | `.ci/run` in a fresh clone with an empty HOME: 1,306 s at c6b8eee (synthesis 1,140 s), with the floorplan check and its failing case, on a machine running one placement besides |
 | Out of context, 106 MHz target | met except host | engine slice 109.58 MHz (6a5328b, `runs/ooc_engine.md`), receive link core 128.9 to 136.2 MHz and capture 381 to 403 MHz against 320 MHz, tagger 155 to 158 MHz (07db65c). Host 85.33 MHz (a4d839e), see known issues |
 | Whole-design synthesis | done | 39,815 LUT4, 4,027 CCU2C, 1,932 DPR16X4, 52,491 FF, 146 DP16KD, 96 MULT18X18D at 6a5328b (1,043 s), the same counts as at 357d9a6 |
 | Full-size placement | done | 62,726 of 83,640 COMB sites (74%), 59,461 LUT4 by nextpnr's count against the estimate of 52,600, 62% FF, 146 of 208 EBR (70%) against 110, 96 of 156 MULT18, with the floorplan of the hard blocks (`doc/floorplan.rst`), `make pnr-all` at 374f02a (runs 50 to 53) |

@@ -676,8 +676,8 @@ rows.
 Binding the link, tagger and merger block RAMs by their pins cost 4% of wire
 but raised the placer's estimates of the transmit clock from 71.04 to
 125.91 MHz and those of the six receive clocks from a range of 89.77 to
-229.10 MHz to one of 193.24 to 293.17 MHz, so the committed floorplan keeps it. The core estimate stayed
-near 33 MHz (32.16 and 33.47 MHz).
+229.10 MHz to one of 193.24 to 293.17 MHz, so the committed floorplan keeps
+it. The core estimate stayed near 33 MHz (32.16 and 33.47 MHz).
 
 After the floorplan the nets that touch a multiplier came to 16,718 on the
 placement of run 45 (seed 2 of 357d9a6), and the broadcast rose to 45,694,
@@ -689,7 +689,7 @@ floorplan:
 
 | Iteration | 1 | 5 | 10 | 15 | 20 | 30 | 40 | 50 | 53 |
 |---|---|---|---|---|---|---|---|---|---|
-| 357d9a6 seed 2, no floorplan (run 41) | 59,849 | 23,207 | 14,789 | 11,851 | 10,264 | 8,367 | 7,533 | 6,918 | not listed |
+| 357d9a6 seed 2, no floorplan (run 41) | 60,060 | 22,756 | 14,282 | 11,174 | 10,264 | 8,367 | 7,533 | 6,918 | 6,293 |
 | 357d9a6 seed 2, run 45 | 58,463 | 21,439 | 12,428 | 9,035 | 7,095 | 5,717 | 4,536 | 4,251 | 3,729 |
 | f585dc1 seed 5, run 45 | 58,239 | 21,044 | 12,822 | 9,390 | 8,259 at 19, stopped | | | | |
 
@@ -714,23 +714,26 @@ The design at 6a5328b synthesizes to the same cell counts as 357d9a6.
 | 49 | 357d9a6 | the placement of run 45, seed 2 | router2, alternate weights, margin 16, present-congestion weight 0.5 growing 3% an iteration | routed after 103 iterations (router2 1,084 s, router1 24 s), clocks timed at nextpnr's default 12 MHz (above) |
 | 50 to 53 | 6a5328b | `make pnr-all` at 374f02a: the floorplan of c1f091c, seeds 2, 1, 3 and 5 | as run 49 | seeds 3 and 5 routed, seeds 2 and 1 did not finish (below) |
 
-![Seed-2 placement of 6a5328b with the floorplan of c1f091c (run 46), each engine in its own hue](pnr_full_placement.png)
+![Seed-3 placement of 6a5328b with the floorplan of c1f091c, the placement of run 52, each engine in its own hue](pnr_full_placement.png)
 
-The picture (`scripts/placement_png.py --scale 4` from the placed netlist of
-run 46, one block of 4 pixels a tile, each tile in the hue of the engine that
-owns most of its cells, grey for the rest of the design, darker where more of
-its bels are used) shows the three rows of four engines, engines 0 to 3 at
-the top. The white lines are the DSP and EBR rows. Engines 8 to 11 spread
-further than the others, into the rows below the last DSP row, where the
-host, the mergers and the rest of the design also lie.
+The picture (`scripts/placement_png.py --scale 4`) is drawn from the netlist
+written by a placement-only run (`--no-route --write`) with the inputs, seed
+and options of run 52, which ended at the same wirelength of 508,972. One
+block of 4 pixels is a tile, each tile in the hue of the engine that owns
+most of its cells, grey for the rest of the design, darker where more of its
+bels are used. It shows the three rows of four engines, engines 0 to 3 at the
+top. The white lines are the DSP and EBR rows. Engines 8 to 11 spread further
+than the others, into the rows below the last DSP row, where the host, the
+mergers and the rest of the design also lie.
 
 ### A growing present-congestion weight
 
 With the alternate weights router2 puts a weight of 5 on present congestion
 in the first iteration and none after it, so from then on only the history
 cost separates the nets. On the floorplanned placement of run 45 that stalled
-near 1,450 overused wires after 150 iterations (run 45), and the same
-happened to runs 47 and 48 near 2,000 to 2,700. The default weights, whose
+near 1,450 overused wires after 150 iterations (run 45), and runs 47 and 48
+were still above 1,900 after 116 and 150 iterations, falling by well under 1%
+an iteration. The default weights, whose
 present-congestion weight doubles every iteration, had stalled after 10 to 20
 iterations in every earlier round. Run 49 routed the placement of run 45
 with the alternate weights and a present-congestion weight that starts at
