@@ -59,7 +59,7 @@ and route figures are in `runs/pnr_full.md`.
 | Unit benches | pass | engine 44,518 checks against its step reference and 20,960 against the model at 6a5328b, and its four-state check at be04da3. At 3362fa9: host 1,919, 89 and 3,767 checks in Icarus and in Verilator, receive link 68 checks. Top unit smoke with 12 and 13 engines (Icarus, a4d839e) |
 | Planted faults | caught | 5 of 5 non-equivalent faults caught (one in the LPF, by the pin check), 3 shown equivalent, CI run of c6b8eee, `tests/faults/faults.tsv` |
 | CI | passes | `.ci/run` in a fresh clone with an empty HOME: 1,306 s at c6b8eee (synthesis 1,140 s), with the floorplan check and its failing case, on a machine running one placement besides |
-| Out of context, 106 MHz target | met except host | engine slice 109.58 MHz (6a5328b, `runs/ooc_engine.md`), receive link core 128.9 to 136.2 MHz and capture 381 to 403 MHz against 320 MHz, tagger 155 to 158 MHz (07db65c). Host 85.33 MHz (a4d839e), see known issues |
+| Out of context, 106 MHz target | met except host | engine slice 109.58 MHz (6a5328b, `runs/ooc_engine.md`), receive link core 128.9 to 136.2 MHz and capture 381 to 403 MHz against 320 MHz, tagger 155 to 158 MHz (07db65c). Host 99.17 MHz (e976afe), see known issues |
 | Whole-design synthesis | done | 39,815 LUT4, 4,027 CCU2C, 1,932 DPR16X4, 52,491 FF, 146 DP16KD, 96 MULT18X18D at 6a5328b (1,043 s), the same counts as at 357d9a6 |
 | Full-size placement | done | 62,726 of 83,640 COMB sites (74%), 59,461 LUT4 by nextpnr's count against the estimate of 52,600, 62% FF, 146 of 208 EBR (70%) against 110, 96 of 156 MULT18, with the floorplan of the hard blocks (`doc/floorplan.rst`), `make pnr-all` at 374f02a (runs 50 to 53) |
 | Full-size routing and timing | routed, core and tx not met | seeds 3 and 5 of `make pnr-all` at 374f02a finished routing, 2,403 s and 2,474 s for the whole run (runs 52 and 53). Core 33.69 and 34.98 MHz against 80 MHz, tx 108.65 and 108.38 MHz against 120 MHz, rx0 to rx5 all met on seed 3 (240.50 to 304.23 MHz against 240 MHz) and three of them missed on seed 5 (211.01 to 231.86 MHz), bx met. No hold violation reported. Crossings within their budgets on seed 3, core to hram missing (no controller). Seeds 2 and 1 did not finish routing (runs 50 and 51). `make pnr` takes seed 3 since c568027. `runs/pnr_full.md`, fifth round |
@@ -117,12 +117,13 @@ and route figures are in `runs/pnr_full.md`.
    bank synthesized alone with the core's widths, 4,963 LUT4, and again with
    that part tied to zero, 3,479). Those for the running part are as wide and
    were not measured apart. The figures are reported as measured.
-4. **Host out of context misses 106 MHz.** The host reached 85.33 MHz at
-   a4d839e on the accumulator RAM read into the 49-bit add. 18393ed registers
-   the RAM word before the add. That change passed the host bench and the
-   counter tests but was not timed out of context again. `make ooc
-   UNIT=l1tt_host` builds the host with its default of 256 counters of 8 bits,
-   not the core's widths, which `tb/unit/host/ooc.sh` uses.
+4. **Host out of context misses 106 MHz.** The host as the core sets it up
+   (`tb/unit/host/ooc.sh`) routed at 99.17 MHz at e976afe, on a path from a
+   counter sweep copy through the group multiplexer into a held register
+   (2.66 ns of logic, 7.42 ns of routing, `runs/ooc_host.md`). It had reached
+   85.33 MHz at a4d839e on the accumulator read, which 18393ed registered.
+   `make ooc UNIT=l1tt_host` builds the host with its default of 256 counters
+   of 8 bits, not the core's widths.
 5. **Collision-free table and copy RAMs are assumed, not checked.** The
    table and copy RAMs carry `no_rw_check`, so synthesis adds no logic for a
    read and a write on one address in one cycle. The bank discipline (register

@@ -190,3 +190,22 @@ The widths run in Icarus takes about 17 minutes, so the Icarus time-out in
 `run.sh` is now 40 minutes. The whole design was not synthesized with the
 change, so the full-design figure of the bank is not measured. Only one seed
 was placed and routed, and hold was not looked at.
+
+## At e976afe (host RTL of 3362fa9)
+
+`tb/unit/host/ooc.sh`, the host as the core sets it up, against 106 MHz,
+default placer seed: 8,498 LUT4 by nextpnr's count, 9,232 COMB sites, routed
+at 99.17 MHz, which misses 106 MHz (the placer had estimated 83.61 MHz). The
+accumulator read of a4d839e is no longer the critical path. It now runs from
+a copy of the counter sweep into a held register, through the group
+multiplexer:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_counters.g_copies[13].sweep_copy_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  10.08 Source u_counters.held_1_TRELLIS_FF_Q_1.M
+Info: 2.66 ns logic, 7.42 ns routing
+```
+
+This is the path class that limited the core in the routed full design
+(run 53 in `runs/pnr_full.md`, 26.88 ns of routing there), where the
+counter logic is spread over the die. Only one seed was run.
