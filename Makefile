@@ -287,8 +287,11 @@ crossings: $(BUILD)/pnr_$(SEED).log
 # bitstream of the committed seed
 bit: $(BUILD)/l1tt.bit
 
+# It is packed whenever routing finished, also with a clock missed, because
+# packing is a release check of its own.
 $(BUILD)/l1tt.bit: $(BUILD)/pnr_$(SEED).log
-	python3 scripts/pnr_summary.py --build $(BUILD) $(SEED)
+	grep -q 'Routing complete' $< || { echo "bit: seed $(SEED) did not finish routing"; exit 1; }
+	test -s $(BUILD)/l1tt_$(SEED).config || { echo "bit: seed $(SEED) wrote no configuration"; exit 1; }
 	ecppack --compress $(BUILD)/l1tt_$(SEED).config $@
 
 # line coverage of the RTL by the short test list, at least 90%
@@ -317,8 +320,7 @@ long:
 	  --rates build/model/l1tt_rates tests/cases/flow/long_bad/*.log
 	TEST_LIST=$(LONG_TESTS) tb/release/long_runs.sh
 
-# Everything full-size, crossings held on the committed seed. The simulation
-# checks come first, so that they are reported even when timing is not met.
-release: lint refmodel model tb synth pins selftest coverage four-state netlist-smoke long pnr-all
-	python3 scripts/check_crossings.py --log $(BUILD)/pnr_$(SEED).log --skew $(BUILD)/skew_$(SEED).tsv
-	$(MAKE) bit
+# Every release check, side by side, each to its own log under build/release
+# with a summary table. A failed check does not stop the others.
+release:
+	flow/release.sh

@@ -24,7 +24,7 @@ if ! verilator --binary --timing --coverage-line -O2 -j "${BUILD_JOBS:-3}" --tim
      --top-module tb_top -Mdir "$out/obj" -o tb_top +incdir+tb \
      -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
      -CFLAGS "-std=c++17 -I$root/model/include" -LDFLAGS "$root/build/model/libl1tt_model.a" \
-     "${rtl[@]}" sim/ecp5/*.sv tb/tb_top.sv tb/release/cov_model.cpp >"$out/build.log" 2>&1; then
+     "${rtl[@]}" sim/ecp5/*.sv tb/hram/hyperram_model.sv tb/tb_top.sv tb/release/cov_model.cpp >"$out/build.log" 2>&1; then
   grep -E '^%Error' "$out/build.log" | head -20
   echo "coverage: FAIL verilator build, see $out/build.log"
   exit 1

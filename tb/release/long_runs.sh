@@ -21,7 +21,7 @@ if ! verilator --binary --timing -O2 -j "${BUILD_JOBS:-3}" --timescale 1ps/1ps -
      -DL1TT_SIM --top-module tb_top -Mdir "$out/obj" -o tb_top +incdir+tb \
      -MAKEFLAGS "OPT_FAST=$opt OPT_SLOW=$opt OPT_GLOBAL=$opt" \
      -CFLAGS "-std=c++17 -I$root/model/include" -LDFLAGS "$root/build/model/libl1tt_model.a" \
-     "${rtl[@]}" sim/ecp5/*.sv tb/tb_top.sv tb/tb_model.cpp >"$out/build.log" 2>&1; then
+     "${rtl[@]}" sim/ecp5/*.sv tb/hram/hyperram_model.sv tb/tb_top.sv tb/tb_model.cpp >"$out/build.log" 2>&1; then
   grep -E '^%Error' "$out/build.log" | head -20
   echo "long_runs: FAIL verilator build, see $out/build.log"
   exit 1

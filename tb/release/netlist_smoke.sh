@@ -33,7 +33,7 @@ if ! verilator --binary --timing -O2 -j "${BUILD_JOBS:-3}" --timescale 1ps/1ps \
      -CFLAGS "-std=c++17 -I$root/model/include" -LDFLAGS "$root/build/model/libl1tt_model.a" \
      "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" "$(yosys-config --datdir)/simcells.v" sim/ecp5/*.sv \
      tb/release/DP16KD.sv tb/release/MULT18X18D.sv \
-     "$out/l1tt_netlist.v" "$out/l1tt_top_harness.sv" tb/tb_top.sv tb/tb_model.cpp \
+     "$out/l1tt_netlist.v" "$out/l1tt_top_harness.sv" tb/hram/hyperram_model.sv tb/tb_top.sv tb/tb_model.cpp \
      >"$out/build.log" 2>&1; then
   grep -E '^%Error' "$out/build.log" | head -20
   echo "netlist_smoke: FAIL verilator build, see $out/build.log"
