@@ -6,6 +6,7 @@ rtl/host/host_spi.sv
 rtl/host/host_counters.sv
 rtl/host/l1tt_host.sv
 rtl/rx/rx_capture.sv
+rtl/rx/rx_train.sv
 rtl/rx/rx_link.sv
 rtl/rx/timeline.sv
 rtl/tagger/tagger.sv
