@@ -369,10 +369,13 @@ module l1tt_host #(
   assign active_bank = bank;
 
   // snapshot and counter clear
+  // A snapshot or clear waits while the counters still drain the last one.
+  // At SPI rates up to 10 MHz two CONTROL writes are too far apart for that.
   logic snapshot_pending, snapshot;
   logic clear_pending, clear;
-  assign snapshot = snapshot_pending && phase_zero;
-  assign clear    = clear_pending && phase_zero;
+  logic counters_busy;
+  assign snapshot = snapshot_pending && phase_zero && !counters_busy;
+  assign clear    = clear_pending && phase_zero && !counters_busy;
 
   always_ff @(posedge clk) begin
     if (rst) snapshot_pending <= 1'b0;
@@ -486,6 +489,7 @@ module l1tt_host #(
     .increment,
     .snapshot,
     .clear,
+    .busy(counters_busy),
     .read_index(addr_1[3 +: $clog2(COUNTERS)]),
     .read_high(addr_1[2]),
     .read_data(counter_word)

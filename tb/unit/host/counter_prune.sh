@@ -91,9 +91,10 @@ failed = False
 if idle_256[0] - idle_16[0] > 32 or idle_256[1] - idle_16[1] > 64:
     print("FAIL: counters of width 0 are left in the netlist")
     failed = True
-# A live counter of width 8 keeps its 8-bit step, its 16-bit pre-counter and
-# held copy and its two pending flags, 42 FF, and its group's sweep copy.
-if one_256[0] - idle_256[0] < 42:
+# A live counter of width 8 keeps its two 8-bit step registers and its four
+# 16-bit registers (pre-counter, output, held part and held output), 80 FF,
+# besides the sweep rings and its group's copies.
+if one_256[0] - idle_256[0] < 80:
     print("FAIL: the live counter lost flip-flops")
     failed = True
 print("FAIL" if failed else "PASS")

@@ -17,8 +17,7 @@ python3 - "$source" "$out" <<'PY'
 import os, shutil, sys
 source, out = sys.argv[1], sys.argv[2]
 faults = [
-    ("host_counters.sv", "if (group_snapshot[G] || group_clear[G]) held <= pre;",
-     "if (group_snapshot[G] || group_clear[G]) held <= pre + PART_W'(step);",
+    ("host_counters.sv", "step_late <= step;", "step_late <= increment[k][WIDTH-1:0];",
      "snapshot takes the value after its cycle's increment"),
     ("host_counters.sv", "if (value[48] || sum[48]) add_saturating", "if (value[48]) add_saturating",
      "counter wraps instead of saturating"),
@@ -33,18 +32,17 @@ faults = [
     # equivalent: the top bit of the repeated 0x04 is zero, so the fault changes nothing
     ("host_spi.sv", "is_unknown ? load_value[39] : 1'b0", "1'b0",
      "equivalent: unknown command rotation left out at the load"),
-    ("host_counters.sv", "snap_1     <= chosen_live && (chosen_snap || snapshot_0);",
-     "snap_1     <= chosen_live && (chosen_snap || take_snapshot);",
-     "snapshot strobe not delayed with the group registers"),
+    ("host_counters.sv", "boundary_0 <= take_snapshot || take_clear;",
+     "boundary_0 <= snapshot || clear;",
+     "strobe boundary one visit early"),
     ("host_spi.sv", "is_unknown ? shift_out[39] : 1'b0", "1'b0",
      "unknown command status sent once only"),
     ("l1tt_host.sv", "rb_rdata  <= ext_status_1 == STATUS_DONE ? ext_rdata_1 : '0;", "rb_rdata  <= ext_rdata_1;",
      "refused spy read passes the unit's data on"),
     ("host_spi.sv", "(to_ext ? EXT_WRITE_AT : WRITE_BITS)", "WRITE_BITS",
      "spy write status without its turnaround"),
-    ("host_counters.sv", "group_select_0 <= GROUPS'(1) << sweep[INDEX_W-1:GROUP_W];",
-     "group_select_0 <= GROUPS'(1) << sweep_0[INDEX_W-1:GROUP_W];",
-     "group select one cycle behind the group registers"),
+    ("host_counters.sv", "total_1    <= total[sweep_0];", "total_1    <= total[sweep];",
+     "total read one counter ahead of its part"),
     ("host_spi.sv", "assign answer_status = ack ? ack_status : response_status;",
      "assign answer_status = response_status;",
      "write status misses an answer in its load cycle"),
