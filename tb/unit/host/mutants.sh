@@ -46,8 +46,14 @@ faults = [
     ("host_spi.sv", "assign answer_status = ack ? ack_status : response_status;",
      "assign answer_status = response_status;",
      "write status misses an answer in its load cycle"),
-    ("l1tt_host.sv", "{11'h0, tl_phase_2, 4'h0, tl_event_2}", "{11'h0, tl_phase_1, 4'h0, tl_event_1}",
+    ("l1tt_host.sv", "{11'h0, tl_phase_1, 4'h0, tl_event_1}", "{11'h0, tl_phase, 4'h0, tl_event}",
      "TIMELINE read one cycle after the request cycle"),
+    ("l1tt_host.sv", "assign snapshot = snapshot_pending && phase_zero && !counters_busy;",
+     "assign snapshot = snapshot_pending && phase_zero;",
+     "snapshot acts while the counters drain the last one"),
+    ("l1tt_host.sv", "status_word  <= link_chosen[n][LINK_STATUS]  ? link_status_reg[n]   : '0;",
+     "status_word  <= link_read_2[n][LINK_STATUS]  ? link_status_reg[n]   : '0;",
+     "link status word registered from the select one stage late"),
 ]
 only = os.environ.get("ONLY", "").split()
 made = []
