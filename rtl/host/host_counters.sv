@@ -18,7 +18,7 @@ module host_counters #(
   input  logic [COUNTERS-1:0][7:0]    increment,
   input  logic                        snapshot,
   input  logic                        clear,
-  output logic                        busy,
+  output logic                        draining,
   input  logic [$clog2(COUNTERS)-1:0] read_index,
   input  logic                        read_high,
   output logic [31:0]                 read_data
@@ -82,14 +82,15 @@ module host_counters #(
   // The held parts are drained over the COUNTERS - 1 visits after the strobe.
   // The counter visited in the strobe cycle itself moves its value through
   // the output register instead. A new strobe must wait for the window to
-  // end, or it would overwrite held parts not yet drained, so busy holds the
-  // next one back at the host.
+  // end, or it would overwrite held parts not yet drained. Draining tells the
+  // host that the window still runs in the next cycle, so that it can hold
+  // the next strobe back from registers alone.
   logic [INDEX_W-1:0] window_left;
   logic               window_snapshot, window_clear;
   logic               window_next;
 
   assign window_next = take_snapshot || take_clear || window_left > INDEX_W'(1);
-  assign busy        = window_next;
+  assign draining    = take_snapshot || take_clear || window_left > INDEX_W'(2);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -339,20 +339,31 @@ module l1tt_host #(
   // snapshot and counter clear
   // A snapshot or clear waits while the counters still drain the last one.
   // At SPI rates up to 10 MHz two CONTROL writes are too far apart for that.
-  logic snapshot_pending, snapshot;
-  logic clear_pending, clear;
-  logic counters_busy;
-  assign snapshot = snapshot_pending && phase_zero && !counters_busy;
-  assign clear    = clear_pending && phase_zero && !counters_busy;
+  // Whether a pending one may act is registered on its next value, so that
+  // phase 0 alone decides the strobe.
+  logic snapshot_pending, snapshot_ready, snapshot;
+  logic clear_pending, clear_ready, clear;
+  logic next_snapshot_pending, next_clear_pending;
+  logic counters_draining;
+
+  assign snapshot = snapshot_ready && phase_zero;
+  assign clear    = clear_ready && phase_zero;
+
+  assign next_snapshot_pending = (write_control_2 && control[3]) || (snapshot_pending && !snapshot);
+  assign next_clear_pending    = (write_control_2 && control[11]) || (clear_pending && !clear);
 
   always_ff @(posedge clk) begin
-    if (rst) snapshot_pending <= 1'b0;
-    else if (write_control_2 && control[3]) snapshot_pending <= 1'b1;
-    else if (snapshot) snapshot_pending <= 1'b0;
-
-    if (rst) clear_pending <= 1'b0;
-    else if (write_control_2 && control[11]) clear_pending <= 1'b1;
-    else if (clear) clear_pending <= 1'b0;
+    if (rst) begin
+      snapshot_pending <= 1'b0;
+      snapshot_ready   <= 1'b0;
+      clear_pending    <= 1'b0;
+      clear_ready      <= 1'b0;
+    end else begin
+      snapshot_pending <= next_snapshot_pending;
+      snapshot_ready   <= next_snapshot_pending && !snapshot && !clear && !counters_draining;
+      clear_pending    <= next_clear_pending;
+      clear_ready      <= next_clear_pending && !snapshot && !clear && !counters_draining;
+    end
   end
 
   // register writes
@@ -457,7 +468,7 @@ module l1tt_host #(
     .increment,
     .snapshot,
     .clear,
-    .busy(counters_busy),
+    .draining(counters_draining),
     .read_index(addr_1[3 +: $clog2(COUNTERS)]),
     .read_high(addr_1[2]),
     .read_data(counter_word)
