@@ -341,3 +341,139 @@ ports without routing. The nets from `link_rst` at the die edge and from the
 other units now end on one flop each in the host, and how long they are is
 seen only in the full design. Only two seeds were run, and hold was not
 looked at.
+
+## Counter bank drained through zeroed output registers (be30461 to a16b3a9)
+
+The hierarchical synthesis of be30461 filled 83% of the COMB sites (69,150),
+where nextpnr's router does not converge, and the counter bank was the largest
+item above the plan: 7,142 COMB sites against 3,000 LUTs for the whole
+monitoring unit. Each of the 161 live counters had its pre-counter, a held
+copy for the snapshot, its own 8-bit visit compare, a LUT per pre-counter bit
+to restart at the visit, and a 16:1 member multiplexer for both parts. Those
+multiplexers and the restart LUTs were about two thirds of the bank.
+
+### What changed
+
+The pre-counters keep their widths (increment width plus 8 bits), and the
+flops now do the work of most of those LUTs:
+
+- The pre-counter restarts on its synchronous reset at its visit or at a
+  snapshot or clear, instead of through a multiplexer on every bit.
+- At the visit the sum (pre-counter plus this cycle's step) is loaded into an
+  output register whose synchronous reset holds it at zero in every other
+  cycle. The sweep then takes the visited counter as a plain OR of all output
+  registers, registered per group of 16 and then across the 16 groups.
+- A snapshot or clear loads every held register at once. Over the 255 visits
+  that follow, a second output register moves the held part out the same way,
+  through its own OR. The counter visited in the strobe cycle has its whole
+  value before the strobe in the first output register and nothing held.
+- The visit of counter k is one AND of a 16-bit member ring and a 16-bit
+  group ring, so no counter has a compare of its own.
+- The increments take two registers and the strobes one, so the sum at the
+  strobe is the value before the strobe cycle's increment, as before.
+
+A held part that a second strobe overwrites before its visit would be lost
+from the total. So a snapshot or clear now acts at the first phase 0 at least
+256 cycles after the last one's. At the rated SCK two CONTROL writes are 64
+SCK periods (512 cycles) apart and this never happens. The unit bench reaches
+it with a 31 MHz SCK, and `doc/interface.rst` states the rule. The snapshot
+RAM is still complete 260 cycles after the snapshot's phase 0.
+
+In `l1tt_host` the LINK_STATUS and training words of each link and the STATUS
+fields are now registered only for a read that selects them and are zero
+otherwise, so the read OR takes them without an AND. They sample the same
+cycles as before.
+
+### Area
+
+Hierarchical synthesis of the whole design (`read_slang --keep-hierarchy`,
+`synth_ecp5 -nowidelut -noflatten`), per module. COMB is LUT4 + 2 CCU2C +
+6 TRELLIS_DPR16X4.
+
+| Module | Commit | LUT4 | CCU2C | FF | DP16KD | COMB |
+|---|---|---|---|---|---|---|
+| host_counters | be30461 | 5,096 | 1,023 | 5,078 | 4 | 7,142 |
+| host_counters | a16b3a9 | 1,991 | 976 | 8,504 | 4 | 3,943 |
+| l1tt_host | be30461 | 946 | 33 | 1,445 | 0 | 1,012 |
+| l1tt_host | a16b3a9 | 745 | 33 | 1,429 | 0 | 811 |
+| whole design | be30461 | 47,272 | 4,699 | 58,456 | 148 | 69,150 (82.7%) |
+| whole design | a16b3a9 | 43,963 | 4,652 | 61,866 | 148 | 65,747 (78.6%) |
+
+The bank gives up 3,199 COMB sites and the host 201. It takes 3,426 more
+flip-flops, most of them the two output registers of every counter, so the
+design's flip-flop fill rises from 70% to 74%. What is left in the bank is
+about 1,820 COMB sites of pre-counter adders, about 1,150 LUT4 of OR trees
+and three LUT4 of control per counter.
+
+### Timing
+
+`make ooc UNIT=l1tt_host`, seeds 1 and 2 against 106 MHz. The be30461 row was
+run on an export of that commit. `lut_levels.py` counts on the same netlist.
+
+| Commit | Seed 1 | Seed 2 | Deepest LUT path |
+|---|---|---|---|
+| be30461 | 144.70 MHz | 143.02 MHz | 4 |
+| 71f1106 (bank only) | 135.61 MHz | 136.74 MHz | 5 |
+| a16b3a9 | 137.84 MHz | 131.80 MHz | 5 |
+
+At a16b3a9 both seeds end in the OR across the groups and the small add of
+the taken and held parts:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_counters.group_held_TRELLIS_FF_Q_49.Q
+Info:      setup  0.00  7.59 Source u_counters.added_2_TRELLIS_FF_Q_14.DI
+Info: 2.09 ns logic, 5.50 ns routing
+```
+
+The first version of the hold-back put the window count in front of the
+phase 0 strobe, and the strobe into the sixteen group copies went to five LUT
+levels. The host now registers whether a pending snapshot or clear may act,
+on its next value, and that path is back to four levels. Five levels remain
+on three local paths: the D input of that register, the status decision into
+`rb_status` and the read OR of 44 terms into `small_word`. The last two
+logic cones were not changed, and abc maps them one level deeper than at
+be30461.
+
+### Scripts
+
+The three faults of `mutants.sh` that named lines of the old bank (the held
+copy, the delayed snapshot strobe and the group select) were replaced by
+faults in the new lines: the held sum taken one register early, which puts
+the strobe cycle's increment into the snapshot; the strobe boundary one
+visit early; and the total read one counter ahead of its part. The TIMELINE
+fault follows the word to its new register. Two faults were added, the
+hold-back left out and a link status word registered one stage late.
+`counter_prune.sh` now expects a live counter of width 8 to keep 80 FF (two
+step registers and four 16-bit registers), and its bound for 240 more unused
+counters is 36 FF, since the drain window count also grows by 4 bits.
+`ooc.sh`, `make ooc` and `flow/keep_units.ys` keep the new group copies
+(strobe, window and reset) in place of the sweep copies. The whole design
+still has 351 kept cells against the script's minimum of 300.
+
+### Checks
+
+| Run | Result |
+|---|---|
+| unit bench, Verilator and Icarus (`tb/unit/host/run.sh`) at a16b3a9 | pass, 2916 (main), 101 (saturation) and 4764 (widths) checks in each |
+| `mutants.sh` at a16b3a9 | 15 of 15 faults caught, the equivalent one listed |
+| `counter_prune.sh`, and with `LEAK=1` | pass (32 FF and 26 LUT4 for 240 more unused counters, 187 FF for one live one), and fails as it should (11,111 FF against 1,040) |
+| top-level tests that read counters (`TEST_LIST`, 11 lines) at 2d600d0 | 12 passed, 0 failed |
+| top-level tests, whole list (`tb/run_tests.sh`) at a16b3a9 | 38 passed, 0 failed |
+| `make ooc UNIT=l1tt_host` at a16b3a9 | 137.84 and 131.80 MHz, pass at 106 MHz |
+| `make lint` | clean |
+| Icarus four-state smoke of the whole design, 12 engines | pass, with `rtl/rx/rx_train.sv` added to a copy of `top_smoke.f`, which lacks it |
+
+The new bench case writes a snapshot and then a snapshot with a clear at a
+31 MHz SCK, 190 cycles apart. The reference model follows the 256-cycle rule,
+and the case checks that the second write came inside the window, that both
+strobes acted 256 cycles apart, and 73 counters after each of them.
+
+### Not checked
+
+The whole design was not placed or routed with these changes, so whether the
+3,410 extra flip-flops, each output register with a reset of its own, pack
+without costing slices is not known. Out of context the increments, `rst` and
+`tl_phase` are ports without routing, and hold was not looked at.
+`tb/unit/top/run.sh` fails to elaborate at be30461 and here because
+`top_smoke.f` does not list `rx_train.sv`, so its thirteen-engine run and
+planted faults were not run through that script.
