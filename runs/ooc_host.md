@@ -464,9 +464,10 @@ still has 351 kept cells against the script's minimum of 300.
 | Icarus four-state smoke of the whole design, 12 engines | pass, with `rtl/rx/rx_train.sv` added to a copy of `top_smoke.f`, which lacks it |
 
 The new bench case writes a snapshot and then a snapshot with a clear at a
-31 MHz SCK, 190 cycles apart. The reference model follows the 256-cycle rule,
-and the case checks that the second write came inside the window, that both
-strobes acted 256 cycles apart, and 73 counters after each of them.
+31 MHz SCK. The reference model follows the 256-cycle rule, and the case
+checks that the second write came less than 224 cycles after the first
+snapshot's phase 0, that the two acted exactly 256 cycles apart, and 37
+counters after each of them.
 
 ### Not checked
 
