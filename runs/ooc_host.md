@@ -461,7 +461,7 @@ still has 351 kept cells against the script's minimum of 300.
 | top-level tests, whole list (`tb/run_tests.sh`) at a16b3a9 | 38 passed, 0 failed |
 | `make ooc UNIT=l1tt_host` at a16b3a9 | 137.84 and 131.80 MHz, pass at 106 MHz |
 | `make lint` | clean |
-| Icarus four-state smoke of the whole design, 12 engines | pass, with `rtl/rx/rx_train.sv` added to a copy of `top_smoke.f`, which lacks it |
+| Icarus four-state smoke of the whole design, 12 and 13 engines, divider phase 0 | pass, with `rtl/rx/rx_train.sv` added to a copy of `top_smoke.f`, which lacks it |
 
 The new bench case writes a snapshot and then a snapshot with a clear at a
 31 MHz SCK. The reference model follows the 256-cycle rule, and the case
@@ -476,5 +476,5 @@ The whole design was not placed or routed with these changes, so whether the
 without costing slices is not known. Out of context the increments, `rst` and
 `tl_phase` are ports without routing, and hold was not looked at.
 `tb/unit/top/run.sh` fails to elaborate at be30461 and here because
-`top_smoke.f` does not list `rx_train.sv`, so its thirteen-engine run and
-planted faults were not run through that script.
+`top_smoke.f` does not list `rx_train.sv`, so the smoke's divider phase 1
+and its planted faults were not run.
