@@ -73,10 +73,15 @@ module rx_train #(
     endcase
   endfunction
 
-  function automatic logic [3:0] smallest(input logic [3:0] a, input logic [3:0] b, input logic [3:0] c);
-    logic [3:0] ab;
-    ab = a < b ? a : b;
-    return ab < c ? ab : c;
+  // The start step is the first whose tap + 6 passes the held tap, so a tap
+  // midway between two steps takes the upper one. It is written as a table
+  // because compares against constants would each take a carry chain.
+  function automatic logic [3:0] start_step(input logic [6:0] held);
+    logic [3:0] step;
+    step = '0;
+    for (int t = 0; t <= LAST_TAP; t++)
+      if (held == 7'(t)) step = 4'(t < 6 ? 0 : (t + 6) / 12 > LAST_STEP ? LAST_STEP : (t + 6) / 12);
+    return step;
   endfunction
 
   train_state_t state;
@@ -99,12 +104,20 @@ module rx_train #(
     movers_busy <= moving != 3'b000 || go || go_last;
   end
 
+  logic [2:0] apart;
+  logic [2:0] below;
+
   for (genvar p = 0; p < 3; p++) begin : g_mover
-    assign moving[p] = load_pending[p] || delay_move[p] || tap[p] != target[p];
+    logic [7:0] distance;
+
+    assign distance  = {1'b0, target[p]} - {1'b0, tap[p]};
+    assign below[p]  = distance[7];
+    assign apart[p]  = distance[6:0] != 7'd0;
+    assign moving[p] = load_pending[p] || delay_move[p] || apart[p];
 
     // A DELAYF at tap 0 or 127 is reloaded before it moves, because the
     // vendor model ignores every MOVE once CFLAG is set.
-    assign at_end[p] = tap[p] != target[p] && (tap[p] == 7'd0 || tap[p] == 7'(LAST_TAP));
+    assign at_end[p] = apart[p] && (tap[p] == 7'd0 || tap[p] == 7'(LAST_TAP));
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -124,14 +137,14 @@ module rx_train #(
           delay_loadn[p]  <= 1'b0;
           tap[p]          <= 7'(RESET_TAP);
           load_pending[p] <= 1'b0;
-        end else if (tap[p] != target[p]) begin
+        end else if (apart[p]) begin
           // DIRECTION only changes in a cycle after MOVE was low, one cycle
           // ahead of the next MOVE pulse
-          if (delay_direction[p] != (target[p] < tap[p])) begin
-            delay_direction[p] <= target[p] < tap[p];
+          if (delay_direction[p] != below[p]) begin
+            delay_direction[p] <= below[p];
           end else begin
             delay_move[p] <= 1'b1;
-            tap[p]        <= delay_direction[p] ? tap[p] - 1'b1 : tap[p] + 1'b1;
+            tap[p]        <= tap[p] + {{6{delay_direction[p]}}, 1'b1};
           end
         end
       end
@@ -159,26 +172,18 @@ module rx_train #(
   always_ff @(posedge clk) retrain_last <= control[25];
 
   // controller
-  logic [LAST_STEP:0] judged [3];
-  logic [LAST_STEP:0] pass_mask [3];
+  logic [4:0]  judged [3];     // the last five steps judged
   logic [2:0]  first_pass;
   logic [3:0]  position;
   logic        judge;
   logic        second;
   logic        settle;
   logic [6:0]  framing_tap [3];
-  logic [6:0]  scan_bound;
-  logic [2:0]  past_start;
-  logic [3:0]  first [3];
-  logic [3:0]  last [3];
-  logic [3:0]  run_length [3];
   logic [3:0]  shortest;
   logic [3:0]  scan_index;
   logic        searching;
   logic        checked;
   logic        decided;
-  logic [2:0]  run_open;
-  logic [2:0]  start_ok;
   logic [9:0]  hunt_cycles;
   logic [2:0]  next_start;
   logic        advance;
@@ -191,27 +196,124 @@ module rx_train #(
   logic        no_frame;
   logic        narrow;
   logic [2:0]  range_end;
-  logic [7:0]  eye_width [3];
+  logic [5:0]  eye_width [3];  // in units of four taps
+  logic [6:0]  centre [3];
+  logic [5:0]  width [3];
+  logic [2:0]  reach;
   logic [3:0]  trainings;
 
   assign lap_top = candidate > lap_best ? candidate : lap_best;
 
-  // Steps are judged in the order 6 to 10, 5 down to 0 and shifted in, so
-  // the tap order is a fixed permutation of the shift register.
-  for (genvar p = 0; p < 3; p++) begin : g_eye
-    for (genvar k = 0; k <= LAST_STEP; k++) begin : g_step
-      assign pass_mask[p][k] = k < 6 ? judged[p][k] : judged[p][16 - k];
+  // Centre search
+  //
+  // The steps are judged in the order 6 to 10, 5 down to 0, and each pair's
+  // run is scanned from step 10 down as soon as the steps are known: steps
+  // 10 to 6 after step 10 is judged, the others each after its own judgement.
+  // One scanner serves the pairs in turn, their states rotating past it, and
+  // the last step is scanned in the first cycles of the centre search.
+  logic       scan_request;
+  logic [3:0] scan_from;
+  logic       scanning;
+  logic [1:0] scan_pair;
+  logic [3:0] scan_step;
+  logic [2:0] scan_bit;
+  logic [3:0] ring_first [3];
+  logic [3:0] ring_last [3];
+  logic [2:0] ring_open;
+  logic [2:0] ring_pass;
+
+  logic [3:0] held_step;
+  logic       step_pass;
+  logic       above;
+  logic       at_start;
+  logic [3:0] next_first;
+  logic [3:0] next_last;
+  logic       next_open;
+  logic       next_pass;
+
+  always_comb begin
+    case (scan_pair)
+      2'd0:    begin held_step = start_step(framing_tap[0]); step_pass = judged[0][scan_bit]; end
+      2'd1:    begin held_step = start_step(framing_tap[1]); step_pass = judged[1][scan_bit]; end
+      default: begin held_step = start_step(framing_tap[2]); step_pass = judged[2][scan_bit]; end
+    endcase
+
+    above    = scan_step > held_step;
+    at_start = scan_step == held_step;
+
+    // Above the start step every failing step pulls the end of the run down
+    // to the step below it. From the start step down the run grows until a
+    // step fails.
+    next_last  = above && !step_pass ? scan_step - 1'b1 : scan_step == 4'(LAST_STEP) ? 4'(LAST_STEP) : ring_last[0];
+    next_pass  = at_start ? step_pass : ring_pass[0];
+    next_open  = at_start ? step_pass : ring_open[0] && step_pass && scan_step != 4'(LAST_STEP);
+    next_first = at_start || (!above && ring_open[0] && step_pass) ? scan_step : ring_first[0];
+  end
+
+  logic [3:0] found_first;
+  logic [3:0] found_last;
+  logic       found_pass;
+  logic [2:0] found_pair;
+  logic [3:0] found_steps;
+
+  always_ff @(posedge clk) begin
+    found_pair <= '0;
+
+    if (rst || state == HUNT) begin
+      scanning  <= 1'b0;
+    end else if (scan_request) begin
+      scanning  <= 1'b1;
+      scan_pair <= '0;
+      scan_step <= scan_from;
+      scan_bit  <= '0;
+    end else if (scanning) begin
+      ring_first[0] <= ring_first[1];
+      ring_first[1] <= ring_first[2];
+      ring_first[2] <= next_first;
+      ring_last[0]  <= ring_last[1];
+      ring_last[1]  <= ring_last[2];
+      ring_last[2]  <= next_last;
+      ring_open     <= {next_open, ring_open[2:1]};
+      ring_pass     <= {next_pass, ring_pass[2:1]};
+
+      scan_pair <= scan_pair == 2'd2 ? 2'd0 : scan_pair + 1'b1;
+      if (scan_pair == 2'd2) begin
+        if (scan_step[3] || scan_step == 4'd7) begin
+          scan_step <= scan_step - 1'b1;
+          scan_bit  <= scan_bit + 1'b1;
+        end else begin
+          scanning <= 1'b0;
+        end
+      end
+
+      if (scan_step == 4'd0) begin
+        found_first <= next_first;
+        found_last  <= next_last;
+        found_pass  <= next_pass;
+        found_pair  <= 3'(1 << scan_pair);
+      end
     end
 
-    assign run_length[p] = start_ok[p] ? last[p] - first[p] + 1'b1 : 4'd0;
+    // results of one pair, taken over at the decision
+    for (int p = 0; p < 3; p++) begin
+      if (found_pair[p]) begin
+        centre[p] <= half_taps(5'(found_first) + 5'(found_last));
+        width[p]  <= {2'b00, found_steps} + {1'b0, found_steps, 1'b0};
+        reach[p]  <= found_first == 4'd0 || found_last == 4'(LAST_STEP);
+      end
+    end
+    if (found_pair[0] || (found_pair != 3'b000 && found_steps < shortest)) shortest <= found_steps;
   end
+
+  assign found_steps = found_pass ? found_last - found_first + 1'b1 : 4'd0;
 
   assign training = state == SWEEP || state == CENTRE;
 
   always_ff @(posedge clk) begin
-    go      <= 1'b0;
-    restart <= 1'b0;
-    advance <= 1'b0;
+    go           <= 1'b0;
+    restart      <= 1'b0;
+    advance      <= 1'b0;
+    scan_request <= 1'b0;
 
     if (rst) begin
       state       <= HUNT;
@@ -223,8 +325,6 @@ module rx_train #(
       checked     <= 1'b0;
       decided     <= 1'b0;
       scan_index  <= '0;
-      run_open    <= '0;
-      start_ok    <= '0;
       go_load     <= '0;
       hunt_cycles <= '0;
       next_start  <= '0;
@@ -309,17 +409,18 @@ module rx_train #(
                 first_pass <= header_match;
               end else begin
                 for (int p = 0; p < 3; p++)
-                  judged[p] <= {judged[p][LAST_STEP-1:0], first_pass[p] && header_match[p]};
+                  judged[p] <= {judged[p][3:0], first_pass[p] && header_match[p]};
+                if (position[3] || position[2]) begin
+                  scan_request <= 1'b1;
+                  scan_from    <= sweep_step(position);
+                end
                 if (position == 4'(LAST_STEP)) begin
                   state      <= CENTRE;
                   searching  <= 1'b1;
                   checked    <= 1'b0;
                   decided    <= 1'b0;
                   scan_index <= '0;
-                  scan_bound <= 7'd6;
-                  past_start <= '0;
                   settle     <= 1'b0;
-                  for (int p = 0; p < 3; p++) first[p] <= '0;
                 end else begin
                   position <= position + 1'b1;
                   for (int p = 0; p < 3; p++) target[p] <= step_tap(sweep_step(position + 1'b1));
@@ -335,32 +436,13 @@ module rx_train #(
           if (!framed) begin
             state <= HUNT;
           end else if (searching) begin
-            // One step a cycle: the run starts after the last failing step
-            // below the start step and ends before the first failing one
-            // above. The start step is the first whose tap + 6 passes the
-            // framing tap, so a framing tap midway between two steps takes
-            // the upper one.
+            // The search keeps its 11 cycles, one a step, although the scans
+            // of the last step and the pairs' results end in the first four.
             scan_index <= scan_index + 1'b1;
-            scan_bound <= scan_bound + 7'd12;
-            for (int p = 0; p < 3; p++) begin
-              if (scan_bound <= framing_tap[p] && scan_index != 4'(LAST_STEP)) begin
-                if (!pass_mask[p][scan_index]) first[p] <= scan_index + 1'b1;
-              end else if (!past_start[p]) begin
-                past_start[p] <= 1'b1;
-                start_ok[p]   <= pass_mask[p][scan_index];
-                run_open[p]   <= pass_mask[p][scan_index];
-                last[p]       <= scan_index;
-              end else if (!pass_mask[p][scan_index]) begin
-                run_open[p] <= 1'b0;
-              end else if (run_open[p]) begin
-                last[p] <= scan_index;
-              end
-            end
             if (scan_index == 4'(LAST_STEP)) searching <= 1'b0;
           end else if (!checked) begin
             // the eye checks get a cycle of their own, off the decision
             checked  <= 1'b1;
-            shortest <= smallest(run_length[0], run_length[1], run_length[2]);
           end else if (!decided) begin
             decided <= 1'b1;
             if (shortest < min_steps) begin
@@ -373,9 +455,9 @@ module rx_train #(
               // The taps stand at 0 after the sweep, an end of the line, so
               // every pair is reloaded to 64 before it walks to its centre.
               for (int p = 0; p < 3; p++) begin
-                target[p]    <= half_taps(5'(first[p]) + 5'(last[p]));
-                eye_width[p] <= {1'b0, run_length[p], 3'd0} + {2'b0, run_length[p], 2'd0};
-                range_end[p] <= first[p] == 4'd0 || last[p] == 4'(LAST_STEP);
+                target[p]     <= centre[p];
+                eye_width[p] <= width[p];
+                range_end[p]  <= reach[p];
               end
               go      <= 1'b1;
               go_load <= 3'b111;
@@ -426,6 +508,6 @@ module rx_train #(
 
   assign taps_reg = {trainings, 1'b0, state, 1'b0, tap[2], 1'b0, tap[1], 1'b0, tap[0]};
   assign eyes_reg = {2'b00, narrow, no_frame, 1'b0, range_end[2], range_end[1], range_end[0],
-                     eye_width[2], eye_width[1], eye_width[0]};
+                     eye_width[2], 2'b00, eye_width[1], 2'b00, eye_width[0], 2'b00};
 
 endmodule
