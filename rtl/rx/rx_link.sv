@@ -145,7 +145,13 @@ module rx_link
       assign new_bits[7-2*c -: 2] = word[23-6*c-2*p -: 2];
     end
 
-    assign chunk[p] = 12'(gear >> cut_shift);
+    // the shift in three mux stages, which map better than an 8:1 mux a bit
+    logic [14:0] by_four;
+    logic [12:0] by_two;
+
+    assign by_four  = cut_shift[2] ? gear[18:4] : gear[14:0];
+    assign by_two   = cut_shift[1] ? by_four[14:2] : by_four[12:0];
+    assign chunk[p] = cut_shift[0] ? by_two[12:1] : by_two[11:0];
 
     always_ff @(posedge clk) if (word_valid) gear <= {gear[11:0], new_bits};
   end
@@ -184,7 +190,7 @@ module rx_link
   logic [3:0]  slot_pos;
   logic        slot_sync;
   logic [9:0]  slot_crc_term;
-  logic [9:0]  slot_header_crc;  // already advanced by one slot
+  logic [9:0]  slot_header_crc;
 
   always_ff @(posedge clk) begin
     if (rst) slot_valid <= 1'b0;
@@ -193,7 +199,7 @@ module rx_link
     slot_pos        <= slot_pos_b;
     slot_sync       <= slot_b[35:28] == SYNC;
     slot_crc_term   <= crc_data_term(slot_b);
-    slot_header_crc <= crc_state_term(crc10_word36(10'h3FF, slot_b, 26));
+    slot_header_crc <= crc10_word36(10'h3FF, slot_b, 26);
   end
 
   // frame state
@@ -212,6 +218,7 @@ module rx_link
   logic        header_sync;
   logic        header_locked;
   logic [9:0]  crc_advanced;
+  logic [9:0]  crc_so_far;
   logic        header_event_ok;
   logic [4:0]  entry_index;
 
@@ -223,12 +230,16 @@ module rx_link
   logic        crc_ok;
   logic        event_ok;
   logic [11:0] entry_event;
+  logic [11:0] expected_next;
 
   assign header_here = slot_valid && !in_frame && (framed ? 1'b1 : slot_pos == want_pos && slot_sync);
   assign body_here   = slot_valid && in_frame;
   assign complete    = body_here && slot_index == 4'd15;
   assign timeout     = framed && !header_here && !complete && since_header == 6'(HEADER_TIMEOUT - 1);
   assign crc_final   = crc_advanced ^ slot_crc_term;
+
+  // the header and the stub slots share the advance by one slot
+  assign crc_so_far  = in_frame ? crc_final : slot_header_crc;
   assign crc_ok      = header_sync && crc_final == header_crc;
   assign event_ok    = header_event_ok;
   assign entry_event = locked ? expected : slot[25:14];
@@ -266,6 +277,9 @@ module rx_link
     .eyes_reg(train_reg[1])
   );
 
+  // one incrementer for every update of the expected event number
+  assign expected_next = (framed && (training || locked) ? expected : header_event) + 1'b1;
+
   // cycle stamp for the lead, free running
   logic [11:0] cycle_count;
 
@@ -280,7 +294,9 @@ module rx_link
   logic [8:0]  ring_write_addr;
   logic [35:0] ring_write_data;
 
-  logic [17:0] entry_header [32];
+  // The low five bits of the event number are the entry's address, so only
+  // the upper seven are kept.
+  logic [12:0] entry_header [32];
   logic [11:0] entry_stamp [32];
   logic [1:0]  entry_state [32];
 
@@ -345,6 +361,8 @@ module rx_link
         if (hunt_slots == 4'd15) want_pos <= want_pos == 4'd11 ? 4'd0 : want_pos + 1'b1;
       end
 
+      if (header_here || body_here) crc_advanced <= crc_state_term(crc_so_far);
+
       // header
       if (header_here) begin
         in_frame          <= 1'b1;
@@ -356,7 +374,6 @@ module rx_link
         header_crc        <= slot[9:0];
         header_sync       <= slot_sync;
         header_locked     <= locked;
-        crc_advanced      <= slot_header_crc;
         header_event_ok   <= slot[25:14] == expected;
         entry_index       <= entry_event[4:0];
         state_write       <= 1'b1;
@@ -367,7 +384,6 @@ module rx_link
       // stub slots
       if (body_here) begin
         slot_index <= slot_index + 1'b1;
-        crc_advanced <= crc_state_term(crc_final);
       end
 
       // end of frame
@@ -384,15 +400,15 @@ module rx_link
           if (crc_ok) begin
             framed       <= 1'b1;
             good_headers <= 3'd1;
-            expected     <= header_event + 1'b1;
+            expected     <= expected_next;
           end else begin
             want_pos     <= want_pos == 4'd11 ? 4'd0 : want_pos + 1'b1;
           end
         end else if (training) begin
-          expected     <= expected + 1'b1;
+          expected     <= expected_next;
           good_headers <= '0;
         end else if (!locked) begin
-          expected <= header_event + 1'b1;
+          expected <= expected_next;
           if (crc_ok && event_ok) begin
             good_headers <= good_headers + 1'b1;
             if (good_headers == 3'(LOCK_HEADERS - 1)) begin
@@ -407,7 +423,7 @@ module rx_link
             good_headers <= '0;
           end
         end else begin
-          expected   <= expected + 1'b1;
+          expected   <= expected_next;
           bad_header <= outcome != ENTRY_GOOD;
           frame_good <= outcome == ENTRY_GOOD;
           if (lose_lock) begin
@@ -429,7 +445,7 @@ module rx_link
           state_write_value <= ENTRY_BAD;
         end
         if (locked) begin
-          expected   <= expected + 1'b1;
+          expected   <= expected_next;
           bad_header <= 1'b1;
           if (lose_lock) begin
             locked       <= 1'b0;
@@ -452,7 +468,7 @@ module rx_link
 
   // entry records in LUT RAM, the completion cycle is the cycle of frame_good
   always_ff @(posedge clk) begin
-    if (header_here) entry_header[entry_event[4:0]] <= {entry_event, slot[27:26], slot[13:10]};
+    if (header_here) entry_header[entry_event[4:0]] <= {entry_event[11:5], slot[27:26], slot[13:10]};
   end
 
   always_ff @(posedge clk) begin
@@ -467,10 +483,10 @@ module rx_link
   logic [4:0]  release_index;
   logic        examine;
   logic [1:0]  exam_state;
-  logic [17:0] exam_header;
+  logic [12:0] exam_header;
   logic [11:0] exam_stamp;
   logic [11:0] exam_now;
-  logic [11:0] exam_event;
+  logic [11:5] exam_event;
   logic        exam_locked;
   logic        exam_valid;
 
@@ -493,7 +509,7 @@ module rx_link
       exam_header <= entry_header[release_index];
       exam_stamp  <= entry_stamp[release_index];
       exam_now    <= cycle_count;
-      exam_event  <= tl_event;
+      exam_event  <= tl_event[11:5];
       exam_locked <= locked;
     end
   end
@@ -507,7 +523,7 @@ module rx_link
   logic [1:0]  last_status;
 
   assign lead       = exam_now - exam_stamp;
-  assign exam_match = exam_header[17:6] == exam_event;
+  assign exam_match = exam_header[12:6] == exam_event;
 
   always_comb begin
     if (!exam_locked)

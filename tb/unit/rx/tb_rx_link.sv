@@ -273,10 +273,9 @@ module tb_rx_link;
 
   always @(posedge clk) begin
     if (train_reg[0][26:24] != train_state_last)
-      $display("cycle %0d: training state %0d, taps %0d %0d %0d, eyes %0d %0d %0d, flags %b, masks %h %h %h",
+      $display("cycle %0d: training state %0d, taps %0d %0d %0d, eyes %0d %0d %0d, flags %b",
                cycle, train_reg[0][26:24], train_reg[0][6:0], train_reg[0][14:8], train_reg[0][22:16],
-               train_reg[1][7:0], train_reg[1][15:8], train_reg[1][23:16], train_reg[1][29:24],
-               dut.train.pass_mask[0], dut.train.pass_mask[1], dut.train.pass_mask[2]);
+               train_reg[1][7:0], train_reg[1][15:8], train_reg[1][23:16], train_reg[1][29:24]);
     train_state_last <= train_reg[0][26:24];
   end
 
