@@ -298,7 +298,8 @@ module rx_link
   // the upper seven are kept.
   logic [12:0] entry_header [32];
   logic [11:0] entry_stamp [32];
-  logic [1:0]  entry_state [32];
+  logic [1:0]  entry_outcome [32];
+  logic [31:0] entry_written;
 
   logic        state_write;
   logic [4:0]  state_write_index;
@@ -493,19 +494,28 @@ module rx_link
   assign release_index = tl_event[4:0];
   assign examine       = tl_phase == 5'd0;
 
+  // The entry state is kept as an outcome in LUT RAM and a flag per entry
+  // that a state write sets and the examination or a reset clears. An entry
+  // without the flag reads as empty.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int i = 0; i < 32; i++) entry_state[i] <= ENTRY_EMPTY;
-    end else begin
-      if (examine) entry_state[release_index] <= ENTRY_EMPTY;
-      if (state_write) entry_state[state_write_index] <= state_write_value;
+    if (state_write) entry_outcome[state_write_index] <= state_write_value;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 32; i++) begin
+      if (rst)
+        entry_written[i] <= 1'b0;
+      else if (state_write && state_write_index == 5'(i))
+        entry_written[i] <= 1'b1;
+      else if (examine && release_index == 5'(i))
+        entry_written[i] <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     exam_valid <= examine;
     if (examine) begin
-      exam_state  <= entry_state[release_index];
+      exam_state  <= entry_written[release_index] ? entry_outcome[release_index] : ENTRY_EMPTY;
       exam_header <= entry_header[release_index];
       exam_stamp  <= entry_stamp[release_index];
       exam_now    <= cycle_count;
