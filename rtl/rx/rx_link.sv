@@ -295,8 +295,8 @@ module rx_link
   logic [35:0] ring_write_data;
 
   // The low five bits of the event number are the entry's address, so only
-  // the upper seven are kept.
-  logic [12:0] entry_header [32];
+  // the upper seven are kept, and of the type only whether it is data.
+  logic [11:0] entry_header [32];
   logic [11:0] entry_stamp [32];
   logic [1:0]  entry_outcome [32];
   logic [31:0] entry_written;
@@ -469,7 +469,7 @@ module rx_link
 
   // entry records in LUT RAM, the completion cycle is the cycle of frame_good
   always_ff @(posedge clk) begin
-    if (header_here) entry_header[entry_event[4:0]] <= {entry_event[11:5], slot[27:26], slot[13:10]};
+    if (header_here) entry_header[entry_event[4:0]] <= {entry_event[11:5], slot[27:26] == FRAME_DATA, slot[13:10]};
   end
 
   always_ff @(posedge clk) begin
@@ -484,7 +484,7 @@ module rx_link
   logic [4:0]  release_index;
   logic        examine;
   logic [1:0]  exam_state;
-  logic [12:0] exam_header;
+  logic [11:0] exam_header;
   logic [11:0] exam_stamp;
   logic [11:0] exam_now;
   logic [11:5] exam_event;
@@ -533,7 +533,7 @@ module rx_link
   logic [1:0]  last_status;
 
   assign lead       = exam_now - exam_stamp;
-  assign exam_match = exam_header[12:6] == exam_event;
+  assign exam_match = exam_header[11:5] == exam_event;
 
   always_comb begin
     if (!exam_locked)
@@ -555,7 +555,7 @@ module rx_link
     end else if (exam_valid) begin
       last_status    <= decision;
       inc_align_err  <= decision == LINK_ALIGN_ERR;
-      inc_event_data <= decision == LINK_LOCKED && exam_header[5:4] == FRAME_DATA;
+      inc_event_data <= decision == LINK_LOCKED && exam_header[4];
       if (exam_match && exam_state == ENTRY_GOOD)
         lead_bx <= lead[11:9] != 3'd0 ? 8'hFF : lead[8:1];
     end
@@ -571,7 +571,7 @@ module rx_link
   // the slot reads. The next examination finds the link unlocked anyway.
   always_ff @(posedge clk) begin
     if (exam_valid) begin
-      release_data  <= !rst && decision == LINK_LOCKED && exam_header[5:4] == FRAME_DATA;
+      release_data  <= !rst && decision == LINK_LOCKED && exam_header[4];
       release_count <= exam_header[3:0];
     end else if (rst && !read_valid_2) begin
       release_data  <= 1'b0;
