@@ -138,7 +138,7 @@ module rx_link
   assign gear_pos_next = !slip ? gear_pos : gear_pos == 4'd11 ? 4'd0 : gear_pos + 1'b1;
 
   for (genvar p = 0; p < 3; p++) begin : g_pair
-    logic [19:0] gear;
+    logic [18:0] gear;
     logic [7:0]  new_bits;
 
     for (genvar c = 0; c < 4; c++) begin : g_capture
@@ -153,7 +153,7 @@ module rx_link
     assign by_two   = cut_shift[1] ? by_four[14:2] : by_four[12:0];
     assign chunk[p] = cut_shift[0] ? by_two[12:1] : by_two[11:0];
 
-    always_ff @(posedge clk) if (word_valid) gear <= {gear[11:0], new_bits};
+    always_ff @(posedge clk) if (word_valid) gear <= {gear[10:0], new_bits};
   end
 
   always_ff @(posedge clk) begin
