@@ -1,5 +1,83 @@
 # Receive link out of context
 
+## Fourth round: area of the link and its training
+
+### Cause
+
+The full design fills 83% of the COMB sites (69,150 by the hierarchical
+synthesis at be30461), and the six receive links took about 1,730 each. We
+looked for logic in `rx_link` and `rx_train` that could go without any change
+at the link's ports. The per-register cones of the flattened netlist showed
+the largest parts: the 32 two-bit entry states with their reset and two write
+ports (about 175 COMB with the read mux), the three step-by-step run scans
+with their run-length, centre and eye adders (about 220), the gearbox shift
+(120) and the CRC terms (150).
+
+### Fix
+
+- The runs are scanned from step 10 down by one scanner that serves the three
+  pairs in turn while the sweep is still judging. The scan of step 0 and one
+  set of adders for the centre, the eye width and the shortest run finish in
+  the first four of the search's 11 cycles, so the search keeps its timing.
+- The tap movers step through one adder and get both compares from one
+  subtraction.
+- The entry outcome sits in LUT RAM, with one flag flip-flop per entry that a
+  state write sets and the examination or a reset clears.
+- The header records drop event bits 4 to 0 (the entry's own address) and keep
+  one data-type bit, so they need 12 rather than 18 bits.
+- One incrementer serves every update of the expected event number, the
+  header and the stub slots share the CRC advance by one slot, and the gearbox
+  shift is written as three mux stages.
+
+Every change was checked against a copy of be30461 run in lockstep: `rx_train`
+on its own with random frame, header, control and reset stimulus (six seeds of
+a million cycles, 0 differing cycles), and `rx_link` inside the unit bench's
+stimulus (52,128 core cycles, 0 differing cycles).
+
+### Run
+
+Hierarchical synthesis of the full design (the command of the area survey),
+per link, and `make ooc UNIT=rx_link` at f5a68c5 against be30461.
+
+| Unit | LUT4 | CCU2C | DPR16X4 | FF | COMB |
+|---|---|---|---|---|---|
+| `rx_link`, before | 856 | 38 | 16 | 688 | 1,028 |
+| `rx_link`, after | 701 | 32 | 14 | 645 | 849 |
+| `rx_train`, before | 484 | 77 | 0 | 231 | 638 |
+| `rx_train`, after | 484 | 38 | 0 | 268 | 560 |
+
+`rx_capture` and `cdc_fifo` (63 COMB) are unchanged, so a link goes from
+1,729 to 1,472 COMB, 1,542 less over six. The design total fell from 69,150
+to 67,433. The other 175 of that come from modules whose RTL did not change
+(engine ports, mergers), whose netlists came out slightly different in this
+run.
+
+| Design | rx_clk | core | LUT4 (nextpnr) | FF |
+|---|---|---|---|---|
+| before, seed 1 | 360.88 MHz | 115.38 MHz | 1,706 | 977 |
+| before, seed 2 | 384.91 MHz | 119.57 MHz | 1,706 | 977 |
+| after, seed 1 | 401.28 MHz | 113.86 MHz | 1,487 | 971 |
+| after, seed 2 | 369.28 MHz | 120.02 MHz | 1,487 | 971 |
+
+```
+Info: Max frequency for clock 'rx_clk': 401.28 MHz (PASS at 320.00 MHz)
+Info: Max frequency for clock    'clk': 113.86 MHz (PASS at 106.00 MHz)
+Info: Max delay posedge clk    -> posedge rx_clk: 3.09 ns
+```
+
+Seed 1 is now limited by the training's decision (minimum run against the
+shortest run, into the target enables, 2.33 ns logic and 6.45 ns routing), seed
+2 by the CRC check as before.
+
+### Not reached and not checked
+
+- The aim was 450 COMB a link. The changes reach 257.
+- Two larger savings were tried and dropped. The entry records in a block RAM
+  saved 81 COMB but the read out of the RAM left the core at 78 MHz. Marking
+  the ring as free of read-write collisions would drop the bypass that
+  synthesis builds around it (about 45 LUT4), but a frame overwriting the
+  entry under release would then be read differently.
+- Full-size place and route has not been run.
 ## Third round: training after the specification review
 
 ### Cause
