@@ -34,8 +34,19 @@ module engine_port
   // The queue RAMs are 16 deep whatever DEPTH is. With 8 entries the top
   // address bit of every LUT RAM was a constant, which nextpnr feeds from one
   // ground net spread over the whole die. The count still caps a queue at DEPTH.
-  localparam int PTR_W = $clog2(DEPTH) > 4 ? $clog2(DEPTH) : 4;
+  // The pointers step through the 15 nonzero states of a 4-bit LFSR, which
+  // takes one LUT per pointer instead of an incrementer. A full queue that
+  // pops and pushes in one step must not write the entry it reads, so DEPTH
+  // stays below 15.
   localparam int CNT_W = $clog2(DEPTH + 1);
+
+  if (DEPTH > 14) begin : g_depth_check
+    $error("engine_port: DEPTH %0d needs more than the 15 pointer states", DEPTH);
+  end
+
+  function automatic logic [3:0] advance(input logic [3:0] pointer);
+    advance = {pointer[2:0], pointer[3] ^ pointer[2]};
+  endfunction
 
   // window step counter
   logic       active;
@@ -65,86 +76,110 @@ module engine_port
   end
 
   // queues
+  // A copy in queue q always came from tagger q, so its link field is q. The
+  // queue RAMs leave those three bits out and the head select puts the index
+  // of the granted queue back in their place.
+  localparam int LINK_LOW = 36;
+  localparam int WORD_W   = COPY_W - 3;
+
   logic [CNT_W-1:0]  count   [LINKS];
-  logic [PTR_W-1:0]  rd_ptr  [LINKS];
-  logic [PTR_W-1:0]  wr_ptr  [LINKS];
-  logic [COPY_W-1:0] head    [LINKS];
-  logic [LINKS-1:0]  nonempty;
+  logic [3:0]        rd_ptr  [LINKS];
+  logic [3:0]        wr_ptr  [LINKS];
+  logic [WORD_W-1:0] head    [LINKS];
   logic [LINKS-1:0]  pop;
   logic [LINKS-1:0]  push;
   logic [LINKS-1:0]  drop;
 
   for (genvar q = 0; q < LINKS; q++) begin : g_queue
-    logic [COPY_W-1:0] mem [2**PTR_W];
+    logic [COPY_W-1:0] arrival;
+    logic [WORD_W-1:0] mem [16];
+    logic              unused_link;
+
+    assign arrival     = arrive_copy[q*COPY_W +: COPY_W];
+    assign unused_link = ^arrival[LINK_LOW +: 3];
 
     always_ff @(posedge clk) begin
-      if (push[q]) mem[wr_ptr[q]] <= arrive_copy[q*COPY_W +: COPY_W];
+      if (push[q]) mem[wr_ptr[q]] <= {arrival[COPY_W-1:LINK_LOW+3], arrival[LINK_LOW-1:0]};
     end
 
     assign head[q] = mem[rd_ptr[q]];
   end
 
-  // round-robin arbiter, rr is 0 at step 0
-  // Queues are empty outside the window, so the arbiter needs no window gate.
-  logic [2:0]       rr;
-  logic [LINKS-1:0] grant;
-  logic             take;
-  logic [2:0]       chosen;
+  // Round-robin arbiter, rr is 0 at step 0. The one-hot grant is registered:
+  // it is formed a cycle ahead from the next nonempty flags and the next rr,
+  // so only the grant flops and the AND-OR head select sit in front of the
+  // window lookup. Queues are empty outside the window, so the arbiter needs
+  // no window gate.
+  logic [2:0]        rr, rr_next;
+  logic [LINKS-1:0]  grant, grant_next;
+  logic [LINKS-1:0]  nonempty_next;
+  logic              take;
+  logic [2:0]        chosen;
+  logic [WORD_W-1:0] selected;
 
   always_comb begin
-    grant  = '0;
-    chosen = 3'd0;
-    for (int r = 0; r < LINKS; r++) begin
-      if (rr == 3'(r)) begin
-        for (int offset = LINKS - 1; offset >= 0; offset--) begin
-          if (nonempty[(r + offset) % LINKS]) begin
-            grant  = LINKS'(1) << ((r + offset) % LINKS);
-            chosen = 3'((r + offset) % LINKS);
-          end
-        end
-      end
+    chosen   = 3'd0;
+    selected = '0;
+    for (int q = 0; q < LINKS; q++) begin
+      if (grant[q]) chosen = chosen | 3'(q);
+      selected = selected | (head[q] & {WORD_W{grant[q]}});
     end
   end
 
-  assign take      = nonempty != '0;
-  assign take_next = head[chosen];
+  assign take      = grant != '0;
+  assign take_next = {selected[WORD_W-1:LINK_LOW], chosen, selected[LINK_LOW-1:0]};
 
   // pop first, then push
   logic [CNT_W-1:0] count_next [LINKS];
+  logic             arriving;
+  logic             clear;
+
+  assign arriving = in_window && live_now;
+  assign clear    = rst || last_step;
 
   always_comb begin
     for (int q = 0; q < LINKS; q++) begin
       logic full;
       pop[q]  = grant[q];
       full    = count[q] == CNT_W'(DEPTH) && !grant[q];
-      push[q] = in_window && live_now && arrive_valid[q] && !full;
-      drop[q] = in_window && live_now && arrive_valid[q] && full;
+      push[q] = arriving && arrive_valid[q] && !full;
+      drop[q] = arriving && arrive_valid[q] && full;
       case ({pop[q], push[q]})
         2'b10:   count_next[q] = count[q] - CNT_W'(1);
         2'b01:   count_next[q] = count[q] + CNT_W'(1);
         default: count_next[q] = count[q];
       endcase
+      nonempty_next[q] = !clear && count_next[q] != '0;
+    end
+
+    if (clear)     rr_next = 3'd0;
+    else if (take) rr_next = (chosen == 3'(LINKS - 1)) ? 3'd0 : chosen + 3'd1;
+    else           rr_next = rr;
+
+    grant_next = '0;
+    for (int r = 0; r < LINKS; r++) begin
+      if (rr_next == 3'(r)) begin
+        for (int offset = LINKS - 1; offset >= 0; offset--) begin
+          if (nonempty_next[(r + offset) % LINKS]) grant_next = LINKS'(1) << ((r + offset) % LINKS);
+        end
+      end
     end
   end
 
-  // The arbiter starts from a registered copy of count != 0, which keeps one
-  // LUT level off the path through the head select into the window lookup.
   always_ff @(posedge clk) begin
     for (int q = 0; q < LINKS; q++) begin
-      if (rst || last_step) begin
-        nonempty[q] <= 1'b0;
+      if (clear) begin
         count[q]  <= '0;
-        rd_ptr[q] <= '0;
-        wr_ptr[q] <= '0;
+        rd_ptr[q] <= 4'd1;
+        wr_ptr[q] <= 4'd1;
       end else begin
-        nonempty[q] <= count_next[q] != '0;
         count[q] <= count_next[q];
-        if (pop[q])  rd_ptr[q] <= rd_ptr[q] + 1'b1;
-        if (push[q]) wr_ptr[q] <= wr_ptr[q] + 1'b1;
+        if (pop[q])  rd_ptr[q] <= advance(rd_ptr[q]);
+        if (push[q]) wr_ptr[q] <= advance(wr_ptr[q]);
       end
     end
-    if (rst || last_step) rr <= 3'd0;
-    else if (take) rr <= (chosen == 3'(LINKS - 1)) ? 3'd0 : chosen + 3'd1;
+    rr    <= rr_next;
+    grant <= grant_next;
   end
 
   // Store index. Step 0 never takes a copy, so at most 31 are stored and the
