@@ -149,20 +149,35 @@ module engine_port
         2'b01:   count_next[q] = count[q] + CNT_W'(1);
         default: count_next[q] = count[q];
       endcase
-      nonempty_next[q] = !clear && count_next[q] != '0;
+    end
+  end
+
+  // Next grant. The arrivals come from the broadcast register across the
+  // row, so they enter only at the nonempty flags and the last levels of the
+  // search. Everything else is formed from local flops: whether a queue keeps
+  // a copy without this step's arrival, and which queues the search from
+  // rr_next looks at before each queue.
+  logic [LINKS-1:0] kept;
+  logic [LINKS-1:0] ahead [LINKS];
+
+  always_comb begin
+    for (int q = 0; q < LINKS; q++) begin
+      kept[q]          = count[q] > CNT_W'(1) || (count[q] == CNT_W'(1) && !grant[q]);
+      nonempty_next[q] = !clear && (kept[q] || (arriving && arrive_valid[q]));
     end
 
     if (clear)     rr_next = 3'd0;
     else if (take) rr_next = (chosen == 3'(LINKS - 1)) ? 3'd0 : chosen + 3'd1;
     else           rr_next = rr;
 
-    grant_next = '0;
-    for (int r = 0; r < LINKS; r++) begin
-      if (rr_next == 3'(r)) begin
-        for (int offset = LINKS - 1; offset >= 0; offset--) begin
-          if (nonempty_next[(r + offset) % LINKS]) grant_next = LINKS'(1) << ((r + offset) % LINKS);
+    for (int q = 0; q < LINKS; q++) begin
+      ahead[q] = '0;
+      for (int r = 0; r < LINKS; r++) begin
+        for (int p = 0; p < LINKS; p++) begin
+          if (rr_next == 3'(r) && (p + LINKS - r) % LINKS < (q + LINKS - r) % LINKS) ahead[q][p] = 1'b1;
         end
       end
+      grant_next[q] = nonempty_next[q] && (nonempty_next & ahead[q]) == '0;
     end
   end
 
