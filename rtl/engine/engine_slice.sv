@@ -184,29 +184,49 @@ module engine_slice
   // Pair-test registers. An event's entries are stored in W+2 to W+32 and
   // copied in W+33 to the bank the producer tests against, after its last
   // test of the previous event in that same cycle. One tested bank saves the
-  // bank select in front of all 32 tests. Each entry has a valid bit, so a
-  // test result is exact and the finder can count hits ahead.
+  // bank select in front of all 32 tests. An entry that was not stored fails
+  // every test, so a test result is exact and the finder can count hits ahead.
   logic [7:0]             store_mask  [STORE_DEPTH];
   logic [3:0]             store_low   [STORE_DEPTH];
   logic [3:0]             store_high  [STORE_DEPTH];
-  logic [STORE_DEPTH-1:0] store_inner;
   logic [7:0]             test_mask   [STORE_DEPTH];
   logic [3:0]             test_low    [STORE_DEPTH];
   logic [3:0]             test_high   [STORE_DEPTH];
-  logic [STORE_DEPTH-1:0] test_inner;
   logic                   tests_load;
 
   assign tests_load = start_delay[PRODUCER_START+1];
 
+  // One-hot write slot. It steps with every take and restarts with the
+  // port's close, as the port's store index does, and spares the index decode.
+  logic [STORE_DEPTH-1:0] store_slot;
+
   always_ff @(posedge clk) begin
-    if (inner_take) begin
-      store_mask[inner_index] <= window_out[7:0];
-      store_low[inner_index]  <= window_out[11:8];
-      store_high[inner_index] <= window_out[15:12];
+    if (rst || inner_close) store_slot <= STORE_DEPTH'(1);
+    else if (inner_take)    store_slot <= {store_slot[STORE_DEPTH-2:0], store_slot[STORE_DEPTH-1]};
+  end
+
+`ifdef L1TT_SIM
+  always_ff @(posedge clk) begin
+    if (inner_take && store_slot != STORE_DEPTH'(1) << inner_index)
+      $error("engine %0d: write slot %h apart from store index %0d", ENGINE, store_slot, inner_index);
+  end
+`endif
+
+  // The region mask is cleared with each copy to the tested bank, so an entry
+  // that is not stored again has an empty mask and stands for no inner copy.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < STORE_DEPTH; i++) begin
+      if (rst || tests_load) store_mask[i] <= '0;
+      else if (inner_take && store_slot[i]) store_mask[i] <= window_out[7:0];
+      if (rst) test_mask[i] <= '0;
+      else if (tests_load) test_mask[i] <= store_mask[i];
+      if (inner_take && store_slot[i]) begin
+        store_low[i]  <= window_out[11:8];
+        store_high[i] <= window_out[15:12];
+      end
     end
     if (tests_load) begin
       for (int i = 0; i < STORE_DEPTH; i++) begin
-        test_mask[i] <= store_mask[i];
         test_low[i]  <= store_low[i];
         test_high[i] <= store_high[i];
       end
@@ -227,19 +247,6 @@ module engine_slice
       $error("engine %0d: window table read and write on address %0h", ENGINE, window_clash_address);
   end
 `endif
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      store_inner <= '0;
-      test_inner  <= '0;
-    end else begin
-      if (tests_load) begin
-        store_inner <= '0;
-        test_inner  <= store_inner;
-      end
-      if (inner_take) store_inner[inner_index] <= 1'b1;
-    end
-  end
 
   // Full inner copies are kept for three events, in one block RAM per calculator
   // at 32*event3 + index. Event n+2 writes its first copy in W+66 while the
@@ -315,8 +322,7 @@ module engine_slice
 
   // pair test of one outer copy against every inner copy
   for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_test
-    assign test_hits[i] = test_inner[i]
-                          && test_mask[i][test_outer.region]
+    assign test_hits[i] = test_mask[i][test_outer.region]
                           && $signed(test_outer.bend) >= $signed(test_low[i])
                           && $signed(test_outer.bend) <= $signed(test_high[i]);
   end
@@ -340,22 +346,9 @@ module engine_slice
     count_outer <= {test_outer.link, test_outer.slot, test_outer.phi, test_outer.r, test_outer.z};
   end
 
-  function automatic logic [2:0] count4(input logic [3:0] bits);
-    case (bits)
-      4'h0:                      count4 = 3'd0;
-      4'h1, 4'h2, 4'h4, 4'h8:    count4 = 3'd1;
-      4'h7, 4'hB, 4'hD, 4'hE:    count4 = 3'd3;
-      4'hF:                      count4 = 3'd4;
-      default:                   count4 = 3'd2;
-    endcase
-  endfunction
-
   logic [5:0] hit_count;
 
-  assign hit_count = (6'(count4(count_hits[3:0])) + 6'(count4(count_hits[7:4])))
-                   + (6'(count4(count_hits[11:8])) + 6'(count4(count_hits[15:12])))
-                   + (6'(count4(count_hits[19:16])) + 6'(count4(count_hits[23:20])))
-                   + (6'(count4(count_hits[27:24])) + 6'(count4(count_hits[31:28])));
+  assign hit_count = 6'($countones(count_hits));
 
   // The ring is 16 deep for eight copies and sits in block RAM, read into the
   // head registers with the load as read enable. A copy that is loaded was
@@ -656,7 +649,7 @@ module engine_slice
   end
 
   logic unused;
-  assign unused = ^{inner_close, outer_close, inner_count, count_index[4],
+  assign unused = ^{outer_close, inner_count, count_index[4],
                     outer_next, inner_fields.region, inner_fields.bend, inner_coming.link,
                     inner_coming.slot, inner_coming.phi, inner_coming.r, inner_coming.z};
 
