@@ -37,7 +37,7 @@ module engine_port
   // The pointers step through the 15 nonzero states of a 4-bit LFSR, which
   // takes one LUT per pointer instead of an incrementer. A full queue that
   // pops and pushes in one step must not write the entry it reads, so DEPTH
-  // stays below 15.
+  // stays below 15. Word 0 is never written and stays zero.
   localparam int CNT_W = $clog2(DEPTH + 1);
 
   if (DEPTH > 14) begin : g_depth_check
@@ -85,6 +85,7 @@ module engine_port
   logic [CNT_W-1:0]  count   [LINKS];
   logic [3:0]        rd_ptr  [LINKS];
   logic [3:0]        wr_ptr  [LINKS];
+  logic [3:0]        read_address [LINKS];
   logic [WORD_W-1:0] head    [LINKS];
   logic [LINKS-1:0]  pop;
   logic [LINKS-1:0]  push;
@@ -102,15 +103,22 @@ module engine_port
       if (push[q]) mem[wr_ptr[q]] <= {arrival[COPY_W-1:LINK_LOW+3], arrival[LINK_LOW-1:0]};
     end
 
-    assign head[q] = mem[rd_ptr[q]];
+    // word 0 must read as zero
+    initial begin
+      for (int word = 0; word < 16; word++) mem[word] = '0;
+    end
+
+    assign head[q] = mem[read_address[q]];
   end
 
   // Round-robin arbiter, rr is 0 at step 0. The one-hot grant is registered:
-  // it is formed a cycle ahead from the next nonempty flags and the next rr,
-  // so only the grant flops and the AND-OR head select sit in front of the
-  // window lookup. Queues are empty outside the window, so the arbiter needs
-  // no window gate.
-  logic [2:0]        rr, rr_next;
+  // it is formed a cycle ahead from the next nonempty flags and the next rr.
+  // A queue that will not be granted gets read address 0 with it, so its head
+  // reads as zero and the head select is an OR of the six queues. Only the
+  // read address flops, the LUT RAM and the OR are in front of the window
+  // lookup. Queues are empty outside the window, so the arbiter needs no
+  // window gate.
+  logic [2:0]        rr, rr_next, rr_after;
   logic [LINKS-1:0]  grant, grant_next;
   logic [LINKS-1:0]  nonempty_next;
   logic              take;
@@ -122,7 +130,7 @@ module engine_port
     selected = '0;
     for (int q = 0; q < LINKS; q++) begin
       if (grant[q]) chosen = chosen | 3'(q);
-      selected = selected | (head[q] & {WORD_W{grant[q]}});
+      selected = selected | head[q];
     end
   end
 
@@ -156,19 +164,26 @@ module engine_port
   // row, so they enter only at the nonempty flags and the last levels of the
   // search. Everything else is formed from local flops: whether a queue keeps
   // a copy without this step's arrival, and which queues the search from
-  // rr_next looks at before each queue.
+  // rr_next looks at before each queue. The window end clears the grant and
+  // rr as a flop reset and stays out of this logic. It does not clear the
+  // read addresses, because take_next only counts in a cycle with a take.
   logic [LINKS-1:0] kept;
   logic [LINKS-1:0] ahead [LINKS];
 
   always_comb begin
     for (int q = 0; q < LINKS; q++) begin
       kept[q]          = count[q] > CNT_W'(1) || (count[q] == CNT_W'(1) && !grant[q]);
-      nonempty_next[q] = !clear && (kept[q] || (arriving && arrive_valid[q]));
+      nonempty_next[q] = kept[q] || (arriving && arrive_valid[q]);
     end
 
-    if (clear)     rr_next = 3'd0;
-    else if (take) rr_next = (chosen == 3'(LINKS - 1)) ? 3'd0 : chosen + 3'd1;
-    else           rr_next = rr;
+    // from the grant, not from chosen, which drives the store and is placed
+    // towards it
+    rr_after = 3'd0;
+    for (int q = 0; q < LINKS; q++) begin
+      if (grant[q]) rr_after = rr_after | 3'((q + 1) % LINKS);
+    end
+
+    rr_next = take ? rr_after : rr;
 
     for (int q = 0; q < LINKS; q++) begin
       ahead[q] = '0;
@@ -193,8 +208,18 @@ module engine_port
         if (push[q]) wr_ptr[q] <= advance(wr_ptr[q]);
       end
     end
-    rr    <= rr_next;
-    grant <= grant_next;
+    if (clear) begin
+      rr    <= 3'd0;
+      grant <= '0;
+    end else begin
+      rr    <= rr_next;
+      grant <= grant_next;
+    end
+    for (int q = 0; q < LINKS; q++) begin
+      if (!grant_next[q]) read_address[q] <= 4'd0;
+      else if (grant[q])  read_address[q] <= advance(rd_ptr[q]);
+      else                read_address[q] <= rd_ptr[q];
+    end
   end
 
   // Store index. Step 0 never takes a copy, so at most 31 are stored and the
