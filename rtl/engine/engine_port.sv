@@ -249,29 +249,36 @@ module engine_port
   end
 
   // Truncation is counted over two more cycles, from the drops of each step and
-  // the queue levels left after step 31, to keep the sum off one long carry
-  // chain. The increments therefore come two cycles after take_valid, and
-  // close_trunc one cycle after close.
-  logic [LINKS-1:0] dropped;
-  logic [CNT_W-1:0] left [LINKS];
-  logic             flushed;
-  logic [2:0]       dropped_count;
-  logic [CNT_W:0]   left_pair [LINKS / 2];
-  logic             accepted_delay;
+  // the copies left after step 31. The increments therefore come two cycles
+  // after take_valid, and close_trunc one cycle after close. The copies left
+  // are a running total over the six queues, pushes less takes, so no queue
+  // level has to be summed at the window end. The total runs a cycle behind,
+  // which the flush makes up with the last step's pushes and take.
+  localparam int HELD_W = $clog2(LINKS * DEPTH + 1);
+
+  logic [LINKS-1:0]  dropped;
+  logic              flushed;
+  logic [2:0]        pushed;
+  logic [HELD_W-1:0] held;
+  logic [HELD_W-1:0] left;
+  logic [HELD_W-1:0] left_count;
+  logic [2:0]        dropped_count;
+  logic              accepted_delay;
+
+  assign left = held + HELD_W'(pushed) - HELD_W'(take_valid);
 
   always_ff @(posedge clk) begin
     dropped        <= drop;
     flushed        <= last_step && !rst;
     accepted_delay <= take_valid;
-    for (int q = 0; q < LINKS; q++)
-      left[q] <= count_next[q];
+    pushed         <= rst ? 3'd0 : 3'($countones(push));
+    if (rst || flushed) held <= '0;
+    else                held <= left;
   end
 
   always_ff @(posedge clk) begin
-    dropped_count <= 3'(dropped[0]) + 3'(dropped[1]) + 3'(dropped[2])
-                   + 3'(dropped[3]) + 3'(dropped[4]) + 3'(dropped[5]);
-    for (int n = 0; n < LINKS / 2; n++)
-      left_pair[n] <= flushed ? (CNT_W+1)'(left[2*n]) + (CNT_W+1)'(left[2*n+1]) : '0;
+    dropped_count <= 3'($countones(dropped));
+    left_count    <= flushed ? left : '0;
   end
 
   always_ff @(posedge clk) begin
@@ -282,10 +289,9 @@ module engine_port
       inc_truncated <= '0;
     end else begin
       inc_accepted  <= 8'(accepted_delay);
-      inc_truncated <= 8'(dropped_count) + 8'(left_pair[0]) + 8'(left_pair[1]) + 8'(left_pair[2]);
+      inc_truncated <= 8'(HELD_W'(dropped_count) + left_count);
       if (flushed) begin
-        close_trunc <= trunc_seen || dropped != '0 || left[0] != '0 || left[1] != '0
-                       || left[2] != '0 || left[3] != '0 || left[4] != '0 || left[5] != '0;
+        close_trunc <= trunc_seen || dropped != '0 || left != '0;
         trunc_seen  <= 1'b0;
       end else begin
         trunc_seen  <= trunc_seen || dropped != '0;
