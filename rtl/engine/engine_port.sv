@@ -176,8 +176,8 @@ module engine_port
       nonempty_next[q] = kept[q] || (arriving && arrive_valid[q]);
     end
 
-    // from the grant, not from chosen, which drives the store and is placed
-    // towards it
+    // rr follows the grant bits rather than chosen, because chosen also
+    // drives the store and is placed towards it
     rr_after = 3'd0;
     for (int q = 0; q < LINKS; q++) begin
       if (grant[q]) rr_after = rr_after | 3'((q + 1) % LINKS);

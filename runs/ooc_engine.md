@@ -270,3 +270,112 @@ and finder one cycle later. Neither is made yet. Both runs took about 16
 minutes on a loaded machine, and the floorplan of the full design, which
 binds the window table's block RAM in the EBR row below the engine, was not
 applied here.
+
+## Port and slice area at 06cdbb3
+
+The whole design filled 83% of the COMB sites at be30461, and the crossbar
+ports and engine slices were the largest share we could still trim without
+changing what the slice does at its ports. All figures below come from the
+hierarchical synthesis of `l1tt_top` (`read_slang --keep-hierarchy`,
+`synth_ecp5 -nowidelut -noflatten`, then `stat`), and COMB sites are counted
+as LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4. The slices differ by a few LUT4
+from engine to engine, so their figures are averages.
+
+| Module, per instance | be30461 | 06cdbb3 |
+|---|---|---|
+| engine_port LUT4 / CCU2C / DPR16X4 / FF | 457 / 19 / 66 / 204 | 335 / 13 / 60 / 210 |
+| engine_port COMB sites | 891 | 721 |
+| engine_slice (outside ports and calculators) LUT4 / CCU2C / DPR16X4 / FF | 1,066 / 59 / 30 / 1,770 | 1,014 / 59 / 30 / 1,714 |
+| engine_slice COMB sites | 1,364 | 1,312 |
+| 24 ports and 12 slices, COMB sites | 37,755 | 33,052 |
+| whole design, COMB sites | 69,150 | 64,392 |
+
+The ports give 4,081 sites and the slices 622, together 4,703. The other 55
+of the design total moved in modules whose code did not change (the merger
+by 55, the spy by 9 the other way, the training and the counters by a few),
+which is the spread of the mapping there.
+
+What changed in the port:
+
+1. The six queues keep 39 bits of the copy word. Queue q only takes copies
+   from tagger q, every tagger writes its own number into the link field
+   (the `LINK` parameter of `tagger`), and the broadcast keeps each tagger on
+   its own lane whatever the tables say, so the link of a queued copy is
+   always q. The head select puts the queue number back into bits 38:36.
+   A queue takes 10 DPR16X4 instead of 11.
+2. The one-hot grant is registered. It is formed a cycle ahead from a kept
+   flag per queue (more than one copy, or one that is not being taken), the
+   step's arrivals and the next rr, so the arbiter no longer sits between
+   the flops and the window table address. The window end clears grant and rr
+   through the flop reset and stays out of that logic.
+3. The queue pointers are 4-bit LFSRs, which never reach 0. Word 0 of every
+   queue RAM therefore stays zero, a queue that will not be granted gets read
+   address 0 with the grant, and the head select is an OR of the six heads
+   (two LUT4 a bit instead of four).
+4. The copies left after step 31 come from a running total over the port
+   (pushes less takes) instead of six queue levels summed in pairs.
+
+In the slice, the stored region mask is cleared with each copy to the tested
+bank and takes the place of the 32 valid bits, a one-hot write slot that
+steps with the inner take replaces the store index decode, and the hit count
+is a plain `$countones`, which maps 27 LUT4 smaller than the nibble counts.
+
+The seed buffer's write data select (121 LUT4 a slice) and its read select
+(about 65) were measured and kept. They follow from splitting the buffer by
+seed index parity so that both calculators can write in one cycle, and every
+other layout we tried needs twice the LUT RAM. The 32 pair tests take about
+410 LUT4 and are close to four LUT4 per region select and per bend compare.
+
+## Timing at 06cdbb3
+
+`make ooc UNIT=engine_row_ooc` and `make ooc UNIT=engine_slice`, seeds 1 and
+2 against 106 MHz. The be30461 columns were run again from an export of that
+commit, and the row gives the same figures as at 1262ed2.
+
+| Unit | be30461 seed 1 | be30461 seed 2 | 06cdbb3 seed 1 | 06cdbb3 seed 2 |
+|---|---|---|---|---|
+| engine_row_ooc | 96.75 MHz | 103.01 MHz | 107.85 MHz | 108.98 MHz |
+| engine_slice | 117.45 MHz | 124.58 MHz | 124.05 MHz | 121.37 MHz |
+
+The row places 14,008 COMB sites instead of 15,580, the slice 3,459 instead
+of 3,869. The row's critical path has left the port and is now the hit count
+into the write data of the ring's block RAM, in both seeds:
+
+```
+Info:   clk-to-q  0.46  0.46 Source g_engine[0].u_engine.count_hits_TRELLIS_FF_Q_24.Q
+Info:      setup  0.20  9.27 Source g_engine[0].u_engine.ring_count.0.0.DIA5
+Info: 2.72 ns logic, 6.55 ns routing
+```
+
+The steps on the way did not all meet the target:
+
+| State | Row seed 1 | Row seed 2 | Critical path |
+|---|---|---|---|
+| 7196f7e, registered grant | 104.95 MHz | 106.04 MHz | broadcast register through push and the next count into the arbiter |
+| cf93d4b, arrivals entering the search last | 106.42 MHz | 107.91 MHz | grant through the encoded link, placed towards the store, back into rr |
+| zero word with the window end inside the arbiter, not committed | 90.23 MHz | 93.22 MHz | step compare (a carry chain) through the window end into the arbiter |
+| 8f65a3c | 111.17 MHz | 111.61 MHz | hit count into the ring block RAM |
+| 06cdbb3 | 107.85 MHz | 108.98 MHz | hit count into the ring block RAM |
+
+The uncommitted state also failed `engine_slice` (92.88 and 95.03 MHz) on the
+same path, which is why the window end now only resets flops. From 8f65a3c to
+06cdbb3 only the truncation count changed, and the worst path is the same one
+with another placement.
+
+## Checks at 06cdbb3
+
+`tb/unit/engine/run.sh` passes: 44,246 checks against the step reference and
+20,960 against the model library with no failure, all four forced collisions
+stop on their own assertion, and the four-state run in Icarus shows no unknown
+output. A simulation check in the slice compares the one-hot write slot with
+the port's store index on every inner take. Besides these, the new port was
+run against the be30461 port in Icarus with the link field equal to the lane,
+and every output matched in every cycle (take_next in cycles with a take):
+689,891 cycles with occupancies from zero to full and a reset every 997
+windows, and 599,799 cycles with windows 25 to 50 cycles apart and a one-cycle
+reset about every 3,000 cycles. That bench holds a copy of the old
+module and is not part of the repository.
+
+The top-level testbench (`tb/run_tests.sh`, every line of the test list) was
+run once at 8f65a3c and once at 06cdbb3, with 38 passed and none failed each
+time. The full design was not placed and routed for this record.
