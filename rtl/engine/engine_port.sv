@@ -34,8 +34,19 @@ module engine_port
   // The queue RAMs are 16 deep whatever DEPTH is. With 8 entries the top
   // address bit of every LUT RAM was a constant, which nextpnr feeds from one
   // ground net spread over the whole die. The count still caps a queue at DEPTH.
-  localparam int PTR_W = $clog2(DEPTH) > 4 ? $clog2(DEPTH) : 4;
+  // The pointers step through the 15 nonzero states of a 4-bit LFSR, which
+  // takes one LUT per pointer instead of an incrementer. A full queue that
+  // pops and pushes in one step must not write the entry it reads, so DEPTH
+  // stays below 15. Word 0 is never written and stays zero.
   localparam int CNT_W = $clog2(DEPTH + 1);
+
+  if (DEPTH > 14) begin : g_depth_check
+    $error("engine_port: DEPTH %0d needs more than the 15 pointer states", DEPTH);
+  end
+
+  function automatic logic [3:0] advance(input logic [3:0] pointer);
+    advance = {pointer[2:0], pointer[3] ^ pointer[2]};
+  endfunction
 
   // window step counter
   logic       active;
@@ -65,60 +76,82 @@ module engine_port
   end
 
   // queues
+  // A copy in queue q always came from tagger q, so its link field is q. The
+  // queue RAMs leave those three bits out and the head select puts the index
+  // of the granted queue back in their place.
+  localparam int LINK_LOW = 36;
+  localparam int WORD_W   = COPY_W - 3;
+
   logic [CNT_W-1:0]  count   [LINKS];
-  logic [PTR_W-1:0]  rd_ptr  [LINKS];
-  logic [PTR_W-1:0]  wr_ptr  [LINKS];
-  logic [COPY_W-1:0] head    [LINKS];
-  logic [LINKS-1:0]  nonempty;
+  logic [3:0]        rd_ptr  [LINKS];
+  logic [3:0]        wr_ptr  [LINKS];
+  logic [3:0]        read_address [LINKS];
+  logic [WORD_W-1:0] head    [LINKS];
   logic [LINKS-1:0]  pop;
   logic [LINKS-1:0]  push;
   logic [LINKS-1:0]  drop;
 
   for (genvar q = 0; q < LINKS; q++) begin : g_queue
-    logic [COPY_W-1:0] mem [2**PTR_W];
+    logic [COPY_W-1:0] arrival;
+    logic [WORD_W-1:0] mem [16];
+    logic              unused_link;
+
+    assign arrival     = arrive_copy[q*COPY_W +: COPY_W];
+    assign unused_link = ^arrival[LINK_LOW +: 3];
 
     always_ff @(posedge clk) begin
-      if (push[q]) mem[wr_ptr[q]] <= arrive_copy[q*COPY_W +: COPY_W];
+      if (push[q]) mem[wr_ptr[q]] <= {arrival[COPY_W-1:LINK_LOW+3], arrival[LINK_LOW-1:0]};
     end
 
-    assign head[q] = mem[rd_ptr[q]];
+    // word 0 must read as zero
+    initial begin
+      for (int word = 0; word < 16; word++) mem[word] = '0;
+    end
+
+    assign head[q] = mem[read_address[q]];
   end
 
-  // round-robin arbiter, rr is 0 at step 0
-  // Queues are empty outside the window, so the arbiter needs no window gate.
-  logic [2:0]       rr;
-  logic [LINKS-1:0] grant;
-  logic             take;
-  logic [2:0]       chosen;
+  // Round-robin arbiter, rr is 0 at step 0. The one-hot grant is registered:
+  // it is formed a cycle ahead from the next nonempty flags and the next rr.
+  // A queue that will not be granted gets read address 0 with it, so its head
+  // reads as zero and the head select is an OR of the six queues. Only the
+  // read address flops, the LUT RAM and the OR are in front of the window
+  // lookup. Queues are empty outside the window, so the arbiter needs no
+  // window gate.
+  logic [2:0]        rr, rr_next, rr_after;
+  logic [LINKS-1:0]  grant, grant_next;
+  logic [LINKS-1:0]  nonempty_next;
+  logic              take;
+  logic [2:0]        chosen;
+  logic [WORD_W-1:0] selected;
 
   always_comb begin
-    grant  = '0;
-    chosen = 3'd0;
-    for (int r = 0; r < LINKS; r++) begin
-      if (rr == 3'(r)) begin
-        for (int offset = LINKS - 1; offset >= 0; offset--) begin
-          if (nonempty[(r + offset) % LINKS]) begin
-            grant  = LINKS'(1) << ((r + offset) % LINKS);
-            chosen = 3'((r + offset) % LINKS);
-          end
-        end
-      end
+    chosen   = 3'd0;
+    selected = '0;
+    for (int q = 0; q < LINKS; q++) begin
+      if (grant[q]) chosen = chosen | 3'(q);
+      selected = selected | head[q];
     end
   end
 
-  assign take      = nonempty != '0;
-  assign take_next = head[chosen];
+  assign take      = grant != '0;
+  assign take_next = {selected[WORD_W-1:LINK_LOW], chosen, selected[LINK_LOW-1:0]};
 
   // pop first, then push
   logic [CNT_W-1:0] count_next [LINKS];
+  logic             arriving;
+  logic             clear;
+
+  assign arriving = in_window && live_now;
+  assign clear    = rst || last_step;
 
   always_comb begin
     for (int q = 0; q < LINKS; q++) begin
       logic full;
       pop[q]  = grant[q];
       full    = count[q] == CNT_W'(DEPTH) && !grant[q];
-      push[q] = in_window && live_now && arrive_valid[q] && !full;
-      drop[q] = in_window && live_now && arrive_valid[q] && full;
+      push[q] = arriving && arrive_valid[q] && !full;
+      drop[q] = arriving && arrive_valid[q] && full;
       case ({pop[q], push[q]})
         2'b10:   count_next[q] = count[q] - CNT_W'(1);
         2'b01:   count_next[q] = count[q] + CNT_W'(1);
@@ -127,24 +160,66 @@ module engine_port
     end
   end
 
-  // The arbiter starts from a registered copy of count != 0, which keeps one
-  // LUT level off the path through the head select into the window lookup.
+  // Next grant. The arrivals come from the broadcast register across the
+  // row, so they enter only at the nonempty flags and the last levels of the
+  // search. Everything else is formed from local flops: whether a queue keeps
+  // a copy without this step's arrival, and which queues the search from
+  // rr_next looks at before each queue. The window end clears the grant and
+  // rr as a flop reset and stays out of this logic. It does not clear the
+  // read addresses, because take_next only counts in a cycle with a take.
+  logic [LINKS-1:0] kept;
+  logic [LINKS-1:0] ahead [LINKS];
+
+  always_comb begin
+    for (int q = 0; q < LINKS; q++) begin
+      kept[q]          = count[q] > CNT_W'(1) || (count[q] == CNT_W'(1) && !grant[q]);
+      nonempty_next[q] = kept[q] || (arriving && arrive_valid[q]);
+    end
+
+    // rr follows the grant bits rather than chosen, because chosen also
+    // drives the store and is placed towards it
+    rr_after = 3'd0;
+    for (int q = 0; q < LINKS; q++) begin
+      if (grant[q]) rr_after = rr_after | 3'((q + 1) % LINKS);
+    end
+
+    rr_next = take ? rr_after : rr;
+
+    for (int q = 0; q < LINKS; q++) begin
+      ahead[q] = '0;
+      for (int r = 0; r < LINKS; r++) begin
+        for (int p = 0; p < LINKS; p++) begin
+          if (rr_next == 3'(r) && (p + LINKS - r) % LINKS < (q + LINKS - r) % LINKS) ahead[q][p] = 1'b1;
+        end
+      end
+      grant_next[q] = nonempty_next[q] && (nonempty_next & ahead[q]) == '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int q = 0; q < LINKS; q++) begin
-      if (rst || last_step) begin
-        nonempty[q] <= 1'b0;
+      if (clear) begin
         count[q]  <= '0;
-        rd_ptr[q] <= '0;
-        wr_ptr[q] <= '0;
+        rd_ptr[q] <= 4'd1;
+        wr_ptr[q] <= 4'd1;
       end else begin
-        nonempty[q] <= count_next[q] != '0;
         count[q] <= count_next[q];
-        if (pop[q])  rd_ptr[q] <= rd_ptr[q] + 1'b1;
-        if (push[q]) wr_ptr[q] <= wr_ptr[q] + 1'b1;
+        if (pop[q])  rd_ptr[q] <= advance(rd_ptr[q]);
+        if (push[q]) wr_ptr[q] <= advance(wr_ptr[q]);
       end
     end
-    if (rst || last_step) rr <= 3'd0;
-    else if (take) rr <= (chosen == 3'(LINKS - 1)) ? 3'd0 : chosen + 3'd1;
+    if (clear) begin
+      rr    <= 3'd0;
+      grant <= '0;
+    end else begin
+      rr    <= rr_next;
+      grant <= grant_next;
+    end
+    for (int q = 0; q < LINKS; q++) begin
+      if (!grant_next[q]) read_address[q] <= 4'd0;
+      else if (grant[q])  read_address[q] <= advance(rd_ptr[q]);
+      else                read_address[q] <= rd_ptr[q];
+    end
   end
 
   // Store index. Step 0 never takes a copy, so at most 31 are stored and the
@@ -174,29 +249,36 @@ module engine_port
   end
 
   // Truncation is counted over two more cycles, from the drops of each step and
-  // the queue levels left after step 31, to keep the sum off one long carry
-  // chain. The increments therefore come two cycles after take_valid, and
-  // close_trunc one cycle after close.
-  logic [LINKS-1:0] dropped;
-  logic [CNT_W-1:0] left [LINKS];
-  logic             flushed;
-  logic [2:0]       dropped_count;
-  logic [CNT_W:0]   left_pair [LINKS / 2];
-  logic             accepted_delay;
+  // the copies left after step 31. The increments therefore come two cycles
+  // after take_valid, and close_trunc one cycle after close. The copies left
+  // are a running total over the six queues, pushes less takes, so no queue
+  // level has to be summed at the window end. The total runs a cycle behind,
+  // which the flush makes up with the last step's pushes and take.
+  localparam int HELD_W = $clog2(LINKS * DEPTH + 1);
+
+  logic [LINKS-1:0]  dropped;
+  logic              flushed;
+  logic [2:0]        pushed;
+  logic [HELD_W-1:0] held;
+  logic [HELD_W-1:0] left;
+  logic [HELD_W-1:0] left_count;
+  logic [2:0]        dropped_count;
+  logic              accepted_delay;
+
+  assign left = held + HELD_W'(pushed) - HELD_W'(take_valid);
 
   always_ff @(posedge clk) begin
     dropped        <= drop;
     flushed        <= last_step && !rst;
     accepted_delay <= take_valid;
-    for (int q = 0; q < LINKS; q++)
-      left[q] <= count_next[q];
+    pushed         <= rst ? 3'd0 : 3'($countones(push));
+    if (rst || flushed) held <= '0;
+    else                held <= left;
   end
 
   always_ff @(posedge clk) begin
-    dropped_count <= 3'(dropped[0]) + 3'(dropped[1]) + 3'(dropped[2])
-                   + 3'(dropped[3]) + 3'(dropped[4]) + 3'(dropped[5]);
-    for (int n = 0; n < LINKS / 2; n++)
-      left_pair[n] <= flushed ? (CNT_W+1)'(left[2*n]) + (CNT_W+1)'(left[2*n+1]) : '0;
+    dropped_count <= 3'($countones(dropped));
+    left_count    <= flushed ? left : '0;
   end
 
   always_ff @(posedge clk) begin
@@ -207,10 +289,9 @@ module engine_port
       inc_truncated <= '0;
     end else begin
       inc_accepted  <= 8'(accepted_delay);
-      inc_truncated <= 8'(dropped_count) + 8'(left_pair[0]) + 8'(left_pair[1]) + 8'(left_pair[2]);
+      inc_truncated <= 8'(HELD_W'(dropped_count) + left_count);
       if (flushed) begin
-        close_trunc <= trunc_seen || dropped != '0 || left[0] != '0 || left[1] != '0
-                       || left[2] != '0 || left[3] != '0 || left[4] != '0 || left[5] != '0;
+        close_trunc <= trunc_seen || dropped != '0 || left != '0;
         trunc_seen  <= 1'b0;
       end else begin
         trunc_seen  <= trunc_seen || dropped != '0;
