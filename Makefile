@@ -261,11 +261,17 @@ ROUTER_SETTINGS := router2/bbMargin/x=16 router2/bbMargin/y=16 \
 $(BUILD)/pnr.stamp: FORCE | $(BUILD)
 	@$(call stamp,$@,$(LPF) flow/pnr_settings.py flow/floorplan.py,$(PNR_THREADS) $(PNR_OPTIONS) $(ROUTER_SETTINGS) $(shell nextpnr-ecp5 --version 2>&1))
 
+# nextpnr 0.11 has no iteration limit for router2, which can negotiate for
+# hours on a design it does not converge on, so a run is stopped after
+# PNR_TIME_LIMIT seconds (status 124) and counts as failed. Runs 52 and 53,
+# which routed, took about 2,450 s from start to end.
+PNR_TIME_LIMIT := 4800
+
 $(BUILD)/pnr_%.log: $(BUILD)/l1tt.json $(BUILD)/pnr.stamp
 	python3 flow/pnr_settings.py $< $(BUILD)/pnr_in_$*.json --top $(TOP) $(ROUTER_SETTINGS)
 	SECONDS=0; status=0; \
 	L1TT_SKEW_OUT=$(BUILD)/skew_$*.tsv \
-	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(BUILD)/pnr_in_$*.json $(PNR_OPTIONS) --seed $* \
+	timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(BUILD)/pnr_in_$*.json $(PNR_OPTIONS) --seed $* \
 	  --threads $(PNR_THREADS) --post-route scripts/clock_skew.py \
 	  --report $(BUILD)/report_$*.json --textcfg $(BUILD)/l1tt_$*.config -q --log $@.tmp || status=$$?; \
 	echo "$$SECONDS s, status $$status" > $(BUILD)/pnr_$*.seconds; \

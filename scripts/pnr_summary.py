@@ -43,6 +43,13 @@ def summarize(seed, build, clocks):
         raise FlowError("%s: no 'Total LUT4s' line" % log_path)
     used["LUT4"] = (int(match.group(1)), int(match.group(2)))
 
+    # An unrouted run names how far router2 got, since a time limit stops it
+    # without a message of nextpnr's own.
+    if "Info: Routing complete." not in text:
+        iterations = re.findall(r"iter=(\d+) wires=\d+ overused=(\d+)", text)
+        reached = ("after router2 iteration %s with %s wires overused" % iterations[-1]) if iterations else "before routing"
+        raise FlowError("%s: not routed, stopped %s (status %d, %d s)" % (log_path, reached, status, seconds))
+
     # clocks after routing
     section = routed_section(text, log_path)
     if "Program finished normally" not in section and "ERROR" not in section:
