@@ -8,8 +8,9 @@ SVG (--placed-svg) every used bel is counted into the pixel it falls in, so
 the picture shows the density of used bels over the die, grey where bels are
 free. From a placed netlist (--write after placement) each tile is coloured
 by the seed engine that owns most of its cells, in twelve hues that repeat,
-grey for the rest of the design, darker where more of its bels are used. The
-picture is written with the standard library only.
+grey for the rest of the design, darker where more of its bels are used, and
+a cell dump of scripts/place_dump.py is drawn the same way. The picture is
+written with the standard library only.
 """
 
 import argparse
@@ -117,7 +118,7 @@ HUES = [(230, 25, 75), (60, 180, 75), (0, 130, 200), (245, 130, 48), (145, 30, 1
         (240, 50, 230), (150, 150, 20), (0, 128, 128), (170, 110, 40), (128, 0, 0), (0, 0, 128)]
 
 
-def json_picture(path, png, scale):
+def json_cells(path):
     import json
     with open(path) as handle:
         design = json.load(handle)
@@ -128,19 +129,31 @@ def json_picture(path, png, scale):
             break
     if module is None:
         sys.exit("placement_png: no placed cell in %s" % path)
-    tiles = {}
     for name, cell in module["cells"].items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
-        match = BEL.match(bel or "")
-        if not match:
-            continue
-        key = (int(match.group(1)), int(match.group(2)))
+        match = BEL.match(cell.get("attributes", {}).get("NEXTPNR_BEL") or "")
+        if match:
+            yield name, cell["type"], int(match.group(1)), int(match.group(2))
+
+
+def dump_cells(path):
+    """Cells of scripts/place_dump.py: name, type, x, y and z a line."""
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 5:
+                sys.exit("placement_png: %s line %d is not a cell line" % (path, number))
+            yield fields[0], fields[1], int(fields[2]), int(fields[3])
+
+
+def owner_picture(cells, path, png, scale):
+    tiles = {}
+    for name, kind, x, y in cells:
         engine = ENGINE.search(name)
         owner = int(engine.group(1)) if engine else -1
-        entry = tiles.setdefault(key, {"owners": {}, "count": 0, "hard": False})
+        entry = tiles.setdefault((x, y), {"owners": {}, "count": 0, "hard": False})
         entry["owners"][owner] = entry["owners"].get(owner, 0) + 1
         entry["count"] += 1
-        if cell["type"] in ("DP16KD", "MULT18X18D"):
+        if kind in ("DP16KD", "PDPW16KD", "MULT18X18D"):
             entry["hard"] = True
     if not tiles:
         sys.exit("placement_png: no placed cell in %s" % path)
@@ -162,8 +175,8 @@ def json_picture(path, png, scale):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("config", help="text configuration (--textcfg), placement SVG (--placed-svg) "
-                        "or placed netlist (--write)")
+    parser.add_argument("config", help="text configuration (--textcfg), placement SVG (--placed-svg), "
+                        "placed netlist (--write) or cell dump of scripts/place_dump.py (.cells.tsv)")
     parser.add_argument("png", help="picture to write")
     parser.add_argument("--scale", type=int, default=4, help="pixels per tile, text configuration or netlist")
     parser.add_argument("--shrink", type=float, default=10.0, help="SVG units per pixel")
@@ -173,7 +186,10 @@ def main():
         svg_picture(args.config, args.png, args.shrink)
         return
     if args.config.endswith(".json"):
-        json_picture(args.config, args.png, args.scale)
+        owner_picture(json_cells(args.config), args.config, args.png, args.scale)
+        return
+    if args.config.endswith(".cells.tsv"):
+        owner_picture(dump_cells(args.config), args.config, args.png, args.scale)
         return
 
     tiles = read_tiles(args.config)
