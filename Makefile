@@ -178,13 +178,13 @@ OOC_KEEP_engine_row_ooc  := setattr -set keep 1 w:*.u_engine.start_delay %ci1:+[
 
 # The host is read inside the core and kept as l1tt_core builds it, with the
 # counter increment widths that the core derives and its engine count. Its
-# counter groups keep their own strobe, window and reset copies, as the host's
+# counter groups keep their own sweep, strobe and reset copies, as the host's
 # line of flow/keep_units.ys does in the full design. That script as a whole
 # asserts the count of the full design, so only the line is taken here.
 OOC_READ_l1tt_host := --top l1tt_core --keep-hierarchy
 OOC_TOP_l1tt_host  := l1tt_host\$$l1tt_core.u_host
-OOC_KEEP_l1tt_host := setattr -set keep 1 w:*.strobe_copy w:*.window_copy %u w:*.rst_copy %u \
-  %ci1:+[Q] w:* %d; select -assert-min 48 a:keep w:* %d
+OOC_KEEP_l1tt_host := setattr -set keep 1 w:*.sweep_copy w:*.snapshot_copy %u w:*.clear_copy %u w:*.rst_copy %u \
+  %ci1:+[Q] w:* %d; select -assert-min 64 a:keep w:* %d
 
 # tx runs in its harness on the transmit pins and the reference pin, with the
 # frame buffers and the divider-phase flops bound as make pnr binds them.
@@ -265,14 +265,14 @@ $(BUILD)/pnr.stamp: FORCE | $(BUILD)
 # hours on a design it does not converge on, so a run is stopped after
 # PNR_TIME_LIMIT seconds (status 124) and counts as failed. Runs 52 and 53,
 # which routed, took about 2,450 s from start to end.
-PNR_TIME_LIMIT := 4800
+PNR_TIME_LIMIT := 6000
 
 $(BUILD)/pnr_%.log: $(BUILD)/l1tt.json $(BUILD)/pnr.stamp
 	python3 flow/pnr_settings.py $< $(BUILD)/pnr_in_$*.json --top $(TOP) $(ROUTER_SETTINGS)
 	SECONDS=0; status=0; \
-	L1TT_SKEW_OUT=$(BUILD)/skew_$*.tsv \
+	L1TT_SKEW_OUT=$(BUILD)/skew_$*.tsv L1TT_PLACE_DUMP=$(BUILD)/place_$* \
 	timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(BUILD)/pnr_in_$*.json $(PNR_OPTIONS) --seed $* \
-	  --threads $(PNR_THREADS) --post-route scripts/clock_skew.py \
+	  --threads $(PNR_THREADS) --pre-route scripts/place_dump.py --post-route scripts/clock_skew.py \
 	  --report $(BUILD)/report_$*.json --textcfg $(BUILD)/l1tt_$*.config -q --log $@.tmp || status=$$?; \
 	echo "$$SECONDS s, status $$status" > $(BUILD)/pnr_$*.seconds; \
 	mv $@.tmp $@

@@ -331,11 +331,6 @@ cycles at 10 MHz) after the request of the snapshot write, and that phase 0 is
 at most 34 cycles after it, so an SPI read always sees the finished snapshot.
 The RTL checks this rule in simulation.
 
-The counters drain the values held at a snapshot or clear over the 256 cycles
-after its phase 0, so the next snapshot or clear acts at the first phase 0 at
-least 256 cycles later. Two writes are at least 64 SCK periods apart (512 core
-cycles at 10 MHz), so at the rated SCK it always acts at the next phase 0.
-
 ============ ============================================================================
 k            Counter
 ============ ============================================================================
@@ -377,8 +372,6 @@ shadow write and commit in the same cycle   the register bus serializes them in 
                                             is refused with 0x02.
 commit while the old bank drains            refused with 0x02 while STATUS.commit_busy is set
 snapshot and counter increment together     the snapshot takes the value before that cycle's increment
-snapshot or clear within 256 cycles of the  acts at the first phase 0 at least 256 cycles after the last
-last one's phase 0                          one's phase 0 (see Counters)
 access to a unit in reset                   refused with 0x01, nothing written. The reset state in the
                                             request cycle decides, so an accepted write still acts when
                                             the unit enters reset before the write reaches it.

@@ -10,8 +10,8 @@ setattr -set keep 1 w:*_port.active w:*_port.step %u w:*_port.live %u %ci1:+[Q] 
 setattr -set keep 1 w:*.u_calc.s?_bank %ci1:+[Q] w:* %d
 
 # Reset and sweep copies
-# The engine resets and the counter groups' strobe, window and reset copies
+# The engine resets and the counter groups' sweep, strobe and reset copies
 # have the same inputs as their originals, and are kept apart the same way.
 setattr -set keep 1 w:*.slice_rst %ci1:+[Q] w:* %d
-setattr -set keep 1 w:*.strobe_copy w:*.window_copy %u w:*.rst_copy %u %ci1:+[Q] w:* %d
+setattr -set keep 1 w:*.sweep_copy w:*.snapshot_copy %u w:*.clear_copy %u w:*.rst_copy %u %ci1:+[Q] w:* %d
 select -assert-min 300 a:keep w:* %d

@@ -387,7 +387,7 @@ def command_run(args):
     smoke = os.environ.get("FAULT_SMOKE", "")
     if not smoke and os.path.exists("tb/run_tests.sh"):
         build_jobs = max(2, (os.cpu_count() or 2) // max(1, int(os.environ.get("FAULT_JOBS", "3"))))
-        smoke = "TEST_LIST=tests/faults/smoke.txt JOBS=2 BUILD_JOBS=%d tb/run_tests.sh" % build_jobs
+        smoke = "STOP_ON_FAIL=1 TEST_LIST=tests/faults/smoke.txt BUILD_JOBS=%d tb/run_tests.sh" % build_jobs
 
     # the tree is copied once, since others may change it while the faults run
     tree = os.path.join(WORK, "tree")

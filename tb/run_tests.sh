@@ -73,7 +73,16 @@ export -f run_one
 export out
 
 results=$out/results.txt
-grep -vE '^\s*(#|$)' "$list" | xargs -d '\n' -P "$jobs" -I{} bash -c 'run_one "$@"' _ {} | tee "$results"
+if [ "${STOP_ON_FAIL:-0}" = 1 ]; then
+  # one test at a time, up to the first failure, for the planted-fault runs
+  : >"$results"
+  while IFS= read -r line; do
+    run_one "$line" | tee -a "$results"
+    grep -q "^FAIL" "$results" && break
+  done < <(grep -vE '^\s*(#|$)' "$list")
+else
+  grep -vE '^\s*(#|$)' "$list" | xargs -d '\n' -P "$jobs" -I{} bash -c 'run_one "$@"' _ {} | tee "$results"
+fi
 
 if ! grep -q . "$results"; then
   echo "FAIL list: no test in $list" | tee -a "$results"

@@ -1,12 +1,12 @@
 // Saturating 48-bit event counters, kept in block RAM with small pre-counters
 //
 // Each counter adds its increments into a small pre-counter. A sweep visits
-// one counter per cycle, moves its pre-counter into an output register that
-// is zero in every other cycle, and adds the OR of all output registers into
-// the 48-bit total in the accumulator RAM. A snapshot or clear at phase 0
-// moves every pre-counter into a held register at once, and the next sweep
-// drains the held part the same way and writes the snapshot RAM, or restarts
-// the total after a clear, so both act on the same cycle for all counters.
+// one counter per cycle and adds its pre-counter into the 48-bit total in the
+// accumulator RAM, so every counter is folded in once every COUNTERS cycles.
+// A snapshot or clear at phase 0 holds every pre-counter as it stood in that
+// cycle, and the sweep then writes the snapshot RAM (total plus held part) and
+// restarts the total after a clear, so both act on the same cycle for all
+// counters although the RAM is written over the following sweep.
 module host_counters #(
   parameter int          COUNTERS     = 256,
   // bits of each counter's increment, 0 to 8, where 0 leaves the counter unused
@@ -18,7 +18,6 @@ module host_counters #(
   input  logic [COUNTERS-1:0][7:0]    increment,
   input  logic                        snapshot,
   input  logic                        clear,
-  output logic                        draining,
   input  logic [$clog2(COUNTERS)-1:0] read_index,
   input  logic                        read_high,
   output logic [31:0]                 read_data
@@ -31,24 +30,16 @@ module host_counters #(
         widest_increment = int'(INCREMENT_WIDTHS[4*k +: 4]);
   endfunction
 
-  function automatic logic [COUNTERS-1:0] live_counters();
-    for (int k = 0; k < COUNTERS; k++) live_counters[k] = INCREMENT_WIDTHS[4*k +: 4] != 4'd0;
-  endfunction
-
   // The sweep comes back to a counter every COUNTERS cycles, so a pre-counter
   // of its increment width plus INDEX_W bits can never overflow.
   localparam int INDEX_W = $clog2(COUNTERS);
   localparam int PRE_W   = widest_increment() + INDEX_W;
-  localparam logic [COUNTERS-1:0] LIVE = live_counters();
 
-  localparam int GROUP_W = INDEX_W > 4 ? 4 : INDEX_W - 1;
-  localparam int MEMBERS = 2**GROUP_W;
-  localparam int GROUPS  = 2**(INDEX_W - GROUP_W);
-
-  // strobes
-  // The snapshot and clear take one register here, and the increments two,
-  // so that the sum a pre-counter holds at the strobe is the value before the
-  // strobe cycle's increment.
+  // input stage
+  // Increments and the two strobes take one register here, so the increments
+  // can come from anywhere on the die. Delaying them alike keeps the snapshot
+  // on the value before its own cycle's increment. Reset is not delayed, since
+  // it would put a flop in front of every pre-counter.
   logic take_snapshot, take_clear;
 
   always_ff @(posedge clk) begin
@@ -57,117 +48,97 @@ module host_counters #(
   end
 
   // sweep position
-  // The binary position addresses the RAMs. Two one-hot rings, members and
-  // groups, give each counter its visit from one AND, with no compare.
   logic [INDEX_W-1:0] sweep;
   logic               settling;
-  logic [MEMBERS-1:0] member_ring;
-  logic [GROUPS-1:0]  group_ring;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sweep       <= '0;
-      settling    <= 1'b1;
-      member_ring <= MEMBERS'(1);
-      group_ring  <= GROUPS'(1);
+      sweep    <= '0;
+      settling <= 1'b1;
     end else begin
-      sweep       <= sweep + 1'b1;
+      sweep <= sweep + 1'b1;
       if (sweep == INDEX_W'(COUNTERS - 1)) settling <= 1'b0;
-      member_ring <= {member_ring[MEMBERS-2:0], member_ring[MEMBERS-1]};
-      if (member_ring[MEMBERS-1]) group_ring <= {group_ring[GROUPS-2:0], group_ring[GROUPS-1]};
-    end
-  end
-
-  // drain window
-  // The held parts are drained over the COUNTERS - 1 visits after the strobe.
-  // The counter visited in the strobe cycle itself moves its value through
-  // the output register instead. A new strobe must wait for the window to
-  // end, or it would overwrite held parts not yet drained. Draining tells the
-  // host that the window still runs in the next cycle, so that it can hold
-  // the next strobe back from registers alone.
-  logic [INDEX_W-1:0] window_left;
-  logic               window_snapshot, window_clear;
-  logic               window_next;
-
-  assign window_next = take_snapshot || take_clear || window_left > INDEX_W'(1);
-  assign draining    = take_snapshot || take_clear || window_left > INDEX_W'(2);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      window_left <= '0;
-    end else if (take_snapshot || take_clear) begin
-      window_left     <= INDEX_W'(COUNTERS - 1);
-      window_snapshot <= take_snapshot;
-      window_clear    <= take_clear;
-    end else if (window_left != '0) begin
-      window_left <= window_left - 1'b1;
     end
   end
 
   // Copies per group of 16 counters
-  // The strobe, the window and the reset each reached about 1,400 to 2,800
-  // pins across the die from one flop, so every group has its own copies,
-  // which match the originals cycle for cycle. The reset copy is one cycle
-  // behind the bank reset. That delay is not seen, because the first sweep
-  // after a reset overwrites every total.
-  logic [GROUPS-1:0] group_strobe, group_window, group_rst;
+  // The sweep, the two strobes and the reset each reached about 1,400 to 2,800
+  // pins across the die from one flop. Every group has its own copies of the
+  // sweep and strobes, which match the originals cycle for cycle, and a
+  // registered reset one cycle behind the bank reset. That delay is not seen,
+  // because the first sweep after a reset overwrites every total.
+  localparam int GROUP_W = INDEX_W > 4 ? 4 : INDEX_W - 1;
+  localparam int GROUPS  = (COUNTERS + 2**GROUP_W - 1) / 2**GROUP_W;
+
+  logic [GROUPS-1:0][INDEX_W-1:0] group_sweep;
+  logic [GROUPS-1:0]              group_snapshot, group_clear, group_rst;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_copies
-    logic strobe_copy, window_copy, rst_copy;
+    logic [INDEX_W-1:0] sweep_copy;
+    logic               snapshot_copy, clear_copy, rst_copy;
 
     always_ff @(posedge clk) begin
-      strobe_copy <= (snapshot || clear) && !rst;
-      window_copy <= window_next && !rst;
-      rst_copy    <= rst;
+      sweep_copy    <= rst ? '0 : sweep_copy + 1'b1;
+      snapshot_copy <= snapshot && !rst;
+      clear_copy    <= clear && !rst;
+      rst_copy      <= rst;
     end
 
-    assign group_strobe[g] = strobe_copy;
-    assign group_window[g] = window_copy;
-    assign group_rst[g]    = rst_copy;
+    assign group_sweep[g]    = sweep_copy;
+    assign group_snapshot[g] = snapshot_copy;
+    assign group_clear[g]    = clear_copy;
+    assign group_rst[g]      = rst_copy;
   end
 
   // pre-counters
-  // Only the sums pass through LUTs. The restart, the output register and
-  // the held output use the flops' synchronous reset, so each costs one LUT
-  // per counter and none per bit.
-  logic [COUNTERS-1:0][PRE_W-1:0] taken_part, held_part;
+  logic [COUNTERS-1:0][PRE_W-1:0] taken_part;
+  logic [COUNTERS-1:0][PRE_W-1:0] held_part;
+  logic [COUNTERS-1:0]            snap_pending, clear_pending;
+  logic [COUNTERS-1:0]            live;
 
   for (genvar k = 0; k < COUNTERS; k++) begin : g_pre
     localparam int WIDTH  = int'(INCREMENT_WIDTHS[4*k +: 4]);
     localparam int PART_W = WIDTH + INDEX_W;
-    localparam int G      = k / MEMBERS;
-    localparam int M      = k % MEMBERS;
 
     if (WIDTH == 0) begin : g_unused
-      assign taken_part[k] = '0;
-      assign held_part[k]  = '0;
+      assign taken_part[k]    = '0;
+      assign held_part[k]     = '0;
+      assign snap_pending[k]  = 1'b0;
+      assign clear_pending[k] = 1'b0;
+      assign live[k]          = 1'b0;
     end else begin : g_live
-      logic [WIDTH-1:0]  step, step_late;
-      logic [PART_W-1:0] pre, sum, taken, held, held_out;
+      logic [WIDTH-1:0]  step;
+      logic [PART_W-1:0] pre, held;
+      logic              snap_wait, clear_wait;
       logic              visit;
 
-      assign visit = member_ring[M] && group_ring[G];
-      assign sum   = pre + PART_W'(step_late);
+      localparam int G = k / 2**GROUP_W;
+
+      assign visit = group_sweep[G] == INDEX_W'(k);
 
       always_ff @(posedge clk) begin
         if (group_rst[G]) begin
-          step      <= '0;
-          step_late <= '0;
+          step       <= '0;
+          pre        <= '0;
+          held       <= '0;
+          snap_wait  <= 1'b0;
+          clear_wait <= 1'b0;
         end else begin
-          step      <= increment[k][WIDTH-1:0];
-          step_late <= step;
+          step <= increment[k][WIDTH-1:0];
+          pre  <= visit ? PART_W'(step) : pre + PART_W'(step);
+          if (group_snapshot[G] || group_clear[G]) held <= pre;
+          if (group_snapshot[G] && !visit) snap_wait <= 1'b1;
+          else if (visit)                  snap_wait <= 1'b0;
+          if (group_clear[G] && !visit)    clear_wait <= 1'b1;
+          else if (visit)                  clear_wait <= 1'b0;
         end
-
-        if (group_rst[G] || visit || group_strobe[G]) pre <= '0;
-        else pre <= sum;
-
-        taken    <= visit ? sum : '0;
-        held_out <= visit && group_window[G] ? held : '0;
-        if (group_strobe[G]) held <= sum;
       end
 
-      assign taken_part[k] = PRE_W'(taken);
-      assign held_part[k]  = PRE_W'(held_out);
+      assign taken_part[k]    = PRE_W'(pre);
+      assign held_part[k]     = PRE_W'(held);
+      assign snap_pending[k]  = snap_wait;
+      assign clear_pending[k] = clear_wait;
+      assign live[k]          = 1'b1;
     end
 
 `ifndef SYNTHESIS
@@ -185,107 +156,136 @@ module host_counters #(
 
   initial for (int k = 0; k < COUNTERS; k++) total[k] = {1'b0, COUNT_PRESET};
 
-  // sweep stage 0: the visited counter loads its output registers
-  logic [INDEX_W-1:0] sweep_0;
-  logic               snapshot_0, clear_0, boundary_0, settling_0;
-
-  always_ff @(posedge clk) begin
-    sweep_0    <= sweep;
-    snapshot_0 <= take_snapshot || (window_left != '0 && window_snapshot);
-    clear_0    <= take_clear || (window_left != '0 && window_clear);
-    boundary_0 <= take_snapshot || take_clear;
-    settling_0 <= settling || rst;
-  end
-
-  // sweep stage 1: OR within each group, read the total
+  // sweep stage 0: each group registers its visited member
+  // The member multiplexer follows the group's own sweep copy and the group
+  // multiplexer takes its registers one cycle later, so the sweep, the two
+  // strobes and the settling flag are delayed alike to stay with them.
   logic [GROUPS-1:0][PRE_W-1:0] group_taken, group_held;
+  logic [GROUPS-1:0]            group_snap_pending, group_clear_pending, group_live;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic [PRE_W-1:0] any_taken, any_held;
+    localparam int MEMBERS = 2**GROUP_W;
 
-    always_comb begin
-      any_taken = '0;
-      any_held  = '0;
-      for (int m = 0; m < MEMBERS; m++) begin
-        any_taken = any_taken | taken_part[g * MEMBERS + m];
-        any_held  = any_held | held_part[g * MEMBERS + m];
+    logic [MEMBERS-1:0][PRE_W-1:0] member_taken, member_held;
+    logic [MEMBERS-1:0]            member_snap, member_clear, member_live;
+    logic [GROUP_W-1:0]            member;
+
+    for (genvar m = 0; m < MEMBERS; m++) begin : g_member
+      if (g * MEMBERS + m < COUNTERS) begin : g_counter
+        assign member_taken[m] = taken_part[g * MEMBERS + m];
+        assign member_held[m]  = held_part[g * MEMBERS + m];
+        assign member_snap[m]  = snap_pending[g * MEMBERS + m];
+        assign member_clear[m] = clear_pending[g * MEMBERS + m];
+        assign member_live[m]  = live[g * MEMBERS + m];
+      end else begin : g_none
+        assign member_taken[m] = '0;
+        assign member_held[m]  = '0;
+        assign member_snap[m]  = 1'b0;
+        assign member_clear[m] = 1'b0;
+        assign member_live[m]  = 1'b0;
       end
     end
 
+    assign member = group_sweep[g][GROUP_W-1:0];
+
     always_ff @(posedge clk) begin
-      group_taken[g] <= any_taken;
-      group_held[g]  <= any_held;
+      group_taken[g]         <= member_taken[member];
+      group_held[g]          <= member_held[member];
+      group_snap_pending[g]  <= member_snap[member];
+      group_clear_pending[g] <= member_clear[member];
+      group_live[g]          <= member_live[member];
     end
   end
 
-  logic [48:0] total_1;
+  logic [INDEX_W-1:0] sweep_0;
+  logic [GROUPS-1:0]  group_select_0;
+  logic               snapshot_0, clear_0, settling_0;
+
+  always_ff @(posedge clk) begin
+    sweep_0        <= sweep;
+    group_select_0 <= GROUPS'(1) << sweep[INDEX_W-1:GROUP_W];
+    snapshot_0 <= take_snapshot;
+    clear_0    <= take_clear;
+    settling_0 <= settling || rst;
+  end
+
+  // sweep stage 1: read the total and pick the group
+  // The group is picked with a registered one-hot select, as an OR of the
+  // selected group registers.
   logic [INDEX_W-1:0] index_1;
-  logic        snapshot_1, clear_1, boundary_1, settling_1;
+  logic [48:0]        total_1;
+  logic [PRE_W-1:0]   taken_1, held_1;
+  logic               snap_1, clear_1, settling_1;
+
+  logic [PRE_W-1:0] chosen_taken, chosen_held;
+  logic             chosen_snap, chosen_clear, chosen_live;
+
+  always_comb begin
+    chosen_taken = '0;
+    chosen_held  = '0;
+    chosen_snap  = 1'b0;
+    chosen_clear = 1'b0;
+    chosen_live  = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      chosen_taken = chosen_taken | ({PRE_W{group_select_0[g]}} & group_taken[g]);
+      chosen_held  = chosen_held | ({PRE_W{group_select_0[g]}} & group_held[g]);
+      chosen_snap  = chosen_snap | (group_select_0[g] && group_snap_pending[g]);
+      chosen_clear = chosen_clear | (group_select_0[g] && group_clear_pending[g]);
+      chosen_live  = chosen_live | (group_select_0[g] && group_live[g]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     total_1    <= total[sweep_0];
     index_1    <= sweep_0;
-    // An unused counter takes no snapshot and keeps the zero written while settling.
-    snapshot_1 <= snapshot_0 && LIVE[sweep_0];
-    clear_1    <= clear_0;
-    boundary_1 <= boundary_0;
+    taken_1    <= chosen_taken;
+    held_1     <= chosen_held;
+    // A strobe in the visit's own cycle acts here directly, since the held
+    // copy of this counter is then the part being taken. An unused counter
+    // takes no snapshot and keeps the zero written while settling.
+    snap_1     <= chosen_live && (chosen_snap || snapshot_0);
+    clear_1    <= chosen_clear || clear_0;
     settling_1 <= settling_0 || rst;
+    if (snapshot_0 || clear_0) held_1 <= chosen_taken;
   end
 
-  // sweep stage 2: OR across the groups
-  // The RAM word is registered before the add, since the block RAM has no
-  // output register here and its 4.9 ns clock to out left the 49-bit add
-  // short of margin. The next visit to the same counter is COUNTERS cycles
-  // later, so the later write-back meets no read.
-  logic [PRE_W-1:0] all_taken, all_held;
-
-  always_comb begin
-    all_taken = '0;
-    all_held  = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      all_taken = all_taken | group_taken[g];
-      all_held  = all_held | group_held[g];
-    end
-  end
-
-  // The counter visited at the strobe has its value before the strobe in the
-  // taken part and nothing held. Every other counter of the window has it in
-  // the held part and what came after the strobe in the taken part.
+  // sweep stage 2: the RAM word is registered before the add, since the
+  // block RAM has no output register here and its 4.9 ns clock to out left
+  // the 49-bit add short of margin. The next visit to the same counter is
+  // COUNTERS cycles later, so the later write-back meets no read.
   logic [INDEX_W-1:0] index_2;
   logic [48:0]        total_2;
-  logic [PRE_W:0]     added_2;
-  logic [PRE_W-1:0]   shown_2;
-  logic               snapshot_2, clear_2, settling_2;
+  logic [PRE_W-1:0]   taken_2, held_2;
+  logic               snap_2, clear_2, settling_2;
 
   always_ff @(posedge clk) begin
     index_2    <= index_1;
     total_2    <= total_1;
-    shown_2    <= boundary_1 ? all_taken : all_held;
-    if (!clear_1)        added_2 <= (PRE_W + 1)'(all_taken) + (PRE_W + 1)'(all_held);
-    else if (boundary_1) added_2 <= '0;
-    else                 added_2 <= (PRE_W + 1)'(all_taken);
-    snapshot_2 <= snapshot_1;
+    taken_2    <= taken_1;
+    held_2     <= held_1;
+    snap_2     <= snap_1;
     clear_2    <= clear_1;
     settling_2 <= settling_1 || rst;
   end
 
   // sweep stage 3: add and write back
-  function automatic logic [48:0] add_saturating(input logic [48:0] value, input logic [PRE_W:0] part);
+  function automatic logic [48:0] add_saturating(input logic [48:0] value, input logic [PRE_W-1:0] part);
     logic [48:0] sum;
     sum = {1'b0, value[47:0]} + 49'(part);
     if (value[48] || sum[48]) add_saturating = {1'b1, 48'hFFFF_FFFF_FFFF};
     else                      add_saturating = sum;
   endfunction
 
-  logic [48:0] new_total, snap_value;
+  logic [48:0] after_clear, new_total, snap_value;
 
-  assign new_total  = settling_2 ? {1'b0, COUNT_PRESET}
-                                 : clear_2 ? 49'(added_2) : add_saturating(total_2, added_2);
-  assign snap_value = add_saturating(total_2, (PRE_W + 1)'(shown_2));
+  assign after_clear = add_saturating('0, taken_2 - held_2);
+  assign new_total   = settling_2 ? {1'b0, COUNT_PRESET}
+                                  : clear_2 ? after_clear : add_saturating(total_2, taken_2);
+  assign snap_value  = add_saturating(total_2, held_2);
 
   always_ff @(posedge clk) begin
     total[index_2] <= new_total;
-    if (snapshot_2 || settling_2) shown[index_2] <= settling_2 ? '0 : snap_value;
+    if (snap_2 || settling_2) shown[index_2] <= settling_2 ? '0 : snap_value;
   end
 
   // reads see only the snapshot RAM
@@ -300,12 +300,5 @@ module host_counters #(
     high_2       <= high_1;
     read_data    <= high_2 ? {read_value[48], 15'h0, read_value[47:32]} : read_value[31:0];
   end
-
-`ifndef SYNTHESIS
-  always @(posedge clk) begin
-    if (!rst && (take_snapshot || take_clear) && window_left != '0)
-      $error("counter snapshot or clear while the held parts of the last one drain");
-  end
-`endif
 
 endmodule

@@ -177,6 +177,8 @@ module l1tt_host #(
 
   logic              pipe_in_reset_1, tx_in_reset_1;
   logic [5:0]        rx_in_reset_1;
+  logic [5:0][31:0]  link_status_1;
+  logic [5:0][31:0]  link_train_0_1, link_train_1_1;
   logic [11:0]       link_codes_1;
   logic [11:0]       tl_event_1;
   logic [4:0]        tl_phase_1;
@@ -187,6 +189,7 @@ module l1tt_host #(
     pipe_in_reset_1  <= pipe_in_reset;
     rx_in_reset_1    <= rx_in_reset;
     tx_in_reset_1    <= tx_in_reset;
+    link_status_1    <= link_status_reg;
     link_codes_1     <= link_codes;
     tl_event_1       <= tl_event;
     tl_phase_1       <= tl_phase;
@@ -196,6 +199,35 @@ module l1tt_host #(
     tx_phase_found_1 <= tx_phase_found;
     hram_not_ready_1  <= hram_not_ready;
     hram_pll_locked_1 <= hram_pll_locked;
+  end
+
+  // Reads of STATUS and TIMELINE show the request cycle, two cycles back.
+  logic              pipe_in_reset_2, tx_in_reset_2;
+  logic [11:0]       link_codes_2;
+  logic [11:0]       tl_event_2;
+  logic [4:0]        tl_phase_2;
+  logic              armed_2, is_set_2, pll_locked_2, tx_phase_found_2;
+  logic              hram_not_ready_2, hram_pll_locked_2;
+
+  always_ff @(posedge clk) begin
+    pipe_in_reset_2  <= pipe_in_reset_1;
+    tx_in_reset_2    <= tx_in_reset_1;
+    link_codes_2     <= link_codes_1;
+    tl_event_2       <= tl_event_1;
+    tl_phase_2       <= tl_phase_1;
+    armed_2          <= armed_1;
+    is_set_2         <= is_set_1;
+    pll_locked_2     <= pll_locked_1;
+    tx_phase_found_2 <= tx_phase_found_1;
+    hram_not_ready_2  <= hram_not_ready_1;
+    hram_pll_locked_2 <= hram_pll_locked_1;
+  end
+
+  for (genvar n = 0; n < 6; n++) begin : g_train
+    always_ff @(posedge clk) begin
+      link_train_0_1[n] <= link_train_reg[n][0];
+      link_train_1_1[n] <= link_train_reg[n][1];
+    end
   end
 
   // decision stage
@@ -337,33 +369,19 @@ module l1tt_host #(
   assign active_bank = bank;
 
   // snapshot and counter clear
-  // A snapshot or clear waits while the counters still drain the last one.
-  // At SPI rates up to 10 MHz two CONTROL writes are too far apart for that.
-  // Whether a pending one may act is registered on its next value, so that
-  // phase 0 alone decides the strobe.
-  logic snapshot_pending, snapshot_ready, snapshot;
-  logic clear_pending, clear_ready, clear;
-  logic next_snapshot_pending, next_clear_pending;
-  logic counters_draining;
-
-  assign snapshot = snapshot_ready && phase_zero;
-  assign clear    = clear_ready && phase_zero;
-
-  assign next_snapshot_pending = (write_control_2 && control[3]) || (snapshot_pending && !snapshot);
-  assign next_clear_pending    = (write_control_2 && control[11]) || (clear_pending && !clear);
+  logic snapshot_pending, snapshot;
+  logic clear_pending, clear;
+  assign snapshot = snapshot_pending && phase_zero;
+  assign clear    = clear_pending && phase_zero;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      snapshot_pending <= 1'b0;
-      snapshot_ready   <= 1'b0;
-      clear_pending    <= 1'b0;
-      clear_ready      <= 1'b0;
-    end else begin
-      snapshot_pending <= next_snapshot_pending;
-      snapshot_ready   <= next_snapshot_pending && !snapshot && !clear && !counters_draining;
-      clear_pending    <= next_clear_pending;
-      clear_ready      <= next_clear_pending && !snapshot && !clear && !counters_draining;
-    end
+    if (rst) snapshot_pending <= 1'b0;
+    else if (write_control_2 && control[3]) snapshot_pending <= 1'b1;
+    else if (snapshot) snapshot_pending <= 1'b0;
+
+    if (rst) clear_pending <= 1'b0;
+    else if (write_control_2 && control[11]) clear_pending <= 1'b1;
+    else if (clear) clear_pending <= 1'b0;
   end
 
   // register writes
@@ -468,7 +486,6 @@ module l1tt_host #(
     .increment,
     .snapshot,
     .clear,
-    .draining(counters_draining),
     .read_index(addr_1[3 +: $clog2(COUNTERS)]),
     .read_high(addr_1[2]),
     .read_data(counter_word)
@@ -490,73 +507,46 @@ module l1tt_host #(
 
   // register reads
   // Every readable word has its own select, registered from the request
-  // stage, and the word read is the OR of the selected ones. Words that come
-  // from outside the host are registered here only when their read selects
-  // them and are zero otherwise, so they take no AND with the select.
+  // stage, and the word read is the OR of the selected ones.
   localparam int READ_TERMS = 8 + 36;
 
-  logic [7:0]                  global_chosen, global_read_2;
-  logic [5:0][5:0]             link_chosen, link_read_2;
+  logic [7:0]                  global_read_2;
+  logic [5:0][5:0]             link_read_2;
   logic [READ_TERMS-1:0][31:0] read_term;
   logic [31:0]                 small_word;
 
-  assign global_chosen = hit_global_1 ? global_select_1 : '0;
-  for (genvar n = 0; n < 6; n++) begin : g_link_chosen
-    assign link_chosen[n] = hit_link_1 && link_select_1[n] ? offset_select_1 : '0;
-  end
-
   always_ff @(posedge clk) begin
-    global_read_2 <= global_chosen;
-    link_read_2   <= link_chosen;
-  end
-
-  // STATUS and TIMELINE show the request cycle, two cycles back.
-  logic [31:0] status_word_2, timeline_word_2;
-
-  always_ff @(posedge clk) begin
-    status_word_2   <= global_chosen[REG_STATUS]
-                       ? {4'h0, link_codes_1, 6'h00, hram_pll_locked_1, hram_not_ready_1,
-                          tx_phase_found_1, pll_locked_1, tx_in_reset_1,
-                          pipe_in_reset_1, is_set_1, armed_1, 2'b00}
-                       : '0;
-    timeline_word_2 <= {11'h0, tl_phase_1, 4'h0, tl_event_1};
+    global_read_2 <= hit_global_1 ? global_select_1 : '0;
+    for (int n = 0; n < 6; n++) link_read_2[n] <= hit_link_1 && link_select_1[n] ? offset_select_1 : '0;
   end
 
   logic [7:0][31:0] global_word;
   assign global_word[REG_ID]          = ID_VALUE;
   assign global_word[REG_CONFIG]      = {8'h00, 8'(l1tt_pkg::LINKS), 8'(l1tt_pkg::QUEUE_DEPTH), 8'(ENGINES)};
   assign global_word[REG_CONTROL]     = '0;
-  assign global_word[REG_STATUS]      = {30'h0, bank, commit_busy};
+  assign global_word[REG_STATUS]      = {4'h0, link_codes_2, 6'h00, hram_pll_locked_2, hram_not_ready_2,
+                                         tx_phase_found_2, pll_locked_2, tx_in_reset_2,
+                                         pipe_in_reset_2, is_set_2, armed_2, bank, commit_busy};
   assign global_word[REG_READ_OFFSET] = {25'h0, read_offset};
-  assign global_word[REG_TIMELINE]    = timeline_word_2;
+  assign global_word[REG_TIMELINE]    = {11'h0, tl_phase_2, 4'h0, tl_event_2};
   assign global_word[REG_TX_TYPE]     = {16'h0, board_id, 4'h0, tx_type};
   assign global_word[REG_IRQ_MASK]    = {26'h0, irq_mask};
 
   for (genvar i = 0; i < 8; i++) begin : g_global_read
-    if (i == REG_STATUS) begin : g_status
-      assign read_term[i] = status_word_2 | {32{global_read_2[i]}} & global_word[i];
-    end else begin : g_selected
-      assign read_term[i] = {32{global_read_2[i]}} & global_word[i];
-    end
+    assign read_term[i] = {32{global_read_2[i]}} & global_word[i];
   end
 
-  // The status and training words of a link show the cycle after the
-  // request cycle.
   for (genvar n = 0; n < 6; n++) begin : g_link_read
-    logic [31:0] status_word, train_0_word, train_1_word;
-
-    always_ff @(posedge clk) begin
-      status_word  <= link_chosen[n][LINK_STATUS]  ? link_status_reg[n]   : '0;
-      train_0_word <= link_chosen[n][LINK_TRAIN_0] ? link_train_reg[n][0] : '0;
-      train_1_word <= link_chosen[n][LINK_TRAIN_1] ? link_train_reg[n][1] : '0;
+    logic [5:0][31:0] link_word;
+    assign link_word[LINK_STATUS]     = link_status_1[n];
+    assign link_word[LINK_ARRIVAL]    = {27'h0, arrival_offset[n]};
+    assign link_word[LINK_SOURCE_ID]  = {24'h0, source_id[n]};
+    assign link_word[LINK_TRAIN_0]    = link_train_0_1[n];
+    assign link_word[LINK_TRAIN_1]    = link_train_1_1[n];
+    assign link_word[LINK_TRAIN_CTRL] = link_train_ctrl[n];
+    for (genvar o = 0; o < 6; o++) begin : g_offset
+      assign read_term[8 + 6*n + o] = {32{link_read_2[n][o]}} & link_word[o];
     end
-
-    assign read_term[8 + 6*n + LINK_STATUS]     = status_word;
-    assign read_term[8 + 6*n + LINK_ARRIVAL]    = {32{link_read_2[n][LINK_ARRIVAL]}} & 32'(arrival_offset[n]);
-    assign read_term[8 + 6*n + LINK_SOURCE_ID]  = {32{link_read_2[n][LINK_SOURCE_ID]}} & 32'(source_id[n]);
-    assign read_term[8 + 6*n + LINK_TRAIN_0]    = train_0_word;
-    assign read_term[8 + 6*n + LINK_TRAIN_1]    = train_1_word;
-    assign read_term[8 + 6*n + LINK_TRAIN_CTRL] = {32{link_read_2[n][LINK_TRAIN_CTRL]}} & link_train_ctrl[n];
   end
 
   always_comb begin

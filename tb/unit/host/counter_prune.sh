@@ -85,16 +85,15 @@ print(f"width 0,  16 counters: {idle_16[0]} FF, {idle_16[1]} LUT4")
 print(f"one live, 256 counters: {one_256[0]} FF, {one_256[1]} LUT4")
 failed = False
 # 240 more counters of width 0 may cost only wider indexes. The sweep, its
-# delayed copy, the two stage indexes, the drain window count and the read
-# index grow by 4 bits each, 24 FF, and the block RAM address registers can
-# take up to 12 more. A single counter of width 1 left behind costs 38 FF.
-if idle_256[0] - idle_16[0] > 36 or idle_256[1] - idle_16[1] > 64:
+# delayed copy, the two stage indexes and the read index grow by 4 bits each,
+# 20 FF, and the block RAM address registers can take up to 12 more. A single
+# counter left behind costs at least 20 FF.
+if idle_256[0] - idle_16[0] > 32 or idle_256[1] - idle_16[1] > 64:
     print("FAIL: counters of width 0 are left in the netlist")
     failed = True
-# A live counter of width 8 keeps its two 8-bit step registers and its four
-# 16-bit registers (pre-counter, output, held part and held output), 80 FF,
-# besides the sweep rings and its group's copies.
-if one_256[0] - idle_256[0] < 80:
+# A live counter of width 8 keeps its 8-bit step, its 16-bit pre-counter and
+# held copy and its two pending flags, 42 FF, and its group's sweep copy.
+if one_256[0] - idle_256[0] < 42:
     print("FAIL: the live counter lost flip-flops")
     failed = True
 print("FAIL" if failed else "PASS")

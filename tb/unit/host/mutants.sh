@@ -17,7 +17,8 @@ python3 - "$source" "$out" <<'PY'
 import os, shutil, sys
 source, out = sys.argv[1], sys.argv[2]
 faults = [
-    ("host_counters.sv", "step_late <= step;", "step_late <= increment[k][WIDTH-1:0];",
+    ("host_counters.sv", "if (group_snapshot[G] || group_clear[G]) held <= pre;",
+     "if (group_snapshot[G] || group_clear[G]) held <= pre + PART_W'(step);",
      "snapshot takes the value after its cycle's increment"),
     ("host_counters.sv", "if (value[48] || sum[48]) add_saturating", "if (value[48]) add_saturating",
      "counter wraps instead of saturating"),
@@ -32,28 +33,23 @@ faults = [
     # equivalent: the top bit of the repeated 0x04 is zero, so the fault changes nothing
     ("host_spi.sv", "is_unknown ? load_value[39] : 1'b0", "1'b0",
      "equivalent: unknown command rotation left out at the load"),
-    ("host_counters.sv", "boundary_0 <= take_snapshot || take_clear;",
-     "boundary_0 <= snapshot || clear;",
-     "strobe boundary one visit early"),
+    ("host_counters.sv", "snap_1     <= chosen_live && (chosen_snap || snapshot_0);",
+     "snap_1     <= chosen_live && (chosen_snap || take_snapshot);",
+     "snapshot strobe not delayed with the group registers"),
     ("host_spi.sv", "is_unknown ? shift_out[39] : 1'b0", "1'b0",
      "unknown command status sent once only"),
     ("l1tt_host.sv", "rb_rdata  <= ext_status_1 == STATUS_DONE ? ext_rdata_1 : '0;", "rb_rdata  <= ext_rdata_1;",
      "refused spy read passes the unit's data on"),
     ("host_spi.sv", "(to_ext ? EXT_WRITE_AT : WRITE_BITS)", "WRITE_BITS",
      "spy write status without its turnaround"),
-    ("host_counters.sv", "total_1    <= total[sweep_0];", "total_1    <= total[sweep];",
-     "total read one counter ahead of its part"),
+    ("host_counters.sv", "group_select_0 <= GROUPS'(1) << sweep[INDEX_W-1:GROUP_W];",
+     "group_select_0 <= GROUPS'(1) << sweep_0[INDEX_W-1:GROUP_W];",
+     "group select one cycle behind the group registers"),
     ("host_spi.sv", "assign answer_status = ack ? ack_status : response_status;",
      "assign answer_status = response_status;",
      "write status misses an answer in its load cycle"),
-    ("l1tt_host.sv", "{11'h0, tl_phase_1, 4'h0, tl_event_1}", "{11'h0, tl_phase, 4'h0, tl_event}",
+    ("l1tt_host.sv", "{11'h0, tl_phase_2, 4'h0, tl_event_2}", "{11'h0, tl_phase_1, 4'h0, tl_event_1}",
      "TIMELINE read one cycle after the request cycle"),
-    ("l1tt_host.sv", "snapshot_ready   <= next_snapshot_pending && !snapshot && !clear && !counters_draining;",
-     "snapshot_ready   <= next_snapshot_pending && !snapshot && !clear;",
-     "snapshot acts while the counters drain the last one"),
-    ("l1tt_host.sv", "status_word  <= link_chosen[n][LINK_STATUS]  ? link_status_reg[n]   : '0;",
-     "status_word  <= link_read_2[n][LINK_STATUS]  ? link_status_reg[n]   : '0;",
-     "link status word registered from the select one stage late"),
 ]
 only = os.environ.get("ONLY", "").split()
 made = []

@@ -11,14 +11,14 @@ mkdir -p "$out"
 cd "$root"
 
 # synthesis with the core's options, the host kept inside the core
-# The counter groups keep their own strobe, window and reset copies, as in the
+# The counter groups keep their own sweep, strobe and reset copies, as in the
 # full design (flow/keep_units.ys).
 top='l1tt_host$l1tt_core.u_host'
 yosys -q -l "$out/yosys.log" -p "
   read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v -f flow/rtl_files.f --top l1tt_core --keep-hierarchy
   hierarchy -top $top
-  setattr -set keep 1 w:*.strobe_copy w:*.window_copy %u w:*.rst_copy %u %ci1:+[Q] w:* %d
-  select -assert-min 48 a:keep w:* %d
+  setattr -set keep 1 w:*.sweep_copy w:*.snapshot_copy %u w:*.clear_copy %u w:*.rst_copy %u %ci1:+[Q] w:* %d
+  select -assert-min 64 a:keep w:* %d
   synth_ecp5 -nowidelut -top $top -json $out/l1tt_host.json
   tee -q -o $out/utilization.txt stat
 "

@@ -258,8 +258,7 @@ module tb_host;
   // The reference follows the snapshot rule on its own: a CONTROL write with
   // bit 3 arms it, and the next phase 0 copies the values before that
   // cycle's increments. A clear (bit 11) zeroes them at the same point, so
-  // the increments of that phase 0 cycle count after it. Either one acts only
-  // at a phase 0 at least 256 cycles after the last one.
+  // the increments of that phase 0 cycle count after it.
   logic [47:0] ref_value [COUNTERS];
   logic        ref_overflow [COUNTERS];
   logic [48:0] ref_held [COUNTERS];
@@ -268,9 +267,6 @@ module tb_host;
   int          ref_snapshots = 0;
   longint      ref_snapshot_cycle = 0;
   longint      ref_clear_cycle = 0;
-  longint      ref_strobe_cycle = -1000;
-  longint      ref_arm_cycle = 0;
-  logic        ref_drained;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -281,30 +277,25 @@ module tb_host;
       end
       ref_snapshot_pending = 1'b0;
       ref_clear_pending    = 1'b0;
-      ref_strobe_cycle     = -1000;
     end else begin
-      ref_drained = cycle - ref_strobe_cycle >= 256;
-      if (ref_snapshot_pending && tl_phase == 5'd0 && ref_drained) begin
+      if (ref_snapshot_pending && tl_phase == 5'd0) begin
         for (int k = 0; k < COUNTERS; k++) ref_held[k] = {ref_overflow[k], ref_value[k]};
         ref_snapshot_pending = 1'b0;
         ref_snapshots++;
         ref_snapshot_cycle = cycle;
-        ref_strobe_cycle   = cycle;
       end
-      if (ref_clear_pending && tl_phase == 5'd0 && ref_drained) begin
+      if (ref_clear_pending && tl_phase == 5'd0) begin
         for (int k = 0; k < COUNTERS; k++) begin
           ref_value[k]    = '0;
           ref_overflow[k] = 1'b0;
         end
         ref_clear_pending = 1'b0;
         ref_clear_cycle   = cycle;
-        ref_strobe_cycle  = cycle;
       end
       // armed when the host accepts the CONTROL write, the cycle before it acts
       if (u_host.rb_ack && u_host.rb_status == 8'h00 && bus_we && bus_addr == 24'h000008) begin
         if (bus_wdata[3])  ref_snapshot_pending = 1'b1;
         if (bus_wdata[11]) ref_clear_pending = 1'b1;
-        if (bus_wdata[3] || bus_wdata[11]) ref_arm_cycle = cycle;
       end
       // skip the walk in idle cycles to keep the simulation short
       if (cnt_inc != '0 || (is_set && tl_phase == 5'd0)) for (int k = 0; k < COUNTERS; k++) begin
@@ -974,33 +965,6 @@ module tb_host;
     expect_counter(9, 49'd200, "clear keeps its own cycle's increment");
     expect_counter(0, ref_held[0], "event counter after the clear");
     for (int k = 1; k < COUNTERS; k += 11) expect_counter(k, ref_held[k], "after the clear");
-
-    // A snapshot and clear written soon after a snapshot wait until the
-    // first one has drained. Only an SCK far above its rating (31 MHz here)
-    // brings two CONTROL writes that close, and their status is not checked.
-    begin
-      logic [7:0] ignored;
-      longint     first;
-      random_counts = 1'b1;
-      sck_half = 16.0;
-      spi_write(24'h000008, 32'h8, ignored);
-      wait (!ref_snapshot_pending);
-      first = ref_snapshot_cycle;
-      spi_write(24'h000008, 32'h808, ignored);
-      check(ref_arm_cycle > first && ref_arm_cycle < first + 224,
-            $sformatf("second CONTROL write in cycle %0d, %0d after the snapshot", ref_arm_cycle,
-                      ref_arm_cycle - first));
-      sck_half = 50.0;
-      wait (!ref_clear_pending);
-      check(ref_clear_cycle == first + 256 && ref_snapshot_cycle == ref_clear_cycle,
-            $sformatf("snapshot in cycle %0d, snapshot and clear in cycles %0d and %0d", first,
-                      ref_snapshot_cycle, ref_clear_cycle));
-      wait_cycles(300);
-      random_counts = 1'b0;
-      for (int k = 1; k < COUNTERS; k += 7) expect_counter(k, ref_held[k], "snapshot held back by a drain");
-      request_snapshot();
-      for (int k = 2; k < COUNTERS; k += 7) expect_counter(k, ref_held[k], "after a clear held back");
-    end
     is_set = 1'b0;
   endtask
 

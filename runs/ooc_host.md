@@ -478,3 +478,26 @@ without costing slices is not known. Out of context the increments, `rst` and
 `tb/unit/top/run.sh` fails to elaborate at be30461 and here because
 `top_smoke.f` does not list `rx_train.sv`, so the smoke's divider phase 1
 and its planted faults were not run.
+
+### Taken back out
+
+The whole design was then placed with this bank (run 65 in
+`runs/pnr_full.md`, seventh round) and with the bank and host of be30461 but
+everything else the same (run 67). The smaller bank cost wire instead of
+saving it:
+
+| | Run 65, this bank | Run 67, bank of be30461 |
+|---|---|---|
+| COMB sites after packing | 63,656 (76%) | 65,551 (78%) |
+| flip-flops | 59,570 | 56,348 |
+| placer wirelength, all nets | 700,784 | 592,553 after 20 refinement passes |
+| half-perimeter of the counter bank's own nets | 91,251 | 40,910 (be30461, run 64b) |
+| router2, overused wires after 10 iterations | 19,281 | 10,818 |
+
+Each counter's pre-counter, held copy and two zeroed output registers sit on
+three different reset and enable nets, so their flip-flops cannot share
+slices, and the placer spread every counter over several tiles: its sum,
+`pre` and `held` nets averaged 6 to 10 tiles of half-perimeter, against 1 to
+3 for the pre-counter of be30461. At full size the routing is short of wire,
+not of COMB sites, so the bank of be30461 and its host went back in, with the
+unit bench, mutants, pruning check and interface text that belong to them.
