@@ -1088,3 +1088,123 @@ crossings (core to hram and the strobe domain among them) or bitstream is
 known. Runs 54 to 57 match 215b5dd only by the synthesis stamp, not by a
 checkout. Run 60 was stopped after 15 router iterations once its heat map had
 been read, and runs 61 to 64 after 8 or 9.
+
+## Seventh round: a tenth less logic, and the wire it did not save
+
+The sixth round ended with the design at 83% of the COMB sites and the
+conclusion that it had to shrink before any router setting was worth trying.
+This round took about 10,000 COMB sites out of it and found that the fill was
+not what stopped the router: the wire was.
+
+### Area
+
+Each unit was synthesized with its hierarchy kept (`read_slang
+--keep-hierarchy`, `synth_ecp5 -nowidelut -noflatten`). COMB sites are LUT4
+plus two per CCU2C and six per DPR16X4.
+
+| Unit | be30461 | f5ca6f8 | Change |
+|---|---|---|---|
+| crossbar port, 24 | 891 | 721 | queues without the link field, registered one-hot grant, OR head select, LFSR pointers |
+| engine slice outside ports and calculators, 12 | 1,364 | 1,312 | no valid bit per pair-test entry, one-hot write slot |
+| receive link framing and ring, 6 | 1,028 | 849 | one incrementer for the expected event, entry outcomes in LUT RAM |
+| input delay training, 6 | 638 | 560 | one run scanner fed while the steps are judged |
+| counter bank | 7,142 | 3,943 | pre-counters drained through zeroed output registers, taken back out (below) |
+| host | 1,012 | 811 | read terms registered only when selected, taken back out with the bank |
+| whole design | 69,150 | 59,440 | |
+
+The flattened netlists, packed by nextpnr:
+
+| Run | Netlist | LUT4 | CCU2C | DPR16X4 | FF | COMB sites |
+|---|---|---|---|---|---|---|
+| 61 to 64 | fd636e4 | 44,645 | 4,665 | 1,936 | 56,743 | 69,542 (83%) |
+| 65 | 8fc1bf6, all three area branches at their first commits | 39,889 | 4,336 | 1,924 | 59,570 | 63,656 (76%) |
+| 66 | f5ca6f8, all three finished | 38,744 | 4,192 | 1,924 | 59,740 | 62,039 (74%) |
+| 67 | f5ca6f8 with the counter bank and host of be30461 | 42,092 | 4,244 | 1,924 | 56,348 | 65,551 (78%) |
+
+The flattened queue RAMs did not get smaller, because synthesis of the whole
+design had already found the constant link field in them. The port saving
+comes from its logic.
+
+### Runs
+
+| Run | Netlist | Seed | Placer wirelength | Router2, overused wires | Result |
+|---|---|---|---|---|---|
+| 65 | 8fc1bf6 | 3, 5 | 700,784, 680,733 | 19,281 and 18,625 after 10 iterations | stopped |
+| 65, again | 8fc1bf6 | 3 | 700,784 | 19,281 after 10, 17,462 after 13 | placement dump and heat map, stopped |
+| 64b | be30461 | 3 | 650,592 | 45,958 after 4 | placement dump only, stopped |
+| 66 | f5ca6f8 | 3, 5 | | | strict legalisation of the static placer still running after 35 minutes, stopped |
+| 67 | f5ca6f8, old counter bank | 3 | 590,738 | 10,818 after 10, least 4,586 after 23, 5,819 after 30 | stopped |
+| 68 | f5ca6f8 without `-nowidelut` | 3 | | | strict legalisation still running after 20 minutes, stopped |
+| | f5ca6f8, HeAP placer (`--placer heap --no-tmdriv`) | 3 | | | no legal placement for a host flip-flop after 10,001 attempts |
+
+With 6,000 fewer COMB sites than runs 61 to 64, run 65 had more wire (700,784
+against about 640,000) and the same overuse. Runs 66 and 68, whose netlists
+had the finished counter bank, never left the static placer's strict
+legaliser, while run 67 with the old bank left it within minutes.
+
+### Where the wire went
+
+`scripts/place_dump.py` (a pre-route script) writes every net's bounding box,
+and `scripts/wire_by_unit.py` sums their half-perimeters by the unit in the
+net's name and router2's overuse by net (`--router2-heatmap`) the same way.
+Placement of be30461 against run 65 (seed 3), overuse of run 65 after ten
+iterations:
+
+| Unit | be30461 | Run 65 | Run 65 overuse |
+|---|---|---|---|
+| engine slice outside ports and calculators | 176,437 | 192,805 | 32.4% |
+| counter bank | 40,910 | 91,251 | 9.8% |
+| engine calculators | 82,853 | 79,746 | 10.0% |
+| broadcast row outputs to the ports (`bc_copy`) | 45,750 | 49,406 | 8.4% |
+| receive link framing and ring | 52,787 | 36,325 | 2.7% |
+| outer and inner ports | 72,339 | 63,893 | 20.6% |
+| receive link training | 17,419 | 17,625 | 1.7% |
+| host | 17,278 | 14,717 | 1.2% |
+| all nets | 651,409 | 701,691 | 39,292 |
+
+The drained counter bank alone doubled the counter wire. Each counter there
+keeps a pre-counter restarted by its visit, a held copy and two output
+registers that are zero outside the visit, on three different reset and
+enable nets, so no two of them share a slice and the placer spread each
+counter over several tiles (its `sum`, `pre` and `held` nets averaged 6 to
+10 tiles of half-perimeter, against 1 to 3 before). That bank went back out
+(67bc01b, `runs/ooc_host.md`), and run 67 shows what it cost: 108,000 less
+wire with the old bank and 44% less overuse after ten iterations, at 78%
+instead of 76% fill.
+
+The heat map of run 65 (`runs/pnr_full_congestion_run65.png`, tenth
+iteration) is spread over the whole die with one hot spot around engine 10
+and the EBR row below it. 71% of the overuse is in the engines' own nets and
+the broadcast into the ports. The wire of run 67 is where run 52 was in its
+fifth-round form plus the units added since, and router2 behaves as in runs
+54 to 57 at about the same wirelength: the overuse falls to a few thousand
+wires after 20 iterations and then rises again.
+
+| Run | Placer wirelength | Least overuse | Routed |
+|---|---|---|---|
+| 52 | 508,972 | 0 after 94 iterations | yes |
+| 54 to 57 | 558,198 to 574,559 | 6,162 to 8,590 | no |
+| 67 | 590,738 | 4,586 after 23 iterations | no |
+| 61 to 64 | 638,174 to 643,220 | 18,761 after 9, runs stopped | no |
+| 65 | 700,784 | 17,462 after 13, run stopped | no |
+
+## Cause and next steps after the seventh round
+
+With nextpnr 0.11 and this flow a design of this structure has routed at
+about 510,000 of placed wirelength and not at 560,000 or more, whatever its
+fill between 74% and 83%. The main path alone (run 52) was already near that
+limit, and the spy, the training and the host pipeline added about 80,000.
+The engines, their ports and the broadcast into the ports hold about 60% of
+the wire and 71% of the overuse, so a design that routes needs less wire in
+the engines themselves, which is an architecture change: queues shared
+between two taggers with interleaved releases, fewer parallel pair tests per
+engine, or a broadcast that brings each copy to one port row instead of all.
+Each of these changes the schedule of the model and needs its review first.
+
+## Not checked in the seventh round
+
+No run of this round routed, so the whole design still has no routed clock,
+hold, crossing or bitstream figure. The placement stages of runs 66 and 68
+were stopped in the legaliser and not run to the end, so it is not known
+whether they would have finished. The wide-LUT netlist was not placed with
+the old counter bank.
