@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Half-perimeter wirelength of a placement by unit, and router2's overuse by unit.
+"""Half-perimeter wirelength of a placement by unit, router2's overuse by unit, and where each unit sits.
 
-The unit of a net is read from its hierarchical name, so the counter bank,
-each engine's ports, calculators and the rest of its slice, the links and the
-nets between units at the core level each get their own line.
+The unit of a net or cell is read from its hierarchical name, so the counter
+bank, each engine's ports, calculators and the rest of its slice, the links
+and the nets between units at the core level each get their own line.
 """
 
 import argparse
@@ -61,10 +61,42 @@ def read_overuse(path):
     return overuse
 
 
+def where(path):
+    """Cells, mean tile and the tiles that hold the middle 80% of each unit's cells."""
+    places = collections.defaultdict(list)
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 5:
+                sys.exit("wire_by_unit: %s line %d is not a cell line" % (path, number))
+            name = fields[0]
+            engine = re.match(r"u_core\.g_engine\[(\d+)\]", name)
+            link = re.match(r"u_core\.g_link\[(\d+)\]", name)
+            if engine:
+                unit = "engine %s" % engine.group(1)
+            elif link:
+                unit = "receive link %s" % link.group(1)
+            else:
+                unit = unit_of(name)
+                if unit.startswith("between units") or unit.startswith("clocks"):
+                    continue
+            places[unit].append((int(fields[2]), int(fields[3])))
+    if not places:
+        sys.exit("wire_by_unit: no placed cell in %s" % path)
+    print("%-28s %6s %9s %10s %10s" % ("unit", "cells", "mean x,y", "x range", "y range"))
+    for unit in sorted(places, key=lambda name: (not name.startswith("engine"), name)):
+        xs = sorted(x for x, _ in places[unit])
+        ys = sorted(y for _, y in places[unit])
+        low, high = len(xs) // 10, len(xs) - 1 - len(xs) // 10
+        print("%-28s %6d %4d,%-4d %4d to %-4d %4d to %-4d" % (unit, len(xs), sum(xs) // len(xs), sum(ys) // len(ys),
+                                                            xs[low], xs[high], ys[low], ys[high]))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("nets", help="nets.tsv of scripts/place_dump.py")
     parser.add_argument("--overuse", help="hm_congestion_by_net_N.csv of --router2-heatmap")
+    parser.add_argument("--cells", help="cells.tsv of scripts/place_dump.py, for where each unit sits")
     parser.add_argument("--lines", type=int, default=20)
     args = parser.parse_args()
 
@@ -79,6 +111,9 @@ def main():
             line += "  %7d %5.1f%%" % (overuse[unit], 100.0 * overuse[unit] / max(total_overuse, 1))
         print(line)
     print("%-40s %9d" % ("all nets", total) + ("  %7d" % total_overuse if overuse else ""))
+    if args.cells:
+        print("")
+        where(args.cells)
 
 
 if __name__ == "__main__":
