@@ -79,8 +79,46 @@ printed:
    floorplan engine 10: multipliers in row 58, columns 69 to 83; block RAMs in rows 70, columns 64 to 87
    floorplan engine 11: multipliers in row 58, columns 96 to 110; block RAMs in rows 70, columns 96 to 116
 
-The picture of a placement with this floorplan (seed 3, the placement of run
-52), each engine in its own hue, is ``runs/pnr_full_placement.png``.
+The picture of an earlier placement with this floorplan (seed 3, the
+placement of run 52), each engine in its own hue, is
+``runs/pnr_full_placement.png``.
+
+Where the logic sits
+--------------------
+
+``runs/pnr_release_placement.png`` is the placement of the committed seed (3)
+in the release run of 67bc01b, drawn from the dump that ``make pnr`` writes
+before routing (``scripts/place_dump.py``): each engine in its own hue, the
+rest of the design grey, the white rows the DSP and EBR rows. The table gives
+the mean tile of each unit's cells and the columns and rows that hold the
+middle 80% of them (``scripts/wire_by_unit.py --cells``).
+
+==================== ==================== ========== ========
+Unit                 Mean x, y            Columns    Rows
+==================== ==================== ========== ========
+engines 0 to 3       18 to 95, 13 to 15   8 to 113   4 to 28
+engines 4 to 7       17 to 93, 45 to 53   7 to 114   33 to 72
+engines 8 to 11      20 to 93, 75 to 78   13 to 110  62 to 90
+receive links 0 to 2 46 to 48, 20 to 69   2 to 116   9 to 87
+receive links 3 to 5 119 to 120, 16 to 64 115 to 124 4 to 86
+counter bank         57, 66               6 to 99    29 to 92
+host and SPI         103, 36              92 to 118  27 to 43
+spy, core side       82, 32               61 to 97   24 to 43
+spy, hram side       71, 15               59 to 91   7 to 25
+merger 0             64, 32               34 to 103  3 to 78
+merger 1             91, 62               74 to 101  35 to 80
+transmit links       115, 83              112 to 120 80 to 87
+==================== ==================== ========== ========
+
+Each engine fills the band around its DSP row and its share of the next EBR
+row, as bound. The links on the right stay within ten columns of their pins,
+but the cells of links 0 to 2 spread from their pins at x = 0 to the right
+side of the die. Their framing and training logic ends up between the pins
+and the timeline, host and spy that it talks to, so their DELAYF controls
+cross the die back to the pins: 108 to 122 tiles of half-perimeter for each
+of links 0 to 2, against 7 to 22 for links 3 to 5. The counter bank has no
+place of its own, since each pre-counter sits by the unit whose increments it
+takes. Merger 0 stretches over the first two DSP rows towards its engines.
 
 Why
 ---
@@ -122,4 +160,7 @@ Open points
   free sites in each of the rows 22, 46 and 70 and the whole of row 82, less
   the 22 block RAMs of the links, taggers and mergers and the spy's six.
 * Binding the spy's buffer did not make the whole design route at 83% of the
-  COMB sites (runs 61 to 64).
+  COMB sites (runs 61 to 64), and the whole design has not routed at 78%
+  either (seventh round and the release run). Holding links 0 to 2 by their
+  pins would shorten their nets, but it needs region constraints, which
+  failed in nextpnr 0.11 at this fill.
