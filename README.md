@@ -40,39 +40,56 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make pnr SEED=n` | full-size place and route of one seed, with the clock skew measured after routing |
+| `make pnr SEED=n` | full-size place and route of one seed, with a placement dump before routing and the clock skew measured after it, stopped after `PNR_TIME_LIMIT` seconds (6,000) |
 | `make pnr-all` | the committed seed and three others side by side, all reported |
-| `make release` | lint, models, tests, coverage, four-state run, netlist smoke test, long runs, four seeds, crossing check, bitstream |
+| `make release` | lint, models, tests, coverage, four-state run, netlist smoke test, long runs, four seeds, crossing check, bitstream, side by side with a summary in `build/release` (`flow/release.sh`) |
 | `make coverage`, `make four-state`, `make netlist-smoke`, `make long` | the release's simulation checks one by one |
 | `make model` | the Rumur protocol models of the spy's read capture and buffer hand-over (needs the `rumur` package), outside CI |
 | `make ooc UNIT=...` | out-of-context place and route of one unit on two seeds |
 | `tb/unit/*/run.sh` | unit benches of the receive link, engine, host, spy and top |
 | `build/model/l1tt_rates` | truncation and seed-finding rates from the model |
+| `scripts/wire_by_unit.py` | wirelength by unit and where each unit sits, from the placement dump of `make pnr` (`build/flow/place_<seed>.nets.tsv` and `.cells.tsv`) |
 
 `build/` is a link to a folder outside the checkout, made by hand, and is not
 committed. Full-size runs are started from a checkout of their own, because a
 run started from a tree that changes synthesizes again from whatever it finds.
 
+## Release 1.0
+
+Release 1.0 is commit 67bc01b, made by `make release` from a clean checkout
+with an empty build folder. Its record is `runs/release_1.0.md`. Every
+simulation, synthesis and flow check of the release passes there: lint, the
+reference model and its tests, the protocol models, 38 top-level tests, line
+coverage of 94.4%, the four-state run, the smoke test on the synthesized
+netlist, the three long runs against the model, the pin, PLL and floorplan
+checks and every flow check on its bad input. The full-size targets are not
+met. None of the four seeds finished routing within the run's time limit, so
+no clock, hold or crossing figure of the whole design exists, the crossing
+check has nothing to read and no bitstream was packed. Seven rounds of
+full-size runs, each with a different cause fixed (`runs/pnr_full.md`), have
+not made the whole design route, and the release goes on with that listed as
+known issue 1.
+
 ## Status
 
 Figures come from the commits and runs named with them. The full-size place
-and route figures are in `runs/pnr_full.md`, the release checks in
-`runs/release_checks.md`.
+and route figures are in `runs/pnr_full.md`, the release run in
+`runs/release_1.0.md`.
 
 | Item | State | Figures and source |
 |---|---|---|
 | Units of the requirements' table | built | 6 receive links with alignment rings and input delay training, 6 taggers, 24 crossbar ports, 12 seed engines with 96 MULT18, 2 mergers and transmit links, 48-bit counters with snapshot, spy capture with its HyperRAM controller, SPI host port and register bus |
-| Top-level tests against the model | pass | 38 passed, 0 failed at 22f76ae and in the CI run of aea6deb, with the RTL's assertions on (`L1TT_SIM`): the 27 tests of the main path, five of the spy and HyperRAM unit against the HyperRAM model and the record reference, six of the input delay training with every pair at its own skew |
-| Model unit tests | pass | 9 programs, `make refmodel`, CI run of aea6deb |
-| Protocol models | pass | read capture and buffer hand-over, each rule's variant fails, `make model` at 20361e4 (`model/protocol`) |
-| Unit benches | pass | engine 44,246 checks against its step reference and 20,960 against the model (9f6f9db), host 2,301, 101 and 4,149 checks in each simulator (55fd0a0) and 2,312 after the spy refusal fix (09dc996), receive link 108 checks (18d4f21), spy 1,533 checks against the HyperRAM model (8933ca2, rerun at 09dc996), HyperRAM model 1,391 checks in Icarus and Verilator |
-| Planted faults | caught | 7 of 7 non-equivalent faults caught (F001 in the LPF and F008 in the HyperRAM PLL's phase by the pin check, F009 and F010 by lint, F002, F005 and F006 by the smoke tests), F004 shown equivalent, CI run of aea6deb, `tests/faults/faults.tsv` |
-| CI | passes, over twenty minutes | `.ci/run` in a fresh clone with an empty HOME: 1,668 s at aea6deb (synthesis 869 s), 38 top-level tests, the HyperRAM model's bench, every flow check on its bad input, the planted faults. The planted fault F005 alone took 1,200 s, because its broken divider phase keeps the smoke test waiting until its time limit |
-| Out of context, a third over the clock | met except the engine row and the merger | host 136.48 and 139.41 MHz (549f700, `runs/ooc_host.md`), engine slice 109.58 MHz (6a5328b), receive link 360.88 and 384.91 MHz capture, 115.38 and 119.57 MHz core (`runs/ooc_rx.md`), tagger 155 to 158 MHz (07db65c), transmit side 190.7 to 201.7 MHz against 160 MHz (a2260b7, `runs/ooc_tx.md`), spy core 132.19, hram 140.96 and rwds 187.06 MHz against 106 and 133 MHz (seed 1, `runs/ooc_spy.md`). One DSP row of four engines 96.75 and 103.01 MHz, and the merger's core paths 85 to 97 MHz in the transmit harness, against 106 MHz |
-| Whole-design synthesis | done | 44,645 LUT4, 4,665 CCU2C, 1,936 DPR16X4, 56,743 FF, 148 DP16KD, 4 PDPW16KD, 96 MULT18X18D at fd636e4 (1,250 s) |
-| Full-size placement | done | 69,542 of 83,640 COMB sites (83%), 67% FF, 152 of 208 EBR (73%) against 110, 96 of 156 MULT18, at fd636e4 (runs 61 to 64) |
-| Full-size routing and timing | not routed | the whole design does not route at 83% fill (runs 61 to 64), nor with the spy but without the training at 78% (runs 54 to 60). The last routed runs are 52 and 53 (374f02a, core 33.69 and 34.98 MHz against 80, tx 108.65 and 108.38 against 120) and seed 3 of the transmit fixes before the spy (tx 135.61 MHz, core 34.61 MHz, `runs/ooc_tx.md`) |
-| Release checks | run on earlier RTL | coverage 91.9% of 1,302 lines, netlist smoke test (202 frames) and long runs (100,000 events at three occupancies, rates within the model's spread) at 59fc877; four-state Icarus run passes at 36cb1ba; hold count and clock skew checks in selftest. `make release` as a whole was not run |
+| Top-level tests against the model | pass | 38 passed, 0 failed in the release run of 67bc01b and in the CI run of c8c73f6, with the RTL's assertions on (`L1TT_SIM`): the 27 tests of the main path, five of the spy and HyperRAM unit against the HyperRAM model and the record reference, six of the input delay training with every pair at its own skew |
+| Model unit tests | pass | 9 programs, `make refmodel`, release run of 67bc01b |
+| Protocol models | pass | read capture and buffer hand-over, each rule's variant fails, `make model` in the release run of 67bc01b (`model/protocol`) |
+| Unit benches | pass | engine 44,246 checks against its step reference and 20,960 against the model (06cdbb3), host 2,312, 101 and 4,160 checks in each simulator (bf262b8), receive link 108 checks (6bd18c7), spy 1,533 checks against the HyperRAM model (8933ca2, rerun at 09dc996), HyperRAM model 1,391 checks in Icarus and Verilator (release run), top-level unit bench in both divider phases and with thirteen engines, both planted faults caught (dd61ccd) |
+| Planted faults | caught | 7 of 7 non-equivalent faults caught (F001 in the LPF and F008 in the HyperRAM PLL's phase by the pin check, F009 and F010 by lint, F002, F005 and F006 by the smoke tests), F004 shown equivalent, CI run of c8c73f6, `tests/faults/faults.tsv` |
+| CI | passes | `.ci/run` in a fresh clone with an empty HOME: 800 s at c8c73f6 (synthesis 725 s) while the release run shared the machine |
+| Out of context, a third over the clock | met except the merger | host 136.48 and 139.41 MHz (549f700, the host of 67bc01b, `runs/ooc_host.md`), one DSP row of four engines 107.85 and 108.98 MHz and engine slice 124.05 and 121.37 MHz (06cdbb3, `runs/ooc_engine.md`), receive link 401.28 and 369.28 MHz capture, 113.86 and 120.02 MHz core (f5a68c5, `runs/ooc_rx.md`), tagger 155 to 158 MHz (07db65c), transmit side 190.7 to 201.7 MHz against 160 MHz (a2260b7, `runs/ooc_tx.md`), spy core 132.19, hram 140.96 and rwds 187.06 MHz against 106 and 133 MHz (seed 1, `runs/ooc_spy.md`). The merger's core paths reach 85 to 97 MHz in the transmit harness, against 106 MHz |
+| Whole-design synthesis | done | 42,092 LUT4, 4,244 CCU2C, 1,924 DPR16X4, 56,348 FF, 148 DP16KD, 4 PDPW16KD, 96 MULT18X18D at 67bc01b (release run, 605 s) |
+| Full-size placement | done | 65,551 of 83,640 COMB sites (78%), 56,348 FF (67%), 152 of 208 EBR (73%) against 110, 96 of 156 MULT18, placer wirelength 575,271 to 590,738 on seeds 3, 1, 2 and 5 (release run of 67bc01b) |
+| Full-size routing and timing | not routed | PNR_RESULT The last routed runs are 52 and 53 (374f02a, core 33.69 and 34.98 MHz against 80, tx 108.65 and 108.38 against 120) and seed 3 of the transmit fixes before the spy (tx 135.61 MHz, core 34.61 MHz, `runs/ooc_tx.md`) |
+| Release checks | pass except full size | release run of 67bc01b: coverage 94.4% of 2,270 lines, four-state Icarus run, netlist smoke test (202 frames), long runs (100,000 events at three occupancies, rates within the model's spread), hold count and clock skew checks on their small designs. Crossings and bitstream failed for want of a routed run |
 | Bitstream | not packed | no routed configuration of the whole design |
 | Seed-finding rate (model) | recorded | tracks above 2 GeV seeded at the output in 99.83%, 97.99% and 97.53% of cases at nominal, high and full occupancy, `runs/model_rates.md` |
 | Thirteenth engine | elaborates | `ENGINES=13` elaborates and lints with the spy, and the counter widths cover it. Its tables are zero and it was not placed |
@@ -80,40 +97,48 @@ and route figures are in `runs/pnr_full.md`, the release checks in
 ## Known issues
 
 1. **The whole design does not route, so no clock is known to be met at full
-   size.** With the spy unit and the input delay training the design fills
-   69,542 of the 83,640 COMB sites (83%), and router2 stalls at 18,761 to
-   22,513 overused wires on all four seeds (runs 61 to 64 at fd636e4). With
-   the spy alone (78%) it stalled at 6,162 to 8,786 (runs 54 to 60). The last
-   routed runs (52 and 53 at 374f02a, 74%) had the core at 33.69 and
-   34.98 MHz against 80 MHz on host paths that are now pipelined to four LUT
-   levels (136.48 and 139.41 MHz out of context), and the transmit fixes gave
-   135.61 MHz against 120 on seed 3 before the spy was added. Whether the core,
-   hram (100 MHz), strobe and receive clocks, hold and every crossing are met
-   on the whole design is therefore not known, the release criterion is not
-   met, and no bitstream of it exists. The heat map of run 60 and the
-   wirelength by unit are in `runs/pnr_full.md` (sixth round), with the next
-   steps: the design must shrink (counter bank, training shared between links,
-   host read terms) before router settings are worth trying again.
-2. **The design is larger than the plan's estimate.** 83% of the COMB sites at
-   fd636e4 against the requirements' 52,600 LUTs (63%), and 152 EBRs plus 4
-   against 110. The counter bank takes about 7,000 COMB sites against 3,000
-   for the whole monitoring unit, one engine slice with its two ports 3,902
-   against about 2,800 (most of it the crossbar queues in LUT RAM and the 32
-   parallel pair tests), the training about 550 LUT4 a link, which the plan
-   does not count, and the spy 2,407 LUT4 against its 2,500. The figures are
-   reported as measured.
-3. **Out-of-context timing under a third of margin.** One DSP row of four
-   engines reaches 96.75 and 103.01 MHz against 106 MHz, on the inner port's
-   arbiter into the window table address (`runs/ooc_engine.md`), and the
-   merger's CRC and round-robin pick 85 to 97 MHz in the transmit harness
-   (`runs/ooc_tx.md`). Both meet 80 MHz out of context. The spy was timed on
-   one seed only.
+   size and no bitstream exists.** At 67bc01b the design fills 65,551 of the
+   83,640 COMB sites (78%) with a placed wirelength of 575,271 to 590,738,
+   and router2 brings the overuse down to 4,221 to 4,724 wires after 23 to 27
+   iterations and then rises again on all four seeds of the release run. The last
+   routed runs, 52 and 53 at 374f02a, had about 509,000 of wire. Seven rounds
+   of runs (`runs/pnr_full.md`) found that fill is not the limit: a tenth less
+   logic at 74 to 76% did not help, while the wire decided every outcome. The
+   engines, their ports and the broadcast into the ports hold about 60% of the
+   wire and 71% of the overuse, so the next step is an architecture change
+   that takes wire out of the engines (shared queues with interleaved
+   releases, fewer parallel pair tests, a narrower broadcast), with its review
+   and model first. Best routed figures, from the main path alone: core 34.98
+   MHz against 80 (run 53), tx 135.61 MHz against 120 with the transmit fixes
+   (`runs/ooc_tx.md`). Whether the core, hram, strobe and receive clocks, hold
+   and every crossing are met on the whole design is not known.
+2. **The design is larger than the plan's estimate.** 78% of the COMB sites
+   at 67bc01b against the requirements' 52,600 LUTs (63%), and 152 EBRs plus
+   4 against 110. The counter bank takes about 7,000 COMB sites against 3,000
+   for the whole monitoring unit. A bank of 3,943 was built and taken back
+   out, because its flip-flops spread over the die and it added about
+   100,000 of wire (`runs/ooc_host.md`). One engine with its two ports and
+   calculators takes about 3,370 COMB sites against about 2,800, most of it
+   the crossbar queues in LUT RAM and the 32 parallel pair tests, the six
+   receive links with their training about 8,800 against 4,200, and the spy
+   2,407 LUT4 against its 2,500. The figures are reported as measured.
+3. **Out-of-context timing under a third of margin.** The merger's CRC and
+   round-robin pick reach 85 to 97 MHz in the transmit harness against 106
+   MHz (`runs/ooc_tx.md`), which still meets 80 MHz. The spy was timed on one
+   seed only. One DSP row of four engines now meets 106 MHz (107.85 and
+   108.98 MHz at 06cdbb3), with its critical path in the hit count into the
+   ring block RAM.
 4. **The logic is not floorplanned.** `flow/floorplan.py` binds the engines'
    multipliers and block RAMs, the link, tagger, merger and spy block RAMs by
    their pins and the divider-phase flops by the transmit pins
    (`doc/floorplan.rst`), but the logic is placed freely. Region constraints
    stalled or failed both legalisers of nextpnr 0.11 at this fill (runs 7 to
-   18). The HyperRAM PLL is now bound to EHXPLL_UL by a `BEL` attribute.
+   18). The logic of receive links 0 to 2 spreads across the die, so their
+   DELAYF controls run 108 to 122 tiles back to their pins. The HyperRAM PLL
+   is bound to EHXPLL_UL by a `BEL` attribute. The static placer's strict
+   legaliser did not finish within 35 minutes on the netlists with the
+   drained counter bank (runs 66 and 68), and the HeAP placer found no legal
+   site for a host flip-flop.
 5. **Spy and HyperRAM figures are assumed.** Every figure of the HyperRAM part
    (latency count start, tCSM, tDSS and tDSH, row size) is taken from public
    descriptions, not from the fitted part, and the controller's `LATENCY`
@@ -150,15 +175,18 @@ and route figures are in `runs/pnr_full.md`, the release checks in
    specification and not tested. The training tests run from event 0x700,
    since the testbench predicts pair 2 only for events 0x400 to 0xBFF, and
    `train_retrain` polls through the host's internal bus.
-8. **Release checks ran on earlier RTL.** Coverage (91.9% of the lines),
-   the netlist smoke test and the long runs were run at 59fc877, before the
-   spy, the training and the host changes, and `make release` as a whole has
-   not run. The netlist smoke test uses block RAM and multiplier models
-   written for it, since yosys's simulation library has none that simulate
-   (they are checked against the RTL over 24,098 cycles). Coverage gaps that
-   are test gaps: the output test frames, loss of lock after bad headers,
-   an unknown SPI command, an unmapped address, the counter-clear bit and
-   per-tagger table writes.
+8. **Release checks and their limits.** The release run of 67bc01b passed
+   every simulation and flow check (`runs/release_1.0.md`), but its crossing
+   check and bitstream failed because no seed routed. The netlist smoke test
+   uses block RAM and multiplier models written for it, since yosys's
+   simulation library has none that simulate (they are checked against the
+   RTL over 24,098 cycles), and the PDPW16KD model of `sim/ecp5` models only
+   zero initial contents. Coverage gaps that are test gaps are listed in
+   `runs/coverage.md`, among them the output test frames, loss of lock after
+   bad headers, an unknown SPI command, an unmapped address, the counter-clear
+   bit and per-tagger table writes. `tb/unit/host/mutants.sh` and
+   `counter_prune.sh` were not rerun after the counter bank went back to its
+   be30461 form.
 9. **Crossing and skew figures come from nextpnr's model.** The clock skew
    at the core to tx toggles (0.25 ns on a re-route of run 52) is nextpnr's
    delay model of the global networks, which has no timing through
@@ -200,6 +228,3 @@ and route figures are in `runs/pnr_full.md`, the release checks in
     gives status 11 until the next timeline set. Table writes are refused
     while the timeline is armed and not yet set, since the pipeline is held in
     reset.
-16. **CI takes about 28 minutes.** The aim is twenty. The run of planted fault
-    F005 (1,200 s at aea6deb) waits for the smoke test's time limit, and the
-    five spy tests take 5 to 8 minutes each.

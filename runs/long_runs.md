@@ -66,6 +66,15 @@ matched the model, the model's figure on the same stream applies: 99.81%,
 98.03% and 97.56% at nominal, high and full occupancy, against 99.83%,
 97.99% and 97.53% in `runs/model_rates.md`.
 
+## Release run
+
+The release run of 67bc01b (`make release`, `runs/release_1.0.md`) ran the
+three lines again on the RTL with the spy, the input delay training and the
+area work of the seventh round of full-size runs. The -O2 build took 1,175 s
+and the runs 1,236 s, 1,450 s and 1,610 s on a machine shared with four
+place-and-route runs. All three passed, and every count of the table above
+came out the same, with the same frame and latency lines.
+
 ## First comparison and its fix
 
 The first version of `scripts/long_rates.py` compared each rate with the

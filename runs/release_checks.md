@@ -2,17 +2,27 @@
 
 These are the checks that `make release` runs besides place and route, the
 crossing check and the bitstream. The coverage run has its own record in
-`runs/coverage.md` and the long runs in `runs/long_runs.md`. All were run on
-the RTL of 59fc877, and none of them ran as part of a whole `make release`.
+`runs/coverage.md` and the long runs in `runs/long_runs.md`. The figures
+below are those of the release run of 67bc01b (`runs/release_1.0.md`), where
+all of them passed. The sections after the table describe each check as it
+was first set up and run at 59fc877 and 36cb1ba.
 
-| Check | Target | Result |
-|---|---|---|
-| Line coverage | `make coverage` | 91.9% of 1,302 lines, minimum 90% |
-| Four-state run (Icarus) | `make four-state` | no x or z on a control output, fails on a forced x |
-| Smoke test on the netlist (Verilator) | `make netlist-smoke` | pass, 202 frames, same frame start as the RTL |
-| Long runs | `make long` | 3 of 3 pass, rates within the model's spread |
-| Hold count of the summary | `make selftest` | counts the one violation of a small design |
-| Clock skew at the core to tx toggles | `make pnr`, `make crossings` | 0.25 ns on a re-route of seed 3 |
+| Check | Target | Release run of 67bc01b | First run |
+|---|---|---|---|
+| Line coverage | `make coverage` | 94.4% of 2,270 lines, minimum 90% | 91.9% of 1,302 lines at 59fc877 |
+| Four-state run (Icarus) | `make four-state` | no x or z on a control output, fails on a forced x | the same at 36cb1ba |
+| Smoke test on the netlist (Verilator) | `make netlist-smoke` | pass, 202 frames, frame start 2,972,814 ps as in the RTL | the same at 59fc877 |
+| Long runs | `make long` | 3 of 3 pass, the same counts as at 59fc877 | 3 of 3 at 59fc877 |
+| Hold count of the summary | `make selftest` | counts the one violation of a small design | the same |
+| Clock skew at the core to tx toggles | `make pnr`, `make crossings` | not measured, no seed routed | 0.25 ns on a re-route of seed 3 of run 52 |
+
+The netlist smoke test stopped at the Verilator build after the merger frame
+buffers became PDPW16KD with output registers, because the model of
+`sim/ecp5` lacked parameters that yosys writes on the netlist (INITVAL,
+INIT_DATA, the clock multiplexers and the reset release). The model takes
+them now and stops on any value it does not model (b089c5f). The coverage,
+long-run and netlist benches had also lost the HyperRAM model that `tb_top`
+instantiates from their file lists (8dd166a).
 
 ## Four-state run
 
