@@ -79,7 +79,7 @@ and route figures are in `runs/pnr_full.md`, the release run in
 | Item | State | Figures and source |
 |---|---|---|
 | Units of the requirements' table | built | 6 receive links with alignment rings and input delay training, 6 taggers, 24 crossbar ports, 12 seed engines with 96 MULT18, 2 mergers and transmit links, 48-bit counters with snapshot, spy capture with its HyperRAM controller, SPI host port and register bus |
-| Top-level tests against the model | pass | 38 passed, 0 failed in the release run of 67bc01b and in the CI run of c8c73f6, with the RTL's assertions on (`L1TT_SIM`): the 27 tests of the main path, five of the spy and HyperRAM unit against the HyperRAM model and the record reference, six of the input delay training with every pair at its own skew |
+| Top-level tests against the model | pass | 38 passed, 0 failed in the release run of 67bc01b and in the CI run of c8c73f6, with the RTL's assertions on (`L1TT_SIM`): 36 test lines (25 of the main path, five of the spy and HyperRAM unit against the HyperRAM model and the record reference, six of the input delay training with every pair at its own skew) and the two checks that every run gives the same frame start |
 | Model unit tests | pass | 9 programs, `make refmodel`, release run of 67bc01b |
 | Protocol models | pass | read capture and buffer hand-over, each rule's variant fails, `make model` in the release run of 67bc01b (`model/protocol`) |
 | Unit benches | pass | engine 44,246 checks against its step reference and 20,960 against the model (06cdbb3), host 2,312, 101 and 4,160 checks in each simulator (bf262b8), receive link 108 checks (6bd18c7), spy 1,533 checks against the HyperRAM model (8933ca2, rerun at 09dc996), HyperRAM model 1,391 checks in Icarus and Verilator (release run), top-level unit bench in both divider phases and with thirteen engines, both planted faults caught (dd61ccd) |
@@ -158,6 +158,11 @@ and route figures are in `runs/pnr_full.md`, the release run in
    over SPI). `last` stays clear when a stop command comes after the final
    record's header. A window read that reaches the spy while a fetch request
    waits to be issued would start a second fetch; the host cannot produce it.
+   The testbench clocks every SPI write for 72 SCK, while a write into the
+   spy space returns its status 16 SCK later, so over SPI it reads 00
+   whatever the spy answered. The status of such writes is checked only where
+   the access is forced onto the register bus (`hram_readback`,
+   `hram_reset`).
 7. **Input delay training limits.** The links frame only if their pairs are
    skewed by less than 1.2 ns at the capture flip-flops (review row R61, not
    fixed). Every pair needs a run of five steps of 12 taps on two headers a
