@@ -619,6 +619,12 @@ module tb_top;
     for (int i = 31; i >= 0; i--) spi_bit(header[i], in_bit);
     if (is_write) begin
       for (int i = 31; i >= 0; i--) spi_bit(wdata[i], in_bit);
+      // spy-space writes answer after 16 turnaround SCK with MISO low
+      if (address[23:20] == 4'h3)
+        for (int i = 0; i < 16; i++) begin
+          spi_bit(1'b0, in_bit);
+          if (in_bit !== 1'b0) fail($sformatf("write %06x: MISO %b in turnaround SCK %0d", address, in_bit, i));
+        end
     end else begin
       for (int i = 0; i < 16; i++) spi_bit(1'b0, in_bit);
       for (int i = 31; i >= 0; i--) begin

@@ -158,11 +158,13 @@ and route figures are in `runs/pnr_full.md`, the release run in
    over SPI). `last` stays clear when a stop command comes after the final
    record's header. A window read that reaches the spy while a fetch request
    waits to be issued would start a second fetch; the host cannot produce it.
-   The testbench clocks every SPI write for 72 SCK, while a write into the
-   spy space returns its status 16 SCK later, so over SPI it reads 00
-   whatever the spy answered. The status of such writes is checked only where
-   the access is forced onto the register bus (`hram_readback`,
-   `hram_reset`).
+   Up to release 1.0 the testbench clocked every SPI write for 72 SCK, while
+   a write into the spy space returns its status 16 SCK later, so it read 00
+   whatever the spy answered. Since 6f1d5e0 it clocks the 16 turnaround SCK,
+   checks MISO low in them and reads the real status; the five spy tests and
+   the smoke test pass with it, and a write to 0x3FFFF0 during the HyperRAM
+   configuration now fails with status 01 where the old testbench read 00.
+   The whole test list was not rerun with this change.
 7. **Input delay training limits.** The links frame only if their pairs are
    skewed by less than 1.2 ns at the capture flip-flops (review row R61, not
    fixed). Every pair needs a run of five steps of 12 taps on two headers a
