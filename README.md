@@ -160,7 +160,7 @@ and route figures are in `runs/pnr_full.md`, the release run in
    waits to be issued would start a second fetch; the host cannot produce it.
    Up to release 1.0 the testbench clocked every SPI write for 72 SCK, while
    a write into the spy space returns its status 16 SCK later, so it read 00
-   whatever the spy answered. Since 6f1d5e0 it clocks the 16 turnaround SCK,
+   whatever the spy answered. Since da272f3 it clocks the 16 turnaround SCK,
    checks MISO low in them and reads the real status; the five spy tests and
    the smoke test pass with it, and a write to 0x3FFFF0 during the HyperRAM
    configuration now fails with status 01 where the old testbench read 00.
