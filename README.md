@@ -164,7 +164,7 @@ and route figures are in `runs/pnr_full.md`, the release run in
    checks MISO low in them and reads the real status; the five spy tests and
    the smoke test pass with it, and a write to 0x3FFFF0 during the HyperRAM
    configuration now fails with status 01 where the old testbench read 00.
-   The whole test list was not rerun with this change.
+   The whole list passed with it at 7d032c2 (38 passed, 0 failed).
 7. **Input delay training limits.** The links frame only if their pairs are
    skewed by less than 1.2 ns at the capture flip-flops (review row R61, not
    fixed). Every pair needs a run of five steps of 12 taps on two headers a
