@@ -246,21 +246,6 @@ module l1tt_core
     .bc_valid, .bc_copy, .bc_port
   );
 
-  // engine windows
-  logic win_start, win_bank, win_live;
-
-  always_ff @(posedge clk) begin
-    if (pipe_rst) begin
-      win_start <= 1'b0;
-      win_bank  <= 1'b0;
-      win_live  <= 1'b0;
-    end else begin
-      win_start <= tl_phase == 5'(WIN_START_PHASE - 1);
-      win_bank  <= rec_bank[current];
-      win_live  <= rec_live[current];
-    end
-  end
-
   // engine slices
   logic [ENGINES-1:0]              seeds_ready;
   logic [ENGINES-1:0][3:0]         seed_count;
@@ -276,6 +261,22 @@ module l1tt_core
     logic slice_rst;
 
     always_ff @(posedge clk) slice_rst <= rst || pipe_reset_req || jump_hold;
+
+    // Window flags, one copy per slice for the same reason. A single win_live
+    // flop took 12.8 ns of routing to engine 9 in a ten-engine run.
+    logic win_start, win_bank, win_live;
+
+    always_ff @(posedge clk) begin
+      if (pipe_rst) begin
+        win_start <= 1'b0;
+        win_bank  <= 1'b0;
+        win_live  <= 1'b0;
+      end else begin
+        win_start <= tl_phase == 5'(WIN_START_PHASE - 1);
+        win_bank  <= rec_bank[current];
+        win_live  <= rec_live[current];
+      end
+    end
 
     engine_slice #(
       .ENGINE(e), .TABLE_DIR(TABLE_DIR)
