@@ -1208,3 +1208,79 @@ hold, crossing or bitstream figure. The placement stages of runs 66 and 68
 were stopped in the legaliser and not run to the end, so it is not known
 whether they would have finished. The wide-LUT netlist was not placed with
 the old counter bank.
+
+## Runs with ten and eleven engines
+
+To find where this flow stops routing, the design of bf262b8 was placed and
+routed with fewer engines (`TOP_PARAMETERS="-G ENGINES=10"` or `11`, seed 3),
+everything else as in the release. The engines come off the ends of the DSP
+rows as the floorplan shares them out.
+
+| Run | Engines | COMB sites | Placer wirelength | Router2 | Result |
+|---|---|---|---|---|---|
+| 69 | 10 | 57,541 (68%) | 477,851 | routed after 84 iterations, 236 s | 628 s in all, status 1 for the failed clocks |
+| 70 | 11 | 61,494 (73%) | 536,582 | least overuse 365 after 32 iterations, 1,312 after 61 | stopped |
+| 71 | 10, with per-slice window flags (9d19968) | 57,499 (68%) | 475,432 | routed after 105 iterations | 582 s in all, status 1 for the failed clocks |
+| release run | 12 | 65,551 (78%) | 575,271 to 590,738 | least 4,221 to 4,724 after 23 to 27 | time limit |
+
+Run 69 is the first routed run with the spy, its HyperRAM controller and the
+input delay training in it. Its clocks (`scripts/pnr_summary.py`):
+
+| Clock | Target | Run 69 |
+|---|---|---|
+| core | 80 MHz | 38.92, failed |
+| tx | 120 MHz | 132.45 |
+| rx0 to rx5 | 240 MHz | 311.43 to 398.09 |
+| hram | 100 MHz | 74.91, failed |
+| rwds (strobe capture) | 100 MHz | 199.52 |
+| bx | 40 MHz | 1,009.08 |
+
+nextpnr printed no hold violation. Every crossing of `doc/clocks.rst` was
+within its budget (`scripts/check_crossings.py` with the skew that
+`scripts/clock_skew.py` measured, 0.25 ns between the core and transmit
+trees at the toggles):
+
+| From | To | Delay | Budget |
+|---|---|---|---|
+| core | hram | 2.91 | 10.00 |
+| hram | core | 4.94 | 10.00 |
+| hram | rwds, negedge rwds | 4.98, 5.50 | 10.00 |
+| rwds | hram | 1.57 | 10.00 |
+| negedge hram | hram90 | 3.28 | 7.50 |
+| core | tx | 2.42 | 3.92 |
+| negedge core | tx (divider-phase toggle) | 1.06 | 1.83 |
+| core | rx0 to rx5 | 2.21 to 7.29 | 12.50 |
+| rx0 to rx5 | core | 1.82 to 3.48 | 16.70 |
+| tx | core | 2.08 | 12.50 |
+| bx | negedge core | 1.30 | 6.25 |
+
+The two failed clocks have these paths:
+
+- **core, 38.92 MHz.** The window flag `win_live`, one flop at the core level,
+  took 12.76 ns of routing to the outer port of engine 9, then eleven LUT
+  levels through the port's live gate, queue counts and next grant into its
+  read address (2.75 ns of logic, 22.95 ns of routing). Out of context the
+  flag was a local register. Since 9d19968 every slice takes its own copy of
+  the three window flags, as it already did for its reset. Run 71 (9d19968,
+ten engines, seed 3, placer wirelength 475,432, routed after 105 router2
+iterations, 582 s in all) reached 41.34 MHz. Its path now starts at the
+timeline's position, goes through the event record's live and bank
+selection and the engines' `seeds_ready` into merger 0's take logic, eleven
+LUT levels with 5.27 ns and 5.04 ns hops (24.19 ns in all). The record
+selection into the mergers is the next stage to register. Every clock but
+core and hram met again (tx 149.43 MHz, hram 73.08, rwds 169.66, rx 277.01
+to 414.42), no hold violation, and all 22 crossings within budget.
+- **hram, 74.91 MHz.** The HyperRAM write path's CRC: the word index picks
+  the word that goes out, and the CRC over it is folded in the same cycle,
+  twelve LUT levels with one 3.16 ns hop across the die (2.75 ns of logic,
+  10.60 ns of routing against 10 ns). The CRC word is sent as the record's
+  last word, so a register in front of the CRC needs a look-ahead for that
+  word. Not changed yet.
+
+With the wirelength of the three runs, the limit of this flow lies between
+about 480,000 (routes quickly) and 537,000 (stalls at a few hundred
+overused wires, as runs 50 and 51 did at 512,000 and 516,000). Twelve
+engines need about 590,000, of which the engines, their ports and the
+broadcast into the ports take about 337,000 (release run, seed 3). Bringing
+the whole design under about 500,000 means taking a quarter of the engines'
+wire out, or finding the same elsewhere.
