@@ -1270,6 +1270,8 @@ LUT levels with 5.27 ns and 5.04 ns hops (24.19 ns in all). The record
 selection into the mergers is the next stage to register. Every clock but
 core and hram met again (tx 149.43 MHz, hram 73.08, rwds 169.66, rx 277.01
 to 414.42), no hold violation, and all 22 crossings within budget.
+`ecppack --compress` packed its configuration into a bitstream of 1,586,858
+bytes, which is not kept and was not loaded on a device.
 - **hram, 74.91 MHz.** The HyperRAM write path's CRC: the word index picks
   the word that goes out, and the CRC over it is folded in the same cycle,
   twelve LUT levels with one 3.16 ns hop across the die (2.75 ns of logic,
