@@ -20,14 +20,22 @@ def summarize(seed, build, clocks):
     time_path = os.path.join(build, "pnr_%s.seconds" % seed)
     with open(log_path) as handle:
         text = handle.read()
-    with open(report_path) as handle:
-        report = json.load(handle)
     with open(time_path) as handle:
         timing = handle.read()
     match = re.match(r"(\d+) s, status (\d+)", timing)
     if not match:
         raise FlowError("%s: cannot read run time and status from %r" % (time_path, timing))
     seconds, status = int(match.group(1)), int(match.group(2))
+
+    # An unrouted run names how far router2 got, since a time limit stops it
+    # without a message of nextpnr's own and before the report is written.
+    if "Info: Routing complete." not in text:
+        iterations = re.findall(r"iter=(\d+) wires=\d+ overused=(\d+)", text)
+        reached = ("after router2 iteration %s with %s wires overused" % iterations[-1]) if iterations else "before routing"
+        raise FlowError("%s: not routed, stopped %s (status %d, %d s)" % (log_path, reached, status, seconds))
+
+    with open(report_path) as handle:
+        report = json.load(handle)
 
     # utilization
     utilization = report.get("utilization")
@@ -42,13 +50,6 @@ def summarize(seed, build, clocks):
     if not match:
         raise FlowError("%s: no 'Total LUT4s' line" % log_path)
     used["LUT4"] = (int(match.group(1)), int(match.group(2)))
-
-    # An unrouted run names how far router2 got, since a time limit stops it
-    # without a message of nextpnr's own.
-    if "Info: Routing complete." not in text:
-        iterations = re.findall(r"iter=(\d+) wires=\d+ overused=(\d+)", text)
-        reached = ("after router2 iteration %s with %s wires overused" % iterations[-1]) if iterations else "before routing"
-        raise FlowError("%s: not routed, stopped %s (status %d, %d s)" % (log_path, reached, status, seconds))
 
     # clocks after routing
     section = routed_section(text, log_path)

@@ -88,7 +88,7 @@ and route figures are in `runs/pnr_full.md`, the release run in
 | Out of context, a third over the clock | met except the merger | host 136.48 and 139.41 MHz (549f700, the host of 67bc01b, `runs/ooc_host.md`), one DSP row of four engines 107.85 and 108.98 MHz and engine slice 124.05 and 121.37 MHz (06cdbb3, `runs/ooc_engine.md`), receive link 401.28 and 369.28 MHz capture, 113.86 and 120.02 MHz core (f5a68c5, `runs/ooc_rx.md`), tagger 155 to 158 MHz (07db65c), transmit side 190.7 to 201.7 MHz against 160 MHz (a2260b7, `runs/ooc_tx.md`), spy core 132.19, hram 140.96 and rwds 187.06 MHz against 106 and 133 MHz (seed 1, `runs/ooc_spy.md`). The merger's core paths reach 85 to 97 MHz in the transmit harness, against 106 MHz |
 | Whole-design synthesis | done | 42,092 LUT4, 4,244 CCU2C, 1,924 DPR16X4, 56,348 FF, 148 DP16KD, 4 PDPW16KD, 96 MULT18X18D at 67bc01b (release run, 605 s) |
 | Full-size placement | done | 65,551 of 83,640 COMB sites (78%), 56,348 FF (67%), 152 of 208 EBR (73%) against 110, 96 of 156 MULT18, placer wirelength 575,271 to 590,738 on seeds 3, 1, 2 and 5 (release run of 67bc01b) |
-| Full-size routing and timing | not routed | PNR_RESULT The last routed runs are 52 and 53 (374f02a, core 33.69 and 34.98 MHz against 80, tx 108.65 and 108.38 against 120) and seed 3 of the transmit fixes before the spy (tx 135.61 MHz, core 34.61 MHz, `runs/ooc_tx.md`) |
+| Full-size routing and timing | not routed | the release run of 67bc01b stopped all four seeds at its 6,000 s limit after router2 had come down to 4,221 to 4,724 overused wires and risen again; runs 65 to 68 of the seventh round did not route either. With ten engines the design routes (run 71 at 9d19968: core 41.34 MHz against 80, hram 73.08 against 100, tx 149.43, rx 277.01 to 414.42, rwds 169.66, no hold violation, 22 crossings within budget), with eleven it does not (run 70). The last routed runs with twelve engines, before the spy and the training were added, are 52 and 53 (374f02a, core 33.69 and 34.98 MHz against 80, tx 108.65 and 108.38 against 120) and seed 3 of the transmit fixes before the spy (tx 135.61 MHz, core 34.61 MHz, `runs/ooc_tx.md`) |
 | Release checks | pass except full size | release run of 67bc01b: coverage 94.4% of 2,270 lines, four-state Icarus run, netlist smoke test (202 frames), long runs (100,000 events at three occupancies, rates within the model's spread), hold count and clock skew checks on their small designs. Crossings and bitstream failed for want of a routed run |
 | Bitstream | not packed | no routed configuration of the whole design |
 | Seed-finding rate (model) | recorded | tracks above 2 GeV seeded at the output in 99.83%, 97.99% and 97.53% of cases at nominal, high and full occupancy, `runs/model_rates.md` |
@@ -111,7 +111,14 @@ and route figures are in `runs/pnr_full.md`, the release run in
    and model first. Best routed figures, from the main path alone: core 34.98
    MHz against 80 (run 53), tx 135.61 MHz against 120 with the transmit fixes
    (`runs/ooc_tx.md`). Whether the core, hram, strobe and receive clocks, hold
-   and every crossing are met on the whole design is not known.
+   and every crossing are met on the whole design is not known. With ten
+   engines the design routes in about ten minutes (runs 69 and 71): tx,
+   every receive clock, the strobe capture clock and hold are met, all 22
+   crossings are within budget, core to hram and the strobe domain included,
+   and its configuration packs, while core reaches 41.34 MHz against 80 (the
+   event record's selection into the mergers, eleven LUT levels) and hram
+   73.08 to 74.91 MHz against 100 (the write path's CRC, twelve LUT levels).
+   With eleven engines it stalls (run 70).
 2. **The design is larger than the plan's estimate.** 78% of the COMB sites
    at 67bc01b against the requirements' 52,600 LUTs (63%), and 152 EBRs plus
    4 against 110. The counter bank takes about 7,000 COMB sites against 3,000
