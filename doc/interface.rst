@@ -165,6 +165,54 @@ inside the 0.99 ns allowed, with ``previous`` chosen to match. The margin left
 in that worst case is only 0.08 ns, which is why the tap is found at bring-up
 from record CRCs (:doc:`spec`) and not fixed in the image.
 
+Output link timing
+------------------
+
+Each output link sends its four data pairs and its forwarded clock from
+ODDRX2F on the same 240 MHz edge clock of bank 3. The clock pair sends a
+1010 pattern through a DELAYG of half a bit (1.04 ns), so its edges sit in the
+middle of the data bits at the pins. The receiving board samples each pair
+on both clock edges. Figures marked *assumed* are typical device and board
+values, not measured.
+
+==================================================== ========== ===================
+Item                                                 ns         Source
+==================================================== ========== ===================
+bit time at 480 Mb/s                                 2.083
+ODDRX2F clock-to-out spread over the five pairs      -0.20      assumed
+edge clock skew across the bank's IOLOGIC            -0.10      assumed
+DELAYG setting against half a bit                    -0.10      assumed
+transmit jitter, PLL and LVDS driver, peak to peak   -0.20      assumed
+board skew, data pair against clock pair             -0.20      assumed
+receiver setup and hold                              -0.50      assumed
+**window left at the receiver**                      **0.78**
+==================================================== ========== ===================
+
+The centred clock edge therefore has 0.39 ns on each side. The two links
+share the edge clock but not their forwarded clocks, so the skew between the
+links does not enter the budget. nextpnr gives no delay for the IOLOGIC and
+DELAYG paths, so none of the figures above is routed.
+
+Reference clock
+---------------
+
+``ref_clk`` enters on the dedicated input of the lower-right corner PLL
+(LRC_GPLL0T_IN, see :doc:`pins`) and drives only the core PLL. The HyperRAM
+PLL takes the 80 MHz core clock.
+
+====================== ============== ============= ================================
+PLL                    Input, PFD     VCO           Allowed range
+====================== ============== ============= ================================
+core (CLKI_DIV 1)      40 MHz, 40 MHz 480 MHz       PFD 3.125 to 400, VCO 400 to 800 MHz, assumed
+HyperRAM (CLKI_DIV 4)  80 MHz, 20 MHz 600 MHz       the same
+====================== ============== ============= ================================
+
+The reference must hold 40.000 MHz within the PLL's lock range and with a
+period jitter below about 0.1 ns peak to peak (assumed), because the core PLL
+passes it to every clock of the design. The input is not timed by nextpnr,
+and the PLL settings are checked against ``constraints/plls.tsv`` by the pin
+check.
+
 Register map
 ------------
 
