@@ -68,7 +68,7 @@ eleven engines).
 | every clock and hold met on the committed seed and one of three others | not met, no seed routed |
 | every crossing synchronized and within budget in the routed delays | not checked on the whole design; met on the ten-engine runs 69 and 71 |
 | every port with its pin and I/O standard | met, 62 pins |
-| every external interface with a timing budget | in `doc/clocks.rst`, with assumed figures marked; the routed input and HyperRAM figures exist only for the ten-engine runs |
+| every external interface with a timing budget | input links in `doc/clocks.rst`, HyperRAM write and read and SPI in `doc/interface.rst` at 67bc01b, the output links and the reference clock added after the release (304577f), each with its assumed figures marked. Routed figures exist only for the ten-engine runs |
 | 90% line coverage | met, 94.4% |
 | smoke test on the synthesized netlist | met |
 | four-state run without unknown control outputs | met |
