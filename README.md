@@ -70,6 +70,14 @@ full-size runs, each with a different cause fixed (`runs/pnr_full.md`), have
 not made the whole design route, and the release goes on with that listed as
 known issue 1.
 
+After the release, each engine slice got its own window flags (9d19968,
+which raised the core clock of the ten-engine design from 38.92 to
+41.34 MHz), the testbench reads the real status of spy-space writes
+(da272f3), the interface document gained the budgets of the output links
+and the reference clock (304577f), and the place-and-route summary names
+how far an unrouted seed got (fc7f322). `make release` has not been run on
+these commits.
+
 ## Status
 
 Figures come from the commits and runs named with them. The full-size place
