@@ -206,9 +206,9 @@ and route figures are in `runs/pnr_full.md`, the release run in
    zero initial contents. Coverage gaps that are test gaps are listed in
    `runs/coverage.md`, among them the output test frames, loss of lock after
    bad headers, an unknown SPI command, an unmapped address, the counter-clear
-   bit and per-tagger table writes. `tb/unit/host/mutants.sh` and
-   `counter_prune.sh` were not rerun after the counter bank went back to its
-   be30461 form.
+   bit and per-tagger table writes. With the counter bank back in its
+   be30461 form, `tb/unit/host/mutants.sh` catches 13 of its 13 non-equivalent
+   mutants (m6 listed as equivalent) and `counter_prune.sh` passes (ecd0251).
 9. **Crossing and skew figures come from nextpnr's model.** The clock skew
    at the core to tx toggles (0.25 ns on a re-route of run 52) is nextpnr's
    delay model of the global networks, which has no timing through
