@@ -34,19 +34,19 @@ int64_t shift_right(int64_t value, int bits) {
 using Arrivals = std::array<std::array<uint64_t, kLinks>, kPortSteps>;
 using ArrivalValid = std::array<std::array<bool, kLinks>, kPortSteps>;
 
-void run_port(const Arrivals& copy, const ArrivalValid& valid, int queue_depth,
+void run_port(const Arrivals& copy, const ArrivalValid& valid, int queue_depth, int queues,
               std::vector<uint64_t>& store, uint32_t& accepted, uint32_t& truncated) {
   std::array<std::deque<uint64_t>, kLinks> queue;
   int rr = 0;
 
   for (int step = 0; step < kPortSteps; step++) {
     // arbitration
-    for (int k = 0; k < kLinks; k++) {
-      int q = (rr + k) % kLinks;
+    for (int k = 0; k < queues; k++) {
+      int q = (rr + k) % queues;
       if (queue[q].empty()) continue;
       uint64_t taken = queue[q].front();
       queue[q].pop_front();
-      rr = (q + 1) % kLinks;
+      rr = (q + 1) % queues;
       if (static_cast<int>(store.size()) < kStoreDepth) {
         store.push_back(taken);
         accepted++;
@@ -59,8 +59,9 @@ void run_port(const Arrivals& copy, const ArrivalValid& valid, int queue_depth,
     // arrivals
     for (int t = 0; t < kLinks; t++) {
       if (!valid[step][t]) continue;
-      if (static_cast<int>(queue[t].size()) < queue_depth)
-        queue[t].push_back(copy[step][t]);
+      int q = t * queues / kLinks;
+      if (static_cast<int>(queue[q].size()) < queue_depth)
+        queue[q].push_back(copy[step][t]);
       else
         truncated++;
     }
@@ -225,17 +226,18 @@ EventResult process_event(const Config& config, const TableBank& tables, int ban
       uint32_t mask = tables.layer_pair[(layer << 4) | rz_bin(stub)];
       int region = tables.region[(layer << 6) | (stub_phi(stub) >> 6)] & 7;
       uint64_t word = make_copy(stub, link, slot, region);
+      const int step = config.port_queues == kLinks ? slot - 1 : 2 * (slot - 1) + (link & 1);
       for (int port = 0; port < ports; port++) {
         if (!((mask >> port) & 1)) continue;
-        copy[port][slot - 1][link] = word;
-        valid[port][slot - 1][link] = true;
+        copy[port][step][link] = word;
+        valid[port][step][link] = true;
       }
     }
   }
 
   // crossbar ports
   for (int port = 0; port < ports; port++)
-    run_port(copy[port], valid[port], config.queue_depth, result.port_store[port],
+    run_port(copy[port], valid[port], config.queue_depth, config.port_queues, result.port_store[port],
              counts.port_accepted[port], counts.port_truncated[port]);
 
   // seed engines

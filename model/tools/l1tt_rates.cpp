@@ -268,11 +268,16 @@ void print(const char* name, const Totals& t) {
 
 int main(int argc, char** argv) {
   auto options = tools::parse_options(
-      argc, argv, "--events N --seed S [--queue-depth D] [--occupancy nominal|high|full] [--cut-study 1]");
+      argc, argv, "--events N --seed S [--queue-depth D] [--port-queues 6|3] [--occupancy nominal|high|full] [--cut-study 1]");
   const uint64_t events = tools::number(tools::required(options, "events"));
   const uint64_t seed = tools::number(tools::required(options, "seed"));
   Config config;
   if (options.count("queue-depth")) config.queue_depth = static_cast<int>(tools::number(options["queue-depth"]));
+  if (options.count("port-queues")) config.port_queues = static_cast<int>(tools::number(options["port-queues"]));
+  if (config.port_queues != 6 && config.port_queues != 3) {
+    std::fprintf(stderr, "l1tt_rates: --port-queues must be 6 or 3\n");
+    return 2;
+  }
 
   if (options.count("cut-study")) {
     cut_study(events, seed, config);
@@ -286,8 +291,8 @@ int main(int argc, char** argv) {
   }
 
   const TableBank tables = default_tables(config.engines);
-  std::printf("l1tt_rates --events %" PRIu64 " --seed %" PRIu64 ", queue depth %d, %d engines\n",
-              events, seed, config.queue_depth, config.engines);
+  std::printf("l1tt_rates --events %" PRIu64 " --seed %" PRIu64 ", queue depth %d, %d queues a port, %d engines\n",
+              events, seed, config.queue_depth, config.port_queues, config.engines);
   const std::pair<const char*, Occupancy> occupancies[] = {
       {"nominal", Occupancy::kNominal}, {"high", Occupancy::kHigh}, {"full", Occupancy::kFull}};
   for (const auto& [name, occupancy] : occupancies) {

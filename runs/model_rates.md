@@ -118,6 +118,38 @@ with that link rule.
 
 The losses that matter are at the mergers, as the tables above show.
 
+## Shared port queues
+
+A port with one queue for each pair of taggers would halve the broadcast and
+the queue LUT RAM (`runs/pnr_full.md`, eighth round). In that schedule taggers
+2q and 2q+1 take turns on one bus, so the copy of slot *s* reaches the ports in
+step 2s-2 from an even link and in step 2s-1 from an odd link, and queue q of
+every port takes both. The model has it as `port_queues = 3` (`--port-queues 3`
+of `l1tt_rates`). It is not built, so the RTL and the testbench still follow
+the six-queue schedule. With the commit that added the option:
+
+```
+build/model/l1tt_rates --events 100000 --seed 1 --port-queues 3 --queue-depth D
+```
+
+| Queues a port, depth | Copies truncated, full (15.00) | Pairs, full | Seeds over 11, full | Seeds left by the mergers, full |
+|---|---|---|---|---|
+| 6, 8 (as built) | 0 of 20,119,580 | 0 of 8,066,458 | 138 | 453,361 (20.40%) |
+| 3, 14 | 0 | 0 | 138 | 453,361 |
+| 3, 8 | 0 | 0 | 138 | 453,361 |
+| 3, 6 | 0 | 0 | 138 | 453,361 |
+| 3, 4 | 0 | 0 | 138 | 453,361 |
+
+The nominal and high occupancies gave the same figures as the six-queue
+ports in every row of the summary (no copy truncated, 13 seeds over 11 at high
+occupancy). The burst cases into port 0 of engine 0 accept 15, 30 and then 31
+copies for one to six links with either schedule at depth 8. Because a shared
+queue gets at most one copy a step and the port takes one a step, four entries
+were enough here. The order in which a port stores its copies does change, so
+frames differ event by event even where the totals agree. The option was seen
+to refuse `--port-queues 5` with status 2. No model test checks the shared
+schedule copy by copy yet.
+
 ## Cut study
 
 The curvature and z0 cuts of the default tables were set near the largest
