@@ -1286,3 +1286,56 @@ engines need about 590,000, of which the engines, their ports and the
 broadcast into the ports take about 337,000 (release run, seed 3). Bringing
 the whole design under about 500,000 means taking a quarter of the engines'
 wire out, or finding the same elsewhere.
+
+## Eighth round: where the engine wire is
+
+Run 72 placed the netlist of 31bd049 (synthesized again on a new machine in
+1,002 s, 42,074 LUT4, 4,244 CCU2C, 1,924 DPR16X4, 56,381 FF) with the flow's
+settings and seed 3, and stopped after `scripts/place_dump.py` had written the
+placement, so it has no routing. The placer gave the same picture as the
+release run: 65,523 of 83,640 COMB sites (78%) and a wirelength of 577,505.
+
+| Unit (`scripts/wire_by_unit.py`) | Half-perimeter | Share |
+|---|---|---|
+| engine slice outside ports and calculators | 156,680 | 27.1% |
+| engine calculators | 70,784 | 12.2% |
+| counter bank | 42,129 | 7.3% |
+| broadcast row outputs (`bc_copy`) and the broadcast | 48,105 | 8.3% |
+| outer and inner ports | 63,487 | 11.0% |
+| all nets | 578,363 | |
+
+Inside the engine slice the nets were summed by signal name (a one-off
+script, not kept):
+
+| Signals | Half-perimeter, twelve engines |
+|---|---|
+| pair-test registers (`store_*`, `test_*` and their enables) | 42,636 |
+| outer copies on their way to the pair test and the calculators | 22,431 |
+| hit masks (`count_hits`, `head_hits`, `hits`, `drain_hit`) | 17,789 |
+| inner copies to the calculators' block RAMs | 17,204 |
+| seed buffer | 12,583 |
+| window lookup (`window_out`, fanout 32) | 8,499 |
+| the rest | 35,538 |
+
+The largest single item is the copy of the 32 pair-test entries from the bank
+being stored to the bank being tested. The two flops of one bit have
+different clock enables, so they never share a slice, and each of the 3,072
+mask bits runs 5.7 tiles on average from its store flop to its test flop. The
+inner copy from the port to the two calculators' block RAMs runs 31 tiles a
+bit on average, because the floorplan puts those RAMs in the EBR row while
+the port sits near the engine's logic.
+
+The model shows that the crossbar queues have room to spare: no copy is
+truncated at any occupancy with six queues of depth 8, nor with three queues
+shared by tagger pairs at depths 4 to 14 (`runs/model_rates.md`, shared port
+queues). Shared queues would halve the broadcast (48,105) and the queue LUT
+RAM (about 720 DPR16X4), which we estimate at 40,000 to 50,000 less wire.
+That alone would bring the design to about 530,000, where runs 50, 51 and 70
+stalled, so it has to come together with a pair-test bank that is not copied
+(for example two banks used by event parity with the select folded into the
+test) and the inner copy store written closer to its RAMs. None of this is
+built or reviewed yet.
+
+Not checked in this round: run 72 was not routed, the wire estimates of the
+changes are sums of today's nets and not placements, and the shared schedule
+has no design review, no RTL and no model test of its own.
