@@ -127,6 +127,13 @@ and route figures are in `runs/pnr_full.md`, the release run in
    event record's selection into the mergers, eleven LUT levels) and hram
    73.08 to 74.91 MHz against 100 (the write path's CRC, twelve LUT levels).
    With eleven engines it stalls (run 70).
+   A placement of 31bd049 (run 72, not routed) put 43,000 of the engines'
+   wire in the copy from the stored to the tested pair-test bank and 48,000 in
+   the broadcast. The model truncates no copy with three port queues shared by
+   tagger pairs, even at depth 4 (`runs/model_rates.md`), so shared queues and
+   an uncopied pair-test bank are the planned cut. Neither is reviewed or
+   built, and the model has the shared schedule only as an option with no
+   test of its own.
 2. **The design is larger than the plan's estimate.** 78% of the COMB sites
    at 67bc01b against the requirements' 52,600 LUTs (63%), and 152 EBRs plus
    4 against 110. The counter bank takes about 7,000 COMB sites against 3,000
