@@ -296,13 +296,51 @@ module l1tt_core
   end
 
   // record of the event whose seeds are ready
+  // The selection is registered for the mergers, which sit by the transmit
+  // pins far from the records. The flops hold in cycle T what the records give
+  // for the ready event in cycle T, whenever tl_event did not change from T-1
+  // to T: the event's record was written two events earlier, and only a
+  // pipeline or core reset in T-1 can still clear it, so both are applied here.
+  // The mergers sample it only at READY_PHASE with pipe_rst low, and a timeline
+  // load or core reset holds pipe_rst until the next phase 0, so that cycle
+  // always follows a cycle of the same event.
   logic [11:0] ready_event;
   logic [1:0]  ready_slot;
   logic        ready_live;
+  logic        ready_bank;
+  logic [11:0] ready_status;
 
   assign ready_event = tl_event - 12'(READY_AGE);
   assign ready_slot  = ready_event[1:0];
-  assign ready_live  = rec_live[ready_slot] && rec_event[ready_slot] == ready_event;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_live   <= 1'b0;
+      ready_bank   <= 1'b0;
+      ready_status <= '0;
+    end else begin
+      ready_live   <= rec_live[ready_slot] && rec_event[ready_slot] == ready_event && !pipe_rst;
+      ready_bank   <= rec_bank[ready_slot];
+      ready_status <= rec_status[ready_slot];
+    end
+  end
+
+`ifdef L1TT_SIM
+  // registered record against the records
+  logic [11:0] previous_event;
+  logic        previous_valid = 1'b0;
+
+  always_ff @(posedge clk) begin
+    previous_event <= tl_event;
+    previous_valid <= 1'b1;
+    if (previous_valid && tl_event == previous_event
+        && ready_live != (rec_live[ready_slot] && rec_event[ready_slot] == ready_event))
+      $error("registered ready_live %b differs from the record of event %0d", ready_live, ready_event);
+    if (previous_valid && tl_event == previous_event
+        && (ready_bank != rec_bank[ready_slot] || ready_status != rec_status[ready_slot]))
+      $error("registered bank or status differs from the record of event %0d", ready_event);
+  end
+`endif
 
   // mergers and transmit links
   logic [1:0]        start_toggle;
@@ -318,7 +356,7 @@ module l1tt_core
 
   l1tt_merger #(.LINK(0), .GROUP(6)) u_merger_0 (
     .clk, .rst, .pipe_rst, .tl_event, .tl_phase,
-    .event_live(ready_live), .event_bank(rec_bank[ready_slot]), .event_status(rec_status[ready_slot]),
+    .event_live(ready_live), .event_bank(ready_bank), .event_status(ready_status),
     .tx_type(tx_type[1:0]), .board_id,
     .seeds_ready(seeds_ready[5:0]), .seed_count(seed_count[5:0]), .trunc(trunc[5:0]),
     .seed_index(seed_index[5:0]), .seed_data(seed_data[5:0]),
@@ -331,7 +369,7 @@ module l1tt_core
 
   l1tt_merger #(.LINK(1), .GROUP(GROUP_1)) u_merger_1 (
     .clk, .rst, .pipe_rst, .tl_event, .tl_phase,
-    .event_live(ready_live), .event_bank(rec_bank[ready_slot]), .event_status(rec_status[ready_slot]),
+    .event_live(ready_live), .event_bank(ready_bank), .event_status(ready_status),
     .tx_type(tx_type[3:2]), .board_id,
     .seeds_ready(seeds_ready[ENGINES-1:6]), .seed_count(seed_count[ENGINES-1:6]), .trunc(trunc[ENGINES-1:6]),
     .seed_index(seed_index[ENGINES-1:6]), .seed_data(seed_data[ENGINES-1:6]),
