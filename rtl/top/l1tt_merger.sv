@@ -206,26 +206,34 @@ module l1tt_merger
   end
 
   // merge state, pipeline reset
+  // The round-robin pick runs from a flag per engine that its count is not
+  // zero and a mask of the engines at or after the pointer, both kept as
+  // flops, so the pick needs no count compare or rotation by the pointer.
   logic [GROUP-1:0][3:0] remaining;
   logic [GROUP-1:0][3:0] taken;
-  logic [IDX_W-1:0]      pointer;
+  logic [GROUP-1:0]      waiting;
+  logic [GROUP-1:0]      from_pointer;
   logic [3:0]            step;
   logic                  selecting;
 
-  function automatic int wrap(input int index);
-    return index >= GROUP ? index - GROUP : index;
-  endfunction
-
+  logic [GROUP-1:0]      ahead;
+  logic [GROUP-1:0]      pick_mask;
+  logic [GROUP-1:0]      pick_one;
   logic                  pick_valid;
   logic [IDX_W-1:0]      pick;
 
+  assign ahead      = waiting & from_pointer;
+  assign pick_mask  = ahead != '0 ? ahead : waiting;
+  assign pick_valid = waiting != '0;
+
   always_comb begin
-    pick_valid = 1'b0;
-    pick       = '0;
-    for (int i = GROUP - 1; i >= 0; i--) begin
-      if (remaining[wrap(int'(pointer) + i)] != 4'd0) begin
-        pick_valid = 1'b1;
-        pick       = IDX_W'(wrap(int'(pointer) + i));
+    pick_one = '0;
+    pick     = '0;
+    for (int g = GROUP - 1; g >= 0; g--) begin
+      if (pick_mask[g]) begin
+        pick_one    = '0;
+        pick_one[g] = 1'b1;
+        pick        = IDX_W'(g);
       end
     end
   end
@@ -237,7 +245,8 @@ module l1tt_merger
     if (rst || pipe_rst) begin
       remaining    <= '0;
       taken        <= '0;
-      pointer      <= '0;
+      waiting      <= '0;
+      from_pointer <= '1;
       step         <= '0;
       selecting    <= 1'b0;
       seed_index   <= '0;
@@ -248,20 +257,28 @@ module l1tt_merger
     end else begin
       if (ready_now) begin
         for (int g = 0; g < GROUP; g++) begin
-          remaining[g] <= kind_now == KIND_DATA ? seed_count[g] : 4'd0;
-          taken[g]     <= '0;
+          remaining[g]    <= kind_now == KIND_DATA ? seed_count[g] : 4'd0;
+          waiting[g]      <= kind_now == KIND_DATA && seed_count[g] != 4'd0;
+          taken[g]        <= '0;
+          from_pointer[g] <= g >= int'(residue[IDX_W-1:0]);
         end
-        pointer   <= residue[IDX_W-1:0];
         step      <= '0;
         selecting <= 1'b1;
       end else if (selecting) begin
         step <= step + 4'd1;
         if (step == 4'(SEED_BUFFER - 1)) selecting <= 1'b0;
         if (pick_valid) begin
-          remaining[pick]  <= remaining[pick] - 4'd1;
-          taken[pick]      <= taken[pick] + 4'd1;
-          seed_index[pick] <= taken[pick];
-          pointer          <= int'(pick) == GROUP - 1 ? '0 : pick + IDX_W'(1);
+          for (int g = 0; g < GROUP; g++) begin
+            if (pick_one[g]) begin
+              remaining[g]  <= remaining[g] - 4'd1;
+              waiting[g]    <= remaining[g] != 4'd1;
+              taken[g]      <= taken[g] + 4'd1;
+              seed_index[g] <= taken[g];
+            end
+          end
+          // the pointer moves past the pick, back to engine 0 after the last
+          for (int g = 0; g < GROUP; g++) from_pointer[g] <= (pick_one & ((GROUP'(1) << g) - GROUP'(1))) != '0;
+          if (pick_one[GROUP-1]) from_pointer <= '1;
         end
       end
       sel_valid_1  <= selecting && pick_valid;
