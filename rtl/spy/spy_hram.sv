@@ -240,6 +240,12 @@ module spy_hram
     if (from_gear) word_out = gear[47:32];
   end
 
+  // The CRC is folded one beat behind the words, from a copy of the word sent.
+  // Word 318 is zero, so it is folded together with word 317, and the CRC
+  // register is complete when word 319 goes out.
+  logic [15:0] word_sent;
+  logic        fold;
+
   always_ff @(posedge clk) begin
     if (rst || !reading) begin
       gear       <= '0;
@@ -247,13 +253,18 @@ module spy_hram
       word_index <= '0;
       from_gear  <= 1'b1;
       crc        <= 16'hFFFF;
+      word_sent  <= '0;
+      fold       <= 1'b0;
     end else begin
       if (data_beat && word_index == 9'd315) from_gear <= 1'b0;
       gear      <= (data_beat ? gear << 16 : gear) | (queue_pop ? chunk_aligned >> fill_after : 48'd0);
       gear_fill <= fill_after + (queue_pop ? (queue[0][36] ? 6'd36 : 6'd32) : 6'd0);
-      if (data_beat) begin
-        word_index <= word_index + 9'd1;
-        crc        <= crc16_word64(crc, {word_out, 48'd0}, 16);
+      if (data_beat) word_index <= word_index + 9'd1;
+      word_sent <= word_out;
+      fold      <= data_beat && word_index != 9'd318;
+      if (fold) begin
+        if (word_index == 9'd318) crc <= crc16_word64(crc, {word_sent, 48'd0}, 32);
+        else                      crc <= crc16_word64(crc, {word_sent, 48'd0}, 16);
       end
     end
   end
