@@ -78,3 +78,38 @@ seed 1, with `tests/cases/hram_clocking/delays.py` after routing:
 cell EHXPLLL u_clocks.u_core_pll X124/Y94/EHXPLL_LR
 cell EHXPLLL u_clocks.u_hram_pll X1/Y4/EHXPLL_UL
 ```
+
+## Record CRC one beat behind
+
+The routed ten-engine run 71 (`runs/pnr_full.md`) missed the hram clock at
+73.08 MHz on the write path, where the word index picked `word_out` and the
+CRC was folded over it in the same cycle. Out of context the spy had met
+133 MHz with it, because the unit sat in a few tiles. Since 8f5e5f8 the CRC
+is folded one beat behind from a copy of the word sent, and word 318 (zero)
+goes in with word 317, so the CRC is a complete register when word 319
+leaves. `rtl/spy/ooc/ooc.sh`, before (31bd049) and after (8f5e5f8):
+
+| Seed | Commit | core (106 MHz) | hram (133 MHz) | rwds (133 MHz) | Result |
+|---|---|---|---|---|---|
+| 1 | 31bd049 | 132.19 | 140.96 | 187.06 | pass |
+| 2 | 31bd049 | 132.24 | 144.80 | 195.54 | pass |
+| 1 | 8f5e5f8 | 120.26 | 144.38 | 179.15 | four hold violations on rwds_in, failed |
+| 2 | 8f5e5f8 | 134.63 | 148.04 | 200.40 | pass |
+
+The worst hram paths of the four runs are the main sequence and the
+gearbox, not the CRC (`command` clock enable from the committed-count
+synchronizer, 6 LUTs, for seed 1 before, and `word_index` into `dq_fall`
+through `word_out`, 7 LUTs, for seed 1 after). The hold violations of seed 1
+after are on the strobe FIFO, from `write_bin` into the LUT RAM write
+address with 0.74 ns of skew on `rwds_in`:
+
+```
+Info:   clk-skew -0.74 -0.74 Net rwds_in (58,3) -> (57,3)
+Info:       hold -0.31 -0.15 Source u_hram.u_io.words.0.1$DPRAM_COMB3.WAD0
+```
+
+Out of context `rwds_in` runs on fabric wires from its pin, and the routed
+ten-engine run 72, where it takes the primary clock tree, shows no hold
+violation. It is not fixed here. In run 72 the hram clock reached 83.47 MHz,
+still short of 100 MHz, on the main sequence path described in
+`runs/pnr_full.md`.

@@ -121,3 +121,43 @@ floorplan check: 12 engines, each with its multipliers in one DSP row within 40 
   same for the other two). With the flops bound 60 columns to the left the
   check failed with `divider-phase toggle at (66, 75) is 61 tiles from the
   nearest transmit data pin`.
+
+## Round-robin pick from flags
+
+Since c87c53a the merger picks from a not-empty flag per engine and a mask
+of the engines at or after the pointer, both kept as flops, instead of
+comparing each count with zero and rotating the counts by the pointer.
+`make ooc UNIT=tx` before (31bd049) and after (8f5e5f8, where the seeds
+were run one at a time to leave room for a full-size run):
+
+| Seed | Commit | tx (160 MHz) | core (106.7 MHz) | Core path | Hold violations |
+|---|---|---|---|---|---|
+| 1 | 31bd049 | 192.20 | 87.84 | `remaining` through the pick into `taken`, 11 LUTs | 1 (tx) |
+| 2 | 31bd049 | 194.48 | 88.75 | `word_q` through the CRC into `crc`, 11 LUTs | 1 (tx) |
+| 1 | 8f5e5f8 | 196.43 | 93.89 | `crc` into `crc`, 9 LUTs | 5 (core), 1 (tx) |
+| 2 | 8f5e5f8 | 202.10 | 92.22 | `crc` into `crc`, 10 LUTs | 3 (core) |
+
+Seed 1 before:
+
+```
+Info:   clk-to-q  0.46  1.41 Source g_merger[0].u_merger.remaining_TRELLIS_FF_Q_21.Q
+Info:    routing  0.59  7.77 Net g_merger[0].u_merger.pick[1] (108,69) -> (108,69)
+Info:      setup  0.00  11.38 Source g_merger[0].u_merger.taken_TRELLIS_FF_Q_20.M
+Info: 2.75 ns logic, 8.64 ns routing
+```
+
+Seed 1 after:
+
+```
+Info:   clk-to-q  0.46  1.27 Source g_merger[0].u_merger.crc_TRELLIS_FF_Q_13.Q
+Info:      setup  0.00  10.65 Source g_merger[0].u_merger.crc_TRELLIS_FF_Q_11.DI
+Info: 2.33 ns logic, 8.32 ns routing
+```
+
+The pick no longer limits the core clock. The merger's frame CRC, which folds
+a 48-bit header or a 64-bit word in one cycle, still misses the third of
+margin and is the next path of this harness. The core hold violations are
+between neighbouring tiles, as in the earlier runs of this harness, and the
+routed ten-engine run 72 (`runs/pnr_full.md`) has none. The registered
+ready record of 8525387 lies outside this harness, whose record inputs are
+its own ports.

@@ -1286,3 +1286,90 @@ engines need about 590,000, of which the engines, their ports and the
 broadcast into the ports take about 337,000 (release run, seed 3). Bringing
 the whole design under about 500,000 means taking a quarter of the engines'
 wire out, or finding the same elsewhere.
+
+## Registered ready record and the spy CRC one beat behind
+
+Run 71 failed two clocks on two paths that were each one cycle of logic too
+long. We changed three things, each without moving a bit or a cycle at the
+pins:
+
+- The mergers' `event_live`, `event_bank` and `event_status` now come from
+  flops in `l1tt_core`, set a cycle ahead from the record of the ready event
+  with the pipeline and core resets of that cycle applied (8525387). The
+  record was written two events earlier, so only a reset can still change
+  it. A timeline load or a core reset holds `pipe_rst` until the next
+  phase 0, and the mergers sample the record only at their ready phase with
+  `pipe_rst` low, so that cycle always follows one of the same event.
+- The merger's round-robin pick works from a not-empty flag per engine and a
+  mask of the engines at or after the pointer, both flops (c87c53a).
+- `spy_hram` folds the record CRC one beat behind the words, from a copy of
+  the word sent, and folds word 318 (always zero) together with word 317, so
+  the CRC register is complete when it leaves as word 319 (8f5e5f8).
+
+Run 72 is 8f5e5f8 with ten engines, seed 3, `make pnr-all SEEDS=3
+TOP_PARAMETERS="-G ENGINES=10"` (placer wirelength 475,454, routed after 114
+router2 iterations, 1,250 s in all, status 1 for the failed clocks):
+
+| Clock | Target | Run 71 (9d19968) | Run 72 (8f5e5f8) |
+|---|---|---|---|
+| core | 80 MHz | 41.34, failed | 46.20, failed |
+| tx | 120 MHz | 149.43 | 143.68 |
+| rx0 to rx5 | 240 MHz | 277.01 to 414.42 | 292.83 to 412.37 |
+| hram | 100 MHz | 73.08, failed | 83.47, failed |
+| rwds | 100 MHz | 169.66 | 168.18 |
+| bx | 40 MHz | 1,009.08 | 1,009.08 |
+
+nextpnr printed no hold violation, and `scripts/check_crossings.py` found
+all 22 crossings within budget. No bitstream was packed.
+
+Neither old path is in the report now. The core path starts at the timeline
+position again, but goes the other way: `current[1]` picks `rec_live[current]`
+in one LUT by tagger 0, and that LUT also feeds the `win_live` copies of the
+engine slices, so the path crosses the die three times to engine 0's
+`win_live`. Two LUT levels, 0.88 ns of logic and 20.77 ns of routing:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_core.u_timeline.position_TRELLIS_FF_Q_4.Q
+Info:    routing  8.43  8.89 Net u_core.current[1] (70,48) -> (105,32)
+Info:    routing  5.03  14.12 Net u_core.g_tagger[0].u_tagger.in_valid_LUT4_Z_D[1] (105,32) -> (71,87)
+Info:    routing  7.31  21.64 Net u_core.g_tagger[0].u_tagger.in_valid_LUT4_Z_D_LUT4_D_Z (71,87) -> (18,27)
+Info:      setup  0.00  21.64 Source u_core.g_engine[0].win_live_TRELLIS_FF_Q.M
+```
+
+The next step is the same treatment for the current event's record: a
+registered `rec_live[current]` and `rec_bank[current]` formed a cycle ahead,
+with copies for the taggers and for each slice's window flags, so that no
+select LUT is shared across the die.
+
+The hram path now runs from the synchronized committed count
+(`u_committed_sync`) through the record-pending compare and the idle state's
+decision into the clock enable of `beat`, nine LUT levels with 2.33 ns of
+logic and 9.65 ns of routing (a 2.06 ns hop from (33,44) to (31,31)). A
+registered `record_pending`, formed a cycle after the synchronizer, would
+take the compare out of it.
+
+### How the behaviour was checked
+
+At 8f5e5f8 the top-level testbench passed all of its list (38 passed,
+0 failed, with the frame start at 2,972,814 ps in every run), with a check
+under `L1TT_SIM` that compares the registered record with the records in
+every cycle that keeps its event number. With the pipeline reset left out
+of the registered live flag, `pipeline_reset` fails on that check. The spy
+unit bench passed 1,533 of 1,533 checks, and `tb/unit/top/run.sh` passed
+both transmit-path phases, the three whole-design smoke runs and caught its
+four planted faults.
+
+Two lockstep benches were run outside the repository, each with the
+previous module beside the new one on the same inputs. The spy bench
+compared every pin and the buffer address at every edge of the hram clocks
+through the spy unit test (135,843 compares, no difference). With word 317
+folded alone at word 318 it saw 1,988 differences. The merger bench drove
+400,000 cycles of random counts, flags, `seeds_ready`, record and pipeline
+resets into both mergers and compared every output in every cycle, for
+groups of 6, 4 and 7 engines (75,124 to 78,803 picks, no difference). A
+mask left on the pick instead of moving past it gave 343,208 differences.
+
+### Not run
+
+Only seed 3 was placed and routed, and only with ten engines. The core
+clock has no routed figure with the registered record of the current event.
