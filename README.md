@@ -126,7 +126,13 @@ and route figures are in `runs/pnr_full.md`, the release run in
    and its configuration packs, while core reaches 41.34 MHz against 80 (the
    event record's selection into the mergers, eleven LUT levels) and hram
    73.08 to 74.91 MHz against 100 (the write path's CRC, twelve LUT levels).
-   With eleven engines it stalls (run 70).
+   With eleven engines it stalls (run 70). Run 73 (8f5e5f8, ten engines)
+   took the ready record into the mergers from flops and folds the spy's CRC
+   a beat behind, with every test passing as before, and reached core 46.20
+   MHz and hram 83.47 MHz, both still failed. Their next paths are the
+   current event's record select into engine 0's window flag (two LUT levels,
+   20.77 ns of routing) and the committed-count synchronizer into the hram
+   idle decision (nine LUT levels).
    A placement of 31bd049 (run 72, not routed) put 43,000 of the engines'
    wire in the copy from the stored to the tested pair-test bank and 48,000 in
    the broadcast. The model truncates no copy with three port queues shared by
