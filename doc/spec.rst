@@ -78,7 +78,7 @@ occupancy.
 Stage                  Cycles            Notes
 ====================== ================= =============================================
 Release                0 to 15           slot *s* of all six links in cycle *s*
-Tagger                 see RTL notes     two table reads per stub
+Tagger                 see RTL notes     half rate, two table reads per stub
 Port window            32 steps          step 0 is the arrival of slot 1
 Pair finder            32 steps          starts in the cycle after the port window
 Calculators            fixed latency     two pairs per cycle
@@ -413,27 +413,46 @@ One tagger per link. For each released stub it reads the layer-pair table at
 bank of the event. The port mask says which crossbar ports get a copy. Port
 ``2e`` is the inner port and port ``2e+1`` the outer port of engine *e*. Every
 port in the mask gets the same copy word in the same cycle. Header slots and
-slots after the count produce no copy. The broadcast to the ports passes two
-register stages, one copy of the last stage per engine row.
+slots after the count produce no copy.
+
+Taggers ``2q`` and ``2q+1`` share broadcast bus *q* (0 to 2) and queue *q* of
+every port. They take turns, so each tagger reads its stubs at half the
+release rate from a slot buffer of 16 entries. The copy of slot *s* of link
+*l* reaches the ports in step ``2s-2+(l mod 2)`` of the port window, so an
+even link sends in even steps and an odd link in odd steps, and slot 15 of an
+odd link arrives in step 29. The first slot of an even link passes the
+buffer in the cycle of its release. The buffer takes the release in every
+cycle of it, stub or not, so an entry is never read from an earlier event.
+A stub keeps the live flag and the table bank of its event, whichever event
+the timeline shows when it leaves the buffer. The broadcast to the ports
+passes two register stages, one copy of the last stage per engine row. The
+first stage takes the copy of whichever tagger of the pair sends, and a
+copy's link field still names its own link.
 
 Crossbar output port
 --------------------
 
-Each port has one queue per tagger, ``queue_depth`` copies deep (8), and a
-round-robin arbiter. The port works in a window of 32 steps per event. Step 0
-is the cycle in which the copies of slot 1 arrive, and the copies of slot *s*
-arrive in step ``s-1``. In each step:
+Each port has three queues, one per tagger pair, ``queue_depth`` copies deep
+(8), and a round-robin arbiter. The port works in a window of 32 steps per
+event. Step 0 is the cycle in which the copies of slot 1 of the even links
+arrive, and the copies of slot *s* of link *l* arrive in step
+``2s-2+(l mod 2)`` into queue ``l div 2``. In each step:
 
 1. The arbiter takes one copy if any queue holds one. It looks at the queues in
-   the order ``rr, rr+1, ... rr+5`` (modulo 6) and takes the head of the first
-   non-empty one, say *q*. Then ``rr = (q+1) mod 6``. The copy is written into
+   the order ``rr, rr+1, rr+2`` (modulo 3) and takes the head of the first
+   non-empty one, say *q*. Then ``rr = (q+1) mod 3``. The copy is written into
    the port store at the next free index, if fewer than 32 copies are stored.
    ``rr`` is 0 at step 0 of every event.
 2. The copies arriving in this step are pushed into their queues. A copy that
    finds its queue full is dropped and counted as truncated.
 
 A copy that arrives in step *k* can be taken in step *k+1* at the earliest, so
-step 0 never takes one and a port stores at most 31 copies per event. The cap
+step 0 never takes one and a port stores at most 31 copies per event.
+A queue receives at most one copy per step, as a queue of one tagger did
+before the pairs shared it, and the port still takes one copy per step. With
+100,000 events at each occupancy the model truncates no copy in the shared
+queues at depths 4 to 14 and gives the same totals as six queues
+(``runs/model_rates.md``). Sharing halves the broadcast and the queue memory. The cap
 of 32 is never reached.
 After step 31 the copies still queued are dropped and counted as truncated, and
 the queues start the next event empty. The port counts its accepted and its
@@ -1036,8 +1055,9 @@ Step                                            Cycle
 =============================================== ===============================
 ring read of slot *s*                           *s*
 slot *s* at the release outputs                 *s* + 3
-copy of slot *s* at the tagger outputs          *s* + 6
-copy of slot *s* at the engine slices           *s* + 8
+slot *s* of link *l* leaves the slot buffer     2\ *s* + 2 + (*l* mod 2)
+its copy at the tagger outputs                  2\ *s* + 5 + (*l* mod 2)
+its copy at the engine slices                   2\ *s* + 7 + (*l* mod 2)
 port window, ``win_start`` is step 0            9 to 40
 outer copies read and tested ahead of the finder from 41
 finder steps                                    46 to 77

@@ -3,6 +3,7 @@ package l1tt_pkg;
 
   // sizes
   localparam int LINKS        = 6;
+  localparam int BUSES        = LINKS / 2;  // broadcast buses and port queues, one per tagger pair
   localparam int SLOTS        = 16;
   localparam int EVENT_CYCLES = 32;
   localparam int MAX_ENGINES  = 16;

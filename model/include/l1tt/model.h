@@ -57,10 +57,10 @@ struct TableBank {
 struct Config {
   int engines = 12;
   int queue_depth = kQueueDepth;
-  // 6: one queue per tagger, all links' slot s in step s-1. 3: taggers 2q and
-  // 2q+1 share queue q and take turns, slot s in step 2s-2 (even link) or
-  // 2s-1 (odd link), a proposed schedule that halves the broadcast.
-  int port_queues = 6;
+  // 3, as built: taggers 2q and 2q+1 share queue q and take turns, slot s in
+  // step 2s-2 (even link) or 2s-1 (odd link). 6: one queue per tagger, every
+  // link's slot s in step s-1, the earlier design.
+  int port_queues = 3;
   int merger_first_engine(int m) const { return m == 0 ? 0 : 6; }
   int merger_engines(int m) const { return m == 0 ? 6 : engines - 6; }
 };
