@@ -1,10 +1,12 @@
-// Crossbar output port: six tagger queues, round-robin arbiter and store index
+// Crossbar output port: one queue per tagger pair, round-robin arbiter and store index
 //
 // The port runs a window of 32 steps from win_start. In every step the arbiter
 // first takes the head of the first non-empty queue from rr onwards, then the
 // copies arriving in that step are pushed, so a queue that was full but popped
-// in this step still accepts its arrival. After step 31 whatever is left in the
-// queues is dropped and counted, and the next window starts with empty queues.
+// in this step still accepts its arrival. The two taggers of a pair send in
+// steps of opposite parity, so a queue gets at most one copy a step. After
+// step 31 whatever is left in the queues is dropped and counted, and the next
+// window starts with empty queues.
 module engine_port
   import l1tt_pkg::*;
 #(
@@ -15,8 +17,8 @@ module engine_port
 
   input  logic                      win_start,
   input  logic                      win_live,
-  input  logic [LINKS-1:0]          arrive_valid,
-  input  logic [LINKS*COPY_W-1:0]   arrive_copy,
+  input  logic [BUSES-1:0]          arrive_valid,
+  input  logic [BUSES*COPY_W-1:0]   arrive_copy,
 
   output logic                      take_valid,
   output logic [COPY_W-1:0]         take_copy,
@@ -76,31 +78,31 @@ module engine_port
   end
 
   // queues
-  // A copy in queue q always came from tagger q, so its link field is q. The
-  // queue RAMs leave those three bits out and the head select puts the index
-  // of the granted queue back in their place.
+  // A copy in queue q came from link 2q or 2q+1, so the upper two bits of its
+  // link field are q. The queue RAMs leave them out and the head select puts
+  // the index of the granted queue back in their place.
   localparam int LINK_LOW = 36;
-  localparam int WORD_W   = COPY_W - 3;
+  localparam int WORD_W   = COPY_W - 2;
 
-  logic [CNT_W-1:0]  count   [LINKS];
-  logic [3:0]        rd_ptr  [LINKS];
-  logic [3:0]        wr_ptr  [LINKS];
-  logic [3:0]        read_address [LINKS];
-  logic [WORD_W-1:0] head    [LINKS];
-  logic [LINKS-1:0]  pop;
-  logic [LINKS-1:0]  push;
-  logic [LINKS-1:0]  drop;
+  logic [CNT_W-1:0]  count   [BUSES];
+  logic [3:0]        rd_ptr  [BUSES];
+  logic [3:0]        wr_ptr  [BUSES];
+  logic [3:0]        read_address [BUSES];
+  logic [WORD_W-1:0] head    [BUSES];
+  logic [BUSES-1:0]  pop;
+  logic [BUSES-1:0]  push;
+  logic [BUSES-1:0]  drop;
 
-  for (genvar q = 0; q < LINKS; q++) begin : g_queue
+  for (genvar q = 0; q < BUSES; q++) begin : g_queue
     logic [COPY_W-1:0] arrival;
     logic [WORD_W-1:0] mem [16];
-    logic              unused_link;
+    logic [1:0]        unused_link;
 
     assign arrival     = arrive_copy[q*COPY_W +: COPY_W];
-    assign unused_link = ^arrival[LINK_LOW +: 3];
+    assign unused_link = arrival[LINK_LOW+1 +: 2];
 
     always_ff @(posedge clk) begin
-      if (push[q]) mem[wr_ptr[q]] <= {arrival[COPY_W-1:LINK_LOW+3], arrival[LINK_LOW-1:0]};
+      if (push[q]) mem[wr_ptr[q]] <= {arrival[COPY_W-1:LINK_LOW+3], arrival[LINK_LOW:0]};
     end
 
     // word 0 must read as zero
@@ -114,31 +116,31 @@ module engine_port
   // Round-robin arbiter, rr is 0 at step 0. The one-hot grant is registered:
   // it is formed a cycle ahead from the next nonempty flags and the next rr.
   // A queue that will not be granted gets read address 0 with it, so its head
-  // reads as zero and the head select is an OR of the six queues. Only the
+  // reads as zero and the head select is an OR of the three queues. Only the
   // read address flops, the LUT RAM and the OR are in front of the window
   // lookup. Queues are empty outside the window, so the arbiter needs no
   // window gate.
-  logic [2:0]        rr, rr_next, rr_after;
-  logic [LINKS-1:0]  grant, grant_next;
-  logic [LINKS-1:0]  nonempty_next;
+  logic [1:0]        rr, rr_next, rr_after;
+  logic [BUSES-1:0]  grant, grant_next;
+  logic [BUSES-1:0]  nonempty_next;
   logic              take;
-  logic [2:0]        chosen;
+  logic [1:0]        chosen;
   logic [WORD_W-1:0] selected;
 
   always_comb begin
-    chosen   = 3'd0;
+    chosen   = 2'd0;
     selected = '0;
-    for (int q = 0; q < LINKS; q++) begin
-      if (grant[q]) chosen = chosen | 3'(q);
+    for (int q = 0; q < BUSES; q++) begin
+      if (grant[q]) chosen = chosen | 2'(q);
       selected = selected | head[q];
     end
   end
 
   assign take      = grant != '0;
-  assign take_next = {selected[WORD_W-1:LINK_LOW], chosen, selected[LINK_LOW-1:0]};
+  assign take_next = {selected[WORD_W-1:LINK_LOW+1], chosen, selected[LINK_LOW:0]};
 
   // pop first, then push
-  logic [CNT_W-1:0] count_next [LINKS];
+  logic [CNT_W-1:0] count_next [BUSES];
   logic             arriving;
   logic             clear;
 
@@ -146,7 +148,7 @@ module engine_port
   assign clear    = rst || last_step;
 
   always_comb begin
-    for (int q = 0; q < LINKS; q++) begin
+    for (int q = 0; q < BUSES; q++) begin
       logic full;
       pop[q]  = grant[q];
       full    = count[q] == CNT_W'(DEPTH) && !grant[q];
@@ -167,29 +169,29 @@ module engine_port
   // rr_next looks at before each queue. The window end clears the grant and
   // rr as a flop reset and stays out of this logic. It does not clear the
   // read addresses, because take_next only counts in a cycle with a take.
-  logic [LINKS-1:0] kept;
-  logic [LINKS-1:0] ahead [LINKS];
+  logic [BUSES-1:0] kept;
+  logic [BUSES-1:0] ahead [BUSES];
 
   always_comb begin
-    for (int q = 0; q < LINKS; q++) begin
+    for (int q = 0; q < BUSES; q++) begin
       kept[q]          = count[q] > CNT_W'(1) || (count[q] == CNT_W'(1) && !grant[q]);
       nonempty_next[q] = kept[q] || (arriving && arrive_valid[q]);
     end
 
     // rr follows the grant bits rather than chosen, because chosen also
     // drives the store and is placed towards it
-    rr_after = 3'd0;
-    for (int q = 0; q < LINKS; q++) begin
-      if (grant[q]) rr_after = rr_after | 3'((q + 1) % LINKS);
+    rr_after = 2'd0;
+    for (int q = 0; q < BUSES; q++) begin
+      if (grant[q]) rr_after = rr_after | 2'((q + 1) % BUSES);
     end
 
     rr_next = take ? rr_after : rr;
 
-    for (int q = 0; q < LINKS; q++) begin
+    for (int q = 0; q < BUSES; q++) begin
       ahead[q] = '0;
-      for (int r = 0; r < LINKS; r++) begin
-        for (int p = 0; p < LINKS; p++) begin
-          if (rr_next == 3'(r) && (p + LINKS - r) % LINKS < (q + LINKS - r) % LINKS) ahead[q][p] = 1'b1;
+      for (int r = 0; r < BUSES; r++) begin
+        for (int p = 0; p < BUSES; p++) begin
+          if (rr_next == 2'(r) && (p + BUSES - r) % BUSES < (q + BUSES - r) % BUSES) ahead[q][p] = 1'b1;
         end
       end
       grant_next[q] = nonempty_next[q] && (nonempty_next & ahead[q]) == '0;
@@ -197,7 +199,7 @@ module engine_port
   end
 
   always_ff @(posedge clk) begin
-    for (int q = 0; q < LINKS; q++) begin
+    for (int q = 0; q < BUSES; q++) begin
       if (clear) begin
         count[q]  <= '0;
         rd_ptr[q] <= 4'd1;
@@ -209,13 +211,13 @@ module engine_port
       end
     end
     if (clear) begin
-      rr    <= 3'd0;
+      rr    <= 2'd0;
       grant <= '0;
     end else begin
       rr    <= rr_next;
       grant <= grant_next;
     end
-    for (int q = 0; q < LINKS; q++) begin
+    for (int q = 0; q < BUSES; q++) begin
       if (!grant_next[q]) read_address[q] <= 4'd0;
       else if (grant[q])  read_address[q] <= advance(rd_ptr[q]);
       else                read_address[q] <= rd_ptr[q];
@@ -251,18 +253,18 @@ module engine_port
   // Truncation is counted over two more cycles, from the drops of each step and
   // the copies left after step 31. The increments therefore come two cycles
   // after take_valid, and close_trunc one cycle after close. The copies left
-  // are a running total over the six queues, pushes less takes, so no queue
+  // are a running total over the three queues, pushes less takes, so no queue
   // level has to be summed at the window end. The total runs a cycle behind,
   // which the flush makes up with the last step's pushes and take.
-  localparam int HELD_W = $clog2(LINKS * DEPTH + 1);
+  localparam int HELD_W = $clog2(BUSES * DEPTH + 1);
 
-  logic [LINKS-1:0]  dropped;
+  logic [BUSES-1:0]  dropped;
   logic              flushed;
-  logic [2:0]        pushed;
+  logic [1:0]        pushed;
   logic [HELD_W-1:0] held;
   logic [HELD_W-1:0] left;
   logic [HELD_W-1:0] left_count;
-  logic [2:0]        dropped_count;
+  logic [1:0]        dropped_count;
   logic              accepted_delay;
 
   assign left = held + HELD_W'(pushed) - HELD_W'(take_valid);
@@ -271,13 +273,13 @@ module engine_port
     dropped        <= drop;
     flushed        <= last_step && !rst;
     accepted_delay <= take_valid;
-    pushed         <= rst ? 3'd0 : 3'($countones(push));
+    pushed         <= rst ? 2'd0 : 2'($countones(push));
     if (rst || flushed) held <= '0;
     else                held <= left;
   end
 
   always_ff @(posedge clk) begin
-    dropped_count <= 3'($countones(dropped));
+    dropped_count <= 2'($countones(dropped));
     left_count    <= flushed ? left : '0;
   end
 

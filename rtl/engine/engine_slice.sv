@@ -16,9 +16,9 @@ module engine_slice
   input  logic                    clk,
   input  logic                    rst,
 
-  input  logic [LINKS-1:0]        bc_valid,
-  input  logic [LINKS*COPY_W-1:0] bc_copy,
-  input  logic [LINKS*2-1:0]      bc_port,
+  input  logic [BUSES-1:0]        bc_valid,
+  input  logic [BUSES*COPY_W-1:0] bc_copy,
+  input  logic [BUSES*2-1:0]      bc_port,
   input  logic                    win_start,
   input  logic                    win_bank,
   input  logic                    win_live,
@@ -88,11 +88,11 @@ module engine_slice
   end
 
   // crossbar ports
-  logic [LINKS-1:0] arrive_inner, arrive_outer;
+  logic [BUSES-1:0] arrive_inner, arrive_outer;
 
-  for (genvar t = 0; t < LINKS; t++) begin : g_arrive
-    assign arrive_inner[t] = bc_valid[t] && bc_port[2*t];
-    assign arrive_outer[t] = bc_valid[t] && bc_port[2*t+1];
+  for (genvar q = 0; q < BUSES; q++) begin : g_arrive
+    assign arrive_inner[q] = bc_valid[q] && bc_port[2*q];
+    assign arrive_outer[q] = bc_valid[q] && bc_port[2*q+1];
   end
 
   logic              inner_take, outer_take;

@@ -1,6 +1,7 @@
 // Broadcast of the six tagger outputs to the engine slices
 //
-// The first register stage is shared. The second is built once per row of
+// Taggers 2q and 2q+1 send in steps of opposite parity and share bus q, which
+// the first register stage forms. The second stage is built once per row of
 // four engines, so each copy of it drives only the ports of its own row.
 module l1tt_bcast
   import l1tt_pkg::*;
@@ -14,41 +15,47 @@ module l1tt_bcast
   input  logic [LINKS-1:0][COPY_W-1:0]         in_copy,
   input  logic [LINKS-1:0][PORT_MASK_W-1:0]    in_mask,
 
-  output logic [ENGINES-1:0][LINKS-1:0]              bc_valid,
-  output logic [ENGINES-1:0][LINKS-1:0][COPY_W-1:0]  bc_copy,
-  output logic [ENGINES-1:0][LINKS-1:0][1:0]         bc_port
+  output logic [ENGINES-1:0][BUSES-1:0]              bc_valid,
+  output logic [ENGINES-1:0][BUSES-1:0][COPY_W-1:0]  bc_copy,
+  output logic [ENGINES-1:0][BUSES-1:0][1:0]         bc_port
 );
 
   localparam int ROWS = (ENGINES + 3) / 4;
 
-  // shared stage
-  logic [LINKS-1:0]                  valid_1;
-  logic [LINKS-1:0][COPY_W-1:0]      copy_1;
-  logic [LINKS-1:0][2*ENGINES-1:0]   mask_1;
+  // shared stage, one bus per tagger pair
+  logic [BUSES-1:0]                  valid_1;
+  logic [BUSES-1:0][COPY_W-1:0]      copy_1;
+  logic [BUSES-1:0][2*ENGINES-1:0]   mask_1;
 
-  always_ff @(posedge clk) begin
-    if (rst) valid_1 <= '0;
-    else     valid_1 <= in_valid;
-    copy_1 <= in_copy;
+  for (genvar q = 0; q < BUSES; q++) begin : g_bus
+    always_ff @(posedge clk) begin
+      if (rst) valid_1[q] <= 1'b0;
+      else     valid_1[q] <= in_valid[2*q] || in_valid[2*q+1];
+      copy_1[q] <= in_valid[2*q] ? in_copy[2*q] : in_copy[2*q+1];
+      mask_1[q] <= in_valid[2*q] ? in_mask[2*q][2*ENGINES-1:0] : in_mask[2*q+1][2*ENGINES-1:0];
+    end
+
+`ifdef L1TT_SIM
+    always_ff @(posedge clk) begin
+      if (!rst && in_valid[2*q] && in_valid[2*q+1])
+        $error("broadcast: taggers %0d and %0d send in one cycle", 2*q, 2*q+1);
+    end
+`endif
   end
 
-  for (genvar t = 0; t < LINKS; t++) begin : g_mask
-    always_ff @(posedge clk) mask_1[t] <= in_mask[t][2*ENGINES-1:0];
-  end
-
-  logic [ROWS-1:0][LINKS-1:0]                   row_valid;
-  logic [ROWS-1:0][LINKS-1:0][COPY_W-1:0]       row_copy;
-  logic [ROWS-1:0][LINKS-1:0][7:0]              row_port;
+  logic [ROWS-1:0][BUSES-1:0]                   row_valid;
+  logic [ROWS-1:0][BUSES-1:0][COPY_W-1:0]       row_copy;
+  logic [ROWS-1:0][BUSES-1:0][7:0]              row_port;
 
   // one stage per engine row
   for (genvar row = 0; row < ROWS; row++) begin : g_row
     localparam int FIRST = 4 * row;
     localparam int COUNT = (ENGINES - FIRST) < 4 ? (ENGINES - FIRST) : 4;
 
-    logic [LINKS-1:0][7:0] port;
+    logic [BUSES-1:0][7:0] port;
 
-    for (genvar t = 0; t < LINKS; t++) begin : g_port
-      assign port[t] = 8'(mask_1[t][2*FIRST +: 2*COUNT]);
+    for (genvar q = 0; q < BUSES; q++) begin : g_port
+      assign port[q] = 8'(mask_1[q][2*FIRST +: 2*COUNT]);
     end
 
     l1tt_bcast_row #(.ENGINES(COUNT)) u_row (
@@ -65,8 +72,8 @@ module l1tt_bcast
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     assign bc_valid[e] = row_valid[e / 4];
     assign bc_copy[e]  = row_copy[e / 4];
-    for (genvar t = 0; t < LINKS; t++) begin : g_link
-      assign bc_port[e][t] = row_port[e / 4][t][2 * (e % 4) +: 2];
+    for (genvar q = 0; q < BUSES; q++) begin : g_bus
+      assign bc_port[e][q] = row_port[e / 4][q][2 * (e % 4) +: 2];
     end
   end
 

@@ -6,12 +6,12 @@ module l1tt_bcast_row
 ) (
   input  logic clk,
   input  logic rst,
-  input  logic [LINKS-1:0]               in_valid,
-  input  logic [LINKS-1:0][COPY_W-1:0]   in_copy,
-  input  logic [LINKS-1:0][7:0]          in_port,
-  output logic [LINKS-1:0]               out_valid,
-  output logic [LINKS-1:0][COPY_W-1:0]   out_copy,
-  output logic [LINKS-1:0][7:0]          out_port
+  input  logic [BUSES-1:0]               in_valid,
+  input  logic [BUSES-1:0][COPY_W-1:0]   in_copy,
+  input  logic [BUSES-1:0][7:0]          in_port,
+  output logic [BUSES-1:0]               out_valid,
+  output logic [BUSES-1:0][COPY_W-1:0]   out_copy,
+  output logic [BUSES-1:0][7:0]          out_port
 );
 
   localparam logic [7:0] USED = 8'((1 << (2 * ENGINES)) - 1);
@@ -23,7 +23,7 @@ module l1tt_bcast_row
     if (rst) out_valid <= '0;
     else     out_valid <= in_valid;
     out_copy <= in_copy;
-    out_port <= in_port & {LINKS{USED}};
+    out_port <= in_port & {BUSES{USED}};
   end
 
 endmodule

@@ -217,28 +217,48 @@ module l1tt_core
     end
   end
 
-  // taggers
+  // Live flag and bank of the current event, a cycle late. The slot buffers
+  // take them at the release of slot 0 and the slices at the window start,
+  // each into flops of their own, so the record select drives only these two.
+  logic record_live, record_bank;
+
+  always_ff @(posedge clk) begin
+    record_live <= rec_live[current] && !pipe_rst;
+    record_bank <= rec_bank[current];
+  end
+
+  // taggers, each behind its slot buffer
   logic [5:0]                   tag_valid;
   logic [5:0][COPY_W-1:0]       tag_copy;
   logic [5:0][PORT_MASK_W-1:0]  tag_mask;
 
   for (genvar t = 0; t < LINKS; t++) begin : g_tagger
+    logic              feed_valid;
+    logic [STUB_W-1:0] feed_stub;
+    logic [3:0]        feed_slot;
+    logic              feed_bank;
+
+    slot_buffer #(.ODD(t % 2)) u_slots (
+      .clk, .rst(pipe_rst),
+      .tl_phase, .event_live(record_live), .event_bank(active_bank),
+      .rel_valid(rel_valid[t]), .rel_stub(rel_stub[t]), .rel_slot(rel_slot[t]),
+      .out_valid(feed_valid), .out_stub(feed_stub), .out_slot(feed_slot), .out_bank(feed_bank)
+    );
+
     tagger #(
       .LINK(t), .TABLE_DIR(TABLE_DIR)
     ) u_tagger (
       .clk, .rst(pipe_rst),
-      .in_valid(rel_valid[t] && rec_live[current]),
-      .in_stub(rel_stub[t]), .in_slot(rel_slot[t]),
-      .in_bank(rec_bank[current]),
+      .in_valid(feed_valid), .in_stub(feed_stub), .in_slot(feed_slot), .in_bank(feed_bank),
       .tw_valid, .tw_sel(tw_tagger_sel[t]), .tw_table, .tw_index, .tw_data, .tw_bank,
       .out_valid(tag_valid[t]), .out_copy(tag_copy[t]), .out_mask(tag_mask[t])
     );
   end
 
   // broadcast
-  logic [ENGINES-1:0][5:0]              bc_valid;
-  logic [ENGINES-1:0][5:0][COPY_W-1:0]  bc_copy;
-  logic [ENGINES-1:0][5:0][1:0]         bc_port;
+  logic [ENGINES-1:0][BUSES-1:0]              bc_valid;
+  logic [ENGINES-1:0][BUSES-1:0][COPY_W-1:0]  bc_copy;
+  logic [ENGINES-1:0][BUSES-1:0][1:0]         bc_port;
 
   l1tt_bcast #(.ENGINES(ENGINES)) u_bcast (
     .clk, .rst(pipe_rst),
@@ -273,8 +293,8 @@ module l1tt_core
         win_live  <= 1'b0;
       end else begin
         win_start <= tl_phase == 5'(WIN_START_PHASE - 1);
-        win_bank  <= rec_bank[current];
-        win_live  <= rec_live[current];
+        win_bank  <= record_bank;
+        win_live  <= record_live;
       end
     end
 

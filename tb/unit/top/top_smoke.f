@@ -9,6 +9,7 @@ rtl/rx/rx_capture.sv
 rtl/rx/rx_train.sv
 rtl/rx/rx_link.sv
 rtl/rx/timeline.sv
+rtl/tagger/slot_buffer.sv
 rtl/tagger/tagger.sv
 rtl/engine/engine_port.sv
 rtl/engine/engine_calc.sv
