@@ -17,8 +17,9 @@ struct Arrival {
   int count;  // stubs in slots 1..count
 };
 
-check::Event port_event(const std::vector<Arrival>& arrivals, uint32_t mask = 1u << 1) {
+check::Event port_event(int queues, const std::vector<Arrival>& arrivals, uint32_t mask = 1u << 1) {
   check::Event event;
+  event.config.port_queues = queues;
   check::route_layer(event.tables, 1, mask);
   for (int p = 0; p < 64; ++p) event.tables.region[64 + p] = static_cast<uint8_t>(p & 7);
   for (const Arrival& a : arrivals)
@@ -59,10 +60,12 @@ void frames_empty(Report& report, const std::string& name, const l1tt::EventResu
                      check::output_frame(check::output_header(0, 0x155, 0, 0, 0, 0), {}));
 }
 
+// Six queues, one per tagger, every link's slot s in step s-1 (port_queues 6)
+
 void single_queue(Report& report) {
   // One queue never holds more than one copy: slot s arrives in step s-1 and is
   // taken in step s.
-  const auto result = port_event({{0, 15}}).run();
+  const auto result = port_event(6, {{0, 15}}).run();
   Store want;
   for (int s = 1; s <= 15; ++s) want.push_back({0, s});
   port_counts(report, "one link", result, 1, 15, 0);
@@ -84,7 +87,7 @@ void round_robin_skip(Report& report) {
   //   4    1   ...                  l3 s2    4
   //   5..8 alternate                l0 s3, l3 s3, l0 s4, l3 s4
   // An rr that only stepped by one would take l3 twice at steps 2 and 3.
-  const auto result = port_event({{0, 4}, {3, 4}}).run();
+  const auto result = port_event(6, {{0, 4}, {3, 4}}).run();
   port_counts(report, "links 0 and 3", result, 1, 8, 0);
   store_equal(report, "links 0 and 3", result.port_store[1],
               {{0, 1}, {3, 1}, {0, 2}, {3, 2}, {0, 3}, {3, 3}, {0, 4}, {3, 4}});
@@ -110,7 +113,7 @@ void queue_full(Report& report) {
   //  15..18 l2..l5 s3
   //  19..26 l0 s4..s10, s14                  empty after step 26
   // 26 accepted, 4 truncated. With a deeper queue all 30 would be taken by step 30.
-  const auto result = port_event({{0, 15}, {1, 3}, {2, 3}, {3, 3}, {4, 3}, {5, 3}}).run();
+  const auto result = port_event(6, {{0, 15}, {1, 3}, {2, 3}, {3, 3}, {4, 3}, {5, 3}}).run();
   Store want;
   for (int s = 1; s <= 3; ++s)
     for (int link = 0; link < 6; ++link) want.push_back({link, s});
@@ -131,7 +134,7 @@ void queue_depth_four(Report& report) {
   //  14    l1 s3                        s15 dropped
   //  15-18 l2..l5 s3, then 19-22 l0 s4 s5 s8 s14
   // 22 accepted, 8 truncated.
-  check::Event event = port_event({{0, 15}, {1, 3}, {2, 3}, {3, 3}, {4, 3}, {5, 3}});
+  check::Event event = port_event(6, {{0, 15}, {1, 3}, {2, 3}, {3, 3}, {4, 3}, {5, 3}});
   event.config.queue_depth = 4;
   const auto result = event.run();
   Store want;
@@ -149,7 +152,7 @@ void three_links_full(Report& report) {
   //   q2 drops s12 (step 11), s14 (step 13) and s15 (step 14)
   // Steps 1 to 31 take q0, q1, q2 in turn: q0 gives s1..s11, q1 and q2 s1..s10.
   // The 7 copies still queued after step 31 are dropped. 31 accepted, 14 truncated.
-  const auto result = port_event({{0, 15}, {1, 15}, {2, 15}}).run();
+  const auto result = port_event(6, {{0, 15}, {1, 15}, {2, 15}}).run();
   Store want;
   for (int s = 1; s <= 10; ++s)
     for (int link = 0; link < 3; ++link) want.push_back({link, s});
@@ -162,7 +165,7 @@ void three_links_full(Report& report) {
 void six_links_full(Report& report) {
   // 90 copies. Nothing is taken in step 0, one copy in each of steps 1 to 31, so the
   // store never reaches its 32 entries. Store index n holds link n%6, slot n/6+1.
-  const auto result = port_event({{0, 15}, {1, 15}, {2, 15}, {3, 15}, {4, 15}, {5, 15}}).run();
+  const auto result = port_event(6, {{0, 15}, {1, 15}, {2, 15}, {3, 15}, {4, 15}, {5, 15}}).run();
   Store want;
   for (int n = 0; n < 31; ++n) want.push_back({n % 6, n / 6 + 1});
   port_counts(report, "six links full", result, 1, 31, 59);
@@ -174,7 +177,7 @@ void several_ports(Report& report) {
   // The same copies to ports 0, 1 and 23: each port arbitrates on its own and
   // ends with the same store. Port 23 belongs to engine 11, so merger 1 flags it.
   const uint32_t mask = (1u << 0) | (1u << 1) | (1u << 23);
-  const auto result = port_event({{0, 15}, {1, 15}, {2, 15}}, mask).run();
+  const auto result = port_event(6, {{0, 15}, {1, 15}, {2, 15}}, mask).run();
   Store want;
   for (int s = 1; s <= 10; ++s)
     for (int link = 0; link < 3; ++link) want.push_back({link, s});
@@ -190,9 +193,9 @@ void several_ports(Report& report) {
 void fresh_each_event(Report& report) {
   // rr, queues and store start empty in every event, so an event that follows a
   // full one gives the same store as when it runs first
-  const check::Event light = port_event({{0, 4}, {3, 4}});
+  const check::Event light = port_event(6, {{0, 4}, {3, 4}});
   const auto first = light.run();
-  port_event({{0, 15}, {1, 15}, {2, 15}, {3, 15}, {4, 15}, {5, 15}}).run();
+  port_event(6, {{0, 15}, {1, 15}, {2, 15}, {3, 15}, {4, 15}, {5, 15}}).run();
   const auto again = light.run();
   report.expect(first.port_store[1] == again.port_store[1], "event after a full event: same store");
   report.equal("event after a full event: accepted", again.counts.port_accepted[1], 8);
@@ -203,13 +206,13 @@ void fresh_each_event(Report& report) {
 
 int main() {
   Report report;
-  report.group("single queue", [&] { single_queue(report); });
-  report.group("round robin skip", [&] { round_robin_skip(report); });
-  report.group("queue full", [&] { queue_full(report); });
-  report.group("queue depth 4", [&] { queue_depth_four(report); });
-  report.group("three links full", [&] { three_links_full(report); });
-  report.group("six links full", [&] { six_links_full(report); });
-  report.group("several ports", [&] { several_ports(report); });
-  report.group("fresh state each event", [&] { fresh_each_event(report); });
+  report.group("six queues: single queue", [&] { single_queue(report); });
+  report.group("six queues: round robin skip", [&] { round_robin_skip(report); });
+  report.group("six queues: queue full", [&] { queue_full(report); });
+  report.group("six queues: queue depth 4", [&] { queue_depth_four(report); });
+  report.group("six queues: three links full", [&] { three_links_full(report); });
+  report.group("six queues: six links full", [&] { six_links_full(report); });
+  report.group("six queues: several ports", [&] { several_ports(report); });
+  report.group("six queues: fresh state each event", [&] { fresh_each_event(report); });
   return report.finish();
 }
