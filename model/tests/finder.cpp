@@ -81,8 +81,9 @@ void three_hits(Report& report) {
   //   2j   o_j is loaded in step 2j, so o15 in step 30
   //  31    (0,o15) (1,o15)    {2}       -
   // Sent 15*3 + 2 = 47, truncated 1 (inner 2 of o15), untested 20 - 16 = 4.
-  // The buffer keeps the first 11 of the 47 seeds. Outer store order is
-  // l0 s1, l1 s1, l0 s2, l1 s2, ... (two queues, no drops).
+  // The buffer keeps the first 11 of the 47 seeds. Links 0 and 1 share queue 0,
+  // which gets one copy in each of steps 0 to 19 and hands it on in the next
+  // step, so the outer store order is l0 s1, l1 s1, l0 s2, l1 s2, ...
   Uniform u = uniform(3, 2, 10, 2);
   const auto result = u.event.run();
   const Copy o[4] = {{0, 1, outer_stub(0, 1)}, {1, 1, outer_stub(1, 1)},
@@ -109,18 +110,25 @@ void four_hits(Report& report) {
   frame_seeds(report, "four hits:", result, seeds, check::kPair | check::kSeed);
 }
 
+// Outer store of links 0 to 2 full (the crossbar test of three full links).
+// Links 0 and 1 share queue 0 and link 2 has queue 1, so the port takes queue 0
+// in odd steps and queue 1 in even steps:
+//   index n even   l0 s1, l1 s1, l0 s2, l1 s2, ... (n/2-th copy of queue 0)
+//   index n odd    l2 s((n+1)/2)
+// 31 are stored and 14 truncated.
+Copy three_links_outer(int n) {
+  const int link = n % 2 ? 2 : (n / 2) % 2;
+  const int slot = n % 2 ? (n + 1) / 2 : n / 4 + 1;
+  return {link, slot, outer_stub(link, slot)};
+}
+
 void two_hits(Report& report) {
-  // 31 outer copies (links 0 to 2 full, as in the crossbar test) with 2 hits each:
-  // every step from 1 to 31 drains two and loads the next. Sent 62, nothing left.
-  // Outer store order is l0 s1, l1 s1, l2 s1, l0 s2, ...
+  // 31 outer copies (links 0 to 2 full) with 2 hits each: every step from 1 to
+  // 31 drains two and loads the next. Sent 62, nothing left.
   Uniform u = uniform(2, 3, 15, 3);
   const auto result = u.event.run();
   std::vector<uint64_t> seeds;
-  for (int k = 0; k < 11; ++k) {
-    const int n = k / 2;
-    const Copy outer = {n % 3, n / 3 + 1, outer_stub(n % 3, n / 3 + 1)};
-    seeds.push_back(seed_of(u.inner[k % 2], outer));
-  }
+  for (int k = 0; k < 11; ++k) seeds.push_back(seed_of(u.inner[k % 2], three_links_outer(k / 2)));
   report.equal("two hits: outer accepted", result.counts.port_accepted[1], 31);
   engine_counts(report, "two hits:", result, 62, 0, 0, 11, 51);
   frame_seeds(report, "two hits:", result, seeds, check::kCopy | check::kSeed);
@@ -131,8 +139,7 @@ void one_hit(Report& report) {
   Uniform u = uniform(1, 3, 15, 3);
   const auto result = u.event.run();
   std::vector<uint64_t> seeds;
-  for (int k = 0; k < 11; ++k)
-    seeds.push_back(seed_of(u.inner[0], {k % 3, k / 3 + 1, outer_stub(k % 3, k / 3 + 1)}));
+  for (int k = 0; k < 11; ++k) seeds.push_back(seed_of(u.inner[0], three_links_outer(k)));
   engine_counts(report, "one hit:", result, 31, 0, 0, 11, 20);
   frame_seeds(report, "one hit:", result, seeds, check::kCopy | check::kSeed);
 }
