@@ -26,8 +26,15 @@ uint64_t seed(int inner_link, int outer_link, int outer_slot) {
 
 void released_mask(Report& report) {
   // Inner stubs in slot 1 of links 0 to 4, the outer stub in slot 1 of link 5.
-  // Link 2 is not released. The four inner copies arrive together in step 0 and are
-  // taken in link order in steps 1 to 4.
+  // Link 2 is not released. Even links send slot 1 in step 0 and odd links in
+  // step 1, into queue link/2:
+  //  step  rr  taken   pushed             rr after
+  //   0    0   -       q0 l0, q2 l4       0
+  //   1    0   l0      q0 l1, q1 l3       1
+  //   2    1   l3      -                  2
+  //   3    2   l4      -                  0
+  //   4    0   l1      -                  1
+  // The one outer copy hits every inner copy, so the seeds follow the inner store.
   check::Event event = engine0_event();
   for (int link = 0; link < 5; ++link) event.stubs[link].push_back(inner_stub(link));
   event.stubs[5].push_back(check::stub(1, 0x900, 38, 0, 0));
@@ -41,7 +48,7 @@ void released_mask(Report& report) {
                  result.counts.stubs_released[link], released[link]);
   check::frame_equal(report, "link 2 held frame 0", result.frame[0],
                      check::output_frame(check::output_header(0, kEvent, 4, 0x0C0, 0, 0),
-                                         {seed(0, 5, 1), seed(1, 5, 1), seed(3, 5, 1), seed(4, 5, 1)}));
+                                         {seed(0, 5, 1), seed(3, 5, 1), seed(4, 5, 1), seed(1, 5, 1)}));
 
   // without link 5 no outer copy, so no pairs
   event.released = 0x1F;
