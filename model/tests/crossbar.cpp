@@ -202,6 +202,216 @@ void fresh_each_event(Report& report) {
   report.equal("event after a full event: truncated", again.counts.port_truncated[1], 0);
 }
 
+
+// Three shared queues, taggers 2q and 2q+1 in queue q, slot s of link l in step
+// 2s-2+(l mod 2) (port_queues 3, as built)
+
+// The stub's phi carries its own link and slot, so a copy whose fields name the
+// other tagger of the pair shows up here whatever store order is expected.
+void fields_own(Report& report, const std::string& name, const std::vector<uint64_t>& store) {
+  int wrong = 0;
+  for (uint64_t word : store) {
+    const int phi = check::stub_phi(word);
+    const int link = static_cast<int>((word >> 36) & 7);
+    const int slot = static_cast<int>((word >> 32) & 0xF);
+    if (link != phi >> 9 || slot != ((phi >> 4) & 0xF)) ++wrong;
+  }
+  report.equal(name + ": copies whose link or slot field is not their own", wrong, 0);
+}
+
+void shared_pair(Report& report) {
+  // Link 0 with six stubs and link 1 with four, both in queue 0.
+  //  step  taken     pushed    q0 after
+  //   0    -         l0 s1     l0 s1
+  //   1    l0 s1     l1 s1     l1 s1
+  //   2    l1 s1     l0 s2     l0 s2
+  //   3..7 one in, one out, alternating links
+  //   8    l1 s4     l0 s5     l0 s5
+  //   9    l0 s5     -         -
+  //  10    -         l0 s6     l0 s6
+  //  11    l0 s6     -         -
+  // 10 accepted, 0 truncated. The queue never holds more than one copy.
+  const auto result = port_event(3, {{0, 6}, {1, 4}}).run();
+  port_counts(report, "pair", result, 1, 10, 0);
+  store_equal(report, "pair", result.port_store[1],
+              {{0, 1}, {1, 1}, {0, 2}, {1, 2}, {0, 3}, {1, 3}, {0, 4}, {1, 4}, {0, 5}, {0, 6}});
+  fields_own(report, "pair", result.port_store[1]);
+  frames_empty(report, "pair", result, 0);
+}
+
+void shared_round_robin(Report& report) {
+  // Links 0 (3 stubs), 1 (2), 3 (3) and 4 (5). Queue 1 holds link 3 only, so it
+  // runs dry first and the arbiter skips it. Queues as found by the take:
+  //  step  rr  q0              q1     q2              taken   rr after
+  //   0    0   -               -      -               -       0
+  //   1    0   l0s1            -      l4s1            l0 s1   1
+  //   2    1   l1s1            l3s1   l4s1            l3 s1   2
+  //   3    2   l1s1 l0s2       -      l4s1 l4s2       l4 s1   0
+  //   4    0   l1s1 l0s2 l1s2  l3s2   l4s2            l1 s1   1
+  //   5    1   l0s2 l1s2 l0s3  l3s2   l4s2 l4s3       l3 s2   2
+  //   6    2   l0s2 l1s2 l0s3  l3s3   l4s2 l4s3       l4 s2   0
+  //   7    0   l0s2 l1s2 l0s3  l3s3   l4s3 l4s4       l0 s2   1
+  //   8    1   l1s2 l0s3       l3s3   l4s3 l4s4       l3 s3   2
+  //   9    2   l1s2 l0s3       -      l4s3 l4s4 l4s5  l4 s3   0
+  //  10    0   l1s2 l0s3       -      l4s4 l4s5       l1 s2   1
+  //  11    1   l0s3            -      l4s4 l4s5       l4 s4   0   q1 empty
+  //  12    0   l0s3            -      l4s5            l0 s3   1
+  //  13    1   -               -      l4s5            l4 s5   0
+  // 13 accepted, 0 truncated. An rr that stepped by one in step 11 would take
+  // l4 s5 before l0 s3.
+  const auto result = port_event(3, {{0, 3}, {1, 2}, {3, 3}, {4, 5}}).run();
+  port_counts(report, "three queues", result, 1, 13, 0);
+  store_equal(report, "three queues", result.port_store[1],
+              {{0, 1}, {3, 1}, {4, 1}, {1, 1}, {3, 2}, {4, 2}, {0, 2},
+               {3, 3}, {4, 3}, {1, 2}, {4, 4}, {0, 3}, {4, 5}});
+  fields_own(report, "three queues", result.port_store[1]);
+  frames_empty(report, "three queues", result, 0);
+}
+
+// Links 0 to 2 full: queue 0 gets a copy in every step 0 to 29 (l0 in even
+// steps, l1 in odd ones) and queue 1 one in every even step 0 to 28. Queue 2
+// stays empty, so the arbiter takes queue 0 in odd steps and queue 1 in even
+// steps from 2 on. Queue 1 is taken in the step after each push and never
+// holds more than one copy. Queue 0 gains one copy every two steps.
+void shared_queue_full(Report& report) {
+  // Depth 8. Queue 0 hands out its copies in push order, l0 s1, l1 s1, l0 s2, ...
+  // so step 2m+1 takes its copy m.
+  //  step  taken     q0 push   q0 length after   note
+  //   0    -         l0 s1     1
+  //   1    l0 s1     l1 s1     1
+  //   2    l2 s1     l0 s2     2
+  //  2m    l2 s m    l0 s m+1  m+1
+  //  2m+1  q0        l1 s m+1  m+1
+  //  14    l2 s7     l0 s8     8                 full
+  //  15    l1 s4     l1 s8     8
+  //  16    l2 s8     -         8                 l0 s9 dropped
+  //  17    l0 s5     l1 s9     8
+  //  28    l2 s14    -         8                 l0 s15 dropped
+  //  29    l1 s7     l1 s15    8
+  //  30    l2 s15    -         8
+  //  31    l1 s8     -         7                 l1 s9 to s15 left
+  // Every l0 copy from s9 on (steps 16 to 28) is dropped, 7 in all. Queue 0 is
+  // taken 16 times, up to l1 s8, and 7 copies are left after step 31.
+  // 31 accepted, 7 + 7 = 14 truncated.
+  const auto result = port_event(3, {{0, 15}, {1, 15}, {2, 15}}).run();
+  Store want;
+  for (int n = 0; n < 31; ++n) {
+    const int i = n / 2;
+    want.push_back(n % 2 ? std::make_pair(2, (n + 1) / 2) : std::make_pair(i % 2, i / 2 + 1));
+  }
+  port_counts(report, "shared queue full", result, 1, 31, 14);
+  store_equal(report, "shared queue full", result.port_store[1], want);
+  fields_own(report, "shared queue full", result.port_store[1]);
+  frames_empty(report, "shared queue full", result, check::kCopy);
+}
+
+void shared_depth_four(Report& report) {
+  // The same arrivals with Config.queue_depth 4:
+  //  step  taken     q0 push    q0 length   note
+  //   6    l2 s3     l0 s4      4           full
+  //   7    l1 s3     l1 s4      4
+  //   8    l2 s4     -          4           l0 s5 dropped
+  //   9    l0 s4     l1 s5      4
+  //  2m    l2 s m    -          4           l0 s m+1 dropped, up to s15 in step 28
+  //  2m+1  q0        l1 s m+1   4
+  //  31    l1 s12    -          3           l1 s13 to s15 left
+  // Queue 0 pushes l0 s1 to s4 and l1 s1 to s15 (19) and drops l0 s5 to s15 (11).
+  // Its 16 takes are l0 s1, l1 s1, ... l0 s4, l1 s4, then l1 s5 to l1 s12.
+  // 31 accepted, 11 + 3 = 14 truncated.
+  check::Event event = port_event(3, {{0, 15}, {1, 15}, {2, 15}});
+  event.config.queue_depth = 4;
+  const auto result = event.run();
+  Store want;
+  for (int n = 0; n < 31; ++n) {
+    const int i = n / 2;
+    if (n % 2) want.push_back({2, (n + 1) / 2});
+    else if (i < 7) want.push_back({i % 2, i / 2 + 1});
+    else want.push_back({1, i - 3});
+  }
+  port_counts(report, "shared depth 4", result, 1, 31, 14);
+  store_equal(report, "shared depth 4", result.port_store[1], want);
+  fields_own(report, "shared depth 4", result.port_store[1]);
+  frames_empty(report, "shared depth 4", result, check::kCopy);
+}
+
+void shared_six_links_full(Report& report) {
+  // 90 copies, one into every queue in each of steps 0 to 29. No queue is empty
+  // after step 0, so the arbiter takes q0, q1, q2 in turn: q0 in steps 1, 4, ...
+  // 31 (11 takes), q1 in 2, 5, ... 29 and q2 in 3, 6, ... 30 (10 each). Each
+  // queue gains two copies every three steps and fills at depth 8:
+  //  queue  full after step  dropped in steps                         dropped  left
+  //  q0     11               12 14 15 17 18 20 21 23 24 26 27 29      12       7
+  //  q1     10               12 13 15 16 18 19 21 22 24 25 27 28      12       8
+  //  q2     10               11 13 14 16 17 19 20 22 23 25 26 28 29   13       7
+  // The drops come after the copies that are taken, so store index n holds the
+  // (n/3)-th copy of queue n%3: link 2q + (n/3)%2, slot n/6 + 1.
+  // 31 accepted, 37 dropped and 22 left, 59 truncated.
+  const auto result = port_event(3, {{0, 15}, {1, 15}, {2, 15}, {3, 15}, {4, 15}, {5, 15}}).run();
+  Store want;
+  for (int n = 0; n < 31; ++n) want.push_back({2 * (n % 3) + (n / 3) % 2, n / 6 + 1});
+  port_counts(report, "shared six links full", result, 1, 31, 59);
+  store_equal(report, "shared six links full", result.port_store[1], want);
+  fields_own(report, "shared six links full", result.port_store[1]);
+  frames_empty(report, "shared six links full", result, check::kCopy);
+}
+
+void shared_last_slot(Report& report) {
+  // Link 0 with one stub, links 1 and 3 full. Slot 15 of an odd link arrives in
+  // step 29.
+  //  step  rr  taken    pushed
+  //   0    0   -        l0 s1
+  //   1    0   l0 s1    l1 s1, l3 s1
+  //   2    1   l3 s1    -
+  //   3    2   l1 s1    l1 s2, l3 s2      q2 empty
+  //  2k    1   l3 s k   -
+  //  2k+1  2   l1 s k   l1 s k+1, l3 s k+1
+  //  29    2   l1 s14   l1 s15, l3 s15
+  //  30    1   l3 s15   -
+  //  31    2   l1 s15   -                 last step of the window
+  // 31 accepted, 0 truncated.
+  const auto result = port_event(3, {{0, 1}, {1, 15}, {3, 15}}).run();
+  Store want = {{0, 1}};
+  for (int k = 1; k <= 15; ++k) {
+    want.push_back({3, k});
+    want.push_back({1, k});
+  }
+  port_counts(report, "last odd slot", result, 1, 31, 0);
+  store_equal(report, "last odd slot", result.port_store[1], want);
+  fields_own(report, "last odd slot", result.port_store[1]);
+  frames_empty(report, "last odd slot", result, 0);
+}
+
+void shared_window_end(Report& report) {
+  // Links 1, 3 and 5 full: three copies in every odd step 1 to 29, none in even
+  // steps. Step 1 finds the queues empty, then steps 2 to 31 take q0, q1, q2 in
+  // turn, ten copies each (slots 1 to 10). A queue gains one copy every two steps
+  // and loses one every three, so none holds more than six and nothing is dropped
+  // at depth 8:
+  //  queue  taken in steps    length after step 27   after step 29
+  //  q0     2, 5, ... 29      14 - 9 = 5              15 - 10 = 5
+  //  q1     3, 6, ... 30      14 - 9 = 5              15 - 9 = 6
+  //  q2     4, 7, ... 31      14 - 8 = 6              15 - 9 = 6
+  // Slots 11 to 15 of each link are still queued after step 31. 30 accepted,
+  // 15 truncated.
+  const auto result = port_event(3, {{1, 15}, {3, 15}, {5, 15}}).run();
+  Store want;
+  for (int n = 0; n < 30; ++n) want.push_back({2 * (n % 3) + 1, n / 3 + 1});
+  port_counts(report, "window end", result, 1, 30, 15);
+  store_equal(report, "window end", result.port_store[1], want);
+  fields_own(report, "window end", result.port_store[1]);
+  frames_empty(report, "window end", result, check::kCopy);
+}
+
+void shared_fresh_each_event(Report& report) {
+  const check::Event light = port_event(3, {{0, 3}, {1, 2}, {3, 3}, {4, 5}});
+  const auto first = light.run();
+  port_event(3, {{0, 15}, {1, 15}, {2, 15}, {3, 15}, {4, 15}, {5, 15}}).run();
+  const auto again = light.run();
+  report.expect(first.port_store[1] == again.port_store[1], "shared, event after a full event: same store");
+  report.equal("shared, event after a full event: accepted", again.counts.port_accepted[1], 13);
+  report.equal("shared, event after a full event: truncated", again.counts.port_truncated[1], 0);
+}
+
 }  // namespace
 
 int main() {
@@ -214,5 +424,13 @@ int main() {
   report.group("six queues: six links full", [&] { six_links_full(report); });
   report.group("six queues: several ports", [&] { several_ports(report); });
   report.group("six queues: fresh state each event", [&] { fresh_each_event(report); });
+  report.group("shared: pair in one queue", [&] { shared_pair(report); });
+  report.group("shared: round robin over three", [&] { shared_round_robin(report); });
+  report.group("shared: queue full", [&] { shared_queue_full(report); });
+  report.group("shared: queue depth 4", [&] { shared_depth_four(report); });
+  report.group("shared: six links full", [&] { shared_six_links_full(report); });
+  report.group("shared: last odd slot", [&] { shared_last_slot(report); });
+  report.group("shared: window end", [&] { shared_window_end(report); });
+  report.group("shared: fresh state each event", [&] { shared_fresh_each_event(report); });
   return report.finish();
 }
