@@ -124,7 +124,8 @@ void queue_full(Report& report) {
 }
 
 void queue_depth_four(Report& report) {
-  // The same arrivals with Config.queue_depth 4:
+  // The same arrivals with Config.queue_depth 4. Step 2m+1 again takes copy m
+  // of queue 0.
   //  step  taken     q0 after push      note
   //   4    l3 s1     s2..s5             4
   //   5, 6 l4, l5 s1                    s6, s7 dropped
@@ -287,7 +288,7 @@ void shared_queue_full(Report& report) {
   //  16    l2 s8     -         8                 l0 s9 dropped
   //  17    l0 s5     l1 s9     8
   //  28    l2 s14    -         8                 l0 s15 dropped
-  //  29    l1 s7     l1 s15    8
+  //  29    l0 s8     l1 s15    8
   //  30    l2 s15    -         8
   //  31    l1 s8     -         7                 l1 s9 to s15 left
   // Every l0 copy from s9 on (steps 16 to 28) is dropped, 7 in all. Queue 0 is
@@ -306,12 +307,13 @@ void shared_queue_full(Report& report) {
 }
 
 void shared_depth_four(Report& report) {
-  // The same arrivals with Config.queue_depth 4:
+  // The same arrivals with Config.queue_depth 4. Step 2m+1 again takes copy m
+  // of queue 0.
   //  step  taken     q0 push    q0 length   note
   //   6    l2 s3     l0 s4      4           full
-  //   7    l1 s3     l1 s4      4
+  //   7    l1 s2     l1 s4      4
   //   8    l2 s4     -          4           l0 s5 dropped
-  //   9    l0 s4     l1 s5      4
+  //   9    l0 s3     l1 s5      4
   //  2m    l2 s m    -          4           l0 s m+1 dropped, up to s15 in step 28
   //  2m+1  q0        l1 s m+1   4
   //  31    l1 s12    -          3           l1 s13 to s15 left
