@@ -420,14 +420,23 @@ every port. They take turns, so each tagger reads its stubs at half the
 release rate from a slot buffer of 16 entries. The copy of slot *s* of link
 *l* reaches the ports in step ``2s-2+(l mod 2)`` of the port window, so an
 even link sends in even steps and an odd link in odd steps, and slot 15 of an
-odd link arrives in step 29. The first slot of an even link passes the
-buffer in the cycle of its release. The buffer takes the release in every
-cycle of it, stub or not, so an entry is never read from an earlier event.
-A stub keeps the live flag and the table bank of its event, whichever event
-the timeline shows when it leaves the buffer. The broadcast to the ports
-passes two register stages, one copy of the last stage per engine row. The
-first stage takes the copy of whichever tagger of the pair sends, and a
-copy's link field still names its own link.
+odd link arrives in step 29. The broadcast to the ports passes two register
+stages, one copy of the last stage per engine row. The first stage takes the
+copy of whichever tagger of the pair sends, and a copy's link field still
+names its own link.
+
+The slot buffer is written from the core timeline, not from the link. Entry
+*s* is written in the cycle in which slot *s* reaches the release outputs
+(cycle ``s+3`` of the event), whatever the state of the link, and it holds a
+stub only if the link released one there. Slot 1 of an even link is read in
+that same cycle, so it passes the buffer on a bypass. Every other entry is
+read one to 15 cycles after it is written and at least 17 cycles before it is
+written again, so a read never sees a stub of another event. Each buffer takes
+its event's live flag and table bank when slot 0 is released (cycle 3), and
+the flag is cleared by every pipeline reset. A stub leaves the buffer only
+while the flag is set, so an event whose phase 0 fell in a pipeline reset, or
+that saw one later, sends nothing, including its slot 15 that is read in
+cycles 0 and 1 of the next event.
 
 Crossbar output port
 --------------------
@@ -448,11 +457,18 @@ arrive, and the copies of slot *s* of link *l* arrive in step
 
 A copy that arrives in step *k* can be taken in step *k+1* at the earliest, so
 step 0 never takes one and a port stores at most 31 copies per event.
-A queue receives at most one copy per step, as a queue of one tagger did
-before the pairs shared it, and the port still takes one copy per step. With
-100,000 events at each occupancy the model truncates no copy in the shared
-queues at depths 4 to 14 and gives the same totals as six queues
-(``runs/model_rates.md``). Sharing halves the broadcast and the queue memory. The cap
+A queue receives at most one copy per step. A port fed by one tagger pair
+never holds more than one copy, but when two or three pairs feed a port a queue
+is served only every second or third step and can fill. With every slot of
+all six links sent to one port, queue 2 overflows in step 11, and the port
+stores 31 copies and truncates 59 (37 dropped at a full queue and 22 at the
+window end). The later arrivals also leave less time before the window ends.
+Copies of slot 15 arrive in steps 28 and 29, so at most three of them can be
+taken, where the six-queue ports had 17 steps for them. With the default
+tables every port takes one layer, whose stubs come from one tagger pair, and
+the model truncates no copy at any occupancy. Tables that send one layer over
+links of several pairs truncate more copies than six queues would. The rates
+record gives both. Sharing halves the broadcast and the queue memory. The cap
 of 32 is never reached.
 After step 31 the copies still queued are dropped and counted as truncated, and
 the queues start the next event empty. The port counts its accepted and its
@@ -997,9 +1013,9 @@ Model
 
 The C++ model in ``model/`` computes every output frame from the six input
 frames of an event, the tables and the set of released links. It follows the
-port, finder, calculator, buffer and merger steps above exactly. Because
-every stage's state is emptied at each event boundary, an event's frames do not
-depend on other events.
+port, finder, calculator, buffer and merger steps above exactly. Every stage
+is emptied at each event boundary or, like the slot buffers, never reads an
+entry of another event, so an event's frames do not depend on other events.
 
 The event generator is a toy tracker sector: six barrel layers at r = 25, 38,
 52, 68, 88 and 108 cm, five disks at z = 130, 155, 185, 220 and 255 cm, a
