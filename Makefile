@@ -160,7 +160,7 @@ selftest: $(BUILD)/l1tt.json $(HOLD)/pnr_1.log $(SKEW_CASE)/skew.json
 faults:
 	python3 scripts/faults.py run
 
-# out-of-context unit, UNIT is engine_slice, engine_row_ooc, tagger, rx_link, l1tt_host or tx
+# out-of-context unit, UNIT is engine_slice, engine_row_ooc, tagger, rx_link, l1tt_host, tx or spy
 UNIT := engine_slice
 OOC  := $(BUILD)/ooc_$(UNIT)
 
@@ -192,6 +192,10 @@ OOC_TOP_tx   := tx_ooc
 OOC_FILES_tx := flow/trellis_io_bb.v rtl/top/ooc/tx_ooc.sv
 OOC_PNR_tx   := --pre-place flow/floorplan.py
 OOC_ENV_tx   := L1TT_FLOORPLAN_SCOPE=transmit
+
+# the spy in its harness on the HyperRAM pins, as rtl/spy/ooc/ooc.sh runs it
+OOC_TOP_spy   := spy_ooc
+OOC_FILES_spy := flow/trellis_io_bb.v rtl/spy/ooc/spy_ooc.sv
 
 OOC_TOP  := $(or $(OOC_TOP_$(UNIT)),$(UNIT))
 OOC_READ := $(or $(OOC_READ_$(UNIT)),--top $(OOC_TOP))
