@@ -184,8 +184,8 @@ core to hram           capture buffer (dual-clock EBR), rows written    12.5 ns,
                        at least 2 core cycles before the commit
 core to hram           committed-record count (Gray, 5 bits), two       12.5 ns, one core period
                        flip-flops
-hram to core           returned-record count (Gray, 5 bits), two        10 ns, one hram period
-                       flip-flops
+hram to core           returned-record count (Gray, 5 bits, launched    10 ns, one hram period
+                       from a flip-flop), two flip-flops
 core to hram           window and tuning request (Gray count with held  10 ns
                        address, tap and previous, held four core
                        cycles), two flip-flops

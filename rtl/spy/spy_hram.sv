@@ -63,10 +63,12 @@ module spy_hram
   logic [6:0]  tap_target;
   logic        previous_target;
 
-  // The returned count has no hram reset. A reset that clears it would look
-  // to the core like bursts completed, so the core adopts the count instead.
+  // The returned count and its Gray copy have no hram reset. A reset that
+  // clears them would look to the core like bursts completed, so the core
+  // adopts the count instead.
   /* verilator lint_off PROCASSINIT */
   logic [4:0] returned = '0;
+  logic [4:0] returned_gray = '0;
   /* verilator lint_on PROCASSINIT */
 
   // pin controls for the next cycle
@@ -97,9 +99,6 @@ module spy_hram
   logic [15:0] place_lap;
   logic [3:0]  strobe_start;
 
-  logic record_pending;
-  assign record_pending = binary5(committed_gray) != returned;
-
   // delay stepping, two cycles a tap
   logic [6:0] tap;
   logic       stepping;
@@ -123,6 +122,27 @@ module spy_hram
           tap        <= tap_target < tap ? tap - 7'd1 : tap + 7'd1;
         end
       end
+    end
+  end
+
+  // idle conditions, a cycle behind their sources
+  //
+  // The idle state decides from these flops alone. A stale record_pending
+  // could start a second read of the record just written, so returned moves in
+  // the second gap cycle, one before the state goes back to idle. A stale
+  // fetch_settled cannot pass a new tap: it is low after any cycle that takes
+  // a request, and only a taken request moves tap_target.
+  logic record_pending;
+  logic fetch_settled;
+
+  always_ff @(posedge clk) begin
+    returned_gray <= gray5(returned);
+    if (rst) begin
+      record_pending <= 1'b0;
+      fetch_settled  <= 1'b0;
+    end else begin
+      record_pending <= binary5(committed_gray) != returned;
+      fetch_settled  <= !stepping && !delay_move && request_seen == request_taken;
     end
   end
 
@@ -355,7 +375,7 @@ module spy_hram
             state   <= S_PLACE;
             area    <= returned[3:0];
             timer   <= '0;
-          end else if (fetch_wanted && !stepping && !delay_move && request_seen == request_taken) begin
+          end else if (fetch_wanted && fetch_settled && request_seen == request_taken) begin
             state        <= S_BURST;
             kind         <= K_FETCH;
             fetch_wanted   <= 1'b0;
@@ -414,6 +434,7 @@ module spy_hram
         S_GAP: begin
           timer   <= timer + 14'd1;
           reading <= 1'b0;
+          if (kind == K_RECORD && timer == 14'(GAP_CYCLES - 2)) returned <= returned + 5'd1;
           if (timer == 14'(GAP_CYCLES - 1)) begin
             timer <= '0;
             case (kind)
@@ -421,10 +442,7 @@ module spy_hram
                 state    <= S_IDLE;
                 ready <= 1'b1;
               end
-              K_RECORD: begin
-                state    <= S_IDLE;
-                returned <= returned + 5'd1;
-              end
+              K_RECORD: state <= S_IDLE;
               default: state <= S_ANSWER;
             endcase
           end
@@ -453,6 +471,23 @@ module spy_hram
     end
   end
 
-  assign up = {ready, gray5(returned), answer, answer_request, answer_ok, answer_words};
+`ifdef L1TT_SIM
+  // idle decisions against the live counts and taps, simulation only
+  int assertion_failures = 0;
+
+  always @(posedge clk) begin
+    if (!rst && state == S_IDLE && record_pending && binary5(committed_gray) == returned) begin
+      assertion_failures <= assertion_failures + 1;
+      $error("spy_hram: record read started with nothing pending, returned count %0d", returned);
+    end
+    if (!rst && state == S_IDLE && !record_pending && fetch_wanted && fetch_settled
+        && request_seen == request_taken && (stepping || delay_move)) begin
+      assertion_failures <= assertion_failures + 1;
+      $error("spy_hram: fetch started at tap %0d on the way to %0d", tap, tap_target);
+    end
+  end
+`endif
+
+  assign up = {ready, returned_gray, answer, answer_request, answer_ok, answer_words};
 
 endmodule

@@ -10,7 +10,8 @@ rtl="$root/rtl/common/l1tt_pkg.sv $root/rtl/common/spy_pkg.sv $root/rtl/common/c
      $root/rtl/spy/spy_buffer.sv $root/rtl/spy/spy_core.sv $root/rtl/spy/spy_io.sv $root/rtl/spy/spy_hram.sv"
 models="$root/sim/ecp5/ODDRX1F.sv $root/sim/ecp5/DELAYF.sv"
 
-iverilog -g2012 -o "$out/tb_spy.vvp" -s tb_spy $rtl $models "$root/tb/hram/hyperram_model.sv" \
+# L1TT_SIM turns on the controller's assertions
+iverilog -g2012 -DL1TT_SIM -o "$out/tb_spy.vvp" -s tb_spy $rtl $models "$root/tb/hram/hyperram_model.sv" \
   "$root/tb/unit/spy/tb_spy.sv"
 
 log=$out/tb_spy.log

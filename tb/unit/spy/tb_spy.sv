@@ -347,7 +347,9 @@ module tb_spy;
       check_record($sformatf("record %0d through the window, previous mode", k));
     end
 
-    // and at tap 0 without previous
+    // and at tap 0 without previous, written once the last prefetch has
+    // ended, so that the controller takes the new tap in its idle state
+    repeat (100) @(posedge core_clk);
     write_reg(20'h20, 32'h0000_0000);
     repeat (400) @(posedge core_clk);
     expected_record(first_event, 0, records == 1 ? last_flag(0) : 1'b0);
@@ -355,6 +357,9 @@ module tb_spy;
     check_record("record 0 through the window at tap 0");
 
     check(u_memory.errors == 0, $sformatf("HyperRAM model flagged %0d protocol errors", u_memory.errors));
+`ifdef L1TT_SIM
+    check(u_hram.assertion_failures == 0, $sformatf("%0d controller assertions failed", u_hram.assertion_failures));
+`endif
 
     if (errors == 0) $display("PASS tb_spy: %0d checks", checks);
     else             $display("FAIL tb_spy: %0d of %0d checks failed", errors, checks);
