@@ -127,11 +127,13 @@ module spy_hram
 
   // idle conditions, a cycle behind their sources
   //
-  // The idle state decides from these flops alone. A stale record_pending
-  // could start a second read of the record just written, so returned moves in
-  // the second gap cycle, one before the state goes back to idle. A stale
-  // fetch_settled cannot pass a new tap: it is low after any cycle that takes
-  // a request, and only a taken request moves tap_target.
+  // The idle state decides from these flops. A stale record_pending could
+  // start a second read of the record just written, so returned moves in the
+  // second gap cycle, one before the state goes back to idle. fetch_settled is
+  // low after any cycle that takes a request, and only a taken request moves
+  // tap_target or starts a step, so it is never high for a tap not yet reached.
+  // The idle state still compares the request counts itself, to avoid starting
+  // a fetch in the cycle that takes a newer request.
   logic record_pending;
   logic fetch_settled;
 

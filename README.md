@@ -93,7 +93,7 @@ and route figures are in `runs/pnr_full.md`, the release run in
 | Unit benches | pass | engine 44,246 checks against its step reference and 20,960 against the model (06cdbb3), host 2,312, 101 and 4,160 checks in each simulator (bf262b8), receive link 108 checks (6bd18c7), spy 1,533 checks against the HyperRAM model (8933ca2, rerun at 09dc996), HyperRAM model 1,391 checks in Icarus and Verilator (release run), top-level unit bench in both divider phases and with thirteen engines, both planted faults caught (dd61ccd) |
 | Planted faults | caught | 7 of 7 non-equivalent faults caught (F001 in the LPF and F008 in the HyperRAM PLL's phase by the pin check, F009 and F010 by lint, F002, F005 and F006 by the smoke tests), F004 shown equivalent, CI runs of c8c73f6 and 5d21db2, `tests/faults/faults.tsv` |
 | CI | passes | `.ci/run` in a fresh clone with an empty HOME: 661 s at 5d21db2 (synthesis 562 s), and 800 s at c8c73f6 while the release run shared the machine |
-| Out of context, a third over the clock | met except the merger | host 136.48 and 139.41 MHz (549f700, the host of 67bc01b, `runs/ooc_host.md`), one DSP row of four engines 107.85 and 108.98 MHz and engine slice 124.05 and 121.37 MHz (06cdbb3, `runs/ooc_engine.md`), receive link 401.28 and 369.28 MHz capture, 113.86 and 120.02 MHz core (f5a68c5, `runs/ooc_rx.md`), tagger 155 to 158 MHz (07db65c), transmit side 190.7 to 201.7 MHz against 160 MHz (a2260b7, `runs/ooc_tx.md`), spy core 132.19, hram 140.96 and rwds 187.06 MHz against 106 and 133 MHz (seed 1, `runs/ooc_spy.md`). The merger's core paths reach 85 to 97 MHz in the transmit harness, against 106 MHz |
+| Out of context, a third over the clock | met except the merger | host 136.48 and 139.41 MHz (549f700, the host of 67bc01b, `runs/ooc_host.md`), one DSP row of four engines 107.85 and 108.98 MHz and engine slice 124.05 and 121.37 MHz (06cdbb3, `runs/ooc_engine.md`), receive link 401.28 and 369.28 MHz capture, 113.86 and 120.02 MHz core (f5a68c5, `runs/ooc_rx.md`), tagger 155 to 158 MHz (07db65c), transmit side 190.7 to 201.7 MHz against 160 MHz (a2260b7, `runs/ooc_tx.md`), spy core 139.90 and 138.10, hram 146.22 and 137.25 and rwds 178.95 and 200.00 MHz against 106 and 133 MHz (e86b702, seeds 1 and 2, `runs/ooc_spy.md`). The merger's core paths reach 85 to 97 MHz in the transmit harness, against 106 MHz |
 | Whole-design synthesis | done | 42,092 LUT4, 4,244 CCU2C, 1,924 DPR16X4, 56,348 FF, 148 DP16KD, 4 PDPW16KD, 96 MULT18X18D at 67bc01b (release run, 605 s) |
 | Full-size placement | done | 65,551 of 83,640 COMB sites (78%), 56,348 FF (67%), 152 of 208 EBR (73%) against 110, 96 of 156 MULT18, placer wirelength 575,271 to 590,738 on seeds 3, 1, 2 and 5 (release run of 67bc01b) |
 | Full-size routing and timing | not routed | the release run of 67bc01b stopped all four seeds at its 6,000 s limit after router2 had come down to 4,221 to 4,724 overused wires and risen again; runs 65 to 68 of the seventh round did not route either. With ten engines the design routes (run 71 at 9d19968: core 41.34 MHz against 80, hram 73.08 against 100, tx 149.43, rx 277.01 to 414.42, rwds 169.66, no hold violation, 22 crossings within budget), with eleven it does not (run 70). The last routed runs with twelve engines, before the spy and the training were added, are 52 and 53 (374f02a, core 33.69 and 34.98 MHz against 80, tx 108.65 and 108.38 against 120) and seed 3 of the transmit fixes before the spy (tx 135.61 MHz, core 34.61 MHz, `runs/ooc_tx.md`) |
@@ -132,7 +132,8 @@ and route figures are in `runs/pnr_full.md`, the release run in
    MHz and hram 83.47 MHz, both still failed. Their next paths are the
    current event's record select into engine 0's window flag (two LUT levels,
    20.77 ns of routing) and the committed-count synchronizer into the hram
-   idle decision (nine LUT levels).
+   idle decision (nine LUT levels). Since e86b702 the idle decision works
+   from registered flags, which is not yet placed at full size.
    A placement of 31bd049 (run 72, not routed) put 43,000 of the engines'
    wire in the copy from the stored to the tested pair-test bank and 48,000 in
    the broadcast. The model truncates no copy with three port queues shared by

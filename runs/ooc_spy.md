@@ -113,3 +113,63 @@ ten-engine run 73, where it takes the primary clock tree, shows no hold
 violation. It is not fixed here. In run 73 the hram clock reached 83.47 MHz,
 still short of 100 MHz, on the main sequence path described in
 `runs/pnr_full.md`.
+
+## Registered idle decision
+
+In run 73 the hram path ran from the committed-count synchronizer through the
+record-pending compare and the idle state's choice into the clock enable of
+`beat`, nine LUT levels. Since e86b702 the idle state decides from two flops
+formed a cycle after their sources: `record_pending`, and `fetch_settled` for
+the tap and request compares of a fetch. Because a flag one cycle behind
+`returned` would start a second read of the record just written, the returned
+count now moves in the second gap cycle. Its Gray copy for the core is a flop
+that moves in the last gap cycle, when the count itself moved before, so the
+core sees the same timing and the crossing no longer starts from a LUT.
+
+`make ooc UNIT=spy` (the same harness and settings as `rtl/spy/ooc/ooc.sh`),
+before (3851278, whose spy is that of 8f5e5f8) and after (e86b702):
+
+| Seed | Commit | core (106 MHz) | hram (133 MHz) | rwds (133 MHz) | Result |
+|---|---|---|---|---|---|
+| 1 | 3851278 | 120.26 | 144.38 | 179.15 | four hold violations on rwds_in, failed |
+| 2 | 3851278 | 134.63 | 148.04 | 200.40 | pass |
+| 1 | e86b702 | 139.90 | 146.22 | 178.95 | pass |
+| 2 | e86b702 | 138.10 | 137.25 | 200.00 | pass |
+
+The unit went from 2,360 to 2,350 LUT4 and from 1,686 to 1,693 flip-flops.
+Out of context the worst hram paths were not the idle decision before and are
+not now: seed 1 runs from `timer` into the `command` clock enable (7 LUTs,
+1.92 ns logic, 4.92 ns routing), seed 2 from `word_sent` through the CRC fold
+(7 LUTs, 1.92 ns logic, 5.37 ns routing). The spread between the seeds is
+placement, so the table shows no gain out of context. In the synthesized
+netlist of each commit we counted LUT4 levels (carry cells not counted) from
+the synchronizer flops: before, up to 6 into any flop and 5 into the `beat`
+clock enable, after, 4 into `record_pending` and nothing else. The deepest
+remaining cones of the main sequence start at `timer` (8 levels into the state
+flops, through the 14-bit compares of the wake, place, gap and answer steps).
+
+The spy unit bench passed 1,534 of 1,534 checks with the two new assertions,
+which compare every record read and every fetch started in the idle state with
+the live counts and taps. With the returned count moved back to the last gap
+cycle, the first fired four times and 487 checks failed, and with the request
+compare left out of `fetch_settled` the second fired once, on the tuning write
+that the bench now makes while the controller is idle. A trace of the pins in
+the unit bench, outside the repository, compared both commits: all 488 bursts
+carry the same CS#, CK, DQ and RWDS sequence, and measured from the
+synchronizer output that starts each one, 485 start one hram cycle later and
+3 at the same cycle.
+
+One outcome changes at an hram reset. A reset in the last gap cycle of a
+record burst now credits that record, which the memory holds whole, where
+before it was counted as lost (counter 248). The specification's rule, that a
+burst which ended just before the reset is credited, covers both.
+
+The five spy tests of the top-level list (`spy_records`, `hram_readback`,
+`spy_full_occupancy`, `hram_reset`, `spy_window_running`) passed with the
+assertions compiled in, and with the frame start at 2,972,814 ps as before.
+The HyperRAM model bench, which does not contain the controller, passed 1,391
+checks in Icarus and in Verilator and failed as it must with its contention
+check switched off. The whole top-level list was not run.
+
+The change has not been placed at full size, so whether the hram clock now
+meets 100 MHz in the ten-engine design is not known.
