@@ -7,8 +7,9 @@ show were kept. A second review of the plan added cases R17 to R21. The plan
 changed after that (timeline arming, frame start at cycle 128, untested outer
 copies, three inner banks, the divider toggle, the HyperRAM strobe rules), and
 the changed plan was reviewed the same way, which gave R22 to R40. Rows R41
-to R53 cover the spy capture and HyperRAM controller, and rows R54 to R61 the
-input delay training, reviewed from the specification. Each row gives the failing case, its severity, the
+to R53 cover the spy capture and HyperRAM controller, rows R54 to R61 the
+input delay training and rows R62 to R67 the shared port queues, each reviewed
+from the specification. Each row gives the failing case, its severity, the
 fix and the test or run that covers it. Test names are those of
 ``tb/run_tests.sh`` and of the model's unit tests. :doc:`test_plan` says which
 of them run today.
@@ -360,3 +361,33 @@ of them run today.
      - minor
      - The core to rx *n* rows of ``constraints/crossings.tsv`` name them. Their skew cannot exceed the larger of their delays, which the crossing check holds to 12.5 ns with the rest of that clock pair.
      - ``scripts/check_crossings.py`` on every routed run, receive link out of context (``runs/ooc_rx.md``)
+   * - R62
+     - With the shared queues the copies of slot 15 arrive in steps 28 and 29, so at most three of them can be taken before the window ends, where six queues left 17 steps. A port fed by links of several tagger pairs then truncates copies that six queues would store: slot 15 of all six links into one port stores 3 of 6, and six links with four stubs each into one port truncated in 18.9% of events in a small simulation of the port rules.
+     - serious
+     - Not fixed, because it is the cost of the shared broadcast that lets the design route. The specification states the limit. With the default tables every port is fed by one tagger pair and the model truncates nothing. The rates record gives the loss for a mapping in which every link carries every layer.
+     - model tests (shared queues: slot 15 of an odd link in step 29, copies left at the window end), ``runs/model_rates.md``
+   * - R63
+     - If the slot buffer kept entries of an event that was not released, a pipeline reset from phase 20 of event *E* to phase 3 of *E+1* would let the taggers read *E*'s stubs again in *E+1*, and after a timeline set the first event would read slot 15 of the last event before the command. The frames stay idle, but the port, pair and seed counters would count them.
+     - moderate
+     - Each buffer takes the event's live flag when slot 0 is released, from the record and the pipeline reset of the cycle before, and every pipeline reset clears it. A stub leaves only while the flag is set.
+     - ``pipeline_reset`` compares the frames with the model. The counters are compared with the model only in ``full_occupancy``, which has no pipeline reset, so the counts of this case are not checked, and a reset that ends between phases 0 and 3 is not run on its own
+   * - R64
+     - The source of the slot buffer's writes was not stated. Written from the link's release strobe, a link whose core side is reset during its release would leave entries of the previous event, which would then be sent as stubs of this one.
+     - serious
+     - Entry *s* is written in cycle ``s+3`` from the core timeline in every event, with the link's stub only where the link released one. Simulation builds check that a released stub's slot equals the entry written.
+     - ``rx_reset_0`` to ``rx_reset_5`` against the model, the slot-buffer assertion under ``L1TT_SIM``
+   * - R65
+     - Slot 1 of an even link is written and read in the same cycle. A LUT RAM read then returns the old entry, which is slot 1 of the previous event.
+     - minor
+     - A bypass passes the release straight to the tagger in that cycle, and the specification says so.
+     - every top-level test with data frames against the model
+   * - R66
+     - The model section said that every stage is emptied at each event boundary, which the slot buffers no longer are.
+     - minor
+     - Reworded: a slot buffer never reads an entry of another event.
+     - none (wording)
+   * - R67
+     - The specification argued that a shared queue cannot overflow because it receives at most one copy a step. When other queues compete it is served only every second or third step: every slot of all six links into one port overflows queue 2 in step 11.
+     - minor
+     - The specification gives the case and its counts (31 stored, 59 truncated).
+     - model tests (shared queues: depth 8 and depth 4 overflow, six links full)
