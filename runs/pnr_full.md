@@ -1425,3 +1425,77 @@ mask left on the pick instead of moving past it gave 343,208 differences.
 
 Only seed 3 was placed and routed, and only with ten engines. The core
 clock has no routed figure with the registered record of the current event.
+
+## Ninth round: shared port queues, and the whole design routes
+
+Taggers 2q and 2q+1 now share broadcast bus q and queue q of every port
+(1fd389e, specification "Tagger and duplicator" and "Crossbar output port").
+Each tagger reads its stubs at half rate from a 16-entry slot buffer, so an
+even link sends in even steps and an odd link in odd steps, and every port
+keeps three LUT RAM queues instead of six. The live flag and bank of the
+current event now come from one registered select, which the slot buffers
+take at slot 0's release and each slice's window flags at the window start,
+so the select LUT that run 73 shared across the die is gone. The design
+review of the change (rows R62 to R67) found one serious cost that is not
+fixed: a port fed by links of several tagger pairs truncates copies that six
+queues would store, because the copies of slot 15 arrive in steps 28 and 29.
+With the default tables every port is fed by one pair.
+
+Run 74 is 1fd389e, `make pnr SEED=3` from a checkout of its own (synthesis
+775 s, place and route 1,215 s, routed after 109 router2 iterations):
+
+| Netlist and placement | Run 72 (31bd049) | Run 74 (1fd389e) |
+|---|---|---|
+| LUT4 | 42,074 | 38,155 |
+| DPR16X4 | 1,924 | 1,264 |
+| FF | 56,381 | 54,332 |
+| COMB sites | 65,523 (78%) | 57,686 (68%) |
+| placed wire (`scripts/wire_by_unit.py`) | 578,363 | 491,615 |
+| outer and inner ports | 63,487 | 33,552 |
+| broadcast and `bc_copy` | 48,105 | 29,195 |
+| engine slice outside ports and calculators | 156,680 | 135,157 |
+| routed | no (placement only) | yes |
+
+| Clock | Target | Run 73 (ten engines, 8f5e5f8) | Run 74 (twelve engines) |
+|---|---|---|---|
+| core | 80 MHz | 46.20, failed | 46.36, failed |
+| tx | 120 MHz | 143.68 | 138.85 |
+| rx0 to rx5 | 240 MHz | 292.83 to 412.37 | 302.39 to 374.25 |
+| hram | 100 MHz | 83.47, failed | 86.56, failed |
+| rwds | 100 MHz | 168.18 | 156.59 |
+| bx | 40 MHz | 1,009.08 | 1,009.08 |
+
+nextpnr printed no hold violation. `make crossings` found all 22 crossings
+within budget (core to hram 2.51 ns against 10, core to tx 1.90 ns against
+3.92 with the measured skew of 0.25 ns). `make bit` packed a configuration
+of 1,658,651 bytes; it was not loaded on a device. The placement, each
+engine in its own hue:
+
+![Seed-3 placement of 1fd389e, run 74, each engine in its own hue](pnr_full_placement_run74.png)
+
+The core path now runs from an engine's `seed_count` flop into merger 0's
+sum of the six counts, which the placer spread over the die, and on through
+the clamp to 11 into the header, 4.42 ns of logic and 17.15 ns of routing:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_core.g_engine[3].u_engine.seed_count_TRELLIS_FF_Q_3.Q
+Info:    routing  4.22  4.68 Net u_core.seed_count[12] (85,8) -> (32,9)
+Info:    routing  5.75  14.54 Net u_core.u_merger_0.merged_count_..._S1[0] (35,11) -> (39,63)
+Info:    routing  3.05  18.44 Net u_core.ready_bank_LUT4_C_Z_LUT4_Z_14_D[2] (40,63) -> (54,77)
+Info:    routing  2.59  21.24 Net u_core.u_merger_0.merged_count[3] (54,77) -> (57,44)
+Info:      setup  0.00  21.57 Source u_core.u_merger_0.header_TRELLIS_FF_Q_21.DI
+```
+
+The engines set their counts at the edge that starts the merger's ready
+cycle, so the merger must first take them into flops of its own. The hram
+path runs from `tap_target` through the fetch decision into the `command`
+clock enable, seven LUT levels and 9.64 ns of routing, which the registered
+idle flags of e86b702 (not in this run) take apart.
+
+At 1fd389e the top-level list passed 38 of 38 (frame start 2,972,814 ps in
+every run) against the model with the shared schedule as its default, and the
+model's 9 test programs passed with the shared-schedule tests added.
+
+Not run in this round: seeds 1, 2 and 5, the release checks on this commit,
+and the engine unit bench on the new broadcast (it was being rewritten for
+three buses while run 74 ran).
