@@ -9,6 +9,7 @@
 namespace engine_ref {
 
 constexpr int kLinks = 6;
+constexpr int kBuses = kLinks / 2;
 constexpr int kSteps = 32;
 constexpr int kStore = 32;
 constexpr int kBuffer = 11;
@@ -39,6 +40,7 @@ struct Result {
   std::vector<uint64_t> inner, outer;
   int inner_accepted = 0, inner_truncated = 0, inner_drops = 0;
   int outer_accepted = 0, outer_truncated = 0, outer_drops = 0;
+  int inner_first_drop = -1, outer_first_drop = -1;
   std::vector<Pair> pairs;
   int pairs_truncated = 0, outer_untested = 0;
   std::vector<uint64_t> seeds;  // 64-bit seed words, first 11 passing
@@ -113,35 +115,51 @@ inline uint64_t seed_word(int engine, uint64_t inner, uint64_t outer, const Seed
   return w;
 }
 
+// Links 2q and 2q+1 share bus and queue q and take turns on them, so slot s
+// of link l arrives in step 2s-2+(l mod 2). swap_parity gives the reference
+// the wrong step for every copy, to see the bench fail on a wrong schedule.
+inline bool swap_parity = false;
+
+inline int arrival_slot(int link, int step) {
+  int twice = step - ((link & 1) ^ swap_parity);
+  if (twice < 0 || twice % 2) return 0;
+  int slot = twice / 2 + 1;
+  return slot <= 15 ? slot : 0;
+}
+
 // crossbar port: arbitrate, then push, 32 steps
 inline void port(const Event& ev, int bit, int depth, std::vector<uint64_t>& store, int& accepted,
-                 int& truncated, int& drops) {
-  std::array<std::deque<uint64_t>, kLinks> queue;
+                 int& truncated, int& drops, int& first_drop) {
+  std::array<std::deque<uint64_t>, kBuses> queue;
   int rr = 0;
   accepted = truncated = drops = 0;
+  first_drop = -1;
   for (int step = 0; step < kSteps; step++) {
-    for (int offset = 0; offset < kLinks; offset++) {
-      int q = (rr + offset) % kLinks;
+    for (int offset = 0; offset < kBuses; offset++) {
+      int q = (rr + offset) % kBuses;
       if (!queue[q].empty()) {
         if (static_cast<int>(store.size()) < kStore) {
           store.push_back(queue[q].front());
           accepted++;
         }
         queue[q].pop_front();
-        rr = (q + 1) % kLinks;
+        rr = (q + 1) % kBuses;
         break;
       }
     }
-    if (step < 15 && ev.live) {
-      for (int link = 0; link < kLinks; link++) {
-        const Arrival& a = ev.arrival[link][step];
-        if (!(a.ports >> bit & 1)) continue;
-        if (static_cast<int>(queue[link].size()) == depth) {
-          truncated++;
-          drops++;
-        } else {
-          queue[link].push_back(a.copy);
-        }
+    if (!ev.live) continue;
+    for (int link = 0; link < kLinks; link++) {
+      int slot = arrival_slot(link, step);
+      if (!slot) continue;
+      const Arrival& a = ev.arrival[link][slot - 1];
+      if (!(a.ports >> bit & 1)) continue;
+      auto& q = queue[link / 2];
+      if (static_cast<int>(q.size()) == depth) {
+        truncated++;
+        drops++;
+        if (first_drop < 0) first_drop = step;
+      } else {
+        q.push_back(a.copy);
       }
     }
   }
@@ -158,8 +176,10 @@ inline bool compatible(const Tables& tables, int bank, uint64_t inner, uint64_t 
 
 inline Result run_event(const Tables& tables, const Event& ev, int engine, int depth) {
   Result r;
-  port(ev, 0, depth, r.inner, r.inner_accepted, r.inner_truncated, r.inner_drops);
-  port(ev, 1, depth, r.outer, r.outer_accepted, r.outer_truncated, r.outer_drops);
+  port(ev, 0, depth, r.inner, r.inner_accepted, r.inner_truncated, r.inner_drops,
+       r.inner_first_drop);
+  port(ev, 1, depth, r.outer, r.outer_accepted, r.outer_truncated, r.outer_drops,
+       r.outer_first_drop);
   r.trunc_copy = r.inner_truncated || r.outer_truncated;
 
   // pair finder
