@@ -21,12 +21,14 @@ using engine_ref::Result;
 using engine_ref::Tables;
 
 inline constexpr int kEngine = ENGINE_NUMBER;
+inline constexpr int kBuses = engine_ref::kBuses;
 inline constexpr int kDepth = 8;
 inline constexpr int kLatency = 80;
 
 inline int failures = 0;
 inline int checks = 0;
 inline bool mutate = false;
+inline bool misdrive = false;
 
 inline void expect(bool ok, const char* what, long got, long want, int event) {
   checks++;
@@ -85,6 +87,7 @@ struct Counts {
   long inner_accepted = 0, inner_truncated = 0, outer_accepted = 0, outer_truncated = 0;
   long inner_drops = 0, outer_drops = 0;
   long pairs = 0, pairs_truncated = 0, outer_untested = 0, seeds = 0, seeds_truncated = 0;
+  int inner_first_drop = -1, outer_first_drop = -1;  // step of the first queue-full drop
 };
 
 struct Observed {
@@ -144,7 +147,8 @@ class Bench {
       if (reset_event >= 0 && ev == reset_event && phase == reset_offset) reset_until = c + 16;
       top->rst = c < reset_until;
 
-      // broadcast: slot s of every link in step s-1
+      // Broadcast: bus q carries link 2q in even steps and link 2q+1 in odd
+      // steps, slot s in step 2s-2 or 2s-1. +misdrive swaps the two links.
       bool extra = false;
       for (long at : extra_starts) extra = extra || at == rel;
       top->win_start = (have && phase == 0) || extra;
@@ -152,20 +156,23 @@ class Bench {
       top->win_live = have ? events[ev].live : 0;
       top->bc_valid = 0;
       top->bc_port = 0;
-      for (int link = 0; link < 6; link++) {
+      for (int bus = 0; bus < kBuses; bus++) {
         uint64_t copy = 0;
         int ports = 0;
         bool valid = false;
-        if (have && phase < 15) {
-          const Arrival& a = events[ev].arrival[link][phase];
+        int link = 2 * bus + ((phase & 1) ^ misdrive);
+        int slot = phase / 2 + 1;
+        if (have && slot <= 15) {
+          const Arrival& a = events[ev].arrival[link][slot - 1];
           valid = a.ports != 0 || a.copy != 0;
           copy = a.copy;
           ports = a.ports;
         }
-        top->bc_valid |= valid << link;
-        top->bc_port |= ports << (2 * link);
-        set_copy(link, copy);
+        top->bc_valid |= valid << bus;
+        top->bc_port |= ports << (2 * bus);
+        set_copy(bus, copy);
       }
+      check_parity(phase, have ? ev : -1);
 
       // table writes, one every few cycles
       top->tw_valid = 0;
@@ -193,9 +200,12 @@ class Bench {
         k->inner_truncated += top->inc_inner_truncated;
         k->outer_accepted += top->inc_outer_accepted;
         k->outer_truncated += top->inc_outer_truncated;
-        if ((c - w0 - 3) % 32 != 31) {
+        int step = static_cast<int>((c - w0 - 3) % 32);
+        if (step != 31) {
           k->inner_drops += top->inc_inner_truncated;
           k->outer_drops += top->inc_outer_truncated;
+          if (top->inc_inner_truncated && k->inner_first_drop < 0) k->inner_first_drop = step;
+          if (top->inc_outer_truncated && k->outer_first_drop < 0) k->outer_first_drop = step;
         }
       }
       if (Counts* k = owner(39)) k->pairs += top->inc_pairs;
@@ -248,14 +258,43 @@ class Bench {
   std::unique_ptr<Vengine_slice> top;
   long cycle = 0;
 
+  long parity_checks = 0, parity_errors = 0;
+
  private:
-  void set_copy(int link, uint64_t copy) {
-    // bc_copy is 252 bits, 42 per link
+  // bc_copy is 126 bits, 42 per bus
+  void set_copy(int bus, uint64_t copy) {
     for (int b = 0; b < 42; b++) {
-      int bit = link * 42 + b;
+      int bit = bus * 42 + b;
       uint32_t& word = top->bc_copy[bit / 32];
       uint32_t mask = 1u << (bit % 32);
       word = (copy >> b & 1) ? (word | mask) : (word & ~mask);
+    }
+  }
+
+  uint64_t get_copy(int bus) const {
+    uint64_t copy = 0;
+    for (int b = 0; b < 42; b++) {
+      int bit = bus * 42 + b;
+      copy |= static_cast<uint64_t>(top->bc_copy[bit / 32] >> (bit % 32) & 1) << b;
+    }
+    return copy;
+  }
+
+  // Reads back what the bus inputs hold: a valid copy on bus q must name link
+  // 2q in an even step of the window and link 2q+1 in an odd one.
+  void check_parity(int phase, int event) {
+    for (int bus = 0; bus < kBuses; bus++) {
+      if (!(top->bc_valid >> bus & 1)) continue;
+      int link = engine_ref::field(get_copy(bus), 36, 3);
+      int want = 2 * bus + (phase & 1);
+      checks++;
+      parity_checks++;
+      if (link == want) continue;
+      parity_errors++;
+      failures++;
+      if (failures <= 40)
+        std::printf("FAIL event %d: bus %d in step %d carries link %d, expected link %d\n", event,
+                    bus, phase, link, want);
     }
   }
 };

@@ -41,6 +41,7 @@ int main(int argc, char** argv) {
     if (!std::strncmp(argv[i], "+tables=", 8)) table_dir = argv[i] + 8;
     if (!std::strncmp(argv[i], "+events=", 8)) per_occupancy = std::atoi(argv[i] + 8);
     if (!std::strcmp(argv[i], "+mutate")) mutate = true;
+    if (!std::strcmp(argv[i], "+misdrive")) misdrive = true;
   }
   if (table_dir.empty()) {
     std::printf("FAIL: no +tables=DIR given\n");
@@ -51,6 +52,7 @@ int main(int argc, char** argv) {
   const int engines = 12;
   l1tt::Config config;
   config.engines = engines;
+  expect(config.port_queues == kBuses, "model port queues", config.port_queues, kBuses, -1);
   l1tt::TableBank tables = l1tt::default_tables(engines);
   Tables files = load_tables(table_dir);
   for (int i = 0; i < 128; i++) {
@@ -128,6 +130,7 @@ int main(int argc, char** argv) {
                 names[level], per_occupancy, pairs, seeds, flagged);
   }
 
+  std::printf("bus parity: %ld checks, %ld errors\n", bench.parity_checks, bench.parity_errors);
   std::printf("%d checks, %d failures\n", checks, failures);
   std::printf(failures ? "FAIL\n" : "PASS\n");
   return failures ? 1 : 0;
