@@ -39,6 +39,10 @@ void compare(const Tables& tables, const Event& ev, const Observed& o, int index
          r.outer_truncated, index);
   expect(k.outer_drops == r.outer_drops, "outer queue-full drops", k.outer_drops, r.outer_drops,
          index);
+  expect(k.inner_first_drop == r.inner_first_drop, "inner first drop step", k.inner_first_drop,
+         r.inner_first_drop, index);
+  expect(k.outer_first_drop == r.outer_first_drop, "outer first drop step", k.outer_first_drop,
+         r.outer_first_drop, index);
   expect(k.pairs == static_cast<long>(r.pairs.size()), "pairs", k.pairs,
          static_cast<long>(r.pairs.size()), index);
   expect(k.pairs_truncated == r.pairs_truncated, "pairs truncated", k.pairs_truncated,
@@ -103,6 +107,18 @@ void check_seed_fields(uint64_t seed, int rinv, int phi0, int z0, int tanl, cons
   expect(f(22, 12) == phi0, name, f(22, 12), phi0, -1);
   expect(engine_ref::sext(f(12, 10), 10) == z0, name, engine_ref::sext(f(12, 10), 10), z0, -1);
   expect(engine_ref::sext(f(0, 12), 12) == tanl, name, engine_ref::sext(f(0, 12), 12), tanl, -1);
+}
+
+// link and slot of the outer copy in pair i, from the finder's outer register
+void check_pair_outer(const Observed& o, size_t i, int link, int slot, const char* name) {
+  if (i >= o.pair_outer.size()) {
+    expect(false, name, static_cast<long>(o.pair_outer.size()), static_cast<long>(i + 1), 0);
+    return;
+  }
+  int got_link = static_cast<int>(o.pair_outer[i] >> 32 & 7);
+  int got_slot = static_cast<int>(o.pair_outer[i] >> 28 & 15);
+  expect(got_link == link && got_slot == slot, name, got_link * 100 + got_slot, link * 100 + slot,
+         0);
 }
 
 // Forced collisions on the no_rw_check memories. Each case breaks the bank
@@ -180,6 +196,8 @@ int main(int argc, char** argv) {
   int random_events = 400;
   for (int i = 1; i < argc; i++) {
     if (!std::strcmp(argv[i], "+mutate")) mutate = true;
+    if (!std::strcmp(argv[i], "+mutate=parity")) engine_ref::swap_parity = true;
+    if (!std::strcmp(argv[i], "+misdrive")) misdrive = true;
     if (!std::strncmp(argv[i], "+events=", 8)) random_events = std::atoi(argv[i] + 8);
     if (!std::strncmp(argv[i], "+tables=", 8)) table_dir = argv[i] + 8;
     if (!std::strncmp(argv[i], "+collide=", 9)) collision = argv[i] + 9;
@@ -200,9 +218,12 @@ int main(int argc, char** argv) {
         ev.arrival[link][s - 1] = {make_copy(0, link, s, 100, 20, 0, 0), 1};
     auto seen = bench.run({ev, empty_event()});
     const Counts& k = seen[0].counts;
-    // hand count: 31 takes in steps 1..31, 28 queue-full drops, 31 left at window end
+    // Hand count: 90 copies, three queues each fed in every step 0 to 29 and
+    // served every third step. Link 5 slot 6 finds queue 2 full in step 11.
+    // 31 takes in steps 1 to 31, 37 queue-full drops, 22 left at window end.
     expect(k.inner_accepted == 31, "port case: accepted", k.inner_accepted, 31, 0);
-    expect(k.inner_drops == 28, "port case: queue-full drops", k.inner_drops, 28, 0);
+    expect(k.inner_drops == 37, "port case: queue-full drops", k.inner_drops, 37, 0);
+    expect(k.inner_first_drop == 11, "port case: first drop step", k.inner_first_drop, 11, 0);
     expect(k.inner_truncated == 59, "port case: truncated", k.inner_truncated, 59, 0);
     expect(seen[0].trunc == 8, "port case: copy flag only", seen[0].trunc, 8, 0);
     compare(tables, ev, seen[0], 0);
@@ -256,11 +277,13 @@ int main(int argc, char** argv) {
     auto seen = bench.run({ev, empty_event()});
     compare(open, ev, seen[0], 0);
     uint32_t inv = open.invdr[1][0];
+    // Link 2 sends slot 1 in step 0 and link 1 in step 1, so the outer store
+    // and the seeds have the negative case first.
     if (inv == 0x3FFFF && seen[0].count == 2 && seen[0].seeds.size() >= 2) {
-      // p1 = 100*262143 >>> 10 = 25599 -> 2047, p2 = 50*2047 >>> 6 = 1599
-      check_seed_fields(seen[0].seeds[0], 2047, (1000 - 1599) & 0xFFF, -512, 2047, "saturation +");
       // p1 = -26214300 >>> 10 = -25600 -> -2048, p2 = -102400 >>> 6 = -1600
-      check_seed_fields(seen[0].seeds[1], -2048, 2600, 511, -2048, "saturation -");
+      check_seed_fields(seen[0].seeds[0], -2048, 2600, 511, -2048, "saturation -");
+      // p1 = 100*262143 >>> 10 = 25599 -> 2047, p2 = 50*2047 >>> 6 = 1599
+      check_seed_fields(seen[0].seeds[1], 2047, (1000 - 1599) & 0xFFF, -512, 2047, "saturation +");
     } else {
       expect(false, "saturation case: table word or seed count", seen[0].count, 2, 0);
     }
@@ -289,7 +312,110 @@ int main(int argc, char** argv) {
     tables = open;
   }
 
-  // 5. event not released after a pipeline reset
+  // The shared-bus cases run in bank 1 with the open cuts, so every pair
+  // gives a seed. The inner copy (region 3, bend 0) accepts every outer copy
+  // (region 3, bend 1).
+  const uint64_t probe_inner = make_copy(3, 0, 1, 2000, 25, 5, 0);
+  const uint64_t probe_outer = make_copy(3, 1, 1, 2010, 40, 10, 1);
+  expect(engine_ref::compatible(tables, 1, probe_inner, probe_outer), "probe pair compatible", 0,
+         1, -1);
+
+  // 5. links 0 and 1 alternate in queue 0 of the outer port: the store and the
+  // finder see link 0 slot 1, link 1 slot 1, link 0 slot 2 and so on
+  {
+    Event ev;
+    ev.bank = 1;
+    for (int s = 1; s <= 15; s++)
+      for (int link = 0; link < 2; link++)
+        ev.arrival[link][s - 1] = {make_copy(3, link, s, 2000 + 16 * link + s, 40, 10, 1), 2};
+    ev.arrival[2][0] = {make_copy(3, 2, 1, 2000, 25, 5, 0), 1};
+    auto seen = bench.run({ev, empty_event()});
+    const Counts& k = seen[0].counts;
+    compare(tables, ev, seen[0], 0);
+    expect(k.outer_accepted == 30 && k.outer_truncated == 0, "pair case: outer accepted",
+           k.outer_accepted, 30, 0);
+    expect(k.pairs == 30, "pair case: pairs", k.pairs, 30, 0);
+    for (size_t i = 0; i < 30; i++)
+      check_pair_outer(seen[0], i, static_cast<int>(i % 2), static_cast<int>(i / 2 + 1),
+                       "pair case: outer link and slot");
+    std::printf("pair case: outer accepted %ld, pairs %ld, seeds %d of %ld\n", k.outer_accepted,
+                k.pairs, seen[0].count, k.seeds + k.seeds_truncated);
+  }
+
+  // 6. all three buses busy in steps 0 to 5: slots 1 to 3 of every link to the
+  // outer port. The arbiter serves queues 0, 1, 2 in turn from step 1, so the
+  // store holds links 0 2 4 1 3 5 of slot 1, then of slot 2, then of slot 3.
+  {
+    Event ev;
+    ev.bank = 1;
+    for (int link = 0; link < 6; link++)
+      for (int s = 1; s <= 3; s++)
+        ev.arrival[link][s - 1] = {make_copy(3, link, s, 2000 + 16 * link + s, 40, 10, 1), 2};
+    ev.arrival[0][3] = {make_copy(3, 0, 4, 2000, 25, 5, 0), 1};
+    auto seen = bench.run({ev, empty_event()});
+    const Counts& k = seen[0].counts;
+    compare(tables, ev, seen[0], 0);
+    expect(k.outer_accepted == 18 && k.outer_truncated == 0, "three-bus case: outer accepted",
+           k.outer_accepted, 18, 0);
+    expect(k.inner_accepted == 1, "three-bus case: inner accepted", k.inner_accepted, 1, 0);
+    expect(k.pairs == 18, "three-bus case: pairs", k.pairs, 18, 0);
+    for (size_t i = 0; i < 18; i++) {
+      int turn = static_cast<int>(i / 3);
+      check_pair_outer(seen[0], i, 2 * static_cast<int>(i % 3) + turn % 2, turn / 2 + 1,
+                       "three-bus case: outer link and slot");
+    }
+    std::printf("three-bus case: outer accepted %ld, pairs %ld\n", k.outer_accepted, k.pairs);
+  }
+
+  // 7. slot 15 of links 1, 3 and 5 in step 29, the last arrival step. Steps 30
+  // and 31 take links 1 and 3, and link 5 is left in its queue at window end.
+  {
+    Event ev;
+    ev.bank = 1;
+    for (int link = 1; link < 6; link += 2)
+      ev.arrival[link][14] = {make_copy(3, link, 15, 2000 + link, 25, 5, 0), 1};
+    ev.arrival[0][0] = {make_copy(3, 0, 1, 2010, 40, 10, 1), 2};
+    auto seen = bench.run({ev, empty_event()});
+    const Counts& k = seen[0].counts;
+    compare(tables, ev, seen[0], 0);
+    expect(k.inner_accepted == 2, "slot 15 case: inner accepted", k.inner_accepted, 2, 0);
+    expect(k.inner_truncated == 1 && k.inner_drops == 0, "slot 15 case: left at window end",
+           k.inner_truncated, 1, 0);
+    expect(seen[0].trunc == 8, "slot 15 case: copy flag only", seen[0].trunc, 8, 0);
+    expect(seen[0].count == 2, "slot 15 case: seeds", seen[0].count, 2, 0);
+    for (int i = 0; i < 2 && i < static_cast<int>(seen[0].seeds.size()); i++) {
+      int link = engine_ref::field(seen[0].seeds[i], 57, 3);
+      int slot = engine_ref::field(seen[0].seeds[i], 53, 4);
+      expect(link == 2 * i + 1 && slot == 15, "slot 15 case: inner link and slot of seed",
+             link * 100 + slot, (2 * i + 1) * 100 + 15, 0);
+    }
+    std::printf("slot 15 case: inner accepted %ld, truncated %ld, seeds %d\n", k.inner_accepted,
+                k.inner_truncated, seen[0].count);
+  }
+
+  // 8. Queue overflow at QUEUE_DEPTH: links 0 to 3 send all 15 slots to the
+  // inner port. Queues 0 and 1 each gain a copy per step and are served every
+  // other step, so queue 1 holds 8 when link 3 slot 8 arrives in step 15, and
+  // queue 0 holds 8 when link 0 slot 9 arrives in step 16. 31 taken, 15 drops,
+  // 14 left at window end.
+  {
+    Event ev;
+    ev.bank = 1;
+    for (int link = 0; link < 4; link++)
+      for (int s = 1; s <= 15; s++)
+        ev.arrival[link][s - 1] = {make_copy(3, link, s, 2000 + 16 * link + s, 25, 5, 0), 1};
+    auto seen = bench.run({ev, empty_event()});
+    const Counts& k = seen[0].counts;
+    compare(tables, ev, seen[0], 0);
+    expect(k.inner_accepted == 31, "overflow case: accepted", k.inner_accepted, 31, 0);
+    expect(k.inner_drops == 15, "overflow case: queue-full drops", k.inner_drops, 15, 0);
+    expect(k.inner_first_drop == 15, "overflow case: first drop step", k.inner_first_drop, 15, 0);
+    expect(k.inner_truncated == 29, "overflow case: truncated", k.inner_truncated, 29, 0);
+    std::printf("queue overflow case: accepted %ld, queue-full drops %ld from step %d, truncated %ld\n",
+                k.inner_accepted, k.inner_drops, k.inner_first_drop, k.inner_truncated);
+  }
+
+  // 9. event not released after a pipeline reset
   {
     std::mt19937 rng(7);
     Event ev = random_event(rng, 15, 0, 0.6, 0.6);
@@ -300,7 +426,7 @@ int main(int argc, char** argv) {
            seen[0].count, 0, 0);
   }
 
-  // 6. random events in each bank, with the other bank's windows rewritten
+  // 10. random events in each bank, with the other bank's windows rewritten
   // (same contents) during the traffic, as the bank rule allows
   {
     long pairs = 0, seeds = 0, trunc_events = 0;
@@ -327,7 +453,7 @@ int main(int argc, char** argv) {
                 total, pairs, seeds, trunc_events);
   }
 
-  // 7. reset in mid-traffic, then clean events
+  // 11. reset in mid-traffic, then clean events
   {
     std::mt19937 rng(99);
     std::vector<Event> events;
@@ -344,6 +470,7 @@ int main(int argc, char** argv) {
     }
   }
 
+  std::printf("bus parity: %ld checks, %ld errors\n", bench.parity_checks, bench.parity_errors);
   std::printf("%d checks, %d failures\n", checks, failures);
   std::printf(failures ? "FAIL\n" : "PASS\n");
   return failures ? 1 : 0;
