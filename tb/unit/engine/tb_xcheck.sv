@@ -6,9 +6,9 @@ module tb_xcheck;
 
   logic                    clk = 1'b0;
   logic                    rst = 1'b1;
-  logic [LINKS-1:0]        bc_valid = '0;
-  logic [LINKS*COPY_W-1:0] bc_copy = '0;
-  logic [LINKS*2-1:0]      bc_port = '0;
+  logic [BUSES-1:0]        bc_valid = '0;
+  logic [BUSES*COPY_W-1:0] bc_copy = '0;
+  logic [BUSES*2-1:0]      bc_port = '0;
   logic                    win_start = 1'b0;
   logic                    win_bank = 1'b0;
   logic                    win_live = 1'b1;
@@ -53,7 +53,8 @@ module tb_xcheck;
     if (seeds_ready) ready = ready + 1;
   end
 
-  // six inner and six outer copies per event that pass the default cuts
+  // six inner copies from link 0 and six outer copies from link 1 per event
+  // that pass the default cuts, taking turns on bus 0
   int seeds_seen = 0;
 
   always @(negedge clk) if (seeds_ready) seeds_seen = seeds_seen + int'(seed_count);
@@ -67,10 +68,14 @@ module tb_xcheck;
       for (int phase = 0; phase < 32; phase++) begin
         win_start <= phase == 0;
         win_bank  <= event_number[0];
-        bc_valid  <= phase < 6 ? 6'b000011 : '0;
-        bc_port   <= {8'b0, 2'b10, 2'b01};
-        bc_copy   <= {{4{42'd0}}, 3'd2, 3'd1, 4'(phase + 1), 12'd1000, 7'd25, 9'd40, 4'd1,
-                      3'd2, 3'd0, 4'(phase + 1), 12'd1000, 7'd5, 9'd3, 4'd1};
+        bc_valid  <= phase < 12 ? 3'b001 : '0;
+        if (phase[0]) begin
+          bc_port <= {4'b0, 2'b10};
+          bc_copy <= {{2{42'd0}}, 3'd2, 3'd1, 4'(phase / 2 + 1), 12'd1000, 7'd25, 9'd40, 4'd1};
+        end else begin
+          bc_port <= {4'b0, 2'b01};
+          bc_copy <= {{2{42'd0}}, 3'd2, 3'd0, 4'(phase / 2 + 1), 12'd1000, 7'd5, 9'd3, 4'd1};
+        end
         seed_index <= 4'(phase % 11);
         @(posedge clk);
       end
