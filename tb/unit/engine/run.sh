@@ -16,6 +16,24 @@ verilator --cc --exe --build -j ${JOBS:-2} -Wall -Wno-UNUSEDPARAM --public-flat-
   --Mdir "$out/obj" --top-module engine_slice $sources "$root/tb/unit/engine/tb_engine.cpp"
 "$out/obj/Vengine_slice" +tables="$out/tables" "$@"
 
+# a wrong arrival step in the reference and a copy on the wrong step of its bus must both fail
+for pair in "+mutate=parity:FAIL event" "+misdrive:FAIL event .* bus [0-2] in step [0-9]* carries link"; do
+  option=${pair%%:*}
+  message=${pair#*:}
+  log=$out/mutate_${option#+}.log
+  if "$out/obj/Vengine_slice" +tables="$out/tables" +events=6 "$option" >"$log" 2>&1; then
+    tail -3 "$log"
+    echo "FAIL $option: the bench passed"
+    exit 1
+  fi
+  if ! grep -q "$message" "$log"; then
+    tail -5 "$log"
+    echo "FAIL $option: no line matching '$message'"
+    exit 1
+  fi
+  echo "PASS $option caught: $(grep -c '^FAIL event' "$log") failure lines, $(tail -2 "$log" | head -1)"
+done
+
 # forced collisions, each must stop on the assertion of its own memory
 for pair in "window:window table" "invdr:inverse dr table" "inner:inner copy" "outer:outer store"; do
   name=${pair%%:*}
