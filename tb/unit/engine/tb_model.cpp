@@ -66,10 +66,19 @@ int main(int argc, char** argv) {
            tables.cuts[kEngine][i], -1);
 
   Bench bench(context.get());
-  const char* names[3] = {"nominal", "high", "full"};
-  const l1tt::Occupancy levels[3] = {l1tt::Occupancy::kNominal, l1tt::Occupancy::kHigh,
-                                     l1tt::Occupancy::kFull};
-  for (int level = 0; level < 3; level++) {
+  // The default tables send every port the stubs of one tagger pair, which
+  // never fills a shared queue. The crowded run ORs this engine's inner port
+  // into every layer-pair entry and its outer port into every odd one, so
+  // all three queues of both ports fill and the model's drops are compared.
+  l1tt::TableBank crowded = tables;
+  for (size_t i = 0; i < crowded.layer_pair.size(); i++)
+    crowded.layer_pair[i] |= (i & 1 ? 3u : 1u) << (2 * kEngine);
+
+  const char* names[4] = {"nominal", "high", "full", "crowded"};
+  const l1tt::Occupancy levels[4] = {l1tt::Occupancy::kNominal, l1tt::Occupancy::kHigh,
+                                     l1tt::Occupancy::kFull, l1tt::Occupancy::kFull};
+  for (int level = 0; level < 4; level++) {
+    const l1tt::TableBank& tagging = level == 3 ? crowded : tables;
     l1tt::Generator generator(1000 + level, levels[level], engines);
     std::vector<Event> events;
     std::vector<l1tt::EventResult> results;
@@ -80,12 +89,12 @@ int main(int argc, char** argv) {
         inputs[link] = l1tt::make_input_frame(l1tt::kData, static_cast<uint16_t>(n),
                                               generated.stubs[link]);
       int bank = (n / 5) % 2;
-      results.push_back(l1tt::process_event(config, tables, bank, static_cast<uint16_t>(n), inputs,
+      results.push_back(l1tt::process_event(config, tagging, bank, static_cast<uint16_t>(n), inputs,
                                             0x3F, 0));
-      events.push_back(tag_event(tables, generated, bank));
+      events.push_back(tag_event(tagging, generated, bank));
     }
     auto seen = bench.run(events);
-    long pairs = 0, seeds = 0, flagged = 0;
+    long pairs = 0, seeds = 0, flagged = 0, dropped = 0;
     for (int n = 0; n < per_occupancy; n++) {
       const l1tt::EventResult& r = results[n];
       const l1tt::EventCounts& c = r.counts;
@@ -125,9 +134,13 @@ int main(int argc, char** argv) {
       pairs += k.pairs;
       seeds += o.count;
       flagged += o.trunc != 0;
+      dropped += k.inner_drops + k.outer_drops;
     }
-    std::printf("model %s: %d events, %ld pairs, %ld seeds, %ld with a truncation flag\n",
-                names[level], per_occupancy, pairs, seeds, flagged);
+    std::printf("model %s: %d events, %ld pairs, %ld seeds, %ld with a truncation flag, %ld "
+                "queue-full drops\n",
+                names[level], per_occupancy, pairs, seeds, flagged, dropped);
+    if (level == 3)
+      expect(dropped > 0, "crowded run: queue-full drops seen", dropped, 1, -1);
   }
 
   std::printf("bus parity: %ld checks, %ld errors\n", bench.parity_checks, bench.parity_errors);
