@@ -38,6 +38,7 @@ OccupancyPlan plan_of(Occupancy occupancy) {
 struct Generator::State {
   std::mt19937_64 engine;
   OccupancyPlan plan;
+  LinkMap link_map = LinkMap::kLayers;
   GeneratorStats stats;
 
   double uniform() { return static_cast<double>(engine() >> 11) * 0x1.0p-53; }
@@ -63,10 +64,11 @@ struct Generator::State {
   }
 };
 
-Generator::Generator(uint64_t seed, Occupancy occupancy, int /*engines*/)
+Generator::Generator(uint64_t seed, Occupancy occupancy, int /*engines*/, LinkMap link_map)
     : state_(std::make_shared<State>()) {
   state_->engine.seed(seed);
   state_->plan = plan_of(occupancy);
+  state_->link_map = link_map;
 }
 
 GeneratorStats Generator::stats() const { return state_->stats; }
@@ -104,19 +106,27 @@ GeneratedEvent Generator::next() {
       int bend = std::clamp(static_cast<int>(std::lround(bend_true + smear)), -8, 7);
       uint64_t stub = make_stub(layer, static_cast<int>(phi), static_cast<int>(std::lround(c.r)),
                                 static_cast<int>(std::lround(c.z)), bend);
-      candidates[link_of(layer, static_cast<int>(phi))].push_back({stub, t, layer});
+      int link = s.link_map == LinkMap::kPhi ? link_of_phi(static_cast<int>(phi))
+                                             : link_of(layer, static_cast<int>(phi));
+      candidates[link].push_back({stub, t, layer});
       s.stats.track_stubs++;
     }
   }
 
-  // noise
+  // noise, drawn over the layers and phi range of its link
   for (int link = 0; link < kLinks; link++) {
     int group = link / 2, half = link % 2;
     int noise = s.plan.fill ? std::max(0, 15 - static_cast<int>(candidates[link].size()))
                             : s.poisson(s.plan.noise);
     for (int k = 0; k < noise; k++) {
-      int layer = group == 2 ? kBarrelLayers + s.uniform_int(0, 4) : 3 * group + s.uniform_int(0, 2);
-      int phi = 2048 * half + s.uniform_int(0, 2047);
+      int layer, phi;
+      if (s.link_map == LinkMap::kPhi) {
+        layer = s.uniform_int(0, kLayers - 1);
+        phi = s.uniform_int(phi_sixth_start(link), phi_sixth_start(link + 1) - 1);
+      } else {
+        layer = group == 2 ? kBarrelLayers + s.uniform_int(0, 4) : 3 * group + s.uniform_int(0, 2);
+        phi = 2048 * half + s.uniform_int(0, 2047);
+      }
       int r, z;
       if (is_barrel(layer)) {
         r = static_cast<int>(kBarrelRadius[layer]);

@@ -99,6 +99,40 @@ void track_references(Report& report) {
   report.expect(wrong == 0, "track stub references", std::to_string(wrong) + " wrong, first: " + first);
 }
 
+void phi_link_map(Report& report, const std::string& name, l1tt::Occupancy level) {
+  // Link l carries stubs of phi sixth l only, of every layer, and at full
+  // occupancy still exactly 15 of them.
+  l1tt::Generator generator(7, level, 12, l1tt::LinkMap::kPhi);
+  const int events = 200;
+  int outside = 0;
+  int full = 0;
+  int over = 0;
+  std::string first;
+  std::array<uint32_t, 6> layers{};
+  for (int n = 0; n < events; ++n) {
+    const l1tt::GeneratedEvent event = generator.next();
+    for (int link = 0; link < 6; ++link) {
+      const int count = static_cast<int>(event.stubs[link].size());
+      full += count == 15;
+      over += count > 15;
+      for (uint64_t word : event.stubs[link]) {
+        const int phi = static_cast<int>((word >> 20) & 0xFFF);
+        layers[link] |= 1u << (word >> 32);
+        if (phi * 6 / 4096 != link) {
+          ++outside;
+          if (first.empty()) first = "phi " + std::to_string(phi) + " on link " + std::to_string(link);
+        }
+      }
+    }
+  }
+  report.expect(outside == 0, name + ": every stub in its link's phi sixth",
+                std::to_string(outside) + " outside, first: " + first);
+  report.equal(name + ": links over 15 stubs", over, 0);
+  if (level == l1tt::Occupancy::kFull) report.equal(name + ": links with exactly 15 stubs", full, 6 * events);
+  for (int link = 0; link < 6; ++link)
+    report.equal_hex(name + ": layers seen on link " + std::to_string(link), layers[link], 0x7FF);
+}
+
 bool same_event(const l1tt::GeneratedEvent& a, const l1tt::GeneratedEvent& b) {
   if (a.stubs != b.stubs || a.tracks.size() != b.tracks.size()) return false;
   if (a.track_stub_link != b.track_stub_link || a.track_stub_slot != b.track_stub_slot) return false;
@@ -221,6 +255,8 @@ int main() {
   report.group("high occupancy", [&] { occupancy(report, "high", l1tt::Occupancy::kHigh, 10.0, 1.0); });
   report.group("full occupancy", [&] { occupancy(report, "full", l1tt::Occupancy::kFull, 15.0, 0.0); });
   report.group("track stub references", [&] { track_references(report); });
+  report.group("phi link map, nominal", [&] { phi_link_map(report, "phi map nominal", l1tt::Occupancy::kNominal); });
+  report.group("phi link map, full", [&] { phi_link_map(report, "phi map full", l1tt::Occupancy::kFull); });
   report.group("determinism", [&] { determinism(report); });
   report.group("default tables", [&] { default_tables(report); });
   report.group("generated events through the pipeline", [&] { generated_through_pipeline(report); });

@@ -144,6 +144,11 @@ struct GeneratedEvent {
 
 enum class Occupancy { kNominal, kHigh, kFull };
 
+// Which stubs a link carries. kLayers: links 2g and 2g+1 carry layer group g
+// (L1-L3, L4-L6, disks), split in phi halves. kPhi: link l carries every layer
+// of phi sixth l, so a port can be fed by all three tagger pairs.
+enum class LinkMap { kLayers, kPhi };
+
 // totals since the generator was made
 struct GeneratorStats {
   uint64_t events = 0;
@@ -157,7 +162,8 @@ struct GeneratorStats {
 
 class Generator {
  public:
-  Generator(uint64_t seed, Occupancy occupancy, int engines = 12);
+  Generator(uint64_t seed, Occupancy occupancy, int engines = 12,
+            LinkMap link_map = LinkMap::kLayers);
   GeneratedEvent next();
   GeneratorStats stats() const;
  private:

@@ -114,4 +114,10 @@ inline int link_of(int layer, int phi_code) {
   return 2 * group + (phi_code >> 11);
 }
 
+// link of a stub when every link carries one sixth of the sector in phi
+inline int link_of_phi(int phi_code) { return phi_code * kLinks >> 12; }
+
+// lowest phi code of sixth l, and kLinks gives 4096
+inline int phi_sixth_start(int link) { return (link * 4096 + kLinks - 1) / kLinks; }
+
 }  // namespace l1tt::toy
