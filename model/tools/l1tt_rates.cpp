@@ -72,10 +72,10 @@ bool has_seed(const uint64_t* words, int count, uint64_t key, uint64_t key_mask)
   return false;
 }
 
-Totals run(Occupancy occupancy, uint64_t events, uint64_t seed, const Config& config,
-           const TableBank& tables) {
+Totals run(Occupancy occupancy, LinkMap link_map, uint64_t events, uint64_t seed,
+           const Config& config, const TableBank& tables) {
   Totals totals;
-  Generator generator(seed, occupancy, config.engines);
+  Generator generator(seed, occupancy, config.engines, link_map);
 
   for (uint64_t n = 0; n < events; n++) {
     const uint16_t event = static_cast<uint16_t>(n & 0xFFF);
@@ -169,12 +169,12 @@ Totals run(Occupancy occupancy, uint64_t events, uint64_t seed, const Config& co
 }
 
 // Distributions of the seed parameters of true pairs, with the cuts open
-void cut_study(uint64_t events, uint64_t seed, const Config& config) {
+void cut_study(LinkMap link_map, uint64_t events, uint64_t seed, const Config& config) {
   TableBank tables = default_tables(config.engines);
   for (auto& c : tables.cuts) c = {0xFFF, 0x3FF, 0x800, 0x7FF};
   std::array<std::vector<int>, 12> rinv, z0, tanl;
 
-  Generator generator(seed, Occupancy::kNominal, config.engines);
+  Generator generator(seed, Occupancy::kNominal, config.engines, link_map);
   for (uint64_t n = 0; n < events; n++) {
     GeneratedEvent generated = generator.next();
     for (size_t t = 0; t < generated.tracks.size(); t++) {
@@ -268,7 +268,7 @@ void print(const char* name, const Totals& t) {
 
 int main(int argc, char** argv) {
   auto options = tools::parse_options(
-      argc, argv, "--events N --seed S [--queue-depth D] [--port-queues 6|3] [--occupancy nominal|high|full] [--cut-study 1]");
+      argc, argv, "--events N --seed S [--queue-depth D] [--port-queues 6|3] [--occupancy nominal|high|full] [--link-map layers|phi] [--cut-study 1]");
   const uint64_t events = tools::number(tools::required(options, "events"));
   const uint64_t seed = tools::number(tools::required(options, "seed"));
   Config config;
@@ -279,8 +279,18 @@ int main(int argc, char** argv) {
     return 2;
   }
 
+  LinkMap link_map = LinkMap::kLayers;
+  if (options.count("link-map")) {
+    if (options["link-map"] == "phi") {
+      link_map = LinkMap::kPhi;
+    } else if (options["link-map"] != "layers") {
+      std::fprintf(stderr, "unknown link map %s (layers or phi)\n", options["link-map"].c_str());
+      return 2;
+    }
+  }
+
   if (options.count("cut-study")) {
-    cut_study(events, seed, config);
+    cut_study(link_map, events, seed, config);
     return 0;
   }
 
@@ -293,11 +303,13 @@ int main(int argc, char** argv) {
   const TableBank tables = default_tables(config.engines);
   std::printf("l1tt_rates --events %" PRIu64 " --seed %" PRIu64 ", queue depth %d, %d queues a port, %d engines\n",
               events, seed, config.queue_depth, config.port_queues, config.engines);
+  // The default map is not named, so that output stays as it was before the option.
+  if (link_map == LinkMap::kPhi) std::printf("link map phi: link l carries every layer of phi sixth l\n");
   const std::pair<const char*, Occupancy> occupancies[] = {
       {"nominal", Occupancy::kNominal}, {"high", Occupancy::kHigh}, {"full", Occupancy::kFull}};
   for (const auto& [name, occupancy] : occupancies) {
     if (options.count("occupancy") && options["occupancy"] != name) continue;
-    print(name, run(occupancy, events, seed, config, tables));
+    print(name, run(occupancy, link_map, events, seed, config, tables));
   }
   print_bursts(config, tables);
   return 0;
