@@ -143,12 +143,81 @@ build/model/l1tt_rates --events 100000 --seed 1 --port-queues 3 --queue-depth D
 The nominal and high occupancies gave the same figures as the six-queue
 ports in every row of the summary (no copy truncated, 13 seeds over 11 at high
 occupancy). The burst cases into port 0 of engine 0 accept 15, 30 and then 31
-copies for one to six links with either schedule at depth 8. Because a shared
-queue gets at most one copy a step and the port takes one a step, four entries
-were enough here. The order in which a port stores its copies does change, so
+copies for one to six links with either schedule at depth 8. Four entries
+were enough here only because the generator's link rule feeds every port from
+one tagger pair, so a shared queue gets at most one copy a step and the port
+takes one a step. A port fed by two or three pairs serves each queue only every
+second or third step, and the next section gives what that costs. The order in which a port stores its copies does change, so
 frames differ event by event even where the totals agree. The option was seen
 to refuse `--port-queues 5` with status 2. No model test checks the shared
 schedule copy by copy yet.
+
+## Shared port queues with a phi link map
+
+The requirements do not say which layers arrive on which link, and the host
+can rewrite the tables for any rule, so we also ran the model with a second
+link rule.
+With `--link-map phi` of `l1tt_rates`, link *l* carries every layer of one
+sixth of the sector in phi (a stub with phi code *p* goes to link
+floor(6*p*/4096), so link 0 takes codes 0 to 682 and link 5 takes 3414 to
+4095), and its noise stubs are drawn over all eleven layers and the
+same phi range. The noise count and the full-occupancy fill of each link are
+those of the default rule, so full occupancy is still exactly 15 stubs a link.
+Tables, port masks and engines are the default ones, so every port now gets
+copies from links of all three tagger pairs. The default rule (`layers`) and
+its output are unchanged. The default run at seed 1 was compared byte for byte
+with the tool built before the option, and so were the frame files of
+`l1tt_frames` for 2,000 events at nominal and full occupancy. The option was
+seen to refuse `--link-map sixths` with status 2.
+
+Each case ran on its own core, 100,000 events, seed 1, queue depth 8, at
+commit 2b6c6ec (about 5 to 15 s a run):
+
+```
+build/model/l1tt_rates --events 100000 --seed 1 --queue-depth 8 \
+    --port-queues 6|3 --link-map layers|phi --occupancy nominal|high|full
+```
+
+| Occupancy | Queues a port | Link map | Copies truncated | Pairs truncated | Seeds over 11 | Seeds left by the mergers | Tracks seeded at output |
+|---|---|---|---|---|---|---|---|
+| Nominal | 6 | layers | 0 of 5,531,168 | 0 of 1,410,703 | 0 | 19,962 (2.46%) | 99.83% |
+| Nominal | 3 | layers | 0 of 5,531,168 | 0 of 1,410,703 | 0 | 19,962 (2.46%) | 99.83% |
+| Nominal | 6 | phi | 0 of 5,456,561 | 0 of 1,378,946 | 0 | 18,417 (2.29%) | 99.84% |
+| Nominal | 3 | phi | 0 of 5,456,561 | 0 of 1,378,946 | 0 | 18,417 (2.29%) | 99.84% |
+| High | 6 | layers | 0 of 13,257,002 | 0 of 4,771,050 | 13 | 253,671 (13.35%) | 97.99% |
+| High | 3 | layers | 0 of 13,257,002 | 0 of 4,771,050 | 13 | 253,671 (13.35%) | 98.00% |
+| High | 6 | phi | 0 of 13,102,171 | 0 of 4,630,776 | 19 | 235,565 (12.64%) | 98.06% |
+| High | 3 | phi | 30 (0.0002%, 0.011% of events) | 0 of 4,630,749 | 19 | 235,552 (12.64%) | 98.07% |
+| Full | 6 | layers | 0 of 20,119,580 | 0 of 8,066,458 | 138 | 453,361 (20.40%) | 97.53% |
+| Full | 3 | layers | 0 of 20,119,580 | 0 of 8,066,458 | 138 | 453,361 (20.40%) | 97.53% |
+| Full | 6 | phi | 0 of 20,214,566 | 0 of 8,036,151 | 192 | 448,809 (20.22%) | 97.56% |
+| Full | 3 | phi | 5,714 (0.0283%, 2.28% of events) | 0 of 8,031,728 | 191 | 448,030 (20.19%) | 97.56% |
+
+The last column is the share of tracks above 2 GeV with stubs in both layers of
+some engine that leave with a seed from at least one of their pairs. The two
+link rules give different events from the same seed, so figures compare
+across the queue schedules, not across the maps.
+
+With the phi map the shared queues lose copies where the six-queue ports lose
+none, 0.03% of the copies at full occupancy but in 2.3% of the events, which
+all go out with the copy flag set. The same run at depth 12 and 16 truncates
+the same 5,714 copies, so the loss comes from the late arrivals at the window
+end, not from the queue depth, and a deeper queue will not buy it back. The
+seeds hardly notice it. The share of true pairs that reaches a seed buffer
+drops from 99.19% to 99.14% at full occupancy, and the track rate at the
+output is the same to the second decimal, because a track has several pairs
+and the mergers drop about a fifth of the seeds in any case.
+
+The phi map also changes the generator's own losses. A track leaves most of
+its stubs on one link, so links fill more unevenly, and at high occupancy the
+generator drops 150,293 of 2,377,988 track stubs over 15 a link (6.3%),
+against 129,970 (5.5%) with the layer map. That loss is ahead of the board and
+the same for both schedules. Note also that the six-queue ports at depth 8
+lose no copy with the phi map, although every layer now arrives on all six
+links, so the warning in the queue-depth section (copies lost whatever the
+depth once a layer is spread over three or more links) holds for the burst
+cases, not for these occupancies. Which ports the truncated copies came from was not
+looked at, because the tool prints no per-port counts.
 
 ## Cut study
 
