@@ -125,8 +125,9 @@ the queue LUT RAM (`runs/pnr_full.md`, eighth round). In that schedule taggers
 2q and 2q+1 take turns on one bus, so the copy of slot *s* reaches the ports in
 step 2s-2 from an even link and in step 2s-1 from an odd link, and queue q of
 every port takes both. The model has it as `port_queues = 3` (`--port-queues 3`
-of `l1tt_rates`). It is not built, so the RTL and the testbench still follow
-the six-queue schedule. With the commit that added the option:
+of `l1tt_rates`). Since 1fd389e it is the built design and the model's
+default, and `--port-queues 6` gives the earlier six queues. With the commit
+that added the option, before it was built:
 
 ```
 build/model/l1tt_rates --events 100000 --seed 1 --port-queues 3 --queue-depth D
@@ -134,7 +135,7 @@ build/model/l1tt_rates --events 100000 --seed 1 --port-queues 3 --queue-depth D
 
 | Queues a port, depth | Copies truncated, full (15.00) | Pairs, full | Seeds over 11, full | Seeds left by the mergers, full |
 |---|---|---|---|---|
-| 6, 8 (as built) | 0 of 20,119,580 | 0 of 8,066,458 | 138 | 453,361 (20.40%) |
+| 6, 8 (built until 1fd389e) | 0 of 20,119,580 | 0 of 8,066,458 | 138 | 453,361 (20.40%) |
 | 3, 14 | 0 | 0 | 138 | 453,361 |
 | 3, 8 | 0 | 0 | 138 | 453,361 |
 | 3, 6 | 0 | 0 | 138 | 453,361 |
@@ -147,10 +148,12 @@ copies for one to six links with either schedule at depth 8. Four entries
 were enough here only because the generator's link rule feeds every port from
 one tagger pair, so a shared queue gets at most one copy a step and the port
 takes one a step. A port fed by two or three pairs serves each queue only every
-second or third step, and the next section gives what that costs. The order in which a port stores its copies does change, so
-frames differ event by event even where the totals agree. The option was seen
-to refuse `--port-queues 5` with status 2. No model test checks the shared
-schedule copy by copy yet.
+second or third step, and the next section gives what that costs. The order in
+which a port stores its copies does change, so frames differ event by event
+even where the totals agree. The option was seen to refuse `--port-queues 5`
+with status 2. The model's crossbar tests check the shared schedule copy by
+copy (pair in one queue, round robin over three, overflow at depths 8 and 4,
+slot 15 of an odd link, copies left at the window end).
 
 ## Shared port queues with a phi link map
 
