@@ -4,7 +4,7 @@ FPGA image of the stub-pair pre-router of a Level-1 tracker-trigger board, on
 a Lattice LFE5U-85F, speed grade 7, CABGA554. Six front-end links bring one
 time-multiplexed event every 16 bunch crossings. Each stub is copied to every
 seeding-layer pair it belongs to, routed through 24 arbitrated crossbar ports
-to twelve seed engines, and the seeds leave on two output links at a fixed
+(three queues each, one per pair of links) to twelve seed engines, and the seeds leave on two output links at a fixed
 latency. Everything in the core runs at 80 MHz from the 40 MHz reference.
 
 The design is described in `doc/`:
@@ -75,8 +75,11 @@ which raised the core clock of the ten-engine design from 38.92 to
 41.34 MHz), the testbench reads the real status of spy-space writes
 (da272f3), the interface document gained the budgets of the output links
 and the reference clock (304577f), and the place-and-route summary names
-how far an unrouted seed got (fc7f322). `make release` has not been run on
-these commits.
+how far an unrouted seed got (fc7f322). The crossbar ports now share one
+queue and one broadcast bus between the two links of a pair (1fd389e), which
+took a sixth of the placed wire out and made the whole design route at full
+size for the first time (run 74). `make release` has not been run on these
+commits.
 
 ## Status
 
@@ -87,68 +90,49 @@ and route figures are in `runs/pnr_full.md`, the release run in
 | Item | State | Figures and source |
 |---|---|---|
 | Units of the requirements' table | built | 6 receive links with alignment rings and input delay training, 6 taggers, 24 crossbar ports, 12 seed engines with 96 MULT18, 2 mergers and transmit links, 48-bit counters with snapshot, spy capture with its HyperRAM controller, SPI host port and register bus |
-| Top-level tests against the model | pass | 38 passed, 0 failed in the release run of 67bc01b and in the CI runs of c8c73f6 and 5d21db2, with the RTL's assertions on (`L1TT_SIM`): 36 test lines (25 of the main path, five of the spy and HyperRAM unit against the HyperRAM model and the record reference, six of the input delay training with every pair at its own skew) and the two checks that every run gives the same frame start |
-| Model unit tests | pass | 9 programs, `make refmodel`, release run of 67bc01b |
+| Top-level tests against the model | pass | 38 passed, 0 failed at 1fd389e with the shared port queues, in the release run of 67bc01b and in the CI runs of c8c73f6 and 5d21db2, with the RTL's assertions on (`L1TT_SIM`): 36 test lines (25 of the main path, five of the spy and HyperRAM unit against the HyperRAM model and the record reference, six of the input delay training with every pair at its own skew) and the two checks that every run gives the same frame start |
+| Model unit tests | pass | 9 programs, `make refmodel`, release run of 67bc01b, and at f43d3c5 with the shared-queue tests (crossbar 755 checks) |
 | Protocol models | pass | read capture and buffer hand-over, each rule's variant fails, `make model` in the release run of 67bc01b (`model/protocol`) |
-| Unit benches | pass | engine 44,246 checks against its step reference and 20,960 against the model (06cdbb3), host 2,312, 101 and 4,160 checks in each simulator (bf262b8), receive link 108 checks (6bd18c7), spy 1,533 checks against the HyperRAM model (8933ca2, rerun at 09dc996), HyperRAM model 1,391 checks in Icarus and Verilator (release run), top-level unit bench in both divider phases and with thirteen engines, both planted faults caught (dd61ccd) |
+| Unit benches | pass | engine 57,877 checks against its step reference and 106,002 against the model with the three broadcast buses (8bb62fe), host 2,312, 101 and 4,160 checks in each simulator (bf262b8), receive link 108 checks (6bd18c7), spy 1,533 checks against the HyperRAM model (8933ca2, rerun at 09dc996), HyperRAM model 1,391 checks in Icarus and Verilator (release run), top-level unit bench in both divider phases and with thirteen engines, both planted faults caught (dd61ccd) |
 | Planted faults | caught | 7 of 7 non-equivalent faults caught (F001 in the LPF and F008 in the HyperRAM PLL's phase by the pin check, F009 and F010 by lint, F002, F005 and F006 by the smoke tests), F004 shown equivalent, CI runs of c8c73f6 and 5d21db2, `tests/faults/faults.tsv` |
 | CI | passes | `.ci/run` in a fresh clone with an empty HOME: 661 s at 5d21db2 (synthesis 562 s), and 800 s at c8c73f6 while the release run shared the machine |
 | Out of context, a third over the clock | met except the merger | host 136.48 and 139.41 MHz (549f700, the host of 67bc01b, `runs/ooc_host.md`), one DSP row of four engines 107.85 and 108.98 MHz and engine slice 124.05 and 121.37 MHz (06cdbb3, `runs/ooc_engine.md`), receive link 401.28 and 369.28 MHz capture, 113.86 and 120.02 MHz core (f5a68c5, `runs/ooc_rx.md`), tagger 155 to 158 MHz (07db65c), transmit side 190.7 to 201.7 MHz against 160 MHz (a2260b7, `runs/ooc_tx.md`), spy core 139.90 and 138.10, hram 146.22 and 137.25 and rwds 178.95 and 200.00 MHz against 106 and 133 MHz (e86b702, seeds 1 and 2, `runs/ooc_spy.md`). The merger's core paths reach 85 to 97 MHz in the transmit harness, against 106 MHz |
-| Whole-design synthesis | done | 42,092 LUT4, 4,244 CCU2C, 1,924 DPR16X4, 56,348 FF, 148 DP16KD, 4 PDPW16KD, 96 MULT18X18D at 67bc01b (release run, 605 s) |
-| Full-size placement | done | 65,551 of 83,640 COMB sites (78%), 56,348 FF (67%), 152 of 208 EBR (73%) against 110, 96 of 156 MULT18, placer wirelength 575,271 to 590,738 on seeds 3, 1, 2 and 5 (release run of 67bc01b) |
-| Full-size routing and timing | not routed | the release run of 67bc01b stopped all four seeds at its 6,000 s limit after router2 had come down to 4,221 to 4,724 overused wires and risen again; runs 65 to 68 of the seventh round did not route either. With ten engines the design routes (run 71 at 9d19968: core 41.34 MHz against 80, hram 73.08 against 100, tx 149.43, rx 277.01 to 414.42, rwds 169.66, no hold violation, 22 crossings within budget), with eleven it does not (run 70). The last routed runs with twelve engines, before the spy and the training were added, are 52 and 53 (374f02a, core 33.69 and 34.98 MHz against 80, tx 108.65 and 108.38 against 120) and seed 3 of the transmit fixes before the spy (tx 135.61 MHz, core 34.61 MHz, `runs/ooc_tx.md`) |
-| Release checks | pass except full size | release run of 67bc01b: coverage 94.4% of 2,270 lines, four-state Icarus run, netlist smoke test (202 frames), long runs (100,000 events at three occupancies, rates within the model's spread), hold count and clock skew checks on their small designs. Crossings and bitstream failed for want of a routed run |
-| Bitstream | not packed | no routed configuration of the whole design |
+| Whole-design synthesis | done | 38,155 LUT4, 4,256 CCU2C, 1,264 DPR16X4, 54,332 FF, 148 DP16KD, 96 MULT18X18D at 1fd389e (run 74, 775 s) |
+| Full-size placement | done | 57,686 of 83,640 COMB sites (68%), 54,332 FF (64%), 152 of 208 EBR (73%) against 110, 96 of 156 MULT18, placed wire 491,615 (run 74, seed 3, 1fd389e) |
+| Full-size routing and timing | routed, core and hram failed | run 74 (1fd389e, seed 3) routed in 1,215 s: core 46.36 MHz against 80 and hram 86.56 against 100 failed; tx 138.85, rx 302.39 to 374.25, rwds 156.59 and bx met; no hold violation; all 22 crossings within budget. Seeds 1, 2 and 5 were not run |
+| Release checks | pass except full size | not run since 67bc01b. Release run of 67bc01b: coverage 94.4% of 2,270 lines, four-state Icarus run, netlist smoke test (202 frames), long runs (100,000 events at three occupancies, rates within the model's spread), hold count and clock skew checks on their small designs. Crossings and bitstream failed for want of a routed run |
+| Bitstream | packs | `make bit` on run 74 (1,658,651 bytes), not loaded on a device, and from a configuration that fails two clocks |
 | Seed-finding rate (model) | recorded | tracks above 2 GeV seeded at the output in 99.83%, 97.99% and 97.53% of cases at nominal, high and full occupancy, `runs/model_rates.md` |
 | Thirteenth engine | elaborates | `ENGINES=13` elaborates and lints with the spy, and the counter widths cover it. Its tables are zero and it was not placed |
 
 ## Known issues
 
-1. **The whole design does not route, so no clock is known to be met at full
-   size and no bitstream exists.** At 67bc01b the design fills 65,551 of the
-   83,640 COMB sites (78%) with a placed wirelength of 575,271 to 590,738,
-   and router2 brings the overuse down to 4,221 to 4,724 wires after 23 to 27
-   iterations and then rises again on all four seeds of the release run. The last
-   routed runs, 52 and 53 at 374f02a, had about 509,000 of wire. Seven rounds
-   of runs (`runs/pnr_full.md`) found that fill is not the limit: a tenth less
-   logic at 74 to 76% did not help, while the wire decided every outcome. The
-   engines, their ports and the broadcast into the ports hold about 60% of the
-   wire and 71% of the overuse, so the next step is an architecture change
-   that takes wire out of the engines (shared queues with interleaved
-   releases, fewer parallel pair tests, a narrower broadcast), with its review
-   and model first. Best routed figures, from the main path alone: core 34.98
-   MHz against 80 (run 53), tx 135.61 MHz against 120 with the transmit fixes
-   (`runs/ooc_tx.md`). Whether the core, hram, strobe and receive clocks, hold
-   and every crossing are met on the whole design is not known. With ten
-   engines the design routes in about ten minutes (runs 69 and 71): tx,
-   every receive clock, the strobe capture clock and hold are met, all 22
-   crossings are within budget, core to hram and the strobe domain included,
-   and its configuration packs, while core reaches 41.34 MHz against 80 (the
-   event record's selection into the mergers, eleven LUT levels) and hram
-   73.08 to 74.91 MHz against 100 (the write path's CRC, twelve LUT levels).
-   With eleven engines it stalls (run 70). Run 73 (8f5e5f8, ten engines)
-   took the ready record into the mergers from flops and folds the spy's CRC
-   a beat behind, with every test passing as before, and reached core 46.20
-   MHz and hram 83.47 MHz, both still failed. Their next paths are the
-   current event's record select into engine 0's window flag (two LUT levels,
-   20.77 ns of routing) and the committed-count synchronizer into the hram
-   idle decision (nine LUT levels). Since e86b702 the idle decision works
-   from registered flags, which is not yet placed at full size.
-   A placement of 31bd049 (run 72, not routed) put 43,000 of the engines'
-   wire in the copy from the stored to the tested pair-test bank and 48,000 in
-   the broadcast. The model truncates no copy with three port queues shared by
-   tagger pairs, even at depth 4 (`runs/model_rates.md`), so shared queues and
-   an uncopied pair-test bank are the planned cut. Neither is reviewed or
-   built, and the model has the shared schedule only as an option with no
-   test of its own.
-2. **The design is larger than the plan's estimate.** 78% of the COMB sites
-   at 67bc01b against the requirements' 52,600 LUTs (63%), and 152 EBRs plus
-   4 against 110. The counter bank takes about 7,000 COMB sites against 3,000
+1. **The core and hram clocks are not met at full size.** Run 74
+   (1fd389e, seed 3, `runs/pnr_full.md`, ninth round) is the first routed
+   run of the whole design at twelve engines: core 46.36 MHz against 80 and
+   hram 86.56 MHz against 100 fail, while tx, every receive clock, the strobe
+   clock and hold are met and all 22 crossings are within budget. Seven
+   earlier rounds found that the wire decided whether the design routed (it
+   stalled from about 512,000 of placed wire); the shared port queues took
+   it from 578,363 (run 72) to 491,615, and router2 then finished in 109
+   iterations. The core path runs from an engine's seed count into the
+   merger's sum of its six engines' counts, spread over the die by the
+   wirelength-driven placer (17.15 ns of routing). The hram path runs from
+   the tap target through the fetch decision (seven LUT levels), which the
+   registered idle flags of e86b702 take apart but which has not been placed
+   since. The placer runs without timing (`--no-tmdriv`), so many more core
+   paths between 12.5 and 21 ns are likely behind the one reported, and
+   only seed 3 was run. Best figures before the shared queues: ten engines,
+   run 73 (8f5e5f8), core 46.20 MHz and hram 83.47 MHz.
+2. **The design is larger than the plan's estimate.** 68% of the COMB sites
+   at 1fd389e (run 74) against the requirements' 52,600 LUTs (63%), and 152
+   EBRs against 110 (148 DP16KD and 4 PDPW16KD). The counter bank takes about 7,000 COMB sites against 3,000
    for the whole monitoring unit. A bank of 3,943 was built and taken back
    out, because its flip-flops spread over the die and it added about
    100,000 of wire (`runs/ooc_host.md`). One engine with its two ports and
-   calculators takes about 3,370 COMB sites against about 2,800, most of it
-   the crossbar queues in LUT RAM and the 32 parallel pair tests, the six
+   calculators took about 3,370 COMB sites against about 2,800 at 67bc01b,
+   most of it the crossbar queues in LUT RAM (halved since) and the 32
+   parallel pair tests, the six
    receive links with their training about 8,800 against 4,200, and the spy
    2,407 LUT4 against its 2,500. The figures are reported as measured.
 3. **Out-of-context timing under a third of margin.** The merger's CRC and
@@ -264,3 +248,17 @@ and route figures are in `runs/pnr_full.md`, the release run in
     gives status 11 until the next timeline set. Table writes are refused
     while the timeline is armed and not yet set, since the pipeline is held in
     reset.
+16. **Shared port queues truncate more when a layer spans several link
+    pairs.** Links 2q and 2q+1 share one broadcast bus and one queue of every
+    port, so the copies of slot 15 arrive in steps 28 and 29 of the 32-step
+    window, and a port fed by links of two or three pairs can take at most
+    three of them (design review row R62, not fixed). With the default
+    tables every port is fed by one pair and the model truncates nothing.
+    With every link carrying all layers of a sixth in phi (`--link-map phi`),
+    the shared queues truncate 5,714 of 20.2 million copies at full
+    occupancy (copy flag in 2.28% of events) and 30 at high occupancy, where
+    six queues truncate none; the tracks seeded at the output stay at 97.56%
+    and 98.07% (`runs/model_rates.md`). A deeper queue does not help. The
+    counters are compared with the model in `full_occupancy` only, so the
+    counts after a pipeline reset that ends between phases 0 and 3 (row R63)
+    are not checked, and `tb/unit/engine/run.sh` is not run in CI.
