@@ -178,9 +178,28 @@ module spy_core
     assign link_bad[n]     = codes[2*n +: 2] != LINK_LOCKED;
   end
 
-  assign want_stop_event = run_stop_on_event && tl_event == run_event;
+  // The event compares are registered a cycle before the decision. The run
+  // settings load in phase 0 and the event number changes there, so from
+  // phase 2 on the flops hold this event's result.
+  logic stop_event_match, sample_match;
+
+  always_ff @(posedge clk) begin
+    stop_event_match <= run_stop_on_event && tl_event == run_event;
+    sample_match     <= run_sample && tl_event[3:0] == run_residue;
+  end
+
+`ifdef L1TT_SIM
+  always_ff @(posedge clk) begin
+    if (!rst && tl_phase == 5'd3
+        && (stop_event_match != (run_stop_on_event && tl_event == run_event)
+            || sample_match != (run_sample && tl_event[3:0] == run_residue)))
+      $error("spy: registered event compares differ from the settings in the decision cycle");
+  end
+`endif
+
+  assign want_stop_event = stop_event_match;
   assign want_error      = run_stop_on_error && (link_bad & run_error_mask) != '0;
-  assign want_sample     = run_sample && tl_event[3:0] == run_residue;
+  assign want_sample     = sample_match;
   assign want_capture    = want_stop_event || want_error || want_sample;
   assign want_cause      = want_stop_event ? CAUSE_STOP_EVENT : want_error ? CAUSE_ERROR : CAUSE_SAMPLED;
 
