@@ -8,9 +8,9 @@ module engine_row_ooc
   input  logic clk,
   input  logic rst,
 
-  input  logic [LINKS-1:0]               in_valid,
-  input  logic [LINKS-1:0][COPY_W-1:0]   in_copy,
-  input  logic [LINKS-1:0][7:0]          in_port,
+  input  logic [BUSES-1:0]               in_valid,
+  input  logic [BUSES-1:0][COPY_W-1:0]   in_copy,
+  input  logic [BUSES-1:0][7:0]          in_port,
   input  logic                           win_start,
   input  logic                           win_bank,
   input  logic                           win_live,
@@ -30,9 +30,9 @@ module engine_row_ooc
   output logic [3:0][8:0][7:0]           inc
 );
 
-  logic [LINKS-1:0]             row_valid;
-  logic [LINKS-1:0][COPY_W-1:0] row_copy;
-  logic [LINKS-1:0][7:0]        row_port;
+  logic [BUSES-1:0]             row_valid;
+  logic [BUSES-1:0][COPY_W-1:0] row_copy;
+  logic [BUSES-1:0][7:0]        row_port;
 
   l1tt_bcast_row #(.ENGINES(4)) u_row (
     .clk, .rst,
@@ -41,9 +41,9 @@ module engine_row_ooc
   );
 
   for (genvar e = 0; e < 4; e++) begin : g_engine
-    logic [LINKS-1:0][1:0] port;
+    logic [BUSES-1:0][1:0] port;
 
-    for (genvar t = 0; t < LINKS; t++) begin : g_link
+    for (genvar t = 0; t < BUSES; t++) begin : g_link
       assign port[t] = row_port[t][2*e +: 2];
     end
 
