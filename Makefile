@@ -220,11 +220,14 @@ ooc: | $(BUILD)
 	done; exit $$status
 
 # The log is kept when nextpnr fails, and the ooc recipe turns the status
-# and the routed clock into the result.
+# and the routed clock into the result. OOC_REPORT_OPTIONS adds to the report,
+# for example --detailed-timing-report for scripts/timing_paths.py.
+OOC_REPORT_OPTIONS :=
+
 $(OOC)_pnr_%.log: FORCE
 	SECONDS=0; status=0; \
 	$(OOC_ENV_$(UNIT)) nextpnr-ecp5 $(DEVICE) --json $(OOC).json --out-of-context --placer static --threads 1 --seed $* \
-	  $(OOC_PNR_$(UNIT)) --sdc constraints/ooc/$(UNIT).sdc --report $(OOC)_report_$*.json -q --log $@.tmp || status=$$?; \
+	  $(OOC_PNR_$(UNIT)) --sdc constraints/ooc/$(UNIT).sdc --report $(OOC)_report_$*.json $(OOC_REPORT_OPTIONS) -q --log $@.tmp || status=$$?; \
 	echo "place and route $$SECONDS s, status $$status" > $(OOC)_$*.seconds; \
 	mv $@.tmp $@
 
