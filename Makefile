@@ -117,7 +117,7 @@ $(HOLD)/pnr_1.log: tests/cases/flow/hold/hold_violation.v
 	yosys -q -p "read_verilog -lib $(CELLS_BB); read_verilog $<; synth_ecp5 -top hold_violation -json $(HOLD)/hold.json"
 	SECONDS=0; status=0; \
 	nextpnr-ecp5 $(DEVICE) --json $(HOLD)/hold.json --freq 100 --seed 1 \
-	  --report $(HOLD)/report_1.json -q --log $@.tmp || status=$$?; \
+	  --report $(HOLD)/report_1.json --detailed-timing-report --sdf $(HOLD)/hold_1.sdf -q --log $@.tmp || status=$$?; \
 	echo "$$SECONDS s, status $$status" > $(HOLD)/pnr_1.seconds; \
 	mv $@.tmp $@
 
@@ -130,6 +130,11 @@ SKEW_CASE_RUN := nextpnr-ecp5 $(DEVICE) --json $(SKEW_CASE)/skew.json --seed 1 -
 $(SKEW_CASE)/skew.json: tests/cases/flow/skew/skew_pair.v
 	mkdir -p $(SKEW_CASE)
 	yosys -q -p "read_verilog -lib $(CELLS_BB); read_verilog $<; synth_ecp5 -top skew_pair -json $@"
+
+# The hold case as nextpnr reported it, with a report section dropped, a
+# delay written as text, a flop given a cell type of no known arcs and a
+# critical path half a nanosecond longer than its routing
+TIMING_BAD := tests/cases/flow/timing_paths_bad
 
 # the flow checks, each on a bad input that it must reject
 selftest: $(BUILD)/l1tt.json $(HOLD)/pnr_1.log $(SKEW_CASE)/skew.json
@@ -149,6 +154,15 @@ selftest: $(BUILD)/l1tt.json $(HOLD)/pnr_1.log $(SKEW_CASE)/skew.json
 	  python3 scripts/pnr_summary.py --build tests/cases/flow/summary_unrouted 1
 	flow/expect_fail.sh tests/cases/flow/hold_violation.expect \
 	  python3 scripts/pnr_summary.py --build $(HOLD) --clocks tests/cases/flow/hold/clocks.tsv 1
+	python3 scripts/timing_paths.py --report $(HOLD)/report_1.json --sdf $(HOLD)/hold_1.sdf --validate
+	flow/expect_fail.sh tests/cases/flow/timing_paths_no_section.expect \
+	  python3 scripts/timing_paths.py --report $(TIMING_BAD)/no_section.json --sdf $(TIMING_BAD)/hold.sdf
+	flow/expect_fail.sh tests/cases/flow/timing_paths_bad_field.expect \
+	  python3 scripts/timing_paths.py --report $(TIMING_BAD)/bad_field.json --sdf $(TIMING_BAD)/hold.sdf
+	flow/expect_fail.sh tests/cases/flow/timing_paths_unknown_cell.expect \
+	  python3 scripts/timing_paths.py --report $(TIMING_BAD)/report.json --sdf $(TIMING_BAD)/unknown_cell.sdf
+	flow/expect_fail.sh tests/cases/flow/timing_paths_wrong_delay.expect \
+	  python3 scripts/timing_paths.py --report $(TIMING_BAD)/wrong_delay.json --sdf $(TIMING_BAD)/hold.sdf --validate
 	$(SKEW_CASE_ENV) L1TT_SKEW_OUT=$(SKEW_CASE)/skew.tsv $(SKEW_CASE_RUN) --log $(SKEW_CASE)/pnr.log
 	$(SKEW_CASE_ENV) L1TT_SKEW_OUT=$(SKEW_CASE)/none.tsv L1TT_SKEW_FROM=hram flow/expect_fail.sh tests/cases/flow/skew_none.expect \
 	  $(SKEW_CASE_RUN) --log $(SKEW_CASE)/none.log
