@@ -8,7 +8,7 @@ TOP   := l1tt_top
 BUILD := build/flow
 LPF   := constraints/l1tt.lpf
 
-.PHONY: test test-synth lint refmodel model tb synth pack pins floorplan selftest faults ooc pnr pnr-all crossings bit release
+.PHONY: test test-synth lint refmodel model tb synth pack pins floorplan selftest faults ooc pnr paths pnr-all crossings bit release
 .PHONY: coverage four-state netlist-smoke long
 
 # CI. Synthesis takes one core for about sixteen minutes, and the testbench
@@ -256,6 +256,13 @@ SEED := 3
 pnr: $(BUILD)/pnr_$(SEED).log
 	python3 scripts/pnr_summary.py --build $(BUILD) $(SEED)
 
+# failing core endpoints of the committed seed, after a check against the report
+paths: $(BUILD)/pnr_$(SEED).log
+	python3 scripts/timing_paths.py --report $(BUILD)/report_$(SEED).json --sdf $(BUILD)/l1tt_$(SEED).sdf --validate
+	python3 scripts/timing_paths.py --report $(BUILD)/report_$(SEED).json --sdf $(BUILD)/l1tt_$(SEED).sdf \
+	  > $(BUILD)/paths_$(SEED).txt
+	sed -n '/^unit\t/,$$p' $(BUILD)/paths_$(SEED).txt
+
 # Placed for wirelength alone (--no-tmdriv) the design has about a seventh
 # less wire than with the timing-driven placement, and both routers get much
 # further on it (runs/pnr_full.md, third round). router1 had 125,000 of
@@ -288,13 +295,18 @@ $(BUILD)/pnr.stamp: FORCE | $(BUILD)
 # which routed, took about 2,450 s from start to end.
 PNR_TIME_LIMIT := 6000
 
+# nextpnr prints one critical path a clock. The detailed report adds the worst
+# arrival at every endpoint, and the SDF file the routed delay of every net
+# and the delay of every cell arc, from which scripts/timing_paths.py lists
+# every failing endpoint of the core clock with its path, so that a run can
+# fix them in batches.
 $(BUILD)/pnr_%.log: $(BUILD)/l1tt.json $(BUILD)/pnr.stamp
 	python3 flow/pnr_settings.py $< $(BUILD)/pnr_in_$*.json --top $(TOP) $(ROUTER_SETTINGS)
 	SECONDS=0; status=0; \
 	L1TT_SKEW_OUT=$(BUILD)/skew_$*.tsv L1TT_PLACE_DUMP=$(BUILD)/place_$* \
 	timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(BUILD)/pnr_in_$*.json $(PNR_OPTIONS) --seed $* \
 	  --threads $(PNR_THREADS) --pre-route scripts/place_dump.py --post-route scripts/clock_skew.py \
-	  --report $(BUILD)/report_$*.json --textcfg $(BUILD)/l1tt_$*.config -q --log $@.tmp || status=$$?; \
+	  --report $(BUILD)/report_$*.json --detailed-timing-report --sdf $(BUILD)/l1tt_$*.sdf --textcfg $(BUILD)/l1tt_$*.config -q --log $@.tmp || status=$$?; \
 	echo "$$SECONDS s, status $$status" > $(BUILD)/pnr_$*.seconds; \
 	mv $@.tmp $@
 
