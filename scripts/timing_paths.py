@@ -226,6 +226,12 @@ class Graph:
     def root(self, clock_pin):
         return self.sinks[clock_pin][0] if clock_pin in self.sinks else PORT_CLOCK
 
+    def clock_as_data(self, root):
+        """Data pins on the clock net, whose paths through the clock are not followed."""
+        return sorted(sink for sink, (source, _) in self.sinks.items()
+                      if source == root and sink[0] in self.cells and self.cells[sink[0]].kind in DATA_CELLS
+                      and sink[1] not in DATA_CELLS[self.cells[sink[0]].kind] and sink not in self.edge)
+
     def analyse(self, root, period):
         """Worst arrival at every endpoint of the clock driven from root, and the path to it."""
         results = []
@@ -366,6 +372,7 @@ def main():
     parser.add_argument("--clock", help="clock as nextpnr names it, by default the one whose name holds core_clk")
     parser.add_argument("--validate", action="store_true",
                         help="compare the worst path of every clock and every endpoint arrival with the report")
+    parser.add_argument("--period", type=float, help="clock period in ns instead of the constraint in the report")
     parser.add_argument("--paths", type=int, default=0, help="full paths for this many endpoints a unit, 0 for all")
     args = parser.parse_args()
 
@@ -387,7 +394,7 @@ def main():
         raise TimingError("clock %s is not in the report, which has %s" % (clock, ", ".join(sorted(clocks))))
     if clock not in roots:
         raise TimingError("clock %s has no critical path of its own in the report" % clock)
-    report(graph, clock, clocks[clock], roots[clock], net_names, args.paths)
+    report(graph, clock, args.period or clocks[clock], roots[clock], net_names, args.paths)
     return 0
 
 
@@ -400,6 +407,9 @@ def report(graph, clock, period, root, net_names, limit):
     failing = sorted((result for result in results if result["slack"] < 0), key=lambda result: result["slack"])
     print("clock %s, period %.3f ns: %d of %d endpoints fail" % (clock, period, len(failing), len(results)))
     print("skipped: " + "; ".join(SKIPPED_ARCS))
+    gated = graph.clock_as_data(root)
+    if gated:
+        print("clock net into %d data pins, not followed: %s" % (len(gated), ", ".join(map(pin_text, gated[:5]))))
 
     units = defaultdict(list)
     for result in failing:
@@ -467,7 +477,7 @@ def validate(graph, clocks, critical, arrivals, roots, missing):
                             % (launch, pin_text(got_start), pin_text(worst["pin"]), pin_text(start), pin_text(end)))
 
         # endpoint arrivals, where the report names a single launch event for the endpoint
-        compared, differ = 0, []
+        compared, differ, largest = 0, [], 0.0
         for result in results:
             entries = arrivals.get(result["pin"], [])
             if len(entries) != 1:
@@ -476,10 +486,11 @@ def validate(graph, clocks, critical, arrivals, roots, missing):
             if event_launch != "%s %s" % (result["launch"], launch) or event_capture != "%s %s" % (result["capture"], launch):
                 continue
             compared += 1
+            largest = max(largest, abs(delay - result["arrival"]))
             if abs(delay - result["arrival"]) > TOLERANCE_NS:
                 differ.append("%s: report %.3f ns, script %.3f ns" % (pin_text(result["pin"]), delay, result["arrival"]))
-        print("  endpoint arrivals: %d of %d compared, %d differ by more than %.1f ns"
-              % (compared, len(results), len(differ), TOLERANCE_NS))
+        print("  endpoint arrivals: %d of %d compared, largest difference %.3f ns, %d over %.1f ns"
+              % (compared, len(results), largest, len(differ), TOLERANCE_NS))
         problems += ["clock %s endpoint %s" % (launch, text) for text in differ[:20]]
         if len(differ) > 20:
             problems.append("clock %s: %d more endpoints differ" % (launch, len(differ) - 20))
