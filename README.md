@@ -42,10 +42,11 @@ Other targets:
 |---|---|
 | `make pnr SEED=n` | full-size place and route of one seed, with a placement dump before routing and the clock skew measured after it, stopped after `PNR_TIME_LIMIT` seconds (6,000) |
 | `make pnr-all` | the committed seed and three others side by side, all reported |
+| `make paths` | every failing core endpoint of the committed seed with its worst path, grouped by unit, in `build/flow/paths_<seed>.txt` (`scripts/timing_paths.py`, from the run's detailed timing report and SDF file, after checking each clock's worst path and every endpoint arrival against nextpnr's report) |
 | `make release` | lint, models, tests, coverage, four-state run, netlist smoke test, long runs, four seeds, crossing check, bitstream, side by side with a summary in `build/release` (`flow/release.sh`) |
 | `make coverage`, `make four-state`, `make netlist-smoke`, `make long` | the release's simulation checks one by one |
 | `make model` | the Rumur protocol models of the spy's read capture and buffer hand-over (needs the `rumur` package), outside CI |
-| `make ooc UNIT=...` | out-of-context place and route of one unit on two seeds |
+| `make ooc UNIT=...` | out-of-context place and route of one unit on two seeds, `OOC_REPORT_OPTIONS='--detailed-timing-report --sdf $(OOC)_$*.sdf'` for the input of `scripts/timing_paths.py` |
 | `tb/unit/*/run.sh` | unit benches of the receive link, engine, host, spy and top |
 | `build/model/l1tt_rates` | truncation and seed-finding rates from the model |
 | `scripts/wire_by_unit.py` | wirelength by unit and where each unit sits, from the placement dump of `make pnr` (`build/flow/place_<seed>.nets.tsv` and `.cells.tsv`) |
