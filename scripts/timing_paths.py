@@ -254,8 +254,6 @@ class Graph:
                     order.append(pin)
                     continue
                 if state.get(pin):
-                    if state[pin] == 1:
-                        continue
                     continue
                 state[pin] = 1
                 stack.append((pin, True))
