@@ -37,7 +37,7 @@ SKIPPED_ARCS = [
 ]
 
 TOLERANCE_NS = 0.1
-PORT_CLOCK = ("(top-level port)", "")
+PORT_CLOCK = "(top-level port)"
 
 
 class TimingError(Exception):
@@ -219,12 +219,31 @@ class Graph:
             self.fanout[source].append((sink, delay, "net"))
 
     # A clock from a top-level port, as out of context, has no routed net in
-    # the SDF file, and nextpnr then takes its latency as zero.
+    # the SDF file, and nextpnr then takes its latency as zero. Such a clock
+    # pin is given the clock that the report names for the flop's endpoints,
+    # or the one port clock of the design. With several port clocks, a flop
+    # that has no timed endpoint of its own is left out as a startpoint.
+    def name_port_clocks(self, arrivals):
+        self.port_clock = {}
+        for (cell, port), entries in arrivals.items():
+            if cell not in self.cells:
+                continue
+            for _, capture, _ in entries:
+                if capture == "<async>":
+                    continue
+                for data, _, clock, _ in self.cells[cell].setups:
+                    if data == port and (cell, clock) not in self.sinks:
+                        self.port_clock[(cell, clock)] = capture.split(" ", 1)[1]
+
     def latency(self, clock_pin):
         return self.sinks[clock_pin][1] if clock_pin in self.sinks else 0.0
 
     def root(self, clock_pin):
-        return self.sinks[clock_pin][0] if clock_pin in self.sinks else PORT_CLOCK
+        if clock_pin in self.sinks:
+            return self.sinks[clock_pin][0]
+        names = set(self.port_clock.values())
+        single = names.pop() if len(names) == 1 else ""
+        return (PORT_CLOCK, self.port_clock.get(clock_pin, single))
 
     def clock_as_data(self, root):
         """Data pins on the clock net, whose paths through the clock are not followed."""
@@ -330,7 +349,7 @@ def clock_roots(graph, critical, clocks):
         roots[launch] = graph.root(clock_pins[0])
     shared = [name for name in roots if list(roots.values()).count(roots[name]) > 1]
     if shared:
-        raise TimingError("clocks %s have the same clock driver %s.%s in the SDF file"
+        raise TimingError("clocks %s have the same clock driver %s %s in the SDF file"
                           % (", ".join(sorted(shared)), *roots[shared[0]]))
     missing = sorted(set(clocks) - set(roots))
     return roots, missing
@@ -377,6 +396,7 @@ def main():
     clocks, critical, arrivals, net_names = read_report(args.report)
     cells, sinks = read_sdf(args.sdf)
     graph = Graph(cells, sinks)
+    graph.name_port_clocks(arrivals)
     roots, missing = clock_roots(graph, critical, clocks)
 
     if args.validate:
