@@ -234,6 +234,8 @@ class Graph:
                 for data, _, clock, _ in self.cells[cell].setups:
                     if data == port and (cell, clock) not in self.sinks:
                         self.port_clock[(cell, clock)] = capture.split(" ", 1)[1]
+        names = set(self.port_clock.values())
+        self.single_port_clock = names.pop() if len(names) == 1 else ""
 
     def latency(self, clock_pin):
         return self.sinks[clock_pin][1] if clock_pin in self.sinks else 0.0
@@ -241,9 +243,7 @@ class Graph:
     def root(self, clock_pin):
         if clock_pin in self.sinks:
             return self.sinks[clock_pin][0]
-        names = set(self.port_clock.values())
-        single = names.pop() if len(names) == 1 else ""
-        return (PORT_CLOCK, self.port_clock.get(clock_pin, single))
+        return (PORT_CLOCK, self.port_clock.get(clock_pin, self.single_port_clock))
 
     def clock_as_data(self, root):
         """Data pins on the clock net, whose paths through the clock are not followed."""
