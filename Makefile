@@ -8,7 +8,7 @@ TOP   := l1tt_top
 BUILD := build/flow
 LPF   := constraints/l1tt.lpf
 
-.PHONY: test test-synth lint refmodel model tb synth pack pins floorplan selftest faults ooc pnr pnr-all crossings bit release
+.PHONY: test test-synth lint refmodel model tb synth pack pins floorplan selftest faults ooc pnr paths pnr-all crossings bit release
 .PHONY: coverage four-state netlist-smoke long
 
 # CI. Synthesis takes one core for about sixteen minutes, and the testbench
@@ -117,7 +117,7 @@ $(HOLD)/pnr_1.log: tests/cases/flow/hold/hold_violation.v
 	yosys -q -p "read_verilog -lib $(CELLS_BB); read_verilog $<; synth_ecp5 -top hold_violation -json $(HOLD)/hold.json"
 	SECONDS=0; status=0; \
 	nextpnr-ecp5 $(DEVICE) --json $(HOLD)/hold.json --freq 100 --seed 1 \
-	  --report $(HOLD)/report_1.json -q --log $@.tmp || status=$$?; \
+	  --report $(HOLD)/report_1.json --detailed-timing-report --sdf $(HOLD)/hold_1.sdf -q --log $@.tmp || status=$$?; \
 	echo "$$SECONDS s, status $$status" > $(HOLD)/pnr_1.seconds; \
 	mv $@.tmp $@
 
@@ -130,6 +130,11 @@ SKEW_CASE_RUN := nextpnr-ecp5 $(DEVICE) --json $(SKEW_CASE)/skew.json --seed 1 -
 $(SKEW_CASE)/skew.json: tests/cases/flow/skew/skew_pair.v
 	mkdir -p $(SKEW_CASE)
 	yosys -q -p "read_verilog -lib $(CELLS_BB); read_verilog $<; synth_ecp5 -top skew_pair -json $@"
+
+# The hold case as nextpnr reported it, with a report section dropped, a
+# delay written as text, a flop given a cell type of no known arcs and a
+# critical path half a nanosecond longer than its routing
+TIMING_BAD := tests/cases/flow/timing_paths_bad
 
 # the flow checks, each on a bad input that it must reject
 selftest: $(BUILD)/l1tt.json $(HOLD)/pnr_1.log $(SKEW_CASE)/skew.json
@@ -149,6 +154,15 @@ selftest: $(BUILD)/l1tt.json $(HOLD)/pnr_1.log $(SKEW_CASE)/skew.json
 	  python3 scripts/pnr_summary.py --build tests/cases/flow/summary_unrouted 1
 	flow/expect_fail.sh tests/cases/flow/hold_violation.expect \
 	  python3 scripts/pnr_summary.py --build $(HOLD) --clocks tests/cases/flow/hold/clocks.tsv 1
+	python3 scripts/timing_paths.py --report $(HOLD)/report_1.json --sdf $(HOLD)/hold_1.sdf --validate
+	flow/expect_fail.sh tests/cases/flow/timing_paths_no_section.expect \
+	  python3 scripts/timing_paths.py --report $(TIMING_BAD)/no_section.json --sdf $(TIMING_BAD)/hold.sdf
+	flow/expect_fail.sh tests/cases/flow/timing_paths_bad_field.expect \
+	  python3 scripts/timing_paths.py --report $(TIMING_BAD)/bad_field.json --sdf $(TIMING_BAD)/hold.sdf
+	flow/expect_fail.sh tests/cases/flow/timing_paths_unknown_cell.expect \
+	  python3 scripts/timing_paths.py --report $(TIMING_BAD)/report.json --sdf $(TIMING_BAD)/unknown_cell.sdf
+	flow/expect_fail.sh tests/cases/flow/timing_paths_wrong_delay.expect \
+	  python3 scripts/timing_paths.py --report $(TIMING_BAD)/wrong_delay.json --sdf $(TIMING_BAD)/hold.sdf --validate
 	$(SKEW_CASE_ENV) L1TT_SKEW_OUT=$(SKEW_CASE)/skew.tsv $(SKEW_CASE_RUN) --log $(SKEW_CASE)/pnr.log
 	$(SKEW_CASE_ENV) L1TT_SKEW_OUT=$(SKEW_CASE)/none.tsv L1TT_SKEW_FROM=hram flow/expect_fail.sh tests/cases/flow/skew_none.expect \
 	  $(SKEW_CASE_RUN) --log $(SKEW_CASE)/none.log
@@ -220,11 +234,14 @@ ooc: | $(BUILD)
 	done; exit $$status
 
 # The log is kept when nextpnr fails, and the ooc recipe turns the status
-# and the routed clock into the result.
+# and the routed clock into the result. OOC_REPORT_OPTIONS adds to the report,
+# for example --detailed-timing-report for scripts/timing_paths.py.
+OOC_REPORT_OPTIONS :=
+
 $(OOC)_pnr_%.log: FORCE
 	SECONDS=0; status=0; \
 	$(OOC_ENV_$(UNIT)) nextpnr-ecp5 $(DEVICE) --json $(OOC).json --out-of-context --placer static --threads 1 --seed $* \
-	  $(OOC_PNR_$(UNIT)) --sdc constraints/ooc/$(UNIT).sdc --report $(OOC)_report_$*.json -q --log $@.tmp || status=$$?; \
+	  $(OOC_PNR_$(UNIT)) --sdc constraints/ooc/$(UNIT).sdc --report $(OOC)_report_$*.json $(OOC_REPORT_OPTIONS) -q --log $@.tmp || status=$$?; \
 	echo "place and route $$SECONDS s, status $$status" > $(OOC)_$*.seconds; \
 	mv $@.tmp $@
 
@@ -238,6 +255,13 @@ SEED := 3
 
 pnr: $(BUILD)/pnr_$(SEED).log
 	python3 scripts/pnr_summary.py --build $(BUILD) $(SEED)
+
+# failing core endpoints of the committed seed, after a check against the report
+paths: $(BUILD)/pnr_$(SEED).log
+	python3 scripts/timing_paths.py --report $(BUILD)/report_$(SEED).json --sdf $(BUILD)/l1tt_$(SEED).sdf --validate
+	python3 scripts/timing_paths.py --report $(BUILD)/report_$(SEED).json --sdf $(BUILD)/l1tt_$(SEED).sdf \
+	  > $(BUILD)/paths_$(SEED).txt
+	sed -n '/^unit\t/,$$p' $(BUILD)/paths_$(SEED).txt
 
 # Placed for wirelength alone (--no-tmdriv) the design has about a seventh
 # less wire than with the timing-driven placement, and both routers get much
@@ -271,13 +295,18 @@ $(BUILD)/pnr.stamp: FORCE | $(BUILD)
 # which routed, took about 2,450 s from start to end.
 PNR_TIME_LIMIT := 6000
 
+# nextpnr prints one critical path a clock. The detailed report adds the worst
+# arrival at every endpoint, and the SDF file the routed delay of every net
+# and the delay of every cell arc, from which scripts/timing_paths.py lists
+# every failing endpoint of the core clock with its path, so that a run can
+# fix them in batches.
 $(BUILD)/pnr_%.log: $(BUILD)/l1tt.json $(BUILD)/pnr.stamp
 	python3 flow/pnr_settings.py $< $(BUILD)/pnr_in_$*.json --top $(TOP) $(ROUTER_SETTINGS)
 	SECONDS=0; status=0; \
 	L1TT_SKEW_OUT=$(BUILD)/skew_$*.tsv L1TT_PLACE_DUMP=$(BUILD)/place_$* \
 	timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(BUILD)/pnr_in_$*.json $(PNR_OPTIONS) --seed $* \
 	  --threads $(PNR_THREADS) --pre-route scripts/place_dump.py --post-route scripts/clock_skew.py \
-	  --report $(BUILD)/report_$*.json --textcfg $(BUILD)/l1tt_$*.config -q --log $@.tmp || status=$$?; \
+	  --report $(BUILD)/report_$*.json --detailed-timing-report --sdf $(BUILD)/l1tt_$*.sdf --textcfg $(BUILD)/l1tt_$*.config -q --log $@.tmp || status=$$?; \
 	echo "$$SECONDS s, status $$status" > $(BUILD)/pnr_$*.seconds; \
 	mv $@.tmp $@
 
