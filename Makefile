@@ -263,9 +263,12 @@ paths: $(BUILD)/pnr_$(SEED).log
 	  > $(BUILD)/paths_$(SEED).txt
 	sed -n '/^unit\t/,$$p' $(BUILD)/paths_$(SEED).txt
 
-# Placed for wirelength alone (--no-tmdriv) the design has about a seventh
-# less wire than with the timing-driven placement, and both routers get much
-# further on it (runs/pnr_full.md, third round). router1 had 125,000 of
+# Placed for wirelength alone (--no-tmdriv) the design had about a seventh
+# less wire than with the timing-driven placement, and both routers got much
+# further on it (runs/pnr_full.md, third round). Since the shared port queues
+# the timing-driven placement costs 1.3% more wire, still routes, and lifts
+# the core clock from 46.36 to 63.20 MHz and hram from 86.56 to 107.97 MHz
+# (runs 74 and 75, ninth round), so the placer is timing-driven again. router1 had 125,000 of
 # 334,000 arcs left after 80 minutes in the first round, so the runs take
 # router2, which also uses the threads. With its default weights router2
 # stalls after about a dozen iterations and its overuse then rises again.
@@ -281,7 +284,7 @@ paths: $(BUILD)/pnr_$(SEED).log
 # around them (fifth round). It also binds the three divider-phase flops,
 # which have no LUT in front of them, by the transmit pins.
 PNR_THREADS := 3
-PNR_OPTIONS := --placer static --no-tmdriv --router router2 --pre-place flow/floorplan.py
+PNR_OPTIONS := --placer static --router router2 --pre-place flow/floorplan.py
 ROUTER_SETTINGS := router2/bbMargin/x=16 router2/bbMargin/y=16 \
   router2/alt-weights=1 router2/initCurrCongWeight=0.5 router2/histCongWeight=0.5 \
   router2/currCongWeightMult=1.03 router2/estimateWeight=1.0
