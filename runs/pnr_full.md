@@ -1499,3 +1499,40 @@ model's 9 test programs passed with the shared-schedule tests added.
 Not run in this round: seeds 1, 2 and 5, the release checks on this commit,
 and the engine unit bench on the new broadcast (it was being rewritten for
 three buses while run 74 ran).
+
+### Run 75: the same netlist placed for timing
+
+Since `--no-tmdriv` was chosen in the third round for its seventh less wire,
+we placed run 74's netlist again with the timing-driven placer, the only
+change to the command (seed 3, 1,713 s, routed after 91 router2
+iterations). The placed wire grew by 1.3% only:
+
+| | Run 74 (`--no-tmdriv`) | Run 75 (timing-driven) |
+|---|---|---|
+| placed wire (`scripts/wire_by_unit.py`) | 491,615 | 498,235 |
+| router2 iterations | 109 | 91 |
+| core, against 80 MHz | 46.36, failed | 63.20, failed |
+| hram, against 100 MHz | 86.56, failed | 107.97 |
+| tx, against 120 MHz | 138.85 | 127.58 |
+| rx0 to rx5, against 240 MHz | 302.39 to 374.25 | 331.56 to 402.41 |
+| rwds, against 100 MHz | 156.59 | 166.33 |
+| hold violations | 0 | 0 |
+| crossings within budget | 22 of 22 | 22 of 22 |
+
+Every clock but the core is met. The core path now runs from the timeline's
+event number through the spy's 12-bit stop-event compare into its capture
+decision and the record context's clock enable, six LUT levels and 13.91 ns
+of routing:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_core.u_timeline.position_TRELLIS_FF_Q_1.Q
+Info:    routing  3.78  4.24 Net u_core.current[0] (85,36) -> (69,27)
+Info:    routing  3.82  12.66 Net u_core.u_merger_1.start_idle_LUT4_B_Z_LUT4_D_Z_LUT4_Z_12_C[2] (79,32) -> (93,30)
+Info:    routing  2.96  15.82 Net u_core.g_link[0].u_link.examine_..._Z[3] (93,30) -> (79,31)
+Info:      setup  0.00  15.82 Source u_core.u_spy.ctx_cause_TRELLIS_FF_Q_5.CE
+```
+
+The flow takes the timing-driven placer from here on. The spy's event
+compares are now registered a cycle before the decision (e57e605). Run 75
+was run by hand with the flow's nextpnr command less `--no-tmdriv`, and only
+on seed 3.
