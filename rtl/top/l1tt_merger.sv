@@ -1,9 +1,9 @@
 // Seed merger, frame builder and frame buffer of one output link
 //
-// At the seeds_ready cycle of event E the merger latches every engine's seed
-// count and flags, then takes up to 11 seeds round-robin from engine E mod G,
-// one per step, while the CRC runs over the header and the words as they are
-// written. The header goes into word 0 last. The frame builder keeps its
+// At the end of the seeds_ready cycle of event E the merger copies every
+// engine's seed count and flags, then takes up to 11 seeds round-robin from
+// engine E mod G, one per step, while the CRC runs over the header and the
+// words as they are written. The header goes into word 0 last. The frame builder keeps its
 // schedule through a pipeline reset and writes idle frames then, and a frame
 // whose event dies after it was written is replaced by an idle frame at its
 // start, so the link never stops.
@@ -144,38 +144,65 @@ module l1tt_merger
   // build start
   logic        ready_now;
   logic [11:0] ready_event;
-  logic        all_ready;
-  logic [6:0]  seed_total;
-  logic [3:0]  merged_count;
-  logic [3:0]  flags_now;
-  kind_t       kind_now;
 
   assign ready_now   = tl_phase == 5'(READY_PHASE);
   assign ready_event = tl_event - 12'(READY_AGE);
-  assign all_ready   = &seeds_ready;
 
-  logic [3:0] flags_any;
+  // Engine hand-over, copied without logic. The engines sit across the die,
+  // so their counts and flags land in flops here first, and the sum, clamp,
+  // flags and header are formed a cycle later from these copies. The record
+  // and output type of the ready cycle are held beside them.
+  logic [GROUP-1:0]      ready_copy;
+  logic [GROUP-1:0][3:0] count_copy;
+  logic [GROUP-1:0][3:0] trunc_copy;
+  logic [1:0]            type_copy;
+  logic                  live_copy;
+  logic                  bank_copy;
+  logic [11:0]           status_copy;
+  logic                  count_go;
+
+  always_ff @(posedge clk) begin
+    ready_copy  <= seeds_ready;
+    count_copy  <= seed_count;
+    trunc_copy  <= trunc;
+    type_copy   <= tx_type;
+    live_copy   <= event_live && !pipe_rst;
+    bank_copy   <= event_bank;
+    status_copy <= event_status;
+    count_go    <= ready_now && !rst && !pipe_rst;
+  end
+
+  // frame kind, count and flags, the cycle after ready_now
+  logic [6:0]  seed_total;
+  logic [3:0]  flags_any;
+  logic [3:0]  merged_count;
+  logic [3:0]  flags_now;
+  logic        data_now;
+  kind_t       kind_now;
 
   always_comb begin
     seed_total = '0;
     flags_any  = '0;
     for (int g = 0; g < GROUP; g++) begin
-      seed_total = seed_total + 7'(seed_count[g]);
-      flags_any  = flags_any | trunc[g];
+      seed_total = seed_total + 7'(count_copy[g]);
+      flags_any  = flags_any | trunc_copy[g];
     end
   end
 
   assign merged_count = seed_total > 7'(SEED_BUFFER) ? 4'(SEED_BUFFER) : seed_total[3:0];
   assign flags_now    = {flags_any[3:1], seed_total > 7'(SEED_BUFFER)};
+  assign data_now     = type_copy == FRAME_DATA && live_copy && &ready_copy;
 
   always_comb begin
-    if (tx_type == FRAME_COUNTER)       kind_now = KIND_COUNTER;
-    else if (tx_type == FRAME_IDENTITY) kind_now = KIND_IDENTITY;
-    else if (tx_type == FRAME_DATA && event_live && all_ready && !pipe_rst) kind_now = KIND_DATA;
-    else                                kind_now = KIND_IDLE;
+    if (type_copy == FRAME_COUNTER)       kind_now = KIND_COUNTER;
+    else if (type_copy == FRAME_IDENTITY) kind_now = KIND_IDENTITY;
+    else if (data_now)                    kind_now = KIND_DATA;
+    else                                  kind_now = KIND_IDLE;
   end
 
   // builder schedule, core reset only
+  // Kind and header are set in build cycle 0 from the copies. Nothing reads
+  // them before build cycle 1.
   kind_t       kind;
   logic [11:0] build_event;
   logic [63:0] header;
@@ -195,11 +222,13 @@ module l1tt_merger
       building    <= 1'b1;
       build_cycle <= '0;
       killed      <= 1'b0;
-      kind        <= kind_now;
       build_event <= ready_event;
-      header      <= make_header(kind_now, ready_event, merged_count, event_status, flags_now, event_bank);
     end else if (building) begin
       build_cycle <= build_cycle + 5'd1;
+      if (build_cycle == 5'd0) begin
+        kind   <= kind_now;
+        header <= make_header(kind_now, build_event, merged_count, status_copy, flags_now, bank_copy);
+      end
       if (build_cycle == 5'd14) building <= 1'b0;
       if (pipe_rst) killed <= 1'b1;
     end
@@ -209,22 +238,34 @@ module l1tt_merger
   // The round-robin pick runs from a flag per engine that its count is not
   // zero and a mask of the engines at or after the pointer, both kept as
   // flops, so the pick needs no count compare or rotation by the pointer.
+  // In step 0 the flags and counts come straight from the copies, which keeps
+  // the first pick, and so every seed index, in the cycle it always had.
   logic [GROUP-1:0][3:0] remaining;
   logic [GROUP-1:0][3:0] taken;
   logic [GROUP-1:0]      waiting;
   logic [GROUP-1:0]      from_pointer;
   logic [3:0]            step;
   logic                  selecting;
+  logic                  first_step;
 
+  logic [GROUP-1:0][3:0] remaining_now;
+  logic [GROUP-1:0]      waiting_now;
   logic [GROUP-1:0]      ahead;
   logic [GROUP-1:0]      pick_mask;
   logic [GROUP-1:0]      pick_one;
   logic                  pick_valid;
   logic [IDX_W-1:0]      pick;
 
-  assign ahead      = waiting & from_pointer;
-  assign pick_mask  = ahead != '0 ? ahead : waiting;
-  assign pick_valid = waiting != '0;
+  always_comb begin
+    for (int g = 0; g < GROUP; g++) begin
+      remaining_now[g] = first_step ? count_copy[g] : remaining[g];
+      waiting_now[g]   = first_step ? data_now && count_copy[g] != 4'd0 : waiting[g];
+    end
+  end
+
+  assign ahead      = waiting_now & from_pointer;
+  assign pick_mask  = ahead != '0 ? ahead : waiting_now;
+  assign pick_valid = waiting_now != '0;
 
   always_comb begin
     pick_one = '0;
@@ -249,6 +290,7 @@ module l1tt_merger
       from_pointer <= '1;
       step         <= '0;
       selecting    <= 1'b0;
+      first_step   <= 1'b0;
       seed_index   <= '0;
       sel_valid_1  <= 1'b0;
       sel_valid_2  <= 1'b0;
@@ -257,21 +299,25 @@ module l1tt_merger
     end else begin
       if (ready_now) begin
         for (int g = 0; g < GROUP; g++) begin
-          remaining[g]    <= kind_now == KIND_DATA ? seed_count[g] : 4'd0;
-          waiting[g]      <= kind_now == KIND_DATA && seed_count[g] != 4'd0;
           taken[g]        <= '0;
           from_pointer[g] <= g >= int'(residue[IDX_W-1:0]);
         end
-        step      <= '0;
-        selecting <= 1'b1;
+        step       <= '0;
+        selecting  <= 1'b1;
+        first_step <= 1'b1;
       end else if (selecting) begin
-        step <= step + 4'd1;
+        step       <= step + 4'd1;
+        first_step <= 1'b0;
         if (step == 4'(SEED_BUFFER - 1)) selecting <= 1'b0;
+        if (first_step) begin
+          remaining <= remaining_now;
+          waiting   <= waiting_now;
+        end
         if (pick_valid) begin
           for (int g = 0; g < GROUP; g++) begin
             if (pick_one[g]) begin
-              remaining[g]  <= remaining[g] - 4'd1;
-              waiting[g]    <= remaining[g] != 4'd1;
+              remaining[g]  <= remaining_now[g] - 4'd1;
+              waiting[g]    <= remaining_now[g] != 4'd1;
               taken[g]      <= taken[g] + 4'd1;
               seed_index[g] <= taken[g];
             end
@@ -318,7 +364,7 @@ module l1tt_merger
     word_number_q <= word_number;
     word_write_q  <= !rst && word_write;
     if (ready_now)         crc <= 16'hFFFF;
-    else if (build_cycle == 5'd0 && building) crc <= crc16_word64(crc, header, 48);
+    else if (build_cycle == 5'd1 && building) crc <= crc16_word64(crc, header, 48);
     else if (word_write_q) crc <= crc16_word64(crc, word_q, 64);
   end
 
@@ -473,15 +519,11 @@ module l1tt_merger
     end
   end
 
-  // counters, on the cycle after the latch
+  // Counter increments, two cycles after ready_now. The resets of the ready
+  // cycle are in count_go, and a reset one cycle later must not drop them.
   always_ff @(posedge clk) begin
-    if (rst || pipe_rst) begin
-      inc_sent      <= '0;
-      inc_truncated <= '0;
-    end else begin
-      inc_sent      <= ready_now && kind_now == KIND_DATA ? 8'(merged_count) : 8'd0;
-      inc_truncated <= ready_now && kind_now == KIND_DATA ? 8'(seed_total - 7'(merged_count)) : 8'd0;
-    end
+    inc_sent      <= count_go && data_now ? 8'(merged_count) : 8'd0;
+    inc_truncated <= count_go && data_now ? 8'(seed_total - 7'(merged_count)) : 8'd0;
   end
 
   // frame start for event E at (E+4, 0)
