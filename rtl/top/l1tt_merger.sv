@@ -363,9 +363,12 @@ module l1tt_merger
     word_q        <= word;
     word_number_q <= word_number;
     word_write_q  <= !rst && word_write;
-    if (ready_now)         crc <= 16'hFFFF;
-    else if (build_cycle == 5'd1 && building) crc <= crc16_word64(crc, header, 48);
-    else if (word_write_q) crc <= crc16_word64(crc, word_q, 64);
+    // Build cycle 0 folds nothing, since the header is set in it. A word
+    // still in word_q from a build cut short by a timeline jump must stay out
+    // of the CRC there, as the header fold kept it out before.
+    if (ready_now)                             crc <= 16'hFFFF;
+    else if (building && build_cycle == 5'd1)  crc <= crc16_word64(crc, header, 48);
+    else if (word_write_q && !(building && build_cycle == 5'd0)) crc <= crc16_word64(crc, word_q, 64);
   end
 
   // Frame buffer. A frame is written in cycles 93 to 104 of its event and read
