@@ -180,17 +180,26 @@ module l1tt_merger
   logic        data_now;
   kind_t       kind_now;
 
+  // counts added in pairs first, so the adders form a tree
+  localparam int PAIRS = (GROUP + 1) / 2;
+
+  logic [PAIRS-1:0][4:0] pair_total;
+  logic                  over;
+
   always_comb begin
-    seed_total = '0;
+    pair_total = '0;
     flags_any  = '0;
     for (int g = 0; g < GROUP; g++) begin
-      seed_total = seed_total + 7'(count_copy[g]);
-      flags_any  = flags_any | trunc_copy[g];
+      pair_total[g / 2] = pair_total[g / 2] + 5'(count_copy[g]);
+      flags_any         = flags_any | trunc_copy[g];
     end
+    seed_total = '0;
+    for (int p = 0; p < PAIRS; p++) seed_total = seed_total + 7'(pair_total[p]);
   end
 
-  assign merged_count = seed_total > 7'(SEED_BUFFER) ? 4'(SEED_BUFFER) : seed_total[3:0];
-  assign flags_now    = {flags_any[3:1], seed_total > 7'(SEED_BUFFER)};
+  assign over         = seed_total > 7'(SEED_BUFFER);
+  assign merged_count = over ? 4'(SEED_BUFFER) : seed_total[3:0];
+  assign flags_now    = {flags_any[3:1], over};
   assign data_now     = type_copy == FRAME_DATA && live_copy && &ready_copy;
 
   always_comb begin
@@ -363,12 +372,13 @@ module l1tt_merger
     word_q        <= word;
     word_number_q <= word_number;
     word_write_q  <= !rst && word_write;
-    // Build cycle 0 folds nothing, since the header is set in it. A word
-    // still in word_q from a build cut short by a timeline jump must stay out
-    // of the CRC there, as the header fold kept it out before.
-    if (ready_now)                             crc <= 16'hFFFF;
-    else if (building && build_cycle == 5'd1)  crc <= crc16_word64(crc, header, 48);
-    else if (word_write_q && !(building && build_cycle == 5'd0)) crc <= crc16_word64(crc, word_q, 64);
+    // The CRC stays at its start value through build cycle 0, in which the
+    // header is set. A word still in word_q from a build cut short by a
+    // timeline jump must stay out of it there, as the header fold kept it
+    // out before.
+    if (ready_now || (building && build_cycle == 5'd0)) crc <= 16'hFFFF;
+    else if (building && build_cycle == 5'd1)           crc <= crc16_word64(crc, header, 48);
+    else if (word_write_q)                              crc <= crc16_word64(crc, word_q, 64);
   end
 
   // Frame buffer. A frame is written in cycles 93 to 104 of its event and read
@@ -526,7 +536,7 @@ module l1tt_merger
   // cycle are in count_go, and a reset one cycle later must not drop them.
   always_ff @(posedge clk) begin
     inc_sent      <= count_go && data_now ? 8'(merged_count) : 8'd0;
-    inc_truncated <= count_go && data_now ? 8'(seed_total - 7'(merged_count)) : 8'd0;
+    inc_truncated <= count_go && data_now && over ? 8'(seed_total - 7'(SEED_BUFFER)) : 8'd0;
   end
 
   // frame start for event E at (E+4, 0)
