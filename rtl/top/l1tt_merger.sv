@@ -3,10 +3,10 @@
 // At the end of the seeds_ready cycle of event E the merger copies every
 // engine's seed count and flags, then takes up to 11 seeds round-robin from
 // engine E mod G, one per step, while the CRC runs over the header and the
-// words as they are written. The header goes into word 0 last. The frame builder keeps its
-// schedule through a pipeline reset and writes idle frames then, and a frame
-// whose event dies after it was written is replaced by an idle frame at its
-// start, so the link never stops.
+// words as they are written. The header goes into word 0 last. The frame
+// builder keeps its schedule through a pipeline reset and writes idle frames
+// then, and a frame whose event dies after it was written is replaced by an
+// idle frame at its start, so the link never stops.
 module l1tt_merger
   import l1tt_pkg::*;
 #(
