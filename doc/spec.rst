@@ -1080,6 +1080,8 @@ finder steps                                    46 to 77
 pairs reach the calculators                     48 + step
 seeds leave the calculators                     56 + step, the last at 87
 ``seeds_ready``                                 89, that is (E+2, 25)
+merger's copies of the engine counts and flags  90
+merger counter increments                       91
 merger writes the frame buffer                  93 to 104
 frame-start toggle launched                     128, at (E+4, 0)
 first bit at the pins                           128 plus about 3.2 cycles
@@ -1089,6 +1091,15 @@ The frame buffer of each merger holds four frames, one per value of
 ``E mod 4``. A frame is written from cycle 93 and read until cycle 160, so
 three events are alive in it at once and the fourth bank keeps the writer of
 event *E+3* clear of the reader of event *E*.
+
+The engines sit across the die from the mergers, so each merger copies the
+engines' seed counts, truncation flags and ``seeds_ready`` into its own flops
+at the end of cycle 89, together with the event record and the output type.
+The frame's count, flags and header are formed from these copies in cycle 90,
+and the header is folded into the CRC in cycle 91. The first pick also reads
+the copies, so the seed reads and the frame buffer writes keep their cycles.
+The counter increments for seeds sent and truncated reach the counter bank in
+cycle 91, well before the phase 0 at which a snapshot or a counter clear acts.
 
 The output type register applies to events whose ``seeds_ready`` comes after
 the write. The event bank is taken when the release starts, in phase 3, so an
