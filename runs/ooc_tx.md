@@ -161,3 +161,62 @@ between neighbouring tiles, as in the earlier runs of this harness, and the
 routed ten-engine run 73 (`runs/pnr_full.md`) has none. The registered
 ready record of 8525387 lies outside this harness, whose record inputs are
 its own ports.
+
+## Engine counts copied into the merger
+
+Run 74 missed the core clock (46.36 MHz) on a path from an engine's
+`seed_count` across the die into the merger's sum, clamp and header, all in
+the ready cycle (89). The merger now copies `seeds_ready`, `seed_count` and
+`trunc` into its own flops with no logic in front, together with the record
+and the output type, and forms the count, flags, kind and header from the
+copies in cycle 90. The header is folded into the CRC in cycle 91, which is
+free because the first word is folded in cycle 93. The first pick reads the
+copies directly, so the seed indices, the frame buffer writes (93 to 104),
+the spy's capture and the frame start keep their cycles. Only the merger's
+counter increments move, from cycle 90 to 91.
+
+`make ooc UNIT=tx`, seeds 1 and 2, before (66dc13f, run again here with the
+same figures as 8f5e5f8) and after (5531ded):
+
+| Seed | Commit | tx (160 MHz) | core (106.7 MHz) | Core path | Hold violations |
+|---|---|---|---|---|---|
+| 1 | 66dc13f | 196.43 | 93.89 | `crc` into `crc` | 5 (core), 1 (tx) |
+| 2 | 66dc13f | 202.10 | 92.22 | `crc` into `crc` | 3 (core) |
+| 1 | 5531ded | 191.86 | 94.85 | `ready_copy` through the first pick into `taken`, 11 cells | 10 (core) |
+| 2 | 5531ded | 207.60 | 82.73 | `word_q` through the CRC into `crc`, 11 cells | 10 (core) |
+
+The harness grew from 2,330 to 2,372 LUT4 and from 863 to 1,005 flip-flops
+for the two mergers. Seed 2 after:
+
+```
+Info:   clk-to-q  0.46  2.36 Source g_merger[0].u_merger.word_q_TRELLIS_FF_Q_29.Q
+Info:      setup  0.00  12.09 Source g_merger[0].u_merger.crc_TRELLIS_FF_Q_15.DI
+Info: 2.33 ns logic, 9.76 ns routing
+```
+
+No path from the engine ports to a merger flop has a LUT now, but the
+harness drives those ports from its own pins, so the gain at full size is
+not shown here and no full-size run has been made. The CRC path of seed 2 has
+the same logic as before with 1.4 ns more routing. The first pick of seed 1
+now includes the AND of the six ready copies and the not-zero test of each
+count. Both meet 80 MHz, not the third of margin. The extra hold violations
+are between flops in neighbouring tiles, as before (for example the
+`build_event` flops, which yosys shares between the two mergers, into
+`bank_event`).
+
+The change was checked with a lockstep bench outside the repository: the
+merger of 66dc13f beside the new one, each with an engine model that answers
+`seed_index` as the slice does, driven by 400,000 cycles of random counts,
+flags, `seeds_ready`, record, output type, board id, timeline jumps, core
+resets and pipeline resets (the pipeline reset follows the core reset by a
+cycle, as in the core). Every output was compared in every cycle, the counter
+increments of the new merger one cycle after the old. Groups of 6, 4 and 7
+engines on two seeds each gave 2,548,856 to 2,549,141 compares, 68,301 to
+83,776 picks and no difference. The bench found one real difference before
+it passed: a word left in `word_q` by a build cut short by a timeline jump
+was folded into the CRC in build cycle 0, where the old header fold had kept
+it out. With the CRC no longer held through build cycle 0 it gives 29
+differences, with the data flag left out of the first pick 2 or more, and
+with the core reset left out of the counter start (`count_go`) 2 and 1. With
+the pipeline reset left out of `count_go` it passes, since the copied live
+flag already carries it.
