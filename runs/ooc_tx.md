@@ -216,7 +216,8 @@ engines on two seeds each gave 2,548,856 to 2,549,141 compares, 68,301 to
 it passed: a word left in `word_q` by a build cut short by a timeline jump
 was folded into the CRC in build cycle 0, where the old header fold had kept
 it out. With the CRC no longer held through build cycle 0 it gives 29
-differences, with the data flag left out of the first pick 2 or more, and
-with the core reset left out of the counter start (`count_go`) 2 and 1. With
+differences (seed 1), with the data flag left out of the first pick 177,479
+and 162,798, and with the core reset left out of the counter start
+(`count_go`) 2 and 1. With
 the pipeline reset left out of `count_go` it passes, since the copied live
 flag already carries it.
