@@ -1040,7 +1040,7 @@ full (15 stubs on every link in every event).
 Tracks come as a Poisson number per event (mean 2 at nominal occupancy, 5 at
 high and full), with pT falling as 1/pT^2 from 1.5 GeV, charge +1 or -1, phi0
 uniform over the sector, eta uniform from -1.0 to 2.4 and z0 Gaussian with a
-5 cm sigma. The barrel covers |z| up to 120 cm and the disks r from 20 to
+5 cm sigma. The barrel covers ``|z|`` up to 120 cm and the disks r from 20 to
 110 cm on the +z side. Stub phi is floored to its code and r and z are rounded
 to 1 cm. The bend code is ``round(-q * 12 GeV / pT + N(0, 0.35))`` clamped to
 -8..7, the same in every layer, so a 2 GeV track has a bend of 6. A stub goes
@@ -1075,7 +1075,7 @@ slot *s* of link *l* leaves the slot buffer     2\ *s* + 2 + (*l* mod 2)
 its copy at the tagger outputs                  2\ *s* + 5 + (*l* mod 2)
 its copy at the engine slices                   2\ *s* + 7 + (*l* mod 2)
 port window, ``win_start`` is step 0            9 to 40
-outer copies read and tested ahead of the finder from 41
+outer copies tested ahead of the finder          from 41
 finder steps                                    46 to 77
 pairs reach the calculators                     48 + step
 seeds leave the calculators                     56 + step, the last at 87
