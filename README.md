@@ -136,12 +136,14 @@ and route figures are in `runs/pnr_full.md`, the release run in
    parallel pair tests, the six
    receive links with their training about 8,800 against 4,200, and the spy
    2,407 LUT4 against its 2,500. The figures are reported as measured.
-3. **Out-of-context timing under a third of margin.** The merger's CRC and
-   round-robin pick reach 85 to 97 MHz in the transmit harness against 106
-   MHz (`runs/ooc_tx.md`), which still meets 80 MHz. The spy was timed on one
-   seed only. One DSP row of four engines now meets 106 MHz (107.85 and
-   108.98 MHz at 06cdbb3), with its critical path in the hit count into the
-   ring block RAM.
+3. **Out-of-context timing under a third of margin.** The merger reaches
+   94.85 and 82.73 MHz in the transmit harness against 106 MHz since its
+   engine counts are copied into flops of its own (5531ded, `runs/ooc_tx.md`),
+   on the CRC fold and the first pick, which still meets 80 MHz. Its core
+   hold violations in that harness went from 5 and 3 to 10 and 10, between
+   neighbouring tiles, and were not looked into. One DSP row of four
+   engines meets 106 MHz (107.85 and 108.98 MHz at 06cdbb3), with its
+   critical path in the hit count into the ring block RAM.
 4. **The logic is not floorplanned.** `flow/floorplan.py` binds the engines'
    multipliers and block RAMs, the link, tagger, merger and spy block RAMs by
    their pins and the divider-phase flops by the transmit pins
@@ -263,3 +265,10 @@ and route figures are in `runs/pnr_full.md`, the release run in
     counters are compared with the model in `full_occupancy` only, so the
     counts after a pipeline reset that ends between phases 0 and 3 (row R63)
     are not checked, and `tb/unit/engine/run.sh` is not run in CI.
+17. **Merger counter increments a cycle later.** Since 5531ded the mergers'
+    sent and truncated seed increments reach the counters in cycle 91
+    instead of 90. A timeline-set command in the cycle before the ready
+    phase, followed at once by a link header that loads the timeline at
+    phase 0 with a snapshot or clear pending, would put them after that
+    snapshot instead of before it. This follows from reading the RTL and
+    was not simulated.
