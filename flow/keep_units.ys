@@ -15,4 +15,14 @@ setattr -set keep 1 w:*.u_calc.s?_bank %ci1:+[Q] w:* %d
 setattr -set keep 1 w:*.slice_rst %ci1:+[Q] w:* %d
 setattr -set keep 1 w:*.g_engine*.win_start w:*.g_engine*.win_bank %u w:*.g_engine*.win_live %u %ci1:+[Q] w:* %d
 setattr -set keep 1 w:*.sweep_copy w:*.snapshot_copy %u w:*.clear_copy %u w:*.rst_copy %u %ci1:+[Q] w:* %d
+
+# Per-unit copies of the table write bus and of the release and slot-buffer
+# timing
+# Each engine and tagger registers the table write bus for itself, and every
+# link and slot buffer derives its slot counters from the timeline phase. Run
+# 76 had one merged flop of each driving all twelve engines, all six links
+# or all six slot buffers across the die.
+setattr -set keep 1 w:*.g_engine*.table_* w:*.g_tagger*.table_* %u %ci1:+[Q] w:* %d
+setattr -set keep 1 w:*.u_link.read_valid_? w:*.u_link.read_slot_? %u w:*.u_link.exam_event %u %ci1:+[Q] w:* %d
+setattr -set keep 1 w:*.u_slots.write_slot w:*.u_slots.read_slot %u w:*.u_slots.bypass %u w:*.u_slots.load %u %ci1:+[Q] w:* %d
 select -assert-min 300 a:keep w:* %d

@@ -245,12 +245,30 @@ module l1tt_core
       .out_valid(feed_valid), .out_stub(feed_stub), .out_slot(feed_slot), .out_bank(feed_bank)
     );
 
+    // Table write bus, registered next to the unit. Writes go to the shadow
+    // bank and a commit is a register access of its own, so a write reaching
+    // the tables a cycle later meets nothing new.
+    logic        table_valid, table_sel, table_bank;
+    logic [1:0]  table_kind;
+    logic [9:0]  table_index;
+    logic [31:0] table_data;
+
+    always_ff @(posedge clk) begin
+      table_valid <= tw_valid && !rst;
+      table_sel   <= tw_tagger_sel[t];
+      table_kind  <= tw_table;
+      table_index <= tw_index;
+      table_data  <= tw_data;
+      table_bank  <= tw_bank;
+    end
+
     tagger #(
       .LINK(t), .TABLE_DIR(TABLE_DIR)
     ) u_tagger (
       .clk, .rst(pipe_rst),
       .in_valid(feed_valid), .in_stub(feed_stub), .in_slot(feed_slot), .in_bank(feed_bank),
-      .tw_valid, .tw_sel(tw_tagger_sel[t]), .tw_table, .tw_index, .tw_data, .tw_bank,
+      .tw_valid(table_valid), .tw_sel(table_sel), .tw_table(table_kind), .tw_index(table_index),
+      .tw_data(table_data), .tw_bank(table_bank),
       .out_valid(tag_valid[t]), .out_copy(tag_copy[t]), .out_mask(tag_mask[t])
     );
   end
@@ -298,13 +316,31 @@ module l1tt_core
       end
     end
 
+    // Table write bus, registered next to the unit. Writes go to the shadow
+    // bank and a commit is a register access of its own, so a write reaching
+    // the tables a cycle later meets nothing new.
+    logic        table_valid, table_sel, table_bank;
+    logic [1:0]  table_kind;
+    logic [9:0]  table_index;
+    logic [31:0] table_data;
+
+    always_ff @(posedge clk) begin
+      table_valid <= tw_valid && !rst;
+      table_sel   <= tw_engine_sel[e];
+      table_kind  <= tw_table;
+      table_index <= tw_index;
+      table_data  <= tw_data;
+      table_bank  <= tw_bank;
+    end
+
     engine_slice #(
       .ENGINE(e), .TABLE_DIR(TABLE_DIR)
     ) u_engine (
       .clk, .rst(slice_rst),
       .bc_valid(bc_valid[e]), .bc_copy(bc_copy[e]), .bc_port(bc_port[e]),
       .win_start, .win_bank, .win_live,
-      .tw_valid, .tw_sel(tw_engine_sel[e]), .tw_table, .tw_index, .tw_data, .tw_bank,
+      .tw_valid(table_valid), .tw_sel(table_sel), .tw_table(table_kind), .tw_index(table_index),
+      .tw_data(table_data), .tw_bank(table_bank),
       .seeds_ready(seeds_ready[e]), .seed_count(seed_count[e]), .trunc(trunc[e]),
       .seed_index(seed_index[e]), .seed_data(seed_data[e]),
       .inc_inner_accepted(engine_inc[e][0]), .inc_inner_truncated(engine_inc[e][1]),
