@@ -23,6 +23,7 @@ module timeline
   input  logic [LINKS*12-1:0]   frame_event,
   output logic [11:0]           tl_event,
   output logic [4:0]            tl_phase,
+  output logic [4:0]            phase_next,
   output logic                  armed,
   output logic                  is_set
 );
@@ -76,14 +77,21 @@ module timeline
   assign load_position = {load_event + 1'b1, 5'd0} + {11'd0, load_offset, 1'b0}
                          - {9'd0, read_offset, 1'b0};
 
-  always_ff @(posedge clk) begin
-    if (rst)       position <= '0;
-    else if (load) position <= load_position - {16'd0, ~position[0]};
-    else if (bx_mark && !position[0]) position <= position;
-    else           position <= position + 1'b1;
+  // The next phase is given out as well, so a unit can register a phase
+  // decode and still follow a load exactly.
+  logic [16:0] position_next;
+
+  always_comb begin
+    if (rst)       position_next = '0;
+    else if (load) position_next = load_position - {16'd0, ~position[0]};
+    else if (bx_mark && !position[0]) position_next = position;
+    else           position_next = position + 1'b1;
   end
 
-  assign tl_event = position[16:5];
-  assign tl_phase = position[4:0];
+  always_ff @(posedge clk) position <= position_next;
+
+  assign tl_event   = position[16:5];
+  assign tl_phase   = position[4:0];
+  assign phase_next = position_next[4:0];
 
 endmodule

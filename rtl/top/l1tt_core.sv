@@ -110,6 +110,7 @@ module l1tt_core
   // timeline
   logic [11:0]       tl_event;
   logic [4:0]        tl_phase;
+  logic [4:0]        phase_next;
   logic              armed, is_set;
   logic [5:0]        locked;
   logic [5:0]        frame_good;
@@ -137,7 +138,7 @@ module l1tt_core
     .arm(timeline_arm),
     .read_offset, .arrival_offset,
     .locked, .frame_good, .frame_event,
-    .tl_event, .tl_phase, .armed, .is_set
+    .tl_event, .tl_phase, .phase_next, .armed, .is_set
   );
 
   // The pipeline stays in reset from a timeline-set command until the first
@@ -411,7 +412,7 @@ module l1tt_core
   logic [1:0][63:0]  frame_data;
 
   l1tt_merger #(.LINK(0), .GROUP(6)) u_merger_0 (
-    .clk, .rst, .pipe_rst, .tl_event, .tl_phase,
+    .clk, .rst, .pipe_rst, .tl_event, .tl_phase, .phase_next,
     .event_live(ready_live), .event_bank(ready_bank), .event_status(ready_status),
     .tx_type(tx_type[1:0]), .board_id,
     .seeds_ready(seeds_ready[5:0]), .seed_count(seed_count[5:0]), .trunc(trunc[5:0]),
@@ -424,7 +425,7 @@ module l1tt_core
   );
 
   l1tt_merger #(.LINK(1), .GROUP(GROUP_1)) u_merger_1 (
-    .clk, .rst, .pipe_rst, .tl_event, .tl_phase,
+    .clk, .rst, .pipe_rst, .tl_event, .tl_phase, .phase_next,
     .event_live(ready_live), .event_bank(ready_bank), .event_status(ready_status),
     .tx_type(tx_type[3:2]), .board_id,
     .seeds_ready(seeds_ready[ENGINES-1:6]), .seed_count(seed_count[ENGINES-1:6]), .trunc(trunc[ENGINES-1:6]),

@@ -19,6 +19,7 @@ module l1tt_merger
 
   input  logic [11:0] tl_event,
   input  logic [4:0]  tl_phase,
+  input  logic [4:0]  phase_next,
 
   // record of the event at the seeds_ready cycle
   input  logic        event_live,
@@ -145,7 +146,17 @@ module l1tt_merger
   logic        ready_now;
   logic [11:0] ready_event;
 
-  assign ready_now   = tl_phase == 5'(READY_PHASE);
+  // The ready cycle is decoded a cycle ahead from the timeline's next phase,
+  // since the decode from the phase itself crossed the die into the builder's
+  // resets and enables.
+  always_ff @(posedge clk) ready_now <= phase_next == 5'(READY_PHASE);
+
+`ifdef L1TT_SIM
+  always_ff @(posedge clk) begin
+    if (ready_now != (tl_phase == 5'(READY_PHASE)))
+      $error("merger %0d: registered ready cycle apart from the timeline phase %0d", LINK, tl_phase);
+  end
+`endif
   assign ready_event = tl_event - 12'(READY_AGE);
 
   // Engine hand-over, copied without logic. The engines sit across the die,

@@ -12,6 +12,7 @@ module tx_ooc
   input  logic                 tx_rst,
   input  logic [11:0]          tl_event,
   input  logic [4:0]           tl_phase,
+  input  logic [4:0]           phase_next,
 
   input  logic                 event_live,
   input  logic                 event_bank,
@@ -58,7 +59,7 @@ module tx_ooc
 
   for (genvar m = 0; m < 2; m++) begin : g_merger
     l1tt_merger #(.LINK(m), .GROUP(6)) u_merger (
-      .clk, .rst, .pipe_rst, .tl_event, .tl_phase,
+      .clk, .rst, .pipe_rst, .tl_event, .tl_phase, .phase_next,
       .event_live, .event_bank, .event_status,
       .tx_type(tx_type[2*m +: 2]), .board_id,
       .seeds_ready(seeds_ready[6*m +: 6]), .seed_count(seed_count[6*m +: 6]), .trunc(trunc[6*m +: 6]),

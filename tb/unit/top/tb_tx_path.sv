@@ -40,7 +40,10 @@ module tb_tx_path;
   // timeline
   logic [11:0] tl_event;
   logic [4:0]  tl_phase;
+  logic [4:0]  phase_next;
   realtime     phase0_time [4096];
+
+  assign phase_next = core_rst ? 5'd0 : tl_phase + 5'd1;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -132,7 +135,7 @@ module tb_tx_path;
   assign event_status = {ready_event, 2'b00} ^ 12'h9C3;
 
   l1tt_merger #(.LINK(0), .GROUP(GROUP_0)) u_merger_0 (
-    .clk, .rst(core_rst), .pipe_rst, .tl_event, .tl_phase,
+    .clk, .rst(core_rst), .pipe_rst, .tl_event, .tl_phase, .phase_next,
     .event_live(live[ready_event]), .event_bank(ready_event[0]), .event_status,
     .tx_type(tx_type[1:0]), .board_id,
     .seeds_ready(seeds_ready[5:0]), .seed_count(seed_count[5:0]), .trunc(trunc[5:0]),
@@ -144,7 +147,7 @@ module tb_tx_path;
   );
 
   l1tt_merger #(.LINK(1), .GROUP(GROUP_1)) u_merger_1 (
-    .clk, .rst(core_rst), .pipe_rst, .tl_event, .tl_phase,
+    .clk, .rst(core_rst), .pipe_rst, .tl_event, .tl_phase, .phase_next,
     .event_live(live[ready_event]), .event_bank(ready_event[0]), .event_status,
     .tx_type(tx_type[3:2]), .board_id,
     .seeds_ready(seeds_ready[ENGINES-1:6]), .seed_count(seed_count[ENGINES-1:6]),
