@@ -16,6 +16,7 @@ module spy_core
 
   input  logic [11:0]       tl_event,
   input  logic [4:0]        tl_phase,
+  input  logic [4:0]        phase_next,
   input  logic              timeline_arm,
   input  logic              jump_hold,
   input  logic              pipe_rst,
@@ -203,7 +204,21 @@ module spy_core
   assign want_capture    = want_stop_event || want_error || want_sample;
   assign want_cause      = want_stop_event ? CAUSE_STOP_EVENT : want_error ? CAUSE_ERROR : CAUSE_SAMPLED;
 
-  assign deciding  = tl_phase == 5'd3 && state == RUNNING && !stop_pending && !jump_hold && ready;
+  // The decision cycle is decoded a cycle ahead from the timeline's next
+  // phase, since the decode from the phase crossed the die into the record
+  // context's enables.
+  logic decision_phase;
+
+  always_ff @(posedge clk) decision_phase <= phase_next == 5'd3;
+
+`ifdef L1TT_SIM
+  always_ff @(posedge clk) begin
+    if (decision_phase != (tl_phase == 5'd3))
+      $error("spy: registered decision cycle apart from the timeline phase %0d", tl_phase);
+  end
+`endif
+
+  assign deciding  = decision_phase && state == RUNNING && !stop_pending && !jump_hold && ready;
   assign area_free = in_buffer < 5'(AREAS) && !ctx_active[here] && !accept_history[2];
   assign accept    = deciding && want_capture && area_free;
 
@@ -322,13 +337,13 @@ module spy_core
       else if (tl_phase < 5'd3) pipe_early <= pipe_early || pipe_rst;
 
       // a stop command that came before cycle 3 acts before the decision
-      if (tl_phase == 5'd3 && state == RUNNING && stop_pending) begin
+      if (decision_phase && state == RUNNING && stop_pending) begin
         state        <= DRAINING;
         stop_cause   <= STOP_COMMAND;
         stop_pending <= 1'b0;
       end
 
-      if (tl_phase == 5'd3) accept_history <= {accept_history[1:0], accept};
+      if (decision_phase) accept_history <= {accept_history[1:0], accept};
 
       if (deciding && want_capture) begin
         if (accept) begin
@@ -361,7 +376,7 @@ module spy_core
         end
       end
 
-      if (tl_phase == 5'd3) link_count <= '0;
+      if (decision_phase) link_count <= '0;
       else
         for (int n = 0; n < 6; n++) link_count[n] <= link_count[n] + 4'(rel_valid[n]);
 

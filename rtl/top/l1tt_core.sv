@@ -459,7 +459,7 @@ module l1tt_core
 
   spy_core u_spy (
     .clk, .rst,
-    .tl_event, .tl_phase, .timeline_arm, .jump_hold, .pipe_rst, .active_bank,
+    .tl_event, .tl_phase, .phase_next, .timeline_arm, .jump_hold, .pipe_rst, .active_bank,
     .rel_start, .rel_status, .rel_valid, .rel_stub, .rel_slot,
     .frame_write, .frame_addr, .frame_data, .start_idle,
     .ext_req, .ext_we, .ext_addr, .ext_wdata, .ext_ack, .ext_status, .ext_rdata,

@@ -14,6 +14,7 @@ module spy_ooc
 
   input  logic [11:0]       tl_event,
   input  logic [4:0]        tl_phase,
+  input  logic [4:0]        phase_next,
   input  logic              timeline_arm,
   input  logic              jump_hold,
   input  logic              pipe_rst,
@@ -53,7 +54,7 @@ module spy_ooc
 
   spy_core u_core (
     .clk(core_clk), .rst(core_rst),
-    .tl_event, .tl_phase, .timeline_arm, .jump_hold, .pipe_rst, .active_bank,
+    .tl_event, .tl_phase, .phase_next, .timeline_arm, .jump_hold, .pipe_rst, .active_bank,
     .rel_start, .rel_status, .rel_valid, .rel_stub, .rel_slot,
     .frame_write, .frame_addr, .frame_data, .start_idle,
     .ext_req, .ext_we, .ext_addr, .ext_wdata, .ext_ack, .ext_status, .ext_rdata,

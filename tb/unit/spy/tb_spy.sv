@@ -154,7 +154,7 @@ module tb_spy;
 
   spy_core u_core (
     .clk(core_clk), .rst(core_rst),
-    .tl_event, .tl_phase, .timeline_arm(1'b0), .jump_hold(1'b0), .pipe_rst(1'b0), .active_bank(1'b1),
+    .tl_event, .tl_phase, .phase_next(core_rst ? tl_phase : tl_phase + 5'd1), .timeline_arm(1'b0), .jump_hold(1'b0), .pipe_rst(1'b0), .active_bank(1'b1),
     .rel_start, .rel_status, .rel_valid, .rel_stub, .rel_slot,
     .frame_write, .frame_addr, .frame_data, .start_idle,
     .ext_req, .ext_we, .ext_addr, .ext_wdata, .ext_ack, .ext_status, .ext_rdata,
