@@ -491,6 +491,17 @@ def validate(graph, clocks, critical, arrivals, roots, missing):
         if abs(worst["delay"] - expected) > TOLERANCE_NS:
             problems.append("clock %s: worst path %.3f ns, nextpnr %.3f ns" % (launch, worst["delay"], expected))
         if not same:
+            # Two endpoints of equal delay (four LUT RAM write ports on one
+            # net, say) are a tie, which nextpnr and the script may break
+            # differently. It passes when nextpnr's own endpoint has the
+            # same worst delay in the script's analysis.
+            tie = [result for result in results if result["pin"] == end and result["launch"] == launch_edge
+                   and result["capture"] == capture_edge
+                   and abs(result["delay"] - worst["delay"]) <= TOLERANCE_NS]
+            if tie:
+                print("  tie: nextpnr's endpoint has the same worst delay, %.3f ns" % tie[0]["delay"])
+                same = True
+        if not same:
             problems.append("clock %s: worst path %s -> %s, nextpnr %s -> %s"
                             % (launch, pin_text(got_start), pin_text(worst["pin"]), pin_text(start), pin_text(end)))
 

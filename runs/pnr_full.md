@@ -1536,3 +1536,50 @@ The flow takes the timing-driven placer from here on. The spy's event
 compares are now registered a cycle before the decision (e57e605). Run 75
 was run by hand with the flow's nextpnr command less `--no-tmdriv`, and only
 on seed 3.
+
+### Run 76: four seeds with the registered spy compares, the merger's copied counts and the hram idle flags
+
+Run 76 is 2684250, `make pnr-all` (seeds 3, 1, 2 and 5, timing-driven
+placement, each with three threads). Every seed routed. Synthesis gave
+54,217 to 54,251 LUT4 by nextpnr's count and 54,483 FF.
+
+| Clock | Target | Seed 3 | Seed 1 | Seed 2 | Seed 5 |
+|---|---|---|---|---|---|
+| core | 80 MHz | 57.71, failed | 59.86, failed | 51.49, failed | 50.83, failed |
+| tx | 120 MHz | 125.49 | 150.29 | 126.66 | 136.86 |
+| rx0 to rx5 | 240 MHz | 321.13 to 396.04 | 381.39 to 436.87 | 254.65 to 383.88 | 282.09 to 407.00 |
+| hram | 100 MHz | 116.70 | 112.20 | 116.66 | 98.66, failed |
+| rwds | 100 MHz | 162.81 | 130.55 | 139.94 | 178.83 |
+| hold violations | | 0 | 0 | 0 | 0 |
+| router2 iterations | | 107 | 73 | 153 | 76 |
+| placed wire | | 495,144 | 495,169 | 497,909 | 497,542 |
+| place and route | | 1,557 s | 1,523 s | 1,574 s | 1,480 s |
+
+No seed meets every clock, so the release criterion (the committed seed and
+one other) fails on the core clock alone on seeds 3, 1 and 2. Core is lower
+than run 75's 63.20 MHz on the same seed, because its worst paths are many
+and spread, and a placement picks which of them comes out worst.
+
+`make paths` (new, `scripts/timing_paths.py`) listed every failing core
+endpoint of seed 3, after checking each clock's worst path and all 132,623
+single-launch core endpoint arrivals against nextpnr's report (no difference
+over 0.1 ns; on rx5 the two programs picked different LUT RAM write ports of
+equal delay, which the check now accepts as a tie). 1,538 of 132,657 core
+endpoints fail. By startpoint:
+
+| Startpoint | Failing endpoints | Cause |
+|---|---|---|
+| table write bus (`tw_index`, `tw_bank`) | 998 | one decode of the bus, merged by synthesis, feeds the table write enables of all twelve engines |
+| link status at release (`rel_status`) | 165 | the spy's phase-3 decision on all six codes, into its record context |
+| timeline position | 96 | phase decodes into the mergers' ready cycle, the spy and the links |
+| host phase copy (`tl_phase_2`) | 80 | opt_merge made one flop of it and the six links' slot counters |
+| core reset | 53 | counter sweep copies and reset pulses in the host |
+| slot-buffer write slot | 44 | one merged flop addresses all six slot buffers' LUT RAM |
+| the rest | 102 | link expected event (merged across links), training taps, merger CRC |
+
+The worst path is merger 0's ready cycle, decoded from the timeline phase,
+into the reset of its `killed` flag (17.33 ns, 16.5 ns of it routing). The
+table write bus, the merged link and slot-buffer counters are fixed in the
+next run. The merger's ready cycle is not, because a registered decode would
+fire at a wrong phase after a timeline load, and that outcome has not been
+worked out.
