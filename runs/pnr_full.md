@@ -1583,3 +1583,41 @@ table write bus, the merged link and slot-buffer counters are fixed in the
 next run. The merger's ready cycle is not, because a registered decode would
 fire at a wrong phase after a timeline load, and that outcome has not been
 worked out.
+
+### Run 77: the table write bus registered by each unit
+
+Run 77 is 5b44b21, `make pnr-all`. Each engine and tagger now registers the
+table write bus for itself, and `flow/keep_units.ys` keeps the registers, the
+links' release and expected-event counters and the slot buffers' counters
+apart per unit. Every seed routed (69 to 112 router2 iterations, 1,526 to
+1,657 s):
+
+| Clock | Target | Seed 3 | Seed 1 | Seed 2 | Seed 5 |
+|---|---|---|---|---|---|
+| core | 80 MHz | 61.62, failed | 60.41, failed | 58.11, failed | 59.82, failed |
+| tx | 120 MHz | 121.77 | 126.61 | 116.47, failed | 120.25 |
+| hram | 100 MHz | 113.51 | 110.93 | 119.25 | 114.27 |
+| rwds | 100 MHz | 146.41 | 183.82 | 159.90 | 153.94 |
+| hold violations | | 0 | 0 | 0 | 0 |
+
+The receive clocks were met on every seed (288.77 to 402.25 MHz). On seed 3
+the failing core endpoints fell from 1,538 to 512, and none is behind the
+table write bus now:
+
+| Unit | Failing endpoints, run 76 | Run 77 | Worst slack, run 77 |
+|---|---|---|---|
+| spy | 180 | 325 | -3.73 ns |
+| mergers | 63 | 71 | -2.03 ns |
+| links | 184 | 57 | -2.07 ns |
+| engines | 1,061 | 7 | -0.64 ns |
+| host | 60 | 24 | -3.21 ns |
+| taggers and slot buffers | 47 | 28 | -1.19 ns |
+
+310 of the 512 start at the lowest timeline phase bit (here the flop that
+synthesis shares with the transmit side's `phase_odd`) and run through the
+spy's phase-3 decode into the enables of its record context. The next
+commits decode the spy's decision cycle and the mergers' ready cycle a cycle
+ahead from a next-phase output of the timeline (5cccef6, 1269975), each
+checked against the phase under `L1TT_SIM` and seen to fire with the wrong
+phase decoded. The tx clock missed 120 MHz by 3% on seed 2, on the transmit
+reset into the idle flags of the other link.
