@@ -1609,7 +1609,7 @@ table write bus now:
 | spy | 180 | 325 | -3.73 ns |
 | mergers | 63 | 71 | -2.03 ns |
 | links | 184 | 57 | -2.07 ns |
-| engines | 1,061 | 7 | -0.64 ns |
+| engines | 1,004 | 7 | -0.64 ns |
 | host | 60 | 24 | -3.21 ns |
 | taggers and slot buffers | 47 | 28 | -1.19 ns |
 
