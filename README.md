@@ -100,31 +100,30 @@ and route figures are in `runs/pnr_full.md`, the release run in
 | Out of context, a third over the clock | met except the merger | host 136.48 and 139.41 MHz (549f700, the host of 67bc01b, `runs/ooc_host.md`), one DSP row of four engines 107.85 and 108.98 MHz and engine slice 124.05 and 121.37 MHz (06cdbb3, `runs/ooc_engine.md`), receive link 401.28 and 369.28 MHz capture, 113.86 and 120.02 MHz core (f5a68c5, `runs/ooc_rx.md`), tagger 155 to 158 MHz (07db65c), transmit side 190.7 to 201.7 MHz against 160 MHz (a2260b7, `runs/ooc_tx.md`), spy core 139.90 and 138.10, hram 146.22 and 137.25 and rwds 178.95 and 200.00 MHz against 106 and 133 MHz (e86b702, seeds 1 and 2, `runs/ooc_spy.md`). The merger's core paths reach 85 to 97 MHz in the transmit harness, against 106 MHz |
 | Whole-design synthesis | done | 38,155 LUT4, 4,256 CCU2C, 1,264 DPR16X4, 54,332 FF, 148 DP16KD, 96 MULT18X18D at 1fd389e (run 74, 775 s) |
 | Full-size placement | done | 57,686 of 83,640 COMB sites (68%), 54,332 FF (64%), 152 of 208 EBR (73%) against 110, 96 of 156 MULT18, placed wire 491,615 (run 74, seed 3, 1fd389e) |
-| Full-size routing and timing | routed, core failed | run 76 (2684250, `make pnr-all`): all four seeds routed in 1,480 to 1,574 s; core 57.71, 59.86, 51.49 and 50.83 MHz against 80 failed on every seed; hram 116.70, 112.20 and 116.66 MHz met on seeds 3, 1 and 2 and 98.66 failed on seed 5; tx 125.49 to 150.29, rx 254.65 to 436.87 and rwds 130.55 to 178.83 MHz met; no hold violation; all 22 crossings within budget on seed 3. `make paths` lists 1,538 failing core endpoints of seed 3 by cause (`runs/pnr_full.md`, ninth round). Run 75 (run 74's netlist placed for timing) reached core 63.20 MHz |
+| Full-size routing and timing | routed, core failed | run 78 (1269975, `make pnr-all`): seeds 1, 2 and 5 routed, core 63.24, 64.34 and 61.41 MHz against 80 failed; seeds 2 and 5 meet every other clock (tx 126.12 to 137.46, rx 252.97 to 490.92, hram 107.48 to 117.29, rwds 162.23 to 176.06 MHz); seed 1 misses rx0 and rx2 (224.27 and 225.68 MHz); seed 3 stalled in routing and was stopped; no hold violation. Runs 74 to 77 routed every seed tried, and all 22 crossings were within budget on runs 74 to 76 (seed 3). `make paths` lists 316 failing core endpoints on run 78's seed 2 (`runs/pnr_full.md`, ninth round) |
 | Release checks | pass except full size | not run since 67bc01b. Release run of 67bc01b: coverage 94.4% of 2,270 lines, four-state Icarus run, netlist smoke test (202 frames), long runs (100,000 events at three occupancies, rates within the model's spread), hold count and clock skew checks on their small designs. Crossings and bitstream failed for want of a routed run |
-| Bitstream | packs | `make bit` on runs 74 and 76, not loaded on a device, and from configurations that fail the core clock |
+| Bitstream | packs | `make bit` on runs 74 and 76 (not run on 77 and 78), not loaded on a device, and from configurations that fail the core clock |
 | Seed-finding rate (model) | recorded | tracks above 2 GeV seeded at the output in 99.83%, 97.99% and 97.53% of cases at nominal, high and full occupancy, `runs/model_rates.md` |
 | Thirteenth engine | elaborates | `ENGINES=13` elaborates and lints with the spy, and the counter widths cover it. Its tables are zero and it was not placed |
 
 ## Known issues
 
 1. **The core clock is not met at full size.** Since the shared port
-   queues (1fd389e) the whole design routes at twelve engines on every seed
-   tried, and the placement is timing-driven again (runs 74 to 76,
-   `runs/pnr_full.md`, ninth round). On run 76 (2684250, four seeds) the core
-   clock reaches 50.83 to 59.86 MHz against 80, hram misses 100 MHz on seed
-   5 (98.66), and every other clock, hold and all 22 crossings are met. The
-   best core figure is 63.20 MHz (run 75). `make paths` lists 1,538 failing
-   core endpoints on seed 3: 998 behind the table write bus, which a single
-   merged decode spread over all twelve engines, 165 behind the spy's
-   phase-3 decision on the six link codes, 96 behind the timeline phase
-   decodes (the worst, into merger 0's ready cycle, 17.33 ns), 80 and 44
-   behind flops that synthesis merged across the six links and slot
-   buffers, and 53 behind the core reset in the host. The table bus and the
-   merged flops are changed in 5b44b21 and are being placed; the mergers'
-   ready-cycle decode, the spy decision and the host reset are not changed.
-   The release criterion, every clock on the committed seed and one other,
-   is therefore not met.
+   queues (1fd389e) the whole design routes at twelve engines, and the
+   placement is timing-driven again (runs 74 to 78, `runs/pnr_full.md`,
+   ninth round). At 1269975 (run 78) the core clock reaches 61.41 to 64.34
+   MHz against 80 on seeds 1, 2 and 5, and seeds 2 and 5 meet every other
+   clock and hold. Seed 1 misses two receive clocks (224.27 and 225.68 MHz
+   against 240), and seed 3 stalled in routing (96 overused wires after 90
+   iterations, 750 after 159) and was stopped, so the committed seed has no
+   figure on this commit and routing still depends on the seed. Failing core
+   endpoints went from 1,538 (run 76) to 512 (run 77, seed 3) and 316 (run
+   78, seed 2) as the table write bus, the mergers' ready cycle and the
+   spy's decision cycle were registered. Of the 316, 191 start at the
+   timeline position through the phase decodes of the links and the rest of
+   the spy, which the next step decodes a cycle ahead from the timeline's
+   next phase as the mergers and the spy's decision now do. The release
+   criterion, every clock on the committed seed and one other, is not met.
 2. **The design is larger than the plan's estimate.** 68% of the COMB sites
    at 1fd389e (run 74) against the requirements' 52,600 LUTs (63%), and 152
    EBRs against 110 (148 DP16KD and 4 PDPW16KD). The counter bank takes about 7,000 COMB sites against 3,000

@@ -1621,3 +1621,35 @@ ahead from a next-phase output of the timeline (5cccef6, 1269975), each
 checked against the phase under `L1TT_SIM` and seen to fire with the wrong
 phase decoded. The tx clock missed 120 MHz by 3% on seed 2, on the transmit
 reset into the idle flags of the other link.
+
+### Run 78: the spy's decision and the mergers' ready cycle decoded a cycle ahead
+
+Run 78 is 1269975, `make pnr-all`. Seeds 1, 2 and 5 routed (114 to 175
+router2 iterations, 1,543 to 1,841 s). Seed 3 came down to 96 overused wires
+after 90 iterations, rose again to 750 after 159, and was stopped by hand at
+2,268 s, because the results were needed before the end of the working
+window. It has no clock figures.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 5 |
+|---|---|---|---|---|
+| core | 80 MHz | 63.24, failed | 64.34, failed | 61.41, failed |
+| tx | 120 MHz | 137.46 | 134.57 | 126.12 |
+| rx0 to rx5 | 240 MHz | 224.27 (rx0) and 225.68 (rx2) failed, others 310.56 to 475.74 | 252.97 to 490.92 | 260.69 to 404.37 |
+| hram | 100 MHz | 110.58 | 117.29 | 107.48 |
+| rwds | 100 MHz | 176.06 | 174.03 | 162.23 |
+| hold violations | | 0 | 0 | 0 |
+
+Seeds 2 and 5 meet every clock but the core. On seed 1 two receive clocks
+miss 240 MHz, the first such miss since the fifth round, which was not looked
+into. `scripts/timing_paths.py` on seed 2 (after its check against the
+report) lists 316 failing core endpoints of 133,793: spy 101, links 169,
+engines 25, taggers 8, host 7, mergers 4 and one in the core. By startpoint,
+191 start at the timeline position, through the phase decodes of the links
+and the spy that are still formed from the phase itself, 45 at the links'
+`in_frame`, 24 at the training's `shortest` and 18 at the broadcast row's
+valid flags. The same decode a cycle ahead from the timeline's next phase is
+the next step for the links and the rest of the spy.
+
+Not run in this round: seed 3 to the end, the crossing check and the
+bitstream of run 78 (run 77's seed 3 had all 22 crossings within budget; the
+check was not run on runs 77 and 78).
