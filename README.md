@@ -79,8 +79,11 @@ and the reference clock (304577f), and the place-and-route summary names
 how far an unrouted seed got (fc7f322). The crossbar ports now share one
 queue and one broadcast bus between the two links of a pair (1fd389e), which
 took a sixth of the placed wire out and made the whole design route at full
-size for the first time (run 74). `make release` has not been run on these
-commits.
+size for the first time (run 74). The placement is timing-driven again, each
+engine and tagger registers the table write bus, and the mergers and the spy
+decode their decision cycles a cycle ahead, which brought the core clock
+from 46.36 to 61.41 to 64.34 MHz (run 78). `make paths` lists every failing
+core endpoint of a run. `make release` has not been run on these commits.
 
 ## Status
 
@@ -91,13 +94,13 @@ and route figures are in `runs/pnr_full.md`, the release run in
 | Item | State | Figures and source |
 |---|---|---|
 | Units of the requirements' table | built | 6 receive links with alignment rings and input delay training, 6 taggers, 24 crossbar ports, 12 seed engines with 96 MULT18, 2 mergers and transmit links, 48-bit counters with snapshot, spy capture with its HyperRAM controller, SPI host port and register bus |
-| Top-level tests against the model | pass | 38 passed, 0 failed at 1fd389e with the shared port queues, in the release run of 67bc01b and in the CI runs of c8c73f6 and 5d21db2, with the RTL's assertions on (`L1TT_SIM`): 36 test lines (25 of the main path, five of the spy and HyperRAM unit against the HyperRAM model and the record reference, six of the input delay training with every pair at its own skew) and the two checks that every run gives the same frame start |
+| Top-level tests against the model | pass | 38 passed, 0 failed at 1269975 (and at 1fd389e, 2684250, 5b44b21 and 5cccef6 on the way), in the release run of 67bc01b and in the CI runs of c8c73f6 and 5d21db2, with the RTL's assertions on (`L1TT_SIM`): 36 test lines (25 of the main path, five of the spy and HyperRAM unit against the HyperRAM model and the record reference, six of the input delay training with every pair at its own skew) and the two checks that every run gives the same frame start |
 | Model unit tests | pass | 9 programs, `make refmodel`, release run of 67bc01b, and at f43d3c5 with the shared-queue tests (crossbar 755 checks) |
 | Protocol models | pass | read capture and buffer hand-over, each rule's variant fails, `make model` in the release run of 67bc01b (`model/protocol`) |
 | Unit benches | pass | engine 57,877 checks against its step reference and 106,002 against the model with the three broadcast buses (8bb62fe), host 2,312, 101 and 4,160 checks in each simulator (bf262b8), receive link 108 checks (6bd18c7), spy 1,533 checks against the HyperRAM model (8933ca2, rerun at 09dc996), HyperRAM model 1,391 checks in Icarus and Verilator (release run), top-level unit bench in both divider phases and with thirteen engines, both planted faults caught (dd61ccd) |
 | Planted faults | caught | 7 of 7 non-equivalent faults caught (F001 in the LPF and F008 in the HyperRAM PLL's phase by the pin check, F009 and F010 by lint, F002, F005 and F006 by the smoke tests), F004 shown equivalent, CI runs of c8c73f6 and 5d21db2, `tests/faults/faults.tsv` |
 | CI | passes | `.ci/run` in a fresh clone with an empty HOME: 661 s at 5d21db2 (synthesis 562 s), and 800 s at c8c73f6 while the release run shared the machine |
-| Out of context, a third over the clock | met except the merger | host 136.48 and 139.41 MHz (549f700, the host of 67bc01b, `runs/ooc_host.md`), one DSP row of four engines 107.85 and 108.98 MHz and engine slice 124.05 and 121.37 MHz (06cdbb3, `runs/ooc_engine.md`), receive link 401.28 and 369.28 MHz capture, 113.86 and 120.02 MHz core (f5a68c5, `runs/ooc_rx.md`), tagger 155 to 158 MHz (07db65c), transmit side 190.7 to 201.7 MHz against 160 MHz (a2260b7, `runs/ooc_tx.md`), spy core 139.90 and 138.10, hram 146.22 and 137.25 and rwds 178.95 and 200.00 MHz against 106 and 133 MHz (e86b702, seeds 1 and 2, `runs/ooc_spy.md`). The merger's core paths reach 85 to 97 MHz in the transmit harness, against 106 MHz |
+| Out of context, a third over the clock | met except the merger | host 136.48 and 139.41 MHz (549f700, the host of 67bc01b, `runs/ooc_host.md`), one DSP row of four engines 107.85 and 108.98 MHz and engine slice 124.05 and 121.37 MHz (06cdbb3, `runs/ooc_engine.md`), receive link 401.28 and 369.28 MHz capture, 113.86 and 120.02 MHz core (f5a68c5, `runs/ooc_rx.md`), tagger 155 to 158 MHz (07db65c), transmit side 190.7 to 201.7 MHz against 160 MHz (a2260b7, `runs/ooc_tx.md`), spy core 139.90 and 138.10, hram 146.22 and 137.25 and rwds 178.95 and 200.00 MHz against 106 and 133 MHz (e86b702, seeds 1 and 2, `runs/ooc_spy.md`). The merger's core paths reach 94.85 and 82.73 MHz in the transmit harness (5531ded), against 106 MHz |
 | Whole-design synthesis | done | 38,155 LUT4, 4,256 CCU2C, 1,264 DPR16X4, 54,332 FF, 148 DP16KD, 96 MULT18X18D at 1fd389e (run 74, 775 s) |
 | Full-size placement | done | 57,686 of 83,640 COMB sites (68%), 54,332 FF (64%), 152 of 208 EBR (73%) against 110, 96 of 156 MULT18, placed wire 491,615 (run 74, seed 3, 1fd389e) |
 | Full-size routing and timing | routed, core failed | run 78 (1269975, `make pnr-all`): seeds 1, 2 and 5 routed, core 63.24, 64.34 and 61.41 MHz against 80 failed; seeds 2 and 5 meet every other clock (tx 126.12 to 137.46, rx 252.97 to 490.92, hram 107.48 to 117.29, rwds 162.23 to 176.06 MHz); seed 1 misses rx0 and rx2 (224.27 and 225.68 MHz); seed 3 stalled in routing and was stopped; no hold violation. Runs 74 to 77 routed every seed tried, and all 22 crossings were within budget on runs 74 to 76 (seed 3). `make paths` lists 316 failing core endpoints on run 78's seed 2 (`runs/pnr_full.md`, ninth round) |
