@@ -99,7 +99,7 @@ and route figures are in `runs/pnr_full.md`, the release run in
 | Protocol models | pass | read capture and buffer hand-over, each rule's variant fails, `make model` in the release run of 67bc01b (`model/protocol`) |
 | Unit benches | pass | engine 57,877 checks against its step reference and 106,002 against the model with the three broadcast buses (8bb62fe), host 2,312, 101 and 4,160 checks in each simulator (bf262b8), receive link 108 checks (6bd18c7), spy 1,533 checks against the HyperRAM model (8933ca2, rerun at 09dc996), HyperRAM model 1,391 checks in Icarus and Verilator (release run), top-level unit bench in both divider phases and with thirteen engines, both planted faults caught (dd61ccd) |
 | Planted faults | caught | 7 of 7 non-equivalent faults caught (F001 in the LPF and F008 in the HyperRAM PLL's phase by the pin check, F009 and F010 by lint, F002, F005 and F006 by the smoke tests), F004 shown equivalent, CI runs of c8c73f6 and 5d21db2, `tests/faults/faults.tsv` |
-| CI | passes | `.ci/run` in a fresh clone with an empty HOME: 819 s of `make test` at e9853a5 (the code of 1269975), 930 s at 607af11 with the shared port queues, 661 s at 5d21db2 |
+| CI | passes | `.ci/run` in a fresh clone with an empty HOME: 805 s of `make test` at 2232321, 819 s at e9853a5 (the code of 1269975), 930 s at 607af11 with the shared port queues, 661 s at 5d21db2 |
 | Out of context, a third over the clock | met except the merger | host 136.48 and 139.41 MHz (549f700, the host of 67bc01b, `runs/ooc_host.md`), one DSP row of four engines 107.85 and 108.98 MHz and engine slice 124.05 and 121.37 MHz (06cdbb3, `runs/ooc_engine.md`), receive link 401.28 and 369.28 MHz capture, 113.86 and 120.02 MHz core (f5a68c5, `runs/ooc_rx.md`), tagger 155 to 158 MHz (07db65c), transmit side 190.7 to 201.7 MHz against 160 MHz (a2260b7, `runs/ooc_tx.md`), spy core 139.90 and 138.10, hram 146.22 and 137.25 and rwds 178.95 and 200.00 MHz against 106 and 133 MHz (e86b702, seeds 1 and 2, `runs/ooc_spy.md`). The merger's core paths reach 94.85 and 82.73 MHz in the transmit harness (5531ded), against 106 MHz |
 | Whole-design synthesis | done | 38,155 LUT4, 4,256 CCU2C, 1,264 DPR16X4, 54,332 FF, 148 DP16KD, 96 MULT18X18D at 1fd389e (run 74, 775 s) |
 | Full-size placement | done | 57,686 of 83,640 COMB sites (68%), 54,332 FF (64%), 152 of 208 EBR (73%) against 110, 96 of 156 MULT18, placed wire 491,615 (run 74, seed 3, 1fd389e) |
