@@ -219,7 +219,7 @@ of them run today.
    * - R33
      - READ_OFFSET had no lower bound.
      - minor
-     - Bound stated: read offset less arrival offset at least 19 BX.
+     - Bound stated: read offset less arrival offset at least 18 BX.
      - none
    * - R34
      - The clock-stop status could take about three event periods.

@@ -20,8 +20,9 @@ constraints stalled or failed both legalisers of nextpnr 0.11 at this fill
 * **Seed engines.** The engines are shared out in index order over the DSP
   rows, as evenly as the count allows, so that twelve engines put four in each
   row: engines 0 to 3 in y = 10, 4 to 7 in y = 34 and 8 to 11 in y = 58. This
-  follows the broadcast tree, whose row stage *r* serves engines 4\ *r* to
-  4\ *r* + 3 (``rtl/top/l1tt_bcast.sv``). Each engine takes an equal share of
+  follows the broadcast tree, whose second stage *p* serves the neighbouring
+  engines 2\ *p* and 2\ *p* + 1 (``rtl/top/l1tt_bcast.sv``), and the table
+  write bus, which has one register per row. Each engine takes an equal share of
   its row from left to right. Its eight multipliers lie next to each other in
   the middle of the share, those of calculator 0 first. Its ten block RAMs go
   to the sites of the next EBR row below its DSP row (22, 46, 70) nearest the
@@ -154,8 +155,8 @@ Open points
   The receive links' capture logic, the taggers and the mergers are placed
   where the placer puts them.
 * With thirteen engines the script puts five engines in the first DSP row,
-  while the broadcast tree serves engine 12 from a fourth row stage of its
-  own. The thirteen-engine design has not been placed.
+  while the broadcast tree serves engine 12 from a second-stage copy of its
+  own and the table write bus from a fourth row register. The thirteen-engine design has not been placed.
 * The host's block RAMs have no sites of their own. Twelve engines leave 12
   free sites in each of the rows 22, 46 and 70 and the whole of row 82, less
   the 22 block RAMs of the links, taggers and mergers and the spy's six.

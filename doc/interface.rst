@@ -88,7 +88,8 @@ cycle from those registers. A refusal with 0x01 therefore follows the reset
 state of the request cycle, and a reset that starts later does not undo an
 accepted write. The write's status is returned two cycles after the request
 cycle, and the register, control pulse or table write acts from the third
-cycle. The status of a read is decided at the same point, and its data and
+cycle (a table write reaches the tables two cycles after that, through the
+core's register tree). The status of a read is decided at the same point, and its data and
 status are returned five cycles after the request cycle. STATUS and TIMELINE
 show the values of the request cycle.
 
@@ -97,7 +98,7 @@ cycle, which is four core cycles at 10 MHz. An answer in the load cycle itself
 is taken directly, so the status is in time down to an SCK high time of three
 core cycles (37.5 ns). The read data are loaded 16.5 SCK periods after the
 request cycle, 132 core cycles at 10 MHz, against five cycles for the host's
-own registers and at most 68 for the spy space.
+own registers and at most 69 for the spy space.
 
 HyperRAM timing
 ---------------

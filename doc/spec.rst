@@ -21,7 +21,10 @@ Timing base
 One BX is 25 ns and one event period is 16 BX, which is 32 cycles of the 80 MHz
 core clock. The core keeps a local timeline of an event number (12 bits) and a
 phase (0 to 31). Every core unit works from the timeline and the core clock.
-No unit uses a derived clock.
+No unit uses a derived clock. The timeline reaches the units through two
+registers, one per region of the die and one in each unit, so that every unit
+decodes its schedule from flops of its own. The cycles in this document are
+those that the units see.
 
 The aligned header of event *E* is the core cycle in which the timeline reads
 ``(E, 0)``. All cycle numbers below count from it.
@@ -35,8 +38,9 @@ writes the timeline-set command. The command resets the pipeline and arms the
 timeline. The first good frame of a locked link *n* after that sets it. If the
 frame of event *E* completes (its last slot is written to the ring) in core
 cycle *T*, the timeline is loaded so that it reads ``(E, 0)`` in cycle
-``T - 30 + 2*(read_offset - arrival_offset[n])``. Slot 15 arrives 30 cycles after
-the header, so this puts the release ``read_offset`` after the header's arrival.
+``T - 28 + 2*(read_offset - arrival_offset[n])``. Slot 15 arrives 30 cycles after
+the header and the load reaches the units two cycles after it is made, so this
+puts the release ``read_offset`` plus one BX after the header's arrival.
 Phase 0 always falls on a core cycle that starts at an edge of the 40 MHz
 reference. The core learns which cycles those are from a toggle on a 40 MHz
 output of its PLL, sampled on the falling core edge, and the timeline holds for
@@ -52,9 +56,9 @@ load, so no event is released twice across the jump. The transmitters finish
 the frame in flight and send idle frames from then until the first event
 released after the load reaches them.
 
-The lead of a link is ``2*(read_offset - arrival_offset) - 30`` cycles at best
-and must be at least 8, so ``read_offset - arrival_offset`` must be at least 19
-BX. With the default 48 BX and the largest spread of 24 BX that leaves 5 BX
+The lead of a link is ``2*(read_offset - arrival_offset) - 28`` cycles at best
+and must be at least 8, so ``read_offset - arrival_offset`` must be at least 18
+BX. With the default 48 BX and the largest spread of 24 BX that leaves 6 BX
 beyond the 4 BX rule.
 
 The arrival offset is the link's fixed lag, in BX, behind the earliest source.
@@ -293,6 +297,10 @@ then lock the link. A rejoin therefore takes at most 31 event periods more than
 the framing search. The link is not locked while it trains, so every release
 gives code 01, and LINK_STATUS shows the link unlocked. LINK_TAPS shows the
 training state.
+
+The controller takes the frame logic's flags (framed, frame found, header
+seen and matched, frame end, clock active) through a register, so it runs a
+cycle behind the link. That cycle is inside the figures above.
 
 Holding the taps
 """"""""""""""""
@@ -898,7 +906,9 @@ Register port
 
 The spy registers sit at 0x300000 to 0x3FFFFF on the host's external port. The
 host raises ``ext_req`` for one core cycle with ``ext_we``, ``ext_addr[19:0]``
-(the offset from 0x300000) and ``ext_wdata[31:0]``, and waits. The unit answers
+(the offset from 0x300000) and ``ext_wdata[31:0]``, and waits. The core
+registers the request on its way to the spy, so the spy sees it one cycle
+after ``ext_req`` and the cycle counts below start there. The unit answers
 with exactly one ``ext_ack`` pulse, ``ext_status[7:0]`` and ``ext_rdata[31:0]``,
 at most 64 core cycles later. Register writes and reads of core-side registers
 are answered in the next cycle, window reads within 4 cycles from the fetched

@@ -18,11 +18,20 @@ setattr -set keep 1 w:*.sweep_copy w:*.snapshot_copy %u w:*.clear_copy %u w:*.rs
 
 # Per-unit copies of the table write bus and of the release and slot-buffer
 # timing
-# Each engine and tagger registers the table write bus for itself, and every
+# Each engine and tagger registers the table write bus for itself, behind one
+# register per engine row and per side of taggers, and every
 # link and slot buffer derives its slot counters from the timeline phase. Run
 # 76 had one merged flop of each driving all twelve engines, all six links
 # or all six slot buffers across the die.
 setattr -set keep 1 w:*.g_engine*.table_* w:*.g_tagger*.table_* %u %ci1:+[Q] w:* %d
+setattr -set keep 1 w:u_core.tw_row w:u_core.tw_row_sel %u w:u_core.tw_side %u w:u_core.tw_side_sel %u %ci1:+[Q] w:* %d
 setattr -set keep 1 w:*.u_link.read_valid_? w:*.u_link.read_slot_? %u w:*.u_link.exam_event %u %ci1:+[Q] w:* %d
 setattr -set keep 1 w:*.u_slots.write_slot w:*.u_slots.read_slot %u w:*.u_slots.bypass %u w:*.u_slots.load %u %ci1:+[Q] w:* %d
+
+# Timeline copies
+# The timeline word goes through one register per region and one per unit.
+# All of them have the same input, and the unit copies are what keeps each
+# unit's schedule decodes inside the unit.
+setattr -set keep 1 w:*.tl_region w:*.tl_core %u w:*.tl_merger %u w:*.tl_spy %u w:*.tl_host %u %ci1:+[Q] w:* %d
+setattr -set keep 1 w:*.u_link.tl_now w:*.u_slots.tl_phase %u w:u_core.phase_odd %u %ci1:+[Q] w:* %d
 select -assert-min 300 a:keep w:* %d

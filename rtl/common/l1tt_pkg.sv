@@ -23,6 +23,7 @@ package l1tt_pkg;
   localparam int WIN_START_PHASE = 1 + RX_REL_LAT + TAGGER_LAT + BCAST_LAT;
 
   // timeline
+  localparam int TIMELINE_LEAD       = 2;   // cycles the timeline word runs ahead of its unit copies
   localparam int DEFAULT_READ_OFFSET = 48;
   localparam int FRAME_START_CYCLE   = 128;
   localparam int COMMIT_BUSY_CYCLES  = 128;
@@ -47,6 +48,14 @@ package l1tt_pkg;
     LINK_CRC_ERROR = 2'b10,
     LINK_ALIGN_ERR = 2'b11
   } link_status_t;
+
+  // timeline word, as the timeline sends it and every unit copies it
+  typedef struct packed {
+    logic        armed;
+    logic        is_set;
+    logic [11:0] event_number;
+    logic [4:0]  phase;
+  } timeline_t;
 
   typedef struct packed {
     logic [3:0]  layer;

@@ -30,7 +30,7 @@ module l1tt_host #(
   output logic [5:0] irq_mask,
   output logic [5:0][31:0] link_train_ctrl,
 
-  input  logic [4:0] tl_phase,
+  input  logic [4:0] tl_phase, phase_next,
   output logic active_bank, commit_busy,
 
   output logic tw_valid, output logic [5:0] tw_tagger_sel, output logic [15:0] tw_engine_sel,
@@ -338,8 +338,16 @@ module l1tt_host #(
   logic [7:0] drain_remaining, next_drain;
   logic       flip;
 
-  assign phase_zero = tl_phase == 5'd0;
-  assign flip       = commit_pending && phase_zero;
+  always_ff @(posedge clk) phase_zero <= phase_next == 5'd0;
+
+  assign flip = commit_pending && phase_zero;
+
+`ifdef L1TT_SIM
+  always_ff @(posedge clk) begin
+    if (!rst && phase_zero != (tl_phase == 5'd0))
+      $error("host: registered phase 0 apart from the timeline phase %0d", tl_phase);
+  end
+`endif
 
   always_comb begin
     next_pending = commit_pending || (write_control_2 && control[2]);
@@ -369,20 +377,36 @@ module l1tt_host #(
   assign active_bank = bank;
 
   // snapshot and counter clear
-  logic snapshot_pending, snapshot;
-  logic clear_pending, clear;
-  assign snapshot = snapshot_pending && phase_zero;
-  assign clear    = clear_pending && phase_zero;
+  // Both strobes are registered from the next pending state and the next
+  // phase, since they fan out to every counter group across the die.
+  logic snapshot_pending, snapshot, snapshot_pending_next;
+  logic clear_pending, clear, clear_pending_next;
+
+  always_comb begin
+    snapshot_pending_next = snapshot_pending;
+    if (rst)                                snapshot_pending_next = 1'b0;
+    else if (write_control_2 && control[3]) snapshot_pending_next = 1'b1;
+    else if (snapshot)                      snapshot_pending_next = 1'b0;
+
+    clear_pending_next = clear_pending;
+    if (rst)                                 clear_pending_next = 1'b0;
+    else if (write_control_2 && control[11]) clear_pending_next = 1'b1;
+    else if (clear)                          clear_pending_next = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
-    if (rst) snapshot_pending <= 1'b0;
-    else if (write_control_2 && control[3]) snapshot_pending <= 1'b1;
-    else if (snapshot) snapshot_pending <= 1'b0;
-
-    if (rst) clear_pending <= 1'b0;
-    else if (write_control_2 && control[11]) clear_pending <= 1'b1;
-    else if (clear) clear_pending <= 1'b0;
+    snapshot_pending <= snapshot_pending_next;
+    clear_pending    <= clear_pending_next;
+    snapshot         <= snapshot_pending_next && phase_next == 5'd0;
+    clear            <= clear_pending_next && phase_next == 5'd0;
   end
+
+`ifdef L1TT_SIM
+  always_ff @(posedge clk) begin
+    if (!rst && (snapshot != (snapshot_pending && tl_phase == 5'd0) || clear != (clear_pending && tl_phase == 5'd0)))
+      $error("host: registered snapshot or clear apart from its pending flag at phase %0d", tl_phase);
+  end
+`endif
 
   // register writes
   always_ff @(posedge clk) begin

@@ -18,8 +18,7 @@ module rx_link
 
   input  logic        clk,
   input  logic        rst,
-  input  logic [11:0] tl_event,
-  input  logic [4:0]  tl_phase,
+  input  timeline_t   tl_next,
   input  logic [7:0]  source_id,
 
   output logic        frame_good,
@@ -30,6 +29,8 @@ module rx_link
   output logic        rel_valid,
   output logic [35:0] rel_stub,
   output logic [3:0]  rel_slot,
+  output logic        next_start,
+  output logic [1:0]  next_status,
 
   output logic        locked,
   output logic [31:0] status_reg,
@@ -44,6 +45,18 @@ module rx_link
   output logic        inc_stub,
   output logic        inc_event_data
 );
+
+  // own timeline copy
+  /* verilator lint_off UNUSEDSIGNAL */
+  timeline_t   tl_now;            // armed and is_set unused
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [11:0] tl_event;
+  logic [4:0]  tl_phase;
+
+  always_ff @(posedge clk) tl_now <= tl_next;
+
+  assign tl_event = tl_now.event_number;
+  assign tl_phase = tl_now.phase;
 
   localparam int HEADER_TIMEOUT = 40;
   // A stopped clock must show as code 01 at a release at most two event
@@ -261,12 +274,12 @@ module rx_link
   rx_train #(.RESET_TAP(RESET_TAP)) train (
     .clk(clk),
     .rst(rst),
-    .clock_active(clock_active),
-    .framed(framed),
-    .frame_found(frame_found),
-    .header_seen(header_here),
-    .header_match(header_match),
-    .frame_end(complete),
+    .clock_active_in(clock_active),
+    .framed_in(framed),
+    .frame_found_in(frame_found),
+    .header_seen_in(header_here),
+    .header_match_in(header_match),
+    .frame_end_in(complete),
     .control(train_ctrl),
     .training(training),
     .restart(train_restart),
@@ -589,13 +602,17 @@ module rx_link
     read_slot_2  <= read_slot_1;
     ring_data_2  <= ring_data;
 
-    rel_start <= read_valid_2 && read_slot_2 == 4'd0;
+    next_start <= read_valid_1 && read_slot_1 == 4'd0;
+    rel_start  <= next_start;
     rel_slot  <= read_slot_2;
     rel_valid <= read_valid_2 && release_data && read_slot_2 != 4'd0 && read_slot_2 <= release_count;
     rel_stub  <= read_valid_2 && release_data && read_slot_2 != 4'd0 && read_slot_2 <= release_count
                  ? ring_data_2 : '0;
     if (read_valid_2 && read_slot_2 == 4'd0) rel_status <= last_status;
   end
+
+  // the status that rel_status takes with the next rel_start
+  assign next_status = last_status;
 
   assign inc_stub = rel_valid;
 

@@ -12,12 +12,12 @@ module rx_train #(
   input  logic        clk,
   input  logic        rst,
 
-  input  logic        clock_active,
-  input  logic        framed,
-  input  logic        frame_found,
-  input  logic        header_seen,
-  input  logic [2:0]  header_match,
-  input  logic        frame_end,
+  input  logic        clock_active_in,
+  input  logic        framed_in,
+  input  logic        frame_found_in,
+  input  logic        header_seen_in,
+  input  logic [2:0]  header_match_in,
+  input  logic        frame_end_in,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] control,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -83,6 +83,25 @@ module rx_train #(
       if (held == 7'(t)) step = 4'(t < 6 ? 0 : (t + 6) / 12 > LAST_STEP ? LAST_STEP : (t + 6) / 12);
     return step;
   endfunction
+
+  // The frame logic's outputs are registered first. The controller then runs
+  // a cycle behind the link, which the slow sweep does not notice, and its
+  // decisions no longer start at the link's slot decode.
+  logic       clock_active;
+  logic       framed;
+  logic       frame_found;
+  logic       header_seen;
+  logic [2:0] header_match;
+  logic       frame_end;
+
+  always_ff @(posedge clk) begin
+    clock_active <= clock_active_in;
+    framed       <= framed_in;
+    frame_found  <= frame_found_in;
+    header_seen  <= header_seen_in;
+    header_match <= header_match_in;
+    frame_end    <= frame_end_in;
+  end
 
   train_state_t state;
   logic [6:0]   target [3];
@@ -183,6 +202,7 @@ module rx_train #(
   logic [3:0]  scan_index;
   logic        searching;
   logic        checked;
+  logic        too_narrow;
   logic        decided;
   logic [9:0]  hunt_cycles;
   logic [2:0]  next_start;
@@ -442,10 +462,11 @@ module rx_train #(
             if (scan_index == 4'(LAST_STEP)) searching <= 1'b0;
           end else if (!checked) begin
             // the eye checks get a cycle of their own, off the decision
-            checked  <= 1'b1;
+            checked    <= 1'b1;
+            too_narrow <= shortest < min_steps;
           end else if (!decided) begin
             decided <= 1'b1;
-            if (shortest < min_steps) begin
+            if (too_narrow) begin
               narrow  <= 1'b1;
               restart <= 1'b1;
               state   <= HUNT;

@@ -1,14 +1,20 @@
 // Local timeline: event number and phase of the core, set from the first locked link
 //
 // The timeline runs free from reset. After arm, the first good frame of a
-// locked link loads it so that the frame's event E reads phase 0 in cycle
-// T - 30 + 2*(read_offset - arrival_offset[n]), T being the frame_good cycle.
-// The load takes two cycles, which the loaded value accounts for. Even
-// positions fall on core cycles that start at a reference edge: bx_mark comes
-// in the cycle before each one, and the timeline holds one cycle where the
-// parity is wrong, which happens once after reset. A load is rounded one cycle
-// later where needed to keep that parity, which the transmit divider check
-// relies on and which keeps the output time the same after every reset.
+// locked link loads it so that the frame's event E reads phase 0 at the
+// units in cycle T - 28 + 2*(read_offset - arrival_offset[n]), T being the
+// frame_good cycle.
+// Even positions fall on core cycles that start at a reference edge: bx_mark
+// comes in the cycle before each one, and the timeline holds one cycle where
+// the parity is wrong, which happens once after reset. A load is rounded one
+// cycle later where needed to keep that parity, which the transmit divider
+// check relies on and which keeps the output time the same after every reset.
+//
+// The word sent out runs TIMELINE_LEAD cycles ahead of what the units read.
+// Every unit takes it through a regional register and one of its own, so no
+// unit decodes its schedule from a net that crosses the die. The two cycles
+// are a plain delay: the load lands at the units two cycles after it is made
+// here, and the even spacing keeps the parity rule as it is.
 module timeline
   import l1tt_pkg::*;
 (
@@ -21,11 +27,7 @@ module timeline
   input  logic [LINKS-1:0]      locked,
   input  logic [LINKS-1:0]      frame_good,
   input  logic [LINKS*12-1:0]   frame_event,
-  output logic [11:0]           tl_event,
-  output logic [4:0]            tl_phase,
-  output logic [4:0]            phase_next,
-  output logic                  armed,
-  output logic                  is_set
+  output timeline_t             tl_lead
 );
 
   // first candidate link
@@ -46,6 +48,7 @@ module timeline
     end
   end
 
+  logic        armed, is_set;
   logic        load;
   logic [11:0] load_event;
   logic [4:0]  load_offset;
@@ -77,8 +80,6 @@ module timeline
   assign load_position = {load_event + 1'b1, 5'd0} + {11'd0, load_offset, 1'b0}
                          - {9'd0, read_offset, 1'b0};
 
-  // The next phase is given out as well, so a unit can register a phase
-  // decode and still follow a load exactly.
   logic [16:0] position_next;
 
   always_comb begin
@@ -90,8 +91,6 @@ module timeline
 
   always_ff @(posedge clk) position <= position_next;
 
-  assign tl_event   = position[16:5];
-  assign tl_phase   = position[4:0];
-  assign phase_next = position_next[4:0];
+  assign tl_lead = {armed, is_set, position};
 
 endmodule

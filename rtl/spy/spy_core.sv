@@ -27,6 +27,8 @@ module spy_core
   input  logic [5:0]        rel_valid,
   input  logic [5:0][35:0]  rel_stub,
   input  logic [5:0][3:0]   rel_slot,
+  input  logic [5:0]        next_start,   // rel_start and rel_status of the next cycle
+  input  logic [5:0][1:0]   next_status,
 
   input  logic [1:0]        frame_write,
   input  logic [1:0][5:0]   frame_addr,
@@ -169,14 +171,12 @@ module spy_core
 
   // decision of this event
   logic [11:0] codes;
-  logic [5:0]  link_bad;
   logic        want_stop_event, want_error, want_sample, want_capture;
   logic [1:0]  want_cause;
   logic        deciding, area_free, accept;
 
   for (genvar n = 0; n < 6; n++) begin : g_codes
     assign codes[2*n +: 2] = rel_start[n] ? rel_status[n] : LINK_ACQUIRING;
-    assign link_bad[n]     = codes[2*n +: 2] != LINK_LOCKED;
   end
 
   // The event compares are registered a cycle before the decision. The run
@@ -198,8 +198,19 @@ module spy_core
   end
 `endif
 
+  // The error wish is registered from the links' next release, since the
+  // codes of the decision cycle crossed the die into the accept logic.
+  logic [5:0] next_bad;
+  logic       error_match;
+
+  for (genvar n = 0; n < 6; n++) begin : g_next_codes
+    assign next_bad[n] = !next_start[n] || next_status[n] != LINK_LOCKED;
+  end
+
+  always_ff @(posedge clk) error_match <= run_stop_on_error && (next_bad & run_error_mask) != '0;
+
   assign want_stop_event = stop_event_match;
-  assign want_error      = run_stop_on_error && (link_bad & run_error_mask) != '0;
+  assign want_error      = error_match;
   assign want_sample     = sample_match;
   assign want_capture    = want_stop_event || want_error || want_sample;
   assign want_cause      = want_stop_event ? CAUSE_STOP_EVENT : want_error ? CAUSE_ERROR : CAUSE_SAMPLED;
@@ -215,6 +226,19 @@ module spy_core
   always_ff @(posedge clk) begin
     if (decision_phase != (tl_phase == 5'd3))
       $error("spy: registered decision cycle apart from the timeline phase %0d", tl_phase);
+  end
+`endif
+
+`ifdef L1TT_SIM
+  logic [5:0] link_bad;
+
+  for (genvar n = 0; n < 6; n++) begin : g_bad
+    assign link_bad[n] = codes[2*n +: 2] != LINK_LOCKED;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && decision_phase && error_match != (run_stop_on_error && (link_bad & run_error_mask) != '0))
+      $error("spy: registered error wish differs from the link codes in the decision cycle");
   end
 `endif
 

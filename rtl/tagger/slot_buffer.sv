@@ -14,7 +14,7 @@ module slot_buffer
   input  logic              clk,
   input  logic              rst,
 
-  input  logic [4:0]        tl_phase,
+  input  logic [4:0]        phase_next,
   input  logic              event_live,
   input  logic              event_bank,
 
@@ -30,22 +30,28 @@ module slot_buffer
 
   localparam int FIRST_READ = RX_REL_LAT + 1 + ODD;
 
+  // Own copy of the phase. The buffers of one side share the next phase and
+  // would otherwise share every decode below.
+  logic [4:0] tl_phase;
+
+  always_ff @(posedge clk) tl_phase <= phase_next;
+
   // addresses a cycle ahead
-  logic [4:0] phase_next;
+  logic [4:0] phase_ahead;
   logic [3:0] write_phase;
   logic [3:0] write_slot;
   logic [3:0] read_slot;
   logic       bypass;
   logic       load;
 
-  assign phase_next  = tl_phase + 5'd1;
-  assign write_phase = phase_next[3:0] - 4'(RX_REL_LAT);
+  assign phase_ahead = tl_phase + 5'd1;
+  assign write_phase = phase_ahead[3:0] - 4'(RX_REL_LAT);
 
   always_ff @(posedge clk) begin
     write_slot <= write_phase;
-    read_slot  <= phase_next[4:1] - 4'd1;
-    bypass     <= ODD == 0 && phase_next == 5'(FIRST_READ);
-    load       <= phase_next == 5'(RX_REL_LAT);
+    read_slot  <= phase_ahead[4:1] - 4'd1;
+    bypass     <= ODD == 0 && phase_ahead == 5'(FIRST_READ);
+    load       <= phase_ahead == 5'(RX_REL_LAT);
   end
 
   // The live flag and bank are taken in the release of slot 0, when the

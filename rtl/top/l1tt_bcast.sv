@@ -1,8 +1,9 @@
 // Broadcast of the six tagger outputs to the engine slices
 //
 // Taggers 2q and 2q+1 send in steps of opposite parity and share bus q, which
-// the first register stage forms. The second stage is built once per row of
-// four engines, so each copy of it drives only the ports of its own row.
+// the first register stage forms. The second stage is built once per pair of
+// neighbouring engines, so each copy of it drives only the ports of two
+// engines. A copy per row of four spanned the whole row, 7.7 ns to engine 11.
 module l1tt_bcast
   import l1tt_pkg::*;
 #(
@@ -20,7 +21,8 @@ module l1tt_bcast
   output logic [ENGINES-1:0][BUSES-1:0][1:0]         bc_port
 );
 
-  localparam int ROWS = (ENGINES + 3) / 4;
+  localparam int SHARE = 2;
+  localparam int ROWS  = (ENGINES + SHARE - 1) / SHARE;
 
   // shared stage, one bus per tagger pair
   logic [BUSES-1:0]                  valid_1;
@@ -47,10 +49,10 @@ module l1tt_bcast
   logic [ROWS-1:0][BUSES-1:0][COPY_W-1:0]       row_copy;
   logic [ROWS-1:0][BUSES-1:0][7:0]              row_port;
 
-  // one stage per engine row
+  // one stage per engine pair
   for (genvar row = 0; row < ROWS; row++) begin : g_row
-    localparam int FIRST = 4 * row;
-    localparam int COUNT = (ENGINES - FIRST) < 4 ? (ENGINES - FIRST) : 4;
+    localparam int FIRST = SHARE * row;
+    localparam int COUNT = (ENGINES - FIRST) < SHARE ? (ENGINES - FIRST) : SHARE;
 
     logic [BUSES-1:0][7:0] port;
 
@@ -70,10 +72,10 @@ module l1tt_bcast
   end
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
-    assign bc_valid[e] = row_valid[e / 4];
-    assign bc_copy[e]  = row_copy[e / 4];
+    assign bc_valid[e] = row_valid[e / SHARE];
+    assign bc_copy[e]  = row_copy[e / SHARE];
     for (genvar q = 0; q < BUSES; q++) begin : g_bus
-      assign bc_port[e][q] = row_port[e / 4][q][2 * (e % 4) +: 2];
+      assign bc_port[e][q] = row_port[e / SHARE][q][2 * (e % SHARE) +: 2];
     end
   end
 

@@ -108,10 +108,6 @@ module l1tt_core
   assign pll_locked = locked_sync[1];
 
   // timeline
-  logic [11:0]       tl_event;
-  logic [4:0]        tl_phase;
-  logic [4:0]        phase_next;
-  logic              armed, is_set;
   logic [5:0]        locked;
   logic [5:0]        frame_good;
   logic [5:0][11:0]  frame_event;
@@ -133,22 +129,59 @@ module l1tt_core
   always_ff @(posedge clk)    bx_seen   <= {bx_seen[0], bx_sample};
   assign bx_mark = bx_seen[0] != bx_seen[1];
 
+  timeline_t tl_lead;
+
   timeline u_timeline (
     .clk, .rst, .bx_mark,
     .arm(timeline_arm),
     .read_offset, .arrival_offset,
     .locked, .frame_good, .frame_event,
-    .tl_event, .tl_phase, .phase_next, .armed, .is_set
+    .tl_lead
   );
+
+  // timeline copies
+  // One register per region gives the next cycle's word, and every unit
+  // copies it once more for the current one, so no schedule decode reads a
+  // flop on the far side of the die. The regions are the links and taggers
+  // of each side, the spy, the transmit side, the host and the core's own
+  // records.
+  localparam int REGION_LEFT  = 0;
+  localparam int REGION_RIGHT = 1;
+  localparam int REGION_SPY   = 2;
+  localparam int REGION_TX    = 3;
+  localparam int REGION_HOST  = 4;
+  localparam int REGION_CORE  = 5;
+
+  timeline_t [5:0] tl_region;
+  /* verilator lint_off UNUSEDSIGNAL */
+  timeline_t       tl_core;       // armed unused
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 6; r++) tl_region[r] <= tl_lead;
+    tl_core <= tl_region[REGION_CORE];
+  end
+
+  logic [11:0] tl_event;
+  logic [4:0]  tl_phase;
+  logic        is_set;
+
+  assign tl_event = tl_core.event_number;
+  assign tl_phase = tl_core.phase;
+  assign is_set   = tl_core.is_set;
 
   // The pipeline stays in reset from a timeline-set command until the first
   // phase 0 after the timeline is loaded. Otherwise an event released just
   // before the load is released again just after it, and the two runs of it
-  // overlap in the ports and the frame buffer.
+  // overlap in the ports and the frame buffer. The copies show the old is_set
+  // for TIMELINE_LEAD cycles after the command, which must not end the hold.
+  logic [TIMELINE_LEAD-1:0] arm_seen;
+
   always_ff @(posedge clk) begin
-    if (rst)                            jump_hold <= 1'b0;
-    else if (timeline_arm)              jump_hold <= 1'b1;
-    else if (is_set && tl_phase == 5'd0) jump_hold <= 1'b0;
+    arm_seen <= {arm_seen[TIMELINE_LEAD-2:0], timeline_arm};
+    if (rst)                                               jump_hold <= 1'b0;
+    else if (timeline_arm)                                 jump_hold <= 1'b1;
+    else if (is_set && tl_phase == 5'd0 && arm_seen == '0) jump_hold <= 1'b0;
   end
 
   // receive links
@@ -157,6 +190,8 @@ module l1tt_core
   logic [5:0]             rel_valid;
   logic [5:0][35:0]       rel_stub;
   logic [5:0][3:0]        rel_slot;
+  logic [5:0]             next_start;
+  logic [5:0][1:0]        next_status;
   logic [5:0][31:0]       link_status_reg;
   logic [5:0][6:0]        link_inc;
   logic [5:0][1:0][31:0]  link_train_reg;
@@ -166,11 +201,12 @@ module l1tt_core
     rx_link u_link (
       .rx_clk(rx_clk[n]), .rx_rst(rx_rst[n]), .rx_pair(rx_data[3*n +: 3]),
       .clk, .rst(link_rst[n]),
-      .tl_event, .tl_phase,
+      .tl_next(tl_region[n < LINKS / 2 ? REGION_LEFT : REGION_RIGHT]),
       .source_id(source_id[n]),
       .frame_good(frame_good[n]), .frame_event(frame_event[n]),
       .rel_start(rel_start[n]), .rel_status(rel_status[n]),
       .rel_valid(rel_valid[n]), .rel_stub(rel_stub[n]), .rel_slot(rel_slot[n]),
+      .next_start(next_start[n]), .next_status(next_status[n]),
       .locked(locked[n]), .status_reg(link_status_reg[n]),
       .train_reg(link_train_reg[n]), .train_ctrl(link_train_ctrl[n]),
       .inc_frames(link_inc[n][0]), .inc_crc_err(link_inc[n][1]),
@@ -228,6 +264,41 @@ module l1tt_core
     record_bank <= rec_bank[current];
   end
 
+  // Table write bus tree
+  // The host's bus goes to one register per engine row and per side of
+  // taggers, and from there to a register next to each unit. A single stage
+  // from the host took up to 15 ns of routing to the far engines. Writes go to
+  // the shadow bank and a commit is a register access of its own, so a write
+  // reaching the tables two cycles later meets nothing new.
+  typedef struct packed {
+    logic        valid;
+    logic [1:0]  kind;
+    logic [9:0]  index;
+    logic [31:0] data;
+    logic        bank;
+  } table_write_t;
+
+  localparam int ENGINE_ROWS = (ENGINES + 3) / 4;
+
+  table_write_t                       tw_bus;
+  table_write_t [ENGINE_ROWS-1:0]     tw_row;
+  logic [ENGINE_ROWS-1:0][3:0]        tw_row_sel;
+  table_write_t [1:0]                 tw_side;
+  logic [1:0][2:0]                    tw_side_sel;
+
+  assign tw_bus = {tw_valid, tw_table, tw_index, tw_data, tw_bank};
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < ENGINE_ROWS; r++) begin
+      tw_row[r]     <= tw_bus;
+      tw_row_sel[r] <= tw_engine_sel[4*r +: 4];
+    end
+    for (int side = 0; side < 2; side++) begin
+      tw_side[side]     <= tw_bus;
+      tw_side_sel[side] <= tw_tagger_sel[3*side +: 3];
+    end
+  end
+
   // taggers, each behind its slot buffer
   logic [5:0]                   tag_valid;
   logic [5:0][COPY_W-1:0]       tag_copy;
@@ -241,26 +312,25 @@ module l1tt_core
 
     slot_buffer #(.ODD(t % 2)) u_slots (
       .clk, .rst(pipe_rst),
-      .tl_phase, .event_live(record_live), .event_bank(active_bank),
+      .phase_next(tl_region[t < LINKS / 2 ? REGION_LEFT : REGION_RIGHT].phase),
+      .event_live(record_live), .event_bank(active_bank),
       .rel_valid(rel_valid[t]), .rel_stub(rel_stub[t]), .rel_slot(rel_slot[t]),
       .out_valid(feed_valid), .out_stub(feed_stub), .out_slot(feed_slot), .out_bank(feed_bank)
     );
 
-    // Table write bus, registered next to the unit. Writes go to the shadow
-    // bank and a commit is a register access of its own, so a write reaching
-    // the tables a cycle later meets nothing new.
+    // table write bus, the side's register then the unit's
     logic        table_valid, table_sel, table_bank;
     logic [1:0]  table_kind;
     logic [9:0]  table_index;
     logic [31:0] table_data;
 
     always_ff @(posedge clk) begin
-      table_valid <= tw_valid && !rst;
-      table_sel   <= tw_tagger_sel[t];
-      table_kind  <= tw_table;
-      table_index <= tw_index;
-      table_data  <= tw_data;
-      table_bank  <= tw_bank;
+      table_valid <= tw_side[t / 3].valid && !rst;
+      table_sel   <= tw_side_sel[t / 3][t % 3];
+      table_kind  <= tw_side[t / 3].kind;
+      table_index <= tw_side[t / 3].index;
+      table_data  <= tw_side[t / 3].data;
+      table_bank  <= tw_side[t / 3].bank;
     end
 
     tagger #(
@@ -317,21 +387,19 @@ module l1tt_core
       end
     end
 
-    // Table write bus, registered next to the unit. Writes go to the shadow
-    // bank and a commit is a register access of its own, so a write reaching
-    // the tables a cycle later meets nothing new.
+    // table write bus, the row's register then the unit's
     logic        table_valid, table_sel, table_bank;
     logic [1:0]  table_kind;
     logic [9:0]  table_index;
     logic [31:0] table_data;
 
     always_ff @(posedge clk) begin
-      table_valid <= tw_valid && !rst;
-      table_sel   <= tw_engine_sel[e];
-      table_kind  <= tw_table;
-      table_index <= tw_index;
-      table_data  <= tw_data;
-      table_bank  <= tw_bank;
+      table_valid <= tw_row[e / 4].valid && !rst;
+      table_sel   <= tw_row_sel[e / 4][e % 4];
+      table_kind  <= tw_row[e / 4].kind;
+      table_index <= tw_row[e / 4].index;
+      table_data  <= tw_row[e / 4].data;
+      table_bank  <= tw_row[e / 4].bank;
     end
 
     engine_slice #(
@@ -411,8 +479,23 @@ module l1tt_core
   logic [1:0][5:0]   frame_addr;
   logic [1:0][63:0]  frame_data;
 
+  // own timeline copies of the mergers, the spy and the host
+  timeline_t [1:0] tl_merger;
+  timeline_t       tl_host;
+  /* verilator lint_off UNUSEDSIGNAL */
+  timeline_t       tl_spy;        // armed and is_set unused
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    tl_merger[0] <= tl_region[REGION_TX];
+    tl_merger[1] <= tl_region[REGION_TX];
+    tl_spy       <= tl_region[REGION_SPY];
+    tl_host      <= tl_region[REGION_HOST];
+  end
+
   l1tt_merger #(.LINK(0), .GROUP(6)) u_merger_0 (
-    .clk, .rst, .pipe_rst, .tl_event, .tl_phase, .phase_next,
+    .clk, .rst, .pipe_rst,
+    .tl_event(tl_merger[0].event_number), .tl_phase(tl_merger[0].phase), .phase_next(tl_region[REGION_TX].phase),
     .event_live(ready_live), .event_bank(ready_bank), .event_status(ready_status),
     .tx_type(tx_type[1:0]), .board_id,
     .seeds_ready(seeds_ready[5:0]), .seed_count(seed_count[5:0]), .trunc(trunc[5:0]),
@@ -425,7 +508,8 @@ module l1tt_core
   );
 
   l1tt_merger #(.LINK(1), .GROUP(GROUP_1)) u_merger_1 (
-    .clk, .rst, .pipe_rst, .tl_event, .tl_phase, .phase_next,
+    .clk, .rst, .pipe_rst,
+    .tl_event(tl_merger[1].event_number), .tl_phase(tl_merger[1].phase), .phase_next(tl_region[REGION_TX].phase),
     .event_live(ready_live), .event_bank(ready_bank), .event_status(ready_status),
     .tx_type(tx_type[3:2]), .board_id,
     .seeds_ready(seeds_ready[ENGINES-1:6]), .seed_count(seed_count[ENGINES-1:6]), .trunc(trunc[ENGINES-1:6]),
@@ -437,8 +521,13 @@ module l1tt_core
     .tap_write(frame_write[1]), .tap_addr(frame_addr[1]), .tap_data(frame_data[1])
   );
 
+  // phase parity for the divider check, copied by the transmit pins
+  logic phase_odd;
+
+  always_ff @(posedge clk) phase_odd <= tl_region[REGION_TX].phase[0];
+
   l1tt_tx u_tx (
-    .clk, .rst, .phase_odd(tl_phase[0]),
+    .clk, .rst, .phase_odd,
     .tx_sclk, .tx_eclk, .tx_rst, .tx_align, .phase_found(tx_phase_found),
     .start_toggle, .start_bank, .start_idle, .start_header,
     .rd_addr, .rd_data,
@@ -457,12 +546,27 @@ module l1tt_core
   logic [2:0]  spy_abandoned;
   logic [4:0]  spy_lost;
 
+  // The request is registered on its way to the spy, whose address decode
+  // is several levels deep. The host waits for the acknowledge in any case.
+  logic        spy_req, spy_we;
+  logic [19:0] spy_addr;
+  logic [31:0] spy_wdata;
+
+  always_ff @(posedge clk) begin
+    spy_req   <= ext_req && !rst;
+    spy_we    <= ext_we;
+    spy_addr  <= ext_addr;
+    spy_wdata <= ext_wdata;
+  end
+
   spy_core u_spy (
     .clk, .rst,
-    .tl_event, .tl_phase, .phase_next, .timeline_arm, .jump_hold, .pipe_rst, .active_bank,
-    .rel_start, .rel_status, .rel_valid, .rel_stub, .rel_slot,
+    .tl_event(tl_spy.event_number), .tl_phase(tl_spy.phase), .phase_next(tl_region[REGION_SPY].phase),
+    .timeline_arm, .jump_hold, .pipe_rst, .active_bank,
+    .rel_start, .rel_status, .rel_valid, .rel_stub, .rel_slot, .next_start, .next_status,
     .frame_write, .frame_addr, .frame_data, .start_idle,
-    .ext_req, .ext_we, .ext_addr, .ext_wdata, .ext_ack, .ext_status, .ext_rdata,
+    .ext_req(spy_req), .ext_we(spy_we), .ext_addr(spy_addr), .ext_wdata(spy_wdata),
+    .ext_ack, .ext_status, .ext_rdata,
     .hram_not_ready,
     .inc_accepted(spy_accepted), .inc_skipped(spy_skipped), .inc_excluded(spy_excluded), .inc_abandoned(spy_abandoned),
     .inc_written(spy_written), .inc_lost(spy_lost),
@@ -570,11 +674,11 @@ module l1tt_core
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe,
     .timeline_arm, .pipe_reset_req, .rx_reset_req, .tx_reset_req, .hram_reset_req,
     .read_offset, .arrival_offset, .source_id, .tx_type, .board_id, .irq_mask, .link_train_ctrl,
-    .tl_phase, .active_bank, .commit_busy,
+    .tl_phase(tl_host.phase), .phase_next(tl_region[REGION_HOST].phase), .active_bank, .commit_busy,
     .tw_valid, .tw_tagger_sel, .tw_engine_sel, .tw_table, .tw_index, .tw_data, .tw_bank,
     .ext_req, .ext_we, .ext_addr, .ext_wdata, .ext_ack, .ext_status, .ext_rdata,
     .link_status_reg, .link_train_reg, .link_codes,
-    .tl_event, .armed, .is_set, .pll_locked, .tx_phase_found,
+    .tl_event(tl_host.event_number), .armed(tl_host.armed), .is_set(tl_host.is_set), .pll_locked, .tx_phase_found,
     .hram_not_ready, .hram_pll_locked(hram_locked_core),
     .pipe_in_reset(pipe_rst), .rx_in_reset(link_rst), .tx_in_reset(tx_rst_core),
     .cnt_inc

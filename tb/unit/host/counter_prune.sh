@@ -44,7 +44,7 @@ module $name (
     .clk, .rst, .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe,
     .timeline_arm(), .pipe_reset_req(), .rx_reset_req(), .tx_reset_req(), .read_offset(),
     .arrival_offset(), .source_id(), .tx_type(), .board_id(), .irq_mask(), .link_train_ctrl(),
-    .tl_phase, .active_bank, .commit_busy(),
+    .tl_phase, .phase_next(tl_phase + 5'd1), .active_bank, .commit_busy(),
     .tw_valid, .tw_tagger_sel(), .tw_engine_sel(), .tw_table(), .tw_index(), .tw_data(), .tw_bank(),
     .ext_req(), .ext_we(), .ext_addr(), .ext_wdata(), .ext_ack(1'b0), .ext_status('0), .ext_rdata('0),
     .link_status_reg('0), .link_train_reg('0), .link_codes('0), .tl_event('0), .armed(1'b0),

@@ -101,20 +101,29 @@ module tb_host;
   endtask
 
   // timeline
-  // A jump puts the timeline on phase 0 in the next cycle and lets it run.
+  // The host takes the next phase as well, so the bench runs a cycle ahead
+  // and the phase follows it. A jump puts the timeline on phase 0 two cycles
+  // later and lets it run.
   logic tl_run = 1'b1;
   logic tl_jump = 1'b0;
+  logic [4:0]  phase_ahead = 5'd1;
+  logic [11:0] event_ahead = '0;
   always @(negedge clk) begin
+    tl_phase <= phase_ahead;
+    tl_event <= event_ahead;
     if (tl_jump) begin
-      tl_phase <= 5'd0;
-      tl_event <= tl_event + 12'd1;
-      tl_jump  = 1'b0;
-      tl_run   = 1'b1;
+      phase_ahead <= 5'd0;
+      event_ahead <= event_ahead + 12'd1;
+      tl_jump     = 1'b0;
+      tl_run      = 1'b1;
     end else if (tl_run) begin
-      tl_phase <= tl_phase + 5'd1;
-      if (tl_phase == 5'd31) tl_event <= tl_event + 12'd1;
+      phase_ahead <= phase_ahead + 5'd1;
+      if (phase_ahead == 5'd31) event_ahead <= event_ahead + 12'd1;
     end
   end
+
+  logic [4:0] phase_next;
+  assign phase_next = phase_ahead;
 
   always @(posedge clk) cycle <= cycle + 1;
 

@@ -32,6 +32,7 @@ module tb_rx_link;
   logic [11:0] tl_event;
   logic [4:0]  tl_phase;
   logic        armed, is_set;
+  l1tt_pkg::timeline_t tl_lead, tl_next, tl_now;
 
   logic        frame_good;
   logic [11:0] frame_event;
@@ -48,7 +49,7 @@ module tb_rx_link;
 
   rx_link dut (
     .rx_clk(rx_clk), .rx_rst(rx_rst), .rx_pair(rx_pair),
-    .clk(clk), .rst(rst), .tl_event(tl_event), .tl_phase(tl_phase), .source_id(source_id),
+    .clk(clk), .rst(rst), .tl_next(tl_next), .source_id(source_id),
     .frame_good(frame_good), .frame_event(frame_event),
     .rel_start(rel_start), .rel_status(rel_status), .rel_valid(rel_valid), .rel_stub(rel_stub),
     .rel_slot(rel_slot), .locked(locked), .status_reg(status_reg),
@@ -64,9 +65,19 @@ module tb_rx_link;
   timeline timing (
     .clk(clk), .rst(timeline_rst), .bx_mark(1'b0), .arm(arm), .read_offset(read_offset),
     .arrival_offset({25'd0, arrival0}), .locked({5'd0, locked}), .frame_good({5'd0, frame_good}),
-    .frame_event({60'd0, frame_event}), .tl_event(tl_event), .tl_phase(tl_phase),
-    .armed(armed), .is_set(is_set)
+    .frame_event({60'd0, frame_event}), .tl_lead(tl_lead)
   );
+
+  // the regional and unit copies of the core
+  always_ff @(posedge clk) begin
+    tl_next <= tl_lead;
+    tl_now  <= tl_next;
+  end
+
+  assign tl_event = tl_now.event_number;
+  assign tl_phase = tl_now.phase;
+  assign armed    = tl_now.armed;
+  assign is_set   = tl_now.is_set;
 
   // results
   int passed = 0;
@@ -378,12 +389,12 @@ module tb_rx_link;
   int stop_phases [3] = '{1, 10, 25};
   bit set_seen;
 
-  // timeline set rule: E reads phase 0 in cycle T - 30 + 2*read_offset
+  // timeline set rule: E reads phase 0 in cycle T - 28 + 2*read_offset
   always @(posedge clk) begin
     if (!rst && armed && frame_good && locked && !arm) begin
       frame_good_cycle = cycle;
       frame_good_event = frame_event;
-      set_check_cycle  = cycle - 30 + 2 * (read_offset - arrival0);
+      set_check_cycle  = cycle - 28 + 2 * (read_offset - arrival0);
       set_seen = 1'b0;
     end
     if (cycle == set_check_cycle && set_check_cycle > 0)
@@ -425,7 +436,7 @@ module tb_rx_link;
     check(train_reg[0][31:28] == 4'd1, "one training completed at the cold start");
     wait_cycles(200);
     check(is_set && !armed, "timeline set by the first good frame while armed");
-    check(set_seen, $sformatf("timeline reads (E,0) at T-30+2*read_offset (E=%0d, T=%0d)",
+    check(set_seen, $sformatf("timeline reads (E,0) at T-28+2*read_offset (E=%0d, T=%0d)",
                               frame_good_event, frame_good_cycle));
 
     // steady release
@@ -434,7 +445,7 @@ module tb_rx_link;
     last_event = tl_event - 1;
     check(count_status(first_event, last_event, LINK_LOCKED) == last_event - first_event + 1,
           $sformatf("events %0d to %0d released with status 00", first_event, last_event));
-    check(status_reg[23:16] == 8'd33, $sformatf("lead register reads 33 BX (%0d)", status_reg[23:16]));
+    check(status_reg[23:16] == 8'd34, $sformatf("lead register reads 34 BX (%0d)", status_reg[23:16]));
     check(status_reg[4] && status_reg[5] && status_reg[1:0] == 2'b00, "LINK_STATUS locked, clock active, code 00");
 
     // CRC error in a stub
@@ -496,7 +507,7 @@ module tb_rx_link;
 
     // release rule: completion 6 cycles before phase 0 is late, 8 is in time
     before_align = count_align;
-    read_offset = 7'd18;
+    read_offset = 7'd17;
     @(posedge clk) arm <= 1'b1;
     @(posedge clk) arm <= 1'b0;
     wait (is_set);
@@ -510,7 +521,7 @@ module tb_rx_link;
     check(count_align - before_align >= last_event - first_event + 1, "late frames counted as alignment errors");
     check(status_reg[23:16] == 8'd3, $sformatf("lead register reads 3 BX (%0d)", status_reg[23:16]));
 
-    read_offset = 7'd19;
+    read_offset = 7'd18;
     @(posedge clk) arm <= 1'b1;
     @(posedge clk) arm <= 1'b0;
     wait (is_set);
@@ -529,11 +540,11 @@ module tb_rx_link;
     @(posedge clk) arm <= 1'b0;
     wait (is_set);
     wait_cycles(200);
-    check(set_seen, $sformatf("timeline reads (E,0) at T-30+2*(read_offset-arrival_offset) (E=%0d, T=%0d)",
+    check(set_seen, $sformatf("timeline reads (E,0) at T-28+2*(read_offset-arrival_offset) (E=%0d, T=%0d)",
                               frame_good_event, frame_good_cycle));
     wait_frames(4);
-    check(status_reg[23:16] == 8'd26 && status_reg[1:0] == LINK_LOCKED,
-          $sformatf("lead register reads 26 BX with an arrival offset of 7 (%0d)", status_reg[23:16]));
+    check(status_reg[23:16] == 8'd27 && status_reg[1:0] == LINK_LOCKED,
+          $sformatf("lead register reads 27 BX with an arrival offset of 7 (%0d)", status_reg[23:16]));
 
     // silent link and rejoin
     before_loss = count_loss;

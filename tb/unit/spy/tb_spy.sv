@@ -68,6 +68,8 @@ module tb_spy;
   logic [5:0]        rel_valid;
   logic [5:0][35:0]  rel_stub;
   logic [5:0][3:0]   rel_slot;
+  logic [5:0]        next_start;
+  logic [5:0][1:0]   next_status;
   logic [1:0]        frame_write;
   logic [1:0][5:0]   frame_addr;
   logic [1:0][63:0]  frame_data;
@@ -80,6 +82,8 @@ module tb_spy;
     for (int n = 0; n < 6; n++) begin
       rel_start[n]  = tl_phase == 5'd3;
       rel_status[n] = link_code(tl_event, n);
+      next_start[n]  = tl_phase == 5'd2;
+      next_status[n] = link_code(tl_event, n);
       rel_slot[n]   = tl_phase >= 5'd3 && tl_phase <= 5'd18 ? 4'(tl_phase - 5'd3) : 4'd0;
       rel_valid[n]  = tl_phase >= 5'd4 && tl_phase <= 5'd18 && int'(tl_phase) - 3 <= int'(link_count(tl_event, n));
       rel_stub[n]   = tl_phase >= 5'd4 && tl_phase <= 5'd18 ? stub(tl_event, n, int'(tl_phase) - 3) : '0;
@@ -155,7 +159,7 @@ module tb_spy;
   spy_core u_core (
     .clk(core_clk), .rst(core_rst),
     .tl_event, .tl_phase, .phase_next(core_rst ? tl_phase : tl_phase + 5'd1), .timeline_arm(1'b0), .jump_hold(1'b0), .pipe_rst(1'b0), .active_bank(1'b1),
-    .rel_start, .rel_status, .rel_valid, .rel_stub, .rel_slot,
+    .rel_start, .rel_status, .rel_valid, .rel_stub, .rel_slot, .next_start, .next_status,
     .frame_write, .frame_addr, .frame_data, .start_idle,
     .ext_req, .ext_we, .ext_addr, .ext_wdata, .ext_ack, .ext_status, .ext_rdata,
     .hram_not_ready,
