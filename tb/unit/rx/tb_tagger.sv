@@ -205,6 +205,14 @@ module tb_tagger;
     drain();
     check(output_errors == errors_before, "written entries read back in both banks");
 
+    // +collide: a write to the address of the lookup in flight, which the
+    // table assertion under L1TT_SIM must flag
+    if ($test$plusargs("collide")) begin
+      lookup(make_stub(3, 0, 0, 2 * 32, 0), 4'd0, 1'b0);
+      table_write(1'b1, 2'd0, {2'b00, 4'd3, 4'd2}, 32'h0000_0001, 1'b0);
+      drain();
+    end
+
     $display("tagger: %0d passed, %0d failed", passed, failed);
     $finish;
   end
