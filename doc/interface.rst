@@ -129,6 +129,12 @@ Hold is the same sum with tIH (1.0 ns, assumed) and gives the same 1.0 ns.
 CS# falls one ``hram`` cycle before the first CK rising edge, which gives
 12.5 ns against tCSS of 3 ns (assumed).
 
+The HyperRAM model of the testbench checks tCSS, tIS and tIH at its pins, on
+the command edges and on every data edge of a write, and a violation fails the
+test. The simulated pins have no pad or board delay, so the model sees the
+ideal 2.5 ns and 12.5 ns, not the margins left after the items above. No CS#
+hold time after the last CK edge is given, so none is checked.
+
 Read path
 ~~~~~~~~~
 

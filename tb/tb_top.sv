@@ -886,8 +886,8 @@ module tb_top;
   // HyperRAM model and spy helpers
 
   // The figures are the specification's assumed part: 10 ns tCSHI, 150 us
-  // after power-up and after RESET#, 0.6 ns RWDS to DQ skew. The latency
-  // count starts at the third command clock.
+  // after power-up and after RESET#, 0.6 ns RWDS to DQ skew, 3 ns tCSS and
+  // 1 ns tIS and tIH. The latency count starts at the third command clock.
   hyperram_model #(
     .SEED(29),
     .CA_CLOCKS_IN_LATENCY(1),
@@ -896,7 +896,10 @@ module tb_top;
     .T_RH(150_000_000),
     .T_CSM(4_000_000),
     .T_CSHI(10_000),
-    .T_DSS(600)
+    .T_DSS(600),
+    .T_CSS(3_000),
+    .T_IS(1_000),
+    .T_IH(1_000)
   ) u_hram (
     .ck(hram_ck), .ck_n(hram_ck_n), .cs_n(hram_cs_n), .reset_n(hram_reset_n),
     .rwds(hram_rwds), .dq(hram_dq)
@@ -906,11 +909,11 @@ module tb_top;
   pulldown (hram_rwds);
 
   task automatic hram_check_model();
+    string counts;
+    counts = "";
+    foreach (u_hram.errors_of[kind]) counts = {counts, $sformatf(" %0d", u_hram.errors_of[kind])};
     if (u_hram.errors != 0)
-      fail($sformatf("HyperRAM model: %0d protocol errors (kinds 0 to 8: %0d %0d %0d %0d %0d %0d %0d %0d %0d)",
-                     u_hram.errors, u_hram.errors_of[0], u_hram.errors_of[1], u_hram.errors_of[2],
-                     u_hram.errors_of[3], u_hram.errors_of[4], u_hram.errors_of[5], u_hram.errors_of[6],
-                     u_hram.errors_of[7], u_hram.errors_of[8]));
+      fail($sformatf("HyperRAM model: %0d protocol errors (by kind from 0:%s)", u_hram.errors, counts));
   endtask
 
   // The model compares the pins with its own drivers 1 ps after any change.

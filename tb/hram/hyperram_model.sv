@@ -20,12 +20,15 @@ module hyperram_model #(
   parameter longint T_RP = 200_000,              // assumed
   parameter longint T_RH = 200_000,              // assumed
   parameter longint T_CSM = 4_000_000,           // refresh interval below 85 C
-  parameter longint T_CSHI = 6_000,              // assumed
+  parameter longint T_CSHI = 10_000,             // assumed
   parameter longint T_ACC = 36_000,              // assumed
   parameter longint T_DSV = 5_000,               // assumed
   parameter int T_CKDS_MIN = 1_000,              // assumed
   parameter int T_CKDS_MAX = 5_500,              // assumed
-  parameter int T_DSS = 450                      // assumed
+  parameter int T_DSS = 600,                     // assumed
+  parameter longint T_CSS = 3_000,               // assumed, CS# low to first CK edge
+  parameter longint T_IS = 1_000,                // assumed, DQ and RWDS setup to CK
+  parameter longint T_IH = 1_000                 // assumed, DQ and RWDS hold from CK
 ) (
   input  wire       ck,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -49,7 +52,10 @@ module hyperram_model #(
   localparam bit [3:0] ERR_REGISTER = 4'd6;
   localparam bit [3:0] ERR_LATENCY = 4'd7;
   localparam bit [3:0] ERR_RESET_PULSE = 4'd8;
-  localparam int ERR_KINDS = 9;
+  localparam bit [3:0] ERR_CS_SETUP = 4'd9;
+  localparam bit [3:0] ERR_DQ_TIMING = 4'd10;
+  localparam bit [3:0] ERR_RWDS_TIMING = 4'd11;
+  localparam int ERR_KINDS = 12;
 
   int errors = 0;
   int errors_of [ERR_KINDS];
@@ -100,6 +106,14 @@ module hyperram_model #(
   int ckds = T_CKDS_MAX;
   logic [15:0] read_word_value = 16'h0000;
   logic [7:0] register_high = 8'h00;
+
+  // input timing, times of the last change and of the last edge that sampled
+  longint dq_change_time = 0;
+  longint rwds_change_time = 0;
+  longint dq_sample_time = -1;
+  longint rwds_sample_time = -1;
+  bit dq_timing_flagged = 1'b0;
+  bit rwds_timing_flagged = 1'b0;
 
   bit [31:0] rng = 32'h1;
   initial begin
@@ -275,6 +289,8 @@ module hyperram_model #(
     words_done = 0;
     csm_flagged = 1'b0;
     contention_flagged = 1'b0;
+    dq_timing_flagged = 1'b0;
+    rwds_timing_flagged = 1'b0;
     cs_fall_time = $time;
     is_double = cr0[3] || refresh_collision();
     if (is_double) double_latency_accesses++;
@@ -299,6 +315,44 @@ module hyperram_model #(
       flag(ERR_CSM, $sformatf("CS# low for %0d ps, over tCSM (%0d ps)", $time - cs_fall_time, T_CSM));
     end
   endtask
+
+  // Setup at a CK edge that samples DQ (strobe 0) or the RWDS write mask
+  // (strobe 1). The hold side is checked when the pin next changes.
+  task automatic check_setup(input bit strobe);
+    longint setup;
+    setup = $time - (strobe ? rwds_change_time : dq_change_time);
+    if (setup < T_IS)
+      timing_flag(strobe, $sformatf("changed %0d ps before the CK edge that samples it, under tIS (%0d ps)",
+                                    setup, T_IS));
+    if (strobe) rwds_sample_time = $time;
+    else dq_sample_time = $time;
+  endtask
+
+  task automatic timing_flag(input bit strobe, input string text);
+    if (strobe && !rwds_timing_flagged) begin
+      rwds_timing_flagged = 1'b1;
+      flag(ERR_RWDS_TIMING, {"RWDS ", text});
+    end
+    if (!strobe && !dq_timing_flagged) begin
+      dq_timing_flagged = 1'b1;
+      flag(ERR_DQ_TIMING, {"DQ ", text});
+    end
+  endtask
+
+  // hold, also after CS# rises behind the last sampled edge
+  always @(dq) begin
+    if (dq_sample_time >= 0 && $time - dq_sample_time < T_IH)
+      timing_flag(1'b0, $sformatf("changed %0d ps after the CK edge that sampled it, under tIH (%0d ps)",
+                                  $time - dq_sample_time, T_IH));
+    dq_change_time = $time;
+  end
+
+  always @(rwds) begin
+    if (rwds_sample_time >= 0 && $time - rwds_sample_time < T_IH)
+      timing_flag(1'b1, $sformatf("changed %0d ps after the CK edge that sampled it, under tIH (%0d ps)",
+                                  $time - rwds_sample_time, T_IH));
+    rwds_change_time = $time;
+  end
 
   // command decode after the sixth edge
   task automatic decode_command();
@@ -354,6 +408,13 @@ module hyperram_model #(
       if (e > 0) ck_period = $time - last_rise_time;
       last_rise_time = $time;
     end
+    if (e == 0 && $time - cs_fall_time < T_CSS)
+      flag(ERR_CS_SETUP, $sformatf("CS# fell %0d ps before the first CK edge, under tCSS (%0d ps)",
+                                   $time - cs_fall_time, T_CSS));
+    if (e < 6 || (!is_read && (is_register ? e < 8 : e >= data_edge)))
+      check_setup(1'b0);
+    if (e >= 6 && !is_read && !is_register && e >= data_edge)
+      check_setup(1'b1);
 
     if (e < 6) begin
       ca = {ca[39:0], dq};

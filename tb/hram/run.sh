@@ -1,7 +1,5 @@
 #!/bin/sh
 # Lint of the HyperRAM model and its bench in Icarus and Verilator
-# Each simulator also runs the bench once with the contention check switched
-# off (+drop_check=4), and that run must fail.
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -35,17 +33,27 @@ if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-modu
 fi
 
 # The model reports with $error, which stops a Verilator run unless the error
-# limit is raised, and the bench provokes ten of them on purpose.
+# limit is raised, and the bench provokes ten of them on purpose. Each bad run
+# must fail with its line: the contention check off, DQ and RWDS 1.6 ns late
+# (setup 0.9 ns), CK 1.6 ns late (hold 0.9 ns, seen on DQ and on RWDS) and
+# CS# 2.5 ns ahead of CK.
+bad_runs="drop_check +drop_check=4 model error kind 4 counted 0 times, expected 1
+dq_late +dq_delay=1600 DQ changed 900 ps before the CK edge that samples it, under tIS
+rwds_late +rwds_delay=1600 RWDS changed 900 ps before the CK edge that samples it, under tIS
+ck_late +ck_delay=1600 DQ changed 900 ps after the CK edge that sampled it, under tIH
+ck_late_mask +ck_delay=1600 RWDS changed 900 ps after the CK edge that sampled it, under tIH
+cs_short +cs_lead=2500 CS# fell 2500 ps before the first CK edge, under tCSS"
+
 for simulator in icarus verilator; do
-  for run in main drop_check; do
+  if [ ! -f "$out/$simulator/sim" ]; then
+    echo "$simulator: not built"
+    status=1
+    continue
+  fi
+  printf 'main -\n%s\n' "$bad_runs" > "$out/runs.txt"
+  while read -r run plusargs expected; do
     name=${simulator}_$run
-    plusargs=""
-    [ $run = drop_check ] && plusargs="+drop_check=4"
-    if [ ! -f "$out/$simulator/sim" ]; then
-      echo "$name: not built"
-      status=1
-      continue
-    fi
+    [ "$plusargs" = - ] && plusargs=""
     case $simulator in
       icarus)    timeout 600 vvp -n "$out/icarus/sim" $plusargs > "$out/$name.log" 2>&1 || true ;;
       verilator) timeout 600 "$out/verilator/sim" +verilator+error+limit+1000 $plusargs > "$out/$name.log" 2>&1 || true ;;
@@ -58,14 +66,12 @@ for simulator in icarus verilator; do
         echo "$name: failed or did not finish, see $out/$name.log"
         status=1
       fi
+    elif grep -q "$expected" "$out/$name.log" && grep -q "^FAIL tb_hyperram_model" "$out/$name.log"; then
+      echo "$name: failed as it must ($(grep -m1 '^FAIL [0-9]' "$out/$name.log" | cut -c1-100))"
     else
-      if grep -q "model error kind 4 counted 0 times, expected 1" "$out/$name.log"; then
-        echo "$name: failed as it must ($(grep -m1 '^FAIL [0-9]' "$out/$name.log" | cut -c1-100))"
-      else
-        echo "$name: the bench did not miss the contention error with its check off, see $out/$name.log"
-        status=1
-      fi
+      echo "$name: no failure with '$expected', see $out/$name.log"
+      status=1
     fi
-  done
+  done < "$out/runs.txt"
 done
 exit $status

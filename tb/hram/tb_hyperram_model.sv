@@ -18,7 +18,10 @@ module tb_hyperram_model #(
   localparam int REGISTER = 6;
   localparam int LATENCY = 7;
   localparam int RESET_PULSE = 8;
-  localparam int KINDS = 9;
+  localparam int CS_SETUP = 9;
+  localparam int DQ_TIMING = 10;
+  localparam int RWDS_TIMING = 11;
+  localparam int KINDS = 12;
 
   logic ck = 1'b0;
   logic cs_n = 1'b1;
@@ -30,8 +33,47 @@ module tb_hyperram_model #(
   logic host_dq_oe = 1'b0;
   logic host_rwds = 1'b0;
   logic host_rwds_oe = 1'b0;
-  assign dq = host_dq_oe ? host_dq : 8'hzz;
-  assign rwds = host_rwds_oe ? host_rwds : 1'bz;
+
+  // +dq_delay and +rwds_delay (ps) make the drive of DQ or RWDS later than
+  // the bench sets it, as a board delay would, to show the timing checks fail
+  int dq_delay = 0;
+  int rwds_delay = 0;
+  logic [7:0] pin_dq = 8'h00;
+  logic pin_dq_oe = 1'b0;
+  logic pin_rwds = 1'b0;
+  logic pin_rwds_oe = 1'b0;
+  assign dq = pin_dq_oe ? pin_dq : 8'hzz;
+  assign rwds = pin_rwds_oe ? pin_rwds : 1'bz;
+
+  task automatic drive_dq_later(input logic [7:0] value, input logic enable);
+    #(dq_delay);
+    pin_dq = value;
+    pin_dq_oe = enable;
+  endtask
+
+  task automatic drive_rwds_later(input logic value, input logic enable);
+    #(rwds_delay);
+    pin_rwds = value;
+    pin_rwds_oe = enable;
+  endtask
+
+  always @(host_dq or host_dq_oe) begin
+    if (dq_delay == 0) begin
+      pin_dq = host_dq;
+      pin_dq_oe = host_dq_oe;
+    end else begin
+      fork drive_dq_later(host_dq, host_dq_oe); join_none
+    end
+  end
+
+  always @(host_rwds or host_rwds_oe) begin
+    if (rwds_delay == 0) begin
+      pin_rwds = host_rwds;
+      pin_rwds_oe = host_rwds_oe;
+    end else begin
+      fork drive_rwds_later(host_rwds, host_rwds_oe); join_none
+    end
+  end
 
   hyperram_model #(.SEED(SEED)) memory (
     .ck(ck), .ck_n(ck_n), .cs_n(cs_n), .reset_n(reset_n), .rwds(rwds), .dq(dq)
@@ -44,6 +86,8 @@ module tb_hyperram_model #(
   int latency = 6;
   bit fixed_latency = 1'b1;
   int cs_high_time = 2 * HALF;
+  int cs_lead = 3 * QUARTER;     // CS# low to the first CK edge
+  int ck_delay = 0;              // +ck_delay, CK later than the data, under a quarter period
   int clash_word = -1;
 
   bit last_double;
@@ -79,9 +123,14 @@ module tb_hyperram_model #(
   end
 
   task automatic clock_edge();
-    #(QUARTER);
+    #(QUARTER + ck_delay);
     ck = ~ck;
-    #(QUARTER);
+    #(QUARTER - ck_delay);
+  endtask
+
+  task automatic select();
+    cs_n = 1'b0;
+    #(cs_lead - QUARTER);
   endtask
 
   function automatic logic [47:0] command(input bit read, input bit register_space, input bit linear,
@@ -104,7 +153,7 @@ module tb_hyperram_model #(
     int data_edge;
     ca = command(read, register_space, linear, word_address);
     read_count = 0;
-    cs_n = 1'b0;
+    select();
 
     // command-address, centred on the CK edges
     for (int i = 0; i < 6; i++) begin
@@ -244,6 +293,10 @@ module tb_hyperram_model #(
       $display("check %0d of the model switched off, the bench must fail", dropped);
       memory.check_enable[dropped] = 1'b0;
     end
+    if ($value$plusargs("dq_delay=%d", dq_delay)) $display("DQ %0d ps late, the bench must fail", dq_delay);
+    if ($value$plusargs("rwds_delay=%d", rwds_delay)) $display("RWDS %0d ps late, the bench must fail", rwds_delay);
+    if ($value$plusargs("ck_delay=%d", ck_delay)) $display("CK %0d ps late, the bench must fail", ck_delay);
+    if ($value$plusargs("cs_lead=%d", cs_lead)) $display("CS# %0d ps ahead of CK, the bench must fail", cs_lead);
     mark();
 
     // power-up, first access counted tVCS
@@ -372,7 +425,7 @@ module tb_hyperram_model #(
     expect_error(CSHI, "CS# high 3 ns");
 
     // command cut after two clocks
-    cs_n = 1'b0;
+    select();
     host_dq_oe = 1'b1;
     for (int i = 0; i < 4; i++) clock_edge();
     host_dq_oe = 1'b0;
