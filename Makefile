@@ -39,9 +39,15 @@ refmodel:
 model:
 	model/protocol/run.sh
 
+# Every bench runs even after one has failed, and any failure fails the
+# target. The engine and receive unit benches add about 45 s and 50 s.
 tb:
-	tb/run_tests.sh
-	tb/hram/run.sh
+	status=0; \
+	tb/run_tests.sh || status=1; \
+	tb/hram/run.sh || status=1; \
+	tb/unit/engine/run.sh || status=1; \
+	tb/unit/rx/run.sh || status=1; \
+	exit $$status
 
 # synthesis
 RTL := $(shell cat flow/rtl_files.f)

@@ -32,7 +32,8 @@ branches run side by side: one synthesizes the whole design with yosys, packs
 it with nextpnr for the LFE5U-85F-7 CABGA554, checks the pins, the PLL
 settings and the floorplan against the Trellis database and runs the flow
 checks on their bad inputs; one builds the top-level testbench in Verilator,
-runs its test list and the HyperRAM model's bench; and one checks that the
+runs its test list, the HyperRAM model's bench and the engine and receive
+unit benches (`make tb`); and one checks that the
 planted faults are caught. The tools expected on the path are yosys (with
 `read_slang`), nextpnr-ecp5, ecppack, Verilator 5 and Icarus Verilog 13.
 
@@ -47,7 +48,7 @@ Other targets:
 | `make coverage`, `make four-state`, `make netlist-smoke`, `make long` | the release's simulation checks one by one |
 | `make model` | the Rumur protocol models of the spy's read capture and buffer hand-over (needs the `rumur` package), outside CI |
 | `make ooc UNIT=...` | out-of-context place and route of one unit on two seeds, `OOC_REPORT_OPTIONS='--detailed-timing-report --sdf $(OOC)_$*.sdf'` for the input of `scripts/timing_paths.py` |
-| `tb/unit/*/run.sh` | unit benches of the receive link, engine, host, spy and top |
+| `tb/unit/*/run.sh` | unit benches of the receive link and tagger, engine, host, spy and top, of which the engine and receive benches also run in `make tb` |
 | `build/model/l1tt_rates` | truncation and seed-finding rates from the model |
 | `scripts/wire_by_unit.py` | wirelength by unit and where each unit sits, from the placement dump of `make pnr` (`build/flow/place_<seed>.nets.tsv` and `.cells.tsv`) |
 
@@ -163,11 +164,14 @@ and route figures are in `runs/pnr_full.md`, the release run in
    must be checked against its data sheet. There is no edge-swap capture
    option, so a part with tDSS and tDSH of 0.8 ns may leave no working DQ tap
    (review row R46). The read capture was run in normal mode only with a clock
-   delay added in the unit bench. The HyperRAM model checks no setup or hold
-   at its inputs. The DQ delays start at tap 127, where a DELAYF that behaves
-   like the vendor's simulation model ignores every move until a LOADN, so
-   tuning might not move them on a device; the receive links reload their
-   DELAYFs before leaving an end, the spy does not.
+   delay added in the unit bench. The HyperRAM model checks tCSS, tIS and tIH
+   at its pins, but the simulated pins have no delay, so the controller shows
+   2.5 ns of setup and hold and 12.5 ns of tCSS there whatever the board
+   gives. No CS# hold time is given, so none is checked. The DQ delays start
+   at tap 127, where a DELAYF that behaves like the vendor's simulation model
+   ignores every move until a LOADN, so tuning might not move them on a
+   device; the receive links reload their DELAYFs before leaving an end, the
+   spy does not.
 6. **Spy cases not tested.** A pipeline reset or a timeline set during a
    record, a window address write during a fetch, a full capture buffer, a
    stop in the cycle of a decision and the ring wrap (52 ms of sampling) are
@@ -240,9 +244,8 @@ and route figures are in `runs/pnr_full.md`, the release run in
 12. **Collision-free table and copy RAMs are checked in simulation only.**
     Every `no_rw_check` memory has an assertion under `L1TT_SIM`, and the
     engine bench and the top-level testbench pass with none firing
-    (`runs/ramcheck.md`). No test writes the shadow bank just after a
-    commit's busy time ends, and the tagger unit bench runs without
-    `L1TT_SIM`.
+    (`runs/ramcheck.md`), as does the tagger unit bench. No test writes the
+    shadow bank just after a commit's busy time ends.
 13. **Simulation models.** The ECP5 primitive models (DELAYF, PDPW16KD,
     ALIGNWD as a one-cycle pulse and others) are written from the public
     descriptions and not checked on a device.
@@ -266,7 +269,7 @@ and route figures are in `runs/pnr_full.md`, the release run in
     and 98.07% (`runs/model_rates.md`). A deeper queue does not help. The
     counters are compared with the model in `full_occupancy` only, so the
     counts after a pipeline reset that ends between phases 0 and 3 (row R63)
-    are not checked, and `tb/unit/engine/run.sh` is not run in CI.
+    are not checked.
 17. **Merger counter increments a cycle later.** Since 5531ded the mergers'
     sent and truncated seed increments reach the counters in cycle 91
     instead of 90. A timeline-set command in the cycle before the ready
