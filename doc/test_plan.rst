@@ -34,8 +34,19 @@ Test                   Review rows               What it shows
                                                  access in the first cycle after the reset
 ``clock_stop``         R11                       a forwarded clock stopped mid-frame gives status 01 within two
                                                  event periods, the other links are untouched, it rejoins
+``runt_clock``         \-                        a runt pulse as a forwarded clock stops, with the FIFO write
+                                                 pointer upset by 4 or 14 words, harms no event, the link is
+                                                 dropped and rejoins, the other links keep their frames
 ``test_frames``        R12                       a link in counter test frames contributes empty events
+``out_test_frames``    \-                        counter, identity and idle frames set through TX_TYPE on both
+                                                 output links, in both divider phases, equal the output frame
+                                                 format in every bit, and switch at the event the rule names
+``out_board_id``       \-                        a board id written during the build of an identity frame leaves
+                                                 that frame on the old id in every word
 ``header_error``       R16                       one header bit error costs exactly one event and is counted
+``header_loss``        \-                        two bad headers in a row (CRC, then sync) drop the lock before
+                                                 the next release with code 10 or 01, the other links keep their
+                                                 frames, and the link rejoins after training
 ``spread24``           \-                        sources 24 BX apart
 ``rx_reset_0..5``      \-                        each receive domain reset alone in mid-traffic, with an access
                                                  to its registers in the first cycle after the reset

@@ -1555,6 +1555,7 @@ task automatic test_train_ends();
 endtask
 
 `include "release/tb_long.svh"
+`include "tests_link.svh"
 
 task automatic run_test(input string name);
   int link;
@@ -1588,6 +1589,10 @@ task automatic run_test(input string name);
     "train_narrow":   test_train_narrow();
     "train_ends":     test_train_ends();
     "long_rates":     test_long_rates();
+    "out_test_frames": test_out_test_frames();
+    "out_board_id":   test_out_board_id();
+    "header_loss":    test_header_loss();
+    "runt_clock":     test_runt_clock();
     default: begin
       if ($sscanf(name, "rx_reset_%d", link) == 1 && link >= 0 && link < 6) test_rx_reset(link);
       else fail($sformatf("unknown test %s", name));
