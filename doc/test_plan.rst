@@ -135,6 +135,72 @@ read the answer to the first one, but the second access lands in the cycle
 after the one the test names, and its answer comes one cycle later, where a
 forced access placed right behind it would take it for its own.
 
+Link and output frame tests
+---------------------------
+
+``out_test_frames`` builds the counter, identity and idle frames from the
+output frame format of :doc:`formats`, CRC-16 included, and compares every
+frame of both links with them in all 768 bits, next to the model's own check.
+A frame follows the last TX_TYPE write whose request came more than four
+cycles before its event's ``seeds_ready`` (cycle 89), since the host takes a
+write three cycles after the request. A write from four cycles before to one
+cycle after ``seeds_ready`` may go either way. Each run in either divider
+phase compares 38 counter, 38 identity and 30 idle frames a link, and none of
+them fell near a write.
+
+``out_board_id`` fails. The merger takes the frame type when ``seeds_ready``
+comes, but it reads the board id from TX_TYPE while it writes the seed words
+of the frame. A write requested three cycles after ``seeds_ready`` of event 0x7B2
+changed the board id from 0x3C to 0x6B, and that identity frame came out with
+0x3C in words 1 and 2 and 0x6B in words 3 to 11, a frame that no board id
+gives. The register applies to events whose ``seeds_ready`` comes after the
+write, so the fix is to copy the board id in the cycle the merger takes the
+event (``ready_now`` in ``l1tt_merger``) and build the identity words from
+that copy.
+
+``header_loss`` corrupts the headers of two events in a row. The lock drops
+when the second bad frame ends, so every event released after that gives 01.
+Whether the event of the first bad header gives 10 depends on the lead. Link
+4 (15 BX) releases it before the drop, with code 10, and link 1 (30 BX) after
+it, with code 01, so a link with a lead of more than one event period never
+shows 10 for a lock loss. Both links rejoined in about 30 events with two CRC
+errors, one lock loss and one more training counted.
+
+``runt_clock`` needs the FIFO write pointer upset that a runt pulse can cause,
+which RTL simulation cannot produce from the pulse. After a last clock pulse of
+150 ps the test deposits a binary write pointer 4 or 14 words ahead, with the
+Gray pointer unchanged as a one-bit change would leave it. The first write
+after the restart then shows the core one fresh word and the stale ones,
+while the link is unlocked. With 4 words the test passes. With 14 it fails,
+because the simulation check of the FIFO (no write finds eight words held)
+stops the run at the second write after the restart, with 14 words held. Run
+once with that stop ignored, both rounds passed every check of the test, with
+15 words held at each restart and no event harmed. The specification allows
+the upset, so the check in ``cdc_fifo`` needs to stand down from a gap of the
+write clock until the read side has caught up, while it keeps its bound of
+eight words in steady traffic.
+
+The new tests were seen to fail on a copy of the RTL with faults switched
+on by plusargs, a copy that is not kept in the repository:
+
+======================================================= ================= ===============================================
+Fault                                                   Test              First failure
+======================================================= ================= ===============================================
+bit 40 of counter word 7 inverted                       out_test_frames   word 7 reads ``00007aa7ffff8458``
+frame type taken one event late                         out_test_frames   frame type 0 where TX_TYPE gives 1
+CRC error released as code 11                           header_loss       code 11 for the first bad header, 10 expected
+no lock loss on bad headers                             header_loss       LINK_STATUS still locked after two bad headers
+clock-activity detector never fires                     runt_clock        LINK_STATUS shows the stopped clock active
+======================================================= ================= ===============================================
+
+With the board id copied at ``ready_now`` in the same copy, ``out_board_id``
+passes. Before the injection took its present form, a test that jumped the
+Gray write pointer as well made the core read the stale words while the link
+was still locked, and a frame that its source had cut short 370 ns in was
+completed from them with a good CRC and released with code 00. The frame
+check failed it as an event that the link had not been sent. The design
+rules that case out, since the Gray pointer changes one bit at a time.
+
 Not yet covered
 ---------------
 

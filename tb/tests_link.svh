@@ -134,8 +134,8 @@ task automatic tx_type_write(input logic [15:0] value, input int frames);
   wait_frames(0, frames, frames + 20);
 endtask
 
-// The frame start in each divider phase is compared by run_tests.sh, as for
-// tx_phase. Every frame of both links is checked against TX_TYPE.
+// Run in both divider phases. Every frame of both links is checked against
+// TX_TYPE, and the frame start joins the latency:all-runs comparison.
 task automatic test_out_test_frames();
   logic [31:0] state;
   int wanted_phase;
@@ -170,19 +170,18 @@ task automatic test_out_test_frames();
   if (out_lost_frames[0] != tx_lost[0] || out_lost_frames[1] != tx_lost[1])
     fail($sformatf("%0d and %0d output frames failed their sync or CRC", out_lost_frames[0] - tx_lost[0],
                    out_lost_frames[1] - tx_lost[1]));
-  $display("out_test_frames: divider start phase %0d, %0d frames near a write accepted in either type, latency_ps=%.0f",
-           dut.u_clocks.u_tx_clkdiv.start_phase, tx_unsure, latency_ps);
+  $display("out_test_frames: divider start phase %0d, %0d frames near a write accepted in either type",
+           dut.u_clocks.u_tx_clkdiv.start_phase, tx_unsure);
 endtask
 
-// A board id written while an identity frame is being built. The write lands
-// two cycles after that event's seeds_ready, so the whole frame must keep
-// the old board id and the next one must carry the new id.
+// A board id written while an identity frame is being built. The request
+// comes about three cycles after that event's seeds_ready, so the whole
+// frame must keep the old board id and the next one must carry the new id.
 task automatic test_out_board_id();
   logic [31:0] rdata;
   logic [7:0] status;
   int cycles;
   int target;
-  int errors_before;
   start_sources(6'h3F);
   bring_up();
   run_frames(10);
@@ -197,13 +196,11 @@ task automatic test_out_board_id();
     fail($sformatf("forced TX_TYPE write %0d cycles after seeds_ready of event %03x, 2 or more intended",
                    tx_write_cycle[tx_writes - 1] - (phase0_cycle[target] + 89), target));
 
-  errors_before = errors;
+  $display("out_board_id: TX_TYPE write requested %0d cycles after seeds_ready of event %03x",
+           tx_write_cycle[tx_writes - 1] - (phase0_cycle[target] + 89), target);
   repeat (40) if (last_event[1] != target) @(out_frames[1]);
   if (last_event[1] != target) fail($sformatf("out 1: event %03x not received", target));
   board_id = 'h6B;
-  if (errors == errors_before)
-    $display("out_board_id: event %03x kept board id 3c after a write %0d cycles after its seeds_ready", target,
-             tx_write_cycle[tx_writes - 1] - (phase0_cycle[target] + 89));
   wait_frames(1, 10, 30);
   if (tx_checked[1][TYPE_IDENTITY] < 18) fail("out 1: too few identity frames matched their fixed contents");
 endtask
@@ -275,12 +272,14 @@ task automatic header_loss_round(input int link, input int corrupt_bit, input lo
   logic [31:0] taps [2];
   logic [31:0] link_status;
   realtime frame_end;
+  realtime started;
   snapshot();
   read_counters_low(2 + 8 * link, 3, counts_before);
   reg_read(link_register(link, LINK_TAPS), taps[0]);
   expect_all_locked = 1'b0;
   forget_log();
 
+  started = $realtime;
   bad = future_event(3);
   source_corrupt_bit[link] = corrupt_bit;
   source_corrupt_event[link] = bad;
@@ -295,6 +294,8 @@ task automatic header_loss_round(input int link, input int corrupt_bit, input lo
                    link_status));
 
   wait_logged(bad, 1);
+  if (lock_drop_time[link] < started)
+    fail($sformatf("%s: lock of link %0d did not drop after two bad headers", what, link));
   if (first_code != (phase0_time[int'(bad[11:0])] < lock_drop_time[link] ? 2'b10 : 2'b01))
     fail($sformatf("%s: event %03x released %.0f ns after the lock dropped, so code %b is not the case intended",
                    what, bad[11:0], (phase0_time[int'(bad[11:0])] - lock_drop_time[link]) / 1000.0, first_code));

@@ -196,8 +196,9 @@ and route figures are in `runs/pnr_full.md`, the release run in
    corrected (50 ps a change). The clock insertion delay is not in nextpnr's
    report, so the input timing budget is assumed. A runt pulse as a forwarded
    clock stops can upset the FIFO write pointer, and the core then reads up to
-   15 stale words while the link is unlocked; this is described in the
-   specification and not tested. The training tests run from event 0x700,
+   15 stale words while the link is unlocked. `runt_clock` deposits such an
+   upset and passes with 4 stale words; with 14 it fails on the FIFO's
+   simulation check (known issue 18). The training tests run from event 0x700,
    since the testbench predicts pair 2 only for events 0x400 to 0xBFF, and
    `train_retrain` polls through the host's internal bus.
 8. **Release checks and their limits.** The release run of 67bc01b passed
@@ -207,8 +208,8 @@ and route figures are in `runs/pnr_full.md`, the release run in
    simulation library has none that simulate (they are checked against the
    RTL over 24,098 cycles), and the PDPW16KD model of `sim/ecp5` models only
    zero initial contents. Coverage gaps that are test gaps are listed in
-   `runs/coverage.md`, among them the output test frames, loss of lock after
-   bad headers, an unknown SPI command, an unmapped address, the counter-clear
+   `runs/coverage.md`, among them the output test frames and loss of lock
+   after bad headers (tested since, coverage not run again), an unknown SPI command, an unmapped address, the counter-clear
    bit and per-tagger table writes. With the counter bank back in its
    be30461 form, `tb/unit/host/mutants.sh` catches 13 of its 13 non-equivalent
    mutants (m6 listed as equivalent) and `counter_prune.sh` passes (ecd0251).
@@ -274,3 +275,11 @@ and route figures are in `runs/pnr_full.md`, the release run in
     phase 0 with a snapshot or clear pending, would put them after that
     snapshot instead of before it. This follows from reading the RTL and
     was not simulated.
+18. **Two top-level tests fail.** `out_board_id` shows an identity frame
+    with two board ids when TX_TYPE is written just after its
+    `seeds_ready`, because the merger reads the board id while it writes
+    the seed words instead of taking it with the event. `runt_clock
+    +stale_words=14` stops on the FIFO's simulation check (no write finds
+    eight words held), which the specification's write-pointer upset
+    breaks. With that stop ignored the test passes. The test plan gives
+    both causes and fixes under "Link and output frame tests".
