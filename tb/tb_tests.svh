@@ -1555,6 +1555,7 @@ task automatic test_train_ends();
 endtask
 
 `include "release/tb_long.svh"
+`include "tests_host.svh"
 
 task automatic run_test(input string name);
   int link;
@@ -1588,6 +1589,13 @@ task automatic run_test(input string name);
     "train_narrow":   test_train_narrow();
     "train_ends":     test_train_ends();
     "long_rates":     test_long_rates();
+    "host_port":      test_host_port();
+    "counter_clear":  test_counter_clear();
+    "tagger_tables":  test_tagger_tables();
+    "commit_busy_end": test_commit_busy_end();
+    "commit_busy_last": test_commit_busy_last();
+    "pipeline_reset_counts": test_pipeline_reset_counts();
+    "merger_counter_order": test_merger_counter_order();
     default: begin
       if ($sscanf(name, "rx_reset_%d", link) == 1 && link >= 0 && link < 6) test_rx_reset(link);
       else fail($sformatf("unknown test %s", name));
