@@ -370,7 +370,7 @@ of them run today.
      - If the slot buffer kept entries of an event that was not released, a pipeline reset from phase 20 of event *E* to phase 3 of *E+1* would let the taggers read *E*'s stubs again in *E+1*, and after a timeline set the first event would read slot 15 of the last event before the command. The frames stay idle, but the port, pair and seed counters would count them.
      - moderate
      - Each buffer takes the event's live flag when slot 0 is released, from the record and the pipeline reset of the cycle before, and every pipeline reset clears it. A stub leaves only while the flag is set.
-     - ``pipeline_reset`` compares the frames with the model. The counters are compared with the model only in ``full_occupancy``, which has no pipeline reset, so the counts of this case are not checked, and a reset that ends between phases 0 and 3 is not run on its own
+     - ``pipeline_reset`` compares the frames with the model, and ``pipeline_reset_counts`` the port, engine and merger counters after a reset from phase 17 or 20 of *E* to phase 0 or 3 of *E+1*
    * - R64
      - The source of the slot buffer's writes was not stated. Written from the link's release strobe, a link whose core side is reset during its release would leave entries of the previous event, which would then be sent as stubs of this one.
      - serious

@@ -76,8 +76,9 @@ cycles. The testbench places one request on the register bus in the last
 reset cycle and one in the first cycle after it, through the probes named in
 ``tb/README.rst``, and checks that the first is refused with status 01 and the
 second accepted. A commit's busy window (128 cycles) also ends before the next
-SPI transfer can reach the bus, so the refusal while busy is shown by the host
-unit bench, not at the pins.
+SPI transfer can reach the bus, so ``commit_busy_end`` and ``commit_busy_last``
+place their accesses in the first cycle after it and in its last cycle the
+same way.
 
 The spy tests were also run with the spy's register port and hram reset
 request driven by the testbench in place of the host, a change that is not
@@ -124,6 +125,56 @@ read the answer to the first one, but the second access lands in the cycle
 after the one the test names, and its answer comes one cycle later, where a
 forced access placed right behind it would take it for its own.
 
+Host port, tables and counters
+------------------------------
+
+These tests place their cycle-exact accesses with ``bus_access_in_cycle``, which the
+host sees at exactly one rising edge. The counters they read are compared
+with the increments that reached the counter bank, summed by the testbench
+with the snapshot and clear rules of the specification, and where the model
+can give them, with the model.
+
+========================================= ====== ==========================================================
+Test                                      Rows   What it shows
+========================================= ====== ==========================================================
+``host_port``                             \-     four unknown commands give 0x04 in every later MISO byte and
+                                                 reach no register, eight unmapped or unaligned writes answer
+                                                 0x03 and change nothing, ten unmapped reads answer 0x03 with
+                                                 zero data, and during the memory start-up an unaligned spy
+                                                 address answers 0x03 and an unmapped one 0x01
+``counter_clear``                         \-     one write with the snapshot and clear bits shows the counts
+                                                 before the clear, a later snapshot shows only the counts
+                                                 since its phase 0, the event counter the phase-0 cycles
+                                                 between the two
+``tagger_tables``                         \-     each tagger's own layer-pair and region entries written and
+                                                 committed, in crafted events where each link carries one
+                                                 layer. The port each tagger removed takes no copy, its
+                                                 other port takes them, the frames match the model, and
+                                                 entries cleared in the neighbouring tagger reach nothing
+``commit_busy_end``                       \-     a shadow write in the first cycle after the busy time is
+                                                 accepted and lands in the new shadow bank
+``commit_busy_last``                      \-     a shadow write in the last busy cycle is refused with 0x02
+                                                 and STATUS read in that cycle shows the commit busy
+``pipeline_reset_counts``                 R63    a pipeline reset and a counter clear in one write, the reset
+                                                 ending at phase 0 or 3 of the event F, five idle frames, and
+                                                 112 port, engine and merger counters equal to the model over
+                                                 the events after F
+``merger_counter_order``                  \-     a timeline set that arms in the mergers' ready cycle and is
+                                                 loaded at phase 0 by the next link frame, with a snapshot or
+                                                 a clear pending. The only event with stubs must have its
+                                                 merger counts inside the snapshot, or cleared
+========================================= ====== ==========================================================
+
+``commit_busy_last`` fails on the current RTL. The write in the last busy
+cycle is accepted with 0x00, because the host takes the busy flag from the
+cycle after the request, and the STATUS read there shows the commit idle,
+because STATUS bits 0 and 1 come from the second cycle after the request.
+
+``merger_counter_order`` passes. The mergers' increments reach the bank two
+cycles after the ready cycle, and the earliest phase 0 that a timeline load
+can bring after a ready cycle whose counts go ahead is three cycles after it,
+since the pipeline reset of a timeline set that arms earlier stops the count.
+
 Not yet covered
 ---------------
 
@@ -139,6 +190,8 @@ whole records over SPI         One record per test is read whole through the win
 latency start of the part      The model counts the latency from the third command clock, as the
                                controller does. A part that counts one clock later needs the
                                controller's ``LATENCY`` changed and is not run.
+counter overflow flag cleared  no counter reaches 2^48 in simulation, so the clear of a saturated
+                               counter and its flag is not run
 release checks on this RTL     coverage, the netlist smoke test and the long runs were run on the RTL
                                of 59fc877 (``runs/release_checks.md``), before the spy, the training
                                and the host changes. The four-state run passes on the current RTL
