@@ -75,7 +75,8 @@ Status Meaning
 When several refusals apply, 0x03 takes precedence over 0x01, and 0x01 over
 0x02. A refused access writes nothing, and a refused read returns zero. A
 CONTROL write that asks for a commit while the commit is busy is refused as a
-whole, with its other bits. Writes to read-only registers are ignored with
+whole, with its other bits. Busy is taken in the request cycle, as STATUS
+shows it. Writes to read-only registers are ignored with
 status 0x00. After an unknown command every further MISO byte of the transfer
 is 0x04. A write whose transfer is cut short during its status byte has
 already taken effect.

@@ -184,8 +184,12 @@ module l1tt_host #(
   logic [4:0]        tl_phase_1;
   logic              armed_1, is_set_1, pll_locked_1, tx_phase_found_1;
   logic              hram_not_ready_1, hram_pll_locked_1;
+  logic              bank;            // active bank, from the commit below
+  logic              commit_busy_1, bank_1;
 
   always_ff @(posedge clk) begin
+    commit_busy_1    <= commit_busy;
+    bank_1           <= bank;
     pipe_in_reset_1  <= pipe_in_reset;
     rx_in_reset_1    <= rx_in_reset;
     tx_in_reset_1    <= tx_in_reset;
@@ -208,8 +212,11 @@ module l1tt_host #(
   logic [4:0]        tl_phase_2;
   logic              armed_2, is_set_2, pll_locked_2, tx_phase_found_2;
   logic              hram_not_ready_2, hram_pll_locked_2;
+  logic              commit_busy_2, bank_2;
 
   always_ff @(posedge clk) begin
+    commit_busy_2    <= commit_busy_1;
+    bank_2           <= bank_1;
     pipe_in_reset_2  <= pipe_in_reset_1;
     tx_in_reset_2    <= tx_in_reset_1;
     link_codes_2     <= link_codes_1;
@@ -248,7 +255,7 @@ module l1tt_host #(
 
     if (!(hit_global_1 || hit_link_1 || hit_counter_1 || hit_table_1 || hit_ext_1)) status = STATUS_UNMAPPED;
     else if (unit_in_reset) status = STATUS_IN_RESET;
-    else if (commit_busy && we_1 && (hit_table_1 || commit_asked)) status = STATUS_BUSY;
+    else if (commit_busy_1 && we_1 && (hit_table_1 || commit_asked)) status = STATUS_BUSY;
     else status = STATUS_DONE;
   end
 
@@ -333,7 +340,6 @@ module l1tt_host #(
   // The bank and busy flags are registered on their next value, so they keep
   // the timing of the phase 0 cycle without a path from tl_phase to the core.
   logic       phase_zero;
-  logic       bank;
   logic       commit_pending, next_pending;
   logic [7:0] drain_remaining, next_drain;
   logic       flip;
@@ -550,7 +556,7 @@ module l1tt_host #(
   assign global_word[REG_CONTROL]     = '0;
   assign global_word[REG_STATUS]      = {4'h0, link_codes_2, 6'h00, hram_pll_locked_2, hram_not_ready_2,
                                          tx_phase_found_2, pll_locked_2, tx_in_reset_2,
-                                         pipe_in_reset_2, is_set_2, armed_2, bank, commit_busy};
+                                         pipe_in_reset_2, is_set_2, armed_2, bank_2, commit_busy_2};
   assign global_word[REG_READ_OFFSET] = {25'h0, read_offset};
   assign global_word[REG_TIMELINE]    = {11'h0, tl_phase_2, 4'h0, tl_event_2};
   assign global_word[REG_TX_TYPE]     = {16'h0, board_id, 4'h0, tx_type};
