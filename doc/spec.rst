@@ -662,7 +662,7 @@ link codes, bank, capture decision 3             ``rel_start`` and ``rel_status`
 slots 1 to 15 of link *n*          4 to 18       ``rel_slot`` and ``rel_stub`` of rx_link *n*, which is
                                                  zero for a slot past the count or an event not released
 link word of link *n*              19            status code and the number of ``rel_valid`` slots
-output frame of merger *m*         93 to 104     the merger's frame buffer write port, writes to bank
+output frame of merger *m*         94 to 106     the merger's frame buffer write port, writes to bank
                                                  ``E mod 4`` only, header word last
 sent-idle flags                    128           ``start_idle`` of each merger, registered at (E+3, 31)
 ring slot and lap                  3             row 17 of block 4, fixed when the capture is accepted
@@ -1082,13 +1082,15 @@ seeds leave the calculators                     56 + step, the last at 87
 ``seeds_ready``                                 89, that is (E+2, 25)
 merger's copies of the engine counts and flags  90
 merger counter increments                       91
-merger writes the frame buffer                  93 to 104
+merger's first pick                             91
+merger writes the frame words                   94 to 104
+merger writes the frame header with its CRC     106
 frame-start toggle launched                     128, at (E+4, 0)
 first bit at the pins                           128 plus about 3.2 cycles
 =============================================== ===============================
 
 The frame buffer of each merger holds four frames, one per value of
-``E mod 4``. A frame is written from cycle 93 and read until cycle 160, so
+``E mod 4``. A frame is written from cycle 94 and read until cycle 160, so
 three events are alive in it at once and the fourth bank keeps the writer of
 event *E+3* clear of the reader of event *E*.
 
@@ -1096,10 +1098,14 @@ The engines sit across the die from the mergers, so each merger copies the
 engines' seed counts, truncation flags and ``seeds_ready`` into its own flops
 at the end of cycle 89, together with the event record and the output type.
 The frame's count, flags and header are formed from these copies in cycle 90,
-and the header is folded into the CRC in cycle 91. The first pick also reads
-the copies, so the seed reads and the frame buffer writes keep their cycles.
+together with the merger's pick flags, so the first pick comes in cycle 91.
+The CRC runs a cycle behind the words. Each word is folded from zero into a
+register of its own first, because the CRC is linear, and the running CRC then
+takes only its own 64-bit shift and that term. So the header word, which
+carries the CRC, is written in cycle 106, two cycles later than the last word.
 The counter increments for seeds sent and truncated reach the counter bank in
-cycle 91, well before the phase 0 at which a snapshot or a counter clear acts.
+cycle 91, before the phase 0 at which a snapshot or a counter clear acts,
+except after a timeline load (:doc:`interface`, "Where requests meet").
 
 The output type register applies to events whose ``seeds_ready`` comes after
 the write. The event bank is taken when the release starts, in phase 3, so an

@@ -1,12 +1,13 @@
 // Seed merger, frame builder and frame buffer of one output link
 //
 // At the end of the seeds_ready cycle of event E the merger copies every
-// engine's seed count and flags, then takes up to 11 seeds round-robin from
-// engine E mod G, one per step, while the CRC runs over the header and the
-// words as they are written. The header goes into word 0 last. The frame
-// builder keeps its schedule through a pipeline reset and writes idle frames
-// then, and a frame whose event dies after it was written is replaced by an
-// idle frame at its start, so the link never stops.
+// engine's seed count and flags, loads its pick flags from the copies a cycle
+// later, then takes up to 11 seeds round-robin from engine E mod G, one per
+// step, while the CRC runs a cycle behind the words as they are written. The
+// header goes into word 0 last. The frame builder keeps its schedule through
+// a pipeline reset and writes idle frames then, and a frame whose event dies
+// after it was written is replaced by an idle frame at its start, so the link
+// never stops.
 module l1tt_merger
   import l1tt_pkg::*;
 #(
@@ -195,6 +196,7 @@ module l1tt_merger
   localparam int PAIRS = (GROUP + 1) / 2;
 
   logic [PAIRS-1:0][4:0] pair_total;
+  logic [7:0]            excess;
   logic                  over;
 
   always_comb begin
@@ -205,11 +207,18 @@ module l1tt_merger
       flags_any         = flags_any | trunc_copy[g];
     end
     seed_total = '0;
-    for (int p = 0; p < PAIRS; p++) seed_total = seed_total + 7'(pair_total[p]);
+    excess     = -8'(SEED_BUFFER);
+    for (int p = 0; p < PAIRS; p++) begin
+      seed_total = seed_total + 7'(pair_total[p]);
+      excess     = excess + 8'(pair_total[p]);
+    end
   end
 
-  assign over         = seed_total > 7'(SEED_BUFFER);
-  assign merged_count = over ? 4'(SEED_BUFFER) : seed_total[3:0];
+  // The excess over the buffer is summed beside the total, and its sign
+  // alone clamps the count and the truncated increment, so neither waits for
+  // a compare after the total.
+  assign over         = !excess[7] && excess != 8'd0;
+  assign merged_count = excess[7] ? seed_total[3:0] : 4'(SEED_BUFFER);
   assign flags_now    = {flags_any[3:1], over};
   assign data_now     = type_copy == FRAME_DATA && live_copy && &ready_copy;
 
@@ -223,6 +232,8 @@ module l1tt_merger
   // builder schedule, core reset only
   // Kind and header are set in build cycle 0 from the copies. Nothing reads
   // them before build cycle 1.
+  localparam logic [4:0] HEADER_CYCLE = 5'd16;
+
   kind_t       kind;
   logic [11:0] build_event;
   logic [63:0] header;
@@ -249,7 +260,7 @@ module l1tt_merger
         kind   <= kind_now;
         header <= make_header(kind_now, build_event, merged_count, status_copy, flags_now, bank_copy);
       end
-      if (build_cycle == 5'd14) building <= 1'b0;
+      if (build_cycle == HEADER_CYCLE) building <= 1'b0;
       if (pipe_rst) killed <= 1'b1;
     end
   end
@@ -258,34 +269,25 @@ module l1tt_merger
   // The round-robin pick runs from a flag per engine that its count is not
   // zero and a mask of the engines at or after the pointer, both kept as
   // flops, so the pick needs no count compare or rotation by the pointer.
-  // In step 0 the flags and counts come straight from the copies, which keeps
-  // the first pick, and so every seed index, in the cycle it always had.
+  // The flags and counts are loaded from the copies in the cycle after
+  // ready_now, and the first pick comes a cycle after that.
   logic [GROUP-1:0][3:0] remaining;
   logic [GROUP-1:0][3:0] taken;
   logic [GROUP-1:0]      waiting;
   logic [GROUP-1:0]      from_pointer;
   logic [3:0]            step;
+  logic                  loading;
   logic                  selecting;
-  logic                  first_step;
 
-  logic [GROUP-1:0][3:0] remaining_now;
-  logic [GROUP-1:0]      waiting_now;
   logic [GROUP-1:0]      ahead;
   logic [GROUP-1:0]      pick_mask;
   logic [GROUP-1:0]      pick_one;
   logic                  pick_valid;
   logic [IDX_W-1:0]      pick;
 
-  always_comb begin
-    for (int g = 0; g < GROUP; g++) begin
-      remaining_now[g] = first_step ? count_copy[g] : remaining[g];
-      waiting_now[g]   = first_step ? data_now && count_copy[g] != 4'd0 : waiting[g];
-    end
-  end
-
-  assign ahead      = waiting_now & from_pointer;
-  assign pick_mask  = ahead != '0 ? ahead : waiting_now;
-  assign pick_valid = waiting_now != '0;
+  assign ahead      = waiting & from_pointer;
+  assign pick_mask  = ahead != '0 ? ahead : waiting;
+  assign pick_valid = waiting != '0;
 
   always_comb begin
     pick_one = '0;
@@ -309,8 +311,8 @@ module l1tt_merger
       waiting      <= '0;
       from_pointer <= '1;
       step         <= '0;
+      loading      <= 1'b0;
       selecting    <= 1'b0;
-      first_step   <= 1'b0;
       seed_index   <= '0;
       sel_valid_1  <= 1'b0;
       sel_valid_2  <= 1'b0;
@@ -322,22 +324,24 @@ module l1tt_merger
           taken[g]        <= '0;
           from_pointer[g] <= g >= int'(residue[IDX_W-1:0]);
         end
-        step       <= '0;
-        selecting  <= 1'b1;
-        first_step <= 1'b1;
-      end else if (selecting) begin
-        step       <= step + 4'd1;
-        first_step <= 1'b0;
-        if (step == 4'(SEED_BUFFER - 1)) selecting <= 1'b0;
-        if (first_step) begin
-          remaining <= remaining_now;
-          waiting   <= waiting_now;
+        loading   <= 1'b1;
+        selecting <= 1'b0;
+      end else if (loading) begin
+        for (int g = 0; g < GROUP; g++) begin
+          remaining[g] <= count_copy[g];
+          waiting[g]   <= data_now && count_copy[g] != 4'd0;
         end
+        step      <= '0;
+        loading   <= 1'b0;
+        selecting <= 1'b1;
+      end else if (selecting) begin
+        step <= step + 4'd1;
+        if (step == 4'(SEED_BUFFER - 1)) selecting <= 1'b0;
         if (pick_valid) begin
           for (int g = 0; g < GROUP; g++) begin
             if (pick_one[g]) begin
-              remaining[g]  <= remaining_now[g] - 4'd1;
-              waiting[g]    <= remaining_now[g] != 4'd1;
+              remaining[g]  <= remaining[g] - 4'd1;
+              waiting[g]    <= remaining[g] != 4'd1;
               taken[g]      <= taken[g] + 4'd1;
               seed_index[g] <= taken[g];
             end
@@ -365,10 +369,10 @@ module l1tt_merger
 
   assign counter_base = {build_event, 4'd0};
 
-  // build_cycle 2 to 12 carry seed steps 0 to 10 (two cycles of engine read)
+  // build_cycle 3 to 13 carry seed steps 0 to 10 (two cycles of engine read)
   always_comb begin
-    word_number = 4'(build_cycle - 5'd1);
-    word_write  = building && build_cycle >= 5'd2 && build_cycle <= 5'd12;
+    word_number = 4'(build_cycle - 5'd2);
+    word_write  = building && build_cycle >= 5'd3 && build_cycle <= 5'd13;
     case (kind)
       KIND_DATA:     word = sel_valid_2 ? seed_data[sel_engine_2] : 64'd0;
       KIND_COUNTER:  word = {16'd0, counter_base + 16'(word_number), 16'hFFFF, ~(counter_base + 16'(word_number))};
@@ -377,29 +381,72 @@ module l1tt_merger
     endcase
   end
 
+  // Frame CRC, a cycle behind the words
+  // The CRC is linear, so each word is folded from zero into word_crc first
+  // and the running value then takes only its own 64-bit shift and that term.
+  // Every CRC bit is written as the XOR of a masked vector, which yosys maps
+  // as a balanced tree, where the bit loop of crc16_word64 became a chain of
+  // nine LUTs. The header's CRC is loaded in build cycle 4 and the words of
+  // build cycles 4 to 14 follow, so the CRC is complete in the header cycle.
+  // A word left in word_q by a build cut short by a timeline jump comes
+  // before the load and stays out of it.
+  function automatic logic [1023:0] fold_masks(input int bits);
+    logic [1023:0] masks;
+    logic [15:0]   column;
+    masks = '0;
+    for (int i = 64 - bits; i < 64; i++) begin
+      column = crc16_word64(16'h0000, 64'd1 << i, bits);
+      for (int b = 0; b < 16; b++) masks[64*b + i] = column[b];
+    end
+    return masks;
+  endfunction
+
+  function automatic logic [255:0] shift_masks();
+    logic [255:0] masks;
+    logic [15:0]  column;
+    masks = '0;
+    for (int i = 0; i < 16; i++) begin
+      column = crc16_word64(16'd1 << i, 64'd0, 64);
+      for (int b = 0; b < 16; b++) masks[16*b + i] = column[b];
+    end
+    return masks;
+  endfunction
+
+  // 64 bits per CRC bit for the folds, 16 for the shift
+  localparam logic [1023:0] WORD_MASKS   = fold_masks(64);
+  localparam logic [1023:0] HEADER_MASKS = fold_masks(48);
+  localparam logic [15:0]   HEADER_START = crc16_word64(16'hFFFF, 64'd0, 48);
+  localparam logic [255:0]  SHIFT_MASKS  = shift_masks();
+
+  logic [15:0] header_crc;
+  logic [15:0] word_crc;
   logic [15:0] crc;
+  logic [15:0] crc_shifted;
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) crc_shifted[b] = ^(crc & SHIFT_MASKS[16*b +: 16]);
+  end
 
   always_ff @(posedge clk) begin
     word_q        <= word;
     word_number_q <= word_number;
     word_write_q  <= !rst && word_write;
-    // The CRC stays at its start value through build cycle 0, in which the
-    // header is set. A word still in word_q from a build cut short by a
-    // timeline jump must stay out of it there, as the header fold kept it
-    // out before.
-    if (ready_now || (building && build_cycle == 5'd0)) crc <= 16'hFFFF;
-    else if (building && build_cycle == 5'd1)           crc <= crc16_word64(crc, header, 48);
-    else if (word_write_q)                              crc <= crc16_word64(crc, word_q, 64);
+    for (int b = 0; b < 16; b++) begin
+      header_crc[b] <= HEADER_START[b] ^ ^(header & HEADER_MASKS[64*b +: 64]);
+      word_crc[b]   <= ^(word_q & WORD_MASKS[64*b +: 64]);
+    end
+    if (building && build_cycle == 5'd4) crc <= header_crc;
+    else                                 crc <= crc_shifted ^ word_crc;
   end
 
-  // Frame buffer. A frame is written in cycles 93 to 104 of its event and read
+  // Frame buffer. A frame is written in cycles 94 to 106 of its event and read
   // by the transmitter until about cycle 161, so three frames are alive at
   // once. Four banks let the event's low two bits address them.
   logic        header_write;
   logic [5:0]  write_addr;
   logic [63:0] write_data;
 
-  assign header_write = building && build_cycle == 5'd14;
+  assign header_write = building && build_cycle == HEADER_CYCLE;
   assign write_addr   = header_write ? {build_event[1:0], 4'd0} : {build_event[1:0], word_number_q};
   assign write_data   = header_write ? {header[63:16], crc} : word_q;
 
@@ -547,7 +594,7 @@ module l1tt_merger
   // cycle are in count_go, and a reset one cycle later must not drop them.
   always_ff @(posedge clk) begin
     inc_sent      <= count_go && data_now ? 8'(merged_count) : 8'd0;
-    inc_truncated <= count_go && data_now && over ? 8'(seed_total - 7'(SEED_BUFFER)) : 8'd0;
+    inc_truncated <= count_go && data_now && !excess[7] ? excess : 8'd0;
   end
 
   // frame start for event E at (E+4, 0)
