@@ -1105,7 +1105,8 @@ takes only its own 64-bit shift and that term. So the header word, which
 carries the CRC, is written in cycle 106, two cycles later than the last word.
 The counter increments for seeds sent and truncated reach the counter bank in
 cycle 91, before the phase 0 at which a snapshot or a counter clear acts,
-except after a timeline load (:doc:`interface`, "Where requests meet").
+except in one case after a timeline load (:doc:`interface`, "Where requests
+meet").
 
 The output type register applies to events whose ``seeds_ready`` comes after
 the write. The event bank is taken when the release starts, in phase 3, so an

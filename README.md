@@ -100,7 +100,7 @@ and route figures are in `runs/pnr_full.md`, the release run in
 | Unit benches | pass | engine 57,877 checks against its step reference and 106,002 against the model with the three broadcast buses (8bb62fe), host 2,312, 101 and 4,160 checks in each simulator (bf262b8), receive link 108 checks (6bd18c7), spy 1,533 checks against the HyperRAM model (8933ca2, rerun at 09dc996), HyperRAM model 1,391 checks in Icarus and Verilator (release run), top-level unit bench in both divider phases and with thirteen engines, both planted faults caught (dd61ccd) |
 | Planted faults | caught | 7 of 7 non-equivalent faults caught (F001 in the LPF and F008 in the HyperRAM PLL's phase by the pin check, F009 and F010 by lint, F002, F005 and F006 by the smoke tests), F004 shown equivalent, CI runs of c8c73f6 and 5d21db2, `tests/faults/faults.tsv` |
 | CI | passes | `.ci/run` in a fresh clone with an empty HOME: 805 s of `make test` at 2232321, 819 s at e9853a5 (the code of 1269975), 930 s at 607af11 with the shared port queues, 661 s at 5d21db2 |
-| Out of context, a third over the clock | met except the merger | host 136.48 and 139.41 MHz (549f700, the host of 67bc01b, `runs/ooc_host.md`), one DSP row of four engines 107.85 and 108.98 MHz and engine slice 124.05 and 121.37 MHz (06cdbb3, `runs/ooc_engine.md`), receive link 401.28 and 369.28 MHz capture, 113.86 and 120.02 MHz core (f5a68c5, `runs/ooc_rx.md`), tagger 155 to 158 MHz (07db65c), transmit side 190.7 to 201.7 MHz against 160 MHz (a2260b7, `runs/ooc_tx.md`), spy core 139.90 and 138.10, hram 146.22 and 137.25 and rwds 178.95 and 200.00 MHz against 106 and 133 MHz (e86b702, seeds 1 and 2, `runs/ooc_spy.md`). The merger's core paths reach 94.85 and 82.73 MHz in the transmit harness (5531ded), against 106 MHz |
+| Out of context, a third over the clock | met | host 136.48 and 139.41 MHz (549f700, the host of 67bc01b, `runs/ooc_host.md`), one DSP row of four engines 107.85 and 108.98 MHz and engine slice 124.05 and 121.37 MHz (06cdbb3, `runs/ooc_engine.md`), receive link 401.28 and 369.28 MHz capture, 113.86 and 120.02 MHz core (f5a68c5, `runs/ooc_rx.md`), tagger 155 to 158 MHz (07db65c), transmit side 190.7 to 201.7 MHz against 160 MHz (a2260b7, `runs/ooc_tx.md`), spy core 139.90 and 138.10, hram 146.22 and 137.25 and rwds 178.95 and 200.00 MHz against 106 and 133 MHz (e86b702, seeds 1 and 2, `runs/ooc_spy.md`). The merger's core paths reach 127.94 and 128.93 MHz in the transmit harness (287e925), against 106 MHz, and nextpnr still fails that run on hold violations of the harness's fabric-routed core clock |
 | Whole-design synthesis | done | 38,155 LUT4, 4,256 CCU2C, 1,264 DPR16X4, 54,332 FF, 148 DP16KD, 96 MULT18X18D at 1fd389e (run 74, 775 s) |
 | Full-size placement | done | 57,686 of 83,640 COMB sites (68%), 54,332 FF (64%), 152 of 208 EBR (73%) against 110, 96 of 156 MULT18, placed wire 491,615 (run 74, seed 3, 1fd389e) |
 | Full-size routing and timing | routed, core failed | run 78 (1269975, `make pnr-all`): seeds 1, 2 and 5 routed, core 63.24, 64.34 and 61.41 MHz against 80 failed; seeds 2 and 5 meet every other clock (tx 126.12 to 137.46, rx 252.97 to 490.92, hram 107.48 to 117.29, rwds 162.23 to 176.06 MHz); seed 1 misses rx0 and rx2 (224.27 and 225.68 MHz); seed 3 stalled in routing and was stopped; no hold violation. Runs 74 to 77 routed every seed tried, and all 22 crossings were within budget on runs 74 to 76 (seed 3). `make paths` lists 316 failing core endpoints on run 78's seed 2 (`runs/pnr_full.md`, ninth round) |
@@ -139,11 +139,11 @@ and route figures are in `runs/pnr_full.md`, the release run in
    receive links with their training about 8,800 against 4,200, and the spy
    2,407 LUT4 against its 2,500. The figures are reported as measured.
 3. **Out-of-context timing under a third of margin.** The merger reaches
-   94.85 and 82.73 MHz in the transmit harness against 106 MHz since its
-   engine counts are copied into flops of its own (5531ded, `runs/ooc_tx.md`),
-   on the CRC fold and the first pick, which still meets 80 MHz. Its core
-   hold violations in that harness went from 5 and 3 to 10 and 10, between
-   neighbouring tiles, and were not looked into. One DSP row of four
+   127.94 and 128.93 MHz in the transmit harness against 106 MHz (287e925,
+   `runs/ooc_tx.md`), but `make ooc UNIT=tx` still fails on 1 and 21 hold
+   violations. They are clock skew of the harness, whose core clock nextpnr
+   routes on fabric wires out of context (0.82 to 3.88 ns at the sinks),
+   and the full-size runs have none. One DSP row of four
    engines meets 106 MHz (107.85 and 108.98 MHz at 06cdbb3), with its
    critical path in the hit count into the ring block RAM.
 4. **The logic is not floorplanned.** `flow/floorplan.py` binds the engines'
@@ -271,6 +271,6 @@ and route figures are in `runs/pnr_full.md`, the release run in
     sent and truncated seed increments reach the counters in cycle 91
     instead of 90. A timeline-set command in the cycle before the ready
     phase, followed at once by a link header that loads the timeline at
-    phase 0 with a snapshot or clear pending, would put them after that
-    snapshot instead of before it. This follows from reading the RTL and
-    was not simulated.
+    phase 0 with a snapshot or clear pending, puts them after that
+    snapshot instead of before it. This is stated as the outcome in
+    `doc/interface.rst` ("Where requests meet") and was not simulated.

@@ -221,3 +221,106 @@ and 162,798, and with the core reset left out of the counter start
 (`count_go`) 2 and 1. With
 the pipeline reset left out of `count_go` it passes, since the copied live
 flag already carries it.
+
+## CRC a cycle behind the words, first pick from flops
+
+At 19acbbd, run again here, the core clock of the harness reached 95.88 and
+98.66 MHz on seeds 1 and 2, both on the frame CRC: `word_q` through ten LUTs
+into `crc` on seed 1 and `crc` into `crc` on seed 2. yosys maps the bit loop
+of `crc16_word64` as a chain of nine or ten LUTs rather than a tree. The first
+pick, which read the copies of cycle 90 directly, came next.
+
+Three changes, each measured on both seeds before the next:
+
+1. The merger loads its pick flags and counts from the copies in cycle 90, so
+   the first pick comes in cycle 91 from flops only. Each word is folded from
+   zero into a register of its own (`word_crc`), since the CRC is linear, and
+   the running CRC takes only its own 64-bit shift and that term. The
+   header's CRC is loaded into it in build cycle 4. The words are now written
+   in cycles 94 to 104 and the header in 106, against 93 to 104 before.
+2. Every CRC bit is written as the XOR of a masked vector, which yosys maps as
+   a balanced tree.
+3. The count over the buffer (`excess`) is summed beside the total, and its
+   sign clamps the count and the truncated increment, so the compare and the
+   subtraction after the total are gone. The increments still reach the
+   counters in cycle 91.
+
+| State | Seed 1 core | Seed 2 core | Core path |
+|---|---|---|---|
+| 19acbbd | 95.88 | 98.66 | CRC, 10 LUTs |
+| step 1 | 104.17 | 99.90 | seed 1 `word_q` into `word_crc`, 9 LUTs, seed 2 the count sum into `inc_truncated` |
+| step 2 | 93.53 | 101.38 | count sum, compare and subtraction into `inc_truncated`, two carry chains |
+| 287e925 | 127.94 | 128.93 | `count_copy` through the excess sum into `header` (seed 1) and `inc_truncated` (seed 2) |
+
+The figures are MHz against 106.7 MHz, from `make ooc UNIT=tx`. The transmit
+clock went from 192.83 and 185.53 to 224.72 and 198.61 MHz against 160 MHz.
+The harness grew from 2,369 to 2,433 LUT4 and from 1,006 to 1,069 flip-flops.
+Steps 1 and 2 were not committed. Seed 2 at 287e925:
+
+```
+Info:   clk-skew  0.72  0.72 Net clk (103,74) -> (104,74)
+Info:   clk-to-q  0.46  1.18 Source g_merger[0].u_merger.count_copy_TRELLIS_FF_Q_21.Q
+Info:      setup  0.36  7.76 Source g_merger[0].u_merger.inc_truncated_TRELLIS_FF_Q_7.LSR
+Info: 3.07 ns logic, 4.69 ns routing
+```
+
+The pins do not move: the top-level `latency` test gives the frame start at
+2,972,814 ps as before. The spy takes the frame words from the merger's write
+port, so it sees them a cycle later and the header two cycles later, still
+inside the window that excludes the third event after a capture.
+
+## Hold violations of the harness
+
+The hold violations are clock skew of this harness. At 19acbbd seed 1 had 23,
+all on the core clock. The worst ten were direct flop-to-flop paths from
+`build_event`, which yosys shares between the two mergers, into
+`g_merger[1].u_merger.bank_event`, with 0.38 ns clock-to-out and 0.45 to
+1.16 ns of routing against 1.29 to 2.23 ns of skew between tiles two to five
+columns apart:
+
+```
+Info:   clk-skew -1.75 -1.75 Net clk (114,76) -> (116,77)
+Info:   clk-to-q  0.38 -1.37 Source g_merger[1].u_merger.build_event_TRELLIS_FF_Q_1.Q
+Info:       hold -0.27 -0.97 Source g_merger[1].u_merger.bank_event_TRELLIS_FF_Q_4.M
+```
+
+At 287e925 seed 1 has one and seed 2 has 21, all on the core clock, between
+`count_copy` and `remaining`, `taken` and `seed_index` and similar pairs,
+with 0.77 to 1.34 ns of skew. One run of step 3 had one on tx_sclk.
+
+nextpnr's help describes `--out-of-context` as disabling global promotion and
+routing, and the log shows the global router trying only the two edge clocks.
+The core clock from the PLL output is routed by the general router. A
+post-route script that read `ctx.getNetinfoRouteDelay` for every user of `clk`
+(seed 1, 19acbbd) found 2,061 fabric wires on the net (MUXCLK, CLK0 to CLK3, V02N,
+V00B, H02W and others) and clock arrival from 0.82 to 3.88 ns over its 807
+sinks. The `bank_event` flops at (116,77) see the clock at 3.88 ns and the
+`build_event` flop at (114,76) at 2.03 ns, which is the reported skew. At full
+size `core_clk` is driven from a DCCA (`$gbuf$core_clk`). The SDF of run 78
+seed 2 gives all 59,477 of its clock arcs zero delay, and the summaries of
+seeds 1, 2 and 5 of that run report no hold violation.
+
+To confirm it, the harness was run with the core clock on a port of its own,
+as the other out-of-context harnesses take it, and the PLL kept for the
+transmit clocks (`create_clock -period 9.375` on the port, a copy outside the
+repository). Seeds 1 and 2 at step 3 then gave no core hold violation and
+134.46 and 137.48 MHz on the core clock. tx_sclk, still routed on fabric from
+the CLKDIVF, had two violations of 0.01 ns on seed 2.
+
+The skew also enters the setup figures of this harness, by 0.29 to 1.47 ns on
+the reported core paths, either way.
+
+## Not met or not checked
+
+- `make ooc UNIT=tx` still exits with status 1 at 287e925, because nextpnr
+  counts the hold violations as errors, although both clocks meet their
+  targets on both seeds. The harness was not changed.
+- No full-size run was made. In run 78 seed 2 the merger's failing core
+  endpoints were `crc` into `crc` (three, down to -1.30 ns), which this change
+  rebuilds, and `start_idle` from the timeline position (-0.24 and -0.67 ns),
+  where `tl_event` crosses the die into the subtraction and bank compare of
+  the frame start. That path is not changed and does not show here, since the
+  harness drives `tl_event` from a port.
+- The lockstep bench of 5531ded was not run again. The change was checked
+  with the top-level tests and `tb/unit/top/run.sh`. With the CRC load moved
+  one build cycle early the transmit-path bench failed with 3 errors.
