@@ -321,6 +321,14 @@ the reported core paths, either way.
   where `tl_event` crosses the die into the subtraction and bank compare of
   the frame start. That path is not changed and does not show here, since the
   harness drives `tl_event` from a port.
-- The lockstep bench of 5531ded was not run again. The change was checked
-  with the top-level tests and `tb/unit/top/run.sh`. With the CRC load moved
-  one build cycle early the transmit-path bench failed with 3 errors.
+- The lockstep bench of 5531ded was not run again. A new one, also outside
+  the repository, ran the merger of 19acbbd beside that of 287e925 (six
+  engines, Icarus, 400,000 cycles on each of two seeds) with random counts,
+  flags, `seeds_ready`, record and output type, 241 and 251 timeline jumps,
+  pipeline resets and core resets. It compared the counter increments and
+  the frame-start outputs in every cycle and, at every frame start that was
+  not idle, the twelve words of the bank as the two write ports had left
+  them (12,163 and 12,166 frames). It found no difference. With the CRC load
+  moved one build cycle early it gave 605 differences in 20,000 cycles, and
+  with the excess sum one short 351. The transmit-path bench of
+  `tb/unit/top/run.sh` failed with 3 errors on the first of these.
