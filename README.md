@@ -94,7 +94,7 @@ and route figures are in `runs/pnr_full.md`, the release run in
 | Item | State | Figures and source |
 |---|---|---|
 | Units of the requirements' table | built | 6 receive links with alignment rings and input delay training, 6 taggers, 24 crossbar ports, 12 seed engines with 96 MULT18, 2 mergers and transmit links, 48-bit counters with snapshot, spy capture with its HyperRAM controller, SPI host port and register bus |
-| Top-level tests against the model | pass | 38 passed, 0 failed at 1269975 (and at 1fd389e, 2684250, 5b44b21 and 5cccef6 on the way), in the release run of 67bc01b and in the CI runs of c8c73f6 and 5d21db2, with the RTL's assertions on (`L1TT_SIM`): 36 test lines (25 of the main path, five of the spy and HyperRAM unit against the HyperRAM model and the record reference, six of the input delay training with every pair at its own skew) and the two checks that every run gives the same frame start |
+| Top-level tests against the model | pass | 38 passed, 0 failed at 287e925 and 1269975 (and at 1fd389e, 2684250, 5b44b21 and 5cccef6 on the way), in the release run of 67bc01b and in the CI runs of c8c73f6 and 5d21db2, with the RTL's assertions on (`L1TT_SIM`): 36 test lines (25 of the main path, five of the spy and HyperRAM unit against the HyperRAM model and the record reference, six of the input delay training with every pair at its own skew) and the two checks that every run gives the same frame start |
 | Model unit tests | pass | 9 programs, `make refmodel`, release run of 67bc01b, and at f43d3c5 with the shared-queue tests (crossbar 755 checks) |
 | Protocol models | pass | read capture and buffer hand-over, each rule's variant fails, `make model` in the release run of 67bc01b (`model/protocol`) |
 | Unit benches | pass | engine 57,877 checks against its step reference and 106,002 against the model with the three broadcast buses (8bb62fe), host 2,312, 101 and 4,160 checks in each simulator (bf262b8), receive link 108 checks (6bd18c7), spy 1,533 checks against the HyperRAM model (8933ca2, rerun at 09dc996), HyperRAM model 1,391 checks in Icarus and Verilator (release run), top-level unit bench in both divider phases and with thirteen engines, both planted faults caught (dd61ccd) |
