@@ -1119,6 +1119,6 @@ except in one case after a timeline load (:doc:`interface`, "Where requests
 meet").
 
 The output type register applies to events whose ``seeds_ready`` comes after
-the write. The event bank is taken when the release starts, in phase 3, so an
+the write, its board id included, which the merger takes with the type. The event bank is taken when the release starts, in phase 3, so an
 event released at a commit's phase 0 takes the new bank. The merger counters
 count seeds of data frames only.

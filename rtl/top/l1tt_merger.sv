@@ -168,6 +168,7 @@ module l1tt_merger
   logic [GROUP-1:0][3:0] count_copy;
   logic [GROUP-1:0][3:0] trunc_copy;
   logic [1:0]            type_copy;
+  logic [7:0]            board_copy;
   logic                  live_copy;
   logic                  bank_copy;
   logic [11:0]           status_copy;
@@ -178,6 +179,7 @@ module l1tt_merger
     count_copy  <= seed_count;
     trunc_copy  <= trunc;
     type_copy   <= tx_type;
+    board_copy  <= board_id;
     live_copy   <= event_live && !pipe_rst;
     bank_copy   <= event_bank;
     status_copy <= event_status;
@@ -234,7 +236,10 @@ module l1tt_merger
   // them before build cycle 1.
   localparam logic [4:0] HEADER_CYCLE = 5'd16;
 
+  // The board id is taken with the frame type, so that an identity frame
+  // carries one id in all its words.
   kind_t       kind;
+  logic [7:0]  frame_board;
   logic [11:0] build_event;
   logic [63:0] header;
   logic        killed;
@@ -257,7 +262,8 @@ module l1tt_merger
     end else if (building) begin
       build_cycle <= build_cycle + 5'd1;
       if (build_cycle == 5'd0) begin
-        kind   <= kind_now;
+        kind        <= kind_now;
+        frame_board <= board_copy;
         header <= make_header(kind_now, build_event, merged_count, status_copy, flags_now, bank_copy);
       end
       if (build_cycle == HEADER_CYCLE) building <= 1'b0;
@@ -376,7 +382,7 @@ module l1tt_merger
     case (kind)
       KIND_DATA:     word = sel_valid_2 ? seed_data[sel_engine_2] : 64'd0;
       KIND_COUNTER:  word = {16'd0, counter_base + 16'(word_number), 16'hFFFF, ~(counter_base + 16'(word_number))};
-      KIND_IDENTITY: word = {16'h1D1D, 8'h00, board_id, 24'h000000, 7'h00, 1'(LINK)};
+      KIND_IDENTITY: word = {16'h1D1D, 8'h00, frame_board, 24'h000000, 7'h00, 1'(LINK)};
       default:       word = 64'd0;
     endcase
   end
