@@ -428,14 +428,14 @@ shadow write and commit in the same cycle   the register bus serializes them in 
                                             is refused with 0x02.
 commit while the old bank drains            refused with 0x02 while STATUS.commit_busy is set
 snapshot and counter increment together     the snapshot takes the value before that cycle's increment
-snapshot or clear at a phase 0 that a       a merger counts an event's seeds two cycles after its
-timeline load puts two cycles after a       seeds_ready cycle (phase 25), so the snapshot or clear acts
-phase 25                                    before them. They show in the next snapshot and are kept by
-                                            the clear. This happens only when the timeline-set command
-                                            reaches the timeline in the cycle before phase 25 and the
-                                            first good header, whose load gives phase 0, comes in the
-                                            phase 25 cycle. After an earlier command the pipeline is in
-                                            reset at phase 25 and the event is not counted.
+timeline set near a merger's ready cycle    a merger counts an event's seeds two cycles after its
+with a snapshot or clear pending            seeds_ready cycle (phase 25). A timeline-set command up to
+                                            two cycles before phase 25 puts the pipeline in reset at
+                                            phase 25 and the event is not counted. After a later
+                                            command the earliest phase 0 that a load can bring comes
+                                            four cycles after phase 25, since the load reaches the
+                                            units two cycles after it is made, so the seeds are always
+                                            in the snapshot, and cleared by the clear
 access to a unit in reset                   refused with 0x01, nothing written. The reset state in the
                                             request cycle decides, so an accepted write still acts when
                                             the unit enters reset before the write reaches it.

@@ -1653,3 +1653,29 @@ the next step for the links and the rest of the spy.
 Not run in this round: seed 3 to the end, the crossing check and the
 bitstream of run 78 (run 77's seed 3 had all 22 crossings within budget; the
 check was not run on runs 77 and 78).
+
+## Tenth round: repeatability of a run
+
+A clean-checkout `make pnr-all` of 19acbbd (the RTL, constraints and flow of
+run 78) was taken to give other figures than run 78 for the same seeds, for
+example seed 2 with core 61.72, tx 120.16 and rx4 234.58 MHz against run 78's
+64.34, 134.57 and 286.86 MHz. We repeated each stage of run 78 on this
+machine from the same inputs:
+
+| Stage | Input | Repeat | Result |
+|---|---|---|---|
+| synthesis | 19acbbd, fresh worktree, empty build folder | 1 | `l1tt.json` byte for byte the same as run 78's (md5 3a72f8e8...) |
+| placement | run 78's `pnr_in_2.json`, seed 2, three threads | 2, side by side on a loaded machine | placement dump (`place_2.cells.tsv`) the same as run 78's in both |
+| routing | the same two runs | 2 | every clock the same as run 78 (core 64.34, tx 134.57, rx4 286.86, hram 117.29 MHz), router2 at iteration 175 with 1,217,942 wires in all three |
+
+So on this machine synthesis, placement and router2 with three threads give
+the same result from the same inputs, whatever the load (the two repeats took
+2,468 and 2,381 s of routing against 785 s for run 78). The figures of the
+clean run are the estimates that nextpnr prints after placement, before
+routing. Run 78's own logs hold exactly those numbers in their first timing
+report: seed 1 core 64.50, rx0 156.42, rx2 227.58 MHz, seed 2 core 61.72, tx
+120.16, rx4 234.58 MHz, seed 5 tx 97.67 MHz. `scripts/pnr_summary.py` reads
+only the report after `Routing complete`, which is what the README and this
+record give. The paths that the clean run named for the rx and tx misses are
+placement estimates as well, but they come from placement, not from logic,
+and are pinned down in the next round all the same.
