@@ -417,18 +417,25 @@ void tbm_keep_frame(int out_link) {
 // Builds the expected spy record of event from the input frames sent for it
 // and the data frames received for it. Returns 0 when built, 1 when no input
 // was kept for the event, 2 when an output link gave no data frame for it.
-int tbm_spy_build(int event, int cause, int last, int sequence, int slot, int lap, int pipe_reset) {
+// Flags: bit 0 pipe_reset, bits 1 and 2 idle_0 and idle_1. With pipe_reset
+// set the output frames are taken as received whatever their type, and the
+// link codes and bank come from bits 19:8 and bit 4, since an idle frame
+// carries neither.
+int tbm_spy_build(int event, int cause, int last, int sequence, int slot, int lap, int flags) {
   Spy& p = spy();
   const KeptFrame& out0 = p.kept[0][static_cast<size_t>(event & 0xFFF)];
   const KeptFrame& out1 = p.kept[1][static_cast<size_t>(event & 0xFFF)];
-  if (out0.type != kData || out1.type != kData) return 2;
+  const int pipe_reset = flags & 1;
+  if (pipe_reset == 0 && (out0.type != kData || out1.type != kData)) return 2;
+  if (out0.type < 0 || out1.type < 0) return 2;
   if (!p.has_inputs[static_cast<size_t>(event & 0xFFF)]) return 1;
   const SentEvent* record = &p.inputs[static_cast<size_t>(event & 0xFFF)];
 
   const uint64_t header0 = out0.words[0];
   const uint64_t header1 = out1.words[0];
-  const uint16_t status = static_cast<uint16_t>((header0 >> 26) & 0xFFF);
-  const int bank = static_cast<int>((header0 >> 21) & 1);
+  const bool given = pipe_reset != 0 && out0.type != kData;
+  const uint16_t status = static_cast<uint16_t>(given ? (flags >> 8) & 0xFFF : (header0 >> 26) & 0xFFF);
+  const int bank = static_cast<int>(given ? (flags >> 4) & 1 : (header0 >> 21) & 1);
   const int truncated = (((header0 | header1) >> 22) & 0xF) != 0 ? 1 : 0;
 
   RecordWriter record_bits;
@@ -437,7 +444,8 @@ int tbm_spy_build(int event, int cause, int last, int sequence, int slot, int la
   record_bits.put(static_cast<uint64_t>(event & 0xFFF), 12);
   record_bits.put(status, 12);
   record_bits.put(static_cast<uint64_t>(bank), 1);
-  record_bits.put(0, 2);  // idle_0, idle_1: both frames were sent as data
+  record_bits.put(static_cast<uint64_t>((flags >> 1) & 1), 1);
+  record_bits.put(static_cast<uint64_t>((flags >> 2) & 1), 1);
   record_bits.put(static_cast<uint64_t>(pipe_reset & 1), 1);
   record_bits.put(static_cast<uint64_t>(last & 1), 1);
   record_bits.put(static_cast<uint64_t>(truncated), 1);

@@ -1555,6 +1555,7 @@ task automatic test_train_ends();
 endtask
 
 `include "release/tb_long.svh"
+`include "tests_spy.svh"
 
 task automatic run_test(input string name);
   int link;
@@ -1581,6 +1582,14 @@ task automatic run_test(input string name);
     "spy_full_occupancy": test_spy_full_occupancy();
     "hram_reset":     test_hram_reset();
     "spy_window_running": test_spy_window_running();
+    "spy_pipe_reset":     test_spy_pipe_reset();
+    "spy_timeline_set":   test_spy_timeline_set();
+    "spy_window_fetch":   test_spy_window_fetch();
+    "spy_buffer_full":    test_spy_buffer_full();
+    "spy_stop_decision":  test_spy_stop_decision();
+    "spy_ring_wrap":      test_spy_ring_wrap();
+    "spy_whole_records":  test_spy_whole_records();
+    "spy_last_after_stop": test_spy_last_after_stop();
     "train_skew":     test_train_skew();
     "train_rejoin":   test_train_rejoin();
     "train_retrain":  test_train_retrain();

@@ -40,7 +40,7 @@ module tb_top;
   import "DPI-C" function void tbm_exit(input int code);
   import "DPI-C" function void tbm_keep_frame(input int out_link);
   import "DPI-C" function int tbm_spy_build(input int event_number, input int cause, input int last,
-                                            input int record_number, input int slot, input int lap, input int pipe_reset);
+                                            input int record_number, input int slot, input int lap, input int flags);
   import "DPI-C" function void tbm_spy_got(input int index, input int word);
   import "DPI-C" function int tbm_spy_expected(input int index);
   import "DPI-C" function int tbm_spy_compare(input int verbose);
