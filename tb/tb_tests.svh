@@ -1589,7 +1589,7 @@ task automatic run_test(input string name);
     "spy_stop_decision":  test_spy_stop_decision();
     "spy_ring_wrap":      test_spy_ring_wrap();
     "spy_whole_records":  test_spy_whole_records();
-    "spy_last_after_stop": test_spy_last_after_stop();
+    "spy_last_flag":      test_spy_last_flag();
     "train_skew":     test_train_skew();
     "train_rejoin":   test_train_rejoin();
     "train_retrain":  test_train_retrain();

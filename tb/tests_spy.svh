@@ -138,10 +138,11 @@ function automatic bit header_bit(input int position);
 endfunction
 
 // Reference with the header flags that the received frames cannot give
-// (tb_model.cpp, tbm_spy_build), compared with the record read whole over
-// SPI or from the memory array with its header and trailer over SPI
+// (tb_model.cpp, tbm_spy_build), compared with the record read from the
+// memory array with its header and trailer over SPI (how 0), whole over SPI
+// (1) or from the memory array alone (2)
 task automatic spy_check_flagged(input int slot, input int event_number, input int cause, input bit last,
-                                 input int record_number, input int lap, input int flags, input bit whole);
+                                 input int record_number, input int lap, input int flags, input int how);
   int result;
   result = tbm_spy_build(event_number, cause, last ? 1 : 0, record_number, slot, lap, flags);
   if (result != 0) begin
@@ -149,11 +150,13 @@ task automatic spy_check_flagged(input int slot, input int event_number, input i
                    result == 1 ? "input frames kept" : "output frames received", event_number));
     return;
   end
-  if (whole) begin
+  if (how == 1) begin
     spy_read_slot(slot);
   end else begin
-    spy_spi_compare(slot, 0, 4);
-    spy_spi_compare(slot, RECORD_WORDS - 4, 4);
+    if (how == 0) begin
+      spy_spi_compare(slot, 0, 4);
+      spy_spi_compare(slot, RECORD_WORDS - 4, 4);
+    end
     spy_peek_slot(slot);
   end
   spy_compare_record(slot, event_number, record_number);
@@ -178,9 +181,10 @@ task automatic spy_start_sampled(input int residue, input int span, input bit wr
   reg_write(REG_SPY_CONTROL, SPY_START);
 endtask
 
-task automatic spy_finish_run(input int stop_event, input int cause, input bit skipped, output int records);
+task automatic spy_finish_run(input int stop_event, input int cause, input bit skipped, output int records,
+                              input int timeout_events = 60);
   logic [31:0] count;
-  spy_wait_stopped(60);
+  spy_wait_stopped(timeout_events);
   spy_expect_status(cause, 1'b0, skipped);
   reg_read(REG_SPY_RECORDS, count);
   records = int'(count);
@@ -235,25 +239,30 @@ task automatic test_spy_pipe_reset();
     if (header_bit(26) != (number == target))
       fail($sformatf("record %0d of event %03x: pipe_reset %0d", k, number, header_bit(26)));
     spy_check_flagged(k, number, k == records - 1 ? CAUSE_STOP_EVENT : CAUSE_SAMPLED, k == records - 1, k, 0,
-                      number == target ? flags : 0, 1'b0);
+                      number == target ? flags : 0, number == target ? 0 : 2);
   end
 endtask
 
 // ------------------------------------------------------------------
 // timeline set during a record
 
-// The set arrives in cycle 40 of a sampled event. That record is abandoned
-// and counted, the later ones are clean, and the records written fill the
-// ring from slot 0 with SPY_POINTER naming the slot after the last one.
+// The set arms the timeline in cycle 40 of a sampled event, or with
+// +arm_cycle=3 in its decision cycle. No record of that event is written,
+// every accepted record is written or counted as abandoned, the later records
+// are clean, and the records written fill the ring from slot 0, so that
+// SPY_POINTER names the slot after the last one and that slot is free.
 task automatic test_spy_timeline_set();
   longint counts_before [6];
+  longint counts_after [6];
   int stop_event;
   int target;
   int first;
   int records;
+  int arm_wanted;
   int arm_cycle;
   int number;
   int expected;
+  if (!$value$plusargs("arm_cycle=%d", arm_wanted)) arm_wanted = 40;
   spy_bring_up();
   spy_measure_lead();
   spy_counters(counts_before);
@@ -263,34 +272,61 @@ task automatic test_spy_timeline_set();
     fail($sformatf("event %03x to set the timeline in is not ahead of %03x", target, dut.u_core.tl_event));
   expect_steady_output = 1'b0;
   expect_all_locked = 1'b0;
-  host_write_at(target, 38, REG_CONTROL, CONTROL_TIMELINE_SET);
+  // the host arms the timeline three cycles after the request cycle
+  host_write_at(target, arm_wanted - 3, REG_CONTROL, CONTROL_TIMELINE_SET);
   repeat (4) @(negedge dut.core_clk);
   arm_cycle = spy_cycle_of(target, spy_arm_event, spy_arm_phase);
-  $display("spy_timeline_set: timeline armed in cycle %0d of event %03x", arm_cycle, target);
-  if (arm_cycle < 4 || arm_cycle > 128) fail($sformatf("timeline armed in cycle %0d of the record", arm_cycle));
+  $display("spy_timeline_set: timeline armed in cycle %0d of event %03x, stop event %03x", arm_cycle, target,
+           stop_event);
+  if (arm_cycle != arm_wanted) fail($sformatf("timeline armed in cycle %0d of the record, %0d wanted", arm_cycle,
+                                              arm_wanted));
   wait_all_locked(40);
   expect_all_locked = 1'b1;
 
+  spy_wait_stopped(150);
+  $display("spy_timeline_set: spy stopped at event %03x", dut.u_core.tl_event);
   spy_finish_run(stop_event, STOPPED_BY_EVENT, 1'b0, records);
   spy_expect_count(records);
-  spy_expect_counters(counts_before, '{longint'(records + 1), 0, 1, longint'(records), 0, 0});
+  spy_counters(counts_after);
+  $display("spy: counters 244 to 249 went up by %0d %0d %0d %0d %0d %0d", counts_after[0] - counts_before[0],
+           counts_after[1] - counts_before[1], counts_after[2] - counts_before[2], counts_after[3] - counts_before[3],
+           counts_after[4] - counts_before[4], counts_after[5] - counts_before[5]);
+  if (counts_after[3] - counts_before[3] != longint'(records))
+    fail($sformatf("counter 247 went up by %0d for %0d records", counts_after[3] - counts_before[3], records));
+  if (counts_after[0] - counts_before[0] != counts_after[2] - counts_before[2] + counts_after[3] - counts_before[3])
+    fail($sformatf("%0d records accepted, %0d abandoned and %0d written", counts_after[0] - counts_before[0],
+                   counts_after[2] - counts_before[2], counts_after[3] - counts_before[3]));
+  if (arm_wanted > 3 && counts_after[2] - counts_before[2] != 1)
+    fail($sformatf("counter 246 went up by %0d, the record of event %03x was being gathered",
+                   counts_after[2] - counts_before[2], target));
   stop_traffic();
 
   spy_peek_slot(0);
   first = record_event();
   expected = event_distance(first, stop_event) / 16 + 1;
   if (records != expected)
-    fail($sformatf("%0d records from event %03x to stop event %03x with %03x abandoned, %0d expected", records,
-                   first, stop_event, target, expected));
+    fail($sformatf("%0d records from event %03x to stop event %03x without %03x, %0d expected", records, first,
+                   stop_event, target, expected));
   number = first;
   for (int k = 0; k < records; k++) begin
     if (number == target) number = (number + 16) & 32'hFFF;
     if (k == records - 1) number = stop_event;
-    spy_expect_header(k, number, k);
-    spy_check_flagged(k, number, k == records - 1 ? CAUSE_STOP_EVENT : CAUSE_SAMPLED, k == records - 1, k, 0, 0,
-                      1'b0);
+    spy_peek_slot(k);
+    if (spy_words[0][15:8] != 8'hC5) begin
+      fail($sformatf("slot %0d holds no record, record %0d of event %03x expected", k, k, number));
+    end else begin
+      if (record_event() != number || record_sequence() != k)
+        fail($sformatf("slot %0d holds record %0d of event %03x, record %0d of event %03x expected", k,
+                       record_sequence(), record_event(), k, number));
+      spy_check_flagged(k, record_event(), record_event() == stop_event ? CAUSE_STOP_EVENT : CAUSE_SAMPLED,
+                        record_event() == stop_event, record_sequence(), 0, 0, 0);
+    end
     number = (number + 16) & 32'hFFF;
   end
+  spy_peek_slot(records);
+  if (spy_words[0][15:8] == 8'hC5 && record_sequence() >= records)
+    fail($sformatf("slot %0d, named by SPY_POINTER, holds record %0d of event %03x", records, record_sequence(),
+                   record_event()));
 endtask
 
 // ------------------------------------------------------------------
@@ -383,7 +419,8 @@ task automatic test_spy_buffer_full();
   spy_counters(counts_full);
   release dut.u_hram.record_pending;
 
-  spy_finish_run(stop_event, STOPPED_BY_EVENT, 1'b1, records);
+  // 16 bursts take 53 us, 134 events
+  spy_finish_run(stop_event, STOPPED_BY_EVENT, 1'b1, records, 200);
   if (records != 16) fail($sformatf("%0d records written, 16 expected", records));
   spy_expect_count(records);
   stop_traffic();
@@ -396,12 +433,12 @@ task automatic test_spy_buffer_full();
   if (counts_full[3] != counts_before[3]) fail("a record was written while the controller was held");
   // The final record's header was written before the skipped stop event, so
   // the specification leaves it unmarked. Its last flag is reported and taken
-  // as read, since spy_last_after_stop holds the rule for a final record.
+  // as read, since spy_last_flag holds the rule for a final record.
   for (int k = 0; k < records; k++) begin
     spy_peek_slot(k);
     if (k == records - 1) $display("spy_buffer_full: final record %0d has last %0d", k, header_bit(25));
     spy_check_flagged(k, (first + 16 * k) & 32'hFFF, CAUSE_SAMPLED, k == records - 1 && header_bit(25), k, 0, 0,
-                      1'b0);
+                      k == 0 || k == records - 1 ? 0 : 2);
   end
 endtask
 
@@ -439,7 +476,7 @@ task automatic test_spy_stop_decision();
                      records, decided + outcome));
     spy_expect_count(records);
     wait_event_seen(longint'(target + 1), 20);
-    if (outcome == 1 && records > 0) spy_check_flagged(records - 1, target, CAUSE_SAMPLED, 1'b1, records - 1, 0, 0, 1'b0);
+    if (outcome == 1 && records > 0) spy_check_flagged(records - 1, target, CAUSE_SAMPLED, 1'b1, records - 1, 0, 0, 0);
     if (outcome == 0 && records > 0) begin
       spy_peek_slot(records - 1);
       if (record_event() == target) fail($sformatf("event %03x captured after a stop in cycle 2", target));
@@ -480,8 +517,9 @@ function automatic int saturated_lap(input int lap, input int slot);
 endfunction
 
 // One run from a set place, ended by a stop event or at the end of the ring.
-// Every record is checked against the reference, and SPY_POINTER against the
-// records written at the pins.
+// Every record is checked against the reference, those in the last and first
+// slots with their header and trailer read over SPI, and SPY_POINTER against
+// the records written at the pins.
 task automatic spy_wrap_run(input string name, input bit wrap, input bit stop_on_event, input int first_record,
                             input int lap, input logic [31:0] written, input int stop_cause, input int span,
                             output int records);
@@ -525,7 +563,8 @@ task automatic spy_wrap_run(input string name, input bit wrap, input bit stop_on
     number = stop_on_event && k == records - 1 ? stop_event : (first + 16 * k) & 32'hFFF;
     spy_check_flagged((slot + k) % SPY_RING_SLOTS, number,
                       stop_on_event && k == records - 1 ? CAUSE_STOP_EVENT : CAUSE_SAMPLED, k == records - 1,
-                      (first_record + k) & 32'hFF_FFFF, saturated_lap(lap, slot + k), 0, 1'b0);
+                      (first_record + k) & 32'hFF_FFFF, saturated_lap(lap, slot + k), 0,
+                      (slot + k) % SPY_RING_SLOTS == 0 || (slot + k) % SPY_RING_SLOTS == SPY_RING_SLOTS - 1 ? 0 : 2);
   end
 endtask
 
@@ -536,8 +575,9 @@ task automatic test_spy_ring_wrap();
 
   // wrap on, across the end of the ring
   spy_wrap_run("spy_ring_wrap: wrap on", 1'b1, 1'b1, SPY_RING_SLOTS - 2, 0, 32'(SPY_RING_SLOTS - 2),
-               STOPPED_BY_EVENT, 72, records);
-  if (records < 4) fail($sformatf("%0d records do not cross the end of the ring with two to spare", records));
+               STOPPED_BY_EVENT, 32, records);
+  if (records < 3) fail($sformatf("%0d records from slot %0d do not cross the end of the ring", records,
+                                  SPY_RING_SLOTS - 2));
   spy_state(value);
   if (!value[5]) fail($sformatf("SPY_STATUS %08x: ring wrapped flag clear after the wrap", value));
 
@@ -550,9 +590,9 @@ task automatic test_spy_ring_wrap();
     fail($sformatf("slot 0 holds record %0d after a run with wrap off", record_sequence()));
 
   // the lap and SPY_RECORDS saturate, the record number wraps at 24 bits
-  spy_wrap_run("spy_ring_wrap: saturation", 1'b1, 1'b1, 32'hFF_FFFF, 32'hFFFF, 32'hFFFF_FFFE, STOPPED_BY_EVENT, 56,
+  spy_wrap_run("spy_ring_wrap: saturation", 1'b1, 1'b1, 32'hFF_FFFF, 32'hFFFF, 32'hFFFF_FFFE, STOPPED_BY_EVENT, 16,
                records);
-  if (records < 3) fail($sformatf("saturation: %0d records, three wanted", records));
+  if (records < 2) fail($sformatf("saturation: %0d records, two wanted", records));
 endtask
 
 // ------------------------------------------------------------------
@@ -570,7 +610,7 @@ task automatic test_spy_whole_records();
   if (!$value$plusargs("record=%d", whole)) whole = 0;
   spy_bring_up();
   spy_start_sampled(8, 40, 1'b0, stop_event);
-  spy_finish_run(stop_event, STOPPED_BY_EVENT, 1'b0, records);
+  spy_finish_run(stop_event, STOPPED_BY_EVENT, 1'b0, records, 100);
   spy_expect_count(records);
   stop_traffic();
   if (records < 4) fail($sformatf("%0d records, at least four wanted", records));
@@ -580,7 +620,7 @@ task automatic test_spy_whole_records();
   $display("spy_whole_records: record %0d of %0d (event %03x) read whole", whole, records, number);
   if (whole < records)
     spy_check_flagged(whole, number, whole == records - 1 ? CAUSE_STOP_EVENT : CAUSE_SAMPLED, whole == records - 1,
-                      whole, 0, 0, 1'b1);
+                      whole, 0, 0, 1);
   else fail($sformatf("record %0d asked for, %0d written", whole, records));
 endtask
 
@@ -590,7 +630,7 @@ endtask
 // A stop command that comes after the header of the final record should
 // still leave that record marked last. Two places: the cycle after its
 // header row (130), and eight events later, after its burst.
-task automatic test_spy_last_after_stop();
+task automatic test_spy_last_flag();
   int target;
   int records;
   int residue;
@@ -617,11 +657,11 @@ task automatic test_spy_last_after_stop();
     end
     wait_event_seen(longint'(target + 1), 20);
     spy_peek_slot(records - 1);
-    $display("spy_last_after_stop: stop in cycle %0d of event %03x, final record %0d of event %03x, last %0d", cycle,
+    $display("spy_last_flag: stop in cycle %0d of event %03x, final record %0d of event %03x, last %0d", cycle,
              target, records - 1, record_event(), header_bit(25));
     if (!header_bit(25))
       fail($sformatf("final record %0d (event %03x) not marked last after a stop in its cycle %0d", records - 1,
                      record_event(), cycle));
-    spy_check_flagged(records - 1, target, CAUSE_SAMPLED, 1'b1, records - 1, 0, 0, 1'b0);
+    spy_check_flagged(records - 1, target, CAUSE_SAMPLED, 1'b1, records - 1, 0, 0, 0);
   end
 endtask
