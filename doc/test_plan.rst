@@ -55,6 +55,27 @@ Test                   Review rows               What it shows
                                                  untouched, and an access in the first cycle after it is accepted
 ``spy_window_running`` R43, R48                  the window refuses reads while the spy runs, the stop causes of
                                                  one event, an error excluded as the third event after a sample
+``spy_pipe_reset``     \-                        a pipeline reset over the mergers' ready cycle of a sampled event
+                                                 completes its record with pipe_reset set and the idle frames
+                                                 sent, and the records around it are clean
+``spy_timeline_set``   \-                        a timeline set in cycle 40 of a sampled event, and with
+                                                 ``+arm_cycle=3`` in its decision cycle, leaves no record of it,
+                                                 counts it in 246, and the later records fill the ring from slot 0
+``spy_window_fetch``   R43                       an address write placed 0 to 47 cycles after a window read's
+                                                 answer, before, during and after the fetch it starts, discards
+                                                 that fetch, and the next read returns the new address
+``spy_buffer_full``    \-                        16 records fill the capture buffer while the controller is held,
+                                                 the later captures and the stop event are skipped and counted in
+                                                 245 with SPY_STATUS bit 7, and all 16 are written afterwards
+``spy_stop_decision``  \-                        a stop that reaches the spy in cycle 2 of a sampled event stops
+                                                 before its decision, one in cycle 3 after it
+``spy_ring_wrap``      \-                        records across the end of the ring with their slots and laps,
+                                                 the stop at ring full with wrap off, and the saturating lap and
+                                                 SPY_RECORDS with the record number wrapping at 24 bits
+``spy_whole_records``  \-                        record 0, 1 or 2 of one run (``+record=k``) read whole over SPI
+                                                 equals the reference
+``spy_last_flag``      R49                       the final record of a run is marked last after a stop command in
+                                                 its cycle 130 or eight events later
 ``train_skew``         \-                        every pair at its own skew and 200 ps of jitter is trained to
                                                  within half a step of its eye centre, with eye widths that match
                                                  the bit and the jitter
@@ -124,18 +145,39 @@ read the answer to the first one, but the second access lands in the cycle
 after the one the test names, and its answer comes one cycle later, where a
 forced access placed right behind it would take it for its own.
 
+The spy corner tests place their register accesses on the host bus in a
+chosen cycle, as the first-cycle accesses do, since an SPI transfer lasts
+about 18 event periods. Two of them reach states that the pins cannot give in
+a few milliseconds. ``spy_buffer_full`` forces the controller's record start
+low until 16 records wait, because the controller writes a record in 3.34 us
+and a sampled one comes every 6.4 us. ``spy_ring_wrap`` sets the core's
+record number, ring slot, lap and written count in the cycle after the start,
+as if 8,190 records (or 2^24 - 1 with the lap saturated) had been written,
+because filling the ring takes 52 ms of sampling. The ring keeps its full
+size, so the top slots of the memory are written by the RTL that is
+synthesized. ``spy_whole_records`` runs three times with the same stimulus
+and reads one record whole in each, since a record takes 1.45 ms of
+simulated time over SPI.
+
+Both ``spy_timeline_set`` lines fail on the current RTL. The abandoned record
+keeps its record number and ring slot, so its slot is never written and
+SPY_POINTER names the slot of the run's last record, and a set in the
+decision cycle accepts the event without counting it as abandoned.
+``spy_last_flag`` fails because the ``last`` flag is decided at the header,
+before a later stop command.
+
 Not yet covered
 ---------------
 
 ============================== ========================================================================
 Case                           Why
 ============================== ========================================================================
-spy rows not reached           a pipeline reset or a timeline set during a record, a window address
-                               write during a fetch, a full capture buffer, a stop in the cycle of a
-                               decision, and the ring wrap (8,192 records take 52 ms of sampling)
-whole records over SPI         One record per test is read whole through the window (1.45 ms of
-                               simulated time each). The others are compared from the memory array,
-                               with their header and trailer read over SPI.
+spy rows not reached           a pipeline reset that ends in cycles 0 to 2 of a record, a timeline set
+                               while a record is committed but not yet written, and a ring filled
+                               from slot 0 by sampling (8,192 records take 52 ms)
+whole records over SPI         Three records of one run are read whole, one in each of three runs
+                               (1.45 ms of simulated time each). The others are compared from the
+                               memory array, most with their header and trailer read over SPI.
 latency start of the part      The model counts the latency from the third command clock, as the
                                controller does. A part that counts one clock later needs the
                                controller's ``LATENCY`` changed and is not run.

@@ -168,13 +168,20 @@ and route figures are in `runs/pnr_full.md`, the release run in
    like the vendor's simulation model ignores every move until a LOADN, so
    tuning might not move them on a device; the receive links reload their
    DELAYFs before leaving an end, the spy does not.
-6. **Spy cases not tested.** A pipeline reset or a timeline set during a
-   record, a window address write during a fetch, a full capture buffer, a
-   stop in the cycle of a decision and the ring wrap (52 ms of sampling) are
-   not run, and only one record per test is read whole over SPI (the others
-   are compared from the memory array with their header and trailer read
-   over SPI). `last` stays clear when a stop command comes after the final
-   record's header. A window read that reaches the spy while a fetch request
+6. **Spy faults shown by the corner tests.** The spy's corner cases run in
+   the top-level list (`doc/test_plan.rst`), and three lines fail on the RTL.
+   A timeline set abandons the records being gathered and takes back their
+   areas, but not their record numbers and ring slots, so the next record
+   goes one slot further. The abandoned slot is never written, the run's
+   records reach one slot past SPY_RECORDS, and SPY_POINTER names the slot
+   that holds the last of them (`spy_timeline_set`). A timeline set in
+   a decision cycle also accepts that event and drops it uncounted, so
+   counter 244 exceeds counters 246 and 247 by one (`spy_timeline_set
+   +arm_cycle=3`). `last` stays clear when a stop command comes after the
+   final record's header, where `spy_last_flag` expects the final record
+   marked. The ring wrap is run from a place set near the end of the full
+   ring, and the full capture buffer with the controller's record start held
+   by the testbench. A window read that reaches the spy while a fetch request
    waits to be issued would start a second fetch; the host cannot produce it.
    Up to release 1.0 the testbench clocked every SPI write for 72 SCK, while
    a write into the spy space returns its status 16 SCK later, so it read 00
