@@ -164,7 +164,25 @@ keeps its record number and ring slot, so its slot is never written and
 SPY_POINTER names the slot of the run's last record, and a set in the
 decision cycle accepts the event without counting it as abandoned.
 ``spy_last_flag`` fails because the ``last`` flag is decided at the header,
-before a later stop command.
+before a later stop command. In a scratch copy of ``spy_core`` that steps the
+record number and ring slot back by the records abandoned and decides no
+capture in the arm cycle, both ``spy_timeline_set`` lines pass.
+
+Each of the other tests was seen to fail once on a planted change in a
+scratch copy of ``spy_core``, not kept:
+
+===================== ==========================================================================
+Test                  Planted change and first failure
+===================== ==========================================================================
+``spy_pipe_reset``    pipe_reset never set in a context: "record 3 of event a44: pipe_reset 0"
+``spy_timeline_set``  abandoned records not counted: "8 records accepted, 0 abandoned and 7
+                      written"
+``spy_window_fetch``  a fetch answer taken whatever its request: 22 reads return the old words
+``spy_buffer_full``   an area taken with 16 in the buffer: "more than 16 records in the buffer"
+``spy_stop_decision`` the decision ignores a pending stop: "2 records, 1 expected"
+``spy_ring_wrap``     the record's lap kept at the wrap: record 8192 in slot 0 differs in 2 words
+``spy_whole_records`` the two window words swapped: 158 words of record 1 differ
+===================== ==========================================================================
 
 Not yet covered
 ---------------

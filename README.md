@@ -94,7 +94,7 @@ and route figures are in `runs/pnr_full.md`, the release run in
 | Item | State | Figures and source |
 |---|---|---|
 | Units of the requirements' table | built | 6 receive links with alignment rings and input delay training, 6 taggers, 24 crossbar ports, 12 seed engines with 96 MULT18, 2 mergers and transmit links, 48-bit counters with snapshot, spy capture with its HyperRAM controller, SPI host port and register bus |
-| Top-level tests against the model | pass | 38 passed, 0 failed at 1269975 (and at 1fd389e, 2684250, 5b44b21 and 5cccef6 on the way), in the release run of 67bc01b and in the CI runs of c8c73f6 and 5d21db2, with the RTL's assertions on (`L1TT_SIM`): 36 test lines (25 of the main path, five of the spy and HyperRAM unit against the HyperRAM model and the record reference, six of the input delay training with every pair at its own skew) and the two checks that every run gives the same frame start |
+| Top-level tests against the model | pass except three spy lines | 38 passed, 0 failed at 1269975 (and at 1fd389e, 2684250, 5b44b21 and 5cccef6 on the way), in the release run of 67bc01b and in the CI runs of c8c73f6 and 5d21db2, with the RTL's assertions on (`L1TT_SIM`): 36 test lines (25 of the main path, five of the spy and HyperRAM unit against the HyperRAM model and the record reference, six of the input delay training with every pair at its own skew) and the two checks that every run gives the same frame start. The eleven lines of the spy corner cases were run on their own at 3fc48e5: 8 passed, 3 failed (both `spy_timeline_set` lines and `spy_last_flag`, known issue 6) |
 | Model unit tests | pass | 9 programs, `make refmodel`, release run of 67bc01b, and at f43d3c5 with the shared-queue tests (crossbar 755 checks) |
 | Protocol models | pass | read capture and buffer hand-over, each rule's variant fails, `make model` in the release run of 67bc01b (`model/protocol`) |
 | Unit benches | pass | engine 57,877 checks against its step reference and 106,002 against the model with the three broadcast buses (8bb62fe), host 2,312, 101 and 4,160 checks in each simulator (bf262b8), receive link 108 checks (6bd18c7), spy 1,533 checks against the HyperRAM model (8933ca2, rerun at 09dc996), HyperRAM model 1,391 checks in Icarus and Verilator (release run), top-level unit bench in both divider phases and with thirteen engines, both planted faults caught (dd61ccd) |
@@ -176,7 +176,7 @@ and route figures are in `runs/pnr_full.md`, the release run in
    records reach one slot past SPY_RECORDS, and SPY_POINTER names the slot
    that holds the last of them (`spy_timeline_set`). A timeline set in
    a decision cycle also accepts that event and drops it uncounted, so
-   counter 244 exceeds counters 246 and 247 by one (`spy_timeline_set
+   counter 244 exceeds the sum of 246 and 247 by one (`spy_timeline_set
    +arm_cycle=3`). `last` stays clear when a stop command comes after the
    final record's header, where `spy_last_flag` expects the final record
    marked. The ring wrap is run from a place set near the end of the full
