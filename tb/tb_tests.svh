@@ -1557,6 +1557,7 @@ endtask
 `include "release/tb_long.svh"
 `include "tests_link.svh"
 `include "tests_host.svh"
+`include "tests_spy.svh"
 
 task automatic run_test(input string name);
   int link;
@@ -1583,6 +1584,14 @@ task automatic run_test(input string name);
     "spy_full_occupancy": test_spy_full_occupancy();
     "hram_reset":     test_hram_reset();
     "spy_window_running": test_spy_window_running();
+    "spy_pipe_reset":     test_spy_pipe_reset();
+    "spy_timeline_set":   test_spy_timeline_set();
+    "spy_window_fetch":   test_spy_window_fetch();
+    "spy_buffer_full":    test_spy_buffer_full();
+    "spy_stop_decision":  test_spy_stop_decision();
+    "spy_ring_wrap":      test_spy_ring_wrap();
+    "spy_whole_records":  test_spy_whole_records();
+    "spy_last_flag":      test_spy_last_flag();
     "train_skew":     test_train_skew();
     "train_rejoin":   test_train_rejoin();
     "train_retrain":  test_train_retrain();
