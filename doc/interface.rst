@@ -470,7 +470,9 @@ window address write during a fetch         the fetch is discarded and a new one
 window read with no word fetched after      refused with 0x02, address unchanged
 40 cycles
 pipeline reset during a spy record          the record is completed with pipe_reset set
-timeline set during a spy record            the record is abandoned and counted
+timeline set during a spy record            the record is abandoned and counted, and the next record takes
+                                            its number and ring slot. In the decision cycle no capture is
+                                            decided for that event
 LINK_TRAIN_CTRL bit 24 set while the link   the sweep or the move to the centres stops, the framing is
 trains                                      dropped and the taps walk to the manual values. No training is
                                             counted, and the link hunts at the manual taps.

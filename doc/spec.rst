@@ -685,7 +685,10 @@ sent-idle flags in the header say when that replacement happened. A record
 takes 130 cycles to gather. Each event has its own gathering context (E mod 4),
 which is free again from cycle 130. No capture is decided while the pipeline is
 held after a timeline-set command, and the command abandons every record being
-gathered, whose areas are taken back.
+gathered, whose areas, record numbers and ring slots are taken back, so the
+next record takes the first of them and the ring has no gap. A record whose
+header is written in the cycle of the command is kept. A command in the
+decision cycle itself takes no decision for that event.
 
 The ``last`` flag is set when the run has stopped taking captures by cycle 129
 and no younger record is being gathered. That is always so for a stop event,

@@ -242,7 +242,9 @@ module spy_core
   end
 `endif
 
-  assign deciding  = decision_phase && state == RUNNING && !stop_pending && !jump_hold && ready;
+  // A timeline set in the decision cycle abandons the event, so it takes no
+  // decision there.
+  assign deciding  = decision_phase && state == RUNNING && !stop_pending && !jump_hold && ready && !timeline_arm;
   assign area_free = in_buffer < 5'(AREAS) && !ctx_active[here] && !accept_history[2];
   assign accept    = deciding && want_capture && area_free;
 
@@ -262,10 +264,14 @@ module spy_core
                    ctx_truncated[here], ctx_sequence[here]};
 
   logic [2:0] active_count;
+  logic       committing;
+  logic [2:0] abandon_count;
 
   always_comb begin
     active_count = '0;
     for (int i = 0; i < 4; i++) active_count = active_count + 3'(ctx_active[i]);
+    committing    = tl_phase == 5'd1 && ctx_active[here];
+    abandon_count = active_count - 3'(committing);
   end
 
   // merger writes, by context
@@ -425,12 +431,17 @@ module spy_core
         state <= STOPPED;
 
       // A timeline set abandons every record being gathered. They hold the
-      // newest areas, so the allocation steps back to the committed count.
+      // newest areas, record numbers and ring slots, so all three step back
+      // past them. A record whose header commits in this cycle is kept.
       if (timeline_arm) begin
-        inc_abandoned  <= active_count;
+        inc_abandoned  <= abandon_count;
         ctx_active     <= '0;
         accept_history <= '0;
-        allocated      <= committed + 5'(commit_pending);
+        allocated      <= committed + 5'(commit_pending) + 5'(committing);
+        sequence_next  <= sequence_next - 24'(abandon_count);
+        place_slot     <= place_slot - 13'(abandon_count);
+        if (place_slot < 13'(abandon_count) && place_lap != 16'hFFFF && place_lap != 16'd0)
+          place_lap <= place_lap - 16'd1;
       end
 
       // hram reset
