@@ -95,17 +95,24 @@ module tb_ecp5_prims;
     @(posedge sclk_b) t_b = $realtime;
     check(near(t_b - t_a, 0, 1) || near(t_b - t_a, 8333.3, 1), "ALIGNWD slips CDIVX by one CLKI period");
 
-    // DELAYF taps
+    // DELAYF taps, no move before the first LOADN
+    move = 1'b1; #10 move = 1'b0;
     #1000 probe = 1'b1;
     t_a = $realtime;
-    @(posedge probe_delayed) check(near($realtime - t_a, 50, 0), "DELAYF 2 taps of 25 ps");
-    move = 1'b1; #10 move = 1'b0;
+    @(posedge probe_delayed) check(near($realtime - t_a, 50, 0), "DELAYF 2 taps of 25 ps, MOVE ignored before LOADN");
+    loadn = 1'b0; #10 loadn = 1'b1;
+    #10 move = 1'b1; #10 move = 1'b0;
     #1000 probe = 1'b0;
     t_a = $realtime;
     @(negedge probe_delayed) check(near($realtime - t_a, 75, 0), "DELAYF MOVE adds a tap");
     direction = 1'b1;
     repeat (3) begin #10 move = 1'b1; #10 move = 1'b0; end
     #10 check(cflag, "DELAYF CFLAG at zero taps");
+    direction = 1'b0;
+    #10 move = 1'b1; #10 move = 1'b0;
+    #1000 probe = 1'b1;
+    t_a = $realtime;
+    @(posedge probe_delayed) check(near($realtime - t_a, 0, 0), "DELAYF MOVE ignored while CFLAG is set");
 
     // a 480 Mb/s pattern through 120 taps, three bits long
     loadn = 1'b0; #10 loadn = 1'b1;
