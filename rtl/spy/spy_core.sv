@@ -674,7 +674,7 @@ module spy_core
         fetch_pending    <= stopped;
       end
 
-      // the controller starts from tap 127 after its reset
+      // the controller starts from tap 64 after its reset
       if (ready && !hram_was_ready) request_wanted <= 1'b1;
 
       if (ext_req && req_status == STATUS_DONE) begin

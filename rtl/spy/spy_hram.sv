@@ -38,6 +38,7 @@ module spy_hram
   localparam int RECORD_WORDS = 320;
   localparam int CHUNKS       = 146;           // 2 header halves, 96 slots, 48 frame halves
   localparam int GAP_CYCLES   = 3;
+  localparam int LOAD_TAP     = 64;            // DEL_VALUE of the DQ delays
 
   localparam logic [47:0] CA_CR0 = 48'h60_0001_00_0000;
   localparam logic [15:0] CR0    = 16'h8FFC;
@@ -80,7 +81,7 @@ module spy_hram
   logic [2:0] strobe_index;
   logic [15:0] strobe_word;
 
-  spy_io u_io (
+  spy_io #(.LOAD_TAP(LOAD_TAP)) u_io (
     .clk, .clk90, .rst,
     .dq_rise, .dq_fall, .dq_drive, .rwds_drive, .cs_n, .ck_enable, .reset_n,
     .delay_load_n, .delay_move, .delay_direction,
@@ -100,26 +101,38 @@ module spy_hram
   logic [3:0]  strobe_start;
 
   // delay stepping, two cycles a tap
+  //
+  // A delay at tap 0 or 127 is reloaded to LOAD_TAP before it moves, because
+  // the vendor's DELAYF model ignores every MOVE while CFLAG is set there.
+  // tap_at_end lags the tap by a cycle, which the idle cycle after every MOVE
+  // and LOADN covers.
   logic [6:0] tap;
   logic       stepping;
+  logic       tap_at_end;
 
   assign stepping = tap != tap_target;
 
   always_ff @(posedge clk) begin
+    tap_at_end <= tap == 7'd0 || tap == 7'd127;
     if (rst) begin
-      tap             <= 7'd127;
+      tap             <= 7'(LOAD_TAP);
       delay_load_n    <= 1'b0;
       delay_move      <= 1'b0;
       delay_direction <= 1'b0;
     end else begin
       delay_load_n <= 1'b1;
-      if (delay_move) begin
+      if (delay_move || !delay_load_n) begin
         delay_move <= 1'b0;
       end else if (stepping && !(state == S_BURST && kind == K_FETCH)) begin
-        delay_direction <= tap_target < tap;
-        if (delay_direction == (tap_target < tap)) begin
-          delay_move <= 1'b1;
-          tap        <= tap_target < tap ? tap - 7'd1 : tap + 7'd1;
+        if (tap_at_end) begin
+          delay_load_n <= 1'b0;
+          tap          <= 7'(LOAD_TAP);
+        end else begin
+          delay_direction <= tap_target < tap;
+          if (delay_direction == (tap_target < tap)) begin
+            delay_move <= 1'b1;
+            tap        <= tap_target < tap ? tap - 7'd1 : tap + 7'd1;
+          end
         end
       end
     end
@@ -144,7 +157,7 @@ module spy_hram
       fetch_settled  <= 1'b0;
     end else begin
       record_pending <= binary5(committed_gray) != returned;
-      fetch_settled  <= !stepping && !delay_move && request_seen == request_taken;
+      fetch_settled  <= !stepping && !delay_move && delay_load_n && request_seen == request_taken;
     end
   end
 
@@ -483,7 +496,7 @@ module spy_hram
       $error("spy_hram: record read started with nothing pending, returned count %0d", returned);
     end
     if (!rst && state == S_IDLE && !record_pending && fetch_wanted && fetch_settled
-        && request_seen == request_taken && (stepping || delay_move)) begin
+        && request_seen == request_taken && (stepping || delay_move || !delay_load_n)) begin
       assertion_failures <= assertion_failures + 1;
       $error("spy_hram: fetch started at tap %0d on the way to %0d", tap, tap_target);
     end

@@ -5,7 +5,9 @@
 // pass a DELAYF each and are caught in fabric flip-flops on both RWDS edges,
 // and each RWDS rising edge, while enabled, writes one word into the strobe
 // FIFO that the controller reads after the burst.
-module spy_io (
+module spy_io #(
+  parameter int LOAD_TAP = 64
+) (
   input  logic        clk,            // hram
   input  logic        clk90,          // hram90
   input  logic        rst,
@@ -66,7 +68,7 @@ module spy_io (
   for (genvar b = 0; b < 8; b++) begin : g_dq_delay
     DELAYF #(
       .DEL_MODE("USER_DEFINED"),
-      .DEL_VALUE(127)
+      .DEL_VALUE(LOAD_TAP)
     ) u_delay (
       .A(pin_dq_in[b]),
       .LOADN(delay_load_n),

@@ -270,6 +270,23 @@ module tb_spy;
     check(refused <= 1, $sformatf("%0d window reads refused in slot %0d", refused, slot));
   endtask
 
+  // The controller's tap copy must match every DQ delay, since the delays
+  // cannot be read back on the device.
+  task automatic check_delays(input int expected);
+    int taps [8];
+    taps[0] = u_hram.u_io.g_dq_delay[0].u_delay.taps;
+    taps[1] = u_hram.u_io.g_dq_delay[1].u_delay.taps;
+    taps[2] = u_hram.u_io.g_dq_delay[2].u_delay.taps;
+    taps[3] = u_hram.u_io.g_dq_delay[3].u_delay.taps;
+    taps[4] = u_hram.u_io.g_dq_delay[4].u_delay.taps;
+    taps[5] = u_hram.u_io.g_dq_delay[5].u_delay.taps;
+    taps[6] = u_hram.u_io.g_dq_delay[6].u_delay.taps;
+    taps[7] = u_hram.u_io.g_dq_delay[7].u_delay.taps;
+    check(int'(u_hram.tap) == expected, $sformatf("controller tap %0d, %0d written", u_hram.tap, expected));
+    for (int b = 0; b < 8; b++)
+      check(taps[b] == expected, $sformatf("DQ %0d delay at tap %0d, %0d written", b, taps[b], expected));
+  endtask
+
   function automatic bit last_flag(input int slot);
     logic [15:0] word;
     word = u_memory.peek(22'(512 * slot + 2));
@@ -341,6 +358,7 @@ module tb_spy;
     end
 
     // read back through the window, previous mode at tap 127 (the reset value)
+    check_delays(127);
     for (int k = 0; k < records; k++) begin
       expected_record(first_event + 12'(16 * k), k, k == records - 1 ? last_flag(k) : 1'b0);
       window_record(k);
@@ -355,6 +373,20 @@ module tb_spy;
     expected_record(first_event, 0, records == 1 ? last_flag(0) : 1'b0);
     window_record(0);
     check_record("record 0 through the window at tap 0");
+    check_delays(0);
+
+    // back up from tap 0 and down from 127, each through a LOADN
+    write_reg(20'h20, 32'h0000_0150);
+    repeat (400) @(posedge core_clk);
+    check_delays(80);
+    write_reg(20'h20, 32'h0000_017F);
+    repeat (400) @(posedge core_clk);
+    write_reg(20'h20, 32'h0000_0028);
+    repeat (400) @(posedge core_clk);
+    check_delays(40);
+    expected_record(first_event, 0, records == 1 ? last_flag(0) : 1'b0);
+    window_record(0);
+    check_record("record 0 through the window at tap 40");
 
     check(u_memory.errors == 0, $sformatf("HyperRAM model flagged %0d protocol errors", u_memory.errors));
 `ifdef L1TT_SIM
