@@ -287,12 +287,6 @@ module tb_spy;
       check(taps[b] == expected, $sformatf("DQ %0d delay at tap %0d, %0d written", b, taps[b], expected));
   endtask
 
-  function automatic bit last_flag(input int slot);
-    logic [15:0] word;
-    word = u_memory.peek(22'(512 * slot + 2));
-    return word[9];
-  endfunction
-
   // run
   logic [31:0] word;
   logic [11:0] first_event;
@@ -319,19 +313,17 @@ module tb_spy;
     read_reg(20'h0C, word);
     check(word[1:0] == 2'b00, "spy stopped after start-up");
 
-    // a sampled run of two records, stopped by command
+    // A sampled run of three records, stopped by command 200 cycles after
+    // the third was accepted, so after its header row was written.
     write_reg(20'h04, 32'h003F_0001 | (RESIDUE << 4));
     write_reg(20'h00, 32'h1);
     repeat (40) @(posedge core_clk);
     read_reg(20'h0C, word);
     check(word[1:0] == 2'b01, $sformatf("spy running, SPY_STATUS %08x", word));
     read_reg(20'h1C, word, 8'h02);
-    records = 0;
-    while (records < 2) begin
-      repeat (200) @(posedge core_clk);
-      read_reg(20'h10, word);
-      records = int'(word);
-    end
+    while (accepted_count < 3) @(posedge core_clk);
+    repeat (200) @(posedge core_clk);
+    check(tl_phase > 5'd3 && tl_phase < 5'd31, $sformatf("stop command away from the decision, phase %0d", tl_phase));
     write_reg(20'h00, 32'h2);
     do begin
       repeat (50) @(posedge core_clk);
@@ -350,17 +342,18 @@ module tb_spy;
     for (int i = 0; i < 320; i++) got[i] = u_memory.peek(22'(i));
     first_event = {got[0][5:0], got[1][15:10]};
     check(first_event[3:0] == 4'(RESIDUE), $sformatf("first record is event %0d", first_event));
+    check(records == 3, $sformatf("%0d records, 3 expected", records));
     for (int k = 0; k < records; k++) begin
       for (int i = 0; i < 320; i++) got[i] = u_memory.peek(22'(512 * k + i));
-      // The last record of the run is marked only if the stop came before its header was written.
-      expected_record(first_event + 12'(16 * k), k, k == records - 1 ? got[2][9] : 1'b0);
+      check(got[2][9] == (k == records - 1), $sformatf("record %0d of %0d has last %0d", k, records, got[2][9]));
+      expected_record(first_event + 12'(16 * k), k, k == records - 1);
       check_record($sformatf("record %0d in memory", k));
     end
 
     // read back through the window, previous mode at tap 127 (the reset value)
     check_delays(127);
     for (int k = 0; k < records; k++) begin
-      expected_record(first_event + 12'(16 * k), k, k == records - 1 ? last_flag(k) : 1'b0);
+      expected_record(first_event + 12'(16 * k), k, k == records - 1);
       window_record(k);
       check_record($sformatf("record %0d through the window, previous mode", k));
     end
@@ -370,7 +363,7 @@ module tb_spy;
     repeat (100) @(posedge core_clk);
     write_reg(20'h20, 32'h0000_0000);
     repeat (400) @(posedge core_clk);
-    expected_record(first_event, 0, records == 1 ? last_flag(0) : 1'b0);
+    expected_record(first_event, 0, records == 1);
     window_record(0);
     check_record("record 0 through the window at tap 0");
     check_delays(0);
@@ -384,7 +377,7 @@ module tb_spy;
     write_reg(20'h20, 32'h0000_0028);
     repeat (400) @(posedge core_clk);
     check_delays(40);
-    expected_record(first_event, 0, records == 1 ? last_flag(0) : 1'b0);
+    expected_record(first_event, 0, records == 1);
     window_record(0);
     check_record("record 0 through the window at tap 40");
 
