@@ -668,7 +668,8 @@ sent-idle flags                    128           ``start_idle`` of each merger, 
 ring slot and lap                  3             row 17 of block 4, fixed when the capture is accepted
 record header                      129           row 16 of blocks 4 and 5
 commit                             132           the committed count moves, two cycles after the header
-                                                 row is in the block RAM
+                                                 row is in the block RAM. A held record (see below)
+                                                 commits in cycle 4 of the next decision's event
 ================================== ============= ==================================================
 
 The output frames are taken as the mergers write them, so they include the
@@ -679,11 +680,25 @@ which is free again from cycle 130. No capture is decided while the pipeline is
 held after a timeline-set command, and the command abandons every record being
 gathered, whose areas are taken back.
 
-The ``last`` flag is set when the run has stopped taking captures by cycle 129
-and no younger record is being gathered. That is always so for a stop event,
-error or ring-full record, but a stop command that comes after the header of
-the final record leaves no record marked. ``sequence`` counts the accepted
-records of the run and wraps at 24 bits, after 107 s of sampling. Sampled captures are 16 events apart and a stop
+The ``last`` flag marks the newest record accepted before the run stopped
+taking captures. A record whose header is written while the run has already
+stopped taking captures, with no younger record being gathered, gets the flag
+at once. That is always so for a stop event, error or ring-full record. A
+record whose header is written while the spy still runs, with no younger
+record being gathered, is held in its area without a commit until the next
+decision. If that decision accepts a capture, the held record is committed as
+it is. If the run has stopped taking captures at that decision (a stop command,
+or a stop event or error capture that was skipped), block 5 of the header row
+is written again with ``last`` set in the next cycle, when no record writes
+that block, and the record is committed. A stop command therefore marks the
+final record whenever it comes. For example, with sampling alone a stop
+command 10 events after a sampled capture stops the run at the next decision
+and the sampled record is written with ``last``, about 11 events after its
+capture. While the spy runs, SPY_RECORDS lags the accepted captures by one.
+No record carries ``last`` if an hram reset ends the run, or if a timeline set
+abandoned the newest record and no capture was accepted after it.
+
+``sequence`` counts the accepted records of the run and wraps at 24 bits, after 107 s of sampling. Sampled captures are 16 events apart and a stop
 event or error capture ends the run, so at most two records are gathered at
 once (a sampled event and a stop or error capture one to four events later).
 
@@ -741,8 +756,9 @@ of it.
 Because a record is written in 3.34 us and the next one arrives 6.4 us later,
 the controller is idle again before the next commit, and the buffer holds at
 most one committed record and one being gathered at the sampled rate, at any
-occupancy. The only further records are a stop event or error capture right
-after a sampled one, which makes two committed records for 3.34 us. The 16
+occupancy. A held sampled record is committed when the next one is accepted,
+so holding it moves its burst but adds no area. The only further records are a
+stop event or error capture right after a sampled one, which makes two committed records for 3.34 us. The 16
 areas are therefore never all taken while the memory is ready, and a capture
 skipped for want of an area (counted in counter 245) shows a fault. The depth
 comes from the block count that the write width needs, not from the rate.
@@ -893,6 +909,17 @@ of ``previous``, the host reads back one record and checks its trailer CRC,
 then keeps the middle of the widest run of good taps. The budget in
 :doc:`interface` gives the reasoning and the default.
 
+The controller steps all eight DQ delays together from ``hram`` flip-flops,
+with the pulse rules of the receive links (see "DELAYF control"). Their
+DEL_VALUE is 64, which LOADN loads during the ``hram`` reset, and a delay at
+tap 0 or 127 gets a LOADN to 64 before its next MOVE. The vendor's simulation
+model ignores every MOVE while CFLAG is set, and CFLAG stays set at tap 127
+after a LOADN, so delays loaded with 127 could never be moved. The testbench
+model does the same and also ignores a MOVE before the first LOADN. For
+example, tap 127 to tap 0 is a LOADN and 64 down moves. After a LOADN the
+vendor's model takes the first down move as an up move, two taps off in all,
+as described for the receive links. This is not corrected.
+
 Register port
 ~~~~~~~~~~~~~
 
@@ -916,7 +943,7 @@ spy goes to stopped with the stop cause "hram reset" and ``SPY_STATUS.aborted``
 set if it was not stopped already. The registers are in the core and keep their
 values. After the 152 us of memory start-up an access in the first cycle is
 accepted and finds the spy stopped, and the core sends the ``HRAM_TUNING`` tap
-to the controller again, which starts from tap 127.
+to the controller again, which starts from tap 64.
 
 A pipeline reset does not touch the spy. A record whose event is in flight
 during the reset is completed. Its output frames are the idle frames that the

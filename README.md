@@ -164,17 +164,21 @@ and route figures are in `runs/pnr_full.md`, the release run in
    option, so a part with tDSS and tDSH of 0.8 ns may leave no working DQ tap
    (review row R46). The read capture was run in normal mode only with a clock
    delay added in the unit bench. The HyperRAM model checks no setup or hold
-   at its inputs. The DQ delays start at tap 127, where a DELAYF that behaves
-   like the vendor's simulation model ignores every move until a LOADN, so
-   tuning might not move them on a device; the receive links reload their
-   DELAYFs before leaving an end, the spy does not.
+   at its inputs. A DELAYF that behaves like the vendor's simulation model
+   ignores every MOVE while CFLAG is set, also after a LOADN to 127, so the DQ
+   delays are loaded with tap 64 and reloaded before they leave tap 0 or 127,
+   as the receive links do. The testbench's DELAYF model now ignores those
+   moves and every move before the first LOADN.
 6. **Spy cases not tested.** A pipeline reset or a timeline set during a
    record, a window address write during a fetch, a full capture buffer, a
    stop in the cycle of a decision and the ring wrap (52 ms of sampling) are
    not run, and only one record per test is read whole over SPI (the others
    are compared from the memory array with their header and trailer read
-   over SPI). `last` stays clear when a stop command comes after the final
-   record's header. A window read that reaches the spy while a fetch request
+   over SPI). The newest record of a running spy is held in the capture
+   buffer until the next decision, so that a later stop command still sets
+   its `last` flag. An hram reset during a run therefore loses that record as
+   well, and `last` is missing if a timeline set abandoned the newest record
+   (not run). A window read that reaches the spy while a fetch request
    waits to be issued would start a second fetch; the host cannot produce it.
    Up to release 1.0 the testbench clocked every SPI write for 72 SCK, while
    a write into the spy space returns its status 16 SCK later, so it read 00
