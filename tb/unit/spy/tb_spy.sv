@@ -270,6 +270,24 @@ module tb_spy;
     check(refused <= 1, $sformatf("%0d window reads refused in slot %0d", refused, slot));
   endtask
 
+  // DELAYF control rules, sampled mid-cycle: no MOVE while LOADN is low or
+  // while CFLAG was set before it rose, and DIRECTION steady from the cycle
+  // before MOVE rises until it falls
+  int control_errors = 0, end_moves = 0, moves = 0;
+  logic move_before = 1'b0, direction_before = 1'b0, flag_before = 1'b0;
+
+  always @(negedge hram_clk) begin
+    if (u_hram.delay_move) begin
+      moves++;
+      if (!u_hram.delay_load_n) control_errors++;
+      if (flag_before) end_moves++;
+    end
+    if (u_hram.delay_direction != direction_before && (u_hram.delay_move || move_before)) control_errors++;
+    move_before      = u_hram.delay_move;
+    direction_before = u_hram.delay_direction;
+    flag_before      = u_hram.u_io.g_dq_delay[0].u_delay.CFLAG;
+  end
+
   // The controller's tap copy must match every DQ delay, since the delays
   // cannot be read back on the device.
   task automatic check_delays(input int expected);
@@ -381,6 +399,8 @@ module tb_spy;
     window_record(0);
     check_record("record 0 through the window at tap 40");
 
+    check(control_errors == 0, $sformatf("DQ delay control rules kept over %0d MOVE pulses (%0d errors)", moves, control_errors));
+    check(end_moves == 0, $sformatf("no MOVE while a DQ delay sits at an end with CFLAG set (%0d)", end_moves));
     check(u_memory.errors == 0, $sformatf("HyperRAM model flagged %0d protocol errors", u_memory.errors));
 `ifdef L1TT_SIM
     check(u_hram.assertion_failures == 0, $sformatf("%0d controller assertions failed", u_hram.assertion_failures));
