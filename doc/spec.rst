@@ -676,8 +676,8 @@ sent-idle flags                    128           ``start_idle`` of each merger, 
 ring slot and lap                  3             row 17 of block 4, fixed when the capture is accepted
 record header                      129           row 16 of blocks 4 and 5
 commit                             132           the committed count moves, two cycles after the header
-                                                 row is in the block RAM. A held record (see below)
-                                                 commits in cycle 4 of the next decision's event
+                                                 row is in the block RAM. For a held record (see
+                                                 below) it moves in cycle 7 of the next decision's event
 ================================== ============= ==================================================
 
 The output frames are taken as the mergers write them, so they include the
