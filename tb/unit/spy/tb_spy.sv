@@ -274,11 +274,40 @@ module tb_spy;
     check(refused <= 1, $sformatf("%0d window reads refused in slot %0d", refused, slot));
   endtask
 
-  function automatic bit last_flag(input int slot);
-    logic [15:0] word;
-    word = u_memory.peek(22'(512 * slot + 2));
-    return word[9];
-  endfunction
+  // DELAYF control rules, sampled mid-cycle: no MOVE while LOADN is low or
+  // while CFLAG was set before it rose, and DIRECTION steady from the cycle
+  // before MOVE rises until it falls
+  int control_errors = 0, end_moves = 0, moves = 0;
+  logic move_before = 1'b0, direction_before = 1'b0, flag_before = 1'b0;
+
+  always @(negedge hram_clk) begin
+    if (u_hram.delay_move) begin
+      moves++;
+      if (!u_hram.delay_load_n) control_errors++;
+      if (flag_before) end_moves++;
+    end
+    if (u_hram.delay_direction != direction_before && (u_hram.delay_move || move_before)) control_errors++;
+    move_before      = u_hram.delay_move;
+    direction_before = u_hram.delay_direction;
+    flag_before      = u_hram.u_io.g_dq_delay[0].u_delay.CFLAG;
+  end
+
+  // The controller's tap copy must match every DQ delay, since the delays
+  // cannot be read back on the device.
+  task automatic check_delays(input int expected);
+    int taps [8];
+    taps[0] = u_hram.u_io.g_dq_delay[0].u_delay.taps;
+    taps[1] = u_hram.u_io.g_dq_delay[1].u_delay.taps;
+    taps[2] = u_hram.u_io.g_dq_delay[2].u_delay.taps;
+    taps[3] = u_hram.u_io.g_dq_delay[3].u_delay.taps;
+    taps[4] = u_hram.u_io.g_dq_delay[4].u_delay.taps;
+    taps[5] = u_hram.u_io.g_dq_delay[5].u_delay.taps;
+    taps[6] = u_hram.u_io.g_dq_delay[6].u_delay.taps;
+    taps[7] = u_hram.u_io.g_dq_delay[7].u_delay.taps;
+    check(int'(u_hram.tap) == expected, $sformatf("controller tap %0d, %0d written", u_hram.tap, expected));
+    for (int b = 0; b < 8; b++)
+      check(taps[b] == expected, $sformatf("DQ %0d delay at tap %0d, %0d written", b, taps[b], expected));
+  endtask
 
   // run
   logic [31:0] word;
@@ -306,19 +335,17 @@ module tb_spy;
     read_reg(20'h0C, word);
     check(word[1:0] == 2'b00, "spy stopped after start-up");
 
-    // a sampled run of two records, stopped by command
+    // A sampled run of three records, stopped by command 200 cycles after
+    // the third was accepted, so after its header row was written.
     write_reg(20'h04, 32'h003F_0001 | (RESIDUE << 4));
     write_reg(20'h00, 32'h1);
     repeat (40) @(posedge core_clk);
     read_reg(20'h0C, word);
     check(word[1:0] == 2'b01, $sformatf("spy running, SPY_STATUS %08x", word));
     read_reg(20'h1C, word, 8'h02);
-    records = 0;
-    while (records < 2) begin
-      repeat (200) @(posedge core_clk);
-      read_reg(20'h10, word);
-      records = int'(word);
-    end
+    while (accepted_count < 3) @(posedge core_clk);
+    repeat (200) @(posedge core_clk);
+    check(tl_phase > 5'd3 && tl_phase < 5'd31, $sformatf("stop command away from the decision, phase %0d", tl_phase));
     write_reg(20'h00, 32'h2);
     do begin
       repeat (50) @(posedge core_clk);
@@ -337,16 +364,18 @@ module tb_spy;
     for (int i = 0; i < 320; i++) got[i] = u_memory.peek(22'(i));
     first_event = {got[0][5:0], got[1][15:10]};
     check(first_event[3:0] == 4'(RESIDUE), $sformatf("first record is event %0d", first_event));
+    check(records == 3, $sformatf("%0d records, 3 expected", records));
     for (int k = 0; k < records; k++) begin
       for (int i = 0; i < 320; i++) got[i] = u_memory.peek(22'(512 * k + i));
-      // The last record of the run is marked only if the stop came before its header was written.
-      expected_record(first_event + 12'(16 * k), k, k == records - 1 ? got[2][9] : 1'b0);
+      check(got[2][9] == (k == records - 1), $sformatf("record %0d of %0d has last %0d", k, records, got[2][9]));
+      expected_record(first_event + 12'(16 * k), k, k == records - 1);
       check_record($sformatf("record %0d in memory", k));
     end
 
     // read back through the window, previous mode at tap 127 (the reset value)
+    check_delays(127);
     for (int k = 0; k < records; k++) begin
-      expected_record(first_event + 12'(16 * k), k, k == records - 1 ? last_flag(k) : 1'b0);
+      expected_record(first_event + 12'(16 * k), k, k == records - 1);
       window_record(k);
       check_record($sformatf("record %0d through the window, previous mode", k));
     end
@@ -356,10 +385,26 @@ module tb_spy;
     repeat (100) @(posedge core_clk);
     write_reg(20'h20, 32'h0000_0000);
     repeat (400) @(posedge core_clk);
-    expected_record(first_event, 0, records == 1 ? last_flag(0) : 1'b0);
+    expected_record(first_event, 0, records == 1);
     window_record(0);
     check_record("record 0 through the window at tap 0");
+    check_delays(0);
 
+    // back up from tap 0 and down from 127, each through a LOADN
+    write_reg(20'h20, 32'h0000_0150);
+    repeat (400) @(posedge core_clk);
+    check_delays(80);
+    write_reg(20'h20, 32'h0000_017F);
+    repeat (400) @(posedge core_clk);
+    write_reg(20'h20, 32'h0000_0028);
+    repeat (400) @(posedge core_clk);
+    check_delays(40);
+    expected_record(first_event, 0, records == 1);
+    window_record(0);
+    check_record("record 0 through the window at tap 40");
+
+    check(control_errors == 0, $sformatf("DQ delay control rules kept over %0d MOVE pulses (%0d errors)", moves, control_errors));
+    check(end_moves == 0, $sformatf("no MOVE while a DQ delay sits at an end with CFLAG set (%0d)", end_moves));
     check(u_memory.errors == 0, $sformatf("HyperRAM model flagged %0d protocol errors", u_memory.errors));
 `ifdef L1TT_SIM
     check(u_hram.assertion_failures == 0, $sformatf("%0d controller assertions failed", u_hram.assertion_failures));

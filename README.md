@@ -167,25 +167,20 @@ and route figures are in `runs/pnr_full.md`, the release run in
    delay added in the unit bench. The HyperRAM model checks tCSS, tIS and tIH
    at its pins, but the simulated pins have no delay, so the controller shows
    2.5 ns of setup and hold and 12.5 ns of tCSS there whatever the board
-   gives. No CS# hold time is given, so none is checked. The DQ delays start
-   at tap 127, where a DELAYF that behaves like the vendor's simulation model
-   ignores every move until a LOADN, so tuning might not move them on a
-   device; the receive links reload their DELAYFs before leaving an end, the
-   spy does not.
-6. **Spy faults shown by the corner tests.** The spy's corner cases run in
-   the top-level list (`doc/test_plan.rst`), and three lines fail on the RTL.
-   A timeline set abandons the records being gathered and takes back their
-   areas, but not their record numbers and ring slots, so the next record
-   goes one slot further. The abandoned slot is never written, the run's
-   records reach one slot past SPY_RECORDS, and SPY_POINTER names the slot
-   that holds the last of them (`spy_timeline_set`). A timeline set in
-   a decision cycle also accepts that event and drops it uncounted, so
-   counter 244 exceeds the sum of 246 and 247 by one (`spy_timeline_set
-   +arm_cycle=3`). `last` stays clear when a stop command comes after the
-   final record's header, where `spy_last_flag` expects the final record
-   marked. The ring wrap is run from a place set near the end of the full
-   ring, and the full capture buffer with the controller's record start held
-   by the testbench. A window read that reaches the spy while a fetch request
+   gives. No CS# hold time is given, so none is checked. A DELAYF that behaves
+   like the vendor's simulation model ignores every MOVE while CFLAG is set,
+   also after a LOADN to 127, so the DQ delays are loaded with tap 64 and
+   reloaded before they leave tap 0 or 127, as the receive links do. The
+   testbench's DELAYF model now ignores those moves and every move before the
+   first LOADN.
+6. **Spy corner cases.** The spy's corner cases run in the top-level list
+   (`doc/test_plan.rst`). The ring wrap is run from a place set near the end
+   of the full ring, and the full capture buffer with the controller's record
+   start held by the testbench. The newest record of a running spy is held
+   in the capture buffer until the next decision, so that a later stop
+   command still sets its `last` flag. An hram reset during a run therefore
+   loses that record as well, and `last` is missing if a timeline set
+   abandoned the newest record (not run). A window read that reaches the spy while a fetch request
    waits to be issued would start a second fetch; the host cannot produce it.
    Up to release 1.0 the testbench clocked every SPI write for 72 SCK, while
    a write into the spy space returns its status 16 SCK later, so it read 00
