@@ -183,7 +183,7 @@ that copy.
 ``header_loss`` corrupts the headers of two events in a row. The lock drops
 when the second bad frame ends, so every event released after that gives 01.
 Whether the event of the first bad header gives 10 depends on the lead. Link
-4 (15 BX) releases it before the drop, with code 10, and link 1 (30 BX) after
+4 (14 BX, its lag raised to 20 BX for this test) releases it before the drop, with code 10, and link 1 (31 BX) after
 it, with code 01, so a link with a lead of more than one event period never
 shows 10 for a lock loss. Both links rejoined in about 30 events with two CRC
 errors, one lock loss and one more training counted.

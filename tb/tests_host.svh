@@ -565,7 +565,9 @@ task automatic test_merger_counter_order();
     phase_good = phase_seen;
   end
   $display("merger_counter_order: link 1 frames complete at phase %0d", phase_good);
-  if (phase_good < 26 || phase_good > 27) begin
+  // The units see the timeline two cycles after a load is made, so the
+  // earliest load lands two cycles later than the frame phase alone gives.
+  if (phase_good < 24 || phase_good > 25) begin
     fail($sformatf("link 1 frames complete at phase %0d, the load cannot follow the ready phase at once", phase_good));
     return;
   end
@@ -590,7 +592,7 @@ task automatic test_merger_counter_order();
                       rdata, status, cycles);
   if (status != 8'h00) fail($sformatf("CONTROL write: status %02x", status));
   wait_events(2);
-  if ((clear_case ? probe_clear_cycle : probe_snapshot_cycle) != ready_cycle + phase_good - 23)
+  if ((clear_case ? probe_clear_cycle : probe_snapshot_cycle) != ready_cycle + phase_good - 21)
     fail($sformatf("%s in cycle %0d, ready cycle %0d: the load did not follow at once", pending,
                    clear_case ? probe_clear_cycle : probe_snapshot_cycle, ready_cycle));
   $display("merger_counter_order: event %03x ready in cycle %0d, merger increments in cycle %0d, %s in cycle %0d",

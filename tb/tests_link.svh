@@ -332,6 +332,9 @@ task automatic header_loss_round(input int link, input int corrupt_bit, input lo
 endtask
 
 task automatic test_header_loss();
+  // Link 4 lags 20 BX, a lead of 14 BX, so that the event of its first bad
+  // header is released before the lock drops.
+  set_offsets({5'd5, 5'd20, 5'd12, 5'd7, 5'd3, 5'd0});
   start_sources(6'h3F);
   bring_up();
   run_frames(10);

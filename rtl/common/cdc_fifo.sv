@@ -105,22 +105,23 @@ module cdc_fifo #(
   // overflow check across the domains, simulation only
   // A forwarded clock that stops can end on a runt pulse and upset the write
   // pointer, which the specification allows for: up to 15 stale words are
-  // then read while the link is unlocked. The check stands down from a gap in
-  // the write clock of more than 16 read cycles until the reader has caught up.
+  // then read while the link is unlocked. The check stands down for 256 write
+  // edges after a gap in the write clock of more than 16 read cycles, which
+  // is long enough for the reader to catch up.
   logic   overflow_seen = 1'b0;
-  logic   after_gap = 1'b0;
+  int     stand_down = 0;
   longint read_edges = 0;
   longint read_edges_at_write = 0;
 
   always @(posedge rd_clk) read_edges <= read_edges + 1;
 
   always @(posedge wr_clk) begin
-    if (read_edges - read_edges_at_write > 16)               after_gap <= 1'b1;
-    else if (PTR_W'(wr_bin - rd_bin) < PTR_W'(DEPTH))        after_gap <= 1'b0;
+    if (read_edges - read_edges_at_write > 16) stand_down <= 256;
+    else if (stand_down > 0)                   stand_down <= stand_down - 1;
     read_edges_at_write <= read_edges;
 
     if (!FULL_FLAG && !wr_rst && !rd_rst && wr_en && PTR_W'(wr_bin - rd_bin) >= PTR_W'(DEPTH)
-        && !after_gap && !(read_edges - read_edges_at_write > 16)) begin
+        && stand_down == 0 && !(read_edges - read_edges_at_write > 16)) begin
       overflow_seen <= 1'b1;
       $error("cdc_fifo %m: write with %0d words held", PTR_W'(wr_bin - rd_bin));
     end

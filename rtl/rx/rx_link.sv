@@ -280,7 +280,7 @@ module rx_link
     .header_seen_in(header_here),
     .header_match_in(header_match),
     .frame_end_in(complete),
-    .control(train_ctrl),
+    .control_in(train_ctrl),
     .training(training),
     .restart(train_restart),
     .delay_move(delay_move),

@@ -19,7 +19,7 @@ module rx_train #(
   input  logic [2:0]  header_match_in,
   input  logic        frame_end_in,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0] control,
+  input  logic [31:0] control_in,
   /* verilator lint_on UNUSEDSIGNAL */
 
   output logic        training,
@@ -94,7 +94,13 @@ module rx_train #(
   logic [2:0] header_match;
   logic       frame_end;
 
+  // The host's control word is registered beside the controller as well.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] control;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   always_ff @(posedge clk) begin
+    control      <= control_in;
     clock_active <= clock_active_in;
     framed       <= framed_in;
     frame_found  <= frame_found_in;

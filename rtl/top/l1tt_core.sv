@@ -546,6 +546,12 @@ module l1tt_core
   logic [2:0]  spy_abandoned;
   logic [4:0]  spy_lost;
 
+  // The mergers' idle flags change at phase 31 and the spy reads them in
+  // its header at phase 1, so they are registered on the way across the die.
+  logic [1:0] spy_start_idle;
+
+  always_ff @(posedge clk) spy_start_idle <= start_idle;
+
   // The request is registered on its way to the spy, whose address decode
   // is several levels deep. The host waits for the acknowledge in any case.
   logic        spy_req, spy_we;
@@ -564,7 +570,7 @@ module l1tt_core
     .tl_event(tl_spy.event_number), .tl_phase(tl_spy.phase), .phase_next(tl_region[REGION_SPY].phase),
     .timeline_arm, .jump_hold, .pipe_rst, .active_bank,
     .rel_start, .rel_status, .rel_valid, .rel_stub, .rel_slot, .next_start, .next_status,
-    .frame_write, .frame_addr, .frame_data, .start_idle,
+    .frame_write, .frame_addr, .frame_data, .start_idle(spy_start_idle),
     .ext_req(spy_req), .ext_we(spy_we), .ext_addr(spy_addr), .ext_wdata(spy_wdata),
     .ext_ack, .ext_status, .ext_rdata,
     .hram_not_ready,
