@@ -43,7 +43,8 @@ module l1tt_tx_link (
   // readout: column stage, then data stage one cycle later
   logic        start_seen;
   logic        active_a;
-  logic [5:0]  tick_a;
+  logic        header_word_a;
+  logic [1:0]  quarter_a;
   logic [3:0]  word_ahead;
   logic [1:0]  bank_a;
   logic        idle_a;
@@ -52,18 +53,19 @@ module l1tt_tx_link (
   assign start_seen = start_sample != start_prev;
 
   always_ff @(posedge sclk) begin
+    // word_ahead reaches 12 in the last column of a frame
     if (rst || !phase_found) begin
       active_a   <= 1'b0;
-      tick_a     <= '0;
+      quarter_a  <= '0;
       word_ahead <= '0;
     end else if (start_seen) begin
       active_a   <= 1'b1;
-      tick_a     <= '0;
+      quarter_a  <= '0;
       word_ahead <= '0;
     end else if (active_a) begin
-      if (tick_a == 6'd47) active_a <= 1'b0;
-      tick_a <= tick_a + 6'd1;
-      if (tick_a[1:0] == 2'd2) word_ahead <= word_ahead + 4'd1;
+      if (word_ahead == 4'd12 && quarter_a == 2'd3) active_a <= 1'b0;
+      quarter_a <= quarter_a + 2'd1;
+      if (quarter_a == 2'd2) word_ahead <= word_ahead + 4'd1;
     end
     if (rst) begin
       bank_a   <= '0;
@@ -76,22 +78,25 @@ module l1tt_tx_link (
     end
   end
 
-  // Address of the word of column tick_a + 1. The last frame column meets
+  // High in the four columns of word 0 of an idle frame. It is a flop of its
+  // own so that the header's sync reset is one LUT from the domain reset.
+  always_ff @(posedge sclk) begin
+    if (rst || !phase_found) header_word_a <= 1'b0;
+    else if (start_seen)     header_word_a <= idle_sample;
+    else if (quarter_a == 2'd3) header_word_a <= 1'b0;
+  end
+
+  // Address of the word of the next column. The last frame column meets
   // the next toggle, which takes word 0 of the next bank in the same cycle.
   assign rd_addr = start_seen ? {bank_sample, 4'd0} : {bank_a, word_ahead};
 
   // The data stage decides everything but the block RAM word one cycle
   // early, so only a one-hot column select and an OR stand between the
   // buffer's output register and column_q.
-  logic [1:0]  quarter_a;
-  logic [3:0]  word_a;
   logic [15:0] header_part;
   logic [3:0]  data_select_b;
   logic [15:0] other_b;
   logic [15:0] column;
-
-  assign quarter_a = tick_a[1:0];
-  assign word_a    = tick_a[5:2];
 
   always_comb begin
     case (quarter_a)
@@ -104,13 +109,10 @@ module l1tt_tx_link (
 
   // idle frames carry the header in word 0 and zeros after it
   always_ff @(posedge sclk) begin
-    if (rst || !active_a || !phase_found) begin
-      data_select_b <= '0;
-      other_b       <= '0;
-    end else begin
-      data_select_b <= idle_a ? 4'b0000 : 4'b1000 >> quarter_a;
-      other_b       <= idle_a && word_a == 4'd0 ? header_part : 16'd0;
-    end
+    if (rst || !active_a || !phase_found) data_select_b <= '0;
+    else                                  data_select_b <= idle_a ? 4'b0000 : 4'b1000 >> quarter_a;
+    if (rst || !header_word_a || !phase_found) other_b <= '0;
+    else                                       other_b <= header_part;
   end
 
   assign column = ({16{data_select_b[3]}} & rd_data[63:48])
