@@ -142,6 +142,8 @@ selftest: $(BUILD)/l1tt.json $(HOLD)/pnr_1.log $(SKEW_CASE)/skew.json
 	  nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $< --run flow/floorplan_check.py -q
 	L1TT_TOGGLE_OFF=1 flow/expect_fail.sh tests/cases/flow/toggle_off.expect \
 	  nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $< --run flow/floorplan_check.py -q
+	L1TT_DOMAINS_OFF=rx2,tx flow/expect_fail.sh tests/cases/flow/domains_off.expect \
+	  nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $< --run flow/floorplan_check.py -q
 	flow/expect_fail.sh tests/cases/flow/bad_pins.expect \
 	  python3 scripts/check_pins.py --lpf tests/cases/flow/bad_pins.lpf --json $(BUILD)/l1tt.json \
 	  --clocks constraints/clocks.tsv
@@ -282,7 +284,9 @@ paths: $(BUILD)/pnr_$(SEED).log
 # RAMs, and the block RAMs of the links, taggers and mergers, to the sites of
 # the plan's floorplan before placement, and the placer places the logic
 # around them (fifth round). It also binds the three divider-phase flops,
-# which have no LUT in front of them, by the transmit pins.
+# which have no LUT in front of them, by the transmit pins, and the flops,
+# their paired LUTs and the LUT RAM of the receive and transmit domains next
+# to their pins, each flop with its LUT so that no cluster is bound in part.
 PNR_THREADS := 3
 PNR_OPTIONS := --placer static --router router2 --pre-place flow/floorplan.py
 ROUTER_SETTINGS := router2/bbMargin/x=16 router2/bbMargin/y=16 \

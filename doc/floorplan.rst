@@ -12,10 +12,13 @@ What is bound
 
 ``flow/floorplan.py`` runs as nextpnr's pre-place script. It binds the hard
 blocks below to their sites before placement, with the strength of a user
-constraint, so the placer keeps them and places the logic around them. The
-logic itself (LUTs, flip-flops, LUT RAM) is not constrained: region
-constraints stalled or failed both legalisers of nextpnr 0.11 at this fill
-(``runs/pnr_full.md``, second round).
+constraint, so the placer keeps them and places the logic around them. Of
+the logic only the small pin-clocked domains are bound, cell by cell: the
+three divider-phase flops and everything clocked by a forwarded receive
+clock or by the 120 MHz transmit clock. The rest of the logic (LUTs,
+flip-flops, LUT RAM) is not constrained, because region constraints stalled
+or failed both legalisers of nextpnr 0.11 at this fill (``runs/pnr_full.md``,
+second round).
 
 * **Seed engines.** The engines are shared out in index order over the DSP
   rows, as evenly as the count allows, so that twelve engines put four in each
@@ -47,6 +50,23 @@ constraints stalled or failed both legalisers of nextpnr 0.11 at this fill
   ``u_tx.phase_even``, which feeds the toggle, to the tile on the left. Each
   takes a tile of its own because their three clocks are not legal together
   in one tile.
+* **Receive and transmit domains.** Every flip-flop clocked by the
+  forwarded clock of receive link *k* or by the transmit clock ``tx_sclk``
+  is bound to a logic site before placement, with the LUT that the packer
+  paired with it, the LUTs whose every load is in the domain and the LUT RAM
+  written on that clock. That takes in the IDDR capture registers, the
+  packing register and the write side of each link's FIFO into the core,
+  the receive and transmit reset synchronizers (``u_resets``), the phase
+  check and both transmit links. A flop that an IOLOGIC feeds, or that feeds
+  one, goes to the free site nearest that IOLOGIC: ``capture_bits`` next to
+  the IDDR of its pair, ``column_q`` next to the ODDR of its pair and the
+  receive reset at the middle of the three IDDR resets it drives. The rest of
+  a receive domain goes to the free sites nearest the mean of its three data
+  pins, the cells of transmit link *m* to those nearest its four data pins
+  and the phase check and transmit reset to those nearest all eight. With
+  the netlist of 1269975 that bound 47 flops, 11 LUTs and six LUT RAMs of
+  each receive link and 199 flops of the transmit side, every one within 6
+  tiles of its anchor. The links' core-side logic is left to the placer.
 * **Spy.** The six block RAMs of the spy's capture buffer go to the free EBR
   sites nearest the HyperRAM data and RWDS pins, since the buffer is read in
   the ``hram`` domain. Left to the placer they sat in the EBR rows of engines
@@ -59,10 +79,15 @@ that every engine, link, tagger, merger and spy block RAM and every engine
 multiplier is bound to a legal site, with each engine's multipliers in one DSP
 row within 40 columns. It also checks that the three divider-phase flops are
 bound, that the sampler and ``phase_even`` are next to the toggle and that the
-toggle is within 4 tiles of a transmit data pin. ``make selftest`` sees the
-check fail with the floorplan switched off, and with only the divider-phase
-flops left to the placer (``L1TT_TOGGLE_OFF=1``). On the netlist of 6a5328b it
-printed:
+toggle is within 4 tiles of a transmit data pin. For each receive link and the
+transmit side it checks that every flop and LUT RAM LUT of the domain is bound
+and legal, that a flop and the LUT on its D input share one LC, that every
+flop next to an IOLOGIC is within 4 tiles of it and that the rest are within
+8 tiles of the middle of the domain's data pins. ``make selftest`` sees the
+check fail with the floorplan switched off, with only the divider-phase flops
+left to the placer (``L1TT_TOGGLE_OFF=1``) and with receive link 2 and the
+transmit side left to the placer (``L1TT_DOMAINS_OFF=rx2,tx``). On the netlist
+of 6a5328b it printed:
 
 .. code-block:: text
 
@@ -147,12 +172,28 @@ error if one of them ever comes packed with a LUT. The out-of-context runs of
 the transmit side place and route with the three flops bound
 (``runs/ooc_tx.md``).
 
+A flop with its LUT can be bound as well, provided the pair is bound whole.
+The packer makes the LUT the root of the cluster and the flop its child in the
+same LC, one bel up (LUT at bel *z* = 4 *lc*, flop at 4 *lc* + 1), so the
+script binds both there and the placer never moves either. The LUT RAM
+cluster is bound as the packer lays it out: the four RAM LUTs in LCs 0 to 3,
+the two blockers in LCs 4 and 5 and the RAMW of slice C. A flop fed by a carry
+chain cannot be bound without its whole chain, so the script stops with an
+error if a domain flop ever comes out of one. The transmit link's column
+counter is therefore kept as a 2-bit quarter and the 4-bit word address,
+which synthesis maps to LUTs. nextpnr checks every tile after binding (one
+clock and one LSR net for its flops, one CE net a slice), and the script
+unbinds a rejected site and tries the next one.
+
 Open points
 -----------
 
-* Apart from the three divider-phase flops the logic is not floorplanned.
-  The receive links' capture logic, the taggers and the mergers are placed
-  where the placer puts them.
+* Apart from the pin-clocked domains the logic is not floorplanned. The
+  core-side logic of the receive links, the taggers and the mergers are
+  placed where the placer puts them.
+* The binding is made for the whole design only. The ``tx_ooc`` harness
+  (``L1TT_FLOORPLAN_SCOPE=transmit``) binds the frame buffers and the
+  divider-phase flops as before.
 * With thirteen engines the script puts five engines in the first DSP row,
   while the broadcast tree serves engine 12 from a fourth row stage of its
   own. The thirteen-engine design has not been placed.

@@ -20,8 +20,10 @@
 # Then the ring and tables of each receive link and its tagger go to the free
 # sites nearest the link's pins, and the frame buffer of each merger to those
 # nearest its transmit pins. The host's block RAMs are left to the placer.
-# Last, the three flops of the divider-phase crossing go to three neighbouring
-# logic tiles by the transmit pins.
+# Then the three flops of the divider-phase crossing go to three neighbouring
+# logic tiles by the transmit pins. Last, the logic of the pin-clocked domains
+# (each receive link's forwarded clock and the 120 MHz transmit clock) is bound
+# to the free logic tiles nearest its pins, see bind_domains.
 #
 # Settings through the environment:
 #   L1TT_FLOORPLAN_OFF     set to 1 to leave every block to the placer
@@ -30,6 +32,9 @@
 #                          engines or receive links)
 #   L1TT_TOGGLE_OFF        set to 1 to leave the divider-phase flops to the
 #                          placer, which make selftest uses
+#   L1TT_DOMAINS_OFF       1 leaves the logic of every receive and transmit
+#                          domain to the placer, and a list such as rx2,tx
+#                          leaves those domains, which make selftest uses
 #
 # It prints one summary line that starts with "floorplan:". A cell it cannot
 # place stops nextpnr with an error, so a floorplan is never half applied.
@@ -176,6 +181,261 @@ def bind_toggle(all_cells):
     return "divider-phase flops at (%d, %d)" % (x, y)
 
 
+# Logic of the pin-clocked domains
+#
+# Every flop clocked by a receive link's forwarded clock or by the transmit
+# clock, the LUT that the packer paired with it, the LUTs that feed only those
+# flops and the LUT RAM written on that clock are bound before placement. A
+# flop fed by an IOLOGIC or feeding one goes to the free site nearest that
+# IOLOGIC (the capture and serializer registers, the receive reset into the
+# IDDR resets), and the rest of each domain to the free sites nearest the mean
+# of its data pins. The transmit cells of link m take link m's data pins, the
+# phase check and the reset those of both links.
+#
+# The packer makes a flop and the LUT on its D input one cluster rooted at the
+# LUT, so both are bound, at the same LC of one slice (bel z = 4 * lc + 1 for
+# the flop, 4 * lc for the LUT). A flop or LUT of a carry chain is left to the
+# placer, since its chain cannot be bound in parts. The LUT RAM cluster takes
+# LCs 0 to 3 for its four RAM LUTs, LCs 4 and 5 for the two blockers and
+# slice C's RAMW, as the packer lays it out. nextpnr checks every bound tile
+# (one clock and one LSR net per tile, one CE net per slice), and a site it
+# rejects is unbound and the next one tried.
+
+DOMAIN_PIN = re.compile(r"^(rx_data|tx_data)\[(\d+)\]\$tr_io\$IOL$")
+LUT_RAM = re.compile(r"^(.*)\$DPRAM_COMB0$")
+
+
+def port_net(ci, port):
+    for kv in ci.ports:
+        if str(kv.first) == port:
+            return kv.second.net
+    return None
+
+
+def comb_mode(ci):
+    for kv in ci.params:
+        if str(kv.first) == "MODE":
+            return str(kv.second)
+    return "LOGIC"
+
+
+def logic_tiles():
+    """Every logic tile, as (x, y) -> {bel z: bel}."""
+    tiles = collections.defaultdict(dict)
+    for b in ctx.getBels():
+        if str(ctx.getBelType(b)) in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
+            l = ctx.getBelLocation(b)
+            tiles[(l.x, l.y)][l.z] = b
+    return tiles
+
+
+def try_bind(pairs):
+    """Bind every (cell, bel) pair or none of them."""
+    if any(not ctx.checkBelAvail(bel) for _, bel in pairs):
+        return False
+    for ci, bel in pairs:
+        ctx.bindBel(bel, ci, STRENGTH_USER)
+    if all(ctx.isBelLocationValid(bel, False) for _, bel in pairs):
+        return True
+    for _, bel in pairs:
+        ctx.unbindBel(bel)
+    return False
+
+
+def domain_cells(all_cells):
+    """The cells of each pin-clocked domain and the locations of its pins."""
+    cells = dict(all_cells)
+    clock_of = {}
+    pins = collections.defaultdict(list)
+    for name, ci in all_cells:
+        m = DOMAIN_PIN.match(name)
+        if m is None or str(ci.type) != "IOLOGIC":
+            continue
+        clock = port_net(ci, "CLK")
+        bel = cell_site(ci)
+        if clock is None or bel is None:
+            raise RuntimeError("floorplan: IOLOGIC %s has no clock or no site" % name)
+        if m.group(1) == "rx_data":
+            domain = "rx%d" % (int(m.group(2)) // 3)
+        else:
+            domain = "tx"
+        if clock_of.setdefault(domain, str(clock.name)) != str(clock.name):
+            raise RuntimeError("floorplan: the %s pins have two clocks" % domain)
+        l = ctx.getBelLocation(bel)
+        pins[domain].append((name, l.x, l.y))
+    domain_of_clock = {c: d for d, c in clock_of.items()}
+
+    def domain(ci):
+        clock = port_net(ci, "CLK" if str(ci.type) == "TRELLIS_FF" else "WCK")
+        return domain_of_clock.get(str(clock.name)) if clock is not None else None
+
+    # the divider-phase flops have a floorplan of their own
+    toggle = tuple(flop + "_TRELLIS_FF_Q" for flop, _, _ in TOGGLE_FLOPS)
+    flops = collections.defaultdict(list)
+    ram = collections.defaultdict(list)
+    members = {}
+    for name, ci in all_cells:
+        if ci.bel is not None or name.endswith(toggle):
+            continue
+        if str(ci.type) == "TRELLIS_FF":
+            d = domain(ci)
+            if d:
+                flops[d].append(ci)
+                members[name] = d
+        elif str(ci.type) == "TRELLIS_COMB" and LUT_RAM.match(name):
+            d = domain(ci)
+            if d:
+                base = LUT_RAM.match(name).group(1)
+                parts = [cells.get(base + "$DPRAM_COMB%d" % i) for i in range(4)]
+                parts += [cells.get(base + "$RAMW_BLOCK%d" % i) for i in range(2)]
+                parts.append(cells.get(base + "$RAMW_SLICE"))
+                if any(p is None for p in parts):
+                    raise RuntimeError("floorplan: LUT RAM %s is not packed as expected" % base)
+                ram[d].append(parts)
+                for p in parts:
+                    members[str(p.name)] = d
+
+    # the packer pairs a flop with the LUT that drives its DI
+    paired = {}
+    for d in flops:
+        for ff in flops[d]:
+            di = port_net(ff, "DI")
+            if di is None:
+                continue
+            comb = di.driver.cell
+            if comb is None or str(comb.type) != "TRELLIS_COMB" or comb_mode(comb) != "LOGIC" or comb.bel is not None:
+                paired[str(ff.name)] = None
+            else:
+                paired[str(ff.name)] = comb
+                members[str(comb.name)] = d
+
+    # LUTs whose every load is in the domain, found outwards from the flops
+    roots = set()
+    for name, ci in all_cells:
+        if str(ci.type) == "TRELLIS_FF":
+            di = port_net(ci, "DI")
+            if di is not None and di.driver.cell is not None:
+                roots.add(str(di.driver.cell.name))
+    lone = collections.defaultdict(list)
+    for _ in range(4):
+        added = 0
+        for name, ci in all_cells:
+            if (name in members or str(ci.type) != "TRELLIS_COMB" or ci.bel is not None
+                    or name in roots or comb_mode(ci) != "LOGIC"):
+                continue
+            out = port_net(ci, "F")
+            if out is None:
+                continue
+            loads = set()
+            for user in out.users:
+                loads.add(members.get(str(user.cell.name)))
+            if len(loads) == 1 and None not in loads:
+                d = loads.pop()
+                lone[d].append(ci)
+                members[name] = d
+                added += 1
+        if not added:
+            break
+    return pins, flops, paired, lone, ram
+
+
+def bind_domains(all_cells):
+    pins, flops, paired, lone, ram = domain_cells(all_cells)
+    if sorted(pins) != ["rx%d" % k for k in range(6)] + ["tx"]:
+        raise RuntimeError("floorplan: pin-clocked domains found: %s" % sorted(pins))
+    off = os.environ.get("L1TT_DOMAINS_OFF", "0")
+    skipped = sorted(pins) if off == "1" else [d for d in off.split(",") if d in pins]
+    if off not in ("0", "1") and len(skipped) != len(off.split(",")):
+        raise RuntimeError("floorplan: L1TT_DOMAINS_OFF is %r, not 0, 1 or a list of rx0 to rx5 and tx" % off)
+    where = {}
+    for d in pins:
+        for name, x, y in pins[d]:
+            where[name] = (x, y)
+    tx_links = transmit_pins(all_cells)
+
+    def mean(points):
+        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    def anchor(d, ci, comb):
+        """The IOLOGIC next to the flop, or the middle of its domain's pins."""
+        near = []
+        for c in (ci, comb):
+            if c is None:
+                continue
+            for kv in c.ports:
+                net = kv.second.net
+                if net is None:
+                    continue
+                if net.driver.cell is not None and str(net.driver.cell.name) in where:
+                    near.append(where[str(net.driver.cell.name)])
+                if str(kv.first) == "Q":
+                    for user in net.users:
+                        if str(user.cell.name) in where:
+                            near.append(where[str(user.cell.name)])
+        if near:
+            return mean(near), True
+        m = re.search(r"u_tx\.g_link\[(\d)\]", str(ci.name))
+        if d == "tx" and m:
+            return mean(tx_links[int(m.group(1))]), False
+        return mean([(x, y) for _, x, y in pins[d]]), False
+
+    tiles = logic_tiles()
+    order_cache = {}
+
+    def nearest(point):
+        key = (round(point[0]), round(point[1]))
+        if key not in order_cache:
+            order_cache[key] = sorted(tiles, key=lambda t: (abs(t[0] - point[0]) + abs(t[1] - point[1]), t))
+        return order_cache[key]
+
+    def place(unit, point):
+        """unit: list of (cell, kind) with kind "ff", "comb" or a fixed bel z."""
+        for t in nearest(point):
+            sites = tiles[t]
+            if all(isinstance(k, int) for _, k in unit):
+                if try_bind([(ci, sites[k]) for ci, k in unit]):
+                    return t
+                continue
+            for lc in range(8):
+                pairs = [(ci, sites[4 * lc + (1 if k == "ff" else 0)]) for ci, k in unit]
+                if try_bind(pairs):
+                    return t
+        raise RuntimeError("floorplan: no free site for %s" % unit[0][0].name)
+
+    counts = collections.Counter()
+    reach = collections.defaultdict(float)
+    for d in sorted(pins):
+        if d in skipped:
+            continue
+        units = []
+        for ff in flops[d]:
+            comb = paired.get(str(ff.name))
+            if str(ff.name) in paired and comb is None:
+                counts["carry"] += 1
+                continue
+            point, at_pin = anchor(d, ff, comb)
+            unit = [(ff, "ff")] + ([(comb, "comb")] if comb is not None else [])
+            units.append((0 if at_pin else 1, str(ff.name), unit, point))
+        for parts in ram[d]:
+            unit = [(c, 4 * i) for i, c in enumerate(parts[:6])] + [(parts[6], 4 * 4 + 2)]
+            units.append((2, str(parts[0].name), unit, anchor(d, parts[0], None)[0]))
+        for comb in lone[d]:
+            units.append((3, str(comb.name), [(comb, "comb")], anchor(d, comb, None)[0]))
+        for rank, _, unit, point in sorted(units, key=lambda u: (u[0], u[1])):
+            t = place(unit, point)
+            reach[d] = max(reach[d], abs(t[0] - point[0]) + abs(t[1] - point[1]))
+            for ci, kind in unit:
+                counts[kind if isinstance(kind, str) else "ram"] += 1
+    if counts["carry"]:
+        raise RuntimeError("floorplan: %d domain flops are in carry chains" % counts["carry"])
+    if len(skipped) == len(pins):
+        return "receive and transmit domain logic left to the placer"
+    return ("%d flops, %d LUTs and %d LUT RAM cells of the receive and transmit domains by their pins%s, "
+            "at most %.0f tiles from their anchor"
+            % (counts["ff"], counts["comb"], counts["ram"],
+               " (%s left to the placer)" % ", ".join(skipped) if skipped else "", max(reach.values())))
+
+
 def main():
     mult_sites = collections.defaultdict(list)
     ebr_sites = collections.defaultdict(list)
@@ -306,12 +566,13 @@ def main():
             placed_io += 1
     placed_io += bind_frame_buffers(all_cells, ebr_sites, used)
     toggle = bind_toggle(all_cells)
+    domains = bind_domains(all_cells)
 
     print("floorplan: %d engines over DSP rows %s (%s), %d multipliers and %d block RAMs bound, "
           "%d block RAMs outside their engine's row, %d block RAMs of links, taggers, mergers "
-          "and the spy bound by their pins, %s"
+          "and the spy bound by their pins, %s, %s"
           % (n, dsp_rows, "/".join(str(c) for c in counts), placed_mult, placed_ebr, overflow, placed_io,
-             toggle))
+             toggle, domains))
 
 
 if os.environ.get("L1TT_FLOORPLAN_OFF", "0") == "1":
