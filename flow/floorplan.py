@@ -197,7 +197,8 @@ def bind_toggle(all_cells):
 # the flop, 4 * lc for the LUT). A flop or LUT of a carry chain is left to the
 # placer, since its chain cannot be bound in parts. The LUT RAM cluster takes
 # LCs 0 to 3 for its four RAM LUTs, LCs 4 and 5 for the two blockers and
-# slice C's RAMW, as the packer lays it out. nextpnr checks every bound tile
+# slice C's RAMW, as the packer lays it out, with the flops that the packer
+# added to it. nextpnr checks every bound tile
 # (one clock and one LSR net per tile, one CE net per slice), and a site it
 # rejects is unbound and the next one tried.
 
@@ -294,6 +295,24 @@ def domain_cells(all_cells):
                 ram[d].append(parts)
                 for p in parts:
                     members[str(p.name)] = d
+
+    # A flop whose DI a RAM LUT drives is packed into the LUT RAM cluster in
+    # that LC (the core-clock register of the FIFO's read word), so it is
+    # bound with the cluster whatever its clock.
+    readers = {}
+    for name, ci in all_cells:
+        di = port_net(ci, "DI") if str(ci.type) == "TRELLIS_FF" else None
+        if di is not None and di.driver.cell is not None and str(di.driver.cell.name) in members:
+            readers[str(di.driver.cell.name)] = ci
+    taken = {str(ci.name) for ci in readers.values()}
+    for d in flops:
+        flops[d] = [ff for ff in flops[d] if str(ff.name) not in taken]
+    for d in ram:
+        for parts in ram[d]:
+            parts.extend(readers.get(str(c.name)) for c in parts[:4])
+            for reader in parts[7:]:
+                if reader is not None:
+                    members[str(reader.name)] = d
 
     # the packer pairs a flop with the LUT that drives its DI
     paired = {}
@@ -418,6 +437,7 @@ def bind_domains(all_cells):
             units.append((0 if at_pin else 1, str(ff.name), unit, point))
         for parts in ram[d]:
             unit = [(c, 4 * i) for i, c in enumerate(parts[:6])] + [(parts[6], 4 * 4 + 2)]
+            unit += [(c, 4 * i + 1) for i, c in enumerate(parts[7:]) if c is not None]
             units.append((2, str(parts[0].name), unit, anchor(d, parts[0], None)[0]))
         for comb in lone[d]:
             units.append((3, str(comb.name), [(comb, "comb")], anchor(d, comb, None)[0]))
@@ -425,14 +445,14 @@ def bind_domains(all_cells):
             t = place(unit, point)
             reach[d] = max(reach[d], abs(t[0] - point[0]) + abs(t[1] - point[1]))
             for ci, kind in unit:
-                counts[kind if isinstance(kind, str) else "ram"] += 1
+                counts[kind if isinstance(kind, str) else "ram" if str(ci.type) != "TRELLIS_FF" else "reader"] += 1
     if counts["carry"]:
         raise RuntimeError("floorplan: %d domain flops are in carry chains" % counts["carry"])
     if len(skipped) == len(pins):
         return "receive and transmit domain logic left to the placer"
-    return ("%d flops, %d LUTs and %d LUT RAM cells of the receive and transmit domains by their pins%s, "
-            "at most %.0f tiles from their anchor"
-            % (counts["ff"], counts["comb"], counts["ram"],
+    return ("%d flops, %d LUTs and %d LUT RAM cells (with %d read-word flops packed into them) of the receive "
+            "and transmit domains by their pins%s, at most %.0f tiles from their anchor"
+            % (counts["ff"], counts["comb"], counts["ram"], counts["reader"],
                " (%s left to the placer)" % ", ".join(skipped) if skipped else "", max(reach.values())))
 
 

@@ -198,6 +198,18 @@ for name, ci in cells:
     if apart > DOMAIN_REACH:
         problems.append("%s flop %s at (%d, %d) is %.0f tiles from the middle of its pins"
                         % (d, name, loc.x, loc.y, apart))
+# A cluster bound in part leaves its other cells unplaced, which nextpnr's
+# router stops on, so every flop on a bound LUT's output must be bound with it.
+for name, ci in cells:
+    di = port_net(ci, "DI") if str(ci.type) == "TRELLIS_FF" else None
+    lut = di.driver.cell if di is not None else None
+    if lut is None or lut.bel is None or lut.belStrength != STRENGTH_USER:
+        continue
+    lut_loc = ctx.getBelLocation(lut.bel)
+    loc = ctx.getBelLocation(ci.bel) if ci.bel is not None else None
+    if loc is None or (loc.x, loc.y, loc.z) != (lut_loc.x, lut_loc.y, lut_loc.z + 1):
+        problems.append("%s is bound but the flop %s on its output is not bound with it" % (lut.name, name))
+
 for d in sorted(domain_pins):
     for what in ("flops", "LUT RAM LUTs"):
         if summary[d]["unbound " + what]:
