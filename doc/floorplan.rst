@@ -64,9 +64,12 @@ second round).
   a receive domain goes to the free sites nearest the mean of its three data
   pins, the cells of transmit link *m* to those nearest its four data pins
   and the phase check and transmit reset to those nearest all eight. With
-  the netlist of 1269975 that bound 47 flops, 11 LUTs and six LUT RAMs of
-  each receive link and 199 flops of the transmit side, every one within 6
-  tiles of its anchor. The links' core-side logic is left to the placer.
+  the netlist of 34a8c44 that bound 484 flops, 253 LUTs and 36 LUT RAMs: 47
+  flops and six LUT RAMs of each receive link and 202 flops of the transmit
+  side, every one within 6 tiles of its anchor. The packer puts the
+  core-clock flop that registers each RAM LUT's output (the FIFO's read
+  word, 144 flops in all) into the LUT RAM cluster, so those go with it. The
+  rest of the links' core-side logic is left to the placer.
 * **Spy.** The six block RAMs of the spy's capture buffer go to the free EBR
   sites nearest the HyperRAM data and RWDS pins, since the buffer is read in
   the ``hram`` domain. Left to the placer they sat in the EBR rows of engines
@@ -177,7 +180,11 @@ The packer makes the LUT the root of the cluster and the flop its child in the
 same LC, one bel up (LUT at bel *z* = 4 *lc*, flop at 4 *lc* + 1), so the
 script binds both there and the placer never moves either. The LUT RAM
 cluster is bound as the packer lays it out: the four RAM LUTs in LCs 0 to 3,
-the two blockers in LCs 4 and 5 and the RAMW of slice C. A flop fed by a carry
+the two blockers in LCs 4 and 5, the RAMW of slice C and any flop that the
+packer added on a RAM LUT's output. A cluster bound in part leaves its other
+cells unplaced, and nextpnr's router then stops on ``bel != BelId()`` after a
+whole placement, so ``make floorplan`` fails wherever a flop on a bound LUT's
+output is not bound with it. A flop fed by a carry
 chain cannot be bound without its whole chain, so the script stops with an
 error if a domain flop ever comes out of one. The transmit link's column
 counter is therefore kept as a 2-bit quarter and the 4-bit word address,
