@@ -1653,3 +1653,75 @@ the next step for the links and the rest of the spy.
 Not run in this round: seed 3 to the end, the crossing check and the
 bitstream of run 78 (run 77's seed 3 had all 22 crossings within budget; the
 check was not run on runs 77 and 78).
+
+## Pinned receive and transmit domains
+
+On seed 1 of run 78 rx0 and rx2 missed 240 MHz, and on seed 5 the transmit
+clock had 0.4 ns left, each time on a placement that pulled a small pin
+domain away from its pins:
+
+```
+Info:   clk-to-q  0.50  0.50 Source rx_data[0]$tr_io$IOL.RXDATA1
+Info:    routing  3.96  4.46 Net u_core.g_link[0].u_link.capture.second_bit[0] (0,38) -> (34,71)
+Info:   clk-to-q  0.46  0.46 Source u_resets.g_rx[2].u_rx.rst_TRELLIS_FF_Q.Q
+Info:    routing  3.87  4.33 Net rx_rst[2] (30,48) -> (0,53)
+Info:   clk-to-q  0.46  0.46 Source u_resets.u_tx.rst_TRELLIS_FF_Q.Q
+Info:    routing  4.04  4.50 Net tx_rst (78,48) -> (120,85)
+```
+
+The last path then ran through four LUTs into the sync reset of `other_b`,
+because synthesis folded the reset, `active_a`, the phase, `idle_a` and the
+word compare into one LSR term. Two changes follow. The transmit link keeps
+the first word of an idle frame in a flop of its own (`header_word_a`), so
+that reset is one LUT of the reset, the phase and that flop, and counts its
+columns as a 2-bit quarter with the end of frame taken from `word_ahead`,
+which leaves no carry chain in the domain (34a8c44). A yosys miter of the old
+and new link with free inputs gave the same `column_q`, `clock_on` and
+`rd_addr` for 120 cycles from reset, and failed within 16 cycles with the
+flag cleared one quarter early; that bounded check is not a proof.
+`flow/floorplan.py` then binds every flop of the six forwarded clocks and of
+`tx_sclk` with its packed LUT, the LUTs that load only the domain and the
+FIFO LUT RAM next to their pins (bda0d40, `doc/floorplan.rst`).
+
+The first full placement with the binding (the 1269975 netlist, seed 1)
+legalised and refined, and then stopped in router2 setup on `Assertion
+failure: bel != BelId()`. The packer had put the 144 core-clock flops of the
+FIFOs' read words into the LUT RAM clusters, and those children of a bound
+cluster were left unplaced. The floorplan now binds them with the cluster, and
+`make floorplan` fails where a flop on a bound LUT's output is unbound (seen
+on the floorplan of 7e270b3, 144 messages).
+
+Runs of bda0d40 (netlist of the 34a8c44 RTL), `make pnr SEED=1` and `SEED=2`
+side by side, three threads each, on a loaded machine. Before is run 78, whose
+netlist is byte for byte the one of the unchanged RTL. Figures are MHz, with
+the slack at the target in ns:
+
+| Clock | Target | Seed 1 before | Seed 1 after | Seed 2 before | Seed 2 after |
+|---|---|---|---|---|---|
+| core | 80 MHz | 63.24 (-3.31) | 68.47 (-2.10) | 64.34 (-3.04) | 60.41 (-4.05) |
+| tx | 120 MHz | 137.46 (+1.06) | 165.86 (+2.30) | 134.57 (+0.90) | 157.06 (+1.96) |
+| rx0 | 240 MHz | 224.27 (-0.29) | 487.80 (+2.12) | 356.63 (+1.36) | 422.30 (+1.80) |
+| rx1 | 240 MHz | 334.00 (+1.17) | 407.17 (+1.71) | 352.86 (+1.33) | 349.28 (+1.30) |
+| rx2 | 240 MHz | 225.68 (-0.27) | 439.56 (+1.89) | 490.92 (+2.13) | 408.66 (+1.72) |
+| rx3 | 240 MHz | 319.59 (+1.04) | 467.73 (+2.03) | 252.97 (+0.21) | 437.64 (+1.88) |
+| rx4 | 240 MHz | 475.74 (+2.06) | 439.75 (+1.89) | 286.86 (+0.68) | 408.83 (+1.72) |
+| rx5 | 240 MHz | 310.56 (+0.95) | 405.35 (+1.70) | 331.90 (+1.15) | 405.35 (+1.70) |
+| hram | 100 MHz | 110.58 (+0.96) | 105.32 (+0.51) | 117.29 (+1.47) | 113.11 (+1.16) |
+| rwds | 100 MHz | 176.06 (+4.32) | 183.42 (+4.55) | 174.03 (+4.25) | 177.12 (+4.35) |
+| hold violations | | 0 | 0 | 0 | 0 |
+| router2 iterations | | 114 | 173 | 175 | 140 |
+| place and route | | 1,543 s | 2,394 s | 1,812 s | 2,282 s |
+
+Every receive clock now has 1.3 ns or more on both seeds, and the transmit
+clock 2.0 ns. The worst receive paths are the FIFO write address into the
+RAMW two tiles away (2.0 to 2.4 ns of routing). The worst transmit path starts
+at merger 0's frame buffer in EBR row 82 and ends at the `column_q` of link 0,
+whose pins lie 5 to 32 rows above it (6.03 and 6.37 ns). `check_crossings.py`
+found all 22 crossings within budget on both seeds. The core clock moved by
+seed as before, up on seed 1 and down on seed 2, and still fails. The longer
+run times are mostly the loaded machine.
+
+Not run: seeds 3 and 5, the transmit harness out of context (its scope does
+not bind the domain logic), the bitstream, and the full test list on the new
+transmit link (smoke, tx_phase in both divider phases, tx_reset,
+pipeline_reset, test_frames and the tx_path and top_smoke unit benches passed).
