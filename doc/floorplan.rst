@@ -162,7 +162,7 @@ The runs are in ``runs/pnr_full.md``, fifth round.
 
 Left to the placer, the small pin domains were pulled towards the core logic
 they talk to on some seeds, and a capture register, a receive reset or the
-transmit reset then sat 35 to 80 tiles from its pins (rx0 and rx2 at 224 and
+transmit reset then sat 35 to 67 tiles from its pins (rx0 and rx2 at 224 and
 226 MHz on seed 1 of run 78). With the domains bound, seeds 1 and 2 met every
 receive clock at 349 MHz or more and the transmit clock at 157 MHz or more,
 with no hold violation (``runs/pnr_full.md``, pinned receive and transmit
