@@ -194,13 +194,14 @@ def bind_toggle(all_cells):
 #
 # The packer makes a flop and the LUT on its D input one cluster rooted at the
 # LUT, so both are bound, at the same LC of one slice (bel z = 4 * lc + 1 for
-# the flop, 4 * lc for the LUT). A flop or LUT of a carry chain is left to the
-# placer, since its chain cannot be bound in parts. The LUT RAM cluster takes
-# LCs 0 to 3 for its four RAM LUTs, LCs 4 and 5 for the two blockers and
+# the flop, 4 * lc for the LUT). A flop on a carry chain would need its whole
+# chain bound, so the script stops with an error on one. The LUT RAM cluster
+# takes LCs 0 to 3 for its four RAM LUTs, LCs 4 and 5 for the two blockers and
 # slice C's RAMW, as the packer lays it out, with the flops that the packer
-# added to it. nextpnr checks every bound tile
-# (one clock and one LSR net per tile, one CE net per slice), and a site it
-# rejects is unbound and the next one tried.
+# added to it. A cluster bound in part leaves its other cells unplaced, and
+# the router then stops on them. nextpnr checks every bound tile (one clock
+# and one LSR net per tile, one CE net per slice), and a site it rejects is
+# unbound and the next one tried.
 
 DOMAIN_PIN = re.compile(r"^(rx_data|tx_data)\[(\d+)\]\$tr_io\$IOL$")
 LUT_RAM = re.compile(r"^(.*)\$DPRAM_COMB0$")
