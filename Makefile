@@ -273,10 +273,12 @@ paths: $(BUILD)/pnr_$(SEED).log
 # router2, which also uses the threads. With its default weights router2
 # stalls after about a dozen iterations and its overuse then rises again.
 # The alternate weights with a bounding-box margin of 16 tiles kept lowering
-# it for longer (fourth round), but with no weight on present congestion they
-# too stalled, at about 1,450 overused wires. A present-congestion weight that
-# starts at 0.5 and grows by 3% an iteration took the same placement to 162
-# after 32 iterations (fifth round). nextpnr takes these settings only from
+# it for longer (fourth round), but with a present-congestion weight held at 5
+# they too stalled, at about 1,450 overused wires. A weight that starts at 0.5
+# and grows took the same placement to 162 after 32 iterations (fifth round).
+# nextpnr 0.11 adds currCongWeightMult to the weight after every iteration, so
+# it is 0.5 + 1.03 (n - 1) in iteration n, not a growth of 3% (Full-size place
+# and route, "Seed 3 routing"). nextpnr takes these settings only from
 # the netlist's settings. Region constraints and pinned flops both failed in
 # nextpnr 0.11. flow/floorplan.py binds the engines' multipliers and block
 # RAMs, and the block RAMs of the links, taggers and mergers, to the sites of

@@ -1653,3 +1653,113 @@ the next step for the links and the rest of the spy.
 Not run in this round: seed 3 to the end, the crossing check and the
 bitstream of run 78 (run 77's seed 3 had all 22 crossings within budget; the
 check was not run on runs 77 and 78).
+
+## Seed 3 routing
+
+Seed 3 of run 78 did not finish routing, and a second run of the same netlist
+and seed with router2's heat map (`--router2-heatmap`, otherwise the command
+of `make pnr`) made the same placement, byte for byte in the
+`scripts/place_dump.py` files, and the same router2 lines up to iteration 147,
+where it was stopped. The fault is therefore in this placement and these
+router settings, not in the load of the machine or in chance.
+
+### The present-congestion weight is not what the flow assumed
+
+nextpnr 0.11.1 adds `router2/currCongWeightMult` to the present-congestion
+weight after every iteration, it does not multiply the weight by it. We read
+this from router2's main loop in the installed binary (an `addsd` of the
+setting after the comparison with 1e9), and router2's source has the same
+addition. With the flow's settings the weight in iteration n is therefore
+0.5 + 1.03 (n - 1), which is 61 at iteration 60, 102 at iteration 100 and 163
+at iteration 159, and not the 9.6 at iteration 100 that the fifth round and
+the Makefile described as "3% an iteration". The same rule means that the
+alternate weights with no step (runs 38 to 48) held the weight at 5 in every
+iteration rather than dropping it to 0.
+
+| Iteration | Weight | Seed 1 | Seed 2 | Seed 5 | Seed 3 | Seed 3, all wires |
+|---|---|---|---|---|---|---|
+| 20 | 20 | 572 | 809 | 1,145 | 1,305 | 1,217,485 |
+| 40 | 41 | 36 | 63 | 90 | 256 | 1,222,941 |
+| 60 | 61 | 6 | 25 | 26 | 114 | 1,225,485 |
+| 80 | 82 | 1 | 3 | 5 | 110 | 1,226,951 |
+| 100 | 102 | 1 | 2 | 2 | 121 | 1,228,437 |
+| 110 | 113 | 1 | 2 | 1 | 108 | 1,229,426 |
+| 120 | 123 | routed at 114 | 4 | routed at 120 | 159 | 1,230,291 |
+| 140 | 144 | | 1 | | 420 | 1,234,600 |
+| 159 | 163 | | routed at 175 | | 750 | 1,241,040 |
+
+Overused wires by iteration in run 78. Seeds 1, 2 and 5 were down to a few
+wires by iteration 80 and then held almost still (their total wire grew by
+33 to 138 between iterations 60 and 110). Seed 3 held about 100 overused
+wires for 50 iterations while its total wire grew by 3,941, and from
+iteration 110 both rose:
+
+```
+Info:     iter=60 wires=1225485 overused=114 overuse=114 archfail=NA
+Info:     iter=84 wires=1227277 overused=79 overuse=79 archfail=NA
+Info:     iter=110 wires=1229426 overused=108 overuse=108 archfail=NA
+Info:     iter=130 wires=1231923 overused=278 overuse=279 archfail=NA
+Info:     iter=159 wires=1241040 overused=750 overuse=754 archfail=NA
+```
+
+### Where the overuse stays
+
+`scripts/router_trace.py` (new) reads the iteration lines and the heat-map
+files of every iteration in a range, and lists the nets and tiles by the
+number of iterations they were overused in, the overuse by wire type, and the
+share of the overuse inside a window of tiles. From iteration 30 on, most of
+seed 3's overuse lies in one window of 23 by 17 tiles (x = 54 to 76,
+y = 30 to 46), about 4% of the die:
+
+| Iteration | All wires | Overused | Nets overused | Tiles overused | In the window |
+|---|---|---|---|---|---|
+| 10 | 1,207,680 | 6,024 | 8,641 | 3,712 | 13% |
+| 30 | 1,220,840 | 459 | 696 | 329 | 56% |
+| 50 | 1,224,274 | 153 | 244 | 127 | 77% |
+| 70 | 1,226,120 | 116 | 177 | 92 | 85% |
+| 90 | 1,227,766 | 96 | 145 | 74 | 86% |
+| 110 | 1,229,426 | 108 | 166 | 87 | 82% |
+| 120 | 1,230,291 | 159 | 228 | 112 | 93% |
+| 130 | 1,231,923 | 278 | 375 | 190 | 84% |
+| 140 | 1,234,600 | 420 | 564 | 256 | 83% |
+
+The window holds 1,363 of the host's 2,130 cells, its SPI slave, the timeline
+and part of merger 0, beside the spy buffer's block RAMs that the floorplan
+binds at (60, 46) and (62, 46). The nets overused in the most iterations
+between 10 and 130 are the host's registered link read bus
+(`u_host.link_read_2[*]`, 32 users a bit, `[16]` in 105 of 121 iterations),
+`core_rst` (103), merger 0's `crc[15]` (103), the spy buffer's row outputs,
+the host's `control` and `small_word` terms and, in the rise, merger 1's
+`start_idle` decode (240 users) and the timeline's `phase_next[3]`. The
+tiles overused longest are full or nearly full logic tiles, for example
+(61, 37) with 8 LUTs (241 overused wire-iterations between 100 and 141) and
+(60, 37) with 8 LUTs and 8 flip-flops.
+
+Seed 3 put the host in the middle of the die, where the broadcast, the
+taggers' outputs and the timeline already pass. Seeds 1 and 2 put it at
+x = 80 to 112 and 71 to 108, and seed 5, which routed late, at 58 to 99. The
+read bus shows it: `link_read_2[17]` spans 13 by 9 tiles in seed 3, 25 by 7
+in seed 5 and 27 by 6 in seed 1. The placer's figures alone do not mark
+seed 3 out, though. Its total wire is that of the others (519,925 against
+518,758 to 520,910), and a bounding-box estimate of the demand in the window
+(the sum over nets of half-perimeter over area) is 96.5 a tile against 78.9,
+86.6 and 94.5.
+
+### Why the count turns
+
+Router2 rips up only the nets that hold an overused wire. In the window these
+are host nets whose sinks are there, so they cannot leave it, while the nets
+that only pass through are legal and keep their wires. With the weight at 61
+to 113, one shared wire costs an arc of low criticality as much as 60 to 110
+free ones, and router2's source widens a failing net's bounding box by one tile on each side at every third
+failure, so each host net that fails takes a longer detour, while history
+grows by 0.5 an iteration on each wire. Between iterations 60 and 110 that
+gained nothing (114 to 108 overused wires) and cost 3,941 wires. From about
+iteration 110 the detours began to take wires of nets that had been legal,
+which then failed too: the overused nets went from 166 to 564 by iteration
+140, and the long wires carried most of the new wire (V06 from 39,316 to
+41,103 in use between iterations 100 and 141, H06 from 48,313 to 49,547,
+with V06 overuse from 25 to 93). Each iteration took about 4 s in the
+stalemate and 15 s by iteration 139. The cause is a local stalemate in the
+host window, which the present-congestion weight, growing without limit,
+turns into a spreading overuse instead of settling.
