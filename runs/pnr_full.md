@@ -1747,13 +1747,14 @@ seed 3 out, though. Its total wire is that of the others (519,925 against
 
 ### Why the count turns
 
-Router2 rips up only the nets that hold an overused wire. In the window these
-are host nets whose sinks are there, so they cannot leave it, while the nets
-that only pass through are legal and keep their wires. With the weight at 61
-to 113, one shared wire costs an arc of low criticality as much as 60 to 110
-free ones, and router2's source widens a failing net's bounding box by one tile on each side at every third
-failure, so each host net that fails takes a longer detour, while history
-grows by 0.5 an iteration on each wire. Between iterations 60 and 110 that
+Router2 rips up only the nets that hold an overused wire, so the nets that
+pass through the window and are legal keep their wires. The nets that stay
+overused are host nets whose sinks lie in the window, which cannot leave it.
+With the weight at 61 to 113, one shared wire costs an arc of low criticality
+as much as 60 to 110 free ones, and router2's source widens a failing net's
+bounding box by one tile on each side at every third failure, so each host
+net that fails takes a longer detour, while history grows by 0.5 an
+iteration on each wire. Between iterations 60 and 110 that
 gained nothing (114 to 108 overused wires) and cost 3,941 wires. From about
 iteration 110 the detours began to take wires of nets that had been legal,
 which then failed too: the overused nets went from 166 to 564 by iteration
@@ -1763,3 +1764,68 @@ with V06 overuse from 25 to 93). Each iteration took about 4 s in the
 stalemate and 15 s by iteration 139. The cause is a local stalemate in the
 host window, which the present-congestion weight, growing without limit,
 turns into a spreading overuse instead of settling.
+
+### Fix: a step of 0.5
+
+The setting that follows from this is a smaller step of the weight,
+`router2/currCongWeightMult=0.5`, which about halves the weight in every
+iteration after the first (30 at iteration 60, 50 at 100, 80 at 160). The
+other seeds were down to their last few wires while the weight was below
+about 80, and seed 3's stalemate began at about 50 to 60, so the smaller
+step keeps the weight in that range for twice as many iterations while
+history, which grows at the same 0.5 an iteration as before, separates the
+nets. We ran this one setting on seed 3, everything else as in run 78, from
+the same netlist. It made the same placement and routed:
+
+| | Run 78 seed 3 (step 1.03) | Seed 3, step 0.5 | Run 78 seeds 1, 2, 5 (step 1.03) |
+|---|---|---|---|
+| overused wires at iteration 40 | 256 | 399 | 36 to 90 |
+| overused wires at iteration 60 | 114 | 45 | 6 to 26 |
+| overused wires at iteration 100 | 121 | 2 | 1 to 2 |
+| all wires at iteration 100 | 1,228,437 | 1,218,774 | 1,217,074 to 1,221,755 |
+| share of the overuse in the window at iteration 40 | 64% | 40% | |
+| router2 iterations | stopped after 159 | 124 | 114, 175, 120 |
+| router2 time | | 1,190 s | 648 to 785 s |
+| place and route | stopped at 2,268 s | 2,220 s | 1,543 to 1,841 s |
+| core, against 80 MHz | | 46.40, failed | 61.41 to 64.34, failed |
+| tx, against 120 MHz | | 124.67 | 126.12 to 137.46 |
+| rx0 to rx5, against 240 MHz | | 282.49 to 416.84 | 224.27 to 490.92 |
+| hram, against 100 MHz | | 115.93 | 107.48 to 117.29 |
+| rwds, against 100 MHz | | 164.91 | 162.23 to 176.06 |
+| hold violations | | 0 | 0 |
+
+The smaller step converges more slowly at first (399 overused wires at
+iteration 40 against 256), but it does not spend wire on detours (9,663 fewer
+wires at iteration 100), and the overuse in the window does not stall (45
+overused wires at iteration 60, 14 at 90). The last one or two overused wires
+took iterations 100 to 123, in host tiles of the window, (67, 40) up to
+iteration 108 and then six other tiles between x = 62 and 69, a tail like
+the ones seeds 1 and 2 had with the old step.
+
+The core clock is lower than on the other three seeds. Its worst path
+starts at the timeline's position and spends 14.01 ns on 17 tiles through
+the host window:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_core.u_timeline.position_TRELLIS_FF_Q_3.Q
+Info:    routing  14.01  14.47 Net u_core.current[1] (57,41) -> (74,40)
+Info:    routing  3.73  21.20 Net u_core.g_link[1].u_link.exam_state_TRELLIS_FF_Q_LSR (74,38) -> (11,37)
+Info:      setup  0.36  21.55 Source u_core.g_link[1].u_link.exam_state_TRELLIS_FF_Q_1.LSR
+Info: 1.65 ns logic, 19.91 ns routing
+```
+
+`u_core.current[1]` and `[0]` have 635 and 688 users over the whole die and
+were overused in 75 and 66 of iterations 10 to 130 of the stalled run. With
+the smaller step this net held shared wires until iteration 53 (and once more
+at 62) and then settled on a detour, and router2 does not reroute a legal
+net for its delay. A registered copy of the position for each group of
+units, kept apart by `flow/keep_units.ys` as the table write bus is, should
+take the two widest nets out of the window and shorten this path with it.
+That is a netlist change and was not made here.
+
+We have not put the new step into `make pnr`, because it was run on seed 3
+only. Seeds 1, 2 and 5 with the step of 0.5, the crossing check and the
+bitstream of the routed seed 3 were not run, and the placement window of the
+host was not changed. The cause of the stalemate is read from the heat map
+of one run, and the table compares one run with each setting, so whether the
+step of 0.5 routes other placements is not known.
