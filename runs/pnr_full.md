@@ -1723,8 +1723,8 @@ y = 30 to 46), about 4% of the die:
 | 130 | 1,231,923 | 278 | 375 | 190 | 84% |
 | 140 | 1,234,600 | 420 | 564 | 256 | 83% |
 
-The window holds 1,363 of the host's 2,130 cells, its SPI slave, the timeline
-and part of merger 0, beside the spy buffer's block RAMs that the floorplan
+The window holds 1,363 of the host's 2,130 cells, a third of its SPI slave,
+half of the timeline and a third of merger 0, beside the spy buffer's block RAMs that the floorplan
 binds at (60, 46) and (62, 46). The nets overused in the most iterations
 between 10 and 130 are the host's registered link read bus
 (`u_host.link_read_2[*]`, 32 users a bit, `[16]` in 105 of 121 iterations),
