@@ -122,8 +122,8 @@ and route figures are in `runs/pnr_full.md`, the release run in
    figure on this commit and routing still depends on the seed. Its stall
    sits in the host near the centre of the die and spreads as router2's
    present-congestion weight grows, which nextpnr 0.11 raises by 1.03 an
-   iteration, not by 3%. With a step of 0.5 seed 3 routed (core 46.40 MHz),
-   but that step is not yet in `make pnr` (`runs/pnr_full.md`, "Seed 3
+   iteration, not by 3%. With a step of 0.5 seeds 3 and 1 routed (core 46.40
+   and 63.81 MHz), but that step is not yet in `make pnr` (`runs/pnr_full.md`, "Seed 3
    routing"). Failing core
    endpoints went from 1,538 (run 76) to 512 (run 77, seed 3) and 316 (run
    78, seed 2) as the table write bus, the mergers' ready cycle and the

@@ -1823,9 +1823,17 @@ units, kept apart by `flow/keep_units.ys` as the table write bus is, should
 take the two widest nets out of the window and shorten this path with it.
 That is a netlist change and was not made here.
 
-We have not put the new step into `make pnr`, because it was run on seed 3
-only. Seeds 1, 2 and 5 with the step of 0.5, the crossing check and the
-bitstream of the routed seed 3 were not run, and the placement window of the
-host was not changed. The cause of the stalemate is read from the heat map
-of one run, and the table compares one run with each setting, so whether the
-step of 0.5 routes other placements is not known.
+Seed 1 with the step of 0.5 (same placement as in run 78) routed too, after
+77 router2 iterations against 114 (router2 739 s against 648 s, 1,597 s in
+all). Its core clock is 63.81 MHz against 63.24 with the old step, and
+every other clock is met but rx0 (224.16 against 224.27, from the same
+IOLOGIC capture path): tx 143.35 against 137.46, hram 109.10 against
+110.58, rwds 195.62 against 176.06, and no hold violation.
+
+We have not put the new step into `make pnr`, because it was run on seeds 3
+and 1 only. Seeds 2 and 5 with the step of 0.5, the crossing check and the
+bitstream of the routed seed 3 were not run (its run had no clock-skew
+script), and the placement window of the host was not changed. The cause of
+the stalemate is read from the heat map of one run, and each setting was run
+once for each seed, so whether the step of 0.5 routes other placements is
+not known.
