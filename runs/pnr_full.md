@@ -1750,3 +1750,186 @@ Not run: seeds 3 and 5, the transmit harness out of context (its scope does
 not bind the domain logic), the bitstream, and the full test list on the new
 transmit link (smoke, tx_phase in both divider phases, tx_reset,
 pipeline_reset, test_frames and the tx_path and top_smoke unit benches passed).
+## Seed 3 routing
+
+Seed 3 of run 78 did not finish routing, and a second run of the same netlist
+and seed with router2's heat map (`--router2-heatmap`, otherwise the command
+of `make pnr`) made the same placement, byte for byte in the
+`scripts/place_dump.py` files, and the same router2 lines up to iteration 147,
+where it was stopped. The fault is therefore in this placement and these
+router settings, not in the load of the machine or in chance.
+
+### The present-congestion weight is not what the flow assumed
+
+nextpnr 0.11.1 adds `router2/currCongWeightMult` to the present-congestion
+weight after every iteration, it does not multiply the weight by it. We read
+this from router2's main loop in the installed binary (an `addsd` of the
+setting after the comparison with 1e9), and router2's source has the same
+addition. With the flow's settings the weight in iteration n is therefore
+0.5 + 1.03 (n - 1), which is 61 at iteration 60, 102 at iteration 100 and 163
+at iteration 159, and not the 9.6 at iteration 100 that the fifth round and
+the Makefile described as "3% an iteration". The same rule means that the
+alternate weights with no step (runs 38 to 48) held the weight at 5 in every
+iteration rather than dropping it to 0.
+
+| Iteration | Weight | Seed 1 | Seed 2 | Seed 5 | Seed 3 | Seed 3, all wires |
+|---|---|---|---|---|---|---|
+| 20 | 20 | 572 | 809 | 1,145 | 1,305 | 1,217,485 |
+| 40 | 41 | 36 | 63 | 90 | 256 | 1,222,941 |
+| 60 | 61 | 6 | 25 | 26 | 114 | 1,225,485 |
+| 80 | 82 | 1 | 3 | 5 | 110 | 1,226,951 |
+| 100 | 102 | 1 | 2 | 2 | 121 | 1,228,437 |
+| 110 | 113 | 1 | 2 | 1 | 108 | 1,229,426 |
+| 120 | 123 | routed at 114 | 4 | routed at 120 | 159 | 1,230,291 |
+| 140 | 144 | | 1 | | 420 | 1,234,600 |
+| 159 | 163 | | routed at 175 | | 750 | 1,241,040 |
+
+Overused wires by iteration in run 78. Seeds 1, 2 and 5 were down to a few
+wires by iteration 80 and then held almost still (their total wire grew by
+33 to 138 between iterations 60 and 110). Seed 3 held about 100 overused
+wires for 50 iterations while its total wire grew by 3,941, and from
+iteration 110 both rose:
+
+```
+Info:     iter=60 wires=1225485 overused=114 overuse=114 archfail=NA
+Info:     iter=84 wires=1227277 overused=79 overuse=79 archfail=NA
+Info:     iter=110 wires=1229426 overused=108 overuse=108 archfail=NA
+Info:     iter=130 wires=1231923 overused=278 overuse=279 archfail=NA
+Info:     iter=159 wires=1241040 overused=750 overuse=754 archfail=NA
+```
+
+### Where the overuse stays
+
+`scripts/router_trace.py` (new) reads the iteration lines and the heat-map
+files of every iteration in a range, and lists the nets and tiles by the
+number of iterations they were overused in, the overuse by wire type, and the
+share of the overuse inside a window of tiles. From iteration 30 on, most of
+seed 3's overuse lies in one window of 23 by 17 tiles (x = 54 to 76,
+y = 30 to 46), about 4% of the die:
+
+| Iteration | All wires | Overused | Nets overused | Tiles overused | In the window |
+|---|---|---|---|---|---|
+| 10 | 1,207,680 | 6,024 | 8,641 | 3,712 | 13% |
+| 30 | 1,220,840 | 459 | 696 | 329 | 56% |
+| 50 | 1,224,274 | 153 | 244 | 127 | 77% |
+| 70 | 1,226,120 | 116 | 177 | 92 | 85% |
+| 90 | 1,227,766 | 96 | 145 | 74 | 86% |
+| 110 | 1,229,426 | 108 | 166 | 87 | 82% |
+| 120 | 1,230,291 | 159 | 228 | 112 | 93% |
+| 130 | 1,231,923 | 278 | 375 | 190 | 84% |
+| 140 | 1,234,600 | 420 | 564 | 256 | 83% |
+
+The window holds 1,363 of the host's 2,130 cells, a third of its SPI slave,
+half of the timeline and a third of merger 0, beside the spy buffer's block RAMs that the floorplan
+binds at (60, 46) and (62, 46). The nets overused in the most iterations
+between 10 and 130 are the host's registered link read bus
+(`u_host.link_read_2[*]`, 32 users a bit, `[16]` in 105 of 121 iterations),
+`core_rst` (103), merger 0's `crc[15]` (103), the spy buffer's row outputs,
+the host's `control` and `small_word` terms and, in the rise, merger 1's
+`start_idle` decode (240 users) and the timeline's `phase_next[3]`. The
+tiles overused longest are full or nearly full logic tiles, for example
+(61, 37) with 8 LUTs (241 overused wire-iterations between 100 and 141) and
+(60, 37) with 8 LUTs and 8 flip-flops.
+
+Seed 3 put the host in the middle of the die, where the broadcast, the
+taggers' outputs and the timeline already pass. Seeds 1 and 2 put it at
+x = 80 to 112 and 71 to 108, and seed 5, which routed late, at 58 to 99. The
+read bus shows it: `link_read_2[17]` spans 13 by 9 tiles in seed 3, 25 by 7
+in seed 5 and 27 by 6 in seed 1. The placer's figures alone do not mark
+seed 3 out, though. Its total wire is that of the others (519,925 against
+518,758 to 520,910), and a bounding-box estimate of the demand in the window
+(the sum over nets of half-perimeter over area) is 96.5 a tile against 78.9,
+86.6 and 94.5.
+
+### Why the count turns
+
+Router2 rips up only the nets that hold an overused wire, so the nets that
+pass through the window and are legal keep their wires. The nets that stay
+overused are host nets whose sinks lie in the window, which cannot leave it.
+With the weight at 61 to 113, one shared wire costs an arc of low criticality
+as much as 60 to 110 free ones, and router2's source widens a failing net's
+bounding box by one tile on each side at every third failure, so each host
+net that fails takes a longer detour, while history grows by 0.5 an
+iteration on each wire. Between iterations 60 and 110 that
+gained nothing (114 to 108 overused wires) and cost 3,941 wires. From about
+iteration 110 the detours began to take wires of nets that had been legal,
+which then failed too: the overused nets went from 166 to 564 by iteration
+140, and the long wires carried most of the new wire (V06 from 39,316 to
+41,103 in use between iterations 100 and 141, H06 from 48,313 to 49,547,
+with V06 overuse from 25 to 93). Each iteration took about 4 s in the
+stalemate and 15 s by iteration 139. The cause is a local stalemate in the
+host window, which the present-congestion weight, growing without limit,
+turns into a spreading overuse instead of settling.
+
+### Fix: a step of 0.5
+
+The setting that follows from this is a smaller step of the weight,
+`router2/currCongWeightMult=0.5`, which about halves the weight in every
+iteration after the first (30 at iteration 60, 50 at 100, 80 at 160). The
+other seeds were down to their last few wires while the weight was below
+about 80, and seed 3's stalemate began at about 50 to 60, so the smaller
+step keeps the weight in that range for twice as many iterations while
+history, which grows at the same 0.5 an iteration as before, separates the
+nets. We ran this one setting on seed 3, everything else as in run 78, from
+the same netlist. It made the same placement and routed:
+
+| | Run 78 seed 3 (step 1.03) | Seed 3, step 0.5 | Run 78 seeds 1, 2, 5 (step 1.03) |
+|---|---|---|---|
+| overused wires at iteration 40 | 256 | 399 | 36 to 90 |
+| overused wires at iteration 60 | 114 | 45 | 6 to 26 |
+| overused wires at iteration 100 | 121 | 2 | 1 to 2 |
+| all wires at iteration 100 | 1,228,437 | 1,218,774 | 1,217,074 to 1,221,755 |
+| share of the overuse in the window at iteration 40 | 64% | 40% | |
+| router2 iterations | stopped after 159 | 124 | 114, 175, 120 |
+| router2 time | | 1,190 s | 648 to 785 s |
+| place and route | stopped at 2,268 s | 2,220 s | 1,543 to 1,841 s |
+| core, against 80 MHz | | 46.40, failed | 61.41 to 64.34, failed |
+| tx, against 120 MHz | | 124.67 | 126.12 to 137.46 |
+| rx0 to rx5, against 240 MHz | | 282.49 to 416.84 | 224.27 to 490.92 |
+| hram, against 100 MHz | | 115.93 | 107.48 to 117.29 |
+| rwds, against 100 MHz | | 164.91 | 162.23 to 176.06 |
+| hold violations | | 0 | 0 |
+
+The smaller step converges more slowly at first (399 overused wires at
+iteration 40 against 256), but it does not spend wire on detours (9,663 fewer
+wires at iteration 100), and the overuse in the window does not stall (45
+overused wires at iteration 60, 14 at 90). The last one or two overused wires
+took iterations 100 to 123, in host tiles of the window, (67, 40) up to
+iteration 108 and then six other tiles between x = 62 and 69, a tail like
+the ones seeds 1 and 2 had with the old step.
+
+The core clock is lower than on the other three seeds. Its worst path
+starts at the timeline's position and spends 14.01 ns on 17 tiles through
+the host window:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_core.u_timeline.position_TRELLIS_FF_Q_3.Q
+Info:    routing  14.01  14.47 Net u_core.current[1] (57,41) -> (74,40)
+Info:    routing  3.73  21.20 Net u_core.g_link[1].u_link.exam_state_TRELLIS_FF_Q_LSR (74,38) -> (11,37)
+Info:      setup  0.36  21.55 Source u_core.g_link[1].u_link.exam_state_TRELLIS_FF_Q_1.LSR
+Info: 1.65 ns logic, 19.91 ns routing
+```
+
+`u_core.current[1]` and `[0]` have 635 and 688 users over the whole die and
+were overused in 75 and 66 of iterations 10 to 130 of the stalled run. With
+the smaller step this net held shared wires until iteration 53 (and once more
+at 62) and then settled on a detour, and router2 does not reroute a legal
+net for its delay. A registered copy of the position for each group of
+units, kept apart by `flow/keep_units.ys` as the table write bus is, should
+take the two widest nets out of the window and shorten this path with it.
+That is a netlist change and was not made here.
+
+Seed 1 with the step of 0.5 (same placement as in run 78) routed too, after
+77 router2 iterations against 114 (router2 739 s against 648 s, 1,597 s in
+all). Its core clock is 63.81 MHz against 63.24 with the old step, and
+every other clock is met but rx0 (224.16 against 224.27, from the same
+IOLOGIC capture path): tx 143.35 against 137.46, hram 109.10 against
+110.58, rwds 195.62 against 176.06, and no hold violation.
+
+We have not put the new step into `make pnr`, because it was run on seeds 3
+and 1 only. Seeds 2 and 5 with the step of 0.5, the crossing check and the
+bitstream of the routed seed 3 were not run (its run had no clock-skew
+script), and the placement window of the host was not changed. The cause of
+the stalemate is read from the heat map of one run, and each setting was run
+once for each seed, so whether the step of 0.5 routes other placements is
+not known.
