@@ -1933,3 +1933,69 @@ script), and the placement window of the host was not changed. The cause of
 the stalemate is read from the heat map of one run, and each setting was run
 once for each seed, so whether the step of 0.5 routes other placements is
 not known.
+
+## Eleventh round: timeline copies and register trees (run 79)
+
+Run 78 left 316 failing core endpoints on seed 2, 191 of them starting at the
+timeline position, whose decodes synthesis had merged across units, so that
+one flop or LUT drove links, slot buffers, the spy and the host on the far
+side of the die. 15a2169 changes the distribution rather than single paths:
+
+* The timeline sends its word (`timeline_t`) two cycles ahead. One register
+  per region (links and taggers of each side, spy, transmit side, host, the
+  core's records) gives the next word and one per unit the current word,
+  all kept apart in `flow/keep_units.ys`. The units read the timeline two
+  cycles late, so the alignment rule becomes `T - 28 + 2*(read_offset -
+  arrival_offset)` and the output leaves one BX later (frame start 2,997,814
+  ps against 2,972,814 in the `latency` test).
+* The table write bus goes through one register per engine row and per side
+  of taggers before each unit's own.
+* The broadcast's second stage is built per pair of engines instead of per
+  row of four (a row copy reached engine 11 over 7.7 ns).
+* The training controller registers the frame flags and its narrow-eye
+  compare, the spy registers its error wish from the links' next release
+  (new `next_start` and `next_status` outputs of the link, a cycle ahead of
+  `rel_start`), the host registers phase 0, snapshot and clear from the next
+  phase, and the spy's register request is registered.
+
+Each registered decode has an `L1TT_SIM` check against the decode it
+replaces. The top-level list passed at 15a2169 (38 of 38) and the receive-link
+bench with the new alignment (108 of 108). Run 79 is `make pnr-all` of
+15a2169, three threads a seed, on a machine loaded by four other
+place-and-route runs and several simulations (synthesis 1,749 s):
+
+| Clock | Target | Seed 3 | Seed 1 | Seed 2 | Seed 5 |
+|---|---|---|---|---|---|
+| core | 80 | 61.76 | 71.92 | 71.04 | 61.13 |
+| tx | 120 | 108.67 | 115.30 | 100.15 | 118.96 |
+| rx0 to rx5 | 240 | all met (330.69 lowest) | all met (293.69) | all met (321.44) | all met (291.21) |
+| hram | 100 | 107.35 | 112.07 | 95.64 | 112.69 |
+| rwds | 100 | 189.25 | 153.89 | 184.30 | 164.26 |
+| hold violations | | 0 | 0 | 0 | 0 |
+| router2 iterations | | 114 | 188 | 293 | 122 |
+| place and route | | 2,509 s | 2,708 s | 2,918 s | 2,666 s |
+| failing core endpoints | | 135 | 31 | 80 | 140 |
+
+Every seed routed, seed 3 for the first time since the shared port queues.
+The failing core endpoints, from `scripts/timing_paths.py` on each seed:
+
+| Start point | Seed 3 | Seed 1 | Seed 2 | Seed 5 |
+|---|---|---|---|---|
+| spy's timeline copy (`tl_spy`) through the context select into the header | 108 | 2 | 13 | 74 |
+| merger frame and CRC logic (before the merger pipelining) | 27 | 20 | 22 | 35 |
+| host's `link_train_ctrl` into the training targets | 0 | 3 | 36 | 24 |
+| engine window block RAM output | 0 | 9 | 2 | 0 |
+| other | 0 | 0 | 9 | 7 |
+
+The worst spy path runs from the copy's event bits through the context
+select and then 7.05 ns across to a LUT that also takes the mergers'
+`start_idle`, before the header word. The transmit clock failed on every seed
+on the path that the pinned domains remove (`u_resets.u_tx.rst` at (67,57)
+to the transmit link at (117,85), 5.23 ns, then four LUTs into the reset of
+`other_b`), and hram on seed 2 on the spy buffer's read address, 5.39 ns
+from the controller at (80,11) to a buffer block RAM at (60,46). The crossing
+check and the bitstream were not run on run 79.
+
+The next run takes the merger pipelining, the pinned receive and transmit
+domains, the training control word registered beside the controller and the
+idle flags registered on their way to the spy.
