@@ -212,7 +212,12 @@ Open points
   divider-phase flops as before.
 * With thirteen engines the script puts five engines in the first DSP row,
   while the broadcast tree serves engine 12 from a second-stage copy of its
-  own and the table write bus from a fourth row register. The thirteen-engine design has not been placed.
+  own and the table write bus from a fourth row register. ``make floorplan``
+  of the thirteen-engine netlist (``TOP_PARAMETERS="-G ENGINES=13"``, RTL of
+  e46e254) binds its 104 multipliers and 130 engine block RAMs, engine 12 in
+  row 58 at columns 96 to 110 with its block RAMs in row 70, none outside its
+  engine's row, and 158 of the 208 block RAMs in use. That design has not
+  been placed or routed.
 * The host's block RAMs have no sites of their own. Twelve engines leave 12
   free sites in each of the rows 22, 46 and 70 and the whole of row 82, less
   the 22 block RAMs of the links, taggers and mergers and the spy's six.
