@@ -1721,7 +1721,7 @@ found all 22 crossings within budget on both seeds. The core clock moved by
 seed as before, up on seed 1 and down on seed 2, and still fails. The longer
 run times are mostly the loaded machine.
 
-Not run: seeds 3 and 5, the transmit harness out of context (its scope does
-not bind the domain logic), the bitstream, and the full test list on the new
-transmit link (smoke, tx_phase in both divider phases, tx_reset,
-pipeline_reset, test_frames and the tx_path and top_smoke unit benches passed).
+The full top-level test list passed on the new transmit link (38 passed, 0
+failed), as did the tx_path and top_smoke unit benches. Not run: seed 3, the
+transmit harness out of context (its scope does not bind the domain logic)
+and the bitstream.
