@@ -1721,6 +1721,12 @@ found all 22 crossings within budget on both seeds. The core clock moved by
 seed as before, up on seed 1 and down on seed 2, and still fails. The longer
 run times are mostly the loaded machine.
 
+Seed 5 of the same commit (`make pnr SEED=5`, 90 router2 iterations, 1,727
+s) met every receive clock at 369.28 to 414.25 MHz and the transmit clock at
+163.91 MHz (run 78: 126.12), with no hold violation and 22 crossings within
+budget. Its core clock fell from 61.41 to 54.33 MHz, which was not looked
+into.
+
 The full top-level test list passed on the new transmit link (38 passed, 0
 failed), as did the tx_path and top_smoke unit benches. Not run: seed 3, the
 transmit harness out of context (its scope does not bind the domain logic)
