@@ -1557,9 +1557,14 @@ task automatic test_train_ends();
 endtask
 
 `include "release/tb_long.svh"
+// The corner-case tests reach into the units by hierarchical name and force
+// internal state, which a synthesized netlist does not keep, so the netlist
+// smoke test builds without them.
+`ifndef L1TT_NETLIST
 `include "tests_link.svh"
 `include "tests_host.svh"
 `include "tests_spy.svh"
+`endif
 
 task automatic run_test(input string name);
   int link;
@@ -1586,6 +1591,7 @@ task automatic run_test(input string name);
     "spy_full_occupancy": test_spy_full_occupancy();
     "hram_reset":     test_hram_reset();
     "spy_window_running": test_spy_window_running();
+`ifndef L1TT_NETLIST
     "spy_pipe_reset":     test_spy_pipe_reset();
     "spy_timeline_set":   test_spy_timeline_set();
     "spy_window_fetch":   test_spy_window_fetch();
@@ -1594,6 +1600,7 @@ task automatic run_test(input string name);
     "spy_ring_wrap":      test_spy_ring_wrap();
     "spy_whole_records":  test_spy_whole_records();
     "spy_last_flag":      test_spy_last_flag();
+`endif
     "train_skew":     test_train_skew();
     "train_rejoin":   test_train_rejoin();
     "train_retrain":  test_train_retrain();
@@ -1601,6 +1608,7 @@ task automatic run_test(input string name);
     "train_narrow":   test_train_narrow();
     "train_ends":     test_train_ends();
     "long_rates":     test_long_rates();
+`ifndef L1TT_NETLIST
     "out_test_frames": test_out_test_frames();
     "out_board_id":   test_out_board_id();
     "header_loss":    test_header_loss();
@@ -1612,6 +1620,7 @@ task automatic run_test(input string name);
     "commit_busy_last": test_commit_busy_last();
     "pipeline_reset_counts": test_pipeline_reset_counts();
     "merger_counter_order": test_merger_counter_order();
+`endif
     default: begin
       if ($sscanf(name, "rx_reset_%d", link) == 1 && link >= 0 && link < 6) test_rx_reset(link);
       else fail($sformatf("unknown test %s", name));

@@ -14,7 +14,7 @@ yosys -q -l "$out/write.log" \
   -p "read_json $json; rename l1tt_top l1tt_netlist; write_verilog -noattr $out/l1tt_netlist.v" \
   || { echo "netlist_smoke: FAIL yosys could not write the netlist"; exit 1; }
 python3 scripts/netlist_harness.py --json "$json" --netlist-module l1tt_netlist \
-  --out "$out/l1tt_top_harness.sv" tb/tb_top.sv tb/*.svh tb/release/*.svh || exit 1
+  --out "$out/l1tt_top_harness.sv" tb/tb_top.sv tb/tb_tests.svh tb/release/*.svh || exit 1
 
 make -s -C model lib >"$out/model_build.log" 2>&1 || { cat "$out/model_build.log"; echo "netlist_smoke: FAIL model library"; exit 1; }
 
@@ -28,7 +28,7 @@ cells=$(yosys-config --datdir)/ecp5
 start=$SECONDS
 if ! verilator --binary --timing -O2 -j "${BUILD_JOBS:-3}" --timescale 1ps/1ps \
      -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MODDUP \
-     --top-module tb_top -Mdir "$out/obj" -o tb_top +incdir+tb +incdir+"$cells" \
+     -DL1TT_NETLIST --top-module tb_top -Mdir "$out/obj" -o tb_top +incdir+tb +incdir+"$cells" \
      -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
      -CFLAGS "-std=c++17 -I$root/model/include" -LDFLAGS "$root/build/model/libl1tt_model.a" \
      "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" "$(yosys-config --datdir)/simcells.v" sim/ecp5/*.sv \
