@@ -632,7 +632,14 @@ task automatic test_merger_counter_order();
     end
     $display("merger_counter_order: %s, engines of merger %0d %0d seeds, merger %0d sent and truncated", pending, m,
              engine_seeds[m], merger_seeds[m]);
-    if (merger_seeds[m] != engine_seeds[m])
+    // A frame at phase 24 is caught only by an arm that reaches the timeline
+    // by phase 23, which puts the pipeline in reset in the ready cycle, so
+    // the mergers do not count the event at all.
+    if (phase_good == 24 && !clear_case) begin
+      if (merger_seeds[m] != 0)
+        fail($sformatf("merger %0d: %0d seeds sent and truncated after a reset in its ready cycle, none expected",
+                       m, merger_seeds[m]));
+    end else if (merger_seeds[m] != engine_seeds[m])
       fail($sformatf("merger %0d: %0d seeds sent and truncated, its engines %0d, in the %s at the load", m,
                      merger_seeds[m], engine_seeds[m], pending));
     if (!clear_case && engine_seeds[m] == 0)

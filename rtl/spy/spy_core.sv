@@ -170,6 +170,22 @@ module spy_core
   logic [1:0] here;
   assign here = tl_event[1:0];
 
+  // Every context access comes in phase 1 or later, so it takes the event's
+  // context from a copy a cycle behind the timeline. The copy is a flop of its
+  // own, which the placer can put by the context logic. A timeline load moves
+  // the event away from phase 0, but a timeline set abandons every context
+  // first.
+  logic [1:0] here_ctx;
+
+  always_ff @(posedge clk) here_ctx <= here;
+
+`ifdef L1TT_SIM
+  always_ff @(posedge clk) begin
+    if (!rst && ctx_active != '0 && tl_phase != 5'd0 && here_ctx != here)
+      $error("spy: context copy %0d apart from the event's context %0d in phase %0d", here_ctx, here, tl_phase);
+  end
+`endif
+
   // decision of this event
   logic [11:0] codes;
   logic        want_stop_event, want_error, want_sample, want_capture;
@@ -246,7 +262,7 @@ module spy_core
   // A timeline set in the decision cycle abandons the event, so it takes no
   // decision there.
   assign deciding  = decision_phase && state == RUNNING && !stop_pending && !jump_hold && ready && !timeline_arm;
-  assign area_free = in_buffer < 5'(AREAS) && !ctx_active[here] && !accept_history[2];
+  assign area_free = in_buffer < 5'(AREAS) && !ctx_active[here_ctx] && !accept_history[2];
   assign accept    = deciding && want_capture && area_free;
 
   // header of the context that ends in this event
@@ -256,7 +272,7 @@ module spy_core
 
   always_comb begin
     younger_active = 1'b0;
-    for (int i = 1; i < 4; i++) younger_active = younger_active | ctx_active[here + 2'(i)];
+    for (int i = 1; i < 4; i++) younger_active = younger_active | ctx_active[here_ctx + 2'(i)];
   end
 
   assign last_record = state != RUNNING && !start_pending && !younger_active;
@@ -279,9 +295,9 @@ module spy_core
     decided_accept <= accept;
   end
 
-  assign header = {RECORD_MARKER, ctx_cause[here], ctx_event[here], ctx_status[here], ctx_bank[here],
-                   start_idle[0], start_idle[1], ctx_pipe[here], last_record,
-                   ctx_truncated[here], ctx_sequence[here]};
+  assign header = {RECORD_MARKER, ctx_cause[here_ctx], ctx_event[here_ctx], ctx_status[here_ctx], ctx_bank[here_ctx],
+                   start_idle[0], start_idle[1], ctx_pipe[here_ctx], last_record,
+                   ctx_truncated[here_ctx], ctx_sequence[here_ctx]};
 
   logic [2:0] active_count;
   logic       committing;
@@ -290,7 +306,7 @@ module spy_core
   always_comb begin
     active_count = '0;
     for (int i = 0; i < 4; i++) active_count = active_count + 3'(ctx_active[i]);
-    committing    = tl_phase == 5'd1 && ctx_active[here];
+    committing    = tl_phase == 5'd1 && ctx_active[here_ctx];
     abandon_count = active_count - 3'(committing);
   end
 
@@ -310,7 +326,7 @@ module spy_core
     assign frame_low[m]       = {4'd0, frame_data[m][31:0]};
   end
 
-  assign status_here = ctx_status[here];
+  assign status_here = ctx_status[here_ctx];
 
   // run control and gathering
   logic start_command, stop_command, start_accepted;
@@ -401,15 +417,15 @@ module spy_core
       if (deciding && want_capture) begin
         if (accept) begin
           inc_accepted        <= 1'b1;
-          ctx_active[here]    <= 1'b1;
-          ctx_area[here]      <= allocated[3:0];
-          ctx_event[here]     <= tl_event;
-          ctx_cause[here]     <= want_cause;
-          ctx_status[here]    <= codes;
-          ctx_bank[here]      <= active_bank;
-          ctx_pipe[here]      <= pipe_early || pipe_rst;
-          ctx_truncated[here] <= 1'b0;
-          ctx_sequence[here]  <= sequence_next;
+          ctx_active[here_ctx]    <= 1'b1;
+          ctx_area[here_ctx]      <= allocated[3:0];
+          ctx_event[here_ctx]     <= tl_event;
+          ctx_cause[here_ctx]     <= want_cause;
+          ctx_status[here_ctx]    <= codes;
+          ctx_bank[here_ctx]      <= active_bank;
+          ctx_pipe[here_ctx]      <= pipe_early || pipe_rst;
+          ctx_truncated[here_ctx] <= 1'b0;
+          ctx_sequence[here_ctx]  <= sequence_next;
           allocated           <= allocated + 5'd1;
           sequence_next       <= sequence_next + 24'd1;
           place_slot          <= place_slot + 13'd1;
@@ -444,11 +460,11 @@ module spy_core
       // The header row reaches the block RAM at the end of cycle 130, and
       // the commit count moves two cycles after that.
       commit_delay <= {commit_delay[1:0], 1'b0};
-      if (tl_phase == 5'd1 && ctx_active[here]) begin
-        ctx_active[here] <= 1'b0;
+      if (tl_phase == 5'd1 && ctx_active[here_ctx]) begin
+        ctx_active[here_ctx] <= 1'b0;
         commit_delay[0]  <= !hold_record;
         if (hold_record) held <= 1'b1;
-        held_area        <= ctx_area[here];
+        held_area        <= ctx_area[here_ctx];
         held_header      <= {header[31:26], header[24:0]};
       end
       if (decided && held && (decided_accept || state != RUNNING)) begin
@@ -534,7 +550,7 @@ module spy_core
   logic [5:0][35:0] write_data;
   logic             gathering;
 
-  assign gathering = ctx_active[here] && tl_phase >= 5'd4 && tl_phase <= 5'd19;
+  assign gathering = ctx_active[here_ctx] && tl_phase >= 5'd4 && tl_phase <= 5'd19;
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 6; n++) begin
@@ -545,12 +561,12 @@ module spy_core
       // slots 1 to 15, then the link word
       if (gathering && tl_phase <= 5'd18) begin
         write_enable[n] <= 1'b1;
-        write_addr[n]   <= {ctx_area[here], 1'b0, rel_slot[n]};
+        write_addr[n]   <= {ctx_area[here_ctx], 1'b0, rel_slot[n]};
         write_data[n]   <= rel_stub[n];
       end
       if (gathering && tl_phase == 5'd19) begin
         write_enable[n] <= 1'b1;
-        write_addr[n]   <= {ctx_area[here], 5'd0};
+        write_addr[n]   <= {ctx_area[here_ctx], 5'd0};
         write_data[n]   <= {status_here[2*n +: 2], link_count[n], tl_event, 18'd0};
       end
     end
@@ -573,12 +589,12 @@ module spy_core
       write_addr[4]   <= {allocated[3:0], 5'(ROW_PLACE)};
       write_data[4]   <= {7'd0, place_slot, place_lap};
     end
-    if (tl_phase == 5'd1 && ctx_active[here]) begin
+    if (tl_phase == 5'd1 && ctx_active[here_ctx]) begin
       write_enable[4] <= 1'b1;
-      write_addr[4]   <= {ctx_area[here], 5'(ROW_FRAME)};
+      write_addr[4]   <= {ctx_area[here_ctx], 5'(ROW_FRAME)};
       write_data[4]   <= {4'd0, header[63:32]};
       write_enable[5] <= 1'b1;
-      write_addr[5]   <= {ctx_area[here], 5'(ROW_FRAME)};
+      write_addr[5]   <= {ctx_area[here_ctx], 5'(ROW_FRAME)};
       write_data[5]   <= {4'd0, header[31:0]};
     end
 
