@@ -2006,3 +2006,47 @@ check and the bitstream were not run on run 79.
 The next run takes the merger pipelining, the pinned receive and transmit
 domains, the training control word registered beside the controller and the
 idle flags registered on their way to the spy.
+
+## Twelfth round: pinned domains, pipelined mergers, registered training control (run 80)
+
+Run 80 is the place-and-route step of a `make release` run of f4daa45 from a
+fresh clone, with the merger pipelining (287e925), the receive and
+transmit domains bound by their pins (bda0d40), the training control word
+registered beside its controller and the mergers' idle flags registered on
+their way to the spy (8a5d223). The release run also failed its netlist
+smoke test, selftest and two top-level tests (`runs/release_1.1.md`), which
+are fixed in the release commit. The machine ran other simulations at the
+same time.
+
+| Clock | Target | Seed 1 | Seed 2 |
+|---|---|---|---|
+| core | 80 | 73.25 | 67.06 |
+| tx | 120 | 153.19 | 156.27 |
+| rx0 to rx5 | 240 | all met (354.23 lowest) | all met (371.20 lowest) |
+| hram | 100 | 105.82 | 103.18 |
+| rwds | 100 | 187.90 | 172.12 |
+| hold violations | | 0 | 0 |
+| router2 iterations | | 599 | 220 |
+| place and route | | 2,924 s | 2,127 s |
+| failing core endpoints | | 48 | 36 |
+
+Seeds 1 and 2 meet every clock but the core, which reached its best figure
+so far on seed 1. Seeds 3 and 5 were still routing after 469 and 760
+iterations (352 and 58 overused wires) when this was written. The failing
+core endpoints now start at:
+
+| Start point | Seed 1 | Seed 2 |
+|---|---|---|
+| core reset `u_resets.u_core.rst` into the mergers' shared reset terms | 27 | 0 |
+| links' `locked` and `frame_good` into the timeline's load (6:1 priority and load registers) | 15 | 23 |
+| spy's timeline copy | 0 | 6 |
+| engine window block RAM output into `store_mask` | 0 | 6 |
+| other | 6 | 1 |
+
+The core reset reaches the mergers' `taken` resets through two LUTs shared by
+both mergers and a 6.68 ns net. The timeline's load takes every link's
+`frame_good` and event number through the priority mux into `load_event`,
+across the die. Both want a register stage at the far end: a copy of the core
+reset per unit, released in the same cycle everywhere, and registered link
+frame flags at the timeline with the load value corrected for the extra
+cycle. Neither is in the release commit.
