@@ -2031,8 +2031,11 @@ same time.
 | failing core endpoints | | 48 | 36 |
 
 Seeds 1 and 2 meet every clock but the core, which reached its best figure
-so far on seed 1. Seeds 3 and 5 were still routing after 469 and 760
-iterations (352 and 58 overused wires) when this was written. The failing
+so far on seed 1. Seeds 3 and 5 did not converge: their overused wires
+fell to 118 (seed 3, iteration 375) and 3 (seed 5, iteration 474), then rose
+with the total wire to 987 and 386 by iterations 497 and 905, and both were
+stopped by hand after about 80 minutes. This is the turn of router2's
+congestion weight that the seed 3 analysis above describes, now on two seeds. The failing
 core endpoints now start at:
 
 | Start point | Seed 1 | Seed 2 |
