@@ -358,12 +358,15 @@ loaded with tap 64. A window fetch waits for it. SPY_RECORDS,
 SPY_POINTER and SPY_STATUS bits 6 to 2 keep their values through an hram reset
 and are cleared by a start.
 
-The ``last`` bit of a record header is set on the record whose header is
-written (cycle 129) after the run has stopped taking captures, with no younger
-record being gathered: always on a stop event, error or ring-full record, and
-on the final record of a stop command that came before that record's header.
-A stop command that comes after the final record's header leaves no record
-with ``last``, nor does a run ended by an hram reset.
+The ``last`` bit of a record header is set on exactly one record of a run
+that a stop command, a stop event, an error or a full ring ends: the newest
+record accepted before the decision at which the run stopped taking captures.
+It is set whenever the stop command came, also after that record's header was
+gathered. No other record has it. A run ended by an hram reset has no record
+with ``last``, nor does one whose newest record a timeline set abandoned with
+no capture accepted after it. While the spy runs, its newest record stays in
+the capture buffer (counted in SPY_STATUS bits 12:8) until the next decision,
+so SPY_RECORDS lags the accepted captures by one.
 
 Tables
 ~~~~~~
@@ -471,8 +474,8 @@ window read right after an address write    refused with 0x02 if the discarded f
                                             apart and this does not happen.
 spy stop and a capture decision in the      a stop that reaches the spy before cycle 3 of an event stops
 same event                                  before that decision, otherwise after it
-spy stop after the header of the final      no record carries ``last`` (known issue, ``spy_last_flag``
-record                                      fails on it)
+spy stop after the header of the final      the final record is written with ``last`` set, after the next
+record                                      decision
 stop event and error in one event           one record, cause stop event
 capture at a full capture buffer or as the  skipped and counted (245 or 249). A stop cause still stops the run
 third event after a capture                 and sets SPY_STATUS bit 7.

@@ -691,13 +691,23 @@ next record takes the first of them and the ring has no gap. A record whose
 header is written in the cycle of the command is kept. A command in the
 decision cycle itself takes no decision for that event.
 
-The ``last`` flag is set when the run has stopped taking captures by cycle 129
-and no younger record is being gathered. That is always so for a stop event,
-error or ring-full record, but a stop command that comes after the header of
-the final record leaves no record marked. Holding the newest record in its
-area until the next decision, so that a later stop could still mark it, was
-built and taken out again, because with it the spy did not finish draining
-after a stop event that released a held record (``spy_pipe_reset``).
+The ``last`` flag marks the newest record accepted before the run stopped
+taking captures. A record whose header is written while the run has already
+stopped taking captures, with no younger record being gathered, gets the flag
+at once. That is always so for a stop event, error or ring-full record. A
+record whose header is written while the spy still runs, with no younger
+record being gathered, is held in its area without a commit until the next
+decision. If that decision accepts a capture, the held record is committed as
+it is. If the run has stopped taking captures at that decision (a stop command,
+or a stop event or error capture that was skipped), block 5 of the header row
+is written again with ``last`` set in the next cycle, when no record writes
+that block, and the record is committed. A stop command therefore marks the
+final record whenever it comes. For example, with sampling alone a stop
+command 10 events after a sampled capture stops the run at the next decision
+and the sampled record is written with ``last``, about 11 events after its
+capture. While the spy runs, SPY_RECORDS lags the accepted captures by one.
+No record carries ``last`` if an hram reset ends the run, or if a timeline set
+abandoned the newest record and no capture was accepted after it.
 
 ``sequence`` counts the accepted records of the run and wraps at 24 bits, after 107 s of sampling. Sampled captures are 16 events apart and a stop
 event or error capture ends the run, so at most two records are gathered at

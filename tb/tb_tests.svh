@@ -886,9 +886,11 @@ task automatic test_hram_reset();
   if (value != config_value) fail($sformatf("SPY_CONFIG reads %08x after the hram reset, %08x before", value, config_value));
   reg_read(REG_HRAM_TUNING, value);
   if (value != 32'h150) fail($sformatf("HRAM_TUNING reads %08x after the hram reset, 150 before", value));
+  // The cut record and the newer one, accepted before the burst and held
+  // while it may still be the last, are both lost.
   records = hram_write_bursts - bursts;
   spy_expect_count(records);
-  spy_expect_counters(counts_before, '{longint'(records + 1), 0, 0, longint'(records), 1, 0});
+  spy_expect_counters(counts_before, '{longint'(records + 2), 0, 0, longint'(records), 2, 0});
   spy_peek_slot(records);
   if (tbm_spy_crc_ok() != 0) fail($sformatf("slot %0d, cut by the reset, passes its CRC", records));
   spy_spi_compare(records, 0, 4);

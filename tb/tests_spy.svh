@@ -181,8 +181,10 @@ task automatic spy_start_sampled(input int residue, input int span, input bit wr
   reg_write(REG_SPY_CONTROL, SPY_START);
 endtask
 
+// The newest record is held until the next decision, so the last two records
+// of a run can both be written after the stop, about 17 event periods.
 task automatic spy_finish_run(input int stop_event, input int cause, input bit skipped, output int records,
-                              input int timeout_events = 60);
+                              input int timeout_events = 90);
   logic [31:0] count;
   spy_wait_stopped(timeout_events);
   spy_expect_status(cause, 1'b0, skipped);

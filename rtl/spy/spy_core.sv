@@ -4,8 +4,9 @@
 // gets the gathering context E mod 4 and the next of 16 record areas in the
 // capture buffer, and its link slots, both output frames (from the merger write
 // ports) and its header are written there as the event goes by. The record is
-// committed to the HyperRAM controller at cycle 131 through a Gray count, and
-// the controller gives the area back through another. The registers, the run state and the
+// committed to the HyperRAM controller at cycle 131 through a Gray count, or
+// after the next decision if it may be the last of the run, and the controller
+// gives the area back through another. The registers, the run state and the
 // window read-back sit here as well.
 module spy_core
   import l1tt_pkg::*;
@@ -276,6 +277,24 @@ module spy_core
 
   assign last_record = state != RUNNING && !start_pending && !younger_active;
 
+  // The newest record of a running spy is held back with its header written
+  // and the last flag clear, because a stop command may still make it the
+  // last one. The decision after it settles that, one cycle late: an accepted
+  // capture commits it as it is, and a run that stopped taking captures gets
+  // its header row rewritten with the flag set before the commit.
+  logic        hold_record;
+  logic        held;
+  logic [3:0]  held_area;
+  logic [30:0] held_header;   // header bits 31:0 but the last flag
+  logic        decided, decided_accept;
+
+  assign hold_record = state == RUNNING && !younger_active;
+
+  always_ff @(posedge clk) begin
+    decided        <= decision_phase;
+    decided_accept <= accept;
+  end
+
   assign header = {RECORD_MARKER, ctx_cause[here_ctx], ctx_event[here_ctx], ctx_status[here_ctx], ctx_bank[here_ctx],
                    start_idle[0], start_idle[1], ctx_pipe[here_ctx], last_record,
                    ctx_truncated[here_ctx], ctx_sequence[here_ctx]};
@@ -344,6 +363,9 @@ module spy_core
       pipe_early          <= 1'b0;
       link_count          <= '0;
       commit_delay        <= '0;
+      held                <= 1'b0;
+      held_area           <= '0;
+      held_header         <= '0;
       allocated           <= '0;
       committed           <= '0;
       run_sample          <= 1'b0;
@@ -440,11 +462,18 @@ module spy_core
       commit_delay <= {commit_delay[1:0], 1'b0};
       if (tl_phase == 5'd1 && ctx_active[here_ctx]) begin
         ctx_active[here_ctx] <= 1'b0;
-        commit_delay[0]  <= 1'b1;
+        commit_delay[0]  <= !hold_record;
+        if (hold_record) held <= 1'b1;
+        held_area        <= ctx_area[here_ctx];
+        held_header      <= {header[31:26], header[24:0]};
+      end
+      if (decided && held && (decided_accept || state != RUNNING)) begin
+        held            <= 1'b0;
+        commit_delay[0] <= 1'b1;
       end
       if (commit_delay[2]) committed <= committed + 5'd1;
 
-      if (state == DRAINING && ctx_active == '0 && !commit_pending && committed == returned)
+      if (state == DRAINING && ctx_active == '0 && !held && !commit_pending && committed == returned)
         state <= STOPPED;
 
       // A timeline set abandons every record being gathered. They hold the
@@ -454,7 +483,7 @@ module spy_core
         inc_abandoned  <= abandon_count;
         ctx_active     <= '0;
         accept_history <= '0;
-        allocated      <= committed + 5'(commit_pending) + 5'(committing);
+        allocated      <= committed + 5'(commit_pending) + 5'(held) + 5'(committing);
         sequence_next  <= sequence_next - 24'(abandon_count);
         place_slot     <= place_slot - 13'(abandon_count);
         if (place_slot < 13'(abandon_count) && place_lap != 16'hFFFF && place_lap != 16'd0)
@@ -464,6 +493,7 @@ module spy_core
       // hram reset
       if (!ready) begin
         ctx_active     <= '0;
+        held           <= 1'b0;
         accept_history <= '0;
         commit_delay   <= '0;
         start_pending  <= 1'b0;
@@ -566,6 +596,14 @@ module spy_core
       write_enable[5] <= 1'b1;
       write_addr[5]   <= {ctx_area[here_ctx], 5'(ROW_FRAME)};
       write_data[5]   <= {4'd0, header[31:0]};
+    end
+
+    // Block 5 is free in the cycle after a decision that accepted nothing,
+    // since only this event's own record writes it from cycle 4.
+    if (decided && held && !decided_accept && state != RUNNING) begin
+      write_enable[5] <= 1'b1;
+      write_addr[5]   <= {held_area, 5'(ROW_FRAME)};
+      write_data[5]   <= {4'd0, held_header[30:25], 1'b1, held_header[24:0]};
     end
 
     if (rst) write_enable <= '0;
