@@ -56,94 +56,91 @@ Other targets:
 committed. Full-size runs are started from a checkout of their own, because a
 run started from a tree that changes synthesizes again from whatever it finds.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 67bc01b, made by `make release` from a clean checkout
-with an empty build folder. Its record is `runs/release_1.0.md`. Every
-simulation, synthesis and flow check of the release passes there: lint, the
-reference model and its tests, the protocol models, 38 top-level tests, line
-coverage of 94.4%, the four-state run, the smoke test on the synthesized
-netlist, the three long runs against the model, the pin, PLL and floorplan
-checks and every flow check on its bad input. The full-size targets are not
-met. None of the four seeds finished routing within the run's time limit, so
-no clock, hold or crossing figure of the whole design exists, the crossing
-check has nothing to read and no bitstream was packed. Seven rounds of
-full-size runs, each with a different cause fixed (`runs/pnr_full.md`), have
-not made the whole design route, and the release goes on with that listed as
-known issue 1.
+Release 1.1 is commit 598e64d, made by `make release` from a clean checkout
+with an empty build folder. Its record is `runs/release_1.1.md`. The whole
+design routes on all four seeds, and every clock but the core clock and
+hold are met on all four (tx 158.50 to 162.36 MHz, every receive clock above
+300 MHz, hram 100.07 to 114.12 MHz). The core clock reaches 70.41 MHz on the
+committed seed 3 and 75.37, 64.95 and 71.47 MHz on seeds 1, 2 and 5 against
+80 MHz, after three rounds that each removed a different cause, so the
+release criterion is not met and the release goes on with the core clock as
+known issue 1. The crossings are within budget on the committed seed and the
+configuration packs. One top-level test line of 64 failed in the release
+run (`spy_last_flag`); f078324, after the release commit, fixes it.
 
-After the release, each engine slice got its own window flags (9d19968,
-which raised the core clock of the ten-engine design from 38.92 to
-41.34 MHz), the testbench reads the real status of spy-space writes
-(da272f3), the interface document gained the budgets of the output links
-and the reference clock (304577f), and the place-and-route summary names
-how far an unrouted seed got (fc7f322). The crossbar ports now share one
-queue and one broadcast bus between the two links of a pair (1fd389e), which
-took a sixth of the placed wire out and made the whole design route at full
-size for the first time (run 74). The placement is timing-driven again, each
-engine and tagger registers the table write bus, and the mergers and the spy
-decode their decision cycles a cycle ahead, which brought the core clock
-from 46.36 to 61.41 to 64.34 MHz (run 78). `make paths` lists every failing
-core endpoint of a run. `make release` has not been run on these commits.
+The release brings every unit's schedule onto its own copies of the
+timeline, register trees for the table write bus and the broadcast, the
+receive and transmit domains bound next to their pins, pipelined mergers,
+the spy's DQ delays reloaded before they move and its `last` flag after a
+late stop, and 26 new test lines for the spy's corner cases, the output test
+frames, loss of lock after bad headers, a runt clock pulse, the SPI host port,
+the counts after a pipeline reset and the merger counter order
+(`doc/test_plan.rst`). Release 1.0 (67bc01b, `runs/release_1.0.md`) passed
+every simulation check and routed no seed.
 
 ## Status
 
 Figures come from the commits and runs named with them. The full-size place
-and route figures are in `runs/pnr_full.md`, the release run in
-`runs/release_1.0.md`.
+and route figures are in `runs/pnr_full.md`, the release runs in
+`runs/release_1.1.md` and `runs/release_1.0.md`.
 
 | Item | State | Figures and source |
 |---|---|---|
 | Units of the requirements' table | built | 6 receive links with alignment rings and input delay training, 6 taggers, 24 crossbar ports, 12 seed engines with 96 MULT18, 2 mergers and transmit links, 48-bit counters with snapshot, spy capture with its HyperRAM controller, SPI host port and register bus |
-| Top-level tests against the model | pass except three spy lines | 38 passed, 0 failed at 1269975 (and at 1fd389e, 2684250, 5b44b21 and 5cccef6 on the way), in the release run of 67bc01b and in the CI runs of c8c73f6 and 5d21db2, with the RTL's assertions on (`L1TT_SIM`): 36 test lines (25 of the main path, five of the spy and HyperRAM unit against the HyperRAM model and the record reference, six of the input delay training with every pair at its own skew) and the two checks that every run gives the same frame start. The eleven lines of the spy corner cases were run on their own at 3fc48e5: 8 passed, 3 failed (both `spy_timeline_set` lines and `spy_last_flag`, known issue 6) |
+| Top-level tests against the model | pass at f078324 | 64 results (62 test lines and the two frame-start checks) with the RTL's assertions on (`L1TT_SIM`): 63 passed and `spy_last_flag` failed in the release run of 598e64d; f078324 restores the spy's record hold, and `spy_last_flag`, `spy_pipe_reset` and the other spy lines pass there (`runs/release_1.1.md`). The CI run of f078324 is in the CI row |
 | Model unit tests | pass | 9 programs, `make refmodel`, release run of 67bc01b, and at f43d3c5 with the shared-queue tests (crossbar 755 checks) |
 | Protocol models | pass | read capture and buffer hand-over, each rule's variant fails, `make model` in the release run of 67bc01b (`model/protocol`) |
-| Unit benches | pass | engine 57,877 checks against its step reference and 106,002 against the model with the three broadcast buses (8bb62fe), host 2,312, 101 and 4,160 checks in each simulator (bf262b8), receive link 108 checks (6bd18c7), spy 1,533 checks against the HyperRAM model (8933ca2, rerun at 09dc996), HyperRAM model 1,391 checks in Icarus and Verilator (release run), top-level unit bench in both divider phases and with thirteen engines, both planted faults caught (dd61ccd) |
+| Unit benches | pass | engine 57,877 and 106,002 checks and receive link and tagger 109 checks, both in `make tb` since this release (release run of 598e64d), host 2,312, 101 and 4,160 checks in Verilator (e46e254), spy 2,559 checks (f078324), HyperRAM model 1,454 checks in Icarus and Verilator with its pin timing checks and six bad runs that must fail (release run), top-level unit bench in both divider phases and with thirteen engines (dd61ccd) |
 | Planted faults | caught | 7 of 7 non-equivalent faults caught (F001 in the LPF and F008 in the HyperRAM PLL's phase by the pin check, F009 and F010 by lint, F002, F005 and F006 by the smoke tests), F004 shown equivalent, CI runs of c8c73f6 and 5d21db2, `tests/faults/faults.tsv` |
 | CI | passes | `.ci/run` in a fresh clone with an empty HOME: 805 s of `make test` at 2232321, 819 s at e9853a5 (the code of 1269975), 930 s at 607af11 with the shared port queues, 661 s at 5d21db2 |
 | Out of context, a third over the clock | met | host 136.48 and 139.41 MHz (549f700, the host of 67bc01b, `runs/ooc_host.md`), one DSP row of four engines 107.85 and 108.98 MHz and engine slice 124.05 and 121.37 MHz (06cdbb3, `runs/ooc_engine.md`), receive link 401.28 and 369.28 MHz capture, 113.86 and 120.02 MHz core (f5a68c5, `runs/ooc_rx.md`), tagger 155 to 158 MHz (07db65c), transmit side 190.7 to 201.7 MHz against 160 MHz (a2260b7, `runs/ooc_tx.md`), spy core 139.90 and 138.10, hram 146.22 and 137.25 and rwds 178.95 and 200.00 MHz against 106 and 133 MHz (e86b702, seeds 1 and 2, `runs/ooc_spy.md`). The merger's core paths reach 127.94 and 128.93 MHz in the transmit harness (287e925), against 106 MHz, and nextpnr still fails that run on hold violations of the harness's fabric-routed core clock |
-| Whole-design synthesis | done | 38,155 LUT4, 4,256 CCU2C, 1,264 DPR16X4, 54,332 FF, 148 DP16KD, 96 MULT18X18D at 1fd389e (run 74, 775 s) |
-| Full-size placement | done | 57,686 of 83,640 COMB sites (68%), 54,332 FF (64%), 152 of 208 EBR (73%) against 110, 96 of 156 MULT18, placed wire 491,615 (run 74, seed 3, 1fd389e) |
-| Full-size routing and timing | routed, core failed | run 78 (1269975, `make pnr-all`): seeds 1, 2 and 5 routed, core 63.24, 64.34 and 61.41 MHz against 80 failed; seeds 2 and 5 meet every other clock (tx 126.12 to 137.46, rx 252.97 to 490.92, hram 107.48 to 117.29, rwds 162.23 to 176.06 MHz); seed 1 misses rx0 and rx2 (224.27 and 225.68 MHz); seed 3 stalled in routing and was stopped; no hold violation. Runs 74 to 77 routed every seed tried, and all 22 crossings were within budget on runs 74 to 76 (seed 3). `make paths` lists 316 failing core endpoints on run 78's seed 2 (`runs/pnr_full.md`, ninth round) |
-| Release checks | pass except full size | not run since 67bc01b. Release run of 67bc01b: coverage 94.4% of 2,270 lines, four-state Icarus run, netlist smoke test (202 frames), long runs (100,000 events at three occupancies, rates within the model's spread), hold count and clock skew checks on their small designs. Crossings and bitstream failed for want of a routed run |
-| Bitstream | packs | `make bit` on runs 74 and 76 (not run on 77 and 78), not loaded on a device, and from configurations that fail the core clock |
+| Whole-design synthesis | done | 54,623 LUT4 by nextpnr's count, 56,948 FF, 148 DP16KD and 4 PDPW16KD, 96 MULT18X18D (release run of 598e64d, 827 s) |
+| Full-size placement | done | 104% of the requirements' 52,600 LUTs, 56,948 FF, 152 of 208 EBR against 110, 96 of 156 MULT18, the engines' hard blocks and the receive and transmit domains bound (release run of 598e64d) |
+| Full-size routing and timing | routed, core failed | release run of 598e64d: all four seeds routed, core 70.41 (committed seed 3), 75.37, 64.95 and 71.47 MHz against 80 failed; tx 158.50 to 162.36, rx 302.11 and above, hram 100.07 to 114.12, rwds 137.25 to 184.16 MHz, no hold violation on any seed. Failing core endpoints 26 on seed 3 and 10 on seed 1 (316 on run 78). Crossings: 22 of 22 within budget on seed 3, core to tx over budget on seeds 1, 2 and 5 (known issue 9) |
+| Release checks | see `runs/release_1.1.md` | release run of 598e64d: lint, models, synthesis, pins, floorplan, selftest, four-state run, netlist smoke test, crossings of the committed seed and the bitstream passed; the top-level list failed on `spy_last_flag` (fixed in f078324); place and route failed on the core clock |
+| Bitstream | packs | `make bit` in the release run of 598e64d (seed 3), not loaded on a device, from a configuration that fails the core clock |
 | Seed-finding rate (model) | recorded | tracks above 2 GeV seeded at the output in 99.83%, 97.99% and 97.53% of cases at nominal, high and full occupancy, `runs/model_rates.md` |
-| Thirteenth engine | elaborates | `ENGINES=13` elaborates and lints with the spy, and the counter widths cover it. Its tables are zero and it was not placed |
+| Thirteenth engine | floorplan binds | `ENGINES=13` elaborates and lints, and `make floorplan` of its netlist binds 104 multipliers and 130 engine block RAMs, engine 12 in row 58 with its block RAMs in row 70 (e46e254, `doc/floorplan.rst`). Its tables are zero and it was not placed |
 
 ## Known issues
 
-1. **The core clock is not met at full size.** Since the shared port
-   queues (1fd389e) the whole design routes at twelve engines, and the
-   placement is timing-driven again (runs 74 to 78, `runs/pnr_full.md`,
-   ninth round). At 1269975 (run 78) the core clock reaches 61.41 to 64.34
-   MHz against 80 on seeds 1, 2 and 5, and seeds 2 and 5 meet every other
-   clock and hold. Seed 1 misses two receive clocks (224.27 and 225.68 MHz
-   against 240), and seed 3 stalled in routing (96 overused wires after 90
-   iterations, 750 after 159) and was stopped, so the committed seed has no
-   figure on this commit and routing still depends on the seed. Its stall
-   sits in the host near the centre of the die and spreads as router2's
-   present-congestion weight grows, which nextpnr 0.11 raises by 1.03 an
-   iteration, not by 3%. With a step of 0.5 seeds 3 and 1 routed (core 46.40
-   and 63.81 MHz), but that step is not yet in `make pnr` (`runs/pnr_full.md`, "Seed 3
-   routing"). Failing core
-   endpoints went from 1,538 (run 76) to 512 (run 77, seed 3) and 316 (run
-   78, seed 2) as the table write bus, the mergers' ready cycle and the
-   spy's decision cycle were registered. Of the 316, 191 start at the
-   timeline position through the phase decodes of the links and the rest of
-   the spy, which the next step decodes a cycle ahead from the timeline's
-   next phase as the mergers and the spy's decision now do. The release
-   criterion, every clock on the committed seed and one other, is not met.
-2. **The design is larger than the plan's estimate.** 68% of the COMB sites
-   at 1fd389e (run 74) against the requirements' 52,600 LUTs (63%), and 152
-   EBRs against 110 (148 DP16KD and 4 PDPW16KD). The counter bank takes about 7,000 COMB sites against 3,000
-   for the whole monitoring unit. A bank of 3,943 was built and taken back
-   out, because its flip-flops spread over the die and it added about
-   100,000 of wire (`runs/ooc_host.md`). One engine with its two ports and
-   calculators took about 3,370 COMB sites against about 2,800 at 67bc01b,
-   most of it the crossbar queues in LUT RAM (halved since) and the 32
-   parallel pair tests, the six
-   receive links with their training about 8,800 against 4,200, and the spy
-   2,407 LUT4 against its 2,500. The figures are reported as measured.
+1. **The core clock is not met at full size.** In the release run of
+   598e64d the core clock reaches 70.41 MHz on the committed seed 3 and
+   75.37, 64.95 and 71.47 MHz on seeds 1, 2 and 5 against 80 MHz, so the
+   release criterion (every clock on the committed seed and one other) is
+   not met. The three rounds before it each removed a different cause
+   (`runs/pnr_full.md`, eleventh and twelfth rounds, `runs/release_1.1.md`):
+   schedule decodes from one timeline across the die (191 of run 78's 316
+   failing endpoints), the mergers' frame and CRC logic and the
+   training control word, and the spy's context select. What is left is a
+   few small groups: on seed 1 ten endpoints from merger 0's `build_event`,
+   the links' `locked` and `frame_good` into the timeline's load, the core
+   reset and the engines' window block RAM; on seed 3 26 endpoints from the
+   spy's context copy through the context select. The next steps are a copy
+   of the core reset per unit, the link frame flags registered at the
+   timeline with the load value corrected for the extra cycle, and an output
+   register on the window block RAM with the engine schedule moved by a
+   cycle. Routing still depends on the seed: in run 80 seeds 3 and 5 came
+   down to 118 and 3 overused wires and then diverged, because router2's
+   present-congestion weight grows by 1.03 every iteration, not by 3%
+   (`runs/pnr_full.md`, "Seed 3 routing"); a step of 0.5 routed seed 3 of
+   run 78 at a lower core clock and is not in `make pnr`. In the release run
+   every seed routed in 131 to 406 iterations.
+2. **The design is larger than the plan's estimate.** 54,623 LUT4 by
+   nextpnr's count in the release run of 598e64d against the requirements'
+   52,600, and 152 EBRs against 110 (148 DP16KD and 4 PDPW16KD). The counter
+   bank takes about 7,000 COMB sites against 3,000 for the whole monitoring
+   unit. A bank of 3,943 was built and taken back out, because its
+   flip-flops spread over the die and it added about 100,000 of wire
+   (`runs/ooc_host.md`). One engine with its two ports and calculators took
+   about 3,370 COMB sites against about 2,800 at 67bc01b, most of it the
+   crossbar queues in LUT RAM (halved since) and the 32 parallel pair tests,
+   the six receive links with their training about 8,800 against 4,200, and
+   the spy 2,407 LUT4 against its 2,500. The register copies of the timeline
+   and the table write bus and the per-pair broadcast stage added about
+   2,600 flip-flops. The figures are reported as measured.
 3. **Out-of-context timing under a third of margin.** The merger reaches
    127.94 and 128.93 MHz in the transmit harness against 106 MHz (287e925,
    `runs/ooc_tx.md`), but `make ooc UNIT=tx` still fails on 1 and 21 hold
@@ -179,22 +176,21 @@ and route figures are in `runs/pnr_full.md`, the release run in
    reloaded before they leave tap 0 or 127, as the receive links do. The
    testbench's DELAYF model now ignores those moves and every move before the
    first LOADN.
-6. **Spy corner cases.** The spy's corner cases run in the top-level list
-   (`doc/test_plan.rst`). The ring wrap is run from a place set near the end
-   of the full ring, and the full capture buffer with the controller's record
-   start held by the testbench. The newest record of a running spy is held
-   in the capture buffer until the next decision, so that a later stop
-   command still sets its `last` flag. An hram reset during a run therefore
-   loses that record as well, and `last` is missing if a timeline set
-   abandoned the newest record (not run). A window read that reaches the spy while a fetch request
-   waits to be issued would start a second fetch; the host cannot produce it.
-   Up to release 1.0 the testbench clocked every SPI write for 72 SCK, while
-   a write into the spy space returns its status 16 SCK later, so it read 00
-   whatever the spy answered. Since da272f3 it clocks the 16 turnaround SCK,
-   checks MISO low in them and reads the real status; the five spy tests and
-   the smoke test pass with it, and a write to 0x3FFFF0 during the HyperRAM
-   configuration now fails with status 01 where the old testbench read 00.
-   The whole list passed with it at 7d032c2 (38 passed, 0 failed).
+6. **Spy corner cases.** The newest record of a running spy is held in the
+   capture buffer until the next decision, so that a later stop command
+   still sets its `last` flag. The last two records of a run can then both
+   be written after the stop. `spy_pipe_reset` waited 60 event periods for
+   the spy to stop, and its last status read was taken while the final
+   record was still being written (returned at 358.86 us), so its wait is
+   now 90. An
+   hram reset during a run loses the held record as well, and `last` is
+   missing if a timeline set abandoned the newest record (not run). The ring
+   wrap is run from a place set near the end of the full ring, and the full
+   capture buffer with the controller's record start held by the testbench.
+   A window read that reaches the spy while a fetch request waits to be
+   issued would start a second fetch; the host cannot produce it. The
+   top-level testbench does not check where the DQ delays sit, and
+   `hram_reset` cuts its burst in the command phase, not the data phase.
 7. **Input delay training limits.** The links frame only if their pairs are
    skewed by less than 1.2 ns at the capture flip-flops (review row R61, not
    fixed). Every pair needs a run of five steps of 12 taps on two headers a
@@ -209,23 +205,30 @@ and route figures are in `runs/pnr_full.md`, the release run in
    report, so the input timing budget is assumed. A runt pulse as a forwarded
    clock stops can upset the FIFO write pointer, and the core then reads up to
    15 stale words while the link is unlocked. `runt_clock` deposits such an
-   upset and passes with 4 stale words; with 14 it fails on the FIFO's
-   simulation check (known issue 18). The training tests run from event 0x700,
+   upset and passes with 4 and with 14 stale words; the FIFO's simulation
+   overflow check stands down for 256 write edges after a gap in the write
+   clock, and still fires on an overflow in steady traffic. The training tests run from event 0x700,
    since the testbench predicts pair 2 only for events 0x400 to 0xBFF, and
    `train_retrain` polls through the host's internal bus.
-8. **Release checks and their limits.** The release run of 67bc01b passed
-   every simulation and flow check (`runs/release_1.0.md`), but its crossing
-   check and bitstream failed because no seed routed. The netlist smoke test
+8. **Release checks and their limits.** The release run of 598e64d
+   (`runs/release_1.1.md`) failed its top-level list on `spy_last_flag`,
+   whose fix (f078324) came after the release commit and was not run through
+   `make release`, and its place and route on the core clock. The netlist smoke test
    uses block RAM and multiplier models written for it, since yosys's
    simulation library has none that simulate (they are checked against the
    RTL over 24,098 cycles), and the PDPW16KD model of `sim/ecp5` models only
    zero initial contents. Coverage gaps that are test gaps are listed in
-   `runs/coverage.md`, among them the output test frames and loss of lock
-   after bad headers (tested since, coverage not run again), an unknown SPI command, an unmapped address, the counter-clear
-   bit and per-tagger table writes. With the counter bank back in its
+   `runs/coverage.md`. With the counter bank back in its
    be30461 form, `tb/unit/host/mutants.sh` catches 13 of its 13 non-equivalent
    mutants (m6 listed as equivalent) and `counter_prune.sh` passes (ecd0251).
-9. **Crossing and skew figures come from nextpnr's model.** The clock skew
+9. **The core to tx crossing fails on three seeds.** Its budget is
+   3.92 ns. On the committed seed it takes 3.82 ns, but on seeds 1, 2 and 5
+   the host's `tx_reset_req` takes 4.27 to 4.62 ns to the first flop of the
+   transmit reset synchronizer, which the floorplan binds by the transmit
+   pins. The path ends in a synchronizer, but the check bounds every path
+   between the two clocks, so it fails; a core-clock copy of the request by
+   the transmit pins would remove it. Crossing and skew figures come from
+   nextpnr's model. The clock skew
    at the core to tx toggles (0.25 ns on a re-route of run 52) is nextpnr's
    delay model of the global networks, which has no timing through
    ECLKSYNCB, CLKDIVF or DCCA. Routing was not repeatable across thread
@@ -248,13 +251,14 @@ and route figures are in `runs/pnr_full.md`, the release run in
     delays.
 11. **First-cycle register accesses use probes.** An access in the first
     cycle after a reset cannot be placed over SPI (a transfer is longer than
-    the reset), so the testbench forces it onto the register bus. The refusal
-    while a commit is busy is shown by the host unit bench only.
+    the reset), so the testbench forces it onto the register bus, as it
+    does for the accesses at the end of a commit's busy time
+    (`commit_busy_end`, `commit_busy_last`) and the timeline sets of
+    `merger_counter_order` and `pipeline_reset_counts`.
 12. **Collision-free table and copy RAMs are checked in simulation only.**
     Every `no_rw_check` memory has an assertion under `L1TT_SIM`, and the
     engine bench and the top-level testbench pass with none firing
-    (`runs/ramcheck.md`), as does the tagger unit bench. No test writes the
-    shadow bank just after a commit's busy time ends.
+    (`runs/ramcheck.md`), as does the tagger unit bench.
 13. **Simulation models.** The ECP5 primitive models (DELAYF, PDPW16KD,
     ALIGNWD as a one-cycle pulse and others) are written from the public
     descriptions and not checked on a device.
@@ -275,22 +279,30 @@ and route figures are in `runs/pnr_full.md`, the release run in
     the shared queues truncate 5,714 of 20.2 million copies at full
     occupancy (copy flag in 2.28% of events) and 30 at high occupancy, where
     six queues truncate none; the tracks seeded at the output stay at 97.56%
-    and 98.07% (`runs/model_rates.md`). A deeper queue does not help. The
-    counters are compared with the model in `full_occupancy` only, so the
-    counts after a pipeline reset that ends between phases 0 and 3 (row R63)
-    are not checked.
-17. **Merger counter increments a cycle later.** Since 5531ded the mergers'
-    sent and truncated seed increments reach the counters in cycle 91
-    instead of 90. A timeline-set command in the cycle before the ready
-    phase, followed at once by a link header that loads the timeline at
-    phase 0 with a snapshot or clear pending, puts them after that
-    snapshot instead of before it. This is stated as the outcome in
-    `doc/interface.rst` ("Where requests meet") and was not simulated.
-18. **Two top-level tests fail.** `out_board_id` shows an identity frame
-    with two board ids when TX_TYPE is written just after its
-    `seeds_ready`, because the merger reads the board id while it writes
-    the seed words instead of taking it with the event. `runt_clock
-    +stale_words=14` stops on the FIFO's simulation check (no write finds
-    eight words held), which the specification's write-pointer upset
-    breaks. With that stop ignored the test passes. The test plan gives
-    both causes and fixes under "Link and output frame tests".
+    and 98.07% (`runs/model_rates.md`). A deeper queue does not help.
+17. **The units read the timeline two cycles late.** Every unit decodes its
+    schedule from copies of the timeline (one register per region, one per
+    unit), so a load reaches the units two cycles after it is made. The
+    alignment rule is `T - 28 + 2*(read_offset - arrival_offset)` and the
+    output leaves one BX later than at release 1.0 (frame start 2,997,814 ps
+    in `latency`, 87.91 BX from the aligned header to the frame end against
+    the limit of 128). No phase 0 can then come between a merger's ready
+    cycle and its counter increments, so the counter order of
+    `merger_counter_order` holds by construction. The merger counts the
+    seeds of an event whose frame goes out idle because a timeline set reset
+    the pipeline after its ready cycle, against the specification's rule that
+    the merger counters count seeds of data frames only (reported by the
+    test's writer, not checked).
+18. **Other weaknesses found and not fixed.** A link whose lead is longer
+    than one event period never shows code 10 for a lock loss, because the
+    lock has dropped when the event of the first bad header is released
+    (`header_loss`). A Gray write-pointer jump, which the design rules out,
+    would let stale words be read while the link is still locked. The
+    specification does not give the bank bit of output test frames (the RTL
+    and the model send 0). The HyperRAM model's RWDS check is exercised only
+    in its own bench, and Verilator does not see a late release of a pin to
+    high impedance. The DELAYF model of the vendor moves up on the first down
+    move after a LOADN, which the specification states and the RTL does not
+    correct. The domain bindings of `flow/floorplan.py` depend on the packer's
+    cell names and cluster layout, and the script stops rather than apply a
+    partial floorplan when they change.

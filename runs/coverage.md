@@ -21,6 +21,57 @@ is counted as uncovered ("partly"). Every parameterized copy of a module (each
 engine, each tagger) keeps its own points, so a line is also partly covered
 when one copy missed a branch that the others took. No line is excluded.
 
+## Release 1.1
+
+The coverage step of the release run of 598e64d (`runs/release_1.1.md`) ran
+the 62 lines of the present list, which now holds the corner-case tests of
+the spy, the host port, the link and output frames and the counts. It gave
+95.3% of 2,470 lines, and 96.4% with the partly covered lines counted. The
+step failed, because one run failed (`spy_last_flag`, fixed after the release
+commit); the figure counts that run's lines. The uncovered lines were not
+gone through line by line for this release.
+
+```
+module                 file                             lines covered  partly  percent
+cdc_fifo               rtl/common/cdc_fifo.sv              33      33       0   100.0%
+cdc_sync               rtl/common/cdc_sync.sv               7       7       0   100.0%
+engine_calc            rtl/engine/engine_calc.sv           97      93       4    95.9%
+engine_port            rtl/engine/engine_port.sv          108     108       0   100.0%
+engine_slice           rtl/engine/engine_slice.sv         196     193       3    98.5%
+host_counters          rtl/host/host_counters.sv           97      91       1    93.8%
+host_spi               rtl/host/host_spi.sv                62      61       1    98.4%
+l1tt_host              rtl/host/l1tt_host.sv              227     225       2    99.1%
+rx_capture             rtl/rx/rx_capture.sv                11      11       0   100.0%
+rx_link                rtl/rx/rx_link.sv                  235     220       4    93.6%
+rx_train               rtl/rx/rx_train.sv                 263     246       4    93.5%
+timeline               rtl/rx/timeline.sv                  31      31       0   100.0%
+spy_buffer             rtl/spy/spy_buffer.sv                6       6       0   100.0%
+spy_core               rtl/spy/spy_core.sv                331     323       4    97.6%
+spy_hram               rtl/spy/spy_hram.sv                250     249       0    99.6%
+spy_io                 rtl/spy/spy_io.sv                   19      18       1    94.7%
+slot_buffer            rtl/tagger/slot_buffer.sv           14      13       1    92.9%
+tagger                 rtl/tagger/tagger.sv                32      31       1    96.9%
+l1tt_bcast             rtl/top/l1tt_bcast.sv                8       8       0   100.0%
+l1tt_bcast_row         rtl/top/l1tt_bcast_row.sv            5       5       0   100.0%
+l1tt_core              rtl/top/l1tt_core.sv               128     102       0    79.7%
+l1tt_merger            rtl/top/l1tt_merger.sv             213     186       0    87.3%
+l1tt_reset_sync        rtl/top/l1tt_reset_sync.sv          12      12       0   100.0%
+l1tt_top               rtl/top/l1tt_top.sv                  4       4       0   100.0%
+l1tt_tx                rtl/top/l1tt_tx.sv                   7       7       0   100.0%
+l1tt_tx_link           rtl/top/l1tt_tx_link.sv             50      50       0   100.0%
+l1tt_tx_phase          rtl/top/l1tt_tx_phase.sv            24      20       2    83.3%
+total                                                    2470    2353      28    95.3%
+A line counts as covered when every coverage point on it was hit. With the partly covered lines counted too: 96.4%
+No coverage point (assignments and instances only): rtl/common/l1tt_pkg.sv, rtl/common/spy_pkg.sv, rtl/top/l1tt_resets.sv, rtl/top/l1tt_clocks.sv
+117 uncovered lines written to /var/cache/sicamous-l1tt/runs/rel81/build/coverage/uncovered.txt
+coverage_report: 95.3% of 2470 lines covered, minimum 90.0%
+coverage: FAIL 1 runs failed, the figure counts their lines all the same
+make[1]: *** [Makefile:353: coverage] Error 1
+make[1]: Leaving directory '/var/cache/sicamous-l1tt/runs/rel81'
+```
+
+The sections below are the run of release 1.0.
+
 ## Run
 
 The run is the coverage step of the release run of 67bc01b (`make release`,
