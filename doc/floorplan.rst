@@ -116,11 +116,13 @@ Where the logic sits
 --------------------
 
 ``runs/pnr_release_placement.png`` is the placement of the committed seed (3)
-in the release run of 67bc01b, drawn from the dump that ``make pnr`` writes
-before routing (``scripts/place_dump.py``): each engine in its own hue, the
-rest of the design grey, the white rows the DSP and EBR rows. The table gives
-the mean tile of each unit's cells and the columns and rows that hold the
-middle 80% of them (``scripts/wire_by_unit.py --cells``).
+in the release run of 598e64d (release 1.1), drawn from the dump that
+``make pnr`` writes before routing (``scripts/place_dump.py``): each engine
+in its own hue, the rest of the design grey, the white rows the DSP and EBR
+rows. The table gives the mean tile of each unit's cells and the columns and
+rows that hold the middle 80% of them (``scripts/wire_by_unit.py --cells``)
+for the committed seed of the release run of 67bc01b. It was not made again
+for 598e64d, where the receive and transmit domains are bound by their pins.
 
 ==================== ==================== ========== ========
 Unit                 Mean x, y            Columns    Rows
