@@ -170,15 +170,14 @@ cycle after ``seeds_ready`` may go either way. Each run in either divider
 phase compares 38 counter, 38 identity and 30 idle frames a link, and none of
 them fell near a write.
 
-``out_board_id`` fails. The merger takes the frame type when ``seeds_ready``
-comes, but it reads the board id from TX_TYPE while it writes the seed words
-of the frame. A write requested three cycles after ``seeds_ready`` of event 0x7B2
+``out_board_id`` failed before 6b1fde0. The merger took the frame type when
+``seeds_ready`` came, but read the board id from TX_TYPE while it wrote the
+seed words of the frame. A write requested three cycles after ``seeds_ready`` of event 0x7B2
 changed the board id from 0x3C to 0x6B, and that identity frame came out with
 0x3C in words 1 and 2 and 0x6B in words 3 to 11, a frame that no board id
 gives. The register applies to events whose ``seeds_ready`` comes after the
-write, so the fix is to copy the board id in the cycle the merger takes the
-event (``ready_now`` in ``l1tt_merger``) and build the identity words from
-that copy.
+write, so the merger now copies the board id with the frame type and builds
+the identity words from that copy, and the test passes.
 
 ``header_loss`` corrupts the headers of two events in a row. The lock drops
 when the second bad frame ends, so every event released after that gives 01.
@@ -193,14 +192,13 @@ which RTL simulation cannot produce from the pulse. After a last clock pulse of
 150 ps the test deposits a binary write pointer 4 or 14 words ahead, with the
 Gray pointer unchanged as a one-bit change would leave it. The first write
 after the restart then shows the core one fresh word and the stale ones,
-while the link is unlocked. With 4 words the test passes. With 14 it fails,
-because the simulation check of the FIFO (no write finds eight words held)
-stops the run at the second write after the restart, with 14 words held. Run
-once with that stop ignored, both rounds passed every check of the test, with
-15 words held at each restart and no event harmed. The specification allows
-the upset, so the check in ``cdc_fifo`` needs to stand down from a gap of the
-write clock until the read side has caught up, while it keeps its bound of
-eight words in steady traffic.
+while the link is unlocked. With 4 and with 14 words the test passes. With 14
+it first failed, because the simulation check of the FIFO (no write finds
+eight words held) stopped the run at the second write after the restart. The
+specification allows the upset, so the check in ``cdc_fifo`` now stands down
+for 256 write edges after a gap of the write clock of more than 16 read
+cycles, and keeps its bound of eight words in steady traffic (the FIFO bench's
+overflow case still fires it).
 
 The new tests were seen to fail on a copy of the RTL with faults switched
 on by plusargs, a copy that is not kept in the repository:
@@ -263,15 +261,19 @@ Test                                      Rows   What it shows
                                                  merger counts inside the snapshot, or cleared
 ========================================= ====== ==========================================================
 
-``commit_busy_last`` fails on the current RTL. The write in the last busy
-cycle is accepted with 0x00, because the host takes the busy flag from the
-cycle after the request, and the STATUS read there shows the commit idle,
-because STATUS bits 0 and 1 come from the second cycle after the request.
+``commit_busy_last`` failed before e46e254. The write in the last busy cycle
+was accepted with 0x00, because the host took the busy flag from the cycle
+after the request, and the STATUS read there showed the commit idle, because
+STATUS bits 0 and 1 came from the second cycle after the request. Both now
+come from the request cycle, and the test passes.
 
 ``merger_counter_order`` passes. The mergers' increments reach the bank two
-cycles after the ready cycle, and the earliest phase 0 that a timeline load
-can bring after a ready cycle whose counts go ahead is three cycles after it,
-since the pipeline reset of a timeline set that arms earlier stops the count.
+cycles after the ready cycle. Since the units read the timeline two cycles
+late, the link frame of the test completes at phase 24, and the only arm
+that still catches it resets the pipeline in the ready cycle, so the mergers
+do not count the event at all and the test expects none of its seeds in
+their counters; with a frame at phase 25 the earliest load lands four cycles
+after the ready cycle.
 The spy corner tests place their register accesses on the host bus in a
 chosen cycle, as the first-cycle accesses do, since an SPI transfer lasts
 about 18 event periods. Two of them reach states that the pins cannot give in
@@ -286,14 +288,15 @@ synthesized. ``spy_whole_records`` runs three times with the same stimulus
 and reads one record whole in each, since a record takes 1.45 ms of
 simulated time over SPI.
 
-Both ``spy_timeline_set`` lines fail on the current RTL. The abandoned record
-keeps its record number and ring slot, so its slot is never written and
-SPY_POINTER names the slot of the run's last record, and a set in the
-decision cycle accepts the event without counting it as abandoned.
-``spy_last_flag`` fails because the ``last`` flag is decided at the header,
-before a later stop command. In a scratch copy of ``spy_core`` that steps the
-record number and ring slot back by the records abandoned and decides no
-capture in the arm cycle, both ``spy_timeline_set`` lines pass.
+Both ``spy_timeline_set`` lines failed before 5086a91. The abandoned record
+kept its record number and ring slot, so its slot was never written and
+SPY_POINTER named the slot of the run's last record, and a set in the
+decision cycle accepted the event without counting it as abandoned. The spy
+now steps both back by the records abandoned and decides no capture in the
+arm cycle, and both lines pass. ``spy_last_flag`` failed because the
+``last`` flag was decided at the header, before a later stop command; the
+spy now holds its newest record until the next decision (f078324), and with
+it ``spy_pipe_reset`` waits 90 event periods for the run to end.
 
 Each of the other tests was seen to fail once on a planted change in a
 scratch copy of ``spy_core``, not kept:
