@@ -8,7 +8,8 @@ changed after that (timeline arming, frame start at cycle 128, untested outer
 copies, three inner banks, the divider toggle, the HyperRAM strobe rules), and
 the changed plan was reviewed the same way, which gave R22 to R40. Rows R41
 to R53 cover the spy capture and HyperRAM controller, rows R54 to R61 the
-input delay training and rows R62 to R67 the shared port queues, each reviewed
+input delay training, rows R62 to R67 the shared port queues and rows R68
+to R72 the timeline copies and register trees of release 1.1, each reviewed
 from the specification. Each row gives the failing case, its severity, the
 fix and the test or run that covers it. Test names are those of
 ``tb/run_tests.sh`` and of the model's unit tests. :doc:`test_plan` says which
@@ -391,3 +392,28 @@ of them run today.
      - minor
      - The specification gives the case and its counts (31 stored, 59 truncated).
      - model tests (shared queues: depth 8 and depth 4 overflow, six links full)
+   * - R68
+     - With the units two cycles behind the timeline, the specification still said that a link with offset zero is released 48 BX after its header arrives; the load rule gives 98 cycles, 49 BX.
+     - minor
+     - Reworded: 49 BX, of 24 BX of spread, 15 BX of frame and 10 BX of lead. A timeline of the two copies simulated with 18 BX of read offset less arrival offset gave a lead of 8 or 9 cycles on both reference parities, so 18 BX is the right minimum.
+     - ``latency``, receive-link bench (lead register 34, 3, 4 and 27 BX)
+   * - R69
+     - The "Where requests meet" row on a timeline set near a merger's ready cycle gave the boundary against the command and four cycles to the earliest phase 0; counted against the set pulse, a pulse at phase 24 or earlier drops the event and the earliest phase 0 after a later one is at phase 30.
+     - minor
+     - Reworded. The order holds: the increments land two cycles after phase 25, before any snapshot or clear a load can bring.
+     - ``merger_counter_order`` (the uncounted branch only, R70)
+   * - R70
+     - ``merger_counter_order`` arms at the frame phase less one. With the frame at phase 24 that drops the event, which the test now expects, but the counted branch (a set pulse at phase 25 or later with the load right after) is reached by no test, and the clear run passes without testing anything.
+     - minor
+     - Not fixed in this release: a link lag one BX longer (frames at phase 26) with the pulse at phase 25 would reach it. Listed in the README.
+     - none yet
+   * - R71
+     - With the spy's request registered, an hram reset from the cycle after the request cycle to the cycle the access reaches the spy is refused by the spy: three cycles, where the interface said two.
+     - minor
+     - Reworded. The 64-cycle acknowledge bound counts from the spy's copy of the request, and the host's check allows 65 cycles after ``ext_req``.
+     - none (no test drives an hram reset in those cycles)
+   * - R72
+     - The specification said that the newest record is held until the next decision; it is held until a decision accepts a capture or finds the run stopped, up to 16 events with sampling alone.
+     - minor
+     - Reworded.
+     - ``spy_last_flag``, ``spy_pipe_reset``

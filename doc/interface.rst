@@ -328,8 +328,10 @@ The spy registers sit at ``0x300000``. Any other address from ``0x300000`` to
 refused with status 0x01 while STATUS bit 8 is set, that is from an hram reset
 until the memory has been configured (about 152 us). The host takes that
 refusal from bit 8 in the request cycle, as for the other units, and does not
-forward the access. An hram reset that starts in the two cycles before a
-forwarded access reaches the unit makes the unit refuse it with 0x01 itself.
+forward the access. An hram reset that starts from the cycle after the
+request cycle to the cycle in which the forwarded access reaches the unit
+(three cycles, since the core registers the request on its way) makes the
+unit refuse it with 0x01 itself.
 
 ========== ================ ====== ======== ===============================================================
 Address    Name             Access Reset    Fields
@@ -365,7 +367,7 @@ It is set whenever the stop command came, also after that record's header was
 gathered. No other record has it. A run ended by an hram reset has no record
 with ``last``, nor does one whose newest record a timeline set abandoned with
 no capture accepted after it. While the spy runs, its newest record stays in
-the capture buffer (counted in SPY_STATUS bits 12:8) until the next decision,
+the capture buffer (counted in SPY_STATUS bits 12:8) until a decision accepts a capture or finds the run stopped,
 so SPY_RECORDS lags the accepted captures by one.
 
 Tables
@@ -440,13 +442,13 @@ shadow write and commit in the same cycle   the register bus serializes them in 
 commit while the old bank drains            refused with 0x02 while STATUS.commit_busy is set
 snapshot and counter increment together     the snapshot takes the value before that cycle's increment
 timeline set near a merger's ready cycle    a merger counts an event's seeds two cycles after its
-with a snapshot or clear pending            seeds_ready cycle (phase 25). A timeline-set command up to
-                                            two cycles before phase 25 puts the pipeline in reset at
-                                            phase 25 and the event is not counted. After a later
-                                            command the earliest phase 0 that a load can bring comes
-                                            four cycles after phase 25, since the load reaches the
-                                            units two cycles after it is made, so the seeds are always
-                                            in the snapshot, and cleared by the clear
+with a snapshot or clear pending            seeds_ready cycle (phase 25). A timeline-set pulse at phase
+                                            24 or earlier puts the pipeline in reset at phase 25 and the
+                                            event is not counted. After one at phase 25 or later the
+                                            earliest phase 0 that a load can bring comes at phase 30,
+                                            since the load reaches the units two cycles after it is made,
+                                            so the seeds are always in the snapshot, and cleared by the
+                                            clear
 access to a unit in reset                   refused with 0x01, nothing written. The reset state in the
                                             request cycle decides, so an accepted write still acts when
                                             the unit enters reset before the write reaches it.

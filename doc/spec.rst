@@ -64,8 +64,8 @@ beyond the 4 BX rule.
 The arrival offset is the link's fixed lag, in BX, behind the earliest source.
 Subtracting it makes the release time independent of which link locks first.
 With the default read offset of 48 BX a link with offset zero is released
-48 BX after its header arrives. That covers 24 BX of spread between sources,
-16 BX of frame and 8 BX of margin.
+49 BX after its header arrives. That covers 24 BX of spread between sources,
+15 BX of frame and 10 BX of lead.
 
 Schedule
 ~~~~~~~~
@@ -696,9 +696,10 @@ taking captures. A record whose header is written while the run has already
 stopped taking captures, with no younger record being gathered, gets the flag
 at once. That is always so for a stop event, error or ring-full record. A
 record whose header is written while the spy still runs, with no younger
-record being gathered, is held in its area without a commit until the next
-decision. If that decision accepts a capture, the held record is committed as
-it is. If the run has stopped taking captures at that decision (a stop command,
+record being gathered, is held in its area without a commit until a decision
+accepts a capture or finds the run stopped, which with sampling alone can be
+16 events later. If that decision accepts a capture, the held record is
+committed as it is. If the run has stopped taking captures at that decision (a stop command,
 or a stop event or error capture that was skipped), block 5 of the header row
 is written again with ``last`` set in the next cycle, when no record writes
 that block, and the record is committed. A stop command therefore marks the
