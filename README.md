@@ -94,7 +94,7 @@ and route figures are in `runs/pnr_full.md`, the release runs in
 | Protocol models | pass | read capture and buffer hand-over, each rule's variant fails, `make model` in the release run of 67bc01b (`model/protocol`) |
 | Unit benches | pass | engine 57,877 and 106,002 checks and receive link and tagger 109 checks, both in `make tb` since this release (release run of 598e64d), host 2,312, 101 and 4,160 checks in Verilator (e46e254), spy 2,559 checks (f078324), HyperRAM model 1,454 checks in Icarus and Verilator with its pin timing checks and six bad runs that must fail (release run), top-level unit bench in both divider phases and with thirteen engines (dd61ccd) |
 | Planted faults | caught | 7 of 7 non-equivalent faults caught (F001 in the LPF and F008 in the HyperRAM PLL's phase by the pin check, F009 and F010 by lint, F002, F005 and F006 by the smoke tests), F004 shown equivalent, CI runs of c8c73f6 and 5d21db2, `tests/faults/faults.tsv` |
-| CI | passes | `.ci/run` in a fresh clone with an empty HOME: 805 s of `make test` at 2232321, 819 s at e9853a5 (the code of 1269975), 930 s at 607af11 with the shared port queues, 661 s at 5d21db2 |
+| CI | passes | `.ci/run` in a fresh clone with an empty HOME: 1,684 s of `make test` at f078324 (64 of 64 top-level results, the HyperRAM model bench, the engine and receive unit benches, every non-equivalent planted fault caught), on a machine loaded by a release run at the same time, over the twenty minutes aimed at; 805 s at 2232321 with the 38 earlier test lines |
 | Out of context, a third over the clock | met | host 136.48 and 139.41 MHz (549f700, the host of 67bc01b, `runs/ooc_host.md`), one DSP row of four engines 107.85 and 108.98 MHz and engine slice 124.05 and 121.37 MHz (06cdbb3, `runs/ooc_engine.md`), receive link 401.28 and 369.28 MHz capture, 113.86 and 120.02 MHz core (f5a68c5, `runs/ooc_rx.md`), tagger 155 to 158 MHz (07db65c), transmit side 190.7 to 201.7 MHz against 160 MHz (a2260b7, `runs/ooc_tx.md`), spy core 139.90 and 138.10, hram 146.22 and 137.25 and rwds 178.95 and 200.00 MHz against 106 and 133 MHz (e86b702, seeds 1 and 2, `runs/ooc_spy.md`). The merger's core paths reach 127.94 and 128.93 MHz in the transmit harness (287e925), against 106 MHz, and nextpnr still fails that run on hold violations of the harness's fabric-routed core clock |
 | Whole-design synthesis | done | 54,623 LUT4 by nextpnr's count, 56,948 FF, 148 DP16KD and 4 PDPW16KD, 96 MULT18X18D (release run of 598e64d, 827 s) |
 | Full-size placement | done | 104% of the requirements' 52,600 LUTs, 56,948 FF, 152 of 208 EBR against 110, 96 of 156 MULT18, the engines' hard blocks and the receive and transmit domains bound (release run of 598e64d) |
