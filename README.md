@@ -213,7 +213,11 @@ and route figures are in `runs/pnr_full.md`, the release runs in
 8. **Release checks and their limits.** The release run of 598e64d
    (`runs/release_1.1.md`) failed its top-level list on `spy_last_flag`,
    whose fix (f078324) came after the release commit and was not run through
-   `make release`, and its place and route on the core clock. The netlist smoke test
+   `make release`, and its place and route on the core clock. Its long runs
+   had not finished when the record was written: their `-O2` build was still
+   compiling after an hour on the shared machine. With 62 test lines, CI
+   took 1,684 s on a loaded machine, over the twenty minutes aimed at; it was
+   not timed on an idle one. The netlist smoke test
    uses block RAM and multiplier models written for it, since yosys's
    simulation library has none that simulate (they are checked against the
    RTL over 24,098 cycles), and the PDPW16KD model of `sim/ecp5` models only
