@@ -66,15 +66,18 @@ hold are met on all four (tx 158.50 to 162.36 MHz, every receive clock above
 committed seed 3 and 75.37, 64.95 and 71.47 MHz on seeds 1, 2 and 5 against
 80 MHz, after three rounds that each removed a different cause, so the
 release criterion is not met and the release goes on with the core clock as
-known issue 1. The crossings are within budget on the committed seed and the
-configuration packs. One top-level test line of 64 failed in the release
-run (`spy_last_flag`); f078324, after the release commit, fixes it.
+known issue 1. The crossings are within budget on the committed seed, and
+the core to tx crossing is over budget on the other three (known issue 9).
+The configuration packs and line coverage is 95.3%. One top-level result of
+64 failed in the release run (`spy_last_flag`); f078324, after the release
+commit, fixes it, and CI passed there. The release's long runs had not
+finished when its record was written.
 
 The release brings every unit's schedule onto its own copies of the
 timeline, register trees for the table write bus and the broadcast, the
 receive and transmit domains bound next to their pins, pipelined mergers,
-the spy's DQ delays reloaded before they move and its `last` flag after a
-late stop, and 26 new test lines for the spy's corner cases, the output test
+the spy's DQ delays reloaded before they move (and, in f078324, its `last`
+flag after a late stop), and 26 new test lines for the spy's corner cases, the output test
 frames, loss of lock after bad headers, a runt clock pulse, the SPI host port,
 the counts after a pipeline reset and the merger counter order
 (`doc/test_plan.rst`). Release 1.0 (67bc01b, `runs/release_1.0.md`) passed
