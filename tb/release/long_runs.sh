@@ -14,12 +14,14 @@ make -s -C model >"$out/model_build.log" 2>&1 || { cat "$out/model_build.log"; e
 
 # An -O2 build takes longer to compile than the -O0 one of the short tests
 # but runs several times faster, which pays off over an hour of simulation.
+# The slow-path code (constructors and the symbol table, one file of several
+# megabytes) stays at -O0, since at -O2 it compiled for over an hour.
 mapfile -t rtl < <(grep -vE '^\s*(#|$)' flow/rtl_files.f)
 opt=${TB_OPT:--O2}
 start=$SECONDS
 if ! verilator --binary --timing -O2 -j "${BUILD_JOBS:-3}" --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
      -DL1TT_SIM --top-module tb_top -Mdir "$out/obj" -o tb_top +incdir+tb \
-     -MAKEFLAGS "OPT_FAST=$opt OPT_SLOW=$opt OPT_GLOBAL=$opt" \
+     -MAKEFLAGS "OPT_FAST=$opt OPT_SLOW=-O0 OPT_GLOBAL=$opt" \
      -CFLAGS "-std=c++17 -I$root/model/include" -LDFLAGS "$root/build/model/libl1tt_model.a" \
      "${rtl[@]}" sim/ecp5/*.sv tb/hram/hyperram_model.sv tb/tb_top.sv tb/tb_model.cpp >"$out/build.log" 2>&1; then
   grep -E '^%Error' "$out/build.log" | head -20
