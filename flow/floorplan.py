@@ -203,6 +203,10 @@ def bind_toggle(all_cells):
 # and one LSR net per tile, one CE net per slice), and a site it rejects is
 # unbound and the next one tried.
 
+# The transmit reset request crosses from the core next to the transmit pins,
+# so its core copy is bound there too.
+LAUNCH_FLOPS = [("u_resets.tx_request_core", "tx")]
+
 DOMAIN_PIN = re.compile(r"^(rx_data|tx_data)\[(\d+)\]\$tr_io\$IOL$")
 LUT_RAM = re.compile(r"^(.*)\$DPRAM_COMB0$")
 
@@ -296,6 +300,15 @@ def domain_cells(all_cells):
                 ram[d].append(parts)
                 for p in parts:
                     members[str(p.name)] = d
+
+    # core flops that launch a request into a domain go with that domain
+    for name, d in LAUNCH_FLOPS:
+        ci = cells.get(name + "_TRELLIS_FF_Q")
+        if ci is None:
+            raise RuntimeError("floorplan: launch flop %s not found" % name)
+        if ci.bel is None:
+            flops[d].append(ci)
+            members[str(ci.name)] = d
 
     # A flop whose DI a RAM LUT drives is packed into the LUT RAM cluster in
     # that LC (the core-clock register of the FIFO's read word), so it is

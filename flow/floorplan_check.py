@@ -13,7 +13,9 @@
 #     input in the flop's own LC; a flop that an IOLOGIC feeds or that feeds
 #     an IOLOGIC lies within PIN_REACH tiles of those IOLOGIC, and the rest of
 #     the domain within DOMAIN_REACH tiles of the mean of its data pins (of
-#     its own link for the transmit links).
+#     its own link for the transmit links);
+#   - the core flop that launches the transmit reset request lies within
+#     DOMAIN_REACH tiles of the middle of the transmit pins.
 # A failure stops nextpnr with an error that names what is wrong. The script
 # runs from the repository root (make floorplan).
 
@@ -198,6 +200,21 @@ for name, ci in cells:
     if apart > DOMAIN_REACH:
         problems.append("%s flop %s at (%d, %d) is %.0f tiles from the middle of its pins"
                         % (d, name, loc.x, loc.y, apart))
+# core flops that launch into a domain
+cell_of = dict(cells)
+for flop, d in LAUNCH_FLOPS:
+    ci = cell_of.get(flop + "_TRELLIS_FF_Q")
+    if ci is None or ci.bel is None:
+        problems.append("launch flop %s is not bound" % flop)
+        continue
+    loc = ctx.getBelLocation(ci.bel)
+    apart = tiles_apart((loc.x, loc.y), middle(domain_pins[d]))
+    print("floorplan: launch flop %s at (%d, %d), %.0f tiles from the middle of the %s pins"
+          % (flop, loc.x, loc.y, apart, d))
+    if apart > DOMAIN_REACH:
+        problems.append("launch flop %s at (%d, %d) is %.0f tiles from the middle of the %s pins"
+                        % (flop, loc.x, loc.y, apart, d))
+
 # A cluster bound in part leaves its other cells unplaced, which nextpnr's
 # router stops on, so every flop on a bound LUT's output must be bound with it.
 for name, ci in cells:

@@ -30,44 +30,63 @@ module timeline
   output timeline_t             tl_lead
 );
 
+  // The links' frame flags and events are registered here, before the pick
+  // of the first link, since they come from across the die. The pick and the
+  // load then act a cycle later than the flags, where the load register used
+  // to be, so every position is the same as with the pick ahead of it. A
+  // frame in the cycle of the command takes no part, as before.
+  logic [LINKS-1:0]       good_q;
+  logic [LINKS-1:0][11:0] event_q;
+  logic [LINKS-1:0][4:0]  offset_q;
+  logic [6:0]             read_q;
+  logic [LINKS-1:0][16:0] base;
+
+  always_ff @(posedge clk) begin
+    good_q   <= rst || arm ? '0 : frame_good & locked;
+    event_q  <= frame_event;
+    offset_q <= arrival_offset;
+    read_q   <= read_offset;
+  end
+
+  // position of phase 0 of the event after a link's frame, less its event
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < LINKS; n++)
+      base[n] <= 17'd32 + {11'd0, offset_q[n], 1'b0} - {9'd0, read_q, 1'b0};
+  end
+
   // first candidate link
-  logic             hit;
-  logic [11:0]      hit_event;
-  logic [4:0]       hit_offset;
+  logic        hit;
+  logic [11:0] hit_event;
+  logic [16:0] hit_base;
 
   always_comb begin
-    hit        = 1'b0;
-    hit_event  = '0;
-    hit_offset = '0;
+    hit       = 1'b0;
+    hit_event = '0;
+    hit_base  = '0;
     for (int n = LINKS - 1; n >= 0; n--) begin
-      if (frame_good[n] && locked[n]) begin
-        hit        = 1'b1;
-        hit_event  = frame_event[12*n +: 12];
-        hit_offset = arrival_offset[5*n +: 5];
+      if (good_q[n]) begin
+        hit       = 1'b1;
+        hit_event = event_q[n];
+        hit_base  = base[n];
       end
     end
   end
 
-  logic        armed, is_set;
-  logic        load;
-  logic [11:0] load_event;
-  logic [4:0]  load_offset;
+  logic armed, is_set;
+  logic load;
+
+  assign load = armed && hit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       armed  <= 1'b0;
       is_set <= 1'b0;
-      load   <= 1'b0;
     end else begin
-      load <= 1'b0;
       if (arm) begin
         armed  <= 1'b1;
         is_set <= 1'b0;
-      end else if (armed && hit) begin
-        armed       <= 1'b0;
-        load        <= 1'b1;
-        load_event  <= hit_event;
-        load_offset <= hit_offset;
+      end else if (load) begin
+        armed  <= 1'b0;
       end
       if (load && !arm) is_set <= 1'b1;
     end
@@ -77,8 +96,7 @@ module timeline
   logic [16:0] position;
   logic [16:0] load_position;
 
-  assign load_position = {load_event + 1'b1, 5'd0} + {11'd0, load_offset, 1'b0}
-                         - {9'd0, read_offset, 1'b0};
+  assign load_position = {hit_event, 5'd0} + hit_base;
 
   logic [16:0] position_next;
 

@@ -92,6 +92,19 @@ module l1tt_core
     tx_rst_core <= rst || tx_reset_req;
   end
 
+  // Pipeline reset copies for the slot buffers and taggers of each link, the
+  // broadcast and each merger, made from the same terms as pipe_rst and so in
+  // step with it. One flop spanned the die to all of them.
+  logic [5:0] pipe_rst_link;
+  logic       pipe_rst_bcast;
+  logic [1:0] pipe_rst_merger;
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 6; n++) pipe_rst_link[n] <= rst || pipe_reset_req || jump_hold;
+    pipe_rst_bcast <= rst || pipe_reset_req || jump_hold;
+    for (int m = 0; m < 2; m++) pipe_rst_merger[m] <= rst || pipe_reset_req || jump_hold;
+  end
+
   // status from other domains
   (* async_reg = "true" *) logic [1:0] locked_sync;
   logic pll_locked, tx_phase_found;
@@ -311,7 +324,7 @@ module l1tt_core
     logic              feed_bank;
 
     slot_buffer #(.ODD(t % 2)) u_slots (
-      .clk, .rst(pipe_rst),
+      .clk, .rst(pipe_rst_link[t]),
       .phase_next(tl_region[t < LINKS / 2 ? REGION_LEFT : REGION_RIGHT].phase),
       .event_live(record_live), .event_bank(active_bank),
       .rel_valid(rel_valid[t]), .rel_stub(rel_stub[t]), .rel_slot(rel_slot[t]),
@@ -336,7 +349,7 @@ module l1tt_core
     tagger #(
       .LINK(t), .TABLE_DIR(TABLE_DIR)
     ) u_tagger (
-      .clk, .rst(pipe_rst),
+      .clk, .rst(pipe_rst_link[t]),
       .in_valid(feed_valid), .in_stub(feed_stub), .in_slot(feed_slot), .in_bank(feed_bank),
       .tw_valid(table_valid), .tw_sel(table_sel), .tw_table(table_kind), .tw_index(table_index),
       .tw_data(table_data), .tw_bank(table_bank),
@@ -350,7 +363,7 @@ module l1tt_core
   logic [ENGINES-1:0][BUSES-1:0][1:0]         bc_port;
 
   l1tt_bcast #(.ENGINES(ENGINES)) u_bcast (
-    .clk, .rst(pipe_rst),
+    .clk, .rst(pipe_rst_bcast),
     .in_valid(tag_valid), .in_copy(tag_copy), .in_mask(tag_mask),
     .bc_valid, .bc_copy, .bc_port
   );
@@ -494,7 +507,7 @@ module l1tt_core
   end
 
   l1tt_merger #(.LINK(0), .GROUP(6)) u_merger_0 (
-    .clk, .rst, .pipe_rst,
+    .clk, .rst, .pipe_rst(pipe_rst_merger[0]),
     .tl_event(tl_merger[0].event_number), .tl_phase(tl_merger[0].phase), .phase_next(tl_region[REGION_TX].phase),
     .event_live(ready_live), .event_bank(ready_bank), .event_status(ready_status),
     .tx_type(tx_type[1:0]), .board_id,
@@ -508,7 +521,7 @@ module l1tt_core
   );
 
   l1tt_merger #(.LINK(1), .GROUP(GROUP_1)) u_merger_1 (
-    .clk, .rst, .pipe_rst,
+    .clk, .rst, .pipe_rst(pipe_rst_merger[1]),
     .tl_event(tl_merger[1].event_number), .tl_phase(tl_merger[1].phase), .phase_next(tl_region[REGION_TX].phase),
     .event_live(ready_live), .event_bank(ready_bank), .event_status(ready_status),
     .tx_type(tx_type[3:2]), .board_id,

@@ -47,8 +47,14 @@ module l1tt_resets (
   // Transmit: asserted by the pin, the core PLL or the tx request, released
   // on the 120 MHz divided clock. The transmitter drives its pins low while
   // in reset and restarts at a frame boundary after its divider phase check.
+  // The request is copied by a core flop that the floorplan puts next to the
+  // synchronizer, since the host's flop is far from the transmit pins.
+  logic tx_request_core;
+
+  always_ff @(posedge core_clk) tx_request_core <= tx_request;
+
   l1tt_reset_sync u_tx (
-    .clk(tx_clk), .async_rst(board_rst), .request(tx_request), .rst(tx_rst)
+    .clk(tx_clk), .async_rst(board_rst), .request(tx_request_core), .rst(tx_rst)
   );
 
   // HyperRAM: asserted by the pin, by either PLL out of lock (its PLL runs
