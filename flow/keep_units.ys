@@ -28,11 +28,13 @@ setattr -set keep 1 w:u_core.tw_row w:u_core.tw_row_sel %u w:u_core.tw_side %u w
 setattr -set keep 1 w:*.u_link.read_valid_? w:*.u_link.read_slot_? %u w:*.u_link.exam_event %u %ci1:+[Q] w:* %d
 setattr -set keep 1 w:*.u_slots.write_slot w:*.u_slots.read_slot %u w:*.u_slots.bypass %u w:*.u_slots.load %u %ci1:+[Q] w:* %d
 
-# Pipeline reset copies and the mergers' ready decode
-# The copies share their terms with pipe_rst and the engines' slice resets,
-# and both mergers decode the ready phase from the same transmit region word.
+# Reset copies and the mergers' ready decode
+# The pipeline reset copies share their terms with pipe_rst and the engines'
+# slice resets, the core reset copies are one synchronizer stage, and both
+# mergers decode the ready phase from the same transmit region word.
 setattr -set keep 1 w:u_core.pipe_rst w:u_core.pipe_rst_link %u w:u_core.pipe_rst_bcast %u w:u_core.pipe_rst_merger %u %ci1:+[Q] w:* %d
 setattr -set keep 1 w:u_core.u_merger_?.ready_now %ci1:+[Q] w:* %d
+setattr -set keep 1 w:u_resets.u_core.rst %ci1:+[Q] w:* %d
 
 # Timeline copies
 # The timeline word goes through one register per region and one per unit.

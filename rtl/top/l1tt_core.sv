@@ -15,6 +15,7 @@ module l1tt_core
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic [4:0]  rst_unit,     // copies of rst: mergers 0 and 1, spy, host, transmit
   input  logic        core_locked,
   input  logic        hram_locked,
   input  logic        bx_clk,
@@ -507,7 +508,7 @@ module l1tt_core
   end
 
   l1tt_merger #(.LINK(0), .GROUP(6)) u_merger_0 (
-    .clk, .rst, .pipe_rst(pipe_rst_merger[0]),
+    .clk, .rst(rst_unit[0]), .pipe_rst(pipe_rst_merger[0]),
     .tl_event(tl_merger[0].event_number), .tl_phase(tl_merger[0].phase), .phase_next(tl_region[REGION_TX].phase),
     .event_live(ready_live), .event_bank(ready_bank), .event_status(ready_status),
     .tx_type(tx_type[1:0]), .board_id,
@@ -521,7 +522,7 @@ module l1tt_core
   );
 
   l1tt_merger #(.LINK(1), .GROUP(GROUP_1)) u_merger_1 (
-    .clk, .rst, .pipe_rst(pipe_rst_merger[1]),
+    .clk, .rst(rst_unit[1]), .pipe_rst(pipe_rst_merger[1]),
     .tl_event(tl_merger[1].event_number), .tl_phase(tl_merger[1].phase), .phase_next(tl_region[REGION_TX].phase),
     .event_live(ready_live), .event_bank(ready_bank), .event_status(ready_status),
     .tx_type(tx_type[3:2]), .board_id,
@@ -540,7 +541,7 @@ module l1tt_core
   always_ff @(posedge clk) phase_odd <= tl_region[REGION_TX].phase[0];
 
   l1tt_tx u_tx (
-    .clk, .rst, .phase_odd,
+    .clk, .rst(rst_unit[4]), .phase_odd,
     .tx_sclk, .tx_eclk, .tx_rst, .tx_align, .phase_found(tx_phase_found),
     .start_toggle, .start_bank, .start_idle, .start_header,
     .rd_addr, .rd_data,
@@ -579,7 +580,7 @@ module l1tt_core
   end
 
   spy_core u_spy (
-    .clk, .rst,
+    .clk, .rst(rst_unit[2]),
     .tl_event(tl_spy.event_number), .tl_phase(tl_spy.phase), .phase_next(tl_region[REGION_SPY].phase),
     .timeline_arm, .jump_hold, .pipe_rst, .active_bank,
     .rel_start, .rel_status, .rel_valid, .rel_stub, .rel_slot, .next_start, .next_status,
@@ -689,7 +690,7 @@ module l1tt_core
   logic [5:0] irq_mask;
 
   l1tt_host #(.ENGINES(ENGINES), .INCREMENT_WIDTHS(INCREMENT_WIDTHS)) u_host (
-    .clk, .rst,
+    .clk, .rst(rst_unit[3]),
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe,
     .timeline_arm, .pipe_reset_req, .rx_reset_req, .tx_reset_req, .hram_reset_req,
     .read_offset, .arrival_offset, .source_id, .tx_type, .board_id, .irq_mask, .link_train_ctrl,

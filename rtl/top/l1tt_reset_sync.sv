@@ -2,12 +2,13 @@
 // The declaration values are the FPGA power-up values of these flip-flops.
 /* verilator lint_off PROCASSINIT */
 module l1tt_reset_sync #(
-  parameter int STAGES = 3
+  parameter int STAGES = 3,
+  parameter int COPIES = 1
 ) (
   input  logic clk,
   input  logic async_rst,   // active high, any source
   input  logic request,     // level from another clock domain
-  output logic rst = 1'b1
+  output logic [COPIES-1:0] rst = '1
 );
 
   // power-up values hold every domain in reset until its clock runs
@@ -18,11 +19,11 @@ module l1tt_reset_sync #(
     if (async_rst) begin
       chain        <= '1;
       request_sync <= '1;
-      rst          <= 1'b1;
+      rst          <= '1;
     end else begin
       chain        <= {chain[STAGES-2:0], 1'b0};
       request_sync <= {request_sync[0], request};
-      rst          <= chain[STAGES-1] | request_sync[1];
+      rst          <= {COPIES{chain[STAGES-1] | request_sync[1]}};
     end
   end
 
