@@ -1566,6 +1566,14 @@ endtask
 `include "tests_spy.svh"
 `endif
 
+`ifdef L1TT_LONG
+// The long runs build the testbench with their own test alone, since at -O2
+// the evaluation code of every test together compiled for over an hour.
+task automatic run_test(input string name);
+  if (name == "long_rates") test_long_rates();
+  else fail($sformatf("test %s is not built into the long-run testbench", name));
+endtask
+`else
 task automatic run_test(input string name);
   int link;
   case (name)
@@ -1627,3 +1635,4 @@ task automatic run_test(input string name);
     end
   endcase
 endtask
+`endif

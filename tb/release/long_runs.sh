@@ -20,7 +20,7 @@ mapfile -t rtl < <(grep -vE '^\s*(#|$)' flow/rtl_files.f)
 opt=${TB_OPT:--O2}
 start=$SECONDS
 if ! verilator --binary --timing -O2 -j "${BUILD_JOBS:-3}" --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
-     -DL1TT_SIM --top-module tb_top -Mdir "$out/obj" -o tb_top +incdir+tb \
+     -DL1TT_SIM -DL1TT_NETLIST -DL1TT_LONG --top-module tb_top -Mdir "$out/obj" -o tb_top +incdir+tb \
      -MAKEFLAGS "OPT_FAST=$opt OPT_SLOW=-O0 OPT_GLOBAL=$opt" \
      -CFLAGS "-std=c++17 -I$root/model/include" -LDFLAGS "$root/build/model/libl1tt_model.a" \
      "${rtl[@]}" sim/ecp5/*.sv tb/hram/hyperram_model.sv tb/tb_top.sv tb/tb_model.cpp >"$out/build.log" 2>&1; then
