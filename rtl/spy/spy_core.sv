@@ -38,7 +38,8 @@ module spy_core
 
   input  logic              ext_req,
   input  logic              ext_we,
-  input  logic [19:0]       ext_addr,
+  input  logic              ext_mapped,   // address decoded in the request register
+  input  logic [3:0]        ext_index,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]       ext_wdata,   // bits 31:22 name no field
   /* verilator lint_on UNUSEDSIGNAL */
@@ -126,6 +127,10 @@ module spy_core
 
   assign in_buffer = allocated - returned;
 
+  logic [4:0] allocated_next, returned_now, returned_next, in_buffer_next;
+
+  assign returned_now = binary5(returned_gray);
+
   // After the hram domain drops out of ready we wait for the returned count
   // to settle, so that a burst that ended just before the reset is credited,
   // and then take the area counts back to it. After the core reset the count
@@ -186,11 +191,43 @@ module spy_core
   end
 `endif
 
+  // The selects of the buffer writes and of the decision come from flops,
+  // decoded a cycle ahead from the next phase and the next context state.
+  // The context of the next cycle is here, because here_ctx follows it.
+  logic [3:0] ctx_active_next;
+  logic       slot_write, word_write, committing;
+  logic       accept;
+
+  always_comb begin
+    ctx_active_next = ctx_active;
+    if (accept)     ctx_active_next[here_ctx] = 1'b1;
+    if (committing) ctx_active_next[here_ctx] = 1'b0;
+    if (rst || timeline_arm || !ready) ctx_active_next = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    ctx_active <= ctx_active_next;
+    slot_write <= ctx_active_next[here] && phase_next >= 5'd4 && phase_next <= 5'd18;
+    word_write <= ctx_active_next[here] && phase_next == 5'd19;
+    committing <= ctx_active_next[here] && phase_next == 5'd1;
+  end
+
+`ifdef L1TT_SIM
+  always_ff @(posedge clk) begin
+    if (!rst && slot_write != (ctx_active[here_ctx] && tl_phase >= 5'd4 && tl_phase <= 5'd18))
+      $error("spy: registered slot write apart from the context in phase %0d", tl_phase);
+    if (!rst && word_write != (ctx_active[here_ctx] && tl_phase == 5'd19))
+      $error("spy: registered link word write apart from the context in phase %0d", tl_phase);
+    if (!rst && committing != (ctx_active[here_ctx] && tl_phase == 5'd1))
+      $error("spy: registered header commit apart from the context in phase %0d", tl_phase);
+  end
+`endif
+
   // decision of this event
   logic [11:0] codes;
   logic        want_stop_event, want_error, want_sample, want_capture;
   logic [1:0]  want_cause;
-  logic        deciding, area_free, accept;
+  logic        deciding, area_free;
 
   for (genvar n = 0; n < 6; n++) begin : g_codes
     assign codes[2*n +: 2] = rel_start[n] ? rel_status[n] : LINK_ACQUIRING;
@@ -261,9 +298,29 @@ module spy_core
 
   // A timeline set in the decision cycle abandons the event, so it takes no
   // decision there.
-  assign deciding  = decision_phase && state == RUNNING && !stop_pending && !jump_hold && ready && !timeline_arm;
-  assign area_free = in_buffer < 5'(AREAS) && !ctx_active[here_ctx] && !accept_history[2];
-  assign accept    = deciding && want_capture && area_free;
+  assign deciding = decision_phase && state == RUNNING && !stop_pending && !jump_hold && ready && !timeline_arm;
+  assign accept   = deciding && want_capture && area_free;
+
+  // The free-area test is a flop formed from the next area counts, the next
+  // context state and the next exclusion bit.
+  logic history_next;
+
+  always_comb begin
+    returned_next  = rst ? 5'd0 : returned_now;
+    in_buffer_next = allocated_next - returned_next;
+    history_next   = rst || timeline_arm || !ready ? 1'b0 : decision_phase ? accept_history[1] : accept_history[2];
+  end
+
+  always_ff @(posedge clk) area_free <= in_buffer_next < 5'(AREAS) && !ctx_active_next[here] && !history_next;
+
+`ifdef L1TT_SIM
+  always_ff @(posedge clk) begin
+    if (!rst && area_free != (in_buffer < 5'(AREAS) && !ctx_active[here_ctx] && !accept_history[2]))
+      $error("spy: registered free area apart from the area counts");
+    if (!rst && accept != (deciding && want_capture && in_buffer < 5'(AREAS) && !ctx_active[here_ctx] && !accept_history[2]))
+      $error("spy: accept apart from the decision of the area counts");
+  end
+`endif
 
   // header of the context that ends in this event
   logic [63:0] header;
@@ -295,38 +352,102 @@ module spy_core
     decided_accept <= accept;
   end
 
-  assign header = {RECORD_MARKER, ctx_cause[here_ctx], ctx_event[here_ctx], ctx_status[here_ctx], ctx_bank[here_ctx],
-                   start_idle[0], start_idle[1], ctx_pipe[here_ctx], last_record,
-                   ctx_truncated[here_ctx], ctx_sequence[here_ctx]};
+  // The context's area and link codes follow it every cycle, the accepted
+  // values included. The other header fields of a context stay put from
+  // phase 0 to its commit in phase 1, so they are taken a cycle early.
+  logic [3:0]  area_here;
+  logic [11:0] status_here;
+  logic [1:0]  cause_here;
+  logic [11:0] event_here;
+  logic        bank_here, pipe_here, truncated_here;
+  logic [23:0] sequence_here;
 
-  logic [2:0] active_count;
-  logic       committing;
-  logic [2:0] abandon_count;
-
-  always_comb begin
-    active_count = '0;
-    for (int i = 0; i < 4; i++) active_count = active_count + 3'(ctx_active[i]);
-    committing    = tl_phase == 5'd1 && ctx_active[here_ctx];
-    abandon_count = active_count - 3'(committing);
+  always_ff @(posedge clk) begin
+    area_here      <= accept && here_ctx == here ? allocated[3:0] : ctx_area[here];
+    status_here    <= accept && here_ctx == here ? codes : ctx_status[here];
+    if (rst) begin
+      area_here   <= '0;
+      status_here <= '0;
+    end
+    cause_here     <= ctx_cause[here];
+    event_here     <= ctx_event[here];
+    bank_here      <= ctx_bank[here];
+    pipe_here      <= ctx_pipe[here];
+    truncated_here <= ctx_truncated[here];
+    sequence_here  <= ctx_sequence[here];
   end
 
-  // merger writes, by context
+  assign header = {RECORD_MARKER, cause_here, event_here, status_here, bank_here,
+                   start_idle[0], start_idle[1], pipe_here, last_record,
+                   truncated_here, sequence_here};
+
+`ifdef L1TT_SIM
+  always_ff @(posedge clk) begin
+    if (!rst && (area_here != ctx_area[here_ctx] || status_here != ctx_status[here_ctx]))
+      $error("spy: registered area or link codes apart from context %0d", here_ctx);
+    if (!rst && committing
+        && header != {RECORD_MARKER, ctx_cause[here_ctx], ctx_event[here_ctx], ctx_status[here_ctx], ctx_bank[here_ctx],
+                      start_idle[0], start_idle[1], ctx_pipe[here_ctx], last_record,
+                      ctx_truncated[here_ctx], ctx_sequence[here_ctx]})
+      $error("spy: registered header apart from context %0d", here_ctx);
+  end
+`endif
+
+  // The abandon count is a flop, formed from the next context state.
+  logic [2:0] abandon_count;
+
+  always_ff @(posedge clk) begin
+    abandon_count <= 3'($countones(ctx_active_next)) - 3'(ctx_active_next[here] && phase_next == 5'd1);
+  end
+
+`ifdef L1TT_SIM
+  always_ff @(posedge clk) begin
+    if (!rst && abandon_count != 3'($countones(ctx_active)) - 3'(committing))
+      $error("spy: registered abandon count apart from the contexts");
+  end
+`endif
+
+  // Merger writes, by context. The tap crosses the die into a register of
+  // its own, and the next register decodes it, so a frame word reaches the
+  // buffer two cycles after the merger wrote it.
+  logic [1:0]       tap_write;
+  logic [1:0][5:0]  tap_addr;
+  logic [1:0][63:0] tap_data;
   logic [1:0]       frame_hit, frame_truncated;
   logic [1:0][1:0]  frame_context;
   logic [1:0][8:0]  frame_row;
   logic [1:0][35:0] frame_high, frame_low;
-  logic [11:0]      status_here;
 
-  for (genvar m = 0; m < 2; m++) begin : g_frame
-    assign frame_context[m]   = frame_addr[m][5:4];
-    assign frame_hit[m]       = frame_write[m] && ctx_active[frame_addr[m][5:4]];
-    assign frame_truncated[m] = frame_write[m] && frame_addr[m][3:0] == 4'd0 && frame_data[m][25:22] != '0;
-    assign frame_row[m]       = {ctx_area[frame_addr[m][5:4]], 1'b1, frame_addr[m][3:0]};
-    assign frame_high[m]      = {4'd0, frame_data[m][63:32]};
-    assign frame_low[m]       = {4'd0, frame_data[m][31:0]};
+  always_ff @(posedge clk) begin
+    tap_write <= rst ? 2'b00 : frame_write;
+    tap_addr  <= frame_addr;
+    tap_data  <= frame_data;
   end
 
-  assign status_here = ctx_status[here_ctx];
+  for (genvar m = 0; m < 2; m++) begin : g_frame
+    always_ff @(posedge clk) begin
+      frame_hit[m]       <= tap_write[m] && ctx_active_next[tap_addr[m][5:4]];
+      frame_truncated[m] <= tap_write[m] && tap_addr[m][3:0] == 4'd0 && tap_data[m][25:22] != '0;
+      frame_context[m]   <= tap_addr[m][5:4];
+      frame_row[m]       <= {ctx_area[tap_addr[m][5:4]], 1'b1, tap_addr[m][3:0]};
+      frame_high[m]      <= {4'd0, tap_data[m][63:32]};
+      frame_low[m]       <= {4'd0, tap_data[m][31:0]};
+    end
+
+`ifdef L1TT_SIM
+    logic       check_write;
+    logic [5:0] check_addr;
+
+    always_ff @(posedge clk) begin
+      check_write <= tap_write[m];
+      check_addr  <= tap_addr[m];
+      if (!rst && frame_hit[m] != (check_write && ctx_active[check_addr[5:4]]))
+        $error("spy: registered frame write of merger %0d apart from its context", m);
+      if (!rst && frame_hit[m] && frame_row[m] != {ctx_area[check_addr[5:4]], 1'b1, check_addr[3:0]})
+        $error("spy: registered frame row of merger %0d apart from its context", m);
+    end
+`endif
+  end
 
   // run control and gathering
   logic start_command, stop_command, start_accepted;
@@ -347,7 +468,6 @@ module spy_core
       aborted             <= 1'b0;
       stop_record_skipped <= 1'b0;
       fresh               <= 1'b1;
-      ctx_active          <= '0;
       ctx_area            <= '0;
       ctx_event           <= '0;
       ctx_cause           <= '0;
@@ -366,7 +486,6 @@ module spy_core
       held                <= 1'b0;
       held_area           <= '0;
       held_header         <= '0;
-      allocated           <= '0;
       committed           <= '0;
       run_sample          <= 1'b0;
       run_residue         <= '0;
@@ -417,7 +536,6 @@ module spy_core
       if (deciding && want_capture) begin
         if (accept) begin
           inc_accepted        <= 1'b1;
-          ctx_active[here_ctx]    <= 1'b1;
           ctx_area[here_ctx]      <= allocated[3:0];
           ctx_event[here_ctx]     <= tl_event;
           ctx_cause[here_ctx]     <= want_cause;
@@ -426,7 +544,6 @@ module spy_core
           ctx_pipe[here_ctx]      <= pipe_early || pipe_rst;
           ctx_truncated[here_ctx] <= 1'b0;
           ctx_sequence[here_ctx]  <= sequence_next;
-          allocated           <= allocated + 5'd1;
           sequence_next       <= sequence_next + 24'd1;
           place_slot          <= place_slot + 13'd1;
           if (place_slot == 13'(RING_SLOTS - 1) && place_lap != 16'hFFFF) place_lap <= place_lap + 16'd1;
@@ -460,11 +577,10 @@ module spy_core
       // The header row reaches the block RAM at the end of cycle 130, and
       // the commit count moves two cycles after that.
       commit_delay <= {commit_delay[1:0], 1'b0};
-      if (tl_phase == 5'd1 && ctx_active[here_ctx]) begin
-        ctx_active[here_ctx] <= 1'b0;
+      if (committing) begin
         commit_delay[0]  <= !hold_record;
         if (hold_record) held <= 1'b1;
-        held_area        <= ctx_area[here_ctx];
+        held_area        <= area_here;
         held_header      <= {header[31:26], header[24:0]};
       end
       if (decided && held && (decided_accept || state != RUNNING)) begin
@@ -481,9 +597,7 @@ module spy_core
       // past them. A record whose header commits in this cycle is kept.
       if (timeline_arm) begin
         inc_abandoned  <= abandon_count;
-        ctx_active     <= '0;
         accept_history <= '0;
-        allocated      <= committed + 5'(commit_pending) + 5'(held) + 5'(committing);
         sequence_next  <= sequence_next - 24'(abandon_count);
         place_slot     <= place_slot - 13'(abandon_count);
         if (place_slot < 13'(abandon_count) && place_lap != 16'hFFFF && place_lap != 16'd0)
@@ -492,7 +606,6 @@ module spy_core
 
       // hram reset
       if (!ready) begin
-        ctx_active     <= '0;
         held           <= 1'b0;
         accept_history <= '0;
         commit_delay   <= '0;
@@ -505,7 +618,6 @@ module spy_core
         end
         if (settle == '0) begin
           inc_lost  <= fresh ? 5'd0 : allocated - returned;
-          allocated <= returned;
           committed <= returned;
           fresh     <= 1'b0;
         end
@@ -513,10 +625,17 @@ module spy_core
     end
   end
 
-  // records written, from the returned count
-  logic [4:0] returned_now;
-  assign returned_now = binary5(returned_gray);
+  always_comb begin
+    allocated_next = allocated;
+    if (accept)                 allocated_next = allocated + 5'd1;
+    if (timeline_arm)           allocated_next = committed + 5'(commit_pending) + 5'(held) + 5'(committing);
+    if (!ready && settle == '0) allocated_next = returned;
+    if (rst)                    allocated_next = '0;
+  end
 
+  always_ff @(posedge clk) allocated <= allocated_next;
+
+  // records written, from the returned count
   always_ff @(posedge clk) begin
     inc_written <= 1'b0;
     if (rst) begin
@@ -548,9 +667,6 @@ module spy_core
   logic [5:0]       write_enable;
   logic [5:0][8:0]  write_addr;
   logic [5:0][35:0] write_data;
-  logic             gathering;
-
-  assign gathering = ctx_active[here_ctx] && tl_phase >= 5'd4 && tl_phase <= 5'd19;
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 6; n++) begin
@@ -559,14 +675,14 @@ module spy_core
       write_data[n]   <= '0;
 
       // slots 1 to 15, then the link word
-      if (gathering && tl_phase <= 5'd18) begin
+      if (slot_write) begin
         write_enable[n] <= 1'b1;
-        write_addr[n]   <= {ctx_area[here_ctx], 1'b0, rel_slot[n]};
+        write_addr[n]   <= {area_here, 1'b0, rel_slot[n]};
         write_data[n]   <= rel_stub[n];
       end
-      if (gathering && tl_phase == 5'd19) begin
+      if (word_write) begin
         write_enable[n] <= 1'b1;
-        write_addr[n]   <= {ctx_area[here_ctx], 5'd0};
+        write_addr[n]   <= {area_here, 5'd0};
         write_data[n]   <= {status_here[2*n +: 2], link_count[n], tl_event, 18'd0};
       end
     end
@@ -589,12 +705,12 @@ module spy_core
       write_addr[4]   <= {allocated[3:0], 5'(ROW_PLACE)};
       write_data[4]   <= {7'd0, place_slot, place_lap};
     end
-    if (tl_phase == 5'd1 && ctx_active[here_ctx]) begin
+    if (committing) begin
       write_enable[4] <= 1'b1;
-      write_addr[4]   <= {ctx_area[here_ctx], 5'(ROW_FRAME)};
+      write_addr[4]   <= {area_here, 5'(ROW_FRAME)};
       write_data[4]   <= {4'd0, header[63:32]};
       write_enable[5] <= 1'b1;
-      write_addr[5]   <= {ctx_area[here_ctx], 5'(ROW_FRAME)};
+      write_addr[5]   <= {area_here, 5'(ROW_FRAME)};
       write_data[5]   <= {4'd0, header[31:0]};
     end
 
@@ -620,8 +736,8 @@ module spy_core
   logic [7:0] req_status;
   logic       window_read;
 
-  assign reg_index   = ext_addr[5:2];
-  assign reg_mapped  = ext_addr[19:6] == '0 && ext_addr[1:0] == 2'b00 && reg_index <= 4'd8;
+  assign reg_index   = ext_index;
+  assign reg_mapped  = ext_mapped;
   assign window_read = !ext_we && reg_index == 4'd7;
 
   always_comb begin

@@ -552,17 +552,20 @@ module l1tt_core
 
   always_ff @(posedge clk) spy_start_idle <= start_idle;
 
-  // The request is registered on its way to the spy, whose address decode
-  // is several levels deep. The host waits for the acknowledge in any case.
-  logic        spy_req, spy_we;
-  logic [19:0] spy_addr;
+  // The request is registered on its way to the spy, with the address
+  // decoded into the register index and whether it names a spy register
+  // (0x300000 to 0x300020, word aligned). The host waits for the
+  // acknowledge in any case.
+  logic        spy_req, spy_we, spy_mapped;
+  logic [3:0]  spy_index;
   logic [31:0] spy_wdata;
 
   always_ff @(posedge clk) begin
-    spy_req   <= ext_req && !rst;
-    spy_we    <= ext_we;
-    spy_addr  <= ext_addr;
-    spy_wdata <= ext_wdata;
+    spy_req    <= ext_req && !rst;
+    spy_we     <= ext_we;
+    spy_mapped <= ext_addr[19:6] == '0 && ext_addr[1:0] == 2'b00 && ext_addr[5:2] <= 4'd8;
+    spy_index  <= ext_addr[5:2];
+    spy_wdata  <= ext_wdata;
   end
 
   spy_core u_spy (
@@ -571,7 +574,7 @@ module l1tt_core
     .timeline_arm, .jump_hold, .pipe_rst, .active_bank,
     .rel_start, .rel_status, .rel_valid, .rel_stub, .rel_slot, .next_start, .next_status,
     .frame_write, .frame_addr, .frame_data, .start_idle(spy_start_idle),
-    .ext_req(spy_req), .ext_we(spy_we), .ext_addr(spy_addr), .ext_wdata(spy_wdata),
+    .ext_req(spy_req), .ext_we(spy_we), .ext_mapped(spy_mapped), .ext_index(spy_index), .ext_wdata(spy_wdata),
     .ext_ack, .ext_status, .ext_rdata,
     .hram_not_ready,
     .inc_accepted(spy_accepted), .inc_skipped(spy_skipped), .inc_excluded(spy_excluded), .inc_abandoned(spy_abandoned),

@@ -24,6 +24,8 @@ module spy_ooc
   input  logic [5:0]        rel_valid,
   input  logic [5:0][35:0]  rel_stub,
   input  logic [5:0][3:0]   rel_slot,
+  input  logic [5:0]        next_start,
+  input  logic [5:0][1:0]   next_status,
   input  logic [1:0]        frame_write,
   input  logic [1:0][5:0]   frame_addr,
   input  logic [1:0][63:0]  frame_data,
@@ -52,12 +54,16 @@ module spy_ooc
   spy_down_t          down;
   spy_up_t            up;
 
+  // address decode, registered with the request in the core
+  logic ext_mapped;
+  assign ext_mapped = ext_addr[19:6] == '0 && ext_addr[1:0] == 2'b00 && ext_addr[5:2] <= 4'd8;
+
   spy_core u_core (
     .clk(core_clk), .rst(core_rst),
     .tl_event, .tl_phase, .phase_next, .timeline_arm, .jump_hold, .pipe_rst, .active_bank,
-    .rel_start, .rel_status, .rel_valid, .rel_stub, .rel_slot,
+    .rel_start, .rel_status, .rel_valid, .rel_stub, .rel_slot, .next_start, .next_status,
     .frame_write, .frame_addr, .frame_data, .start_idle,
-    .ext_req, .ext_we, .ext_addr, .ext_wdata, .ext_ack, .ext_status, .ext_rdata,
+    .ext_req, .ext_we, .ext_mapped, .ext_index(ext_addr[5:2]), .ext_wdata, .ext_ack, .ext_status, .ext_rdata,
     .hram_not_ready,
     .inc_accepted(increments[0]), .inc_skipped(increments[1]), .inc_excluded(increments[11]), .inc_abandoned(increments[4:2]),
     .inc_written(increments[5]), .inc_lost(increments[10:6]),

@@ -161,7 +161,8 @@ module tb_spy;
     .tl_event, .tl_phase, .phase_next(core_rst ? tl_phase : tl_phase + 5'd1), .timeline_arm(1'b0), .jump_hold(1'b0), .pipe_rst(1'b0), .active_bank(1'b1),
     .rel_start, .rel_status, .rel_valid, .rel_stub, .rel_slot, .next_start, .next_status,
     .frame_write, .frame_addr, .frame_data, .start_idle,
-    .ext_req, .ext_we, .ext_addr, .ext_wdata, .ext_ack, .ext_status, .ext_rdata,
+    .ext_req, .ext_we, .ext_mapped(ext_addr[19:6] == '0 && ext_addr[1:0] == 2'b00 && ext_addr[5:2] <= 4'd8),
+    .ext_index(ext_addr[5:2]), .ext_wdata, .ext_ack, .ext_status, .ext_rdata,
     .hram_not_ready,
     .inc_accepted, .inc_skipped, .inc_excluded, .inc_abandoned, .inc_written, .inc_lost,
     .hram_clk, .buffer_addr, .buffer_data, .down, .up
