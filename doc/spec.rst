@@ -651,7 +651,7 @@ with sampling and ``stop_on_error`` a bad event three after a sampled one is
 lost and shows in 249. The third event
 is excluded because its slots would be written in cycles 100 to 115 of the
 earlier event, into the blocks that take that event's output frames in cycles
-93 to 106 (see "Capture buffer"). With sampling alone captures are 16 events
+96 to 108 (see "Capture buffer"). With sampling alone captures are 16 events
 apart, so only a stop event or an error can fall there. With wrap off, the run
 also stops after it has accepted 8,192 records, which fill the ring exactly
 once.
@@ -671,7 +671,9 @@ slots 1 to 15 of link *n*          4 to 18       ``rel_slot`` and ``rel_stub`` o
                                                  zero for a slot past the count or an event not released
 link word of link *n*              19            status code and the number of ``rel_valid`` slots
 output frame of merger *m*         94 to 106     the merger's frame buffer write port, writes to bank
-                                                 ``E mod 4`` only, header word last
+                                                 ``E mod 4`` only, header word last. The tap is
+                                                 registered twice, so the words reach the buffer in
+                                                 cycles 96 to 108
 sent-idle flags                    128           ``start_idle`` of each merger, registered at (E+3, 31)
 ring slot and lap                  3             row 17 of block 4, fixed when the capture is accepted
 record header                      129           row 16 of blocks 4 and 5

@@ -173,3 +173,58 @@ check switched off. The whole top-level list was not run.
 
 The change has not been placed at full size, so whether the hram clock now
 meets 100 MHz in the ten-engine design is not known.
+
+## Registered write selects and free-area test
+
+At full size (release run, seeds 3 and 5) the core clock failed in the spy by
+up to 1.7 ns. The paths started at `here_ctx`, went through the context select
+(`committing`, the gathering test, `area_free`, the header fields) and ended
+in the capture-buffer write registers and in the clock enables of the context
+registers, with a 7.5 ns net on the way. Two more groups were the merger frame
+tap, a 4.6 ns net from `u_merger_0` followed by `frame_hit` and two nets of
+about 2.9 ns into `write_data`, and the registered host request, whose
+20-bit address decode fed `start_accepted` and from there `place_lap`,
+`place_slot` and `records_written`.
+
+We now decode every select of the buffer writes a cycle ahead. The slot
+writes, the link word and the header commit come from flops formed from
+`phase_next` and the next context state, which is the register input of
+`ctx_active` itself. The gathering area and link codes follow the context
+every cycle, and the other header fields are taken in phase 0. The
+free-area test of the decision is a flop formed from the next allocated and
+returned counts, so `accept` is the registered decision cycle, the run state
+and that flop. The abandon count of a timeline set is a flop as well. The
+frame tap is registered where it enters the spy and decoded in a second
+register, so the frame words reach the buffer in cycles 96 to 108 instead of
+94 to 106. The host's request register in `l1tt_core` now carries the
+register index and a mapped flag in place of the address, and the request
+still reaches the spy in the same cycle. Each registered value has an
+`L1TT_SIM` assertion against the expression it replaces.
+
+The harness had left `next_start` and `next_status` undriven since they were
+added to the spy, and it now has them as ports. `make ooc UNIT=spy` with
+`OOC_REPORT_OPTIONS=--detailed-timing-report`, before (7db9e2e) and after (924e4ff):
+
+| Seed | Commit | core (106 MHz) | hram (133 MHz) | rwds (133 MHz) | Result |
+|---|---|---|---|---|---|
+| 1 | 7db9e2e | 111.15 | 132.08 | 193.42 | hram failed |
+| 2 | 7db9e2e | 104.47 | 125.80 | 201.21 | core and hram failed |
+| 1 | 924e4ff | 136.39 | 137.78 | 198.33 | pass |
+| 2 | 924e4ff | 121.83 | 135.17 | 181.55 | pass |
+
+Before, the worst core path of both seeds ran from `here_ctx` or
+`ctx_active` through `committing` and the abandon count into `place_lap`.
+After, it ends in the `area_free` flop, from `error_match` or `commit_delay`
+through `accept` and the next allocated count (7.33 and 8.21 ns), a single
+endpoint. The hram controller was not changed, so its spread between the
+runs is placement. The unit went from 2,167 to 2,194 LUT4 (162 to 172 CCU2C)
+and from 1,726 to 2,096 flip-flops in yosys, and from 2,515 to 2,562 LUT4 in
+nextpnr, which was already over the requirements' 2,500 before the change.
+
+The spy unit bench passed 2,559 of 2,559 checks. We broke each registered
+decode in turn in a copy of the tree and ran the bench, and each assertion
+fired (slot write, link word, header commit, free area, accept, area and link
+codes, header, abandon count, frame write and frame row). The bench does not
+fail on an RTL assertion, so the free-area, header-commit and abandon-count
+breaks passed its checks while their assertions fired. The full design was
+not placed with the change.
