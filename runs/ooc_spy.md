@@ -226,5 +226,18 @@ decode in turn in a copy of the tree and ran the bench, and each assertion
 fired (slot write, link word, header commit, free area, accept, area and link
 codes, header, abandon count, frame write and frame row). The bench does not
 fail on an RTL assertion, so the free-area, header-commit and abandon-count
-breaks passed its checks while their assertions fired. The full design was
-not placed with the change.
+breaks passed its checks while their assertions fired.
+
+With the assertions compiled in, 20 lines of the top-level list passed: both
+`smoke` lines, `latency`, the fourteen `spy` lines, `hram_readback`,
+`hram_reset` and `host_port` (which reads the unmapped spy addresses
+0x300002 and 0x300024). No spy assertion message is in any of their logs,
+and the frame start is 2,997,814 ps as before. The rest of the list was not
+run, and the full design was not placed with the change.
+
+The frame write is gated by the next context state because a timeline set
+clears the contexts while the tap is in flight. With it taken from the
+present state instead, in a copy of the tree, both `spy_timeline_set` lines
+still passed and the frame-write assertion did not fire, so no top-level test
+sets the timeline while an active context takes frame words. That case is
+untested.
