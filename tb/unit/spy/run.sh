@@ -23,4 +23,11 @@ if [ -z "$line" ]; then
   exit 1
 fi
 echo "$line"
+
+# an RTL assertion fails the bench even when every check passed
+errors=$(grep -c "^ERROR" "$log" || true)
+if [ "$errors" -ne 0 ]; then
+  echo "FAIL tb_spy: $errors assertion messages from the RTL (see $log)"
+  exit 1
+fi
 [[ $line == *", 0 failed" ]]
