@@ -524,98 +524,41 @@ endtask
 // ------------------------------------------------------------------
 // merger counter order at a timeline load
 //
-// Link 1 has an arrival offset of 14 BX, so with the read offset at 48 its
-// frames complete at phase 26 or so, and no other link's frames complete
-// then. With the read offset written to 46, a timeline set that arms in the
-// cycle before that loads the timeline from link 1 at phase 0 two cycles later, which jumps the timeline by four
-// cycles. Placed after the mergers' ready phase (25), the pending snapshot
-// or clear then acts three cycles after the ready cycle, where the
-// specification puts the mergers' increments for the ready event before it.
-// Only that event carries stubs, so the seeds of its engines must equal the
-// seeds its mergers sent and truncated.
-task automatic test_merger_counter_order();
-  string pending;
-  longint event_e;
-  longint ready_cycle;
+// One event E carries stubs, and a timeline set with a snapshot or clear
+// pending comes near E's ready cycle, (E+2, 25). A pulse in the ready cycle
+// or later leaves E to be counted two cycles after it (the counted branch),
+// and an earlier pulse resets the pipeline in time to drop it. The pulse
+// comes in the cycle before link 1's frame completes, unless +pulse moves
+// it, so that this frame loads the timeline. The read offset is chosen so
+// that the load rule puts phase 0 four cycles after the frame (five where
+// the reference parity rounds it), the earliest phase 0 that a load can
+// bring, and the pending snapshot or clear acts there.
+//
+// Link 1 lags the earliest source by 14 BX, so its frames complete at phase
+// 24. For the counted branch it lags 15 BX and 3.5 ns, which puts them at
+// phase 26 and the pulse in the ready cycle. With 15 BX and no skew they
+// complete at phase 25, and the pulse comes one cycle before the ready cycle.
+longint order_request_cycle = -1;
+longint order_arm_cycle = -1;
+longint order_arm_latency = -1;
+int     order_arm_phase = -1;
+longint order_flag_cycle = -1;       // link 1's first frame after the pulse
+
+always @(negedge dut.core_clk) begin
+  if (dut.u_core.u_host.u_spi.req) order_request_cycle = core_cycle;
+  if (dut.u_core.timeline_arm) begin
+    order_arm_cycle = core_cycle;
+    order_arm_phase = int'(dut.u_core.tl_phase);
+    order_arm_latency = core_cycle - order_request_cycle;
+    order_flag_cycle = -1;
+  end
+  if (dut.u_core.frame_good[1] && order_flag_cycle < 0) order_flag_cycle = core_cycle;
+end
+
+// seeds of each merger's engines and the merger's own counts, over SPI
+task automatic read_merger_counts(output longint engine_seeds [2], output longint sent [2],
+                                  output longint truncated [2]);
   longint value;
-  longint engine_seeds [2];
-  longint merger_seeds [2];
-  logic [31:0] rdata;
-  logic [7:0] status;
-  int cycles;
-  int phase_good;
-  int phase_seen;
-  bit clear_case;
-  if (!$value$plusargs("pending=%s", pending)) pending = "snapshot";
-  clear_case = pending == "clear";
-  set_offsets({5'd5, 5'd18, 5'd12, 5'd7, 5'd14, 5'd0});
-  source_wander_ps[1] = 0.0;
-  tbm_set_source(SOURCE_EMPTY);
-  start_sources(6'h3F);
-  bring_up();
-  run_frames(4);
-
-  // the phase of link 1's frame_good, the same in every event
-  phase_good = -1;
-  for (int e = 0; e < 4; e++) begin
-    do @(negedge dut.core_clk); while (!dut.u_core.frame_good[1]);
-    phase_seen = int'(dut.u_core.tl_phase);
-    if (phase_good >= 0 && phase_seen != phase_good)
-      fail($sformatf("link 1 frames complete at phases %0d and %0d", phase_good, phase_seen));
-    phase_good = phase_seen;
-  end
-  $display("merger_counter_order: link 1 frames complete at phase %0d", phase_good);
-  // The units see the timeline two cycles after a load is made, so the
-  // earliest load lands two cycles later than the frame phase alone gives.
-  if (phase_good < 24 || phase_good > 25) begin
-    fail($sformatf("link 1 frames complete at phase %0d, the load cannot follow the ready phase at once", phase_good));
-    return;
-  end
-
-  reg_write(REG_READ_OFFSET, 32'd46);
-  expect_steady_output = 1'b0;
-  expect_all_locked = 1'b0;
-
-  // one event with stubs, E, between empty ones
-  event_e = future_event(2);
-  while (future_event(0) < event_e - 1) #(1ns);
-  tbm_set_source(SOURCE_OVERFLOW);
-  while (future_event(0) < event_e) #(1ns);
-  tbm_set_source(SOURCE_EMPTY);
-
-  // timeline set with the snapshot or clear, arming at phase_good - 1 of E+2
-  probe_snapshot_cycle = -1;
-  probe_clear_cycle = -1;
-  wait_cycle_at(event_e + 2, phase_good - 4, 12);
-  ready_cycle = phase0_cycle[event_e[11:0]] + 89;
-  bus_access_in_cycle(1'b1, REG_CONTROL, CONTROL_TIMELINE_SET | (clear_case ? CONTROL_CLEAR : CONTROL_SNAPSHOT),
-                      rdata, status, cycles);
-  if (status != 8'h00) fail($sformatf("CONTROL write: status %02x", status));
-  wait_events(2);
-  if ((clear_case ? probe_clear_cycle : probe_snapshot_cycle) != ready_cycle + phase_good - 21)
-    fail($sformatf("%s in cycle %0d, ready cycle %0d: the load did not follow at once", pending,
-                   clear_case ? probe_clear_cycle : probe_snapshot_cycle, ready_cycle));
-  $display("merger_counter_order: event %03x ready in cycle %0d, merger increments in cycle %0d, %s in cycle %0d",
-           event_e[11:0], ready_cycle, merger_increment_cycle, pending,
-           clear_case ? probe_clear_cycle : probe_snapshot_cycle);
-
-  read_offset_bx = 46;
-  latency_ps = -1.0;
-  wait_all_locked(20);
-  if (clear_case) begin
-    // what the clear dropped must have held the event's seeds
-    for (int m = 0; m < 2; m++) begin
-      engine_seeds[m] = 0;
-      for (int e = 6 * m; e < 6 * m + 6; e++) engine_seeds[m] += probe_cleared[131 + 8 * e];
-      merger_seeds[m] = probe_cleared[240 + 2 * m] + probe_cleared[241 + 2 * m];
-      if (engine_seeds[m] == 0) fail($sformatf("merger %0d: no seed before the clear, the case was not reached", m));
-      $display("merger_counter_order: before the clear, engines of merger %0d %0d seeds, merger %0d sent and truncated",
-               m, engine_seeds[m], merger_seeds[m]);
-    end
-    snapshot();
-  end
-  for (int n = 0; n < 6; n++) stop_source(n);
-
   for (int m = 0; m < 2; m++) begin
     engine_seeds[m] = 0;
     for (int e = 6 * m; e < 6 * m + 6; e++) begin
@@ -624,25 +567,186 @@ task automatic test_merger_counter_order();
         fail($sformatf("counter %0d reads %0d, %0d reached the bank", 131 + 8 * e, value, probe_shown[131 + 8 * e]));
       engine_seeds[m] += value;
     end
-    merger_seeds[m] = 0;
-    for (int k = 240 + 2 * m; k < 242 + 2 * m; k++) begin
-      read_counter_low(k, value);
-      if (value != probe_shown[k]) fail($sformatf("counter %0d reads %0d, %0d reached the bank", k, value, probe_shown[k]));
-      merger_seeds[m] += value;
-    end
-    $display("merger_counter_order: %s, engines of merger %0d %0d seeds, merger %0d sent and truncated", pending, m,
-             engine_seeds[m], merger_seeds[m]);
-    // A frame at phase 24 is caught only by an arm that reaches the timeline
-    // by phase 23, which puts the pipeline in reset in the ready cycle, so
-    // the mergers do not count the event at all.
-    if (phase_good == 24 && !clear_case) begin
-      if (merger_seeds[m] != 0)
-        fail($sformatf("merger %0d: %0d seeds sent and truncated after a reset in its ready cycle, none expected",
-                       m, merger_seeds[m]));
-    end else if (merger_seeds[m] != engine_seeds[m])
-      fail($sformatf("merger %0d: %0d seeds sent and truncated, its engines %0d, in the %s at the load", m,
-                     merger_seeds[m], engine_seeds[m], pending));
-    if (!clear_case && engine_seeds[m] == 0)
-      fail($sformatf("merger %0d: no seed in the snapshot, the case was not reached", m));
+    read_counter_low(240 + 2 * m, sent[m]);
+    read_counter_low(241 + 2 * m, truncated[m]);
+    if (sent[m] != probe_shown[240 + 2 * m] || truncated[m] != probe_shown[241 + 2 * m])
+      fail($sformatf("merger %0d reads %0d sent and %0d truncated, %0d and %0d reached the bank", m, sent[m],
+                     truncated[m], probe_shown[240 + 2 * m], probe_shown[241 + 2 * m]));
   end
+endtask
+
+// A merger sends up to 11 of the seeds in its engines' buffers and counts
+// the rest as truncated, so a counted event gives exactly that split.
+function automatic string merger_split_error(input int m, input longint engine_seeds, input longint sent,
+                                             input longint truncated, input bit counted, input string where);
+  longint sent_expected;
+  sent_expected = counted ? (engine_seeds < 11 ? engine_seeds : 11) : 0;
+  if (sent == sent_expected && truncated == (counted ? engine_seeds - sent_expected : 0)) return "";
+  return $sformatf("merger %0d %s: %0d sent and %0d truncated, its engines %0d seeds, %0d and %0d expected", m, where,
+                   sent, truncated, engine_seeds, sent_expected, counted ? engine_seeds - sent_expected : 0);
+endfunction
+
+task automatic test_merger_counter_order();
+  string pending;
+  string branch;
+  string error;
+  string frames_seen;
+  int lag;
+  real skew_ps;
+  int pulse_phase;
+  int read_offset;
+  int phase_good;
+  int phase_seen;
+  bit clear_case;
+  bit counted;
+  longint event_e;
+  longint ready_cycle;
+  longint flag_cycle;
+  longint action_cycle;
+  longint engine_seeds [2];
+  longint sent [2];
+  longint truncated [2];
+  longint engine_later [2];
+  longint sent_later [2];
+  longint truncated_later [2];
+  logic [31:0] rdata;
+  logic [7:0] status;
+  int cycles;
+
+  if (!$value$plusargs("pending=%s", pending)) pending = "snapshot";
+  if (!$value$plusargs("branch=%s", branch)) branch = "uncounted";
+  if (!$value$plusargs("lag=%d", lag)) lag = branch == "counted" ? 15 : 14;
+  if (!$value$plusargs("skew_ps=%f", skew_ps)) skew_ps = branch == "counted" ? 3500.0 : 0.0;
+  clear_case = pending == "clear";
+  set_offsets({5'd5, 5'd18, 5'd12, 5'd7, 5'(lag), 5'd0});
+  source_phase_ps[1] = skew_ps;
+  source_wander_ps[1] = 0.0;
+  tbm_set_source(SOURCE_EMPTY);
+  start_sources(6'h3F);
+  bring_up();
+  run_frames(4);
+  if (order_arm_latency < 0) begin
+    fail("no timeline-set pulse seen at bring-up");
+    return;
+  end
+
+  // the phase of link 1's frame flag, the same in every event
+  phase_good = -1;
+  for (int e = 0; e < 4; e++) begin
+    do @(negedge dut.core_clk); while (!dut.u_core.frame_good[1]);
+    phase_seen = int'(dut.u_core.tl_phase);
+    if (phase_good >= 0 && phase_seen != phase_good)
+      fail($sformatf("link 1 frames complete at phases %0d and %0d", phase_good, phase_seen));
+    phase_good = phase_seen;
+  end
+  if (!$value$plusargs("pulse=%d", pulse_phase)) pulse_phase = phase_good - 1;
+  read_offset = lag + 32;
+  $display("merger_counter_order: link 1 lags %0d BX and %.0f ps, its frames complete at phase %0d, pulse at phase %0d, read offset %0d",
+           lag, skew_ps, phase_good, pulse_phase, read_offset);
+  if (pulse_phase >= phase_good || pulse_phase < order_arm_latency) begin
+    fail($sformatf("frames at phase %0d and a pulse at phase %0d: no load can follow the pulse at once", phase_good,
+                   pulse_phase));
+    return;
+  end
+
+  reg_write(REG_READ_OFFSET, 32'(read_offset));
+  expect_steady_output = 1'b0;
+  expect_all_locked = 1'b0;
+  forget_log();
+
+  // one event with stubs, E, between empty ones
+  event_e = future_event(2);
+  while (future_event(0) < event_e - 1) #(1ns);
+  tbm_set_source(SOURCE_OVERFLOW);
+  while (future_event(0) < event_e) #(1ns);
+  tbm_set_source(SOURCE_EMPTY);
+
+  // timeline set with the snapshot or clear, its pulse at pulse_phase of E+2
+  probe_snapshot_cycle = -1;
+  probe_clear_cycle = -1;
+  merger_increment_cycle = -1;
+  wait_cycle_at(event_e + 2, pulse_phase - int'(order_arm_latency), 12);
+  ready_cycle = phase0_cycle[event_e[11:0]] + 89;
+  bus_access_in_cycle(1'b1, REG_CONTROL, CONTROL_TIMELINE_SET | (clear_case ? CONTROL_CLEAR : CONTROL_SNAPSHOT),
+                      rdata, status, cycles);
+  if (status != 8'h00) fail($sformatf("CONTROL write: status %02x", status));
+  wait_events(2);
+  action_cycle = clear_case ? probe_clear_cycle : probe_snapshot_cycle;
+  counted = order_arm_cycle >= ready_cycle;
+  $display("merger_counter_order: event %03x ready in cycle %0d, pulse in cycle %0d (phase %0d), link 1 frame in cycle %0d, merger increments in cycle %0d, %s in cycle %0d",
+           event_e[11:0], ready_cycle, order_arm_cycle, order_arm_phase, order_flag_cycle, merger_increment_cycle,
+           pending, action_cycle);
+
+  // the cycles against the specification
+  if (order_arm_phase != pulse_phase || order_arm_cycle < ready_cycle - 25 || order_arm_cycle > ready_cycle + 6)
+    fail($sformatf("pulse at phase %0d in cycle %0d, phase %0d of event %03x wanted", order_arm_phase,
+                   order_arm_cycle, pulse_phase, (event_e[11:0] + 2) & 'hFFF));
+  if (counted != (branch == "counted"))
+    fail($sformatf("pulse %0d cycles after the ready cycle, so the %s branch and not the %s one was reached",
+                   order_arm_cycle - ready_cycle, counted ? "counted" : "uncounted", branch));
+  flag_cycle = order_flag_cycle;
+  if (flag_cycle <= order_arm_cycle || flag_cycle > order_arm_cycle + 8)
+    fail($sformatf("link 1 frame in cycle %0d, not right after the pulse in cycle %0d", flag_cycle, order_arm_cycle));
+  if (action_cycle != flag_cycle + 4 + phase_good % 2)
+    fail($sformatf("%s in cycle %0d, link 1's frame in cycle %0d, %0d cycles after it expected", pending, action_cycle,
+                   flag_cycle, 4 + phase_good % 2));
+  if (counted && merger_increment_cycle != ready_cycle + 2)
+    fail($sformatf("merger increments in cycle %0d, ready cycle %0d", merger_increment_cycle, ready_cycle));
+  if (!counted && merger_increment_cycle >= 0)
+    fail($sformatf("merger increments in cycle %0d after a pulse before the ready cycle %0d", merger_increment_cycle,
+                   ready_cycle));
+
+  read_offset_bx = read_offset;
+  latency_ps = -1.0;
+  wait_all_locked(20);
+  wait_output_event(event_e + 8, 20);
+
+  // frames of out 0 around E, for the log only (d data, i idle, - none)
+  frames_seen = "";
+  for (longint e = event_e - 2; e <= event_e + 6; e++)
+    frames_seen = {frames_seen, $sformatf(" %03x:%s", e[11:0], log_order[e[11:0]] < 0 ? "-" :
+                                          log_type[e[11:0]] == TYPE_DATA ? "d" :
+                                          log_type[e[11:0]] == TYPE_IDLE ? "i" : "t")};
+  $display("merger_counter_order: out 0 frames%s", frames_seen);
+
+  if (clear_case) begin
+    // what the clear dropped, at the bank's inputs
+    for (int m = 0; m < 2; m++) begin
+      engine_seeds[m] = 0;
+      for (int e = 6 * m; e < 6 * m + 6; e++) engine_seeds[m] += probe_cleared[131 + 8 * e];
+      $display("merger_counter_order: cleared for merger %0d: engines %0d seeds, %0d sent and %0d truncated", m,
+               engine_seeds[m], probe_cleared[240 + 2 * m], probe_cleared[241 + 2 * m]);
+      if (engine_seeds[m] == 0) fail($sformatf("merger %0d: no seed before the clear, the case was not reached", m));
+      error = merger_split_error(m, engine_seeds[m], probe_cleared[240 + 2 * m], probe_cleared[241 + 2 * m], counted,
+                                 "before the clear");
+      if (error != "") fail(error);
+    end
+
+    // nothing of E may be counted after the clear
+    snapshot();
+    read_merger_counts(engine_seeds, sent, truncated);
+    for (int m = 0; m < 2; m++) begin
+      $display("merger_counter_order: after the clear, merger %0d: engines %0d seeds, %0d sent and %0d truncated", m,
+               engine_seeds[m], sent[m], truncated[m]);
+      if (engine_seeds[m] != 0 || sent[m] != 0 || truncated[m] != 0)
+        fail($sformatf("merger %0d: engines %0d seeds, %0d sent and %0d truncated after the clear, none expected", m,
+                       engine_seeds[m], sent[m], truncated[m]));
+    end
+  end else begin
+    // the snapshot at the load, then one later, which must add nothing
+    read_merger_counts(engine_seeds, sent, truncated);
+    snapshot();
+    read_merger_counts(engine_later, sent_later, truncated_later);
+    for (int m = 0; m < 2; m++) begin
+      $display("merger_counter_order: snapshot at the load, merger %0d: engines %0d seeds, %0d sent and %0d truncated; later %0d, %0d and %0d",
+               m, engine_seeds[m], sent[m], truncated[m], engine_later[m], sent_later[m], truncated_later[m]);
+      if (engine_seeds[m] == 0) fail($sformatf("merger %0d: no seed in the snapshot, the case was not reached", m));
+      error = merger_split_error(m, engine_seeds[m], sent[m], truncated[m], counted, "in the snapshot at the load");
+      if (error != "") fail(error);
+      if (engine_later[m] != engine_seeds[m] || sent_later[m] != sent[m] || truncated_later[m] != truncated[m])
+        fail($sformatf("merger %0d: counted after the snapshot at the load (engines %0d to %0d, sent %0d to %0d, truncated %0d to %0d)",
+                       m, engine_seeds[m], engine_later[m], sent[m], sent_later[m], truncated[m], truncated_later[m]));
+    end
+  end
+  for (int n = 0; n < 6; n++) stop_source(n);
 endtask
