@@ -405,8 +405,8 @@ of them run today.
    * - R70
      - ``merger_counter_order`` arms at the frame phase less one. With the frame at phase 24 that drops the event, which the test now expects, but the counted branch (a set pulse at phase 25 or later with the load right after) is reached by no test, and the clear run passes without testing anything.
      - minor
-     - Not fixed in this release: a link lag one BX longer (frames at phase 26) with the pulse at phase 25 would reach it. Listed in the README.
-     - none yet
+     - The test now runs both branches, each with a snapshot and with a clear pending. For the counted branch link 1 lags 15 BX and 3.5 ns, so its frames complete at phase 26 and the pulse comes in the ready cycle. The read offset puts the phase 0 of the load at phase 30. Every run checks the mergers' sent and truncated counts against their engines' seeds, and a clear run checks what the clear dropped and that nothing is counted after it. With 15 BX alone the frames complete at phase 25, so the pulse comes at phase 24, which is run as the last pulse of the uncounted branch.
+     - ``merger_counter_order`` (both branches, snapshot and clear, and a pulse at phase 24)
    * - R71
      - With the spy's request registered, an hram reset from the cycle after the request cycle to the cycle the access reaches the spy is refused by the spy: three cycles, where the interface said two.
      - minor

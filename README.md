@@ -301,9 +301,10 @@ and route figures are in `runs/pnr_full.md`, the release runs in
     the merger counters count seeds of data frames only (reported by the
     test's writer, not checked).
 18. **Other weaknesses found and not fixed.** `merger_counter_order` reaches
-    only the case in which the timeline set drops the event; the counted case
-    (a set pulse at phase 25 or later with the load right after) is reached
-    by no test (review row R70), and no test drives an hram reset in the
+    the counted case (a set pulse in the ready cycle with the load right
+    after) only with link 1 skewed by 3.5 ns, so that its frames complete at
+    phase 26, and it fails as not reached if that phase moves (review row
+    R70). No test drives an hram reset in the
     three cycles in which the spy refuses a forwarded access itself (R71). A link whose lead is longer
     than one event period never shows code 10 for a lock loss, because the
     lock has dropped when the event of the first bad header is released
