@@ -401,7 +401,7 @@ of them run today.
      - The "Where requests meet" row on a timeline set near a merger's ready cycle gave the boundary against the command and four cycles to the earliest phase 0; counted against the set pulse, a pulse at phase 24 or earlier drops the event and the earliest phase 0 after a later one is at phase 30.
      - minor
      - Reworded. The order holds: the increments land two cycles after phase 25, before any snapshot or clear a load can bring.
-     - ``merger_counter_order`` (the uncounted branch only, R70)
+     - ``merger_counter_order`` (both branches since R70)
    * - R70
      - ``merger_counter_order`` arms at the frame phase less one. With the frame at phase 24 that drops the event, which the test now expects, but the counted branch (a set pulse at phase 25 or later with the load right after) is reached by no test, and the clear run passes without testing anything.
      - minor

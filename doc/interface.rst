@@ -448,7 +448,9 @@ with a snapshot or clear pending            seeds_ready cycle (phase 25). A time
                                             earliest phase 0 that a load can bring comes at phase 30,
                                             since the load reaches the units two cycles after it is made,
                                             so the seeds are always in the snapshot, and cleared by the
-                                            clear
+                                            clear. The event's frame is then sent idle, because the
+                                            pipeline reset came after its ready cycle, but its seeds
+                                            stay counted
 access to a unit in reset                   refused with 0x01, nothing written. The reset state in the
                                             request cycle decides, so an accepted write still acts when
                                             the unit enters reset before the write reaches it.

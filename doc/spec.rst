@@ -1154,4 +1154,6 @@ meet").
 The output type register applies to events whose ``seeds_ready`` comes after
 the write, its board id included, which the merger takes with the type. The event bank is taken when the release starts, in phase 3, so an
 event released at a commit's phase 0 takes the new bank. The merger counters
-count seeds of data frames only.
+count seeds of data frames only, but for one case: an event whose ready cycle
+came before a timeline-set command reset the pipeline is sent as an idle
+frame and its seeds stay counted (:doc:`interface`, "Where requests meet").

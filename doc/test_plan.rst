@@ -255,10 +255,15 @@ Test                                      Rows   What it shows
                                                  ending at phase 0 or 3 of the event F, five idle frames, and
                                                  112 port, engine and merger counters equal to the model over
                                                  the events after F
-``merger_counter_order``                  \-     a timeline set that arms in the mergers' ready cycle and is
-                                                 loaded at phase 0 by the next link frame, with a snapshot or
-                                                 a clear pending. The only event with stubs must have its
-                                                 merger counts inside the snapshot, or cleared
+``merger_counter_order``                  \-     a timeline set near the mergers' ready cycle, loaded by the
+                                                 next link frame, with a snapshot or a clear pending. With
+                                                 the pulse before the ready cycle (link 1 frames at phase 24,
+                                                 or a pulse at 24 with a 15 BX lag) the only event with stubs
+                                                 is not counted; with the pulse in the ready cycle
+                                                 (``+branch=counted``: 15 BX lag and 3.5 ns on link 1,
+                                                 frames at phase 26) its seeds are counted, 11 sent a merger,
+                                                 inside the snapshot or cleared by the clear, after which
+                                                 every engine and merger count reads 0
 ========================================= ====== ==========================================================
 
 ``commit_busy_last`` failed before e46e254. The write in the last busy cycle
@@ -267,13 +272,13 @@ after the request, and the STATUS read there showed the commit idle, because
 STATUS bits 0 and 1 came from the second cycle after the request. Both now
 come from the request cycle, and the test passes.
 
-``merger_counter_order`` passes. The mergers' increments reach the bank two
-cycles after the ready cycle. Since the units read the timeline two cycles
-late, the link frame of the test completes at phase 24, and the only arm
-that still catches it resets the pipeline in the ready cycle, so the mergers
-do not count the event at all and the test expects none of its seeds in
-their counters; with a frame at phase 25 the earliest load lands four cycles
-after the ready cycle.
+``merger_counter_order`` passes on its six lines. The mergers' increments
+reach the bank two cycles after the ready cycle, and the earliest phase 0
+that a load brings after a pulse in the ready cycle comes at phase 30. The
+counted lines need link 1's frames to complete at phase 26 (a skew between
+2.0 and 5.0 ns on a 15 BX lag gives it), and fail as not reached if that
+phase moves. In the counted runs output 0 sends the event as an idle frame
+while the mergers count its seeds, which the specification states.
 The spy corner tests place their register accesses on the host bus in a
 chosen cycle, as the first-cycle accesses do, since an SPI transfer lasts
 about 18 event periods. Two of them reach states that the pins cannot give in

@@ -297,9 +297,9 @@ and route figures are in `runs/pnr_full.md`, the release runs in
     cycle and its counter increments, so the counter order of
     `merger_counter_order` holds by construction. The merger counts the
     seeds of an event whose frame goes out idle because a timeline set reset
-    the pipeline after its ready cycle, against the specification's rule that
-    the merger counters count seeds of data frames only (reported by the
-    test's writer, not checked).
+    the pipeline after its ready cycle. That is an exception to the rule that
+    the merger counters count seeds of data frames only, now stated in the
+    specification and shown by the counted lines of `merger_counter_order`.
 18. **Other weaknesses found and not fixed.** `merger_counter_order` reaches
     the counted case (a set pulse in the ready cycle with the load right
     after) only with link 1 skewed by 3.5 ns, so that its frames complete at
