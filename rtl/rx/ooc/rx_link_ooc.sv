@@ -14,8 +14,7 @@ module rx_link_ooc
 
   input  logic        clk,
   input  logic        rst,
-  input  logic [11:0] tl_event,
-  input  logic [4:0]  tl_phase,
+  input  timeline_t   tl_next,
   input  logic [7:0]  source_id,
 
   output logic        frame_good,
@@ -25,6 +24,8 @@ module rx_link_ooc
   output logic        rel_valid,
   output logic [35:0] rel_stub,
   output logic [3:0]  rel_slot,
+  output logic        next_start,
+  output logic [1:0]  next_status,
   output logic        locked,
   output logic [31:0] status_reg,
   output logic [1:0][31:0] train_reg,
@@ -43,10 +44,10 @@ module rx_link_ooc
 
   rx_link link (
     .rx_clk(rx_clk), .rx_rst(rx_rst), .rx_pair(rx_pair),
-    .clk(clk), .rst(rst), .tl_event(tl_event), .tl_phase(tl_phase), .source_id(source_id),
+    .clk(clk), .rst(rst), .tl_next(tl_next), .source_id(source_id),
     .frame_good(frame_good), .frame_event(frame_event),
     .rel_start(rel_start), .rel_status(rel_status), .rel_valid(rel_valid), .rel_stub(rel_stub),
-    .rel_slot(rel_slot), .locked(locked), .status_reg(status_reg),
+    .rel_slot(rel_slot), .next_start(next_start), .next_status(next_status), .locked(locked), .status_reg(status_reg),
     .train_reg(train_reg), .train_ctrl(train_ctrl),
     .inc_frames(increments[0]), .inc_crc_err(increments[1]), .inc_lock_loss(increments[2]),
     .inc_align_err(increments[3]), .inc_test_err(increments[4]), .inc_stub(increments[5]),
