@@ -146,10 +146,31 @@ module l1tt_host #(
   logic [5:0]  tagger_select_1;
   logic [15:0] engine_select_1;
   logic [1:0]  table_1;
+  logic        unmapped_1, busy_asked_1, tx_type_hit_1;
+  logic [5:0]  link_hit_select_1;
+
+  // Every write target has its own request flag, so that its enable below
+  // depends only on the refusal that can apply to it.
+  logic ask_control_1, ask_read_offset_1, ask_tx_type_1, ask_irq_mask_1, ask_link_1, ask_table_1;
 
   always_ff @(posedge clk) begin
-    if (rst) req_1 <= 1'b0;
-    else req_1 <= rb_req;
+    if (rst) begin
+      req_1             <= 1'b0;
+      ask_control_1     <= 1'b0;
+      ask_read_offset_1 <= 1'b0;
+      ask_tx_type_1     <= 1'b0;
+      ask_irq_mask_1    <= 1'b0;
+      ask_link_1        <= 1'b0;
+      ask_table_1       <= 1'b0;
+    end else begin
+      req_1             <= rb_req;
+      ask_control_1     <= rb_req && rb_we && is_global && address_index == REG_CONTROL;
+      ask_read_offset_1 <= rb_req && rb_we && is_global && address_index == REG_READ_OFFSET;
+      ask_tx_type_1     <= rb_req && rb_we && is_global && address_index == REG_TX_TYPE;
+      ask_irq_mask_1    <= rb_req && rb_we && is_global && address_index == REG_IRQ_MASK;
+      ask_link_1        <= rb_req && rb_we && is_link;
+      ask_table_1       <= rb_req && rb_we && (is_tagger_table || is_engine_table);
+    end
 
     if (rb_req) begin
       we_1            <= rb_we;
@@ -163,6 +184,11 @@ module l1tt_host #(
       global_select_1 <= 8'(1) << address_index;
       link_select_1   <= 6'(1) << address_link;
       offset_select_1 <= 6'(1) << address_index;
+      unmapped_1      <= !(is_global || is_link || is_counter || is_tagger_table || is_engine_table || is_ext);
+      busy_asked_1    <= rb_we && (is_tagger_table || is_engine_table
+                                   || (is_global && address_index == REG_CONTROL && rb_wdata[2]));
+      tx_type_hit_1     <= is_global && address_index == REG_TX_TYPE;
+      link_hit_select_1 <= is_link ? 6'(1) << address_link : 6'h00;
       tagger_select_1 <= '0;
       engine_select_1 <= '0;
       if (is_tagger_table) begin
@@ -238,30 +264,23 @@ module l1tt_host #(
   end
 
   // decision stage
-  logic       control_write, commit_asked;
-  logic       unit_in_reset;
+  // The status is a few LUTs deep, so no write enable is taken from it. Each
+  // enable is its own request flag and the one refusal that can apply to it,
+  // since a request hits exactly one target.
+  logic       unit_in_reset, commit_refused;
   logic [7:0] status;
-
-  assign control_write = we_1 && hit_global_1 && global_select_1[REG_CONTROL];
-  assign commit_asked  = control_write && wdata_1[2];
 
   // The bus carries one access at a time, so a shadow write and a commit
   // never meet here. The one that comes first on SPI is served first.
   always_comb begin
-    unit_in_reset = (hit_link_1 && (link_select_1 & rx_in_reset_1) != '0)
+    unit_in_reset = (link_hit_select_1 & rx_in_reset_1) != '0
                     || (hit_table_1 && pipe_in_reset_1)
-                    || (hit_global_1 && global_select_1[REG_TX_TYPE] && tx_in_reset_1)
+                    || (tx_type_hit_1 && tx_in_reset_1)
                     || (hit_ext_1 && hram_not_ready_1);
+    commit_refused = commit_busy_1 && busy_asked_1;
 
-    if (!(hit_global_1 || hit_link_1 || hit_counter_1 || hit_table_1 || hit_ext_1)) status = STATUS_UNMAPPED;
-    else if (unit_in_reset) status = STATUS_IN_RESET;
-    else if (commit_busy_1 && we_1 && (hit_table_1 || commit_asked)) status = STATUS_BUSY;
-    else status = STATUS_DONE;
+    status = {6'h00, unmapped_1 || (!unit_in_reset && commit_refused), unmapped_1 || unit_in_reset};
   end
-
-  logic accept, accept_write;
-  assign accept       = req_1 && status == STATUS_DONE;
-  assign accept_write = accept && we_1;
 
   // A spy access refused for reset is answered here like any other unit's
   // and never reaches the spy. Nothing else refuses a spy access here.
@@ -283,17 +302,60 @@ module l1tt_host #(
       write_table_2       <= 1'b0;
       read_done_2         <= 1'b0;
     end else begin
-      write_control_2     <= accept_write && control_write;
-      write_read_offset_2 <= accept_write && hit_global_1 && global_select_1[REG_READ_OFFSET];
-      write_tx_type_2     <= accept_write && hit_global_1 && global_select_1[REG_TX_TYPE];
-      write_irq_mask_2    <= accept_write && hit_global_1 && global_select_1[REG_IRQ_MASK];
-      write_link_2        <= accept_write && hit_link_1;
-      write_table_2       <= accept_write && hit_table_1;
+      write_control_2     <= ask_control_1 && !(commit_busy_1 && wdata_1[2]);
+      write_read_offset_2 <= ask_read_offset_1;
+      write_tx_type_2     <= ask_tx_type_1 && !tx_in_reset_1;
+      write_irq_mask_2    <= ask_irq_mask_1;
+      write_link_2        <= ask_link_1 && (link_select_1 & rx_in_reset_1) == '0;
+      write_table_2       <= ask_table_1 && !pipe_in_reset_1 && !commit_busy_1;
       read_done_2         <= req_1 && !we_1 && !ext_forward;
     end
     status_2       <= status;
     read_counter_2 <= hit_counter_1 && status == STATUS_DONE;
   end
+
+`ifdef L1TT_SIM
+  // The status and the write enables as the bus decided them before it was
+  // split up, compared in every cycle.
+  logic       control_write, commit_asked;
+  logic       unit_in_reset_full;
+  logic [7:0] status_full;
+  logic       accept_write_full;
+
+  assign control_write = we_1 && hit_global_1 && global_select_1[REG_CONTROL];
+  assign commit_asked  = control_write && wdata_1[2];
+
+  always_comb begin
+    unit_in_reset_full = (hit_link_1 && (link_select_1 & rx_in_reset_1) != '0)
+                         || (hit_table_1 && pipe_in_reset_1)
+                         || (hit_global_1 && global_select_1[REG_TX_TYPE] && tx_in_reset_1)
+                         || (hit_ext_1 && hram_not_ready_1);
+    if (!(hit_global_1 || hit_link_1 || hit_counter_1 || hit_table_1 || hit_ext_1)) status_full = STATUS_UNMAPPED;
+    else if (unit_in_reset_full) status_full = STATUS_IN_RESET;
+    else if (commit_busy_1 && we_1 && (hit_table_1 || commit_asked)) status_full = STATUS_BUSY;
+    else status_full = STATUS_DONE;
+    accept_write_full = req_1 && status_full == STATUS_DONE && we_1;
+  end
+
+  logic [5:0] write_full_2;
+
+  always_ff @(posedge clk) begin
+    if (rst) write_full_2 <= '0;
+    else write_full_2 <= {accept_write_full && control_write,
+                          accept_write_full && hit_global_1 && global_select_1[REG_READ_OFFSET],
+                          accept_write_full && hit_global_1 && global_select_1[REG_TX_TYPE],
+                          accept_write_full && hit_global_1 && global_select_1[REG_IRQ_MASK],
+                          accept_write_full && hit_link_1,
+                          accept_write_full && hit_table_1};
+    if (!rst && req_1 && status != status_full)
+      $error("host: status %02x apart from the full decode %02x", status, status_full);
+    if (!rst && write_full_2 != {write_control_2, write_read_offset_2, write_tx_type_2, write_irq_mask_2,
+                                 write_link_2, write_table_2})
+      $error("host: write enables %b apart from the full decode %b",
+             {write_control_2, write_read_offset_2, write_tx_type_2, write_irq_mask_2, write_link_2, write_table_2},
+             write_full_2);
+  end
+`endif
 
   // control pulses
   logic [12:0] control;
@@ -537,13 +599,10 @@ module l1tt_host #(
 
   // register reads
   // Every readable word has its own select, registered from the request
-  // stage, and the word read is the OR of the selected ones.
-  localparam int READ_TERMS = 8 + 36;
-
-  logic [7:0]                  global_read_2;
-  logic [5:0][5:0]             link_read_2;
-  logic [READ_TERMS-1:0][31:0] read_term;
-  logic [31:0]                 small_word;
+  // stage. The word read is an OR of the selected ones, taken per link and
+  // for the global words in one cycle and across those eight in the next.
+  logic [7:0]       global_read_2;
+  logic [5:0][5:0]  link_read_2;
 
   always_ff @(posedge clk) begin
     global_read_2 <= hit_global_1 ? global_select_1 : '0;
@@ -562,9 +621,15 @@ module l1tt_host #(
   assign global_word[REG_TX_TYPE]     = {16'h0, board_id, 4'h0, tx_type};
   assign global_word[REG_IRQ_MASK]    = {26'h0, irq_mask};
 
-  for (genvar i = 0; i < 8; i++) begin : g_global_read
-    assign read_term[i] = {32{global_read_2[i]}} & global_word[i];
+  logic [31:0] part_3 [7];
+  logic [31:0] global_part;
+
+  always_comb begin
+    global_part = '0;
+    for (int i = 0; i < 8; i++) global_part = global_part | ({32{global_read_2[i]}} & global_word[i]);
   end
+
+  always_ff @(posedge clk) part_3[6] <= global_part;
 
   for (genvar n = 0; n < 6; n++) begin : g_link_read
     logic [5:0][31:0] link_word;
@@ -574,22 +639,22 @@ module l1tt_host #(
     assign link_word[LINK_TRAIN_0]    = link_train_0_1[n];
     assign link_word[LINK_TRAIN_1]    = link_train_1_1[n];
     assign link_word[LINK_TRAIN_CTRL] = link_train_ctrl[n];
-    for (genvar o = 0; o < 6; o++) begin : g_offset
-      assign read_term[8 + 6*n + o] = {32{link_read_2[n][o]}} & link_word[o];
-    end
-  end
 
-  always_comb begin
-    small_word = '0;
-    for (int t = 0; t < READ_TERMS; t++) small_word = small_word | read_term[t];
+    logic [31:0] link_part;
+
+    always_comb begin
+      link_part = '0;
+      for (int o = 0; o < 6; o++) link_part = link_part | ({32{link_read_2[n][o]}} & link_word[o]);
+    end
+
+    always_ff @(posedge clk) part_3[n] <= link_part;
   end
 
   // The counter read takes three cycles from addr_1, so every read other
   // than one to the spy space is answered four cycles after its decision.
-  // The other words are taken from the selects of stage 2.
   logic [1:0]  read_stage;
   logic [7:0]  read_status_3, read_status_4;
-  logic [31:0] read_word_3, read_word_4;
+  logic [31:0] read_word_4;
   logic        counter_3, counter_4;
 
   always_ff @(posedge clk) begin
@@ -597,8 +662,8 @@ module l1tt_host #(
     else read_stage <= {read_stage[0], read_done_2};
     read_status_3 <= status_2;
     read_status_4 <= read_status_3;
-    read_word_3   <= status_2 == STATUS_DONE ? small_word : '0;
-    read_word_4   <= read_word_3;
+    read_word_4   <= read_status_3 == STATUS_DONE ? part_3[0] | part_3[1] | part_3[2] | part_3[3]
+                                                    | part_3[4] | part_3[5] | part_3[6] : '0;
     counter_3     <= read_counter_2;
     counter_4     <= counter_3;
   end
