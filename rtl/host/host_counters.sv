@@ -38,13 +38,19 @@ module host_counters #(
   // input stage
   // Increments and the two strobes take one register here, so the increments
   // can come from anywhere on the die. Delaying them alike keeps the snapshot
-  // on the value before its own cycle's increment. Reset is not delayed, since
-  // it would put a flop in front of every pre-counter.
+  // on the value before its own cycle's increment.
+  //
+  // The core reset comes from the far side of the die, so the bank takes it
+  // through a register of its own and runs one cycle behind it. Its reset then
+  // ends one cycle later, which drops the increments of the second cycle after
+  // the core reset as well as of the first. The check below holds both at zero.
+  logic bank_rst;
   logic take_snapshot, take_clear;
 
   always_ff @(posedge clk) begin
-    take_snapshot <= snapshot && !rst;
-    take_clear    <= clear && !rst;
+    bank_rst      <= rst;
+    take_snapshot <= snapshot && !bank_rst;
+    take_clear    <= clear && !bank_rst;
   end
 
   // sweep position
@@ -52,7 +58,7 @@ module host_counters #(
   logic               settling;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (bank_rst) begin
       sweep    <= '0;
       settling <= 1'b1;
     end else begin
@@ -66,7 +72,9 @@ module host_counters #(
   // pins across the die from one flop. Every group has its own copies of the
   // sweep and strobes, which match the originals cycle for cycle, and a
   // registered reset one cycle behind the bank reset. That delay is not seen,
-  // because the first sweep after a reset overwrites every total.
+  // because the first sweep after a reset overwrites every total. The strobe
+  // copies are not gated with the reset, since the group reset of the next
+  // cycle masks them.
   localparam int GROUP_W = INDEX_W > 4 ? 4 : INDEX_W - 1;
   localparam int GROUPS  = (COUNTERS + 2**GROUP_W - 1) / 2**GROUP_W;
 
@@ -78,10 +86,10 @@ module host_counters #(
     logic               snapshot_copy, clear_copy, rst_copy;
 
     always_ff @(posedge clk) begin
-      sweep_copy    <= rst ? '0 : sweep_copy + 1'b1;
-      snapshot_copy <= snapshot && !rst;
-      clear_copy    <= clear && !rst;
-      rst_copy      <= rst;
+      sweep_copy    <= bank_rst ? '0 : sweep_copy + 1'b1;
+      snapshot_copy <= snapshot;
+      clear_copy    <= clear;
+      rst_copy      <= bank_rst;
     end
 
     assign group_sweep[g]    = sweep_copy;
@@ -147,6 +155,8 @@ module host_counters #(
     always @(posedge clk) begin
       if (!rst && (increment[k] >> WIDTH) != '0)
         $error("counter %0d: increment %0d does not fit in %0d bits", k, increment[k], WIDTH);
+      if (!rst && group_rst[k / 2**GROUP_W] && increment[k] != '0)
+        $error("counter %0d: increment %0d in a cycle of the bank reset after the core reset", k, increment[k]);
     end
 `endif
   end
@@ -206,7 +216,7 @@ module host_counters #(
     group_select_0 <= GROUPS'(1) << sweep[INDEX_W-1:GROUP_W];
     snapshot_0 <= take_snapshot;
     clear_0    <= take_clear;
-    settling_0 <= settling || rst;
+    settling_0 <= settling || bank_rst;
   end
 
   // sweep stage 1: read the total and pick the group
@@ -245,7 +255,7 @@ module host_counters #(
     // takes no snapshot and keeps the zero written while settling.
     snap_1     <= chosen_live && (chosen_snap || snapshot_0);
     clear_1    <= chosen_clear || clear_0;
-    settling_1 <= settling_0 || rst;
+    settling_1 <= settling_0 || bank_rst;
     if (snapshot_0 || clear_0) held_1 <= chosen_taken;
   end
 
@@ -265,7 +275,7 @@ module host_counters #(
     held_2     <= held_1;
     snap_2     <= snap_1;
     clear_2    <= clear_1;
-    settling_2 <= settling_1 || rst;
+    settling_2 <= settling_1 || bank_rst;
   end
 
   // sweep stage 3: add and write back
