@@ -135,9 +135,11 @@ module rx_train #(
   for (genvar p = 0; p < 3; p++) begin : g_mover
     logic [7:0] distance;
 
+    // Apart is an equality compare rather than the low bits of the distance,
+    // which keeps the carry chain off the reload and restart paths.
     assign distance  = {1'b0, target[p]} - {1'b0, tap[p]};
     assign below[p]  = distance[7];
-    assign apart[p]  = distance[6:0] != 7'd0;
+    assign apart[p]  = target[p] != tap[p];
     assign moving[p] = load_pending[p] || delay_move[p] || apart[p];
 
     // A DELAYF at tap 0 or 127 is reloaded before it moves, because the
