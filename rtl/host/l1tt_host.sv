@@ -279,7 +279,10 @@ module l1tt_host #(
                     || (hit_ext_1 && hram_not_ready_1);
     commit_refused = commit_busy_1 && busy_asked_1;
 
-    status = {6'h00, unmapped_1 || (!unit_in_reset && commit_refused), unmapped_1 || unit_in_reset};
+    if (unmapped_1)          status = STATUS_UNMAPPED;
+    else if (unit_in_reset)  status = STATUS_IN_RESET;
+    else if (commit_refused) status = STATUS_BUSY;
+    else                     status = STATUS_DONE;
   end
 
   // A spy access refused for reset is answered here like any other unit's

@@ -133,12 +133,9 @@ module rx_train #(
   logic [2:0] below;
 
   for (genvar p = 0; p < 3; p++) begin : g_mover
-    logic [7:0] distance;
-
-    // Apart is an equality compare rather than the low bits of the distance,
-    // which keeps the carry chain off the reload and restart paths.
-    assign distance  = {1'b0, target[p]} - {1'b0, tap[p]};
-    assign below[p]  = distance[7];
+    // Apart is an equality compare, which keeps the carry chain of below off
+    // the reload and restart paths.
+    assign below[p]  = target[p] < tap[p];
     assign apart[p]  = target[p] != tap[p];
     assign moving[p] = load_pending[p] || delay_move[p] || apart[p];
 
