@@ -203,8 +203,7 @@ module rx_link
   logic [3:0]  slot_pos;
   logic        slot_sync;
   logic [9:0]  slot_crc_term;
-  logic [9:0]  slot_crc_advance;
-  logic [9:0]  slot_header_advance;
+  logic [9:0]  slot_header_crc;
 
   always_ff @(posedge clk) begin
     if (rst) slot_valid <= 1'b0;
@@ -213,10 +212,7 @@ module rx_link
     slot_pos        <= slot_pos_b;
     slot_sync       <= slot_b[35:28] == SYNC;
     slot_crc_term   <= crc_data_term(slot_b);
-    // The advance by one slot is linear, so the slot's own share of it is
-    // taken here and in_frame only picks between the two sums.
-    slot_crc_advance    <= crc_state_term(crc_data_term(slot_b));
-    slot_header_advance <= crc_state_term(crc10_word36(10'h3FF, slot_b, 26));
+    slot_header_crc <= crc10_word36(10'h3FF, slot_b, 26);
   end
 
   // frame state
@@ -235,6 +231,7 @@ module rx_link
   logic        header_sync;
   logic        header_locked;
   logic [9:0]  crc_advanced;
+  logic [9:0]  crc_so_far;
   logic        header_event_ok;
   logic [4:0]  entry_index;
 
@@ -254,6 +251,8 @@ module rx_link
   assign timeout     = framed && !header_here && !complete && since_header == 6'(HEADER_TIMEOUT - 1);
   assign crc_final   = crc_advanced ^ slot_crc_term;
 
+  // the header and the stub slots share the advance by one slot
+  assign crc_so_far  = in_frame ? crc_final : slot_header_crc;
   assign crc_ok      = header_sync && crc_final == header_crc;
   assign event_ok    = header_event_ok;
   assign entry_event = locked ? expected : slot[25:14];
@@ -351,11 +350,6 @@ module rx_link
     inc_lock_loss     <= !rst && (lose_lock || (locked && train_restart));
     inc_test_err      <= !rst && test_slot && slot != test_word;
 
-    // The CRC state is written in reset cycles as well. Every frame starts
-    // it again at its header, before it is read.
-    if (header_here || body_here)
-      crc_advanced <= in_frame ? crc_state_term(crc_advanced) ^ slot_crc_advance : slot_header_advance;
-
     // ring write
     if (header_here || body_here) begin
       ring_write      <= 1'b1;
@@ -380,6 +374,8 @@ module rx_link
         hunt_slots <= hunt_slots + 1'b1;
         if (hunt_slots == 4'd15) want_pos <= want_pos == 4'd11 ? 4'd0 : want_pos + 1'b1;
       end
+
+      if (header_here || body_here) crc_advanced <= crc_state_term(crc_so_far);
 
       // header
       if (header_here) begin

@@ -133,10 +133,11 @@ module rx_train #(
   logic [2:0] below;
 
   for (genvar p = 0; p < 3; p++) begin : g_mover
-    // Apart is an equality compare, which keeps the carry chain of below off
-    // the reload and restart paths.
-    assign below[p]  = target[p] < tap[p];
-    assign apart[p]  = target[p] != tap[p];
+    logic [7:0] distance;
+
+    assign distance  = {1'b0, target[p]} - {1'b0, tap[p]};
+    assign below[p]  = distance[7];
+    assign apart[p]  = distance[6:0] != 7'd0;
     assign moving[p] = load_pending[p] || delay_move[p] || apart[p];
 
     // A DELAYF at tap 0 or 127 is reloaded before it moves, because the
