@@ -1002,6 +1002,12 @@ next event boundary (phase 0). Rates follow from two snapshots, as in the
 reference's section 4.5.2. A clear command zeroes every counter and its flag at
 the next phase 0. The list is in :doc:`interface`.
 
+The counter bank takes the core reset through a register of its own, because
+the reset comes from the far side of the die. Its reset therefore ends one core
+cycle after the core reset, and it counts from the third cycle after the core
+reset ends. No producer has an increment in the first two cycles, which a
+simulation check holds.
+
 Table banks
 -----------
 

@@ -24,11 +24,12 @@ faults = [
      "counter wraps instead of saturating"),
     ("l1tt_host.sv", "8'(l1tt_pkg::COMMIT_BUSY_CYCLES - 1)", "8'(l1tt_pkg::COMMIT_BUSY_CYCLES - 2)",
      "commit busy one cycle short"),
-    ("l1tt_host.sv", "(link_select_1 & rx_in_reset_1) != '0", "rx_in_reset_1 != '0",
+    ("l1tt_host.sv", "(link_hit_select_1 & rx_in_reset_1) != '0", "rx_in_reset_1 != '0",
      "any rx reset refuses every link"),
     ("l1tt_host.sv", "remaining <= 5'(RESET_PULSE - 1);", "remaining <= 5'(RESET_PULSE - 2);",
      "reset pulses one cycle short"),
-    ("l1tt_host.sv", "(hit_table_1 && pipe_in_reset_1)", "(hit_table_1 && pipe_in_reset)",
+    ("l1tt_host.sv", "|| (hit_table_1 && pipe_in_reset_1)\n                    || (tx_type_hit_1",
+     "|| (hit_table_1 && pipe_in_reset)\n                    || (tx_type_hit_1",
      "table refusal follows the reset state of the cycle after the request"),
     # equivalent: the top bit of the repeated 0x04 is zero, so the fault changes nothing
     ("host_spi.sv", "is_unknown ? load_value[39] : 1'b0", "1'b0",
@@ -50,6 +51,12 @@ faults = [
      "write status misses an answer in its load cycle"),
     ("l1tt_host.sv", "{11'h0, tl_phase_2, 4'h0, tl_event_2}", "{11'h0, tl_phase_1, 4'h0, tl_event_1}",
      "TIMELINE read one cycle after the request cycle"),
+    ("l1tt_host.sv", "write_link_2        <= ask_link_1 && (link_select_1 & rx_in_reset_1) == '0;",
+     "write_link_2        <= ask_link_1;", "link write lands while its link is in reset"),
+    ("l1tt_host.sv", "write_table_2       <= ask_table_1 && !pipe_in_reset_1 && !commit_busy_1;",
+     "write_table_2       <= ask_table_1 && !pipe_in_reset_1;", "table write lands while the commit is busy"),
+    ("l1tt_host.sv", "| part_3[4] | part_3[5] | part_3[6]", "| part_3[4] | part_3[5]",
+     "global words left out of the read"),
 ]
 only = os.environ.get("ONLY", "").split()
 made = []

@@ -501,3 +501,90 @@ slices, and the placer spread every counter over several tiles: its sum,
 3 for the pre-counter of be30461. At full size the routing is short of wire,
 not of COMB sites, so the bank of be30461 and its host went back in, with the
 unit bench, mutants, pruning check and interface text that belong to them.
+
+## Register bus decision and read OR after the release run
+
+In the routed full design of the release run (seeds 1 and 2 at 12.5 ns) the
+host failed by up to 2.03 ns on three path classes. The request stage
+(`hit_global_1`) went through the whole status decode, about six LUTs with a
+7.9 ns first net, into every write enable (`write_read_offset_2` and the
+five others). The link read selects (`link_read_2`) went through the 44-term
+read OR into `read_word_3`. The core reset went through the reset gate of the
+counter groups' strobe copies (`clear_copy`, -0.60 ns), from the reset block
+across the die.
+
+### What changed
+
+Every write target now has its own request flag in the request stage, and its
+enable in the decision stage takes only the one refusal that can apply to it
+(a link in reset, the pipeline in reset, the transmit domain in reset for
+TX_TYPE, commit busy for a table write or a commit). An access hits one
+target only, so this is the same decision as before. The status keeps its
+priority and is formed from parts registered with the request (unmapped,
+the link select gated with the link hit, the busy candidate). Under
+`L1TT_SIM` the host compares the status and all six write enables with the
+original full decode in every cycle. The read OR is taken per link and for
+the global words into seven registers, and across them one cycle later, in
+place of the former `read_word_3` to `read_word_4` copy. Reads, write
+statuses and write actions keep their cycles, so nothing changes at the SPI
+pins.
+
+The counter bank takes the core reset through one register (`bank_rst`) and
+runs its whole reset one cycle later. The strobe copies lose their reset gate,
+since the group reset of the next cycle masks them. The bank then drops the
+increments of the second cycle after the core reset as well as the first. A
+simulation check in `host_counters` reports any increment in those cycles. The
+first-cycle register-access tests use the bus and the reset domains, not the
+counters, so the bank's later release does not reach them.
+
+### Results
+
+`make ooc UNIT=l1tt_host`, nextpnr-ecp5 0.11, seeds 1 and 2, against
+106 MHz. LUT4 and FF are nextpnr's counts. The LUT levels are the deepest LUT
+path into each register, counted on the synthesized host netlist.
+
+| RTL | LUT4 | FF | Seed 1 | Seed 2 |
+|---|---|---|---|---|
+| 7db9e2e | 8,339 | 6,786 | 139.68 MHz | 136.44 MHz |
+| this change | 8,445 | 6,993 | 144.74 MHz | 141.82 MHz |
+
+| Registers | LUT levels before | after |
+|---|---|---|
+| `write_read_offset_2`, `write_irq_mask_2` | 4 | 0 |
+| `write_control_2`, `write_tx_type_2`, `write_table_2` | 4 | 1 |
+| `write_link_2` | 4 | 3 |
+| read OR (`read_word_3`, now `part_3`) | 4 | 2 (3 for the global words) |
+| `read_word_4` | 0 | 2 |
+| group `clear_copy`, `snapshot_copy` | 1 | 0 |
+| `status_2`, `rb_rdata` | 3 | 4 |
+
+Both seeds are still limited by the read of the snapshot RAM, as before:
+
+```
+Info:   clk-to-q  4.85  4.85 Source u_counters.shown.0.0.DOA6
+Info: 5.27 ns logic, 1.64 ns routing
+```
+
+### Checks
+
+| Run | Result |
+|---|---|
+| unit bench, Verilator (`SIMULATORS=verilator LINT=0 tb/unit/host/run.sh`) | pass, 2312 (main), 101 (saturation) and 4160 (widths) checks |
+| unit bench main build with `L1TT_SIM` defined | pass, 2312 checks, no assertion |
+| same, with `!commit_busy_1` taken out of `write_table_2` | fails as it should: `host: write enables 000001 apart from the full decode 000000` |
+| `host_counters` alone, an increment from the first cycle after reset | fails as it should, the reset check fires in both dropped cycles |
+| `make lint` | clean |
+
+`mutants.sh` names two faults by lines that moved (3 and 5) and now also plants
+a link write during its link's reset, a table write while the commit is busy
+and a read that leaves out the global words. Their results are in the
+next paragraph.
+
+### Not checked
+
+The full design was not placed and routed with this change, so whether the
+release run's host paths now close is not known. Out of context the inputs are
+ports, and the long nets of the full design are not seen. `bank_rst` has the
+same input as any other flop that registers the core reset alone, and
+`flow/keep_units.ys` does not keep it, so synthesis would merge it with such a
+flop if another unit added one. Hold was not looked at.

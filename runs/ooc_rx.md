@@ -346,3 +346,30 @@ modelled by these runs.
 - The FIFO words cross from the LUT RAM written on rx_clk to the read mux on the
   core clock. nextpnr reports only the pointer crossings, and the words are
   read two synchronizer cycles after their pointer moves.
+
+## Training and CRC paths after the release run
+
+The harness no longer elaborated at 7db9e2e, since the link had taken the
+timeline word (`tl_next`) in place of `tl_event` and `tl_phase` and had gained
+`next_start` and `next_status`. Its ports now follow the link.
+
+The next tier of the release run (11.5 ns, seeds 1 and 3) had four link
+paths: `target[0]` into the `tap[2]` reload (LSR), `tap[0]` into `restart`,
+`retrain_last` into the `target` enables and `in_frame` into `crc_advanced`.
+Two changes were tried. `apart` was made an equality compare instead of the
+low bits of the distance, to keep the carry chain off the reload and restart
+paths, and the header's CRC advance was taken one slot stage ahead so that
+`in_frame` only picked between two advanced values. The rx unit bench passed
+(109 checks), but the link got slower out of context and the LUT levels into
+`crc_advanced` (9) and the taps (7 to 9) did not come down, so both were
+taken back out.
+
+| RTL | Seed 1 core | Seed 2 core | Seed 1 rx_clk | Seed 2 rx_clk |
+|---|---|---|---|---|
+| 7db9e2e, harness fixed | 118.98 MHz | 117.07 MHz | 390.32 MHz | 358.81 MHz |
+| equality compare, both CRC terms ahead | 99.02 MHz | 102.39 MHz | 375.38 MHz | 395.26 MHz |
+| equality compare, header CRC ahead | 113.64 MHz | 111.42 MHz | 401.45 MHz | 350.02 MHz |
+
+With both CRC terms ahead, synthesis shared the new data term with
+`slot_crc_term` into a chain of ten LUTs from `slot_b`. The training paths of
+the list are therefore still open. They pass at 12.5 ns in the release run.
