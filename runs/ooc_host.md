@@ -577,8 +577,11 @@ Info: 5.27 ns logic, 1.64 ns routing
 
 `mutants.sh` names two faults by lines that moved (3 and 5) and now also plants
 a link write during its link's reset, a table write while the commit is busy
-and a read that leaves out the global words. Their results are in the
-next paragraph.
+and a read that leaves out the global words. Those five were run
+(`ONLY="3 5 14 15 16" JOBS=2 tb/unit/host/mutants.sh`) and every one was
+caught, with 24, 2, 28, 4 and 44 failed checks or assertions. The other
+twelve faults name lines that this change did not touch and were not run
+again.
 
 ### Not checked
 
