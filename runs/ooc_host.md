@@ -574,6 +574,7 @@ Info: 5.27 ns logic, 1.64 ns routing
 | same, with `!commit_busy_1` taken out of `write_table_2` | fails as it should: `host: write enables 000001 apart from the full decode 000000` |
 | `host_counters` alone, an increment from the first cycle after reset | fails as it should, the reset check fires in both dropped cycles |
 | `make lint` | clean |
+| top-level tests at 5dd4e67, the host, training, table, counter and smoke lines of the list | 12 passed, 0 failed (11 tests and the latency check over all runs) |
 
 `mutants.sh` names two faults by lines that moved (3 and 5) and now also plants
 a link write during its link's reset, a table write while the commit is busy
