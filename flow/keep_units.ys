@@ -35,6 +35,7 @@ setattr -set keep 1 w:*.u_slots.write_slot w:*.u_slots.read_slot %u w:*.u_slots.
 setattr -set keep 1 w:u_core.pipe_rst w:u_core.pipe_rst_link %u w:u_core.pipe_rst_bcast %u w:u_core.pipe_rst_merger %u %ci1:+[Q] w:* %d
 setattr -set keep 1 w:u_core.u_merger_?.ready_now %ci1:+[Q] w:* %d
 setattr -set keep 1 w:u_resets.u_core.rst %ci1:+[Q] w:* %d
+setattr -set keep 1 w:*.u_counters.bank_rst %ci1:+[Q] w:* %d
 
 # Timeline copies
 # The timeline word goes through one register per region and one per unit.
