@@ -1,4 +1,4 @@
-// Seed calculator: one pair per cycle, eight cycles from pair to seed
+// Seed calculator: one pair per cycle, seven cycles from pair to seed
 module engine_calc
   import l1tt_pkg::*;
 #(
@@ -220,7 +220,12 @@ module engine_calc
     s5_tanl  <= sat12({top3, s4_p3[7:0]});
   end
 
-  // stage 6: r1 * rinv and r1 * tanl
+  // stage 6: r1 * rinv and r1 * tanl, and the cuts of the event's bank
+  // The rinv and tanl cuts are decided here, and the z0 cut becomes two bounds
+  // on p4 >>> 7, so that stage 7 gives the pass flag from one compare each.
+  // With d = z1 - (p4 >>> 7), which is exact in 13 bits, and M = z0_max,
+  // |sat10(d)| <= M holds exactly when d <= M or M >= 511, and d >= -M or
+  // M >= 512.
   logic signed [7:0]  r1_signed;
   logic signed [19:0] product2, product4;
 
@@ -228,73 +233,91 @@ module engine_calc
   assign product2  = r1_signed * s5_rinv;
   assign product4  = r1_signed * s5_tanl;
 
-  logic        s6_valid, s6_bank;
+  logic [11:0] rinv_max, tanl_min, tanl_max;
+  logic [9:0]  z0_max;
+  logic [11:0] rinv_fold;
+
+  assign rinv_max = s5_bank ? cuts[59:48] : cuts[11:0];
+  assign z0_max   = s5_bank ? cuts[69:60] : cuts[21:12];
+  assign tanl_min = s5_bank ? cuts[83:72] : cuts[35:24];
+  assign tanl_max = s5_bank ? cuts[95:84] : cuts[47:36];
+  // |x| <= max without a negation: a negative x is folded to ~x = -x - 1,
+  // and the sign bit appended below the LSB turns <= into < for it.
+  assign rinv_fold = s5_rinv ^ {12{s5_rinv[11]}};
+
+  logic unused_cuts;
+  assign unused_cuts = ^{cuts[71:70], cuts[23:22]};
+
+  logic        s6_valid;
   logic [13:0] s6_ids;
   logic [11:0] s6_phi1;
   logic [8:0]  s6_z1;
   logic signed [11:0] s6_rinv, s6_tanl;
   logic signed [19:0] s6_p2, s6_p4;
+  logic        s6_cuts_pass;
+  logic signed [13:0] s6_z0_low, s6_z0_high;
+  logic        s6_z0_top, s6_z0_bottom;
 
   always_ff @(posedge clk) begin
-    s6_valid <= s5_valid && !rst;
-    s6_bank  <= s5_bank;
-    s6_ids   <= s5_ids;
-    s6_phi1  <= s5_phi1;
-    s6_z1    <= s5_z1;
-    s6_rinv  <= s5_rinv;
-    s6_tanl  <= s5_tanl;
-    s6_p2    <= product2;
-    s6_p4    <= product4;
+    s6_valid     <= s5_valid && !rst;
+    s6_ids       <= s5_ids;
+    s6_phi1      <= s5_phi1;
+    s6_z1        <= s5_z1;
+    s6_rinv      <= s5_rinv;
+    s6_tanl      <= s5_tanl;
+    s6_p2        <= product2;
+    s6_p4        <= product4;
+    s6_cuts_pass <= {rinv_fold, s5_rinv[11]} <= {rinv_max, 1'b0}
+                    && $signed(s5_tanl) >= $signed(tanl_min)
+                    && $signed(s5_tanl) <= $signed(tanl_max);
+    s6_z0_low    <= 14'($signed(s5_z1)) - 14'(z0_max);
+    s6_z0_high   <= 14'($signed(s5_z1)) + 14'(z0_max);
+    s6_z0_top    <= z0_max >= 10'd511;
+    s6_z0_bottom <= z0_max[9];
   end
 
-  // stage 7: phi0 and z0
+  // stage 7: phi0, z0 and the pass flag
   logic [11:0]        phi_step;
-  logic [12:0]        p4_shifted;
+  logic signed [12:0] p4_shifted;
+  logic [9:0]         z0;
+  logic               pass;
 
   assign phi_step   = 12'(s6_p2 >>> 6);
   assign p4_shifted = 13'(s6_p4 >>> 7);
-
-  logic        s7_valid, s7_bank;
-  logic [13:0] s7_ids;
-  logic [11:0] s7_phi0;
-  logic signed [9:0]  s7_z0;
-  logic signed [11:0] s7_rinv, s7_tanl;
+  assign z0         = sat10(13'($signed(s6_z1)) - p4_shifted);
+  assign pass       = s6_valid && !rst && s6_cuts_pass
+                      && ($signed(14'(p4_shifted)) >= s6_z0_low || s6_z0_top)
+                      && ($signed(14'(p4_shifted)) <= s6_z0_high || s6_z0_bottom);
 
   always_ff @(posedge clk) begin
-    s7_valid <= s6_valid && !rst;
-    s7_bank  <= s6_bank;
-    s7_ids   <= s6_ids;
-    s7_rinv  <= s6_rinv;
-    s7_tanl  <= s6_tanl;
-    s7_phi0  <= s6_phi1 - phi_step;
-    s7_z0    <= sat10(13'($signed(s6_z1)) - p4_shifted);
+    seed_pass <= pass;
+    seed_word <= {s6_ids, s6_rinv, s6_phi1 - phi_step, z0, s6_tanl};
   end
 
-  // stage 8: cuts of the event's bank
-  logic [11:0] rinv_max, tanl_min, tanl_max;
-  logic [9:0]  z0_max;
-  logic [11:0] rinv_fold;
-  logic [9:0]  z0_fold;
+`ifdef L1TT_SIM
+  // The pass flag from the cut flags and bounds of stage 6 must equal the cuts
+  // applied to the stage 7 values with the cut table of this cycle.
+  logic        check_bank;
+  logic [11:0] check_rinv_max, check_tanl_min, check_tanl_max;
+  logic [9:0]  check_z0_max, check_z0_fold;
+  logic        check_pass;
 
-  assign rinv_max = s7_bank ? cuts[59:48] : cuts[11:0];
-  assign z0_max   = s7_bank ? cuts[69:60] : cuts[21:12];
-  assign tanl_min = s7_bank ? cuts[83:72] : cuts[35:24];
-  assign tanl_max = s7_bank ? cuts[95:84] : cuts[47:36];
-  // |x| <= max without a negation: a negative x is folded to ~x = -x - 1,
-  // and the sign bit appended below the LSB turns <= into < for it.
-  assign rinv_fold = s7_rinv ^ {12{s7_rinv[11]}};
-  assign z0_fold   = s7_z0 ^ {10{s7_z0[9]}};
-
-  logic unused_cuts;
-  assign unused_cuts = ^{cuts[71:70], cuts[23:22]};
+  assign check_rinv_max = check_bank ? cuts[59:48] : cuts[11:0];
+  assign check_z0_max   = check_bank ? cuts[69:60] : cuts[21:12];
+  assign check_tanl_min = check_bank ? cuts[83:72] : cuts[35:24];
+  assign check_tanl_max = check_bank ? cuts[95:84] : cuts[47:36];
+  assign check_z0_fold  = z0 ^ {10{z0[9]}};
+  assign check_pass     = s6_valid && !rst
+                          && {s6_rinv ^ {12{s6_rinv[11]}}, s6_rinv[11]} <= {check_rinv_max, 1'b0}
+                          && {check_z0_fold, z0[9]} <= {check_z0_max, 1'b0}
+                          && s6_tanl >= $signed(check_tanl_min)
+                          && s6_tanl <= $signed(check_tanl_max);
 
   always_ff @(posedge clk) begin
-    seed_pass  <= s7_valid && !rst
-                  && {rinv_fold, s7_rinv[11]} <= {rinv_max, 1'b0}
-                  && {z0_fold, s7_z0[9]} <= {z0_max, 1'b0}
-                  && $signed(s7_tanl) >= $signed(tanl_min)
-                  && $signed(s7_tanl) <= $signed(tanl_max);
-    seed_word  <= {s7_ids, s7_rinv, s7_phi0, s7_z0, s7_tanl};
+    check_bank <= s5_bank;
+    if (pass != check_pass)
+      $error("engine %0d %m: pass flag %0d but the cuts give %0d", ENGINE, pass, check_pass);
   end
+`endif
 
 endmodule

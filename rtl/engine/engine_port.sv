@@ -255,25 +255,27 @@ module engine_port
   // after take_valid, and close_trunc one cycle after close. The copies left
   // are a running total over the three queues, pushes less takes, so no queue
   // level has to be summed at the window end. The total runs a cycle behind,
-  // which the flush makes up with the last step's pushes and take.
+  // which the flush makes up with the last step's pushes and take. Pushes less
+  // the take are registered as one signed change, so the total does not wait
+  // for take_valid, which drives the whole store and is placed towards it.
   localparam int HELD_W = $clog2(BUSES * DEPTH + 1);
 
   logic [BUSES-1:0]  dropped;
   logic              flushed;
-  logic [1:0]        pushed;
+  logic [2:0]        change;
   logic [HELD_W-1:0] held;
   logic [HELD_W-1:0] left;
   logic [HELD_W-1:0] left_count;
   logic [1:0]        dropped_count;
   logic              accepted_delay;
 
-  assign left = held + HELD_W'(pushed) - HELD_W'(take_valid);
+  assign left = held + HELD_W'($signed(change));
 
   always_ff @(posedge clk) begin
     dropped        <= drop;
     flushed        <= last_step && !rst;
     accepted_delay <= take_valid;
-    pushed         <= rst ? 2'd0 : 2'($countones(push));
+    change         <= rst ? 3'd0 : 3'($countones(push)) - 3'(take);
     if (rst || flushed) held <= '0;
     else                held <= left;
   end

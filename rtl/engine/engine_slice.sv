@@ -5,8 +5,8 @@
 // at once and drains the hit mask two pairs per step into the calculators, and
 // passing seeds go into a per-event buffer of 11 that the merger reads.
 // Every stage runs at fixed cycles counted from win_start (W below), with the
-// ports in W to W+31, the finder steps in W+37 to W+68 and the last seed
-// written in W+78, so three events are in flight at once.
+// ports in W to W+31, the finder steps in W+39 to W+70 and the last seed
+// written in W+79, so three events are in flight at once.
 module engine_slice
   import l1tt_pkg::*;
 #(
@@ -53,8 +53,8 @@ module engine_slice
   localparam CUTS_FILE   = {TABLE_DIR, "/cuts_e", TENS, UNITS, ".hex"};
 
   // event schedule, cycles after win_start
-  localparam int PRODUCER_START = 32;
-  localparam int FINDER_START   = 37;
+  localparam int PRODUCER_START = 33;
+  localparam int FINDER_START   = 39;
   localparam int SEED_OPEN      = 47;
   localparam int DELAY_MAX      = ENGINE_LAT - 1;
 
@@ -175,14 +175,25 @@ module engine_slice
 
   // Inner copies: window lookup once, from the copy the port is about to
   // take, so the entry is out in the cycle of take_valid (W+2 to W+32).
-  copy_t inner_fields, inner_coming;
+  // The block RAM's clock to out is 5 ns and the entry fans out to every
+  // store register, so it passes a register of its own first and is stored a
+  // cycle after take_valid.
+  copy_t       inner_fields, inner_coming;
+  logic [15:0] window_word;
+  logic        store_take, store_close;
 
   assign inner_fields = copy_t'(inner_copy);
   assign inner_coming = copy_t'(inner_next);
   assign window_read  = {port_bank, inner_coming.region, inner_coming.bend};
 
-  // Pair-test registers. An event's entries are stored in W+2 to W+32 and
-  // copied in W+33 to the bank the producer tests against, after its last
+  always_ff @(posedge clk) begin
+    window_word <= window_out;
+    store_take  <= inner_take && !rst;
+    store_close <= inner_close && !rst;
+  end
+
+  // Pair-test registers. An event's entries are stored in W+3 to W+33 and
+  // copied in W+34 to the bank the producer tests against, after its last
   // test of the previous event in that same cycle. One tested bank saves the
   // bank select in front of all 32 tests. An entry that was not stored fails
   // every test, so a test result is exact and the finder can count hits ahead.
@@ -196,19 +207,23 @@ module engine_slice
 
   assign tests_load = start_delay[PRODUCER_START+1];
 
-  // One-hot write slot. It steps with every take and restarts with the
-  // port's close, as the port's store index does, and spares the index decode.
+  // One-hot write slot. It steps with every store and restarts a cycle after
+  // the port's close, as the port's store index does a cycle earlier, and
+  // spares the index decode.
   logic [STORE_DEPTH-1:0] store_slot;
 
   always_ff @(posedge clk) begin
-    if (rst || inner_close) store_slot <= STORE_DEPTH'(1);
-    else if (inner_take)    store_slot <= {store_slot[STORE_DEPTH-2:0], store_slot[STORE_DEPTH-1]};
+    if (rst || store_close) store_slot <= STORE_DEPTH'(1);
+    else if (store_take)    store_slot <= {store_slot[STORE_DEPTH-2:0], store_slot[STORE_DEPTH-1]};
   end
 
 `ifdef L1TT_SIM
+  logic [4:0] store_index;
+
   always_ff @(posedge clk) begin
-    if (inner_take && store_slot != STORE_DEPTH'(1) << inner_index)
-      $error("engine %0d: write slot %h apart from store index %0d", ENGINE, store_slot, inner_index);
+    store_index <= inner_index;
+    if (store_take && store_slot != STORE_DEPTH'(1) << store_index)
+      $error("engine %0d: write slot %h apart from store index %0d", ENGINE, store_slot, store_index);
   end
 `endif
 
@@ -217,12 +232,12 @@ module engine_slice
   always_ff @(posedge clk) begin
     for (int i = 0; i < STORE_DEPTH; i++) begin
       if (rst || tests_load) store_mask[i] <= '0;
-      else if (inner_take && store_slot[i]) store_mask[i] <= window_out[7:0];
+      else if (store_take && store_slot[i]) store_mask[i] <= window_word[7:0];
       if (rst) test_mask[i] <= '0;
       else if (tests_load) test_mask[i] <= store_mask[i];
-      if (inner_take && store_slot[i]) begin
-        store_low[i]  <= window_out[11:8];
-        store_high[i] <= window_out[15:12];
+      if (store_take && store_slot[i]) begin
+        store_low[i]  <= window_word[11:8];
+        store_high[i] <= window_word[15:12];
       end
     end
     if (tests_load) begin
@@ -250,7 +265,7 @@ module engine_slice
 
   // Full inner copies are kept for three events, in one block RAM per calculator
   // at 32*event3 + index. Event n+2 writes its first copy in W+66 while the
-  // calculators of event n read inner copies until W+70, so two would not do.
+  // calculators of event n read inner copies until W+71, so two would not do.
   logic        inner_write;
   logic [6:0]  inner_write_address;
   logic [34:0] inner_write_data;
@@ -271,7 +286,7 @@ module engine_slice
     outer_out <= outer_mem[outer_read];
   end
 
-  // event context for the producer: numbering from W+32, counts from W+33
+  // event context for the producer: numbering and counts from W+33
   logic       prod_parity, prod_bank, prod_copy_trunc;
   logic [1:0] prod_event3;
   logic [5:0] prod_outers;
@@ -291,7 +306,7 @@ module engine_slice
   end
 
   // Outer copies are read, tested and counted ahead of the step machine into
-  // a ring of eight. The producer starts in W+32, which is safe because outer
+  // a ring of eight. The producer starts in W+33, which is safe because outer
   // copy k is in the EBR by W+17+k, and runs at most eight copies ahead of the
   // finder. Each load copies the following entry into a head register, so the
   // ring read stays off the finder's step loop.
@@ -346,9 +361,21 @@ module engine_slice
     count_outer <= {test_outer.link, test_outer.slot, test_outer.phi, test_outer.r, test_outer.z};
   end
 
+  // The hit count is registered before it goes into the ring, because the
+  // ring's block RAM sits in the EBR row away from the pair tests. The ring's
+  // count entry is written a cycle after its hits and outer copy.
   logic [5:0] hit_count;
+  logic       rank_valid;
+  logic [4:0] rank_index;
+  logic [5:0] rank_count;
 
   assign hit_count = 6'($countones(count_hits));
+
+  always_ff @(posedge clk) begin
+    rank_valid <= count_valid && !rst;
+    rank_index <= count_index;
+    rank_count <= hit_count;
+  end
 
   // The ring is 16 deep for eight copies and sits in block RAM, read into the
   // head registers with the load as read enable. A copy that is loaded was
@@ -362,9 +389,9 @@ module engine_slice
   always_ff @(posedge clk) begin
     if (count_valid) begin
       ring_hits[count_index[3:0]]  <= count_hits;
-      ring_count[count_index[3:0]] <= hit_count;
       ring_outer[count_index[3:0]] <= count_outer;
     end
+    if (rank_valid) ring_count[rank_index[3:0]] <= rank_count;
   end
 
   // pair finder step machine
@@ -451,7 +478,7 @@ module engine_slice
   logic [4:0] ring_tag [16];
 
   always_ff @(posedge clk) begin
-    if (count_valid) ring_tag[count_index[3:0]] <= count_index;
+    if (rank_valid) ring_tag[rank_index[3:0]] <= rank_index;
     if (start_delay[FINDER_START-1] && prod_outers != '0 && ring_tag[0] != 5'd0)
       $error("engine %0d: outer copy 0 not ready at the finder start", ENGINE);
     if (load && !finder_last && following < finder_outers
@@ -500,15 +527,17 @@ module engine_slice
   end
 
   // window close: hits left and outer copies never read
-  // The flag is formed a cycle after the last step, since head_count comes
-  // straight from the ring's block RAM with its long clock to out. It is
-  // first used at the hand-over, ten cycles later.
+  // The last step's hits left, outer copies not loaded and load are taken
+  // as they are, and the counts and the flag are formed from them a cycle
+  // later, off the load decision and the ring's block RAM. The flag is first
+  // used at the hand-over, eight cycles after that.
   logic       event_copy_trunc, event_pair_trunc;
   logic       close_valid;
+  logic [5:0] close_pairs, close_outers;
+  logic       close_load;
   logic [5:0] untested;
-  logic       close_pairs_left, close_untested;
 
-  assign untested = finder_outers - next - 6'(load);
+  assign untested = close_outers - 6'(close_load);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -517,16 +546,31 @@ module engine_slice
       inc_outer_untested  <= '0;
     end else begin
       close_valid         <= finder_last;
-      inc_pairs_truncated <= finder_last ? 8'(remaining_after) : '0;
-      inc_outer_untested  <= finder_last ? 8'(untested) : '0;
+      inc_pairs_truncated <= close_valid ? 8'(close_pairs) : '0;
+      inc_outer_untested  <= close_valid ? 8'(untested) : '0;
       if (finder_last) begin
         event_copy_trunc <= finder_copy_trunc;
-        close_pairs_left <= remaining_after != '0;
-        close_untested   <= untested != '0;
+        close_pairs      <= remaining_after;
+        close_outers     <= finder_outers - next;
+        close_load       <= load;
       end
-      if (close_valid) event_pair_trunc <= close_pairs_left || close_untested;
+      if (close_valid) event_pair_trunc <= close_pairs != '0 || untested != '0;
     end
   end
+
+`ifdef L1TT_SIM
+  // the flag formed after the close against the last step's own decision
+  logic close_check_valid, close_check_flag;
+
+  always_ff @(posedge clk) begin
+    close_check_valid <= finder_last && !rst;
+    if (finder_last)
+      close_check_flag <= remaining_after != '0 || finder_outers - next - 6'(load) != '0;
+    if (close_check_valid && !rst && (close_pairs != '0 || untested != '0) != close_check_flag)
+      $error("engine %0d: pair truncation flag %0d but the last step gives %0d", ENGINE,
+             close_pairs != '0 || untested != '0, close_check_flag);
+  end
+`endif
 
 `ifdef L1TT_SIM
   // pair indices for the testbench probe, read only from outside
@@ -565,13 +609,13 @@ module engine_slice
 
   // Seed buffer: even and odd seed indices in two LUT RAMs, so both
   // calculators can write in one cycle. Two events deep, addressed by
-  // {event parity, index/2}. Event n writes from W+48 on, after the last read
+  // {event parity, index/2}. Event n writes from W+49 on, after the last read
   // of event n-2 in W+47, its hand-over to the merger being the one of event
   // n-1 then.
   logic [59:0] buffer_even [16];
   logic [59:0] buffer_odd  [16];
-  logic [3:0]  fill;
-  logic        fill_trunc;
+  logic [3:0]  fill, fill_next;
+  logic        fill_trunc, fill_trunc_next;
   logic        fill_event;
   logic        write0, write1;
   logic [3:0]  index0, index1;
@@ -591,13 +635,17 @@ module engine_slice
   assign data_even    = (write0 && !index0[0]) ? seed_word[0] : seed_word[1];
   assign data_odd     = (write0 && index0[0]) ? seed_word[0] : seed_word[1];
 
+  assign fill_next       = fill + 4'(write0) + 4'(write1);
+  assign fill_trunc_next = fill_trunc || (seed_pass[0] && !write0) || (seed_pass[1] && !write1);
+
   always_ff @(posedge clk) begin
     if (write_even) buffer_even[address_even] <= data_even;
     if (write_odd)  buffer_odd[address_odd]   <= data_odd;
   end
 
   // The fill of event n restarts in W+47, the same cycle in which event n-1
-  // is handed over, and its first seed can arrive in W+48.
+  // is handed over with the seeds of that cycle, and its first seed can arrive
+  // in W+49.
   always_ff @(posedge clk) begin
     if (rst) begin
       fill                <= '0;
@@ -611,15 +659,16 @@ module engine_slice
         fill_trunc <= 1'b0;
         fill_event <= finder_event;
       end else begin
-        fill       <= fill + 4'(write0) + 4'(write1);
-        fill_trunc <= fill_trunc || (seed_pass[0] && !write0) || (seed_pass[1] && !write1);
+        fill       <= fill_next;
+        fill_trunc <= fill_trunc_next;
       end
       inc_seeds           <= 8'(write0) + 8'(write1);
       inc_seeds_truncated <= 8'(seed_pass[0] && !write0) + 8'(seed_pass[1] && !write1);
     end
   end
 
-  // hand over to the merger
+  // Hand over to the merger. The count and flag take the seeds of the
+  // hand-over cycle itself, which is when the last seed of the event arrives.
   logic       served_event;
 
   always_ff @(posedge clk) begin
@@ -631,8 +680,8 @@ module engine_slice
     end else begin
       seeds_ready <= start_delay[DELAY_MAX];
       if (start_delay[DELAY_MAX]) begin
-        seed_count   <= fill;
-        trunc        <= {event_copy_trunc, event_pair_trunc, fill_trunc, 1'b0};
+        seed_count   <= fill_next;
+        trunc        <= {event_copy_trunc, event_pair_trunc, fill_trunc_next, 1'b0};
         served_event <= fill_event;
       end
     end
@@ -649,7 +698,7 @@ module engine_slice
   end
 
   logic unused;
-  assign unused = ^{outer_close, inner_count, count_index[4],
+  assign unused = ^{outer_close, inner_count, rank_index[4],
                     outer_next, inner_fields.region, inner_fields.bend, inner_coming.link,
                     inner_coming.slot, inner_coming.phi, inner_coming.r, inner_coming.z};
 

@@ -372,11 +372,13 @@ module l1tt_core
     always_ff @(posedge clk) slice_rst <= rst || pipe_reset_req || jump_hold;
 
     // Window flags, one copy per slice for the same reason. A single win_live
-    // flop took 12.8 ns of routing to engine 9 in a ten-engine run.
+    // flop took 12.8 ns of routing to engine 9 in a ten-engine run. They reset
+    // from the slice's own copy, because pipe_rst has the same input and is
+    // merged into one of the kept copies, which then reached every slice.
     logic win_start, win_bank, win_live;
 
     always_ff @(posedge clk) begin
-      if (pipe_rst) begin
+      if (slice_rst) begin
         win_start <= 1'b0;
         win_bank  <= 1'b0;
         win_live  <= 1'b0;

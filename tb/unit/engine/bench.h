@@ -208,17 +208,17 @@ class Bench {
           if (top->inc_outer_truncated && k->outer_first_drop < 0) k->outer_first_drop = step;
         }
       }
-      if (Counts* k = owner(39)) k->pairs += top->inc_pairs;
-      if (Counts* k = owner(40)) {
+      if (Counts* k = owner(41)) k->pairs += top->inc_pairs;
+      if (Counts* k = owner(42)) {
         k->pairs_truncated += top->inc_pairs_truncated;
         k->outer_untested += top->inc_outer_untested;
       }
-      if (Counts* k = owner(48)) {
+      if (Counts* k = owner(49)) {
         k->seeds += top->inc_seeds;
         k->seeds_truncated += top->inc_seeds_truncated;
       }
       {
-        long r = c - w0 - 39;
+        long r = c - w0 - 41;
         if (r >= 0 && static_cast<size_t>(r / 32) < seen.size()) {
           Observed& o = seen[r / 32];
           int step = static_cast<int>(r % 32);
