@@ -503,7 +503,7 @@ RAM per calculator, three events deep. The port of event *n+2* starts writing
 read inner copies until about 78 cycles after it, so two events are not
 enough. Event *n+3* starts writing 96 cycles after event *n*, well after its
 last read. The pair-test registers hold one event being stored and one being
-tested, which is loaded 33 cycles after ``win_start``.
+tested, which is loaded 34 cycles after ``win_start``.
 
 Pair test
 ~~~~~~~~~
@@ -1116,10 +1116,10 @@ slot *s* of link *l* leaves the slot buffer     2\ *s* + 2 + (*l* mod 2)
 its copy at the tagger outputs                  2\ *s* + 5 + (*l* mod 2)
 its copy at the engine slices                   2\ *s* + 7 + (*l* mod 2)
 port window, ``win_start`` is step 0            9 to 40
-outer copies tested ahead of the finder          from 41
-finder steps                                    46 to 77
-pairs reach the calculators                     48 + step
-seeds leave the calculators                     56 + step, the last at 87
+outer copies tested ahead of the finder          from 42
+finder steps                                    48 to 79
+pairs reach the calculators                     50 + step
+seeds leave the calculators                     57 + step, the last at 88
 ``seeds_ready``                                 89, that is (E+2, 25)
 merger's copies of the engine counts and flags  90
 merger counter increments                       91
@@ -1129,6 +1129,16 @@ merger writes the frame header with its CRC     106
 frame-start toggle launched                     128, at (E+4, 0)
 first bit at the pins                           128 plus about 3.2 cycles
 =============================================== ===============================
+
+Inside the engine, the pair-window entry of an inner copy passes a register
+before it is stored and the hit count of an outer copy a register before it
+enters the ring, because both come from or go to block RAMs in the EBR row.
+That puts the finder at cycles 48 to 79. The calculators decide the rinv and
+tanl cuts and two bounds for z0 one stage ahead, so a seed leaves seven cycles
+after its pair, and the engine's hand-over in cycle 88 counts the seeds of that
+cycle too. ``seeds_ready``, the seed counts and the flags therefore come at 89.
+The engine's pair and seed counter increments follow the finder and the
+calculators.
 
 The frame buffer of each merger holds four frames, one per value of
 ``E mod 4``. A frame is written from cycle 94 and read until cycle 160, so
