@@ -314,13 +314,13 @@ module engine_slice
   logic                   issue_valid;
   logic [5:0]             next;
   logic                   read_valid;
-  logic [4:0]             read_index;
+  logic [5:0]             read_index;
   logic                   test_valid;
-  logic [4:0]             test_index;
+  logic [5:0]             test_index;
   copy_t                  test_outer;
   logic [STORE_DEPTH-1:0] test_hits;
   logic                   count_valid;
-  logic [4:0]             count_index;
+  logic [5:0]             count_index;
   logic [STORE_DEPTH-1:0] count_hits;
   logic [34:0]            count_outer;
 
@@ -351,7 +351,7 @@ module engine_slice
       issue <= issue + 6'd1;
     end
     read_valid  <= issue_valid && !rst;
-    read_index  <= issue[4:0];
+    read_index  <= outer_read;
     test_valid  <= read_valid && !rst;
     test_index  <= read_index;
     test_outer  <= copy_t'(outer_out);
@@ -366,7 +366,7 @@ module engine_slice
   // count entry is written a cycle after its hits and outer copy.
   logic [5:0] hit_count;
   logic       rank_valid;
-  logic [4:0] rank_index;
+  logic [5:0] rank_index;
   logic [5:0] rank_count;
 
   assign hit_count = 6'($countones(count_hits));
@@ -377,21 +377,27 @@ module engine_slice
     rank_count <= hit_count;
   end
 
-  // The ring is 16 deep for eight copies and sits in block RAM, read into the
-  // head registers with the load as read enable. A copy that is loaded was
-  // written at least one cycle earlier, which the ring_tag assertions check,
-  // so a read that meets a write on one address is never used and
-  // no_rw_check spares the collision logic.
-  (* syn_ramstyle = "block_ram", no_rw_check *) logic [STORE_DEPTH-1:0] ring_hits  [16];
-  (* syn_ramstyle = "block_ram", no_rw_check *) logic [5:0]             ring_count [16];
-  (* syn_ramstyle = "block_ram", no_rw_check *) logic [34:0]            ring_outer [16];
+  // The ring holds 16 entries for eight copies, for each event parity, and
+  // sits in block RAM, read into the head registers with the load as read
+  // enable. The parity in the top address bit keeps the first writes of an
+  // event off the entries that the finder of the event before still loads in
+  // its last steps. Within an event a copy that is loaded was written at least
+  // one cycle earlier, which the ring_tag assertions check. So a read never
+  // meets a write on one address, and no_rw_check spares the collision logic.
+  (* syn_ramstyle = "block_ram", no_rw_check *) logic [STORE_DEPTH-1:0] ring_hits  [32];
+  (* syn_ramstyle = "block_ram", no_rw_check *) logic [5:0]             ring_count [32];
+  (* syn_ramstyle = "block_ram", no_rw_check *) logic [34:0]            ring_outer [32];
+  logic [4:0] count_address, rank_address;
+
+  assign count_address = {count_index[5], count_index[3:0]};
+  assign rank_address  = {rank_index[5], rank_index[3:0]};
 
   always_ff @(posedge clk) begin
     if (count_valid) begin
-      ring_hits[count_index[3:0]]  <= count_hits;
-      ring_outer[count_index[3:0]] <= count_outer;
+      ring_hits[count_address]  <= count_hits;
+      ring_outer[count_address] <= count_outer;
     end
-    if (rank_valid) ring_count[rank_index[3:0]] <= rank_count;
+    if (rank_valid) ring_count[rank_address] <= rank_count;
   end
 
   // pair finder step machine
@@ -422,7 +428,7 @@ module engine_slice
   logic                   load;
   logic                   finder_last;
   logic [5:0]             following;
-  logic [3:0]             ring_read;
+  logic [4:0]             ring_read;
   logic [5:0]             remaining_after;
 
   assign first_hit  = hits & ~hits_less;
@@ -432,7 +438,7 @@ module engine_slice
   assign load            = finder_active && remaining <= 6'd2 && next < finder_outers;
   assign finder_last     = finder_active && finder_step == 5'd31;
   assign following       = next + 6'd1;
-  assign ring_read       = start_delay[FINDER_START-1] ? 4'd0 : following[3:0];
+  assign ring_read       = start_delay[FINDER_START-1] ? {prod_parity, 4'd0} : {finder_event, following[3:0]};
   assign remaining_after = load ? head_count : remaining > 6'd2 ? remaining - 6'd2 : 6'd0;
 
   always_ff @(posedge clk) begin
@@ -475,15 +481,23 @@ module engine_slice
   end
 
 `ifdef L1TT_SIM
-  logic [4:0] ring_tag [16];
+  logic [4:0] ring_tag [32];
+  logic       ring_used;
+
+  // ring reads whose entry goes on into the finder
+  assign ring_used = (start_delay[FINDER_START-1] && prod_outers != '0)
+                     || (load && !finder_last && following < finder_outers);
 
   always_ff @(posedge clk) begin
-    if (rank_valid) ring_tag[rank_index[3:0]] <= rank_index;
-    if (start_delay[FINDER_START-1] && prod_outers != '0 && ring_tag[0] != 5'd0)
+    if (rank_valid) ring_tag[rank_address] <= rank_index[4:0];
+    if (start_delay[FINDER_START-1] && prod_outers != '0 && ring_tag[ring_read] != 5'd0)
       $error("engine %0d: outer copy 0 not ready at the finder start", ENGINE);
     if (load && !finder_last && following < finder_outers
-        && ring_tag[following[3:0]] != following[4:0])
+        && ring_tag[ring_read] != following[4:0])
       $error("engine %0d: outer copy %0d not ready when needed", ENGINE, following);
+    if (ring_used && ((count_valid && count_address == ring_read)
+                      || (rank_valid && rank_address == ring_read)))
+      $error("engine %0d: ring entry %0h read in the cycle of its write", ENGINE, ring_read);
     if (finder_active && 32'(remaining) != 32'($countones(hits)))
       $error("engine %0d: %0d hits left but %0d counted", ENGINE, $countones(hits), remaining);
   end
