@@ -379,3 +379,94 @@ module and is not part of the repository.
 The top-level testbench (`tb/run_tests.sh`, every line of the test list) was
 run once at 8f65a3c and once at 06cdbb3, with 38 passed and none failed each
 time. The full design was not placed and routed for this record.
+
+## Engine paths of the full-size release run
+
+The release run of the whole design missed the core clock on four paths
+inside the engines and on one reset net into them. The worst slacks over seeds
+3, 1, 2 and 5 at 12.5 ns, and at 11.5 ns where seeds 3 and 1 were listed
+again:
+
+| Path | 12.5 ns | 11.5 ns |
+|---|---|---|
+| `window_mem` DOB (no output register) into `store_low`, `store_mask` | -0.904 ns (engine 11) | -1.904 ns, seven endpoints |
+| `count_hits` through the hit count into `ring_count` DIA | meets | -0.727 ns (engine 0) |
+| `remaining` through the load decision and `untested` into `close_untested` | -0.243 ns (engine 9) | -1.243 ns |
+| `u_inner_port.take_valid` through the copies left into `close_trunc` | meets | -0.005 ns (engine 7) |
+| `g_engine[11].slice_rst` to `g_engine[1].win_start` | -1.280 ns | -2.280 ns |
+
+The window word leaves its block RAM 5.05 ns after the clock and then spreads
+over 512 store flops, and the hit count is a 32-bit popcount in front of a
+block RAM that the floorplan puts in the EBR row. Both now pass a register
+first (`window_word`, `rank_count`), which costs a cycle each: the stores are
+written in W+3 to W+33, the test bank is loaded in W+34, the producer starts
+in W+33 and the finder runs in W+39 to W+70. We took the two cycles back
+after the finder. The calculator decides the rinv and tanl cuts in stage 6 and
+turns the z0 cut into two bounds on `p4 >>> 7` there, so stage 7 gives the
+pass flag and the seed leaves seven cycles after its pair. The hand-over in
+W+79 takes the seeds of its own cycle into the count and the flag. So
+`seeds_ready`, `seed_count`, `trunc` and the seed words keep their cycles, and
+only the pair, untested and seed counter increments come later (by two, three
+and one cycle).
+
+The close flag and counts are now formed a cycle after the last step from
+registered parts (hits left, outer copies not yet loaded, the load), and the
+port's copies-left total takes pushes less the take as one registered signed
+change instead of `take_valid`, which drives the whole store. In the core the
+window flags of each engine reset from the engine's own `slice_rst`. After the
+coarse synthesis of `l1tt_top` with `flow/keep_units.ys`, `g_engine[1].win_start`
+is a `$sdff` with `SRST` on `u_core.g_engine[1].slice_rst`, and the keep
+assertion of the script still passes. Only engine 1 was looked at.
+
+The new simulation checks led to one more change. A ring read in the cycle of
+a write to the same address was possible before: the first ring write of an
+event (index 0) came while the finder of the event before could still load
+its copy 16 in its last steps, and that word went into the truncated pair
+count. The RTL model returns the old word, so no bench saw it. A check on
+every used ring read stopped the engine bench at the unchanged code (engine
+3, copy 16). The ring is now addressed with the event parity as its top bit,
+32 deep in the same three block RAMs.
+
+`make ooc UNIT=engine_row_ooc`, seeds 1 and 2 against 106 MHz:
+
+| | 7db9e2e | b595c30 |
+|---|---|---|
+| Fmax, seed 1 | 111.51 MHz | 124.24 MHz |
+| Fmax, seed 2 | 116.95 MHz | 128.83 MHz |
+| LUT4 / DFF | 10,410 / 12,754 | 10,703 / 12,678 |
+| DP16KD / MULT18X18D | 40 / 32 | 40 / 32 |
+| place and route, seed 1 / seed 2 | 305 s / 278 s | 364 s / 368 s |
+
+```
+7db9e2e  Info:   clk-to-q  0.46  0.46 Source g_engine[0].u_engine.count_hits_TRELLIS_FF_Q_10.Q
+7db9e2e  Info:      setup  0.20  8.97 Source g_engine[0].u_engine.ring_count.0.0.DIA5
+b595c30  Info:   clk-to-q  0.46  0.46 Source g_engine[3].u_engine.g_calc[0].u_calc.s4_inv_top_TRELLIS_FF_Q.Q
+b595c30  Info:      setup  0.00  8.05 Source g_engine[3].u_engine.g_calc[0].u_calc.s5_tanl_TRELLIS_FF_Q_5.DI
+b595c30  Info:   clk-to-q  0.46  0.46 Source g_engine[3].u_engine.count_hits_TRELLIS_FF_Q_15.Q
+b595c30  Info:      setup  0.00  7.76 Source g_engine[3].u_engine.rank_count_TRELLIS_FF_Q_5.DI
+```
+
+The worst paths are now calculator stage 5 (seed 1) and the popcount into its
+new register (seed 2). An intermediate state without the ring parity
+(3f4c1c5) reached 121.30 and 119.22 MHz.
+
+### Checks
+
+`tb/unit/engine/run.sh` passes at b595c30 with 57,877 checks against the step
+reference and 106,002 against the model library, the same totals and event
+statistics as at 7db9e2e. Each new check was seen to stop the bench on a
+broken copy: the pass flag check with the `M >= 512` term of the z0 bound
+dropped, the ring read check with the parity bit removed, the write slot check
+with the slot stepping on the take instead of the store, and the close flag
+check with the untested count taken from `following`. The copies-left change
+without the take failed 1,234 of the 57,877 checks. Starting the finder
+one cycle early (W+38) stopped on the hit count check. The bench has no cut
+table with `z0_max` of 510 or 511, so the z0 bounds were also compared with
+the fold-and-compare form for every d from -2,287 to 2,287 and every `z0_max`
+(4,684,800 cases, none differ), outside the repository.
+
+The top-level tests listed for the engines (smoke, latency, full_occupancy,
+seed_overflow, commit_full, table_writes, pipeline_reset, counter_clear, both
+pipeline_reset_counts and merger_counter_order lines, spread24) passed at
+3f4c1c5, 14 of 14 with the latency check over all runs. The full design was
+not placed and routed, and `engine_slice` alone was not run out of context.
