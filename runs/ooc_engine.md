@@ -465,8 +465,9 @@ table with `z0_max` of 510 or 511, so the z0 bounds were also compared with
 the fold-and-compare form for every d from -2,287 to 2,287 and every `z0_max`
 (4,684,800 cases, none differ), outside the repository.
 
-The top-level tests listed for the engines (smoke, latency, full_occupancy,
-seed_overflow, commit_full, table_writes, pipeline_reset, counter_clear, both
-pipeline_reset_counts and merger_counter_order lines, spread24) passed at
-3f4c1c5, 14 of 14 with the latency check over all runs. The full design was
-not placed and routed, and `engine_slice` alone was not run out of context.
+The top-level testbench (`tb/run_tests.sh`, every line of the test list)
+passed at b595c30, 64 passed and none failed, with the frame start at
+2,997,814 ps in the latency check over all runs. The lines for the engines
+had also passed at 3f4c1c5 (14 of 14). The full design was not placed and
+routed, so `flow/floorplan.py` was not run on it, and `engine_slice` alone was
+not run out of context.
