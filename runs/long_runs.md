@@ -75,6 +75,29 @@ and the runs 1,236 s, 1,450 s and 1,610 s on a machine shared with four
 place-and-route runs. All three passed, and every count of the table above
 came out the same, with the same frame and latency lines.
 
+## Run at 006b520
+
+The release run of 598e64d did not finish its long runs, because the `-O2`
+build was still compiling after an hour on the shared machine. Two changes
+brought the build back: the slow-path code (constructors and the symbol
+table) is compiled at `-O0`, and the long-run testbench is built with
+`L1TT_LONG`, which leaves only `long_rates` in the test dispatch, so the
+evaluation code of the other tests is not compiled. At 006b520 (the timeline
+with registered link flags, the pipeline and core reset copies, before the
+spy, engine and host register stages) the build took 304 s and the three runs
+1,733 s, 1,999 s and 2,241 s, three side by side, on a machine shared with
+four other simulation jobs, 46 minutes in all. All three passed, and every
+count of the table above came out the same. The frames and the latency:
+
+```
+frames: out0 105052 data 136 idle 0 test, out1 105052 data 136 idle 0 test, 0 mismatches
+latency: 200080 frames checked, offset 2997814 to 2997814 ps, frame start toggles checked 210378
+latency: frame end 87.91 BX after the aligned header, limit 128 BX
+```
+
+The frame start is one BX later than at 59fc877, since the units read the
+timeline two cycles late.
+
 ## First comparison and its fix
 
 The first version of `scripts/long_rates.py` compared each rate with the
