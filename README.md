@@ -194,6 +194,11 @@ and route figures are in `runs/pnr_full.md`, the release runs in
    issued would start a second fetch; the host cannot produce it. The
    top-level testbench does not check where the DQ delays sit, and
    `hram_reset` cuts its burst in the command phase, not the data phase.
+   The merger frame tap reaches the capture buffer through two registers
+   (cycles 96 to 108), and no test sets the timeline while a record takes
+   its frame words: with the frame write deliberately checked against the
+   present context state, both `spy_timeline_set` lines still passed. The
+   spy unit bench ties the timeline-set, pipeline-reset and hold inputs low.
 7. **Input delay training limits.** The links frame only if their pairs are
    skewed by less than 1.2 ns at the capture flip-flops (review row R61, not
    fixed). Every pair needs a run of five steps of 12 taps on two headers a
