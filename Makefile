@@ -74,7 +74,7 @@ FORCE:
 TABLES := $(wildcard rtl/tables/*.hex)
 
 $(BUILD)/synth.stamp: FORCE | $(BUILD)
-	@$(call stamp,$@,$(RTL) flow/rtl_files.f flow/keep_units.ys $(TABLES),$(SYNTH_OPTIONS) $(TOP_PARAMETERS) $(shell yosys -V))
+	@$(call stamp,$@,$(RTL) flow/rtl_files.f flow/keep_units.ys flow/kept_copies.ys $(TABLES),$(SYNTH_OPTIONS) $(TOP_PARAMETERS) $(shell yosys -V))
 
 $(BUILD)/l1tt.json: $(BUILD)/synth.stamp
 	SECONDS=0; \
@@ -82,6 +82,7 @@ $(BUILD)/l1tt.json: $(BUILD)/synth.stamp
 	  -p "read_slang -v $(CELLS_BB) -f flow/rtl_files.f --top $(TOP) $(TOP_PARAMETERS)" \
 	  -p "script flow/keep_units.ys" \
 	  -p "synth_ecp5 $(SYNTH_OPTIONS) -top $(TOP) -json $@" \
+	  -p "script flow/kept_copies.ys" \
 	  -p "tee -q -o $(BUILD)/synth_stat.txt stat"; \
 	echo "synth: $$SECONDS s" | tee $(BUILD)/synth.seconds
 	grep -A40 'Number of cells' $(BUILD)/synth_stat.txt | grep -E 'cells|LUT4|TRELLIS_FF|DP16KD|MULT18X18D|CCU2C|TRELLIS_DPR16X4' || true

@@ -32,9 +32,9 @@ setattr -set keep 1 w:*.u_slots.write_slot w:*.u_slots.read_slot %u w:*.u_slots.
 # The pipeline reset copies share their terms with pipe_rst and the engines'
 # slice resets, the core reset copies are one synchronizer stage, and both
 # mergers decode the ready phase from the same transmit region word.
-setattr -set keep 1 w:u_core.pipe_rst w:u_core.pipe_rst_link %u w:u_core.pipe_rst_bcast %u w:u_core.pipe_rst_merger %u %ci1:+[Q] w:* %d
+setattr -set keep 1 w:u_core.pipe_rst w:u_core.g_link_reset*.pipe_rst_copy %u w:u_core.g_merger_reset*.pipe_rst_copy %u w:u_core.pipe_rst_bcast %u %ci1:+[Q] w:* %d
 setattr -set keep 1 w:u_core.u_merger_?.ready_now %ci1:+[Q] w:* %d
-setattr -set keep 1 w:u_resets.u_core.rst %ci1:+[Q] w:* %d
+setattr -set keep 1 w:u_resets.u_core.g_copy*.copy %ci1:+[Q] w:* %d
 setattr -set keep 1 w:*.u_counters.bank_rst %ci1:+[Q] w:* %d
 
 # Timeline copies

@@ -95,16 +95,29 @@ module l1tt_core
 
   // Pipeline reset copies for the slot buffers and taggers of each link, the
   // broadcast and each merger, made from the same terms as pipe_rst and so in
-  // step with it. One flop spanned the die to all of them.
+  // step with it. One flop spanned the die to all of them. Each copy is a
+  // register of its own, since synthesis folds equal bits of one register.
   logic [5:0] pipe_rst_link;
   logic       pipe_rst_bcast;
   logic [1:0] pipe_rst_merger;
 
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < 6; n++) pipe_rst_link[n] <= rst || pipe_reset_req || jump_hold;
-    pipe_rst_bcast <= rst || pipe_reset_req || jump_hold;
-    for (int m = 0; m < 2; m++) pipe_rst_merger[m] <= rst || pipe_reset_req || jump_hold;
+  for (genvar n = 0; n < 6; n++) begin : g_link_reset
+    logic pipe_rst_copy;
+
+    always_ff @(posedge clk) pipe_rst_copy <= rst || pipe_reset_req || jump_hold;
+
+    assign pipe_rst_link[n] = pipe_rst_copy;
   end
+
+  for (genvar m = 0; m < 2; m++) begin : g_merger_reset
+    logic pipe_rst_copy;
+
+    always_ff @(posedge clk) pipe_rst_copy <= rst || pipe_reset_req || jump_hold;
+
+    assign pipe_rst_merger[m] = pipe_rst_copy;
+  end
+
+  always_ff @(posedge clk) pipe_rst_bcast <= rst || pipe_reset_req || jump_hold;
 
   // status from other domains
   (* async_reg = "true" *) logic [1:0] locked_sync;

@@ -5,10 +5,10 @@ module l1tt_reset_sync #(
   parameter int STAGES = 3,
   parameter int COPIES = 1
 ) (
-  input  logic clk,
-  input  logic async_rst,   // active high, any source
-  input  logic request,     // level from another clock domain
-  output logic [COPIES-1:0] rst = '1
+  input  logic              clk,
+  input  logic              async_rst,   // active high, any source
+  input  logic              request,     // level from another clock domain
+  output logic [COPIES-1:0] rst
 );
 
   // power-up values hold every domain in reset until its clock runs
@@ -19,12 +19,23 @@ module l1tt_reset_sync #(
     if (async_rst) begin
       chain        <= '1;
       request_sync <= '1;
-      rst          <= '1;
     end else begin
       chain        <= {chain[STAGES-2:0], 1'b0};
       request_sync <= {request_sync[0], request};
-      rst          <= {COPIES{chain[STAGES-1] | request_sync[1]}};
     end
+  end
+
+  // The copies of the last stage are flops of their own, since synthesis
+  // folds equal bits of one register into a single flop.
+  for (genvar k = 0; k < COPIES; k++) begin : g_copy
+    logic copy = 1'b1;
+
+    always_ff @(posedge clk or posedge async_rst) begin
+      if (async_rst) copy <= 1'b1;
+      else           copy <= chain[STAGES-1] | request_sync[1];
+    end
+
+    assign rst[k] = copy;
   end
 
 endmodule
