@@ -2053,3 +2053,56 @@ across the die. Both want a register stage at the far end: a copy of the core
 reset per unit, released in the same cycle everywhere, and registered link
 frame flags at the timeline with the load value corrected for the extra
 cycle. Neither is in the release commit.
+
+## Thirteenth round: registered link flags, reset copies and unit register stages (run 83)
+
+Run 83 is `make pnr-all` of 514e848 from a fresh clone, three threads a seed,
+on a machine that also ran the top-level list and the long runs. Against the
+release run it has five changes, each aimed at a group of its failing paths:
+
+- the links' frame flags and events registered in the timeline before the
+  first-link pick, with the pick and the load in the cycle where the load
+  register was, so every position after a load is unchanged (b03a40c);
+- copies of the pipeline reset per link, broadcast and merger, the mergers'
+  ready decode kept apart, and the transmit reset request copied by a core
+  flop that the floorplan binds by the transmit pins (b03a40c);
+- copies of the core reset's last synchronizer stage for the mergers, the
+  spy, the host and the transmit side (05312aa);
+- the spy's write selects, free-area test, frame tap and host address decode
+  from flops, the host's write enables and link read split over two cycles,
+  the counter bank's own reset register, and the engines' window block RAM,
+  hit count and close flags registered, with the finder two cycles later
+  and the calculators a cycle shorter (the spy, host and engine merges).
+
+| Clock | Target | Seed 3 (committed) | Seed 1 | Seed 5 |
+|---|---|---|---|---|
+| core | 80 | 74.54 | **83.93** | 65.96 |
+| tx | 120 | 162.81 | 153.19 | 160.18 |
+| rx0 to rx5, lowest | 240 | 398.57 | 297.00 | 388.35 |
+| hram | 100 | 113.61 | 115.21 | 113.16 |
+| rwds | 100 | 164.37 | 196.23 | 193.57 |
+| hold violations | | 0 | 0 | 0 |
+| router2 iterations | | 131 | 100 | 80 |
+| place and route | | 1,727 s | 1,547 s | 1,564 s |
+| failing core endpoints | | 7 | 0 | 79 |
+| core to tx crossing (budget 3.92 ns) | | 1.80 ns | 1.85 ns | 1.99 ns |
+
+Seed 1 meets every clock and hold, the first seed of the whole design to do
+so, and at 11.5 ns it still has only four failing endpoints. Every crossing
+is within budget on all three seeds, the core to tx one by about 2 ns now that
+the request leaves a flop by the transmit pins. Seed 2 came down to 23
+overused wires at iteration 138 and then rose again (79 at iteration 218),
+as seeds 3 and 5 did in run 80.
+
+Every failing endpoint of seeds 3 and 5 but one starts at one flop,
+`core_rst`. The six copies of the core reset were bits of one register with
+a single input, and synthesis folded them into one flop despite the keep, as
+it did the pipeline reset copies (one flop for the links, broadcast and
+mergers, one for merger 0). The worst path on seed 5 runs from it into the
+spy's `abandon_count` (-2.66 ns), the rest into the SPI shift and request
+registers of the host (59 endpoints) and merger 1. A small design with the
+same two forms of copy showed the difference: a register of six equal bits
+gives one flop, six registers of one bit in a generate loop give six. The
+copies are now registers of their own, and `flow/kept_copies.ys` checks after
+synthesis that each is still a flop (b382033). It fails on the netlist of
+run 83.
