@@ -2091,8 +2091,9 @@ Seed 1 meets every clock and hold, the first seed of the whole design to do
 so, and at 11.5 ns it still has only four failing endpoints. Every crossing
 is within budget on all three seeds, the core to tx one by about 2 ns now that
 the request leaves a flop by the transmit pins. Seed 2 came down to 23
-overused wires at iteration 138 and then rose again (79 at iteration 218),
-as seeds 3 and 5 did in run 80.
+overused wires at iteration 138 and then rose again (79 at iteration 218,
+630 at iteration 266, where it was stopped after about 45 minutes), as seeds
+3 and 5 did in run 80.
 
 Every failing endpoint of seeds 3 and 5 but one starts at one flop,
 `core_rst`. The six copies of the core reset were bits of one register with
