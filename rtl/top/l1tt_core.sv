@@ -15,7 +15,7 @@ module l1tt_core
 ) (
   input  logic        clk,
   input  logic        rst,
-  input  logic [4:0]  rst_unit,     // copies of rst: mergers 0 and 1, spy, host, transmit
+  input  logic [3:0]  rst_unit,     // copies of rst: mergers 0 and 1, spy, host
   input  logic        core_locked,
   input  logic        hram_locked,
   input  logic        bx_clk,
@@ -556,7 +556,7 @@ module l1tt_core
   always_ff @(posedge clk) phase_odd <= tl_region[REGION_TX].phase[0];
 
   l1tt_tx u_tx (
-    .clk, .rst(rst_unit[4]), .phase_odd,
+    .clk, .rst, .phase_odd,
     .tx_sclk, .tx_eclk, .tx_rst, .tx_align, .phase_found(tx_phase_found),
     .start_toggle, .start_bank, .start_idle, .start_header,
     .rd_addr, .rd_data,
