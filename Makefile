@@ -8,7 +8,7 @@ TOP   := l1tt_top
 BUILD := build/flow
 LPF   := constraints/l1tt.lpf
 
-.PHONY: test test-synth lint refmodel model tb synth pack pins floorplan selftest faults ooc pnr paths pnr-all crossings bit release
+.PHONY: test test-synth lint refmodel model tb synth pack pins floorplan selftest faults ooc pnr paths pnr-all crossings crossings-all bit release
 .PHONY: coverage four-state netlist-smoke long
 
 # CI. Synthesis takes one core for about sixteen minutes, and the testbench
@@ -338,6 +338,20 @@ pnr-all: $(BUILD)/l1tt.json
 # routing (scripts/clock_skew.py) and taken off the budgets of those crossings.
 crossings: $(BUILD)/pnr_$(SEED).log
 	python3 scripts/check_crossings.py --log $< --skew $(BUILD)/skew_$(SEED).tsv
+
+# The same check on every seed of pnr-all that finished routing. A seed that
+# did not route has no crossings to check and fails pnr-all instead.
+crossings-all:
+	status=0; \
+	for seed in $(SEEDS); do \
+	  if [ -f $(BUILD)/skew_$$seed.tsv ]; then \
+	    echo "seed $$seed:"; \
+	    python3 scripts/check_crossings.py --log $(BUILD)/pnr_$$seed.log --skew $(BUILD)/skew_$$seed.tsv || status=1; \
+	  else \
+	    echo "seed $$seed: not routed, crossings not checked"; \
+	  fi; \
+	done; \
+	exit $$status
 
 # bitstream of the committed seed
 bit: $(BUILD)/l1tt.bit

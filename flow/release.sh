@@ -35,10 +35,11 @@ wait $synth_pid
 ( step pins pack pins && step floorplan floorplan && step selftest selftest ) &
 step netlist-smoke netlist-smoke &
 
-# Place and route of four seeds, then the crossings and the bitstream of the
-# committed seed, which are checked even when a clock is missed.
+# Place and route of four seeds, then the crossings of every routed seed and
+# the bitstream of the committed seed, which are checked even when a clock is
+# missed.
 step pnr-all -k pnr-all
-step crossings crossings
+step crossings crossings-all
 step bit bit
 wait
 
