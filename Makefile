@@ -287,7 +287,11 @@ paths: $(BUILD)/pnr_$(SEED).log
 # and grows took the same placement to 162 after 32 iterations (fifth round).
 # nextpnr 0.11 adds currCongWeightMult to the weight after every iteration, so
 # it is 0.5 + 1.03 (n - 1) in iteration n, not a growth of 3% (Full-size place
-# and route, "Seed 3 routing"). nextpnr takes these settings only from
+# and route, "Seed 3 routing"). With that step a local stalemate turns into
+# spreading overuse once the weight passes about 60, which stopped seed 3 in
+# runs 78 and 84 and seed 2 in run 83. A step of 0.5 routed run 78's seed 3
+# and keeps the weight below 80 for twice as many iterations, so it is the
+# step of make pnr since run 85. nextpnr takes these settings only from
 # the netlist's settings. Region constraints and pinned flops both failed in
 # nextpnr 0.11. flow/floorplan.py binds the engines' multipliers and block
 # RAMs, and the block RAMs of the links, taggers and mergers, to the sites of
@@ -300,7 +304,7 @@ PNR_THREADS := 3
 PNR_OPTIONS := --placer static --router router2 --pre-place flow/floorplan.py
 ROUTER_SETTINGS := router2/bbMargin/x=16 router2/bbMargin/y=16 \
   router2/alt-weights=1 router2/initCurrCongWeight=0.5 router2/histCongWeight=0.5 \
-  router2/currCongWeightMult=1.03 router2/estimateWeight=1.0
+  router2/currCongWeightMult=0.5 router2/estimateWeight=1.0
 
 $(BUILD)/pnr.stamp: FORCE | $(BUILD)
 	@$(call stamp,$@,$(LPF) flow/pnr_settings.py flow/floorplan.py,$(PNR_THREADS) $(PNR_OPTIONS) $(ROUTER_SETTINGS) $(shell nextpnr-ecp5 --version 2>&1))

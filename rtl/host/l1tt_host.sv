@@ -13,6 +13,8 @@ module l1tt_host #(
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic rst_link,   // copies of rst for the link registers and reset pulses,
+  input  logic rst_spi,    // and for the SPI port
 
   input  logic spi_sck, spi_cs_n, spi_mosi,
   output logic spi_miso, spi_miso_oe,
@@ -93,7 +95,7 @@ module l1tt_host #(
   logic [7:0]  rb_status;
 
   host_spi u_spi (
-    .clk, .rst,
+    .clk, .rst(rst_spi),
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe,
     .req(rb_req), .req_we(rb_we), .req_addr(rb_addr), .req_wdata(rb_wdata),
     .ack(rb_ack), .ack_status(rb_status), .ack_rdata(rb_rdata)
@@ -380,7 +382,7 @@ module l1tt_host #(
     logic       active;
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst_link) begin
         remaining <= '0;
         active    <= 1'b0;
       end else if (reset_start[r]) begin
@@ -481,7 +483,7 @@ module l1tt_host #(
 
   // register writes
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_link) begin
       read_offset <= 7'(l1tt_pkg::DEFAULT_READ_OFFSET);
       tx_type     <= '0;
       board_id    <= '0;

@@ -35,39 +35,49 @@ module timeline
   // load then act a cycle later than the flags, where the load register used
   // to be, so every position is the same as with the pick ahead of it. A
   // frame in the cycle of the command takes no part, as before.
+  logic [16:0]            position;
   logic [LINKS-1:0]       good_q;
-  logic [LINKS-1:0][11:0] event_q;
   logic [LINKS-1:0][4:0]  offset_q;
   logic [6:0]             read_q;
-  logic [LINKS-1:0][16:0] base;
+  logic [LINKS-1:0][16:0] base, base_early;
 
+  // position of phase 0 of the event after a link's frame, less its event,
+  // and one cycle earlier for a load that must round to the parity
   always_ff @(posedge clk) begin
-    good_q   <= rst || arm ? '0 : frame_good & locked;
-    event_q  <= frame_event;
     offset_q <= arrival_offset;
     read_q   <= read_offset;
+    for (int n = 0; n < LINKS; n++) begin
+      base[n]       <= 17'd32 + {11'd0, offset_q[n], 1'b0} - {9'd0, read_q, 1'b0};
+      base_early[n] <= 17'd31 + {11'd0, offset_q[n], 1'b0} - {9'd0, read_q, 1'b0};
+    end
   end
 
-  // position of phase 0 of the event after a link's frame, less its event
+  // Each link's load position is formed as its flags are registered, so the
+  // pick is only a select. The parity it rounds to is that of the next
+  // cycle's position without a load: there is no load in the cycle after
+  // one, since the load disarms.
+  logic                   round_early;
+  logic [LINKS-1:0][16:0] candidate;
+
+  assign round_early = position[0] || bx_mark;
+
   always_ff @(posedge clk) begin
+    good_q <= rst || arm ? '0 : frame_good & locked;
     for (int n = 0; n < LINKS; n++)
-      base[n] <= 17'd32 + {11'd0, offset_q[n], 1'b0} - {9'd0, read_q, 1'b0};
+      candidate[n] <= {frame_event[12*n +: 12], 5'd0} + (round_early ? base_early[n] : base[n]);
   end
 
   // first candidate link
   logic        hit;
-  logic [11:0] hit_event;
-  logic [16:0] hit_base;
+  logic [16:0] hit_position;
 
   always_comb begin
-    hit       = 1'b0;
-    hit_event = '0;
-    hit_base  = '0;
+    hit          = 1'b0;
+    hit_position = '0;
     for (int n = LINKS - 1; n >= 0; n--) begin
       if (good_q[n]) begin
-        hit       = 1'b1;
-        hit_event = event_q[n];
-        hit_base  = base[n];
+        hit          = 1'b1;
+        hit_position = candidate[n];
       end
     end
   end
@@ -93,21 +103,35 @@ module timeline
   end
 
   // position {event, phase}, modulo 2^17
-  logic [16:0] position;
-  logic [16:0] load_position;
-
-  assign load_position = {hit_event, 5'd0} + hit_base;
-
   logic [16:0] position_next;
 
   always_comb begin
     if (rst)       position_next = '0;
-    else if (load) position_next = load_position - {16'd0, ~position[0]};
+    else if (load) position_next = hit_position;
     else if (bx_mark && !position[0]) position_next = position;
     else           position_next = position + 1'b1;
   end
 
   always_ff @(posedge clk) position <= position_next;
+
+`ifdef L1TT_SIM
+  // the picked candidate against the load rule on the picked link
+  logic [LINKS-1:0][11:0] event_q;
+  logic [16:0]            rule_position;
+
+  always_ff @(posedge clk) event_q <= frame_event;
+
+  always_comb begin
+    rule_position = '0;
+    for (int n = LINKS - 1; n >= 0; n--)
+      if (good_q[n]) rule_position = {event_q[n], 5'd0} + base[n] - {16'd0, ~position[0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && load && hit_position != rule_position)
+      $error("timeline: load position %0d apart from the rule's %0d", hit_position, rule_position);
+  end
+`endif
 
   assign tl_lead = {armed, is_set, position};
 

@@ -15,7 +15,7 @@ module l1tt_core
 ) (
   input  logic        clk,
   input  logic        rst,
-  input  logic [3:0]  rst_unit,     // copies of rst: mergers 0 and 1, spy, host
+  input  logic [5:0]  rst_unit,     // copies of rst: mergers 0 and 1, spy, host (three)
   input  logic        core_locked,
   input  logic        hram_locked,
   input  logic        bx_clk,
@@ -708,7 +708,7 @@ module l1tt_core
   logic [5:0] irq_mask;
 
   l1tt_host #(.ENGINES(ENGINES), .INCREMENT_WIDTHS(INCREMENT_WIDTHS)) u_host (
-    .clk, .rst(rst_unit[3]),
+    .clk, .rst(rst_unit[3]), .rst_link(rst_unit[4]), .rst_spi(rst_unit[5]),
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe,
     .timeline_arm, .pipe_reset_req, .rx_reset_req, .tx_reset_req, .hram_reset_req,
     .read_offset, .arrival_offset, .source_id, .tx_type, .board_id, .irq_mask, .link_train_ctrl,

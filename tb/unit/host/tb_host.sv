@@ -42,6 +42,11 @@ module tb_host;
   always #6.25 clk = ~clk;
 
   logic rst = 1'b1;
+  logic rst_link, rst_spi;
+
+  assign rst_link = rst;
+  assign rst_spi  = rst;
+
   logic spi_sck = 1'b0, spi_cs_n = 1'b1, spi_mosi = 1'b0;
   wire  spi_miso, spi_miso_oe;
 

@@ -2107,3 +2107,45 @@ gives one flop, six registers of one bit in a generate loop give six. The
 copies are now registers of their own, and `flow/kept_copies.ys` checks after
 synthesis that each is still a flop (b382033). It fails on the netlist of
 run 83.
+
+## Run 84: the reset copies as flops of their own
+
+Run 84 is `make pnr-all` of 797fff3, with the copies of the core reset and
+of the pipeline reset as registers of their own. The first try of it, at
+b382033, stopped in synthesis: `flow/kept_copies.ys` found five of the six
+core reset copies, since the transmit side's copy, whose only load is the
+divider-slip flag, was not left as a flop of its own. 797fff3 drops that copy
+(the transmit side takes the core reset itself) and the run went on.
+
+| Clock | Target | Seed 3 (committed) | Seed 1 | Seed 2 | Seed 5 |
+|---|---|---|---|---|---|
+| core | 80 | not routed | 72.95 | 79.15 | 79.87 |
+| tx | 120 | | 171.17 | 169.06 | 159.97 |
+| rx0 to rx5, lowest | 240 | | 366.70 | 408.16 | 366.70 or above |
+| hram | 100 | | 107.35 | 117.55 | 112.51 |
+| rwds | 100 | | 148.59 | 168.07 | 183.49 |
+| hold violations | | | 0 | 0 | 0 |
+| router2 iterations | | stopped at 135 | 111 | 109 | 86 |
+| place and route | | | 2,080 s | 1,879 s | 1,962 s |
+| failing core endpoints | | | 66 | 2 | 1 |
+| core to tx crossing (budget 3.92 ns) | | | 2.16 ns | 2.63 ns | 1.78 ns |
+
+Seeds 2 and 5 miss the core clock by 0.13 and 0.02 ns. Their worst paths
+start at the timeline's registered link flags (`good_q`), which the placer
+put by the links: a 5.83 ns net, then the six-way pick and the 17-bit load
+sum. On seed 1 the 66 failing endpoints start at the host's copy of the core
+reset, which resets the link registers (`link_train_ctrl`, `source_id`), the
+reset pulses and the SPI port across the host's part of the die (-1.21 ns).
+Seed 3 came down to 103 overused wires at iteration 81 and then rose to
+3,718 at iteration 135, where it was stopped: the committed seed now shows
+the turn of the present-congestion weight that seed 2 showed in run 83.
+
+The release run after this (run 85) takes three fixes from these reports.
+Each link's load position is formed as its flags are registered, with the
+rounding to the reference parity taken from the next cycle's position
+without a load, so the pick after the flags is only a select; a simulation
+check compares every load with the load rule. The host takes two more
+copies of the core reset, one for its link registers and reset pulses and
+one for the SPI port. And `make pnr` takes the router step of 0.5 from the
+"Seed 3 routing" analysis, since the step of 1.03 has now stopped a seed in
+runs 78, 80, 83 and 84.
