@@ -172,7 +172,8 @@ core to tx             frame buffer (dual-clock EBR), written at least  12.5 ns,
 tx to core             phase-found status, two flip-flops               12.5 ns
 bx to core             reference-edge toggle, falling-edge sample       6.25 ns, toggle edge to sample
 core to hram           reset request and idle controls, two flip-flops  10 ns
-core to tx             tx reset request, two flip-flops                 8.33 ns, one tx period
+core to tx             tx reset request, copied by a core flip-flop     8.33 ns, one tx period
+                       next to the transmit pins, then two flip-flops
 pins to core           ``spi_*`` and ``reset_n``, two flip-flops        not timed, asynchronous inputs
 rwds to hram           strobe FIFO, Gray pointers                       10 ns, one RWDS period
 hram to rwds           strobe capture enable, ``previous`` and the      10 ns, the enable must settle

@@ -70,7 +70,11 @@ second round).
   side, every one within 6 tiles of its anchor. The packer puts the
   core-clock flop that registers each RAM LUT's output (the FIFO's read
   word, 144 flops in all) into the LUT RAM cluster, so those go with it. The
-  rest of the links' core-side logic is left to the placer.
+  rest of the links' core-side logic is left to the placer. One core-clock
+  flop goes with the transmit side too: ``u_resets.tx_request_core``, the copy
+  of the host's transmit reset request that the synchronizer samples, since
+  from the host the request took 4.27 to 4.62 ns, over the 3.92 ns budget of
+  the core to tx crossing, on three seeds of the 598e64d release run.
 * **Spy.** The six block RAMs of the spy's capture buffer go to the free EBR
   sites nearest the HyperRAM data and RWDS pins, since the buffer is read in
   the ``hram`` domain. Left to the placer they sat in the EBR rows of engines
@@ -87,7 +91,9 @@ toggle is within 4 tiles of a transmit data pin. For each receive link and the
 transmit side it checks that every flop and LUT RAM LUT of the domain is bound
 and legal, that a flop and the LUT on its D input share one LC, that every
 flop next to an IOLOGIC is within 4 tiles of it and that the rest are within
-8 tiles of the middle of the domain's data pins. ``make selftest`` sees the
+8 tiles of the middle of the domain's data pins, and that the transmit reset
+request's core copy is within 8 tiles of the middle of the transmit pins.
+``make selftest`` sees the
 check fail with the floorplan switched off, with only the divider-phase flops
 left to the placer (``L1TT_TOGGLE_OFF=1``) and with receive link 2 and the
 transmit side left to the placer (``L1TT_DOMAINS_OFF=rx2,tx``). On the netlist
