@@ -149,9 +149,12 @@ and route figures are in `runs/pnr_full.md`, the release runs in
    `runs/ooc_tx.md`), but `make ooc UNIT=tx` still fails on 1 and 21 hold
    violations. They are clock skew of the harness, whose core clock nextpnr
    routes on fabric wires out of context (0.82 to 3.88 ns at the sinks),
-   and the full-size runs have none. One DSP row of four
-   engines meets 106 MHz (107.85 and 108.98 MHz at 06cdbb3), with its
-   critical path in the hit count into the ring block RAM.
+   and the full-size runs have none. Every other unit meets 106 MHz out of
+   context: one DSP row of four engines 124.24 and 128.83 MHz (b595c30), the
+   host 144.74 and 141.82 MHz (5dd4e67), the spy core 136.39 and 121.83 MHz
+   (924e4ff) and the receive link's core side 118.98 and 117.07 MHz
+   (7db9e2e). These are each unit in a harness of its own; the full die takes
+   the margin back.
 4. **The logic is not floorplanned.** `flow/floorplan.py` binds the engines'
    multipliers and block RAMs, the link, tagger, merger and spy block RAMs by
    their pins, the divider-phase flops by the transmit pins and the logic of
@@ -322,4 +325,18 @@ and route figures are in `runs/pnr_full.md`, the release runs in
     move after a LOADN, which the specification states and the RTL does not
     correct. The domain bindings of `flow/floorplan.py` depend on the packer's
     cell names and cluster layout, and the script stops rather than apply a
-    partial floorplan when they change.
+    partial floorplan when they change. Since the engines' window and hit
+    count registers, their pair, untested and seed counter increments come
+    2, 3 and 1 cycles later, so a snapshot during traffic can split an
+    event's counts differently from before. The engine bench never sets
+    `z0_max` to 510 or 511; the new z0 bounds were compared with the old
+    test for every distance and limit outside the repository's checks. The
+    counter bank leaves reset a cycle after the core, so increments in the
+    first two cycles after a core reset would be lost; no producer has one
+    there, which a simulation check holds. An arrival or read offset written
+    in the two cycles before a link's frame flags is not yet used for that
+    frame's load. A keep on a register whose bits share one input does not
+    keep its bits apart in synthesis, so register copies are written as
+    registers of their own, and `flow/kept_copies.ys` checks the reset copies
+    and the mergers' ready decodes by name after synthesis; copies made in
+    other ways are not checked there.
