@@ -59,29 +59,24 @@ run started from a tree that changes synthesizes again from whatever it finds.
 ## Release 1.1
 
 Release 1.1 is commit 598e64d, made by `make release` from a clean checkout
-with an empty build folder. Its record is `runs/release_1.1.md`. The whole
-design routes on all four seeds, and every clock but the core clock and
-hold are met on all four (tx 158.50 to 162.36 MHz, every receive clock above
-300 MHz, hram 100.07 to 114.12 MHz). The core clock reaches 70.41 MHz on the
-committed seed 3 and 75.37, 64.95 and 71.47 MHz on seeds 1, 2 and 5 against
-80 MHz, after three rounds that each removed a different cause, so the
-release criterion is not met and the release goes on with the core clock as
-known issue 1. The crossings are within budget on the committed seed, and
-the core to tx crossing is over budget on the other three (known issue 9).
-The configuration packs and line coverage is 95.3%. One top-level result of
-64 failed in the release run (`spy_last_flag`); f078324, after the release
-commit, fixes it, and CI passed there. The release's long runs had not
-finished when its record was written.
+with an empty build folder, with the core clock missed on every seed (known
+issue 1). Its record is `runs/release_1.1.md`, which also holds a second
+`make release` run at 677d802 from a clean checkout. That run passed every
+step but place and route: lint, models, synthesis, pins, floorplan,
+selftest, 68 of 68 top-level results, coverage, the four-state run, the
+netlist smoke test, the three long runs, the crossings of all four seeds and
+the bitstream. Seeds 1 and 2 meet every clock and hold (core 82.52 and
+80.56 MHz), but the committed seed 3 reaches 63.63 MHz on the core clock and
+97.25 MHz on hram, so the release criterion (the committed seed and one
+other) is not met in either run.
 
-The release brings every unit's schedule onto its own copies of the
-timeline, register trees for the table write bus and the broadcast, the
-receive and transmit domains bound next to their pins, pipelined mergers,
-the spy's DQ delays reloaded before they move (and, in f078324, its `last`
-flag after a late stop), and 26 new test lines for the spy's corner cases, the output test
-frames, loss of lock after bad headers, a runt clock pulse, the SPI host port,
-the counts after a pipeline reset and the merger counter order
-(`doc/test_plan.rst`). Release 1.0 (67bc01b, `runs/release_1.0.md`) passed
-every simulation check and routed no seed.
+Since 598e64d the links' frame flags are registered at the timeline with
+every load position unchanged, the core and pipeline resets have copies per
+unit, the transmit reset request leaves a flop by the transmit pins, and the
+spy's write selects, the host's write enables and read OR, and the engines'
+window and hit-count paths are registered. `make pnr` takes a router step of
+0.5. The spy's `last` flag after a late stop (f078324) and both branches of
+the merger counter order are tested, and the long runs build again.
 
 ## Status
 
@@ -92,47 +87,47 @@ and route figures are in `runs/pnr_full.md`, the release runs in
 | Item | State | Figures and source |
 |---|---|---|
 | Units of the requirements' table | built | 6 receive links with alignment rings and input delay training, 6 taggers, 24 crossbar ports, 12 seed engines with 96 MULT18, 2 mergers and transmit links, 48-bit counters with snapshot, spy capture with its HyperRAM controller, SPI host port and register bus |
-| Top-level tests against the model | pass at f078324 | 64 results (62 test lines and the two frame-start checks) with the RTL's assertions on (`L1TT_SIM`): 63 passed and `spy_last_flag` failed in the release run of 598e64d; f078324 restores the spy's record hold, and `spy_last_flag`, `spy_pipe_reset` and the other spy lines pass there (`runs/release_1.1.md`). The CI run of f078324 is in the CI row |
+| Top-level tests against the model | pass at 677d802 | 68 of 68 results (67 test lines and the frame-start check) with the RTL's assertions on (`L1TT_SIM`) in the release run of 677d802 (`runs/release_1.1.md`); the CI run is in the CI row |
 | Model unit tests | pass | 9 programs, `make refmodel`, release run of 67bc01b, and at f43d3c5 with the shared-queue tests (crossbar 755 checks) |
 | Protocol models | pass | read capture and buffer hand-over, each rule's variant fails, `make model` in the release run of 67bc01b (`model/protocol`) |
-| Unit benches | pass | engine 57,877 and 106,002 checks and receive link and tagger 109 checks, both in `make tb` since this release (release run of 598e64d), host 2,312, 101 and 4,160 checks in Verilator (e46e254), spy 2,559 checks (f078324), HyperRAM model 1,454 checks in Icarus and Verilator with its pin timing checks and six bad runs that must fail (release run), top-level unit bench in both divider phases and with thirteen engines (dd61ccd) |
+| Unit benches | pass | engine 57,877 checks against the step reference and receive link and tagger 109 checks in `make tb` (release run of 677d802), engine 106,002 checks against the model (b595c30), host 2,312, 101 and 4,160 checks in Verilator (677d802), spy 2,559 checks, failing now on any RTL assertion message (379ffd9), HyperRAM model 1,454 checks in Icarus and Verilator with its pin timing checks and six bad runs that must fail (release run of 677d802), top-level unit bench in both divider phases and with thirteen engines (b382033) |
 | Planted faults | caught | 7 of 7 non-equivalent faults caught (F001 in the LPF and F008 in the HyperRAM PLL's phase by the pin check, F009 and F010 by lint, F002, F005 and F006 by the smoke tests), F004 shown equivalent, CI runs of c8c73f6 and 5d21db2, `tests/faults/faults.tsv` |
-| CI | passes | `.ci/run` in a fresh clone with an empty HOME: 1,684 s of `make test` at f078324 (64 of 64 top-level results, the HyperRAM model bench, the engine and receive unit benches, every non-equivalent planted fault caught), on a machine loaded by a release run at the same time, over the twenty minutes aimed at; 805 s at 2232321 with the 38 earlier test lines |
-| Out of context, a third over the clock | met | host 136.48 and 139.41 MHz (549f700, the host of 67bc01b, `runs/ooc_host.md`), one DSP row of four engines 107.85 and 108.98 MHz and engine slice 124.05 and 121.37 MHz (06cdbb3, `runs/ooc_engine.md`), receive link 401.28 and 369.28 MHz capture, 113.86 and 120.02 MHz core (f5a68c5, `runs/ooc_rx.md`), tagger 155 to 158 MHz (07db65c), transmit side 190.7 to 201.7 MHz against 160 MHz (a2260b7, `runs/ooc_tx.md`), spy core 139.90 and 138.10, hram 146.22 and 137.25 and rwds 178.95 and 200.00 MHz against 106 and 133 MHz (e86b702, seeds 1 and 2, `runs/ooc_spy.md`). The merger's core paths reach 127.94 and 128.93 MHz in the transmit harness (287e925), against 106 MHz, and nextpnr still fails that run on hold violations of the harness's fabric-routed core clock |
-| Whole-design synthesis | done | 54,623 LUT4 by nextpnr's count, 56,948 FF, 148 DP16KD and 4 PDPW16KD, 96 MULT18X18D (release run of 598e64d, 827 s) |
-| Full-size placement | done | 104% of the requirements' 52,600 LUTs, 56,948 FF, 152 of 208 EBR against 110, 96 of 156 MULT18, the engines' hard blocks and the receive and transmit domains bound (release run of 598e64d) |
-| Full-size routing and timing | routed, core failed | release run of 598e64d: all four seeds routed, core 70.41 (committed seed 3), 75.37, 64.95 and 71.47 MHz against 80 failed; tx 158.50 to 162.36, rx 302.11 and above, hram 100.07 to 114.12, rwds 137.25 to 184.16 MHz, no hold violation on any seed. Failing core endpoints 26 on seed 3 and 10 on seed 1 (316 on run 78). Crossings: 22 of 22 within budget on seed 3, core to tx over budget on seeds 1, 2 and 5 (known issue 9) |
-| Release checks | see `runs/release_1.1.md` | release run of 598e64d: lint, models, synthesis, pins, floorplan, selftest, four-state run, netlist smoke test, crossings of the committed seed and the bitstream passed; the top-level list failed on `spy_last_flag` (fixed in f078324); place and route failed on the core clock |
-| Bitstream | packs | `make bit` in the release run of 598e64d (seed 3), not loaded on a device, from a configuration that fails the core clock |
+| CI | passes | `.ci/run` in a fresh clone with an empty HOME: 2,162 s of `make test` at 9639110 (the RTL of 677d802), on a machine loaded by a release run at the same time, over the twenty minutes aimed at; 1,684 s at f078324 with 62 test lines, 805 s at 2232321 with 38 |
+| Out of context, a third over the clock | met but the merger's hold | one DSP row of four engines 124.24 and 128.83 MHz (b595c30, `runs/ooc_engine.md`), host 144.74 and 141.82 MHz (5dd4e67, `runs/ooc_host.md`), spy core 136.39 and 121.83, hram 137.78 and 135.17 MHz (924e4ff, `runs/ooc_spy.md`), receive link core 118.98 and 117.07 MHz (7db9e2e, `runs/ooc_rx.md`), tagger 155 to 158 MHz (07db65c), transmit side 190.7 to 201.7 MHz against 160 MHz (a2260b7, `runs/ooc_tx.md`). The merger's core paths reach 127.94 and 128.93 MHz in the transmit harness (287e925), and nextpnr still fails that run on hold violations of the harness's fabric-routed core clock |
+| Whole-design synthesis | done | 55,997 LUT4 by nextpnr's count, 57,564 FF, 148 DP16KD and 4 PDPW16KD, 96 MULT18X18D (release run of 677d802, 745 s) |
+| Full-size placement | done | 106% of the requirements' 52,600 LUTs, 57,564 FF, 152 of 208 EBR against 110, 96 of 156 MULT18, the engines' hard blocks and the receive and transmit domains bound (release run of 677d802) |
+| Full-size routing and timing | two seeds meet every clock, the committed seed does not | release run of 677d802: all four seeds routed; seeds 1 and 2 meet every clock and hold (core 82.52 and 80.56 MHz); the committed seed 3 reaches 63.63 MHz core and 97.25 MHz hram, seed 5 64.06 MHz core; tx 156.15 to 172.47, rx 315.66 and above, rwds 158.93 to 184.30 MHz, no hold violation on any seed. Crossings: 22 of 22 within budget on all four seeds. Run 83 (514e848) met every clock on seed 1 (83.93 MHz) |
+| Release checks | see `runs/release_1.1.md` | release run of 677d802: every step passed but place and route, which failed on the committed seed's core and hram clocks |
+| Bitstream | packs | `make bit` in the release run of 677d802 (seed 3), not loaded on a device, from a configuration that fails the core and hram clocks |
 | Seed-finding rate (model) | recorded | tracks above 2 GeV seeded at the output in 99.83%, 97.99% and 97.53% of cases at nominal, high and full occupancy, `runs/model_rates.md` |
 | Thirteenth engine | floorplan binds | `ENGINES=13` elaborates and lints, and `make floorplan` of its netlist binds 104 multipliers and 130 engine block RAMs, engine 12 in row 58 with its block RAMs in row 70 (e46e254, `doc/floorplan.rst`). Its tables are zero and it was not placed |
 
 ## Known issues
 
-1. **The core clock is not met at full size.** In the release run of
-   598e64d the core clock reaches 70.41 MHz on the committed seed 3 and
-   75.37, 64.95 and 71.47 MHz on seeds 1, 2 and 5 against 80 MHz, so the
-   release criterion (every clock on the committed seed and one other) is
-   not met. The three rounds before it each removed a different cause
-   (`runs/pnr_full.md`, eleventh and twelfth rounds, `runs/release_1.1.md`):
-   schedule decodes from one timeline across the die (191 of run 78's 316
-   failing endpoints), the mergers' frame and CRC logic and the
-   training control word, and the spy's context select. What is left is a
-   few small groups: on seed 1 ten endpoints from merger 0's `build_event`,
-   the links' `locked` and `frame_good` into the timeline's load, the core
-   reset and the engines' window block RAM; on seed 3 26 endpoints from the
-   spy's context copy through the context select. The next steps are a copy
-   of the core reset per unit, the link frame flags registered at the
-   timeline with the load value corrected for the extra cycle, and an output
-   register on the window block RAM with the engine schedule moved by a
-   cycle. Routing still depends on the seed: in run 80 seeds 3 and 5 came
-   down to 118 and 3 overused wires and then diverged, because router2's
-   present-congestion weight grows by 1.03 every iteration, not by 3%
-   (`runs/pnr_full.md`, "Seed 3 routing"); a step of 0.5 routed seed 3 of
-   run 78 at a lower core clock and is not in `make pnr`. In the release run
-   every seed routed in 131 to 406 iterations.
-2. **The design is larger than the plan's estimate.** 54,623 LUT4 by
-   nextpnr's count in the release run of 598e64d against the requirements'
+1. **The core clock is not met on the committed seed.** In the release run
+   of 677d802 seeds 1 and 2 meet every clock and hold (core 82.52 and
+   80.56 MHz), but the committed seed 3 reaches 63.63 MHz and seed 5
+   64.06 MHz against 80 MHz, so the release criterion (the committed seed and
+   one other) is not met; in run 83 (514e848) only seed 1 met it (83.93 MHz),
+   and in run 84 no seed did (79.87 MHz best). Five rounds each removed a
+   cause named from the reports (`runs/pnr_full.md`, eleventh to thirteenth
+   rounds and run 84): schedule decodes from one timeline, the mergers'
+   frame logic, the spy's context select, the links' frame flags into the
+   timeline's load, the reset fanout and the spy, host and engine decodes.
+   What fails now are single nets of the reset trees. On seed 3 the pipeline
+   reset copies are flops of their own, but synthesis forms their common
+   input in one LUT by the host, whose output takes 9.35 to 10.64 ns to the
+   engine and link copies (-3.22 ns). On seed 5 the host's one reset copy
+   for its link registers, which sit by the links, takes the 49 failing
+   endpoints (-3.11 ns). The next steps are the reset terms copied per group
+   of copies and a link-register reset per link. The hram clock missed on
+   seed 3 (97.25 MHz) on the controller's word select, which did not change.
+   `make pnr` takes a router step of 0.5 since run 85, where every seed
+   routed in 73 to 142 iterations; with the step of 1.03 a seed diverged in
+   runs 78, 80, 83 and 84 (`runs/pnr_full.md`, "Seed 3 routing"). Routing
+   and timing still depend on the seed by several MHz.
+2. **The design is larger than the plan's estimate.** 55,997 LUT4 by
+   nextpnr's count in the release run of 677d802 against the requirements'
    52,600, and 152 EBRs against 110 (148 DP16KD and 4 PDPW16KD). The counter
    bank takes about 7,000 COMB sites against 3,000 for the whole monitoring
    unit. A bank of 3,943 was built and taken back out, because its
@@ -221,30 +216,28 @@ and route figures are in `runs/pnr_full.md`, the release runs in
    clock, and still fires on an overflow in steady traffic. The training tests run from event 0x700,
    since the testbench predicts pair 2 only for events 0x400 to 0xBFF, and
    `train_retrain` polls through the host's internal bus.
-8. **Release checks and their limits.** The release run of 598e64d
-   (`runs/release_1.1.md`) failed its top-level list on `spy_last_flag`,
-   whose fix (f078324) came after the release commit and was not run through
-   `make release`, and its place and route on the core clock. Its long runs
-   had not finished when the record was written: their `-O2` build was still
-   compiling after an hour on the shared machine. With 62 test lines, CI
-   took 1,684 s on a loaded machine, over the twenty minutes aimed at; it was
-   not timed on an idle one. The netlist smoke test
-   uses block RAM and multiplier models written for it, since yosys's
-   simulation library has none that simulate (they are checked against the
-   RTL over 24,098 cycles), and the PDPW16KD model of `sim/ecp5` models only
-   zero initial contents. Coverage gaps that are test gaps are listed in
-   `runs/coverage.md`. With the counter bank back in its
-   be30461 form, `tb/unit/host/mutants.sh` catches 13 of its 13 non-equivalent
-   mutants (m6 listed as equivalent) and `counter_prune.sh` passes (ecd0251).
-9. **The core to tx crossing fails on three seeds.** Its budget is
-   3.92 ns. On the committed seed it takes 3.82 ns, but on seeds 1, 2 and 5
-   the host's `tx_reset_req` takes 4.27 to 4.62 ns to the first flop of the
-   transmit reset synchronizer, which the floorplan binds by the transmit
-   pins. The path ends in a synchronizer, but the check bounds every path
-   between the two clocks, so it fails; a core-clock copy of the request by
-   the transmit pins would remove it. Crossing and skew figures come from
-   nextpnr's model. The clock skew
-   at the core to tx toggles (0.25 ns on a re-route of run 52) is nextpnr's
+8. **Release checks and their limits.** The release run of 677d802
+   (`runs/release_1.1.md`) passed every step but place and route. The first
+   release run, of 598e64d, failed its top-level list on `spy_last_flag`
+   (fixed in f078324) and did not finish its long runs; the long runs now
+   build in about 5 minutes with only their own test compiled, and the
+   three took 46 minutes at 006b520 and 67 in the release run. With 67 test lines, CI took 2,162 s on a machine loaded by
+   the release run, over the twenty minutes aimed at, and it was not timed
+   on an idle one; its synthesis branch alone takes about 20 minutes. The
+   netlist smoke test uses block RAM and multiplier models written for it,
+   since yosys's simulation library has none that simulate (they are checked
+   against the RTL over 24,098 cycles), and the PDPW16KD model of `sim/ecp5`
+   models only zero initial contents. Coverage gaps that are test gaps are
+   listed in `runs/coverage.md`. With the counter bank back in its be30461
+   form, `tb/unit/host/mutants.sh` catches 13 of its 13 non-equivalent
+   mutants (m6 listed as equivalent) and `counter_prune.sh` passes
+   (ecd0251); its faults 3, 5 and 14 to 16 were run again at 5dd4e67.
+9. **Crossing figures are nextpnr's model.** Every crossing is within
+   budget on all four seeds of the release run of 677d802, the core to tx
+   one at 2.02 to 3.28 ns against 3.92 ns, since the transmit reset request
+   is copied by a core flop that the floorplan binds by the transmit pins
+   (from the host it took 4.27 to 4.62 ns on three seeds of the 598e64d
+   run). The clock skew at the core to tx toggles (0.25 ns) is nextpnr's
    delay model of the global networks, which has no timing through
    ECLKSYNCB, CLKDIVF or DCCA. Routing was not repeatable across thread
    counts (core to tx 2.20 ns against 2.58 ns in run 52). nextpnr 0.11 misses

@@ -2149,3 +2149,31 @@ copies of the core reset, one for its link registers and reset pulses and
 one for the SPI port. And `make pnr` takes the router step of 0.5 from the
 "Seed 3 routing" analysis, since the step of 1.03 has now stopped a seed in
 runs 78, 80, 83 and 84.
+
+## Run 85: the release run of 677d802
+
+Run 85 is the place-and-route step of the `make release` run of 677d802
+(`runs/release_1.1.md`), with the three fixes above and the router step of
+0.5. A `.ci/run` shared the machine for its first 40 minutes.
+
+| Clock | Target | Seed 3 (committed) | Seed 1 | Seed 2 | Seed 5 |
+|---|---|---|---|---|---|
+| core, placement estimate | 80 | 79.55 | 78.75 | 80.89 | 79.19 |
+| core, routed | 80 | 63.63 | **82.52** | **80.56** | 64.06 |
+| hram | 100 | 97.25 | 111.15 | 110.82 | 110.78 |
+| router2 iterations | | 126 | 94 | 142 | 73 |
+| failing core endpoints at 12.5 / 11.5 ns | | 7 / 20 | 0 / 11 | 0 / 13 | 49 / 67 |
+
+Every seed routed, and two meet every clock and hold, but not the committed
+one. The placement estimates of all four were within 1.3 MHz of each other;
+routing took seeds 3 and 5 down by 15 MHz on one net each. On seed 3 it is
+the input of the pipeline reset copies: the copies are flops of their own,
+but synthesis formed `rst || pipe_reset_req || jump_hold` once, in a LUT by
+the host's reset pulses, and its output runs 9.35 to 10.64 ns to the copies
+of engines 0, 1, 4 and 5 and links 0 to 2 (-3.22 ns). On seed 5 the host's
+reset copy for its link registers drives the resets of `link_train_ctrl` and
+`source_id`, which the placer put by the links they feed (-3.11 ns, 49
+endpoints). In both cases one flop or LUT serves loads spread over the die,
+which a copy per engine row or per link, with its own copy of the terms,
+would remove. The hram miss on seed 3 (-0.28 ns) runs from `word_index`
+through eight LUT levels of the controller's word select.

@@ -1,5 +1,75 @@
 # Release 1.1
 
+Release 1.1 is commit 598e64d, made by `make release` (`flow/release.sh`)
+from a fresh clone with an empty build folder. Its core clock missed 80 MHz
+on every seed, so it was made under the rule for a release after three rounds
+(below, "First release run"). `make release` ran again at 677d802, from a
+fresh clone with an empty build folder on the same 15-core machine, with
+three threads a seed and a CI run sharing the machine for part of the time
+(run 85). That run passed more of the checks and is recorded first. Neither
+meets the release criterion.
+
+## Second release run, 677d802
+
+Every step but place and route passed. Two seeds, 1 and 2, meet every clock
+and hold, but the committed seed 3 misses the core clock (63.63 MHz) and the
+hram clock (97.25 MHz), so the criterion of the committed seed and one other
+is not met.
+
+| Step | Result | Seconds | What it shows |
+|---|---|---|---|
+| lint | pass | 8 | Verilator `-Wall` on the whole RTL, with the file list check |
+| refmodel | pass | 40 | the reference model builds and its unit-test programs pass |
+| model | pass | 28 | both protocol models pass and each rule's variant fails |
+| synth | pass | 745 | the whole design, and every reset copy and ready decode still a flop of its own after synthesis (`flow/kept_copies.ys`) |
+| pins | pass | 49 | pins, I/O standards, banks and PLL settings against the Trellis database |
+| floorplan | pass | 82 | hard blocks in their rows, the receive and transmit domains and the transmit reset request's copy by their pins |
+| selftest | pass | 238 | every flow check fails on its bad input |
+| tb | pass | 2,440 | 68 of 68 top-level results (67 test lines and the frame-start check), the HyperRAM model's bench (1,454 checks), the engine bench (57,877 checks against the step reference) and the receive and tagger bench (109) |
+| coverage | COVERAGE_RESULT |
+| four-state | pass | 49 | no unknown control output after reset, and the check fails on a forced x |
+| netlist-smoke | pass | 1,797 | the smoke test on the synthesized netlist, with the RAM models checked over 24,098 cycles |
+| long | pass | 4,018 | 100,000 events at each occupancy, every frame and counter equal to the model, rates within the model's spread (`runs/long_runs.md`) |
+| pnr-all | FAIL | 3,293 | all four seeds routed; seeds 1 and 2 meet every clock and hold, seeds 3 and 5 miss the core clock and seed 3 the hram clock |
+| crossings | pass | 1 | 22 of 22 crossings within budget on each of the four seeds (`make crossings-all`) |
+| bit | pass | 5 | the configuration of seed 3 packs with ecppack; it was not loaded on a device |
+
+| Clock | Target MHz | Seed 3 (committed) | Seed 1 | Seed 2 | Seed 5 |
+|---|---|---|---|---|---|
+| core | 80 | 63.63 | **82.52** | **80.56** | 64.06 |
+| tx | 120 | 172.47 | 157.11 | 156.15 | 161.60 |
+| rx0 to rx5, lowest | 240 | 315.66 | 366.84 | 367.38 | 383.29 |
+| hram | 100 | 97.25 | 111.15 | 110.82 | 110.78 |
+| rwds | 100 | 183.55 | 171.53 | 158.93 | 184.30 |
+| hold violations | | 0 | 0 | 0 | 0 |
+| router2 iterations | | 126 | 94 | 142 | 73 |
+| place and route | | 3,020 s | 2,826 s | 3,266 s | 2,881 s |
+| failing core endpoints | | 7 | 0 | 0 | 49 |
+| core to tx crossing (budget 3.92 ns) | | 3.28 ns | 2.59 ns | 2.02 ns | 3.15 ns |
+
+All seeds placed 55,997 LUT4 (nextpnr's count, 106% of the requirements'
+52,600), 57,564 flip-flops, 152 of 208 block RAMs (against 110) and 96
+MULT18. With the router step of 0.5 every seed routed, in 73 to 142
+iterations.
+
+Seeds 3 and 5 fail on single nets of the reset trees. On seed 3 the seven
+failing endpoints are the pipeline reset copies of the engines and links:
+each copy is a flop of its own, but synthesis formed their common input (the
+core reset, the host's pipeline reset pulse and the timeline-set hold) in one
+LUT, by the host, and that LUT's output takes 9.35 to 10.64 ns to the copies
+across the die (worst slack -3.22 ns). On seed 5 the 49 are the host's link
+registers (`link_train_ctrl`, `source_id`), which sit by the links they
+drive, reset from the one copy of the core reset given to them (-3.11 ns).
+At 11.5 ns seed 3 has 20 failing endpoints and seed 1 11, so apart from these
+nets the committed seed is as close as the passing ones. The hram miss on
+seed 3 (-0.28 ns) runs from the controller's `word_index` through eight LUT
+levels of the word select into `dq_rise`, logic that did not change. The
+fixes that follow are a copy of the reset terms per group of copies, so that
+no LUT is shared across the die, and one copy of the host's link-register
+reset per link.
+
+## First release run, 598e64d
+
 Release 1.1 is commit 598e64d. `make release` (`flow/release.sh`) ran it from
 a fresh clone of the repository with an empty build folder, on the 15-core
 machine, with three threads for each of the four place-and-route seeds and a
@@ -14,7 +84,7 @@ the release run, `spy_last_flag`, and its fix came in f078324, after the
 release commit (below). The crossing check passes on the committed seed and
 fails on the three others.
 
-## Summary
+### Summary
 
 | Step | Result | Seconds | What it shows |
 |---|---|---|---|
@@ -34,7 +104,7 @@ fails on the three others.
 | crossings | pass | 0 | the 22 crossings of the committed seed within budget |
 | bit | pass | 6 | the configuration of seed 3 packs with ecppack; it was not loaded on a device |
 
-## Place and route
+### Place and route
 
 | Clock | Target MHz | Seed 3 (committed) | Seed 1 | Seed 2 | Seed 5 |
 |---|---|---|---|---|---|
@@ -68,7 +138,7 @@ reset synchronizer, which the floorplan now binds by the transmit pins
 (122,75). That path goes into a synchronizer, but the check bounds every path
 between the two clocks, and it fails.
 
-## What the rounds changed
+### What the rounds changed
 
 | Run | Commit | Change | Core MHz, seeds 3 / 1 / 2 / 5 | Other clocks |
 |---|---|---|---|---|
@@ -85,7 +155,7 @@ written against the old alignment (`merger_counter_order` and, before,
 `header_loss`). 598e64d fixes all four. Seeds 3 and 5 of run 80 diverged in
 routing and were stopped by hand.
 
-## The failing test
+### The failing test
 
 `spy_last_flag` failed because 598e64d had taken out the spy's hold of its
 newest record, after `spy_pipe_reset` seemed to show the spy draining for
@@ -97,13 +167,13 @@ hold back and waits 90 event periods; with it `spy_last_flag`,
 `spy_pipe_reset`, `hram_reset` and the other spy lines pass, and the spy unit
 bench passes 2,559 checks. f078324 was not run through `make release`.
 
-## Repeatability
+### Repeatability
 
 Synthesis, placement and routing repeat exactly on this machine from the
 same inputs (`runs/pnr_full.md`, tenth round), so the figures above belong to
 598e64d and not to the run.
 
-## Not checked
+### Not checked
 
 The bitstream was not loaded on a device. The crossing check ran on the
 committed seed in the release run and by hand on the other three. The
