@@ -26,7 +26,7 @@ is not met.
 | floorplan | pass | 82 | hard blocks in their rows, the receive and transmit domains and the transmit reset request's copy by their pins |
 | selftest | pass | 238 | every flow check fails on its bad input |
 | tb | pass | 2,440 | 68 of 68 top-level results (67 test lines and the frame-start check), the HyperRAM model's bench (1,454 checks), the engine bench (57,877 checks against the step reference) and the receive and tagger bench (109) |
-| coverage | COVERAGE_RESULT |
+| coverage | pass | 4,383 | 95.5% of 2,618 lines over the 67 lines of the list, minimum 90% (`runs/coverage.md`) |
 | four-state | pass | 49 | no unknown control output after reset, and the check fails on a forced x |
 | netlist-smoke | pass | 1,797 | the smoke test on the synthesized netlist, with the RAM models checked over 24,098 cycles |
 | long | pass | 4,018 | 100,000 events at each occupancy, every frame and counter equal to the model, rates within the model's spread (`runs/long_runs.md`) |
