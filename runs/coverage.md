@@ -26,10 +26,10 @@ when one copy missed a branch that the others took. No line is excluded.
 The coverage step of the second release run, of 677d802
 (`runs/release_1.1.md`), ran the 67 lines of the present list, with both
 branches of `merger_counter_order`, and every run passed. It gave 95.5% of
-2,618 lines, and 96.6% with the partly covered lines counted. The new lines
-of the timeline, the reset copies and the registered spy, host and engine
-decodes are covered. The 117 uncovered lines were not gone through line by
-line for this run.
+2,618 lines, and 96.6% with the partly covered lines counted. The timeline and
+the reset synchronizer, both changed for this run, are covered in full. The
+117 uncovered lines were not gone through line by line, so whether any of
+them is a new line of the spy, host or engine decodes was not checked.
 
 ```
 module                 file                             lines covered  partly  percent
