@@ -221,9 +221,11 @@ and route figures are in `runs/pnr_full.md`, the release runs in
    release run, of 598e64d, failed its top-level list on `spy_last_flag`
    (fixed in f078324) and did not finish its long runs; the long runs now
    build in about 5 minutes with only their own test compiled, and the
-   three took 46 minutes at 006b520 and 67 in the release run. With 67 test lines, CI took 2,162 s on a machine loaded by
-   the release run, over the twenty minutes aimed at, and it was not timed
-   on an idle one; its synthesis branch alone takes about 20 minutes. The
+   three took 46 minutes at 006b520 and 67 in the release run. With 67 test
+   lines, CI took 2,162 s on a machine loaded by the release run, over the
+   twenty minutes aimed at, and it was not timed on an idle one. Its
+   synthesis branch alone (synthesis, pins, floorplan and selftest) took
+   1,114 s in the release run. The
    netlist smoke test uses block RAM and multiplier models written for it,
    since yosys's simulation library has none that simulate (they are checked
    against the RTL over 24,098 cycles), and the PDPW16KD model of `sim/ecp5`
