@@ -124,8 +124,11 @@ and route figures are in `runs/pnr_full.md`, the release runs in
    seed 3 (97.25 MHz) on the controller's word select, which did not change.
    `make pnr` takes a router step of 0.5 since run 85, where every seed
    routed in 73 to 142 iterations; with the step of 1.03 a seed diverged in
-   runs 78, 80, 83 and 84 (`runs/pnr_full.md`, "Seed 3 routing"). Routing
-   and timing still depend on the seed by several MHz.
+   runs 78, 80, 83 and 84 (`runs/pnr_full.md`, "Seed 3 routing"). Whether
+   the smaller step costs core timing is not known: the placement estimates
+   of run 85 were 78.75 to 80.89 MHz on all four seeds, and routing took
+   seeds 3 and 5 about 15 MHz below theirs on the nets above. The core clock
+   still differs by up to 19 MHz between seeds of one netlist.
 2. **The design is larger than the plan's estimate.** 55,997 LUT4 by
    nextpnr's count in the release run of 677d802 against the requirements'
    52,600, and 152 EBRs against 110 (148 DP16KD and 4 PDPW16KD). The counter
