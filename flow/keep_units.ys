@@ -36,6 +36,7 @@ setattr -set keep 1 w:u_core.pipe_rst w:u_core.g_link_reset*.pipe_rst_copy %u w:
 setattr -set keep 1 w:u_core.u_merger_?.ready_now %ci1:+[Q] w:* %d
 setattr -set keep 1 w:u_resets.u_core.g_copy*.copy %ci1:+[Q] w:* %d
 setattr -set keep 1 w:*.u_counters.bank_rst %ci1:+[Q] w:* %d
+setattr -set keep 1 w:u_core.u_host.timeline_arm w:u_core.u_host.timeline_arm_spy %u %ci1:+[Q] w:* %d
 
 # Timeline copies
 # The timeline word goes through one register per region and one per unit.

@@ -13,13 +13,15 @@ module l1tt_host #(
 ) (
   input  logic clk,
   input  logic rst,
-  input  logic rst_link,   // copies of rst for the link registers and reset pulses,
-  input  logic rst_spi,    // and for the SPI port
+  input  logic rst_link,   // copies of rst for the global registers and reset pulses,
+  input  logic rst_spi,    // for the SPI port
+  input  logic [5:0] rst_link_reg,  // and for each link's registers, which sit by the link
 
   input  logic spi_sck, spi_cs_n, spi_mosi,
   output logic spi_miso, spi_miso_oe,
 
   output logic timeline_arm,
+  output logic timeline_arm_spy,   // a copy of timeline_arm for the spy, in step with it
   output logic pipe_reset_req,
   output logic [5:0] rx_reset_req,
   output logic tx_reset_req,
@@ -367,8 +369,13 @@ module l1tt_host #(
   assign control = wdata_1[12:0];
 
   always_ff @(posedge clk) begin
-    if (rst) timeline_arm <= 1'b0;
-    else timeline_arm <= write_control_2 && control[0];
+    if (rst) begin
+      timeline_arm     <= 1'b0;
+      timeline_arm_spy <= 1'b0;
+    end else begin
+      timeline_arm     <= write_control_2 && control[0];
+      timeline_arm_spy <= write_control_2 && control[0];
+    end
   end
 
   // reset requests: pipeline (also on timeline set), rx 0 to 5, tx, hram
@@ -488,11 +495,6 @@ module l1tt_host #(
       tx_type     <= '0;
       board_id    <= '0;
       irq_mask    <= 6'h3F;
-      for (int n = 0; n < 6; n++) begin
-        arrival_offset[n]  <= '0;
-        source_id[n]       <= 8'(n);
-        link_train_ctrl[n] <= '0;
-      end
     end else begin
       if (write_read_offset_2) read_offset <= wdata_1[6:0];
       if (write_tx_type_2) begin
@@ -500,12 +502,22 @@ module l1tt_host #(
         board_id <= wdata_1[15:8];
       end
       if (write_irq_mask_2) irq_mask <= wdata_1[5:0];
-      for (int n = 0; n < 6; n++) begin
-        if (write_link_2 && link_select_1[n]) begin
-          if (offset_select_1[LINK_ARRIVAL])    arrival_offset[n]  <= wdata_1[4:0];
-          if (offset_select_1[LINK_SOURCE_ID])  source_id[n]       <= wdata_1[7:0];
-          if (offset_select_1[LINK_TRAIN_CTRL]) link_train_ctrl[n] <= wdata_1;
-        end
+    end
+  end
+
+  // Each link's registers sit by the link they drive, and reset from a core
+  // reset copy of their own, released in the same cycle as rst_link. One copy
+  // for all six took 14.79 ns of routing to them in run 85.
+  for (genvar n = 0; n < 6; n++) begin : g_link_regs
+    always_ff @(posedge clk) begin
+      if (rst_link_reg[n]) begin
+        arrival_offset[n]  <= '0;
+        source_id[n]       <= 8'(n);
+        link_train_ctrl[n] <= '0;
+      end else if (write_link_2 && link_select_1[n]) begin
+        if (offset_select_1[LINK_ARRIVAL])    arrival_offset[n]  <= wdata_1[4:0];
+        if (offset_select_1[LINK_SOURCE_ID])  source_id[n]       <= wdata_1[7:0];
+        if (offset_select_1[LINK_TRAIN_CTRL]) link_train_ctrl[n] <= wdata_1;
       end
     end
   end

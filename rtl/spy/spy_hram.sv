@@ -264,15 +264,19 @@ module spy_hram
   assign queue_pop     = reading && fill_after < 6'd16 && queue_count != '0;
   assign chunk_aligned = queue[0][36] ? {queue[0][35:0], 12'd0} : {queue[0][31:0], 16'd0};
 
+  // The four trailer words are picked by flags that step along with
+  // word_index (316 to 319), not by a compare of it: the compare took eight
+  // LUT levels to dq_rise in run 85.
+  logic word_place, word_lap, word_zero, word_crc;
+
   always_comb begin
-    case (word_index)
-      9'd316:  word_out = {place_slot, 3'd0};
-      9'd317:  word_out = place_lap;
-      9'd318:  word_out = 16'd0;
-      9'd319:  word_out = crc;
-      default: word_out = gear[47:32];
-    endcase
-    if (from_gear) word_out = gear[47:32];
+    word_out = gear[47:32];
+    if (!from_gear) begin
+      if (word_place) word_out = {place_slot, 3'd0};
+      if (word_lap)   word_out = place_lap;
+      if (word_zero)  word_out = 16'd0;
+      if (word_crc)   word_out = crc;
+    end
   end
 
   // The CRC is folded one beat behind the words, from a copy of the word sent.
@@ -286,6 +290,10 @@ module spy_hram
       gear       <= '0;
       gear_fill  <= '0;
       word_index <= '0;
+      word_place <= 1'b0;
+      word_lap   <= 1'b0;
+      word_zero  <= 1'b0;
+      word_crc   <= 1'b0;
       from_gear  <= 1'b1;
       crc        <= 16'hFFFF;
       word_sent  <= '0;
@@ -294,7 +302,13 @@ module spy_hram
       if (data_beat && word_index == 9'd315) from_gear <= 1'b0;
       gear      <= (data_beat ? gear << 16 : gear) | (queue_pop ? chunk_aligned >> fill_after : 48'd0);
       gear_fill <= fill_after + (queue_pop ? (queue[0][36] ? 6'd36 : 6'd32) : 6'd0);
-      if (data_beat) word_index <= word_index + 9'd1;
+      if (data_beat) begin
+        word_index <= word_index + 9'd1;
+        word_place <= word_index == 9'd315;
+        word_lap   <= word_place;
+        word_zero  <= word_lap;
+        word_crc   <= word_zero;
+      end
       word_sent <= word_out;
       fold      <= data_beat && word_index != 9'd318;
       if (fold) begin
@@ -303,6 +317,15 @@ module spy_hram
       end
     end
   end
+
+`ifdef L1TT_SIM
+  always_ff @(posedge clk) begin
+    if (!rst && {word_place, word_lap, word_zero, word_crc} !=
+        {word_index == 9'd316, word_index == 9'd317, word_index == 9'd318, word_index == 9'd319})
+      $error("hram: trailer word flags %4b apart from word index %0d",
+             {word_place, word_lap, word_zero, word_crc}, word_index);
+  end
+`endif
 
   // main sequence
   logic        ready;

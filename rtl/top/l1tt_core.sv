@@ -15,7 +15,7 @@ module l1tt_core
 ) (
   input  logic        clk,
   input  logic        rst,
-  input  logic [5:0]  rst_unit,     // copies of rst: mergers 0 and 1, spy, host (three)
+  input  logic [11:0] rst_unit,     // copies of rst: mergers 0 and 1, spy, host (three), host link registers 0 to 5
   input  logic        core_locked,
   input  logic        hram_locked,
   input  logic        bx_clk,
@@ -57,6 +57,7 @@ module l1tt_core
 
   // host outputs
   logic             timeline_arm;
+  logic             timeline_arm_spy;   // the spy's copy, which sits by the spy
   logic             pipe_reset_req;
   logic [6:0]       read_offset;
   logic [5:0][4:0]  arrival_offset;
@@ -85,18 +86,29 @@ module l1tt_core
   logic       pipe_rst;
   logic [5:0] link_rst;
   logic       tx_rst_core;
-  logic       jump_hold;
+  logic       jump_hold, jump_hold_next;
+
+  // The pipeline reset is a tree of two registers. pipe_rst_src takes the
+  // reset terms, with the jump hold from its next value so that the hold
+  // still ends in the same cycle, and every copy below is a plain register of
+  // it, so no copy has logic in front of it. With the terms' OR in front of
+  // each copy, synthesis shared one LUT in the host for all of them, and its
+  // output took 9.35 to 10.64 ns of routing to the copies in run 85. The core
+  // reset and the register-bus request now reach the copies one cycle later:
+  // the request has no fixed cycle, and the core reset holds every unit.
+  logic pipe_rst_src;
 
   always_ff @(posedge clk) begin
-    pipe_rst    <= rst || pipe_reset_req || jump_hold;
-    link_rst    <= {6{rst}} | rx_reset_req;
-    tx_rst_core <= rst || tx_reset_req;
+    pipe_rst_src <= rst || pipe_reset_req || jump_hold_next;
+    pipe_rst     <= pipe_rst_src;
+    link_rst     <= {6{rst}} | rx_reset_req;
+    tx_rst_core  <= rst || tx_reset_req;
   end
 
   // Pipeline reset copies for the slot buffers and taggers of each link, the
-  // broadcast and each merger, made from the same terms as pipe_rst and so in
-  // step with it. One flop spanned the die to all of them. Each copy is a
-  // register of its own, since synthesis folds equal bits of one register.
+  // broadcast and each merger, in step with pipe_rst. One flop spanned the die
+  // to all of them. Each copy is a register of its own, since synthesis folds
+  // equal bits of one register.
   logic [5:0] pipe_rst_link;
   logic       pipe_rst_bcast;
   logic [1:0] pipe_rst_merger;
@@ -104,7 +116,7 @@ module l1tt_core
   for (genvar n = 0; n < 6; n++) begin : g_link_reset
     logic pipe_rst_copy;
 
-    always_ff @(posedge clk) pipe_rst_copy <= rst || pipe_reset_req || jump_hold;
+    always_ff @(posedge clk) pipe_rst_copy <= pipe_rst_src;
 
     assign pipe_rst_link[n] = pipe_rst_copy;
   end
@@ -112,12 +124,30 @@ module l1tt_core
   for (genvar m = 0; m < 2; m++) begin : g_merger_reset
     logic pipe_rst_copy;
 
-    always_ff @(posedge clk) pipe_rst_copy <= rst || pipe_reset_req || jump_hold;
+    always_ff @(posedge clk) pipe_rst_copy <= pipe_rst_src;
 
     assign pipe_rst_merger[m] = pipe_rst_copy;
   end
 
-  always_ff @(posedge clk) pipe_rst_bcast <= rst || pipe_reset_req || jump_hold;
+  always_ff @(posedge clk) pipe_rst_bcast <= pipe_rst_src;
+
+`ifdef L1TT_SIM
+  // The copies hold rst or the request of two cycles back, or the jump hold
+  // of one cycle back, as the single register of those terms did before.
+  logic [1:0] rst_seen, request_seen;
+  logic       hold_seen;
+  int         pipe_check_cycles = 0;
+
+  always_ff @(posedge clk) begin
+    rst_seen     <= {rst_seen[0], rst};
+    request_seen <= {request_seen[0], pipe_reset_req};
+    hold_seen    <= jump_hold;
+    if (pipe_check_cycles < 3) pipe_check_cycles <= pipe_check_cycles + 1;
+    else if (pipe_rst != (rst_seen[1] || request_seen[1] || hold_seen))
+      $error("core: pipeline reset %0b apart from its terms (rst %0b, request %0b, jump hold %0b)",
+             pipe_rst, rst_seen[1], request_seen[1], hold_seen);
+  end
+`endif
 
   // status from other domains
   (* async_reg = "true" *) logic [1:0] locked_sync;
@@ -206,9 +236,14 @@ module l1tt_core
 
   always_ff @(posedge clk) begin
     arm_seen <= {arm_seen[TIMELINE_LEAD-2:0], timeline_arm};
-    if (rst)                                               jump_hold <= 1'b0;
-    else if (timeline_arm)                                 jump_hold <= 1'b1;
-    else if (is_set && tl_phase == 5'd0 && arm_seen == '0) jump_hold <= 1'b0;
+    jump_hold <= jump_hold_next;
+  end
+
+  always_comb begin
+    if (rst)                                               jump_hold_next = 1'b0;
+    else if (timeline_arm)                                 jump_hold_next = 1'b1;
+    else if (is_set && tl_phase == 5'd0 && arm_seen == '0) jump_hold_next = 1'b0;
+    else                                                   jump_hold_next = jump_hold;
   end
 
   // receive links
@@ -396,7 +431,7 @@ module l1tt_core
     // slices spanned the die.
     logic slice_rst;
 
-    always_ff @(posedge clk) slice_rst <= rst || pipe_reset_req || jump_hold;
+    always_ff @(posedge clk) slice_rst <= pipe_rst_src;
 
     // Window flags, one copy per slice for the same reason. A single win_live
     // flop took 12.8 ns of routing to engine 9 in a ten-engine run. They reset
@@ -600,7 +635,7 @@ module l1tt_core
   spy_core u_spy (
     .clk, .rst(rst_unit[2]),
     .tl_event(tl_spy.event_number), .tl_phase(tl_spy.phase), .phase_next(tl_region[REGION_SPY].phase),
-    .timeline_arm, .jump_hold, .pipe_rst, .active_bank,
+    .timeline_arm(timeline_arm_spy), .jump_hold, .pipe_rst, .active_bank,
     .rel_start, .rel_status, .rel_valid, .rel_stub, .rel_slot, .next_start, .next_status,
     .frame_write, .frame_addr, .frame_data, .start_idle(spy_start_idle),
     .ext_req(spy_req), .ext_we(spy_we), .ext_mapped(spy_mapped), .ext_index(spy_index), .ext_wdata(spy_wdata),
@@ -708,9 +743,9 @@ module l1tt_core
   logic [5:0] irq_mask;
 
   l1tt_host #(.ENGINES(ENGINES), .INCREMENT_WIDTHS(INCREMENT_WIDTHS)) u_host (
-    .clk, .rst(rst_unit[3]), .rst_link(rst_unit[4]), .rst_spi(rst_unit[5]),
+    .clk, .rst(rst_unit[3]), .rst_link(rst_unit[4]), .rst_spi(rst_unit[5]), .rst_link_reg(rst_unit[11:6]),
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe,
-    .timeline_arm, .pipe_reset_req, .rx_reset_req, .tx_reset_req, .hram_reset_req,
+    .timeline_arm, .timeline_arm_spy, .pipe_reset_req, .rx_reset_req, .tx_reset_req, .hram_reset_req,
     .read_offset, .arrival_offset, .source_id, .tx_type, .board_id, .irq_mask, .link_train_ctrl,
     .tl_phase(tl_host.phase), .phase_next(tl_region[REGION_HOST].phase), .active_bank, .commit_busy,
     .tw_valid, .tw_tagger_sel, .tw_engine_sel, .tw_table, .tw_index, .tw_data, .tw_bank,

@@ -307,8 +307,15 @@ module l1tt_merger
     end
   end
 
-  logic                  sel_valid_1, sel_valid_2;
-  logic [IDX_W-1:0]      sel_engine_1, sel_engine_2;
+  logic                  sel_valid_1;
+  logic [IDX_W-1:0]      sel_engine_1;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                  sel_valid_2;    // for the one-hot select's check only
+  logic [IDX_W-1:0]      sel_engine_2;
+  /* verilator lint_on UNUSEDSIGNAL */
+  // The pick one-hot, two cycles on, so the seed word is an AND-OR of the
+  // engines' words. The binary select took six LUT levels to word_q in run 85.
+  logic [GROUP-1:0]      sel_hot_1, sel_hot_2;
 
   always_ff @(posedge clk) begin
     if (rst || pipe_rst) begin
@@ -324,6 +331,8 @@ module l1tt_merger
       sel_valid_2  <= 1'b0;
       sel_engine_1 <= '0;
       sel_engine_2 <= '0;
+      sel_hot_1    <= '0;
+      sel_hot_2    <= '0;
     end else begin
       if (ready_now) begin
         for (int g = 0; g < GROUP; g++) begin
@@ -361,6 +370,8 @@ module l1tt_merger
       sel_engine_1 <= pick;
       sel_valid_2  <= sel_valid_1;
       sel_engine_2 <= sel_engine_1;
+      sel_hot_1    <= selecting && pick_valid ? pick_one : '0;
+      sel_hot_2    <= sel_hot_1;
     end
   end
 
@@ -375,12 +386,27 @@ module l1tt_merger
 
   assign counter_base = {build_event, 4'd0};
 
+`ifdef L1TT_SIM
+  always_ff @(posedge clk) begin
+    if (!rst && sel_hot_2 != (sel_valid_2 ? GROUP'(1) << sel_engine_2 : GROUP'(0)))
+      $error("merger %0d: one-hot seed select %b apart from engine %0d valid %0b", LINK, sel_hot_2,
+             sel_engine_2, sel_valid_2);
+  end
+`endif
+
+  logic [63:0] seed_word;
+
+  always_comb begin
+    seed_word = '0;
+    for (int g = 0; g < GROUP; g++) seed_word |= 64'(seed_data[g]) & {64{sel_hot_2[g]}};
+  end
+
   // build_cycle 3 to 13 carry seed steps 0 to 10 (two cycles of engine read)
   always_comb begin
     word_number = 4'(build_cycle - 5'd2);
     word_write  = building && build_cycle >= 5'd3 && build_cycle <= 5'd13;
     case (kind)
-      KIND_DATA:     word = sel_valid_2 ? seed_data[sel_engine_2] : 64'd0;
+      KIND_DATA:     word = seed_word;
       KIND_COUNTER:  word = {16'd0, counter_base + 16'(word_number), 16'hFFFF, ~(counter_base + 16'(word_number))};
       KIND_IDENTITY: word = {16'h1D1D, 8'h00, frame_board, 24'h000000, 7'h00, 1'(LINK)};
       default:       word = 64'd0;

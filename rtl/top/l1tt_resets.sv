@@ -20,7 +20,7 @@ module l1tt_resets (
   input  logic       hram_request,
 
   output logic       core_rst,
-  output logic [5:0] core_rst_unit,
+  output logic [11:0] core_rst_unit,
   output logic [5:0] rx_rst,
   output logic       tx_rst,
   output logic       hram_rst
@@ -32,10 +32,10 @@ module l1tt_resets (
   // Core: asserted by the pin or by the core PLL out of lock, released three
   // core cycles after both are clear. The host, timeline and counters see
   // only this reset, so a register-bus request never resets the core itself.
-  // The last stage has a copy for each of the mergers and the spy and three
-  // for the host, released in the same cycle, since one flop spanned the die
-  // to all of them.
-  l1tt_reset_sync #(.COPIES(7)) u_core (
+  // The last stage has a copy for each of the mergers and the spy, three for
+  // the host and one for each link's host registers, released in the same
+  // cycle, since one flop spanned the die to all of them.
+  l1tt_reset_sync #(.COPIES(13)) u_core (
     .clk(core_clk), .async_rst(board_rst), .request(1'b0), .rst({core_rst_unit, core_rst})
   );
 

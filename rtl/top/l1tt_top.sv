@@ -39,7 +39,7 @@ module l1tt_top #(
 
   // resets
   logic       core_rst, tx_rst, hram_rst;
-  logic [5:0] core_rst_unit;
+  logic [11:0] core_rst_unit;
   logic [5:0] rx_rst;
   logic [5:0] rx_reset_req;
   logic       tx_reset_req;
