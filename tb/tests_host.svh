@@ -470,10 +470,9 @@ task automatic test_pipeline_reset_counts();
   forget_log();
   first = pipe_resets;
 
-  // request in phase 12 + N of F-1: pulse from 3 cycles later, pipe_rst two
-  // more (the request goes through pipe_rst_src)
+  // request in phase 13 + N of F-1: pulse from 3 cycles later, pipe_rst one more
   event_f = longint'(dut.u_core.tl_event) + 2;
-  wait_cycle_at(event_f - 1, 12 + last_phase, 4);
+  wait_cycle_at(event_f - 1, 13 + last_phase, 4);
   bus_access_in_cycle(1'b1, REG_CONTROL, CONTROL_PIPELINE_RESET | CONTROL_CLEAR, rdata, status, cycles);
   if (status != 8'h00) fail($sformatf("CONTROL write: status %02x", status));
   wait (pipe_resets == first + 1);

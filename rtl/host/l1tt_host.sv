@@ -23,6 +23,7 @@ module l1tt_host #(
   output logic timeline_arm,
   output logic timeline_arm_spy,   // a copy of timeline_arm for the spy, in step with it
   output logic pipe_reset_req,
+  output logic pipe_reset_ahead,   // pipe_reset_req one cycle ahead, for the core's reset tree
   output logic [5:0] rx_reset_req,
   output logic tx_reset_req,
   output logic hram_reset_req,
@@ -406,6 +407,42 @@ module l1tt_host #(
   end
 
   assign pipe_reset_req = reset_active[0];
+
+  // The pipeline request a cycle ahead: the same pulse, started from the
+  // stage-1 request that makes write_control_2 (wdata_1 holds over both
+  // stages). The core registers it into the first stage of its pipeline reset
+  // tree, so its copies follow the request in the same cycle as before.
+  logic       pipe_start_ahead;
+  logic [4:0] ahead_remaining;
+
+  assign pipe_start_ahead = ask_control_1 && !(commit_busy_1 && wdata_1[2]) && (wdata_1[1] || wdata_1[0]);
+
+  always_ff @(posedge clk) begin
+    if (rst_link) begin
+      ahead_remaining  <= '0;
+      pipe_reset_ahead <= 1'b0;
+    end else if (pipe_start_ahead) begin
+      ahead_remaining  <= 5'(RESET_PULSE - 1);
+      pipe_reset_ahead <= 1'b1;
+    end else if (ahead_remaining != '0) begin
+      ahead_remaining  <= ahead_remaining - 5'd1;
+    end else begin
+      pipe_reset_ahead <= 1'b0;
+    end
+  end
+
+`ifdef L1TT_SIM
+  logic ahead_last = 1'b0;
+  int   ahead_cycles = 0;
+
+  always_ff @(posedge clk) begin
+    ahead_last <= pipe_reset_ahead;
+    if (rst_link) ahead_cycles <= 0;
+    else if (ahead_cycles < 2) ahead_cycles <= ahead_cycles + 1;
+    else if (pipe_reset_req != ahead_last)
+      $error("host: pipeline reset request %0b, its copy a cycle ahead was %0b", pipe_reset_req, ahead_last);
+  end
+`endif
   assign rx_reset_req   = reset_active[6:1];
   assign tx_reset_req   = reset_active[7];
   assign hram_reset_req = reset_active[8];

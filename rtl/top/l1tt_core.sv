@@ -58,7 +58,10 @@ module l1tt_core
   // host outputs
   logic             timeline_arm;
   logic             timeline_arm_spy;   // the spy's copy, which sits by the spy
-  logic             pipe_reset_req;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic             pipe_reset_req;     // for the reset tree's check only
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic             pipe_reset_ahead;
   logic [6:0]       read_offset;
   logic [5:0][4:0]  arrival_offset;
   logic [5:0][7:0]  source_id;
@@ -89,17 +92,17 @@ module l1tt_core
   logic       jump_hold, jump_hold_next;
 
   // The pipeline reset is a tree of two registers. pipe_rst_src takes the
-  // reset terms, with the jump hold from its next value so that the hold
-  // still ends in the same cycle, and every copy below is a plain register of
-  // it, so no copy has logic in front of it. With the terms' OR in front of
-  // each copy, synthesis shared one LUT in the host for all of them, and its
-  // output took 9.35 to 10.64 ns of routing to the copies in run 85. The core
-  // reset and the register-bus request now reach the copies one cycle later:
-  // the request has no fixed cycle, and the core reset holds every unit.
+  // reset terms a cycle ahead, the jump hold from its next value and the
+  // register-bus request from the host's copy a cycle ahead, and every copy
+  // below is a plain register of it, so no copy has logic in front of it.
+  // With the terms' OR in front of each copy, synthesis shared one LUT in the
+  // host for all of them, and its output took 9.35 to 10.64 ns of routing to
+  // the copies in run 85. Only the core reset reaches the copies one cycle
+  // later than before, and it holds every unit anyway.
   logic pipe_rst_src;
 
   always_ff @(posedge clk) begin
-    pipe_rst_src <= rst || pipe_reset_req || jump_hold_next;
+    pipe_rst_src <= rst || pipe_reset_ahead || jump_hold_next;
     pipe_rst     <= pipe_rst_src;
     link_rst     <= {6{rst}} | rx_reset_req;
     tx_rst_core  <= rst || tx_reset_req;
@@ -132,20 +135,20 @@ module l1tt_core
   always_ff @(posedge clk) pipe_rst_bcast <= pipe_rst_src;
 
 `ifdef L1TT_SIM
-  // The copies hold rst or the request of two cycles back, or the jump hold
-  // of one cycle back, as the single register of those terms did before.
-  logic [1:0] rst_seen, request_seen;
-  logic       hold_seen;
+  // The copies hold rst of two cycles back, or the request or jump hold of
+  // one cycle back, as the single register of those terms did before.
+  logic [1:0] rst_seen;
+  logic       request_seen, hold_seen;
   int         pipe_check_cycles = 0;
 
   always_ff @(posedge clk) begin
     rst_seen     <= {rst_seen[0], rst};
-    request_seen <= {request_seen[0], pipe_reset_req};
+    request_seen <= pipe_reset_req;
     hold_seen    <= jump_hold;
     if (pipe_check_cycles < 3) pipe_check_cycles <= pipe_check_cycles + 1;
-    else if (pipe_rst != (rst_seen[1] || request_seen[1] || hold_seen))
+    else if (pipe_rst != (rst_seen[1] || request_seen || hold_seen))
       $error("core: pipeline reset %0b apart from its terms (rst %0b, request %0b, jump hold %0b)",
-             pipe_rst, rst_seen[1], request_seen[1], hold_seen);
+             pipe_rst, rst_seen[1], request_seen, hold_seen);
   end
 `endif
 
@@ -745,7 +748,7 @@ module l1tt_core
   l1tt_host #(.ENGINES(ENGINES), .INCREMENT_WIDTHS(INCREMENT_WIDTHS)) u_host (
     .clk, .rst(rst_unit[3]), .rst_link(rst_unit[4]), .rst_spi(rst_unit[5]), .rst_link_reg(rst_unit[11:6]),
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe,
-    .timeline_arm, .timeline_arm_spy, .pipe_reset_req, .rx_reset_req, .tx_reset_req, .hram_reset_req,
+    .timeline_arm, .timeline_arm_spy, .pipe_reset_req, .pipe_reset_ahead, .rx_reset_req, .tx_reset_req, .hram_reset_req,
     .read_offset, .arrival_offset, .source_id, .tx_type, .board_id, .irq_mask, .link_train_ctrl,
     .tl_phase(tl_host.phase), .phase_next(tl_region[REGION_HOST].phase), .active_bank, .commit_busy,
     .tw_valid, .tw_tagger_sel, .tw_engine_sel, .tw_table, .tw_index, .tw_data, .tw_bank,

@@ -52,7 +52,7 @@ module tb_host;
   logic spi_sck = 1'b0, spi_cs_n = 1'b1, spi_mosi = 1'b0;
   wire  spi_miso, spi_miso_oe;
 
-  logic timeline_arm, timeline_arm_spy, pipe_reset_req, tx_reset_req, hram_reset_req;
+  logic timeline_arm, timeline_arm_spy, pipe_reset_req, pipe_reset_ahead, tx_reset_req, hram_reset_req;
   logic [5:0] rx_reset_req;
   logic [6:0] read_offset;
   logic [5:0][4:0] arrival_offset;
