@@ -122,7 +122,7 @@ Where the logic sits
 --------------------
 
 ``runs/pnr_release_placement.png`` is the placement of the committed seed (3)
-in the release run of 677d802, drawn from the dump that
+in the release run of bc38168, drawn from the dump that
 ``make pnr`` writes before routing (``scripts/place_dump.py``): each engine
 in its own hue, the rest of the design grey, the white rows the DSP and EBR
 rows. The table gives the mean tile of each unit's cells and the columns and

@@ -21,6 +21,51 @@ is counted as uncovered ("partly"). Every parameterized copy of a module (each
 engine, each tagger) keeps its own points, so a line is also partly covered
 when one copy missed a branch that the others took. No line is excluded.
 
+## Release run of bc38168
+
+The coverage step of the third release run, of bc38168
+(`runs/release_1.1.md`), ran the 67 lines of the list and every run passed.
+It gave 95.6% of 2,671 lines, and 96.7% with the partly covered lines
+counted. The 117 uncovered lines were compared with those of the 677d802 run
+by their text: the two lists are the same lines, moved only in their line
+numbers, so every line added for this run (the reset tree and its early
+request pulse, the per-link register resets, the merger's one-hot select, the
+HyperRAM trailer flags) is covered in full.
+
+```
+module                 file                             lines covered  partly  percent
+cdc_fifo               rtl/common/cdc_fifo.sv              33      33       0   100.0%
+cdc_sync               rtl/common/cdc_sync.sv               7       7       0   100.0%
+engine_calc            rtl/engine/engine_calc.sv          100      96       4    96.0%
+engine_port            rtl/engine/engine_port.sv          108     108       0   100.0%
+engine_slice           rtl/engine/engine_slice.sv         212     209       3    98.6%
+host_counters          rtl/host/host_counters.sv           99      93       1    93.9%
+host_spi               rtl/host/host_spi.sv                62      61       1    98.4%
+l1tt_host              rtl/host/l1tt_host.sv              293     291       2    99.3%
+rx_capture             rtl/rx/rx_capture.sv                11      11       0   100.0%
+rx_link                rtl/rx/rx_link.sv                  235     220       4    93.6%
+rx_train               rtl/rx/rx_train.sv                 263     246       4    93.5%
+timeline               rtl/rx/timeline.sv                  41      41       0   100.0%
+spy_buffer             rtl/spy/spy_buffer.sv                6       6       0   100.0%
+spy_core               rtl/spy/spy_core.sv                399     391       4    98.0%
+spy_hram               rtl/spy/spy_hram.sv                260     259       0    99.6%
+spy_io                 rtl/spy/spy_io.sv                   19      18       1    94.7%
+slot_buffer            rtl/tagger/slot_buffer.sv           14      13       1    92.9%
+tagger                 rtl/tagger/tagger.sv                32      31       1    96.9%
+l1tt_bcast             rtl/top/l1tt_bcast.sv                8       8       0   100.0%
+l1tt_bcast_row         rtl/top/l1tt_bcast_row.sv            5       5       0   100.0%
+l1tt_core              rtl/top/l1tt_core.sv               143     117       0    81.8%
+l1tt_merger            rtl/top/l1tt_merger.sv             222     195       0    87.8%
+l1tt_reset_sync        rtl/top/l1tt_reset_sync.sv          13      13       0   100.0%
+l1tt_resets            rtl/top/l1tt_resets.sv               1       1       0   100.0%
+l1tt_top               rtl/top/l1tt_top.sv                  4       4       0   100.0%
+l1tt_tx                rtl/top/l1tt_tx.sv                   7       7       0   100.0%
+l1tt_tx_link           rtl/top/l1tt_tx_link.sv             50      50       0   100.0%
+l1tt_tx_phase          rtl/top/l1tt_tx_phase.sv            24      20       2    83.3%
+total                                                    2671    2554      28    95.6%
+A line counts as covered when every coverage point on it was hit. With the partly covered lines counted too: 96.7%
+```
+
 ## Release run of 677d802
 
 The coverage step of the second release run, of 677d802

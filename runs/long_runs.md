@@ -75,6 +75,22 @@ and the runs 1,236 s, 1,450 s and 1,610 s on a machine shared with four
 place-and-route runs. All three passed, and every count of the table above
 came out the same, with the same frame and latency lines.
 
+## Release run of bc38168
+
+The third release run of 1.1 (`runs/release_1.1.md`) ran the three lines on
+bc38168 (the reset trees, the merger's one-hot select and the HyperRAM
+trailer flags of the fourteenth round) on a machine shared with four
+place-and-route runs and the coverage step. The runs took 1,891 s, 2,223 s
+and 2,417 s, 3,108 s for the step with its build. All three passed; every
+count of the table above came out the same (compared line by line with the
+release log), with the frame and latency lines of the 006b520 run:
+
+```
+frames: out0 105052 data 136 idle 0 test, out1 105052 data 136 idle 0 test, 0 mismatches
+latency: 200080 frames checked, offset 2997814 to 2997814 ps, frame start toggles checked 210378
+latency: frame end 87.91 BX after the aligned header, limit 128 BX
+```
+
 ## Run at 006b520
 
 The release run of 598e64d did not finish its long runs, because the `-O2`

@@ -2177,3 +2177,82 @@ endpoints). In both cases one flop or LUT serves loads spread over the die,
 which a copy per engine row or per link, with its own copy of the terms,
 would remove. The hram miss on seed 3 (-0.28 ns) runs from `word_index`
 through eight LUT levels of the controller's word select.
+
+## Fourteenth round: reset trees and pre-decoded selects (runs 86 and 87)
+
+The fixes of this round come from the paths of run 85 at 12.5 ns and, for
+the paths within 1.5 ns of failing, at 11 ns (`scripts/timing_paths.py
+--period 11.0` on all four seeds):
+
+- Pipeline reset (seed 3, -3.22 ns): `pipe_rst_src` registers the terms a
+  cycle ahead, the jump hold from its next value and the register-bus
+  request from a copy of the host's pulse started a cycle ahead
+  (`pipe_reset_ahead`), and `pipe_rst`, the link, merger, broadcast and
+  slice copies are plain registers of it. No copy has a LUT in front of it.
+  Only the core reset reaches the copies a cycle later. Simulation checks
+  `pipe_rst` against its terms and the host's early pulse against the pulse
+  (`L1TT_SIM`), each seen failing on a planted change.
+- Host link registers (seed 5, -3.11 ns): each link's `arrival_offset`,
+  `source_id` and `link_train_ctrl` reset from a core reset copy of their own
+  (thirteen copies of the core synchronizer's last stage).
+- Merger seed word (seed 3 at 11 ns, 12.49 ns): the pick goes two cycles on
+  as a one-hot select and the word is an AND-OR of the engines' words, where
+  the binary select took six LUT levels to `word_q`.
+- HyperRAM trailer words (seed 3, hram -0.28 ns): four flags step along with
+  `word_index` from 316 to 319, where the index compare took eight LUT levels
+  to `dq_rise`.
+- The spy takes its own copy of `timeline_arm` (seed 2 at 11 ns, 12.41 ns
+  from the host's flop into the spy's accept logic).
+
+Run 86 (6e2a8cb) took the request into `pipe_rst_src` as it was, a cycle
+later at the copies. The top-level list then failed both
+`merger_counter_order +lag=15 +pulse=24` lines: the pipeline reset of a
+timeline set one cycle before the ready cycle no longer covered that cycle,
+and the event was counted. Run 86 was stopped in synthesis, and bc38168 adds
+the host's early pulse. With it the list passed 68 of 68 (with the RTL's
+assertions on), and so did the host, spy, top, engine, receive and HyperRAM
+benches.
+
+### Run 87 (bc38168)
+
+`make pnr-all` from a fresh clone, three threads per seed, while the
+benches above ran. Synthesis 719 s, 55,812 LUT4 by nextpnr's count, 57,583
+FF.
+
+| Clock | Target | Seed 3 (committed) | Seed 1 | Seed 2 | Seed 5 |
+|---|---|---|---|---|---|
+| core, placement estimate | 80 | 78.63 | 79.07 | 60.14 | 79.10 |
+| core, routed | 80 | **85.29** | **86.21** | 74.81 | 77.45 |
+| tx | 120 | 157.16 | 165.07 | 166.69 | 165.29 |
+| rx0 to rx5, lowest | 240 | 365.36 | 387.45 | 364.03 | 393.70 |
+| hram | 100 | 115.82 | 122.38 | 115.79 | 123.47 |
+| rwds | 100 | 180.18 | 199.76 | 176.43 | 181.88 |
+| hold violations | | 0 | 0 | 0 | 0 |
+| router2 iterations | | 88 | 117 | 97 | 136 |
+| place and route | | 1,749 s | 1,893 s | 1,898 s | 2,027 s |
+| failing core endpoints at 12.5 / 11.5 ns | | 0 / 2 | 0 / 1 | 28 / 55 | 4 / 28 |
+| crossings within budget | | 22 of 22 | 22 of 22 | 22 of 22 | 22 of 22 |
+
+The committed seed 3 and seed 1 meet every clock and hold, the first run
+where the committed seed does. None of the paths fixed above is among the
+failing ones. Seed 2 misses on the spy's start request: `start_pending`
+through the spy's stop flag, the core's decode of the spy register port
+(`spy_mapped`, `spy_req`, `spy_we`) and back into the spy's
+`start_accepted`, which takes 5.17 ns of routing to the abandon counter and
+on to `sequence_next` (13.37 ns, eight LUT levels, 13 endpoints). Seed 5
+misses in engine 11 on the seed buffer's write enable: `fill` through the
+address and `seed_pass` logic to `write_odd`, whose net to the LUT RAM's
+WRE pins takes 4.80 ns (12.91 ns, 4 endpoints). Both are logic inside a
+unit with a long last net, not a net across the die. The release run of
+bc38168 follows (`runs/release_1.1.md`).
+
+### Run 88: the release run of bc38168
+
+The place-and-route step of `make release` at bc38168, from another fresh
+clone (`runs/release_1.1.md`), gave every figure of the table above again:
+the same clock frequencies to the hundredth of a MHz, the same router
+iteration counts (88, 117, 97, 136) and the same failing endpoints. The
+committed seed 3 and seed 1 meet every clock and hold; 22 of 22 crossings are
+within budget on all four seeds. The placement picture
+`runs/pnr_release_placement.png` is this run's seed 3.
+

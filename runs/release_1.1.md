@@ -1,13 +1,76 @@
 # Release 1.1
 
-Release 1.1 is commit 598e64d, made by `make release` (`flow/release.sh`)
-from a fresh clone with an empty build folder. Its core clock missed 80 MHz
-on every seed, so it was made under the rule for a release after three rounds
-(below, "First release run"). `make release` ran again at 677d802, from a
-fresh clone with an empty build folder on the same 15-core machine, with
-three threads a seed and a CI run sharing the machine for part of the time
-(run 85). That run passed more of the checks and is recorded first. Neither
-meets the release criterion.
+Release 1.1 is commit bc38168, made by `make release` (`flow/release.sh`)
+from a fresh clone with an empty build folder (run 88, below). It is the
+first release run in which every step passed: the committed seed 3 and seed 1
+meet every clock and hold, every crossing is within budget on all four
+seeds, the bitstream packs and every simulation check passes.
+
+Two earlier `make release` runs are kept below. The first, at 598e64d, was
+made release 1.1 under the rule for a release after three rounds, with the
+core clock missed on every seed; bc38168 replaces it. The second, at
+677d802, passed every step but place and route.
+
+## Third release run, bc38168
+
+`make release` ran from a fresh clone of bc38168 with an empty build folder,
+on the 15-core machine with three threads for each of the four
+place-and-route seeds and no other simulation or place-and-route job. It took 76 minutes (13:12 to 14:27
+UTC). Every step passed.
+
+| Step | Result | Seconds | What it shows |
+|---|---|---|---|
+| lint | pass | 9 | Verilator `-Wall` on the whole RTL, with the file list check |
+| refmodel | pass | 39 | the reference model builds and its unit-test programs pass |
+| model | pass | 27 | both protocol models pass and each rule's variant fails |
+| synth | pass | 742 | the whole design, and every reset copy, the pipeline reset's source, the spy's `timeline_arm` copy and the ready decodes still flops of their own after synthesis (`flow/kept_copies.ys`) |
+| pins | pass | 39 | pins, I/O standards, banks and PLL settings against the Trellis database |
+| floorplan | pass | 65 | hard blocks in their rows, the receive and transmit domains and the transmit reset request's copy by their pins |
+| selftest | pass | 193 | every flow check fails on its bad input |
+| tb | pass | 1,741 | 68 of 68 top-level results (67 test lines and the frame-start check), the HyperRAM model's bench (1,454 checks in Icarus and in Verilator, its bad runs failing as they must), the engine bench (57,877 checks against the step reference, 106,002 against the model) and the receive and tagger bench (109) |
+| coverage | pass | 3,583 | 95.6% of 2,671 lines over the 67 lines of the list, minimum 90% (`runs/coverage.md`) |
+| four-state | pass | 47 | no unknown control output after reset, and the check fails on a forced x |
+| netlist-smoke | pass | 1,034 | the smoke test on the synthesized netlist (202 frames checked, all at one frame-start offset), with the RAM models checked over 24,098 cycles |
+| long | pass | 3,108 | 100,000 events at each occupancy, every frame and counter equal to the model, rates within the model's spread, counts equal to 59fc877 (`runs/long_runs.md`) |
+| pnr-all | pass | 2,251 | all four seeds routed; the committed seed 3 and seed 1 meet every clock and hold |
+| crossings | pass | 1 | 22 of 22 crossings within budget on each of the four seeds (`make crossings-all`) |
+| bit | pass | 5 | the configuration of seed 3 packs with ecppack; it was not loaded on a device |
+
+| Clock | Target MHz | Seed 3 (committed) | Seed 1 | Seed 2 | Seed 5 |
+|---|---|---|---|---|---|
+| core | 80 | **85.29** | **86.21** | 74.81 | 77.45 |
+| tx | 120 | 157.16 | 165.07 | 166.69 | 165.29 |
+| rx0 to rx5, lowest | 240 | 365.36 | 387.45 | 364.03 | 393.70 |
+| hram | 100 | 115.82 | 122.38 | 115.79 | 123.47 |
+| rwds | 100 | 180.18 | 199.76 | 176.43 | 181.88 |
+| hold violations | | 0 | 0 | 0 | 0 |
+| router2 iterations | | 88 | 117 | 97 | 136 |
+| place and route | | 2,048 s | 2,136 s | 2,136 s | 2,226 s |
+| failing core endpoints | | 0 | 0 | 28 | 4 |
+| core to tx crossing (budget 3.92 ns) | | 1.86 ns | 1.78 ns | 2.42 ns | 2.18 ns |
+
+All seeds placed 55,812 LUT4 (nextpnr's count, 106% of the requirements'
+52,600), 57,583 flip-flops, 152 of 208 block RAMs (against 110) and 96
+MULT18. Every clock figure, iteration count and failing-endpoint count is
+the same as in run 87, the `make pnr-all` of the same commit from another
+fresh clone (`runs/pnr_full.md`, fourteenth round): the release repeats the
+run that preceded it.
+
+The release criterion is met by seeds 3 and 1. Seeds 2 and 5 miss the core
+clock by 0.87 and 0.41 ns, on logic inside one unit each: on seed 2 the
+spy's start request (`start_pending` through the spy register decode to
+`start_accepted` and on to `sequence_next`, eight LUT levels and a 5.17 ns
+net), on seed 5 the seed buffer write enable of engine 11 (`fill` to
+`write_odd`, whose net to the LUT RAM's write enables takes 4.80 ns). These
+are listed in the README's known issues with the other seed-dependent
+figures.
+
+The fixes since 677d802 (`runs/pnr_full.md`, fourteenth round): the pipeline
+reset is a register of its terms taken a cycle ahead and plain copies of it,
+the host's link registers reset from a core reset copy per link, the spy
+takes its own copy of `timeline_arm`, the merger picks the seed word with a
+one-hot select, and the HyperRAM controller picks its trailer words with
+flags that step with the word index.
 
 ## Second release run, 677d802
 
