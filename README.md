@@ -58,25 +58,21 @@ run started from a tree that changes synthesizes again from whatever it finds.
 
 ## Release 1.1
 
-Release 1.1 is commit 598e64d, made by `make release` from a clean checkout
-with an empty build folder, with the core clock missed on every seed (known
-issue 1). Its record is `runs/release_1.1.md`, which also holds a second
-`make release` run at 677d802 from a clean checkout. That run passed every
-step but place and route: lint, models, synthesis, pins, floorplan,
-selftest, 68 of 68 top-level results, coverage, the four-state run, the
-netlist smoke test, the three long runs, the crossings of all four seeds and
-the bitstream. Seeds 1 and 2 meet every clock and hold (core 82.52 and
-80.56 MHz), but the committed seed 3 reaches 63.63 MHz on the core clock and
-97.25 MHz on hram, so the release criterion (the committed seed and one
-other) is not met in either run.
+Release 1.1 is commit bc38168, made by `make release` from a clean checkout
+with an empty build folder, and every step of it passed (`runs/release_1.1.md`,
+run 88): lint, models, synthesis, pins, floorplan, selftest, 68 of 68
+top-level results with the unit benches, coverage 95.6%, the four-state run,
+the netlist smoke test, the three long runs, place and route, the crossings
+of all four seeds and the bitstream. The committed seed 3 and seed 1 meet
+every clock and hold (core 85.29 and 86.21 MHz, hram 115.82 and 122.38 MHz);
+seeds 2 and 5 miss the core clock (74.81 and 77.45 MHz, known issue 1). A
+`make pnr-all` of the same commit from another clean checkout (run 87) gave
+every figure again.
 
-Since 598e64d the links' frame flags are registered at the timeline with
-every load position unchanged, the core and pipeline resets have copies per
-unit, the transmit reset request leaves a flop by the transmit pins, and the
-spy's write selects, the host's write enables and read OR, and the engines'
-window and hit-count paths are registered. `make pnr` takes a router step of
-0.5. The spy's `last` flag after a late stop (f078324) and both branches of
-the merger counter order are tested, and the long runs build again.
+Two earlier release runs are recorded in the same file: 598e64d, which was
+made release 1.1 with the core clock missed on every seed under the rule for
+a release after three rounds and which bc38168 replaces, and 677d802, which
+passed every step but place and route.
 
 ## Status
 
@@ -87,50 +83,49 @@ and route figures are in `runs/pnr_full.md`, the release runs in
 | Item | State | Figures and source |
 |---|---|---|
 | Units of the requirements' table | built | 6 receive links with alignment rings and input delay training, 6 taggers, 24 crossbar ports, 12 seed engines with 96 MULT18, 2 mergers and transmit links, 48-bit counters with snapshot, spy capture with its HyperRAM controller, SPI host port and register bus |
-| Top-level tests against the model | pass at 677d802 | 68 of 68 results (67 test lines and the frame-start check) with the RTL's assertions on (`L1TT_SIM`) in the release run of 677d802 (`runs/release_1.1.md`); the CI run is in the CI row |
+| Top-level tests against the model | pass at bc38168 | 68 of 68 results (67 test lines and the frame-start check) with the RTL's assertions on (`L1TT_SIM`) in the release run of bc38168 (`runs/release_1.1.md`); the CI run is in the CI row |
 | Model unit tests | pass | 9 programs, `make refmodel`, release run of 67bc01b, and at f43d3c5 with the shared-queue tests (crossbar 755 checks) |
 | Protocol models | pass | read capture and buffer hand-over, each rule's variant fails, `make model` in the release run of 67bc01b (`model/protocol`) |
-| Unit benches | pass | engine 57,877 checks against the step reference and receive link and tagger 109 checks in `make tb` (release run of 677d802), engine 106,002 checks against the model (b595c30), host 2,312, 101 and 4,160 checks in Verilator (677d802), spy 2,559 checks, failing now on any RTL assertion message (379ffd9), HyperRAM model 1,454 checks in Icarus and Verilator with its pin timing checks and six bad runs that must fail (release run of 677d802), top-level unit bench in both divider phases and with thirteen engines (b382033) |
+| Unit benches | pass | engine 57,877 checks against the step reference and 106,002 against the model, receive link and tagger 109 checks, HyperRAM model 1,454 checks in Icarus and Verilator with its pin timing checks and its bad runs that must fail, all in `make tb` of the release run of bc38168; host 2,312, 101 and 4,160 checks in Verilator and the top-level unit bench in both divider phases and with thirteen engines (bc38168); spy 2,559 checks, failing on any RTL assertion message (6e2a8cb, whose spy sources bc38168 keeps) |
 | Planted faults | caught | 7 of 7 non-equivalent faults caught (F001 in the LPF and F008 in the HyperRAM PLL's phase by the pin check, F009 and F010 by lint, F002, F005 and F006 by the smoke tests), F004 shown equivalent, CI runs of c8c73f6 and 5d21db2, `tests/faults/faults.tsv` |
 | CI | passes | `.ci/run` in a fresh clone with an empty HOME: 1,487 s of `make test` at ef84a7a (the RTL of 677d802) on an otherwise idle machine, over the twenty minutes aimed at, and 2,162 s at 9639110 on a machine loaded by a release run; 1,684 s at f078324 with 62 test lines, 805 s at 2232321 with 38 |
 | Out of context, a third over the clock | met but the merger's hold | one DSP row of four engines 124.24 and 128.83 MHz (b595c30, `runs/ooc_engine.md`), host 144.74 and 141.82 MHz (5dd4e67, `runs/ooc_host.md`), spy core 136.39 and 121.83, hram 137.78 and 135.17 MHz (924e4ff, `runs/ooc_spy.md`), receive link core 118.98 and 117.07 MHz (7db9e2e, `runs/ooc_rx.md`), tagger 155 to 158 MHz (07db65c), transmit side 190.7 to 201.7 MHz against 160 MHz (a2260b7, `runs/ooc_tx.md`). The merger's core paths reach 127.94 and 128.93 MHz in the transmit harness (287e925), and nextpnr still fails that run on hold violations of the harness's fabric-routed core clock |
-| Whole-design synthesis | done | 55,997 LUT4 by nextpnr's count, 57,564 FF, 148 DP16KD and 4 PDPW16KD, 96 MULT18X18D (release run of 677d802, 745 s) |
-| Full-size placement | done | 106% of the requirements' 52,600 LUTs, 57,564 FF, 152 of 208 EBR against 110, 96 of 156 MULT18, the engines' hard blocks and the receive and transmit domains bound (release run of 677d802) |
-| Full-size routing and timing | two seeds meet every clock, the committed seed does not | release run of 677d802: all four seeds routed; seeds 1 and 2 meet every clock and hold (core 82.52 and 80.56 MHz); the committed seed 3 reaches 63.63 MHz core and 97.25 MHz hram, seed 5 64.06 MHz core; tx 156.15 to 172.47, rx 315.66 and above, rwds 158.93 to 184.30 MHz, no hold violation on any seed. Crossings: 22 of 22 within budget on all four seeds. Run 83 (514e848) met every clock on seed 1 (83.93 MHz) |
-| Release checks | see `runs/release_1.1.md` | release run of 677d802: every step passed but place and route, which failed on the committed seed's core and hram clocks |
-| Bitstream | packs | `make bit` in the release run of 677d802 (seed 3), not loaded on a device, from a configuration that fails the core and hram clocks |
+| Whole-design synthesis | done | 55,812 LUT4 by nextpnr's count, 57,583 FF, 148 DP16KD and 4 PDPW16KD, 96 MULT18X18D (release run of bc38168, 742 s) |
+| Full-size placement | done | 106% of the requirements' 52,600 LUTs, 57,583 FF, 152 of 208 EBR against 110, 96 of 156 MULT18, the engines' hard blocks and the receive and transmit domains bound (release run of bc38168) |
+| Full-size routing and timing | the committed seed and one other meet every clock | release run of bc38168: all four seeds routed; the committed seed 3 and seed 1 meet every clock and hold (core 85.29 and 86.21 MHz); seeds 2 and 5 reach 74.81 and 77.45 MHz core; tx 157.16 to 166.69, rx 364.03 and above, hram 115.79 to 123.47, rwds 176.43 to 199.76 MHz, no hold violation on any seed. Crossings: 22 of 22 within budget on all four seeds. Run 87, the same commit from another clean checkout, gave the same figures |
+| Release checks | pass | release run of bc38168: every step passed (`runs/release_1.1.md`) |
+| Bitstream | packs | `make bit` in the release run of bc38168 (seed 3, which meets every clock), not loaded on a device |
 | Seed-finding rate (model) | recorded | tracks above 2 GeV seeded at the output in 99.83%, 97.99% and 97.53% of cases at nominal, high and full occupancy, `runs/model_rates.md` |
 | Thirteenth engine | floorplan binds | `ENGINES=13` elaborates and lints, and `make floorplan` of its netlist binds 104 multipliers and 130 engine block RAMs, engine 12 in row 58 with its block RAMs in row 70 (e46e254, `doc/floorplan.rst`). Its tables are zero and it was not placed |
 
 ## Known issues
 
-1. **The core clock is not met on the committed seed.** In the release run
-   of 677d802 seeds 1 and 2 meet every clock and hold (core 82.52 and
-   80.56 MHz), but the committed seed 3 reaches 63.63 MHz and seed 5
-   64.06 MHz against 80 MHz, so the release criterion (the committed seed and
-   one other) is not met; in run 83 (514e848) only seed 1 met it (83.93 MHz),
-   and in run 84 no seed did (79.87 MHz best). Five rounds each removed a
-   cause named from the reports (`runs/pnr_full.md`, eleventh to thirteenth
-   rounds and run 84): schedule decodes from one timeline, the mergers'
-   frame logic, the spy's context select, the links' frame flags into the
-   timeline's load, the reset fanout and the spy, host and engine decodes.
-   What fails now are single nets of the reset trees. On seed 3 the pipeline
-   reset copies are flops of their own, but synthesis forms their common
-   input in one LUT by the host, whose output takes 9.35 to 10.64 ns to the
-   engine and link copies (-3.22 ns). On seed 5 the host's one reset copy
-   for its link registers, which sit by the links, takes the 49 failing
-   endpoints (-3.11 ns). The next steps are the reset terms copied per group
-   of copies and a link-register reset per link. The hram clock missed on
-   seed 3 (97.25 MHz) on the controller's word select, which did not change.
-   `make pnr` takes a router step of 0.5 since run 85, where every seed
-   routed in 73 to 142 iterations; with the step of 1.03 a seed diverged in
-   runs 78, 80, 83 and 84 (`runs/pnr_full.md`, "Seed 3 routing"). Whether
-   the smaller step costs core timing is not known: the placement estimates
-   of run 85 were 78.75 to 80.89 MHz on all four seeds, and routing took
-   seeds 3 and 5 about 15 MHz below theirs on the nets above. The core clock
-   still differs by up to 19 MHz between seeds of one netlist.
-2. **The design is larger than the plan's estimate.** 55,997 LUT4 by
-   nextpnr's count in the release run of 677d802 against the requirements'
+1. **The core clock is met on two seeds of four.** In the release run of
+   bc38168 the committed seed 3 and seed 1 meet every clock and hold (core
+   85.29 and 86.21 MHz), which is the release criterion, but seeds 2 and 5
+   miss the core clock (74.81 and 77.45 MHz, -0.87 and -0.41 ns), so the
+   core still differs by up to 11 MHz between seeds of one netlist. Their
+   failing paths are logic inside one unit with a long last net: on seed 2
+   the spy's start request (`start_pending` through the spy register decode
+   to `start_accepted` and on to `sequence_next`, eight LUT levels, 28
+   endpoints), on seed 5 engine 11's seed buffer write enable (`fill` to
+   `write_odd`, whose net to the LUT RAM write enables takes 4.80 ns, 4
+   endpoints). Neither is fixed. Any change to the netlist changes every
+   seed's placement, so which seeds pass after a change is known only from
+   a new run. Six rounds each removed a cause named from the reports
+   (`runs/pnr_full.md`, eleventh to fourteenth rounds): schedule decodes
+   from one timeline, the mergers' frame logic, the spy's context select,
+   the links' frame flags into the timeline's load, the reset trees (the
+   last in bc38168: a pipeline reset source register with plain copies, and
+   a core reset copy per link for the host's link registers) and the spy,
+   host, engine, merger and HyperRAM decodes. `make pnr` takes a router
+   step of 0.5 since run 85, and every seed has routed since, in 73 to 142
+   iterations; with the step of 1.03 a seed diverged in runs 78, 80, 83 and
+   84 (`runs/pnr_full.md`, "Seed 3 routing"). Whether the smaller step costs
+   core timing was not measured. The same netlist, settings and thread count
+   give the same result: runs 87 and 88 agree to every figure.
+2. **The design is larger than the plan's estimate.** 55,812 LUT4 by
+   nextpnr's count in the release run of bc38168 against the requirements'
    52,600, and 152 EBRs against 110 (148 DP16KD and 4 PDPW16KD). The counter
    bank takes about 7,000 COMB sites against 3,000 for the whole monitoring
    unit. A bank of 3,943 was built and taken back out, because its
@@ -219,12 +214,14 @@ and route figures are in `runs/pnr_full.md`, the release runs in
    clock, and still fires on an overflow in steady traffic. The training tests run from event 0x700,
    since the testbench predicts pair 2 only for events 0x400 to 0xBFF, and
    `train_retrain` polls through the host's internal bus.
-8. **Release checks and their limits.** The release run of 677d802
-   (`runs/release_1.1.md`) passed every step but place and route. The first
+8. **Release checks and their limits.** The release run of bc38168
+   (`runs/release_1.1.md`) passed every step; the run of 677d802 passed
+   every step but place and route. The first
    release run, of 598e64d, failed its top-level list on `spy_last_flag`
    (fixed in f078324) and did not finish its long runs; the long runs now
    build in about 5 minutes with only their own test compiled, and the
-   three took 46 minutes at 006b520 and 67 in the release run. With 67 test
+   three took 46 minutes at 006b520, 67 in the release run of 677d802 and 52
+   in that of bc38168. With 67 test
    lines, CI took 1,487 s on an otherwise idle machine (ef84a7a) and 2,162 s
    on one loaded by the release run, over the twenty minutes aimed at. Its
    synthesis branch alone (synthesis, pins, floorplan and selftest) took
@@ -238,8 +235,8 @@ and route figures are in `runs/pnr_full.md`, the release runs in
    mutants (m6 listed as equivalent) and `counter_prune.sh` passes
    (ecd0251); its faults 3, 5 and 14 to 16 were run again at 5dd4e67.
 9. **Crossing figures are nextpnr's model.** Every crossing is within
-   budget on all four seeds of the release run of 677d802, the core to tx
-   one at 2.02 to 3.28 ns against 3.92 ns, since the transmit reset request
+   budget on all four seeds of the release run of bc38168, the core to tx
+   one at 1.78 to 2.42 ns against 3.92 ns, since the transmit reset request
    is copied by a core flop that the floorplan binds by the transmit pins
    (from the host it took 4.27 to 4.62 ns on three seeds of the 598e64d
    run). The clock skew at the core to tx toggles (0.25 ns) is nextpnr's
@@ -337,4 +334,9 @@ and route figures are in `runs/pnr_full.md`, the release runs in
     keep its bits apart in synthesis, so register copies are written as
     registers of their own, and `flow/kept_copies.ys` checks the reset copies
     and the mergers' ready decodes by name after synthesis; copies made in
-    other ways are not checked there.
+    other ways are not checked there (the engines' slice resets are checked
+    only as at least two). The core reset now reaches the pipeline reset
+    copies a cycle later than the other core registers, and the host's
+    early copy of the pipeline reset request relies on the request's write
+    data holding over both register-bus stages, which a simulation check
+    holds but nothing in synthesis.
