@@ -5,7 +5,8 @@ cd "$(dirname "$0")/.."
 root=$(pwd)
 out=$root/build/tb
 list=${TEST_LIST:-$root/tests/cases/tb/tests.txt}
-jobs=${JOBS:-8}
+# three cores are left to the synthesis and planted-fault branches of make test
+jobs=${JOBS:-$(( $(nproc) > 5 ? $(nproc) - 3 : 2 ))}
 rm -rf "$out/logs"
 mkdir -p "$out/logs"
 
@@ -81,7 +82,12 @@ if [ "${STOP_ON_FAIL:-0}" = 1 ]; then
     grep -q "^FAIL" "$results" && break
   done < <(grep -vE '^\s*(#|$)' "$list")
 else
-  grep -vE '^\s*(#|$)' "$list" | xargs -d '\n' -P "$jobs" -I{} bash -c 'run_one "$@"' _ {} | tee "$results"
+  # The lines with their own time limit hold most of the long runs (89 to
+  # 438 s in CI, against 25 to 215 s for the others), so they start first
+  # and the list does not end on one of them running alone.
+  { grep -vE '^\s*(#|$)' "$list" | grep -e '+timeout_us='
+    grep -vE '^\s*(#|$)' "$list" | grep -v -e '+timeout_us='
+  } | xargs -d '\n' -P "$jobs" -I{} bash -c 'run_one "$@"' _ {} | tee "$results"
 fi
 
 if ! grep -q . "$results"; then

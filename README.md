@@ -230,10 +230,10 @@ and route figures are in `runs/pnr_full.md`, the release runs in
    since yosys's simulation library has none that simulate (they are checked
    against the RTL over 24,098 cycles), and the PDPW16KD model of `sim/ecp5`
    models only zero initial contents. Coverage gaps that are test gaps are
-   listed in `runs/coverage.md`. With the counter bank back in its be30461
-   form, `tb/unit/host/mutants.sh` catches 13 of its 13 non-equivalent
-   mutants (m6 listed as equivalent) and `counter_prune.sh` passes
-   (ecd0251); its faults 3, 5 and 14 to 16 were run again at 5dd4e67.
+   listed in `runs/coverage.md`. `tb/unit/host/mutants.sh` catches 16 of
+   its 16 non-equivalent mutants at bc38168 (m6 listed as equivalent), and
+   `counter_prune.sh` passed with the counter bank in its be30461 form
+   (ecd0251).
 9. **Crossing figures are nextpnr's model.** Every crossing is within
    budget on all four seeds of the release run of bc38168, the core to tx
    one at 1.78 to 2.42 ns against 3.92 ns, since the transmit reset request
