@@ -253,11 +253,13 @@ Inside the core the resets are spread by register copies, so that no single
 flop drives loads across the die. The core synchronizer's last stage has
 thirteen copies: the core, each merger, the spy, three for the host (its
 register bus and counters, its global registers and reset pulses, its SPI
-port) and one for each link's host registers. The pipeline reset is a register of its terms,
-``pipe_rst_src``, and one plain register of that for the core, each link's
-slot buffer and tagger, the broadcast, each merger and each engine slice. The
-jump hold enters ``pipe_rst_src`` from its next value, so the pipeline leaves
-reset in the same cycle after a timeline set as with a single register; the
-core reset and the CONTROL request reach the copies one cycle later. A check
-under ``L1TT_SIM`` holds ``pipe_rst`` to those terms. ``flow/kept_copies.ys``
-counts the copies by name after synthesis.
+port) and one for each link's host registers. The pipeline reset is a
+register of its terms, ``pipe_rst_src``, and one plain register of that for
+the core, each link's slot buffer and tagger, the broadcast, each merger and
+each engine slice. The jump hold enters ``pipe_rst_src`` from its next value,
+and the CONTROL request from the host's copy of its pulse started a cycle
+ahead (``pipe_reset_ahead``), so the copies follow both in the same cycle as
+a single register of the terms would; only the core reset reaches them one
+cycle later. Checks under ``L1TT_SIM`` hold ``pipe_rst`` to its terms and the
+early pulse to the pulse. ``flow/kept_copies.ys`` counts the copies by name
+after synthesis.

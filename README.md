@@ -88,7 +88,7 @@ and route figures are in `runs/pnr_full.md`, the release runs in
 | Protocol models | pass | read capture and buffer hand-over, each rule's variant fails, `make model` in the release run of 67bc01b (`model/protocol`) |
 | Unit benches | pass | engine 57,877 checks against the step reference and 106,002 against the model, receive link and tagger 109 checks, HyperRAM model 1,454 checks in Icarus and Verilator with its pin timing checks and its bad runs that must fail, all in `make tb` of the release run of bc38168; host 2,312, 101 and 4,160 checks in Verilator and the top-level unit bench in both divider phases and with thirteen engines (bc38168); spy 2,559 checks, failing on any RTL assertion message (6e2a8cb, whose spy sources bc38168 keeps) |
 | Planted faults | caught | 7 of 7 non-equivalent faults caught (F001 in the LPF and F008 in the HyperRAM PLL's phase by the pin check, F009 and F010 by lint, F002, F005 and F006 by the smoke tests), F004 shown equivalent, CI runs of c8c73f6 and 5d21db2, `tests/faults/faults.tsv` |
-| CI | passes | `.ci/run` in a fresh clone with an empty HOME: 1,487 s of `make test` at ef84a7a (the RTL of 677d802) on an otherwise idle machine, over the twenty minutes aimed at, and 2,162 s at 9639110 on a machine loaded by a release run; 1,684 s at f078324 with 62 test lines, 805 s at 2232321 with 38 |
+| CI | passes | `.ci/run` in a fresh clone with an empty HOME: 1,413 s of `make test` at d35a5ef (the RTL of release 1.1, bc38168) on an otherwise idle machine, over the twenty minutes aimed at, and 1,743 s at 76ee348 on a machine shared with the host mutant runs; 1,487 s at ef84a7a, 805 s at 2232321 with 38 test lines |
 | Out of context, a third over the clock | met but the merger's hold | one DSP row of four engines 124.24 and 128.83 MHz (b595c30, `runs/ooc_engine.md`), host 144.74 and 141.82 MHz (5dd4e67, `runs/ooc_host.md`), spy core 136.39 and 121.83, hram 137.78 and 135.17 MHz (924e4ff, `runs/ooc_spy.md`), receive link core 118.98 and 117.07 MHz (7db9e2e, `runs/ooc_rx.md`), tagger 155 to 158 MHz (07db65c), transmit side 190.7 to 201.7 MHz against 160 MHz (a2260b7, `runs/ooc_tx.md`). The merger's core paths reach 127.94 and 128.93 MHz in the transmit harness (287e925), and nextpnr still fails that run on hold violations of the harness's fabric-routed core clock |
 | Whole-design synthesis | done | 55,812 LUT4 by nextpnr's count, 57,583 FF, 148 DP16KD and 4 PDPW16KD, 96 MULT18X18D (release run of bc38168, 742 s) |
 | Full-size placement | done | 106% of the requirements' 52,600 LUTs, 57,583 FF, 152 of 208 EBR against 110, 96 of 156 MULT18, the engines' hard blocks and the receive and transmit domains bound (release run of bc38168) |
@@ -222,10 +222,12 @@ and route figures are in `runs/pnr_full.md`, the release runs in
    build in about 5 minutes with only their own test compiled, and the
    three took 46 minutes at 006b520, 67 in the release run of 677d802 and 52
    in that of bc38168. With 67 test
-   lines, CI took 1,487 s on an otherwise idle machine (ef84a7a) and 2,162 s
-   on one loaded by the release run, over the twenty minutes aimed at. Its
-   synthesis branch alone (synthesis, pins, floorplan and selftest) took
-   1,114 s in the release run. The
+   lines, CI took 1,413 s on an otherwise idle machine (d35a5ef), over the
+   twenty minutes aimed at, with the test list on twelve jobs and its long
+   lines first (1,487 s before that, at ef84a7a). The list's 66 runs took
+   9,601 s of simulation there after a 384 s build, and synthesis 760 s
+   beside it. The testbench is compiled at `-O0`: at `-O1` one generated
+   file was still compiling after 34 minutes, so that build was stopped. The
    netlist smoke test uses block RAM and multiplier models written for it,
    since yosys's simulation library has none that simulate (they are checked
    against the RTL over 24,098 cycles), and the PDPW16KD model of `sim/ecp5`
