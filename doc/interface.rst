@@ -387,6 +387,9 @@ Address                            Table
 0x202000 + 0x10000*e + 4*i         cut table of engine *e*, i < 4
 ================================== =================================================
 
+Engine 12's tables are at ``0x2C0000``. A table address of an engine that the
+build does not have is answered with status 0x03.
+
 Counters
 ~~~~~~~~
 
@@ -429,6 +432,10 @@ k            Counter
 249          spy: captures excluded as the third event after an accepted capture
 250 to 255   reserved, read zero
 ============ ============================================================================
+
+Port *p* runs from 0 to 2*engines - 1 and engine *e* from 0 to engines - 1, with the count of CONFIG. With thirteen engines the port counters end at *k* = 115 and the engine
+counters at 228. The slots of ports and engines that the build does not have
+read zero and take part in every snapshot and clear.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

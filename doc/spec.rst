@@ -2,8 +2,8 @@ Stub-pair pre-router specification
 ==================================
 
 The board takes one time-multiplexed event every 16 bunch crossings from six
-front-end concentrator links, finds stub pairs in twelve seeding-layer pairs and
-sends the seeds on two output links. This document gives the behaviour that the
+front-end concentrator links, finds stub pairs in thirteen seeding-layer pairs and
+sends the seeds on two output links. The build of release 1.1 has twelve of them. This document gives the behaviour that the
 RTL and the C++ model both follow. Word formats are in :doc:`formats`, ports and
 registers in :doc:`interface`.
 
@@ -612,6 +612,43 @@ divider by one 240 MHz period, and checks again. Then it starts the frame
 stream. The frame start is a toggle launched on a core edge and sampled by the
 transmit edge 4.17 ns later.
 
+Thirteenth engine
+-----------------
+
+The default build has thirteen engines (``ENGINES = 13``). Engine 12 serves the
+pair given for it in "Model" below. Setting ``ENGINES`` to 12 gives the
+twelve-engine image of release 1.1 from the same sources, with ports 24 and 25,
+engine 12 and its tables absent. Everything below this paragraph applies to
+thirteen engines, and the steps above hold for every engine as written.
+
+Engine 12's inner copies come from port 24 and its outer copies from port 25,
+which are bits 24 and 25 of the layer-pair mask. The two ports have the three
+queues, the arbiter and the 32-step window of every other port, and they see
+each broadcast copy in the same step as ports 0 to 23. The second broadcast
+stage is built once per pair of engines, so engine 12 has a stage of its own,
+and its table-write register is a fourth row register next to the three of
+engines 0 to 11. Each of the three buses and the table-write bus therefore
+drives one more register than with twelve engines, and no stage is added in
+front of any engine, so every cycle in "RTL notes" holds for engine 12.
+
+Merger 1 takes engines 6 to 12 (*G* = 7). It starts at engine 6 + (*E* mod 7)
+and still sends at most 11 seeds an event, one per step from cycle 91, so its
+frame words are written in cycles 94 to 104 and the frame leaves at cycle 128
+as before. With seven engines up to 77 seeds can wait for it, and every seed
+after the eleventh is counted as truncated (at most 66 an event) and sets the
+frame's merge truncation flag. Merger 0 is unchanged.
+
+The register map places engine 12's tables at ``0x2C0000`` to ``0x2C200C``, the
+counters of ports 24 and 25 at *k* = 112 to 115 and those of engine 12 at
+*k* = 224 to 228. CONFIG reads 13 engines. Counter slots of ports and engines
+that the build does not have read zero, so the twelve-engine image reads zero
+at those addresses. The snapshot and the clear cover every counter slot
+whatever the engine count. No spy field counts engines.
+
+With thirteen engines the design uses 104 of the 156 MULT18 and 158 DP16KD
+and 4 PDPW16KD, 162 of the 208 EBRs (synthesis of the thirteen-engine netlist,
+``runs/pnr_full.md``).
+
 Spy capture and HyperRAM
 ------------------------
 
@@ -992,8 +1029,8 @@ clock crossings                                             80
 ========================================================= ====== =====
 
 That is within the requirements' 2,500 LUTs and 8 block RAMs. With twelve
-engines the design uses 146 of the 208 EBRs, a thirteenth engine adds 10 and
-the spy 6, which makes 162.
+engines the rest of the design uses 146 of the 208 EBRs, a thirteenth engine
+adds 10 and the spy 6, which makes 162.
 
 Counters
 --------
