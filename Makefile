@@ -25,9 +25,12 @@ $(BUILD):
 # lint
 CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
+# The default build has thirteen engines, and the twelve of release 1.1 must
+# still elaborate and lint.
 lint:
 	flow/check_filelist.sh flow/rtl_files.f rtl
 	verilator --lint-only -Wall --top-module $(TOP) -v $(CELLS_BB) flow/lint_waivers.vlt -f flow/rtl_files.f
+	verilator --lint-only -Wall --top-module $(TOP) -GENGINES=12 -v $(CELLS_BB) flow/lint_waivers.vlt -f flow/rtl_files.f
 
 # reference model and top-level tests, owned by their own makefile and script
 refmodel:

@@ -123,7 +123,7 @@ def main():
     for name, port in ports.items():
         direction = {"input": "input", "output": "output", "inout": "inout"}[port["direction"]]
         port_list.append("  %s wire %s%s" % (direction, declaration(port["bits"], port), name))
-    out.append("module %s #(parameter int ENGINES = 12, parameter TABLE_DIR = \"rtl/tables\") (" % args.top)
+    out.append("module %s #(parameter int ENGINES = 13, parameter TABLE_DIR = \"rtl/tables\") (" % args.top)
     out.append(",\n".join(port_list))
     out.append(");")
     out.append("")

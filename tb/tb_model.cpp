@@ -12,7 +12,7 @@ using namespace l1tt;
 
 namespace {
 
-constexpr int kEngines = 12;
+constexpr int kEngines = 13;
 constexpr uint64_t kMask36 = (uint64_t{1} << 36) - 1;
 
 // occupancy codes shared with tb_top.sv

@@ -623,7 +623,7 @@ module engine_slice
 
   // Seed buffer: even and odd seed indices in two LUT RAMs, so both
   // calculators can write in one cycle. Two events deep, addressed by
-  // {event parity, index/2}. Event n writes from W+49 on, after the last read
+  // {event parity, index/2}. Event n writes from W+50 on, after the last read
   // of event n-2 in W+47, its hand-over to the merger being the one of event
   // n-1 then.
   logic [59:0] buffer_even [16];
@@ -652,9 +652,32 @@ module engine_slice
   assign fill_next       = fill + 4'(write0) + 4'(write1);
   assign fill_trunc_next = fill_trunc || (seed_pass[0] && !write0) || (seed_pass[1] && !write1);
 
+  // The writes pass a register, so the LUT RAM write enables come straight
+  // from flops. From the fill count they took up to 12.9 ns (run 88, seed 5).
+  // A seed is then written a cycle after it passes, the last one of an event
+  // in the cycle after the hand-over, and the merger reads it three cycles
+  // later at the earliest.
+  logic        store_even, store_odd;
+  logic [3:0]  store_address_even, store_address_odd;
+  logic [59:0] store_data_even, store_data_odd;
+
   always_ff @(posedge clk) begin
-    if (write_even) buffer_even[address_even] <= data_even;
-    if (write_odd)  buffer_odd[address_odd]   <= data_odd;
+    if (rst) begin
+      store_even <= 1'b0;
+      store_odd  <= 1'b0;
+    end else begin
+      store_even <= write_even;
+      store_odd  <= write_odd;
+    end
+    store_address_even <= address_even;
+    store_address_odd  <= address_odd;
+    store_data_even    <= data_even;
+    store_data_odd     <= data_odd;
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_even) buffer_even[store_address_even] <= store_data_even;
+    if (store_odd)  buffer_odd[store_address_odd]   <= store_data_odd;
   end
 
   // The fill of event n restarts in W+47, the same cycle in which event n-1
@@ -710,6 +733,21 @@ module engine_slice
     if (rst || seed_index >= seed_count) seed_data <= '0;
     else seed_data <= {4'(ENGINE), seed_index[0] ? read_odd : read_even};
   end
+
+`ifdef L1TT_SIM
+  // The served event's half is written only in the cycle after the hand-over,
+  // with the seeds that passed in the hand-over cycle, so it is stable from
+  // the next cycle on.
+  logic served_any;
+
+  always_ff @(posedge clk) begin
+    if (rst) served_any <= 1'b0;
+    else if (seeds_ready) served_any <= 1'b1;
+    if (!rst && served_any && !seeds_ready && ((store_even && store_address_even[3] == served_event)
+                                 || (store_odd && store_address_odd[3] == served_event)))
+      $error("engine %0d: seed buffer of the served event written after its hand-over", ENGINE);
+  end
+`endif
 
   logic unused;
   assign unused = ^{outer_close, inner_count, rank_index[4],

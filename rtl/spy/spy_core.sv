@@ -39,6 +39,7 @@ module spy_core
   input  logic              ext_req,
   input  logic              ext_we,
   input  logic              ext_mapped,   // address decoded in the request register
+  input  logic              ext_start,    // start write, decoded there too
   input  logic [3:0]        ext_index,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]       ext_wdata,   // bits 31:22 name no field
@@ -750,8 +751,15 @@ module spy_core
   logic write_ok;
   assign write_ok = ext_req && ext_we && req_status == STATUS_DONE;
 
-  assign start_command = write_ok && reg_index == 4'd0 && ext_wdata[0];
+  assign start_command = ext_start && ready;
   assign stop_command  = write_ok && reg_index == 4'd0 && ext_wdata[1];
+
+`ifdef L1TT_SIM
+  always_ff @(posedge clk) begin
+    if (ext_start != (ext_req && ext_we && reg_mapped && reg_index == 4'd0 && ext_wdata[0]))
+      $error("spy: start decode apart from the request");
+  end
+`endif
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -10,7 +10,7 @@
 module l1tt_core
   import l1tt_pkg::*;
 #(
-  parameter int    ENGINES   = 12,
+  parameter int    ENGINES   = 13,
   parameter        TABLE_DIR = "rtl/tables"
 ) (
   input  logic        clk,
@@ -622,15 +622,21 @@ module l1tt_core
   // The request is registered on its way to the spy, with the address
   // decoded into the register index and whether it names a spy register
   // (0x300000 to 0x300020, word aligned). The host waits for the
-  // acknowledge in any case.
-  logic        spy_req, spy_we, spy_mapped;
+  // acknowledge in any case. A start write is decoded here as well, because
+  // the spy's start clears its record counters across the unit, and the
+  // decode behind the request flops left 5 ns for that net (run 88, seed 2).
+  logic        spy_req, spy_we, spy_mapped, spy_start;
   logic [3:0]  spy_index;
   logic [31:0] spy_wdata;
+  logic        spy_address;
+
+  assign spy_address = ext_addr[19:6] == '0 && ext_addr[1:0] == 2'b00 && ext_addr[5:2] <= 4'd8;
 
   always_ff @(posedge clk) begin
     spy_req    <= ext_req && !rst;
     spy_we     <= ext_we;
-    spy_mapped <= ext_addr[19:6] == '0 && ext_addr[1:0] == 2'b00 && ext_addr[5:2] <= 4'd8;
+    spy_mapped <= spy_address;
+    spy_start  <= ext_req && !rst && ext_we && spy_address && ext_addr[5:2] == 4'd0 && ext_wdata[0];
     spy_index  <= ext_addr[5:2];
     spy_wdata  <= ext_wdata;
   end
@@ -641,7 +647,8 @@ module l1tt_core
     .timeline_arm(timeline_arm_spy), .jump_hold, .pipe_rst, .active_bank,
     .rel_start, .rel_status, .rel_valid, .rel_stub, .rel_slot, .next_start, .next_status,
     .frame_write, .frame_addr, .frame_data, .start_idle(spy_start_idle),
-    .ext_req(spy_req), .ext_we(spy_we), .ext_mapped(spy_mapped), .ext_index(spy_index), .ext_wdata(spy_wdata),
+    .ext_req(spy_req), .ext_we(spy_we), .ext_mapped(spy_mapped), .ext_start(spy_start), .ext_index(spy_index),
+    .ext_wdata(spy_wdata),
     .ext_ack, .ext_status, .ext_rdata,
     .hram_not_ready,
     .inc_accepted(spy_accepted), .inc_skipped(spy_skipped), .inc_excluded(spy_excluded), .inc_abandoned(spy_abandoned),

@@ -1,6 +1,6 @@
 // Top level of the pre-router: pins, clocks, resets and the core
 module l1tt_top #(
-  parameter int    ENGINES   = 12,
+  parameter int    ENGINES   = 13,
   parameter        TABLE_DIR = "rtl/tables"
 ) (
   input  logic        ref_clk,

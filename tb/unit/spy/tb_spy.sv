@@ -162,6 +162,7 @@ module tb_spy;
     .rel_start, .rel_status, .rel_valid, .rel_stub, .rel_slot, .next_start, .next_status,
     .frame_write, .frame_addr, .frame_data, .start_idle,
     .ext_req, .ext_we, .ext_mapped(ext_addr[19:6] == '0 && ext_addr[1:0] == 2'b00 && ext_addr[5:2] <= 4'd8),
+    .ext_start(ext_req && ext_we && ext_addr[19:0] == 20'd0 && ext_wdata[0]),
     .ext_index(ext_addr[5:2]), .ext_wdata, .ext_ack, .ext_status, .ext_rdata,
     .hram_not_ready,
     .inc_accepted, .inc_skipped, .inc_excluded, .inc_abandoned, .inc_written, .inc_lost,

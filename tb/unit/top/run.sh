@@ -27,10 +27,10 @@ for fault in 1 2; do
   fi
 done
 
-# whole design on the ECP5 models, twelve and thirteen engines
+# whole design on the ECP5 models, thirteen engines and the twelve of release 1.1
 iverilog -g2012 -o $out/top_smoke.vvp -s tb_top_smoke -f tb/unit/top/top_smoke.f
-iverilog -g2012 -Ptb_top_smoke.ENGINES=13 -o $out/top_smoke13.vvp -s tb_top_smoke -f tb/unit/top/top_smoke.f
-for run in "top_smoke 0" "top_smoke 1" "top_smoke13 0"; do
+iverilog -g2012 -Ptb_top_smoke.ENGINES=12 -o $out/top_smoke12.vvp -s tb_top_smoke -f tb/unit/top/top_smoke.f
+for run in "top_smoke 0" "top_smoke 1" "top_smoke12 0"; do
   set -- $run
   vvp -n $out/$1.vvp +clkdivf_phase=$2 > $out/$1_$2.log 2>&1 || true
   if grep -q '^PASS' $out/$1_$2.log; then

@@ -3,7 +3,7 @@
 module tb_top_smoke;
   import l1tt_pkg::*;
 
-  parameter int ENGINES = 12;
+  parameter int ENGINES = 13;
   parameter int EVENTS  = 40;      // event periods after the timeline is set
   parameter int FRAME_DELAY_PS = 39583;
 

@@ -3,7 +3,7 @@
 module tb_tx_path;
   import l1tt_pkg::*;
 
-  parameter int ENGINES = 12;
+  parameter int ENGINES = 13;
   // first bit at the pins after the core edge of (E+4, 0), in ps
   parameter int FRAME_DELAY_PS = 39583;
   parameter int EVENTS = 64;
