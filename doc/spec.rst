@@ -429,7 +429,7 @@ release rate from a slot buffer of 16 entries. The copy of slot *s* of link
 *l* reaches the ports in step ``2s-2+(l mod 2)`` of the port window, so an
 even link sends in even steps and an odd link in odd steps, and slot 15 of an
 odd link arrives in step 29. The broadcast to the ports passes two register
-stages, one copy of the last stage per engine row. The first stage takes the
+stages, one copy of the last stage per pair of engines. The first stage takes the
 copy of whichever tagger of the pair sends, and a copy's link field still
 names its own link.
 
@@ -616,9 +616,11 @@ Thirteenth engine
 -----------------
 
 The default build has thirteen engines (``ENGINES = 13``). Engine 12 serves the
-pair given for it in "Model" below. Setting ``ENGINES`` to 12 gives the
-twelve-engine image of release 1.1 from the same sources, with ports 24 and 25,
-engine 12 and its tables absent. Everything below this paragraph applies to
+pair given for it in "Model" below. Setting ``ENGINES`` to 12 builds the
+twelve engines of release 1.1 from the same sources, with ports 24 and 25,
+engine 12 and its tables absent. Release 1.1 itself is the image of its own
+commit, since later changes apply to both builds. ``ENGINES`` is at most 14,
+because the counter map holds the counters of 28 ports and 14 engines. Everything below this paragraph applies to
 thirteen engines, and the steps above hold for every engine as written.
 
 Engine 12's inner copies come from port 24 and its outer copies from port 25,
@@ -627,7 +629,9 @@ queues, the arbiter and the 32-step window of every other port, and they see
 each broadcast copy in the same step as ports 0 to 23. The second broadcast
 stage is built once per pair of engines, so engine 12 has a stage of its own,
 and its table-write register is a fourth row register next to the three of
-engines 0 to 11. Each of the three buses and the table-write bus therefore
+engines 0 to 11. The floorplan puts engine 12 in the DSP row of engines 8 to
+11, so that every broadcast stage and table-write register serves engines of
+one row. Each of the three buses and the table-write bus therefore
 drives one more register than with twelve engines, and no stage is added in
 front of any engine, so every cycle in "RTL notes" holds for engine 12.
 

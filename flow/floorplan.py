@@ -10,7 +10,7 @@
 # engine k to a site as the plan's floorplan section lays out: the engines are
 # shared out in index order over the DSP rows (y = 10, 34, 58 on the
 # LFE5U-85F), as evenly as the count allows, so that twelve engines put four in
-# each row; each engine takes an equal share of its row from left to right,
+# each row and thirteen put the fifth in the last; each engine takes an equal share of its row from left to right,
 # its eight multipliers in the middle of that share, calculator 0 first; its
 # block RAMs go to the sites of the next EBR row below its DSP row (22, 46,
 # 70) that are nearest the middle of its share, calculator 0's on the left
@@ -508,7 +508,12 @@ def main():
     ebr_rows = sorted(ebr_sites)
     ids = sorted(engines)
     n = len(ids)
-    counts = [n // len(dsp_rows) + (1 if r < n % len(dsp_rows) else 0) for r in range(len(dsp_rows))]
+    # An engine beyond an even share goes to the last rows. Engine 12 then
+    # sits in the row of engines 8 to 11, with its broadcast stage and
+    # table-write register of its own, and the first EBR row keeps its free
+    # sites for the spy's buffer by the HyperRAM pins.
+    rows = len(dsp_rows)
+    counts = [n // rows + (1 if r >= rows - n % rows else 0) for r in range(rows)]
 
     def bind(cell, bel):
         bind_site(cell, bel, used)

@@ -16,6 +16,7 @@ module l1tt_core
   input  logic        clk,
   input  logic        rst,
   input  logic [11:0] rst_unit,     // copies of rst: mergers 0 and 1, spy, host (three), host link registers 0 to 5
+  input  logic [1:0]  rst_ahead,    // release of rst one and two cycles early
   input  logic        core_locked,
   input  logic        hram_locked,
   input  logic        bx_clk,
@@ -52,6 +53,11 @@ module l1tt_core
 );
 
   localparam int GROUP_1     = ENGINES - 6;
+
+  // the counter map has slots for 28 ports and 14 engines
+  if (ENGINES > 14) begin : g_engine_limit
+    $error("l1tt_core: %0d engines, the counter map holds 14", ENGINES);
+  end
   localparam int READY_CYCLE = WIN_START_PHASE + ENGINE_LAT;
   localparam int READY_AGE   = READY_CYCLE / EVENT_CYCLES;
 
@@ -97,15 +103,16 @@ module l1tt_core
   // below is a plain register of it, so no copy has logic in front of it.
   // With the terms' OR in front of each copy, synthesis shared one LUT in the
   // host for all of them, and its output took 9.35 to 10.64 ns of routing to
-  // the copies in run 85. Only the core reset reaches the copies one cycle
-  // later than before, and it holds every unit anyway.
+  // the copies in run 85. The core reset enters from the synchronizer two
+  // stages early, so the copies, like the link and transmit resets, are
+  // released in the same cycle as rst. They assert two cycles after it.
   logic pipe_rst_src;
 
   always_ff @(posedge clk) begin
-    pipe_rst_src <= rst || pipe_reset_ahead || jump_hold_next;
+    pipe_rst_src <= rst_ahead[1] || pipe_reset_ahead || jump_hold_next;
     pipe_rst     <= pipe_rst_src;
-    link_rst     <= {6{rst}} | rx_reset_req;
-    tx_rst_core  <= rst || tx_reset_req;
+    link_rst     <= {6{rst_ahead[0]}} | rx_reset_req;
+    tx_rst_core  <= rst_ahead[0] || tx_reset_req;
   end
 
   // Pipeline reset copies for the slot buffers and taggers of each link, the
@@ -135,20 +142,34 @@ module l1tt_core
   always_ff @(posedge clk) pipe_rst_bcast <= pipe_rst_src;
 
 `ifdef L1TT_SIM
-  // The copies hold rst of two cycles back, or the request or jump hold of
-  // one cycle back, as the single register of those terms did before.
-  logic [1:0] rst_seen;
+  // The copies hold the early core reset of two cycles back, or the request
+  // or jump hold of one cycle back, and they are released with rst itself.
+  logic [1:0] ahead_seen;
+  logic       rst_seen;
   logic       request_seen, hold_seen;
   int         pipe_check_cycles = 0;
 
   always_ff @(posedge clk) begin
-    rst_seen     <= {rst_seen[0], rst};
+    ahead_seen   <= {ahead_seen[0], rst_ahead[1]};
+    rst_seen     <= rst;
     request_seen <= pipe_reset_req;
     hold_seen    <= jump_hold;
     if (pipe_check_cycles < 3) pipe_check_cycles <= pipe_check_cycles + 1;
-    else if (pipe_rst != (rst_seen[1] || request_seen || hold_seen))
-      $error("core: pipeline reset %0b apart from its terms (rst %0b, request %0b, jump hold %0b)",
-             pipe_rst, rst_seen[1], request_seen, hold_seen);
+    else begin
+      if (pipe_rst != (ahead_seen[1] || request_seen || hold_seen))
+        $error("core: pipeline reset %0b apart from its terms (early rst %0b, request %0b, jump hold %0b)",
+               pipe_rst, ahead_seen[1], request_seen, hold_seen);
+      if (rst_seen && !rst && (pipe_rst != (request_seen || hold_seen) || link_rst != rx_reset_req_seen || tx_rst_core != tx_reset_req_seen))
+        $error("core: pipeline, link or transmit reset released apart from the core reset");
+    end
+  end
+
+  logic [5:0] rx_reset_req_seen;
+  logic       tx_reset_req_seen;
+
+  always_ff @(posedge clk) begin
+    rx_reset_req_seen <= rx_reset_req;
+    tx_reset_req_seen <= tx_reset_req;
   end
 `endif
 

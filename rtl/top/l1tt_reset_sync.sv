@@ -8,7 +8,8 @@ module l1tt_reset_sync #(
   input  logic              clk,
   input  logic              async_rst,   // active high, any source
   input  logic              request,     // level from another clock domain
-  output logic [COPIES-1:0] rst
+  output logic [COPIES-1:0] rst,
+  output logic [1:0]        ahead        // the release of rst one and two cycles early
 );
 
   // power-up values hold every domain in reset until its clock runs
@@ -24,6 +25,8 @@ module l1tt_reset_sync #(
       request_sync <= {request_sync[0], request};
     end
   end
+
+  assign ahead = {chain[STAGES-2], chain[STAGES-1]};
 
   // The copies of the last stage are flops of their own, since synthesis
   // folds equal bits of one register into a single flop.

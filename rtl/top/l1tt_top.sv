@@ -40,6 +40,7 @@ module l1tt_top #(
   // resets
   logic       core_rst, tx_rst, hram_rst;
   logic [11:0] core_rst_unit;
+  logic [1:0]  core_rst_ahead;
   logic [5:0] rx_rst;
   logic [5:0] rx_reset_req;
   logic       tx_reset_req;
@@ -49,7 +50,7 @@ module l1tt_top #(
     .reset_n, .core_locked, .hram_locked,
     .core_clk, .rx_clk, .tx_clk(tx_sclk), .hram_clk,
     .rx_request(rx_reset_req), .tx_request(tx_reset_req), .hram_request(hram_reset_req),
-    .core_rst, .core_rst_unit, .rx_rst, .tx_rst, .hram_rst
+    .core_rst, .core_rst_unit, .core_rst_ahead, .rx_rst, .tx_rst, .hram_rst
   );
 
   // core
@@ -62,7 +63,7 @@ module l1tt_top #(
   l1tt_core #(
     .ENGINES(ENGINES), .TABLE_DIR(TABLE_DIR)
   ) u_core (
-    .clk(core_clk), .rst(core_rst), .rst_unit(core_rst_unit), .core_locked, .hram_locked, .bx_clk,
+    .clk(core_clk), .rst(core_rst), .rst_unit(core_rst_unit), .rst_ahead(core_rst_ahead), .core_locked, .hram_locked, .bx_clk,
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso(spi_miso_out), .spi_miso_oe,
     .rx_clk, .rx_rst, .rx_data, .rx_reset_req,
     .tx_sclk, .tx_eclk, .tx_rst, .tx_reset_req, .tx_align,

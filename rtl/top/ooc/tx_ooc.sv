@@ -7,6 +7,7 @@ module tx_ooc
   import l1tt_pkg::*;
 (
   input  logic                 ref_pin,
+  input  logic                 core_clk,
   input  logic                 rst,
   input  logic                 pipe_rst,
   input  logic                 tx_rst,
@@ -20,11 +21,11 @@ module tx_ooc
   input  logic [3:0]           tx_type,
   input  logic [7:0]           board_id,
 
-  input  logic [11:0]          seeds_ready,
-  input  logic [11:0][3:0]     seed_count,
-  input  logic [11:0][3:0]     trunc,
-  output logic [11:0][3:0]     seed_index,
-  input  logic [11:0][SEED_W-1:0] seed_data,
+  input  logic [12:0]          seeds_ready,
+  input  logic [12:0][3:0]     seed_count,
+  input  logic [12:0][3:0]     trunc,
+  output logic [12:0][3:0]     seed_index,
+  input  logic [12:0][SEED_W-1:0] seed_data,
 
   output logic [1:0][7:0]      inc_sent,
   output logic [1:0][7:0]      inc_truncated,
@@ -44,8 +45,20 @@ module tx_ooc
   logic clk, bx_clk, tx_eclk, tx_sclk, tx_align;
   logic hram_clk, hram_clk90, hram_locked;
 
+  // Out of context nextpnr promotes no clock to a global network, and the
+  // PLL's core clock, routed on fabric, arrived 0.8 to 3.9 ns apart over its
+  // flops. A DCCA of the harness's own is not routed either (router1 stops on
+  // an assertion, router2 finds no arc from it). So the core clock comes in
+  // on a port, as in the other harnesses, which nextpnr takes as a clock of
+  // no skew, and the PLL makes the transmit clocks only.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic pll_core_clk;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign clk = core_clk;
+
   l1tt_clocks u_clocks (
-    .ref_clk, .tx_align, .core_clk(clk), .core_locked, .bx_clk, .tx_eclk, .tx_sclk,
+    .ref_clk, .tx_align, .core_clk(pll_core_clk), .core_locked, .bx_clk, .tx_eclk, .tx_sclk,
     .hram_clk, .hram_clk90, .hram_locked
   );
 
@@ -57,13 +70,17 @@ module tx_ooc
   logic [1:0][5:0]   rd_addr;
   logic [1:0][63:0]  rd_data;
 
+  // merger 0 takes engines 0 to 5, merger 1 engines 6 to 12
   for (genvar m = 0; m < 2; m++) begin : g_merger
-    l1tt_merger #(.LINK(m), .GROUP(6)) u_merger (
+    localparam int FIRST = 6 * m;
+    localparam int GROUP = m == 0 ? 6 : 7;
+
+    l1tt_merger #(.LINK(m), .GROUP(GROUP)) u_merger (
       .clk, .rst, .pipe_rst, .tl_event, .tl_phase, .phase_next,
       .event_live, .event_bank, .event_status,
       .tx_type(tx_type[2*m +: 2]), .board_id,
-      .seeds_ready(seeds_ready[6*m +: 6]), .seed_count(seed_count[6*m +: 6]), .trunc(trunc[6*m +: 6]),
-      .seed_index(seed_index[6*m +: 6]), .seed_data(seed_data[6*m +: 6]),
+      .seeds_ready(seeds_ready[FIRST +: GROUP]), .seed_count(seed_count[FIRST +: GROUP]),
+      .trunc(trunc[FIRST +: GROUP]), .seed_index(seed_index[FIRST +: GROUP]), .seed_data(seed_data[FIRST +: GROUP]),
       .inc_sent(inc_sent[m]), .inc_truncated(inc_truncated[m]),
       .start_toggle(start_toggle[m]), .start_bank(start_bank[m]),
       .start_idle(start_idle[m]), .start_header(start_header[m]),
