@@ -9,8 +9,8 @@ copies, three inner banks, the divider toggle, the HyperRAM strobe rules), and
 the changed plan was reviewed the same way, which gave R22 to R40. Rows R41
 to R53 cover the spy capture and HyperRAM controller, rows R54 to R61 the
 input delay training, rows R62 to R67 the shared port queues and rows R68
-to R72 the timeline copies and register trees of release 1.1, each reviewed
-from the specification. Each row gives the failing case, its severity, the
+to R72 the timeline copies and register trees of release 1.1, and rows R73 to
+R79 the thirteenth engine, each reviewed from the specification. Each row gives the failing case, its severity, the
 fix and the test or run that covers it. Test names are those of
 ``tb/run_tests.sh`` and of the model's unit tests. :doc:`test_plan` says which
 of them run today.
@@ -417,3 +417,38 @@ of them run today.
      - minor
      - Reworded.
      - ``spy_last_flag``, ``spy_pipe_reset``
+   * - R73
+     - With the thirteen-engine build the default, engine 12 had no layer pair: no layer-pair word set bits 24 or 25 and its window, inverse dr and cut tables were zero, so its ports, counters and seed buffer never saw a copy and no comparison with the model reached them. Merger 1's pointer at engine 12 also fell back to engine 6, which then led in 2 of 7 events.
+     - serious
+     - Engine 12's pair is chosen from the model's track losses and its tables are generated with the others ("Model" in :doc:`spec`, ``runs/model_rates.md``).
+     - ``engine12_pair``, ``engine12_tables``, ``engine12_counters``, ``merger_seven``
+   * - R74
+     - The specification gave the multipliers and block RAMs of the thirteen-engine build but no LUT or COMB figure and no closure, although it is the default image. One engine with its ports adds about 3,400 COMB, about 4 points of fill.
+     - serious
+     - The fill is stated from the synthesized netlist (run 89: 59,082 LUT4, 63,285 COMB of 83,640, 75%) and closure is listed as open in the README until a full-size run meets every clock.
+     - full-size runs of the thirteen-engine netlist (``runs/pnr_full.md``)
+   * - R75
+     - Five engines in the first DSP row put broadcast stages 2 and 4 and table-write row registers 1 and 2 across two DSP rows (about 90 columns and 24 rows, the span that took 7.7 ns before the stages were built per pair), and left 2 free EBR sites in row 22 for the spy's six by the HyperRAM pins.
+     - moderate
+     - The floorplan gives an engine beyond the even share to the last rows (4/4/5), so engine 12 joins engines 8 to 11 and every stage and row register serves one row. In run 89 (5/4/4) the broadcast copies took 68% more placed wire than in release 1.1.
+     - ``make floorplan``, run 90
+   * - R76
+     - "Tagger and duplicator" said one copy of the last broadcast stage per engine row, where it is one per pair of engines.
+     - minor
+     - Reworded.
+     - none (wording)
+   * - R77
+     - :doc:`floorplan` gave 158 block RAMs for the thirteen-engine netlist, leaving out the mergers' four PDPW16KD, and neither figure named its netlist.
+     - minor
+     - Both documents give 162 (158 DP16KD and 4 PDPW16KD) from the netlist of run 89.
+     - none (wording)
+   * - R78
+     - "Setting ENGINES to 12 gives the image of release 1.1" no longer held, since the seed buffer write and the spy start decode changed after it.
+     - minor
+     - Reworded. Release 1.1 is the image of its own commit, and ``ENGINES = 12`` builds a twelve-engine design of today's sources.
+     - ``make lint`` (both builds), ``tb/unit/top/run.sh`` (twelve-engine smoke)
+   * - R79
+     - The supported engine counts were neither stated nor checked. The counter map holds 14 engines, and at 15 engine 14's counter slots overlap the mergers'.
+     - minor
+     - The specification states at most 14, and ``l1tt_core`` stops at elaboration above it.
+     - lint with ``-GENGINES=15`` stops on the check

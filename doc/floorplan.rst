@@ -218,14 +218,14 @@ Open points
 * The binding is made for the whole design only. The ``tx_ooc`` harness
   (``L1TT_FLOORPLAN_SCOPE=transmit``) binds the frame buffers and the
   divider-phase flops as before.
-* With thirteen engines the script puts five engines in the first DSP row,
-  while the broadcast tree serves engine 12 from a second-stage copy of its
-  own and the table write bus from a fourth row register. ``make floorplan``
-  of the thirteen-engine netlist (``TOP_PARAMETERS="-G ENGINES=13"``, RTL of
-  e46e254) binds its 104 multipliers and 130 engine block RAMs, engine 12 in
-  row 58 at columns 96 to 110 with its block RAMs in row 70, none outside its
-  engine's row, and 158 of the 208 block RAMs in use. That design has not
-  been placed or routed.
+* With thirteen engines the script puts the fifth engine of a row in the last
+  DSP row: engines 0 to 3 in y = 10, 4 to 7 in y = 34 and 8 to 12 in y = 58,
+  so that each broadcast stage (one per pair of engines, engine 12 alone) and
+  each table-write row register (engines 4r to 4r+3, engine 12 alone) serves
+  engines of one row. The thirteen-engine netlist uses 162 of the 208 block
+  RAMs (158 DP16KD and 4 PDPW16KD, run 89). Run 89 had five engines in the
+  first row instead, which took the broadcast copies across two rows and left
+  only two free sites in EBR row 22 (``runs/pnr_full.md``).
 * The host's block RAMs have no sites of their own. Twelve engines leave 12
   free sites in each of the rows 22, 46 and 70 and the whole of row 82, less
   the 22 block RAMs of the links, taggers and mergers and the spy's six.

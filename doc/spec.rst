@@ -649,9 +649,10 @@ that the build does not have read zero, so the twelve-engine image reads zero
 at those addresses. The snapshot and the clear cover every counter slot
 whatever the engine count. No spy field counts engines.
 
-With thirteen engines the design uses 104 of the 156 MULT18 and 158 DP16KD
-and 4 PDPW16KD, 162 of the 208 EBRs (synthesis of the thirteen-engine netlist,
-``runs/pnr_full.md``).
+With thirteen engines the design uses 104 of the 156 MULT18, 162 of the 208
+EBRs (158 DP16KD and 4 PDPW16KD) and 59,082 LUT4 in 63,285 of the 83,640
+COMB sites, 75% against 71% with twelve engines (synthesis of the RTL of
+27f6b05 with ``ENGINES = 13``, run 89 in ``runs/pnr_full.md``).
 
 Spy capture and HyperRAM
 ------------------------
