@@ -2256,3 +2256,51 @@ committed seed 3 and seed 1 meet every clock and hold; 22 of 22 crossings are
 within budget on all four seeds. The placement picture
 `runs/pnr_release_placement.png` is this run's seed 3.
 
+
+## Fifteenth round: thirteen engines (runs 89 and 90)
+
+The later release adds engine 12 with ports 24 and 25. Run 89 placed the
+thirteen-engine netlist for the first time: `make pnr-all
+TOP_PARAMETERS="-G ENGINES=13"` of 27f6b05 (the RTL of release 1.1 with the
+engine count raised) from a fresh clone. Engine 12's tables were still zero,
+which changes no logic. Synthesis took 755 s.
+
+| Figure | Release 1.1 (run 88, seed 3) | Run 89, seed 3 |
+|---|---|---|
+| LUT4 by nextpnr's count | 55,812 | 59,082 |
+| COMB sites | 59,769 (71%) | 63,285 (75%) |
+| FF | 57,583 | 61,314 |
+| DP16KD + PDPW16KD | 148 + 4 | 158 + 4 |
+| MULT18X18D | 96 | 104 |
+| placed wire (HPWL) | 549,374 | 647,504 |
+| router2 overused wires, iteration 34 | 474 | 7,305 |
+
+The wire grew by 18% for 8% more logic. By unit (`scripts/wire_by_unit.py`
+on the placement dump of seed 3) the engine slices took 212,249 against
+159,405 and the broadcast copies between the units 22,899 against 13,603.
+The floorplan had shared thirteen engines 5/4/4 over the DSP rows, so engine
+4 sat at the right end of row 10 and engine 5 at the left end of row 34.
+Broadcast stage 2 (engines 4 and 5) and stage 4 (engines 8 and 9) each
+spanned two rows, as did table-write row registers 1 and 2, and engines 4, 7
+and 11 spread over 37 to 45 columns where the others took about 20. The run
+was stopped at router2 iteration 30 to 35 on seeds 1, 3 and 5 (7,170 to
+9,572 overused wires) and with seed 2 still legalizing its placement after
+an hour, so that run 90 could have the machine.
+
+Fixes for run 90 (781932b), each from run 88's paths or run 89's placement:
+
+- The floorplan gives an engine beyond the even share to the last rows
+  (4/4/5), so engine 12 sits with engines 8 to 11 and every broadcast stage
+  and table-write row register serves one DSP row.
+- The spy's start write is decoded with the request flops in the core, so
+  `start_accepted` is two LUT levels from flops (run 88 seed 2: six levels
+  before the 5.17 ns net to `sequence_next`).
+- Each engine writes its seed buffer through a register, so the LUT RAM write
+  enables come from flops (run 88 seed 5: `fill` to `write_odd`, 12.91 ns).
+- The pipeline, link and transmit reset registers take the core reset
+  synchronizer's release one and two stages early, so they are released in
+  the same cycle as the core reset.
+
+Not fixed: run 88 seed 2 also failed in link 5's input delay training
+(`target` to the tap movers' enables, 14 endpoints, -0.80 ns) and link 2's
+`in_frame` reset (-0.21 ns).
