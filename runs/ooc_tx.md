@@ -332,3 +332,31 @@ the reported core paths, either way.
   moved one build cycle early it gave 605 differences in 20,000 cycles, and
   with the excess sum one short 351. The transmit-path bench of
   `tb/unit/top/run.sh` failed with 3 errors on the first of these.
+
+## Core clock on a port, seven engines on merger 1 (781932b)
+
+Out of context nextpnr promotes no clock, and the PLL's core clock was routed
+on fabric, which gave the hold violations above. A DCCA of the harness's own
+on that clock did not help: nextpnr's global router took it onto global 1,
+but router1 then stopped on an assertion (`it->second.pip != PipId()` in
+router1.cc) and router2 found no route for the arc from `G_CLKO_RDCC7` to the
+first slice. The harness now takes the core clock on a port of its own,
+constrained a third over 80 MHz (`create_clock -period 9.375 [get_ports
+core_clk]`), as the other harnesses do, and the PLL makes only the transmit
+clocks. The core-to-transmit crossings are then between unrelated clocks and
+are judged in the full design only. Merger 1 takes seven engines, as in the
+default build.
+
+```
+make ooc UNIT=tx BUILD=build/ooc13 OOC_REPORT_OPTIONS='--detailed-timing-report --sdf build/ooc13/ooc_tx_$*.sdf'
+```
+
+| Seed | core (target 106.67 MHz) | tx_sclk (target 160 MHz) | Status |
+|---|---|---|---|
+| 1 | 129.13 MHz | 212.36 MHz | 0, no hold violation |
+| 2 | 127.96 MHz | 210.75 MHz | 0, no hold violation |
+
+Both seeds meet both clocks and `make ooc UNIT=tx` exits with status 0, so
+the merger with seven engines keeps a fifth over the core clock out of
+context. The harness drives the merger's inputs from ports, so the engines'
+distance from the mergers is judged only at full size.
