@@ -89,9 +89,10 @@ task automatic test_host_port();
   logic [23:0] write_addresses [8];
   logic [23:0] read_addresses [10];
   commands = '{8'h00, 8'h03, 8'h0A, 8'hFF};
-  // aliases of READ_OFFSET, CONTROL-free, so a decode that takes one shows
+  // aliases of READ_OFFSET, CONTROL-free, so a decode that takes one shows.
+  // 0x2D2000 is the cut table of engine 13, which the build does not have.
   write_addresses = '{24'h000030, 24'h000011, 24'h400010, 24'h000118, 24'h160000, 24'h100400,
-                      24'h202010, 24'h2C2000};
+                      24'h202010, 24'h2D2000};
   read_addresses = '{24'h000020, 24'h000001, 24'h010800, 24'h010001, 24'h0001C0, 24'h00011C,
                      24'h102000, 24'h203000, 24'h800000, 24'hFFFFFC};
   start_sources(6'h3F);
