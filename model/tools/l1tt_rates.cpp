@@ -2,6 +2,7 @@
 #include <algorithm>
 #include <cinttypes>
 #include <cmath>
+#include <string>
 
 #include "l1tt/model.h"
 #include "l1tt/toy_sector.h"
@@ -16,13 +17,24 @@ struct Fraction {
   double value() const { return whole ? double(part) / double(whole) : 0.0; }
 };
 
+// Furthest stage that a true pair of a track reaches, in pipeline order
+enum Stage { kCopyLost, kWindow, kCuts, kFinder, kBuffer, kMerger, kOutput, kStages };
+const char* const kStageNames[kStages] = {
+    "copy truncated at a port", "outside the pair window", "fails the cuts",
+    "left in the pair finder", "dropped at the seed buffer", "dropped at the merger", "seeded"};
+
 struct Totals {
   Fraction copies, pairs, outer, seeds, merger;
+  std::array<uint64_t, 2 * kMaxEngines> port_truncated{};
   std::array<Fraction, kMergers> per_merger;
   std::array<Fraction, 4> flagged;  // events with the copy, pair, seed, merge flag
   std::array<Fraction, kMaxEngines> cut, engine, output;
   Fraction cut_all, engine_all, output_all;
   Fraction track_engine, track_output;  // tracks with a seed in any of their pairs
+  uint64_t tracks_above = 0, tracks_no_pair = 0;
+  std::array<uint64_t, 2> tracks_layers{};  // no engine pair, stubs in no layer or in one
+  std::array<uint64_t, kStages> track_stage{};
+  std::array<std::array<uint64_t, kLayers>, kLayers> no_pair_layers{};  // [inner][outer]
   uint64_t stubs = 0, events = 0;
   GeneratorStats generator;
 };
@@ -72,6 +84,23 @@ bool has_seed(const uint64_t* words, int count, uint64_t key, uint64_t key_mask)
   return false;
 }
 
+std::string layer_name(int layer) {
+  return (layer < kBarrelLayers ? "L" : "D") +
+         std::to_string(layer < kBarrelLayers ? layer + 1 : layer - kBarrelLayers + 1);
+}
+
+// the engine's pair test on one inner and one outer copy
+bool in_window(const TableBank& tables, int engine, uint64_t inner, uint64_t outer) {
+  const int entry = tables.window[engine][(copy_region(inner) << 4) | static_cast<int>(inner & 0xF)];
+  const int low = ((entry >> 8 & 0xF) ^ 8) - 8, high = ((entry >> 12 & 0xF) ^ 8) - 8;
+  const int bend = stub_bend(outer);
+  return ((entry >> copy_region(outer)) & 1) && low <= bend && bend <= high;
+}
+
+bool stored(const std::vector<uint64_t>& store, uint64_t copy) {
+  return std::find(store.begin(), store.end(), copy) != store.end();
+}
+
 Totals run(Occupancy occupancy, LinkMap link_map, uint64_t events, uint64_t seed,
            const Config& config, const TableBank& tables) {
   Totals totals;
@@ -92,6 +121,7 @@ Totals run(Occupancy occupancy, LinkMap link_map, uint64_t events, uint64_t seed
     // truncation at every stage
     for (int e = 0; e < config.engines; e++) {
       for (int p : {2 * e, 2 * e + 1}) {
+        totals.port_truncated[p] += c.port_truncated[p];
         totals.copies.part += c.port_truncated[p];
         totals.copies.whole += c.port_accepted[p] + c.port_truncated[p];
       }
@@ -121,6 +151,8 @@ Totals run(Occupancy occupancy, LinkMap link_map, uint64_t events, uint64_t seed
       const auto& link = generated.track_stub_link[t];
       const auto& slot = generated.track_stub_slot[t];
       bool seedable = false, seeded_engine = false, seeded_output = false;
+      int furthest = kCopyLost;
+      totals.tracks_above++;
       for (int e = 0; e < config.engines && e < static_cast<int>(kEngineLayers.size()); e++) {
         const LayerPair pair = kEngineLayers[e];
         if (link[pair.inner] < 0 || link[pair.outer] < 0) continue;
@@ -131,8 +163,8 @@ Totals run(Occupancy occupancy, LinkMap link_map, uint64_t events, uint64_t seed
           int region = tables.region[(layer << 6) | (stub_phi(stub) >> 6)];
           return make_copy(stub, link[layer], slot[layer], region);
         };
-        bool passes = calculate_seed(copy_of(pair.inner), copy_of(pair.outer), tables.invdr[e],
-                                     tables.cuts[e]).pass;
+        const uint64_t inner = copy_of(pair.inner), outer = copy_of(pair.outer);
+        bool passes = calculate_seed(inner, outer, tables.invdr[e], tables.cuts[e]).pass;
 
         const uint64_t key_mask = uint64_t{0x3FFFF} << 46;
         const uint64_t key = (uint64_t(e) << 60) | (uint64_t(link[pair.inner]) << 57) |
@@ -144,6 +176,28 @@ Totals run(Occupancy occupancy, LinkMap link_map, uint64_t events, uint64_t seed
         bool in_output = has_seed(&frame[1], static_cast<int>((frame[0] >> 38) & 0xF), key, key_mask);
         seeded_engine |= in_engine;
         seeded_output |= in_output;
+
+        // A passing pair missing from a buffer that overflowed is counted at the buffer,
+        // otherwise the finder left it.
+        int stage = kOutput;
+        if (!stored(result.port_store[2 * e], inner) || !stored(result.port_store[2 * e + 1], outer))
+          stage = kCopyLost;
+        else if (!in_window(tables, e, inner, outer))
+          stage = kWindow;
+        else if (!passes)
+          stage = kCuts;
+        else if (!in_engine)
+          stage = c.seeds_truncated[e] ? kBuffer : kFinder;
+        else if (!in_output)
+          stage = kMerger;
+        furthest = std::max(furthest, stage);
+
+        // the study's own copy, window and cut tests must agree with the pipeline
+        if (in_engine && stage < kFinder) {
+          std::fprintf(stderr, "event %" PRIu64 ": seed of engine %d failed the loss study's %s test\n", n, e,
+                       stage == kCopyLost ? "copy" : stage == kWindow ? "window" : "cut");
+          std::exit(1);
+        }
 
         for (auto [fraction, all, found] :
              {std::make_tuple(&totals.cut[e], &totals.cut_all, passes),
@@ -160,7 +214,20 @@ Totals run(Occupancy occupancy, LinkMap link_map, uint64_t events, uint64_t seed
         totals.track_engine.whole++;
         totals.track_output.part += seeded_output;
         totals.track_output.whole++;
+        totals.track_stage[furthest]++;
+        continue;
       }
+
+      // no engine pair: the layer pairs the track does have
+      totals.tracks_no_pair++;
+      int layers = 0;
+      for (int inner = 0; inner < kLayers; inner++) {
+        if (link[inner] < 0) continue;
+        layers++;
+        for (int outer = inner + 1; outer < kLayers; outer++)
+          if (link[outer] >= 0) totals.no_pair_layers[inner][outer]++;
+      }
+      if (layers < 2) totals.tracks_layers[layers]++;
     }
     totals.events++;
   }
@@ -172,7 +239,8 @@ Totals run(Occupancy occupancy, LinkMap link_map, uint64_t events, uint64_t seed
 void cut_study(LinkMap link_map, uint64_t events, uint64_t seed, const Config& config) {
   TableBank tables = default_tables(config.engines);
   for (auto& c : tables.cuts) c = {0xFFF, 0x3FF, 0x800, 0x7FF};
-  std::array<std::vector<int>, 12> rinv, z0, tanl;
+  const int engines = std::min(config.engines, static_cast<int>(kEngineLayers.size()));
+  std::array<std::vector<int>, kMaxEngines> rinv, z0, tanl;
 
   Generator generator(seed, Occupancy::kNominal, config.engines, link_map);
   for (uint64_t n = 0; n < events; n++) {
@@ -182,7 +250,7 @@ void cut_study(LinkMap link_map, uint64_t events, uint64_t seed, const Config& c
       if (track.pt <= toy::kPtCut || std::fabs(track.z0) > toy::kZ0Cut) continue;
       const auto& link = generated.track_stub_link[t];
       const auto& slot = generated.track_stub_slot[t];
-      for (int e = 0; e < 12; e++) {
+      for (int e = 0; e < engines; e++) {
         const LayerPair pair = kEngineLayers[e];
         if (link[pair.inner] < 0 || link[pair.outer] < 0) continue;
         uint64_t inner = generated.stubs[link[pair.inner]][slot[pair.inner] - 1];
@@ -202,9 +270,10 @@ void cut_study(LinkMap link_map, uint64_t events, uint64_t seed, const Config& c
     return v[std::min(v.size() - 1, static_cast<size_t>(q * (v.size() - 1) + 0.5))];
   };
   std::printf("true pairs, pT > 2 GeV, |z0| <= 15 cm, cuts open\n");
-  std::printf("engine  pairs  |rinv| 99%% 99.5%% max   |z0| 99%% 99.5%% max   tanl 0.25%% 0.5%% 99.5%% 99.75%%\n");
-  for (int e = 0; e < 12; e++) {
-    std::printf("%6d %6zu  %10d %5d %5d  %9d %5d %5d  %9d %4d %6d %6d\n", e, rinv[e].size(),
+  std::printf("engine       pairs  |rinv| 99%% 99.5%% max   |z0| 99%% 99.5%% max   tanl 0.25%% 0.5%% 99.5%% 99.75%%\n");
+  for (int e = 0; e < engines; e++) {
+    const std::string name = layer_name(kEngineLayers[e].inner) + layer_name(kEngineLayers[e].outer);
+    std::printf("%6d %-4s %6zu  %10d %5d %5d  %9d %5d %5d  %9d %4d %6d %6d\n", e, name.c_str(), rinv[e].size(),
                 quantile(rinv[e], 0.99), quantile(rinv[e], 0.995), quantile(rinv[e], 1.0),
                 quantile(z0[e], 0.99), quantile(z0[e], 0.995), quantile(z0[e], 1.0),
                 quantile(tanl[e], 0.0025), quantile(tanl[e], 0.005), quantile(tanl[e], 0.995),
@@ -230,7 +299,33 @@ void print_bursts(const Config& config, const TableBank& tables) {
   }
 }
 
-void print(const char* name, const Totals& t) {
+// Why each track above 2 GeV is not seeded at the output, and which layer
+// pairs the tracks without an engine pair have stubs in
+void print_losses(const Totals& t) {
+  auto share = [&t](uint64_t n) { return 100.0 * double(n) / double(std::max<uint64_t>(t.tracks_above, 1)); };
+  std::printf("  loss study, %" PRIu64 " tracks above 2 GeV\n", t.tracks_above);
+  std::printf("    %-30s %9" PRIu64 "  %6.2f%%\n", "seeded at the output", t.track_stage[kOutput],
+              share(t.track_stage[kOutput]));
+  std::printf("    %-30s %9" PRIu64 "  %6.2f%%\n", "no engine pair", t.tracks_no_pair, share(t.tracks_no_pair));
+  for (int stage = kCopyLost; stage < kOutput; stage++)
+    std::printf("    %-30s %9" PRIu64 "  %6.2f%%\n", kStageNames[stage], t.track_stage[stage],
+                share(t.track_stage[stage]));
+
+  std::vector<std::pair<uint64_t, std::string>> candidates;
+  for (int inner = 0; inner < kLayers; inner++)
+    for (int outer = inner + 1; outer < kLayers; outer++)
+      if (t.no_pair_layers[inner][outer])
+        candidates.emplace_back(t.no_pair_layers[inner][outer], layer_name(inner) + layer_name(outer));
+  std::stable_sort(candidates.begin(), candidates.end(),
+                   [](const auto& a, const auto& b) { return a.first > b.first; });
+  std::printf("  layer pairs of the %" PRIu64 " tracks with no engine pair (%" PRIu64
+              " have no stub, %" PRIu64 " a stub in one layer only)\n",
+              t.tracks_no_pair, t.tracks_layers[0], t.tracks_layers[1]);
+  for (const auto& [count, name] : candidates)
+    std::printf("    %-6s %9" PRIu64 "  %6.2f%%\n", name.c_str(), count, share(count));
+}
+
+void print(const char* name, const Totals& t, int engines, bool losses) {
   auto pct = [](const Fraction& f) { return 100.0 * f.value(); };
   std::printf("\noccupancy %s: %" PRIu64 " events, %.2f stubs per link per event, %" PRIu64
               " tracks, %" PRIu64 " of %" PRIu64 " track stubs and %" PRIu64 " of %" PRIu64
@@ -241,6 +336,9 @@ void print(const char* name, const Totals& t) {
   std::printf("  stage            truncated / total           fraction   events flagged\n");
   std::printf("  copies           %10" PRIu64 " / %-12" PRIu64 " %9.4f%%   %8.4f%%\n", t.copies.part,
               t.copies.whole, pct(t.copies), pct(t.flagged[0]));
+  std::printf("    per port      ");
+  for (int p = 0; p < 2 * engines; p++) std::printf(" %" PRIu64, t.port_truncated[p]);
+  std::printf("\n");
   std::printf("  pairs            %10" PRIu64 " / %-12" PRIu64 " %9.4f%%   %8.4f%%\n", t.pairs.part,
               t.pairs.whole, pct(t.pairs), pct(t.flagged[1]));
   std::printf("  untested outers  %10" PRIu64 " / %-12" PRIu64 " %9.4f%%   (with pairs)\n",
@@ -255,23 +353,32 @@ void print(const char* name, const Totals& t) {
                 double(t.per_merger[m].whole) / double(std::max<uint64_t>(t.events, 1)));
   std::printf("  seed-finding efficiency, tracks above 2 GeV with stubs in both layers\n");
   std::printf("  engine     pairs    cuts   engine  output\n");
-  for (int e = 0; e < static_cast<int>(kEngineLayers.size()); e++)
+  for (int e = 0; e < engines && e < static_cast<int>(kEngineLayers.size()); e++)
     std::printf("  %6d %9" PRIu64 "  %6.2f%%  %6.2f%%  %6.2f%%\n", e, t.output[e].whole, pct(t.cut[e]),
                 pct(t.engine[e]), pct(t.output[e]));
   std::printf("  all    %9" PRIu64 "  %6.2f%%  %6.2f%%  %6.2f%%\n", t.output_all.whole,
               pct(t.cut_all), pct(t.engine_all), pct(t.output_all));
   std::printf("  tracks %9" PRIu64 "           %6.2f%%  %6.2f%%   (a seed from any of its pairs)\n",
               t.track_output.whole, pct(t.track_engine), pct(t.track_output));
+  if (losses) print_losses(t);
 }
 
 }  // namespace
 
 int main(int argc, char** argv) {
   auto options = tools::parse_options(
-      argc, argv, "--events N --seed S [--queue-depth D] [--port-queues 6|3] [--occupancy nominal|high|full] [--link-map layers|phi] [--cut-study 1]");
+      argc, argv, "--events N --seed S [--engines N] [--queue-depth D] [--port-queues 6|3] [--occupancy nominal|high|full] [--link-map layers|phi] [--cut-study 1] [--loss-study 1]");
   const uint64_t events = tools::number(tools::required(options, "events"));
   const uint64_t seed = tools::number(tools::required(options, "seed"));
   Config config;
+  if (options.count("engines")) {
+    const uint64_t engines = tools::number(options["engines"]);
+    if (engines < 1 || engines > kMaxEngines) {
+      std::fprintf(stderr, "l1tt_rates: --engines must be 1 to %d\n", kMaxEngines);
+      return 2;
+    }
+    config.engines = static_cast<int>(engines);
+  }
   if (options.count("queue-depth")) config.queue_depth = static_cast<int>(tools::number(options["queue-depth"]));
   if (options.count("port-queues")) config.port_queues = static_cast<int>(tools::number(options["port-queues"]));
   if (config.port_queues != 6 && config.port_queues != 3) {
@@ -309,7 +416,8 @@ int main(int argc, char** argv) {
       {"nominal", Occupancy::kNominal}, {"high", Occupancy::kHigh}, {"full", Occupancy::kFull}};
   for (const auto& [name, occupancy] : occupancies) {
     if (options.count("occupancy") && options["occupancy"] != name) continue;
-    print(name, run(occupancy, link_map, events, seed, config, tables));
+    print(name, run(occupancy, link_map, events, seed, config, tables), config.engines,
+          options.count("loss-study") > 0);
   }
   print_bursts(config, tables);
   return 0;
