@@ -22,11 +22,13 @@ struct CurvatureCuts {
   int rinv_max, z0_max;
 };
 // In the engine order of kEngineLayers: L1L2 L3L4 L5L6 D1D2 D3D4 L1D1, then
-// L2L3 L4L5 L1L3 D2D3 D4D5 L2D1.
-constexpr std::array<CurvatureCuts, 12> kCurvatureCuts = {{
+// L2L3 L4L5 L1L3 D2D3 D4D5 L2D1, then D3D5.
+constexpr std::array<CurvatureCuts, 13> kCurvatureCuts = {{
     {1500, 20}, {1500, 20}, {1550, 20}, {1750, 40}, {1650, 45}, {1650, 35},
     {1500, 20}, {1500, 20}, {1500, 20}, {1700, 45}, {1700, 50}, {1650, 30},
+    {1550, 30},
 }};
+static_assert(kCurvatureCuts.size() == kEngineLayers.size());
 
 // tan(lambda) range of the pair, widened by the rounding of z and r to 1 cm
 std::pair<int, int> tanl_cut(int engine) {

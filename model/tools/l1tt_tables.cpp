@@ -27,7 +27,6 @@ int main(int argc, char** argv) {
   std::string dir = tools::required(options, "out");
   mkdir(dir.c_str(), 0777);
 
-  // engine 12 has no layer pair yet, so its files hold zeros
   TableBank tables = default_tables(kEngineFiles);
   write_table(dir + "/layer_pair.hex", tables.layer_pair, 8, 0xFFFFFFFF);
   write_table(dir + "/region.hex", tables.region, 1, 0x7);

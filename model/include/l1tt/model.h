@@ -33,11 +33,13 @@ struct LayerPair {
   int inner, outer;
 };
 
-// seeding-layer pair of engines 0 to 11. A barrel track seeds in six pairs,
+// seeding-layer pair of engines 0 to 12. A barrel track seeds in six pairs,
 // so the barrel pairs alternate between the two mergers' groups to share them out.
-constexpr std::array<LayerPair, 12> kEngineLayers = {{
+// Engine 12 exists only in the thirteen-engine build and joins merger 1.
+constexpr std::array<LayerPair, 13> kEngineLayers = {{
     {0, 1}, {2, 3}, {4, 5}, {6, 7}, {8, 9}, {0, 6},
     {1, 2}, {3, 4}, {0, 2}, {7, 8}, {9, 10}, {1, 6},
+    {8, 10},
 }};
 
 // 36-bit input frame: slot 0 is the header, with its CRC filled in
