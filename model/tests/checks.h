@@ -173,7 +173,7 @@ inline void frame_equal(Report& report, const std::string& name,
 constexpr uint32_t kCutsOpen[4] = {0xFFF, 0x3FF, 0x800, 0x7FF};
 constexpr uint16_t kWindowAll = 0x78FF;  // every region, bend -8 to 7
 
-inline l1tt::TableBank blank_tables(int engines = 12) {
+inline l1tt::TableBank blank_tables(int engines) {
   l1tt::TableBank bank;
   bank.window.assign(engines, std::array<uint16_t, 128>{});
   bank.invdr.assign(engines, std::array<uint32_t, 128>{});
@@ -187,10 +187,17 @@ inline void route_layer(l1tt::TableBank& bank, int layer, uint32_t mask) {
   for (int bin = 0; bin < 16; ++bin) bank.layer_pair[layer * 16 + bin] = mask;
 }
 
+inline l1tt::Config config_of(int engines) {
+  l1tt::Config config;
+  config.engines = engines;
+  return config;
+}
+
+// twelve engines unless a test sets both the tables and the config
 struct Event {
   std::array<std::vector<uint64_t>, 6> stubs;
-  l1tt::TableBank tables = blank_tables();
-  l1tt::Config config;
+  l1tt::TableBank tables = blank_tables(12);
+  l1tt::Config config = config_of(12);
   int bank = 0;
   int number = 0;
   uint8_t released = 0x3F;

@@ -208,7 +208,7 @@ void generated_through_pipeline(Report& report) {
   //   merger sent = frame count, sent + merger truncated = seeds of its engines,
   //   seeds + seeds truncated <= pairs, port accepted <= 31, and a good frame CRC
   const l1tt::TableBank bank = l1tt::default_tables(12);
-  l1tt::Config config;
+  const l1tt::Config config = check::config_of(12);
   int broken = 0;
   std::string first;
   long seeds = 0;

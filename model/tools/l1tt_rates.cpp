@@ -371,14 +371,7 @@ int main(int argc, char** argv) {
   const uint64_t events = tools::number(tools::required(options, "events"));
   const uint64_t seed = tools::number(tools::required(options, "seed"));
   Config config;
-  if (options.count("engines")) {
-    const uint64_t engines = tools::number(options["engines"]);
-    if (engines < 1 || engines > kMaxEngines) {
-      std::fprintf(stderr, "l1tt_rates: --engines must be 1 to %d\n", kMaxEngines);
-      return 2;
-    }
-    config.engines = static_cast<int>(engines);
-  }
+  config.engines = tools::engine_count(options, config.engines, kMaxEngines);
   if (options.count("queue-depth")) config.queue_depth = static_cast<int>(tools::number(options["queue-depth"]));
   if (options.count("port-queues")) config.port_queues = static_cast<int>(tools::number(options["port-queues"]));
   if (config.port_queues != 6 && config.port_queues != 3) {

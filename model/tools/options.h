@@ -50,6 +50,19 @@ inline uint64_t number(const std::string& text) {
   return value;
 }
 
+// --engines N, 1 to max_count, or the model's default
+inline int engine_count(const std::map<std::string, std::string>& options, int default_count,
+                        int max_count) {
+  auto it = options.find("engines");
+  if (it == options.end()) return default_count;
+  const uint64_t count = number(it->second);
+  if (count < 1 || count > static_cast<uint64_t>(max_count)) {
+    std::fprintf(stderr, "--engines must be 1 to %d\n", max_count);
+    std::exit(2);
+  }
+  return static_cast<int>(count);
+}
+
 inline FILE* open_output(const std::string& path) {
   FILE* file = std::fopen(path.c_str(), "w");
   if (!file) {

@@ -57,7 +57,7 @@ struct TableBank {
 };
 
 struct Config {
-  int engines = 12;
+  int engines = 13;
   int queue_depth = kQueueDepth;
   // 3, as built: taggers 2q and 2q+1 share queue q and take turns, slot s in
   // step 2s-2 (even link) or 2s-1 (odd link). 6: one queue per tagger, every
@@ -164,7 +164,7 @@ struct GeneratorStats {
 
 class Generator {
  public:
-  Generator(uint64_t seed, Occupancy occupancy, int engines = 12,
+  Generator(uint64_t seed, Occupancy occupancy, int engines = 13,
             LinkMap link_map = LinkMap::kLayers);
   GeneratedEvent next();
   GeneratorStats stats() const;
@@ -173,7 +173,7 @@ class Generator {
   std::shared_ptr<State> state_;
 };
 
-TableBank default_tables(int engines = 12);
+TableBank default_tables(int engines = 13);
 
 // register-bus form of a bank: one "address data" pair per entry, in hex
 std::vector<std::pair<uint32_t, uint32_t>> table_writes(const TableBank& tables, int engines);
