@@ -203,15 +203,91 @@ void default_tables(Report& report) {
   }
 }
 
-void generated_through_pipeline(Report& report) {
+void default_tables_13(Report& report) {
+  // Engine 12 is D3-D5: D3 (layer 8) adds inner port 24 and D5 (layer 10) outer port 25.
+  const l1tt::TableBank bank = l1tt::default_tables(13);
+  const l1tt::TableBank twelve = l1tt::default_tables(12);
+  for (int layer = 0; layer < 11; ++layer) {
+    uint32_t all = 0, rest = 0;
+    for (int bin = 0; bin < 16; ++bin) {
+      all |= bank.layer_pair[layer * 16 + bin];
+      rest |= bank.layer_pair[layer * 16 + bin] ^ twelve.layer_pair[layer * 16 + bin];
+    }
+    const uint32_t added = layer == 8 ? 1u << 24 : layer == 10 ? 1u << 25 : 0;
+    report.equal_hex("13 engines: ports added to layer " + std::to_string(layer), rest, added);
+    report.equal_hex("13 engines: no port above 25 in layer " + std::to_string(layer), all >> 26, 0);
+  }
+  report.equal("13 engines: window tables", static_cast<int64_t>(bank.window.size()), 13);
+  report.equal("13 engines: inverse dr tables", static_cast<int64_t>(bank.invdr.size()), 13);
+  report.equal("13 engines: cut tables", static_cast<int64_t>(bank.cuts.size()), 13);
+  int changed = 0;
+  for (int e = 0; e < 12; ++e)
+    changed += bank.window[e] != twelve.window[e] || bank.invdr[e] != twelve.invdr[e] || bank.cuts[e] != twelve.cuts[e];
+  report.equal("13 engines: engines 0 to 11 as with twelve", changed, 0);
+  if (bank.cuts.size() < 13 || bank.window.size() < 13 || bank.invdr.size() < 13) return;
+
+  // D3-D5 reaches tan(lambda) from (255 - 15) / 110 = 2.18 to (185 + 15) / 20 = 10, so
+  // dr runs from 70 / 10 = 7 to 70 / 2.18 = 32.1 cm. Widened by 1 cm of r over dr:
+  // floor(128 * (2.18 - 2.18 / 32.1)) = 270 and floor(128 * (10 + 10 / 7)) + 1 = 1463.
+  const uint32_t cuts[4] = {1550, 30, 270, 1463};
+  for (int i = 0; i < 4; ++i)
+    report.equal("13 engines: engine 12 cut " + std::to_string(i), bank.cuts[12][i], cuts[i]);
+  for (int dr : {7, 32})
+    report.equal("13 engines: engine 12 inverse dr at " + std::to_string(dr), bank.invdr[12][dr],
+                 std::lround(65536.0 / dr));
+
+  // Region 3, bend 0: regions 2 to 4, bends -1 to 1. Region 0, bend 7: over 32 cm
+  // the bend reaches 1,026 phi codes, so regions 0 to 3, bends 6 and 7.
+  report.equal_hex("13 engines: engine 12 window, region 3 bend 0", bank.window[12][3 << 4], 0x1F1C);
+  report.equal_hex("13 engines: engine 12 window, region 0 bend 7", bank.window[12][7], 0x760F);
+}
+
+// A straight track at tan(lambda) 4 from z0 = 0 crosses D3 at r 46 and D5 at r 64.
+// With thirteen engines its stubs reach ports 24 and 25 and engine 12 seeds it in
+// frame 1. With twelve engines the same tables copy nothing past port 23, as the
+// twelve-engine RTL masks bits 24 and 25.
+void engine12_ports(Report& report) {
+  const uint64_t d3 = check::stub(8, 1000, 46, 185, 0);
+  const uint64_t d5 = check::stub(10, 1000, 64, 255, 0);
+  for (int engines : {13, 12}) {
+    const std::string name = std::to_string(engines) + " engines, 13-engine tables: ";
+    check::Event event;
+    event.tables = l1tt::default_tables(13);
+    event.config = check::config_of(engines);
+    event.stubs[4] = {d3};
+    event.stubs[5] = {d5};
+    event.number = 0x2A5;
+    const auto result = event.run();
+    const bool thirteen = engines == 13;
+    report.equal(name + "port 24 accepted", result.counts.port_accepted[24], thirteen);
+    report.equal(name + "port 25 accepted", result.counts.port_accepted[25], thirteen);
+    report.equal(name + "engine 12 seeds", result.counts.seeds[12], thirteen);
+    if (thirteen && result.port_store[24].size() == 1 && result.port_store[25].size() == 1) {
+      report.equal_hex(name + "port 24 copy", result.port_store[24][0], check::copy(d3, 4, 1, 1));
+      report.equal_hex(name + "port 25 copy", result.port_store[25][0], check::copy(d5, 5, 1, 1));
+    }
+    int engine12 = 0;
+    const int count = static_cast<int>((result.frame[1][0] >> 38) & 0xF);
+    for (int w = 1; w <= count && w < 12; ++w) {
+      const uint64_t seed = result.frame[1][w];
+      engine12 += (seed >> 60) == 12 && ((seed >> 57) & 7) == 4 && ((seed >> 53) & 0xF) == 1 &&
+                  ((seed >> 50) & 7) == 5 && ((seed >> 46) & 0xF) == 1;
+    }
+    report.equal(name + "engine 12 seed of link 4 slot 1 and link 5 slot 1 in frame 1", engine12, thirteen);
+  }
+}
+
+void generated_through_pipeline(Report& report, int engines) {
   // Counter relations that hold for any event:
   //   merger sent = frame count, sent + merger truncated = seeds of its engines,
   //   seeds + seeds truncated <= pairs, port accepted <= 31, and a good frame CRC
-  const l1tt::TableBank bank = l1tt::default_tables(12);
-  const l1tt::Config config = check::config_of(12);
+  const l1tt::TableBank bank = l1tt::default_tables(engines);
+  const l1tt::Config config = check::config_of(engines);
+  const std::string name = std::to_string(engines) + " engines: ";
   int broken = 0;
   std::string first;
   long seeds = 0;
+  std::array<long, 16> engine_seeds{};
   for (auto level : {l1tt::Occupancy::kNominal, l1tt::Occupancy::kFull}) {
     l1tt::Generator generator(3, level);
     for (int n = 0; n < 60; ++n) {
@@ -229,22 +305,29 @@ void generated_through_pipeline(Report& report) {
         if ((frame[0] & 0xFFFF) != check::output_crc(frame)) fail("frame CRC");
         if (count != static_cast<int>(result.counts.merger_sent[m])) fail("count against merger sent");
         uint32_t buffered = 0;
-        for (int e = 6 * m; e < 6 * m + 6; ++e) buffered += result.counts.seeds[e];
+        const int group_first = 6 * m, group_end = m == 0 ? 6 : engines;
+        for (int e = group_first; e < group_end; ++e) buffered += result.counts.seeds[e];
         if (result.counts.merger_sent[m] + result.counts.merger_truncated[m] != buffered)
           fail("merger sent + truncated against buffered seeds");
         seeds += count;
       }
-      for (int e = 0; e < 12; ++e)
+      for (int e = 0; e < engines; ++e) {
         if (result.counts.seeds[e] + result.counts.seeds_truncated[e] > result.counts.pairs[e])
           fail("more seeds than pairs at engine " + std::to_string(e));
-      for (int port = 0; port < 24; ++port)
+        engine_seeds[e] += result.counts.seeds[e];
+      }
+      for (int port = 0; port < 2 * engines; ++port)
         if (result.counts.port_accepted[port] > 31) fail("port over 31 copies");
       for (int link = 0; link < 6; ++link)
         if (result.counts.stubs_released[link] != event.stubs[link].size()) fail("stubs released");
     }
   }
-  report.expect(broken == 0, "generated events keep the counter relations", std::to_string(broken) + " broken, first: " + first);
-  report.expect(seeds > 0, "generated events give seeds with the default tables", std::to_string(seeds) + " seeds");
+  report.expect(broken == 0, name + "generated events keep the counter relations",
+                std::to_string(broken) + " broken, first: " + first);
+  report.expect(seeds > 0, name + "generated events give seeds with the default tables", std::to_string(seeds) + " seeds");
+  for (int e = 0; e < engines; ++e)
+    report.expect(engine_seeds[e] > 0, name + "engine " + std::to_string(e) + " finds seeds",
+                  std::to_string(engine_seeds[e]) + " seeds");
 }
 
 }  // namespace
@@ -259,6 +342,9 @@ int main() {
   report.group("phi link map, full", [&] { phi_link_map(report, "phi map full", l1tt::Occupancy::kFull); });
   report.group("determinism", [&] { determinism(report); });
   report.group("default tables", [&] { default_tables(report); });
-  report.group("generated events through the pipeline", [&] { generated_through_pipeline(report); });
+  report.group("default tables, 13 engines", [&] { default_tables_13(report); });
+  report.group("engine 12 ports", [&] { engine12_ports(report); });
+  report.group("generated events through the pipeline, 12 engines", [&] { generated_through_pipeline(report, 12); });
+  report.group("generated events through the pipeline, 13 engines", [&] { generated_through_pipeline(report, 13); });
   return report.finish();
 }

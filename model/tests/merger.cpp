@@ -67,8 +67,8 @@ std::vector<uint64_t> seeds_of(const Layout& layout, const std::vector<Pick>& pi
 
 // Merger 0 case: engine 0 has 4 seeds (a), engine 2 has 2 (c), engine 3 has 6 (d),
 // engine 5 has 1 (f), 13 in all.
-Layout merger0_layout() {
-  Layout layout;
+Layout merger0_layout(int engines) {
+  Layout layout(engines);
   layout.add_inner(0, 0, 4);
   layout.add_inner(2, 0, 2);
   layout.add_inner(5, 0, 1);
@@ -77,11 +77,12 @@ Layout merger0_layout() {
   return layout;
 }
 
-void merger0_event(Report& report, int number, const std::vector<Pick>& picks) {
-  Layout layout = merger0_layout();
+void merger0_event(Report& report, int number, const std::vector<Pick>& picks, int engines = 12) {
+  Layout layout = merger0_layout(engines);
   layout.event.number = number;
   const auto result = layout.event.run();
-  const std::string name = "merger 0 event " + std::to_string(number);
+  const std::string name =
+      "merger 0 event " + std::to_string(number) + (engines == 12 ? "" : ", " + std::to_string(engines) + " engines");
   check::frame_equal(report, name + " frame 0", result.frame[0],
                      check::output_frame(check::output_header(0, number, 11, 0, check::kMerge, 0),
                                          seeds_of(layout, picks)));
@@ -127,6 +128,9 @@ void merger_round_robin(Report& report) {
 
   // Event 4095 = 6*682 + 3 starts at engine 3, as event 9
   merger0_event(report, 4095, {{3, 0}, {5, 0}, {0, 0}, {2, 0}, {3, 1}, {0, 1}, {2, 1}, {3, 2}, {0, 2}, {3, 3}, {0, 3}});
+
+  // Merger 0 keeps six engines and E mod 6 in the thirteen-engine build
+  merger0_event(report, 8, {{2, 0}, {3, 0}, {5, 0}, {0, 0}, {2, 1}, {3, 1}, {0, 1}, {3, 2}, {0, 2}, {3, 3}, {0, 3}}, 13);
 }
 
 void merger1(Report& report) {
@@ -164,6 +168,50 @@ void merger1(Report& report) {
                                            seeds_of(layout, {{9, 0}, {12, 0}, {6, 0}, {12, 1}, {6, 1}, {12, 2}})));
     report.equal("merger 1, 13 engines: engine 12 accepted inner", result.counts.port_accepted[24], 3);
     report.equal("merger 1, 13 engines: engine 12 seeds", result.counts.seeds[12], 3);
+  }
+
+  // Thirteen engines, event 20: 20 mod 7 = 6, so merger 1 starts at engine 12
+  // (twelve engines would start at 6 + 20 mod 6 = 8). Engine 6 has g0-g2,
+  // engine 8 i0 i1, engine 10 k0-k2, engine 12 m0-m4, 13 seeds in all.
+  //   step  engines looked at  taken    step  engines looked at  taken
+  //    1    12                 m0        7    7 8                i1
+  //    2    6                  g0        8    9 10               k1
+  //    3    7 8                i0        9    11 12              m2
+  //    4    9 10               k0       10    6                  g2
+  //    5    11 12              m1       11    7 8 9 10           k2
+  //    6    6                  g1
+  // m3 and m4 stay behind: 2 truncated and the merge flag set.
+  {
+    Layout layout(13);
+    layout.add_inner(6, 0, 3);
+    layout.add_inner(8, 0, 2);
+    layout.add_inner(12, 1, 5);
+    layout.add_inner(10, 2, 3);
+    for (int e : {6, 8, 10, 12}) layout.add_outer(e, 3);
+    layout.event.number = 20;
+    const auto result = layout.event.run();
+    check::frame_equal(report, "merger 1, 13 engines, event 20", result.frame[1],
+                       check::output_frame(check::output_header(0, 20, 11, 0, check::kMerge, 0),
+                                           seeds_of(layout, {{12, 0}, {6, 0}, {8, 0}, {10, 0}, {12, 1}, {6, 1},
+                                                             {8, 1}, {10, 1}, {12, 2}, {6, 2}, {10, 2}})));
+    report.equal("merger 1, 13 engines, event 20: sent", result.counts.merger_sent[1], 11);
+    report.equal("merger 1, 13 engines, event 20: truncated", result.counts.merger_truncated[1], 2);
+    report.equal("merger 1, 13 engines, event 20: engine 12 seeds", result.counts.seeds[12], 5);
+    report.equal("merger 1, 13 engines, event 20: merger 0 sent", result.counts.merger_sent[0], 0);
+  }
+
+  // The event number wraps at 4096, which 7 does not divide, so events 4095 and 0
+  // both start at engine 6, and 4094 at engine 12. Engines 6, 11 and 12 have one seed each.
+  for (auto [number, picks] : {std::make_pair(4094, std::vector<Pick>{{12, 0}, {6, 0}, {11, 0}}),
+                               std::make_pair(4095, std::vector<Pick>{{6, 0}, {11, 0}, {12, 0}}),
+                               std::make_pair(0, std::vector<Pick>{{6, 0}, {11, 0}, {12, 0}})}) {
+    Layout layout(13);
+    for (int e : {6, 11, 12}) layout.add_inner(e, 0, 1);
+    for (int e : {6, 11, 12}) layout.add_outer(e, 1);
+    layout.event.number = number;
+    const auto result = layout.event.run();
+    check::frame_equal(report, "merger 1, 13 engines, event " + std::to_string(number), result.frame[1],
+                       check::output_frame(check::output_header(0, number, 3, 0, 0, 0), seeds_of(layout, picks)));
   }
 }
 

@@ -124,6 +124,21 @@ void bank_writes(Report& report, int engines) {
   report.equal_hex(name + "inverse dr e11 i127 at 0x2B11FC", written(0x2B11FC), bank.invdr[11][127]);
   report.equal_hex(name + "cuts e3 i3 at 0x23200C", written(0x23200C), bank.cuts[3][3]);
   if (engines == 13) report.equal_hex(name + "cuts e12 i0 at 0x2C2000", written(0x2C2000), bank.cuts[12][0]);
+
+  // Engine 12 spans 0x2C0000 to 0x2C200C: the first and last entry of each of its tables
+  if (engines == 13) {
+    report.equal_hex(name + "window e12 i0 at 0x2C0000", written(0x2C0000), bank.window[12][0]);
+    report.equal_hex(name + "window e12 i127 at 0x2C01FC", written(0x2C01FC), bank.window[12][127]);
+    report.equal_hex(name + "inverse dr e12 i0 at 0x2C1000", written(0x2C1000), bank.invdr[12][0]);
+    report.equal_hex(name + "inverse dr e12 i127 at 0x2C11FC", written(0x2C11FC), bank.invdr[12][127]);
+    report.equal_hex(name + "cuts e12 i3 at 0x2C200C", written(0x2C200C), bank.cuts[12][3]);
+  }
+
+  // every entry once, nothing above the last engine's cut table
+  const size_t entries = 256 + 1024 + static_cast<size_t>(engines) * (128 + 128 + 4);
+  report.equal(name + "writes", static_cast<int64_t>(writes.size()), static_cast<int64_t>(entries));
+  report.equal(name + "distinct addresses", static_cast<int64_t>(last.size()), static_cast<int64_t>(entries));
+  report.equal_hex(name + "highest address", last.rbegin()->first, 0x20200Cu + 0x10000u * (engines - 1));
 }
 
 }  // namespace
