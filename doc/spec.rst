@@ -1070,7 +1070,8 @@ The event generator is a toy tracker sector: six barrel layers at r = 25, 38,
 52, 68, 88 and 108 cm, five disks at z = 130, 155, 185, 220 and 255 cm, a
 3.8 T field and tracks from the beam spot. A barrel track seeds in six pairs, so
 the barrel pairs alternate between the groups of the two mergers, and each
-merger gets three of them, two disk pairs and one mixed pair:
+merger gets three of them, two disk pairs and one mixed pair. The
+thirteen-engine build adds engine 12, a third disk pair, to merger 1:
 
 ====== ========= ========= ====== ========= =========
 Engine Inner     Outer     Engine Inner     Outer
@@ -1081,7 +1082,19 @@ Engine Inner     Outer     Engine Inner     Outer
 3      D1        D2        9      D2        D3
 4      D3        D4        10     D4        D5
 5      L1        D1        11     L2        D1
+\                          12     D3        D5
 ====== ========= ========= ====== ========= =========
+
+Engine 12 is D3-D5, the one of five candidate pairs that lost the fewest
+tracks. The candidates were the layer pairs that tracks without an engine pair
+most often have (L1-L4, L2-L4, L4-L6, L1-D2 and D3-D5). All five cost tracks
+at the output, because each finds at most a few hundred tracks that the twelve
+pairs miss while its seeds crowd merger 1, which still sends 11 a frame. Over
+100,000 events at each occupancy, thirteen engines seed 134,819, 326,469 and
+328,014 tracks above 2 GeV at the output at nominal, high and full occupancy,
+and twelve seed 134,831, 327,009 and 328,701. Nearly every track that no
+engine pair can seed leaves the sector in phi before it has stubs in two
+layers.
 
 Occupancies are nominal (4 stubs per link per event on average), high (10) and
 full (15 stubs on every link in every event).
@@ -1103,11 +1116,11 @@ The default tables send every r-or-z bin of a layer to the same ports, use
 ``phi[11:9]`` as the region, accept the inner bend plus or minus one in the
 pair window, and accept the same region, both neighbours and any further
 region the inner bend can reach over the pair's radius range. The cuts are
-``|rinv|`` up to 1,500 to 1,550 for barrel pairs and 1,650 to 1,750 for pairs
-with a disk, ``|z0|`` up to 20 cm for barrel pairs and 30 to 50 cm for pairs
-with a disk (whose r has only 1 cm resolution), and the tan(lambda) range of
-the pair's geometry widened by the rounding. The rate figures are in
-``runs/model_rates.md``.
+``|rinv|`` up to 1,500 to 1,550 for barrel pairs and D3-D5 and 1,650 to 1,750
+for the other pairs with a disk, ``|z0|`` up to 20 cm for barrel pairs and 30
+to 50 cm for pairs with a disk (whose r has only 1 cm resolution), and the
+tan(lambda) range of the pair's geometry widened by the rounding. The rate
+figures are in ``runs/model_rates.md``.
 
 RTL notes
 ---------

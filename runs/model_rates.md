@@ -238,6 +238,157 @@ engine  pairs  |rinv| 99% 99.5% max   |z0| 99% 99.5% max   tanl 0.25% 0.5% 99.5%
 10 L1D1  47094        1435  1456  1760         19    19    45        146  149    704    725
 ```
 
+## Thirteenth engine
+
+The thirteen-engine build adds engine 12 on a layer pair of its own, with
+ports 24 and 25, and merger 1 then takes engines 6 to 12 with its pointer at
+E mod 7 and still sends at most 11 seeds a frame. We chose the pair from a
+loss study of the twelve engines, tried the five most promising pairs as
+engine 12, and kept D3D5. Every one of the five loses tracks at the output.
+Since 3784ee4 the tools run thirteen engines by default, so the commands of
+the sections above need `--engines 12` to give their figures again.
+
+### Where the twelve engines lose tracks
+
+With `--loss-study 1`, `l1tt_rates` follows every generated track above
+2 GeV. For a track in the efficiency sample that leaves with no seed, it
+names the furthest stage that any of its pairs reached. A track with no engine
+pair is counted apart, with the layer pairs it does have stubs in. The study
+stops the run if a seed in a buffer fails its own copy, window or cut test,
+and it was seen to stop at event 1 on copies of the tool with the window's
+bend test or the copy lookup broken. At 32d38dc, 100,000 events at each
+occupancy, seed 1:
+
+```
+build/model/l1tt_rates --events 100000 --seed 1 --occupancy nominal|high|full --loss-study 1
+```
+
+| Tracks above 2 GeV | Nominal | High | Full |
+|---|---|---|---|
+| All | 150,305 | 375,248 | 375,337 |
+| Seeded at the output | 134,831 (89.70%) | 327,009 (87.14%) | 328,701 (87.57%) |
+| No engine pair | 15,242 | 41,562 | 38,298 |
+| of these, no stub | 10,243 | 26,276 | 25,460 |
+| of these, stubs in one layer | 4,991 | 13,813 | 12,753 |
+| Best pair outside the pair window | 38 | 153 | 118 |
+| Best pair fails the cuts | 2 | 3 | 4 |
+| Best seed dropped at the merger | 192 | 6,521 | 8,216 |
+
+No track lost its last pair to a truncated copy, the pair finder or a full
+seed buffer. Almost every track without an engine pair bends out of the sector
+in phi before it has stubs in two layers. A short program that is not kept
+found this for 10,232 of the 10,243 tracks without a stub and 4,978 of the
+4,991 with one at nominal occupancy, so no layer pair can recover them. The
+few with stubs in two layers or more mostly lost stubs to the cap of 15 a
+link, which is why high occupancy has most of them. Their layer pairs, the
+five largest sums over the three occupancies (a track counts once for each
+pair it has):
+
+| Pair | Nominal | High | Full |
+|---|---|---|---|
+| L1L4 | 2 | 310 | 16 |
+| L2L4 | 0 | 304 | 13 |
+| L4L6 | 0 | 222 | 6 |
+| L1D2 | 1 | 187 | 17 |
+| D3D5 | 3 | 171 | 17 |
+
+L1D5 (175 in all) and D1D3 (143) come next.
+
+### Five pairs as engine 12
+
+Each candidate went into a local copy of the model at 32d38dc as the
+thirteenth entry of `kEngineLayers`. Its cut study (`--cut-study 1 --engines
+13`, 100,000 events, seed 1, cuts open) gave its largest `|rinv|` and `|z0|`,
+which we rounded up to a multiple of 50 and of 5 cm, but not below the 1,500
+and 20 cm of the barrel pairs. The copy was then rebuilt with those cuts and
+run with `--engines 13 --loss-study 1` on the same events.
+
+| Engine 12 | Largest \|rinv\|, \|z0\| | Cuts | Seeded at the output, nominal | High | Full | Merger 1 truncation, full |
+|---|---|---|---|---|---|---|
+| none (twelve engines) | | | 134,831 | 327,009 | 328,701 | 19.02% |
+| L1L4 | 1,441, 16 | 1,500, 20 | 134,778 (-53) | 325,753 (-1,256) | 327,195 (-1,506) | 31.58% |
+| L2L4 | 1,445, 17 | 1,500, 20 | 134,776 (-55) | 325,887 (-1,122) | 327,258 (-1,443) | 29.58% |
+| L4L6 | 1,475, 18 | 1,500, 20 | 134,790 (-41) | 325,781 (-1,228) | 327,330 (-1,371) | 26.76% |
+| L1D2 | 1,512, 23 | 1,550, 25 | 134,798 (-33) | 326,013 (-996) | 327,495 (-1,206) | 25.41% |
+| D3D5 | 1,527, 30 | 1,550, 30 | 134,819 (-12) | 326,469 (-540) | 328,014 (-687) | 22.26% |
+
+A candidate seeds exactly the tracks of its row in the table before, at most
+328 over the three runs, and its own seeds push more of the other engines'
+seeds out of merger 1. The loss follows the seeds a pair adds to merger 1, at
+nominal occupancy 96,214 for L1L4, 89,892 for L2L4, 62,239 for L4L6, 48,276
+for L1D2 and 30,673 for D3D5. Most of them are second seeds of tracks that
+have other pairs. D3D5 loses the fewest tracks at all three occupancies, so
+engine 12 is D3D5 with `|rinv|` up to 1,550 and `|z0|` up to 30 cm. For scale,
+a thirteenth engine with no pair at all, which only moves merger 1's pointer
+to E mod 7, seeds 2, 25 and 38 more tracks than twelve engines (32d38dc,
+`--engines 13`).
+
+The cut study line of engine 12 at 3784ee4 (`--cut-study 1`, thirteen engines
+by default) is the same as in its trial:
+
+```
+engine       pairs  |rinv| 99% 99.5% max   |z0| 99% 99.5% max   tanl 0.25% 0.5% 99.5% 99.75%
+    12 D3D5  28969        1441  1462  1527         18    20    30        289  298    689    689
+```
+
+Its tables are sensible beside the other disk pairs. `pair_reach` gives
+tan(lambda) from 2.18 to 10.0 and dr from 7.0 to 32.1 cm, the longest lever arm
+of the disk pairs (D4D5 reaches 16.0 cm). The tan(lambda) cut runs from code
+270 to 1463 (2.11 to 11.43) and holds the true pairs' 0.25% to 99.75% range of
+289 to 689. Over the longer lever arm the pair window opens one region further
+than for D4D5 at the largest bends (regions 0 to 3 for bend 7 in region 0).
+
+### Twelve and thirteen engines
+
+At 3784ee4, the same events, one run for each engine count and occupancy:
+
+```
+build/model/l1tt_rates --events 100000 --seed 1 --engines 12|13 --occupancy nominal|high|full --loss-study 1
+```
+
+The thirteen-engine output is byte for byte that of the D3D5 trial. The
+twelve-engine output is that of the tool at 27f6b05 with the per-port line and
+the loss study added.
+
+| Occupancy | Engines | Copies truncated, every port (24 and 25 included) | Pairs | Seeds | Merge truncation, link 0 | Merge truncation, link 1 | Tracks seeded at the output |
+|---|---|---|---|---|---|---|---|
+| Nominal | 12 | 0 of 5,531,168 | 1,410,703 | 812,364 | 11,178 (2.68%) | 8,784 (2.22%) | 134,831 |
+| Nominal | 13 | 0 of 5,811,155 | 1,460,977 | 843,037 | 11,178 (2.68%) | 12,882 (3.03%) | 134,819 |
+| High | 12 | 0 of 13,257,002 | 4,771,050 | 1,899,851 | 142,220 (14.51%) | 111,451 (12.12%) | 327,009 |
+| High | 13 | 0 of 13,933,234 | 4,934,403 | 1,969,789 | 142,220 (14.51%) | 149,063 (15.06%) | 326,469 |
+| Full | 12 | 0 of 20,119,580 | 8,066,458 | 2,222,981 | 248,612 (21.69%) | 204,749 (19.02%) | 328,701 |
+| Full | 13 | 0 of 21,281,506 | 8,385,920 | 2,304,368 | 248,612 (21.69%) | 257,787 (22.26%) | 328,014 |
+
+Pairs are those the finders found and seeds those that passed the cuts,
+before the buffers (13 at high and 138 at full occupancy were over 11 in one
+engine, with either engine count). The gain of the thirteenth engine is -12
+tracks at nominal (-0.008% of the tracks above 2 GeV), -540 at high (-0.14%)
+and -687 at full occupancy (-0.18%). Of the efficiency sample, 99.82%, 97.79%
+and 97.32% are seeded at the output, against 99.83%, 98.00% and 97.53%.
+Merger 1 sends the extra seeds out of the same 11 slots, so its truncation
+grows at every occupancy and merger 0 is unchanged. Events with the merge flag
+in either frame rise from 4.57% to 5.04%, 38.56% to 40.94% and 49.91% to
+52.07%.
+
+What this leaves unchecked:
+
+* Only five pairs were tried. The cost follows the seeds a pair adds to
+  merger 1, so a pair that is rarely hit (L1D5 or D1D5, say) might lose fewer
+  tracks than D3D5. None can gain much, because the tracks without a pair are
+  almost all out of the sector.
+* The rounding rule above gives 18 of the 24 cut values of engines 0 to 11
+  from their largest values in the same cut study. It does not give the
+  curvature cut of L5L6 (1,550 where the rule gives 1,500), both cuts of D1D2
+  (1,750 and 40 under its largest 1,760 and 45) and of L1D1 (1,650 and 35
+  under 1,760 and 45), or the z0 cut of L2D1 (30 under 33). Those cuts were
+  left as they were.
+* The loss study puts a passing pair that is missing from a buffer at the
+  buffer when that buffer overflowed in the event and at the pair finder
+  otherwise. Neither happened in these runs.
+* The RTL was not run with thirteen engines here, and the long-run rate check
+  calls `l1tt_rates` without `--engines`, so it now compares against thirteen
+  engines.
+
 ## Not checked
 
 The figures come from the toy generator alone. Its track count (2 per event at
