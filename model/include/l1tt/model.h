@@ -33,11 +33,13 @@ struct LayerPair {
   int inner, outer;
 };
 
-// seeding-layer pair of engines 0 to 11. A barrel track seeds in six pairs,
+// seeding-layer pair of engines 0 to 12. A barrel track seeds in six pairs,
 // so the barrel pairs alternate between the two mergers' groups to share them out.
-constexpr std::array<LayerPair, 12> kEngineLayers = {{
+// Engine 12 exists only in the thirteen-engine build and joins merger 1.
+constexpr std::array<LayerPair, 13> kEngineLayers = {{
     {0, 1}, {2, 3}, {4, 5}, {6, 7}, {8, 9}, {0, 6},
     {1, 2}, {3, 4}, {0, 2}, {7, 8}, {9, 10}, {1, 6},
+    {8, 10},
 }};
 
 // 36-bit input frame: slot 0 is the header, with its CRC filled in
@@ -55,7 +57,7 @@ struct TableBank {
 };
 
 struct Config {
-  int engines = 12;
+  int engines = 13;
   int queue_depth = kQueueDepth;
   // 3, as built: taggers 2q and 2q+1 share queue q and take turns, slot s in
   // step 2s-2 (even link) or 2s-1 (odd link). 6: one queue per tagger, every
@@ -162,7 +164,7 @@ struct GeneratorStats {
 
 class Generator {
  public:
-  Generator(uint64_t seed, Occupancy occupancy, int engines = 12,
+  Generator(uint64_t seed, Occupancy occupancy, int engines = 13,
             LinkMap link_map = LinkMap::kLayers);
   GeneratedEvent next();
   GeneratorStats stats() const;
@@ -171,7 +173,7 @@ class Generator {
   std::shared_ptr<State> state_;
 };
 
-TableBank default_tables(int engines = 12);
+TableBank default_tables(int engines = 13);
 
 // register-bus form of a bank: one "address data" pair per entry, in hex
 std::vector<std::pair<uint32_t, uint32_t>> table_writes(const TableBank& tables, int engines);
