@@ -43,12 +43,14 @@ model:
 	model/protocol/run.sh
 
 # Every bench runs even after one has failed, and any failure fails the
-# target. The engine and receive unit benches add about 45 s and 50 s.
+# target. The engine bench runs on engine 3 and on engine 12's pair, about
+# 45 s each, and the receive bench adds about 50 s.
 tb:
 	status=0; \
 	tb/run_tests.sh || status=1; \
 	tb/hram/run.sh || status=1; \
 	tb/unit/engine/run.sh || status=1; \
+	ENGINE=12 ENGINE_TB_OUT=build/engine/tb12 tb/unit/engine/run.sh || status=1; \
 	tb/unit/rx/run.sh || status=1; \
 	exit $$status
 

@@ -6,6 +6,9 @@ out=build/release
 rm -rf "$out"
 mkdir -p "$out"
 
+# the top-level benches and the coverage run take tests_release.txt as well
+export TB_RELEASE=1
+
 step() {
   local name=$1
   shift

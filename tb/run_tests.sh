@@ -5,6 +5,12 @@ cd "$(dirname "$0")/.."
 root=$(pwd)
 out=$root/build/tb
 list=${TEST_LIST:-$root/tests/cases/tb/tests.txt}
+# a release adds the further cases of tests_release.txt to the default list
+if [ -z "${TEST_LIST:-}" ] && [ "${TB_RELEASE:-0}" = 1 ]; then
+  mkdir -p "$out"
+  cat "$list" "$root/tests/cases/tb/tests_release.txt" >"$out/list.txt"
+  list=$out/list.txt
+fi
 # three cores are left to the synthesis and planted-fault branches of make test
 jobs=${JOBS:-$(( $(nproc) > 5 ? $(nproc) - 3 : 2 ))}
 rm -rf "$out/logs"

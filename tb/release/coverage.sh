@@ -5,6 +5,12 @@ cd "$(dirname "$0")/../.."
 root=$(pwd)
 out=$root/build/coverage
 list=${TEST_LIST:-$root/tests/cases/tb/tests.txt}
+# a release adds the further cases of tests_release.txt to the default list
+if [ -z "${TEST_LIST:-}" ] && [ "${TB_RELEASE:-0}" = 1 ]; then
+  mkdir -p "$out"
+  cat "$list" "$root/tests/cases/tb/tests_release.txt" >"$out/list.txt"
+  list=$out/list.txt
+fi
 jobs=${JOBS:-3}
 minimum=${COVERAGE_MIN:-90}
 rm -rf "$out/logs" "$out/dat" "$out/annotated"

@@ -49,7 +49,7 @@ int main(int argc, char** argv) {
   }
 
   // the RTL reads the table files, the model builds its defaults
-  const int engines = 12;
+  const int engines = 13;
   l1tt::Config config;
   config.engines = engines;
   expect(config.port_queues == kBuses, "model port queues", config.port_queues, kBuses, -1);
