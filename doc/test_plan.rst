@@ -5,14 +5,16 @@ The top-level testbench drives the pins of ``l1tt_top`` and compares both
 output links with the C++ model frame by frame. It is described in
 ``tb/README.rst``. The tests below are the lines of
 ``tests/cases/tb/tests.txt``, run by ``tb/run_tests.sh`` in CI and in a
-release. A release also runs ``tests/cases/tb/tests_release.txt``, the further
-cases of tests that CI runs once: the second and third record of
+release. A release also runs ``tests/cases/tb/tests_release.txt``, which holds five
+spy corner-case tests and the further cases of tests that CI runs once: the
+second and third record of
 ``spy_whole_records``, ``spy_timeline_set`` armed in cycle 3, the four other
 branches of ``merger_counter_order``, ``runt_clock`` with 14 stale words,
 ``rx_reset`` of links 1, 2, 4 and 5, ``pipeline_reset_counts`` ending at phase
-3, and ``spy_ring_wrap``, ``spy_buffer_full``, ``spy_window_running``,
-``spy_last_flag`` and ``spy_stop_decision``. They took about 2,800 s of the
-9,000 s of simulation of the whole list. Unit benches of the
+3. The five spy tests are ``spy_ring_wrap``, ``spy_buffer_full``,
+``spy_window_running``, ``spy_last_flag`` and ``spy_stop_decision``. The
+release lines took about 2,800 s of the 8,700 s of simulation of the whole
+list at 22f8396, so CI does not cover what only they reach. Unit benches of the
 receive link, engine and host port sit under ``tb/unit``, and the model's own
 unit tests under ``model/tests``.
 
