@@ -123,7 +123,11 @@ module rx_train #(
   logic       movers_busy;
 
   // Busy is registered to keep the tap compares off the controller's paths.
-  // It shows a move commanded by go two cycles later, hence go_last.
+  // It shows a move commanded by go two cycles later, hence go_last. Each
+  // mover takes go and its target through flops of its own beside its taps,
+  // since the controller's target took 4.4 ns to the tap compare (run 88,
+  // seed 2), so a move starts a cycle after go and moving covers it from the
+  // second cycle on.
   always_ff @(posedge clk) begin
     go_last     <= go;
     movers_busy <= moving != 3'b000 || go || go_last;
@@ -134,8 +138,16 @@ module rx_train #(
 
   for (genvar p = 0; p < 3; p++) begin : g_mover
     logic [7:0] distance;
+    logic [6:0] target_near;
+    logic       go_near, load_near;
 
-    assign distance  = {1'b0, target[p]} - {1'b0, tap[p]};
+    always_ff @(posedge clk) begin
+      target_near <= target[p];
+      go_near     <= go && !rst;
+      load_near   <= go_load[p];
+    end
+
+    assign distance  = {1'b0, target_near} - {1'b0, tap[p]};
     assign below[p]  = distance[7];
     assign apart[p]  = distance[6:0] != 7'd0;
     assign moving[p] = load_pending[p] || delay_move[p] || apart[p];
@@ -153,8 +165,8 @@ module rx_train #(
         delay_direction[p] <= 1'b0;
       end else begin
         delay_loadn[p] <= 1'b1;
-        if (go) begin
-          load_pending[p] <= go_load[p];
+        if (go_near) begin
+          load_pending[p] <= load_near;
           delay_move[p]   <= 1'b0;
         end else if (delay_move[p]) begin
           delay_move[p] <= 1'b0;
