@@ -10,7 +10,7 @@
 # engine k to a site as the plan's floorplan section lays out: the engines are
 # shared out in index order over the DSP rows (y = 10, 34, 58 on the
 # LFE5U-85F), as evenly as the count allows, so that twelve engines put four in
-# each row and thirteen put the fifth in the last; each engine takes an equal share of its row from left to right,
+# each row, and engine 12 goes to the right end of the middle row; each engine takes an equal share of its row from left to right,
 # its eight multipliers in the middle of that share, calculator 0 first; its
 # block RAMs go to the sites of the next EBR row below its DSP row (22, 46,
 # 70) that are nearest the middle of its share, calculator 0's on the left
@@ -508,13 +508,19 @@ def main():
     ebr_rows = sorted(ebr_sites)
     ids = sorted(engines)
     n = len(ids)
-    # An engine beyond an even share goes to the last rows. Engine 12 then
-    # sits in the row of engines 8 to 11, with its broadcast stage and
-    # table-write register of its own, and the first EBR row keeps its free
-    # sites for the spy's buffer by the HyperRAM pins.
+    # The even share goes to the rows in index order, and an engine beyond it
+    # to the right end of the middle row. Engine 12 has a broadcast stage and
+    # a table-write register of its own, so any row keeps every stage within
+    # one row. The middle row is the one with room: with five engines in the
+    # last row, beside the counter bank and merger 1, the static placer's
+    # strict legaliser had not finished after 25 minutes on any seed (run 90),
+    # and five in the first row left the spy's buffer two free EBR sites.
     rows = len(dsp_rows)
-    counts = [n // rows + (1 if r >= rows - n % rows else 0) for r in range(rows)]
-
+    share = n // rows
+    members = [ids[r * share:(r + 1) * share] for r in range(rows)]
+    members[rows // 2] += ids[rows * share:]
+    counts = [len(m) for m in members]
+    order = [e for m in members for e in m]
     def bind(cell, bel):
         bind_site(cell, bel, used)
 
@@ -528,7 +534,7 @@ def main():
         x_lo = min(s[0] for s in row)
         x_hi = max(s[0] for s in row) + 1
         for j in range(count):
-            eng = engines[ids[k]]
+            eng = engines[order[k]]
             k += 1
             seg_lo = x_lo + (x_hi - x_lo) * j / count
             seg_hi = x_lo + (x_hi - x_lo) * (j + 1) / count
@@ -539,7 +545,7 @@ def main():
             share = [s for s in row if seg_lo <= s[0] < seg_hi and s[2] not in used]
             if len(share) < len(mults):
                 raise RuntimeError("floorplan: %d multipliers of engine %d, %d sites in its share"
-                                   % (len(mults), ids[k - 1], len(share)))
+                                   % (len(mults), order[k - 1], len(share)))
             start = max(0, min(len(share) - len(mults),
                                min(range(len(share)), key=lambda i: abs(share[i][0] - mid)) - len(mults) // 2))
             for (name, ci), site in zip(mults, share[start:start + len(mults)]):
@@ -554,7 +560,7 @@ def main():
             free.sort()
             chosen = free[:len(ebrs)]
             if len(chosen) < len(ebrs):
-                raise RuntimeError("floorplan: no room for the block RAMs of engine %d" % ids[k - 1])
+                raise RuntimeError("floorplan: no room for the block RAMs of engine %d" % order[k - 1])
             overflow += sum(1 for c in chosen if c[2] != ebr_y)
             chosen.sort(key=lambda c: (c[2] != ebr_y, c[1]))
             for (name, ci), site in zip(ebrs, chosen):
