@@ -430,8 +430,8 @@ of them run today.
    * - R75
      - Five engines in the first DSP row put broadcast stages 2 and 4 and table-write row registers 1 and 2 across two DSP rows (about 90 columns and 24 rows, the span that took 7.7 ns before the stages were built per pair), and left 2 free EBR sites in row 22 for the spy's six by the HyperRAM pins.
      - moderate
-     - The floorplan gives an engine beyond the even share to the last rows (4/4/5), so engine 12 joins engines 8 to 11 and every stage and row register serves one row. In run 89 (5/4/4) the broadcast copies took 68% more placed wire than in release 1.1.
-     - ``make floorplan``, run 90
+     - Engine 12, whose broadcast stage and table-write register are its own, goes to the right end of the middle row (4/5/4), so every stage and row register serves one row. In run 89 (5/4/4) the broadcast copies took 68% more placed wire than in release 1.1, and with 4/4/5 (run 90) the placer's legaliser did not finish.
+     - ``make floorplan``, runs 90 and 91
    * - R76
      - "Tagger and duplicator" said one copy of the last broadcast stage per engine row, where it is one per pair of engines.
      - minor

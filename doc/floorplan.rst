@@ -218,14 +218,18 @@ Open points
 * The binding is made for the whole design only. The ``tx_ooc`` harness
   (``L1TT_FLOORPLAN_SCOPE=transmit``) binds the frame buffers and the
   divider-phase flops as before.
-* With thirteen engines the script puts the fifth engine of a row in the last
-  DSP row: engines 0 to 3 in y = 10, 4 to 7 in y = 34 and 8 to 12 in y = 58,
-  so that each broadcast stage (one per pair of engines, engine 12 alone) and
-  each table-write row register (engines 4r to 4r+3, engine 12 alone) serves
-  engines of one row. The thirteen-engine netlist uses 162 of the 208 block
-  RAMs (158 DP16KD and 4 PDPW16KD, run 89). Run 89 had five engines in the
-  first row instead, which took the broadcast copies across two rows and left
-  only two free sites in EBR row 22 (``runs/pnr_full.md``).
+* With thirteen engines the script puts engines 0 to 3 in y = 10, 4 to 7 in
+  y = 34 and 8 to 11 in y = 58 as before, and engine 12 at the right end of
+  the middle row (multipliers at columns 100 to 115, block RAMs in row 46 at
+  98 to 118). Engine 12 has a broadcast stage and a table-write row register
+  of its own, so every stage and register serves engines of one row. The
+  thirteen-engine netlist uses 162 of the 208 block RAMs (158 DP16KD and 4
+  PDPW16KD, run 89). Two other shares were placed first. Run 89 put five
+  engines in the first row in index order, which took broadcast stages 2 and
+  4 and table-write registers 1 and 2 across two rows and left two free
+  sites in EBR row 22. Run 90 put engine 12 in the last row, beside the
+  counter bank and merger 1, and the static placer's strict legaliser had
+  not finished on any seed after 25 minutes (``runs/pnr_full.md``).
 * The host's block RAMs have no sites of their own. Twelve engines leave 12
   free sites in each of the rows 22, 46 and 70 and the whole of row 82, less
   the 22 block RAMs of the links, taggers and mergers and the spy's six.

@@ -629,9 +629,9 @@ queues, the arbiter and the 32-step window of every other port, and they see
 each broadcast copy in the same step as ports 0 to 23. The second broadcast
 stage is built once per pair of engines, so engine 12 has a stage of its own,
 and its table-write register is a fourth row register next to the three of
-engines 0 to 11. The floorplan puts engine 12 in the DSP row of engines 8 to
-11, so that every broadcast stage and table-write register serves engines of
-one row. Each of the three buses and the table-write bus therefore
+engines 0 to 11. The floorplan puts engine 12 at the right end of the middle
+DSP row, beside engines 4 to 7, and every broadcast stage and table-write
+register serves engines of one row. Each of the three buses and the table-write bus therefore
 drives one more register than with twelve engines, and no stage is added in
 front of any engine, so every cycle in "RTL notes" holds for engine 12.
 
