@@ -2304,3 +2304,31 @@ Fixes for run 90 (781932b), each from run 88's paths or run 89's placement:
 Not fixed: run 88 seed 2 also failed in link 5's input delay training
 (`target` to the tap movers' enables, 14 endpoints, -0.80 ns) and link 2's
 `in_frame` reset (-0.21 ns).
+
+### Run 90: engine 12 in the last row
+
+Run 90 (`make pnr-all` of 781932b, fresh clone, synthesis 811 s, 59,084
+LUT4 and 63,277 COMB) shared the engines 4/4/5, which put engine 12 in row
+58 beside the counter bank, merger 1 and links 2 and 5, the densest band of
+release 1.1's placement. The static placer spread the design to 10% overlap
+as usual (analytic iterations 570 to 576), and its strict legaliser then
+worked on 85,762 cells for more than 25 minutes on every seed without
+finishing (`Info: Strict legalising 85762 cells...` was the last line of all
+four logs at 19:34 and still at 20:22). Run 89, with the fifth engine in the
+first row, had left the legaliser within minutes on seeds 1, 3 and 5 and
+stayed in it for over an hour on seed 2. The run was stopped.
+
+The legaliser places the largest clusters first and searches at random
+around each cell's spread position, ripping up single cells, and gives up
+only after about eight attempts a cell. Where a band is full, every attempt
+needs a long search, so the time grows with the local fill rather than with
+the die's 75%.
+
+Fix: engine 12 goes to the right end of the middle row (31a9fdc), a band
+with the host, the broadcast and the taggers but no counter bank, next to
+merger 1's side of the die. Engine 12's broadcast stage and table-write
+register are its own, so this row, like any other, keeps every stage within
+one row. Run 91 places that floorplan on all four seeds. Run 92, side by
+side, places the same RTL with run 89's 5/4/4 share (a change made in its
+clone only, 5c88cd6, not on main) on seeds 3 and 1, in case the middle row
+does not legalise either.
