@@ -1,12 +1,16 @@
 // DPI-C side of the top-level testbench: event source, table copy and frame check
+#include <algorithm>
 #include <cinttypes>
+#include <cmath>
 #include <cstdio>
 #include <cstdlib>
 #include <map>
 #include <memory>
+#include <random>
 #include <set>
 
 #include "l1tt/model.h"
+#include "l1tt/toy_sector.h"
 
 using namespace l1tt;
 
@@ -15,8 +19,20 @@ namespace {
 constexpr int kEngines = 13;
 constexpr uint64_t kMask36 = (uint64_t{1} << 36) - 1;
 
-// occupancy codes shared with tb_top.sv
-enum SourceKind { kSourceNominal = 0, kSourceHigh = 1, kSourceFull = 2, kSourceOverflow = 3, kSourceEmpty = 4 };
+// source kinds shared with tb_top.sv and tb_tests.svh
+enum SourceKind {
+  kSourceNominal = 0, kSourceHigh = 1, kSourceFull = 2, kSourceOverflow = 3, kSourceEmpty = 4,
+  kSourceEngine12 = 5, kSourceEngine12Full = 6, kSourceMergerSeven = 7
+};
+
+constexpr int kEngineTwelve = 12;
+
+// layers of an engine from the model, false for an engine without a pair
+bool engine_pair(int engine, LayerPair* pair) {
+  if (engine < 0 || engine >= static_cast<int>(kEngineLayers.size())) return false;
+  *pair = kEngineLayers[static_cast<size_t>(engine)];
+  return true;
+}
 
 struct SentEvent {
   std::array<InputFrame, kLinks> frame{};
@@ -40,6 +56,16 @@ struct State {
   uint64_t frames_differing_by_bank = 0;
   uint64_t overflow_engines = 0;
   uint64_t overflow_mergers = 0;  // bit m: merger m truncated at least once
+  // per 12-bit event, the seeds of each engine buffer as last checked, -1 before
+  std::array<std::array<int, kMaxEngines>, 4096> event_seeds{};
+  // counter sums over the counted events with their own bank (0) and with
+  // the default tables (1), since the last tbm_sums_clear
+  std::array<std::array<uint64_t, 256>, 2> sums{};
+  std::array<uint64_t, kMergers> frames_differing_from_default{};
+
+  State() {
+    for (auto& seeds : event_seeds) seeds.fill(-1);
+  }
 };
 
 State& state() {
@@ -47,14 +73,21 @@ State& state() {
   return s;
 }
 
+const TableBank& defaults() {
+  static const TableBank bank = default_tables(kEngines);
+  return bank;
+}
+
 Generator& generator(int kind) {
   State& s = state();
   auto& g = s.generators[kind];
   if (!g) {
-    Occupancy occupancy = kind == kSourceFull ? Occupancy::kFull
+    Occupancy occupancy = kind == kSourceFull || kind == kSourceEngine12Full ? Occupancy::kFull
                           : kind == kSourceHigh ? Occupancy::kHigh
                                                 : Occupancy::kNominal;
-    g = std::make_unique<Generator>(s.seed * 7919 + static_cast<uint64_t>(kind), occupancy, kEngines);
+    // the engine 12 sources spread every layer over the links by phi
+    LinkMap map = kind == kSourceEngine12 || kind == kSourceEngine12Full ? LinkMap::kPhi : LinkMap::kLayers;
+    g = std::make_unique<Generator>(s.seed * 7919 + static_cast<uint64_t>(kind), occupancy, kEngines, map);
   }
   return *g;
 }
@@ -82,6 +115,159 @@ std::array<std::vector<uint64_t>, kLinks> overflow_stubs(int64_t number) {
   return stubs;
 }
 
+// Straight tracks from the beam line for one engine's pair. The slope z/r is
+// taken in the middle of what both layers cover and the engine's default tanl
+// cut accepts, so the true pair passes the cuts.
+struct CraftedPair {
+  LayerPair pair{};
+  double slope = 0;
+};
+
+bool crafted_pair(int engine, CraftedPair* crafted) {
+  if (!engine_pair(engine, &crafted->pair)) return false;
+  const auto& cuts = defaults().cuts.at(static_cast<size_t>(engine));
+  auto signed12 = [](uint32_t value) { return static_cast<int>((value & 0xFFF) ^ 0x800) - 0x800; };
+  double low = signed12(cuts[2]) / 128.0;
+  double high = signed12(cuts[3]) / 128.0;
+  for (int layer : {crafted->pair.inner, crafted->pair.outer}) {
+    if (toy::is_barrel(layer)) {
+      const double reach = (toy::kBarrelHalfLength - 10) / kBarrelRadius[static_cast<size_t>(layer)];
+      low = std::max(low, -reach);
+      high = std::min(high, reach);
+    } else {
+      const double z = kDiskZ[static_cast<size_t>(layer - kBarrelLayers)];
+      low = std::max(low, z / (toy::kDiskOuterRadius - 10));
+      high = std::min(high, z / (toy::kDiskInnerRadius + 10));
+    }
+  }
+  if (low >= high) return false;
+  crafted->slope = 0.5 * (low + high);
+  return true;
+}
+
+// r and z of a straight track from (0, z0) with slope z/r at one layer
+void track_point(int layer, double slope, double z0, int* r, int* z) {
+  if (toy::is_barrel(layer)) {
+    const double radius = kBarrelRadius[static_cast<size_t>(layer)];
+    *r = static_cast<int>(std::lround(radius));
+    *z = static_cast<int>(std::lround(z0 + slope * radius));
+  } else {
+    const double disk = kDiskZ[static_cast<size_t>(layer - kBarrelLayers)];
+    *z = static_cast<int>(std::lround(disk));
+    *r = static_cast<int>(std::lround((disk - z0) / slope));
+  }
+}
+
+// A stub anywhere on a layer, at a phi within [phi_low, phi_high]
+uint64_t random_stub(std::mt19937_64& random, int layer, int phi_low, int phi_high) {
+  const int phi = std::uniform_int_distribution<int>(phi_low, phi_high)(random);
+  const int bend = std::uniform_int_distribution<int>(-8, 7)(random);
+  if (toy::is_barrel(layer))
+    return make_stub(layer, phi, static_cast<int>(kBarrelRadius[static_cast<size_t>(layer)]),
+                     std::uniform_int_distribution<int>(-120, 120)(random), bend);
+  return make_stub(layer, phi, std::uniform_int_distribution<int>(20, 110)(random),
+                   static_cast<int>(kDiskZ[static_cast<size_t>(layer - kBarrelLayers)]), bend);
+}
+
+std::mt19937_64 event_random(int64_t number, uint64_t salt) {
+  return std::mt19937_64(state().seed * 0x9E3779B97F4A7C15ull + static_cast<uint64_t>(number) * 1000003u + salt);
+}
+
+// Stubs of engine 12's two layers only: those of the generated event, each on
+// the link of its phi sixth, and one to three tracks crafted for the pair with
+// |z0| up to 8 cm and a curvature code drawn up to 1.3 times the rinv cut, so
+// that a narrower cut passes fewer of them. At full occupancy every link is
+// then filled to 15 with stubs of the two layers.
+std::array<std::vector<uint64_t>, kLinks> engine12_stubs(int64_t number, int kind) {
+  std::array<std::vector<uint64_t>, kLinks> stubs;
+  CraftedPair crafted;
+  if (!crafted_pair(kEngineTwelve, &crafted)) return stubs;
+  const LayerPair pair = crafted.pair;
+  std::mt19937_64 random = event_random(number, 12);
+  std::vector<uint64_t> chosen;
+
+  for (const auto& link_stubs : generator(kind).next().stubs)
+    for (uint64_t stub : link_stubs)
+      if (stub_layer(stub) == pair.inner || stub_layer(stub) == pair.outer) chosen.push_back(stub);
+
+  const auto& cuts = defaults().cuts.at(kEngineTwelve);
+  const auto& invdr = defaults().invdr.at(kEngineTwelve);
+  const int tracks = 1 + static_cast<int>(number % 3);
+  for (int t = 0; t < tracks; t++) {
+    std::uniform_real_distribution<double> spread(0.9, 1.1);
+    const double slope = crafted.slope * spread(random);
+    const double z0 = std::uniform_real_distribution<double>(-8.0, 8.0)(random);
+    int r_inner, z_inner, r_outer, z_outer;
+    track_point(pair.inner, slope, z0, &r_inner, &z_inner);
+    track_point(pair.outer, slope, z0, &r_outer, &z_outer);
+    const uint32_t inverse = std::max<uint32_t>(1, invdr[static_cast<size_t>((r_outer - r_inner) & 127)]);
+    const double rinv = 1.3 * (cuts[0] & 0xFFF) * std::uniform_real_distribution<double>(-1.0, 1.0)(random);
+    const int dphi = static_cast<int>(std::lround(rinv * 1024.0 / inverse));
+    const int phi = std::uniform_int_distribution<int>(std::max(0, -dphi), std::min(4095, 4095 - dphi))(random);
+    chosen.push_back(make_stub(pair.inner, phi, r_inner, z_inner, 0));
+    chosen.push_back(make_stub(pair.outer, phi + dphi, r_outer, z_outer, 0));
+  }
+
+  // At full occupancy a bundle of four tracks a few codes apart goes first on
+  // its link, so that its 16 seeds are found before the window closes and the
+  // seed buffer overflows.
+  std::vector<uint64_t> bundle;
+  if (kind == kSourceEngine12Full) {
+    const int phi = std::uniform_int_distribution<int>(0, 4095 - 12)(random);
+    for (int t = 0; t < 4; t++)
+      for (int layer : {pair.inner, pair.outer}) {
+        int r, z;
+        track_point(layer, crafted.slope, 0.0, &r, &z);
+        bundle.push_back(make_stub(layer, phi + 3 * t, r, z, 0));
+      }
+  }
+
+  for (uint64_t stub : chosen) {
+    auto& link_stubs = stubs[static_cast<size_t>(toy::link_of_phi(stub_phi(stub)))];
+    if (link_stubs.size() + bundle.size() < 15) link_stubs.push_back(stub);
+  }
+  for (int link = 0; link < kLinks; link++) {
+    auto& link_stubs = stubs[static_cast<size_t>(link)];
+    const bool bundle_here = !bundle.empty() && toy::link_of_phi(stub_phi(bundle[0])) == link;
+    if (kind == kSourceEngine12Full)
+      while (link_stubs.size() + (bundle_here ? bundle.size() : 0) < 15) {
+        const int layer = std::bernoulli_distribution(0.5)(random) ? pair.inner : pair.outer;
+        link_stubs.push_back(random_stub(random, layer, toy::phi_sixth_start(link), toy::phi_sixth_start(link + 1) - 1));
+      }
+    std::shuffle(link_stubs.begin(), link_stubs.end(), random);
+    if (bundle_here) link_stubs.insert(link_stubs.begin(), bundle.begin(), bundle.end());
+  }
+  return stubs;
+}
+
+// Straight tracks for every engine of merger 1, 1 + (E + e) mod 3 of them in
+// engine e, a few phi codes apart in a region of the engine's own, so that
+// each engine holds n * n seeds and merger 1 more than eleven. The stubs go to
+// the links in turn.
+std::array<std::vector<uint64_t>, kLinks> merger_seven_stubs(int64_t number) {
+  std::array<std::vector<uint64_t>, kLinks> stubs;
+  Config config;
+  config.engines = kEngines;
+  int next_link = 0;
+  for (int e = config.merger_first_engine(1); e < kEngines; e++) {
+    CraftedPair crafted;
+    if (!crafted_pair(e, &crafted)) continue;
+    const int tracks = 1 + static_cast<int>((number + e) % 3);
+    const int region = static_cast<int>((number + 3 * e) % 8);
+    for (int t = 0; t < tracks; t++) {
+      const int phi = 512 * region + 200 + 4 * t;
+      for (int layer : {crafted.pair.inner, crafted.pair.outer}) {
+        int r, z;
+        track_point(layer, crafted.slope, 0.0, &r, &z);
+        auto& link_stubs = stubs[static_cast<size_t>(next_link)];
+        if (link_stubs.size() < 15) link_stubs.push_back(make_stub(layer, phi, r, z, 0));
+        next_link = (next_link + 1) % kLinks;
+      }
+    }
+  }
+  return stubs;
+}
+
 SentEvent& event_record(int64_t number) {
   State& s = state();
   while (s.newest < number) {
@@ -90,6 +276,9 @@ SentEvent& event_record(int64_t number) {
     switch (s.kind) {
       case kSourceOverflow: record.stubs = overflow_stubs(s.newest); break;
       case kSourceEmpty: break;
+      case kSourceEngine12:
+      case kSourceEngine12Full: record.stubs = engine12_stubs(s.newest, s.kind); break;
+      case kSourceMergerSeven: record.stubs = merger_seven_stubs(s.newest); break;
       default: record.stubs = generator(s.kind).next().stubs; break;
     }
   }
@@ -137,8 +326,7 @@ bool apply_table_write(TableBank& bank, uint32_t address, uint32_t data) {
   return false;
 }
 
-void add_counts(const EventCounts& c) {
-  auto& k = state().counts;
+void add_counts_to(std::array<uint64_t, 256>& k, const EventCounts& c) {
   for (int p = 0; p < 2 * kEngines; p++) {
     k[64 + 2 * p] += c.port_accepted[p];
     k[65 + 2 * p] += c.port_truncated[p];
@@ -156,6 +344,8 @@ void add_counts(const EventCounts& c) {
   }
   for (int n = 0; n < kLinks; n++) k[6 + 8 * n] += c.stubs_released[n];
 }
+
+void add_counts(const EventCounts& c) { add_counts_to(state().counts, c); }
 
 void print_frame(const char* what, const std::array<uint64_t, kFrameWords>& words) {
   std::printf("  %s", what);
@@ -318,8 +508,18 @@ int tbm_check_data(int out_link, int verbose) {
     if (differs) s.frames_differing_by_bank++;
   }
 
+  for (int e = 0; e < kEngines; e++)
+    s.event_seeds[static_cast<size_t>(event)][static_cast<size_t>(e)] = static_cast<int>(result.seed_buffer[e].size());
+
+  // the same event with the default tables, for tests that change them
+  EventResult standard = process_event(s.config, defaults(), bank, static_cast<uint16_t>(event), record->frame,
+                                       mask, status);
+  if (standard.frame[out_link] != result.frame[out_link]) s.frames_differing_from_default[out_link]++;
+
   if (number >= 0 && s.counted.insert(number).second) {
     add_counts(result.counts);
+    add_counts_to(s.sums[0], result.counts);
+    add_counts_to(s.sums[1], standard.counts);
     for (int e = 0; e < kEngines; e++)
       if (result.counts.seeds_truncated[e] > 0) s.overflow_engines++;
     for (int m = 0; m < kMergers; m++)
@@ -387,10 +587,50 @@ void tbm_exit(int code) {
   std::_Exit(code);
 }
 
+// Layer of engine's pair from the model, which 0 inner and 1 outer, or -1
+// when the model gives the engine no pair
+int tbm_engine_layer(int engine, int which) {
+  LayerPair pair;
+  if (!engine_pair(engine, &pair)) return -1;
+  return which == 0 ? pair.inner : pair.outer;
+}
+
+int tbm_engines() { return kEngines; }
+
+// r_outer - r_inner of the tracks crafted for engine, at the middle slope, or
+// -1 without a pair
+int tbm_crafted_dr(int engine) {
+  CraftedPair crafted;
+  if (!crafted_pair(engine, &crafted)) return -1;
+  int r_inner, z_inner, r_outer, z_outer;
+  track_point(crafted.pair.inner, crafted.slope, 0.0, &r_inner, &z_inner);
+  track_point(crafted.pair.outer, crafted.slope, 0.0, &r_outer, &z_outer);
+  return (r_outer - r_inner) & 127;
+}
+
+// seeds in engine's buffer when the 12-bit event was last checked, -1 before
+int tbm_event_engine_seeds(int event, int engine) {
+  if (engine < 0 || engine >= kMaxEngines) return -1;
+  return state().event_seeds.at(static_cast<size_t>(event & 0xFFF))[static_cast<size_t>(engine)];
+}
+
+// counter index summed over the events counted since tbm_sums_clear, with the
+// event's own bank (which 0) or with the default tables (which 1)
+long long tbm_sum(int which, int index) {
+  return static_cast<long long>(state().sums.at(static_cast<size_t>(which & 1)).at(static_cast<size_t>(index)));
+}
+
+void tbm_sums_clear() {
+  for (auto& sums : state().sums) sums.fill(0);
+}
+
+long long tbm_frames_differing_from_default(int out_link) {
+  return static_cast<long long>(state().frames_differing_from_default.at(static_cast<size_t>(out_link)));
+}
+
 // default value of a table entry, for writes that change it on purpose
 int tbm_default_entry(int address) {
-  const TableBank bank = default_tables(kEngines);
-  for (const auto& write : table_writes(bank, kEngines))
+  for (const auto& write : table_writes(defaults(), kEngines))
     if (write.first == static_cast<uint32_t>(address)) return static_cast<int>(write.second);
   std::fprintf(stderr, "tb_model: no default entry at %06x\n", address);
   std::exit(3);
