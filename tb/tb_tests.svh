@@ -49,6 +49,107 @@ task automatic run_frames(input longint count);
 endtask
 
 // ------------------------------------------------------------------
+// thirteenth engine: its pair from the model, sources that feed it, and the
+// engines of the seeds that each output sends
+
+import "DPI-C" function int tbm_engine_layer(input int engine, input int which);
+import "DPI-C" function int tbm_engines();
+import "DPI-C" function int tbm_crafted_dr(input int engine);
+import "DPI-C" function int tbm_event_engine_seeds(input int event_number, input int engine);
+import "DPI-C" function longint tbm_sum(input int which, input int index);
+import "DPI-C" function void tbm_sums_clear();
+import "DPI-C" function longint tbm_frames_differing_from_default(input int out_link);
+
+localparam int SOURCE_ENGINE12 = 5;
+localparam int SOURCE_ENGINE12_FULL = 6;
+localparam int SOURCE_MERGER_SEVEN = 7;
+localparam int ENGINE_TWELVE = 12;
+
+bit     check_seed_engines = 1'b0;
+longint engine12_seed_words = 0;
+longint engine12_seed_frames = 0;
+
+// Merger 0 sends seeds of engines 0 to 5 and merger 1 those of 6 and up
+task automatic seed_engines_received(input int m);
+  int count;
+  int engine;
+  bit twelve;
+  if (out_words[m][0][55:54] != 2'(TYPE_DATA)) return;
+  count = int'(out_words[m][0][41:38]);
+  twelve = 1'b0;
+  for (int w = 1; w <= count && w < 12; w++) begin
+    engine = int'(out_words[m][w][63:60]);
+    if (check_seed_engines && (m == 0 ? engine > 5 : engine < 6 || engine >= tbm_engines()))
+      fail($sformatf("out %0d event %03x: seed %0d from engine %0d", m, out_words[m][0][53:42], w, engine));
+    if (m == 1 && engine == ENGINE_TWELVE) begin
+      engine12_seed_words++;
+      twelve = 1'b1;
+    end
+  end
+  if (twelve) engine12_seed_frames++;
+endtask
+
+for (genvar m = 0; m < 2; m++) begin : g_seed_engines
+  always @(out_frames[m]) seed_engines_received(m);
+end
+
+function automatic bit feeds_engine12(input int kind);
+  return kind == SOURCE_ENGINE12 || kind == SOURCE_ENGINE12_FULL;
+endfunction
+
+task automatic source_from_plusarg(input int fallback, output int kind);
+  string name;
+  kind = fallback;
+  if (!$value$plusargs("source=%s", name)) return;
+  case (name)
+    "nominal":       kind = SOURCE_NOMINAL;
+    "full":          kind = SOURCE_FULL;
+    "engine12":      kind = SOURCE_ENGINE12;
+    "engine12_full": kind = SOURCE_ENGINE12_FULL;
+    default:         fail($sformatf("unknown source %s", name));
+  endcase
+endtask
+
+task automatic engine12_layers(output int inner, output int outer);
+  inner = tbm_engine_layer(ENGINE_TWELVE, 0);
+  outer = tbm_engine_layer(ENGINE_TWELVE, 1);
+  if (inner < 0 || outer < 0) fail("the model gives engine 12 no layer pair");
+  else $display("engine 12: layers %0d and %0d from the model", inner, outer);
+endtask
+
+// Engine 12 took part after a mark: the model found its seeds in the checked
+// events and merger 1 sent some of them
+task automatic check_engine12_seeding(input longint frames_before, input string after);
+  longint frames;
+  frames = engine12_seed_frames - frames_before;
+  $display("engine 12: %0d seeds in the checked events by the model, %0d out 1 frames with its seeds %s", tbm_sum(0, 227),
+           frames, after);
+  if (tbm_engine_layer(ENGINE_TWELVE, 0) < 0) fail("the model gives engine 12 no layer pair");
+  if (tbm_sum(0, 227) == 0) fail("the model found no engine 12 seed in the checked events");
+  if (frames == 0) fail($sformatf("no out 1 frame held a seed of engine 12 %s", after));
+endtask
+
+// counters of ports 24 and 25 (accepted, truncated) and of engine 12
+localparam int ENGINE12_COUNTERS [9] = '{112, 113, 114, 115, 224, 225, 226, 227, 228};
+
+task automatic read_engine12_counters(output longint values [9]);
+  foreach (ENGINE12_COUNTERS[i]) read_counter(ENGINE12_COUNTERS[i], values[i]);
+endtask
+
+// after a snapshot, against the model over every checked event
+task automatic compare_engine12_counters(input string when);
+  longint values [9];
+  read_engine12_counters(values);
+  foreach (ENGINE12_COUNTERS[i]) begin
+    if (values[i] != tbm_count(ENGINE12_COUNTERS[i]))
+      fail($sformatf("counter %0d %s reads %0d, model %0d", ENGINE12_COUNTERS[i], when, values[i],
+                     tbm_count(ENGINE12_COUNTERS[i])));
+  end
+  $display("engine 12 counters %s: %0d %0d %0d %0d, %0d %0d %0d %0d %0d", when, values[0], values[1], values[2],
+           values[3], values[4], values[5], values[6], values[7], values[8]);
+endtask
+
+// ------------------------------------------------------------------
 
 task automatic test_smoke();
   start_sources(6'h3F);
@@ -1564,6 +1665,7 @@ endtask
 `include "tests_link.svh"
 `include "tests_host.svh"
 `include "tests_spy.svh"
+`include "tests_engine12.svh"
 `endif
 
 `ifdef L1TT_LONG
@@ -1628,6 +1730,10 @@ task automatic run_test(input string name);
     "commit_busy_last": test_commit_busy_last();
     "pipeline_reset_counts": test_pipeline_reset_counts();
     "merger_counter_order": test_merger_counter_order();
+    "engine12_pair":  test_engine12_pair();
+    "engine12_tables": test_engine12_tables();
+    "engine12_counters": test_engine12_counters();
+    "merger_seven":   test_merger_seven();
 `endif
     default: begin
       if ($sscanf(name, "rx_reset_%d", link) == 1 && link >= 0 && link < 6) test_rx_reset(link);
