@@ -467,6 +467,11 @@ endtask
 
 task automatic test_pipeline_reset();
   int first;
+  int kind;
+  longint seeded;
+  source_from_plusarg(SOURCE_NOMINAL, kind);
+  tbm_set_source(kind);
+  check_seed_engines = feeds_engine12(kind);
   start_sources(6'h3F);
   bring_up();
   run_frames(20);
@@ -477,12 +482,14 @@ task automatic test_pipeline_reset();
   // The address is a table entry, refused while the pipeline is in reset
   reset_with_accesses(0, CONTROL_PIPELINE_RESET, 24'h202000, 32'(tbm_default_entry(32'h202000)));
   tbm_table_write(1, 32'h202000, tbm_default_entry(32'h202000));
+  seeded = engine12_seed_frames;
   run_frames(10);
   if (pipe_resets != first + 2) fail($sformatf("%0d pipeline resets seen, 2 expected", pipe_resets - first));
   else begin
     // both resets are within the last 40 events
     check_idle_frames(first, 2);
   end
+  if (feeds_engine12(kind)) check_engine12_seeding(seeded, "after the second reset");
 endtask
 
 // time at which each link last lost its lock, from the probe
@@ -617,12 +624,19 @@ task automatic test_spread24();
   end
 endtask
 
-// Full occupancy, so that a stub lost to the reset changes the seeds
+// Full occupancy, so that a stub lost to the reset changes the seeds. A
+// source that feeds engine 12 starts after empty events, so that its counters
+// can be compared with the model at the end.
 task automatic test_rx_reset(input int link);
   longint from;
-  tbm_set_source(SOURCE_FULL);
+  longint seeded;
+  int kind;
+  source_from_plusarg(SOURCE_FULL, kind);
+  tbm_set_source(feeds_engine12(kind) ? SOURCE_EMPTY : kind);
+  check_seed_engines = feeds_engine12(kind);
   start_sources(6'h3F);
   bring_up();
+  tbm_set_source(kind);
   run_frames(10);
   expect_all_locked = 1'b0;
   forget_log();
@@ -632,7 +646,15 @@ task automatic test_rx_reset(input int link);
   check_others_locked(link, from - 4, future_event(0) - 8);
   if (!link_code_seen(link, from, future_event(0), 2'b01)) fail($sformatf("link %0d never showed code 01", link));
   expect_all_locked = 1'b1;
+  seeded = engine12_seed_frames;
   run_frames(20);
+  if (feeds_engine12(kind)) begin
+    check_engine12_seeding(seeded, "after the rejoin");
+    tbm_set_source(SOURCE_EMPTY);
+    wait_output_event(future_event(1) + 4, 20);
+    snapshot();
+    compare_engine12_counters("after the rejoin");
+  end
 endtask
 
 task automatic test_tx_reset();
