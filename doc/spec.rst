@@ -429,7 +429,7 @@ release rate from a slot buffer of 16 entries. The copy of slot *s* of link
 *l* reaches the ports in step ``2s-2+(l mod 2)`` of the port window, so an
 even link sends in even steps and an odd link in odd steps, and slot 15 of an
 odd link arrives in step 29. The broadcast to the ports passes two register
-stages, one copy of the last stage per engine row. The first stage takes the
+stages, one copy of the last stage per pair of engines. The first stage takes the
 copy of whichever tagger of the pair sends, and a copy's link field still
 names its own link.
 
@@ -616,9 +616,11 @@ Thirteenth engine
 -----------------
 
 The default build has thirteen engines (``ENGINES = 13``). Engine 12 serves the
-pair given for it in "Model" below. Setting ``ENGINES`` to 12 gives the
-twelve-engine image of release 1.1 from the same sources, with ports 24 and 25,
-engine 12 and its tables absent. Everything below this paragraph applies to
+pair given for it in "Model" below. Setting ``ENGINES`` to 12 builds the
+twelve engines of release 1.1 from the same sources, with ports 24 and 25,
+engine 12 and its tables absent. Release 1.1 itself is the image of its own
+commit, since later changes apply to both builds. ``ENGINES`` is at most 14,
+because the counter map holds the counters of 28 ports and 14 engines. Everything below this paragraph applies to
 thirteen engines, and the steps above hold for every engine as written.
 
 Engine 12's inner copies come from port 24 and its outer copies from port 25,
@@ -627,7 +629,9 @@ queues, the arbiter and the 32-step window of every other port, and they see
 each broadcast copy in the same step as ports 0 to 23. The second broadcast
 stage is built once per pair of engines, so engine 12 has a stage of its own,
 and its table-write register is a fourth row register next to the three of
-engines 0 to 11. Each of the three buses and the table-write bus therefore
+engines 0 to 11. The floorplan puts engine 12 in the DSP row of engines 8 to
+11, so that every broadcast stage and table-write register serves engines of
+one row. Each of the three buses and the table-write bus therefore
 drives one more register than with twelve engines, and no stage is added in
 front of any engine, so every cycle in "RTL notes" holds for engine 12.
 
@@ -645,9 +649,10 @@ that the build does not have read zero, so the twelve-engine image reads zero
 at those addresses. The snapshot and the clear cover every counter slot
 whatever the engine count. No spy field counts engines.
 
-With thirteen engines the design uses 104 of the 156 MULT18 and 158 DP16KD
-and 4 PDPW16KD, 162 of the 208 EBRs (synthesis of the thirteen-engine netlist,
-``runs/pnr_full.md``).
+With thirteen engines the design uses 104 of the 156 MULT18, 162 of the 208
+EBRs (158 DP16KD and 4 PDPW16KD) and 59,082 LUT4 in 63,285 of the 83,640
+COMB sites, 75% against 71% with twelve engines (synthesis of the RTL of
+27f6b05 with ``ENGINES = 13``, run 89 in ``runs/pnr_full.md``).
 
 Spy capture and HyperRAM
 ------------------------
@@ -1107,7 +1112,8 @@ The event generator is a toy tracker sector: six barrel layers at r = 25, 38,
 52, 68, 88 and 108 cm, five disks at z = 130, 155, 185, 220 and 255 cm, a
 3.8 T field and tracks from the beam spot. A barrel track seeds in six pairs, so
 the barrel pairs alternate between the groups of the two mergers, and each
-merger gets three of them, two disk pairs and one mixed pair:
+merger gets three of them, two disk pairs and one mixed pair. The
+thirteen-engine build adds engine 12, a third disk pair, to merger 1:
 
 ====== ========= ========= ====== ========= =========
 Engine Inner     Outer     Engine Inner     Outer
@@ -1118,7 +1124,19 @@ Engine Inner     Outer     Engine Inner     Outer
 3      D1        D2        9      D2        D3
 4      D3        D4        10     D4        D5
 5      L1        D1        11     L2        D1
+\                          12     D3        D5
 ====== ========= ========= ====== ========= =========
+
+Engine 12 is D3-D5, the one of five candidate pairs that lost the fewest
+tracks. The candidates were the layer pairs that tracks without an engine pair
+most often have (L1-L4, L2-L4, L4-L6, L1-D2 and D3-D5). All five cost tracks
+at the output, because each finds at most a few hundred tracks that the twelve
+pairs miss while its seeds crowd merger 1, which still sends 11 a frame. Over
+100,000 events at each occupancy, thirteen engines seed 134,819, 326,469 and
+328,014 tracks above 2 GeV at the output at nominal, high and full occupancy,
+and twelve seed 134,831, 327,009 and 328,701. Nearly every track that no
+engine pair can seed leaves the sector in phi before it has stubs in two
+layers.
 
 Occupancies are nominal (4 stubs per link per event on average), high (10) and
 full (15 stubs on every link in every event).
@@ -1140,11 +1158,11 @@ The default tables send every r-or-z bin of a layer to the same ports, use
 ``phi[11:9]`` as the region, accept the inner bend plus or minus one in the
 pair window, and accept the same region, both neighbours and any further
 region the inner bend can reach over the pair's radius range. The cuts are
-``|rinv|`` up to 1,500 to 1,550 for barrel pairs and 1,650 to 1,750 for pairs
-with a disk, ``|z0|`` up to 20 cm for barrel pairs and 30 to 50 cm for pairs
-with a disk (whose r has only 1 cm resolution), and the tan(lambda) range of
-the pair's geometry widened by the rounding. The rate figures are in
-``runs/model_rates.md``.
+``|rinv|`` up to 1,500 to 1,550 for barrel pairs and D3-D5 and 1,650 to 1,750
+for the other pairs with a disk, ``|z0|`` up to 20 cm for barrel pairs and 30
+to 50 cm for pairs with a disk (whose r has only 1 cm resolution), and the
+tan(lambda) range of the pair's geometry widened by the rounding. The rate
+figures are in ``runs/model_rates.md``.
 
 RTL notes
 ---------
