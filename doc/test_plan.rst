@@ -329,6 +329,119 @@ Test                  Planted change and first failure
 ``spy_whole_records`` the two window words swapped: 158 words of record 1 differ
 ===================== ==========================================================================
 
+Thirteenth engine
+-----------------
+
+These tests take engine 12's layer pair from the model's own pair list
+through the DPI-C side of the testbench, so they follow whatever pair the
+model gives and fail while it gives none. Their stubs come from three sources
+of ``tb_model.cpp``:
+
+* engine 12's source keeps the stubs of the pair's two layers from a
+  generated event, puts each on the link of its phi sixth, and adds one to
+  three tracks crafted for the pair, with ``|z0|`` up to 8 cm and a curvature
+  code drawn up to 1.3 times the default rinv cut, so that a narrower cut
+  passes fewer seeds,
+* at full occupancy the same fills every link to 15 stubs of the two layers,
+  with a bundle of four tracks at the head of one link whose 16 seeds
+  overflow the engine's seed buffer,
+* the merger source gives each engine *e* of merger 1 ``1 + (E + e) mod 3``
+  straight tracks, so that the engines hold 1, 4 or 9 seeds and merger 1
+  always more than eleven.
+
+Each test starts with empty events and returns to them before a snapshot,
+so the counters read after it hold exactly the events that the model
+checked.
+
+======================================= ================================================================
+Test                                    What it shows
+======================================= ================================================================
+``engine12_pair``                       40 events of engine 12's source, every frame equal to the model,
+                                        merger 1 sending engine 12's seeds (and merger 0 none of them),
+                                        ports 24 and 25, engine 12 and merger counters equal to the
+                                        model's sums. With ``+occupancy=full`` the truncation counters
+                                        of both ports and all five engine counters must count
+``engine12_tables``                     engine 12's cuts (rinv and z0 narrowed), seven inverse dr
+                                        entries and its window (same region only) written in the shadow
+                                        bank and committed, then the odd r-or-z bins of its inner layer
+                                        moved from port 24 to port 25 in the other bank and committed.
+                                        After each commit the frames follow the model with the new
+                                        tables, with fewer seeds than the default tables give, and after
+                                        the second fewer copies at port 24 and more at port 25. Writes
+                                        to engine 12's tables 64 cycles into the busy time and in its
+                                        last cycle are refused with 0x02, one in the first cycle after
+                                        the busy time is accepted
+``engine12_counters``                   CONFIG reads 13 engines, queue depth 8 and six links. Counters
+                                        112 to 115 and 224 to 228 after full traffic equal the model and
+                                        are all non-zero, a snapshot and a clear in one write show the
+                                        counts before the clear, nominal traffic after it is counted from
+                                        zero, and a clear alone gives zero. Counters 116, 127, 229, 231,
+                                        232 and 239 read zero throughout
+``merger_seven``                        21 crafted events. In each out 1 frame the engines of the seeds
+                                        follow the rule from the model's seed counts (start at engine
+                                        6 + (E mod 7), then one seed a step from the next engine that
+                                        holds one), count 11 and the merge truncation flag set, at least
+                                        seven events in a row from every start engine, and counters 242
+                                        and 243 equal to the sums of the frames and to the model
+``rx_reset_4 +source=engine12_full``    the rx reset of link 4 at full occupancy of engine 12's source,
+                                        merger 1 sending engine 12's seeds after the rejoin, and engine
+                                        12's counters equal to the model
+``pipeline_reset +source=engine12``     the pipeline reset test with engine 12's source, merger 1
+                                        sending engine 12's seeds after the second reset
+======================================= ================================================================
+
+A commit over SPI can flip the bank while its status byte is still being
+shifted, so ``engine12_tables`` places its commits on the register bus in
+phase 2 and finds the flip at the next phase 0. The two refused writes would
+have removed engine 12's seeds from the bank that the second commit makes
+active, so a write that landed in spite of its 0x02 shows there as frames
+that differ from the model.
+
+At 22f8396, where the model and the RTL gave engine 12 no pair and zero
+tables, a first form of these tests (the same checks, with the commits of
+``engine12_tables`` still made over SPI) failed on all seven lines, each on
+its own checks, for example "the model gives engine 12 no layer pair",
+"counter 112: the model counts nothing in the nominal traffic" and "event
+794: engine 12 holds no seed". With the pair, at b4a7c71, all seven pass in
+``TB_RELEASE=1 BUILD_JOBS=4 JOBS=6 tb/run_tests.sh``, where the whole list
+passed (73 lines, 75 results with the two comparisons of runs) in about 39
+minutes:
+
+======================================= ======== ===================================================
+Line                                    Run time Figures from the log
+======================================= ======== ===================================================
+``engine12_pair``                       58 s     78 engine 12 seeds in 38 of 40 out 1 frames
+``engine12_pair +occupancy=full``       59 s     429 seeds, ports 24 and 25 truncated 639 and 502
+                                                 copies, 89 seeds truncated in the engine
+``engine12_tables``                     132 s    3 seeds with the new tables against 55 with the
+                                                 default ones, then port 24 took 30 copies (110 by
+                                                 default) and port 25 187 (107)
+``engine12_counters``                   275 s    CONFIG 0x0006080D, all nine counters non-zero
+``merger_seven``                        35 s     21 events in a row by the rule, 231 seeds sent and
+                                                 455 truncated
+``rx_reset_4 +source=engine12_full``    100 s    1,180 engine 12 seeds counted, equal to the model
+``pipeline_reset +source=engine12``     34 s     9 out 1 frames with engine 12 seeds in the 10
+                                                 events after the second reset
+======================================= ======== ===================================================
+
+Each line was also seen to fail on a planted change in a scratch copy of the
+testbench, not kept:
+
+=============================================== ================================ =====================================================
+Planted change                                  Test                             First failure
+=============================================== ================================ =====================================================
+model's engine 12 window, inverse dr and cuts   every line above                 "out 1 event 794: frame differs from the model"
+zeroed, the RTL's kept                                                           (787 in ``pipeline_reset``, 790 in ``rx_reset_4``
+                                                                                 and ``engine12_tables``, 7aa in
+                                                                                 ``engine12_counters``)
+counter 232 read in place of 224                ``engine12_pair``,               "counter 224 reads 0, model 153" (1,196 in
+                                                ``engine12_counters``            ``engine12_counters``)
+CONFIG expected to give one engine more         ``engine12_counters``            "CONFIG 0006080d gives 13 engines"
+table writes not passed to the model            ``engine12_tables``              "out 1 event 8e8: frame differs from the model"
+rotation checked from E mod 6                   ``merger_seven``                 "event 794: seed 1 from engine 7, engine 8 expected"
+counter 240 read in place of 242                ``merger_seven``                 "counter 242 reads 0, model 231, frames 231"
+=============================================== ================================ =====================================================
+
 Not yet covered
 ---------------
 
