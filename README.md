@@ -3,9 +3,11 @@
 FPGA image of the stub-pair pre-router of a Level-1 tracker-trigger board, on
 a Lattice LFE5U-85F, speed grade 7, CABGA554. Six front-end links bring one
 time-multiplexed event every 16 bunch crossings. Each stub is copied to every
-seeding-layer pair it belongs to, routed through 24 arbitrated crossbar ports
-(three queues each, one per pair of links) to twelve seed engines, and the seeds leave on two output links at a fixed
-latency. Everything in the core runs at 80 MHz from the 40 MHz reference.
+seeding-layer pair it belongs to, routed through 26 arbitrated crossbar ports
+(three queues each, one per pair of links) to thirteen seed engines, and the
+seeds leave on two output links at a fixed latency. The default build has
+thirteen engines; `ENGINES=12` (for example `TOP_PARAMETERS="-G ENGINES=12"`)
+builds the twelve of release 1.1, and both builds are linted in CI. Everything in the core runs at 80 MHz from the 40 MHz reference.
 
 The design is described in `doc/`:
 
@@ -32,8 +34,8 @@ branches run side by side: one synthesizes the whole design with yosys, packs
 it with nextpnr for the LFE5U-85F-7 CABGA554, checks the pins, the PLL
 settings and the floorplan against the Trellis database and runs the flow
 checks on their bad inputs; one builds the top-level testbench in Verilator,
-runs its test list, the HyperRAM model's bench and the engine and receive
-unit benches (`make tb`); and one checks that the
+runs its test list, the HyperRAM model's bench, the engine bench on engine 3
+and on engine 12 and the receive unit bench (`make tb`); and one checks that the
 planted faults are caught. The tools expected on the path are yosys (with
 `read_slang`), nextpnr-ecp5, ecppack, Verilator 5 and Icarus Verilog 13.
 
@@ -44,7 +46,7 @@ Other targets:
 | `make pnr SEED=n` | full-size place and route of one seed, with a placement dump before routing and the clock skew measured after it, stopped after `PNR_TIME_LIMIT` seconds (6,000) |
 | `make pnr-all` | the committed seed and three others side by side, all reported |
 | `make paths` | every failing core endpoint of the committed seed with its worst path, grouped by unit, in `build/flow/paths_<seed>.txt` (`scripts/timing_paths.py`, from the run's detailed timing report and SDF file, after checking each clock's worst path and every endpoint arrival against nextpnr's report) |
-| `make release` | lint, models, tests, coverage, four-state run, netlist smoke test, long runs, four seeds, crossing check, bitstream, side by side with a summary in `build/release` (`flow/release.sh`) |
+| `make release` | lint, models, tests (with the further cases of `tests/cases/tb/tests_release.txt`), coverage, four-state run, netlist smoke test, long runs, four seeds, crossing check, bitstream, side by side with a summary in `build/release` (`flow/release.sh`) |
 | `make coverage`, `make four-state`, `make netlist-smoke`, `make long` | the release's simulation checks one by one |
 | `make model` | the Rumur protocol models of the spy's read capture and buffer hand-over (needs the `rumur` package), outside CI |
 | `make ooc UNIT=...` | out-of-context place and route of one unit on two seeds, `OOC_REPORT_OPTIONS='--detailed-timing-report --sdf $(OOC)_$*.sdf'` for the input of `scripts/timing_paths.py` |
