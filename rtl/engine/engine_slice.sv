@@ -623,7 +623,7 @@ module engine_slice
 
   // Seed buffer: even and odd seed indices in two LUT RAMs, so both
   // calculators can write in one cycle. Two events deep, addressed by
-  // {event parity, index/2}. Event n writes from W+50 on, after the last read
+  // {event parity, index/2}. Event n writes from W+49 on, after the last read
   // of event n-2 in W+47, its hand-over to the merger being the one of event
   // n-1 then.
   logic [59:0] buffer_even [16];
@@ -632,52 +632,36 @@ module engine_slice
   logic        fill_trunc, fill_trunc_next;
   logic        fill_event;
   logic        write0, write1;
-  logic [3:0]  index0, index1;
+  logic [2:0]  row0, row1;
   logic        write_even, write_odd;
   logic [3:0]  address_even, address_odd;
   logic [59:0] data_even, data_odd;
 
-  assign index0 = fill;
-  assign index1 = fill + 4'(seed_pass[0]);
-  assign write0 = seed_pass[0] && index0 < 4'(SEED_BUFFER);
-  assign write1 = seed_pass[1] && index1 < 4'(SEED_BUFFER);
+  // The room and parity of the fill are flags of their own, set from
+  // fill_next, so each write enable is one LUT of five flops. Decoded from
+  // the fill count it took five LUT levels before its 4.8 ns net to the LUT
+  // RAM write enables (run 88, seed 5). A register on the writes themselves
+  // kept the static placer's legaliser busy for over 50 minutes (run 91).
+  logic fill_room1, fill_room2, fill_odd;
 
-  assign write_even   = (write0 && !index0[0]) || (write1 && !index1[0]);
-  assign write_odd    = (write0 && index0[0]) || (write1 && index1[0]);
-  assign address_even = {fill_event, (write0 && !index0[0]) ? index0[3:1] : index1[3:1]};
-  assign address_odd  = {fill_event, (write0 && index0[0]) ? index0[3:1] : index1[3:1]};
-  assign data_even    = (write0 && !index0[0]) ? seed_word[0] : seed_word[1];
-  assign data_odd     = (write0 && index0[0]) ? seed_word[0] : seed_word[1];
+  assign row0 = fill[3:1];
+  assign row1 = fill[3:1] + 3'(fill_odd && seed_pass[0]);
+  assign write0 = seed_pass[0] && fill_room1;
+  assign write1 = seed_pass[1] && (seed_pass[0] ? fill_room2 : fill_room1);
+
+  assign write_even   = (write0 && !fill_odd) || (write1 && (fill_odd == seed_pass[0]));
+  assign write_odd    = (write0 && fill_odd) || (write1 && (fill_odd != seed_pass[0]));
+  assign address_even = {fill_event, (write0 && !fill_odd) ? row0 : row1};
+  assign address_odd  = {fill_event, (write0 && fill_odd) ? row0 : row1};
+  assign data_even    = (write0 && !fill_odd) ? seed_word[0] : seed_word[1];
+  assign data_odd     = (write0 && fill_odd) ? seed_word[0] : seed_word[1];
 
   assign fill_next       = fill + 4'(write0) + 4'(write1);
   assign fill_trunc_next = fill_trunc || (seed_pass[0] && !write0) || (seed_pass[1] && !write1);
 
-  // The writes pass a register, so the LUT RAM write enables come straight
-  // from flops. From the fill count they took up to 12.9 ns (run 88, seed 5).
-  // A seed is then written a cycle after it passes, the last one of an event
-  // in the cycle after the hand-over, and the merger reads it three cycles
-  // later at the earliest.
-  logic        store_even, store_odd;
-  logic [3:0]  store_address_even, store_address_odd;
-  logic [59:0] store_data_even, store_data_odd;
-
   always_ff @(posedge clk) begin
-    if (rst) begin
-      store_even <= 1'b0;
-      store_odd  <= 1'b0;
-    end else begin
-      store_even <= write_even;
-      store_odd  <= write_odd;
-    end
-    store_address_even <= address_even;
-    store_address_odd  <= address_odd;
-    store_data_even    <= data_even;
-    store_data_odd     <= data_odd;
-  end
-
-  always_ff @(posedge clk) begin
-    if (store_even) buffer_even[store_address_even] <= store_data_even;
-    if (store_odd)  buffer_odd[store_address_odd]   <= store_data_odd;
+    if (write_even) buffer_even[address_even] <= data_even;
+    if (write_odd)  buffer_odd[address_odd]   <= data_odd;
   end
 
   // The fill of event n restarts in W+47, the same cycle in which event n-1
@@ -686,6 +670,9 @@ module engine_slice
   always_ff @(posedge clk) begin
     if (rst) begin
       fill                <= '0;
+      fill_room1          <= 1'b1;
+      fill_room2          <= 1'b1;
+      fill_odd            <= 1'b0;
       fill_trunc          <= 1'b0;
       fill_event          <= '0;
       inc_seeds           <= '0;
@@ -693,16 +680,30 @@ module engine_slice
     end else begin
       if (start_delay[SEED_OPEN]) begin
         fill       <= '0;
+        fill_room1 <= 1'b1;
+        fill_room2 <= 1'b1;
+        fill_odd   <= 1'b0;
         fill_trunc <= 1'b0;
         fill_event <= finder_event;
       end else begin
         fill       <= fill_next;
+        fill_room1 <= fill_next < 4'(SEED_BUFFER);
+        fill_room2 <= fill_next < 4'(SEED_BUFFER - 1);
+        fill_odd   <= fill_next[0];
         fill_trunc <= fill_trunc_next;
       end
       inc_seeds           <= 8'(write0) + 8'(write1);
       inc_seeds_truncated <= 8'(seed_pass[0] && !write0) + 8'(seed_pass[1] && !write1);
     end
   end
+
+`ifdef L1TT_SIM
+  always_ff @(posedge clk) begin
+    if (!rst && (fill_room1 != (fill < 4'(SEED_BUFFER)) || fill_room2 != (fill < 4'(SEED_BUFFER - 1))
+                 || fill_odd != fill[0]))
+      $error("engine %0d: fill flags apart from the fill count %0d", ENGINE, fill);
+  end
+`endif
 
   // Hand over to the merger. The count and flag take the seeds of the
   // hand-over cycle itself, which is when the last seed of the event arrives.
@@ -734,20 +735,6 @@ module engine_slice
     else seed_data <= {4'(ENGINE), seed_index[0] ? read_odd : read_even};
   end
 
-`ifdef L1TT_SIM
-  // The served event's half is written only in the cycle after the hand-over,
-  // with the seeds that passed in the hand-over cycle, so it is stable from
-  // the next cycle on.
-  logic served_any;
-
-  always_ff @(posedge clk) begin
-    if (rst) served_any <= 1'b0;
-    else if (seeds_ready) served_any <= 1'b1;
-    if (!rst && served_any && !seeds_ready && ((store_even && store_address_even[3] == served_event)
-                                 || (store_odd && store_address_odd[3] == served_event)))
-      $error("engine %0d: seed buffer of the served event written after its hand-over", ENGINE);
-  end
-`endif
 
   logic unused;
   assign unused = ^{outer_close, inner_count, rank_index[4],

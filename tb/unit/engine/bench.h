@@ -238,13 +238,13 @@ class Bench {
           expect(false, "seeds_ready at an unexpected cycle", r, 0, -1);
         } else {
           reading = static_cast<int>(r / 32);
-          read_slot = -1;
+          read_slot = 0;
           seen[reading].ready = true;
           seen[reading].count = top->seed_count;
           seen[reading].trunc = top->trunc;
         }
       }
-      if (reading >= 0 && read_slot >= 0 && read_slot < 11) {
+      if (reading >= 0 && read_slot < 11) {
         top->seed_index = read_slot;
       } else {
         top->seed_index = static_cast<int>(c % 16);
