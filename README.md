@@ -84,72 +84,73 @@ and route figures are in `runs/pnr_full.md`, the release runs in
 
 | Item | State | Figures and source |
 |---|---|---|
-| Units of the requirements' table | built | 6 receive links with alignment rings and input delay training, 6 taggers, 24 crossbar ports, 12 seed engines with 96 MULT18, 2 mergers and transmit links, 48-bit counters with snapshot, spy capture with its HyperRAM controller, SPI host port and register bus |
+| Units of the requirements' table | built | 6 receive links with alignment rings and input delay training, 6 taggers, 26 crossbar ports (24 in release 1.1), 13 seed engines with 104 MULT18 (12 with 96 in release 1.1), 2 mergers and transmit links, 48-bit counters with snapshot, spy capture with its HyperRAM controller, SPI host port and register bus |
 | Top-level tests against the model | pass at bc38168 | 68 of 68 results (67 test lines and the frame-start check) with the RTL's assertions on (`L1TT_SIM`) in the release run of bc38168 (`runs/release_1.1.md`); the CI run is in the CI row |
 | Model unit tests | pass | 9 programs, `make refmodel`, release run of 67bc01b, and at f43d3c5 with the shared-queue tests (crossbar 755 checks) |
 | Protocol models | pass | read capture and buffer hand-over, each rule's variant fails, `make model` in the release run of 67bc01b (`model/protocol`) |
 | Unit benches | pass | engine 57,877 checks against the step reference and 106,002 against the model, receive link and tagger 109 checks, HyperRAM model 1,454 checks in Icarus and Verilator with its pin timing checks and its bad runs that must fail, all in `make tb` of the release run of bc38168; host 2,312, 101 and 4,160 checks in Verilator and the top-level unit bench in both divider phases and with thirteen engines (bc38168); spy 2,559 checks, failing on any RTL assertion message (6e2a8cb, whose spy sources bc38168 keeps) |
 | Planted faults | caught | 7 of 7 non-equivalent faults caught (F001 in the LPF and F008 in the HyperRAM PLL's phase by the pin check, F009 and F010 by lint, F002, F005 and F006 by the smoke tests), F004 shown equivalent, CI runs of c8c73f6 and 5d21db2, `tests/faults/faults.tsv` |
 | CI | passes | `.ci/run` in a fresh clone with an empty HOME: 1,413 s of `make test` at d35a5ef (the RTL of release 1.1, bc38168) on an otherwise idle machine, over the twenty minutes aimed at, and 1,743 s at 76ee348 on a machine shared with the host mutant runs; 1,487 s at ef84a7a, 805 s at 2232321 with 38 test lines |
-| Out of context, a third over the clock | met but the merger's hold | one DSP row of four engines 124.24 and 128.83 MHz (b595c30, `runs/ooc_engine.md`), host 144.74 and 141.82 MHz (5dd4e67, `runs/ooc_host.md`), spy core 136.39 and 121.83, hram 137.78 and 135.17 MHz (924e4ff, `runs/ooc_spy.md`), receive link core 118.98 and 117.07 MHz (7db9e2e, `runs/ooc_rx.md`), tagger 155 to 158 MHz (07db65c), transmit side 190.7 to 201.7 MHz against 160 MHz (a2260b7, `runs/ooc_tx.md`). The merger's core paths reach 127.94 and 128.93 MHz in the transmit harness (287e925), and nextpnr still fails that run on hold violations of the harness's fabric-routed core clock |
+| Out of context, a third over the clock | met | one DSP row of four engines 124.24 and 128.83 MHz (b595c30, `runs/ooc_engine.md`), host 144.74 and 141.82 MHz (5dd4e67, `runs/ooc_host.md`), spy core 136.39 and 121.83, hram 137.78 and 135.17 MHz (924e4ff, `runs/ooc_spy.md`), receive link core 118.98 and 117.07 MHz (7db9e2e, `runs/ooc_rx.md`), tagger 155 to 158 MHz (07db65c), transmit side 190.7 to 201.7 MHz against 160 MHz (a2260b7, `runs/ooc_tx.md`). The transmit harness with merger 1 over seven engines and its core clock on a port passes on both seeds: core 129.13 and 127.96 MHz, tx_sclk 212.36 and 210.75 MHz, no hold violation (781932b, `runs/ooc_tx.md`) |
 | Whole-design synthesis | done | 55,812 LUT4 by nextpnr's count, 57,583 FF, 148 DP16KD and 4 PDPW16KD, 96 MULT18X18D (release run of bc38168, 742 s) |
 | Full-size placement | done | 106% of the requirements' 52,600 LUTs, 57,583 FF, 152 of 208 EBR against 110, 96 of 156 MULT18, the engines' hard blocks and the receive and transmit domains bound (release run of bc38168) |
 | Full-size routing and timing | the committed seed and one other meet every clock | release run of bc38168: all four seeds routed; the committed seed 3 and seed 1 meet every clock and hold (core 85.29 and 86.21 MHz); seeds 2 and 5 reach 74.81 and 77.45 MHz core; tx 157.16 to 166.69, rx 364.03 and above, hram 115.79 to 123.47, rwds 176.43 to 199.76 MHz, no hold violation on any seed. Crossings: 22 of 22 within budget on all four seeds. Run 87, the same commit from another clean checkout, gave the same figures |
 | Release checks | pass | release run of bc38168: every step passed (`runs/release_1.1.md`) |
 | Bitstream | packs | `make bit` in the release run of bc38168 (seed 3, which meets every clock), not loaded on a device |
-| Seed-finding rate (model) | recorded | tracks above 2 GeV seeded at the output in 99.83%, 97.99% and 97.53% of cases at nominal, high and full occupancy, `runs/model_rates.md` |
-| Thirteenth engine | floorplan binds | `ENGINES=13` elaborates and lints, and `make floorplan` of its netlist binds 104 multipliers and 130 engine block RAMs, engine 12 in row 58 with its block RAMs in row 70 (e46e254, `doc/floorplan.rst`). Its tables are zero and it was not placed |
+| Seed-finding rate (model) | recorded | twelve engines: tracks above 2 GeV seeded at the output in 99.83%, 97.99% and 97.53% of cases at nominal, high and full occupancy, `runs/model_rates.md` |
+| Thirteenth engine, function | built and tested | engine 12 seeds on D3-D5 through ports 24 and 25, chosen from the model's track losses (`doc/spec.rst`, "Model"); its tables are generated with the others and can be rewritten over SPI. Seven top-level lines for it (`engine12_pair` at nominal and full occupancy, `engine12_tables`, `engine12_counters`, `merger_seven`, `rx_reset_4 +source=engine12_full`, `pipeline_reset +source=engine12`), each seen failing on a planted change; the whole list with the release lines passed 75 of 75 at b4a7c71 (the RTL of 22f8396 with the tests); engine bench on engine 12, 57,877 and 106,002 checks (524126c); design review rows R73 to R79 |
+| Thirteenth engine, model rates | recorded | with 100,000 events at each occupancy, thirteen engines seed 134,819, 326,469 and 328,014 tracks above 2 GeV at the output at nominal, high and full occupancy, and twelve seed 134,831, 327,009 and 328,701: engine 12 costs 12, 540 and 687 tracks, because its seeds crowd merger 1's eleven a frame (merge truncation of link 1 3.03%, 15.06% and 22.26% against 2.22%, 12.12% and 19.02%); no port truncates a copy (`runs/model_rates.md`) |
+| Thirteenth engine, full size | not closed | see known issue 1 and `runs/pnr_full.md`, fifteenth round |
 
 ## Known issues
 
-1. **The core clock is met on two seeds of four.** In the release run of
-   bc38168 the committed seed 3 and seed 1 meet every clock and hold (core
-   85.29 and 86.21 MHz), which is the release criterion, but seeds 2 and 5
-   miss the core clock (74.81 and 77.45 MHz, -0.87 and -0.41 ns), so the
-   core still differs by up to 11 MHz between seeds of one netlist. Their
-   failing paths are logic inside one unit with a long last net: on seed 2
-   the spy's start request (`start_pending` through the spy register decode
-   to `start_accepted` and on to `sequence_next`, eight LUT levels, 28
-   endpoints), on seed 5 engine 11's seed buffer write enable (`fill` to
-   `write_odd`, whose net to the LUT RAM write enables takes 4.80 ns, 4
-   endpoints). Neither is fixed. Any change to the netlist changes every
-   seed's placement, so which seeds pass after a change is known only from
-   a new run. Six rounds each removed a cause named from the reports
-   (`runs/pnr_full.md`, eleventh to fourteenth rounds): schedule decodes
-   from one timeline, the mergers' frame logic, the spy's context select,
-   the links' frame flags into the timeline's load, the reset trees (the
-   last in bc38168: a pipeline reset source register with plain copies, and
-   a core reset copy per link for the host's link registers) and the spy,
-   host, engine, merger and HyperRAM decodes. `make pnr` takes a router
-   step of 0.5 since run 85, and every seed has routed since, in 73 to 142
-   iterations; with the step of 1.03 a seed diverged in runs 78, 80, 83 and
-   84 (`runs/pnr_full.md`, "Seed 3 routing"). Whether the smaller step costs
-   core timing was not measured. The same netlist, settings and thread count
-   give the same result: runs 87 and 88 agree to every figure.
-2. **The design is larger than the plan's estimate.** 55,812 LUT4 by
-   nextpnr's count in the release run of bc38168 against the requirements'
-   52,600, and 152 EBRs against 110 (148 DP16KD and 4 PDPW16KD). The counter
+1. **The thirteen-engine build is not closed at full size, and release 2.0
+   is not made.** RUN94_TEXT Four placements of the thirteen-engine netlist
+   came before it (`runs/pnr_full.md`, fifteenth round). Run 89 (the RTL of
+   release 1.1 with thirteen engines, 5/4/4 over the DSP rows) reached
+   router2 iteration 30 to 35 with 7,170 to 9,572 overused wires, against
+   474 at iteration 34 for twelve engines, and was stopped; its placed wire
+   was 18% above release 1.1's. Runs 90 to 92 did not leave the static
+   placer's strict legaliser within 25 to 55 minutes on any seed, and run 93
+   showed the cause: a register on each engine's seed buffer writes, which
+   524126c takes back out. Release 1.1 (twelve engines, bc38168) keeps every
+   clock met on its committed seed and seed 1, and its seeds 2 and 5 missed
+   the core clock on the spy's start request and engine 11's seed buffer
+   write enable, both rebuilt since (22f8396, 524126c) but not yet placed
+   with twelve engines. Rounds so far for thirteen engines: the floorplan's
+   rows (runs 89 to 91), the spy start decode, the seed buffer write enables,
+   the reset alignment and the training movers' registers. Any change to the
+   netlist changes every seed's placement, so which seeds pass is known only
+   from a run. `make pnr` takes a router step of 0.5 since run 85; with the
+   step of 1.03 a seed diverged in runs 78, 80, 83 and 84 (`runs/pnr_full.md`,
+   "Seed 3 routing"). The same netlist, settings and thread count give the
+   same result: runs 87 and 88 agree to every figure.
+2. **The design is larger than the plan's estimate.** With thirteen
+   engines 59,084 LUT4 by nextpnr's count (run 90) against the requirements'
+   52,600 for twelve, 63,277 of the 83,640 COMB sites (75%), and 162 EBRs
+   against 110 (158 DP16KD and 4 PDPW16KD); the twelve-engine release run of
+   bc38168 had 55,812 LUT4 and 152 EBRs. The counter
    bank takes about 7,000 COMB sites against 3,000 for the whole monitoring
    unit. A bank of 3,943 was built and taken back out, because its
    flip-flops spread over the die and it added about 100,000 of wire
-   (`runs/ooc_host.md`). One engine with its two ports and calculators took
-   about 3,370 COMB sites against about 2,800 at 67bc01b, most of it the
-   crossbar queues in LUT RAM (halved since) and the 32 parallel pair tests,
+   (`runs/ooc_host.md`). One engine with its two ports and calculators takes
+   about 3,300 COMB sites against about 2,800 in the requirements' table,
+   most of it the crossbar queues in LUT RAM (halved since 67bc01b) and the
+   32 parallel pair tests,
    the six receive links with their training about 8,800 against 4,200, and
    the spy 2,407 LUT4 against its 2,500. The register copies of the timeline
    and the table write bus and the per-pair broadcast stage added about
    2,600 flip-flops. The figures are reported as measured.
-3. **Out-of-context timing under a third of margin.** The merger reaches
-   127.94 and 128.93 MHz in the transmit harness against 106 MHz (287e925,
-   `runs/ooc_tx.md`), but `make ooc UNIT=tx` still fails on 1 and 21 hold
-   violations. They are clock skew of the harness, whose core clock nextpnr
-   routes on fabric wires out of context (0.82 to 3.88 ns at the sinks),
-   and the full-size runs have none. Every other unit meets 106 MHz out of
-   context: one DSP row of four engines 124.24 and 128.83 MHz (b595c30), the
-   host 144.74 and 141.82 MHz (5dd4e67), the spy core 136.39 and 121.83 MHz
-   (924e4ff) and the receive link's core side 118.98 and 117.07 MHz
-   (7db9e2e). These are each unit in a harness of its own; the full die takes
-   the margin back.
+3. **Out-of-context figures leave the die out.** Every unit meets a third
+   over its clock in a harness of its own: the transmit harness with merger
+   1 over seven engines 129.13 and 127.96 MHz core (781932b), one DSP row of
+   four engines 124.24 and 128.83 MHz (b595c30), the host 144.74 and 141.82
+   MHz (5dd4e67), the spy core 136.39 and 121.83 MHz (924e4ff) and the
+   receive link's core side 118.98 and 117.07 MHz (7db9e2e). The transmit
+   harness now takes its core clock on a port, because out of context
+   nextpnr promotes no clock and a DCCA of the harness's own was not routed
+   (`runs/ooc_tx.md`), so its core-to-transmit crossing is judged at full
+   size only. The full die takes the margin back.
 4. **The logic is not floorplanned.** `flow/floorplan.py` binds the engines'
    multipliers and block RAMs, the link, tagger, merger and spy block RAMs by
    their pins, the divider-phase flops by the transmit pins and the logic of
@@ -339,8 +340,36 @@ and route figures are in `runs/pnr_full.md`, the release runs in
     registers of their own, and `flow/kept_copies.ys` checks the reset copies
     and the mergers' ready decodes by name after synthesis; copies made in
     other ways are not checked there (the engines' slice resets are checked
-    only as at least two). The core reset now reaches the pipeline reset
-    copies a cycle later than the other core registers, and the host's
-    early copy of the pipeline reset request relies on the request's write
-    data holding over both register-bus stages, which a simulation check
-    holds but nothing in synthesis.
+    only as at least two). The host's early copy of the pipeline reset
+    request relies on the request's write data holding over both
+    register-bus stages, which a simulation check holds but nothing in
+    synthesis. The pipeline, link and transmit resets take the core reset
+    synchronizer's release one and two stages early and are released in the
+    same cycle as the core reset (a simulation check at each release); they
+    assert two cycles after it.
+19. **Engine 12 costs tracks in the model.** Of five candidate pairs, D3-D5
+    loses the fewest tracks at the output, and still 12, 540 and 687 at
+    nominal, high and full occupancy in 100,000 events, because merger 1
+    still sends eleven seeds a frame and its seventh engine crowds the
+    others out. Nearly every track that no pair seeds leaves the sector in
+    phi before it has stubs in two layers. Only five pairs were tried. Six
+    of the older cut values do not follow the rounding rule of the cut
+    study; L2-D1's z0 cut is 30 cm against a largest true value of 33 cm.
+    The commands of the older sections of `runs/model_rates.md` need
+    `--engines 12` since the model's default became thirteen.
+20. **Test gaps of the thirteen-engine tests.** `full_occupancy` and
+    `pipeline_reset_counts` check the counters of ports 0 to 23 and engines
+    0 to 11 only, and `merger_counter_order` sums engines 6 to 11 for merger
+    1, which holds only because its source has no D5 stubs.
+    `merger_seven` checks the rotation rule apart from the model but takes
+    each engine's seed count from the model. No counter clear is made in
+    the middle of engine 12 traffic, `pipeline_reset +source=engine12`
+    compares no counter, and the engine 12 sources spread stubs over the
+    links by phi rather than over the disk links. `engine12_tables`
+    rewrites 7 of the 128 inverse dr entries, and 6 of the 23 unused counter
+    slots are read. The older helper `commit_and_find_flip` misreads a flip
+    that falls inside the status byte; `commit_busy_end` and
+    `commit_busy_last` pass because of where their writes fall.
+    Eighteen lines, further cases of tests that CI runs and five spy corner
+    tests, run only in a release (`tests/cases/tb/tests_release.txt`,
+    `doc/test_plan.rst`).

@@ -2332,3 +2332,24 @@ one row. Run 91 places that floorplan on all four seeds. Run 92, side by
 side, places the same RTL with run 89's 5/4/4 share (a change made in its
 clone only, 5c88cd6, not on main) on seeds 3 and 1, in case the middle row
 does not legalise either.
+
+### Runs 91 to 93: the seed buffer register keeps the legaliser busy
+
+Run 91 (31a9fdc, engine 12 in the middle row, four seeds) and run 92 (the
+same RTL with run 89's 5/4/4 share, seeds 3 and 1) both reached the strict
+legaliser after the usual 570 analytic iterations (at 20:45 and about
+20:58) and were still in it at 21:40 and 21:12, when they were stopped. So
+the row of engine 12 was not the cause. Between run 89, which left the
+legaliser, and runs 90 to 92 the RTL gained the spy's start decode, the
+reset alignment, the training movers' registers and a register on every
+engine's seed buffer writes (two enables, eight address and 120 data flops
+an engine, 1,690 flops in all in front of the LUT RAM). Run 93 (d63b3be, a
+change in its clone only) took that register out of the RTL of run 91 and
+left the legaliser within minutes on seed 3 (85,797 cells, HPWL 840,331
+after legalising, 642,686 after 30 refinement iterations, against 646,812
+in run 89).
+
+Fix (524126c): the seed buffer is written in its cycle again, and the
+fill's room for one and for two seeds and its parity are flags set from
+`fill_next`, so each write enable is one LUT of five flops instead of five
+LUT levels from the fill count. Run 94 places it on all four seeds.
