@@ -2353,3 +2353,7 @@ Fix (524126c): the seed buffer is written in its cycle again, and the
 fill's room for one and for two seeds and its parity are flags set from
 `fill_next`, so each write enable is one LUT of five flops instead of five
 LUT levels from the fill count. Run 94 places it on all four seeds.
+
+`runs/pnr_placement_13_engines.png` is run 93's seed 3 placement before
+routing (`scripts/placement_png.py` on its placement dump), one colour an
+engine, with engine 12 at the right end of the middle DSP row.
