@@ -13,6 +13,8 @@ task automatic test_long_rates();
   longint done;
   longint totals [11];
   int mismatches;
+  logic [31:0] config_word;
+  int engines;
 
   if (!$value$plusargs("occupancy=%s", occupancy)) occupancy = "nominal";
   if (!$value$plusargs("events=%d", events)) events = 1000;
@@ -58,13 +60,16 @@ task automatic test_long_rates();
   // seeds accepted and truncated, merger seeds sent and truncated per merger
   for (int i = 0; i < 11; i++) totals[i] = 0;
   mismatches = 0;
-  for (int p = 0; p < 24; p++)
+  reg_read(24'h000004, config_word);  // CONFIG
+  engines = int'(config_word[7:0]);
+  if (engines < 12) fail($sformatf("CONFIG gives %0d engines", engines));
+  for (int p = 0; p < 2 * engines; p++)
     for (int c = 0; c < 2; c++) begin
       read_counter(64 + 2 * p + c, value);
       if (value != tbm_count(64 + 2 * p + c)) mismatches++;
       totals[c] += value;
     end
-  for (int e = 0; e < 12; e++)
+  for (int e = 0; e < engines; e++)
     for (int c = 0; c < 5; c++) begin
       read_counter(128 + 8 * e + c, value);
       if (value != tbm_count(128 + 8 * e + c)) mismatches++;
@@ -76,7 +81,8 @@ task automatic test_long_rates();
       if (value != tbm_count(240 + 2 * m + c)) mismatches++;
       totals[7 + 2 * m + c] += value;
     end
-  if (mismatches != 0) fail($sformatf("%0d of 112 counters differ from the model", mismatches));
+  if (mismatches != 0)
+    fail($sformatf("%0d of %0d counters differ from the model", mismatches, 9 * engines + 4));
 
   $display("long_rates: occupancy %s events %0d counted %0d copies %0d copies_truncated %0d pairs %0d pairs_truncated %0d outer_untested %0d seeds %0d seeds_truncated %0d merger0_sent %0d merger0_truncated %0d merger1_sent %0d merger1_truncated %0d counter_mismatches %0d",
            occupancy, events, tbm_counted_events(), totals[0], totals[1], totals[2], totals[3], totals[4],
