@@ -211,3 +211,29 @@ crossing has no measured pair, the assumed figure stays and the check says so
 in its output. The re-route gave 2.20 ns on the frame-start path against
 2.58 ns in the original run 52 of the same placement, so routing with one
 thread does not repeat the routing of three.
+
+## Thirteen engines: the release checks of 0137b7f without place and route
+
+These are the checks of `flow/release.sh` but place and route, the
+crossings and the bitstream, run side by side from a fresh clone of 0137b7f
+(thirteen engines by default, the engine 12 tests merged) on a machine
+shared with full-size runs, with `TB_RELEASE=1`, six simulation jobs and a
+script outside the repository that calls the same make targets. Place and
+route were run apart (runs 91 to 94, `runs/pnr_full.md`). Since 0137b7f the
+seed buffer's write register was taken back out (524126c), the selftest's
+expected line changed and the long-run bench reads every engine's
+counters, so these figures are of 0137b7f's RTL.
+
+| Check | Status | Figures |
+|---|---|---|
+| lint (13 and 12 engines) | pass | 15 s |
+| reference model | pass | 9 of 9 programs |
+| protocol models | pass | every rule's variant fails as it must |
+| synthesis | pass | 1,008 s |
+| pins, floorplan | pass | floorplan 4/5/4, 104 multipliers and 130 engine block RAMs bound |
+| selftest | fail | the floorplan-off case expected the twelve-engine build's 96 unbound multipliers and got 104; the expected line is 104 since |
+| top-level list with the release lines | pass | 75 of 75 (73 lines and the two frame-start checks), HyperRAM model 1,454 checks in each simulator, engine bench on engine 3 and engine 12 57,877 and 106,002 checks each, receive bench 109 |
+| coverage | pass | 95.7% of 2,699 lines, 115 uncovered (`runs/coverage.md`) |
+| four-state | pass | no unknown control output, fails on the forced x |
+| netlist smoke | pass | 202 frames, frame start 2,997,814 ps as in the RTL, block RAM and multiplier models over 24,098 cycles |
+| long runs | pass | 3 of 3 within the model's spread, but the bench summed the seed counters of engines 0 to 11 only (`runs/long_runs.md`) |
