@@ -21,6 +21,18 @@ is counted as uncovered ("partly"). Every parameterized copy of a module (each
 engine, each tagger) keeps its own points, so a line is also partly covered
 when one copy missed a branch that the others took. No line is excluded.
 
+## Thirteen engines (0137b7f)
+
+`make coverage` in the release checks of 0137b7f (`runs/release_checks.md`),
+with thirteen engines and the lines of `tests/cases/tb/tests.txt` and
+`tests/cases/tb/tests_release.txt` (73 runs, six at a time, all passed):
+95.7% of 2,699 lines, 96.7% with the partly covered lines, 115 uncovered.
+The uncovered lines are those of bc38168 less two that the engine 12 tests
+now reach (the host's all-tagger table select and one tagger line), with the
+receive training's line numbers moved by the tap movers' registers. The
+module table and the list below are of bc38168 and were not redone line by
+line.
+
 ## Release run of bc38168
 
 The coverage step of the third release run, of bc38168
