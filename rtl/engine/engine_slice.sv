@@ -698,8 +698,12 @@ module engine_slice
   end
 
 `ifdef L1TT_SIM
+  // checked from the first reset on, before which the flops hold nothing
+  logic fill_reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && (fill_room1 != (fill < 4'(SEED_BUFFER)) || fill_room2 != (fill < 4'(SEED_BUFFER - 1))
+    if (rst) fill_reset_seen <= 1'b1;
+    if (fill_reset_seen && !rst && (fill_room1 != (fill < 4'(SEED_BUFFER)) || fill_room2 != (fill < 4'(SEED_BUFFER - 1))
                  || fill_odd != fill[0]))
       $error("engine %0d: fill flags apart from the fill count %0d", ENGINE, fill);
   end
