@@ -257,11 +257,11 @@ task automatic test_full_occupancy();
   longint value;
   int checked;
   int index [$];
-  for (int p = 0; p < 24; p++) begin
+  for (int p = 0; p < 2 * TB_ENGINES; p++) begin
     index.push_back(64 + 2 * p);
     index.push_back(65 + 2 * p);
   end
-  for (int e = 0; e < 12; e++)
+  for (int e = 0; e < TB_ENGINES; e++)
     for (int c = 0; c < 5; c++) index.push_back(128 + 8 * e + c);
   for (int m = 0; m < 2; m++) begin
     index.push_back(240 + 2 * m);
@@ -301,8 +301,8 @@ task automatic test_full_occupancy();
       fail($sformatf("counter %0d reads %0d, model %0d", index[i], value, tbm_count(index[i])));
   end
   for (int c = 0; c < 5; c++) totals[c] = 0;
-  for (int p = 0; p < 24; p++) totals[0] += tbm_count(65 + 2 * p);
-  for (int e = 0; e < 12; e++)
+  for (int p = 0; p < 2 * TB_ENGINES; p++) totals[0] += tbm_count(65 + 2 * p);
+  for (int e = 0; e < TB_ENGINES; e++)
     for (int c = 1; c < 5; c++) totals[c] += tbm_count(128 + 8 * e + c);
   $display("full_occupancy: %0d counters compared over %0d events (%0d checked by the model)", checked,
            last - first, tbm_counted_events());

@@ -104,6 +104,9 @@ module tb_top;
 
   pullup (irq_n);
 
+  // engines of the default build, which engine12_counters checks against CONFIG
+  localparam int TB_ENGINES = 13;
+
   l1tt_top dut (
     .ref_clk, .rx_clk, .rx_data, .tx_clk, .tx_data,
     .hram_ck, .hram_ck_n, .hram_cs_n, .hram_reset_n, .hram_rwds, .hram_dq,

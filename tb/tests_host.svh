@@ -458,8 +458,8 @@ task automatic test_pipeline_reset_counts();
   realtime limit;
   int compared;
   if (!$value$plusargs("reset_last_phase=%d", last_phase)) last_phase = 3;
-  for (int p = 0; p < 48; p++) index.push_back(64 + p);
-  for (int e = 0; e < 12; e++)
+  for (int p = 0; p < 4 * TB_ENGINES; p++) index.push_back(64 + p);
+  for (int e = 0; e < TB_ENGINES; e++)
     for (int c = 0; c < 5; c++) index.push_back(128 + 8 * e + c);
   for (int k = 240; k < 244; k++) index.push_back(k);
   read_index = '{64, 65, 66, 128, 129, 131, 240, 242};
@@ -562,7 +562,7 @@ task automatic read_merger_counts(output longint engine_seeds [2], output longin
   longint value;
   for (int m = 0; m < 2; m++) begin
     engine_seeds[m] = 0;
-    for (int e = 6 * m; e < 6 * m + 6; e++) begin
+    for (int e = 6 * m; e < (m == 0 ? 6 : TB_ENGINES); e++) begin
       read_counter_low(131 + 8 * e, value);
       if (value != probe_shown[131 + 8 * e])
         fail($sformatf("counter %0d reads %0d, %0d reached the bank", 131 + 8 * e, value, probe_shown[131 + 8 * e]));
@@ -714,7 +714,7 @@ task automatic test_merger_counter_order();
     // what the clear dropped, at the bank's inputs
     for (int m = 0; m < 2; m++) begin
       engine_seeds[m] = 0;
-      for (int e = 6 * m; e < 6 * m + 6; e++) engine_seeds[m] += probe_cleared[131 + 8 * e];
+      for (int e = 6 * m; e < (m == 0 ? 6 : TB_ENGINES); e++) engine_seeds[m] += probe_cleared[131 + 8 * e];
       $display("merger_counter_order: cleared for merger %0d: engines %0d seeds, %0d sent and %0d truncated", m,
                engine_seeds[m], probe_cleared[240 + 2 * m], probe_cleared[241 + 2 * m]);
       if (engine_seeds[m] == 0) fail($sformatf("merger %0d: no seed before the clear, the case was not reached", m));

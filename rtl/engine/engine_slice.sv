@@ -699,7 +699,9 @@ module engine_slice
 
 `ifdef L1TT_SIM
   // checked from the first reset on, before which the flops hold nothing
+  /* verilator lint_off PROCASSINIT */
   logic fill_reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
     if (rst) fill_reset_seen <= 1'b1;

@@ -76,6 +76,14 @@ made release 1.1 with the core clock missed on every seed under the rule for
 a release after three rounds and which bc38168 replaces, and 677d802, which
 passed every step but place and route.
 
+## Release 2.0
+
+Release 2.0, the thirteen-engine image, is not made yet. The thirteen-engine
+build is the default, its function is built and tested against the model
+(status table and `runs/release_checks.md`), and its full-size runs have not
+yet met the core clock or finished routing (known issue 1). Release 1.1
+stays the twelve-engine image.
+
 ## Status
 
 Figures come from the commits and runs named with them. The full-size place
@@ -85,18 +93,18 @@ and route figures are in `runs/pnr_full.md`, the release runs in
 | Item | State | Figures and source |
 |---|---|---|
 | Units of the requirements' table | built | 6 receive links with alignment rings and input delay training, 6 taggers, 26 crossbar ports (24 in release 1.1), 13 seed engines with 104 MULT18 (12 with 96 in release 1.1), 2 mergers and transmit links, 48-bit counters with snapshot, spy capture with its HyperRAM controller, SPI host port and register bus |
-| Top-level tests against the model | pass at bc38168 | 68 of 68 results (67 test lines and the frame-start check) with the RTL's assertions on (`L1TT_SIM`) in the release run of bc38168 (`runs/release_1.1.md`); the CI run is in the CI row |
+| Top-level tests against the model | pass at 0137b7f | thirteen engines: 75 of 75 results (73 lines of `tests.txt` and `tests_release.txt` and the two frame-start checks) with the RTL's assertions on (`L1TT_SIM`) in the release checks of 0137b7f (`runs/release_checks.md`); the CI list at the current RTL is in the CI row. Twelve engines: 68 of 68 in the release run of bc38168 (`runs/release_1.1.md`) |
 | Model unit tests | pass | 9 programs, `make refmodel`, release run of 67bc01b, and at f43d3c5 with the shared-queue tests (crossbar 755 checks) |
 | Protocol models | pass | read capture and buffer hand-over, each rule's variant fails, `make model` in the release run of 67bc01b (`model/protocol`) |
-| Unit benches | pass | engine 57,877 checks against the step reference and 106,002 against the model, receive link and tagger 109 checks, HyperRAM model 1,454 checks in Icarus and Verilator with its pin timing checks and its bad runs that must fail, all in `make tb` of the release run of bc38168; host 2,312, 101 and 4,160 checks in Verilator and the top-level unit bench in both divider phases and with thirteen engines (bc38168); spy 2,559 checks, failing on any RTL assertion message (6e2a8cb, whose spy sources bc38168 keeps) |
+| Unit benches | pass | engine 57,877 checks against the step reference and 106,002 against the model, on engine 3 and on engine 12 (D3-D5) at 524126c and in the release checks of 0137b7f, receive link and tagger 109 checks, HyperRAM model 1,454 checks in Icarus and Verilator with its pin timing checks and its bad runs that must fail, all in `make tb` of the release run of bc38168; host 2,312, 101 and 4,160 checks in Verilator and the top-level unit bench in both divider phases and with thirteen engines (bc38168); spy 2,559 checks, failing on any RTL assertion message (6e2a8cb, whose spy sources bc38168 keeps) |
 | Planted faults | caught | 7 of 7 non-equivalent faults caught (F001 in the LPF and F008 in the HyperRAM PLL's phase by the pin check, F009 and F010 by lint, F002, F005 and F006 by the smoke tests), F004 shown equivalent, CI runs of c8c73f6 and 5d21db2, `tests/faults/faults.tsv` |
 | CI | passes | `.ci/run` in a fresh clone with an empty HOME: 1,413 s of `make test` at d35a5ef (the RTL of release 1.1, bc38168) on an otherwise idle machine, over the twenty minutes aimed at, and 1,743 s at 76ee348 on a machine shared with the host mutant runs; 1,487 s at ef84a7a, 805 s at 2232321 with 38 test lines |
 | Out of context, a third over the clock | met | one DSP row of four engines 124.24 and 128.83 MHz (b595c30, `runs/ooc_engine.md`), host 144.74 and 141.82 MHz (5dd4e67, `runs/ooc_host.md`), spy core 136.39 and 121.83, hram 137.78 and 135.17 MHz (924e4ff, `runs/ooc_spy.md`), receive link core 118.98 and 117.07 MHz (7db9e2e, `runs/ooc_rx.md`), tagger 155 to 158 MHz (07db65c), transmit side 190.7 to 201.7 MHz against 160 MHz (a2260b7, `runs/ooc_tx.md`). The transmit harness with merger 1 over seven engines and its core clock on a port passes on both seeds: core 129.13 and 127.96 MHz, tx_sclk 212.36 and 210.75 MHz, no hold violation (781932b, `runs/ooc_tx.md`) |
-| Whole-design synthesis | done | 55,812 LUT4 by nextpnr's count, 57,583 FF, 148 DP16KD and 4 PDPW16KD, 96 MULT18X18D (release run of bc38168, 742 s) |
-| Full-size placement | done | 106% of the requirements' 52,600 LUTs, 57,583 FF, 152 of 208 EBR against 110, 96 of 156 MULT18, the engines' hard blocks and the receive and transmit domains bound (release run of bc38168) |
-| Full-size routing and timing | the committed seed and one other meet every clock | release run of bc38168: all four seeds routed; the committed seed 3 and seed 1 meet every clock and hold (core 85.29 and 86.21 MHz); seeds 2 and 5 reach 74.81 and 77.45 MHz core; tx 157.16 to 166.69, rx 364.03 and above, hram 115.79 to 123.47, rwds 176.43 to 199.76 MHz, no hold violation on any seed. Crossings: 22 of 22 within budget on all four seeds. Run 87, the same commit from another clean checkout, gave the same figures |
-| Release checks | pass | release run of bc38168: every step passed (`runs/release_1.1.md`) |
-| Bitstream | packs | `make bit` in the release run of bc38168 (seed 3, which meets every clock), not loaded on a device |
+| Whole-design synthesis | done | thirteen engines: 59,064 LUT4 by nextpnr's count, 63,271 of 83,640 COMB (75%), 61,479 FF, 158 DP16KD and 4 PDPW16KD, 104 MULT18X18D (run 94, 524126c, 751 s); twelve engines: 55,812 LUT4, 57,583 FF, 148 DP16KD and 4 PDPW16KD, 96 MULT18X18D (release run of bc38168, 742 s) |
+| Full-size placement | done | thirteen engines: every seed of run 94 placed (placed wire 637,702 to 650,402, against 549,374 for release 1.1's seed 3), the engines' hard blocks bound 4/5/4 over the DSP rows. Twelve engines: 106% of the requirements' 52,600 LUTs, 57,583 FF, 152 of 208 EBR against 110, 96 of 156 MULT18, the engines' hard blocks and the receive and transmit domains bound (release run of bc38168) |
+| Full-size routing and timing | twelve engines: the committed seed and one other meet every clock; thirteen engines: not routed yet | thirteen engines: RUN94_ROW. Twelve engines, release run of bc38168: all four seeds routed; the committed seed 3 and seed 1 meet every clock and hold (core 85.29 and 86.21 MHz); seeds 2 and 5 reach 74.81 and 77.45 MHz core; tx 157.16 to 166.69, rx 364.03 and above, hram 115.79 to 123.47, rwds 176.43 to 199.76 MHz, no hold violation on any seed. Crossings: 22 of 22 within budget on all four seeds. Run 87, the same commit from another clean checkout, gave the same figures |
+| Release checks | pass for twelve engines | release run of bc38168: every step passed (`runs/release_1.1.md`). Thirteen engines: every check but place and route, the crossings and the bitstream at 0137b7f, all passing but the selftest's expected line, fixed since (`runs/release_checks.md`) |
+| Bitstream | packs for twelve engines | `make bit` in the release run of bc38168 (seed 3, which meets every clock), not loaded on a device |
 | Seed-finding rate (model) | recorded | twelve engines: tracks above 2 GeV seeded at the output in 99.83%, 97.99% and 97.53% of cases at nominal, high and full occupancy, `runs/model_rates.md` |
 | Thirteenth engine, function | built and tested | engine 12 seeds on D3-D5 through ports 24 and 25, chosen from the model's track losses (`doc/spec.rst`, "Model"); its tables are generated with the others and can be rewritten over SPI. Seven top-level lines for it (`engine12_pair` at nominal and full occupancy, `engine12_tables`, `engine12_counters`, `merger_seven`, `rx_reset_4 +source=engine12_full`, `pipeline_reset +source=engine12`), each seen failing on a planted change; the whole list with the release lines passed 75 of 75 at b4a7c71 (the RTL of 22f8396 with the tests); engine bench on engine 12, 57,877 and 106,002 checks (524126c); design review rows R73 to R79 |
 | Thirteenth engine, model rates | recorded | with 100,000 events at each occupancy, thirteen engines seed 134,819, 326,469 and 328,014 tracks above 2 GeV at the output at nominal, high and full occupancy, and twelve seed 134,831, 327,009 and 328,701: engine 12 costs 12, 540 and 687 tracks, because its seeds crowd merger 1's eleven a frame (merge truncation of link 1 3.03%, 15.06% and 22.26% against 2.22%, 12.12% and 19.02%); no port truncates a copy (`runs/model_rates.md`) |

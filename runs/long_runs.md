@@ -75,6 +75,27 @@ and the runs 1,236 s, 1,450 s and 1,610 s on a machine shared with four
 place-and-route runs. All three passed, and every count of the table above
 came out the same, with the same frame and latency lines.
 
+## Thirteen engines
+
+The release checks of 0137b7f (`runs/release_checks.md`) ran the three long
+runs with thirteen engines, 100,000 events each, in 2,544, 2,804 and 3,078 s
+after a 253 s build on a shared machine. Every frame matched the model and
+every rate was within the model's spread, but the bench summed and compared
+the counters of ports 0 to 23 and engines 0 to 11 only, so its seeds row
+left engine 12 out (2,220,677 seeds at full occupancy, where the merger rows
+count 2,302,300); the merger rows, read from the mergers' own counters,
+include it:
+
+| Occupancy | Merger truncation, RTL | Model, seeds 1 to 5 | Link 1, RTL | Tracks seeded (model, stream) |
+|---|---|---|---|---|
+| nominal | 2.9158% | 2.8270% +- 0.0489% | 3.0839% | 99.79% |
+| high | 14.7585% | 14.7473% +- 0.0309% | 15.0492% | 97.80% |
+| full | 21.9048% | 21.9837% +- 0.0797% | 22.1949% | 97.34% |
+
+Since 403fa63 the bench takes the engine count from CONFIG and reads every
+port's and engine's counters (9 x 13 + 4 = 121 against the model).
+LONG96_TEXT
+
 ## Release run of bc38168
 
 The third release run of 1.1 (`runs/release_1.1.md`) ran the three lines on
