@@ -102,7 +102,7 @@ and route figures are in `runs/pnr_full.md`, the release runs in
 | Out of context, a third over the clock | met | one DSP row of four engines 124.24 and 128.83 MHz (b595c30, `runs/ooc_engine.md`), host 144.74 and 141.82 MHz (5dd4e67, `runs/ooc_host.md`), spy core 136.39 and 121.83, hram 137.78 and 135.17 MHz (924e4ff, `runs/ooc_spy.md`), receive link core 118.98 and 117.07 MHz (7db9e2e, `runs/ooc_rx.md`), tagger 155 to 158 MHz (07db65c), transmit side 190.7 to 201.7 MHz against 160 MHz (a2260b7, `runs/ooc_tx.md`). The transmit harness with merger 1 over seven engines and its core clock on a port passes on both seeds: core 129.13 and 127.96 MHz, tx_sclk 212.36 and 210.75 MHz, no hold violation (781932b, `runs/ooc_tx.md`) |
 | Whole-design synthesis | done | thirteen engines: 59,064 LUT4 by nextpnr's count, 63,271 of 83,640 COMB (75%), 61,479 FF, 158 DP16KD and 4 PDPW16KD, 104 MULT18X18D (run 94, 524126c, 751 s); twelve engines: 55,812 LUT4, 57,583 FF, 148 DP16KD and 4 PDPW16KD, 96 MULT18X18D (release run of bc38168, 742 s) |
 | Full-size placement | done | thirteen engines: every seed of run 94 placed (placed wire 637,702 to 650,402, against 549,374 for release 1.1's seed 3), the engines' hard blocks bound 4/5/4 over the DSP rows. Twelve engines: 106% of the requirements' 52,600 LUTs, 57,583 FF, 152 of 208 EBR against 110, 96 of 156 MULT18, the engines' hard blocks and the receive and transmit domains bound (release run of bc38168) |
-| Full-size routing and timing | twelve engines: the committed seed and one other meet every clock; thirteen engines: not routed yet | thirteen engines: RUN94_ROW. Twelve engines, release run of bc38168: all four seeds routed; the committed seed 3 and seed 1 meet every clock and hold (core 85.29 and 86.21 MHz); seeds 2 and 5 reach 74.81 and 77.45 MHz core; tx 157.16 to 166.69, rx 364.03 and above, hram 115.79 to 123.47, rwds 176.43 to 199.76 MHz, no hold violation on any seed. Crossings: 22 of 22 within budget on all four seeds. Run 87, the same commit from another clean checkout, gave the same figures |
+| Full-size routing and timing | twelve engines: the committed seed and one other meet every clock; thirteen engines: not routed yet | thirteen engines: run 94 (524126c) placed all four seeds and stopped at the 6,000 s limit in router2 (iterations 59 to 71, 14,869 to 16,900 overused wires), so no thirteen-engine clock figure exists. Twelve engines, release run of bc38168: all four seeds routed; the committed seed 3 and seed 1 meet every clock and hold (core 85.29 and 86.21 MHz); seeds 2 and 5 reach 74.81 and 77.45 MHz core; tx 157.16 to 166.69, rx 364.03 and above, hram 115.79 to 123.47, rwds 176.43 to 199.76 MHz, no hold violation on any seed. Crossings: 22 of 22 within budget on all four seeds. Run 87, the same commit from another clean checkout, gave the same figures |
 | Release checks | pass for twelve engines | release run of bc38168: every step passed (`runs/release_1.1.md`). Thirteen engines: every check but place and route, the crossings and the bitstream at 0137b7f, all passing but the selftest's expected line, fixed since (`runs/release_checks.md`) |
 | Bitstream | packs for twelve engines | `make bit` in the release run of bc38168 (seed 3, which meets every clock), not loaded on a device |
 | Seed-finding rate (model) | recorded | twelve engines: tracks above 2 GeV seeded at the output in 99.83%, 97.99% and 97.53% of cases at nominal, high and full occupancy, `runs/model_rates.md` |
@@ -113,7 +113,7 @@ and route figures are in `runs/pnr_full.md`, the release runs in
 ## Known issues
 
 1. **The thirteen-engine build is not closed at full size, and release 2.0
-   is not made.** RUN94_TEXT Four placements of the thirteen-engine netlist
+   is not made.** Run 94 (524126c, four seeds) placed every seed but stopped at the 6,000 s limit in router2 on all four, at iterations 59 to 71 with 14,869 to 16,900 overused wires, after falling to 3,629 to 5,540 around iteration 40: the thirteen-engine netlist has 16 to 18% more placed wire than release 1.1 and does not converge with the present router settings. Four placements of the thirteen-engine netlist
    came before it (`runs/pnr_full.md`, fifteenth round). Run 89 (the RTL of
    release 1.1 with thirteen engines, 5/4/4 over the DSP rows) reached
    router2 iteration 30 to 35 with 7,170 to 9,572 overused wires, against

@@ -94,7 +94,10 @@ include it:
 
 Since 403fa63 the bench takes the engine count from CONFIG and reads every
 port's and engine's counters (9 x 13 + 4 = 121 against the model).
-LONG96_TEXT
+`make long` of 4f0dad2 (fresh clone, shared machine) then passed 3 of 3 with
+every counter compared: seeds 0 of 843,747, 18 of 1,969,232 and 77 of
+2,302,377 over 11 an engine at nominal, high and full occupancy, merger
+figures as above, all within the model's spread.
 
 ## Release run of bc38168
 

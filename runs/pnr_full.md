@@ -2357,3 +2357,14 @@ LUT levels from the fill count. Run 94 places it on all four seeds.
 `runs/pnr_placement_13_engines.png` is run 93's seed 3 placement before
 routing (`scripts/placement_png.py` on its placement dump), one colour an
 engine, with engine 12 at the right end of the middle DSP row.
+
+### Run 94 (524126c): placed, not routed
+
+All four seeds left the legaliser and placed (wire 637,702 to 650,402).
+router2 came down to 3,629 (seed 3, iteration 42) to 5,540 overused wires
+around iteration 40 and then rose again, as in runs 78 and 84 before the
+router step of 0.5; at the 6,000 s limit the seeds stood at iterations 59
+to 71 with 14,869 to 16,900 overused wires (status 124). Run 93 (seed 3,
+the old seed buffer path) turned the same way, from 4,826 at iteration 41
+to 7,579 at 54. Not yet tried: fewer wires (the counter bank, the engines'
+pair tests), and router settings read from these logs.
