@@ -39,7 +39,9 @@ module engine_port
   // The pointers step through the 15 nonzero states of a 4-bit LFSR, which
   // takes one LUT per pointer instead of an incrementer. A full queue that
   // pops and pushes in one step must not write the entry it reads, so DEPTH
-  // stays below 15. Word 0 is never written and stays zero.
+  // stays below 15. Word 0 is written only in a reset, with the broadcast's
+  // copy, which reads zero here from the second cycle of every reset, so
+  // the reset leaves it zero whatever the RAM held before.
   localparam int CNT_W = $clog2(DEPTH + 1);
 
   if (DEPTH > 14) begin : g_depth_check
@@ -102,15 +104,20 @@ module engine_port
     assign unused_link = arrival[LINK_LOW+1 +: 2];
 
     always_ff @(posedge clk) begin
-      if (push[q]) mem[wr_ptr[q]] <= {arrival[COPY_W-1:LINK_LOW+3], arrival[LINK_LOW:0]};
+      if (push[q] || rst) mem[rst ? 4'd0 : wr_ptr[q]] <= {arrival[COPY_W-1:LINK_LOW+3], arrival[LINK_LOW:0]};
     end
 
-    // word 0 must read as zero
     initial begin
       for (int word = 0; word < 16; word++) mem[word] = '0;
     end
 
     assign head[q] = mem[read_address[q]];
+
+`ifdef L1TT_SIM
+    always_ff @(posedge clk) begin
+      if (!rst && mem[0] != '0) $error("engine port: word 0 of queue %0d is not zero out of reset", q);
+    end
+`endif
   end
 
   // Round-robin arbiter, rr is 0 at step 0. The one-hot grant is registered:

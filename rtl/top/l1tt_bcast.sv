@@ -29,11 +29,17 @@ module l1tt_bcast
   logic [BUSES-1:0][COPY_W-1:0]      copy_1;
   logic [BUSES-1:0][2*ENGINES-1:0]   mask_1;
 
+  // The copy is cleared in a reset as well, because the ports rewrite word 0
+  // of their queue RAMs with it then.
   for (genvar q = 0; q < BUSES; q++) begin : g_bus
     always_ff @(posedge clk) begin
-      if (rst) valid_1[q] <= 1'b0;
-      else     valid_1[q] <= in_valid[2*q] || in_valid[2*q+1];
-      copy_1[q] <= in_valid[2*q] ? in_copy[2*q] : in_copy[2*q+1];
+      if (rst) begin
+        valid_1[q] <= 1'b0;
+        copy_1[q]  <= '0;
+      end else begin
+        valid_1[q] <= in_valid[2*q] || in_valid[2*q+1];
+        copy_1[q]  <= in_valid[2*q] ? in_copy[2*q] : in_copy[2*q+1];
+      end
       mask_1[q] <= in_valid[2*q] ? in_mask[2*q][2*ENGINES-1:0] : in_mask[2*q+1][2*ENGINES-1:0];
     end
 

@@ -92,9 +92,13 @@ module l1tt_core
   // the timeline, host, counters and tables alone. A link reset holds the
   // core side of one receive link, and the tx reset seen here only answers
   // the host, since the transmitter has its own synchronizer.
-  logic       pipe_rst;
-  logic [5:0] link_rst;
-  logic       tx_rst_core;
+  // The reset registers power up asserted, like the synchronizers, so the
+  // pipeline never runs on its power-up state before the first reset.
+  /* verilator lint_off PROCASSINIT */
+  logic       pipe_rst    = 1'b1;
+  logic [5:0] link_rst    = '1;
+  logic       tx_rst_core = 1'b1;
+  /* verilator lint_on PROCASSINIT */
   logic       jump_hold, jump_hold_next;
 
   // The pipeline reset is a tree of two registers. pipe_rst_src takes the
@@ -106,7 +110,9 @@ module l1tt_core
   // the copies in run 85. The core reset enters from the synchronizer two
   // stages early, so the copies, like the link and transmit resets, are
   // released in the same cycle as rst. They assert two cycles after it.
-  logic pipe_rst_src;
+  /* verilator lint_off PROCASSINIT */
+  logic pipe_rst_src = 1'b1;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
     pipe_rst_src <= rst_ahead[1] || pipe_reset_ahead || jump_hold_next;
@@ -120,11 +126,15 @@ module l1tt_core
   // to all of them. Each copy is a register of its own, since synthesis folds
   // equal bits of one register.
   logic [5:0] pipe_rst_link;
-  logic       pipe_rst_bcast;
   logic [1:0] pipe_rst_merger;
+  /* verilator lint_off PROCASSINIT */
+  logic       pipe_rst_bcast = 1'b1;
+  /* verilator lint_on PROCASSINIT */
 
   for (genvar n = 0; n < 6; n++) begin : g_link_reset
-    logic pipe_rst_copy;
+    /* verilator lint_off PROCASSINIT */
+    logic pipe_rst_copy = 1'b1;
+    /* verilator lint_on PROCASSINIT */
 
     always_ff @(posedge clk) pipe_rst_copy <= pipe_rst_src;
 
@@ -132,14 +142,19 @@ module l1tt_core
   end
 
   for (genvar m = 0; m < 2; m++) begin : g_merger_reset
-    logic pipe_rst_copy;
+    /* verilator lint_off PROCASSINIT */
+    logic pipe_rst_copy = 1'b1;
+    /* verilator lint_on PROCASSINIT */
 
     always_ff @(posedge clk) pipe_rst_copy <= pipe_rst_src;
 
     assign pipe_rst_merger[m] = pipe_rst_copy;
   end
 
-  always_ff @(posedge clk) pipe_rst_bcast <= pipe_rst_src;
+  // The broadcast copy asserts a cycle early in a core reset, which can be
+  // as short as two cycles here, so that its cleared copies reach the ports
+  // while they still write word 0 of their queues.
+  always_ff @(posedge clk) pipe_rst_bcast <= pipe_rst_src || rst_ahead[1];
 
 `ifdef L1TT_SIM
   // The copies hold the early core reset of two cycles back, or the request
@@ -453,7 +468,9 @@ module l1tt_core
     // Each slice takes its own copy of the pipeline reset, in step with
     // pipe_rst, since one flop driving the 3,000 reset pins of all twelve
     // slices spanned the die.
-    logic slice_rst;
+    /* verilator lint_off PROCASSINIT */
+    logic slice_rst = 1'b1;
+    /* verilator lint_on PROCASSINIT */
 
     always_ff @(posedge clk) slice_rst <= pipe_rst_src;
 

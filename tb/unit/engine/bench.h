@@ -137,6 +137,7 @@ class Bench {
     int reading = -1;
     int read_slot = 0;
     long reset_until = -1;
+    bool reset_before = false;
     for (long c = start; c < end; c++) {
       long rel = c - start;
       int ev = static_cast<int>(rel / 32);
@@ -146,6 +147,9 @@ class Bench {
       // reset in the middle of an event, 16 cycles
       if (reset_event >= 0 && ev == reset_event && phase == reset_offset) reset_until = c + 16;
       top->rst = c < reset_until;
+      // the broadcast's own reset clears the buses from the reset's second cycle
+      bool bus_clear = top->rst && reset_before;
+      reset_before = top->rst;
 
       // Broadcast: bus q carries link 2q in even steps and link 2q+1 in odd
       // steps, slot s in step 2s-2 or 2s-1. +misdrive swaps the two links.
@@ -162,7 +166,7 @@ class Bench {
         bool valid = false;
         int link = 2 * bus + ((phase & 1) ^ misdrive);
         int slot = phase / 2 + 1;
-        if (have && slot <= 15) {
+        if (have && slot <= 15 && !bus_clear) {
           const Arrival& a = events[ev].arrival[link][slot - 1];
           valid = a.ports != 0 || a.copy != 0;
           copy = a.copy;
