@@ -5,9 +5,10 @@
 // later, then takes up to 11 seeds round-robin from engine E mod G, one per
 // step, while the CRC runs a cycle behind the words as they are written. The
 // header goes into word 0 last. The frame builder keeps its schedule through
-// a pipeline reset and writes idle frames then, and a frame whose event dies
-// after it was written is replaced by an idle frame at its start, so the link
-// never stops.
+// a pipeline reset and writes idle frames then. A data frame whose build a
+// reset cuts short is finished as the idle frame, with its seed words written
+// again as zero after the header, and a frame whose event dies after it was
+// written is replaced by an idle frame at its start, so the link never stops.
 module l1tt_merger
   import l1tt_pkg::*;
 #(
@@ -120,11 +121,17 @@ module l1tt_merger
   localparam logic [15:0]  IDLE_CRC_BASE  = idle_crc(12'd0);
   localparam logic [191:0] IDLE_CRC_TERMS = idle_crc_terms();   // 16 bits per event bit
 
+  function automatic logic [15:0] idle_frame_crc(input logic [11:0] event_number);
+    logic [15:0] crc;
+    crc = IDLE_CRC_BASE;
+    for (int b = 0; b < 12; b++) if (event_number[b]) crc = crc ^ IDLE_CRC_TERMS[16*b +: 16];
+    return crc;
+  endfunction
+
   function automatic logic [63:0] idle_header(input logic [11:0] event_number);
     logic [63:0] header;
     header = make_header(KIND_IDLE, event_number, 4'd0, 12'd0, 4'd0, 1'b0);
-    header[15:0] = IDLE_CRC_BASE;
-    for (int b = 0; b < 12; b++) if (event_number[b]) header[15:0] = header[15:0] ^ IDLE_CRC_TERMS[16*b +: 16];
+    header[15:0] = idle_frame_crc(event_number);
     return header;
   endfunction
 
@@ -233,8 +240,13 @@ module l1tt_merger
 
   // builder schedule, core reset only
   // Kind and header are set in build cycle 0 from the copies. Nothing reads
-  // them before build cycle 1.
+  // them before build cycle 1. A pipeline reset in build cycles 0 to 15 turns
+  // a data frame into the idle frame: the header cycle writes the idle header
+  // and build cycles 17 to 27 write seed words 1 to 11 again as zero, well
+  // before the next event's build cycle 0 in cycle 32.
   localparam logic [4:0] HEADER_CYCLE = 5'd16;
+  localparam logic [4:0] CLEAR_FIRST  = 5'd17;
+  localparam logic [4:0] CLEAR_LAST   = 5'd27;
 
   // The board id is taken with the frame type, so that an identity frame
   // carries one id in all its words.
@@ -243,14 +255,19 @@ module l1tt_merger
   logic [11:0] build_event;
   logic [63:0] header;
   logic        killed;
+  logic        idle_build;
   logic [4:0]  build_cycle;
   logic        building;
+  logic        kill_now;
+
+  assign kill_now = kind == KIND_DATA && (killed || pipe_rst);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       building    <= 1'b0;
       build_cycle <= '0;
       killed      <= 1'b0;
+      idle_build  <= 1'b0;
       kind        <= KIND_IDLE;
       build_event <= '0;
       header      <= '0;
@@ -258,6 +275,7 @@ module l1tt_merger
       building    <= 1'b1;
       build_cycle <= '0;
       killed      <= 1'b0;
+      idle_build  <= 1'b0;
       build_event <= ready_event;
     end else if (building) begin
       build_cycle <= build_cycle + 5'd1;
@@ -266,7 +284,11 @@ module l1tt_merger
         frame_board <= board_copy;
         header <= make_header(kind_now, build_event, merged_count, status_copy, flags_now, bank_copy);
       end
-      if (build_cycle == HEADER_CYCLE) building <= 1'b0;
+      if (build_cycle == HEADER_CYCLE - 5'd1 && kill_now) begin
+        idle_build <= 1'b1;
+        header     <= make_header(KIND_IDLE, build_event, 4'd0, 12'd0, 4'd0, 1'b0);
+      end
+      if (build_cycle == (idle_build ? CLEAR_LAST : HEADER_CYCLE)) building <= 1'b0;
       if (pipe_rst) killed <= 1'b1;
     end
   end
@@ -401,10 +423,12 @@ module l1tt_merger
     for (int g = 0; g < GROUP; g++) seed_word |= 64'(seed_data[g]) & {64{sel_hot_2[g]}};
   end
 
-  // build_cycle 3 to 13 carry seed steps 0 to 10 (two cycles of engine read)
+  // build_cycle 3 to 13 carry seed steps 0 to 10 (two cycles of engine read),
+  // and 17 to 27 the zero words of an idle build
   always_comb begin
-    word_number = 4'(build_cycle - 5'd2);
-    word_write  = building && build_cycle >= 5'd3 && build_cycle <= 5'd13;
+    word_number = build_cycle[4] ? build_cycle[3:0] : 4'(build_cycle - 5'd2);
+    word_write  = building && (build_cycle >= 5'd3 && build_cycle <= 5'd13 ||
+                               idle_build && build_cycle >= CLEAR_FIRST);
     case (kind)
       KIND_DATA:     word = seed_word;
       KIND_COUNTER:  word = {16'd0, counter_base + 16'(word_number), 16'hFFFF, ~(counter_base + 16'(word_number))};
@@ -451,6 +475,7 @@ module l1tt_merger
   localparam logic [255:0]  SHIFT_MASKS  = shift_masks();
 
   logic [15:0] header_crc;
+  logic [15:0] idle_crc_now;
   logic [15:0] word_crc;
   logic [15:0] crc;
   logic [15:0] crc_shifted;
@@ -460,15 +485,17 @@ module l1tt_merger
   end
 
   always_ff @(posedge clk) begin
-    word_q        <= word;
+    word_q        <= idle_build ? 64'd0 : word;
     word_number_q <= word_number;
     word_write_q  <= !rst && word_write;
+    idle_crc_now <= idle_frame_crc(build_event);
     for (int b = 0; b < 16; b++) begin
       header_crc[b] <= HEADER_START[b] ^ ^(header & HEADER_MASKS[64*b +: 64]);
       word_crc[b]   <= ^(word_q & WORD_MASKS[64*b +: 64]);
     end
-    if (building && build_cycle == 5'd4) crc <= header_crc;
-    else                                 crc <= crc_shifted ^ word_crc;
+    if (building && build_cycle == 5'd4)                         crc <= header_crc;
+    else if (building && build_cycle == HEADER_CYCLE - 5'd1 && kill_now) crc <= idle_crc_now;
+    else                                                         crc <= crc_shifted ^ word_crc;
   end
 
   // Frame buffer. A frame is written in cycles 94 to 106 of its event and read
@@ -603,22 +630,35 @@ module l1tt_merger
   assign tap_data  = write_data;
 
   // which buffered frames may still be sent
+  // An idle build's frame may be sent once its last zero word is written.
+  // A buffered idle frame is sent even in a reset, since the idle frame the
+  // link would send in its place is the same frame.
   logic [3:0]        bank_ok;
   logic [3:0]        bank_data;
+  logic [3:0]        bank_idle;
   logic [3:0][11:0]  bank_event;
+  logic              clear_done;
+
+  assign clear_done = word_write_q && idle_build && word_number_q == 4'd11;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_ok    <= '0;
       bank_data  <= '0;
+      bank_idle  <= '0;
       bank_event <= '0;
     end else begin
+      // A build that a timeline load cuts short never writes its header, so
+      // the bank's frame from four events back must not stay sendable.
       if (pipe_rst) bank_ok <= bank_ok & ~bank_data;
+      if (ready_now) bank_ok[ready_event[1:0]] <= 1'b0;
       if (header_write) begin
         bank_ok[build_event[1:0]]    <= !(kind == KIND_DATA && (killed || pipe_rst));
-        bank_data[build_event[1:0]]  <= kind == KIND_DATA;
+        bank_data[build_event[1:0]]  <= kind == KIND_DATA && !idle_build;
+        bank_idle[build_event[1:0]]  <= kind == KIND_IDLE || idle_build;
         bank_event[build_event[1:0]] <= build_event;
       end
+      if (clear_done) bank_ok[build_event[1:0]] <= 1'b1;
     end
   end
 
@@ -642,7 +682,8 @@ module l1tt_merger
     end else if (tl_phase == 5'(EVENT_CYCLES - 1)) begin
       start_toggle <= !start_toggle;
       start_bank   <= start_event[1:0];
-      start_idle   <= pipe_rst || !(bank_ok[start_event[1:0]] && bank_event[start_event[1:0]] == start_event);
+      start_idle   <= pipe_rst && !bank_idle[start_event[1:0]] ||
+                      !(bank_ok[start_event[1:0]] && bank_event[start_event[1:0]] == start_event);
       start_header <= idle_header(start_event);
     end
   end
