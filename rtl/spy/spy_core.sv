@@ -245,8 +245,10 @@ module spy_core
   end
 
 `ifdef L1TT_SIM
+  // A timeline load that lands at phase 3 leaves the flops with the old
+  // event's compares for that cycle, in which the jump hold stops the decision.
   always_ff @(posedge clk) begin
-    if (!rst && tl_phase == 5'd3
+    if (!rst && !jump_hold && tl_phase == 5'd3
         && (stop_event_match != (run_stop_on_event && tl_event == run_event)
             || sample_match != (run_sample && tl_event[3:0] == run_residue)))
       $error("spy: registered event compares differ from the settings in the decision cycle");
@@ -292,7 +294,7 @@ module spy_core
   end
 
   always_ff @(posedge clk) begin
-    if (!rst && decision_phase && error_match != (run_stop_on_error && (link_bad & run_error_mask) != '0))
+    if (!rst && !jump_hold && decision_phase && error_match != (run_stop_on_error && (link_bad & run_error_mask) != '0))
       $error("spy: registered error wish differs from the link codes in the decision cycle");
   end
 `endif

@@ -79,9 +79,21 @@ module slot_buffer
   assign out_bank  = feed_bank;
 
 `ifdef L1TT_SIM
+  // Every stub must leave as the slot it was released as. The check follows
+  // the slot into its entry rather than comparing it with the entry of its
+  // cycle, because after a timeline load the links still release slots of the
+  // old phase into entries of the new one for a few cycles, while nothing
+  // leaves the buffer.
+  logic [3:0] entry_slot [16];
+  logic [3:0] leaving_slot;
+
+  always_ff @(posedge clk) entry_slot[write_slot] <= rel_slot;
+
+  assign leaving_slot = bypass ? rel_slot : entry_slot[read_slot];
+
   always_ff @(posedge clk) begin
-    if (rel_valid && rel_slot != write_slot)
-      $error("slot buffer: slot %0d released in the cycle of entry %0d", rel_slot, write_slot);
+    if (out_valid && leaving_slot != read_slot)
+      $error("slot buffer: slot %0d released as slot %0d", read_slot, leaving_slot);
   end
 `else
   logic unused;
