@@ -263,3 +263,14 @@ a single register of the terms would; only the core reset reaches them one
 cycle later. Checks under ``L1TT_SIM`` hold ``pipe_rst`` to its terms and the
 early pulse to the pulse. ``flow/kept_copies.ys`` counts the copies by name
 after synthesis.
+
+Every reset register powers up asserted, the synchronizers' stages and the
+core's pipeline, link and transmit reset registers with all their copies, so
+no unit runs on its power-up state before its first reset. A reset must also
+leave nothing of the state before it. The crossbar ports read word 0 of a
+queue RAM for every queue that they do not grant, so they write it during
+every reset with the broadcast's copy, which the broadcast clears in the
+reset. The broadcast's reset register takes the early core reset as well, a
+cycle ahead of the other copies, so that its cleared copy reaches the ports
+within the two cycles that a short core reset lasts there. A check under
+``L1TT_SIM`` holds word 0 at zero outside the reset.

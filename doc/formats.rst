@@ -9,8 +9,9 @@ Stub word
 ---------
 
 A stub is 36 bits. Layers 0 to 5 are the barrel layers L1 to L6 and layers 6 to
-10 are the disks D1 to D5. Layer codes 11 to 15 are not used and such a stub is
-dropped by the tagger (its port mask reads as zero in the default tables).
+10 are the disks D1 to D5. Layer codes 11 to 15 are not used. The tagger looks
+them up like a disk layer, with the bin ``r[6:3]``, so a mask written for them
+is used, and the default tables give them an empty mask, which drops the stub.
 
 ======= ====== ===================================================================
 Bits    Field  Meaning
@@ -147,10 +148,10 @@ then seed words 1 to 11, bits 63:0 each.
 * Idle frame: type 11, the event number of the timeline position it fills,
   count 0, status and flags zero, bank zero, seed words zero.
 * Counter test frame: type 01, count 11, word *k* (1 to 11) holds
-  ``{(event*16 + k)[31:0], ~(event*16 + k)[31:0]}``, status and flags zero.
+  ``{(event*16 + k)[31:0], ~(event*16 + k)[31:0]}``, status, flags and bank zero.
 * Identity test frame: type 10, count 11, every seed word holds
   ``{16'h1D1D, 8'h00, board_id[7:0], 24'h000000, 7'h00, link}``, where ``link``
-  is 0 or 1.
+  is 0 or 1, status, flags and bank zero.
 
 Serialization on the output link
 --------------------------------

@@ -73,7 +73,9 @@ Status Meaning
 ====== ===================================================================
 
 When several refusals apply, 0x03 takes precedence over 0x01, and 0x01 over
-0x02. A refused access writes nothing, and a refused read returns zero. A
+0x02. The spy space is the exception: while STATUS bit 8 is set, every access
+from 0x300000 to 0x3FFFFF is refused with 0x01, also at an address with no
+register. A refused access writes nothing, and a refused read returns zero. A
 CONTROL write that asks for a commit while the commit is busy is refused as a
 whole, with its other bits. Busy is taken in the request cycle, as STATUS
 shows it. Writes to read-only registers are ignored with
@@ -90,7 +92,10 @@ state of the request cycle, and a reset that starts later does not undo an
 accepted write. The write's status is returned two cycles after the request
 cycle, and the register, control pulse or table write acts from the third
 cycle (a table write reaches the tables two cycles after that, through the
-core's register tree). The status of a read is decided at the same point, and its data and
+core's register tree). The pipeline units see a CONTROL pipeline reset from
+the fourth cycle after the request cycle to the nineteenth, one cycle later
+than a commit acts, and the idle-frame rule of the specification counts in
+those cycles. The status of a read is decided at the same point, and its data and
 status are returned five cycles after the request cycle. STATUS and TIMELINE
 show the values of the request cycle.
 
@@ -407,13 +412,13 @@ The RTL checks this rule in simulation.
 k            Counter
 ============ ============================================================================
 0            events: phase-0 cycles while the timeline is set, cleared only by the pin reset and the clear command
-1 + 8n       link *n*: frames received with a good CRC
-2 + 8n       link *n*: CRC or framing errors
-3 + 8n       link *n*: lock losses
-4 + 8n       link *n*: alignment errors (status 11 at a release)
-5 + 8n       link *n*: test-frame errors
-6 + 8n       link *n*: stubs released
-7 + 8n       link *n*: events released with data
+1 + 8n       link *n*: frames received with a good CRC, counted at the link
+2 + 8n       link *n*: CRC or framing errors, counted at the link
+3 + 8n       link *n*: lock losses, counted at the link. A reset of the link does not count
+4 + 8n       link *n*: alignment errors (status 11 at a release), counted at the release
+5 + 8n       link *n*: test-frame errors, counted at the link
+6 + 8n       link *n*: stubs released, counted at the release
+7 + 8n       link *n*: events whose data frame was released, also with a count of 0, counted at the release
 8 + 8n       reserved, reads zero
 64 + 2p      port *p*: copies accepted
 65 + 2p      port *p*: copies truncated
@@ -435,7 +440,14 @@ k            Counter
 
 Port *p* runs from 0 to 2*engines - 1 and engine *e* from 0 to engines - 1, with the count of CONFIG. With thirteen engines the port counters end at *k* = 115 and the engine
 counters at 228. The slots of ports and engines that the build does not have
-read zero and take part in every snapshot and clear.
+read zero and take part in every snapshot and clear. Every other slot of the
+256 that the table does not list (49 to 63, 120 to 127, the three after each
+engine's five, 237 to 239) reads zero with status 0x00.
+
+A counter "at the link" counts when the frame or the lock loss happens at the
+link, up to the link's lead before the event's release, and one "at the
+release" counts at the event's release. So a snapshot can fall between the
+counts of one event, with its frame counted and its release not yet.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -448,6 +460,8 @@ shadow write and commit in the same cycle   the register bus serializes them in 
                                             is refused with 0x02.
 commit while the old bank drains            refused with 0x02 while STATUS.commit_busy is set
 snapshot and counter increment together     the snapshot takes the value before that cycle's increment
+counter clear and increment together        the clear zeroes the value before that cycle's increment, which is
+                                            then counted, so counter 0 counts the clear's own phase 0
 timeline set near a merger's ready cycle    a merger counts an event's seeds two cycles after its
 with a snapshot or clear pending            seeds_ready cycle (phase 25). A timeline-set pulse at phase
                                             24 or earlier puts the pipeline in reset at phase 25 and the
@@ -458,6 +472,11 @@ with a snapshot or clear pending            seeds_ready cycle (phase 25). A time
                                             clear. The event's frame is then sent idle, because the
                                             pipeline reset came after its ready cycle, but its seeds
                                             stay counted
+pipeline reset after a merger's ready       the event's frame is sent idle and its seeds stay counted in 240
+cycle                                       to 243, as for the timeline set above. A CONTROL pipeline reset
+                                            that the pipeline units see in any cycle from 90 to 127 of the
+                                            event does this, and the frame is the idle frame that the merger
+                                            writes or, from cycle 106, the idle frame that replaces it
 access to a unit in reset                   refused with 0x01, nothing written. The reset state in the
                                             request cycle decides, so an accepted write still acts when
                                             the unit enters reset before the write reaches it.
@@ -465,7 +484,9 @@ event released at the commit's phase 0      takes the new bank
 commit during a pipeline reset              accepted, the bank flips at the next phase 0
 one CONTROL write with several bits         every bit acts. A commit and a pipeline reset or
                                             timeline set in one write flip the bank at the
-                                            first phase 0 after the write, during the reset
+                                            first phase 0 after the write, during the reset.
+                                            A snapshot and a clear in one write act at the same
+                                            phase 0, and the snapshot takes the values before the clear
 access in the first cycle after a reset     accepted
 two resets at once                          each domain follows its own reset, no order between them
 spy window read while running or draining   refused with 0x02, zero returned, window address unchanged
@@ -493,7 +514,10 @@ third event after a capture                 and sets SPY_STATUS bit 7.
 window address write during a fetch         the fetch is discarded and a new one starts at the new address
 window read with no word fetched after      refused with 0x02, address unchanged
 40 cycles
-pipeline reset during a spy record          the record is completed with pipe_reset set
+pipeline reset during a spy record          the record is completed with pipe_reset set. Each output frame is
+                                            the idle frame that its merger wrote, with its sent-idle flag
+                                            clear, or, for a reset first seen from cycle 106 of the event, the
+                                            whole data frame with its flag set
 timeline set during a spy record            the record is abandoned and counted, and the next record takes
                                             its number and ring slot. In the decision cycle no capture is
                                             decided for that event

@@ -159,8 +159,12 @@ reaches the receive domain through its own clock, and with that clock stopped
 for the whole 16-cycle request only the core side is reset.
 
 Sources must keep their event numbering. A source whose numbering restarts
-(after a front-end reset, for example) locks again but never matches the local
-event number, so it gives status 11 until the next timeline set.
+(after a front-end reset, for example) locks again but gives status 11 for as
+long as its numbering differs from the timeline's. A timeline set cannot make
+the sources agree, because the timeline follows the first good frame of any
+locked link. If the restarted source is locked and is the first to complete a
+frame after the command, the timeline follows it, so it gives 00 and the other
+five links give 11 at every release. Otherwise it keeps giving 11.
 
 Input delay training
 ~~~~~~~~~~~~~~~~~~~~
@@ -585,8 +589,11 @@ and set the merge truncation flag. Nothing carries over to the next event.
 
 The merger writes the frame (see :doc:`formats`) into a frame buffer and the
 transmit side sends it from cycle 128. An event that was not released after the
-last pipeline reset gives an idle frame. The output type register can replace
-the data frames by counter, identity or idle frames.
+last pipeline reset gives an idle frame. A pipeline reset during the build of a
+data frame, before its header is written, makes the merger finish it as the
+idle frame of the event. After the header the data frame stays in the buffer,
+and at the frame start the link sends the idle frame in its place. The output
+type register can replace the data frames by counter, identity or idle frames.
 
 The transmitter uses ODDRX2F on a 240 MHz edge clock and its 120 MHz CLKDIVF
 clock. The forwarded clock passes a DELAYG of half a bit (1.04 ns) so that its
@@ -693,7 +700,7 @@ with sampling and ``stop_on_error`` a bad event three after a sampled one is
 lost and shows in 249. The third event
 is excluded because its slots would be written in cycles 100 to 115 of the
 earlier event, into the blocks that take that event's output frames in cycles
-96 to 108 (see "Capture buffer"). With sampling alone captures are 16 events
+96 to 120 (see "Capture buffer"). With sampling alone captures are 16 events
 apart, so only a stop event or an error can fall there. With wrap off, the run
 also stops after it has accepted 8,192 records, which fill the ring exactly
 once.
@@ -712,10 +719,12 @@ link codes, bank, capture decision 3             ``rel_start`` and ``rel_status`
 slots 1 to 15 of link *n*          4 to 18       ``rel_slot`` and ``rel_stub`` of rx_link *n*, which is
                                                  zero for a slot past the count or an event not released
 link word of link *n*              19            status code and the number of ``rel_valid`` slots
-output frame of merger *m*         94 to 106     the merger's frame buffer write port, writes to bank
-                                                 ``E mod 4`` only, header word last. The tap is
-                                                 registered twice, so the words reach the buffer in
-                                                 cycles 96 to 108
+output frame of merger *m*         94 to 118     the merger's frame buffer write port, writes to bank
+                                                 ``E mod 4`` only. The header word comes last in
+                                                 cycle 106, or is followed by the zero seed words of
+                                                 an idle finish in 108 to 118. The tap is registered
+                                                 twice, so the words reach the buffer in cycles 96
+                                                 to 120
 sent-idle flags                    128           ``start_idle`` of each merger, registered at (E+3, 31)
 ring slot and lap                  3             row 17 of block 4, fixed when the capture is accepted
 record header                      129           row 16 of blocks 4 and 5
@@ -726,7 +735,9 @@ commit                             132           the committed count moves, two 
 
 The output frames are taken as the mergers write them, so they include the
 CRC-16 but not the replacement by an idle frame at the frame start. The
-sent-idle flags in the header say when that replacement happened. A record
+sent-idle flags in the header say when that replacement happened. A frame that
+the merger wrote idle itself is never replaced, so its flag stays clear, also
+when a pipeline reset is high at the frame start. A record
 takes 130 cycles to gather. Each event has its own gathering context (E mod 4),
 which is free again from cycle 130. No capture is decided while the pipeline is
 held after a timeline-set command, and the command abandons every record being
@@ -1004,9 +1015,11 @@ accepted and finds the spy stopped, and the core sends the ``HRAM_TUNING`` tap
 to the controller again, which starts from tap 64.
 
 A pipeline reset does not touch the spy. A record whose event is in flight
-during the reset is completed. Its output frames are the idle frames that the
-mergers write during a reset, and the header flags the reset and the sent-idle
-frames. A timeline load abandons a record being gathered, because its output
+during the reset is completed, with ``pipe_reset`` set in its header. An output
+frame that the merger built or finished idle because of the reset is recorded
+as that idle frame, with its sent-idle flag clear. A data frame whose header
+was written before the reset is recorded whole, and its sent-idle flag shows
+that the link sent the idle frame in its place. A timeline load abandons a record being gathered, because its output
 frames are then never built (counter 246). The core reset resets the spy and
 its registers.
 
@@ -1062,21 +1075,26 @@ then reads busy for 128 cycles (four event periods), which is longer than any
 event stays in a table-using stage. Shadow writes and a second commit are
 refused while busy. Each table has a write port of its own, so a register write
 never competes with a lookup. After a commit the shadow bank holds the tables
-that were active before.
+that were active before. The reset pin keeps the contents of both banks and
+makes bank 0 active, so the board then runs on whatever bank 0 last held. The
+default tables come only with the configuration.
 
 Resets
 ------
 
-The reset pin resets every domain. The register bus can reset each receive
-domain, the core pipeline, the transmit domain and the HyperRAM domain on their
-own. An access to a
+The reset pin resets every domain, and every domain is in reset from power-up
+until its first reset ends. After a reset the units do not depend on any state
+from before it, so the frames follow from the events and the tables alone. The
+register bus can reset each receive domain, the core pipeline, the transmit
+domain and the HyperRAM domain on their own. An access to a
 unit whose domain is in reset is refused with status 01 (see :doc:`interface`).
 From the first core cycle after the reset ends it is accepted.
 
 ============= ========================================================================
 Reset         Effect
 ============= ========================================================================
-rx *n*        link *n* loses its lock. From the next event boundary it contributes
+rx *n*        link *n* loses its lock, which lock-loss counter 3 + 8n does not count.
+              From the next event boundary it contributes
               empty events with code 01 and rejoins after it has been trained and
               has locked again. Its taps go back to 64, and on to the manual taps
               if LINK_TRAIN_CTRL bit 24 is set. The other
@@ -1189,6 +1207,7 @@ merger counter increments                       91
 merger's first pick                             91
 merger writes the frame words                   94 to 104
 merger writes the frame header with its CRC     106
+merger writes seed words 1 to 11 as zero        108 to 118, after a pipeline reset in 90 to 105
 frame-start toggle launched                     128, at (E+4, 0)
 first bit at the pins                           128 plus about 3.2 cycles
 =============================================== ===============================
@@ -1217,14 +1236,25 @@ The CRC runs a cycle behind the words. Each word is folded from zero into a
 register of its own first, because the CRC is linear, and the running CRC then
 takes only its own 64-bit shift and that term. So the header word, which
 carries the CRC, is written in cycle 106, two cycles later than the last word.
+A pipeline reset that the merger sees in any cycle from 90 to 105 ends the
+merge, and the merger then finishes a data frame as the idle frame of the
+event. It writes the idle header with its CRC in cycle 106 and seed words 1 to
+11 again as zero in cycles 108 to 118, so the frame buffer holds the whole
+idle frame from cycle 118 and the link sends it from there. A reset first seen
+in cycle 106 or later leaves the data frame whole, and the link replaces it at
+the frame start.
+
 The counter increments for seeds sent and truncated reach the counter bank in
 cycle 91, before the phase 0 at which a snapshot or a counter clear acts,
 except in one case after a timeline load (:doc:`interface`, "Where requests
 meet").
 
-The output type register applies to events whose ``seeds_ready`` comes after
-the write, its board id included, which the merger takes with the type. The event bank is taken when the release starts, in phase 3, so an
+The output type register applies to events whose ``seeds_ready`` comes in or
+after the cycle in which the write acts, its board id included, which the merger takes with the type. The event bank is taken when the release starts, in phase 3, so an
 event released at a commit's phase 0 takes the new bank. The merger counters
 count seeds of data frames only, but for one case: an event whose ready cycle
-came before a timeline-set command reset the pipeline is sent as an idle
-frame and its seeds stay counted (:doc:`interface`, "Where requests meet").
+came before a pipeline reset, from a timeline-set command or from CONTROL, is
+sent as an idle frame and its seeds stay counted (:doc:`interface`, "Where
+requests meet"). For a CONTROL pipeline reset that the pipeline units see in
+any cycle from 90 to 127 of the event, the merger's counters then hold the
+seeds of its data frames and those that the idle frame would have carried.

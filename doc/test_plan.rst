@@ -185,8 +185,8 @@ them fell near a write.
 seed words of the frame. A write requested three cycles after ``seeds_ready`` of event 0x7B2
 changed the board id from 0x3C to 0x6B, and that identity frame came out with
 0x3C in words 1 and 2 and 0x6B in words 3 to 11, a frame that no board id
-gives. The register applies to events whose ``seeds_ready`` comes after the
-write, so the merger now copies the board id with the frame type and builds
+gives. The register applies to events whose ``seeds_ready`` comes in or after
+the cycle in which the write acts, so the merger now copies the board id with the frame type and builds
 the identity words from that copy, and the test passes.
 
 ``header_loss`` corrupts the headers of two events in a row. The lock drops

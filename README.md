@@ -288,8 +288,9 @@ and route figures are in `runs/pnr_full.md`, the release runs in
 14. **Model figures depend on the C library.** The generator uses sin, asin,
     log and exp, so another C library may give slightly different rate
     figures for the same seed. The tables do not depend on it.
-15. **Receive link assumptions.** A source that restarts its event numbering
-    gives status 11 until the next timeline set. Table writes are refused
+15. **Receive link assumptions.** The sources must keep their event
+    numbering, and the specification ("Receive link", "Lock") gives what a
+    source that restarts it receives. Table writes are refused
     while the timeline is armed and not yet set, since the pipeline is held in
     reset.
 16. **Shared port queues truncate more when a layer spans several link
@@ -325,9 +326,7 @@ and route figures are in `runs/pnr_full.md`, the release runs in
     than one event period never shows code 10 for a lock loss, because the
     lock has dropped when the event of the first bad header is released
     (`header_loss`). A Gray write-pointer jump, which the design rules out,
-    would let stale words be read while the link is still locked. The
-    specification does not give the bank bit of output test frames (the RTL
-    and the model send 0). The HyperRAM model's RWDS check is exercised only
+    would let stale words be read while the link is still locked. The HyperRAM model's RWDS check is exercised only
     in its own bench, and Verilator does not see a late release of a pin to
     high impedance. The DELAYF model of the vendor moves up on the first down
     move after a LOADN, which the specification states and the RTL does not
