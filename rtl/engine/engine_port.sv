@@ -114,8 +114,18 @@ module engine_port
     assign head[q] = mem[read_address[q]];
 
 `ifdef L1TT_SIM
+    // Checked from the end of the first reset of two cycles or more, the
+    // shortest that the core gives. Before it the port may run on any
+    // power-up state, a stray cycle of reset among it.
+    /* verilator lint_off PROCASSINIT */
+    logic reset_seen = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+    logic reset_before;
+
     always_ff @(posedge clk) begin
-      if (!rst && mem[0] != '0) $error("engine port: word 0 of queue %0d is not zero out of reset", q);
+      reset_before <= rst;
+      if (rst && reset_before) reset_seen <= 1'b1;
+      if (reset_seen && !rst && mem[0] != '0) $error("engine port: word 0 of queue %0d is not zero after a reset", q);
     end
 `endif
   end
