@@ -370,6 +370,9 @@ struct Spy {
   std::array<SentEvent, 4096> inputs;
   std::array<bool, 4096> has_inputs{};
   bool frozen = false;
+  // output frames that the next record takes in place of the kept ones
+  std::array<KeptFrame, kMergers> replacement;
+  bool replaced = false;
   std::array<uint16_t, kRecordWords> expected{};
   std::array<uint16_t, kRecordWords> got{};
 };
@@ -663,8 +666,10 @@ void tbm_keep_frame(int out_link) {
 // carries neither.
 int tbm_spy_build(int event, int cause, int last, int sequence, int slot, int lap, int flags) {
   Spy& p = spy();
-  const KeptFrame& out0 = p.kept[0][static_cast<size_t>(event & 0xFFF)];
-  const KeptFrame& out1 = p.kept[1][static_cast<size_t>(event & 0xFFF)];
+  const bool replaced = p.replaced;
+  p.replaced = false;
+  const KeptFrame& out0 = replaced ? p.replacement[0] : p.kept[0][static_cast<size_t>(event & 0xFFF)];
+  const KeptFrame& out1 = replaced ? p.replacement[1] : p.kept[1][static_cast<size_t>(event & 0xFFF)];
   const int pipe_reset = flags & 1;
   if (pipe_reset == 0 && (out0.type != kData || out1.type != kData)) return 2;
   if (out0.type < 0 || out1.type < 0) return 2;
@@ -716,6 +721,43 @@ int tbm_spy_build(int event, int cause, int last, int sequence, int slot, int la
   }
   p.expected = record_bits.words();
   return 0;
+}
+
+// Output frames that the next tbm_spy_build takes in place of the frames
+// received for event: the idle frames of the event (how 1), or the data
+// frames that the model builds from the input frames kept for it, with the
+// link codes and bank given (how 2). Returns 0 when set, 1 when no input
+// frames were kept for the event.
+int tbm_spy_frames(int event, int how, int status, int bank) {
+  const State& s = state();
+  Spy& p = spy();
+  const size_t index = static_cast<size_t>(event & 0xFFF);
+  if (how == 1) {
+    for (int m = 0; m < kMergers; m++) {
+      p.replacement[m].words = make_output_frame(kIdle, static_cast<uint16_t>(index), m);
+      p.replacement[m].type = kIdle;
+    }
+    p.replaced = true;
+    return 0;
+  }
+  if (!p.has_inputs[index]) return 1;
+  const SentEvent& record = p.inputs[index];
+  uint8_t mask = 0;
+  for (int n = 0; n < kLinks; n++)
+    if (((status >> (2 * n)) & 3) == 0 && record.sent[n] && record.type[n] == kData) mask |= static_cast<uint8_t>(1u << n);
+  const EventResult result = process_event(s.config, s.banks[bank & 1], bank & 1, static_cast<uint16_t>(index),
+                                           record.frame, mask, static_cast<uint16_t>(status & 0xFFF));
+  for (int m = 0; m < kMergers; m++) {
+    p.replacement[m].words = result.frame[m];
+    p.replacement[m].type = static_cast<int>((result.frame[m][0] >> 54) & 3);
+  }
+  p.replaced = true;
+  return 0;
+}
+
+// a word of the frames that tbm_spy_frames set
+long long tbm_spy_frame_word(int out_link, int word) {
+  return static_cast<long long>(spy().replacement.at(static_cast<size_t>(out_link & 1)).words.at(static_cast<size_t>(word)));
 }
 
 // Frames received from here on are not kept, so that the frames of the
