@@ -577,11 +577,13 @@ module tb_top;
 
   always @(posedge dut.core_clk) core_edge_time = $realtime;
 
+  // A toggle that the core reset clears starts no frame, and it can fall on
+  // a transmit edge.
   always @(posedge dut.tx_sclk) begin
     for (int m = 0; m < 2; m++) begin
       if (dut.u_core.start_toggle[m] != toggle_seen[m]) begin
         toggle_seen[m] = dut.u_core.start_toggle[m];
-        if (dut.u_core.tx_phase_found) begin
+        if (dut.u_core.tx_phase_found && !dut.u_core.rst) begin
           toggle_checks++;
           if ($realtime - core_edge_time < 4166.0 || $realtime - core_edge_time > 4168.0)
             fail($sformatf("out %0d: frame start sampled %.0f ps after the last core edge, 4167 expected",
