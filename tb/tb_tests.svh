@@ -1688,6 +1688,7 @@ endtask
 `include "tests_host.svh"
 `include "tests_spy.svh"
 `include "tests_engine12.svh"
+`include "tests_resets.svh"
 `endif
 
 `ifdef L1TT_LONG
@@ -1756,6 +1757,9 @@ task automatic run_test(input string name);
     "engine12_tables": test_engine12_tables();
     "engine12_counters": test_engine12_counters();
     "merger_seven":   test_merger_seven();
+    "powerup_state":  test_powerup_state();
+    "spy_reset_build": test_spy_reset_build();
+    "timeline_set_traffic": test_timeline_set_traffic();
 `endif
     default: begin
       if ($sscanf(name, "rx_reset_%d", link) == 1 && link >= 0 && link < 6) test_rx_reset(link);
