@@ -442,6 +442,60 @@ rotation checked from E mod 6                   ``merger_seven``                
 counter 240 read in place of 242                ``merger_seven``                 "counter 242 reads 0, model 231, frames 231"
 =============================================== ================================ =====================================================
 
+Resets from power-up, in the frame build and in traffic
+-------------------------------------------------------
+
+These tests start from states that the pins do not give in a short run, or
+place a reset in one chosen cycle. ``powerup_state`` writes the design's
+state by hierarchical name 1 ps after time 0, before the first clock edge.
+``spy_reset_build`` places its CONTROL writes on the register bus and reads
+the cycle in which each merger's pipeline reset copy rose, so a reset that
+lands in another cycle than the one intended fails the test.
+
+======================== ================================================================
+Test                     What it shows
+======================== ================================================================
+``powerup_state``        a stray word in word 0 of a port queue, written at time 0 or by
+                         the port's own first edge from a power-up state with the reset
+                         registers low, is cleared by the reset pin: every frame after
+                         the power-up reset and after a pin reset with the clocks running
+                         equals the model, with seeds of all 13 engines among them
+``spy_reset_build``      a CONTROL pipeline reset reaches the mergers in the fourth cycle
+                         after its request cycle. First seen in cycles 90 to 105 of a
+                         sampled event, the record holds both idle frames of the event
+                         with the sent-idle flags clear, and first seen in 106, 107 or
+                         127, the model's data frames with both flags set. pipe_reset is
+                         set, both links send idle frames, the record is otherwise equal
+                         to the reference
+``timeline_set_traffic`` twelve timeline sets in full traffic, each with READ_OFFSET one
+                         BX from the last (38 to 44), loaded in phases 7 to 31 of the old
+                         timeline, and a pin reset asserted in phase 10. No RTL check
+                         fires, each set gives idle frames while the pipeline is held and
+                         then frames equal to the model
+======================== ================================================================
+
+On the RTL of 49f4c53 all three fail, each on the fault it was written for:
+
+======================== ========= ========== ==========================================================
+Line                     Simulated Run time   First failure
+======================== ========= ========== ==========================================================
+``powerup_state``        147 us    69 s       "out 0 event 787: frame differs from the model", 66 of
+                                              166 frames, the seed slot fields of engines 0 and 4
+``spy_reset_build``      420 us    223 s      "record 0 (event 8e5, reset from cycle 90): out 0 frame
+                                              of type 0, count 9, 0 seed words, the idle frame
+                                              expected". Records 0 to 15 hold data frames with the
+                                              seeds taken before the reset (5 of 7 at cycle 97, 8 of
+                                              11 at cycle 100), records 16 to 18 pass
+``timeline_set_traffic`` 67 us     43 s       "slot buffer: slot 12 released in the cycle of entry 10"
+                                              at the set to READ_OFFSET 42, loaded in phase 13
+======================== ========= ========== ==========================================================
+
+With Verilator's error limit raised (``+verilator+error+limit+10000``)
+``timeline_set_traffic`` runs to its end (181 us). The check fires at eight
+of the twelve sets, every one loaded in phases 7 to 15, and at the pin reset.
+``powerup_state +powerup=word`` and ``+powerup=state`` fail alone as well,
+with 22 and 62 mismatching frames.
+
 Not yet covered
 ---------------
 
@@ -459,6 +513,11 @@ latency start of the part      The model counts the latency from the third comma
                                controller's ``LATENCY`` changed and is not run.
 counter overflow flag cleared  no counter reaches 2^48 in simulation, so the clear of a saturated
                                counter and its flag is not run
+random initial values          the testbench builds with ``--x-initial unique``, but with
+                               ``+verilator+rand+reset+2`` the RTL's inner copy check of
+                               ``engine_calc`` fires in the first core cycles (seeds 1 and 2), and
+                               the HyperRAM model flags CS# low at time 0 (seeds 3 and 5), since the
+                               controller's pin flip-flops start at random values
 release checks on this RTL     coverage, the netlist smoke test and the long runs were run on the RTL
                                of 59fc877 (``runs/release_checks.md``), before the spy, the training
                                and the host changes. The four-state run passes on the current RTL

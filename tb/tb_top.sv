@@ -884,6 +884,7 @@ module tb_top;
              test_frames[1], mismatches[0] + mismatches[1]);
     $display("latency: %0d frames checked, offset %.0f to %.0f ps, frame start toggles checked %0d",
              latency_checks, latency_min_ps, latency_max_ps, toggle_checks);
+    $display("run: %.1f us simulated", $realtime / 1.0e6);
     hram_report();
   endtask
 
