@@ -480,7 +480,8 @@ On the RTL of 49f4c53 all three fail, each on the fault it was written for:
 Line                     Simulated Run time   First failure
 ======================== ========= ========== ==========================================================
 ``powerup_state``        147 us    69 s       "out 0 event 787: frame differs from the model", 66 of
-                                              166 frames, the seed slot fields of engines 0 and 4
+                                              166 data frames, in the seed slot fields of engines 0
+                                              and 4
 ``spy_reset_build``      420 us    223 s      "record 0 (event 8e5, reset from cycle 90): out 0 frame
                                               of type 0, count 9, 0 seed words, the idle frame
                                               expected". Records 0 to 15 hold data frames with the
@@ -515,8 +516,9 @@ counter overflow flag cleared  no counter reaches 2^48 in simulation, so the cle
                                counter and its flag is not run
 random initial values          the testbench builds with ``--x-initial unique``, but with
                                ``+verilator+rand+reset+2`` the RTL's inner copy check of
-                               ``engine_calc`` fires in the first core cycles (seeds 1 and 2), and
-                               the HyperRAM model flags CS# low at time 0 (seeds 3 and 5), since the
+                               ``engine_calc`` fires in the first core cycles (``+verilator+seed+1``
+                               and ``+2``), and the HyperRAM model flags CS# low at time 0 (``+3``
+                               and ``+5``), since the
                                controller's pin flip-flops start at random values
 release checks on this RTL     coverage, the netlist smoke test and the long runs were run on the RTL
                                of 59fc877 (``runs/release_checks.md``), before the spy, the training
