@@ -349,17 +349,19 @@ crossings: $(BUILD)/pnr_$(SEED).log
 	python3 scripts/check_crossings.py --log $< --skew $(BUILD)/skew_$(SEED).tsv
 
 # The same check on every seed of pnr-all that finished routing. A seed that
-# did not route has no crossings to check and fails pnr-all instead.
+# did not route has no crossings to check and fails pnr-all instead, and with
+# no routed seed at all the check fails, since it checked nothing.
 crossings-all:
-	status=0; \
+	status=0; checked=0; \
 	for seed in $(SEEDS); do \
 	  if [ -f $(BUILD)/skew_$$seed.tsv ]; then \
-	    echo "seed $$seed:"; \
+	    echo "seed $$seed:"; checked=$$((checked + 1)); \
 	    python3 scripts/check_crossings.py --log $(BUILD)/pnr_$$seed.log --skew $(BUILD)/skew_$$seed.tsv || status=1; \
 	  else \
 	    echo "seed $$seed: not routed, crossings not checked"; \
 	  fi; \
 	done; \
+	if [ $$checked = 0 ]; then echo "crossings-all: FAIL no seed routed, no crossing checked"; status=1; fi; \
 	exit $$status
 
 # bitstream of the committed seed
