@@ -81,30 +81,37 @@ passed every step but place and route.
 Release 2.0, the thirteen-engine image, is not made yet. The thirteen-engine
 build is the default, its function is built and tested against the model
 (status table and `runs/release_checks.md`), and its full-size runs have not
-yet met the core clock or finished routing (known issue 1). Release 1.1
-stays the twelve-engine image.
+yet finished routing (known issue 1). The release run of the current RTL
+(run 98 of 0943380) passed every check but place and route, the crossings
+and the bitstream. Release 1.1 stays the twelve-engine image; the current
+RTL built with twelve engines routes and meets every clock on seeds 3 and 1
+(run 99).
 
 ## Status
 
-Figures come from the commits and runs named with them. The full-size place
-and route figures are in `runs/pnr_full.md`, the release runs in
-`runs/release_1.1.md` and `runs/release_1.0.md`.
+Figures come from the commits and runs named with them. The RTL of the
+current main synthesizes to the netlists of 0943380, the commit of runs 98
+and 99, since later commits change only simulation code, the testbench, the
+flow's crossing target and documents. The full-size place and route figures
+are in `runs/pnr_full.md`, the release runs in `runs/release_checks.md`,
+`runs/release_1.1.md` and `runs/release_1.0.md`, and the reset and
+frame-build fixes in `runs/reset_fixes.md`.
 
 | Item | State | Figures and source |
 |---|---|---|
 | Units of the requirements' table | built | 6 receive links with alignment rings and input delay training, 6 taggers, 26 crossbar ports (24 in release 1.1), 13 seed engines with 104 MULT18 (12 with 96 in release 1.1), 2 mergers and transmit links, 48-bit counters with snapshot, spy capture with its HyperRAM controller, SPI host port and register bus |
-| Top-level tests against the model | pass at 0137b7f | thirteen engines: 75 of 75 results (73 lines of `tests.txt` and `tests_release.txt` and the two frame-start checks) with the RTL's assertions on (`L1TT_SIM`) in the release checks of 0137b7f (`runs/release_checks.md`); the CI list at the current RTL is in the CI row. Twelve engines: 68 of 68 in the release run of bc38168 (`runs/release_1.1.md`) |
+| Top-level tests against the model | pass | thirteen engines: 75 of 75 results (73 lines of `tests.txt` and `tests_release.txt` and the two frame-start checks) with the RTL's assertions on (`L1TT_SIM`) in release run 98 (0943380, `runs/release_checks.md`); the CI list with the three reset tests (`powerup_state`, `spy_reset_build`, `timeline_set_traffic`) is in the CI row, and each of them failed on 49f4c53 (`runs/reset_fixes.md`). Twelve engines: 68 of 68 in the release run of bc38168 (`runs/release_1.1.md`) |
 | Model unit tests | pass | 9 programs, `make refmodel`, release run of 67bc01b, and at f43d3c5 with the shared-queue tests (crossbar 755 checks) |
 | Protocol models | pass | read capture and buffer hand-over, each rule's variant fails, `make model` in the release run of 67bc01b (`model/protocol`) |
-| Unit benches | pass | engine 57,877 checks against the step reference and 106,002 against the model, on engine 3 and on engine 12 (D3-D5) at 524126c and in the release checks of 0137b7f, receive link and tagger 109 checks, HyperRAM model 1,454 checks in Icarus and Verilator with its pin timing checks and its bad runs that must fail, all in `make tb` of the release run of bc38168; host 2,312, 101 and 4,160 checks in Verilator and the top-level unit bench in both divider phases and with thirteen engines (bc38168); spy 2,559 checks, failing on any RTL assertion message (6e2a8cb, whose spy sources bc38168 keeps) |
+| Unit benches | pass | engine 57,849 checks against the step reference and 106,002 against the model, on engine 3 and on engine 12 (D3-D5), in release run 98 (0943380), receive link and tagger 109 checks, HyperRAM model 1,454 checks in Icarus and Verilator with its pin timing checks and its bad runs that must fail, all in `make tb` of release run 98; host 2,312, 101 and 4,160 checks in Verilator and the top-level unit bench in both divider phases and with thirteen engines (bc38168); spy 2,559 checks, failing on any RTL assertion message (6e2a8cb, whose spy sources bc38168 keeps) |
 | Planted faults | caught | 7 of 7 non-equivalent faults caught (F001 in the LPF and F008 in the HyperRAM PLL's phase by the pin check, F009 and F010 by lint, F002, F005 and F006 by the smoke tests), F004 shown equivalent, CI runs of c8c73f6 and 5d21db2, `tests/faults/faults.tsv` |
 | CI | not yet passed with thirteen engines | at 4f0dad2 `.ci/run` failed only on the engine bench's lint of a simulation check (top-level list 57 of 57, receive bench 109), fixed in 4fc1408, whose CI run had not finished when these records were written; at 524126c every top-level test stopped on that check before the first reset. Twelve engines: `.ci/run` in a fresh clone with an empty HOME: 1,413 s of `make test` at d35a5ef (the RTL of release 1.1, bc38168) on an otherwise idle machine, over the twenty minutes aimed at, and 1,743 s at 76ee348 on a machine shared with the host mutant runs; 1,487 s at ef84a7a, 805 s at 2232321 with 38 test lines |
 | Out of context, a third over the clock | met | one DSP row of four engines 124.24 and 128.83 MHz (b595c30, `runs/ooc_engine.md`), host 144.74 and 141.82 MHz (5dd4e67, `runs/ooc_host.md`), spy core 136.39 and 121.83, hram 137.78 and 135.17 MHz (924e4ff, `runs/ooc_spy.md`), receive link core 118.98 and 117.07 MHz (7db9e2e, `runs/ooc_rx.md`), tagger 155 to 158 MHz (07db65c), transmit side 190.7 to 201.7 MHz against 160 MHz (a2260b7, `runs/ooc_tx.md`). The transmit harness with merger 1 over seven engines and its core clock on a port passes on both seeds: core 129.13 and 127.96 MHz, tx_sclk 212.36 and 210.75 MHz, no hold violation (781932b, `runs/ooc_tx.md`) |
-| Whole-design synthesis | done | thirteen engines: 59,064 LUT4 by nextpnr's count, 63,271 of 83,640 COMB (75%), 61,479 FF, 158 DP16KD and 4 PDPW16KD, 104 MULT18X18D (run 94, 524126c, 751 s); twelve engines: 55,812 LUT4, 57,583 FF, 148 DP16KD and 4 PDPW16KD, 96 MULT18X18D (release run of bc38168, 742 s) |
-| Full-size placement | done | thirteen engines: every seed of run 94 placed (placed wire 637,702 to 650,402, against 549,374 for release 1.1's seed 3), the engines' hard blocks bound 4/5/4 over the DSP rows. Twelve engines: 106% of the requirements' 52,600 LUTs, 57,583 FF, 152 of 208 EBR against 110, 96 of 156 MULT18, the engines' hard blocks and the receive and transmit domains bound (release run of bc38168) |
-| Full-size routing and timing | twelve engines: the committed seed and one other meet every clock; thirteen engines: not routed yet | thirteen engines: run 94 (524126c) placed all four seeds and stopped at the 6,000 s limit in router2 (iterations 59 to 71, 14,869 to 16,900 overused wires), so no thirteen-engine clock figure exists. Twelve engines, release run of bc38168: all four seeds routed; the committed seed 3 and seed 1 meet every clock and hold (core 85.29 and 86.21 MHz); seeds 2 and 5 reach 74.81 and 77.45 MHz core; tx 157.16 to 166.69, rx 364.03 and above, hram 115.79 to 123.47, rwds 176.43 to 199.76 MHz, no hold violation on any seed. Crossings: 22 of 22 within budget on all four seeds. Run 87, the same commit from another clean checkout, gave the same figures |
-| Release checks | pass for twelve engines | release run of bc38168: every step passed (`runs/release_1.1.md`). Thirteen engines: every check but place and route, the crossings and the bitstream at 0137b7f, all passing but the selftest's expected line, fixed since (`runs/release_checks.md`) |
-| Bitstream | packs for twelve engines | `make bit` in the release run of bc38168 (seed 3, which meets every clock), not loaded on a device |
+| Whole-design synthesis | done | thirteen engines: 59,578 LUT4 by nextpnr's count, 63,789 of 83,640 COMB (76%), 61,538 FF, 158 DP16KD and 4 PDPW16KD, 104 MULT18X18D (release run 98, 0943380, 1,059 s); twelve engines: 56,339 LUT4, 60,308 COMB (72%), 57,803 FF, 148 DP16KD and 4 PDPW16KD, 96 MULT18X18D (run 99, 0943380, 733 s) |
+| Full-size placement | done | thirteen engines: every seed of run 98 placed (placer wire 645,587 to 664,342), the engines' hard blocks bound 4/5/4 over the DSP rows. Twelve engines (run 99): 107% of the requirements' 52,600 LUTs, 57,803 FF, 152 of 208 EBR against 110, 96 of 156 MULT18, placed wire 550,744 on seed 3, the engines' hard blocks and the receive and transmit domains bound |
+| Full-size routing and timing | twelve engines: two seeds meet every clock; thirteen engines: not routed | thirteen engines, release run 98 (0943380): all four seeds placed and stopped at the 6,000 s limit in router2 (iterations 55 to 69, 13,014 to 16,422 overused wires, after 3,433 to 5,904 around iteration 35), so no thirteen-engine clock figure exists. Twelve engines, run 99 (0943380, seeds 3 and 1 only): both routed and meet every clock and hold, core 80.39 and 84.35 MHz, tx 160.33 and 143.35, rx 339.44 and above, hram 110.11 and 114.44, rwds 194.70 and 161.66 MHz; crossings 22 of 22 within budget on both (core to tx 2.27 and 2.72 ns against 3.92). Seeds 2 and 5 were not run. Release 1.1 (bc38168) routed all four seeds, `runs/release_1.1.md` |
+| Release checks | twelve engines: release 1.1; thirteen engines: all but place and route | release run 98 of 0943380 (thirteen engines): lint, models, synthesis, pins, floorplan, selftest, 75 of 75 top-level results, coverage 95.7% of 2,726 lines, four-state, netlist smoke, long runs 3 of 3 pass; place and route, crossings and bitstream fail, no seed routed (`runs/release_checks.md`). The three new reset tests are not in that run (CI row). Release 1.1, bc38168: every step passed (`runs/release_1.1.md`) |
+| Bitstream | packs for twelve engines | `make bit` of run 99's seed 3 (0943380, twelve engines, every clock met), not loaded on a device; thirteen engines: none |
 | Seed-finding rate (model) | recorded | twelve engines: tracks above 2 GeV seeded at the output in 99.83%, 97.99% and 97.53% of cases at nominal, high and full occupancy, `runs/model_rates.md` |
 | Thirteenth engine, function | built and tested | engine 12 seeds on D3-D5 through ports 24 and 25, chosen from the model's track losses (`doc/spec.rst`, "Model"); its tables are generated with the others and can be rewritten over SPI. Seven top-level lines for it (`engine12_pair` at nominal and full occupancy, `engine12_tables`, `engine12_counters`, `merger_seven`, `rx_reset_4 +source=engine12_full`, `pipeline_reset +source=engine12`), each seen failing on a planted change; the whole list with the release lines passed 75 of 75 at b4a7c71 (the RTL of 22f8396 with the tests); engine bench on engine 12, 57,877 and 106,002 checks (524126c); design review rows R73 to R79 |
 | Thirteenth engine, model rates | recorded | with 100,000 events at each occupancy, thirteen engines seed 134,819, 326,469 and 328,014 tracks above 2 GeV at the output at nominal, high and full occupancy, and twelve seed 134,831, 327,009 and 328,701: engine 12 costs 12, 540 and 687 tracks, because its seeds crowd merger 1's eleven a frame (merge truncation of link 1 3.03%, 15.06% and 22.26% against 2.22%, 12.12% and 19.02%); no port truncates a copy (`runs/model_rates.md`) |
@@ -113,8 +120,16 @@ and route figures are in `runs/pnr_full.md`, the release runs in
 ## Known issues
 
 1. **The thirteen-engine build is not closed at full size, and release 2.0
-   is not made.** Run 94 (524126c, four seeds) placed every seed but stopped at the 6,000 s limit in router2 on all four, at iterations 59 to 71 with 14,869 to 16,900 overused wires, after falling to 3,629 to 5,540 around iteration 40: the thirteen-engine netlist has 16 to 18% more placed wire than release 1.1 and does not converge with the present router settings. Four placements of the thirteen-engine netlist
-   came before it (`runs/pnr_full.md`, fifteenth round). Run 89 (the RTL of
+   is not made.** Release run 98 (0943380, the RTL with the reset and
+   frame-build fixes, four seeds) placed every seed and stopped at the
+   6,000 s limit in router2 on all four, at iterations 55 to 69 with 13,014
+   to 16,422 overused wires, after falling to 3,433 to 5,904 around
+   iteration 35, as run 94 (524126c) did before it: the thirteen-engine
+   netlist has 16 to 18% more placed wire than release 1.1 and does not
+   converge with the present router settings. The same RTL with twelve
+   engines (run 99) routes and meets every clock on seeds 3 and 1, seed 3's
+   core clock by 0.06 ns (80.39 MHz); its seeds 2 and 5 were not run. Four
+   placements of the thirteen-engine netlist came before run 94 (`runs/pnr_full.md`, fifteenth round). Run 89 (the RTL of
    release 1.1 with thirteen engines, 5/4/4 over the DSP rows) reached
    router2 iteration 30 to 35 with 7,170 to 9,572 overused wires, against
    474 at iteration 34 for twelve engines, and was stopped; its placed wire
@@ -134,10 +149,10 @@ and route figures are in `runs/pnr_full.md`, the release runs in
    "Seed 3 routing"). The same netlist, settings and thread count give the
    same result: runs 87 and 88 agree to every figure.
 2. **The design is larger than the plan's estimate.** With thirteen
-   engines 59,084 LUT4 by nextpnr's count (run 90) against the requirements'
-   52,600 for twelve, 63,277 of the 83,640 COMB sites (75%), and 162 EBRs
-   against 110 (158 DP16KD and 4 PDPW16KD); the twelve-engine release run of
-   bc38168 had 55,812 LUT4 and 152 EBRs. The counter
+   engines 59,578 LUT4 by nextpnr's count (run 98) against the requirements'
+   52,600 for twelve, 63,789 of the 83,640 COMB sites (76%), and 162 EBRs
+   against 110 (158 DP16KD and 4 PDPW16KD); with twelve engines 56,339 LUT4
+   and 152 EBRs (run 99). The counter
    bank takes about 7,000 COMB sites against 3,000 for the whole monitoring
    unit. A bank of 3,943 was built and taken back out, because its
    flip-flops spread over the die and it added about 100,000 of wire
@@ -225,7 +240,14 @@ and route figures are in `runs/pnr_full.md`, the release runs in
    clock, and still fires on an overflow in steady traffic. The training tests run from event 0x700,
    since the testbench predicts pair 2 only for events 0x400 to 0xBFF, and
    `train_retrain` polls through the host's internal bus.
-8. **Release checks and their limits.** The release run of bc38168
+8. **Release checks and their limits.** Release run 98 of 0943380
+   (thirteen engines) passed every step but place and route, the crossings
+   and the bitstream, which failed because no seed routed; its crossings
+   step reported a pass with nothing checked, and `make crossings-all` now
+   fails then. Its model step needed `rumur`, which the machine lacked, so
+   it was installed and the step run again in the same clone. The three
+   reset tests were merged after 0943380 and are not in that run. The
+   release run of bc38168
    (`runs/release_1.1.md`) passed every step; the run of 677d802 passed
    every step but place and route. The first
    release run, of 598e64d, failed its top-level list on `spy_last_flag`
@@ -353,7 +375,18 @@ and route figures are in `runs/pnr_full.md`, the release runs in
     synthesis. The pipeline, link and transmit resets take the core reset
     synchronizer's release one and two stages early and are released in the
     same cycle as the core reset (a simulation check at each release); they
-    assert two cycles after it.
+    assert two cycles after it. Found while mending the reset defects and not
+    fixed (`runs/reset_fixes.md`): after a timeline set whose load comes soon
+    after a frame start, the first build in the new timeline can overwrite
+    the bank that the link is still sending (read, not run); the counter
+    bank's settling sweep after a core reset drops each counter's increments
+    until the sweep reaches it, up to about 256 cycles, against the
+    specification's "counts from the third cycle" (read, not run); the
+    testbench does not run from random initial values, because engine_calc's
+    collision check and the HyperRAM model's CS# check fire on the power-up
+    state before the first reset. The merger's clearing of a bank's sendable
+    flag at its build start, for a build that a timeline load cuts short, has
+    no test that reaches it.
 19. **Engine 12 costs tracks in the model.** Of five candidate pairs, D3-D5
     loses the fewest tracks at the output, and still 12, 540 and 687 at
     nominal, high and full occupancy in 100,000 events, because merger 1
@@ -364,10 +397,7 @@ and route figures are in `runs/pnr_full.md`, the release runs in
     study; L2-D1's z0 cut is 30 cm against a largest true value of 33 cm.
     The commands of the older sections of `runs/model_rates.md` need
     `--engines 12` since the model's default became thirteen.
-20. **Test gaps of the thirteen-engine tests.** `full_occupancy` and
-    `pipeline_reset_counts` check the counters of ports 0 to 23 and engines
-    0 to 11 only, and `merger_counter_order` sums engines 6 to 11 for merger
-    1, which holds only because its source has no D5 stubs.
+20. **Test gaps of the thirteen-engine tests.**
     `merger_seven` checks the rotation rule apart from the model but takes
     each engine's seed count from the model. No counter clear is made in
     the middle of engine 12 traffic, `pipeline_reset +source=engine12`

@@ -2368,3 +2368,57 @@ to 71 with 14,869 to 16,900 overused wires (status 124). Run 93 (seed 3,
 the old seed buffer path) turned the same way, from 4,826 at iteration 41
 to 7,579 at 54. Not yet tried: fewer wires (the counter bank, the engines'
 pair tests), and router settings read from these logs.
+
+## Sixteenth round: the mended reset and frame-build RTL (runs 98 and 99)
+
+The RTL of 0943380 (the mends of `runs/reset_fixes.md`: reset registers
+asserted from power-up, the ports' word 0 written in every reset with the
+broadcast's cleared copy, the merger's idle finish of a cut build) was placed
+and routed again from fresh clones, with thirteen engines in the release run
+98 (`runs/release_checks.md`) and with twelve in run 99
+(`make pnr-all TOP_PARAMETERS="-G ENGINES=12" BUILD=build/flow12 SEEDS="3 1"`),
+side by side on the 15-core machine, the two twelve-engine seeds with three
+threads each. The later commits up to the README change only simulation
+code (`ifdef L1TT_SIM`), the testbench and documents, so these netlists are
+those of the current RTL.
+
+### Run 99: twelve engines route and meet every clock
+
+Both seeds routed and meet every clock and hold. Synthesis 733 s, 56,339
+LUT4 by nextpnr's count (against 55,812 for bc38168), 60,308 COMB (72%),
+57,803 FF, 152 EBR, 96 MULT18; placed wire 550,744 on seed 3 (549,374 for
+bc38168). `make crossings-all`: 22 of 22 within budget on both seeds,
+core to tx 2.27 and 2.72 ns against 3.92 ns. `make bit` packs seed 3.
+
+| Clock | Target MHz | Seed 3 | Seed 1 |
+|---|---|---|---|
+| core | 80 | 80.39 | 84.35 |
+| tx | 120 | 160.33 | 143.35 |
+| rx0 to rx5, lowest | 240 | 339.44 | 396.20 |
+| hram | 100 | 110.11 | 114.44 |
+| rwds | 100 | 194.70 | 161.66 |
+| hold violations | | 0 | 0 |
+| router2 iterations | | 115 | 101 |
+| place and route | | 2,090 s | 1,905 s |
+
+Seed 3 meets the core clock by 0.06 ns, against 85.29 MHz on bc38168's seed
+3: the added word-0 write and the merger's idle finish change every
+placement, and a seed's margin moves with it. Seeds 2 and 5 were not run.
+
+### Run 98: thirteen engines still do not route
+
+As in run 94, every seed placed (placer wire 645,587 to 664,342, 59,578 LUT4,
+63,789 COMB, 61,538 FF, 162 EBR, 104 MULT18) and stopped at the 6,000 s
+limit in router2. The least overuse came around iteration 35 and then rose:
+
+| Seed | Least overused wires | At iteration | At the stop |
+|---|---|---|---|
+| 3 | 5,904 | 33 | 13,014 at iteration 55 |
+| 1 | 4,824 | 38 | 15,678 at 69 |
+| 2 | 4,809 | 40 | 16,422 at 67 |
+| 5 | 3,433 | 37 | 15,263 at 68 |
+
+The mends did not change what stops the thirteen-engine build: about 18%
+more placed wire than twelve engines. No work on the wire was part of this
+round. The release run's crossings step reported a pass with no seed
+routed, so `make crossings-all` now fails when it checks nothing.

@@ -237,3 +237,37 @@ counters, so these figures are of 0137b7f's RTL.
 | four-state | pass | no unknown control output, fails on the forced x |
 | netlist smoke | pass | 202 frames, frame start 2,997,814 ps as in the RTL, block RAM and multiplier models over 24,098 cycles |
 | long runs | pass | 3 of 3 within the model's spread, but the bench summed the seed counters of engines 0 to 11 only (`runs/long_runs.md`) |
+
+## Release run 98: the mended RTL of 0943380, thirteen engines
+
+`make release` ran from a fresh clone of 0943380 with an empty build folder,
+from 17:36 to 19:38 UTC, beside the twelve-engine place and route of run 99
+and other simulation jobs. 0943380 holds the RTL mends of
+`runs/reset_fixes.md` but not yet their three top-level tests, which were
+merged after it and run apart (README, CI row); the commits since change no
+synthesized code. The model step first failed because the new machine had
+no `rumur`; it was installed with apt and `make model` was run again in the
+same clone, into the same log and status file, before the summary.
+
+| Step | Result | Seconds | Figures |
+|---|---|---|---|
+| lint | pass | 14 | thirteen and twelve engines |
+| refmodel | pass | 35 | 9 programs |
+| model | pass | 29 | after installing `rumur` (first attempt: `FAIL: rumur is not installed`) |
+| synth | pass | 1,059 | 59,578 LUT4 by nextpnr's count, 63,789 COMB (76%), 61,538 FF, 162 EBR, 104 MULT18 |
+| pins | pass | 87 | |
+| floorplan | pass | 161 | 4/5/4, 104 multipliers and 130 engine block RAMs bound |
+| selftest | pass | 385 | every flow check fails on its bad input |
+| tb | pass | 2,251 | 75 of 75 (73 lines and the two frame-start checks), HyperRAM model 1,454 checks in each simulator, engine bench on engines 3 and 12 (57,849 and 106,002 checks each), receive bench 109 |
+| coverage | pass | 4,419 | 95.7% of 2,726 lines, 116 uncovered, minimum 90% |
+| four-state | pass | 36 | no unknown control output, fails on the forced x |
+| netlist-smoke | pass | 1,504 | 202 frames, frame start 2,997,814 ps as in the RTL |
+| long | pass | 3,621 | 3 runs of 100,000 events, every frame and counter equal to the model, rates within its spread |
+| pnr-all | FAIL | 6,037 | no seed routed within 6,000 s (`runs/pnr_full.md`, sixteenth round) |
+| crossings | pass, wrongly | 0 | no seed routed, so nothing was checked; the target now fails in that case |
+| bit | FAIL | 0 | seed 3 did not finish routing |
+
+The engine bench's count against the step reference went from 57,877 to
+57,849 checks since its buses are cleared from a reset's second cycle, as the
+broadcast now clears them, the only change to the bench; which checks went
+was not traced.
