@@ -105,7 +105,7 @@ frame-build fixes in `runs/reset_fixes.md`.
 | Protocol models | pass | read capture and buffer hand-over, each rule's variant fails, `make model` in the release run of 67bc01b (`model/protocol`) |
 | Unit benches | pass | engine 57,849 checks against the step reference and 106,002 against the model, on engine 3 and on engine 12 (D3-D5), in release run 98 (0943380), receive link and tagger 109 checks, HyperRAM model 1,454 checks in Icarus and Verilator with its pin timing checks and its bad runs that must fail, all in `make tb` of release run 98; host 2,312, 101 and 4,160 checks in Verilator and the top-level unit bench in both divider phases and with thirteen engines (bc38168); spy 2,559 checks, failing on any RTL assertion message (6e2a8cb, whose spy sources bc38168 keeps) |
 | Planted faults | caught | 7 of 7 non-equivalent faults caught (F001 in the LPF and F008 in the HyperRAM PLL's phase by the pin check, F009 and F010 by lint, F002, F005 and F006 by the smoke tests), F004 shown equivalent, CI runs of c8c73f6 and 5d21db2, `tests/faults/faults.tsv` |
-| CI | not yet passed with thirteen engines | at 4f0dad2 `.ci/run` failed only on the engine bench's lint of a simulation check (top-level list 57 of 57, receive bench 109), fixed in 4fc1408, whose CI run had not finished when these records were written; at 524126c every top-level test stopped on that check before the first reset. Twelve engines: `.ci/run` in a fresh clone with an empty HOME: 1,413 s of `make test` at d35a5ef (the RTL of release 1.1, bc38168) on an otherwise idle machine, over the twenty minutes aimed at, and 1,743 s at 76ee348 on a machine shared with the host mutant runs; 1,487 s at ef84a7a, 805 s at 2232321 with 38 test lines |
+| CI | passes with thirteen engines, over the twenty-minute aim | `.ci/run` in a fresh clone of 8de4e7d with an empty HOME: `make test` passed in 1,729 s, 60 of 60 top-level results (58 lines, the three reset tests among them, and the two frame-start checks), on a machine otherwise idle; the same list passed 60 of 60 on main beforehand. Twelve engines: 1,413 s of `make test` at d35a5ef (the RTL of release 1.1, bc38168) |
 | Out of context, a third over the clock | met | one DSP row of four engines 124.24 and 128.83 MHz (b595c30, `runs/ooc_engine.md`), host 144.74 and 141.82 MHz (5dd4e67, `runs/ooc_host.md`), spy core 136.39 and 121.83, hram 137.78 and 135.17 MHz (924e4ff, `runs/ooc_spy.md`), receive link core 118.98 and 117.07 MHz (7db9e2e, `runs/ooc_rx.md`), tagger 155 to 158 MHz (07db65c), transmit side 190.7 to 201.7 MHz against 160 MHz (a2260b7, `runs/ooc_tx.md`). The transmit harness with merger 1 over seven engines and its core clock on a port passes on both seeds: core 129.13 and 127.96 MHz, tx_sclk 212.36 and 210.75 MHz, no hold violation (781932b, `runs/ooc_tx.md`) |
 | Whole-design synthesis | done | thirteen engines: 59,578 LUT4 by nextpnr's count, 63,789 of 83,640 COMB (76%), 61,538 FF, 158 DP16KD and 4 PDPW16KD, 104 MULT18X18D (release run 98, 0943380, 1,059 s); twelve engines: 56,339 LUT4, 60,308 COMB (72%), 57,803 FF, 148 DP16KD and 4 PDPW16KD, 96 MULT18X18D (run 99, 0943380, 733 s) |
 | Full-size placement | done | thirteen engines: every seed of run 98 placed (placer wire 645,587 to 664,342), the engines' hard blocks bound 4/5/4 over the DSP rows. Twelve engines (run 99): 107% of the requirements' 52,600 LUTs, 57,803 FF, 152 of 208 EBR against 110, 96 of 156 MULT18, placed wire 550,744 on seed 3, the engines' hard blocks and the receive and transmit domains bound |
@@ -256,7 +256,8 @@ frame-build fixes in `runs/reset_fixes.md`.
    three took 46 minutes at 006b520, 67 in the release run of 677d802 and 52
    in that of bc38168. With 67 test
    lines, CI took 1,413 s on an otherwise idle machine (d35a5ef), over the
-   twenty minutes aimed at, with the test list on twelve jobs and its long
+   twenty minutes aimed at, and with thirteen engines and 58 lines 1,729 s
+   (8de4e7d), with the test list on twelve jobs and its long
    lines first (1,487 s before that, at ef84a7a). The list's 66 runs took
    9,601 s of simulation there after a 384 s build, and synthesis 760 s
    beside it. The testbench is compiled at `-O0`: at `-O1` one generated
