@@ -202,7 +202,8 @@ OOC_FILES_rx_link := flow/trellis_io_bb.v rtl/rx/ooc/rx_link_ooc.sv
 OOC_FILES_engine_row_ooc := rtl/engine/ooc/engine_row_ooc.sv
 OOC_KEEP_engine_row_ooc  := setattr -set keep 1 w:*.u_engine.start_delay %ci1:+[Q] w:* %d; \
   setattr -set keep 1 w:*_port.active w:*_port.step %u w:*_port.live %u %ci1:+[Q] w:* %d; \
-  setattr -set keep 1 w:*.u_calc.s?_bank %ci1:+[Q] w:* %d; select -assert-min 64 a:keep w:* %d
+  setattr -set keep 1 w:*.u_calc.s?_bank %ci1:+[Q] w:* %d; \
+  setattr -set keep 1 w:*.g_slice_reset*.copy %ci1:+[Q] w:* %d; select -assert-min 64 a:keep w:* %d
 
 # The host is read inside the core and kept as l1tt_core builds it, with the
 # counter increment widths that the core derives and its engine count. Its

@@ -12,7 +12,7 @@ setattr -set keep 1 w:*.u_calc.s?_bank %ci1:+[Q] w:* %d
 # Reset and sweep copies
 # The engine resets and the counter groups' sweep, strobe and reset copies
 # have the same inputs as their originals, and are kept apart the same way.
-setattr -set keep 1 w:*.slice_rst %ci1:+[Q] w:* %d
+setattr -set keep 1 w:*.g_slice_reset*.copy %ci1:+[Q] w:* %d
 setattr -set keep 1 w:*.g_engine*.win_start w:*.g_engine*.win_bank %u w:*.g_engine*.win_live %u %ci1:+[Q] w:* %d
 setattr -set keep 1 w:*.sweep_copy w:*.snapshot_copy %u w:*.clear_copy %u w:*.rst_copy %u %ci1:+[Q] w:* %d
 

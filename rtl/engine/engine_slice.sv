@@ -14,7 +14,7 @@ module engine_slice
   parameter     TABLE_DIR = "rtl/tables"
 ) (
   input  logic                    clk,
-  input  logic                    rst,
+  input  logic [SLICE_RESETS-1:0] rst,
 
   input  logic [BUSES-1:0]        bc_valid,
   input  logic [BUSES*COPY_W-1:0] bc_copy,
@@ -58,10 +58,33 @@ module engine_slice
   localparam int SEED_OPEN      = 47;
   localparam int DELAY_MAX      = ENGINE_LAT - 1;
 
+  // Reset copies, all equal and in step, one for each part of the slice, so
+  // that each reset net stays within its part. One copy for the whole slice
+  // drove 487 resets and enables over up to 68 by 52 tiles, and the placer
+  // could put it 9 ns of route from the pair tests (run 103, seed 3).
+  logic       rst_schedule, rst_inner, rst_outer, rst_store, rst_finder, rst_calc, rst_seeds;
+  logic [1:0] rst_tests;
+
+  assign rst_schedule = rst[0];  // window delay line and event numbering
+  assign rst_inner    = rst[1];  // inner port
+  assign rst_outer    = rst[2];  // outer port
+  assign rst_store    = rst[3];  // store registers and the producer
+  assign rst_tests    = rst[5:4];  // tested bank, entries 0 to 15 and 16 to 31
+  assign rst_finder   = rst[6];  // pair finder and window close
+  assign rst_calc     = rst[7];  // both calculators
+  assign rst_seeds    = rst[8];  // seed buffer and hand-over
+
+`ifdef L1TT_SIM
+  always_ff @(posedge clk) begin
+    if (rst != '0 && rst != '1)
+      $error("engine %0d: reset copies apart (%b)", ENGINE, rst);
+  end
+`endif
+
   logic [DELAY_MAX:1] start_delay;
 
   always_ff @(posedge clk) begin
-    if (rst) start_delay <= '0;
+    if (rst_schedule) start_delay <= '0;
     else     start_delay <= {start_delay[DELAY_MAX-1:1], win_start};
   end
 
@@ -72,7 +95,7 @@ module engine_slice
   logic       port_bank;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_schedule) begin
       event_next  <= 1'b0;
       event3_next <= '0;
       port_event  <= 1'b0;
@@ -104,7 +127,7 @@ module engine_slice
   logic              inner_trunc, outer_trunc;
 
   engine_port u_inner_port (
-    .clk, .rst, .win_start, .win_live,
+    .clk, .rst(rst_inner), .win_start, .win_live,
     .arrive_valid  (arrive_inner),
     .arrive_copy   (bc_copy),
     .take_valid    (inner_take),
@@ -119,7 +142,7 @@ module engine_slice
   );
 
   engine_port u_outer_port (
-    .clk, .rst, .win_start, .win_live,
+    .clk, .rst(rst_outer), .win_start, .win_live,
     .arrive_valid  (arrive_outer),
     .arrive_copy   (bc_copy),
     .take_valid    (outer_take),
@@ -188,8 +211,8 @@ module engine_slice
 
   always_ff @(posedge clk) begin
     window_word <= window_out;
-    store_take  <= inner_take && !rst;
-    store_close <= inner_close && !rst;
+    store_take  <= inner_take && !rst_store;
+    store_close <= inner_close && !rst_store;
   end
 
   // Pair-test registers. An event's entries are stored in W+3 to W+33 and
@@ -213,7 +236,7 @@ module engine_slice
   logic [STORE_DEPTH-1:0] store_slot;
 
   always_ff @(posedge clk) begin
-    if (rst || store_close) store_slot <= STORE_DEPTH'(1);
+    if (rst_store || store_close) store_slot <= STORE_DEPTH'(1);
     else if (store_take)    store_slot <= {store_slot[STORE_DEPTH-2:0], store_slot[STORE_DEPTH-1]};
   end
 
@@ -222,7 +245,7 @@ module engine_slice
 
   always_ff @(posedge clk) begin
     store_index <= inner_index;
-    if (!rst && store_take && store_slot != STORE_DEPTH'(1) << store_index)
+    if (!rst_store && store_take && store_slot != STORE_DEPTH'(1) << store_index)
       $error("engine %0d: write slot %h apart from store index %0d", ENGINE, store_slot, store_index);
   end
 `endif
@@ -231,9 +254,9 @@ module engine_slice
   // that is not stored again has an empty mask and stands for no inner copy.
   always_ff @(posedge clk) begin
     for (int i = 0; i < STORE_DEPTH; i++) begin
-      if (rst || tests_load) store_mask[i] <= '0;
+      if (rst_store || tests_load) store_mask[i] <= '0;
       else if (store_take && store_slot[i]) store_mask[i] <= window_word[7:0];
-      if (rst) test_mask[i] <= '0;
+      if (rst_tests[i / 16]) test_mask[i] <= '0;
       else if (tests_load) test_mask[i] <= store_mask[i];
       if (store_take && store_slot[i]) begin
         store_low[i]  <= window_word[11:8];
@@ -258,7 +281,7 @@ module engine_slice
   always_ff @(posedge clk) begin
     window_clash         <= tw_window && {tw_bank, tw_index[6:0]} == window_read;
     window_clash_address <= window_read;
-    if (!rst && inner_take && window_clash)
+    if (!rst_store && inner_take && window_clash)
       $error("engine %0d: window table read and write on address %0h", ENGINE, window_clash_address);
   end
 `endif
@@ -270,7 +293,7 @@ module engine_slice
   logic [6:0]  inner_write_address;
   logic [34:0] inner_write_data;
 
-  assign inner_write         = inner_take && !rst;
+  assign inner_write         = inner_take && !rst_store;
   assign inner_write_address = 7'(32 * port_event3) + 7'(inner_index);
   assign inner_write_data    = {inner_fields.link, inner_fields.slot, inner_fields.phi,
                                 inner_fields.r, inner_fields.z};
@@ -292,7 +315,7 @@ module engine_slice
   logic [5:0] prod_outers;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_store) begin
       prod_outers <= '0;
     end else begin
       if (start_delay[PRODUCER_START-1]) begin
@@ -343,19 +366,19 @@ module engine_slice
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_store) begin
       issue <= 6'd32;
     end else if (start_delay[PRODUCER_START-1]) begin
       issue <= '0;
     end else if (issue_valid) begin
       issue <= issue + 6'd1;
     end
-    read_valid  <= issue_valid && !rst;
+    read_valid  <= issue_valid && !rst_store;
     read_index  <= outer_read;
-    test_valid  <= read_valid && !rst;
+    test_valid  <= read_valid && !rst_store;
     test_index  <= read_index;
     test_outer  <= copy_t'(outer_out);
-    count_valid <= test_valid && !rst;
+    count_valid <= test_valid && !rst_store;
     count_index <= test_index;
     count_hits  <= test_hits;
     count_outer <= {test_outer.link, test_outer.slot, test_outer.phi, test_outer.r, test_outer.z};
@@ -372,7 +395,7 @@ module engine_slice
   assign hit_count = 6'($countones(count_hits));
 
   always_ff @(posedge clk) begin
-    rank_valid <= count_valid && !rst;
+    rank_valid <= count_valid && !rst_store;
     rank_index <= count_index;
     rank_count <= hit_count;
   end
@@ -442,7 +465,7 @@ module engine_slice
   assign remaining_after = load ? head_count : remaining > 6'd2 ? remaining - 6'd2 : 6'd0;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_finder) begin
       finder_active <= 1'b0;
       finder_step   <= '0;
       finder_outers <= '0;
@@ -490,15 +513,15 @@ module engine_slice
 
   always_ff @(posedge clk) begin
     if (rank_valid) ring_tag[rank_address] <= rank_index[4:0];
-    if (!rst && start_delay[FINDER_START-1] && prod_outers != '0 && ring_tag[ring_read] != 5'd0)
+    if (!rst_finder && start_delay[FINDER_START-1] && prod_outers != '0 && ring_tag[ring_read] != 5'd0)
       $error("engine %0d: outer copy 0 not ready at the finder start", ENGINE);
-    if (!rst && load && !finder_last && following < finder_outers
+    if (!rst_finder && load && !finder_last && following < finder_outers
         && ring_tag[ring_read] != following[4:0])
       $error("engine %0d: outer copy %0d not ready when needed", ENGINE, following);
-    if (!rst && ring_used && ((count_valid && count_address == ring_read)
+    if (!rst_finder && ring_used && ((count_valid && count_address == ring_read)
                       || (rank_valid && rank_address == ring_read)))
       $error("engine %0d: ring entry %0h read in the cycle of its write", ENGINE, ring_read);
-    if (!rst && finder_active && 32'(remaining) != 32'($countones(hits)))
+    if (!rst_finder && finder_active && 32'(remaining) != 32'($countones(hits)))
       $error("engine %0d: %0d hits left but %0d counted", ENGINE, $countones(hits), remaining);
   end
 `endif
@@ -525,18 +548,18 @@ module engine_slice
   assign drain_inner[1] = {drain_event3, encode(drain_hit[1])};
 
   always_ff @(posedge clk) begin
-    drain_valid[0] <= finder_active && remaining >= 6'd1 && !rst;
-    drain_valid[1] <= finder_active && remaining >= 6'd2 && !rst;
+    drain_valid[0] <= finder_active && remaining >= 6'd1 && !rst_finder;
+    drain_valid[1] <= finder_active && remaining >= 6'd2 && !rst_finder;
     drain_hit[0]   <= first_hit;
     drain_hit[1]   <= second_hit;
     drain_outer    <= current;
     drain_bank     <= finder_bank;
     drain_event3   <= finder_event3;
-    pair_valid[0]  <= drain_valid[0] && !rst;
-    pair_valid[1]  <= drain_valid[1] && !rst;
+    pair_valid[0]  <= drain_valid[0] && !rst_finder;
+    pair_valid[1]  <= drain_valid[1] && !rst_finder;
     pair_outer     <= drain_outer;
     pair_bank      <= drain_bank;
-    if (rst) inc_pairs <= '0;
+    if (rst_finder) inc_pairs <= '0;
     else     inc_pairs <= 8'(drain_valid[0]) + 8'(drain_valid[1]);
   end
 
@@ -554,7 +577,7 @@ module engine_slice
   assign untested = close_outers - 6'(close_load);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_finder) begin
       close_valid         <= 1'b0;
       inc_pairs_truncated <= '0;
       inc_outer_untested  <= '0;
@@ -577,10 +600,10 @@ module engine_slice
   logic close_check_valid, close_check_flag;
 
   always_ff @(posedge clk) begin
-    close_check_valid <= finder_last && !rst;
+    close_check_valid <= finder_last && !rst_finder;
     if (finder_last)
       close_check_flag <= remaining_after != '0 || finder_outers - next - 6'(load) != '0;
-    if (close_check_valid && !rst && (close_pairs != '0 || untested != '0) != close_check_flag)
+    if (close_check_valid && !rst_finder && (close_pairs != '0 || untested != '0) != close_check_flag)
       $error("engine %0d: pair truncation flag %0d but the last step gives %0d", ENGINE,
              close_pairs != '0 || untested != '0, close_check_flag);
   end
@@ -604,7 +627,7 @@ module engine_slice
 
   for (genvar c = 0; c < 2; c++) begin : g_calc
     engine_calc #(.ENGINE(ENGINE), .TABLE_DIR(TABLE_DIR)) u_calc (
-      .clk, .rst,
+      .clk, .rst(rst_calc),
       .inner_write   (inner_write),
       .inner_address (inner_write_address),
       .inner_data    (inner_write_data),
@@ -668,7 +691,7 @@ module engine_slice
   // is handed over with the seeds of that cycle, and its first seed can arrive
   // in W+49.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_seeds) begin
       fill                <= '0;
       fill_room1          <= 1'b1;
       fill_room2          <= 1'b1;
@@ -704,8 +727,8 @@ module engine_slice
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
-    if (rst) fill_reset_seen <= 1'b1;
-    if (fill_reset_seen && !rst && (fill_room1 != (fill < 4'(SEED_BUFFER)) || fill_room2 != (fill < 4'(SEED_BUFFER - 1))
+    if (rst_seeds) fill_reset_seen <= 1'b1;
+    if (fill_reset_seen && !rst_seeds && (fill_room1 != (fill < 4'(SEED_BUFFER)) || fill_room2 != (fill < 4'(SEED_BUFFER - 1))
                  || fill_odd != fill[0]))
       $error("engine %0d: fill flags apart from the fill count %0d", ENGINE, fill);
   end
@@ -716,7 +739,7 @@ module engine_slice
   logic       served_event;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_seeds) begin
       seeds_ready  <= 1'b0;
       seed_count   <= '0;
       trunc        <= '0;
@@ -737,7 +760,7 @@ module engine_slice
   assign read_odd  = buffer_odd[{served_event, seed_index[3:1]}];
 
   always_ff @(posedge clk) begin
-    if (rst || seed_index >= seed_count) seed_data <= '0;
+    if (rst_seeds || seed_index >= seed_count) seed_data <= '0;
     else seed_data <= {4'(ENGINE), seed_index[0] ? read_odd : read_even};
   end
 

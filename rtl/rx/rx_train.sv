@@ -137,7 +137,6 @@ module rx_train #(
   logic [2:0] below;
 
   for (genvar p = 0; p < 3; p++) begin : g_mover
-    logic [7:0] distance;
     logic [6:0] target_near;
     logic       go_near, load_near;
 
@@ -147,9 +146,12 @@ module rx_train #(
       load_near   <= go_load[p];
     end
 
-    assign distance  = {1'b0, target_near} - {1'b0, tap[p]};
-    assign below[p]  = distance[7];
-    assign apart[p]  = distance[6:0] != 7'd0;
+    // Apart is a plain compare of the two words. Taken from the subtraction
+    // that gives the direction, it went through the carry chain and a zero
+    // test in front of the mover's decision, ten LUT levels from a tap flop
+    // back to the taps (run 101, seed 1).
+    assign below[p]  = target_near < tap[p];
+    assign apart[p]  = target_near != tap[p];
     assign moving[p] = load_pending[p] || delay_move[p] || apart[p];
 
     // A DELAYF at tap 0 or 127 is reloaded before it moves, because the

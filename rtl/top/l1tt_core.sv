@@ -471,23 +471,30 @@ module l1tt_core
   logic [ENGINES-1:0][8:0][7:0]    engine_inc;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
-    // Each slice takes its own copy of the pipeline reset, in step with
-    // pipe_rst, since one flop driving the 3,000 reset pins of all twelve
-    // slices spanned the die.
-    /* verilator lint_off PROCASSINIT */
-    logic slice_rst = 1'b1;
-    /* verilator lint_on PROCASSINIT */
+    // Each slice takes copies of the pipeline reset of its own, in step with
+    // pipe_rst: one flop driving the 3,000 reset pins of all twelve slices
+    // spanned the die, and one per slice spanned the slice. Each copy is a
+    // register of its own, since synthesis folds equal bits of one register.
+    logic [SLICE_RESETS-1:0] slice_rst;
 
-    always_ff @(posedge clk) slice_rst <= pipe_rst_src;
+    for (genvar k = 0; k < SLICE_RESETS; k++) begin : g_slice_reset
+      /* verilator lint_off PROCASSINIT */
+      logic copy = 1'b1;
+      /* verilator lint_on PROCASSINIT */
+
+      always_ff @(posedge clk) copy <= pipe_rst_src;
+
+      assign slice_rst[k] = copy;
+    end
 
     // Window flags, one copy per slice for the same reason. A single win_live
     // flop took 12.8 ns of routing to engine 9 in a ten-engine run. They reset
-    // from the slice's own copy, because pipe_rst has the same input and is
-    // merged into one of the kept copies, which then reached every slice.
+    // from the slice's schedule copy, because pipe_rst has the same input and
+    // is merged into one of the kept copies, which then reached every slice.
     logic win_start, win_bank, win_live;
 
     always_ff @(posedge clk) begin
-      if (slice_rst) begin
+      if (slice_rst[0]) begin
         win_start <= 1'b0;
         win_bank  <= 1'b0;
         win_live  <= 1'b0;

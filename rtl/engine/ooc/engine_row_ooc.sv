@@ -43,12 +43,23 @@ module engine_row_ooc
   for (genvar e = 0; e < 4; e++) begin : g_engine
     logic [BUSES-1:0][1:0] port;
 
+    // the slice's reset copies, registers of the reset as l1tt_core makes them
+    logic [SLICE_RESETS-1:0] slice_rst;
+
+    for (genvar k = 0; k < SLICE_RESETS; k++) begin : g_slice_reset
+      logic copy;
+
+      always_ff @(posedge clk) copy <= rst;
+
+      assign slice_rst[k] = copy;
+    end
+
     for (genvar t = 0; t < BUSES; t++) begin : g_link
       assign port[t] = row_port[t][2*e +: 2];
     end
 
     engine_slice #(.ENGINE(FIRST + e), .TABLE_DIR(TABLE_DIR)) u_engine (
-      .clk, .rst,
+      .clk, .rst(slice_rst),
       .bc_valid(row_valid), .bc_copy(row_copy), .bc_port(port),
       .win_start, .win_bank, .win_live,
       .tw_valid, .tw_sel(tw_sel[e]), .tw_table, .tw_index, .tw_data, .tw_bank,

@@ -24,6 +24,8 @@ inline constexpr int kEngine = ENGINE_NUMBER;
 inline constexpr int kBuses = engine_ref::kBuses;
 inline constexpr int kDepth = 8;
 inline constexpr int kLatency = 80;
+// every copy of the slice reset (SLICE_RESETS in l1tt_pkg) set at once
+inline constexpr uint16_t kResets = (1u << 9) - 1;
 
 inline int failures = 0;
 inline int checks = 0;
@@ -109,7 +111,7 @@ class Bench {
  public:
   explicit Bench(VerilatedContext* context) : top(new Vengine_slice(context)) {
     top->clk = 0;
-    top->rst = 1;
+    top->rst = kResets;
     top->eval();
     for (int i = 0; i < 4; i++) tick();
     top->rst = 0;
@@ -146,7 +148,7 @@ class Bench {
 
       // reset in the middle of an event, 16 cycles
       if (reset_event >= 0 && ev == reset_event && phase == reset_offset) reset_until = c + 16;
-      top->rst = c < reset_until;
+      top->rst = c < reset_until ? kResets : 0;
       // the broadcast's own reset clears the buses from the reset's second cycle
       bool bus_clear = top->rst && reset_before;
       reset_before = top->rst;

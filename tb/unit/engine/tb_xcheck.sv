@@ -26,7 +26,7 @@ module tb_xcheck;
   logic [71:0]             inc;
 
   engine_slice #(.ENGINE(3), .TABLE_DIR(TABLE_DIR)) dut (
-    .clk, .rst, .bc_valid, .bc_copy, .bc_port, .win_start, .win_bank, .win_live,
+    .clk, .rst({SLICE_RESETS{rst}}), .bc_valid, .bc_copy, .bc_port, .win_start, .win_bank, .win_live,
     .tw_valid, .tw_sel, .tw_table, .tw_index, .tw_data, .tw_bank,
     .seeds_ready, .seed_count, .trunc, .seed_index, .seed_data,
     .inc_inner_accepted(inc[7:0]), .inc_inner_truncated(inc[15:8]),
