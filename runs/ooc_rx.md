@@ -373,3 +373,30 @@ taken back out.
 With both CRC terms ahead, synthesis shared the new data term with
 `slot_crc_term` into a chain of ten LUTs from `slot_b`. The training paths of
 the list are therefore still open. They pass at 12.5 ns in the release run.
+
+## Mover compare for the full-size miss of run 101 (2eb16e3)
+
+Run 101 seed 1 (`runs/pnr_full.md`, seventeenth round) missed the core clock
+by 0.50 ns on receive link 1's training movers: from a tap flop through the
+subtraction's carry chain (two CCU2C cells), the zero test of its low bits
+and seven more LUTs to the taps' reload (LSR). `apart` is now an equality
+compare of target and tap and `below` a less-than, the same function; the
+mover decision no longer waits for the carry chain. This is the change that
+the training round above tried together with a CRC change; alone it does not
+slow the link.
+
+`make ooc UNIT=rx_link`, seeds 1 and 2 against 106 MHz (core) and 320 MHz
+(rx_clk):
+
+| RTL | Seed 1 core | Seed 2 core | Seed 1 rx_clk | Seed 2 rx_clk | LUT4 |
+|---|---|---|---|---|---|
+| 7e0e86a | 115.35 MHz | 115.18 MHz | 376.08 MHz | 344.35 MHz | 1,466 |
+| 2eb16e3 | 119.15 MHz | 121.92 MHz | 401.28 MHz | 353.23 MHz | 1,487 |
+
+At 2eb16e3 the worst core path of seed 1 is still `tap[2]` into its own
+reload, now eight LUTs and no carry cell (8.39 ns with its routes); at
+7e0e86a both seeds' worst paths ran from the training state into the link's
+`expected` register (8.67 and 8.68 ns). A `keep` on `apart` and `at_end`,
+tried to hold the compare apart from the decision, gave nine LUTs on that
+path (120.67 and 126.37 MHz) and was not kept. The compare costs 21 LUT4 a
+link. `tb/unit/rx/run.sh` passes at 2eb16e3 (109 checks).
