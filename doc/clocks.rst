@@ -258,9 +258,9 @@ register bus and counters, its global registers and reset pulses, its SPI
 port) and one for each link's host registers. The pipeline reset is a
 register of its terms, ``pipe_rst_src``, and one plain register of that for
 the core, each link's slot buffer and tagger, the broadcast and each merger,
-and three for each engine slice: one for the resets with no logic behind
-them (window delay line, event numbering and tested bank), one for the two
-crossbar ports and one for the rest of the slice's pipeline. The jump hold enters ``pipe_rst_src`` from its next value,
+and nine for each engine slice, one for each of its parts (window delay line
+and event numbering, inner port, outer port, store and producer, each half
+of the tested bank, pair finder, calculators, seed buffer). The jump hold enters ``pipe_rst_src`` from its next value,
 and the CONTROL request from the host's copy of its pulse started a cycle
 ahead (``pipe_reset_ahead``), so the copies follow both in the same cycle as
 a single register of the terms would; only the core reset reaches them one

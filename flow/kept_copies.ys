@@ -7,9 +7,9 @@ select -assert-count 2 c:u_core.g_merger_reset*.pipe_rst_copy_TRELLIS_FF_Q
 select -assert-count 1 c:u_core.pipe_rst_bcast_TRELLIS_FF_Q
 select -assert-count 1 c:u_core.pipe_rst_TRELLIS_FF_Q
 select -assert-count 1 c:u_core.pipe_rst_src_TRELLIS_FF_Q
-select -assert-count 3 c:u_core.g_engine?0?.g_slice_reset*.copy_TRELLIS_FF_Q
-select -assert-count 3 c:u_core.g_engine?11?.g_slice_reset*.copy_TRELLIS_FF_Q
-select -assert-min 36 c:u_core.g_engine*.g_slice_reset*.copy_TRELLIS_FF_Q
+select -assert-count 9 c:u_core.g_engine?0?.g_slice_reset*.copy_TRELLIS_FF_Q
+select -assert-count 9 c:u_core.g_engine?11?.g_slice_reset*.copy_TRELLIS_FF_Q
+select -assert-min 108 c:u_core.g_engine*.g_slice_reset*.copy_TRELLIS_FF_Q
 select -assert-count 2 c:u_core.u_merger_?.ready_now_TRELLIS_FF_Q
 select -assert-count 1 c:u_core.u_host.u_counters.bank_rst_TRELLIS_FF_Q
 select -assert-count 1 c:u_core.u_host.timeline_arm_TRELLIS_FF_Q

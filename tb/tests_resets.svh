@@ -55,6 +55,12 @@ initial begin
       dut.u_core.g_engine[0].g_slice_reset[0].copy = 1'b0;
       dut.u_core.g_engine[0].g_slice_reset[1].copy = 1'b0;
       dut.u_core.g_engine[0].g_slice_reset[2].copy = 1'b0;
+      dut.u_core.g_engine[0].g_slice_reset[3].copy = 1'b0;
+      dut.u_core.g_engine[0].g_slice_reset[4].copy = 1'b0;
+      dut.u_core.g_engine[0].g_slice_reset[5].copy = 1'b0;
+      dut.u_core.g_engine[0].g_slice_reset[6].copy = 1'b0;
+      dut.u_core.g_engine[0].g_slice_reset[7].copy = 1'b0;
+      dut.u_core.g_engine[0].g_slice_reset[8].copy = 1'b0;
       dut.u_core.g_engine[0].u_engine.u_inner_port.active = 1'b1;
       dut.u_core.g_engine[0].u_engine.u_inner_port.live = 1'b1;
       dut.u_core.g_engine[0].u_engine.u_inner_port.count[1] = '0;

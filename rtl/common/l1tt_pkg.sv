@@ -14,7 +14,7 @@ package l1tt_pkg;
   localparam int FINDER_STEPS = 32;
   localparam int SEED_BUFFER  = 11;
   localparam int FRAME_WORDS  = 12;
-  localparam int SLICE_RESETS = 3;   // pipeline reset copies of each engine slice
+  localparam int SLICE_RESETS = 9;   // pipeline reset copies of each engine slice
 
   // fixed latencies of the units, in core cycles
   localparam int RX_REL_LAT = 3;   // tl_phase == s to slot s at the rx_link release outputs

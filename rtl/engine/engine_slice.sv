@@ -58,24 +58,21 @@ module engine_slice
   localparam int SEED_OPEN      = 47;
   localparam int DELAY_MAX      = ENGINE_LAT - 1;
 
-  // Reset copies, all equal and in step, so that no reset net spans the
-  // slice. One copy for the whole slice drove 487 resets and enables over up
-  // to 68 by 52 tiles, and the placer put it 9 ns of route from the pair
-  // tests (run 103, seed 3). Nine copies, one for each part, put 118 loads on
-  // pipe_rst_src, whose route to the copies then took up to 11.9 ns (run
-  // 104). So three: the resets with no logic behind them (the window delay
-  // line, the event numbering and the tested bank, 346 flops), the two ports,
-  // and the rest of the pipeline.
-  logic rst_schedule, rst_tests, rst_inner, rst_outer, rst_store, rst_finder, rst_calc, rst_seeds;
+  // Reset copies, all equal and in step, one for each part of the slice, so
+  // that each reset net stays within its part. One copy for the whole slice
+  // drove 487 resets and enables over up to 68 by 52 tiles, and the placer
+  // could put it 9 ns of route from the pair tests (run 103, seed 3).
+  logic       rst_schedule, rst_inner, rst_outer, rst_store, rst_finder, rst_calc, rst_seeds;
+  logic [1:0] rst_tests;
 
   assign rst_schedule = rst[0];  // window delay line and event numbering
-  assign rst_tests    = rst[0];  // tested bank
   assign rst_inner    = rst[1];  // inner port
-  assign rst_outer    = rst[1];  // outer port
-  assign rst_store    = rst[2];  // store registers and the producer
-  assign rst_finder   = rst[2];  // pair finder and window close
-  assign rst_calc     = rst[2];  // both calculators
-  assign rst_seeds    = rst[2];  // seed buffer and hand-over
+  assign rst_outer    = rst[2];  // outer port
+  assign rst_store    = rst[3];  // store registers and the producer
+  assign rst_tests    = rst[5:4];  // tested bank, entries 0 to 15 and 16 to 31
+  assign rst_finder   = rst[6];  // pair finder and window close
+  assign rst_calc     = rst[7];  // both calculators
+  assign rst_seeds    = rst[8];  // seed buffer and hand-over
 
 `ifdef L1TT_SIM
   always_ff @(posedge clk) begin
@@ -259,7 +256,7 @@ module engine_slice
     for (int i = 0; i < STORE_DEPTH; i++) begin
       if (rst_store || tests_load) store_mask[i] <= '0;
       else if (store_take && store_slot[i]) store_mask[i] <= window_word[7:0];
-      if (rst_tests) test_mask[i] <= '0;
+      if (rst_tests[i / 16]) test_mask[i] <= '0;
       else if (tests_load) test_mask[i] <= store_mask[i];
       if (store_take && store_slot[i]) begin
         store_low[i]  <= window_word[11:8];

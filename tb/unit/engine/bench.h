@@ -25,7 +25,7 @@ inline constexpr int kBuses = engine_ref::kBuses;
 inline constexpr int kDepth = 8;
 inline constexpr int kLatency = 80;
 // every copy of the slice reset (SLICE_RESETS in l1tt_pkg) set at once
-inline constexpr uint16_t kResets = (1u << 3) - 1;
+inline constexpr uint16_t kResets = (1u << 9) - 1;
 
 inline int failures = 0;
 inline int checks = 0;

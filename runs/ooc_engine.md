@@ -472,34 +472,41 @@ had also passed at 3f4c1c5 (14 of 14). The full design was not placed and
 routed, so `flow/floorplan.py` was not run on it, and `engine_slice` alone was
 not run out of context.
 
-## Reset copies in each slice (2eb16e3)
+## Reset copies in each slice (2eb16e3, 6fad936)
 
 Each engine slice took its pipeline reset from one flop in `l1tt_core`, which
 drove 487 resets and enables over up to 68 by 52 tiles at full size; in run
 103 seed 3 (`runs/pnr_full.md`, seventeenth round) engine 7's copy lay 9.06 ns
-of route from its pair-test store. The slice's `rst` port is now nine equal
-copies (`SLICE_RESETS`), one per part, each a register of its own in
-`l1tt_core`, and the row harness makes them the same way from its `rst` port.
+of route from its pair-test store. The slice's `rst` port is now a set of
+equal copies (`SLICE_RESETS`), each a register of its own in `l1tt_core`,
+and the row harness makes them the same way from its `rst` port. 2eb16e3 has
+nine, one per part. 6fad936 had three (the flop resets with no logic behind
+them, the two ports, the rest), to take load off `pipe_rst_src`; at full
+size its committed seed missed the core clock on other paths (run 106), and
+the nine were restored (`runs/pnr_full.md`, eighteenth round).
 
-`make ooc UNIT=engine_row_ooc`, seeds 1 and 2 against 106 MHz, at 7e0e86a (the
-RTL before) and 2eb16e3, on the same machine at the same time:
+`make ooc UNIT=engine_row_ooc`, seeds 1 and 2 against 106 MHz. 7e0e86a (the
+RTL before) and 2eb16e3 ran on the same machine at the same time:
 
-| | 7e0e86a | 2eb16e3 |
-|---|---|---|
-| Fmax, seed 1 | 112.74 MHz | 127.45 MHz |
-| Fmax, seed 2 | 118.81 MHz | 129.55 MHz |
-| LUT4 / DFF | 10,843 / 12,686 | 10,844 / 12,725 |
-| place and route, seed 1 / seed 2 | 289 s / 264 s | 285 s / 300 s |
+| | 7e0e86a | 2eb16e3, nine copies | 6fad936, three copies |
+|---|---|---|---|
+| Fmax, seed 1 | 112.74 MHz | 127.45 MHz | 120.42 MHz |
+| Fmax, seed 2 | 118.81 MHz | 129.55 MHz | 123.35 MHz |
+| LUT4 / DFF | 10,843 / 12,686 | 10,844 / 12,725 | 10,817 / 12,701 |
+| place and route, seed 1 / seed 2 | 289 s / 264 s | 285 s / 300 s | 280 s / 220 s |
 
 Worst paths, from the `--report` files: at 7e0e86a calculator 0 of engine 2,
 `s5_bank` into `s6_cuts_pass` (19 cells, 8.87 ns), and engine 0's
 `count_hits` into `rank_count` (8.42 ns); at 2eb16e3 engine 0's `count_hits`
 into `rank_count` (7.85 ns) and calculator 1 of engine 3, `s4_inv_top` into
-`s5_rinv` (7.72 ns). No worst path is a reset path in either, since out of
+`s5_rinv` (7.72 ns); at 6fad936 engine 3's `count_hits` into `rank_count` on
+both seeds (8.30 and 8.11 ns). No worst path is a reset path, since out of
 context the reset comes from a port; the slice reset's reach shows only at
 full size.
 
-`tb/unit/engine/run.sh` passes at 2eb16e3 with 106,002 checks against the
-model library. A simulation check in the slice stops on copies apart; the
-bench with its reset value one bit short (bit 8 left low) stopped on it:
-`engine_slice.sv:80: ... engine 3: reset copies apart (011111111)`.
+`tb/unit/engine/run.sh` passes at 2eb16e3 and at 6fad936 with 57,849 checks
+against the step reference and 106,002 against the model library. A
+simulation check in the slice stops on copies apart; the bench with its
+reset value one bit short stopped on it at both commits:
+`engine_slice.sv:80: ... engine 3: reset copies apart (011111111)` and
+`engine_slice.sv:83: ... reset copies apart (011)`.
