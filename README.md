@@ -81,19 +81,22 @@ passed every step but place and route.
 Release 2.0, the thirteen-engine image, is not made yet. The thirteen-engine
 build is the default, its function is built and tested against the model
 (status table and `runs/release_checks.md`), and its full-size runs have not
-yet finished routing (known issue 1). The release run of the current RTL
-(run 102 of bdfa484) passed every check but place and route, the crossings
-and the bitstream. Release 1.1 stays the twelve-engine image; the current
-RTL built with twelve engines routes on all four seeds and meets every
-clock on seeds 1, 2 and 5, while the committed seed 3 misses the core clock
-(run 103, known issue 1).
+yet finished placement and routing (known issue 1). The release run of the
+current RTL (run 108 of 3026806) passed every check but place and route, the
+crossings and the bitstream. Release 1.1 stays the twelve-engine image; the
+current RTL built with twelve engines meets every clock and hold on all four
+seeds, the committed seed 3 among them, and its bitstream packs from seed 3
+(runs 104 and 109), with a thin core-clock margin on that seed (known
+issue 1).
 
 ## Status
 
 Figures come from the commits and runs named with them. The RTL of the
-current main synthesizes to the netlists of bdfa484, the commit of release
-run 102 and run 103, since later commits change only documents and run
-records. The full-size place and route figures are in `runs/pnr_full.md`,
+current main synthesizes to the netlists of 3026806, the commit of release
+run 108, run 109 and the CI run, since later commits change only documents
+and run records. Its `rtl/`, `flow/` and `tb/` are those of 2eb16e3, the
+commit of run 104, and give the same twelve-engine netlist byte for byte
+(run 109). The full-size place and route figures are in `runs/pnr_full.md`,
 the release runs in `runs/release_checks.md`, `runs/release_1.1.md` and
 `runs/release_1.0.md`, the reset and frame-build fixes in
 `runs/reset_fixes.md`, and the frame-start and power-up fixes in
@@ -103,42 +106,50 @@ repository holds no ECO scripts or patches.
 | Item | State | Figures and source |
 |---|---|---|
 | Units of the requirements' table | built | 6 receive links with alignment rings and input delay training, 6 taggers, 26 crossbar ports (24 in release 1.1), 13 seed engines with 104 MULT18 (12 with 96 in release 1.1), 2 mergers and transmit links, 48-bit counters with snapshot, spy capture with its HyperRAM controller, SPI host port and register bus |
-| Top-level tests against the model | pass | thirteen engines: 82 of 82 results (the lines of `tests.txt` and `tests_release.txt` and the frame-start checks) with the RTL's assertions on (`L1TT_SIM`) in release run 102 (bdfa484, `runs/release_checks.md`), `timeline_cut` and the three seeds of `powerup_tables` among them, each of which failed on 645fec4 (`runs/frame_start_fixes.md`), as the three reset tests failed on 49f4c53 (`runs/reset_fixes.md`). Twelve engines: 68 of 68 in the release run of bc38168 (`runs/release_1.1.md`) |
+| Top-level tests against the model | pass | thirteen engines: 82 of 82 results (the lines of `tests.txt` and `tests_release.txt` and the frame-start checks) with the RTL's assertions on (`L1TT_SIM`) in release run 108 (3026806, `runs/release_checks.md`), `timeline_cut` and the three seeds of `powerup_tables` among them, each of which failed on 645fec4 (`runs/frame_start_fixes.md`), as the three reset tests failed on 49f4c53 (`runs/reset_fixes.md`). Twelve engines: 68 of 68 in the release run of bc38168 (`runs/release_1.1.md`) |
 | Model unit tests | pass | 9 programs, `make refmodel`, release run of 67bc01b, and at f43d3c5 with the shared-queue tests (crossbar 755 checks) |
 | Protocol models | pass | read capture and buffer hand-over, each rule's variant fails, `make model` in the release run of 67bc01b (`model/protocol`) |
-| Unit benches | pass | engine 57,849 checks against the step reference and 106,002 against the model, on engine 3 and on engine 12 (D3-D5), receive link and tagger 109 checks, HyperRAM model 1,454 checks in Icarus and Verilator with its pin timing checks and its bad runs that must fail, all in `make tb` of release run 102 (bdfa484); the primitive models' bench passed in Verilator and Icarus with the present ODDRX1F model (55d5b24), run by hand outside `make tb`; host 2,312, 101 and 4,160 checks in Verilator and the top-level unit bench in both divider phases and with thirteen engines (bc38168); spy 2,559 checks, failing on any RTL assertion message (6e2a8cb, whose spy sources bc38168 keeps) |
+| Unit benches | pass | engine 57,849 checks against the step reference and 106,002 against the model, on engine 3 and on engine 12 (D3-D5), receive link and tagger 109 checks, HyperRAM model 1,454 checks in Icarus and Verilator with its pin timing checks and its bad runs that must fail, all in `make tb` of release run 108 (3026806); the primitive models' bench passed in Verilator and Icarus with the present ODDRX1F model (55d5b24), run by hand outside `make tb`; host 2,312, 101 and 4,160 checks in Verilator and the top-level unit bench in both divider phases and with thirteen engines (bc38168); spy 2,559 checks, failing on any RTL assertion message (6e2a8cb, whose spy sources bc38168 keeps) |
 | Planted faults | caught | 7 of 7 non-equivalent faults caught (F001 in the LPF and F008 in the HyperRAM PLL's phase by the pin check, F009 and F010 by lint, F002, F005 and F006 by the smoke tests), F004 shown equivalent, CI runs of c8c73f6 and 5d21db2, `tests/faults/faults.tsv` |
-| CI | passes with thirteen engines, over the twenty-minute aim | `.ci/run` in a fresh clone of bdfa484 with an empty HOME: `make test` passed in 2,231 s, 64 of 64 top-level results (62 lines, `timeline_cut` and `powerup_tables` among them, and the two frame-start checks), beside release run 102 and run 103 on the same machine; 1,729 s at 8de4e7d with 58 lines on a machine otherwise idle. Twelve engines: 1,413 s of `make test` at d35a5ef (the RTL of release 1.1, bc38168) |
-| Out of context, a third over the clock | met | one DSP row of four engines 124.24 and 128.83 MHz (b595c30, `runs/ooc_engine.md`), host 144.74 and 141.82 MHz (5dd4e67, `runs/ooc_host.md`), spy core 136.39 and 121.83, hram 137.78 and 135.17 MHz (924e4ff, `runs/ooc_spy.md`), receive link core 118.98 and 117.07 MHz (7db9e2e, `runs/ooc_rx.md`), tagger 155 to 158 MHz (07db65c), transmit side 190.7 to 201.7 MHz against 160 MHz (a2260b7, `runs/ooc_tx.md`). The transmit harness with merger 1 over seven engines and its core clock on a port passes on both seeds: core 129.13 and 127.96 MHz, tx_sclk 212.36 and 210.75 MHz, no hold violation (781932b, `runs/ooc_tx.md`) |
-| Whole-design synthesis | done | thirteen engines: 59,647 LUT4 by nextpnr's count, 63,884 of 83,640 COMB (76%), 61,555 FF, 158 DP16KD and 4 PDPW16KD, 104 MULT18X18D (release run 102, bdfa484, 1,004 s); twelve engines: 56,406 LUT4, 60,391 COMB (72%), 57,820 FF, 152 EBR (148 DP16KD and 4 PDPW16KD), 96 MULT18X18D (run 103, bdfa484, 743 s) |
-| Full-size placement | done | thirteen engines: every seed of release run 102 placed (placer wire 642,630 to 660,568), the engines' hard blocks bound 4/5/4 over the DSP rows. Twelve engines (run 103): 107% of the requirements' 52,600 LUTs, 57,820 FF, 152 of 208 EBR against 110, 96 of 156 MULT18, placed wire 550,587 to 562,274, the engines' hard blocks and the receive and transmit domains bound (`runs/pnr_placement_run103.png`, seed 1) |
-| Full-size routing and timing | twelve engines: seeds 1, 2 and 5 meet every clock, the committed seed 3 misses the core clock; thirteen engines: not routed | thirteen engines, release run 102 (bdfa484): all four seeds placed and stopped at the 6,000 s limit in router2 (iterations 53 to 69, 11,948 to 14,371 overused wires, after 4,076 to 6,286 around iterations 31 to 43), so no thirteen-engine clock figure exists. Twelve engines, run 103 (bdfa484, four seeds): all four routed with no hold violation; seeds 1, 2 and 5 meet every clock, core 84.70, 83.61 and 90.03 MHz, tx 165.59, 164.45 and 154.73, rx 330.47 and above, hram 121.65, 105.67 and 108.71, rwds 178.64, 156.54 and 180.18 MHz; seed 3 misses the core clock at 67.01 MHz on engine 7's slice reset net and meets the others; crossings 22 of 22 within budget on all four (core to tx 1.87 to 2.59 ns against 3.92). `make pnr-all` fails its rule that the committed seed passes (known issue 1). Release 1.1 (bc38168) routed all four seeds, `runs/release_1.1.md` |
-| Release checks | twelve engines: release 1.1; thirteen engines: all but place and route | release run 102 of bdfa484 (thirteen engines): lint, models, synthesis, pins, floorplan, selftest, 82 of 82 top-level results, coverage 95.9% of 2,764 lines, four-state, netlist smoke, long runs 3 of 3 pass; place and route, crossings and bitstream fail, no seed routed (`runs/release_checks.md`). Release 1.1, bc38168: every step passed (`runs/release_1.1.md`) |
-| Bitstream | packs for twelve engines | `make bit SEED=1` of run 103 (bdfa484, twelve engines, every clock met on seed 1), not loaded on a device; thirteen engines: none |
+| CI | passes with thirteen engines, over the twenty-minute aim | `.ci/run` in a fresh clone of 3026806 with an empty HOME: `make test` passed in 2,377 s, 64 of 64 top-level results (62 lines, `timeline_cut` and `powerup_tables` among them, and the two frame-start checks), beside release run 108 and run 109 on the same machine; 1,729 s at 8de4e7d with 58 lines on a machine otherwise idle. Twelve engines: 1,413 s of `make test` at d35a5ef (the RTL of release 1.1, bc38168) |
+| Out of context, a third over the clock | met | one DSP row of four engines with their slice reset copies 127.45 and 129.55 MHz (2eb16e3, `runs/ooc_engine.md`), host 144.74 and 141.82 MHz (5dd4e67, `runs/ooc_host.md`), spy core 136.39 and 121.83, hram 137.78 and 135.17 MHz (924e4ff, `runs/ooc_spy.md`), receive link core 119.15 and 121.92 MHz, rx_clk 401.28 and 353.23 MHz (2eb16e3, `runs/ooc_rx.md`), tagger 155 to 158 MHz (07db65c), transmit side 190.7 to 201.7 MHz against 160 MHz (a2260b7, `runs/ooc_tx.md`). The transmit harness with merger 1 over seven engines and its core clock on a port passes on both seeds: core 129.13 and 127.96 MHz, tx_sclk 212.36 and 210.75 MHz, no hold violation (781932b, `runs/ooc_tx.md`) |
+| Whole-design synthesis | done | thirteen engines: 59,747 LUT4 by nextpnr's count, 63,978 of 83,640 COMB (76%), 61,659 FF, 158 DP16KD and 4 PDPW16KD, 104 MULT18X18D (release run 108, 3026806, 962 s); twelve engines: 56,558 LUT4, 60,543 COMB (72%), 57,916 FF, 152 EBR (148 DP16KD and 4 PDPW16KD), 96 MULT18X18D (run 104, 2eb16e3, 736 s) |
+| Full-size placement | twelve engines: done; thirteen engines: not placed | thirteen engines: no seed of release run 108 (3026806) left the static placer's strict legaliser within the 6,000 s limit, where release run 102 (bdfa484, one reset flop a slice) had placed every seed (placer wire 642,630 to 660,568); the engines' hard blocks bound 4/5/4 over the DSP rows. Twelve engines (run 104, 2eb16e3): 108% of the requirements' 52,600 LUTs, 57,916 FF, 152 of 208 EBR against 110, 96 of 156 MULT18, placed wire 557,372 to 560,141, the engines' hard blocks and the receive and transmit domains bound (`runs/pnr_placement_run104.png`, seed 3) |
+| Full-size routing and timing | twelve engines: all four seeds meet every clock; thirteen engines: not routed | Twelve engines, run 104 (2eb16e3, whose RTL 3026806 keeps, four seeds): all four meet every clock with no hold violation, core 80.85 (committed seed 3), 84.20, 82.35 and 84.20 MHz, tx 157.63 and above, rx 315.36 and above, hram 102.93 and above, rwds 127.62 and above; crossings 22 of 22 within budget on all four (core to tx 2.11 to 3.19 ns against 3.92); `make pnr-all` passes its rule. Seed 3 again from a fresh clone of 3026806 (run 109): the same netlist and routed configuration byte for byte, crossings 22 of 22. The committed seed meets the core clock by 0.13 ns (known issue 1). Thirteen engines: release run 108 (3026806) did not place (above); release run 102 (bdfa484) placed every seed and stopped at 6,000 s in router2 (11,948 to 14,371 overused wires), so no thirteen-engine clock figure exists. Release 1.1 (bc38168) routed all four seeds, `runs/release_1.1.md` |
+| Release checks | twelve engines: release 1.1; thirteen engines: all but place and route | release run 108 of 3026806 (thirteen engines): lint, models, synthesis, pins, floorplan, selftest, 82 of 82 top-level results, coverage 96.0% of 2,766 lines, four-state, netlist smoke, long runs 3 of 3 pass; place and route, crossings and bitstream fail, no seed placed (`runs/release_checks.md`). Release 1.1, bc38168: every step passed (`runs/release_1.1.md`) |
+| Bitstream | packs for twelve engines | `make bit` of the committed seed 3 in run 104 (2eb16e3) and in run 109 (3026806), every clock met, not loaded on a device; thirteen engines: none |
 | Seed-finding rate (model) | recorded | twelve engines: tracks above 2 GeV seeded at the output in 99.83%, 97.99% and 97.53% of cases at nominal, high and full occupancy, `runs/model_rates.md` |
 | Thirteenth engine, function | built and tested | engine 12 seeds on D3-D5 through ports 24 and 25, chosen from the model's track losses (`doc/spec.rst`, "Model"); its tables are generated with the others and can be rewritten over SPI. Seven top-level lines for it (`engine12_pair` at nominal and full occupancy, `engine12_tables`, `engine12_counters`, `merger_seven`, `rx_reset_4 +source=engine12_full`, `pipeline_reset +source=engine12`), each seen failing on a planted change; the whole list with the release lines passed 75 of 75 at b4a7c71 (the RTL of 22f8396 with the tests); engine bench on engine 12, 57,877 and 106,002 checks (524126c); design review rows R73 to R79 |
 | Thirteenth engine, model rates | recorded | with 100,000 events at each occupancy, thirteen engines seed 134,819, 326,469 and 328,014 tracks above 2 GeV at the output at nominal, high and full occupancy, and twelve seed 134,831, 327,009 and 328,701: engine 12 costs 12, 540 and 687 tracks, because its seeds crowd merger 1's eleven a frame (merge truncation of link 1 3.03%, 15.06% and 22.26% against 2.22%, 12.12% and 19.02%); no port truncates a copy (`runs/model_rates.md`) |
-| Thirteenth engine, full size | not closed | see known issue 1 and `runs/pnr_full.md`, fifteenth to seventeenth rounds |
+| Thirteenth engine, full size | not closed | see known issue 1 and `runs/pnr_full.md`, fifteenth to eighteenth rounds |
 
 ## Known issues
 
 1. **The thirteen-engine build is not closed at full size, and release 2.0
-   is not made.** Release run 102 (bdfa484, the RTL with the frame-start
-   and power-up fixes, four seeds) placed every seed and stopped at the 6,000 s limit in router2 on all
-   four, at iterations 53 to 69 with 11,948 to 14,371 overused wires, after
-   falling to 4,076 to 6,286 around iterations 31 to 43, as
+   is not made, and the twelve-engine committed seed has a thin margin.**
+   In release run 108 (3026806, nine reset copies in each engine slice, four
+   seeds) no seed left the static placer's strict legaliser within the
+   6,000 s limit; the seeds entered it about 19 minutes in. Release run 102
+   (bdfa484, one reset flop a slice) placed every seed and stopped at the
+   limit in router2, at iterations 53 to 69 with 11,948 to 14,371 overused
+   wires, after falling to 4,076 to 6,286 around iterations 31 to 43, as
    release run 98 (0943380) and run 94 (524126c) did before it: the
    thirteen-engine netlist has 16 to 18% more placed wire than release 1.1
-   and does not converge with the present router settings. The same RTL
-   with twelve engines (run 103) routes on all four seeds; seeds 1, 2 and 5
-   meet every clock (core 84.70, 83.61 and 90.03 MHz), but the committed seed 3
-   misses the core clock at 67.01 MHz, because the placer put engine 7's
-   slice reset flop 9.06 ns of route from the pair-test store it resets, so
-   `make pnr-all` fails its rule for the committed seed. The committed seed
-   was left at 3, and the bitstream was packed from
-   seed 1. In run 101 (e3f586e) seed 3 met every clock and seed 1 missed on
-   receive link 1's training movers; neither path changed in this round,
-   which shows how the core clock's margin moves with each placement. Four
+   and does not converge with the present router settings. Why the
+   legaliser does not finish with the copies was not found; the copies add
+   eight reset nets, and so flip-flop control sets, to each slice. With
+   twelve engines the same RTL meets every clock and hold on all four seeds
+   (run 104), the committed seed 3 at 80.85 MHz, 0.13 ns inside the core
+   clock on the route from `pipe_rst_src` to the slice reset copies of
+   engines 0 and 1 (11.91 ns): the nine copies a slice put 118 loads on that
+   flop, whose route took 5.5 to 6.6 ns with 22 loads before. Three copies a
+   slice (6fad936, run 106) brought that route down to 5.7 to 8.2 ns, but
+   that placement missed the core clock on the committed seed (72.72 MHz,
+   receive link 2's frame flag and engine 8's window start) and on seed 2
+   (the spy), so the nine copies stand. The other core paths of run 104
+   within 0.7 ns of the clock are receive link 2's `in_frame` reload, engine
+   10's window start into its outer port and receive link 1's training
+   mover (nine LUTs, no longer through a carry chain). Four
    placements of the thirteen-engine netlist came before run 94 (`runs/pnr_full.md`, fifteenth round). Run 89 (the RTL of
    release 1.1 with thirteen engines, 5/4/4 over the DSP rows) reached
    router2 iteration 30 to 35 with 7,170 to 9,572 overused wires, against
@@ -158,10 +169,10 @@ repository holds no ECO scripts or patches.
    "Seed 3 routing"). The same netlist, settings and thread count give the
    same result: runs 87 and 88 agree to every figure.
 2. **The design is larger than the plan's estimate.** With thirteen
-   engines 59,647 LUT4 by nextpnr's count and 63,884 of the 83,640 COMB sites
-   (76%) (release run 102) against the requirements' 52,600
+   engines 59,747 LUT4 by nextpnr's count and 63,978 of the 83,640 COMB sites
+   (76%) (release run 108) against the requirements' 52,600
    LUTs for twelve, and 162 EBRs against 110 (158 DP16KD and 4 PDPW16KD);
-   with twelve engines 56,406 LUT4 and 152 EBRs (run 103). The counter
+   with twelve engines 56,558 LUT4 and 152 EBRs (run 104). The counter
    bank takes about 7,000 COMB sites against 3,000 for the whole monitoring
    unit. A bank of 3,943 was built and taken back out, because its
    flip-flops spread over the die and it added about 100,000 of wire
@@ -249,13 +260,14 @@ repository holds no ECO scripts or patches.
    clock, and still fires on an overflow in steady traffic. The training tests run from event 0x700,
    since the testbench predicts pair 2 only for events 0x400 to 0xBFF, and
    `train_retrain` polls through the host's internal bus.
-8. **Release checks and their limits.** Release run 102 of bdfa484
+8. **Release checks and their limits.** Release run 108 of 3026806
    (thirteen engines) passed every step but place and route, the crossings
-   and the bitstream, which failed because no seed routed, as release run
-   98 of 0943380 did; run 98's crossings step reported a pass with nothing
+   and the bitstream, which failed because no seed placed; release runs 102
+   of bdfa484 and 98 of 0943380 failed the same steps because no seed
+   routed. Run 98's crossings step reported a pass with nothing
    checked, and `make crossings-all` now fails then. The twelve-engine
-   place and route of the same RTL (run 103) ran beside it and is not a
-   release step. The
+   place and route of the same RTL (run 109) and a CI run ran beside it and
+   are not release steps. The
    release run of bc38168
    (`runs/release_1.1.md`) passed every step; the run of 677d802 passed
    every step but place and route. The first
@@ -267,10 +279,10 @@ repository holds no ECO scripts or patches.
    lines, CI took 1,413 s on an otherwise idle machine (d35a5ef), over the
    twenty minutes aimed at, and with thirteen engines and 58 lines 1,729 s
    (8de4e7d), with the test list on twelve jobs and its long
-   lines first (1,487 s before that, at ef84a7a), and with 62 lines 2,231 s
-   (bdfa484) beside a release run and a place and route. The list's 66 runs took
-   9,601 s of simulation there after a 384 s build, and synthesis 760 s
-   beside it. The testbench is compiled at `-O0`: at `-O1` one generated
+   lines first (1,487 s before that, at ef84a7a), and with 62 lines 2,377 s
+   (3026806) beside a release run and a place and route. The list's 62
+   timed lines took 17,366 s of simulation there after a 488 s build, and
+   synthesis 1,085 s beside it. The testbench is compiled at `-O0`: at `-O1` one generated
    file was still compiling after 34 minutes, so that build was stopped. The
    netlist smoke test uses block RAM and multiplier models written for it,
    since yosys's simulation library has none that simulate (they are checked
@@ -379,8 +391,8 @@ repository holds no ECO scripts or patches.
     keep its bits apart in synthesis, so register copies are written as
     registers of their own, and `flow/kept_copies.ys` checks the reset copies
     and the mergers' ready decodes by name after synthesis; copies made in
-    other ways are not checked there (the engines' slice resets are checked
-    only as at least two). The host's early copy of the pipeline reset
+    other ways are not checked there (the engines' nine slice reset copies
+    are counted by name for engines 0 and 11, and as at least 108 in all). The host's early copy of the pipeline reset
     request relies on the request's write data holding over both
     register-bus stages, which a simulation check holds but nothing in
     synthesis. The pipeline, link and transmit resets take the core reset

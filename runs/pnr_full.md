@@ -2480,8 +2480,8 @@ clock. The slice reset is one flop
 per engine, and neither the flop nor its loads changed in this round; each
 netlist change moves every placement, and seeds 1 (run 101) and 3 (run 103)
 each missed once on a path the mends did not touch. The committed seed was
-left at 3. `runs/pnr_placement_run103.png` shows
-seed 1's placement, a hue per engine.
+left at 3. The round's placement picture, of seed 1, was replaced by run
+104's (eighteenth round).
 
 ### Run 102: thirteen engines still do not route
 
@@ -2498,3 +2498,104 @@ and stopped at the 6,000 s limit in router2:
 
 The mends do not change what stops the thirteen-engine build, and no work
 on its wire was part of this round.
+
+## Eighteenth round: reset copies in each engine slice (runs 104 to 109)
+
+Run 103's committed seed missed the core clock behind engine 7's slice reset
+flop, one flop per slice with 487 loads (256 resets of the tested bank, 78 of
+the window delay line, 16 and 16 in the ports' queue states, the rest LUT
+inputs) spread over up to 68 by 52 tiles. Run 101's seed 1 missed on
+receive link 1's training movers, ten LUT levels and a carry chain from a
+tap flop back to the taps' reload. Each run below was made from a fresh
+clone, with twelve engines by `make pnr-all TOP_PARAMETERS="-G ENGINES=12"
+BUILD=build/flow12`, four seeds side by side.
+
+### Run 104: nine copies a slice meet every clock on all four seeds
+
+2eb16e3 gives every slice nine copies of the pipeline reset, one per part
+(window delay line and event numbering, inner port, outer port, store and
+producer, each half of the tested bank, pair finder and close, calculators,
+seed buffer and hand-over), each a register of `pipe_rst_src` in step with
+`pipe_rst`, and takes the movers' `apart` from an equality compare. Synthesis
+736 s, 56,558 LUT4 by nextpnr's count, 57,916 FF (96 more than run 103), 152
+EBR, 96 MULT18. `make crossings-all` 22 of 22 within budget on every seed,
+`make bit` packs the committed seed 3. `flow/kept_copies.ys`, which synthesis
+runs, passes on this netlist and, run by hand on it with engine 0's copy 4
+deleted, stops: `selection contains 8 elements instead of the asserted 9`.
+
+| Clock | Target MHz | Seed 3 | Seed 1 | Seed 2 | Seed 5 |
+|---|---|---|---|---|---|
+| core | 80 | 80.85 | 84.20 | 82.35 | 84.20 |
+| tx | 120 | 170.47 | 157.63 | 164.72 | 165.59 |
+| rx0 to rx5, lowest | 240 | 373.97 | 315.36 | 337.95 | 375.94 |
+| hram | 100 | 111.69 | 114.00 | 108.20 | 102.93 |
+| rwds | 100 | 180.57 | 127.62 | 176.74 | 166.72 |
+| hold violations | | 0 | 0 | 0 | 0 |
+| core to tx crossing, budget 3.92 ns | | 2.11 | 2.91 | 2.22 | 3.19 |
+| placed wire | | 557,709 | 557,372 | 560,141 | 559,380 |
+| router2 iterations | | 90 | 133 | 93 | 131 |
+| place and route | | 1,929 s | 2,042 s | 1,999 s | 1,988 s |
+
+No path from a slice copy came within 3.5 ns of the clock on seeds 3 and 2
+(`scripts/timing_paths.py --period 9.0`). The load moved up a level:
+`pipe_rst_src` now drives 118 copies, and its route to the farthest took
+11.91, 10.20, 9.30 and 8.62 ns on seeds 3, 1, 2 and 5, against 5.48 to 6.56
+ns with 22 copies in runs 101 and 103. On seed 3 that net is the worst core
+path, 0.13 ns inside the clock:
+
+```
+   12.369 ns  u_core.g_engine[0].g_slice_reset[4].copy_TRELLIS_FF_Q.M <- u_core.pipe_rst_src_TRELLIS_FF_Q.Q
+        0.460  clock-to-out, 11.909 net from (66, 37) to (17, 13)
+```
+
+The other worst paths are receive link 2's `in_frame` reload (seed 1,
+11.88 ns), engine 10's window start into its outer port's read address
+(seed 2, 12.14 ns) and receive link 1's mover target into its taps' reload
+(seed 5, 11.88 ns, nine LUTs). `runs/pnr_placement_run104.png` shows seed
+3's placement, a hue per engine (`scripts/placement_png.py` on its placement
+dump).
+
+### Run 106: three copies a slice, the committed seed misses
+
+6fad936 took the copies down to three a slice (the flop resets with no logic
+behind them, the two ports, the rest), so that `pipe_rst_src` drove 46
+copies. Its route to the farthest came down to 7.21, 5.71, 8.17 and 5.91 ns,
+but the placement changed everywhere, and seeds 3 and 2 missed the core clock
+on paths that start at no reset copy:
+
+| Seed | Core MHz | Worst core path | Other clocks, hold |
+|---|---|---|---|
+| 3 | 72.72 | receive link 2, `in_frame` into its own reload, 13.75 ns (nets of 6.21 and 5.10 ns); engine 8's `win_start` into its outer port's read address, 12.98 ns | met, 0 |
+| 1 | 89.29 | | met, 0 |
+| 2 | 79.10 | the spy's ready synchronizer into `abandon_count`, 12.64 ns | met, 0 |
+| 5 | 92.20 | | met, 0 |
+
+Synthesis 648 s, 56,528 LUT4, 57,844 FF; placed wire 547,233, 564,675,
+556,193 and 556,086. `make pnr-all` failed its rule for the committed seed.
+3026806 restores `rtl/`, `flow/` and `tb/` of 2eb16e3 byte for byte, so run
+104's netlist and layouts are those of the restored RTL.
+
+
+### Run 109: the committed seed again from the restored RTL
+
+`make pnr SEED=3 TOP_PARAMETERS="-G ENGINES=12" BUILD=build/flow12` from a
+fresh clone of 3026806: synthesis (711 s) wrote a netlist byte for byte equal
+to run 104's, and place and route (1,722 s, beside release run 108 and a CI
+run) wrote a configuration equal to run 104's seed 3, with the same figures
+(core 80.85 MHz, every other clock met, no hold violation). `make crossings`
+22 of 22 within budget, `make bit` packs.
+
+### Release run 108: thirteen engines do not leave the strict legaliser
+
+In release run 108 (3026806, `runs/release_checks.md`) synthesis gave 59,747
+LUT4 by nextpnr's count, 63,978 COMB (76%), 61,659 FF, 162 EBR and 104
+MULT18, and the floorplan bound 4/5/4. All four seeds ran the static
+placer's spreading to iteration 570 to 574 (overlap 9.9 to 10.0% of COMB
+sites, 4.8 to 5.2% of FF) and entered `Strict legalising 86580 cells` about
+19 minutes after they started; none wrote another line before the 6,000 s
+limit stopped it. In release run 102 (bdfa484, one reset flop a slice)
+every seed left that step and stopped later, in router2. Runs 90 to 92
+stalled in the same step, on a register in front of each engine's seed
+buffer writes (run 93). What holds the legaliser this time was not found;
+the nine copies add eight reset nets, and so flip-flop control sets, to
+each slice.

@@ -300,3 +300,39 @@ of `runs/frame_start_fixes.md` and their tests `timeline_cut` and
 
 The steps took longer than in run 98 because three place-and-route jobs and
 a CI run shared the 15 cores with them.
+
+## Release run 108: the RTL of 3026806, thirteen engines
+
+`make release` ran from a fresh clone of 3026806 with an empty build folder,
+from 06:54 to 08:52 UTC, beside the twelve-engine place and route of run 109
+and, for its first hour, a CI run of the same commit. 3026806 holds the nine
+reset copies in each engine slice and the training movers' compare
+(`runs/pnr_full.md`, eighteenth round); its `rtl/`, `flow/` and `tb/` are
+those of 2eb16e3, and the later commits change only documents and run
+records. Release run 105 of 2eb16e3 passed lint, models, synthesis, pins,
+floorplan, selftest, netlist smoke and `tb` (82 of 82 results) and was
+stopped, as was run 107 of 6fad936, when the RTL changed under them.
+
+| Step | Result | Seconds | Figures |
+|---|---|---|---|
+| lint | pass | 21 | thirteen and twelve engines |
+| refmodel | pass | 45 | 9 programs |
+| model | pass | 27 | |
+| synth | pass | 962 | 59,747 LUT4 by nextpnr's count, 63,978 COMB (76%), 61,659 FF, 162 EBR, 104 MULT18 |
+| pins | pass | 73 | |
+| floorplan | pass | 118 | 4/5/4, 104 multipliers and 130 engine block RAMs bound |
+| selftest | pass | 447 | every flow check fails on its bad input |
+| tb | pass | 3,084 | 82 of 82 results (the lines of `tests.txt` and `tests_release.txt` and the frame-start checks), HyperRAM model 1,454 checks in each simulator with its bad runs failing as they must, engine bench on engines 3 and 12 (57,849 and 106,002 checks each), receive bench 109 |
+| coverage | pass | 6,019 | 96.0% of 2,766 lines, 112 uncovered, minimum 90% |
+| four-state | pass | 45 | no unknown control output, fails on the forced x |
+| netlist-smoke | pass | 2,382 | 202 frames, frame start 2,997,814 ps as in the RTL |
+| long | pass | 4,213 | 3 runs, every frame and counter equal to the model, rates within its spread |
+| pnr-all | FAIL | 6,028 | no seed left the static placer's strict legaliser within 6,000 s |
+| crossings | FAIL | 0 | no seed routed, nothing to check |
+| bit | FAIL | 0 | seed 3 did not finish routing |
+
+All four seeds ran the placer's spreading iterations to 570 or so (overlap
+10% of COMB sites) and entered `Strict legalising 86580 cells` about 19
+minutes after they started; none wrote another line before the limit.
+Release run 102 (bdfa484, one reset flop a slice) left that step on every
+seed and stopped later, in router2.
