@@ -136,8 +136,10 @@ repository holds no ECO scripts or patches.
    release run 98 (0943380) and run 94 (524126c) did before it: the
    thirteen-engine netlist has 16 to 18% more placed wire than release 1.1
    and does not converge with the present router settings. Why the
-   legaliser does not finish with the copies was not found; the copies add
-   eight reset nets, and so flip-flop control sets, to each slice. With
+   legaliser does not finish now was not found; the copies add eight reset
+   nets, and so flip-flop control sets, to each slice, and with three
+   copies a slice (run 110, seed 3) it had not finished after 41 minutes
+   either. With
    twelve engines the same RTL meets every clock and hold on all four seeds
    (run 104), the committed seed 3 at 80.85 MHz, 0.13 ns inside the core
    clock on the route from `pipe_rst_src` to the slice reset copies of

@@ -2599,3 +2599,9 @@ stalled in the same step, on a register in front of each engine's seed
 buffer writes (run 93). What holds the legaliser this time was not found;
 the nine copies add eight reset nets, and so flip-flop control sets, to
 each slice.
+
+Run 110 (6fad936, three copies a slice, thirteen engines, `make pnr SEED=3`
+alone on the machine once release run 108 had ended) reached the same step
+(`Strict legalising 86446 cells`, 22 minutes in) and had written no further
+line 41 minutes later, when it was stopped. So fewer copies alone do not
+let the legaliser finish either.
